@@ -1,0 +1,712 @@
+=============================
+Controller image interface
+=============================
+
+This document gives what is seen at the pins and registers of the controller image, and the
+outcome wherever two requests meet on one address or resource. The design behind it is in
+"Controller image specification". Sites, banks, I/O standards, clock settings and the SDRAM
+interface budget are in its section "Pins and clocks". Blocks that are not built yet (the MACs
+and DIO) are specified here, and their register windows answer with a bus error until they are
+built.
+
+Top-level ports
+---------------
+
+Every active-low port ends in _n. Inputs from the host, the PHYs and the DIO lines are
+asynchronous to the internal clocks unless a clock is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 69
+
+   * - Port
+     - Dir
+     - Function
+   * - clk_ref
+     - in
+     - 25 MHz reference oscillator, input of PLL A and of the reset sequencer
+   * - reset_n
+     - in
+     - device reset, asynchronous. Resets every domain, and the SDRAM contents are then
+       declared lost.
+   * - sdram_clk
+     - out
+     - SDRAM clock, 100 MHz from clk_sdram_out
+   * - sdram_cke
+     - out
+     - clock enable, high from power-up
+   * - sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n
+     - out
+     - command, NOP during reset and in slots without work
+   * - sdram_ba[1:0], sdram_a[12:0]
+     - out
+     - bank, row and column address (bank = byte offset [12:11], row = [25:13], column =
+       [10:2])
+   * - sdram_dq[31:0]
+     - inout
+     - data, driven only in write slots
+   * - sdram_dqm[3:0]
+     - out
+     - byte masks, high where a byte is not written, high during reset
+   * - rgmii0_txc, rgmii1_txc
+     - out
+     - transmit clock, 125 MHz from clk_tx90, 90 degrees after the data (idle, not built yet)
+   * - rgmii0_tx_ctl, rgmii0_txd[3:0] and port 1
+     - out
+     - transmit data, both edges of clk_tx (low, not built yet)
+   * - rgmii0_rxc, rgmii1_rxc
+     - in
+     - receive clock from the PHY, 125 MHz
+   * - rgmii0_rx_ctl, rgmii0_rxd[3:0] and port 1
+     - in
+     - receive data, both edges of the receive clock
+   * - rgmii0_mdc, rgmii1_mdc
+     - out
+     - MDIO clock, 2.5 MHz while a management frame runs (not built yet)
+   * - rgmii0_mdio, rgmii1_mdio
+     - inout
+     - MDIO data (not built yet)
+   * - rgmii0_phy_rst_n, rgmii1_phy_rst_n
+     - out
+     - PHY reset, low while the MAC CONTROL bit PHY_RESET is set (held low, not built yet)
+   * - rgmii0_int_n, rgmii1_int_n
+     - in
+     - PHY interrupt (not built yet)
+   * - qspi_sclk
+     - in
+     - QSPI clock from the host, at most 25 MHz, low when idle
+   * - qspi_cs_n
+     - in
+     - QSPI chip select, a transaction runs while it is low
+   * - qspi_io[3:0]
+     - inout
+     - QSPI data, driven by the image only in the answer of a READ
+   * - host_irq_n
+     - out
+     - host interrupt, low while mailbox word 7 is not zero (held high, not built yet)
+   * - dio[63:0]
+     - inout
+     - digital I/O lines (every line an input, not built yet)
+
+Register map
+------------
+
+The register bus carries 32-bit registers at byte addresses. Cores reach it at
+0x1000_0000 and the host through the QSPI bridge. A write takes only the bytes whose byte
+enables are set, and the QSPI bridge always writes whole words. Reading a register has no side
+effect except where a table says so (semaphores). An address that no table lists answers with a
+bus error. A core then takes a load or store access fault, and the QSPI status byte reports it.
+Reset values are those after a reset of the clk_core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Base
+     - Block
+   * - 0x1000_0000
+     - system control
+   * - 0x1001_0000
+     - machine timer
+   * - 0x1002_0000
+     - semaphores (0x000 to 0x07C) and mailboxes (0x100 to 0x11C)
+   * - 0x1003_0000 + 0x100 × b
+     - cache control of bank b (0 to 3)
+   * - 0x1004_0000 + 0x100 × c
+     - latency monitor of core c (0 to 5)
+   * - 0x1005_0000
+     - digital I/O (not built yet, bus error)
+   * - 0x1006_0000, 0x1007_0000
+     - MAC 0, MAC 1 (not built yet, bus error)
+   * - 0x1100_0000 + 0x1_0000 × c
+     - scratchpad of core c (16 KB)
+
+System control
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 10 12 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - R
+     - 0x5256_3601
+     - chip identifier
+   * - 0x04
+     - STATUS
+     - R, W1C
+     - 0x0000_0000
+     - [5:0] core c in reset (R), [13:8] port of core c has a load outstanding (R),
+       [16] QSPI write overflow (W1C), [17] QSPI write error (W1C)
+   * - 0x08
+     - CORE_HOLD
+     - RW
+     - 0x0000_003F
+     - [5:0] core c held at its reset address, no fetch
+   * - 0x0C
+     - CORE_RESET
+     - RW
+     - 0x0000_0000
+     - [5:0] core c held in reset. After the bit is cleared the core stays in reset until its
+       port has no load outstanding.
+   * - 0x10
+     - DOMAIN_RESET
+     - RW1S
+     - 0x0000_0000
+     - request a reset of one domain, [0] clk_core, [1] clk_bank, [2] clk_sdram, [3] MAC 0 TX,
+       [4] MAC 1 TX, [5] MAC 0 RX, [6] MAC 1 RX. A bit reads 1 until the sequencer shows that
+       domain in reset.
+   * - 0x14
+     - RESET_STATUS
+     - R
+     - 0x0000_007F
+     - [6:0] domain in its reset sequence (bit order as DOMAIN_RESET), [7] the last SDRAM reset
+       kept the contents
+   * - 0x18
+     - SCRATCH
+     - RW
+     - 0x0000_0000
+     - free for software
+
+Each host-requested domain reset lasts 64 clk_ref cycles (2.56 µs) and ends only after the FIFOs
+to the neighbouring domains have been cleared at both ends. A clk_sdram request first waits for
+the current SDRAM slot to end, and if none ends within 10.24 µs the reset is taken at once and
+RESET_STATUS bit 7 reads 0. A reset by reset_n or by loss of PLL A lock also clears bit 7.
+
+Machine timer
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 9 17 40
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00, 0x04
+     - MTIME low, high
+     - RW
+     - 0
+     - 64-bit count of clk_core cycles, one step per cycle
+   * - 0x08 + 8c, 0x0C + 8c
+     - MTIMECMP c low, high
+     - RW
+     - 0xFFFF_FFFF
+     - 64-bit compare value of core c (c = 0 to 5)
+   * - 0x40 + 4c
+     - MSIP c
+     - RW
+     - 0
+     - [0] software interrupt of core c
+
+The timer interrupt of core c is pending from the cycle after MTIME becomes equal to or greater
+than MTIMECMP c (unsigned). A 64-bit value is read as high, low, high, and read again if the two
+high words differ.
+
+Semaphores and mailboxes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 9 9 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000 + 4n
+     - SEMAPHORE n
+     - R, W
+     - free
+     - n = 0 to 31. A read returns 1 and takes the semaphore for the reading master if it was
+       free, and returns 0 otherwise, also to its owner. A write by the owner releases it, and
+       a write by any other master has no effect. The data written is ignored.
+   * - 0x100 + 4n
+     - MAILBOX n
+     - RW
+     - 0
+     - n = 0 to 7, plain words. host_irq_n is low while MAILBOX 7 is not zero.
+
+The masters are numbered 0 to 5 for the cores and 6 for the QSPI bridge. A reset of core c
+releases every semaphore that core c owns.
+
+Cache control
+~~~~~~~~~~~~~
+
+One block per bank b at 0x1003_0000 + 0x100 × b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 9 9 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - COMMAND
+     - R, W
+     - 0
+     - write [0] FLUSH, [1] INVALIDATE (both set, flush first), read [0] command pending. A
+       write while a command is pending or while the bank domain is in reset has no effect.
+   * - 0x04
+     - STATUS
+     - R
+     - 0
+     - [0] command pending, [11:8] write-buffer entries in use (0 to 8)
+   * - 0x08
+     - CORRECTED
+     - R
+     - 0
+     - [15:0] lookups that corrected a single-bit error, saturating
+   * - 0x0C
+     - UNCORRECTABLE
+     - R
+     - 0
+     - [15:0] lookups, drains and evictions that met an uncorrectable word, saturating
+   * - 0x10
+     - INJECT
+     - RW
+     - 0
+     - test only. [0] arm, [1] double-bit, [7:2] data bit index i. The next port B data write
+       of the bank after the register changes to an armed value stores the word with bit i
+       inverted, and with bit i + 1 (modulo 64) too if [1] is set.
+
+FLUSH writes back every line dirty at its start and drains every write-buffer entry present at
+its start, using only SDRAM slots that no core claims. INVALIDATE clears every valid bit of the
+bank, so dirty data is lost, and leaves the write buffer to drain. The counters are cleared by a
+reset of the bank domain.
+
+Latency monitors
+~~~~~~~~~~~~~~~~
+
+One block per core c at 0x1004_0000 + 0x100 × c. A latency is the number of clk_core cycles
+from the first cycle in which the core presents an SDRAM load to the cycle in which it takes the
+answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 17 9 9 53
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - MAX
+     - R
+     - 0
+     - [19:0] largest latency
+   * - 0x04
+     - COUNT
+     - R
+     - 0
+     - loads timed, saturating
+   * - 0x08
+     - OVER
+     - R
+     - 0
+     - loads with a latency above 125 cycles (2.5 µs), saturating
+   * - 0x0C
+     - CONTROL
+     - R, W
+     - 0
+     - write [0] = 1 clears every counter and bin, read [0] clearing in progress (16 cycles),
+       [1] a load is being timed
+   * - 0x40 + 4k
+     - HISTOGRAM k
+     - R
+     - 0
+     - k = 0 to 15, loads with a latency of 8k to 8k + 7 cycles, bin 15 also every latency of
+       128 cycles or more, saturating, 0 while clearing
+
+Digital I/O
+~~~~~~~~~~~
+
+Not built yet. The block at 0x1005_0000 is planned as follows, line n in bit n of a low word
+(lines 0 to 31) or bit n − 32 of a high word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 9 12 43
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00, 0x04
+     - IN low, high
+     - R
+     -
+     - filtered input level of each line
+   * - 0x08, 0x0C
+     - OUT low, high
+     - RW
+     - 0
+     - output level of each line
+   * - 0x10, 0x14
+     - DIR low, high
+     - RW
+     - 0
+     - 1 = line driven from OUT
+   * - 0x18, 0x1C
+     - SET low, high
+     - W
+     -
+     - 1 sets the OUT bit
+   * - 0x20, 0x24
+     - CLEAR low, high
+     - W
+     -
+     - 1 clears the OUT bit
+   * - 0x28
+     - FILTER
+     - RW
+     - 0
+     - [7:0] clk_core cycles a new level must be stable before IN takes it
+   * - 0x30, 0x34
+     - RISE low, high
+     - RW
+     - 0
+     - rising edge interrupt enable
+   * - 0x38, 0x3C
+     - FALL low, high
+     - RW
+     - 0
+     - falling edge interrupt enable
+   * - 0x40, 0x44
+     - EDGE low, high
+     - R, W1C
+     - 0
+     - enabled edge seen
+   * - 0x60 + 4k
+     - ROUTE k
+     - RW
+     - 0xFFFF_FFFF
+     - k = 0 to 7, line 8k + i in bits [4i + 3:4i], value 0 to 5 selects the core whose
+       external interrupt the line raises, other values none
+
+Ethernet MACs
+~~~~~~~~~~~~~
+
+Not built yet. MAC 0 at 0x1006_0000 and MAC 1 at 0x1007_0000 are planned as follows. Core 4
+sees MAC 0's buffers and core 5 sees MAC 1's at 0x2000_0000, the RX ring at 0x0000 to 0x1FFF and
+the TX buffer at 0x2000 to 0x2FFF. Each received frame is stored at a word-aligned offset of the
+ring as a header word ([10:0] length in bytes including the CRC) followed by the frame bytes, and
+only when it fits whole. The ring wraps at 8 KB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 9 12 49
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CONTROL
+     - RW
+     - 0x4
+     - [0] RX enable, [1] TX enable, [2] PHY_RESET (phy_rst_n low)
+   * - 0x04
+     - STATUS
+     - R
+     -
+     - [0] RX clock present, [1] RX in reset, [2] TX busy
+   * - 0x08
+     - RX_HEAD
+     - R
+     - 0
+     - ring offset of the oldest unreleased frame
+   * - 0x0C
+     - RX_TAIL
+     - R
+     - 0
+     - ring offset at which the next frame will be stored
+   * - 0x10
+     - RX_RELEASE
+     - W
+     -
+     - any write releases the oldest frame
+   * - 0x14
+     - TX_START
+     - RW
+     - 0
+     - TX buffer offset of the frame to send, word aligned
+   * - 0x18
+     - TX_LENGTH
+     - RW
+     - 0
+     - [10:0] frame length without CRC, 60 to 1,518, shorter frames padded
+   * - 0x1C
+     - TX_SEND
+     - R, W
+     - 0
+     - write [0] = 1 sends the frame, read [0] sending
+   * - 0x20 to 0x38
+     - counters
+     - R
+     - 0
+     - RX frames, RX dropped for a full ring, for a CRC error, for length, for reset or clock
+       loss, TX frames, TX aborted, saturating
+   * - 0x3C
+     - COUNTER_CLEAR
+     - W
+     -
+     - [0] = 1 clears the counters
+   * - 0x40
+     - MDIO_COMMAND
+     - RW
+     - 0
+     - [31] start (reads 1 while busy), [26] write, [25:21] PHY address, [20:16] register,
+       [15:0] write data
+   * - 0x44
+     - MDIO_DATA
+     - R
+     - 0
+     - [15:0] data of the last read
+   * - 0x48
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] frame received, [1] frame sent, [2] frame dropped
+   * - 0x4C
+     - IRQ_STATUS
+     - R, W1C
+     - 0
+     - events as IRQ_ENABLE, an enabled event raises the external interrupt of core 4 (MAC 0)
+       or core 5 (MAC 1)
+
+Scratchpads
+~~~~~~~~~~~
+
+The scratchpad of core c is at 0x1100_0000 + 0x1_0000 × c (16 KB, byte enables honoured). An
+access beyond 16 KB in the window answers with a bus error. The access takes the next cycle in
+which the core leaves its scratchpad data port free, and it answers with a bus error if that
+cycle does not come within four cycles or while the core is in reset.
+
+QSPI host port
+--------------
+
+The target is an SPI mode 0 device. qspi_sclk is low when idle, the image samples qspi_io on
+rising edges and changes its outputs on falling edges. A transaction starts when qspi_cs_n falls
+and ends when it rises. The command byte is sent on qspi_io[0], most significant bit first, and
+qspi_io[3:1] are ignored during it. Address and data are sent four bits per clock,
+most significant nibble first, with qspi_io[3] carrying the most significant bit of each nibble.
+Clocks are counted as rising edges from the first one after qspi_cs_n falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Command
+     - Clocks
+     - Format
+   * - WRITE 0x02
+     - 16 + 8N
+     - command (1 to 8), address (9 to 16), then N data words of 8 clocks each. Word k is
+       written to address + 4k with every byte enabled. Each word is posted to the register
+       bus as it completes, and a word not complete when qspi_cs_n rises is dropped.
+   * - READ 0x0B
+     - 39
+     - command (1 to 8), address (9 to 16), 13 dummy clocks (17 to 29), status byte (30, 31)
+       and the data word (32 to 39), both driven by the image. The image drives qspi_io from
+       the falling edge after clock 29 and releases it after clock 39 or when qspi_cs_n rises.
+       Further clocks are ignored.
+   * - any other
+     - 8
+     - ignored until qspi_cs_n rises, qspi_io not driven
+
+The host stops driving qspi_io after the falling edge that follows clock 16 of a READ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Status bit
+     - Meaning
+   * - 0
+     - answered in time, the data word is the value read
+   * - 1
+     - clk_core is in reset, the read was not performed and bit 0 is 0
+   * - 2
+     - a posted WRITE word found the bridge queue full and was dropped since STATUS bit 16 was
+       last cleared
+   * - 3
+     - this read got a bus error
+   * - 4
+     - a posted WRITE word got a bus error since STATUS bit 17 was last cleared
+   * - 7:5
+     - 0
+
+Bits 2 to 4 are valid only when bit 0 is 1. When bit 0 is 0 the host repeats the READ. Each READ
+carries a tag, so an answer that arrives after its status byte was sent is never returned to a
+later READ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Host timing
+     - Min
+     - Max
+   * - qspi_sclk frequency
+     -
+     - 25 MHz
+   * - qspi_sclk high or low time
+     - 18 ns
+     -
+   * - qspi_cs_n low to the first rising edge (assumed in the QSPI budget)
+     - 10 ns
+     -
+   * - last rising edge to qspi_cs_n high
+     - 10 ns
+     -
+   * - qspi_cs_n high between transactions
+     - 40 ns
+     -
+
+Successive READs pace themselves by their length. WRITE words arrive every 8 clocks (320 ns at
+25 MHz), and the bridge passes each word to the register bus in at most 240 ns, so its queue of
+four words overflows only while clk_core is in reset.
+
+Requests that meet
+------------------
+
+SDRAM data
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A load and an older store of the same core to the same bytes
+     - The load returns the store's bytes, whether or not the store has been accepted.
+   * - A load and a younger store of the same core
+     - Cannot meet, because the core waits for every SDRAM load before its next instruction.
+   * - A store and a load of another core to the same bytes
+     - The load returns the store's bytes if the store was accepted before the load's
+       serialization point (stage 5 for a hit, the fill merge for a miss), else the old bytes.
+       Which comes first is free. After the storing core's FENCE completes, every load that
+       any core presents later returns the store or a newer value.
+   * - Stores of two cores to the same bytes
+     - Both are accepted, in the order in which they reach stage 5 of the bank, and the later
+       one stays. The order is free.
+   * - Two stores of one core
+     - Accepted in program order and seen by every core in program order, also across banks.
+   * - Stores of two cores to one line
+     - Both merge into the line's open entry, whoever opened it.
+   * - Loads of two cores missing on one line
+     - One SDRAM read. The later load attaches to the earlier fill.
+   * - A load and a drain of the entry holding its bytes
+     - The load takes the entry bytes as they stand in stage 5, and the entry retires only after
+       the load has passed stage 5.
+   * - A store and the close of its line's entry in one cycle
+     - The store is merged first and the drain includes it. A store after the close opens a new
+       entry.
+   * - A fill and a drain of one line
+     - The SDRAM drain is not issued until the fill has installed, and the install merges the
+       buffered bytes. A line that is resident drains on port B.
+   * - A load of a line waiting in an eviction buffer
+     - Served from the eviction buffer.
+   * - A scrub and a newer port B write of the word
+     - The scrub is dropped and the newer data stays.
+   * - A lookup and a port B write of the same word in one cycle
+     - The lookup takes the written value.
+   * - A held half and a later store of another core to it
+     - The held half returns the value of the original load, as if both halves had been read
+       together. A FENCE of the reading core discards the held half.
+   * - A flush and stores
+     - Stores accepted during a flush are drained normally. The flush covers the lines dirty and
+       the entries present at its start.
+
+Register bus and scratchpads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Transfers of the host and the cores
+     - One transfer at a time, round-robin from the master after the one served last. The order
+       between masters is free, and each master's transfers complete in its own order.
+   * - An SDRAM store and a later register bus store of one core
+     - The register bus store may be seen first, because SDRAM stores are posted. A FENCE
+       between them orders them.
+   * - Two masters reading one free semaphore
+     - The first one granted gets 1 and owns it, the other gets 0. Which one is free.
+   * - A release by a master that does not own the semaphore
+     - No effect.
+   * - Two masters writing one register or mailbox word
+     - The later transfer stays. The order is free.
+   * - A second cache control command while one is pending
+     - Ignored. The writer waits for the pending bit to clear.
+   * - A core access and a host access to one scratchpad in the same cycle
+     - The core's access goes first and the host access takes the next free cycle, so a core
+       read in that cycle sees the old word and any later access sees the host's write.
+   * - A host write and a fetch of the same word in one cycle
+     - The fetch returns an undefined word. The host writes code only while the core is held
+       by CORE_HOLD.
+   * - A write to MTIMECMP c and the timer interrupt
+     - The interrupt follows the new value from the cycle after the write.
+
+Resets and accesses
+~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Reset
+     - Access that meets it
+     - First access after it ends
+   * - One core
+     - Its posted stores drain, its load completes in the port and the answer is discarded,
+       its register bus transfer completes and the answer is discarded.
+     - The core fetches from 0x0000_0000 unless held, and its first SDRAM load meets the
+       2.5 µs bound.
+   * - clk_core domain
+     - Loads outstanding get no answer, stores not yet accepted by a bank are lost, a QSPI
+       READ reports status bit 1, a posted QSPI WRITE word is dropped.
+     - Every core is held by CORE_HOLD. A register bus access of the host is served normally.
+   * - clk_bank domain
+     - The ports hold cp_req_ready low and keep their load and their unaccepted stores. Cache
+       control commands have no effect.
+     - The ports resend, the first load misses (dirty data was lost) and the bound applies
+       again.
+   * - clk_sdram domain, requested
+     - Hits are served. Misses, evictions and drains wait and are resent by the banks.
+     - The first miss after initialization meets the bound and reads the kept contents.
+   * - clk_sdram domain, by reset_n or PLL A lock
+     - Every domain of PLL A is reset with it.
+     - The SDRAM contents are undefined.
+   * - MAC TX (not built yet)
+     - The frame in flight is aborted, TX_SEND reads 0, the buffer is kept.
+     - TX_SEND starts a frame normally.
+   * - MAC RX or loss of its clock (not built yet)
+     - The partial frame is dropped and counted, frames in the ring are kept.
+     - The next frame that starts after RX leaves reset is stored.
+   * - qspi_cs_n high
+     - A completed word is posted, a partial word is dropped, a READ whose address was taken
+       is still performed on the register bus (taking a semaphore, for example) and its
+       answer is discarded.
+     - The first rising edge samples command bit 7, and the next READ returns its own data.

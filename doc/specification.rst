@@ -1,0 +1,1507 @@
+=================================
+Controller image specification
+=================================
+
+The image is a six-core real-time controller on a Lattice LFE5U-85F in the CABGA554 package.
+Six RV32IM cores run from private 16 KB scratchpads and share 64 MB of 32-bit SDR SDRAM
+through a 128 KB write-back cache of four banks. Two gigabit Ethernet MACs (RGMII), 64 digital
+I/O lines and a QSPI host port complete it. A host loads code into the scratchpads over QSPI
+and releases the cores. The product promise is a memory bound. Every load that misses the
+cache returns to its core within 2.5 µs, and every core can move 16 MB/s of fills, with all six
+cores missing continuously and every fill evicting a dirty line. The bound comes from a fixed
+SDRAM slot frame and is checked by per-core latency monitors.
+
+Release 1.0 is the complete image closed on speed grade 8. Release 2.0 closes the same source
+on grade 7 and grade 8 and adds per-core way locking to the cache banks. The two Ethernet
+MACs and the DIO block are specified here but not built yet. In the current source the MAC
+windows and the DIO window answer with a bus error, the RGMII transmit pins are idle, the PHYs
+are held in reset and every DIO line is an input.
+
+The external interfaces, the register map and the outcome of every access that can meet
+another on one address or resource are given in "Controller image interface".
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 22 30
+
+   * - Unit
+     - Count
+     - Clock
+     - Estimate each (LUT, EBR, MULT18)
+   * - RV32IM core with 16 KB scratchpad
+     - 6
+     - clk_core 50 MHz
+     - 2,800, 8, 4
+   * - Core port (crossing FIFO, store queue, load slot, held half)
+     - 6
+     - clk_core and clk_bank
+     - 900, 1, 0
+   * - Cache bank (tags, data, write buffer, miss table, eviction buffer, SECDED)
+     - 4
+     - clk_bank 75 MHz
+     - 3,200, 19, 0
+   * - Slot side (drain scheduler, slot table, six slot clients)
+     - 1
+     - clk_sdram 100 MHz
+     - 2,500, 2, 0
+   * - SDR SDRAM controller, 32 bits
+     - 1
+     - clk_sdram 100 MHz
+     - 1,800, 2, 0
+   * - Gigabit MAC with RX ring, TX buffer and MDIO (not built yet)
+     - 2
+     - clk_tx, RX clock, clk_core
+     - 2,000, 6, 0
+   * - Latency monitor
+     - 6
+     - clk_core
+     - 600, 1, 0
+   * - QSPI target, register bus, timer, semaphores, system control
+     - 1
+     - qspi_sclk, clk_core
+     - 1,200, 2, 0
+   * - Digital I/O (not built yet)
+     - 1
+     - clk_core
+     - not in the estimate
+   * - Clocks and reset sequencer (two PLLs)
+     - 1
+     - clk_ref 25 MHz
+     - small, not in the estimate
+
+Cores
+-----
+
+Each core is an in-house RV32IM implementation with machine mode only and Zicsr. Multiply uses
+four MULT18X18D per core and divide is iterative. There is no A extension, so cores
+synchronize through the semaphore registers and FENCE. Memory order is RVWMO, with the
+stronger property that the stores of one core are seen by every other core in program order.
+A core resets to address 0x0000_0000 and stays held (no fetch) while its CORE_HOLD bit is set.
+The register bus reset value of CORE_HOLD holds every core, so the host loads each scratchpad
+before it releases the core.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Core address
+     - Size
+     - Target
+     - Access
+   * - 0x0000_0000
+     - 16 KB
+     - own scratchpad
+     - fetch, load, store
+   * - 0x1000_0000
+     - 256 MB window
+     - register bus (map in "Controller image interface")
+     - load, store
+   * - 0x2000_0000
+     - 12 KB
+     - own MAC buffers, cores 4 and 5 only (not built yet)
+     - load, store
+   * - 0x4000_0000
+     - 64 MB
+     - cached SDRAM
+     - load, store, FENCE
+   * - any other address
+     -
+     -
+     - access fault
+
+Instruction fetch outside the scratchpad raises an instruction access fault. A scratchpad
+access takes one cycle. A register bus access holds the core until its response arrives, so
+register bus stores are not posted and their errors are precise. SDRAM stores are posted into
+the core port. An SDRAM load holds the core until the port answers.
+
+Control and status registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - CSR
+     - Address
+     - Content
+   * - mstatus
+     - 0x300
+     - MIE (bit 3) and MPIE (bit 7) writable, MPP reads 11
+   * - misa
+     - 0x301
+     - 0x4000_1100 (RV32IM), writes ignored
+   * - mie, mip
+     - 0x304, 0x344
+     - MSIE/MSIP bit 3, MTIE/MTIP bit 7, MEIE/MEIP bit 11
+   * - mtvec
+     - 0x305
+     - base in bits [31:2], bit 0 selects vectored mode for interrupts
+   * - mstatush
+     - 0x310
+     - reads 0
+   * - mscratch, mepc, mcause, mtval
+     - 0x340 to 0x343
+     - standard machine trap registers
+   * - mcycle, minstret and high halves
+     - 0xB00, 0xB02, 0xB80, 0xB82
+     - 64-bit counters of clk_core cycles and retired instructions
+   * - cycle, instret and high halves
+     - 0xC00, 0xC02, 0xC80, 0xC82
+     - read-only copies of the counters
+   * - mvendorid, marchid, mimpid
+     - 0xF11 to 0xF13
+     - 0
+   * - mhartid
+     - 0xF14
+     - core number 0 to 5
+
+An access to any other CSR, or a write to a read-only CSR, raises an illegal instruction
+exception. WFI waits for a pending enabled interrupt.
+
+Exceptions and interrupts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - mcause
+     - Event
+     - mtval
+   * - 0
+     - instruction address misaligned
+     - target address
+   * - 1
+     - instruction access fault (fetch outside the scratchpad)
+     - fetch address
+   * - 2
+     - illegal instruction
+     - instruction word
+   * - 3
+     - EBREAK
+     - address of the instruction
+   * - 4, 6
+     - load or store address misaligned
+     - data address
+   * - 5
+     - load access fault (unmapped address, register bus error, uncorrectable ECC error on an
+       SDRAM load)
+     - data address
+   * - 7
+     - store access fault (unmapped address, register bus error)
+     - data address
+   * - 11
+     - ECALL
+     - 0
+   * - 0x8000_0003
+     - machine software interrupt (msip of the core in the timer)
+     -
+   * - 0x8000_0007
+     - machine timer interrupt (mtime at or above the core's mtimecmp)
+     -
+   * - 0x8000_000B
+     - machine external interrupt (DIO edges routed to the core, MAC events, not built yet)
+     -
+
+When several enabled interrupts are pending the external one is taken first, then the software
+one, then the timer. Misaligned loads and stores are never split. Posted SDRAM stores cannot
+fail, so they raise no exception.
+
+Scratchpad
+~~~~~~~~~~
+
+The scratchpad is 16 KB in eight EBR used as a true dual-port memory. Port A serves
+instruction fetch. Port B serves the core's data accesses and the host's register bus
+accesses, the core first. A host access takes the next cycle in which the core leaves port B
+free. A fetch of a word that port B writes in the same cycle returns an undefined word, so code
+is written only while the core is held.
+
+Core ports
+----------
+
+A core port connects one core to the four banks. Its core side runs on clk_core and its bank
+side on clk_bank. The core side counts posted stores against the store queue depth
+(SQ_DEPTH = 4), answers FENCE and keeps the held half. The bank side keeps the store queue with
+a sequence number per store, takes the forwarding snapshot of a load, sends requests to the
+banks and replays refused stores. Requests (loads, stores and FENCE markers) cross to the bank
+side in a gray-pointer FIFO of four entries. Load answers cross back in a FIFO of their own, so
+an answer never queues behind store traffic, and the counts of stores taken and freed cross as
+gray-coded counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Core tile signal
+     - Direction
+     - Meaning
+   * - cp_req_valid, cp_req_ready
+     - to port, from port
+     - request handshake. A store is posted once it is taken.
+   * - cp_req
+     - to port
+     - op (LOAD, STORE, FENCE), addr (byte offset [25:0] in SDRAM), wdata, be
+   * - cp_rsp_valid, cp_rsp
+     - from port
+     - load answer. rdata is the addressed 32-bit word, error marks an uncorrectable ECC error.
+   * - cp_fence_done
+     - from port
+     - one-cycle pulse when every store older than the FENCE has been accepted by a bank
+   * - cp_discard
+     - to port
+     - drop the held half (any non-SDRAM data access, trap or interrupt entry)
+   * - port_busy
+     - to core control
+     - a load is outstanding in the port
+
+Stores and acceptance
+~~~~~~~~~~~~~~~~~~~~~
+
+The core side takes a store when fewer than four stores are held by the port and passes it to
+the crossing FIFO. The bank side numbers each store with a 4-bit sequence number.
+Sixteen values distinguish every store in flight (at most four) from every stale copy of a
+squashed store (at most four more). A store is accepted when a bank merges it into its write
+buffer in lookup stage 5, which is the point of global visibility. The bank answers RSP_ACCEPT
+and the store leaves the queue.
+
+Stores of one port are in flight to one bank at a time. Before the bank side sends a store to
+another bank it waits for every acknowledgement of the stores already sent. Every core therefore
+sees the stores of another core in program order. A load may go to any bank at once, ahead of
+queued stores.
+
+When a bank cannot take a store it answers RSP_REFUSE with the store's sequence number and
+squashes that port's younger stores in its pipeline, which produce no response. The bank side
+resends from the refused store onwards in order. A squashed store that still arrives with a
+sequence number other than the one expected is stale and is dropped. A FENCE is answered with
+cp_fence_done once every store older than it has been accepted.
+
+Loads and forwarding
+~~~~~~~~~~~~~~~~~~~~
+
+The port holds at most one load because the core waits for every SDRAM load. When the load
+issues, the bank side takes a snapshot of every queued store that overlaps the load's 64-bit
+word. When the bank answers, the port merges the snapshot's bytes over the response, youngest
+store last, so a load always returns its own core's older stores without waiting for them to
+be accepted. The snapshot is taken at issue because the queue may drain before the answer
+arrives.
+
+The bank returns the whole 64-bit word. The port passes the addressed half to the core and
+keeps the other half, with the snapshot applied, as the held half. The next load of exactly
+that half is answered from the held half one cycle after its request, without a bank access,
+and the held half is then discarded. It is also discarded on any other data access of the core
+(scratchpad, register bus, store, FENCE, SDRAM load of another half) and on trap or interrupt
+entry. An uncorrectable error marks both halves.
+
+Sequential reading
+~~~~~~~~~~~~~~~~~~
+
+A core reading SDRAM word by word makes four bank loads per 32-byte line instead of eight. One
+misses and books the core's read slot, three hit, and four are served from the held half. The
+core keeps up with one line per frame (32 B per 1.78 µs, 18.0 MB/s of words read) when the
+work between its two misses fits into the frame. The miss latency figures come from the
+latency derivation below, and a hit waits behind five other ports in the worst case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, from the start of the core's read slot
+     - ns
+   * - ACT to the critical word at the core (80 + 50 + 13 + 27 + 73 + 20)
+     - 263
+   * - Three hits, each 20 + 60 + 67 + 80 + 73 + 20
+     - 960
+   * - Four loads answered from the held half, one cycle each
+     - 80
+   * - Next line's miss from the core to its slot client (20 + 60 + 67 + 67 + 43 + 10, no
+       stores queued)
+     - 267
+   * - Total before the next read slot of the core
+     - 1,570
+
+This leaves 210 ns (ten core cycles) for the other instructions of the loop per line, which an
+eight-times unrolled loop fits. With 32-bit answers a line needed one miss and seven hits,
+263 + 7 × 320 + 267 = 2,770 ns, so a sequential reader got one line every two frames, about
+9 MB/s.
+
+Cache banks
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Value
+   * - Address split
+     - byte offset [25:15] tag, [14:7] set, [6:5] bank, [4:3] dword, [2] half, [1:0] byte
+   * - Line
+     - 32 bytes, one SDRAM burst of eight 32-bit beats
+   * - Bank
+     - 32 KB, 4 ways of 256 sets, consecutive lines rotate over the four banks
+   * - Data array
+     - 4,096 words of 72 bits (64 data bits and 8 Hsiao check bits), all four ways read in
+       parallel, 16 EBR as true dual port (×18)
+   * - Tag array
+     - 4 ways × 12 bits (11 tag bits and valid) per set, 3 EBR as true dual port (×18)
+   * - Dirty and LRU bits
+     - LUT RAM, one dirty bit per 32-bit word to match the SDRAM data masks, pseudo-LRU per set
+   * - Write buffer
+     - 8 line entries, each 32 data bytes and a 32-bit byte mask. One entry is reserved for
+       each core and two are shared.
+   * - Miss table
+     - one entry per core (a core has at most one load outstanding)
+   * - Eviction buffer
+     - one line per core with its dirty word mask
+
+The bank capacity is 4 ways × 256 sets × 32 B = 32 KB, and four banks give 128 KB. The EBR
+count follows from true dual-port mode, which is needed because port A serves lookups while
+port B writes, and which gives at most 18 bits per EBR. A 72-bit word takes four EBR of
+1,024 words, so the 4,096 words take 16. The 48 tag bits of a set take three EBR. Keeping
+dirty and LRU bits in LUT RAM saves two EBR per bank against a tag word of 83 bits.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The bank accepts one access per clk_bank cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - Arbitrate the six ports round-robin, with a waiting load ahead of the same port's stores.
+   * - 2
+     - Read the tags and the addressed 72-bit word of all ways on port A. Compare the line
+       address with the write buffer, miss table and eviction buffer.
+   * - 3
+     - Compare tags, compute ECC syndromes, register the match vectors.
+   * - 4
+     - Select the way, correct a single-bit error, read the matching buffer entries.
+   * - 5
+     - Merge buffered bytes over array bytes for a load, or merge a store into its entry.
+       Every change of write buffer, miss table and eviction buffer happens here.
+   * - 6
+     - Register the response for the port.
+
+Every entry opened, closed or retired and every miss allocated in stage 5 is compared each
+cycle with the line addresses in stages 2 to 4, and their match vectors are updated in place.
+Stage 5 merges a store into the line's open entry as it stands in that cycle, and a load in
+stage 5 takes the entry bytes as they stand, including a store merged one cycle earlier.
+Consecutive stores to one line therefore fill one entry, a second miss to a line one cycle
+behind the first attaches to it, and a load one cycle behind a store to its word returns the
+stored bytes.
+
+Port B sequencer
+~~~~~~~~~~~~~~~~
+
+Port B of every array belongs to one sequencer, which is the only writer of tags and data. In
+order of priority it installs fills, reads victims into the eviction buffer, drains
+write-buffer entries whose line is resident (read, merge, encode, write), reads out entries for
+SDRAM drains and scrubs corrected words. A fill install invalidates the old tag, writes the four
+data words and then writes the new tag, six port B cycles in all. The answer to the missed load
+goes to the port before the install, so port B traffic never delays it.
+
+The EBR gives no defined result for a read of the word that the other port writes in the same
+cycle. Every lookup therefore compares its way, set and word with the port B writes in flight
+and takes the written tag or data word through a bypass.
+
+SECDED and scrub
+~~~~~~~~~~~~~~~~
+
+Data words carry a Hsiao (72,64) code, whose check columns all have odd weight. A zero syndrome
+is clean. A syndrome equal to one column is a single-bit error, which stage 4 corrects. Any
+other syndrome is uncorrectable. A load that meets an uncorrectable word is answered with the
+error flag, and the core raises a load access fault. Each corrected and each uncorrectable
+lookup adds one to the bank's counters. A drain or eviction that reads an uncorrectable word
+writes it as read and adds one to the uncorrectable counter.
+
+A load that corrects a word queues a scrub. The scrub is a port B read, correct and write of its
+own, and it is dropped if port B wrote that word after the lookup that found the error, because
+the array then holds newer data than the scrub would write.
+
+Write buffer and charging
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A store merges into the open entry of its line or opens a free entry. An entry is charged to the
+core that opened it. A core can always open its reserved entry once that entry has retired, and
+it takes a shared entry when one is free. Other cores merge into an open entry of the line
+whoever opened it. With no entry available the store is refused and its port replays it.
+
+The drain scheduler closes an entry in stage 5. A store and a close that meet in one cycle are
+applied store first, and the drain reads the entry from the next cycle. A store that reaches
+stage 5 after its line's entry closed opens a new entry. A line's open entry is closed only after
+the line's closed entry has retired, so a line has at most one closed and one open entry.
+
+An entry whose line is resident drains on port B and needs no SDRAM slot. An entry whose line is
+absent drains in an SDRAM slot charged to the core that opened it. A whole-line entry (all mask
+bits set) is allocated into the array without a fill, and its slot then writes the victim's dirty
+words, or nothing if the victim is clean. A partial entry is written to SDRAM under its byte masks
+and not allocated. Each drain uses at most one SDRAM write. An entry retires only after its data
+is in the array or written to SDRAM, and after every load that read the stale array word has
+passed stage 5.
+
+A load takes bytes from the open entry first, then from the closed entry, then from the array or
+the fill. A load whose bytes are all in the buffer completes without a fill.
+
+Miss table and eviction buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A missed load allocates its core's miss table entry in stage 5 and sends B2S_FILL with the line
+and the critical dword, unless the line already has a fill in flight, in which case the load
+attaches to that fill. The victim way is read into the core's eviction buffer line, and its dirty
+words are sent with B2S_EVICT. A core's write slot comes six slots after its read slot, so a victim
+has left the eviction buffer before that core's next fill. Miss table entries, eviction buffer
+lines and closed entries carry an issued flag, set when their message is sent to the slot side.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Rule
+   * - Load misses, line has a fill in flight
+     - attaches to that fill, no second SDRAM read
+   * - Load misses
+     - its serialization point is the fill merge, so it returns every store accepted before
+       that merge
+   * - Load hits
+     - its serialization point is stage 5
+   * - Load misses, line sits in an eviction buffer
+     - served from the eviction buffer, never from SDRAM
+   * - Fill installs a line that has buffered bytes
+     - the install merges them, so the array is right when the entry retires
+   * - SDRAM drain of a line with a fill in flight or in an eviction buffer
+     - not issued until the fill installs or the eviction is written
+   * - Store and close of one entry in one cycle
+     - store first, the drain reads from the next cycle
+   * - Entry retirement
+     - only after its data is in the array or in SDRAM, and after every load that read the
+       stale array word has passed stage 5
+   * - Scrub of a corrected word
+     - dropped if port B wrote the word since the lookup
+   * - Lookup and port B write of one word in one cycle
+     - the lookup takes the written value
+   * - Own older store to the load's bytes
+     - merged by the port over the response
+
+Drains and SDRAM slots
+----------------------
+
+The SDRAM controller runs a fixed frame and never reorders it. Every transfer is one 32-byte
+burst of eight beats with auto precharge (closed page, burst length 8 with wrap, CAS latency 3).
+A fill starts at the even word of the critical dword, so the missed word comes in the first two
+beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 50
+
+   * - Slot
+     - Count
+     - clk_sdram cycles
+     - Use
+   * - R0 to R5
+     - 6
+     - 12
+     - the core's fill
+   * - W0 to W5
+     - 6
+     - 14
+     - the core's eviction, else one of the core's drains
+   * - D
+     - 1
+     - 14
+     - one drain, turn rotating over the cores by frame
+   * - F
+     - 1
+     - 8
+     - auto refresh
+   * - Frame
+     -
+     - 178 (1.78 µs)
+     - order R0..R5, W0..W5, D, F
+
+Slot side
+~~~~~~~~~
+
+The slot side (slot table, drain scheduler and one slot client per core) runs on clk_sdram. It
+keeps the issued copies of bank messages in places indexed by (core, bank), which are one fill
+place, one evict place, one reserved drain place and one shared drain place. A bank issues into a place only
+when its own record says the place is empty. The place is emptied by the matching S2B_EVICT_DONE
+or S2B_DRAIN_DONE, or for a fill by S2B_FILL_LINE, so no credit flow is needed. The slot client
+answers a fill with S2B_FILL_CRIT (the critical 64-bit word, sent after the second beat) and
+S2B_FILL_LINE (the whole line in address order).
+
+A read slot serves the core's full fill place. A write slot carries the core's eviction if one of
+its evict places is full (one per frame, banks in rotation), else one of its drains. The drain
+slot goes to the core whose turn it is, and if that core has no drain waiting, to the next core
+in order that has one. Within a core's drain opportunity the place marked by B2S_URGENT goes first,
+then the core's full drain places in rotation. B2S_URGENT {core, entry, shared} marks the drain
+place of (core, bank) that blocks the core's oldest refused store. One core's stores therefore
+never wait for another core's drains, except in the shared-line case described under the store
+bounds below.
+
+Slot lengths
+~~~~~~~~~~~~
+
+The slot lengths follow from the SDRAM figures below. Every figure of the part is assumed (a
+16M × 32 SDR SDRAM) until the data sheet of the chosen part replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (assumed)
+     - ns
+     - clk_sdram cycles
+     - Use
+   * - tRCD
+     - 15
+     - 2
+     - ACT to READ or WRITE
+   * - tRP
+     - 15
+     - 2
+     - precharge to ACT
+   * - tRC
+     - 60
+     - 6
+     - ACT to ACT
+   * - tRAS
+     - 42
+     - 5
+     - ACT to precharge
+   * - tWR
+     - 
+     - 2
+     - last write beat to precharge
+   * - tRFC
+     - 70
+     - 7
+     - refresh to ACT
+   * - CAS latency
+     - 
+     - 3
+     - READ to first beat
+   * - Refresh
+     - 64 ms
+     - 
+     - 8,192 rows
+
+Cycle 0 is the clk_sdram edge at which the slot's ACT leaves the output register. The next slot
+may address the same SDRAM bank, so every slot ends with its bank precharged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Slot
+     - Commands and data, by clk_sdram cycle
+   * - Read, 12
+     - ACT at 0, READ with auto precharge at 2 (tRCD), beats at the SDRAM at 5 to 12 and in
+       the capture registers at 7 to 14, precharge starts at 10 (last beat minus CL + 1) and
+       tRP ends at 12. tRAS (10 ≥ 5) and tRC (12 ≥ 6) hold.
+   * - Write, 14
+     - ACT at 0, WRITE with auto precharge and the first beat at 2, beats 2 to 9 with DQM per
+       beat, tWR covers 10 and 11, precharge from 12, tRP ends at 14. The minimum is 13. The
+       spare cycle allows a tWR given as one clock plus a time and separates the DQ drivers
+       of a write from a following read.
+   * - Drain, 14
+     - as write
+   * - Refresh, 8
+     - AUTO REFRESH at 0 (every bank is idle because the previous slot precharged), tRFC ends
+       at 7. One cycle is spare.
+
+The last read beat leaves the SDRAM pins during cycle 0 of the next slot, and a following write
+drives DQ from cycle 2, so the bus turns around without contention. The shortest legal frame is
+6 × 12 + 7 × 13 + 7 = 170 cycles, and the frame of 178 keeps 8 cycles (4.5 %) in reserve.
+
+Bandwidth
+~~~~~~~~~
+
+Each core gets one read and one write per frame, 32 B per 1.78 µs in each direction, which is
+17.98 MB/s, 18.0 MB/s against the required 16 MB/s (12 % margin). The worst case of the
+requirements is six cores at 16 MB/s of fills with every fill evicting a dirty line, 96 MB/s of
+reads and 96 MB/s of writes, 192 MB/s in all. The read and write slots carry 6 × 2 × 18.0 =
+216 MB/s, so the worst case fits with 12 % margin, and the drain slot reserves 18.0 MB/s for
+stores on top.
+
+The requirements quote 400 MB/s peak and 280 MB/s at 70 % efficiency. The closed-page frame does
+not reach that efficiency, because every 8-beat burst costs a 12 or 14 cycle slot and refresh
+takes its own slot. Of the 178 cycles, 12 × 8 = 96 carry read and write slot data, 54 % of
+the peak (216 MB/s) for the worst case, and 13 × 8 = 104 carry data with the drain slot, 58 %
+(234 MB/s). The external 280 MB/s figure stands as stated in the requirements and is not
+claimed for this frame. The figure that the product needs, 192 MB/s in the worst case, is met.
+
+Store acceptance and FENCE bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A store that merges into an open entry, or finds its core's reserved entry or a shared entry
+free, is accepted in one pass of the lookup pipeline. Otherwise it is refused until the entry
+that blocks it retires. That entry drains on port B within a few cycles when its line is
+resident, and needs an SDRAM slot when its line is absent. The worst case has every write slot carrying
+an eviction, so absent-line drains get only the drain slot, and a core's own opportunity is its
+turn, once every six frames (6 × 1.78 = 10.68 µs). A drain opportunity of a core goes first to
+the entry that blocks that core's oldest refused store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step of one blocked store
+     - ns
+   * - Posting to refusal in stage 5 (20 + 60 + 13 + 67 + 67), then close and B2S_URGENT to
+       the place (43 + 10)
+     - 280
+   * - Issue deferred while the line has a fill in flight or sits in an eviction buffer
+       (1,780 + 140 + 50 + 13 + 80 for a fill, 1,780 + 140 + 63 for an eviction)
+     - 2,063
+   * - Wait for the core's turn of the drain slot, at most six frames
+     - 10,680
+   * - Drain slot, S2B_DRAIN_DONE crossing and retirement (140 + 63 + 27)
+     - 230
+   * - Resent store reaches stage 5 (13 + 13 + 67 + 67) and RSP_ACCEPT reaches the core side
+       (73 + 20)
+     - 253
+   * - Store accepted, one opportunity
+     - 13,506
+
+A store can wait for two of its core's opportunities when its core's reserved entry is open on
+a line whose closed entry is also charged to the core. The closed entry drains at the first
+turn, the open entry then closes and issues (within 2.4 µs, before the next turn), and it drains
+at the second turn. Each later store of the queue is refused again only after the store before
+it has been accepted, and each refusal is issued within 2.9 µs of the turn that freed the store before it, so each
+further opportunity adds exactly six frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Case, worst case with every write slot evicting
+     - Bound
+   * - Store blocked by its core's reserved entry
+     - 13.5 µs
+   * - Store blocked behind the same core's closed entry of the line (two turns)
+     - 24.2 µs
+   * - Store instruction stalled on a full store queue (the oldest store's bound)
+     - 24.2 µs
+   * - FENCE, or the newest of SQ_DEPTH = 4 queued stores, every store one turn
+       (2,343 + 4 × 10,680 + 483)
+     - 45.5 µs
+   * - FENCE, or the newest of 4 queued stores, every store two turns (2,343 + 8 × 10,680 + 483)
+     - 88.3 µs
+
+These figures replace the earlier estimate of about 13 µs, which counted one drain and one
+deferral and no queue depth. When the core's write slot is free of evictions, its
+opportunities come every frame and the turn waits shrink sixfold.
+
+A store can also wait behind another core's closed entry of the same line. Core A's reserved
+entry is open on line X because core A stored to X after core B's entry of X closed. The open
+entry cannot close until core B's entry retires, and that entry drains only in core B's
+opportunities. While core B has no refused store of its own, its drain places are served in
+rotation, eight places and at most one more round while the entry waits for its place to empty,
+so the closed entry drains within 16 of core B's turns (170.9 µs), and core A's store is
+accepted within 184.4 µs of posting. While core B keeps having refused stores, its own urgent
+places go first at every opportunity and the closed entry of X can wait without bound. This
+case is listed under Known issues.
+
+Miss latency bound
+------------------
+
+The latency of a load runs from the first cycle in which the core presents it (cp_req_valid) to
+the cycle in which the core takes the answer. The latency monitors count exactly this interval.
+Each crossing counts one source cycle and three destination cycles (the source register and the
+two-flop synchronizer with its alignment). Every core saturates its port and refresh is
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 26 18
+
+   * - Step of a load that misses
+     - Cycles
+     - ns
+   * - Request taken by the port
+     - 1 core
+     - 20
+   * - Core to bank crossing
+     - 1 core, 3 bank
+     - 60
+   * - Behind one older request in that FIFO (the reader is faster than the writer)
+     - 1 bank
+     - 13
+   * - Arbitration behind five ports
+     - 5 bank
+     - 67
+   * - Stages 1 to 5, miss allocated
+     - 5 bank
+     - 67
+   * - Bank to SDRAM crossing
+     - 1 bank, 3 SDRAM
+     - 43
+   * - Behind one message in that FIFO (the reader is faster than the writer)
+     - 1 SDRAM
+     - 10
+   * - Wait for the core's read slot
+     - 178 SDRAM
+     - 1,780
+   * - ACT to the second beat in the capture register (tRCD 2, CL 3, output and capture
+       registers, one beat)
+     - 8 SDRAM
+     - 80
+   * - SDRAM to bank crossing (S2B_FILL_CRIT)
+     - 1 SDRAM, 3 bank
+     - 50
+   * - Behind one message in that FIFO
+     - 1 bank
+     - 13
+   * - Merge with buffered bytes, response register
+     - 2 bank
+     - 27
+   * - Bank to core crossing
+     - 1 bank, 3 core
+     - 73
+   * - Core takes the answer
+     - 1 core
+     - 20
+   * - Total
+     -
+     - 2,323
+
+The margin is 177 ns (7.1 %). A load that attaches to another core's fill in flight may need a
+word other than that fill's critical dword and then waits for S2B_FILL_LINE. That fill was
+allocated no later than the attaching miss (stage 5 at 227 ns), so its ACT comes by 2,060 ns.
+The last beat is captured 140 ns after ACT, and 50 + 13 + 27 + 73 + 20 ns later the core takes
+the answer at 2,383 ns. This is the worst case, with a margin of 117 ns (4.7 %).
+
+The bound holds for the first load after any reset of one core, because the core leaves reset
+only when its port has no load outstanding, so its read slot is free. It holds after a clk_core
+domain reset, because the reset pulse (2.56 µs) outlasts the rest of any fill booked before it.
+It is suspended during a bank domain reset and during an SDRAM domain reset until the SDRAM
+initialization has completed.
+
+.. include:: protocol_models.rst
+
+SDRAM controller
+----------------
+
+Initialization
+~~~~~~~~~~~~~~
+
+After every reset of the SDRAM domain the controller runs the full initialization before the
+first frame. The 200 µs wait and the eight refreshes are assumed part figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Pins
+     - clk_sdram cycles
+   * - Wait with CKE high, NOP and DQM high
+     - NOP
+     - 20,000
+   * - PRECHARGE ALL, then tRP
+     - A10 high
+     - 2
+   * - Eight AUTO REFRESH, each followed by tRFC
+     -
+     - 56
+   * - LOAD MODE REGISTER, then tMRD (assumed 2 cycles)
+     - A = 0x033
+     - 2
+   * - Frames start
+     -
+     - 20,060 in all (200.6 µs)
+
+The mode register value 0x033 selects burst length 8, sequential (wrapping) bursts, CAS latency
+3 and burst writes.
+
+Commands and pins
+~~~~~~~~~~~~~~~~~
+
+An SDRAM byte offset maps to column addr[10:2], bank addr[12:11] and row addr[25:13]. A read
+slot sends ACT with the row, then READ with A10 high and the column of the even word of the
+critical dword. A write slot sends WRITE at the line's first column and drives the eight words in
+address order. DQM of a byte is high where the message mask bit is 0, so an eviction writes only
+its dirty words and a partial drain only its bytes. A slot with no work sends NOP with DQM high.
+
+Every SDRAM output, DQ and DQM included, leaves from a PIO output register on clk_sdram, and read
+data is taken by a PIO input register on clk_sdram. The SDRAM clock pin is driven by an ODDRX1F
+on clk_sdram_out (D0 high, D1 low). The phase of clk_sdram_out and the interface budget are
+derived in the SDRAM interface timing of "Pins and clocks" below, which captures the first beat
+of a READ sent at cycle 2 in the input register at cycle 7.
+
+Refresh retention
+~~~~~~~~~~~~~~~~~
+
+One refresh per frame refreshes all 8,192 rows every 8,192 × 1.78 µs = 14.58 ms, 4.4 times the
+rate that 64 ms needs. The SDRAM's own row counter runs on across a reset of the SDRAM domain,
+so a row goes without refresh for 14.58 ms plus the time without refresh commands. That time
+is the reset itself, the 200 µs initialization wait and at most one frame. Retention needs
+14.58 + t + 0.2 + 0.002 ≤ 64 ms, so t ≤ 49.2 ms. Contents are specified as kept when the
+domain stays in reset less than 45 ms, which leaves 4.2 ms of margin. A host-requested reset
+lasts 2.56 µs and always keeps the contents.
+
+During reset the pins carry NOP with DQM high, and a host-requested reset waits for the current
+slot to end before it asserts, so no burst is cut and no word is written from floating data. A
+reset by the pin or by loss of PLL A lock asserts at once and the contents are then declared
+lost.
+
+Register bus and host blocks
+----------------------------
+
+Register bus
+~~~~~~~~~~~~
+
+The register bus runs on clk_core and has seven masters, cores 0 to 5 and the QSPI bridge as
+master 6. It grants one transfer at a time round-robin, starting after the master served last.
+A register target is accessed in the cycle after the grant and answers one cycle later, and the
+next grant can be given in the access cycle, so the bus carries one transfer per cycle (50 M
+transfers/s, 200 MB/s). A scratchpad transfer waits for the core to leave port B free and ends
+with a bus error if port B is not free within four cycles. An unmapped address, an unknown
+register offset and the windows of blocks not built yet answer with a bus error. Each master's
+transfers complete in its own order. The register bus never waits on a clock that can stop, so
+state from other domains is mirrored into clk_core.
+
+QSPI target
+~~~~~~~~~~~
+
+The QSPI target is an SPI mode 0 device on qspi_sclk (up to 25 MHz) with a single-wire command
+byte, quad address and quad data. WRITE (0x02) posts each completed word to the register bus at
+an address that increments by 4. READ (0x0B) posts one read and returns a status byte and the
+data word after 13 dummy clocks. The formats and timing are in "Controller image interface".
+CS_N high clears only the bit counter and shifter, asynchronously, and the clear is released
+asynchronously when CS_N falls, so the first SCLK edge samples command bit 7. A completed word
+and its toggle sit in registers that CS_N does not clear. The bridge queues up to four posted
+words in clk_core.
+
+The dummy count follows from the worst wait of a read. The read word and its toggle are
+registered at the 16th rising edge of the transaction. The status and data are loaded at the
+29th, and the answer tag must change before the 27th so that two qspi_sclk flops have taken it.
+That leaves 11 SCLK periods, 440 ns at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step after the 16th rising edge
+     - clk_core cycles
+     - ns
+   * - Toggle through two clk_core flops and the arrival compare
+     - 3
+     - 60
+   * - Word into the bridge queue
+     - 1
+     - 20
+   * - Grant behind six masters, each holding the bus for one cycle
+     - 6
+     - 120
+   * - Own access and response
+     - 2
+     - 40
+   * - Answer register with its tag
+     - 1
+     - 20
+   * - Total against 440 ns
+     - 13
+     - 260
+
+The margin of 180 ns covers one scratchpad transfer of another master that holds the bus for
+its full wait. When several masters make such transfers at once the answer can miss the status
+byte. Status bit 0 then reads 0 and the host repeats the read. A posted WRITE word is taken every
+8 SCLK periods (320 ns) and needs at most 240 ns to cross and pass the bus, so the four-word queue
+overflows only while clk_core is in reset or above 25 MHz.
+
+Timer, semaphores and mailboxes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine timer counts clk_core cycles in a 64-bit mtime. Each core has a 64-bit mtimecmp and
+an msip bit. A core's timer interrupt is pending from the cycle after mtime reaches its mtimecmp.
+There are 32 semaphores. A read returns 1 and takes the semaphore for the reading master when it
+is free, and returns 0 otherwise, also to its owner. A write by the owner releases it, and a
+write by another master has no effect. A reset of one core releases every semaphore that core
+holds. Eight mailbox words are plain read/write registers.
+
+System control
+~~~~~~~~~~~~~~
+
+The system control block holds the chip ID, CORE_HOLD (reset value 0x3F, every core held),
+CORE_RESET, the host-requested domain resets and the reset status. A core whose CORE_RESET bit is
+set is held in reset, and after the bit is cleared it stays in reset until its port has no load
+outstanding. Register fields are in "Controller image interface".
+
+Cache control
+~~~~~~~~~~~~~
+
+Each bank has a block of cache control registers for flush, invalidate, the corrected and
+uncorrectable ECC counters, the write-buffer occupancy and error injection (test only). The bank
+counters and occupancy cross to clk_core in gray code and a command completes with a toggle.
+A flush writes back every line that was dirty when it started and drains every write buffer entry
+that was closed or open when it started. Its write-backs use write and drain slots that no core's
+eviction or drain claims, so a flush never delays a core. Under full load it has no time bound.
+An invalidate clears the valid bits of the bank, so dirty data is lost, and leaves the write
+buffer to drain normally. While the bank domain is in reset a command is ignored.
+
+Latency monitors
+~~~~~~~~~~~~~~~~
+
+Each core has a latency monitor that times every SDRAM load from its first request cycle to the
+cycle the core takes the answer, in clk_core cycles (20 ns). It keeps the maximum, the count of
+loads, the count of loads over 125 cycles (2.5 µs) and a 16-bin histogram of 8-cycle bins, the
+last bin also holding every load of 120 cycles or more. Counters saturate.
+
+Reset sequencer
+~~~~~~~~~~~~~~~
+
+The reset sequencer runs on clk_ref, the 25 MHz reference, which the host never resets. It asserts
+each domain's reset asynchronously from the reset pin and from PLL lock, and it times every
+host-requested domain reset with a counter of its own, 64 clk_ref cycles (2.56 µs). A clk_core
+reset requested over the register bus is therefore a full pulse even though the requesting
+register is itself reset. After the pulse the domain stays in reset until both ends of every FIFO
+between it and its neighbours have been seen cleared and released. A host-requested SDRAM reset
+first waits for the current slot to end, at most 256 clk_ref cycles (10.24 µs), and a slot that
+does not end in that time is cut and the contents are declared lost. Every reset is released
+synchronously in its own domain by a two-flop reset synchronizer.
+
+Ethernet MACs
+-------------
+
+The MACs are not built yet. Each MAC runs 1000BASE-T over RGMII only, frames of 64 to 1,522 bytes
+with CRC generation and checking, padding, a 12-byte minimum gap, and a counter for every kind of
+drop. It has an 8 KB RX ring and a 4 KB TX buffer in dual-clock EBR (four and two blocks), and an
+MDIO master for its PHY. MAC 0 is served by core 4 and MAC 1 by core 5, which see their MAC's
+buffers as local data memory at 0x2000_0000, one access per cycle, because the core-side port of
+a dual-clock EBR serves one core. Registers of both MACs are on the register bus.
+
+Line rate means that the MAC stores and sends back-to-back frames of every size in both
+directions on both ports, and drops a received frame only when software has left no room in the
+RX ring. Frames stay where they are. Software reads and writes only the fields it needs, releases
+a received frame with one register write and can send a prepared TX buffer again after changing
+part of it.
+
+A frame of S bytes takes S + 20 bytes of wire time (preamble, start delimiter and gap), so at
+125 MB/s a port carries 125e6 / (S + 20) frames per second in each direction, 1,488,095 at 64
+bytes and 81,063 at 1,522 bytes. Software on core 4 or 5 keeps up when the work for one received
+and one sent frame, W core cycles, fits into one frame time, W × 20 ns ≤ (S + 20) × 8 ns. The
+smallest frame that software keeps up with is therefore S = 2.5 W − 20 bytes. The stated work is
+60 cycles per received frame (length, two header words, release) and 40 per sent frame (two
+header words, length, send), W = 100, so software keeps up from 230-byte frames. Below that the
+MAC still stores every frame at line rate until the ring is full.
+
+The register bus carries two writes per frame pair of each port (release and send). At 230-byte
+frames both ports need 4 × 500,000 = 2.0 M transfers/s, 4 % of the bus, and at 64-byte frames
+5.95 M transfers/s (12 %). At least 44 M transfers/s (176 MB/s) are left for cores 0 to 3 and the
+host.
+
+Loss of an RX clock is detected in clk_core when the clock's toggle bit has not changed for eight
+clk_core cycles, and RX is then held in reset. RX leaves reset after the clock has toggled for
+1,024 clk_core cycles (20.5 µs). The memory system and the other port keep running.
+
+Digital I/O
+-----------
+
+The DIO block is not built yet. Each of the 64 lines has direction, output, set and clear
+registers, a two-flop input synchronizer on clk_core, a glitch filter that passes a level only
+after it has been stable for a programmed number of cycles, and rising and falling edge
+interrupts routed to a chosen core's external interrupt.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Clock
+     - MHz
+     - Period ns
+     - Logic
+   * - clk_ref
+     - 25
+     - 40
+     - reset sequencer, PLL reference
+   * - clk_core
+     - 50
+     - 20
+     - cores, port core sides, register bus, timer, semaphores, system and cache control,
+       monitors, DIO, MAC host sides
+   * - clk_bank
+     - 75
+     - 13.3
+     - banks, port bank sides
+   * - clk_sdram
+     - 100
+     - 10
+     - slot side, SDRAM controller and its PIO registers
+   * - clk_sdram_out
+     - 100
+     - 10
+     - SDRAM clock pin only (ODDRX1F)
+   * - clk_tx
+     - 125
+     - 8
+     - both MAC TX paths
+   * - clk_tx90
+     - 125
+     - 8
+     - RGMII TXC pins only (ODDRX1F)
+   * - rgmii0_rxc, rgmii1_rxc
+     - 125
+     - 8
+     - MAC RX paths
+   * - qspi_sclk
+     - up to 25
+     - 40
+     - QSPI shifter
+
+PLL A takes the 25 MHz reference on its dedicated input with a 600 MHz VCO and gives clk_sdram on
+CLKOP (100), clk_sdram_out on CLKOS (100, with the phase set by the SDRAM budget), clk_bank on
+CLKOS2 (75) and clk_core on CLKOS3 (50). PLL B takes the reference over the global network with a
+500 MHz VCO and gives clk_tx on CLKOP (125) and clk_tx90 on CLKOS (125, 90 degrees). The dividers
+and phase settings are in "Pins and clocks". No clock is made in logic, and slow strobes such as
+MDC are clock enables.
+
+nextpnr does not time paths between clocks, so every crossing is built as asynchronous and its
+data bits are bounded on the routed design by the shorter of the two clock periods. The release
+checks every bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 30 16
+
+   * - Crossing
+     - Clocks
+     - Synchronizer
+     - Routed bound
+   * - Port requests and load answers, four entries each way per port
+     - clk_core, clk_bank
+     - gray-pointer FIFO
+     - 13.3 ns
+   * - Port store counts, bank running and slot busy flags
+     - clk_bank to clk_core
+     - gray-coded counts, two flops
+     - 13.3 ns
+   * - Bank to slot side, slot side to bank, one FIFO each way per bank
+     - clk_bank, clk_sdram
+     - gray-pointer FIFO
+     - 10 ns
+   * - FIFO clear handshakes between port sides and between bank and slot side
+     - clk_ref and each end
+     - two-flop synchronizers
+     - 10 ns
+   * - Cache control commands and done toggles
+     - clk_core, clk_bank
+     - toggle
+     - 13.3 ns
+   * - ECC counters and write-buffer occupancy
+     - clk_bank to clk_core
+     - gray code, two flops
+     - 13.3 ns
+   * - Domain reset requests
+     - clk_core to clk_ref
+     - toggle
+     - 20 ns
+   * - Domain reset status, SDRAM contents kept
+     - clk_ref to clk_core
+     - two flops
+     - 20 ns
+   * - SDRAM reset request and slot end
+     - clk_ref, clk_sdram
+     - two flops
+     - 10 ns
+   * - Reset release, every domain
+     - clk_ref to each domain
+     - reset synchronizer, asynchronous assertion
+     - none
+   * - QSPI posted word
+     - qspi_sclk to clk_core
+     - register and toggle
+     - 20 ns
+   * - QSPI answer and clk_core reset state
+     - clk_core to qspi_sclk
+     - register and gray tag, two flops
+     - 20 ns
+   * - MAC TX buffer pointers (not built yet)
+     - clk_core, clk_tx
+     - dual-clock EBR, gray pointers
+     - 8 ns
+   * - MAC RX ring pointers and status (not built yet)
+     - rgmiiN_rxc, clk_core
+     - dual-clock EBR, gray pointers, two flops
+     - 8 ns
+   * - RX clock presence (not built yet)
+     - rgmiiN_rxc to clk_core
+     - toggle, two flops
+     - 8 ns
+   * - DIO inputs, PHY interrupts, MDIO input
+     - pins to clk_core
+     - two flops
+     - none
+   * - TX data to TXC, SDRAM outputs to SDRAM clock
+     - clk_tx and clk_tx90, clk_sdram and clk_sdram_out
+     - none, output cells only (phase budget)
+     - none
+
+.. include:: pins.rst
+
+Resets
+------
+
+Every reset is active high, asserted asynchronously and released synchronously in its own domain
+(rst_core, rst_bank, rst_sdram, rst_tx0, rst_tx1, rst_rx0, rst_rx1). The reset pin resets every
+domain, loss of PLL A lock resets the clk_core, clk_bank and clk_sdram domains, and loss of PLL B
+lock resets the MAC TX domains. The host requests a reset of one domain through DOMAIN_RESET and
+of one core through CORE_RESET.
+
+No port accepts a transfer while the logic behind it is in reset. The core port holds
+cp_req_ready low while its bank side or the banks are in reset or its FIFOs are being cleared.
+A bank holds req_ready low during its reset. The FIFOs between banks and slot side are held
+cleared at both ends while either side is in reset. The register bus answers a cache control
+command with no effect while the bank domain is in reset, and a scratchpad access with a bus
+error while the core behind it is in reset. The QSPI target reports a clk_core reset in its
+status byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset alone
+     - Result
+   * - One core (CORE_RESET)
+     - The core halts and restarts at 0x0000_0000 (held if its CORE_HOLD bit is set), and the
+       scratchpad keeps its contents. Its port is not reset. Posted stores still drain, a booked
+       fill is not cancelled and completes for every load attached to it, and the reset core's
+       answer is discarded. The core leaves reset only after its port has no load outstanding,
+       so its first load finds its read slot free. Its semaphores are released.
+   * - clk_core domain (all cores, port core sides, register bus and its blocks)
+     - A 2.56 µs pulse from the sequencer. Every clk_core register returns to its reset value,
+       so every core is held by CORE_HOLD, semaphores are free and mailboxes and monitors are
+       cleared. Scratchpads keep their contents. Both ends of every core-to-bank FIFO are
+       cleared by handshake. Loads outstanding get no answer, and their fills complete in the
+       banks with the answers discarded at the bank side. Posted stores not yet accepted by a
+       bank are lost, so the host issues FENCE or a flush first.
+   * - clk_bank domain
+     - Tags, write buffers, miss tables and eviction buffers are cleared, so dirty data is lost
+       (the host flushes first). All queued SDRAM work of the banks is dropped from the slot
+       side. The ports keep their loads and unaccepted stores and resend them after the reset.
+       The miss bound is suspended.
+   * - clk_sdram domain, requested by the host
+     - Synchronized to clk_sdram, waits for the current slot to end, then asserts. The pins
+       carry NOP with DQM high. The slot side drops every place, the banks clear their issued
+       flags and resend every fill, eviction and drain, and repeating a write that had already
+       completed is harmless because its data and masks are unchanged. The SDRAM is
+       initialized again and the contents are kept. The bound is suspended until the
+       initialization completes (about 0.2 ms).
+   * - clk_sdram domain, by the reset pin or loss of PLL A lock
+     - Asserts at once, possibly within a burst. The contents are declared lost in RESET_STATUS.
+   * - One MAC TX (not built yet)
+     - The frame in flight is aborted and the TX buffer is kept.
+   * - One MAC RX, or loss of its clock (not built yet)
+     - The partial frame is dropped and counted, and RX restarts once the clock is stable again.
+       Frames already in the ring are kept.
+   * - QSPI
+     - CS_N high clears only the bit counter and shifter. The target's other state is reset only
+       by the reset pin.
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - LUT
+     - EBR
+     - MULT18X18D
+   * - Six cores with scratchpads
+     - 16,800
+     - 48
+     - 24
+   * - Six core ports
+     - 5,400
+     - 6
+     - 0
+   * - Four cache banks (16 data and 3 tag EBR each)
+     - 12,800
+     - 76
+     - 0
+   * - Slot side
+     - 2,500
+     - 2
+     - 0
+   * - SDRAM controller
+     - 1,800
+     - 2
+     - 0
+   * - Two MACs (8 KB RX ring and 4 KB TX buffer each)
+     - 4,000
+     - 12
+     - 0
+   * - Six latency monitors
+     - 3,600
+     - 6
+     - 0
+   * - QSPI, register bus and host blocks
+     - 1,200
+     - 2
+     - 0
+   * - Total
+     - 48,100
+     - 154
+     - 24
+   * - Device LFE5U-85F
+     - 83,640
+     - 208
+     - 156
+   * - Use
+     - 58 %
+     - 74 %
+     - 15 %
+
+The estimate is neither padded nor cut. Block RAM is eight blocks above the requirements' unit
+estimate of 146, because the tag array needs three EBR per bank and each RX ring is 8 KB. DIO, the
+reset sequencer and the PLLs are outside the estimate. Way locking in release 2.0 must add less
+than a tenth of the bank logic (320 LUTs per bank). The grade 7 part uses the same pins, rates and
+bound with no unit removed.
+
+Release 2.0 way locking
+-----------------------
+
+Each core gets a lock mask of the ways its misses may not replace. A fill with no allowed way
+answers its load and is not installed, and a drain deferred on it ends when it answers. A whole
+entry with no allowed way is written to SDRAM under byte masks like a partial one. Drain
+allocations avoid every way that any core has locked.
+
+Verification
+------------
+
+Flow targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Target
+     - Content
+     - Where
+   * - lint
+     - Verilator lint and Yosys read_slang of all RTL, and the constraint check of the LPF against
+       the pin and clock tables and the device database (site, bank, VCCIO, I/O type, FREQUENCY)
+       with its negative tests
+     - CI
+   * - sim
+     - unit testbenches and the self-checking top-level testbench against the reference models
+       (short frames, stalls, errors, resets and drifting clocks)
+     - CI
+   * - synth
+     - synth_ecp5 -nowidelut of the full top
+     - CI
+   * - pack
+     - nextpnr pack-only of the synthesized top
+     - CI
+   * - mutants
+     - planted faults from the committed fault table, one at least in constraints or flow
+       settings drawn only from operators the constraint check covers, each of which must be
+       caught
+     - CI
+   * - ci
+     - lint, sim, synth, pack and mutants, about twenty minutes
+     - CI
+   * - model
+     - the Murphi models in Rumur
+     - outside CI
+   * - ooc
+     - each unit timed alone at a third above its clock (bank 100 MHz, SDRAM 133, core 67,
+       MAC 167) on grades 8 and 7
+     - outside CI
+   * - pnr
+     - full place and route on the committed seed and three others, every clock and hold
+       reported, no allow-fail or allow-unconstrained option, routed crossing bounds
+     - outside CI
+   * - release
+     - pnr, long Verilator runs for the rates and the bound, coverage of 90 % of RTL lines,
+       smoke test on the synthesized netlist, Icarus four-state run, bitstream pack, from a clean
+       checkout
+     - outside CI
+
+Test plan
+~~~~~~~~~
+
+Every testbench is self-checking, ends with the line "N passed, N failed" and exits non-zero on
+any failure. Each finding of "Controller image design review" names the test or run that covers
+it. The status of each test is kept there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Test
+     - Unit
+     - What it shows
+   * - core_tile_tb
+     - core
+     - the firmware test cases (ALU, branches, loads and stores, CSRs, counters,
+       traps, interrupts, multiply and divide, SDRAM access) against the instruction-set model
+   * - tb_core_scratchpad_host
+     - core
+     - host accesses while the core uses port B, the four-cycle limit, writes while held
+   * - tb_port_r1_store_load_forward
+     - port
+     - a store then a load of the same word, with the write buffer full and empty
+   * - tb_port_r3_refuse_replay
+     - port, bank
+     - a store sequence to one byte across a refusal with an entry retiring between
+   * - tb_port_r20_held_half
+     - port
+     - the held half served once and discarded on every listed event
+   * - tb_port_bank_order
+     - port
+     - stores to two banks in flight one bank at a time, seen in program order
+   * - tb_port_fence
+     - port
+     - FENCE completes only after every older store is accepted
+   * - tb_bank_r2_back_to_back
+     - bank
+     - back-to-back stores to one line ending in a fill-free allocation, two cores missing on
+       one line in adjacent cycles, a load one cycle behind a store
+   * - tb_bank_r8_scrub_drop
+     - bank
+     - an injected single-bit error on a word with a drain pending, then a load of the word
+   * - tb_bank_r9_port_b_bypass
+     - bank
+     - polling one half of a word while the other half drains, lookup and port B write in one
+       cycle
+   * - tb_bank_r16_miss_race
+     - bank
+     - a store of another core racing an outstanding miss, serialized at the fill merge
+   * - tb_bank_ecc
+     - bank
+     - every single-bit error corrected and every double-bit error detected
+   * - tb_bank_eviction_buffer
+     - bank
+     - a load served from the eviction buffer and a drain deferred behind it
+   * - tb_bank_r14_way_lock
+     - bank
+     - release 2.0, a core with every way locked storing and loading one line
+   * - sdram_model_tb
+     - SDRAM
+     - the SDRAM model checks its own timing rules on legal and illegal command sequences
+   * - sdram_side_tb
+     - SDRAM
+     - slot side and controller against the SDRAM model, slot ownership on the pins, refresh
+       age, acknowledgement of an SDRAM reset
+   * - tb_sdram_r13_refresh_reset
+     - SDRAM
+     - refresh age checked by the model across resets, no write during reset
+   * - tb_sdram_r22_host_reset
+     - SDRAM
+     - a host-requested reset in every slot position keeps the contents
+   * - tb_slot_urgent
+     - slot side
+     - the urgent place drains first in the write slot and the drain slot turn
+   * - qspi_tb
+     - host
+     - writes with CS_N raised at the earliest legal time, auto-increment into a scratchpad, a
+       read aborted in its dummy cycles followed by a read of another address, a read while
+       clk_core is in reset
+   * - tb_regbus_arbitration
+     - host
+     - round-robin over seven masters, one transfer at a time, error answers
+   * - tb_semaphore_race
+     - host
+     - two masters reading one free semaphore, owner-only release, release on core reset
+   * - tb_timer
+     - host
+     - mtime, mtimecmp and msip of every core
+   * - tb_monitor
+     - host
+     - maximum, count, over-limit count and histogram bins
+   * - tb_reset_sequencer
+     - top
+     - pulse length of each domain, FIFO clear handshakes, SDRAM wait for the slot end
+   * - check-lpf
+     - flow
+     - the LPF agrees with the pin and clock tables and the device database
+   * - check-lpf-negative
+     - flow
+     - the constraint check fails on each fault operator applied to a copy of the LPF
+   * - tb_top_smoke
+     - top
+     - every core runs a short program touching scratchpad, register bus and SDRAM, against
+       the reference models (also run on the synthesized netlist)
+   * - tb_top_r4_store_flood
+     - top
+     - one core floods absent-line stores while another stores, fences and loads, with store
+       acceptance and load latency measured
+   * - tb_top_r6_bank_sdram_reset
+     - top
+     - a bank reset with a drain booked and an SDRAM reset with fills booked, each in
+       mid-traffic, then a load in the first cycle after each reset ends
+   * - tb_top_r7_core_reset_bound
+     - top
+     - a core reset between a miss being booked and its slot, then a miss in the first cycle
+       after release, with the monitor reading checked against 2.5 µs
+   * - tb_top_r21_core_reset_attached
+     - top
+     - a core reset while another core's load is attached to its fill, no hang
+   * - tb_top_r23_core_domain_reset
+     - top
+     - a clk_core reset requested over the register bus, a full pulse, both FIFO ends cleared,
+       an access in the first cycle after
+   * - tb_top_r24_store_bound
+     - top
+     - the store acceptance and FENCE bounds of this specification under the worst slot load
+   * - tb_top_reset_each
+     - top
+     - every other domain reset alone in mid-traffic with an access in the first cycle after
+   * - run_top_bound_long
+     - top
+     - long Verilator worst-case run, monitor maxima against the miss latency table
+   * - run_top_rates_long
+     - top
+     - long Verilator run of 16 MB/s per core and of sequential reading
+   * - run_mac_r10_line_rate
+     - MAC
+     - back-to-back 64-byte and 1,522-byte frames on both ports in both directions, drop
+       counters and the software frame rate (MAC not built yet)
+   * - run_top_fourstate
+     - top
+     - Icarus four-state run, no unknown control output after reset
+
+The Murphi models run under make model, and each of their counterexamples becomes a directed
+test, listed with the model findings above.
+
+Known issues
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Issue
+     - Reason
+   * - MACs and DIO not built
+     - Their windows answer with a bus error. Line rate and the DIO behaviour are unverified.
+   * - Most tests of the plan not built
+     - The test plan lists them and the design review gives the status of each.
+   * - Store bound behind another core's closed entry of the same line
+     - With urgent drains first, a core that keeps being refused can hold back its closed entry,
+       and the store of the other core then has no bound. The message model does not cover
+       this case.
+   * - External interrupt input tied inactive
+     - Its sources are the DIO block and the MACs.

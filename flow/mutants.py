@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import faults  # noqa: E402
+
+TREE = ["Makefile", "mk", "rtl", "constraints", "doc", "flow", "tests", "model"]
+IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+
+
+def copy_tree(target):
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    os.makedirs(target)
+    for item in TREE:
+        if os.path.isdir(item):
+            shutil.copytree(item, os.path.join(target, item))
+        elif os.path.exists(item):
+            shutil.copy2(item, target)
+
+
+def has_target(tree, check):
+    result = subprocess.run(["make", "-C", tree, "-n", check], capture_output=True, text=True)
+    return "No rule to make target" not in result.stderr
+
+
+def run_check(tree, check, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(["make", "-C", tree, "--no-print-directory", check],
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+    return result.returncode
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    rows = [line.split("\t") for line in open(args.table).read().splitlines()[1:] if line]
+    os.makedirs(args.work, exist_ok=True)
+    passed = failed = waiting = 0
+    clean_status = {}
+
+    for number, path, operator, occurrence, check, text in rows:
+        tree = os.path.join(args.work, number)
+        copy_tree(tree)
+        if not has_target(tree, check):
+            waiting += 1
+            print(f"{number}: {path} {operator}: not catchable yet, {check} does not exist")
+            continue
+
+        # the check must pass on the clean tree, or a failure proves nothing
+        if check not in clean_status:
+            clean = os.path.join(args.work, "clean")
+            copy_tree(clean)
+            clean_status[check] = run_check(clean, check, os.path.join(args.work, f"clean_{check}.log"))
+        if clean_status[check] != 0:
+            failed += 1
+            print(f"{number}: {check} fails on the clean tree")
+            continue
+
+        try:
+            faults.apply(os.path.join(tree, path), operator, text, int(occurrence), iodb=IODB)
+        except faults.FaultError as problem:
+            failed += 1
+            print(f"{number}: {path} {operator}: cannot plant ({problem}), the row must be redrawn "
+                  f"only if its logic was deleted")
+            continue
+        try:
+            status = run_check(tree, check, os.path.join(args.work, f"{number}.log"))
+        except subprocess.TimeoutExpired:
+            failed += 1
+            print(f"{number}: {check} timed out")
+            continue
+        if status != 0:
+            passed += 1
+            print(f"{number}: {path} {operator}: caught by {check}")
+        else:
+            failed += 1
+            print(f"{number}: {path} {operator}: MISSED by {check} on '{text}'")
+
+    print(f"mutants: {waiting} rows wait for their check")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

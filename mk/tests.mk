@@ -1,0 +1,114 @@
+include tests/fw/fw.mk
+
+TESTS_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
+
+# a unit that has not landed fails its target
+define tests_require
+	@for file in $(1); do \
+	  if [ ! -f $$file ]; then \
+	    echo "FAIL $@: $$file does not exist, the unit under test is missing"; \
+	    echo "0 passed, 1 failed"; exit 1; fi; done
+endef
+
+# $(1) target, $(2) log; the closing count must say 0 failed and the run must exit 0
+define tests_expect_pass
+	status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	grep -E "^(FAIL|signature|protocol error|error|sdram_model: error)|passed, .* failed|drain slot|sdram reset|cycles$$" $(2) | head -40; \
+	grep -q "^[0-9]* passed, 0 failed" $(2) && [ $$status -eq 0 ]
+endef
+
+define tests_expect_fail
+	status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL $@: negative run passed (log $(2))"; exit 1; fi; \
+	echo "negative run failed as it must: $$(grep -m1 -E '^FAIL' $(2))"
+endef
+
+.PHONY: sim-core sim-sdram sim-qspi sim-sdram-model
+
+# core tile against the instruction-set model
+CORE_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/core/rv_core.sv rtl/core/muldiv.sv rtl/core/scratchpad.sv \
+  rtl/core/core_tile.sv
+CORE_TB := $(TESTS_BUILD)/core/core_tile_tb
+
+$(CORE_TB): $(CORE_TB_RTL) tests/tb/core/core_tile_tb.sv
+	$(call tests_require,$(CORE_TB_RTL))
+	@mkdir -p $(TESTS_BUILD)/core
+	$(TESTS_VERILATOR) --top-module core_tile_tb --Mdir $(TESTS_BUILD)/core/obj -o ../core_tile_tb \
+	  $(CORE_TB_RTL) tests/tb/core/core_tile_tb.sv > $(TESTS_BUILD)/core/verilate.log 2>&1 \
+	  || { grep -E "%Error" $(TESTS_BUILD)/core/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
+
+sim-core: $(FW_SIG) $(FW_BUILD)/negative.hex
+	$(call tests_require,$(CORE_TB_RTL))
+	@$(MAKE) --no-print-directory $(CORE_TB)
+	@passed=0; failed=0; \
+	for name in $(CORE_CASES); do \
+	  for seed in 1 2; do \
+	    log=$(TESTS_BUILD)/core/$$name-$$seed.log; \
+	    if $(CORE_TB) +hex=$(FW_BUILD)/$$name.hex +sig=$(FW_BUILD)/$$name.sig +hart=$(FW_HART) \
+	         +seed=$$seed +max_delay=$$((seed * 8)) > $$log 2>&1 \
+	       && grep -q "^[0-9]* passed, 0 failed" $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL sim-core $$name seed $$seed (log $$log)"; \
+	      grep -E "^(FAIL|signature|protocol error)" $$log | head -20; \
+	    fi; \
+	  done; \
+	done; \
+	sed '5s/.*/deadbeef/' $(FW_BUILD)/alu.sig > $(TESTS_BUILD)/core/negative.sig; \
+	if $(CORE_TB) +hex=$(FW_BUILD)/alu.hex +sig=$(TESTS_BUILD)/core/negative.sig +hart=$(FW_HART) \
+	     > $(TESTS_BUILD)/core/negative.log 2>&1; then \
+	  failed=$$((failed + 1)); echo "FAIL sim-core: a corrupted signature passed"; \
+	else passed=$$((passed + 1)); echo "negative run failed as it must"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# sdram model alone, with its timing violations
+SDRAM_MODEL_TB := $(TESTS_BUILD)/sdram/sdram_model_tb
+
+$(SDRAM_MODEL_TB): tests/models/sdram_model.sv tests/tb/sdram/sdram_model_tb.sv
+	@mkdir -p $(TESTS_BUILD)/sdram
+	$(TESTS_VERILATOR) --top-module sdram_model_tb --Mdir $(TESTS_BUILD)/sdram/model_obj \
+	  -o ../sdram_model_tb $^ > $(TESTS_BUILD)/sdram/verilate_model.log 2>&1 \
+	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate_model.log | head; exit 1; }
+
+sim-sdram-model: $(SDRAM_MODEL_TB)
+	@$(call tests_expect_pass,$(SDRAM_MODEL_TB),$(TESTS_BUILD)/sdram/model.log)
+
+# slot side, controller and pins against the sdram model
+SDRAM_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/sdram/sdram_pkg.sv \
+  rtl/sdram/answer_queue.sv rtl/sdram/ecp5_io_models.sv rtl/sdram/reset_link.sv \
+  rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_phy.sv rtl/sdram/slot_side.sv rtl/sdram/sdram_side.sv
+SDRAM_TB := $(TESTS_BUILD)/sdram/sdram_side_tb
+
+$(SDRAM_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sdram_side_tb.sv
+	$(call tests_require,$(SDRAM_TB_RTL))
+	@mkdir -p $(TESTS_BUILD)/sdram
+	$(TESTS_VERILATOR) --top-module sdram_side_tb --Mdir $(TESTS_BUILD)/sdram/obj -o ../sdram_side_tb \
+	  $^ > $(TESTS_BUILD)/sdram/verilate.log 2>&1 \
+	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
+
+sim-sdram: sim-sdram-model
+	$(call tests_require,$(SDRAM_TB_RTL))
+	@$(MAKE) --no-print-directory $(SDRAM_TB)
+	@$(call tests_expect_pass,$(SDRAM_TB),$(TESTS_BUILD)/sdram/side.log)
+	@$(call tests_expect_fail,$(SDRAM_TB) +negative,$(TESTS_BUILD)/sdram/side_negative.log)
+
+# qspi target, bridge and register bus with the qspi host model
+QSPI_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/host/host_pkg.sv \
+  $(filter-out rtl/host/host_pkg.sv,$(sort $(wildcard rtl/host/*.sv)))
+QSPI_TB_UNITS := rtl/host/host.sv rtl/host/qspi_target.sv rtl/host/qspi_bridge.sv rtl/host/regbus.sv
+QSPI_TB := $(TESTS_BUILD)/qspi/qspi_tb
+
+$(QSPI_TB): $(QSPI_TB_RTL) tests/models/qspi_host.sv tests/tb/qspi/qspi_tb.sv
+	$(call tests_require,$(QSPI_TB_UNITS))
+	@mkdir -p $(TESTS_BUILD)/qspi
+	$(TESTS_VERILATOR) --top-module qspi_tb --Mdir $(TESTS_BUILD)/qspi/obj -o ../qspi_tb \
+	  $^ > $(TESTS_BUILD)/qspi/verilate.log 2>&1 \
+	  || { grep -E "%Error" $(TESTS_BUILD)/qspi/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
+
+sim-qspi:
+	$(call tests_require,$(QSPI_TB_UNITS))
+	@$(MAKE) --no-print-directory $(QSPI_TB)
+	@$(call tests_expect_pass,$(QSPI_TB),$(TESTS_BUILD)/qspi/qspi.log)
+	@$(call tests_expect_fail,$(QSPI_TB) +negative,$(TESTS_BUILD)/qspi/qspi_negative.log)

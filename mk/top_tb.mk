@@ -1,0 +1,97 @@
+TOP_TB_BUILD := build/tests/top
+TOP_TB_ISS := build/tests/rv32im_iss
+TOP_TB_IMAGE := build/tests/fw/top_main.hex
+
+# the ecp5 cell models of the testbench replace the smaller set kept beside the sdram rtl
+TOP_TB_RTL ?= rtl/pkg/ctrl_pkg.sv $(filter-out rtl/pkg/ctrl_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv))) \
+              $(filter-out %_pkg.sv rtl/sdram/ecp5_io_models.sv,$(sort $(wildcard rtl/*/*.sv)))
+TOP_TB_MODELS := tests/models/ecp5_prims.sv tests/models/sdram_model.sv tests/models/qspi_host.sv
+TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/tb/top/rx_clock.sv tests/tb/top/top_tb.sv
+
+# BANK_STUB names a behavioral cache bank for checking the testbench alone; its results
+# say nothing about the bank
+BANK_STUB ?=
+TOP_TB_BANK := $(if $(BANK_STUB),$(BANK_STUB),rtl/bank/cache_bank.sv)
+
+TOP_TB_BIN := $(TOP_TB_BUILD)/obj/top_tb
+
+.PHONY: sim-top top-tb-bank
+
+top-tb-bank:
+	@if [ -z "$(BANK_STUB)" ] && [ ! -f rtl/bank/cache_bank.sv ]; then \
+	  echo "FAIL sim-top: rtl/bank/cache_bank.sv does not exist, so ctrl_top has no cache bank" \
+	       "and the top-level test cannot run"; \
+	  echo "0 passed, 1 failed"; exit 1; fi
+	@if [ -n "$(BANK_STUB)" ]; then \
+	  echo "NOTE sim-top: behavioral bank $(BANK_STUB) in place of the cache bank"; fi
+
+$(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) mk/top_tb.mk | top-tb-bank
+	@mkdir -p $(TOP_TB_BUILD)
+	verilator --binary --timing -j 2 --top-module top_tb --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+	  --Mdir $(TOP_TB_BUILD)/obj -o top_tb $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) \
+	  > $(TOP_TB_BUILD)/verilate.log 2>&1 \
+	  || { grep -E "%Error" $(TOP_TB_BUILD)/verilate.log | head -20; \
+	       echo "FAIL sim-top: the testbench with ctrl_top does not build" \
+	            "(log in $(TOP_TB_BUILD)/verilate.log)"; echo "0 passed, 1 failed"; exit 1; }
+
+# reference signatures: the image with its CONFIG word (scratchpad 0x070, hex line 29) set,
+# run with all six harts, once per hart under test
+# $(1) run name, $(2) CONFIG word
+define top_tb_reference
+$(TOP_TB_BUILD)/$(1)/image.hex: $(TOP_TB_IMAGE) mk/top_tb.mk
+	@mkdir -p $$(dir $$@)
+	sed '29s/.*/$(2)/' $$< > $$@
+	test "$$$$(sed -n 29p $$@)" = "$(2)"
+
+$(TOP_TB_BUILD)/$(1)/reference.done: $(TOP_TB_BUILD)/$(1)/image.hex $(TOP_TB_ISS)
+	for hart in 0 1 2 3 4 5; do \
+	  $(TOP_TB_ISS) --hart $$$$hart --harts 6 --max-steps 200000000 \
+	    --trace $(TOP_TB_BUILD)/$(1)/iss$$$$hart.log --signature $(TOP_TB_BUILD)/$(1)/signature$$$$hart.hex \
+	    $(TOP_TB_BUILD)/$(1)/image.hex > /dev/null || exit 1; \
+	  tail -1 $(TOP_TB_BUILD)/$(1)/iss$$$$hart.log; \
+	done
+	touch $$@
+endef
+
+$(eval $(call top_tb_reference,ci,0000003f))
+$(eval $(call top_tb_reference,long,0006083f))
+$(eval $(call top_tb_reference,worst,0100283f))
+
+# $(1) run name, $(2) mode, $(3) time limit in us
+top_tb_run = \
+  mkdir -p $(TOP_TB_BUILD)/$(1); start=$$(date +%s); \
+  $(TOP_TB_BIN) +mode=$(2) +timeout_us=$(3) +image=$(TOP_TB_BUILD)/$(1)/image.hex \
+    $(foreach c,0 1 2 3 4 5,+signature$(c)=$(TOP_TB_BUILD)/$(1)/signature$(c).hex) \
+    +summary=$(TOP_TB_BUILD)/$(1)/summary.txt > $(TOP_TB_BUILD)/$(1)/sim.log 2>&1; \
+  status=$$?; \
+  grep -E "^(PASS|FAIL|NOTE)|passed, .* failed|Error|error|Assertion" $(TOP_TB_BUILD)/$(1)/sim.log | head -400; \
+  echo "wall time $$(( $$(date +%s) - start )) s" | tee -a $(TOP_TB_BUILD)/$(1)/summary.txt; \
+  grep -q "^[0-9]* passed, 0 failed" $(TOP_TB_BUILD)/$(1)/sim.log && [ $$status -eq 0 ] \
+  || { echo "FAIL sim-top $(1) (exit status $$status, log in $(TOP_TB_BUILD)/$(1)/sim.log)"; exit 1; }
+
+# the testbench must refuse a reference signature cut short by one word
+top_tb_negative = \
+  mkdir -p $(TOP_TB_BUILD)/negative; \
+  sed '$$d' $(TOP_TB_BUILD)/ci/signature3.hex > $(TOP_TB_BUILD)/negative/signature3.hex; \
+  if $(TOP_TB_BIN) +mode=ci +timeout_us=100 +image=$(TOP_TB_BUILD)/ci/image.hex \
+       $(foreach c,0 1 2 4 5,+signature$(c)=$(TOP_TB_BUILD)/ci/signature$(c).hex) \
+       +signature3=$(TOP_TB_BUILD)/negative/signature3.hex > $(TOP_TB_BUILD)/negative/sim.log 2>&1; \
+  then echo "FAIL sim-top negative: a short reference signature was accepted"; exit 1; fi; \
+  grep -q "^FAIL reference signature of core 3 read whole" $(TOP_TB_BUILD)/negative/sim.log \
+  || { echo "FAIL sim-top negative: no failing check named the short reference signature"; exit 1; }; \
+  echo "PASS sim-top negative: a reference signature cut short by one word fails the run"
+
+sim-top: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/ci/reference.done
+	@$(top_tb_negative)
+	@$(call top_tb_run,ci,ci,9000)
+
+# long runs stay out of the sim- pattern that collects the CI steps
+TOP_TB_LONG := sim-top-long sim-top-worst
+.PHONY: $(TOP_TB_LONG) release-top
+
+$(TOP_TB_LONG): top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/long/reference.done \
+                $(TOP_TB_BUILD)/worst/reference.done
+	@$(if $(filter sim-top-long,$@),$(call top_tb_run,long,ci,30000),$(call top_tb_run,worst,worst,200000))
+
+release-top: $(TOP_TB_LONG)

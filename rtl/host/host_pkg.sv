@@ -1,0 +1,56 @@
+package host_pkg;
+
+  import ctrl_pkg::*;
+
+  // dummy cycles of a READ at 25 MHz SCLK and 50 MHz clk_core. the answer
+  // is written at most 19 clk_core cycles (380 ns) after the address edge and
+  // must reach the tag synchronizer two SCLK edges before the status byte,
+  // which twelve cycles meet with 20 ns to spare; one more SCLK is kept.
+  localparam int DUMMY_CYCLES = 13;
+
+  // local register targets on the register bus
+  localparam int TARGET_SYSCTL    = 0;
+  localparam int TARGET_TIMER     = 1;
+  localparam int TARGET_SEMAPHORE = 2;
+  localparam int TARGET_CACHE     = 3;
+  localparam int TARGET_MONITOR   = 4;
+  localparam int NTARGET          = TARGET_MONITOR + NCORE;
+
+  // word posted by the qspi target, qspi_sclk to clk_core
+  typedef struct packed {
+    logic        read;
+    logic [2:0]  tag;
+    logic [31:0] addr;
+    logic [31:0] data;
+  } qspi_word_t;
+
+  // read answer of the bridge, clk_core to qspi_sclk
+  typedef struct packed {
+    logic [2:0]  tag;
+    logic        error;
+    logic        overflow;
+    logic        write_error;
+    logic [31:0] data;
+  } qspi_answer_t;
+
+  // access of the register bus to a local target
+  typedef struct packed {
+    logic        write;
+    logic [15:2] offset;
+    logic [31:0] wdata;
+    logic [3:0]  be;
+  } target_req_t;
+
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old, input logic [31:0] data,
+                                              input logic [3:0] be);
+    for (int i = 0; i < 4; i++) begin
+      if (be[i]) old[8*i +: 8] = data[8*i +: 8];
+    end
+    return old;
+  endfunction
+
+  function automatic logic [2:0] to_gray3(input logic [2:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+endpackage

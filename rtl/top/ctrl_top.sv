@@ -1,0 +1,370 @@
+module ctrl_top (
+  input  logic        clk_ref,
+  input  logic        reset_n,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  inout  wire  [31:0] sdram_dq,
+  output logic [3:0]  sdram_dqm,
+
+  input  logic        rgmii0_rxc,
+  input  logic        rgmii0_rx_ctl,
+  input  logic [3:0]  rgmii0_rxd,
+  output logic        rgmii0_txc,
+  output logic        rgmii0_tx_ctl,
+  output logic [3:0]  rgmii0_txd,
+  output logic        rgmii0_mdc,
+  inout  wire         rgmii0_mdio,
+  output logic        rgmii0_phy_rst_n,
+  input  logic        rgmii0_int_n,
+
+  input  logic        rgmii1_rxc,
+  input  logic        rgmii1_rx_ctl,
+  input  logic [3:0]  rgmii1_rxd,
+  output logic        rgmii1_txc,
+  output logic        rgmii1_tx_ctl,
+  output logic [3:0]  rgmii1_txd,
+  output logic        rgmii1_mdc,
+  inout  wire         rgmii1_mdio,
+  output logic        rgmii1_phy_rst_n,
+  input  logic        rgmii1_int_n,
+
+  input  logic        qspi_sclk,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+  output logic        host_irq_n,
+
+  inout  wire  [63:0] dio
+);
+
+  import ctrl_pkg::*;
+
+  // clocks and resets
+  logic clk_core, clk_bank, clk_sdram, clk_sdram_out, clk_tx, clk_tx90;
+  logic rst_core, rst_bank, rst_sdram, rst_tx0, rst_tx1, rst_rx0, rst_rx1;
+  logic rst_port_core, rst_port_bank, rst_slot_bank, rst_slot_sdram;
+  logic reset_pin;
+  logic [6:0] domain_reset_request, domain_reset_active;
+  logic sdram_kept;
+  logic slot_end;
+
+  assign reset_pin = ~reset_n;
+
+  clock_reset clocks (
+    .clk_ref, .reset_pin, .rgmii0_rxc, .rgmii1_rxc,
+    .clk_core, .clk_bank, .clk_sdram, .clk_sdram_out, .clk_tx, .clk_tx90,
+    .domain_reset_request, .domain_reset_active, .sdram_kept_at_core(sdram_kept), .slot_end,
+    .rst_core, .rst_bank, .rst_sdram, .rst_tx0, .rst_tx1, .rst_rx0, .rst_rx1,
+    .rst_port_core, .rst_port_bank, .rst_slot_bank, .rst_slot_sdram
+  );
+
+  // cores and their ports
+  logic [NCORE-1:0]                   core_hold, core_reset, port_busy;
+  logic [NCORE-1:0]                   mtip, msip;
+  logic [NCORE-1:0]                   mon_load_start, mon_load_done, mon_load_local;
+  logic [NCORE-1:0]                   cp_req_valid, cp_req_ready, cp_rsp_valid;
+  logic [NCORE-1:0]                   cp_fence_done, cp_discard;
+  cp_req_t [NCORE-1:0]                cp_req;
+  cp_rsp_t [NCORE-1:0]                cp_rsp;
+
+  logic [NCORE-1:0]                   rb_req_valid, rb_req_ready, rb_rsp_valid;
+  rb_req_t [NCORE-1:0]                rb_req;
+  rb_rsp_t                            rb_rsp;
+  logic [NCORE-1:0]                   hs_req_valid, hs_req_ready, hs_rsp_valid;
+  rb_req_t                            hs_req;
+  rb_rsp_t [NCORE-1:0]                hs_rsp;
+
+  logic [NCORE-1:0][NBANK-1:0]        bank_req_valid, bank_req_ready;
+  bank_req_t [NCORE-1:0]              bank_req;
+  logic [NBANK-1:0][NCORE-1:0]        bank_rsp_valid;
+  bank_rsp_t [NBANK-1:0][NCORE-1:0]   bank_rsp;
+  logic [NCORE-1:0][NBANK-1:0]        port_rsp_valid;
+  bank_rsp_t [NCORE-1:0][NBANK-1:0]   port_rsp;
+
+  for (genvar c = 0; c < NCORE; c++) begin : g_core
+    logic core_rst;
+    logic mb_req_valid;
+    rb_req_t mb_req;
+    logic unused_mac_buffer;
+
+    assign unused_mac_buffer = ^{mb_req_valid, mb_req};
+
+    assign core_rst = rst_core | core_reset[c];
+
+    core_tile tile (
+      .clk_core,
+      .rst           (core_rst),
+      .hold          (core_hold[c]),
+      .hart_id       (32'(c)),
+      .mtip          (mtip[c]),
+      .msip          (msip[c]),
+      .meip          (1'b0),
+      .cp_req_valid  (cp_req_valid[c]),
+      .cp_req_ready  (cp_req_ready[c]),
+      .cp_req        (cp_req[c]),
+      .cp_rsp_valid  (cp_rsp_valid[c]),
+      .cp_rsp        (cp_rsp[c]),
+      .cp_fence_done (cp_fence_done[c]),
+      .cp_discard    (cp_discard[c]),
+      .rb_req_valid  (rb_req_valid[c]),
+      .rb_req_ready  (rb_req_ready[c]),
+      .rb_req        (rb_req[c]),
+      .rb_rsp_valid  (rb_rsp_valid[c]),
+      .rb_rsp        (rb_rsp),
+      .hs_req_valid  (hs_req_valid[c]),
+      .hs_req_ready  (hs_req_ready[c]),
+      .hs_req        (hs_req),
+      .hs_rsp_valid  (hs_rsp_valid[c]),
+      .hs_rsp        (hs_rsp[c]),
+      .mb_req_valid  (mb_req_valid),
+      .mb_req_ready  (1'b0),
+      .mb_req        (mb_req),
+      .mb_rsp_valid  (1'b0),
+      .mb_rsp        ('0)
+    );
+
+    core_port port (
+      .clk_core,
+      .rst_core      (core_rst),
+      .rst_fifo_core (rst_port_core),
+      .clk_bank,
+      .rst_bank,
+      .rst_fifo_bank (rst_port_bank),
+      .cp_req_valid  (cp_req_valid[c]),
+      .cp_req_ready  (cp_req_ready[c]),
+      .cp_req        (cp_req[c]),
+      .cp_rsp_valid  (cp_rsp_valid[c]),
+      .cp_rsp        (cp_rsp[c]),
+      .cp_fence_done (cp_fence_done[c]),
+      .cp_discard    (cp_discard[c]),
+      .port_busy     (port_busy[c]),
+      .mon_load_start (mon_load_start[c]),
+      .mon_load_done  (mon_load_done[c]),
+      .mon_load_local (mon_load_local[c]),
+      .req_valid     (bank_req_valid[c]),
+      .req_ready     (bank_req_ready[c]),
+      .req           (bank_req[c]),
+      .rsp_valid     (port_rsp_valid[c]),
+      .rsp           (port_rsp[c])
+    );
+  end
+
+  // cache banks and their crossings to the slot side
+  logic [NBANK-1:0]       b2s_valid, b2s_ready, b2s_read_valid, b2s_read_ready;
+  b2s_msg_t [NBANK-1:0]   b2s, b2s_read;
+  logic [NBANK-1:0]       s2b_valid, s2b_ready, s2b_read_valid, s2b_read_ready;
+  s2b_msg_t [NBANK-1:0]   s2b, s2b_read;
+
+  logic [NBANK-1:0]       cc_flush, cc_invalidate, cc_done_toggle;
+  logic [NBANK-1:0][7:0]  cc_inject;
+  logic [NBANK-1:0][15:0] cc_corrected_gray, cc_uncorrectable_gray;
+  logic [NBANK-1:0][3:0]  cc_occupancy_gray;
+
+  for (genvar b = 0; b < NBANK; b++) begin : g_bank
+    logic [NCORE-1:0] req_valid, req_ready;
+
+    for (genvar c = 0; c < NCORE; c++) begin : g_port
+      assign req_valid[c]         = bank_req_valid[c][b];
+      assign bank_req_ready[c][b] = req_ready[c];
+      assign port_rsp_valid[c][b] = bank_rsp_valid[b][c];
+      assign port_rsp[c][b]       = bank_rsp[b][c];
+    end
+
+    cache_bank bank (
+      .clk_bank,
+      .rst_bank,
+      .rst_slot              (rst_slot_bank),
+      .req_valid,
+      .req_ready,
+      .req                   (bank_req),
+      .rsp_valid             (bank_rsp_valid[b]),
+      .rsp                   (bank_rsp[b]),
+      .b2s_valid             (b2s_valid[b]),
+      .b2s_ready             (b2s_ready[b]),
+      .b2s                   (b2s[b]),
+      .s2b_valid             (s2b_read_valid[b]),
+      .s2b_ready             (s2b_read_ready[b]),
+      .s2b                   (s2b_read[b]),
+      .cc_flush              (cc_flush[b]),
+      .cc_invalidate         (cc_invalidate[b]),
+      .cc_inject             (cc_inject[b]),
+      .cc_done_toggle        (cc_done_toggle[b]),
+      .cc_corrected_gray     (cc_corrected_gray[b]),
+      .cc_uncorrectable_gray (cc_uncorrectable_gray[b]),
+      .cc_occupancy_gray     (cc_occupancy_gray[b])
+    );
+
+    async_fifo #(.WIDTH($bits(b2s_msg_t)), .DEPTH_LOG2(2)) to_slot (
+      .wr_clk(clk_bank), .wr_rst(rst_slot_bank),
+      .wr_valid(b2s_valid[b]), .wr_ready(b2s_ready[b]), .wr_data(b2s[b]),
+      .rd_clk(clk_sdram), .rd_rst(rst_slot_sdram),
+      .rd_valid(b2s_read_valid[b]), .rd_ready(b2s_read_ready[b]), .rd_data(b2s_read[b])
+    );
+
+    async_fifo #(.WIDTH($bits(s2b_msg_t)), .DEPTH_LOG2(2)) to_bank (
+      .wr_clk(clk_sdram), .wr_rst(rst_slot_sdram),
+      .wr_valid(s2b_valid[b]), .wr_ready(s2b_ready[b]), .wr_data(s2b[b]),
+      .rd_clk(clk_bank), .rd_rst(rst_slot_bank),
+      .rd_valid(s2b_read_valid[b]), .rd_ready(s2b_read_ready[b]), .rd_data(s2b_read[b])
+    );
+  end
+
+  // sdram slot side, controller and pins
+  logic        phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n;
+  logic [1:0]  phy_ba;
+  logic [12:0] phy_a;
+  logic [3:0]  phy_dqm;
+  logic [31:0] dq_out, dq_in;
+  logic [31:0] dq_oe;
+
+  logic         xfer_valid, xfer_ready, xfer_write, xfer_done;
+  line_t        xfer_line;
+  logic [1:0]   xfer_dword;
+  logic [31:0]  xfer_mask;
+  logic [255:0] xfer_data;
+  logic         beat_valid;
+  logic [31:0]  beat;
+
+  slot_side slots (
+    .clk_sdram,
+    .rst_sdram,
+    .rst_slot  (rst_slot_sdram),
+    .b2s_valid (b2s_read_valid),
+    .b2s_ready (b2s_read_ready),
+    .b2s       (b2s_read),
+    .s2b_valid,
+    .s2b_ready,
+    .s2b,
+    .slot_end,
+    .xfer_valid, .xfer_ready, .xfer_write, .xfer_line, .xfer_dword, .xfer_mask, .xfer_data,
+    .xfer_done, .beat_valid, .beat
+  );
+
+  sdram_ctrl controller (
+    .clk_sdram,
+    .rst_sdram,
+    .xfer_valid, .xfer_ready, .xfer_write, .xfer_line, .xfer_dword, .xfer_mask, .xfer_data,
+    .xfer_done, .beat_valid, .beat,
+    .phy_cke, .phy_cs_n, .phy_ras_n, .phy_cas_n, .phy_we_n, .phy_ba, .phy_a, .phy_dqm,
+    .dq_out, .dq_oe, .dq_in
+  );
+
+  sdram_phy phy (
+    .clk_sdram,
+    .rst_sdram,
+    .phy_cke, .phy_cs_n, .phy_ras_n, .phy_cas_n, .phy_we_n, .phy_ba, .phy_a, .phy_dqm,
+    .dq_out, .dq_oe, .dq_in,
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
+    .sdram_dqm, .sdram_dq
+  );
+
+  ODDRX1F sdram_clock_cell (.SCLK(clk_sdram_out), .RST(1'b0), .D0(1'b1), .D1(1'b0),
+                            .Q(sdram_clk));
+
+  // register bus, core control and qspi host port
+  logic [3:0] qspi_in, qspi_out, qspi_oe;
+
+  // the qspi device reset is the pin alone, released asynchronously while sclk is idle
+  host host_side (
+    .clk_core, .rst_core,
+    .qspi_sclk, .qspi_cs_n,
+    .rst_qspi              (reset_pin),
+    .qspi_io_in            (qspi_in),
+    .qspi_io_out           (qspi_out),
+    .qspi_io_oe            (qspi_oe),
+    .rb_req_valid          (rb_req_valid),
+    .rb_req_ready          (rb_req_ready),
+    .rb_req                (rb_req),
+    .rb_rsp_valid          (rb_rsp_valid),
+    .rb_rsp,
+    .hs_req_valid,
+    .hs_req_ready,
+    .hs_req,
+    .hs_rsp_valid,
+    .hs_rsp,
+    .core_hold,
+    .core_reset,
+    .port_busy,
+    .mtip,
+    .msip,
+    .domain_reset_request,
+    .domain_reset_active,
+    .cc_flush,
+    .cc_invalidate,
+    .cc_inject,
+    .cc_done_toggle,
+    .cc_corrected_gray,
+    .cc_uncorrectable_gray,
+    .cc_occupancy_gray,
+    .mon_load_start,
+    .mon_load_done,
+    .mon_load_local
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : g_qspi_pin
+    BB pad (.I(qspi_out[i]), .T(~qspi_oe[i]), .O(qspi_in[i]), .B(qspi_io[i]));
+  end
+
+  assign host_irq_n = 1'b1;
+
+  // rgmii pins, mac not built: transmit idle, phys held in reset
+  logic [1:0] rgmii_rxc;
+  logic [1:0] rgmii_rx_ctl;
+  logic [1:0][3:0] rgmii_rxd;
+  logic [1:0] rgmii_txc, rgmii_tx_ctl;
+  logic [1:0][3:0] rgmii_txd;
+
+  assign rgmii_rxc    = {rgmii1_rxc, rgmii0_rxc};
+  assign rgmii_rx_ctl = {rgmii1_rx_ctl, rgmii0_rx_ctl};
+  assign rgmii_rxd    = {rgmii1_rxd, rgmii0_rxd};
+  assign {rgmii1_txc, rgmii0_txc}       = rgmii_txc;
+  assign {rgmii1_tx_ctl, rgmii0_tx_ctl} = rgmii_tx_ctl;
+  assign {rgmii1_txd, rgmii0_txd}       = rgmii_txd;
+
+  logic unused_mac;
+
+  assign unused_mac = ^{rst_tx0, rst_tx1, rst_rx0, rst_rx1, rgmii0_int_n, rgmii1_int_n,
+                        sdram_kept};
+
+  assign rgmii0_mdc       = 1'b0;
+  assign rgmii1_mdc       = 1'b0;
+  assign rgmii0_phy_rst_n = 1'b0;
+  assign rgmii1_phy_rst_n = 1'b0;
+
+  for (genvar p = 0; p < 2; p++) begin : g_rgmii
+    logic       rx_ctl_rise, rx_ctl_fall;
+    logic [3:0] rxd_rise, rxd_fall;
+    logic       unused_receive;
+
+    assign unused_receive = ^{rx_ctl_rise, rx_ctl_fall, rxd_rise, rxd_fall};
+
+    ODDRX1F txc_cell (.SCLK(clk_tx90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc[p]));
+    ODDRX1F tx_ctl_cell (.SCLK(clk_tx), .RST(1'b0), .D0(1'b0), .D1(1'b0),
+                         .Q(rgmii_tx_ctl[p]));
+
+    (* keep *) IDDRX1F rx_ctl_cell (.SCLK(rgmii_rxc[p]), .RST(1'b0), .D(rgmii_rx_ctl[p]),
+                                    .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
+
+    for (genvar i = 0; i < 4; i++) begin : g_data
+      ODDRX1F txd_cell (.SCLK(clk_tx), .RST(1'b0), .D0(1'b0), .D1(1'b0),
+                        .Q(rgmii_txd[p][i]));
+      (* keep *) IDDRX1F rxd_cell (.SCLK(rgmii_rxc[p]), .RST(1'b0), .D(rgmii_rxd[p][i]),
+                                   .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+    end
+  end
+
+  BB mdio0_cell (.I(1'b0), .T(1'b1), .B(rgmii0_mdio));
+  BB mdio1_cell (.I(1'b0), .T(1'b1), .B(rgmii1_mdio));
+
+  // digital i/o, not built: every line an input
+  for (genvar i = 0; i < 64; i++) begin : g_dio
+    BB pad (.I(1'b0), .T(1'b1), .B(dio[i]));
+  end
+
+endmodule

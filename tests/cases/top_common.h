@@ -1,0 +1,95 @@
+#ifndef TOP_COMMON_H
+#define TOP_COMMON_H
+
+// absolute scratchpad and register addresses look like null pointers to the compiler,
+// and code size sets the loading time over qspi
+#pragma GCC diagnostic ignored "-Warray-bounds"
+#pragma GCC diagnostic ignored "-Wstringop-overflow"
+#pragma GCC optimize("Os")
+
+#include "test.h"
+
+// scratchpad words below the signature window, written by the host
+#define CONFIG_ADDR     0x070
+#define PROBE_ADDR      0x074
+#define TAIL_CYCLES     0x078
+#define TAIL_WORDS      0x07c
+
+// CONFIG: [5:0] cores taking part, [15:8] measured passes, [23:16] passes under resets,
+// [24] worst-case traffic only; zero runs alone with the default passes
+#define CONFIG_TAIL_ONLY (1u << 24)
+
+// mailbox words: 0 to 5 core status, 6 host command
+#define MAILBOX(n)      REG32(MAILBOX_BASE + 4 * (n))
+#define HOST_PAUSE      1u
+#define STATUS_PAUSED   0xa5e00000u
+#define STATUS_TAIL     0x7a110000u
+#define STATUS_UNDER    0x7a120000u
+#define STATUS_DONE     0xd0e00000u
+
+#define SEMAPHORE(n)    REG32(SEMAPHORE_BASE + 4 * (n))
+
+// sdram layout, byte offsets
+#define PRIVATE_BASE    0x00100000u
+#define EVICT_BASE      0x00200000u
+#define SHARED_BASE     0x00300000u
+#define COUNTER_ADDR    0x00310000u
+#define BARRIER_ADDR    0x00310100u
+#define MESSAGE_BASE    0x00320000u
+#define FLAG_BASE       0x00330000u
+#define PARTIAL_BASE    0x00400000u
+#define WORST_BASE      0x01000000u
+#define PROBE_BASE      0x01800000u
+#define WAY_STRIDE      0x8000u
+
+#define SD32(off) (*(volatile uint32_t *)(uintptr_t)(SDRAM_BASE + (off)))
+#define SD16(off) (*(volatile uint16_t *)(uintptr_t)(SDRAM_BASE + (off)))
+#define SD8(off)  (*(volatile uint8_t *)(uintptr_t)(SDRAM_BASE + (off)))
+
+#define SIG_RECORDS     0xc00
+#define SIG_RECORD_MAX  32
+
+static inline void fence(void) { __asm__ volatile("fence" ::: "memory"); }
+
+static inline uint32_t hart_id(void) {
+  uint32_t value;
+  __asm__ volatile("csrr %0, mhartid" : "=r"(value));
+  return value;
+}
+
+static inline uint32_t cycles(void) {
+  uint32_t value;
+  __asm__ volatile("csrr %0, mcycle" : "=r"(value));
+  return value;
+}
+
+// signature cursor and sdram records (address, value) for the memory image check
+typedef struct {
+  volatile uint32_t *data;
+  volatile uint32_t *record;
+  uint32_t records;
+} signature_t;
+
+static inline void sig_put(signature_t *s, uint32_t value) { *s->data++ = value; }
+
+static inline void sig_record(signature_t *s, uint32_t offset) {
+  if (s->records >= SIG_RECORD_MAX) return;
+  s->record[0] = offset;
+  s->record[1] = SD32(offset);
+  s->record += 2;
+  s->records++;
+}
+
+// every register cleared, so the dump of test_done is the same on every run
+__asm__(".globl top_finish\n"
+        "top_finish:\n"
+        "  li x1, 0\n  li x2, 0\n  li x3, 0\n  li x4, 0\n  li x5, 0\n  li x6, 0\n"
+        "  li x7, 0\n  li x8, 0\n  li x9, 0\n  li x10, 0\n  li x11, 0\n  li x12, 0\n"
+        "  li x13, 0\n  li x14, 0\n  li x15, 0\n  li x16, 0\n  li x17, 0\n  li x18, 0\n"
+        "  li x19, 0\n  li x20, 0\n  li x21, 0\n  li x22, 0\n  li x23, 0\n  li x24, 0\n"
+        "  li x25, 0\n  li x26, 0\n  li x27, 0\n  li x28, 0\n  li x29, 0\n  li x30, 0\n"
+        "  li x31, 0\n  j test_done\n");
+
+void top_finish(void) __attribute__((noreturn));
+
+#endif

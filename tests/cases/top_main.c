@@ -1,0 +1,230 @@
+#include "top_common.h"
+
+#define WORST_LINES 32
+
+static uint32_t pattern(uint32_t hart, uint32_t index) {
+  return (hart << 28) ^ (index * 0x9e3779b1u) ^ 0x5a5a0000u;
+}
+
+static void lock(uint32_t n) {
+  while (SEMAPHORE(n) == 0) {
+  }
+}
+
+static void unlock(uint32_t n) { SEMAPHORE(n) = 0; }
+
+// counter in sdram under semaphore 0; generation g passes once every core has arrived
+static void barrier(uint32_t cores, uint32_t generation) {
+  lock(0);
+  SD32(BARRIER_ADDR) = SD32(BARRIER_ADDR) + 1;
+  fence();
+  unlock(0);
+  while (SD32(BARRIER_ADDR) < cores * generation) {
+  }
+}
+
+// whole lines written first, then every word of every line read and the line's first
+// word rewritten, so each fill evicts a dirty line once the six regions share the sets
+static uint32_t worst(uint32_t hart, uint32_t passes, int measured) {
+  uint32_t base = WORST_BASE + hart * WAY_STRIDE;
+  uint32_t total = 0;
+  uint32_t start = 0;
+
+  for (uint32_t line = 0; line < WORST_LINES; line++)
+    for (uint32_t word = 0; word < 8; word++)
+      SD32(base + 32 * line + 4 * word) = pattern(hart, 8 * line + word);
+
+  for (uint32_t pass = 0; pass < passes; pass++) {
+    if (measured && pass == 1) start = cycles();
+    for (uint32_t line = 0; line < WORST_LINES; line++) {
+      uint32_t at = base + 32 * line;
+      uint32_t sum = SD32(at) + SD32(at + 4) + SD32(at + 8) + SD32(at + 12) + SD32(at + 16) +
+                     SD32(at + 20) + SD32(at + 24) + SD32(at + 28);
+      SD32(at) = sum + pass;
+      total += sum;
+    }
+  }
+  if (measured && passes > 1) {
+    REG32(TAIL_CYCLES) = cycles() - start;
+    REG32(TAIL_WORDS) = (passes - 1) * WORST_LINES * 8;
+  }
+  return total;
+}
+
+// the tail writes the same signature words on a first run and on a restart
+static void tail_signature(signature_t *s) {
+  s->data = (volatile uint32_t *)0x800;
+  s->record = (volatile uint32_t *)SIG_RECORDS + 2 * 24;
+  s->records = 24;
+}
+
+static void tail(signature_t *s, uint32_t hart, uint32_t config) {
+  uint32_t measured = (config >> 8) & 0xff;
+  uint32_t under = (config >> 16) & 0xff;
+
+  if (measured == 0) measured = 3;
+  if (under == 0) under = 3;
+  if (config & CONFIG_TAIL_ONLY) under = 0;
+  if (hart == 5) under *= 2;
+
+  MAILBOX(hart) = STATUS_TAIL | hart;
+  sig_put(s, worst(hart, measured, 1));
+  fence();
+  MAILBOX(hart) = STATUS_UNDER | hart;
+  if (under) sig_put(s, worst(hart, under, 0));
+  for (uint32_t line = 0; line < WORST_LINES; line += 4) sig_record(s, WORST_BASE + hart * WAY_STRIDE + 32 * line);
+}
+
+int main(void) {
+  uint32_t hart = hart_id();
+  uint32_t config = REG32(CONFIG_ADDR);
+  uint32_t mask = (config & 0x3f) ? (config & 0x3f) : (1u << hart);
+  uint32_t cores = 0;
+  signature_t s;
+
+  for (uint32_t c = 0; c < 6; c++) cores += (mask >> c) & 1;
+
+  // a restart after a core reset keeps the first run's signature and redoes the tail
+  tail_signature(&s);
+  if (REG32(PROBE_ADDR) != 0) {
+    tail(&s, hart, config);
+    fence();
+    MAILBOX(hart) = STATUS_DONE | hart;
+    top_finish();
+  }
+
+  for (uint32_t a = SIG_FAILS; a < SIG_END; a += 4) REG32(a) = 0;
+  s.data = (volatile uint32_t *)SIG_DATA;
+  s.record = (volatile uint32_t *)SIG_RECORDS;
+  s.records = 0;
+
+  if (config & CONFIG_TAIL_ONLY) {
+    tail_signature(&s);
+    tail(&s, hart, config);
+    fence();
+    MAILBOX(hart) = STATUS_DONE | hart;
+    top_finish();
+  }
+
+  // probe word for the first load after a core reset, in the sets the tail thrashes
+  SD32(PROBE_BASE + hart * WAY_STRIDE) = 0xc0de0000u | hart;
+
+  // whole-line writes, then hits on the allocated lines
+  uint32_t own = PRIVATE_BASE + hart * 0x10000;
+  for (uint32_t i = 0; i < 256; i++) SD32(own + 4 * i) = pattern(hart, i);
+  uint32_t sum = 0;
+  for (uint32_t i = 0; i < 256; i++) sum += SD32(own + 4 * i);
+  sig_put(&s, sum);
+  for (uint32_t round = 0; round < 2; round++)
+    for (uint32_t i = 0; i < 256; i += 3) sum ^= SD32(own + 4 * i) + round;
+  sig_put(&s, sum);
+  sig_record(&s, own);
+  sig_record(&s, own + 4 * 255);
+
+  // a load right behind a store to the same word of an absent line
+  uint32_t fresh = own + 0x8000;
+  SD32(fresh + 12) = 0x12345678u ^ hart;
+  uint32_t value = SD32(fresh + 12);
+  sig_check(value, 0x12345678u ^ hart);
+  sig_put(&s, value);
+  SD8(fresh + 13) = 0xa0 + hart;
+  SD16(fresh + 14) = 0xbeef;
+  sig_put(&s, SD32(fresh + 12));
+  sig_put(&s, SD32(fresh + 8));
+  sig_record(&s, fresh + 12);
+
+  // partial drains: one byte or half per absent line, read back after the drain
+  uint32_t partial = PARTIAL_BASE + hart * 0x1000;
+  for (uint32_t k = 0; k < 8; k++) {
+    if (k & 1) SD16(partial + 0x40 * k + 2 * (k & 2)) = 0x1100 * (k + 1) + hart;
+    else SD8(partial + 0x40 * k + (k & 3) + 4 * k) = 0x10 * k + hart;
+  }
+  fence();
+  for (uint32_t k = 0; k < 8; k++) {
+    sig_put(&s, SD32(partial + 0x40 * k) ^ SD32(partial + 0x40 * k + 4 * k) ^
+                    SD32(partial + 0x40 * k + 28));
+    if (k < 4) sig_record(&s, partial + 0x40 * k + 4 * k);
+  }
+
+  // seven lines of one set: every round misses and evicts a dirty line
+  uint32_t set = EVICT_BASE + hart * 0x80;
+  for (uint32_t round = 0; round < 3; round++)
+    for (uint32_t way = 0; way < 7; way++) {
+      uint32_t at = set + way * WAY_STRIDE + 4 * (round & 7);
+      SD32(at) = SD32(at) + way + 1 + (hart << 8);
+    }
+  for (uint32_t way = 0; way < 7; way++) {
+    sig_put(&s, SD32(set + way * WAY_STRIDE) + SD32(set + way * WAY_STRIDE + 4) +
+                    SD32(set + way * WAY_STRIDE + 8));
+    sig_record(&s, set + way * WAY_STRIDE + 4);
+  }
+
+  barrier(cores, 1);
+
+  // same-line stores from every core: word h, and byte 24 + h, of each shared line
+  for (uint32_t line = 0; line < 8; line++) {
+    uint32_t at = SHARED_BASE + 32 * line;
+    SD32(at + 4 * hart) = (hart << 24) | (line << 16) | 0x5100;
+    SD8(at + 24 + hart) = 0x60 + 8 * hart + line;
+  }
+  fence();
+  barrier(cores, 2);
+  uint32_t mix = 0;
+  for (uint32_t line = 0; line < 8; line++)
+    for (uint32_t word = 0; word < 8; word++) mix = mix * 31 + SD32(SHARED_BASE + 32 * line + 4 * word);
+  sig_put(&s, mix);
+  for (uint32_t line = 0; line < 8; line++)
+    for (uint32_t c = 0; c < 6; c++)
+      if ((mask >> c) & 1) sig_check(SD32(SHARED_BASE + 32 * line + 4 * c), (c << 24) | (line << 16) | 0x5100);
+  if (hart == 0) {
+    sig_record(&s, SHARED_BASE + 24);
+    sig_record(&s, SHARED_BASE + 28 + 32 * 7);
+  }
+
+  // counter under semaphore 1
+  for (uint32_t k = 0; k < 8; k++) {
+    lock(1);
+    SD32(COUNTER_ADDR) = SD32(COUNTER_ADDR) + 1;
+    fence();
+    unlock(1);
+  }
+  barrier(cores, 3);
+  value = SD32(COUNTER_ADDR);
+  sig_check(value, 8 * cores);
+  sig_put(&s, value);
+
+  // message to the next core, published by a flag after a fence
+  uint32_t next = hart;
+  do next = (next + 5) % 6; while (!((mask >> next) & 1));
+  for (uint32_t i = 0; i < 8; i++) SD32(MESSAGE_BASE + hart * 0x100 + 4 * i) = 0xabc00000u + (hart << 12) + i;
+  fence();
+  SD32(FLAG_BASE + 32 * hart) = 1;
+  while (SD32(FLAG_BASE + 32 * next) != 1) {
+  }
+  mix = 0;
+  for (uint32_t i = 0; i < 8; i++) mix = mix * 33 + SD32(MESSAGE_BASE + next * 0x100 + 4 * i);
+  sig_put(&s, mix);
+  sig_check(SD32(MESSAGE_BASE + next * 0x100 + 28), 0xabc00007u + (next << 12));
+
+  // the host may hold every core here, stores accepted, while it flushes and resets the banks
+  fence();
+  if (MAILBOX(6) & HOST_PAUSE) {
+    MAILBOX(hart) = STATUS_PAUSED | hart;
+    uint32_t spin = 0;
+    while (MAILBOX(6) & HOST_PAUSE) spin += SD32(own + 4 * (spin & 0xff));
+  }
+
+  // private data again, now from sdram
+  sum = 0;
+  for (uint32_t i = 0; i < 256; i++) sum += SD32(own + 4 * i);
+  sig_put(&s, sum);
+  sig_put(&s, SD32(set + 6 * WAY_STRIDE + 4));
+
+  barrier(cores, 4);
+  tail_signature(&s);
+  tail(&s, hart, config);
+
+  fence();
+  MAILBOX(hart) = STATUS_DONE | hart;
+  top_finish();
+}

@@ -1,0 +1,124 @@
+#!/bin/bash
+# bank testbench runner
+#   run.sh build <obj-dir> <bank sources...>
+#   run.sh tests <obj-dir> <log-dir> <test[:seed[:operations]] | case:<file>>...
+#   run.sh negative <work-dir> <fault-list> <bank sources...>
+set -u
+
+here=$(dirname "$0")
+tb_sources="rtl/pkg/ctrl_pkg.sv tests/models/mem_model.sv $here/bank_slot_model.sv $here/bank_dut.sv $here/bank_tb.sv"
+
+build() {
+  local obj=$1
+  shift
+  local defines=""
+  grep -qw dbg_inject_valid "$@" && defines="$defines +define+BANK_HOOK_INJECT"
+  grep -qw dbg_close_valid "$@" && defines="$defines +define+BANK_HOOK_CLOSE"
+  grep -qw dbg_port_b_write "$@" && defines="$defines +define+BANK_HOOK_ARRAY"
+  mkdir -p "$obj"
+  echo "bank hooks:${defines:- none}" > "$obj/hooks.txt"
+  cat "$obj/hooks.txt"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module bank_tb \
+    -I"$here" $defines --Mdir "$obj" -o bank_tb $tb_sources "$@" > "$obj/build.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] || [ ! -x "$obj/bank_tb" ]; then
+    grep -E "%Error" "$obj/build.log" | head -20
+    echo "bank testbench did not build, see $obj/build.log"
+    return 1
+  fi
+}
+
+tests() {
+  local obj=$1 logs=$2
+  shift 2
+  local passed=0 failed=0 missed=""
+  mkdir -p "$logs"
+  for spec in "$@"; do
+    local name seed ops args log
+    if [[ $spec == case:* ]]; then
+      name=tb_bank_replay
+      args="+TEST=tb_bank_replay +CASE=${spec#case:}"
+      log="$logs/$(basename "${spec#case:}" .txt).log"
+      spec=$(basename "${spec#case:}" .txt)
+    else
+      IFS=: read -r name seed ops <<< "$spec"
+      args="+TEST=$name +SEED=${seed:-1}"
+      [ -n "${ops:-}" ] && args="$args +OPS=$ops"
+      log="$logs/${spec//:/_}.log"
+    fi
+    timeout 600 "$obj/bank_tb" $args < /dev/null > "$log" 2>&1
+    local status=$?
+    if [ $status -eq 0 ] && grep -q "^1 passed, 0 failed" "$log"; then
+      passed=$((passed + 1))
+      echo "pass  $spec"
+    else
+      failed=$((failed + 1))
+      missed="$missed $spec"
+      echo "FAIL  $spec (exit $status, $log)"
+      grep -vE "^(- |\[.*\] slot side)" "$log" | grep -E "edge|slot side|hook|Error|unparsed|cannot" | head -5 | sed 's/^/      /'
+    fi
+  done
+  [ -n "$missed" ] && echo "failed:$missed"
+  echo "$passed passed, $failed failed"
+  [ $failed -eq 0 ]
+}
+
+# Each planted fault must build and make its test fail. A fault whose edit changes
+# nothing, or that does not build, counts as missed.
+negative() {
+  local work=$1 list=$2
+  shift 2
+  local caught=0 missed=0 names=""
+  if [ ! -s "$list" ]; then
+    echo "fault list $list missing or empty"
+    return 1
+  fi
+  while IFS=$'\t' read -r name spec file edit; do
+    [[ -z $name || $name == \#* ]] && continue
+    local dir="$work/$name" sources=()
+    rm -rf "$dir"
+    mkdir -p "$dir/rtl"
+    for source in "$@"; do
+      if [ "$source" = "$file" ]; then
+        sed -e "$edit" "$source" > "$dir/rtl/$(basename "$source")"
+        if cmp -s "$source" "$dir/rtl/$(basename "$source")"; then
+          echo "MISSED $name: the edit changes nothing in $file"
+          missed=$((missed + 1)); names="$names $name"
+          continue 2
+        fi
+        sources+=("$dir/rtl/$(basename "$source")")
+      else
+        sources+=("$source")
+      fi
+    done
+    if ! printf '%s\n' "${sources[@]}" | grep -q "^$dir/rtl/"; then
+      echo "MISSED $name: $file is not a bank source"
+      missed=$((missed + 1)); names="$names $name"
+      continue
+    fi
+    if ! build "$dir/obj" "${sources[@]}" > "$dir/build.txt" 2>&1; then
+      echo "MISSED $name: the faulty bank does not build"
+      missed=$((missed + 1)); names="$names $name"
+      continue
+    fi
+    if tests "$dir/obj" "$dir/logs" $spec > "$dir/tests.txt" 2>&1; then
+      echo "MISSED $name: $spec passed with the fault"
+      missed=$((missed + 1)); names="$names $name"
+    else
+      echo "caught $name by $spec"
+      caught=$((caught + 1))
+    fi
+  done < "$list"
+  [ -n "$names" ] && echo "missed:$names"
+  echo "$caught passed, $missed failed"
+  [ $missed -eq 0 ] && [ $caught -gt 0 ]
+}
+
+command=$1
+shift
+case $command in
+  build) build "$@" ;;
+  tests) tests "$@" ;;
+  negative) negative "$@" ;;
+  *) echo "unknown command $command"; exit 2 ;;
+esac

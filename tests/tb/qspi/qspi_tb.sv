@@ -1,0 +1,296 @@
+`timescale 1ns / 1ps
+
+module qspi_tb;
+
+  import ctrl_pkg::*;
+
+  localparam logic [31:0] SYSCTL_ID = 32'h1000_0000;
+  localparam logic [31:0] SYSCTL_STATUS = 32'h1000_0004;
+  localparam logic [31:0] SYSCTL_SCRATCH = 32'h1000_0018;
+  localparam logic [31:0] SEMAPHORE = 32'h1002_0000;
+  localparam logic [31:0] MAILBOX = 32'h1002_0100;
+  localparam logic [31:0] SCRATCHPAD = 32'h1100_0000;
+  localparam logic [31:0] DIO = 32'h1005_0000;
+
+  localparam int STATUS_IN_TIME = 0;
+  localparam int STATUS_CORE_RESET = 1;
+  localparam int STATUS_OVERFLOW = 2;
+
+  logic clk_core = 1'b0;
+  logic rst_core = 1'b1;
+  logic rst_qspi = 1'b1;
+
+  always #10 clk_core = ~clk_core;
+
+  logic       qspi_sclk, qspi_cs_n;
+  wire  [3:0] qspi_io;
+  logic [3:0] io_out, io_oe;
+
+  assign qspi_io[0] = io_oe[0] ? io_out[0] : 1'bz;
+  assign qspi_io[1] = io_oe[1] ? io_out[1] : 1'bz;
+  assign qspi_io[2] = io_oe[2] ? io_out[2] : 1'bz;
+  assign qspi_io[3] = io_oe[3] ? io_out[3] : 1'bz;
+
+  qspi_host #(.DUMMY_CYCLES(13)) qspi (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
+
+  logic [NCORE-1:0]    rb_req_valid, rb_req_ready, rb_rsp_valid;
+  rb_req_t [NCORE-1:0] rb_req;
+  rb_rsp_t             rb_rsp;
+
+  logic [NCORE-1:0]    hs_req_valid, hs_req_ready, hs_rsp_valid;
+  rb_req_t             hs_req;
+  rb_rsp_t [NCORE-1:0] hs_rsp;
+
+  logic [NCORE-1:0]    core_hold, core_reset, mtip, msip;
+  logic [6:0]          domain_reset_request;
+  logic [NBANK-1:0]    cc_flush, cc_invalidate;
+  logic [NBANK-1:0][7:0] cc_inject;
+
+  host dut (
+    .clk_core, .rst_core,
+    .qspi_sclk, .qspi_cs_n, .rst_qspi,
+    .qspi_io_in(qspi_io), .qspi_io_out(io_out), .qspi_io_oe(io_oe),
+    .rb_req_valid, .rb_req_ready, .rb_req, .rb_rsp_valid, .rb_rsp,
+    .hs_req_valid, .hs_req_ready, .hs_req, .hs_rsp_valid, .hs_rsp,
+    .core_hold, .core_reset, .port_busy('0), .mtip, .msip,
+    .domain_reset_request, .domain_reset_active('0),
+    .cc_flush, .cc_invalidate, .cc_inject, .cc_done_toggle('0),
+    .cc_corrected_gray('0), .cc_uncorrectable_gray('0), .cc_occupancy_gray('0),
+    .mon_load_start('0), .mon_load_done('0), .mon_load_local('0)
+  );
+
+  int passed = 0, failed = 0;
+
+  task automatic check(bit condition, string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  // scratchpad host ports, one word array per core; a core can be stalled
+  logic [31:0] scratch [NCORE][4096];
+  logic [NCORE-1:0] scratch_stall = '0;
+  int flooding = 0;
+
+  initial begin
+    for (int c = 0; c < NCORE; c++)
+      for (int i = 0; i < 4096; i++) scratch[c][i] = '0;
+  end
+
+  for (genvar c = 0; c < NCORE; c++) begin : g_scratch
+    logic pending = 0;
+    rb_req_t request;
+    assign hs_req_ready[c] = !scratch_stall[c] && !pending;
+    always @(posedge clk_core) begin
+      hs_rsp_valid[c] <= 1'b0;
+      if (pending) begin
+        pending <= 1'b0;
+        hs_rsp_valid[c] <= 1'b1;
+        hs_rsp[c].error <= 1'b0;
+        hs_rsp[c].rdata <= scratch[c][request.addr[13:2]];
+        if (request.write)
+          for (int k = 0; k < 4; k++)
+            if (request.be[k]) scratch[c][request.addr[13:2]][8*k +: 8] <= request.wdata[8*k +: 8];
+      end else if (hs_req_valid[c] && hs_req_ready[c]) begin
+        pending <= 1'b1;
+        request <= hs_req;
+      end
+    end
+  end
+
+  // core masters on the register bus
+  initial begin
+    rb_req_valid = '0;
+    rb_req = '0;
+  end
+
+  task automatic core_access(int core, bit write, logic [31:0] addr, logic [31:0] wdata,
+                             output logic [31:0] rdata, output logic error);
+    @(negedge clk_core);
+    rb_req_valid[core] = 1'b1;
+    rb_req[core].write = write;
+    rb_req[core].addr = addr;
+    rb_req[core].wdata = wdata;
+    rb_req[core].be = 4'hf;
+    // ready is sampled mid-cycle, once the arbiter has seen valid
+    #1;
+    while (!rb_req_ready[core]) begin
+      @(negedge clk_core);
+      #1;
+    end
+    @(negedge clk_core);
+    rb_req_valid[core] = 1'b0;
+    while (!rb_rsp_valid[core]) @(negedge clk_core);
+    rdata = rb_rsp.rdata;
+    error = rb_rsp.error;
+  endtask
+
+  task automatic core_read(int core, logic [31:0] addr, output logic [31:0] rdata);
+    logic error;
+    core_access(core, 0, addr, '0, rdata, error);
+    check(!error, $sformatf("core %0d read of %h without error", core, addr));
+  endtask
+
+  task automatic core_write(int core, logic [31:0] addr, logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic error;
+    core_access(core, 1, addr, wdata, rdata, error);
+    check(!error, $sformatf("core %0d write of %h without error", core, addr));
+  endtask
+
+  task automatic qspi_read(logic [31:0] addr, output logic [31:0] data, output logic [7:0] status);
+    qspi.read_word(addr, data, status);
+  endtask
+
+  // host reads must be answered in time with the expected word
+  task automatic expect_read(logic [31:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [7:0] status;
+    qspi_read(addr, data, status);
+    check(status[STATUS_IN_TIME] && !status[STATUS_CORE_RESET],
+          $sformatf("%s: status %b answered in time", what, status));
+    check(data === expected, $sformatf("%s: read %h, expected %h (status %b)", what, data,
+                                       expected, status));
+  endtask
+
+  initial begin
+    logic [31:0] data, value;
+    logic [7:0] status;
+    logic [31:0] words [];
+
+    repeat (4) @(posedge clk_core);
+    rst_qspi = 1'b0;
+    #1 rst_core = 1'b0;
+    repeat (10) @(posedge clk_core);
+
+    // chip id, or a wrong one that must make the run fail
+    expect_read(SYSCTL_ID, $test$plusargs("negative") ? 32'h5256_3600 : 32'h5256_3601, "ID");
+
+    // single-word writes with CS_N raised at the earliest legal time
+    qspi.early_cs = 1'b1;
+    for (int i = 0; i < 8; i++) qspi.write_word(MAILBOX + 4 * i, 32'hA5A5_0000 + 32'(i * 'h111));
+    qspi.write_word(SYSCTL_SCRATCH, 32'h0BAD_F00D);
+    repeat (20) @(posedge clk_core);
+    for (int i = 0; i < 8; i++) begin
+      core_read(1, MAILBOX + 4 * i, value);
+      check(value == 32'hA5A5_0000 + 32'(i * 'h111),
+            $sformatf("early CS_N write %0d reached mailbox (%h)", i, value));
+    end
+    core_read(1, SYSCTL_SCRATCH, value);
+    check(value == 32'h0BAD_F00D, "early CS_N write reached SCRATCH");
+    expect_read(MAILBOX + 12, 32'hA5A5_0333, "read with early CS_N");
+
+    // auto-increment into a scratchpad
+    words = new[16];
+    foreach (words[i]) words[i] = 32'h1234_0000 + 32'(i);
+    qspi.write_words(SCRATCHPAD + 32'h2_0000 + 32'h100, words);
+    repeat (40) @(posedge clk_core);
+    begin
+      int wrong;
+      wrong = 0;
+      foreach (words[i]) if (scratch[2][64 + i] !== words[i]) wrong++;
+      check(wrong == 0, $sformatf("auto-increment write of 16 words to scratchpad 2 (%0d wrong)", wrong));
+    end
+    expect_read(SCRATCHPAD + 32'h2_0000 + 32'h13c, 32'h1234_000f, "scratchpad read back");
+
+    // read aborted in its dummy cycles, then a read of another address
+    core_write(0, MAILBOX + 4, 32'h1111_1111);
+    core_write(0, MAILBOX + 8, 32'h2222_2222);
+    for (int dummy = 0; dummy <= 12; dummy += 4) begin
+      qspi.read_abort(MAILBOX + 4, dummy);
+      expect_read(MAILBOX + 8, 32'h2222_2222, $sformatf("read after a read aborted after %0d dummy clocks", dummy));
+    end
+    qspi.read_abort(SYSCTL_ID, 2);
+    qspi.read_abort(MAILBOX + 4, 7);
+    expect_read(MAILBOX + 8, 32'h2222_2222, "read after two aborted reads");
+    expect_read(MAILBOX + 4, 32'h1111_1111, "read of the aborted address");
+
+    // read while clk_core is held in reset
+    @(negedge clk_core);
+    rst_core = 1'b1;
+    repeat (4) @(posedge clk_core);
+    qspi_read(MAILBOX + 8, data, status);
+    check(status[STATUS_CORE_RESET], $sformatf("status %b shows clk_core in reset", status));
+    check(!status[STATUS_IN_TIME], $sformatf("status %b does not claim an answer in reset", status));
+    qspi.write_word(MAILBOX + 16, 32'hDEAD_0001);
+    @(negedge clk_core);
+    rst_core = 1'b0;
+    repeat (10) @(posedge clk_core);
+    expect_read(SYSCTL_ID, 32'h5256_3601, "first read after clk_core reset");
+    core_read(3, MAILBOX + 16, value);
+    check(value == 32'h0, $sformatf("write sent during clk_core reset is not applied later (%h)", value));
+
+    // semaphores taken and released by two masters
+    qspi_read(SEMAPHORE + 12, data, status);
+    check(status[STATUS_IN_TIME] && data == 1, "host takes free semaphore 3");
+    core_read(4, SEMAPHORE + 12, value);
+    check(value == 0, "core 4 is refused semaphore 3 held by the host");
+    core_write(4, SEMAPHORE + 12, 0);
+    core_read(4, SEMAPHORE + 12, value);
+    check(value == 0, "release by core 4, not the owner, is ignored");
+    qspi.write_word(SEMAPHORE + 12, 0);
+    repeat (30) @(posedge clk_core);
+    core_read(4, SEMAPHORE + 12, value);
+    check(value == 1, "core 4 takes semaphore 3 after the host released it");
+    qspi_read(SEMAPHORE + 12, data, status);
+    check(status[STATUS_IN_TIME] && data == 0, "host is refused semaphore 3 held by core 4");
+    qspi_read(SEMAPHORE + 16, data, status);
+    check(status[STATUS_IN_TIME] && data == 1, "host takes semaphore 4 while core 4 holds 3");
+    core_write(4, SEMAPHORE + 12, 0);
+    qspi_read(SEMAPHORE + 12, data, status);
+    check(status[STATUS_IN_TIME] && data == 1, "host takes semaphore 3 after core 4 released it");
+    core_read(5, SEMAPHORE + 16, value);
+    check(value == 0, "core 5 is refused semaphore 4 held by the host");
+
+    // a write to a block that is not built sets the write error flag
+    core_write(0, SYSCTL_STATUS, 32'h0003_0000);
+    core_read(0, SYSCTL_STATUS, value);
+    check(!value[17] && !value[16], $sformatf("STATUS %h flags cleared", value));
+    qspi.write_word(DIO, 32'h1);
+    repeat (30) @(posedge clk_core);
+    core_read(0, SYSCTL_STATUS, value);
+    check(value[17], $sformatf("STATUS %h flags the failed host write", value));
+
+    // host writes starved by six cores on stalled scratchpads overflow the bridge
+    scratch_stall = '1;
+    words = new[12];
+    foreach (words[i]) words[i] = 32'h5500_0000 + 32'(i);
+    // counted by hand: wait fork does not wait for these under verilator
+    flooding = NCORE;
+    for (int c = 0; c < NCORE; c++) begin
+      fork
+        automatic int core = c;
+        begin
+          repeat (40) begin
+            logic [31:0] ignored;
+            logic error;
+            core_access(core, 0, SCRATCHPAD + 32'h1_0000 * core, '0, ignored, error);
+          end
+          flooding--;
+        end
+      join_none
+    end
+    qspi.write_words(MAILBOX, words);
+    wait (flooding == 0);
+    scratch_stall = '0;
+    repeat (50) @(posedge clk_core);
+    qspi_read(SYSCTL_ID, data, status);
+    check(status[STATUS_OVERFLOW], $sformatf("status %b reports the write overflow", status));
+    core_read(0, SYSCTL_STATUS, value);
+    check(value[16], $sformatf("STATUS %h keeps the overflow flag", value));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "qspi_tb failed");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "qspi_tb timed out");
+  end
+
+endmodule

@@ -1,0 +1,609 @@
+`timescale 1ns / 1ps
+
+module top_tb;
+
+  localparam int NCORE = 6;
+  localparam int NBANK = 4;
+  localparam int SCRATCH_WORDS = 4096;
+  localparam int SIG_BASE = 'h080;
+  localparam int SIG_WORDS = ('h1000 - 'h080) / 4;
+
+  localparam logic [31:0] SYSCTL = 32'h1000_0000;
+  localparam logic [31:0] ID = SYSCTL + 'h00;
+  localparam logic [31:0] STATUS = SYSCTL + 'h04;
+  localparam logic [31:0] CORE_HOLD = SYSCTL + 'h08;
+  localparam logic [31:0] CORE_RESET = SYSCTL + 'h0C;
+  localparam logic [31:0] DOMAIN_RESET = SYSCTL + 'h10;
+  localparam logic [31:0] RESET_STATUS = SYSCTL + 'h14;
+  localparam logic [31:0] MAILBOX = 32'h1002_0100;
+  localparam logic [31:0] CACHE = 32'h1003_0000;
+  localparam logic [31:0] MONITOR = 32'h1004_0000;
+  localparam logic [31:0] SCRATCHPAD = 32'h1100_0000;
+
+  // firmware conventions, shared with tests/cases/top_common.h
+  localparam int CONFIG_ADDR = 'h070;
+  localparam int PROBE_ADDR = 'h074;
+  localparam int TAIL_CYCLES = 'h078;
+  localparam int TAIL_WORDS = 'h07C;
+  localparam int SIG_RECORDS = 'hC00;
+  localparam int RECORD_MAX = 32;
+  localparam logic [31:0] HOST_PAUSE = 32'h1;
+  localparam logic [31:0] STATUS_PAUSED = 32'ha5e0_0000;
+  localparam logic [31:0] STATUS_UNDER = 32'h7a12_0000;
+  localparam logic [31:0] STATUS_DONE = 32'hd0e0_0000;
+  localparam logic [31:0] PROBE_BASE = 32'h0180_0000;
+  localparam logic [31:0] WAY_STRIDE = 32'h8000;
+
+  localparam int BOUND_CYCLES = 125;
+  localparam real CORE_NS = 20.0;
+  localparam real REQUIRED_MB_S = 16.0;
+
+  // clocks and reset
+  logic clk_ref = 1'b0;
+  logic reset_n = 1'b0;
+
+  always #20 clk_ref = ~clk_ref;
+
+  wire rgmii0_rxc, rgmii1_rxc;
+
+  rx_clock #(.SEED(11)) rx0 (.clk(rgmii0_rxc));
+  rx_clock #(.SEED(29)) rx1 (.clk(rgmii1_rxc));
+
+  // device
+  wire         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [12:0] sdram_a;
+  wire  [31:0] sdram_dq;
+  wire  [3:0]  sdram_dqm;
+  wire         qspi_sclk, qspi_cs_n;
+  wire  [3:0]  qspi_io;
+  wire         host_irq_n;
+  wire         rgmii0_txc, rgmii0_tx_ctl, rgmii0_mdc, rgmii0_phy_rst_n;
+  wire         rgmii1_txc, rgmii1_tx_ctl, rgmii1_mdc, rgmii1_phy_rst_n;
+  wire  [3:0]  rgmii0_txd, rgmii1_txd;
+  wire         rgmii0_mdio, rgmii1_mdio;
+  wire  [63:0] dio;
+
+  ctrl_top dut (
+    .clk_ref, .reset_n,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dq, .sdram_dqm,
+    .rgmii0_rxc, .rgmii0_rx_ctl(1'b0), .rgmii0_rxd(4'h0), .rgmii0_txc, .rgmii0_tx_ctl,
+    .rgmii0_txd, .rgmii0_mdc, .rgmii0_mdio, .rgmii0_phy_rst_n, .rgmii0_int_n(1'b1),
+    .rgmii1_rxc, .rgmii1_rx_ctl(1'b0), .rgmii1_rxd(4'h0), .rgmii1_txc, .rgmii1_tx_ctl,
+    .rgmii1_txd, .rgmii1_mdc, .rgmii1_mdio, .rgmii1_phy_rst_n, .rgmii1_int_n(1'b1),
+    .qspi_sclk, .qspi_cs_n, .qspi_io, .host_irq_n,
+    .dio
+  );
+
+  // board: the SDRAM clock and the commands pass the same kind of pad and trace, so only
+  // the read round trip (4.0 ns of pad and traces, within the budget's 2.6 to 6.8 ns) is
+  // added, folded into the access and hold times; refresh age scaled to 64 rows in 500 us
+  sdram_model #(
+    .T_AC_NS(5.4 + 4.0),
+    .T_OH_NS(2.5 + 4.0),
+    .REFRESH_ROWS(64),
+    .REFRESH_PERIOD_NS(500000.0)
+  ) memory (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dq(sdram_dq),
+    .dqm(sdram_dqm), .ctrl_reset(!reset_n || dut.rst_sdram)
+  );
+
+  qspi_host host (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
+
+  // the reference model starts from zeroed SDRAM, so every row is zeroed when it is first opened
+  bit row_ready [logic [14:0]];
+
+  always @(posedge sdram_clk) begin
+    if (sdram_cs_n === 1'b0 && sdram_ras_n === 1'b0 && sdram_cas_n === 1'b1 &&
+        sdram_we_n === 1'b1 && !row_ready.exists({sdram_ba, sdram_a})) begin
+      row_ready[{sdram_ba, sdram_a}] = 1'b1;
+      for (int column = 0; column < 512; column++) begin
+        logic [25:0] offset;
+        offset = {sdram_a, sdram_ba, column[8:0], 2'b00};
+        if (!memory.holds(offset)) memory.poke(offset, 32'h0);
+      end
+    end
+  end
+
+  // domain resets seen at ctrl_top, to tell a request that never arrived from a slow one
+  int resets_seen [string];
+
+  initial begin
+    resets_seen["bank"] = 0;
+    resets_seen["sdram"] = 0;
+    resets_seen["rx0"] = 0;
+    resets_seen["core"] = 0;
+  end
+
+  always @(posedge dut.rst_bank) resets_seen["bank"]++;
+  always @(posedge dut.rst_sdram) resets_seen["sdram"]++;
+  always @(posedge dut.rst_rx0) resets_seen["rx0"]++;
+  always @(posedge dut.rst_core) resets_seen["core"]++;
+
+  // results
+  int passed = 0;
+  int failed = 0;
+  string mode = "ci";
+  string summary_path = "";
+  int summary = 0;
+
+  function automatic void check(bit ok, string what);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", what);
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endfunction
+
+  function automatic void note(string line);
+    $display("NOTE %s", line);
+    if (summary != 0) $fdisplay(summary, "%s", line);
+  endfunction
+
+  task automatic finish();
+    memory_model_errors();
+    $display("%0d passed, %0d failed", passed, failed);
+    if (summary != 0) begin
+      $fdisplay(summary, "%0d passed, %0d failed", passed, failed);
+      $fclose(summary);
+    end
+    if (failed != 0 || passed == 0) $fatal(1, "top_tb: %0d checks failed", failed);
+    $finish;
+  endtask
+
+  function automatic void memory_model_errors();
+    check(memory.initialized && memory.refresh_count > 100,
+          $sformatf("sdram initialized and refreshed (%0d refreshes)", memory.refresh_count));
+    check(memory.errors == 0,
+          $sformatf("sdram model rules: %0d timing, %0d init, %0d reset, %0d refresh, %0d protocol errors",
+                    memory.timing_errors, memory.init_errors, memory.reset_errors,
+                    memory.refresh_errors, memory.protocol_errors));
+  endfunction
+
+  // firmware image and reference signatures
+  logic [31:0] image [SCRATCH_WORDS];
+  logic [31:0] expected [NCORE][SIG_WORDS];
+  int image_end = 0;
+
+  // hex words, one a line; returns the count read, -1 for a file that cannot be opened
+  function automatic int read_hex(input string path, ref logic [31:0] words [],
+                                  input int size);
+    int file, count, got;
+    logic [31:0] word;
+    words = new[size];
+    file = $fopen(path, "r");
+    if (file == 0) return -1;
+    count = 0;
+    forever begin
+      got = $fscanf(file, "%h\n", word);
+      if (got != 1) break;
+      if (count < size) words[count] = word;
+      count++;
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  task automatic load_references();
+    string path;
+    logic [31:0] words [];
+    int count;
+    if (!$value$plusargs("image=%s", path)) begin
+      check(0, "firmware image named by +image");
+      finish();
+    end
+    count = read_hex(path, words, SCRATCH_WORDS);
+    check(count == SCRATCH_WORDS && words[CONFIG_ADDR / 4][5:0] == 6'h3F,
+          $sformatf("firmware image %s read whole (%0d words), its CONFIG word naming all six cores",
+                    path, count));
+    if (count != SCRATCH_WORDS) finish();
+    for (int i = 0; i < SCRATCH_WORDS; i++) image[i] = words[i];
+    for (int i = 'h1000 / 4; i < SCRATCH_WORDS; i++) if (image[i] != 0) image_end = i + 1;
+    for (int c = 0; c < NCORE; c++) begin
+      string name;
+      name = $sformatf("signature%0d=%%s", c);
+      if (!$value$plusargs(name, path)) begin
+        check(0, $sformatf("reference signature of core %0d named by +signature%0d", c, c));
+        finish();
+      end
+      count = read_hex(path, words, SIG_WORDS);
+      check(count == SIG_WORDS,
+            $sformatf("reference signature of core %0d read whole (%0d of %0d words)", c, count,
+                      SIG_WORDS));
+      if (count != SIG_WORDS) finish();
+      for (int i = 0; i < SIG_WORDS; i++) expected[c][i] = words[i];
+    end
+  endtask
+
+  function automatic logic [31:0] reference(int core, int address);
+    return expected[core][(address - SIG_BASE) / 4];
+  endfunction
+
+  // register bus through qspi, repeated while the bus did not answer in time
+  int retries = 0;
+
+  logic [7:0] last_status;
+
+  task automatic read_register(input logic [31:0] address, output logic [31:0] data,
+                               output bit ok);
+    logic [7:0] status;
+    ok = 1'b0;
+    data = 'x;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      host.read_word(address, data, status);
+      last_status = status;
+      if (status[0] === 1'b1) begin
+        ok = (status[3] === 1'b0) && (status[7:5] === 3'b000) && !$isunknown(data);
+        return;
+      end
+      retries++;
+      #(2000);
+    end
+  endtask
+
+  task automatic read(input logic [31:0] address, output logic [31:0] data);
+    bit ok;
+    read_register(address, data, ok);
+    if (!ok) begin
+      check(0, $sformatf("qspi read of %08h answered (status %02h, data %08h)", address,
+                         last_status, data));
+      data = 'x;
+    end
+  endtask
+
+  task automatic write(input logic [31:0] address, input logic [31:0] value);
+    host.write_word(address, value);
+  endtask
+
+  // polls a register until (value & mask) == want, every interval_ns
+  task automatic poll(input logic [31:0] address, input logic [31:0] mask,
+                      input logic [31:0] want, input real limit_ns, input string what,
+                      input real interval_ns = 2000.0);
+    logic [31:0] value;
+    bit ok;
+    realtime start;
+    start = $realtime;
+    forever begin
+      read_register(address, value, ok);
+      if (ok && (value & mask) == want) begin
+        check(1, $sformatf("%s (%0.1f us)", what, ($realtime - start) / 1000.0));
+        return;
+      end
+      if ($realtime - start > limit_ns) begin
+        check(0, $sformatf("%s within %0.0f us, last read %08h", what, limit_ns / 1000.0, value));
+        return;
+      end
+      #(interval_ns);
+    end
+  endtask
+
+  task automatic wait_cores(input logic [31:0] code, input real limit_ns, input string what);
+    for (int c = 0; c < NCORE; c++)
+      poll(MAILBOX + 4 * c, 32'hffff_ffff, code | c, limit_ns,
+           $sformatf("core %0d %s", c, what), 10000.0);
+  endtask
+
+  // loading, the product path: one auto-incrementing WRITE per range and core
+  task automatic load_scratchpads();
+    logic [31:0] block [];
+    logic [31:0] value;
+    block = new[32];
+    for (int i = 0; i < 32; i++) block[i] = image[i];
+    for (int c = 0; c < NCORE; c++) host.write_words(SCRATCHPAD + 'h1_0000 * c, block);
+    block = new[image_end - 'h1000 / 4];
+    for (int i = 0; i < block.size(); i++) block[i] = image['h1000 / 4 + i];
+    for (int c = 0; c < NCORE; c++) host.write_words(SCRATCHPAD + 'h1_0000 * c + 'h1000, block);
+    for (int c = 0; c < NCORE; c++) begin
+      bit same;
+      same = 1'b1;
+      foreach (block[i]) begin
+        if (i % 97 != 0 && i != block.size() - 1) continue;
+        read(SCRATCHPAD + 'h1_0000 * c + 'h1000 + 4 * i, value);
+        if (value !== block[i]) same = 1'b0;
+      end
+      read(SCRATCHPAD + 'h1_0000 * c + CONFIG_ADDR, value);
+      if (value !== image[CONFIG_ADDR / 4]) same = 1'b0;
+      check(same, $sformatf("scratchpad %0d loaded over qspi (%0d words, sampled read-back)", c,
+                            block.size() + 32));
+    end
+    read(STATUS, value);
+    check(value[17:16] === 2'b00, $sformatf("no qspi write overflow or error while loading (STATUS %08h)", value));
+  endtask
+
+  // latency monitors
+  task automatic clear_monitors();
+    for (int c = 0; c < NCORE; c++) write(MONITOR + 'h100 * c + 'h0C, 32'h1);
+  endtask
+
+  task automatic check_monitors(input string window, input logic [NCORE-1:0] need_loads = '1);
+    logic [31:0] maximum, count, over;
+    for (int c = 0; c < NCORE; c++) begin
+      read(MONITOR + 'h100 * c + 'h00, maximum);
+      read(MONITOR + 'h100 * c + 'h04, count);
+      read(MONITOR + 'h100 * c + 'h08, over);
+      check(maximum <= BOUND_CYCLES && over == 0 && (!need_loads[c] || count != 0),
+            $sformatf("monitor %0d %s: MAX %0d cycles (%0.0f ns) against 2500 ns, COUNT %0d, OVER %0d",
+                      c, window, maximum, real'(maximum) * CORE_NS, count, over));
+      note($sformatf("monitor %0d %s: max %0.0f ns, count %0d, over %0d", c, window,
+                     real'(maximum) * CORE_NS, count, over));
+    end
+  endtask
+
+  task automatic flush_banks(input string why);
+    for (int b = 0; b < NBANK; b++) begin
+      write(CACHE + 'h100 * b, 32'h1);
+      poll(CACHE + 'h100 * b + 'h04, 32'h1, 32'h0, 2.0e6,
+           $sformatf("bank %0d flush %s completes", b, why), 5000.0);
+    end
+  endtask
+
+  // signatures over qspi against the reference model, then sdram against the records
+  task automatic compare_signature(input int c);
+    int first_miss;
+    int misses;
+    int last;
+    logic [31:0] value;
+    int ranges [3][2] = '{'{'h100, 'h110}, '{'h400, 'h800}, '{'h800, 'hC00}};
+    misses = 0;
+    first_miss = -1;
+    for (int r = 0; r < 3; r++) begin
+      last = ranges[r][0];
+      for (int a = ranges[r][0]; a < ranges[r][1]; a += 4) if (reference(c, a) != 0) last = a + 4;
+      if (r == 0) last = ranges[r][1];
+      for (int a = ranges[r][0]; a < last; a += 4) begin
+        read(SCRATCHPAD + 'h1_0000 * c + a, value);
+        if (value !== reference(c, a)) begin
+          misses++;
+          if (first_miss < 0) first_miss = a;
+          if (misses <= 4)
+            $display("  core %0d signature word %03h: read %08h, reference %08h", c, a, value,
+                     reference(c, a));
+        end
+      end
+    end
+    check(misses == 0, $sformatf("core %0d signature equals the reference model (%0d words differ)",
+                                 c, misses));
+    misses = 0;
+    for (int k = 0; k < 2 * RECORD_MAX; k++) begin
+      read(SCRATCHPAD + 'h1_0000 * c + SIG_RECORDS + 4 * k, value);
+      if (value !== reference(c, SIG_RECORDS + 4 * k)) misses++;
+    end
+    check(misses == 0, $sformatf("core %0d sdram records read by the core equal the reference model (%0d words differ)",
+                                 c, misses));
+  endtask
+
+  task automatic compare_memory();
+    int records, misses;
+    records = 0;
+    misses = 0;
+    for (int c = 0; c < NCORE; c++)
+      for (int k = 0; k < RECORD_MAX; k++) begin
+        logic [31:0] offset, value, stored;
+        offset = reference(c, SIG_RECORDS + 8 * k);
+        value = reference(c, SIG_RECORDS + 8 * k + 4);
+        if (offset == 0) continue;
+        records++;
+        stored = memory.peek(offset[25:0]);
+        if (stored !== value) begin
+          misses++;
+          if (misses <= 8)
+            $display("  sdram word %07h: model holds %08h, reference %08h (core %0d record %0d)",
+                     offset, stored, value, c, k);
+        end
+      end
+    check(records > 100 && misses == 0,
+          $sformatf("sdram contents after the flush equal the reference model (%0d words, %0d differ)",
+                    records, misses));
+  endtask
+
+  // clocks from the pll models
+  task automatic measure_clock(input string name, input real period_ns, input real offset_ns);
+    realtime first, last, sdram_edge;
+    int edges;
+    edges = 0;
+    case (name)
+      "clk_core": begin
+        @(posedge dut.clk_core) first = $realtime;
+        repeat (50) @(posedge dut.clk_core);
+        last = $realtime;
+      end
+      "clk_bank": begin
+        @(posedge dut.clk_bank) first = $realtime;
+        repeat (50) @(posedge dut.clk_bank);
+        last = $realtime;
+      end
+      "clk_tx": begin
+        @(posedge dut.clk_tx) first = $realtime;
+        repeat (50) @(posedge dut.clk_tx);
+        last = $realtime;
+      end
+      default: begin
+        @(posedge dut.clk_sdram) first = $realtime;
+        repeat (50) @(posedge dut.clk_sdram);
+        last = $realtime;
+      end
+    endcase
+    check((last - first) / 50.0 > period_ns - 0.01 && (last - first) / 50.0 < period_ns + 0.01,
+          $sformatf("%s period %0.3f ns from the pll model, %0.3f ns programmed", name,
+                    (last - first) / 50.0, period_ns));
+    if (offset_ns >= 0.0) begin
+      @(posedge dut.clk_sdram) sdram_edge = $realtime;
+      @(posedge sdram_clk) last = $realtime;
+      check(last - sdram_edge > offset_ns - 0.01 && last - sdram_edge < offset_ns + 0.01,
+            $sformatf("sdram_clk %0.3f ns after clk_sdram, %0.3f ns (247.5 degrees) programmed",
+                      last - sdram_edge, offset_ns));
+    end
+  endtask
+
+  task automatic check_clocks();
+    measure_clock("clk_core", 20.0, -1.0);
+    measure_clock("clk_bank", 40.0 / 3.0, -1.0);
+    measure_clock("clk_tx", 8.0, -1.0);
+    measure_clock("clk_sdram", 10.0, 6.875);
+  endtask
+
+  // reset of core 5 in its tail: the first instructions after release load the probe word
+  task automatic reset_one_core(input int c);
+    logic [31:0] value, jump, block [];
+    int target;
+    read(MAILBOX + 4 * c, value);
+    check(value == (STATUS_UNDER | c), $sformatf("core %0d still in its traffic when reset (status %08h)", c, value));
+
+    // lui t0, probe[31:12]; lw t1, probe[11:0](t0); sw t1, PROBE_ADDR(x0); j _start
+    value = 32'h4000_0000 + PROBE_BASE + WAY_STRIDE * c;
+    jump = image[0];
+    target = {{12{jump[31]}}, jump[19:12], jump[20], jump[30:21], 1'b0} - 12;
+    block = new[4];
+    block[0] = {value[31:12] + value[11], 5'd5, 7'b0110111};
+    block[1] = {value[11:0], 5'd5, 3'b010, 5'd6, 7'b0000011};
+    block[2] = {7'(PROBE_ADDR >> 5), 5'd6, 5'd0, 3'b010, 5'(PROBE_ADDR), 7'b0100011};
+    block[3] = {target[20], target[10:1], target[11], target[19:12], 5'd0, 7'b1101111};
+    host.write_words(SCRATCHPAD + 'h1_0000 * c, block);
+
+    write(CORE_RESET, 32'h1 << c);
+    poll(STATUS, 32'h1 << c, 32'h1 << c, 20000.0, $sformatf("core %0d in reset after CORE_RESET", c), 500.0);
+    write(MONITOR + 'h100 * c + 'h0C, 32'h1);
+    write(CORE_RESET, 32'h0);
+    poll(STATUS, 32'h1 << c, 32'h0, 20000.0, $sformatf("core %0d leaves reset", c), 500.0);
+  endtask
+
+  // loss and return of the rx clock of port 0 while the memory keeps running
+  task automatic rx_clock_loss();
+    logic [31:0] earlier [NCORE], later [NCORE], value;
+    int count;
+    bit moving;
+    for (int c = 0; c < NCORE; c++) read(MONITOR + 'h100 * c + 'h04, earlier[c]);
+    rx0.stopped = 1'b1;
+    count = resets_seen["rx0"];
+    write(DOMAIN_RESET, 32'h1 << 5);
+    #(30000);
+    check(resets_seen["rx0"] == count + 1,
+          $sformatf("DOMAIN_RESET bit 5 asserts rst_rx0 with its clock stopped (%0d times)",
+                    resets_seen["rx0"] - count));
+    read(RESET_STATUS, value);
+    check(value[5] === 1'b1, $sformatf("rx0 domain held in reset while its clock is stopped (RESET_STATUS %08h)", value));
+    moving = 1'b1;
+    for (int c = 0; c < NCORE; c++) begin
+      read(MONITOR + 'h100 * c + 'h04, later[c]);
+      if (later[c] == earlier[c]) moving = 1'b0;
+    end
+    check(moving, "every core keeps loading from sdram while the rx0 clock is stopped");
+    rx0.stopped = 1'b0;
+    poll(RESET_STATUS, 32'h1 << 5, 32'h0, 100000.0, "rx0 domain leaves reset after its clock returns");
+  endtask
+
+  task automatic bandwidth(input string window);
+    logic [31:0] cycles, words;
+    real mb_s;
+    for (int c = 0; c < NCORE; c++) begin
+      read(SCRATCHPAD + 'h1_0000 * c + TAIL_CYCLES, cycles);
+      read(SCRATCHPAD + 'h1_0000 * c + TAIL_WORDS, words);
+      mb_s = (cycles == 0 || $isunknown(cycles)) ? 0.0 :
+             real'(words) * 4.0 / (real'(cycles) * CORE_NS * 1.0e-9) / 1.0e6;
+      check(mb_s >= REQUIRED_MB_S,
+            $sformatf("core %0d words read %s: %0d words in %0d cycles, %0.2f MB/s against %0.1f MB/s",
+                      c, window, words, cycles, mb_s, REQUIRED_MB_S));
+      note($sformatf("core %0d words read %s: %0.2f MB/s (%0d words, %0.1f us)", c, window,
+                     mb_s, words, real'(cycles) * CORE_NS / 1000.0));
+    end
+  endtask
+
+  // main sequence
+  real timeout_us = 8000.0;
+  realtime wall_start;
+
+  initial begin
+    logic [31:0] value;
+    int count;
+    void'($value$plusargs("mode=%s", mode));
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    if ($value$plusargs("summary=%s", summary_path)) begin
+      summary = $fopen(summary_path, "w");
+      check(summary != 0, $sformatf("summary file %s opened", summary_path));
+      $fdisplay(summary, "top_tb mode %s", mode);
+    end
+    load_references();
+
+    #(1000);
+    reset_n = 1'b1;
+    check_clocks();
+
+    // wait for the pll and the domain resets, then the register bus answers
+    poll(ID, 32'hffff_ffff, 32'h5256_3601, 100000.0, "sysctl ID over qspi after reset");
+    read(CORE_HOLD, value);
+    check(value === 32'h3F, $sformatf("CORE_HOLD holds every core after reset (%08h)", value));
+    poll(RESET_STATUS, 32'h7F, 32'h0, 100000.0, "every domain out of reset");
+
+    if (mode == "ci") write(MAILBOX + 4 * 6, HOST_PAUSE);
+    load_scratchpads();
+    write(CORE_HOLD, 32'h0);
+
+    if (mode == "ci") begin
+      wait_cores(STATUS_PAUSED, 2.0e6, "paused at the checkpoint, stores accepted");
+      check_monitors("before the bank reset");
+
+      // bank domain reset with loads in flight, after a flush
+      flush_banks("before the bank reset");
+      count = resets_seen["bank"];
+      write(DOMAIN_RESET, 32'h2);
+      #(20000);
+      check(resets_seen["bank"] == count + 1,
+            $sformatf("DOMAIN_RESET bit 1 asserts rst_bank once (%0d times)", resets_seen["bank"] - count));
+      poll(RESET_STATUS, 32'h2, 32'h0, 100000.0, "bank domain reset completes", 500.0);
+      clear_monitors();
+      write(MAILBOX + 4 * 6, 32'h0);
+
+      wait_cores(STATUS_UNDER, 4.0e6, "through the measured worst-case traffic");
+      check_monitors("after the bank reset, measured worst-case traffic");
+      bandwidth("in the short worst-case run");
+
+      rx_clock_loss();
+      check_monitors("during the rx clock loss");
+
+      // sdram domain reset in mid-traffic, contents kept
+      count = resets_seen["sdram"];
+      write(DOMAIN_RESET, 32'h4);
+      poll(RESET_STATUS, 32'h4, 32'h4, 20000.0, "sdram domain reset taken", 200.0);
+      poll(RESET_STATUS, 32'h4, 32'h0, 100000.0, "sdram domain reset completes", 500.0);
+      read(RESET_STATUS, value);
+      check(value[7] === 1'b1, $sformatf("RESET_STATUS says the sdram contents were kept (%08h)", value));
+      check(resets_seen["sdram"] == count + 1,
+            $sformatf("DOMAIN_RESET bit 2 asserts rst_sdram once (%0d times)", resets_seen["sdram"] - count));
+      #(210000);
+      clear_monitors();
+
+      reset_one_core(5);
+
+      wait_cores(STATUS_DONE, 6.0e6, "done");
+      check_monitors("after the sdram reset and the core 5 reset", 6'b10_0000);
+      read(SCRATCHPAD + 'h1_0000 * 5 + PROBE_ADDR, value);
+      check(value === (32'hc0de_0000 | 5),
+            $sformatf("first load of core 5 after its reset returned the probe word (%08h)", value));
+    end else begin
+      wait_cores(STATUS_DONE, timeout_us * 1000.0, "done");
+      check_monitors("over the worst-case run");
+      bandwidth("in the worst-case run");
+    end
+
+    for (int c = 0; c < NCORE; c++) compare_signature(c);
+    flush_banks("at the end");
+    compare_memory();
+    note($sformatf("rx clock drift seen: port 0 %0.0f to %0.0f ppm, port 1 %0.0f to %0.0f ppm",
+                   rx0.lowest_ppm, rx0.highest_ppm, rx1.lowest_ppm, rx1.highest_ppm));
+    note($sformatf("qspi reads repeated %0d times, simulated %0.1f us", retries, $realtime / 1000.0));
+    finish();
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(timeout_us * 1000.0);
+    check(0, $sformatf("test finished within %0.0f us of simulated time", timeout_us));
+    finish();
+  end
+
+endmodule
