@@ -24,10 +24,11 @@ module latency_monitor
   localparam logic [5:0] REG_COUNT   = 6'h01;
   localparam logic [5:0] REG_OVER    = 6'h02;
   localparam logic [5:0] REG_CONTROL = 6'h03;
+  localparam logic [5:0] REG_LOCAL   = 6'h04;
 
   logic          timing, local_load;
   logic [TW-1:0] elapsed, longest;
-  logic [31:0]   loads, over;
+  logic [31:0]   loads, over, held_loads;
   logic          clearing;
   logic [3:0]    clear_index;
   logic          record, clear;
@@ -38,7 +39,7 @@ module latency_monitor
   logic          hist_write;
 
   // latency of the load now ending, elapsed counts from its request cycle
-  assign record = mon_load_done && timing && !local_load && !mon_load_local && !clearing;
+  assign record = mon_load_done && timing && !clearing;
   assign bin    = (elapsed[TW-1:BIN_SHIFT+4] != '0) ? 4'hF : elapsed[BIN_SHIFT+3:BIN_SHIFT];
   assign clear  = access && req.write && req.offset[7:2] == REG_CONTROL && req.be[0] &&
                   req.wdata[0];
@@ -63,6 +64,7 @@ module latency_monitor
       longest     <= '0;
       loads       <= '0;
       over        <= '0;
+      held_loads  <= '0;
       clearing    <= 1'b1;
       clear_index <= '0;
     end else begin
@@ -78,6 +80,7 @@ module latency_monitor
 
       if (record) begin
         if (loads != '1) loads <= loads + 32'd1;
+        if (local_load && held_loads != '1) held_loads <= held_loads + 32'd1;
         if (elapsed > longest) longest <= elapsed;
         if (elapsed > TW'(OVER_LIMIT) && over != '1) over <= over + 32'd1;
       end
@@ -93,6 +96,7 @@ module latency_monitor
         longest     <= '0;
         loads       <= '0;
         over        <= '0;
+        held_loads  <= '0;
       end
     end
   end
@@ -105,6 +109,7 @@ module latency_monitor
       REG_COUNT:   rdata = loads;
       REG_OVER:    rdata = over;
       REG_CONTROL: rdata = {30'h0, timing, clearing};
+      REG_LOCAL:   rdata = held_loads;
       default: begin
         if (req.offset[7:6] == 2'b01) rdata = clearing ? 32'h0 : hist_read;
         else                          error = 1'b1;
