@@ -8,14 +8,8 @@ CORE_OOC_MHZ := 67
 $(CORE_BUILD):
 	mkdir -p $@
 
-# the shared package declares more than the core uses
-$(CORE_BUILD)/waivers.vlt: mk/core.mk | $(CORE_BUILD)
-	printf '%s\n' '`verilator_config' \
-	  'lint_off -rule UNUSEDPARAM -file "*ctrl_pkg.sv"' \
-	  'lint_off -rule UNUSEDSIGNAL -file "*ctrl_pkg.sv"' > $@
-
-lint-core: $(CORE_BUILD)/waivers.vlt
-	verilator --lint-only -Wall --top-module core_tile $(CORE_BUILD)/waivers.vlt $(CORE_RTL)
+lint-core: | $(CORE_BUILD)
+	verilator --lint-only -Wall --top-module core_tile flow/lint_waivers.vlt $(CORE_RTL)
 	yosys -q -p 'read_slang $(CORE_RTL) --top core_tile; hierarchy -check -top core_tile'
 	iverilog -g2012 -Wall -o $(CORE_BUILD)/core_tile.vvp -s core_tile $(CORE_RTL)
 

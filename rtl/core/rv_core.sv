@@ -1,0 +1,734 @@
+module rv_core #(
+  parameter logic [31:0] RESET_PC = 32'h0000_0000
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        hold,
+  input  logic [31:0] hart_id,
+  input  logic        mtip,
+  input  logic        msip,
+  input  logic        meip,
+
+  output logic        fetch_en,
+  output logic [11:0] fetch_index,
+  input  logic [31:0] fetch_data,
+
+  output logic        data_valid,
+  output logic        data_write,
+  output logic        data_fence,
+  output logic [31:2] data_addr,
+  output logic [3:0]  data_be,
+  output logic [31:0] data_wdata,
+  input  logic        data_done,
+  input  logic        data_fault,
+  input  logic [31:0] data_rdata,
+
+  output logic        trap_enter
+);
+
+  typedef enum logic [2:0] {
+    ALU_ADD, ALU_LESS, ALU_XOR, ALU_OR, ALU_AND, ALU_SHIFT
+  } alu_sel_t;
+
+  typedef enum logic [2:0] {
+    RES_ALU, RES_LINK, RES_TARGET, RES_CSR, RES_MULDIV, RES_LOAD
+  } result_sel_t;
+
+  typedef struct packed {
+    alu_sel_t    alu;
+    logic        sub;
+    logic        compare_signed;
+    logic        shift_left;
+    logic        shift_arith;
+    result_sel_t result;
+    logic        write_rd;
+    logic        branch;
+    logic        jal;
+    logic        jalr;
+    logic        load;
+    logic        store;
+    logic        muldiv;
+    logic        csr;
+    logic        csr_write;
+    logic        fence;
+    logic        ecall;
+    logic        ebreak;
+    logic        mret;
+    logic        wfi;
+    logic        illegal;
+  } control_t;
+
+  localparam logic [6:0] OPC_LOAD     = 7'b0000011;
+  localparam logic [6:0] OPC_MISC_MEM = 7'b0001111;
+  localparam logic [6:0] OPC_OP_IMM   = 7'b0010011;
+  localparam logic [6:0] OPC_AUIPC    = 7'b0010111;
+  localparam logic [6:0] OPC_STORE    = 7'b0100011;
+  localparam logic [6:0] OPC_OP       = 7'b0110011;
+  localparam logic [6:0] OPC_LUI      = 7'b0110111;
+  localparam logic [6:0] OPC_BRANCH   = 7'b1100011;
+  localparam logic [6:0] OPC_JALR     = 7'b1100111;
+  localparam logic [6:0] OPC_JAL      = 7'b1101111;
+  localparam logic [6:0] OPC_SYSTEM   = 7'b1110011;
+
+  localparam logic [11:0] CSR_MSTATUS   = 12'h300;
+  localparam logic [11:0] CSR_MISA      = 12'h301;
+  localparam logic [11:0] CSR_MIE       = 12'h304;
+  localparam logic [11:0] CSR_MTVEC     = 12'h305;
+  localparam logic [11:0] CSR_MSTATUSH  = 12'h310;
+  localparam logic [11:0] CSR_MSCRATCH  = 12'h340;
+  localparam logic [11:0] CSR_MEPC      = 12'h341;
+  localparam logic [11:0] CSR_MCAUSE    = 12'h342;
+  localparam logic [11:0] CSR_MTVAL     = 12'h343;
+  localparam logic [11:0] CSR_MIP       = 12'h344;
+  localparam logic [11:0] CSR_MCYCLE    = 12'hB00;
+  localparam logic [11:0] CSR_MINSTRET  = 12'hB02;
+  localparam logic [11:0] CSR_MCYCLEH   = 12'hB80;
+  localparam logic [11:0] CSR_MINSTRETH = 12'hB82;
+  localparam logic [11:0] CSR_CYCLE     = 12'hC00;
+  localparam logic [11:0] CSR_INSTRET   = 12'hC02;
+  localparam logic [11:0] CSR_CYCLEH    = 12'hC80;
+  localparam logic [11:0] CSR_INSTRETH  = 12'hC82;
+  localparam logic [11:0] CSR_MVENDORID = 12'hF11;
+  localparam logic [11:0] CSR_MARCHID   = 12'hF12;
+  localparam logic [11:0] CSR_MIMPID    = 12'hF13;
+  localparam logic [11:0] CSR_MHARTID   = 12'hF14;
+
+  localparam logic [31:0] MISA_VALUE = 32'h4000_1100;
+
+  localparam logic [3:0] CAUSE_FETCH_MISALIGNED = 4'd0;
+  localparam logic [3:0] CAUSE_FETCH_FAULT      = 4'd1;
+  localparam logic [3:0] CAUSE_ILLEGAL          = 4'd2;
+  localparam logic [3:0] CAUSE_BREAKPOINT       = 4'd3;
+  localparam logic [3:0] CAUSE_LOAD_MISALIGNED  = 4'd4;
+  localparam logic [3:0] CAUSE_LOAD_FAULT       = 4'd5;
+  localparam logic [3:0] CAUSE_STORE_MISALIGNED = 4'd6;
+  localparam logic [3:0] CAUSE_STORE_FAULT      = 4'd7;
+  localparam logic [3:0] CAUSE_ECALL            = 4'd11;
+  localparam logic [3:0] CAUSE_SOFTWARE_IRQ     = 4'd3;
+  localparam logic [3:0] CAUSE_TIMER_IRQ        = 4'd7;
+  localparam logic [3:0] CAUSE_EXTERNAL_IRQ     = 4'd11;
+
+  // fetch and decode registers
+  logic        decode_valid;
+  logic [31:0] decode_pc;
+  logic        decode_fetch_fault;
+  logic        resume_valid;
+  logic [31:0] resume_pc;
+
+  // execute registers
+  logic        execute_valid;
+  logic        execute_first;
+  logic [31:0] execute_pc;
+  logic [31:0] execute_link;
+  logic [31:0] execute_target;
+  logic [31:0] execute_rs1;
+  logic [31:0] execute_rs2;
+  logic [31:0] execute_operand;
+  logic [31:0] execute_instr;
+  logic [4:0]  execute_rd;
+  logic [2:0]  execute_funct3;
+  logic        execute_fetch_fault;
+  control_t    execute_control;
+  logic [31:0] execute_address;
+
+  // machine state
+  logic        status_mie, status_mpie;
+  logic [2:0]  mip_pending;
+  logic [2:0]  mie_enable;
+  logic [31:0] mtvec, mscratch, mepc, mcause, mtval;
+  logic [63:0] mcycle, minstret;
+
+  // pipeline control
+  logic        redirect;
+  logic [31:0] redirect_pc;
+  logic        decode_advance;
+  logic        execute_free;
+  logic        execute_retire;
+  logic        execute_trap;
+  logic        execute_start;
+  logic [31:0] writeback_data;
+  logic [31:0] bypass_data;
+
+  // fetch
+  logic [31:0] next_fetch;
+
+  // a redirect in a cycle without a fetch, and reset, leave a resume
+  // address. fetch enable does not wait for the branch decision, which only
+  // steers the address.
+  assign next_fetch  = redirect ? redirect_pc : resume_valid ? resume_pc : decode_pc + 32'd4;
+  assign fetch_en    = !hold && (!decode_valid || decode_advance);
+  assign fetch_index = next_fetch[13:2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      resume_valid       <= 1'b1;
+      resume_pc          <= RESET_PC;
+      decode_valid       <= 1'b0;
+      decode_pc          <= '0;
+      decode_fetch_fault <= 1'b0;
+    end else if (fetch_en) begin
+      resume_valid       <= 1'b0;
+      decode_valid       <= 1'b1;
+      decode_pc          <= next_fetch;
+      decode_fetch_fault <= (next_fetch[31:14] != '0);
+    end else if (redirect) begin
+      resume_valid       <= 1'b1;
+      resume_pc          <= redirect_pc;
+      decode_valid       <= 1'b0;
+    end
+  end
+
+  // decode
+  logic [31:0] instr;
+  logic [6:0]  opcode, funct7;
+  logic [2:0]  funct3;
+  logic [4:0]  rs1, rs2, rd;
+  logic [31:0] imm_i, imm_s, imm_b, imm_u, imm_j;
+  control_t    control;
+  logic [31:0] decode_operand_imm;
+  logic        decode_use_imm;
+  logic [31:0] decode_target;
+  logic        csr_known, csr_read_only;
+
+  assign instr  = fetch_data;
+  assign opcode = instr[6:0];
+  assign rd     = instr[11:7];
+  assign funct3 = instr[14:12];
+  assign rs1    = instr[19:15];
+  assign rs2    = instr[24:20];
+  assign funct7 = instr[31:25];
+
+  assign imm_i = {{20{instr[31]}}, instr[31:20]};
+  assign imm_s = {{20{instr[31]}}, instr[31:25], instr[11:7]};
+  assign imm_b = {{19{instr[31]}}, instr[31], instr[7], instr[30:25], instr[11:8], 1'b0};
+  assign imm_u = {instr[31:12], 12'b0};
+  assign imm_j = {{11{instr[31]}}, instr[31], instr[19:12], instr[20], instr[30:21], 1'b0};
+
+  always_comb begin
+    case (instr[31:20])
+      CSR_MSTATUS, CSR_MISA, CSR_MIE, CSR_MTVEC, CSR_MSTATUSH, CSR_MSCRATCH,
+      CSR_MEPC, CSR_MCAUSE, CSR_MTVAL, CSR_MIP, CSR_MCYCLE, CSR_MINSTRET,
+      CSR_MCYCLEH, CSR_MINSTRETH, CSR_CYCLE, CSR_INSTRET, CSR_CYCLEH,
+      CSR_INSTRETH, CSR_MVENDORID, CSR_MARCHID, CSR_MIMPID, CSR_MHARTID:
+        csr_known = 1'b1;
+      default:
+        csr_known = 1'b0;
+    endcase
+  end
+
+  assign csr_read_only = (instr[31:30] == 2'b11);
+
+  always_comb begin
+    control = '0;
+    control.alu    = ALU_ADD;
+    control.result = RES_ALU;
+    decode_use_imm = 1'b1;
+    decode_operand_imm = imm_i;
+
+    case (opcode)
+      OPC_LUI, OPC_AUIPC: begin
+        control.result   = RES_TARGET;
+        control.write_rd = 1'b1;
+      end
+
+      OPC_JAL: begin
+        control.jal      = 1'b1;
+        control.result   = RES_LINK;
+        control.write_rd = 1'b1;
+      end
+
+      OPC_JALR: begin
+        control.jalr     = 1'b1;
+        control.result   = RES_LINK;
+        control.write_rd = 1'b1;
+        control.illegal  = (funct3 != 3'b000);
+      end
+
+      OPC_BRANCH: begin
+        control.branch         = 1'b1;
+        control.sub            = 1'b1;
+        control.compare_signed = !funct3[1];
+        decode_use_imm         = 1'b0;
+        control.illegal        = (funct3[2:1] == 2'b01);
+      end
+
+      OPC_LOAD: begin
+        control.load     = 1'b1;
+        control.result   = RES_LOAD;
+        control.write_rd = 1'b1;
+        control.illegal  = (funct3 == 3'b011) || (funct3[2:1] == 2'b11);
+      end
+
+      OPC_STORE: begin
+        control.store      = 1'b1;
+        decode_operand_imm = imm_s;
+        control.illegal    = (funct3[2] || funct3[1:0] == 2'b11);
+      end
+
+      OPC_OP_IMM, OPC_OP: begin
+        control.write_rd = 1'b1;
+        decode_use_imm   = (opcode == OPC_OP_IMM);
+        case (funct3)
+          3'b000: control.alu = ALU_ADD;
+          3'b001: control.alu = ALU_SHIFT;
+          3'b010: control.alu = ALU_LESS;
+          3'b011: control.alu = ALU_LESS;
+          3'b100: control.alu = ALU_XOR;
+          3'b101: control.alu = ALU_SHIFT;
+          3'b110: control.alu = ALU_OR;
+          default: control.alu = ALU_AND;
+        endcase
+        control.compare_signed = (funct3 == 3'b010);
+        control.sub            = (funct3 == 3'b010) || (funct3 == 3'b011)
+                              || (opcode == OPC_OP && funct3 == 3'b000 && funct7[5]);
+        control.shift_left     = (funct3 == 3'b001);
+        control.shift_arith    = funct7[5];
+
+        if (opcode == OPC_OP && funct7 == 7'b0000001) begin
+          control.muldiv = 1'b1;
+          control.result = RES_MULDIV;
+          control.sub    = 1'b0;
+        end else if (opcode == OPC_OP) begin
+          control.illegal = !(funct7 == 7'b0000000
+                           || (funct7 == 7'b0100000 && (funct3 == 3'b000 || funct3 == 3'b101)));
+        end else if (funct3 == 3'b001) begin
+          control.illegal = (funct7 != 7'b0000000);
+        end else if (funct3 == 3'b101) begin
+          control.illegal = (funct7 != 7'b0000000 && funct7 != 7'b0100000);
+        end
+      end
+
+      OPC_MISC_MEM: begin
+        // fence.i is a nop, fence waits for the cache port
+        control.fence   = (funct3 == 3'b000);
+        control.illegal = (funct3[2:1] != 2'b00);
+      end
+
+      OPC_SYSTEM: begin
+        if (funct3 == 3'b000) begin
+          control.ecall  = (instr == 32'h0000_0073);
+          control.ebreak = (instr == 32'h0010_0073);
+          control.mret   = (instr == 32'h3020_0073);
+          control.wfi    = (instr == 32'h1050_0073);
+          control.illegal = !(control.ecall || control.ebreak || control.mret || control.wfi);
+        end else begin
+          control.csr           = 1'b1;
+          control.result        = RES_CSR;
+          control.write_rd      = 1'b1;
+          control.csr_write     = (funct3[1:0] == 2'b01) || (rs1 != '0);
+          control.illegal       = (funct3[1:0] == 2'b00) || !csr_known
+                               || (csr_read_only && control.csr_write);
+        end
+      end
+
+      default: control.illegal = 1'b1;
+    endcase
+
+    if (control.illegal || rd == '0) control.write_rd = 1'b0;
+  end
+
+  // branch, jal, lui and auipc targets
+  always_comb begin
+    case (opcode)
+      OPC_LUI:    decode_target = imm_u;
+      OPC_AUIPC:  decode_target = decode_pc + imm_u;
+      OPC_JAL:    decode_target = decode_pc + imm_j;
+      default:    decode_target = decode_pc + imm_b;
+    endcase
+  end
+
+  // register file with bypass from the retiring instruction
+  logic [31:0] registers [32];
+  logic [31:0] rs1_value, rs2_value;
+  logic        bypass_rs1, bypass_rs2;
+  logic        load_use;
+
+  assign bypass_rs1 = execute_valid && execute_control.write_rd && (execute_rd == rs1);
+  assign bypass_rs2 = execute_valid && execute_control.write_rd && (execute_rd == rs2);
+
+  // load data is not bypassed, because the scratchpad output is already late
+  // in the cycle. The next instruction waits one cycle in decode instead when
+  // either source field matches, whether or not the field names a register.
+  assign load_use = execute_valid && execute_control.load && execute_control.write_rd
+                 && (execute_rd == rs1 || execute_rd == rs2);
+
+  // x0 is never written and keeps its configured zero, so reads need no mux
+  initial registers[0] = '0;
+
+  assign rs1_value = bypass_rs1 ? bypass_data : registers[rs1];
+  assign rs2_value = bypass_rs2 ? bypass_data : registers[rs2];
+
+  always_ff @(posedge clk) begin
+    if (execute_retire && execute_control.write_rd) begin
+      registers[execute_rd] <= writeback_data;
+    end
+  end
+
+  // decode to execute
+  // an instruction moving up in a redirect cycle arrives invalid
+  assign decode_advance = decode_valid && execute_free && !hold && !load_use;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      execute_valid   <= 1'b0;
+      execute_first   <= 1'b0;
+      execute_control <= '0;
+    end else if (decode_advance) begin
+      execute_valid   <= !redirect;
+      execute_first   <= 1'b1;
+      execute_control <= control;
+    end else begin
+      if (execute_free) execute_valid <= 1'b0;
+      if (execute_start) execute_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_advance) begin
+      execute_pc          <= decode_pc;
+      execute_link        <= decode_pc + 32'd4;
+      execute_target      <= decode_target;
+      execute_rs1         <= (control.csr && funct3[2]) ? {27'b0, rs1} : rs1_value;
+      execute_rs2         <= rs2_value;
+      execute_operand     <= decode_use_imm ? decode_operand_imm : rs2_value;
+      execute_instr       <= instr;
+      execute_rd          <= rd;
+      execute_funct3      <= funct3;
+      execute_fetch_fault <= decode_fetch_fault;
+    end
+  end
+
+  // adder and compare
+  logic [32:0] sum;
+  logic        less, equal;
+  logic [31:0] shift_input, shift_reversed, shift_reversed_out, shift_result;
+  logic [32:0] shift_extended;
+  logic [31:0] alu_result;
+
+  assign sum = {execute_control.compare_signed & execute_rs1[31], execute_rs1}
+             + ({execute_control.compare_signed & execute_operand[31], execute_operand}
+                ^ {33{execute_control.sub}})
+             + 33'(execute_control.sub);
+  assign less  = sum[32];
+  assign equal = (execute_rs1 == execute_rs2);
+
+  // one right shifter, left shifts go through bit reversal
+  always_comb begin
+    for (int i = 0; i < 32; i++) shift_reversed[i] = execute_rs1[31-i];
+    shift_input    = execute_control.shift_left ? shift_reversed : execute_rs1;
+    shift_extended = $signed({execute_control.shift_arith & execute_rs1[31], shift_input})
+                     >>> execute_operand[4:0];
+    for (int i = 0; i < 32; i++) shift_reversed_out[i] = shift_extended[31-i];
+    shift_result   = execute_control.shift_left ? shift_reversed_out : shift_extended[31:0];
+  end
+
+  always_comb begin
+    case (execute_control.alu)
+      ALU_LESS:  alu_result = {31'b0, less};
+      ALU_XOR:   alu_result = execute_rs1 ^ execute_operand;
+      ALU_OR:    alu_result = execute_rs1 | execute_operand;
+      ALU_AND:   alu_result = execute_rs1 & execute_operand;
+      ALU_SHIFT: alu_result = shift_result;
+      default:   alu_result = sum[31:0];
+    endcase
+  end
+
+  // branch decision
+  logic branch_taken, jump, jump_misaligned;
+  logic [31:0] jump_pc;
+
+  always_comb begin
+    case (execute_funct3)
+      3'b000:  branch_taken = equal;
+      3'b001:  branch_taken = !equal;
+      3'b100,
+      3'b110:  branch_taken = less;
+      default: branch_taken = !less;
+    endcase
+    branch_taken = branch_taken && execute_control.branch;
+  end
+
+  assign jump            = execute_control.jal || execute_control.jalr || branch_taken;
+  assign jump_pc         = execute_control.jalr ? {sum[31:1], 1'b0} : execute_target;
+  assign jump_misaligned = jump && jump_pc[1];
+
+  // memory access
+  logic memory_op, address_misaligned;
+  logic [1:0] offset;
+
+  assign memory_op = execute_control.load || execute_control.store || execute_control.fence;
+  assign offset    = sum[1:0];
+
+  always_comb begin
+    case (execute_funct3[1:0])
+      2'b00:   address_misaligned = 1'b0;
+      2'b01:   address_misaligned = offset[0];
+      default: address_misaligned = (offset != 2'b00);
+    endcase
+    address_misaligned = address_misaligned && (execute_control.load || execute_control.store);
+  end
+
+  always_comb begin
+    case (execute_funct3[1:0])
+      2'b00:   data_be = 4'b0001 << offset;
+      2'b01:   data_be = offset[1] ? 4'b1100 : 4'b0011;
+      default: data_be = 4'b1111;
+    endcase
+    case (execute_funct3[1:0])
+      2'b00:   data_wdata = {4{execute_rs2[7:0]}};
+      2'b01:   data_wdata = {2{execute_rs2[15:0]}};
+      default: data_wdata = execute_rs2;
+    endcase
+  end
+
+  assign data_addr  = sum[31:2];
+  assign data_write = execute_control.store;
+  assign data_fence = execute_control.fence;
+
+  // load extraction
+  logic [15:0] load_shifted;
+  logic [31:0] load_value;
+  logic [1:0]  load_offset;
+
+  assign load_offset  = execute_address[1:0];
+  assign load_shifted = 16'(data_rdata >> {load_offset, 3'b000});
+
+  always_comb begin
+    case (execute_funct3)
+      3'b000:  load_value = {{24{load_shifted[7]}}, load_shifted[7:0]};
+      3'b001:  load_value = {{16{load_shifted[15]}}, load_shifted[15:0]};
+      3'b100:  load_value = {24'b0, load_shifted[7:0]};
+      3'b101:  load_value = {16'b0, load_shifted[15:0]};
+      default: load_value = data_rdata;
+    endcase
+  end
+
+  // interrupts
+  logic [2:0]  irq_active;
+  logic        irq_take;
+  logic [3:0]  irq_cause;
+  logic        wake;
+
+  assign irq_active = mip_pending & mie_enable;
+  assign wake       = (irq_active != '0);
+
+  always_comb begin
+    if (irq_active[2])      irq_cause = CAUSE_EXTERNAL_IRQ;
+    else if (irq_active[0]) irq_cause = CAUSE_SOFTWARE_IRQ;
+    else                    irq_cause = CAUSE_TIMER_IRQ;
+  end
+
+  // execute sequencing
+  logic        exception_early;
+  logic [3:0]  exception_cause;
+  logic [31:0] exception_value;
+  logic        late_fault;
+  logic        finish;
+  logic        muldiv_done;
+  logic [31:0] muldiv_result;
+
+  assign execute_start = execute_valid && execute_first && !hold;
+  assign irq_take      = execute_start && status_mie && wake;
+
+  always_comb begin
+    exception_early = 1'b1;
+    exception_value = '0;
+    exception_cause = CAUSE_ILLEGAL;
+    if (execute_fetch_fault) begin
+      exception_cause = CAUSE_FETCH_FAULT;
+      exception_value = execute_pc;
+    end else if (execute_control.illegal) begin
+      exception_cause = CAUSE_ILLEGAL;
+      exception_value = execute_instr;
+    end else if (execute_control.ecall) begin
+      exception_cause = CAUSE_ECALL;
+    end else if (execute_control.ebreak) begin
+      exception_cause = CAUSE_BREAKPOINT;
+      exception_value = execute_pc;
+    end else if (jump_misaligned) begin
+      exception_cause = CAUSE_FETCH_MISALIGNED;
+      exception_value = jump_pc;
+    end else if (address_misaligned) begin
+      exception_cause = execute_control.store ? CAUSE_STORE_MISALIGNED : CAUSE_LOAD_MISALIGNED;
+      exception_value = sum[31:0];
+    end else begin
+      exception_early = 1'b0;
+    end
+  end
+
+  assign data_valid = execute_start && !irq_take && !exception_early && memory_op;
+
+  always_comb begin
+    if (memory_op)                    finish = data_done;
+    else if (execute_control.muldiv)  finish = muldiv_done;
+    else if (execute_control.wfi)     finish = wake;
+    else                              finish = 1'b1;
+  end
+
+  // the tile raises data_fault only together with data_done
+  assign late_fault = execute_valid && memory_op && data_fault;
+
+  always_comb begin
+    execute_trap   = 1'b0;
+    execute_retire = 1'b0;
+    if (execute_valid && (!execute_first || !hold)) begin
+      if (execute_first && (irq_take || exception_early)) begin
+        execute_trap = 1'b1;
+      end else if (late_fault) begin
+        execute_trap = 1'b1;
+      end else begin
+        execute_retire = finish;
+      end
+    end
+  end
+
+  // same as retire or trap without the branch decision, because a misaligned jump
+  // target traps only on a jump, and a jump always finishes
+  logic early_stop;
+
+  assign early_stop   = execute_fetch_fault || execute_control.illegal || execute_control.ecall
+                     || execute_control.ebreak || address_misaligned;
+  assign execute_free = !execute_valid
+                     || ((!execute_first || !hold)
+                         && (finish || late_fault || (execute_first && (irq_take || early_stop))));
+
+  always_ff @(posedge clk) begin
+    if (data_valid) execute_address <= sum[31:0];
+  end
+
+  muldiv muldiv (
+    .clk   (clk),
+    .rst   (rst),
+    .start (execute_start && !irq_take && !exception_early && execute_control.muldiv),
+    .op    (execute_funct3),
+    .a     (execute_rs1),
+    .b     (execute_rs2),
+    .done  (muldiv_done),
+    .result(muldiv_result)
+  );
+
+  // control status registers
+  logic [31:0] csr_value, csr_source, csr_new;
+  logic        csr_update;
+  logic [11:0] csr_address;
+
+  assign csr_address = execute_instr[31:20];
+  assign csr_source  = execute_rs1;
+  assign csr_update  = execute_retire && execute_control.csr && execute_control.csr_write;
+
+  always_comb begin
+    case (csr_address)
+      CSR_MSTATUS:   csr_value = {19'b0, 2'b11, 3'b0, status_mpie, 3'b0, status_mie, 3'b0};
+      CSR_MISA:      csr_value = MISA_VALUE;
+      CSR_MIE:       csr_value = {20'b0, mie_enable[2], 3'b0, mie_enable[1], 3'b0, mie_enable[0], 3'b0};
+      CSR_MTVEC:     csr_value = mtvec;
+      CSR_MSCRATCH:  csr_value = mscratch;
+      CSR_MEPC:      csr_value = mepc;
+      CSR_MCAUSE:    csr_value = mcause;
+      CSR_MTVAL:     csr_value = mtval;
+      CSR_MIP:       csr_value = {20'b0, mip_pending[2], 3'b0, mip_pending[1], 3'b0, mip_pending[0], 3'b0};
+      CSR_MCYCLE,
+      CSR_CYCLE:     csr_value = mcycle[31:0];
+      CSR_MCYCLEH,
+      CSR_CYCLEH:    csr_value = mcycle[63:32];
+      CSR_MINSTRET,
+      CSR_INSTRET:   csr_value = minstret[31:0];
+      CSR_MINSTRETH,
+      CSR_INSTRETH:  csr_value = minstret[63:32];
+      CSR_MHARTID:   csr_value = hart_id;
+      default:       csr_value = '0;
+    endcase
+
+    case (execute_funct3[1:0])
+      2'b01:   csr_new = csr_source;
+      2'b10:   csr_new = csr_value | csr_source;
+      default: csr_new = csr_value & ~csr_source;
+    endcase
+  end
+
+  // trap entry and return
+  logic [3:0]  trap_cause;
+  logic [31:0] trap_value;
+  logic [31:0] trap_vector;
+
+  assign trap_cause  = irq_take ? irq_cause
+                     : late_fault ? (execute_control.store ? CAUSE_STORE_FAULT : CAUSE_LOAD_FAULT)
+                     : exception_cause;
+  assign trap_value  = irq_take ? 32'b0 : late_fault ? execute_address : exception_value;
+  assign trap_vector = (mtvec[0] && irq_take) ? {mtvec[31:2] + {26'b0, irq_cause}, 2'b00}
+                                              : {mtvec[31:2], 2'b00};
+  assign trap_enter  = execute_trap;
+
+  assign redirect    = execute_trap
+                     || (execute_start && !irq_take && !exception_early
+                         && (jump || execute_control.mret));
+  assign redirect_pc = execute_trap ? trap_vector
+                     : execute_control.mret ? mepc
+                     : jump_pc;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      status_mie  <= 1'b0;
+      status_mpie <= 1'b0;
+      mie_enable  <= '0;
+      mip_pending <= '0;
+      mtvec       <= '0;
+      mepc        <= '0;
+      mcause      <= '0;
+      mtval       <= '0;
+      mscratch    <= '0;
+      mcycle      <= '0;
+      minstret    <= '0;
+    end else begin
+      mip_pending <= {meip, mtip, msip};
+
+      mcycle <= mcycle + 64'd1;
+      if (execute_retire) minstret <= minstret + 64'd1;
+
+      if (execute_trap) begin
+        mepc        <= execute_pc;
+        mcause      <= {irq_take, 27'b0, trap_cause};
+        mtval       <= trap_value;
+        status_mpie <= status_mie;
+        status_mie  <= 1'b0;
+      end else if (execute_retire && execute_control.mret) begin
+        status_mie  <= status_mpie;
+        status_mpie <= 1'b1;
+      end
+
+      if (csr_update) begin
+        case (csr_address)
+          CSR_MSTATUS: begin
+            status_mie  <= csr_new[3];
+            status_mpie <= csr_new[7];
+          end
+          CSR_MIE:       mie_enable <= {csr_new[11], csr_new[7], csr_new[3]};
+          CSR_MTVEC:     mtvec      <= {csr_new[31:2], 1'b0, csr_new[0]};
+          CSR_MSCRATCH:  mscratch   <= csr_new;
+          CSR_MEPC:      mepc       <= {csr_new[31:2], 2'b00};
+          CSR_MCAUSE:    mcause     <= csr_new;
+          CSR_MTVAL:     mtval      <= csr_new;
+          CSR_MCYCLE:    mcycle[31:0]    <= csr_new;
+          CSR_MCYCLEH:   mcycle[63:32]   <= csr_new;
+          CSR_MINSTRET:  minstret[31:0]  <= csr_new;
+          CSR_MINSTRETH: minstret[63:32] <= csr_new;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // writeback
+  always_comb begin
+    case (execute_control.result)
+      RES_LINK:   bypass_data = execute_link;
+      RES_TARGET: bypass_data = execute_target;
+      RES_CSR:    bypass_data = csr_value;
+      RES_MULDIV: bypass_data = muldiv_result;
+      default:    bypass_data = alu_result;
+    endcase
+  end
+
+  assign writeback_data = execute_control.load ? load_value : bypass_data;
+
+endmodule
