@@ -120,8 +120,10 @@ package mem_model;
         return 1'b1;
       end
     end
-    why = $sformatf("dword %06h got %016h mask %016h, serialized %016h at edge %0d, %016h at edge %0d",
+    why = $sformatf("dword %06h got %016h mask %016h, serialized %016h at edge %0d, %016h at edge %0d, byte 0 held",
                     dword, data, mask, dword_at(dword, low), low, dword_at(dword, high), high);
+    for (int k = first[byte_address(dword, 0)]; k >= 0; k = versions[k].next)
+      why = {why, $sformatf(" %02h@%0d", versions[k].value, versions[k].at)};
     return 1'b0;
   endfunction
 

@@ -1,8 +1,5 @@
 `timescale 1ns / 1ps
 
-// The bank as the testbench sees it. Test hooks are connected only where the bank declares
-// them (BANK_HOOK_* defines, set by the make fragment from the bank source), and a missing
-// hook reads as absent so the test that needs it fails by name.
 module bank_dut
   import ctrl_pkg::*;
 (
@@ -54,6 +51,8 @@ module bank_dut
   assign uncorrectable = from_gray(uncorrectable_gray);
   assign occupancy     = 4'(from_gray(16'(occupancy_gray)));
 
+  // Test hooks are connected only where the bank declares them (the runner sets BANK_HOOK_*
+  // from the bank source), so a missing hook reads as absent and its test fails by name.
 `ifdef BANK_HOOK_INJECT
   localparam bit HAS_INJECT = 1'b1;
 `else

@@ -65,7 +65,9 @@
       e.kind = word;
       case (word)
         "port": begin
-          n = $sscanf(text, "%d %s %d %s %h %h %h", cycle, word, p, word2, a, b, c);
+          n = $sscanf(text, "%d %s %d %s", cycle, word, p, word2);
+          if (word2 == "load") n = $sscanf(text, "%d %s %d %s %h", cycle, word, p, word2, a) == 5 ? 5 : -1;
+          else if (word2 == "store") n = $sscanf(text, "%d %s %d %s %h %h %h", cycle, word, p, word2, a, b, c);
           e.port = p;
           e.kind = word2;
           e.dword = dword_t'(a);

@@ -43,6 +43,8 @@ module bank_slot_model
   bit release_fill [int];
 
   int errors = 0;
+  int trace_line = -1;
+  initial void'($value$plusargs("TRACE_LINE=%h", trace_line));
 
   // message log for the directed tests
   int fill_messages [int];
@@ -168,6 +170,9 @@ module bank_slot_model
       outgoing.delete();
       s2b_valid <= 1'b0;
     end else begin
+      if (s2b_taken && trace_line >= 0)
+        $display("edge %0d s2b %s core %0d entry %0d data %064h", now, outgoing[0].msg.kind.name(),
+                 outgoing[0].msg.core, outgoing[0].msg.entry, outgoing[0].msg.data);
       if (s2b_taken) void'(outgoing.pop_front());
       if (s2b_valid && !s2b_taken) begin
         s2b_valid <= 1'b1;
@@ -210,6 +215,9 @@ module bank_slot_model
       end
       default: error($sformatf("unknown message kind %0d", m.kind));
     endcase
+    if (line == trace_line)
+      $display("edge %0d b2s %s core %0d shared %0d entry %0d mask %08h data %064h", now, m.kind.name(), m.core,
+               m.shared, m.entry, m.mask, m.data);
     i.msg = m;
     i.arrival = sdram_cycle;
     incoming.push_back(i);
@@ -371,7 +379,7 @@ module bank_slot_model
   endfunction
 
   function automatic bit write_ready(int c);
-    return write_next[c] && sdram_cycle >= read_end[c] + WRITE_AFTER_READ;
+    return sdram_cycle >= read_end[c] + WRITE_AFTER_READ;
   endfunction
 
   function automatic longint oldest_wait(int c);
@@ -393,7 +401,7 @@ module bank_slot_model
     for (int k = 0; k < NCORE; k++) begin
       if (read_ready(k)) choices.push_back(k);
       if (write_ready(k) && ((evict_full[k] && !hold_evicts) || (has_drain(k) && !hold_drains)
-                             || $urandom_range(3) == 0))
+                             || (write_next[k] && $urandom_range(3) == 0)))
         choices.push_back(NCORE + k);
       if (has_drain(k) && !hold_drains) choices.push_back(2 * NCORE + k);
     end

@@ -60,8 +60,19 @@ module bank_tb;
   );
 
   int errors = 0;
+  int watchdog_errors = 0;
   bit trace = 1'b0;
+  bit stop = 1'b0;
+  longint edge_limit = 3_000_000;
+
+  // a watchdog ends the test, since whatever waits on the lost answer would hang
+  always @(posedge stop) finish();
   string test_name;
+
+  function automatic void watchdog(string text);
+    watchdog_errors++;
+    fail(text);
+  endfunction
 
   function automatic void fail(string text);
     errors++;
@@ -284,13 +295,15 @@ module bank_tb;
         end
 
         if (load_state[p] == LOAD_WAIT && now - load_edge[p] == LOAD_BOUND)
-          fail($sformatf("port %0d load of %06h not answered within %0d edges", p, load_dword[p], LOAD_BOUND));
+          watchdog($sformatf("port %0d load of %06h not answered within %0d edges", p, load_dword[p], LOAD_BOUND));
         if (queue_count[p] > 0 && now - queue[p][0].posted == STORE_BOUND)
-          fail($sformatf("port %0d store to %06h not accepted within %0d edges", p, queue[p][0].dword,
+          watchdog($sformatf("port %0d store to %06h not accepted within %0d edges", p, queue[p][0].dword,
                          STORE_BOUND));
       end
       if (busy() && now - last_progress == STALL_BOUND)
-        fail($sformatf("no answer on any port for %0d edges with work outstanding", STALL_BOUND));
+        watchdog($sformatf("no answer on any port for %0d edges with work outstanding", STALL_BOUND));
+      if (now == edge_limit) fail($sformatf("test still running after %0d edges", edge_limit));
+      if (watchdog_errors > 0 || now == edge_limit) stop = 1'b1;
     end
   end
 
@@ -472,7 +485,8 @@ module bank_tb;
       $fatal(1, "no test");
     end
     if (!$value$plusargs("SEED=%d", seed)) seed = 1;
-    trace = $test$plusargs("TRACE");
+    trace = $test$plusargs("TRACE_PORTS");
+    void'($value$plusargs("EDGES=%d", edge_limit));
     void'($urandom(seed));
     mem_model::clear();
     for (int p = 0; p < NCORE; p++) begin

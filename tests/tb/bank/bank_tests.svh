@@ -1,5 +1,3 @@
-  // directed tests and random traffic, included by bank_tb
-
   int next_tag = 1;
   int threads = 0;
 
@@ -12,6 +10,11 @@
   function automatic dword_t fresh_dword(int set, int word = 0);
     return dword_of(next_tag++, set, word);
   endfunction
+
+  task automatic wait_empty_buffer();
+    for (int k = 0; k < 20000 && occupancy != 0; k++) @(posedge clk_bank);
+    if (occupancy != 0) fail($sformatf("write buffer still holds %0d entries", occupancy));
+  endtask
 
   task automatic wait_refusal(int p, int previous);
     for (int k = 0; k < 3000 && refusals[p] == previous; k++) @(posedge clk_bank);
@@ -106,6 +109,7 @@
       dword_t target;
       logic [63:0] data;
       int previous;
+      wait_empty_buffer();
       slots.hold_drains = 1'b1;
       for (int c = 0; c < NCORE; c++) post_store(c, fresh_dword(40 + delay % 8), random64(), 8'h01);
       post_store(1, fresh_dword(40 + delay % 8), random64(), 8'h01);
@@ -125,6 +129,7 @@
       load(3, target, data);
       if (data[7:0] != 8'h03) fail($sformatf("byte after three stores across a refusal is %02h", data[7:0]));
       for (int c = 0; c < NCORE; c++) stores_done(c);
+      wait_empty_buffer();
     end
   endtask
 
@@ -164,7 +169,7 @@
     dword_t d;
     logic [63:0] data;
     need_hook(2, "dbg_lookup and dbg_port_b");
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       d = fresh_dword(64 + round, round);
       make_resident(0, d);
       fork
@@ -176,7 +181,10 @@
           stores_done(1);
         end
         begin
-          for (int k = 0; k < 200; k++) load(0, d, data);
+          for (int k = 0; k < 200; k++) begin
+            load(0, d, data);
+            edges($urandom_range(3));
+          end
         end
       join
     end
@@ -204,7 +212,7 @@
       finish_load(0);
       for (int i = 0; i < 8; i++)
         if (be[i] && load_result[0][8*i +: 8] != value[8*i +: 8])
-          fail($sformatf("miss on %06h missed a store accepted previous its fill merge: got %016h, store %016h be %02h",
+          fail($sformatf("miss on %06h missed a store accepted before its fill merge: got %016h, store %016h be %02h",
                          d, load_result[0], value, be));
     end
     slots.hold_fills = 1'b0;
@@ -375,6 +383,7 @@
     slots.mode = 1;
     for (int round = 0; round < 3; round++) begin
       int urgent_before, previous;
+      wait_empty_buffer();
       slots.hold_drains = 1'b1;
       for (int c = 1; c < NCORE; c++) post_store(c, fresh_dword(130), random64(), 8'hFF);
       post_store(1, fresh_dword(131), random64(), 8'h0F);

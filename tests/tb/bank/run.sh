@@ -1,8 +1,4 @@
 #!/bin/bash
-# bank testbench runner
-#   run.sh build <obj-dir> <bank sources...>
-#   run.sh tests <obj-dir> <log-dir> <test[:seed[:operations]] | case:<file>>...
-#   run.sh negative <work-dir> <fault-list> <bank sources...>
 set -u
 
 here=$(dirname "$0")

@@ -1,0 +1,33 @@
+BANK_TB_BUILD := $(BUILD)/tests/bank
+BANK_TB_TOP ?= rtl/bank/cache_bank.sv
+BANK_TB_RTL ?= $(filter-out rtl/pkg/ctrl_pkg.sv,$(or $(BANK_RTL),$(wildcard rtl/bank/*_pkg.sv) \
+               $(filter-out %_pkg.sv,$(wildcard rtl/bank/*.sv))))
+BANK_TB_FAULTS ?= tests/tb/bank/bank_faults.tsv
+BANK_TB_RUN := tests/tb/bank/run.sh
+
+BANK_TB_TESTS := tb_bank_r2_back_to_back tb_bank_r3_refusal_order tb_bank_r8_scrub_drop \
+                 tb_bank_r9_port_b_bypass tb_bank_r16_miss_race tb_bank_ecc tb_bank_eviction_buffer \
+                 tb_bank_whole_line_allocation tb_bank_partial_drain tb_bank_dirty_eviction_mask \
+                 tb_bank_urgent_refused_store tb_bank_core_reset_attached \
+                 tb_bank_random:1 tb_bank_random:2 tb_bank_random:3 tb_bank_random_frame:1
+BANK_TB_CASES = $(addprefix case:,$(sort $(wildcard tests/cases/bank_*.txt)))
+BANK_TB_LONG := $(foreach seed,11 12 13 14 15 16 17 18,tb_bank_random:$(seed):6000) \
+                $(foreach seed,21 22 23 24,tb_bank_random_frame:$(seed):4000)
+
+.PHONY: sim-bank sim-bank-negative release-bank-long bank-tb-dut
+
+bank-tb-dut:
+	@test -f $(BANK_TB_TOP) || { echo "cache_bank not built: $(BANK_TB_TOP) does not exist"; exit 1; }
+
+sim-bank: bank-tb-dut
+	$(BANK_TB_RUN) build $(BANK_TB_BUILD)/obj $(BANK_TB_RTL)
+	$(BANK_TB_RUN) tests $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/logs $(BANK_TB_TESTS) $(BANK_TB_CASES)
+
+# each planted fault of the list is built into its own copy of the bank, and its test
+# must fail
+sim-bank-negative: bank-tb-dut
+	$(BANK_TB_RUN) negative $(BANK_TB_BUILD)/negative $(BANK_TB_FAULTS) $(BANK_TB_RTL)
+
+release-bank-long: bank-tb-dut
+	$(BANK_TB_RUN) build $(BANK_TB_BUILD)/obj $(BANK_TB_RTL)
+	$(BANK_TB_RUN) tests $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/long $(BANK_TB_LONG)
