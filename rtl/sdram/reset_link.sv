@@ -1,0 +1,46 @@
+module reset_link (
+  input  logic clk,
+  input  logic rst,
+  input  logic hold,
+  input  logic far_in_reset,
+  input  logic far_seen,
+  output logic in_reset,
+  output logic seen,
+  output logic fifo_clear
+);
+
+  logic far_in_reset_s;
+  logic far_seen_s;
+  logic [3:0] settle;
+
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_far_reset (
+    .clk(clk), .rst(rst), .d(far_in_reset), .q(far_in_reset_s)
+  );
+
+  sync_bits #(.WIDTH(1)) sync_far_seen (
+    .clk(clk), .rst(rst), .d(far_seen), .q(far_seen_s)
+  );
+
+  // The acknowledgement is taken only after 16 cycles in reset, so that one
+  // left over from a previous reset has gone low or now belongs to this one.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_reset <= 1'b1;
+      settle   <= '0;
+    end else if (hold) begin
+      in_reset <= 1'b1;
+      settle   <= '0;
+    end else if (in_reset) begin
+      if (settle != '1)    settle   <= settle + 4'd1;
+      else if (far_seen_s) in_reset <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) fifo_clear <= 1'b1;
+    else     fifo_clear <= in_reset || far_in_reset_s;
+  end
+
+  assign seen = far_in_reset_s;
+
+endmodule

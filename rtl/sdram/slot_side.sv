@@ -1,0 +1,905 @@
+module slot_side
+  import ctrl_pkg::*;
+  import sdram_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 bank_clear,
+
+  input  logic     [NBANK-1:0] b2s_valid,
+  output logic     [NBANK-1:0] b2s_ready,
+  input  b2s_msg_t [NBANK-1:0] b2s_data,
+  output logic     [NBANK-1:0] s2b_valid,
+  input  logic     [NBANK-1:0] s2b_ready,
+  output s2b_msg_t [NBANK-1:0] s2b_data,
+
+  input  logic                 init_done,
+  output slot_cmd_t            slot_cmd,
+  output logic [3:0]           slot_pos,
+  output logic [31:0]          write_data,
+  output logic [3:0]           write_mask,
+  input  logic                 read_soon,
+  input  logic                 read_valid,
+  input  logic [31:0]          read_data,
+
+  output logic                 slot_quiet,
+  output logic [31:0]          frame_count,
+  output logic [31:0]          fill_count,
+  output logic [31:0]          evict_count,
+  output logic [31:0]          drain_count,
+  output logic [31:0]          turn_drain_count,
+  output logic                 protocol_error
+);
+
+  localparam int QUEUE_LOG2 = 5;
+  // Room is judged up to five cycles before the slot starts, so it must
+  // cover this slot's two answers, a fill line still to come and one more.
+  localparam int QUEUE_ROOM = 2**QUEUE_LOG2 - 6;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] bank;
+    logic [2:0] core;
+    logic [1:0] place;
+    logic [2:0] entry;
+    logic       shared;
+    logic [1:0] dword;
+  } context_t;
+
+  // frame position
+
+  logic [3:0] next_slot, pos, remaining;
+  logic       running, last, decide, prepare, prepare_next;
+
+  // last and prepare mark remaining at 0 and 1, registered a cycle ahead
+  assign running = init_done;
+  assign decide  = running && last;
+  assign prepare = running && prepare_next;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      last         <= 1'b1;
+      prepare_next <= 1'b0;
+    end else begin
+      last         <= !running || remaining == 4'd1;
+      prepare_next <= running && remaining == 4'd2;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      next_slot   <= '0;
+      pos         <= '0;
+      remaining   <= '0;
+      frame_count <= '0;
+    end else if (!running) begin
+      next_slot <= '0;
+      pos       <= '0;
+      remaining <= '0;
+    end else if (last) begin
+      next_slot <= (next_slot == 4'(SLOTS - 1)) ? 4'd0 : next_slot + 4'd1;
+      pos       <= '0;
+      remaining <= slot_last_pos(next_slot);
+      if (next_slot == '0) frame_count <= frame_count + 32'd1;
+    end else begin
+      pos       <= pos + 4'd1;
+      remaining <= remaining - 4'd1;
+    end
+  end
+
+  assign slot_pos   = pos;
+  assign slot_quiet = !running || (prepare && slot_cmd.op != SLOT_READ);
+
+  // places
+
+  // flat index {core, bank}, drains {core, bank, shared}
+  localparam int PLACES = NCORE * NBANK;
+
+  function automatic logic [4:0] place_index(input logic [2:0] core, input logic [1:0] bank);
+    return {core, bank};
+  endfunction
+
+  function automatic logic [5:0] drain_index(input logic [2:0] core, input logic [1:0] bank,
+                                             input logic shared);
+    return {core, bank, shared};
+  endfunction
+
+  logic [PLACES-1:0]   fill_valid;
+  logic [PLACES-1:0]   evict_valid;
+  logic [2*PLACES-1:0] drain_valid;
+  logic [2*PLACES-1:0] urgent_flag;
+  logic [2:0]          drain_entry  [2*PLACES];
+  logic [2:0]          urgent_entry [2*PLACES];
+  logic [NCORE-1:0]    line_busy;
+
+  // a write needs no dword and a capture no place
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t write_context, read_context, capture;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [NBANK-1:0]       set_urgent, bad_message;
+  logic [NBANK-1:0][2:0]  set_core;
+  logic [NBANK-1:0][2:0]  set_entry;
+  logic [NBANK-1:0]       set_shared;
+
+  place_info_t [NBANK-1:0] fill_read, write_read;
+  logic        [2:0]       choose_core;
+  logic        [1:0]       choose_place;
+
+  logic [NBANK-1:0][35:0] fetch_word, fetch_hold;
+  logic [4:0]             fetch_place;
+  logic [2:0]             fetch_index;
+
+  // message intake, two engines per bank
+
+  // A write slot taken just before a bank reset still reads its place for
+  // up to eight cycles. Intake waits that long after the reset, so a new
+  // message cannot overwrite the words being read.
+  logic [3:0] clear_settle;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                        clear_settle <= 4'd8;
+    else if (bank_clear)            clear_settle <= 4'd8;
+    else if (clear_settle != '0)    clear_settle <= clear_settle - 4'd1;
+  end
+
+  // FILL, URGENT and malformed heads are latched, checked and then acted on
+  // and popped. EVICT and DRAIN heads are copied into a hold register and
+  // popped at once, so a FILL queued behind them is seen in the next cycle
+  // and may be placed before them.
+  typedef enum logic [1:0] {
+    INTAKE_IDLE,
+    INTAKE_CHECK,
+    INTAKE_ACT
+  } intake_state_t;
+
+  logic [NBANK-1:0]      set_fill, set_write;
+  logic [NBANK-1:0][2:0] hold_core;
+  logic [NBANK-1:0][1:0] hold_place;
+  logic [NBANK-1:0][2:0] hold_entry;
+  logic [NBANK-1:0]      hold_shared;
+
+  for (genvar b = 0; b < NBANK; b++) begin : intake
+    b2s_msg_t      message;
+    intake_state_t state;
+    logic          head_data, take_data;
+    logic          malformed, is_urgent, bad;
+    logic [1:0]    hold_state;
+    logic          hold_malformed, hold_bad, hold_occupied, hold_last;
+    line_t         hold_line;
+    logic [31:0]   hold_mask;
+    logic [255:0]  hold_data;
+    logic [2:0]    word;
+    place_info_t   fill_info  [8];
+    place_info_t   write_info [32];
+    logic [35:0]   data_mem   [256];
+
+    assign message   = b2s_data[b];
+    assign head_data = message.kind == B2S_EVICT || message.kind == B2S_DRAIN;
+    assign take_data = b2s_valid[b] && head_data && state == INTAKE_IDLE && hold_state == 2'd0 &&
+                       clear_settle == '0 && !bank_clear;
+
+    // control messages
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        state          <= INTAKE_IDLE;
+        set_core[b]    <= '0;
+        malformed      <= 1'b0;
+        is_urgent      <= 1'b0;
+        bad            <= 1'b0;
+      end else if (bank_clear) begin
+        state <= INTAKE_IDLE;
+      end else begin
+        case (state)
+          INTAKE_IDLE: if (b2s_valid[b] && !head_data && clear_settle == '0) begin
+            state       <= INTAKE_CHECK;
+            set_core[b] <= (message.core < 3'(NCORE)) ? message.core : 3'd0;
+            malformed   <= message.core >= 3'(NCORE) || message.kind > B2S_URGENT;
+            is_urgent   <= message.kind == B2S_URGENT;
+          end
+          INTAKE_CHECK: begin
+            state <= INTAKE_ACT;
+            bad   <= malformed || (!is_urgent && fill_valid[place_index(set_core[b], 2'(b))]);
+          end
+          default: state <= INTAKE_IDLE;
+        endcase
+      end
+    end
+
+    assign set_fill[b]   = state == INTAKE_ACT && !bad && !is_urgent;
+    assign set_urgent[b] = state == INTAKE_ACT && !bad && is_urgent;
+    assign set_entry[b]  = message.entry;
+    assign set_shared[b] = message.shared;
+    assign b2s_ready[b]  = take_data || state == INTAKE_ACT;
+
+    always_ff @(posedge clk) begin
+      if (set_fill[b]) fill_info[set_core[b]] <= {message.line, message.dword,
+                                                  message.entry, message.shared};
+    end
+
+    // evictions and drains: check, then eight words
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        hold_state     <= 2'd0;
+        hold_bad       <= 1'b0;
+        hold_last      <= 1'b0;
+        word           <= '0;
+      end else if (bank_clear) begin
+        hold_state <= 2'd0;
+      end else begin
+        case (hold_state)
+          2'd0: if (take_data) hold_state <= 2'd1;
+          2'd1: begin
+            hold_state <= 2'd2;
+            hold_bad   <= hold_malformed || hold_occupied;
+            hold_last  <= 1'b0;
+            word       <= '0;
+          end
+          default: begin
+            if (hold_bad || hold_last) hold_state <= 2'd0;
+            word      <= word + 3'd1;
+            hold_last <= word == 3'd6;
+          end
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_data) begin
+        hold_core[b]   <= (message.core < 3'(NCORE)) ? message.core : 3'd0;
+        hold_malformed <= message.core >= 3'(NCORE);
+        hold_place[b]  <= (message.kind == B2S_EVICT) ? PLACE_EVICT :
+                          message.shared ? PLACE_SHARED : PLACE_RESERVED;
+        hold_entry[b]  <= message.entry;
+        hold_shared[b] <= message.shared;
+        hold_line      <= message.line;
+        hold_mask      <= message.mask;
+        hold_data      <= message.data;
+      end
+    end
+
+    always_comb begin
+      case (hold_place[b])
+        PLACE_EVICT:    hold_occupied = evict_valid[place_index(hold_core[b], 2'(b))];
+        PLACE_RESERVED: hold_occupied = drain_valid[drain_index(hold_core[b], 2'(b), 1'b0)];
+        default:        hold_occupied = drain_valid[drain_index(hold_core[b], 2'(b), 1'b1)];
+      endcase
+    end
+
+    assign set_write[b]   = hold_state == 2'd2 && !hold_bad && hold_last;
+    assign bad_message[b] = (state == INTAKE_ACT && bad) || (hold_state == 2'd2 && hold_bad);
+
+    always_ff @(posedge clk) begin
+      if (set_write[b]) write_info[{hold_core[b], hold_place[b]}] <= {hold_line, 2'd0,
+                                                                    hold_entry[b], hold_shared[b]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (hold_state == 2'd2 && !hold_bad)
+        data_mem[{hold_core[b], hold_place[b], word}] <= {hold_mask[4*word +: 4],
+                                                          hold_data[32*word +: 32]};
+    end
+
+    always_ff @(posedge clk) begin
+      fetch_word[b] <= data_mem[{fetch_place, fetch_index}];
+      fetch_hold[b] <= fetch_word[b];
+    end
+
+    assign fill_read[b]  = fill_info[choose_core];
+    assign write_read[b] = write_info[{choose_core, choose_place}];
+  end
+
+  // candidates, registered every cycle
+
+  logic [NBANK-1:0]               room;
+  logic [NBANK-1:0]               queue_not_empty;
+  logic [NBANK-1:0][QUEUE_LOG2:0] queue_count;
+  logic [2*PLACES-1:0]            drain_ready, urgent_ready, drain_select;
+  logic [NCORE-1:0]               drain_seen;
+
+  always_comb begin
+    for (int i = 0; i < 2*PLACES; i++) begin
+      drain_ready[i]  = drain_valid[i] && room[(i/2) % NBANK];
+      urgent_ready[i] = drain_ready[i] && urgent_flag[i] && urgent_entry[i] == drain_entry[i];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      room          <= '0;
+      drain_select  <= '0;
+      drain_seen    <= '0;
+    end else if (bank_clear) begin
+      room          <= '0;
+      drain_select  <= '0;
+      drain_seen    <= '0;
+    end else begin
+      for (int b = 0; b < NBANK; b++)
+        room[b] <= (queue_count[b] <= (QUEUE_LOG2+1)'(QUEUE_ROOM));
+      for (int c = 0; c < NCORE; c++) begin
+        drain_seen[c]          <= |drain_ready[8*c +: 8];
+        drain_select[8*c +: 8] <= (|urgent_ready[8*c +: 8]) ? urgent_ready[8*c +: 8]
+                                                            : drain_ready[8*c +: 8];
+      end
+    end
+  end
+
+  // choice, one cycle before the slot boundary
+
+  logic [1:0] fill_turn  [NCORE];
+  logic [1:0] evict_turn [NCORE];
+  logic [2:0] drain_turn [NCORE];
+  logic [2:0] turn_core;
+
+  logic       pick_valid;
+  logic [1:0] pick_bank, pick_place;
+  logic [2:0] pick_core, pick_drain, slot_core;
+  slot_op_t   pick_op;
+
+  logic       choose_read, choose_write;
+  logic [1:0] choose_bank;
+  logic [2:0] choose_drain;
+  slot_op_t   choose_op;
+  place_info_t choose_info;
+
+
+  // best place of each core, drains urgent first
+  logic [1:0]       fill_pick  [NCORE];
+  logic [1:0]       evict_pick [NCORE];
+  logic [2:0]       drain_pick [NCORE];
+  logic [NCORE-1:0] fill_any, evict_any, drain_any;
+  logic [2:0]       turn_pick;
+  logic             turn_any;
+  logic [NBANK-1:0] fill_mask  [NCORE];
+  logic [NBANK-1:0] evict_mask [NCORE];
+
+  always_comb begin
+    for (int c = 0; c < NCORE; c++) begin
+      fill_mask[c]  = fill_valid[NBANK*c +: NBANK] & room & {NBANK{!line_busy[c]}};
+      evict_mask[c] = evict_valid[NBANK*c +: NBANK] & room;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fill_any  <= '0;
+      evict_any <= '0;
+      drain_any <= '0;
+      for (int c = 0; c < NCORE; c++) begin
+        fill_pick[c]  <= '0;
+        evict_pick[c] <= '0;
+        drain_pick[c] <= '0;
+      end
+      turn_pick <= '0;
+      turn_any  <= 1'b0;
+    end else if (bank_clear) begin
+      fill_any  <= '0;
+      evict_any <= '0;
+      drain_any <= '0;
+      turn_any  <= 1'b0;
+    end else begin
+      turn_any  <= |drain_any;
+      turn_pick <= rotate_pick({2'd0, drain_any}, turn_core);
+      for (int c = 0; c < NCORE; c++) begin
+        fill_any[c]   <= |fill_mask[c];
+        fill_pick[c]  <= 2'(rotate_pick({4'd0, fill_mask[c]}, {1'b0, fill_turn[c]}));
+        evict_any[c]  <= |evict_mask[c];
+        evict_pick[c] <= 2'(rotate_pick({4'd0, evict_mask[c]}, {1'b0, evict_turn[c]}));
+        drain_any[c]  <= drain_seen[c];
+        drain_pick[c] <= rotate_pick(drain_select[8*c +: 8], drain_turn[c]);
+      end
+    end
+  end
+
+  // A fill still at the head of its crossing, or placed in the last two cycles,
+  // is not yet among the registered candidates. It is taken here directly,
+  // so that a head valid at the choice is served by the slot after it. The
+  // gates and the read core's candidates are registered once more, and a
+  // placed fill counts as recent for two cycles to cover that. Between a
+  // slot decision and the next choice lie at least six cycles, so the read
+  // slot's core is settled by then.
+  logic [2:0]             read_core;
+  logic                   slot_read, fill_any_read;
+  logic [1:0]             fill_pick_read;
+  logic [NBANK-1:0][7:0]  head_gate;
+  logic [NBANK-1:0]       recent_gate, recent_late, head_fill, fast;
+  logic                   fast_any;
+  logic [1:0]             fast_bank;
+
+  assign read_core = 3'(next_slot);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_read      <= 1'b0;
+      fill_any_read  <= 1'b0;
+      fill_pick_read <= '0;
+      head_gate      <= '0;
+      recent_gate    <= '0;
+      recent_late    <= '0;
+    end else begin
+      slot_read      <= next_slot < 4'(NCORE);
+      fill_any_read  <= fill_any[read_core] && !bank_clear;
+      fill_pick_read <= fill_pick[read_core];
+      for (int b = 0; b < NBANK; b++) begin
+        head_gate[b]   <= (8'd1 << read_core) & {8{!fill_valid[place_index(read_core, 2'(b))] &&
+                          !(set_fill[b] && set_core[b] == read_core) && room[b] &&
+                          !line_busy[read_core] && clear_settle == '0 && !bank_clear}};
+        recent_gate[b] <= set_fill[b] && set_core[b] == read_core &&
+                          room[b] && !line_busy[read_core] && !bank_clear;
+      end
+      recent_late <= bank_clear ? '0 : recent_gate;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NBANK; b++) begin
+      head_fill[b] = b2s_valid[b] && b2s_data[b].kind == B2S_FILL &&
+                     |(head_gate[b] & (8'd1 << b2s_data[b].core));
+      fast[b]      = head_fill[b] || recent_gate[b] || recent_late[b];
+    end
+    fast_any  = |fast;
+    fast_bank = 2'(lowest_set({4'd0, fast}));
+  end
+
+  // the head itself is kept, since it may leave its crossing before the slot starts
+  logic                    choose_normal;
+  logic        [NBANK-1:0] choose_head;
+  place_info_t [NBANK-1:0] head_info;
+
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      choose_normal <= fill_any_read;
+      choose_head   <= head_fill;
+      for (int b = 0; b < NBANK; b++)
+        head_info[b] <= {b2s_data[b].line, b2s_data[b].dword, b2s_data[b].entry, b2s_data[b].shared};
+    end
+  end
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_op    = SLOT_IDLE;
+    pick_bank  = '0;
+    pick_core  = '0;
+    pick_place = PLACE_FILL;
+    pick_drain = '0;
+    slot_core  = '0;
+
+    if (slot_read) begin
+      slot_core  = read_core;
+      pick_core  = slot_core;
+      pick_op    = SLOT_READ;
+      pick_valid = fill_any_read || fast_any;
+      pick_bank  = fill_any_read ? fill_pick_read : fast_bank;
+    end else if (next_slot < 4'(DRAIN_SLOT)) begin
+      slot_core = 3'(next_slot - 4'(NCORE));
+      pick_core = slot_core;
+      pick_op   = SLOT_WRITE;
+      if (evict_any[slot_core]) begin
+        pick_valid = 1'b1;
+        pick_place = PLACE_EVICT;
+        pick_bank  = evict_pick[slot_core];
+      end else begin
+        pick_valid = drain_any[slot_core];
+        pick_drain = drain_pick[slot_core];
+        pick_place = pick_drain[0] ? PLACE_SHARED : PLACE_RESERVED;
+        pick_bank  = pick_drain[2:1];
+      end
+    end else if (next_slot == 4'(DRAIN_SLOT)) begin
+      pick_op    = SLOT_WRITE;
+      pick_valid = turn_any;
+      pick_core  = turn_pick;
+      pick_drain = drain_pick[pick_core];
+      pick_place = pick_drain[0] ? PLACE_SHARED : PLACE_RESERVED;
+      pick_bank  = pick_drain[2:1];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      choose_read  <= 1'b0;
+      choose_write <= 1'b0;
+      choose_op    <= SLOT_IDLE;
+      choose_bank  <= '0;
+      choose_core  <= '0;
+      choose_place <= '0;
+      choose_drain <= '0;
+    end else if (bank_clear) begin
+      choose_read  <= 1'b0;
+      choose_write <= 1'b0;
+    end else if (prepare) begin
+      choose_read  <= pick_valid && pick_op == SLOT_READ;
+      choose_write <= pick_valid && pick_op == SLOT_WRITE;
+      choose_op    <= pick_op;
+      choose_bank  <= pick_bank;
+      choose_core  <= pick_core;
+      choose_place <= pick_place;
+      choose_drain <= pick_drain;
+    end else if (decide) begin
+      choose_read  <= 1'b0;
+      choose_write <= 1'b0;
+    end
+  end
+
+  // descriptor at the slot boundary
+
+  logic take_read, take_write;
+
+  always_comb begin
+    if (choose_op != SLOT_READ)                          choose_info = write_read[choose_bank];
+    else if (!choose_normal && choose_head[choose_bank]) choose_info = head_info[choose_bank];
+    else                                                 choose_info = fill_read[choose_bank];
+  end
+
+  assign take_read   = decide && choose_read && !bank_clear;
+  assign take_write  = decide && choose_write && !bank_clear;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_cmd         <= '0;
+      for (int c = 0; c < NCORE; c++) begin
+        fill_turn[c]  <= '0;
+        evict_turn[c] <= '0;
+        drain_turn[c] <= '0;
+      end
+      turn_core        <= '0;
+      fill_count       <= '0;
+      evict_count      <= '0;
+      drain_count      <= '0;
+      turn_drain_count <= '0;
+    end else if (decide) begin
+      slot_cmd.op     <= SLOT_IDLE;
+      slot_cmd.bank   <= choose_info.line[7:6];
+      slot_cmd.row    <= choose_info.line[20:8];
+      slot_cmd.column <= {choose_info.line[5:0],
+                          (choose_op == SLOT_READ) ? {choose_info.dword, 1'b0} : 3'd0};
+
+      if (next_slot == 4'(REFRESH_SLOT)) begin
+        slot_cmd.op <= SLOT_REFRESH;
+        turn_core   <= (turn_core == 3'(NCORE - 1)) ? 3'd0 : turn_core + 3'd1;
+      end else if (take_read) begin
+        slot_cmd.op            <= SLOT_READ;
+        fill_turn[choose_core] <= choose_bank + 2'd1;
+        fill_count             <= fill_count + 32'd1;
+      end else if (take_write) begin
+        slot_cmd.op <= SLOT_WRITE;
+        if (choose_place == PLACE_EVICT) begin
+          evict_turn[choose_core] <= choose_bank + 2'd1;
+          evict_count             <= evict_count + 32'd1;
+        end else begin
+          drain_turn[choose_core] <= choose_drain + 3'd1;
+          if (next_slot == 4'(DRAIN_SLOT)) turn_drain_count <= turn_drain_count + 32'd1;
+          else                             drain_count      <= drain_count + 32'd1;
+        end
+      end
+    end
+  end
+
+  // write slot: eight words out, then the answer
+
+  logic push_done, push_crit, push_line;
+  logic clear_fill, clear_write;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_context <= '0;
+    end else begin
+      if (take_write)
+        write_context <= {1'b1, choose_bank, choose_core, choose_place,
+                           choose_info.entry, choose_info.shared, 2'd0};
+      else if (push_done || bank_clear)
+        write_context.valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {write_mask, write_data} <= fetch_hold[write_context.bank];
+  end
+
+  // The block RAM output is registered once more before the bank is chosen,
+  // so each word is read one cycle earlier, word 0 at the slot decision.
+  assign fetch_place = decide ? {choose_core, choose_place} : {write_context.core, write_context.place};
+  assign fetch_index = decide ? 3'd0 : pos[2:0] + 3'd1;
+
+  // read slot: beats into the line store
+
+  logic [2:0]   beat;
+  logic [2:0]   capture_core;
+  logic [1:0]   capture_dword;
+  logic [2:0]   beat_word;
+  logic [255:0] line_word;
+
+  assign capture_core  = (beat == 3'd0) ? read_context.core : capture.core;
+  assign capture_dword = (beat == 3'd0) ? read_context.dword : capture.dword;
+  assign beat_word     = {capture_dword, 1'b0} + beat;
+
+  // one memory per word of the line, each indexed by core
+  logic [2:0] line_read_core;
+
+  for (genvar w = 0; w < 8; w++) begin : line_store
+    logic [31:0] words [8];
+
+    always_ff @(posedge clk) begin
+      if (read_valid && beat_word == 3'(w)) words[capture_core] <= read_data;
+    end
+
+    assign line_word[32*w +: 32] = words[line_read_core];
+  end
+
+  logic [31:0] first_word;
+  logic [2:0]  last_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_context <= '0;
+      capture      <= '0;
+      beat         <= '0;
+      first_word   <= '0;
+      last_word    <= '0;
+    end else begin
+      if (take_read)
+        read_context <= {1'b1, choose_bank, choose_core, PLACE_FILL,
+                          choose_info.entry, choose_info.shared, choose_info.dword};
+      else if (bank_clear || (read_valid && beat == 3'd0))
+        read_context.valid <= 1'b0;
+
+      if (read_valid) beat <= beat + 3'd1;
+
+      if (read_valid && beat == 3'd0) begin
+        capture       <= read_context;
+        capture.valid <= read_context.valid && !bank_clear;
+        first_word    <= read_data;
+        last_word     <= {read_context.dword, 1'b0} - 3'd1;
+      end else if (bank_clear || push_line) begin
+        capture.valid <= 1'b0;
+      end
+    end
+  end
+
+  // answer strobes, each decided one cycle ahead
+
+  // FILL_CRIT (with beat 1) and FILL_LINE (with beat 7) bypass the queues
+  // when their bank has nothing queued and its crossing has room. No answer
+  // is staged in the cycle before them, so the room seen then still holds.
+  logic direct_crit, direct_line, direct;
+  logic hold_pick;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      push_done   <= 1'b0;
+      push_crit   <= 1'b0;
+      push_line   <= 1'b0;
+      direct_crit <= 1'b0;
+      direct_line <= 1'b0;
+      hold_pick   <= 1'b0;
+    end else begin
+      push_done   <= write_context.valid && slot_cmd.op == SLOT_WRITE && pos == 4'd7 && !bank_clear;
+      push_crit   <= read_valid && beat == 3'd0 && read_context.valid && !bank_clear;
+      push_line   <= read_valid && beat == 3'd6 && capture.valid && !bank_clear;
+      direct_crit <= read_valid && beat == 3'd0 && read_context.valid && !bank_clear &&
+                     !queue_not_empty[read_context.bank] && s2b_ready[read_context.bank];
+      direct_line <= read_valid && beat == 3'd6 && capture.valid && !bank_clear &&
+                     !queue_not_empty[capture.bank] && s2b_ready[capture.bank];
+      hold_pick   <= read_soon || (read_valid && (beat == 3'd3 || beat == 3'd4 || beat == 3'd5));
+    end
+  end
+
+  assign direct = direct_crit || direct_line;
+
+  // The last word is read from the data memory at position 6, so the
+  // place may be refilled from position 8 on.
+  assign clear_write = push_done;
+  assign clear_fill  = push_line;
+
+  // answer queues, one per bank
+
+  logic                   push_any;
+  logic [1:0]             push_bank;
+  answer_t                push_answer;
+  logic [NBANK-1:0]       queue_pop;
+  answer_t [NBANK-1:0]    queue_head;
+
+  always_comb begin
+    push_any    = push_done || (push_crit && !direct_crit) || (push_line && !direct_line);
+    push_bank   = write_context.bank;
+    push_answer = {(write_context.place == PLACE_EVICT) ? S2B_EVICT_DONE : S2B_DRAIN_DONE,
+                    write_context.core, write_context.shared, write_context.entry, 2'd0};
+    if (push_crit || push_line) begin
+      push_bank   = capture.bank;
+      push_answer = {push_line ? S2B_FILL_LINE : S2B_FILL_CRIT, capture.core,
+                      capture.shared, capture.entry, capture.dword};
+    end
+  end
+
+  for (genvar b = 0; b < NBANK; b++) begin : queue
+    answer_queue #(.DEPTH_LOG2(QUEUE_LOG2)) answers (
+      .clk(clk),
+      .rst(rst),
+      .clear(bank_clear),
+      .push(push_any && push_bank == 2'(b)),
+      .push_data(push_answer),
+      .pop(queue_pop[b]),
+      .head(queue_head[b]),
+      .not_empty(queue_not_empty[b]),
+      .count(queue_count[b])
+    );
+  end
+
+  // queued answers, shared by the four crossings: pick, then line data
+
+  logic             pick_out_valid, stage_valid;
+  logic [1:0]       pick_out_bank, stage_bank;
+  logic [NBANK-1:0] pick_out_hot, stage_hot;
+  answer_t          pick_answer;
+  s2b_msg_t         stage, direct_message;
+  logic [NBANK-1:0] out_candidates;
+  logic [1:0]       out_bank;
+  logic             out_load;
+
+  // A crossing's ready falls only after a write of ours, so a bank with no
+  // answer in the pipeline keeps its ready until its answer arrives there.
+  // Lowest bank first starves no bank, because a frame makes at most 19
+  // answers and the pipeline passes one a cycle. Picks pause for two cycles
+  // before a bypass, and one more before FILL_LINE, which reads the line
+  // store in place of the pick.
+  always_comb begin
+    out_candidates = queue_not_empty & s2b_ready & ~pick_out_hot & ~stage_hot;
+    out_bank       = 2'(lowest_set({4'd0, out_candidates}));
+    out_load       = |out_candidates && !bank_clear && !hold_pick;
+    queue_pop      = out_candidates & ~(out_candidates - 1'b1);
+    if (bank_clear || hold_pick) queue_pop = '0;
+  end
+
+  assign line_read_core = direct_line ? capture.core : pick_answer.core;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pick_out_valid <= 1'b0;
+      pick_out_bank  <= '0;
+      pick_out_hot   <= '0;
+      pick_answer    <= '0;
+      stage_valid    <= 1'b0;
+      stage_bank     <= '0;
+      stage_hot      <= '0;
+      stage          <= '0;
+    end else if (bank_clear) begin
+      pick_out_valid <= 1'b0;
+      pick_out_hot   <= '0;
+      stage_valid    <= 1'b0;
+      stage_hot      <= '0;
+    end else begin
+      pick_out_valid <= out_load;
+      pick_out_hot   <= queue_pop;
+      stage_hot      <= pick_out_hot;
+      if (out_load) begin
+        pick_out_bank <= out_bank;
+        pick_answer   <= queue_head[out_bank];
+      end
+
+      stage_valid <= pick_out_valid;
+      if (pick_out_valid) begin
+        stage_bank   <= pick_out_bank;
+        stage.kind   <= pick_answer.kind;
+        stage.core   <= pick_answer.core;
+        stage.shared <= pick_answer.shared;
+        stage.entry  <= pick_answer.entry;
+        case (pick_answer.kind)
+          S2B_FILL_LINE: stage.data <= line_word;
+          S2B_FILL_CRIT: stage.data <= {192'd0, line_word[64*pick_answer.dword +: 64]};
+          default:       stage.data <= '0;
+        endcase
+      end
+    end
+  end
+
+  // bypass answers, the last beat taken straight from the capture register
+  logic [255:0] direct_data;
+
+  always_comb begin
+    direct_data = {192'd0, read_data, first_word};
+    if (direct_line)
+      for (int w = 0; w < 8; w++)
+        direct_data[32*w +: 32] = (3'(w) == last_word) ? read_data : line_word[32*w +: 32];
+  end
+
+  assign direct_message = {direct_line ? S2B_FILL_LINE : S2B_FILL_CRIT, capture.core,
+                           capture.shared, capture.entry, direct_data};
+
+  always_comb begin
+    for (int b = 0; b < NBANK; b++) begin
+      s2b_valid[b] = (stage_valid && stage_bank == 2'(b)) || (direct && capture.bank == 2'(b));
+      s2b_data[b]  = direct ? direct_message : stage;
+    end
+  end
+
+  // place state
+
+  logic [4:0] write_place;
+  logic [5:0] write_drain;
+
+  assign write_place = place_index(write_context.core, write_context.bank);
+  assign write_drain = {write_place, write_context.shared};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fill_valid     <= '0;
+      evict_valid    <= '0;
+      drain_valid    <= '0;
+      urgent_flag    <= '0;
+      for (int i = 0; i < 2*PLACES; i++) begin
+        drain_entry[i]  <= '0;
+        urgent_entry[i] <= '0;
+      end
+      line_busy      <= '0;
+      protocol_error <= 1'b0;
+    end else if (bank_clear) begin
+      fill_valid  <= '0;
+      evict_valid <= '0;
+      drain_valid <= '0;
+      urgent_flag <= '0;
+      line_busy   <= '0;
+    end else begin
+      if (|bad_message) protocol_error <= 1'b1;
+
+      if (take_read) line_busy[choose_core] <= 1'b1;
+      if (pick_out_valid && pick_answer.kind == S2B_FILL_LINE) line_busy[pick_answer.core] <= 1'b0;
+      if (direct_line) line_busy[capture.core] <= 1'b0;
+
+      if (clear_fill) fill_valid[place_index(capture.core, capture.bank)] <= 1'b0;
+
+      if (clear_write) begin
+        if (write_context.place == PLACE_EVICT) begin
+          evict_valid[write_place] <= 1'b0;
+        end else begin
+          drain_valid[write_drain] <= 1'b0;
+          // per place, to avoid a wide mux: the place still holds the entry written
+          for (int i = 0; i < 2*PLACES; i++)
+            if (write_drain == 6'(i) && urgent_entry[i] == drain_entry[i]) urgent_flag[i] <= 1'b0;
+        end
+      end
+
+      for (int b = 0; b < NBANK; b++) begin
+        if (set_fill[b]) fill_valid[place_index(set_core[b], 2'(b))] <= 1'b1;
+        if (set_write[b]) begin
+          if (hold_place[b] == PLACE_EVICT) begin
+            evict_valid[place_index(hold_core[b], 2'(b))] <= 1'b1;
+          end else begin
+            drain_valid[drain_index(hold_core[b], 2'(b), hold_shared[b])] <= 1'b1;
+            drain_entry[drain_index(hold_core[b], 2'(b), hold_shared[b])] <= hold_entry[b];
+          end
+        end
+        if (set_urgent[b] && !(clear_write && write_context.place != PLACE_EVICT &&
+                               write_context.bank == 2'(b) && write_context.core == set_core[b] &&
+                               write_context.shared == set_shared[b] &&
+                               write_context.entry == set_entry[b])) begin
+          urgent_flag[drain_index(set_core[b], 2'(b), set_shared[b])]  <= 1'b1;
+          urgent_entry[drain_index(set_core[b], 2'(b), set_shared[b])] <= set_entry[b];
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+`ifndef SDRAM_NO_PROTOCOL_ASSERT
+  always @(posedge clk) begin
+    if (!rst && |bad_message)
+      $error("slot side: message for an occupied place or an unknown core or kind, banks %b",
+             bad_message);
+  end
+`endif
+  always @(posedge clk) begin
+    if (!rst && 32'(push_done) + 32'(push_crit) + 32'(push_line) > 1)
+      $error("slot side: two answers in one cycle");
+    if (!rst && direct && (stage_valid || pick_out_valid && direct_line))
+      $error("slot side: bypass answer meets a queued one");
+    if (!rst && direct && !s2b_ready[capture.bank])
+      $error("slot side: crossing not ready for a bypass answer");
+    if (!rst && push_any && queue_count[push_bank] == (QUEUE_LOG2+1)'(2**QUEUE_LOG2))
+      $error("slot side: answer queue overflow");
+    if (!rst && stage_valid && !s2b_ready[stage_bank])
+      $error("slot side: crossing not ready for a staged answer");
+    if (!rst && take_read && read_valid && beat == 3'd0)
+      $error("slot side: read capture overlaps the next read decision");
+  end
+`endif
+
+endmodule
