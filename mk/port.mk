@@ -13,13 +13,13 @@ PORT_RTL := rtl/pkg/ctrl_pkg.sv \
 $(PORT_BUILD):
 	mkdir -p $@
 
-# waivers: package constants used by other areas, and the bank side fifo reset,
+# waivers: package constants used by other areas, and the bank end fifo clear,
 # which also passes a synchronizer so the load slot can tell that a port reset happened
 $(PORT_BUILD)/waivers.vlt: mk/port.mk | $(PORT_BUILD)
 	printf '%s\n' '`verilator_config' \
 	  'lint_off -rule UNUSEDPARAM -file "*rtl/pkg/ctrl_pkg.sv"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/ctrl_pkg.sv"' \
-	  'lint_off -rule SYNCASYNCNET -file "*rtl/port/core_port.sv" -match "*rst_fifo_bank*"' > $@
+	  'lint_off -rule SYNCASYNCNET -file "*rtl/port/core_port.sv" -match "*fifo_clear_bank*"' > $@
 
 lint-port: $(PORT_BUILD)/waivers.vlt lint-port-negative
 	verilator --lint-only -Wall --top-module core_port $(PORT_BUILD)/waivers.vlt $(PORT_RTL)

@@ -39,12 +39,37 @@ module core_port
   logic [2:0]  stores_taken, stores_freed;
   logic        running_at_core, slot_busy_at_core;
   logic [2:0]  taken_at_core, freed_at_core;
-  logic        fifo_reset_at_bank;
+  logic        fifo_clear_core, fifo_clear_bank, core_reset_at_bank;
+  logic        bank_side_reset, fifo_clear_at_bank;
+
+  // the fifos are cleared only in a port reset, which comes with rst_core. a bank
+  // domain reset alone leaves them, so no request or answer in the crossing is lost
+  assign fifo_clear_core = rst_fifo_core && rst_core;
+
+  // reset synchronizers, asserted at once and released on the second clk_bank edge
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_core_reset (
+    .clk (clk_bank),
+    .rst (rst_core),
+    .d   (1'b0),
+    .q   (core_reset_at_bank)
+  );
+
+  assign fifo_clear_bank = rst_fifo_bank && core_reset_at_bank;
+
+  // the bank side is reset only when its fifo end is cleared with the banks in reset
+  // (power-up), so no request it sent earlier can still be answered
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_bank_side_reset (
+    .clk (clk_bank),
+    .rst (fifo_clear_bank && rst_bank),
+    .d   (1'b0),
+    .q   (bank_side_reset)
+  );
 
   port_core core_side (
     .clk_core,
     .rst_core,
-    .rst_fifo_core,
+    .fifo_clear     (fifo_clear_core),
+    .fifo_reset     (rst_fifo_core),
     .cp_req_valid,
     .cp_req_ready,
     .cp_req,
@@ -71,12 +96,12 @@ module core_port
   // requests, clk_core to clk_bank
   async_fifo #(.WIDTH(REQUEST_W), .DEPTH_LOG2(2)) request_fifo (
     .wr_clk   (clk_core),
-    .wr_rst   (rst_fifo_core),
+    .wr_rst   (fifo_clear_core),
     .wr_valid (up_valid),
     .wr_ready (up_ready),
     .wr_data  (up_data),
     .rd_clk   (clk_bank),
-    .rd_rst   (rst_fifo_bank),
+    .rd_rst   (fifo_clear_bank),
     .rd_valid (up_read_valid),
     .rd_ready (up_read_ready),
     .rd_data  (up_read_data)
@@ -85,12 +110,12 @@ module core_port
   // load answers, clk_bank to clk_core
   async_fifo #(.WIDTH(65), .DEPTH_LOG2(2)) response_fifo (
     .wr_clk   (clk_bank),
-    .wr_rst   (rst_fifo_bank),
+    .wr_rst   (fifo_clear_bank),
     .wr_valid (down_valid),
     .wr_ready (down_ready),
     .wr_data  (down_data),
     .rd_clk   (clk_core),
-    .rd_rst   (rst_fifo_core),
+    .rd_rst   (fifo_clear_core),
     .rd_valid (down_read_valid),
     .rd_ready (down_read_ready),
     .rd_data  (down_read_data)
@@ -100,22 +125,23 @@ module core_port
   // has filled, so port_busy never drops during a port reset
   sync_bits #(.WIDTH(8), .RESET_VALUE(8'b0100_0000)) sync_to_core (
     .clk (clk_core),
-    .rst (rst_fifo_core),
+    .rst (fifo_clear_core),
     .d   ({bank_running, slot_busy, stores_taken, stores_freed}),
     .q   ({running_at_core, slot_busy_at_core, taken_at_core, freed_at_core})
   );
 
-  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_fifo_reset (
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_fifo_clear (
     .clk (clk_bank),
-    .rst (rst_bank),
-    .d   (rst_fifo_bank),
-    .q   (fifo_reset_at_bank)
+    .rst (bank_side_reset),
+    .d   (fifo_clear_bank),
+    .q   (fifo_clear_at_bank)
   );
 
   port_bank bank_side (
     .clk_bank,
-    .rst_bank,
-    .fifo_reset     (fifo_reset_at_bank),
+    .rst            (bank_side_reset),
+    .bank_in_reset  (rst_bank),
+    .fifo_reset     (fifo_clear_at_bank),
     .request_valid  (up_read_valid),
     .request_ready  (up_read_ready),
     .request        (up_read_data),

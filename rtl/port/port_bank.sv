@@ -2,7 +2,8 @@ module port_bank
   import ctrl_pkg::*;
 (
   input  logic                   clk_bank,
-  input  logic                   rst_bank,
+  input  logic                   rst,
+  input  logic                   bank_in_reset,
   input  logic                   fifo_reset,
 
   input  logic                   request_valid,
@@ -58,6 +59,7 @@ module port_bank
   logic [63:0] slot_data;
   logic        slot_error;
   logic        fifo_reset_q;
+  logic        started, bank_hold;
   logic [63:0] load_data;
   logic        load_error;
 
@@ -77,7 +79,7 @@ module port_bank
 
   always_comb begin
     request_ready = 1'b0;
-    if (running) begin
+    if (started) begin
       if (request_load)       request_ready = (slot_state == SLOT_EMPTY);
       else if (request_store) request_ready = (count < (QW+1)'(SQ_DEPTH));
       else                    request_ready = 1'b1;
@@ -93,8 +95,8 @@ module port_bank
   assign store_bank = entry_dword[send_index][3:2];
   assign oldest_bank = entry_dword[0][3:2];
 
-  assign load_go  = (slot_state == SLOT_ISSUE) && !slot_orphan;
-  assign store_go = (sent < count) && (sent == '0 || store_bank == oldest_bank);
+  assign load_go  = (slot_state == SLOT_ISSUE) && !slot_orphan && !bank_hold;
+  assign store_go = (sent < count) && (sent == '0 || store_bank == oldest_bank) && !bank_hold;
 
   always_comb begin
     req_valid = '0;
@@ -173,9 +175,23 @@ module port_bank
     end
   end
 
-  always_ff @(posedge clk_bank or posedge rst_bank) begin
-    if (rst_bank) begin
-      running      <= 1'b0;
+  // requests are held while the banks are in reset, and the load and every queued store
+  // are sent again afterwards. a bank in reset takes nothing, so the synchronizer delay
+  // at its start is harmless
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_bank_reset (
+    .clk (clk_bank),
+    .rst,
+    .d   (bank_in_reset),
+    .q   (bank_hold)
+  );
+
+  // unsynchronized here, so the core side stops taking requests two clk_core edges
+  // after rst_bank rises
+  assign running = started && !bank_in_reset;
+
+  always_ff @(posedge clk_bank or posedge rst) begin
+    if (rst) begin
+      started      <= 1'b0;
       count        <= '0;
       sent         <= '0;
       next_seq     <= '0;
@@ -184,7 +200,7 @@ module port_bank
       stores_taken <= '0;
       stores_freed <= '0;
     end else begin
-      running <= 1'b1;
+      started <= 1'b1;
 
       if (take_store) begin
         next_seq     <= next_seq + 1'b1;
@@ -200,8 +216,8 @@ module port_bank
       count <= count + (QW+1)'(take_store) - (QW+1)'(accepted);
 
       // a refused store is sent again with every younger one, which the bank squashed
-      if (refused) sent <= '0;
-      else         sent <= sent + (QW+1)'(store_sent) - (QW+1)'(accepted);
+      if (refused || bank_hold) sent <= '0;
+      else                      sent <= sent + (QW+1)'(store_sent) - (QW+1)'(accepted);
     end
   end
 
@@ -209,13 +225,14 @@ module port_bank
   always_comb begin
     slot_next = slot_state;
     case (slot_state)
-      SLOT_EMPTY: if (take_load)                    slot_next = SLOT_ISSUE;
-      SLOT_ISSUE: if (load_sent)                    slot_next = SLOT_WAIT;
-                  else if (slot_orphan)             slot_next = SLOT_EMPTY;
-      SLOT_WAIT:  if (load_answer && slot_orphan)   slot_next = SLOT_EMPTY;
-                  else if (load_answer)             slot_next = SLOT_DONE;
+      SLOT_EMPTY: if (take_load)                     slot_next = SLOT_ISSUE;
+      SLOT_ISSUE: if (load_sent)                     slot_next = SLOT_WAIT;
+                  else if (slot_orphan)              slot_next = SLOT_EMPTY;
+      SLOT_WAIT:  if (load_answer && slot_orphan)    slot_next = SLOT_EMPTY;
+                  else if (load_answer)              slot_next = SLOT_DONE;
+                  else if (bank_hold)                slot_next = SLOT_ISSUE;
       SLOT_DONE:  if (response_ready || slot_orphan) slot_next = SLOT_EMPTY;
-      default:                                      slot_next = SLOT_EMPTY;
+      default:                                       slot_next = SLOT_EMPTY;
     endcase
   end
 
@@ -240,8 +257,8 @@ module port_bank
   // a load caught by a port reset is still answered by its bank, and that answer
   // is dropped here. only the rising edge marks the load, because a new load can
   // be taken while the synchronized reset is still high
-  always_ff @(posedge clk_bank or posedge rst_bank) begin
-    if (rst_bank) begin
+  always_ff @(posedge clk_bank or posedge rst) begin
+    if (rst) begin
       slot_state   <= SLOT_EMPTY;
       slot_busy    <= 1'b0;
       slot_orphan  <= 1'b0;

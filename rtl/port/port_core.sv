@@ -3,7 +3,8 @@ module port_core
 (
   input  logic        clk_core,
   input  logic        rst_core,
-  input  logic        rst_fifo_core,
+  input  logic        fifo_clear,
+  input  logic        fifo_reset,
 
   input  logic        cp_req_valid,
   output logic        cp_req_ready,
@@ -40,15 +41,15 @@ module port_core
 
   logic        is_load, is_store, is_fence;
   logic        open_port, settled, held_hit, local_go, local_done;
-  logic        load_free, store_room, replay;
+  logic        load_free, store_room;
   logic        forward_load, forward_store, pushed, pushed_load, pushed_store;
-  logic        load_wanted, load_in_flight, fence_wait, start_seen;
+  logic        load_wanted, fence_wait, start_seen;
   logic [2:0]  settle;
   logic [2:0]  posted, queued;
   logic        held_valid, held_error;
   logic [23:0] held_word;
   logic [31:0] held_data;
-  cp_req_t     load_request;
+  logic [25:2] load_address;
   logic [63:0] response_data;
   logic        response_error;
   logic        answer;
@@ -60,30 +61,28 @@ module port_core
   // stores held by the port, counted against the store queue depth
   assign queued     = posted - from_gray(stores_freed);
   assign settled    = (settle == '0);
-  assign open_port  = settled && bank_running && !rst_core;
+  assign open_port  = settled && bank_running && !rst_core && !fifo_reset;
   assign store_room = (queued < 3'(SQ_DEPTH));
-  assign load_free  = !load_wanted && !load_in_flight;
+  assign load_free  = !load_wanted;
 
   // held half
   assign held_hit = held_valid && !cp_discard && is_load && cp_req.addr[25:2] == held_word;
   assign local_go = cp_req_valid && open_port && held_hit;
 
-  // a load lost in a port reset that did not reset the core is sent again
-  assign replay        = load_wanted && !load_in_flight && open_port;
   assign forward_load  = cp_req_valid && open_port && is_load && !held_hit && load_free;
-  assign forward_store = cp_req_valid && open_port && is_store && store_room && !replay;
+  assign forward_store = cp_req_valid && open_port && is_store && store_room;
 
-  assign request_valid = replay || forward_load || forward_store;
-  assign request       = replay ? load_request : cp_req;
+  assign request_valid = forward_load || forward_store;
+  assign request       = cp_req;
   assign pushed        = request_valid && request_ready;
-  assign pushed_load   = pushed && (replay || forward_load);
-  assign pushed_store  = pushed && !replay && forward_store;
+  assign pushed_load   = pushed && forward_load;
+  assign pushed_store  = pushed && forward_store;
 
   always_comb begin
     cp_req_ready = 1'b0;
     if (open_port) begin
       if (is_load)       cp_req_ready = held_hit || (load_free && request_ready);
-      else if (is_store) cp_req_ready = store_room && !replay && request_ready;
+      else if (is_store) cp_req_ready = store_room && request_ready;
       else               cp_req_ready = !fence_wait;
     end
   end
@@ -94,9 +93,9 @@ module port_core
   assign response_ready = 1'b1;
   assign response_data  = response[64:1];
   assign response_error = response[0];
-  assign answer         = response_valid && load_wanted && load_in_flight;
+  assign answer         = response_valid && load_wanted;
 
-  assign port_busy = load_wanted || load_in_flight || slot_busy;
+  assign port_busy = load_wanted || slot_busy;
 
   // load monitor
   assign mon_load_start = cp_req_valid && is_load && !start_seen;
@@ -105,21 +104,15 @@ module port_core
 
   // store count: after a port reset it restarts from the stores that reached the
   // queue, so the ones lost in the crossing do not hold a fence forever
-  always_ff @(posedge clk_core or posedge rst_fifo_core) begin
-    if (rst_fifo_core) begin
-      settle         <= 3'(SETTLE_CYCLES);
-      posted         <= '0;
-      load_in_flight <= 1'b0;
-    end else begin
-      if (!settled) begin
-        settle <= settle - 1'b1;
-        posted <= from_gray(stores_taken);
-      end else if (pushed_store) begin
-        posted <= posted + 1'b1;
-      end
-
-      if (pushed_load)         load_in_flight <= 1'b1;
-      else if (response_valid) load_in_flight <= 1'b0;
+  always_ff @(posedge clk_core or posedge fifo_clear) begin
+    if (fifo_clear) begin
+      settle <= 3'(SETTLE_CYCLES);
+      posted <= '0;
+    end else if (!settled) begin
+      settle <= settle - 1'b1;
+      posted <= from_gray(stores_taken);
+    end else if (pushed_store) begin
+      posted <= posted + 1'b1;
     end
   end
 
@@ -132,8 +125,8 @@ module port_core
       cp_rsp_valid <= 1'b0;
       local_done   <= 1'b0;
     end else begin
-      if (forward_load && pushed) load_wanted <= 1'b1;
-      else if (answer)            load_wanted <= 1'b0;
+      if (pushed_load) load_wanted <= 1'b1;
+      else if (answer) load_wanted <= 1'b0;
 
       if (cp_req_valid && cp_req_ready && is_fence) fence_wait <= 1'b1;
       else if (cp_fence_done)                       fence_wait <= 1'b0;
@@ -151,19 +144,19 @@ module port_core
   end
 
   always_ff @(posedge clk_core) begin
-    if (forward_load && pushed) load_request <= cp_req;
+    if (pushed_load) load_address <= cp_req.addr[25:2];
 
     if (local_go) begin
       cp_rsp.rdata <= held_data;
       cp_rsp.error <= held_error;
     end else begin
-      cp_rsp.rdata <= load_request.addr[2] ? response_data[63:32] : response_data[31:0];
+      cp_rsp.rdata <= load_address[2] ? response_data[63:32] : response_data[31:0];
       cp_rsp.error <= response_error;
     end
 
     if (answer) begin
-      held_word  <= {load_request.addr[25:3], ~load_request.addr[2]};
-      held_data  <= load_request.addr[2] ? response_data[31:0] : response_data[63:32];
+      held_word  <= {load_address[25:3], ~load_address[2]};
+      held_data  <= load_address[2] ? response_data[31:0] : response_data[63:32];
       held_error <= response_error;
     end
   end
