@@ -27,12 +27,14 @@ release: pnr $(RELEASE_TARGETS)
 CI_STEPS := $(LINT_TARGETS) $(CHECK_TARGETS) $(SIM_TARGETS) synth pack mutants
 
 ci:
-	@passed=0; failed=0; missed=""; \
+	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; result=failed; fi; \
+	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "failed:$$missed"; fi; \
+	echo "ci took $$(( $$(date +%s) - begin )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

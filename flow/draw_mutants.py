@@ -4,6 +4,7 @@ import glob
 import os
 import random
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -15,14 +16,32 @@ HEADER = "id\tfile\toperator\toccurrence\tcheck\tline"
 # one constraint row per draw at least, the rest from the rtl
 LPF_FILE = "constraints/ctrl_top.lpf"
 RTL_GLOB = "rtl/*/*.sv"
+NOT_RTL = {"rtl/sdram/ecp5_io_models.sv"}
+
+
+# the testbench that contains each area's rtl
+AREA_CHECKS = {"core": "sim-core", "host": "sim-qspi", "sdram": "sim-sdram", "bank": "sim-bank",
+               "port": "sim-port", "common": "sim-port", "top": "sim-top"}
 
 
 def check_for(path, line):
     if path == LPF_FILE:
         return "check-lpf"
-    if path == "rtl/top/clock_reset.sv" and pll_setting(line.strip()):
-        return "check-lpf"
-    return "sim-" + path.split("/")[1]
+    if path == "rtl/top/clock_reset.sv":
+        return "check-lpf" if pll_setting(line.strip()) else "sim-reset"
+    return AREA_CHECKS.get(path.split("/")[1], "sim-top")
+
+
+# rtl rows are drawn only from files that their check's commands name
+check_files = {}
+
+
+def has_target(check, path):
+    if check not in check_files:
+        result = subprocess.run(["make", "-n", "-B", check], capture_output=True, text=True)
+        check_files[check] = set(re.findall(r"rtl/\w+/\w+\.sv", result.stdout)) \
+            if result.returncode == 0 else set()
+    return path in check_files[check]
 
 
 def pll_setting(text):
@@ -83,7 +102,8 @@ def main():
     pll_pool = candidates("rtl/top/clock_reset.sv", ["off_by_one"], only=pll_setting)
     rtl_pool = []
     for path in sorted(glob.glob(RTL_GLOB)):
-        if not path.endswith("_pkg.sv"):
+        if (not path.endswith("_pkg.sv") and path not in NOT_RTL
+                and has_target(check_for(path, ""), path)):
             rtl_pool += [entry for entry in candidates(path, faults.RTL_OPERATORS)
                          if not pll_setting(entry[3])]
 

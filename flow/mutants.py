@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -33,6 +34,12 @@ def run_check(tree, check, log):
         result = subprocess.run(["make", "-C", tree, "--no-print-directory", check],
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
     return result.returncode
+
+
+# a compiler error, not a failing check, ends the run of a fault that does not build
+def does_not_build(log):
+    text = open(log, errors="replace").read()
+    return re.search(r"^%Error|: error:|syntax error", text, flags=re.M) is not None
 
 
 def main():
@@ -77,7 +84,10 @@ def main():
             failed += 1
             print(f"{number}: {check} timed out")
             continue
-        if status != 0:
+        if status != 0 and does_not_build(os.path.join(args.work, f"{number}.log")):
+            failed += 1
+            print(f"{number}: {path} {operator}: does not build, so {check} proves nothing")
+        elif status != 0:
             passed += 1
             print(f"{number}: {path} {operator}: caught by {check}")
         else:

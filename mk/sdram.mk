@@ -4,7 +4,9 @@ SDRAM_COMMON := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv
 SDRAM_RTL := rtl/sdram/sdram_pkg.sv rtl/sdram/reset_link.sv rtl/sdram/answer_queue.sv \
              rtl/sdram/slot_side.sv rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_phy.sv \
              rtl/sdram/sdram_side.sv
-SDRAM_MODELS := rtl/sdram/ecp5_io_models.sv
+# cell port lists: the testbench models for verilator, yosys's library for iverilog
+SDRAM_MODELS := tests/models/ecp5_prims.sv
+SDRAM_ECP5 := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 SDRAM_LIBS := -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 
 .PHONY: lint-sdram ooc-sdram
@@ -14,12 +16,14 @@ lint-sdram:
 	printf '%s\n' '`verilator_config' \
 	  'lint_off -rule UNUSEDPARAM -file "*rtl/pkg/ctrl_pkg.sv"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/ctrl_pkg.sv"' > $(SDRAM_BUILD)/lint/package.vlt
-	verilator --lint-only -Wall --top-module sdram_side $(SDRAM_BUILD)/lint/package.vlt \
-	  $(SDRAM_COMMON) $(SDRAM_MODELS) $(SDRAM_RTL)
+	printf '%s\n' 'lint_off -file "*$(SDRAM_MODELS)"' \
+	  'lint_off -rule ZERODLY -file "*$(SDRAM_MODELS)"' >> $(SDRAM_BUILD)/lint/package.vlt
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module sdram_side \
+	  $(SDRAM_BUILD)/lint/package.vlt $(SDRAM_COMMON) $(SDRAM_RTL) -v $(SDRAM_MODELS)
 	yosys -q -l $(SDRAM_BUILD)/lint/yosys.log -p "read_verilog $(SDRAM_LIBS); \
 	  read_slang -D SYNTHESIS --top sdram_side $(SDRAM_COMMON) $(SDRAM_RTL); hierarchy -check"
-	iverilog -g2012 -s sdram_side -o $(SDRAM_BUILD)/lint/sdram_side.vvp \
-	  $(SDRAM_COMMON) $(SDRAM_MODELS) $(SDRAM_RTL)
+	iverilog -g2012 -s sdram_side -o $(SDRAM_BUILD)/lint/sdram_side.vvp -I $(SDRAM_ECP5) \
+	  -l $(SDRAM_ECP5)/cells_bb.v -l $(SDRAM_ECP5)/common_sim.vh $(SDRAM_COMMON) $(SDRAM_RTL)
 
 # Out of context the fabric ports are not pins, yet nextpnr checks them
 # against the pin file, hence --lpf-allow-unconstrained. Every SDRAM pin is

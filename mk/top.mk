@@ -1,10 +1,21 @@
 TOP_BUILD := build/top
 TRELLIS_DB ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F
-YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
-ECP5_CELLS := $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v flow/ecp5_io_cells.v
 
+# ecp5 cells: yosys's own library gives read_slang and iverilog the port lists,
+# the testbench models give them to verilator, which cannot read the library
+ECP5_SHARE := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+ECP5_BLACKBOX := $(ECP5_SHARE)/cells_bb.v
+ECP5_LIBRARY := $(ECP5_SHARE)/cells_sim.v $(ECP5_BLACKBOX) $(ECP5_SHARE)/common_sim.vh \
+                $(ECP5_SHARE)/cells_ff.vh $(ECP5_SHARE)/cells_io.vh
+ECP5_MODELS := tests/models/ecp5_prims.sv
+
+# every rtl file, packages first; the cell models beside the sdram rtl are not rtl
+RTL_MODELS := rtl/sdram/ecp5_io_models.sv
 RTL_PACKAGES := rtl/pkg/ctrl_pkg.sv $(filter-out rtl/pkg/ctrl_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
-RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) $(RTL_MODELS),$(sort $(wildcard rtl/*/*.sv)))
+
+SLANG_READ = read_verilog -lib -specify +/ecp5/cells_sim.v; \
+             read_slang -D SYNTHESIS -v $(ECP5_BLACKBOX) --top $(1) $(2)
 
 LPF := constraints/ctrl_top.lpf
 PINS := doc/pins.rst
@@ -16,16 +27,32 @@ DIAGNOSTIC ?=
 CHECK_LPF = python3 flow/check_lpf.py --pins $(PINS) --top rtl/top/ctrl_top.sv \
             --clock-rtl rtl/top/clock_reset.sv --iodb $(TRELLIS_DB)/iodb.json
 
-# lint
-lint-top:
-	verilator --lint-only -Wall --top-module ctrl_top flow/lint_waivers.vlt $(RTL_FILES) \
-	  -v $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v flow/ecp5_io_cells.v
-	yosys -q -p "read_slang -v $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v -v flow/ecp5_io_cells.v \
-	  $(RTL_FILES) --top ctrl_top; hierarchy -check -top ctrl_top"
+# lint, each top with all three tools
+define lint_tools
+	@mkdir -p $(TOP_BUILD)/lint
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(1) flow/lint_waivers.vlt \
+	  $(2) -v $(ECP5_MODELS)
+	yosys -q -l $(TOP_BUILD)/lint/$(1)_slang.log -p "$(call SLANG_READ,$(1),$(2)); \
+	  hierarchy -check -top $(1)"
+	iverilog -g2012 -o $(TOP_BUILD)/lint/$(1).vvp -s $(1) -I $(ECP5_SHARE) \
+	  -l $(ECP5_BLACKBOX) -l $(ECP5_SHARE)/common_sim.vh $(2)
+endef
+
+lint-top: lint-rtl-cells
+	$(call lint_tools,ctrl_top,$(RTL_FILES))
 
 lint-clock:
-	verilator --lint-only -Wall --top-module clock_reset flow/lint_waivers.vlt \
-	  rtl/common/*.sv rtl/top/clock_reset.sv -v $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v
+	$(call lint_tools,clock_reset,rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+	  rtl/top/clock_reset.sv)
+
+# no rtl file may define a device cell; the testbench models must be refused
+CHECK_RTL_CELLS := python3 flow/check_rtl_cells.py $(addprefix --library ,$(ECP5_LIBRARY))
+
+lint-rtl-cells:
+	$(CHECK_RTL_CELLS) $(RTL_FILES)
+	@if $(CHECK_RTL_CELLS) $(ECP5_MODELS) > /dev/null; then \
+	  echo "check_rtl_cells passed the cell models of the testbench"; exit 1; \
+	else echo "check_rtl_cells refused the cell models of the testbench, as it must"; fi
 
 check-lpf:
 	$(CHECK_LPF) --lpf $(LPF)
@@ -41,26 +68,31 @@ check-io-budget-negative:
 	  echo "io_budget passed a phase of 0 degrees"; exit 1; \
 	else echo "io_budget refused a phase of 0 degrees, as it must"; fi
 
-# synthesis, redone when the content of its inputs changes
+# synthesis of every rtl file, redone when the content of an input changes
 $(TOP_BUILD)/synth.inputs: FORCE
-	@python3 flow/content_hash.py $@ $(RTL_FILES) $(ECP5_CELLS) flow/synth.ys \
+	@mkdir -p $(TOP_BUILD)
+	@python3 flow/content_hash.py $@ $(RTL_FILES) $(ECP5_LIBRARY) flow/synth.ys mk/top.mk \
 	  "$$(command -v yosys)" "$$(yosys -V 2>/dev/null)"
 
 $(TOP_BUILD)/ctrl_top.json: $(TOP_BUILD)/synth.inputs
-	@mkdir -p $(TOP_BUILD)
-	yosys -l $(TOP_BUILD)/synth.log -p "read_slang -v $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v \
-	  -v flow/ecp5_io_cells.v $(RTL_FILES) --top ctrl_top; script flow/synth.ys" > /dev/null \
-	  || { tail -30 $(TOP_BUILD)/synth.log; rm -f $@; exit 1; }
+	rm -f $@
+	yosys -l $(TOP_BUILD)/synth.log -p "$(call SLANG_READ,ctrl_top,$(RTL_FILES)); \
+	  script flow/synth.ys" > /dev/null \
+	  || { grep -E "ERROR|error:" $(TOP_BUILD)/synth.log | head -20; rm -f $@; exit 1; }
 
 synth: $(TOP_BUILD)/ctrl_top.json
-	@grep -A40 "=== design hierarchy ===" $(TOP_BUILD)/synth_stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18|EHXPLLL|TRELLIS_IO" || true
+	@sed -n '/=== ctrl_top ===/,$$p' $(TOP_BUILD)/synth_stat.txt \
+	  | grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO)$$"
 
+# packing, with every sdram pin in its i/o logic
 pack: $(TOP_BUILD)/ctrl_top.json
+	rm -f $(TOP_BUILD)/packed.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(SPEED) --lpf $(LPF) \
-	  --json $< --pack-only --log $(TOP_BUILD)/pack.log > /dev/null 2>&1 \
-	  || { tail -30 $(TOP_BUILD)/pack.log; exit 1; }
-	@grep -E "ERROR|Warning: .*(unconstrained|not found|unknown)" $(TOP_BUILD)/pack.log || true
-	@! grep -q "ERROR" $(TOP_BUILD)/pack.log
+	  --json $< --pack-only --write $(TOP_BUILD)/packed.json --log $(TOP_BUILD)/pack.log \
+	  > /dev/null 2>&1 || { grep -E "ERROR|Warning" $(TOP_BUILD)/pack.log | head -20; exit 1; }
+	@grep -E "Warning: .*(unconstrained|not found|unknown)" $(TOP_BUILD)/pack.log || true
+	python3 flow/check_iologic.py --prefix sdram_ $(TOP_BUILD)/packed.json
+	python3 flow/check_iologic.py --prefix sdram_ --negative $(TOP_BUILD)/packed.json
 
 # place and route, one job per seed
 PNR_DIRS := $(foreach seed,$(SEEDS),$(TOP_BUILD)/pnr/speed$(SPEED)_seed$(seed))
@@ -93,5 +125,5 @@ $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BU
 mutants:
 	python3 flow/mutants.py --table flow/mutants.tsv --work build/mutants
 
-.PHONY: lint-top lint-clock FORCE
+.PHONY: lint-top lint-clock lint-rtl-cells FORCE
 FORCE:

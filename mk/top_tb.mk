@@ -11,7 +11,8 @@ TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/tb/top/rx_clock.sv tests/tb/top/top_tb.
 # BANK_STUB names a behavioral cache bank for checking the testbench alone; its results
 # say nothing about the bank
 BANK_STUB ?=
-TOP_TB_BANK := $(if $(BANK_STUB),$(BANK_STUB),rtl/bank/cache_bank.sv)
+TOP_TB_BANK := $(BANK_STUB)
+TOP_TB_RTL := $(if $(BANK_STUB),$(filter-out rtl/bank/%,$(TOP_TB_RTL)),$(TOP_TB_RTL))
 
 TOP_TB_BIN := $(TOP_TB_BUILD)/obj/top_tb
 
@@ -56,7 +57,9 @@ endef
 
 $(eval $(call top_tb_reference,ci,0000003f))
 $(eval $(call top_tb_reference,long,0006083f))
-$(eval $(call top_tb_reference,worst,0100283f))
+$(eval $(call top_tb_reference,worst,0100c83f))
+
+build/tests/fw/top_main.elf: tests/cases/top_common.h
 
 # $(1) run name, $(2) mode, $(3) time limit in us
 top_tb_run = \
@@ -84,7 +87,7 @@ top_tb_negative = \
 
 sim-top: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/ci/reference.done
 	@$(top_tb_negative)
-	@$(call top_tb_run,ci,ci,9000)
+	@$(call top_tb_run,ci,ci,12000)
 
 # long runs stay out of the sim- pattern that collects the CI steps
 TOP_TB_LONG := sim-top-long sim-top-worst

@@ -19,20 +19,24 @@ module clock_reset #(
   input  logic [6:0] domain_reset_request,
   output logic [6:0] domain_reset_active,
   output logic       sdram_kept_at_core,
-  input  logic       slot_end,
+
+  output logic       sdram_reset_request,
+  input  logic       bank_in_reset,
+  input  logic       sdram_in_reset,
 
   output logic       rst_core,
-  output logic       rst_bank,
-  output logic       rst_sdram,
+  output logic       rst_bank_domain,
+  output logic       rst_sdram_domain,
   output logic       rst_tx0,
   output logic       rst_tx1,
   output logic       rst_rx0,
   output logic       rst_rx1,
 
+  output logic       rst_core_power,
+  output logic       rst_bank_power,
+
   output logic       rst_port_core,
-  output logic       rst_port_bank,
-  output logic       rst_slot_bank,
-  output logic       rst_slot_sdram
+  output logic       rst_port_bank
 );
 
   localparam int NDOMAIN = 7;
@@ -169,78 +173,84 @@ module clock_reset #(
 
   reset_sync sync_ref (.clk(clk_ref), .rst_in(reset_pin), .rst_out(rst_ref));
 
-  logic [NDOMAIN-1:0] hard_at_ref;
+  // A lock loss shorter than a clk_ref period must still give one full sequence. Each
+  // source sets a flop asynchronously, which keeps the domain in reset until the
+  // sequencer holds it, so the reset neither goes unseen nor drops in between.
+  logic [NDOMAIN-1:0] hard_caught, hard_at_ref;
+  logic [NDOMAIN-1:0] hold;
+  logic               port_hold;
 
-  sync_bits #(.WIDTH(NDOMAIN), .RESET_VALUE('1)) sync_hard (
-    .clk(clk_ref), .rst(rst_ref), .d(hard), .q(hard_at_ref)
-  );
+  for (genvar d = 0; d < NDOMAIN; d++) begin : g_hard
+    localparam bit PORTS = (d == CORE || d == BANK);
 
-  // host requests, clk_core to clk_ref
-  logic rst_core_power;
-  logic [NDOMAIN-1:0] request_at_ref;
+    logic caught;
 
-  reset_sync sync_core_power (.clk(clk_core), .rst_in(hard[CORE]), .rst_out(rst_core_power));
+    always_ff @(posedge clk_ref or posedge hard[d]) begin
+      if (hard[d])                               caught <= 1'b1;
+      else if (hold[d] && (port_hold || !PORTS)) caught <= 1'b0;
+    end
 
-  for (genvar d = 0; d < NDOMAIN; d++) begin : g_request
-    pulse_sync sync_request (
-      .src_clk(clk_core), .src_rst(rst_core_power), .src_pulse(domain_reset_request[d]),
-      .dst_clk(clk_ref), .dst_rst(rst_ref), .dst_pulse(request_at_ref[d])
-    );
+    assign hard_caught[d] = caught;
   end
 
-  // domain and fifo resets, each seen back in clk_ref
-  logic [NDOMAIN-1:0] hold;
+  sync_bits #(.WIDTH(NDOMAIN), .RESET_VALUE('1)) sync_hard (
+    .clk(clk_ref), .rst(rst_ref), .d(hard_caught), .q(hard_at_ref)
+  );
+
+  // power resets, for crossings that must survive a host-requested reset
+  reset_sync sync_core_power (.clk(clk_core), .rst_in(hard[CORE]), .rst_out(rst_core_power));
+  reset_sync sync_bank_power (.clk(clk_bank), .rst_in(hard[BANK]), .rst_out(rst_bank_power));
+
+  // host requests are levels held until the domain shows its reset, so only
+  // the rising edge starts a sequence
+  logic [NDOMAIN-1:0] request_level, request_level_q, request_at_ref;
+
+  sync_bits #(.WIDTH(NDOMAIN)) sync_request (
+    .clk(clk_ref), .rst(rst_ref), .d(domain_reset_request), .q(request_level)
+  );
+
+  always_ff @(posedge clk_ref or posedge rst_ref) begin
+    if (rst_ref) request_level_q <= '0;
+    else         request_level_q <= request_level;
+  end
+
+  assign request_at_ref = request_level & ~request_level_q;
+
+  // domain and port fifo resets, each seen back in clk_ref
+  logic [NDOMAIN-1:0] reset_in;
   logic [NDOMAIN-1:0] domain_rst;
   logic [NDOMAIN-1:0] domain_rst_at_ref;
-  logic               sdram_request;
-  logic               sdram_armed;
-  logic               port_hold, slot_hold;
-  logic [3:0]         fifo_rst_at_ref;
+  logic [1:0]         fifo_rst_at_ref;
 
-  reset_sync sync_core  (.clk(clk_core),   .rst_in(hard[CORE] | hold[CORE]), .rst_out(rst_core));
-  reset_sync sync_bank  (.clk(clk_bank),   .rst_in(hard[BANK] | hold[BANK]), .rst_out(rst_bank));
-  reset_sync sync_sdram (.clk(clk_sdram),
-                         .rst_in(hard[SDRAM] | hold[SDRAM] | sdram_armed), .rst_out(rst_sdram));
-  reset_sync sync_tx0   (.clk(clk_tx),     .rst_in(hard[TX0] | hold[TX0]),   .rst_out(rst_tx0));
-  reset_sync sync_tx1   (.clk(clk_tx),     .rst_in(hard[TX1] | hold[TX1]),   .rst_out(rst_tx1));
-  reset_sync sync_rx0   (.clk(rgmii0_rxc), .rst_in(hard[RX0] | hold[RX0]),   .rst_out(rst_rx0));
-  reset_sync sync_rx1   (.clk(rgmii1_rxc), .rst_in(hard[RX1] | hold[RX1]),   .rst_out(rst_rx1));
+  assign reset_in = hard | hard_caught | hold;
 
-  reset_sync sync_port_core  (.clk(clk_core),  .rst_in(hard[CORE] | port_hold),
-                              .rst_out(rst_port_core));
-  reset_sync sync_port_bank  (.clk(clk_bank),  .rst_in(hard[BANK] | port_hold),
-                              .rst_out(rst_port_bank));
-  reset_sync sync_slot_bank  (.clk(clk_bank),  .rst_in(hard[BANK] | slot_hold),
-                              .rst_out(rst_slot_bank));
-  reset_sync sync_slot_sdram (.clk(clk_sdram), .rst_in(hard[SDRAM] | slot_hold),
-                              .rst_out(rst_slot_sdram));
+  reset_sync sync_core  (.clk(clk_core),   .rst_in(reset_in[CORE]),  .rst_out(rst_core));
+  reset_sync sync_bank  (.clk(clk_bank),   .rst_in(reset_in[BANK]),  .rst_out(rst_bank_domain));
+  reset_sync sync_sdram (.clk(clk_sdram),  .rst_in(reset_in[SDRAM]), .rst_out(rst_sdram_domain));
+  reset_sync sync_tx0   (.clk(clk_tx),     .rst_in(reset_in[TX0]),   .rst_out(rst_tx0));
+  reset_sync sync_tx1   (.clk(clk_tx),     .rst_in(reset_in[TX1]),   .rst_out(rst_tx1));
+  reset_sync sync_rx0   (.clk(rgmii0_rxc), .rst_in(reset_in[RX0]),   .rst_out(rst_rx0));
+  reset_sync sync_rx1   (.clk(rgmii1_rxc), .rst_in(reset_in[RX1]),   .rst_out(rst_rx1));
 
-  assign domain_rst = {rst_rx1, rst_rx0, rst_tx1, rst_tx0, rst_sdram, rst_bank, rst_core};
+  reset_sync sync_port_core (.clk(clk_core),
+                             .rst_in(hard[CORE] | hard_caught[CORE] | port_hold),
+                             .rst_out(rst_port_core));
+  reset_sync sync_port_bank (.clk(clk_bank),
+                             .rst_in(hard[BANK] | hard_caught[BANK] | port_hold),
+                             .rst_out(rst_port_bank));
+
+  // the bank and sdram domains count as in reset until their own handshake has
+  // cleared both ends of the fifos between them
+  assign domain_rst = {rst_rx1, rst_rx0, rst_tx1, rst_tx0, sdram_in_reset, bank_in_reset,
+                       rst_core};
 
   sync_bits #(.WIDTH(NDOMAIN), .RESET_VALUE('1)) sync_domain_rst (
     .clk(clk_ref), .rst(rst_ref), .d(domain_rst), .q(domain_rst_at_ref)
   );
 
-  sync_bits #(.WIDTH(4), .RESET_VALUE('1)) sync_fifo_rst (
-    .clk(clk_ref), .rst(rst_ref),
-    .d({rst_slot_sdram, rst_slot_bank, rst_port_bank, rst_port_core}), .q(fifo_rst_at_ref)
+  sync_bits #(.WIDTH(2), .RESET_VALUE('1)) sync_fifo_rst (
+    .clk(clk_ref), .rst(rst_ref), .d({rst_port_bank, rst_port_core}), .q(fifo_rst_at_ref)
   );
-
-  // sdram host reset waits for the end of the current slot
-  logic rst_sdram_power;
-  logic request_at_sdram;
-
-  reset_sync sync_sdram_power (.clk(clk_sdram), .rst_in(hard[SDRAM]), .rst_out(rst_sdram_power));
-
-  sync_bits #(.WIDTH(1)) sync_sdram_request (
-    .clk(clk_sdram), .rst(rst_sdram_power), .d(sdram_request), .q(request_at_sdram)
-  );
-
-  always_ff @(posedge clk_sdram or posedge rst_sdram_power) begin
-    if (rst_sdram_power)        sdram_armed <= 1'b0;
-    else if (!request_at_sdram) sdram_armed <= 1'b0;
-    else if (slot_end)          sdram_armed <= 1'b1;
-  end
 
   // sequencer
   typedef enum logic [2:0] {
@@ -254,26 +264,17 @@ module clock_reset #(
 
   step_t [NDOMAIN-1:0] step;
   logic  [NDOMAIN-1:0] resetting;
-  logic                port_clear, slot_clear;
-  logic                port_free, slot_free;
+  logic                port_clear, port_free;
   logic                sdram_kept;
 
-  // both ends of a fifo seen asserted, then both seen released
+  // both ends of a port fifo seen asserted, then both seen released
   assign port_clear = fifo_rst_at_ref[0] && fifo_rst_at_ref[1];
-  assign slot_clear = fifo_rst_at_ref[2] && fifo_rst_at_ref[3];
   assign port_free  = !port_hold && !fifo_rst_at_ref[0] && !fifo_rst_at_ref[1];
-  assign slot_free  = !slot_hold && !fifo_rst_at_ref[2] && !fifo_rst_at_ref[3];
 
   always_ff @(posedge clk_ref or posedge rst_ref) begin
-    if (rst_ref) begin
-      port_hold <= 1'b1;
-      slot_hold <= 1'b1;
-    end else begin
-      if (resetting[CORE] || resetting[BANK]) port_hold <= 1'b1;
-      else if (port_clear)                    port_hold <= 1'b0;
-      if (resetting[BANK] || resetting[SDRAM]) slot_hold <= 1'b1;
-      else if (slot_clear)                     slot_hold <= 1'b0;
-    end
+    if (rst_ref)                             port_hold <= 1'b1;
+    else if (resetting[CORE] || resetting[BANK]) port_hold <= 1'b1;
+    else if (port_clear)                     port_hold <= 1'b0;
   end
 
   for (genvar d = 0; d < NDOMAIN; d++) begin : g_domain
@@ -284,12 +285,8 @@ module clock_reset #(
     logic [COUNT_W-1:0] count;
     logic               fifos_free;
 
-    if (d == CORE) begin : g_core_fifos
+    if (d == CORE || d == BANK) begin : g_port_fifos
       assign fifos_free = port_free;
-    end else if (d == BANK) begin : g_bank_fifos
-      assign fifos_free = port_free && slot_free;
-    end else if (d == SDRAM) begin : g_sdram_fifos
-      assign fifos_free = slot_free;
     end else begin : g_no_fifos
       assign fifos_free = 1'b1;
     end
@@ -364,16 +361,17 @@ module clock_reset #(
     end
   end
 
-  // the graceful sdram request stays up until the pulse has ended
+  // the graceful sdram request stays up until the pulse has ended; the slot
+  // side takes it at the end of a slot
   always_ff @(posedge clk_ref or posedge rst_ref) begin
     if (rst_ref) begin
-      sdram_request <= 1'b0;
-      sdram_kept    <= 1'b0;
+      sdram_reset_request <= 1'b0;
+      sdram_kept          <= 1'b0;
     end else begin
-      if (step[SDRAM] == REQUEST)                     sdram_request <= 1'b1;
-      else if (step[SDRAM] == RELEASE || hold[SDRAM]) sdram_request <= 1'b0;
+      if (step[SDRAM] == REQUEST)                     sdram_reset_request <= 1'b1;
+      else if (step[SDRAM] == RELEASE || hold[SDRAM]) sdram_reset_request <= 1'b0;
 
-      if (hold[SDRAM])                                   sdram_kept <= 1'b0;
+      if (hold[SDRAM])                                             sdram_kept <= 1'b0;
       else if (step[SDRAM] == REQUEST && domain_rst_at_ref[SDRAM]) sdram_kept <= 1'b1;
     end
   end

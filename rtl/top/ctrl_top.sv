@@ -2,16 +2,16 @@ module ctrl_top (
   input  logic        clk_ref,
   input  logic        reset_n,
 
-  output logic        sdram_clk,
-  output logic        sdram_cke,
-  output logic        sdram_cs_n,
-  output logic        sdram_ras_n,
-  output logic        sdram_cas_n,
-  output logic        sdram_we_n,
-  output logic [1:0]  sdram_ba,
-  output logic [12:0] sdram_a,
+  output wire         sdram_clk,
+  output wire         sdram_cke,
+  output wire         sdram_cs_n,
+  output wire         sdram_ras_n,
+  output wire         sdram_cas_n,
+  output wire         sdram_we_n,
+  output wire  [1:0]  sdram_ba,
+  output wire  [12:0] sdram_a,
   inout  wire  [31:0] sdram_dq,
-  output logic [3:0]  sdram_dqm,
+  output wire  [3:0]  sdram_dqm,
 
   input  logic        rgmii0_rxc,
   input  logic        rgmii0_rx_ctl,
@@ -47,21 +47,29 @@ module ctrl_top (
 
   // clocks and resets
   logic clk_core, clk_bank, clk_sdram, clk_sdram_out, clk_tx, clk_tx90;
-  logic rst_core, rst_bank, rst_sdram, rst_tx0, rst_tx1, rst_rx0, rst_rx1;
-  logic rst_port_core, rst_port_bank, rst_slot_bank, rst_slot_sdram;
+  logic rst_core, rst_tx0, rst_tx1, rst_rx0, rst_rx1;
+  logic rst_core_power, rst_bank_power, rst_port_core, rst_port_bank;
+  logic rst_bank_domain, rst_sdram_domain;
   logic reset_pin;
   logic [6:0] domain_reset_request, domain_reset_active;
-  logic sdram_kept;
-  logic slot_end;
+  logic sdram_kept, sdram_reset_request;
+
+  // The units see rst_bank and rst_sdram, which the reset link holds until the other
+  // side has cleared its fifo ends. rst_sdram also covers a host-requested reset,
+  // which the sdram side takes at the end of a slot.
+  logic rst_bank, rst_sdram;
 
   assign reset_pin = ~reset_n;
 
   clock_reset clocks (
     .clk_ref, .reset_pin, .rgmii0_rxc, .rgmii1_rxc,
     .clk_core, .clk_bank, .clk_sdram, .clk_sdram_out, .clk_tx, .clk_tx90,
-    .domain_reset_request, .domain_reset_active, .sdram_kept_at_core(sdram_kept), .slot_end,
-    .rst_core, .rst_bank, .rst_sdram, .rst_tx0, .rst_tx1, .rst_rx0, .rst_rx1,
-    .rst_port_core, .rst_port_bank, .rst_slot_bank, .rst_slot_sdram
+    .domain_reset_request, .domain_reset_active, .sdram_kept_at_core(sdram_kept),
+    .sdram_reset_request,
+    .bank_in_reset (rst_bank),
+    .sdram_in_reset(rst_sdram),
+    .rst_core, .rst_bank_domain, .rst_sdram_domain, .rst_tx0, .rst_tx1, .rst_rx0, .rst_rx1,
+    .rst_core_power, .rst_bank_power, .rst_port_core, .rst_port_bank
   );
 
   // cores and their ports
@@ -95,8 +103,10 @@ module ctrl_top (
 
     assign unused_mac_buffer = ^{mb_req_valid, mb_req};
 
+    // sysctl keeps core_reset up until the port has no load outstanding
     assign core_rst = rst_core | core_reset[c];
 
+    // no external interrupt source is built
     core_tile tile (
       .clk_core,
       .rst           (core_rst),
@@ -129,37 +139,53 @@ module ctrl_top (
       .mb_rsp        ('0)
     );
 
+    // a core reset leaves the port running, so a booked fill completes
     core_port port (
       .clk_core,
-      .rst_core      (core_rst),
-      .rst_fifo_core (rst_port_core),
+      .rst_core,
+      .rst_fifo_core  (rst_port_core),
       .clk_bank,
       .rst_bank,
-      .rst_fifo_bank (rst_port_bank),
-      .cp_req_valid  (cp_req_valid[c]),
-      .cp_req_ready  (cp_req_ready[c]),
-      .cp_req        (cp_req[c]),
-      .cp_rsp_valid  (cp_rsp_valid[c]),
-      .cp_rsp        (cp_rsp[c]),
-      .cp_fence_done (cp_fence_done[c]),
-      .cp_discard    (cp_discard[c]),
-      .port_busy     (port_busy[c]),
+      .rst_fifo_bank  (rst_port_bank),
+      .cp_req_valid   (cp_req_valid[c]),
+      .cp_req_ready   (cp_req_ready[c]),
+      .cp_req         (cp_req[c]),
+      .cp_rsp_valid   (cp_rsp_valid[c]),
+      .cp_rsp         (cp_rsp[c]),
+      .cp_fence_done  (cp_fence_done[c]),
+      .cp_discard     (cp_discard[c]),
+      .port_busy      (port_busy[c]),
       .mon_load_start (mon_load_start[c]),
       .mon_load_done  (mon_load_done[c]),
       .mon_load_local (mon_load_local[c]),
-      .req_valid     (bank_req_valid[c]),
-      .req_ready     (bank_req_ready[c]),
-      .req           (bank_req[c]),
-      .rsp_valid     (port_rsp_valid[c]),
-      .rsp           (port_rsp[c])
+      .req_valid      (bank_req_valid[c]),
+      .req_ready      (bank_req_ready[c]),
+      .req            (bank_req[c]),
+      .rsp_valid      (port_rsp_valid[c]),
+      .rsp            (port_rsp[c])
     );
   end
 
+  // bank side of the bank and sdram reset handshake
+  logic bank_reset_seen, sdram_reset_seen;
+  logic bank_fifo_clear, sdram_fifo_clear;
+
+  reset_link bank_link (
+    .clk          (clk_bank),
+    .rst          (rst_bank_domain),
+    .hold         (1'b0),
+    .far_in_reset (rst_sdram),
+    .far_seen     (sdram_reset_seen),
+    .in_reset     (rst_bank),
+    .seen         (bank_reset_seen),
+    .fifo_clear   (bank_fifo_clear)
+  );
+
   // cache banks and their crossings to the slot side
-  logic [NBANK-1:0]       b2s_valid, b2s_ready, b2s_read_valid, b2s_read_ready;
-  b2s_msg_t [NBANK-1:0]   b2s, b2s_read;
-  logic [NBANK-1:0]       s2b_valid, s2b_ready, s2b_read_valid, s2b_read_ready;
-  s2b_msg_t [NBANK-1:0]   s2b, s2b_read;
+  logic     [NBANK-1:0] b2s_valid, b2s_ready, b2s_read_valid, b2s_read_ready;
+  b2s_msg_t [NBANK-1:0] b2s, b2s_read;
+  logic     [NBANK-1:0] s2b_valid, s2b_ready, s2b_read_valid, s2b_read_ready;
+  s2b_msg_t [NBANK-1:0] s2b, s2b_read;
 
   logic [NBANK-1:0]       cc_flush, cc_invalidate, cc_done_toggle;
   logic [NBANK-1:0][7:0]  cc_inject;
@@ -168,6 +194,10 @@ module ctrl_top (
 
   for (genvar b = 0; b < NBANK; b++) begin : g_bank
     logic [NCORE-1:0] req_valid, req_ready;
+    logic             flush, invalidate;
+    logic [7:0]       inject;
+    logic             unused_lookup_valid, unused_port_b_write;
+    logic [9:0]       unused_lookup_index, unused_port_b_index;
 
     for (genvar c = 0; c < NCORE; c++) begin : g_port
       assign req_valid[c]         = bank_req_valid[c][b];
@@ -176,10 +206,26 @@ module ctrl_top (
       assign port_rsp[c][b]       = bank_rsp[b][c];
     end
 
+    // cache control, clk_core to clk_bank. The toggles are reset only at power-up,
+    // because a toggle cleared on one side alone would deliver a command nobody gave.
+    pulse_sync sync_flush (
+      .src_clk(clk_core), .src_rst(rst_core_power), .src_pulse(cc_flush[b]),
+      .dst_clk(clk_bank), .dst_rst(rst_bank_power), .dst_pulse(flush)
+    );
+
+    pulse_sync sync_invalidate (
+      .src_clk(clk_core), .src_rst(rst_core_power), .src_pulse(cc_invalidate[b]),
+      .dst_clk(clk_bank), .dst_rst(rst_bank_power), .dst_pulse(invalidate)
+    );
+
+    sync_bits #(.WIDTH(8)) sync_inject (
+      .clk(clk_bank), .rst(rst_bank), .d(cc_inject[b]), .q(inject)
+    );
+
     cache_bank bank (
       .clk_bank,
       .rst_bank,
-      .rst_slot              (rst_slot_bank),
+      .rst_slot              (bank_fifo_clear),
       .req_valid,
       .req_ready,
       .req                   (bank_req),
@@ -191,81 +237,77 @@ module ctrl_top (
       .s2b_valid             (s2b_read_valid[b]),
       .s2b_ready             (s2b_read_ready[b]),
       .s2b                   (s2b_read[b]),
-      .cc_flush              (cc_flush[b]),
-      .cc_invalidate         (cc_invalidate[b]),
-      .cc_inject             (cc_inject[b]),
+      .cc_flush              (flush),
+      .cc_invalidate         (invalidate),
+      .cc_inject             (inject),
       .cc_done_toggle        (cc_done_toggle[b]),
       .cc_corrected_gray     (cc_corrected_gray[b]),
       .cc_uncorrectable_gray (cc_uncorrectable_gray[b]),
-      .cc_occupancy_gray     (cc_occupancy_gray[b])
+      .cc_occupancy_gray     (cc_occupancy_gray[b]),
+      .dbg_lookup_valid      (unused_lookup_valid),
+      .dbg_lookup_index      (unused_lookup_index),
+      .dbg_port_b_write      (unused_port_b_write),
+      .dbg_port_b_index      (unused_port_b_index)
     );
 
+    // each end of both fifos is cleared by its own side of the handshake
     async_fifo #(.WIDTH($bits(b2s_msg_t)), .DEPTH_LOG2(2)) to_slot (
-      .wr_clk(clk_bank), .wr_rst(rst_slot_bank),
+      .wr_clk(clk_bank), .wr_rst(bank_fifo_clear),
       .wr_valid(b2s_valid[b]), .wr_ready(b2s_ready[b]), .wr_data(b2s[b]),
-      .rd_clk(clk_sdram), .rd_rst(rst_slot_sdram),
+      .rd_clk(clk_sdram), .rd_rst(sdram_fifo_clear),
       .rd_valid(b2s_read_valid[b]), .rd_ready(b2s_read_ready[b]), .rd_data(b2s_read[b])
     );
 
     async_fifo #(.WIDTH($bits(s2b_msg_t)), .DEPTH_LOG2(2)) to_bank (
-      .wr_clk(clk_sdram), .wr_rst(rst_slot_sdram),
+      .wr_clk(clk_sdram), .wr_rst(sdram_fifo_clear),
       .wr_valid(s2b_valid[b]), .wr_ready(s2b_ready[b]), .wr_data(s2b[b]),
-      .rd_clk(clk_bank), .rd_rst(rst_slot_bank),
+      .rd_clk(clk_bank), .rd_rst(bank_fifo_clear),
       .rd_valid(s2b_read_valid[b]), .rd_ready(s2b_read_ready[b]), .rd_data(s2b_read[b])
     );
   end
 
-  // sdram slot side, controller and pins
-  logic        phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n;
-  logic [1:0]  phy_ba;
-  logic [12:0] phy_a;
-  logic [3:0]  phy_dqm;
-  logic [31:0] dq_out, dq_in;
-  logic [31:0] dq_oe;
+  // slot side, controller and sdram pins
+  logic        sdram_init_done, sdram_protocol_error;
+  logic [31:0] frame_count, fill_count, evict_count, drain_count, turn_drain_count;
+  logic        unused_sdram_status;
 
-  logic         xfer_valid, xfer_ready, xfer_write, xfer_done;
-  line_t        xfer_line;
-  logic [1:0]   xfer_dword;
-  logic [31:0]  xfer_mask;
-  logic [255:0] xfer_data;
-  logic         beat_valid;
-  logic [31:0]  beat;
+  assign unused_sdram_status = ^{sdram_init_done, sdram_protocol_error, frame_count, fill_count,
+                                 evict_count, drain_count, turn_drain_count, sdram_kept};
 
-  slot_side slots (
+  sdram_side sdram (
     .clk_sdram,
-    .rst_sdram,
-    .rst_slot  (rst_slot_sdram),
-    .b2s_valid (b2s_read_valid),
-    .b2s_ready (b2s_read_ready),
-    .b2s       (b2s_read),
+    .clk_sdram_out,
+    .rst_sdram        (rst_sdram_domain),
+    .reset_request    (sdram_reset_request),
+    .bank_in_reset    (rst_bank),
+    .bank_reset_seen,
+    .sdram_in_reset   (rst_sdram),
+    .sdram_reset_seen,
+    .fifo_clear       (sdram_fifo_clear),
+    .b2s_valid        (b2s_read_valid),
+    .b2s_ready        (b2s_read_ready),
+    .b2s_data         (b2s_read),
     .s2b_valid,
     .s2b_ready,
-    .s2b,
-    .slot_end,
-    .xfer_valid, .xfer_ready, .xfer_write, .xfer_line, .xfer_dword, .xfer_mask, .xfer_data,
-    .xfer_done, .beat_valid, .beat
+    .s2b_data         (s2b),
+    .init_done        (sdram_init_done),
+    .protocol_error   (sdram_protocol_error),
+    .frame_count,
+    .fill_count,
+    .evict_count,
+    .drain_count,
+    .turn_drain_count,
+    .sdram_clk,
+    .sdram_cke,
+    .sdram_cs_n,
+    .sdram_ras_n,
+    .sdram_cas_n,
+    .sdram_we_n,
+    .sdram_ba,
+    .sdram_a,
+    .sdram_dqm,
+    .sdram_dq
   );
-
-  sdram_ctrl controller (
-    .clk_sdram,
-    .rst_sdram,
-    .xfer_valid, .xfer_ready, .xfer_write, .xfer_line, .xfer_dword, .xfer_mask, .xfer_data,
-    .xfer_done, .beat_valid, .beat,
-    .phy_cke, .phy_cs_n, .phy_ras_n, .phy_cas_n, .phy_we_n, .phy_ba, .phy_a, .phy_dqm,
-    .dq_out, .dq_oe, .dq_in
-  );
-
-  sdram_phy phy (
-    .clk_sdram,
-    .rst_sdram,
-    .phy_cke, .phy_cs_n, .phy_ras_n, .phy_cas_n, .phy_we_n, .phy_ba, .phy_a, .phy_dqm,
-    .dq_out, .dq_oe, .dq_in,
-    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
-    .sdram_dqm, .sdram_dq
-  );
-
-  ODDRX1F sdram_clock_cell (.SCLK(clk_sdram_out), .RST(1'b0), .D0(1'b1), .D1(1'b0),
-                            .Q(sdram_clk));
 
   // register bus, core control and qspi host port
   logic [3:0] qspi_in, qspi_out, qspi_oe;
@@ -278,10 +320,10 @@ module ctrl_top (
     .qspi_io_in            (qspi_in),
     .qspi_io_out           (qspi_out),
     .qspi_io_oe            (qspi_oe),
-    .rb_req_valid          (rb_req_valid),
-    .rb_req_ready          (rb_req_ready),
-    .rb_req                (rb_req),
-    .rb_rsp_valid          (rb_rsp_valid),
+    .rb_req_valid,
+    .rb_req_ready,
+    .rb_req,
+    .rb_rsp_valid,
     .rb_rsp,
     .hs_req_valid,
     .hs_req_ready,
@@ -329,8 +371,7 @@ module ctrl_top (
 
   logic unused_mac;
 
-  assign unused_mac = ^{rst_tx0, rst_tx1, rst_rx0, rst_rx1, rgmii0_int_n, rgmii1_int_n,
-                        sdram_kept};
+  assign unused_mac = ^{rst_tx0, rst_tx1, rst_rx0, rst_rx1, rgmii0_int_n, rgmii1_int_n};
 
   assign rgmii0_mdc       = 1'b0;
   assign rgmii1_mdc       = 1'b0;
@@ -359,12 +400,16 @@ module ctrl_top (
     end
   end
 
-  BB mdio0_cell (.I(1'b0), .T(1'b1), .B(rgmii0_mdio));
-  BB mdio1_cell (.I(1'b0), .T(1'b1), .B(rgmii1_mdio));
+  logic [1:0] unused_mdio;
+
+  BB mdio0_cell (.I(1'b0), .T(1'b1), .O(unused_mdio[0]), .B(rgmii0_mdio));
+  BB mdio1_cell (.I(1'b0), .T(1'b1), .O(unused_mdio[1]), .B(rgmii1_mdio));
 
   // digital i/o, not built: every line an input
+  logic [63:0] unused_dio;
+
   for (genvar i = 0; i < 64; i++) begin : g_dio
-    BB pad (.I(1'b0), .T(1'b1), .B(dio[i]));
+    BB pad (.I(1'b0), .T(1'b1), .O(unused_dio[i]), .B(dio[i]));
   end
 
 endmodule

@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 
-// receive clock of a phy: nominal period, frequency wandering within +-DRIFT_PPM,
-// stopped and restarted by the testbench through stopped
+// phy receive clock, wandering within DRIFT_PPM, stopped while stopped is set
 module rx_clock #(
   parameter real NOMINAL_NS = 8.0,
   parameter real DRIFT_PPM = 300.0,

@@ -319,18 +319,20 @@ module top_tb;
     for (int c = 0; c < NCORE; c++) write(MONITOR + 'h100 * c + 'h0C, 32'h1);
   endtask
 
-  task automatic check_monitors(input string window, input logic [NCORE-1:0] need_loads = '1);
+  task automatic check_monitor(input int c, input string window, input bit need_loads);
     logic [31:0] maximum, count, over;
-    for (int c = 0; c < NCORE; c++) begin
-      read(MONITOR + 'h100 * c + 'h00, maximum);
-      read(MONITOR + 'h100 * c + 'h04, count);
-      read(MONITOR + 'h100 * c + 'h08, over);
-      check(maximum <= BOUND_CYCLES && over == 0 && (!need_loads[c] || count != 0),
-            $sformatf("monitor %0d %s: MAX %0d cycles (%0.0f ns) against 2500 ns, COUNT %0d, OVER %0d",
-                      c, window, maximum, real'(maximum) * CORE_NS, count, over));
-      note($sformatf("monitor %0d %s: max %0.0f ns, count %0d, over %0d", c, window,
-                     real'(maximum) * CORE_NS, count, over));
-    end
+    read(MONITOR + 'h100 * c + 'h00, maximum);
+    read(MONITOR + 'h100 * c + 'h04, count);
+    read(MONITOR + 'h100 * c + 'h08, over);
+    check(maximum <= BOUND_CYCLES && over == 0 && (!need_loads || count != 0),
+          $sformatf("monitor %0d %s: MAX %0d cycles (%0.0f ns) against 2500 ns, COUNT %0d, OVER %0d",
+                    c, window, maximum, real'(maximum) * CORE_NS, count, over));
+    note($sformatf("monitor %0d %s: max %0.0f ns, count %0d, over %0d", c, window,
+                   real'(maximum) * CORE_NS, count, over));
+  endtask
+
+  task automatic check_monitors(input string window, input logic [NCORE-1:0] need_loads = '1);
+    for (int c = 0; c < NCORE; c++) check_monitor(c, window, need_loads[c]);
   endtask
 
   task automatic flush_banks(input string why);
@@ -403,8 +405,6 @@ module top_tb;
   // clocks from the pll models
   task automatic measure_clock(input string name, input real period_ns, input real offset_ns);
     realtime first, last, sdram_edge;
-    int edges;
-    edges = 0;
     case (name)
       "clk_core": begin
         @(posedge dut.clk_core) first = $realtime;
@@ -463,6 +463,12 @@ module top_tb;
     block[2] = {7'(PROBE_ADDR >> 5), 5'd6, 5'd0, 3'b010, 5'(PROBE_ADDR), 7'b0100011};
     block[3] = {target[20], target[10:1], target[11], target[19:12], 5'd0, 7'b1101111};
     host.write_words(SCRATCHPAD + 'h1_0000 * c, block);
+    jump = '0;
+    for (int i = 0; i < 4; i++) begin
+      read(SCRATCHPAD + 'h1_0000 * c + 4 * i, value);
+      if (value !== block[i]) jump = 32'h1;
+    end
+    check(jump == 0, $sformatf("reset prologue written into scratchpad %0d while it runs", c));
 
     write(CORE_RESET, 32'h1 << c);
     poll(STATUS, 32'h1 << c, 32'h1 << c, 20000.0, $sformatf("core %0d in reset after CORE_RESET", c), 500.0);
@@ -514,7 +520,6 @@ module top_tb;
 
   // main sequence
   real timeout_us = 8000.0;
-  realtime wall_start;
 
   initial begin
     logic [31:0] value;
@@ -532,6 +537,12 @@ module top_tb;
     reset_n = 1'b1;
     check_clocks();
 
+    // blocks not built yet: transmit idle, phys in reset, host interrupt high, dio inputs
+    check(rgmii0_phy_rst_n === 1'b0 && rgmii1_phy_rst_n === 1'b0 && rgmii0_tx_ctl === 1'b0 &&
+          rgmii1_tx_ctl === 1'b0 && rgmii0_txd === 4'h0 && rgmii1_txd === 4'h0 &&
+          rgmii0_mdc === 1'b0 && rgmii1_mdc === 1'b0 && host_irq_n === 1'b1,
+          "rgmii transmit idle, phys held in reset, host_irq_n high");
+
     // wait for the pll and the domain resets, then the register bus answers
     poll(ID, 32'hffff_ffff, 32'h5256_3601, 100000.0, "sysctl ID over qspi after reset");
     read(CORE_HOLD, value);
@@ -543,7 +554,7 @@ module top_tb;
     write(CORE_HOLD, 32'h0);
 
     if (mode == "ci") begin
-      wait_cores(STATUS_PAUSED, 2.0e6, "paused at the checkpoint, stores accepted");
+      wait_cores(STATUS_PAUSED, 3.0e6, "paused at the checkpoint, stores accepted");
       check_monitors("before the bank reset");
 
       // bank domain reset with loads in flight, after a flush
@@ -564,6 +575,11 @@ module top_tb;
       rx_clock_loss();
       check_monitors("during the rx clock loss");
 
+      // core reset in mid-traffic, the first load after release within the bound
+      reset_one_core(5);
+      #(20000);
+      check_monitor(5, "over 20 us from the release of core 5", 1'b1);
+
       // sdram domain reset in mid-traffic, contents kept
       count = resets_seen["sdram"];
       write(DOMAIN_RESET, 32'h4);
@@ -576,10 +592,8 @@ module top_tb;
       #(210000);
       clear_monitors();
 
-      reset_one_core(5);
-
       wait_cores(STATUS_DONE, 6.0e6, "done");
-      check_monitors("after the sdram reset and the core 5 reset", 6'b10_0000);
+      check_monitors("after the sdram reset", 6'b10_0000);
       read(SCRATCHPAD + 'h1_0000 * 5 + PROBE_ADDR, value);
       check(value === (32'hc0de_0000 | 5),
             $sformatf("first load of core 5 after its reset returned the probe word (%08h)", value));
