@@ -16,7 +16,7 @@ HEADER = "id\tfile\toperator\toccurrence\tcheck\tline"
 # one constraint row per draw at least, the rest from the rtl
 LPF_FILE = "constraints/ctrl_top.lpf"
 RTL_GLOB = "rtl/*/*.sv"
-NOT_RTL = {"rtl/sdram/ecp5_io_models.sv"}
+NOT_RTL = set()
 
 
 # the testbench that contains each area's rtl

@@ -24,4 +24,4 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/ctrl_top.sv" -match "*fifo_clear*"
 
 // the port's bank side fifo reset also passes a synchronizer, so the load slot
 // can tell that a port reset happened
-lint_off -rule SYNCASYNCNET -file "*rtl/port/core_port.sv" -match "*rst_fifo_bank*"
+lint_off -rule SYNCASYNCNET -file "*rtl/port/core_port.sv" -match "*fifo_clear_bank*"

@@ -4,7 +4,7 @@ RESET_TB_BUILD := $(BUILD)/tests/reset
 
 RESET_TB_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv
 RESET_TB_DUT := rtl/top/clock_reset.sv
-RESET_TB_LINK := rtl/sdram/reset_link.sv
+RESET_TB_LINK := rtl/common/reset_link.sv
 RESET_TB_SOURCES := tests/models/ecp5_prims.sv tests/tb/reset/sdram_slot_model.sv \
                     tests/tb/reset/tb_reset_sequencer.sv
 

@@ -1,7 +1,7 @@
 SDRAM_BUILD := build/sdram
 
 SDRAM_COMMON := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv
-SDRAM_RTL := rtl/sdram/sdram_pkg.sv rtl/sdram/reset_link.sv rtl/sdram/answer_queue.sv \
+SDRAM_RTL := rtl/sdram/sdram_pkg.sv rtl/common/reset_link.sv rtl/sdram/answer_queue.sv \
              rtl/sdram/slot_side.sv rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_phy.sv \
              rtl/sdram/sdram_side.sv
 # cell port lists: the testbench models for verilator, yosys's library for iverilog

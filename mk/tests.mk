@@ -77,7 +77,7 @@ sim-sdram-model: $(SDRAM_MODEL_TB)
 
 # slot side, controller and pins against the sdram model
 SDRAM_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/sdram/sdram_pkg.sv \
-  rtl/sdram/answer_queue.sv rtl/sdram/ecp5_io_models.sv rtl/sdram/reset_link.sv \
+  rtl/sdram/answer_queue.sv tests/models/ecp5_prims.sv rtl/common/reset_link.sv \
   rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_phy.sv rtl/sdram/slot_side.sv rtl/sdram/sdram_side.sv
 SDRAM_TB := $(TESTS_BUILD)/sdram/sdram_side_tb
 

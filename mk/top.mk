@@ -9,10 +9,9 @@ ECP5_LIBRARY := $(ECP5_SHARE)/cells_sim.v $(ECP5_BLACKBOX) $(ECP5_SHARE)/common_
                 $(ECP5_SHARE)/cells_ff.vh $(ECP5_SHARE)/cells_io.vh
 ECP5_MODELS := tests/models/ecp5_prims.sv
 
-# every rtl file, packages first; the cell models beside the sdram rtl are not rtl
-RTL_MODELS := rtl/sdram/ecp5_io_models.sv
+# every rtl file, packages first
 RTL_PACKAGES := rtl/pkg/ctrl_pkg.sv $(filter-out rtl/pkg/ctrl_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
-RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) $(RTL_MODELS),$(sort $(wildcard rtl/*/*.sv)))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 
 SLANG_READ = read_verilog -lib -specify +/ecp5/cells_sim.v; \
              read_slang -D SYNTHESIS -v $(ECP5_BLACKBOX) --top $(1) $(2)

@@ -2,9 +2,8 @@ TOP_TB_BUILD := build/tests/top
 TOP_TB_ISS := build/tests/rv32im_iss
 TOP_TB_IMAGE := build/tests/fw/top_main.hex
 
-# the ecp5 cell models of the testbench replace the smaller set kept beside the sdram rtl
 TOP_TB_RTL ?= rtl/pkg/ctrl_pkg.sv $(filter-out rtl/pkg/ctrl_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv))) \
-              $(filter-out %_pkg.sv rtl/sdram/ecp5_io_models.sv,$(sort $(wildcard rtl/*/*.sv)))
+              $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 TOP_TB_MODELS := tests/models/ecp5_prims.sv tests/models/sdram_model.sv tests/models/qspi_host.sv
 TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/tb/top/rx_clock.sv tests/tb/top/top_tb.sv
 

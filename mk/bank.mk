@@ -1,0 +1,70 @@
+BUILD ?= build
+BANK_BUILD := $(BUILD)/bank
+
+BANK_RTL := rtl/pkg/ctrl_pkg.sv \
+            rtl/bank/bank_pkg.sv \
+            rtl/common/sync_bits.sv \
+            rtl/bank/bank_state_ram.sv \
+            rtl/bank/bank_data_array.sv \
+            rtl/bank/bank_tag_array.sv \
+            rtl/bank/bank_lookup.sv \
+            rtl/bank/bank_port_b.sv \
+            rtl/bank/cache_bank.sv
+
+.PHONY: lint-bank lint-bank-negative ooc-bank ooc-bank-8 ooc-bank-7 ooc-bank-negative
+
+$(BANK_BUILD):
+	mkdir -p $@
+
+# waivers: package items used by other areas
+$(BANK_BUILD)/waivers.vlt: mk/bank.mk | $(BANK_BUILD)
+	printf '%s\n' '`verilator_config' \
+	  'lint_off -rule UNUSEDPARAM -file "*rtl/pkg/ctrl_pkg.sv"' \
+	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/ctrl_pkg.sv"' > $@
+
+lint-bank: $(BANK_BUILD)/waivers.vlt lint-bank-negative
+	verilator --lint-only -Wall --top-module cache_bank $(BANK_BUILD)/waivers.vlt $(BANK_RTL)
+	yosys -q -l $(BANK_BUILD)/lint_yosys.log \
+	  -p 'read_slang $(BANK_RTL) --top cache_bank; hierarchy -check -top cache_bank; proc; check -assert'
+	iverilog -g2012 -Wall -o $(BANK_BUILD)/cache_bank.vvp -s cache_bank $(BANK_RTL)
+
+# every lint tool must reject a copy of the bank with an undeclared signal and name it
+BANK_BROKEN := $(subst rtl/bank/cache_bank.sv,$(BANK_BUILD)/negative/cache_bank.sv,$(BANK_RTL))
+
+lint-bank-negative: $(BANK_BUILD)/waivers.vlt
+	mkdir -p $(BANK_BUILD)/negative
+	sed 's/assign req_ready = grant | drop;/assign req_ready = grant | drop_taken;/' \
+	  rtl/bank/cache_bank.sv > $(BANK_BUILD)/negative/cache_bank.sv
+	! cmp -s rtl/bank/cache_bank.sv $(BANK_BUILD)/negative/cache_bank.sv
+	! verilator --lint-only -Wall --top-module cache_bank $(BANK_BUILD)/waivers.vlt $(BANK_BROKEN) \
+	  > $(BANK_BUILD)/negative/verilator.log 2>&1
+	grep -q drop_taken $(BANK_BUILD)/negative/verilator.log
+	! yosys -p 'read_slang $(BANK_BROKEN) --top cache_bank' > $(BANK_BUILD)/negative/yosys.log 2>&1
+	grep -q drop_taken $(BANK_BUILD)/negative/yosys.log
+	! iverilog -g2012 -o $(BANK_BUILD)/negative/cache_bank.vvp -s cache_bank $(BANK_BROKEN) \
+	  > $(BANK_BUILD)/negative/iverilog.log 2>&1
+	grep -q drop_taken $(BANK_BUILD)/negative/iverilog.log
+
+# out of context at a third above clk_bank (75 -> 100 MHz)
+$(BANK_BUILD)/cache_bank.json: $(BANK_RTL) mk/bank.mk | $(BANK_BUILD)
+	yosys -q -l $(BANK_BUILD)/synth.log \
+	  -p 'read_slang -D SYNTHESIS $(BANK_RTL) --top cache_bank' \
+	  -p 'synth_ecp5 -nowidelut -top cache_bank -json $@.tmp' \
+	  -p 'tee -q -o $(BANK_BUILD)/cells.txt stat'
+	mv $@.tmp $@
+
+ooc-bank-8 ooc-bank-7: ooc-bank-%: $(BANK_BUILD)/cache_bank.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed $* --out-of-context --placer static \
+	  --json $(BANK_BUILD)/cache_bank.json --freq 100 \
+	  --report $(BANK_BUILD)/ooc_grade$*.json -l $(BANK_BUILD)/ooc_grade$*.log
+	grep -E "Max frequency for clock|DP16KD:|TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:" \
+	  $(BANK_BUILD)/ooc_grade$*.log | tail -5
+
+# nextpnr must fail the same netlist when the clock is out of reach
+ooc-bank-negative: $(BANK_BUILD)/cache_bank.json
+	! nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	  --json $(BANK_BUILD)/cache_bank.json --freq 400 \
+	  -l $(BANK_BUILD)/ooc_negative.log > /dev/null 2>&1
+	grep -q "FAIL" $(BANK_BUILD)/ooc_negative.log
+
+ooc-bank: ooc-bank-8 ooc-bank-7 ooc-bank-negative
