@@ -37,6 +37,9 @@ module host
   // reset sequencer
   output logic [6:0]             domain_reset_request,
   input  logic [6:0]             domain_reset_active,
+  input  logic                   sdram_kept,
+  input  logic                   sdram_init_done,
+  input  logic                   sdram_protocol_error,
 
   // cache banks
   output logic [NBANK-1:0]       cc_flush,
@@ -108,6 +111,7 @@ module host
     .rdata(target_rdata[TARGET_SYSCTL]), .error(target_error[TARGET_SYSCTL]),
     .core_hold, .core_reset, .port_busy,
     .domain_reset_request, .domain_reset_active,
+    .sdram_kept, .sdram_init_done, .sdram_protocol_error,
     .qspi_overflow(overflow), .qspi_write_error(write_error),
     .clear_qspi_overflow(clear_overflow), .clear_qspi_write_error(clear_write_error)
   );

@@ -18,6 +18,9 @@ module sysctl
 
   output logic [NDOMAIN-1:0] domain_reset_request,
   input  logic [NDOMAIN-1:0] domain_reset_active,
+  input  logic               sdram_kept,
+  input  logic               sdram_init_done,
+  input  logic               sdram_protocol_error,
 
   input  logic               qspi_overflow,
   input  logic               qspi_write_error,
@@ -39,12 +42,18 @@ module sysctl
   logic [NCORE-1:0]   reset_bits;
   logic [31:0]        scratch;
   logic [NDOMAIN-1:0] active;
+  logic [2:0]         sdram_status;
   logic [2:0]         request_age;
   logic [31:0]        status, written;
   logic               write;
 
   sync_bits #(.WIDTH(NDOMAIN)) sync_active (
     .clk(clk_core), .rst(rst_core), .d(domain_reset_active), .q(active)
+  );
+
+  sync_bits #(.WIDTH(3)) sync_sdram_status (
+    .clk(clk_core), .rst(rst_core),
+    .d({sdram_protocol_error, sdram_init_done, sdram_kept}), .q(sdram_status)
   );
 
   assign write = access && req.write;
@@ -55,6 +64,8 @@ module sysctl
     status[8 +: NCORE] = port_busy;
     status[16]         = qspi_overflow;
     status[17]         = qspi_write_error;
+    status[18]         = sdram_status[1];
+    status[19]         = sdram_status[2];
   end
 
   always_comb begin
@@ -66,7 +77,7 @@ module sysctl
       REG_CORE_HOLD:    rdata[NCORE-1:0] = hold_bits;
       REG_CORE_RESET:   rdata[NCORE-1:0] = reset_bits;
       REG_DOMAIN_RESET: rdata[NDOMAIN-1:0] = domain_reset_request;
-      REG_RESET_STATUS: rdata[NDOMAIN-1:0] = active;
+      REG_RESET_STATUS: rdata[7:0] = {sdram_status[0], active};
       REG_SCRATCH:      rdata = scratch;
       default:          error = 1'b1;
     endcase

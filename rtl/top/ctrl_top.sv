@@ -271,8 +271,7 @@ module ctrl_top (
   logic [31:0] frame_count, fill_count, evict_count, drain_count, turn_drain_count;
   logic        unused_sdram_status;
 
-  assign unused_sdram_status = ^{sdram_init_done, sdram_protocol_error, frame_count, fill_count,
-                                 evict_count, drain_count, turn_drain_count, sdram_kept};
+  assign unused_sdram_status = ^{frame_count, fill_count, evict_count, drain_count, turn_drain_count};
 
   sdram_side sdram (
     .clk_sdram,
@@ -337,6 +336,7 @@ module ctrl_top (
     .msip,
     .domain_reset_request,
     .domain_reset_active,
+    .sdram_kept, .sdram_init_done, .sdram_protocol_error,
     .cc_flush,
     .cc_invalidate,
     .cc_inject,

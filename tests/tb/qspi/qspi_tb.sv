@@ -54,6 +54,7 @@ module qspi_tb;
     .hs_req_valid, .hs_req_ready, .hs_req, .hs_rsp_valid, .hs_rsp,
     .core_hold, .core_reset, .port_busy('0), .mtip, .msip,
     .domain_reset_request, .domain_reset_active('0),
+    .sdram_kept(1'b0), .sdram_init_done(1'b1), .sdram_protocol_error(1'b0),
     .cc_flush, .cc_invalidate, .cc_inject, .cc_done_toggle('0),
     .cc_corrected_gray('0), .cc_uncorrectable_gray('0), .cc_occupancy_gray('0),
     .mon_load_start('0), .mon_load_done('0), .mon_load_local('0)
