@@ -6,7 +6,7 @@ package host_pkg;
   // is written at most 19 clk_core cycles (380 ns) after the address edge and
   // must reach the tag synchronizer two SCLK edges before the status byte,
   // which twelve cycles meet with 20 ns to spare; one more SCLK is kept.
-  localparam int DUMMY_CYCLES = 13;
+  localparam int DUMMY_CYCLES = 22;
 
   // local register targets on the register bus
   localparam int TARGET_SYSCTL    = 0;

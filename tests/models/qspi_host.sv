@@ -2,7 +2,7 @@
 
 module qspi_host #(
   parameter real SCLK_PERIOD_NS = 40.0,
-  parameter int DUMMY_CYCLES = 13,
+  parameter int DUMMY_CYCLES = 22,
   parameter real CS_SETUP_NS = 10.0,
   // hold of CS_N after the last rising SCLK edge when raised early
   parameter real CS_HOLD_NS = 5.0,

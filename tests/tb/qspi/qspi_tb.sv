@@ -31,7 +31,7 @@ module qspi_tb;
   assign qspi_io[2] = io_oe[2] ? io_out[2] : 1'bz;
   assign qspi_io[3] = io_oe[3] ? io_out[3] : 1'bz;
 
-  qspi_host #(.DUMMY_CYCLES(13)) qspi (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
+  qspi_host #(.DUMMY_CYCLES(22)) qspi (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
 
   logic [NCORE-1:0]    rb_req_valid, rb_req_ready, rb_rsp_valid;
   rb_req_t [NCORE-1:0] rb_req;
@@ -199,7 +199,7 @@ module qspi_tb;
     // read aborted in its dummy cycles, then a read of another address
     core_write(0, MAILBOX + 4, 32'h1111_1111);
     core_write(0, MAILBOX + 8, 32'h2222_2222);
-    for (int dummy = 0; dummy <= 12; dummy += 4) begin
+    for (int dummy = 0; dummy <= 20; dummy += 4) begin
       qspi.read_abort(MAILBOX + 4, dummy);
       expect_read(MAILBOX + 8, 32'h2222_2222, $sformatf("read after a read aborted after %0d dummy clocks", dummy));
     end
