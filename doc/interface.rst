@@ -34,7 +34,7 @@ asynchronous to the internal clocks unless a clock is named.
      - SDRAM clock, 100 MHz from clk_sdram_out
    * - sdram_cke
      - out
-     - clock enable, high from power-up
+     - clock enable, low during a reset by reset_n or loss of PLL A lock, high otherwise
    * - sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n
      - out
      - command, NOP during reset and in slots without work
@@ -47,7 +47,8 @@ asynchronous to the internal clocks unless a clock is named.
      - data, driven only in write slots
    * - sdram_dqm[3:0]
      - out
-     - byte masks, high where a byte is not written, high during reset
+     - byte masks, high where a byte of a write beat is not written, high during reset and
+       initialization, low otherwise
    * - rgmii0_txc, rgmii1_txc
      - out
      - transmit clock, 125 MHz from clk_tx90, 90 degrees after the data (idle, not built yet)
@@ -141,9 +142,11 @@ System control
    * - 0x04
      - STATUS
      - R, W1C
-     - 0x0000_0000
-     - [5:0] core c in reset (R), [13:8] port of core c has a load outstanding (R),
-       [16] QSPI write overflow (W1C), [17] QSPI write error (W1C)
+     - see fields
+     - [5:0] core c held in reset by CORE_RESET (R), [13:8] port of core c has a load
+       outstanding (R), [16] QSPI write overflow (W1C), [17] QSPI write error (W1C),
+       [18] SDRAM initialization done (R), [19] SDRAM protocol error, sticky until the next
+       SDRAM domain reset (R)
    * - 0x08
      - CORE_HOLD
      - RW
@@ -153,30 +156,73 @@ System control
      - CORE_RESET
      - RW
      - 0x0000_0000
-     - [5:0] core c held in reset. After the bit is cleared the core stays in reset until its
-       port has no load outstanding.
+     - [5:0] core c held in reset while the bit is 1 (a level, not self-clearing). After the
+       bit is cleared the core stays in reset until its port has no load outstanding, which
+       STATUS [5:0] shows.
    * - 0x10
      - DOMAIN_RESET
      - RW1S
      - 0x0000_0000
      - request a reset of one domain, [0] clk_core, [1] clk_bank, [2] clk_sdram, [3] MAC 0 TX,
-       [4] MAC 1 TX, [5] MAC 0 RX, [6] MAC 1 RX. A bit reads 1 until the sequencer shows that
-       domain in reset.
+       [4] MAC 1 TX, [5] MAC 0 RX, [6] MAC 1 RX. Writing 0 has no effect. A bit reads 1 until
+       RESET_STATUS shows that domain in its reset sequence, and for at least eight cycles after
+       the last write that set a bit.
    * - 0x14
      - RESET_STATUS
      - R
-     - 0x0000_007F
-     - [6:0] domain in its reset sequence (bit order as DOMAIN_RESET), [7] the last SDRAM reset
-       kept the contents
+     - 0x0000_0000
+     - [6:0] domain in its reset sequence (bit order as DOMAIN_RESET), [7] the last SDRAM
+       domain reset kept the contents
    * - 0x18
      - SCRATCH
      - RW
      - 0x0000_0000
      - free for software
 
-Each host-requested domain reset lasts 64 clk_ref cycles (2.56 µs) and ends only after the FIFOs
-to the neighbouring domains have been cleared at both ends. A clk_sdram request first waits for
-the current SDRAM slot to end, and if none ends within 10.24 µs the reset is taken at once and
+STATUS [5:0] and [13:8] follow core control and the ports from the first cycle after a reset,
+and [18] and [19] follow the SDRAM side two cycles later. After a reset of the clk_core domain
+the ports' load flags can read 1 while a load caught by the reset is still being answered.
+
+RESET_STATUS is synchronized from the sequencer on clk_ref. Its reset value reads only in the
+first two cycles after the clk_core domain leaves reset, which no QSPI READ can reach. A domain
+reads as in its reset sequence from a few clk_ref cycles after the request until its reset has
+been released and the release seen back in clk_ref.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Reset
+     - Seen by the host during it
+     - Seen after it
+   * - reset_n, PLL A lock loss
+     - QSPI READ status bit 1 while clk_core is in reset
+     - RESET_STATUS bits of the domains still in their sequence read 1 and then 0, [7] reads 0.
+       STATUS [18] reads 1 about 200 µs after the SDRAM domain leaves reset.
+   * - clk_core domain (DOMAIN_RESET bit 0)
+     - The write that requests it is answered. Then QSPI READ status bit 1.
+     - Every clk_core register at its reset value, RESET_STATUS [0] reads 1 for a few clk_ref
+       cycles and then 0.
+   * - clk_bank domain (bit 1)
+     - RESET_STATUS [1] reads 1, cache control commands have no effect
+     - RESET_STATUS [1] reads 0. The ECC counters and the occupancy restart from 0.
+   * - clk_sdram domain, requested (bit 2)
+     - RESET_STATUS [2] reads 1 through the slot wait, the pulse and the release. [7] reads 1
+       from the moment the sequencer sees the reset taken at a slot end. STATUS [18] reads 0 and
+       [19] is cleared.
+     - RESET_STATUS [2] reads 0 and [7] reads 1. STATUS [18] reads 1 about 0.3 µs after the
+       release.
+   * - clk_sdram domain, wait cut after 10.24 µs
+     - As requested, but [7] reads 0 from the cut
+     - RESET_STATUS [7] reads 0, the contents are lost
+   * - MAC domains (bits 3 to 6)
+     - The domain's RESET_STATUS bit reads 1
+     - The bit reads 0
+
+A host-requested reset lasts more than 2.60 µs (a count of 65 clk_ref cycles that starts once
+the sequencer sees the reset) and ends only after the FIFOs to the neighbouring domains have
+been cleared at both ends. A clk_sdram request waits for an SDRAM slot that leaves no read burst
+behind, and if none ends within 256 clk_ref cycles (10.24 µs) the reset is taken at once and
 RESET_STATUS bit 7 reads 0. A reset by reset_n or by loss of PLL A lock also clears bit 7.
 
 Machine timer
@@ -312,7 +358,7 @@ answer.
      - COUNT
      - R
      - 0
-     - loads timed, saturating
+     - SDRAM loads timed, including those served from the held half, saturating
    * - 0x08
      - OVER
      - R
@@ -324,6 +370,12 @@ answer.
      - 0
      - write [0] = 1 clears every counter and bin, read [0] clearing in progress (16 cycles),
        [1] a load is being timed
+   * - 0x10
+     - LOCAL
+     - R
+     - 0
+     - loads served from the held half (one cycle each), saturating. COUNT minus LOCAL is the
+       number of loads that went to a bank.
    * - 0x40 + 4k
      - HISTOGRAM k
      - R
@@ -494,9 +546,12 @@ Scratchpads
 ~~~~~~~~~~~
 
 The scratchpad of core c is at 0x1100_0000 + 0x1_0000 × c (16 KB, byte enables honoured). An
-access beyond 16 KB in the window answers with a bus error. The access takes the next cycle in
-which the core leaves its scratchpad data port free, and it answers with a bus error if that
-cycle does not come within four cycles or while the core is in reset.
+access beyond 16 KB in the window answers with a bus error. The core tile accepts the access in
+the cycle after the grant, performs it in the next cycle in which the core leaves its scratchpad
+data port free, and answers three cycles after accepting it, or four when the core used the port
+in between. An access that is not answered within eight cycles, because the core is in reset
+(by CORE_RESET or with its domain) or in its first cycle after reset, ends with a bus error.
+CORE_HOLD does not block host accesses.
 
 QSPI host port
 --------------
@@ -521,11 +576,11 @@ Clocks are counted as rising edges from the first one after qspi_cs_n falls.
        written to address + 4k with every byte enabled. Each word is posted to the register
        bus as it completes, and a word not complete when qspi_cs_n rises is dropped.
    * - READ 0x0B
-     - 39
-     - command (1 to 8), address (9 to 16), 13 dummy clocks (17 to 29), status byte (30, 31)
-       and the data word (32 to 39), both driven by the image. The image drives qspi_io from
-       the falling edge after clock 29 and releases it after clock 39 or when qspi_cs_n rises.
-       Further clocks are ignored.
+     - 48
+     - command (1 to 8), address (9 to 16), 22 dummy clocks (17 to 38), status byte (39, 40)
+       and the data word (41 to 48), both driven by the image. The image drives qspi_io from
+       the falling edge after clock 38 and releases it at the falling edge after clock 48 or
+       when qspi_cs_n rises. Further clocks are ignored.
    * - any other
      - 8
      - ignored until qspi_cs_n rises, qspi_io not driven
@@ -541,7 +596,7 @@ The host stops driving qspi_io after the falling edge that follows clock 16 of a
    * - 0
      - answered in time, the data word is the value read
    * - 1
-     - clk_core is in reset, the read was not performed and bit 0 is 0
+     - clk_core is in reset, bit 0 is 0
    * - 2
      - a posted WRITE word found the bridge queue full and was dropped since STATUS bit 16 was
        last cleared
@@ -552,9 +607,12 @@ The host stops driving qspi_io after the falling edge that follows clock 16 of a
    * - 7:5
      - 0
 
-Bits 2 to 4 are valid only when bit 0 is 1. When bit 0 is 0 the host repeats the READ. Each READ
+Bits 2 to 4 read 0 unless bit 0 is 1. When bit 0 is 0 the host repeats the READ. Each READ
 carries a tag, so an answer that arrives after its status byte was sent is never returned to a
-later READ.
+later READ. A READ posted while clk_core is in reset is not performed. If the reset ends before
+its status byte, the READ is answered with bit 0 and bit 3 set. The dummy count covers six
+masters ahead of the bridge with scratchpad transfers, with no SCLK period to spare, and is
+derived in "Controller image specification", section QSPI target.
 
 .. list-table::
    :header-rows: 1
@@ -580,8 +638,9 @@ later READ.
      -
 
 Successive READs pace themselves by their length. WRITE words arrive every 8 clocks (320 ns at
-25 MHz), and the bridge passes each word to the register bus in at most 240 ns, so its queue of
-four words overflows only while clk_core is in reset.
+25 MHz). The bridge queue of four words overflows while clk_core is in reset, and when the other
+masters keep the register bus with scratchpad transfers for longer than the queue covers. A
+dropped word sets STATUS bit 16 and status bit 2 of the next READ.
 
 Requests that meet
 ------------------
@@ -685,17 +744,22 @@ No port accepts a transfer while the logic behind it is in reset.
      - The core fetches from 0x0000_0000 unless held, and its first SDRAM load meets the
        2.5 µs bound.
    * - clk_core domain
-     - Loads outstanding get no answer, stores not yet accepted by a bank are lost, a QSPI
-       READ reports status bit 1, a posted QSPI WRITE word is dropped.
+     - Loads outstanding get no answer. Stores already in a port's bank-side queue are still
+       accepted, and stores still in the port's request FIFO may be lost. A QSPI READ reports
+       status bit 1, a posted QSPI WRITE word is dropped.
      - Every core is held by CORE_HOLD. A register bus access of the host is served normally.
+       A FENCE of a released core waits for the stores that survived the reset.
    * - clk_bank domain
      - The ports hold cp_req_ready low and keep their load and their unaccepted stores. Cache
        control commands have no effect.
-     - The ports resend, the first load misses (dirty data was lost) and the bound applies
-       again.
+     - Each port sends its load and then its stores from the oldest, with their sequence
+       numbers, and the bank takes the first store of each port whatever its number. The
+       first load misses (dirty data was lost) and the bound applies again.
    * - clk_sdram domain, requested
-     - Hits are served. Misses, evictions and drains wait and are resent by the banks.
-     - The first miss after initialization meets the bound and reads the kept contents.
+     - Taken at the end of an SDRAM slot that leaves no read burst behind. Hits are served.
+       Misses, evictions and drains wait and are resent by the banks.
+     - The first miss after initialization (0.28 µs) meets the bound and reads the kept
+       contents, unless the slot wait was cut and RESET_STATUS bit 7 reads 0.
    * - clk_sdram domain, by reset_n or PLL A lock
      - Every domain of PLL A is reset with it.
      - The SDRAM contents are undefined.

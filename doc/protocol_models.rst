@@ -1,5 +1,5 @@
 Protocol models
-===============
+~~~~~~~~~~~~~~~
 
 The protocol between the core ports, a cache bank and the slot side is model-checked in
 Murphi with Rumur before the bank RTL is written. The message model (``model/message.m``)
@@ -9,10 +9,10 @@ checked cycle by cycle in a model of its own (``model/pipeline.m``, target
 ``model-pipeline``). ``make model`` runs both, outside CI.
 
 Message model
--------------
+^^^^^^^^^^^^^
 
 Size
-~~~~
+""""
 
 The model is the smallest system in which requests collide.
 
@@ -55,7 +55,7 @@ fill never replaces a line, so the model is run a second time with one way, wher
 two lines collide and every fill of the other line evicts.
 
 Data
-~~~~
+""""
 
 Every copy of a word (SDRAM, array, eviction buffer, write buffer entry, fill data in
 flight) holds an age instead of a value. A store takes age 0 when the bank accepts it,
@@ -66,7 +66,7 @@ write must never lower the age of a word. The serialized reference memory is the
 implicit, and the state does not hold values that differ only by a renaming.
 
 Steps
-~~~~~
+"""""
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ DRAIN_DONE for an entry that is not closed and issued, an issue into a full plac
 assertion failure.
 
 Checks
-~~~~~~
+""""""
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ Checks
        without an enabled step
 
 Rules the model decided
-~~~~~~~~~~~~~~~~~~~~~~~
+"""""""""""""""""""""""
 
 These rules are part of the bank and slot side specification.
 
@@ -164,7 +164,7 @@ These rules are part of the bank and slot side specification.
    buffer, and a line's open entry closes only after its closed entry has retired.
 
 Limits
-~~~~~~
+""""""
 
 The message model leaves out the following, and each item names where it is covered.
 
@@ -186,7 +186,7 @@ The message model leaves out the following, and each item names where it is cove
 - Ages saturate at 1, so a value two stores old is not told from one store old.
 
 Runs
-~~~~
+""""
 
 Each run is built by ``make model-message`` with the constants shown, under
 ``build/model/``, with one verifier thread and a time limit of 300 s.

@@ -229,10 +229,11 @@ A core port connects one core to the four banks. Its core side runs on clk_core 
 side on clk_bank. The core side counts posted stores against the store queue depth
 (SQ_DEPTH = 4), answers FENCE and keeps the held half. The bank side keeps the store queue with
 a sequence number per store, takes the forwarding snapshot of a load, sends requests to the
-banks and replays refused stores. Requests (loads, stores and FENCE markers) cross to the bank
-side in a gray-pointer FIFO of four entries. Load answers cross back in a FIFO of their own, so
-an answer never queues behind store traffic, and the counts of stores taken and freed cross as
-gray-coded counters.
+banks and replays refused stores. Loads and stores cross to the bank side in a gray-pointer
+FIFO of four entries. Load answers cross back in a FIFO of their own, so an answer never queues
+behind store traffic. The counts of stores taken into the queue and of stores accepted by a
+bank cross back as 3-bit gray-coded counters, together with the bank running and load busy
+flags. A FENCE never crosses.
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +259,18 @@ gray-coded counters.
      - drop the held half (any non-SDRAM data access, trap or interrupt entry)
    * - port_busy
      - to core control
-     - a load is outstanding in the port
+     - a load is outstanding in the port, also one whose answer will be dropped
+   * - mon_load_start, mon_load_done, mon_load_local
+     - to the latency monitor
+     - first request cycle of a load, answer cycle, load served from the held half
 
 Stores and acceptance
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core side takes a store when fewer than four stores are held by the port and passes it to
-the crossing FIFO. The bank side numbers each store with a 4-bit sequence number.
+the crossing FIFO. Stores held are those posted and not yet accepted, counted as the stores
+posted minus the accepted count that crosses back, so the bank side always has room for a store
+at the head of the FIFO. The bank side numbers each store with a 4-bit sequence number.
 Sixteen values distinguish every store in flight (at most four) from every stale copy of a
 squashed store (at most four more). A store is accepted when a bank merges it into its write
 buffer in lookup stage 5, which is the point of global visibility. The bank answers RSP_ACCEPT
@@ -278,8 +284,12 @@ queued stores.
 When a bank cannot take a store it answers RSP_REFUSE with the store's sequence number and
 squashes that port's younger stores in its pipeline, which produce no response. The bank side
 resends from the refused store onwards in order. A squashed store that still arrives with a
-sequence number other than the one expected is stale and is dropped. A FENCE is answered with
-cp_fence_done once every store older than it has been accepted.
+sequence number other than the one expected is stale and is dropped.
+
+A FENCE is resolved on the core side. The port takes it at once, and cp_fence_done follows in
+the first cycle in which the accepted count that crosses back equals the count of stores
+posted, so every store older than the FENCE has been accepted. The FENCE also discards the held
+half.
 
 Loads and forwarding
 ~~~~~~~~~~~~~~~~~~~~
@@ -313,21 +323,22 @@ latency derivation below, and a hit waits behind five other ports in the worst c
 
    * - Step, from the start of the core's read slot
      - ns
-   * - ACT to the critical word at the core (80 + 50 + 13 + 27 + 73 + 20)
-     - 263
+   * - Slot start to S2B_FILL_CRIT written at slot position 10, then to the core
+       (110 + 50 + 13 + 27 + 73 + 20)
+     - 293
    * - Three hits, each 20 + 60 + 67 + 80 + 73 + 20
      - 960
    * - Four loads answered from the held half, one cycle each
      - 80
-   * - Next line's miss from the core to its slot client (20 + 60 + 67 + 67 + 43 + 10, no
-       stores queued)
-     - 267
+   * - Next line's miss from the core to the head of its crossing, two cycles before the
+       slot starts (20 + 60 + 67 + 67 + 43 + 20, no stores queued)
+     - 277
    * - Total before the next read slot of the core
-     - 1,570
+     - 1,610
 
-This leaves 210 ns (ten core cycles) for the other instructions of the loop per line, which an
-eight-times unrolled loop fits. With 32-bit answers a line needed one miss and seven hits,
-263 + 7 × 320 + 267 = 2,770 ns, so a sequential reader got one line every two frames, about
+This leaves 170 ns (eight core cycles) per line for the other instructions of the loop, which
+an eight-times unrolled loop fits. With 32-bit answers a line needs one miss and seven hits,
+293 + 7 × 320 + 277 = 2,810 ns, so a sequential reader gets one line every two frames, about
 9 MB/s.
 
 Cache banks
@@ -496,6 +507,10 @@ Ordering rules
    * - Own older store to the load's bytes
      - merged by the port over the response
 
+.. include:: protocol_models.rst
+
+.. include:: protocol_pipeline.rst
+
 Drains and SDRAM slots
 ----------------------
 
@@ -538,11 +553,33 @@ Slot side
 
 The slot side (slot table, drain scheduler and one slot client per core) runs on clk_sdram. It
 keeps the issued copies of bank messages in places indexed by (core, bank), which are one fill
-place, one evict place, one reserved drain place and one shared drain place. A bank issues into a place only
-when its own record says the place is empty. The place is emptied by the matching S2B_EVICT_DONE
-or S2B_DRAIN_DONE, or for a fill by S2B_FILL_LINE, so no credit flow is needed. The slot client
-answers a fill with S2B_FILL_CRIT (the critical 64-bit word, sent after the second beat) and
-S2B_FILL_LINE (the whole line in address order).
+place, one evict place, one reserved drain place and one shared drain place. A bank issues into
+a place only when its own record says the place is empty. The place is emptied by the matching
+S2B_EVICT_DONE or S2B_DRAIN_DONE, or for a fill by S2B_FILL_LINE, so no credit flow is needed.
+A message for a place that is still full, or for an unknown core or kind, is dropped and sets
+the sticky protocol error (STATUS bit 19 in system control).
+
+Each bank's crossing is read by an intake of its own. A FILL or B2S_URGENT at the head is
+latched, checked and acted on in three cycles. An EVICT or DRAIN head is copied into a hold
+register of the bank and popped in the cycle it is seen, when that register is free. Its eight
+words are then written into the place over ten cycles, during which a further EVICT or DRAIN of
+that bank waits at the head. A FILL behind an EVICT or DRAIN is therefore seen one cycle later
+and may be placed before it. This is safe because a bank never issues a FILL of a line while an
+EVICT of that line has no S2B_EVICT_DONE, and because the read slots of a frame come before its
+write slots, so no write reaches SDRAM ahead of a fill that was issued after it.
+
+A FILL that is at the head of its crossing two cycles before the core's read slot starts is
+served by that slot. The slot client answers a fill with S2B_FILL_CRIT (the critical 64-bit
+word), written into the crossing at slot position 10 with beat 1 in the capture register, and
+S2B_FILL_LINE (the whole line in address order), written at position 4 of the next slot with
+beat 7. Both bypass the bank's answer queue when that queue is empty and the crossing had room
+in the cycle before, and are queued otherwise. S2B_EVICT_DONE and S2B_DRAIN_DONE are written at
+position 11 of the write slot. The answers of one bank reach its crossing in the order in which
+they were made, and S2B_FILL_CRIT comes before S2B_FILL_LINE of the same fill. From the cycle a
+FILL is first at the head of its crossing to the cycle S2B_FILL_CRIT is written, both included,
+takes 13 cycles at best and 190 at worst (a head one cycle too late for the read slot waits a
+whole frame). A FILL behind one EVICT or DRAIN of the same bank takes one cycle more, counted
+from the EVICT or DRAIN reaching the head.
 
 A read slot serves the core's full fill place. A write slot carries the core's eviction if one of
 its evict places is full (one per frame, banks in rotation), else one of its drains. The drain
@@ -600,8 +637,10 @@ The slot lengths follow from the SDRAM figures below. Every figure of the part i
      - 
      - 8,192 rows
 
-Cycle 0 is the clk_sdram edge at which the slot's ACT leaves the output register. The next slot
-may address the same SDRAM bank, so every slot ends with its bank precharged.
+Cycle 0 is the clk_sdram edge at which the slot's ACT leaves the PIO output register. A command
+passes the controller's command register and then the PIO output register, so cycle c at the
+pins is slot position c + 2 of the slot side. The next slot may address the same SDRAM bank, so
+every slot ends with its bank precharged.
 
 .. list-table::
    :header-rows: 1
@@ -610,9 +649,10 @@ may address the same SDRAM bank, so every slot ends with its bank precharged.
    * - Slot
      - Commands and data, by clk_sdram cycle
    * - Read, 12
-     - ACT at 0, READ with auto precharge at 2 (tRCD), beats at the SDRAM at 5 to 12 and in
-       the capture registers at 7 to 14, precharge starts at 10 (last beat minus CL + 1) and
-       tRP ends at 12. tRAS (10 ≥ 5) and tRC (12 ≥ 6) hold.
+     - ACT at 0, READ with auto precharge at 2 (tRCD), beats at the SDRAM at 5 to 12, in the
+       PIO input register at 6 to 13 and in the capture register at 7 to 14 (slot positions
+       9 to 16), precharge starts at 10 (last beat minus CL + 1) and tRP ends at 12. tRAS
+       (10 ≥ 5) and tRC (12 ≥ 6) hold.
    * - Write, 14
      - ACT at 0, WRITE with auto precharge and the first beat at 2, beats 2 to 9 with DQM per
        beat, tWR covers 10 and 11, precharge from 12, tRP ends at 14. The minimum is 13. The
@@ -651,10 +691,10 @@ Store acceptance and FENCE bounds
 A store that merges into an open entry, or finds its core's reserved entry or a shared entry
 free, is accepted in one pass of the lookup pipeline. Otherwise it is refused until the entry
 that blocks it retires. That entry drains on port B within a few cycles when its line is
-resident, and needs an SDRAM slot when its line is absent. The worst case has every write slot carrying
-an eviction, so absent-line drains get only the drain slot, and a core's own opportunity is its
-turn, once every six frames (6 × 1.78 = 10.68 µs). A drain opportunity of a core goes first to
-the entry that blocks that core's oldest refused store.
+resident, and needs an SDRAM slot when its line is absent. The worst case has every write slot
+carrying an eviction, so absent-line drains get only the drain slot, and a core's own
+opportunity is its turn, once every six frames (6 × 1.78 = 10.68 µs). A drain opportunity of a
+core goes first to the entry that blocks that core's oldest refused store.
 
 .. list-table::
    :header-rows: 1
@@ -678,12 +718,12 @@ the entry that blocks that core's oldest refused store.
    * - Store accepted, one opportunity
      - 13,506
 
-A store can wait for two of its core's opportunities when its core's reserved entry is open on
-a line whose closed entry is also charged to the core. The closed entry drains at the first
-turn, the open entry then closes and issues (within 2.4 µs, before the next turn), and it drains
-at the second turn. Each later store of the queue is refused again only after the store before
-it has been accepted, and each refusal is issued within 2.9 µs of the turn that freed the store before it, so each
-further opportunity adds exactly six frames.
+A store can wait for two of its core's opportunities when its core's reserved entry is open on a
+line whose closed entry is also charged to the core. The closed entry drains at the first turn,
+the open entry then closes and issues (within 2.4 µs, before the next turn), and it drains at
+the second turn. Each later store of the queue is refused again only after the store before it
+has been accepted, and each refusal is issued within 2.9 µs of the turn that freed the store
+before it, so each further opportunity adds exactly six frames.
 
 .. list-table::
    :header-rows: 1
@@ -724,7 +764,9 @@ The latency of a load runs from the first cycle in which the core presents it (c
 the cycle in which the core takes the answer. The latency monitors count exactly this interval.
 Each crossing counts one source cycle and three destination cycles (the source register and the
 two-flop synchronizer with its alignment). Every core saturates its port and refresh is
-included.
+included. The slot side's segment is taken from its own count, which includes the cycle in which
+the FILL is first at the head and the cycle in which S2B_FILL_CRIT is written. Both cycles are
+also counted by the crossings on either side, so the totals are high by up to 20 ns.
 
 .. list-table::
    :header-rows: 1
@@ -751,16 +793,13 @@ included.
    * - Bank to SDRAM crossing
      - 1 bank, 3 SDRAM
      - 43
-   * - Behind one message in that FIFO (the reader is faster than the writer)
-     - 1 SDRAM
-     - 10
-   * - Wait for the core's read slot
-     - 178 SDRAM
-     - 1,780
-   * - ACT to the second beat in the capture register (tRCD 2, CL 3, output and capture
-       registers, one beat)
-     - 8 SDRAM
-     - 80
+   * - Behind one FILL or B2S_URGENT in that FIFO (three-cycle intake)
+     - 3 SDRAM
+     - 30
+   * - FILL at the head of its crossing to S2B_FILL_CRIT written (one cycle too late for the
+       read slot, a whole frame, then slot positions 0 to 10)
+     - 190 SDRAM
+     - 1,900
    * - SDRAM to bank crossing (S2B_FILL_CRIT)
      - 1 SDRAM, 3 bank
      - 50
@@ -778,21 +817,32 @@ included.
      - 20
    * - Total
      -
-     - 2,323
+     - 2,383
 
-The margin is 177 ns (7.1 %). A load that attaches to another core's fill in flight may need a
-word other than that fill's critical dword and then waits for S2B_FILL_LINE. That fill was
-allocated no later than the attaching miss (stage 5 at 227 ns), so its ACT comes by 2,060 ns.
-The last beat is captured 140 ns after ACT, and 50 + 13 + 27 + 73 + 20 ns later the core takes
-the answer at 2,383 ns. This is the worst case, with a margin of 117 ns (4.7 %).
+The margin is 117 ns (4.7 %). A load that attaches to another core's fill in flight may need a
+word other than that fill's critical dword and then waits for S2B_FILL_LINE, which is written
+six cycles after S2B_FILL_CRIT (position 4 of the next slot). That fill was allocated no later
+than the attaching miss (stage 5 at 227 ns), so its FILL is at the head of its crossing by
+300 ns and S2B_FILL_LINE is written by 300 + 1,960 = 2,260 ns. The core takes the answer
+50 + 13 + 27 + 73 + 20 ns later, at 2,443 ns. This is the worst case, with a margin of 57 ns
+(2.3 %).
+
+The table holds only while a FILL has at most one message ahead of it in its crossing. A bank
+can write a message every clk_bank cycle (13.3 ns), but the intake takes a FILL or B2S_URGENT
+every three clk_sdram cycles and an EVICT or DRAIN every ten while its hold register is busy.
+With the hold register just filled and two EVICT or DRAIN messages of the same bank ahead of a
+FILL, the FILL reaches the head about 20 cycles later, 17 more than the table allows, and a
+direct miss then takes about 2.55 µs. With three ahead, which the four-entry FIFO allows, the
+FILL waits about 30 cycles and the miss takes about 2.65 µs. The bound therefore depends on the
+bank issuing at most one message ahead of a FILL, which no rule of the bank states yet. The case
+is listed under Known issues.
 
 The bound holds for the first load after any reset of one core, because the core leaves reset
 only when its port has no load outstanding, so its read slot is free. It holds after a clk_core
-domain reset, because the reset pulse (2.56 µs) outlasts the rest of any fill booked before it.
-It is suspended during a bank domain reset and during an SDRAM domain reset until the SDRAM
-initialization has completed.
-
-.. include:: protocol_models.rst
+domain reset, because every host-requested reset lasts more than 65 clk_ref cycles (2.60 µs,
+see the reset sequencer), longer than the rest of any fill booked before it (at most 2.44 µs
+from its request). It is suspended during a bank domain reset and during an SDRAM domain reset
+until the SDRAM initialization has completed.
 
 SDRAM controller
 ----------------
@@ -800,8 +850,11 @@ SDRAM controller
 Initialization
 ~~~~~~~~~~~~~~
 
-After every reset of the SDRAM domain the controller runs the full initialization before the
-first frame. The 200 µs wait and the eight refreshes are assumed part figures.
+After every reset of the SDRAM domain the controller runs the initialization before the first
+frame. CKE is cleared only by the power reset (reset pin or loss of PLL A lock). A host-requested
+reset leaves CKE high, so the part idles through it, and the wait before the first command is
+then 9 cycles instead of 20,001. The 200 µs wait and the two refreshes are assumed part
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -812,22 +865,25 @@ first frame. The 200 µs wait and the eight refreshes are assumed part figures.
      - clk_sdram cycles
    * - Wait with CKE high, NOP and DQM high
      - NOP
-     - 20,000
+     - 20,001 (9 after a host-requested reset)
    * - PRECHARGE ALL, then tRP
      - A10 high
      - 2
-   * - Eight AUTO REFRESH, each followed by tRFC
+   * - Two AUTO REFRESH, each followed by tRFC
      -
-     - 56
+     - 14
    * - LOAD MODE REGISTER, then tMRD (assumed 2 cycles)
      - A = 0x033
      - 2
-   * - Frames start
+   * - Done flag registered, frames start at R0
      -
-     - 20,060 in all (200.6 µs)
+     - 1
+   * - Total
+     -
+     - 20,020 (200.2 µs), 28 after a host-requested reset
 
 The mode register value 0x033 selects burst length 8, sequential (wrapping) bursts, CAS latency
-3 and burst writes.
+3 and burst writes. STATUS bit 18 in system control shows the initialization done.
 
 Commands and pins
 ~~~~~~~~~~~~~~~~~
@@ -836,13 +892,16 @@ An SDRAM byte offset maps to column addr[10:2], bank addr[12:11] and row addr[25
 slot sends ACT with the row, then READ with A10 high and the column of the even word of the
 critical dword. A write slot sends WRITE at the line's first column and drives the eight words in
 address order. DQM of a byte is high where the message mask bit is 0, so an eviction writes only
-its dirty words and a partial drain only its bytes. A slot with no work sends NOP with DQM high.
+its dirty words and a partial drain only its bytes. Outside write beats DQM is low once the
+initialization is done. A slot with no work sends NOP.
 
 Every SDRAM output, DQ and DQM included, leaves from a PIO output register on clk_sdram, and read
 data is taken by a PIO input register on clk_sdram. The SDRAM clock pin is driven by an ODDRX1F
-on clk_sdram_out (D0 high, D1 low). The phase of clk_sdram_out and the interface budget are
-derived in the SDRAM interface timing of "Pins and clocks" below, which captures the first beat
-of a READ sent at cycle 2 in the input register at cycle 7.
+on clk_sdram_out (D0 high, D1 low). clk_sdram_out runs at 247.5 degrees (CPHASE 6, FPHASE 1),
+the middle of the window derived in the SDRAM interface timing of "Pins and clocks" below. The
+controller takes beat 0 of a READ in the PIO input register at the fourth clk_sdram edge after
+the READ has left the PIO output register (READ_CAPTURE = 4). Counted from the edge at which the
+READ leaves the controller's command register, this is edge CL + 2 = 5 of that budget.
 
 Refresh retention
 ~~~~~~~~~~~~~~~~~
@@ -850,15 +909,18 @@ Refresh retention
 One refresh per frame refreshes all 8,192 rows every 8,192 × 1.78 µs = 14.58 ms, 4.4 times the
 rate that 64 ms needs. The SDRAM's own row counter runs on across a reset of the SDRAM domain,
 so a row goes without refresh for 14.58 ms plus the time without refresh commands. That time
-is the reset itself, the 200 µs initialization wait and at most one frame. Retention needs
-14.58 + t + 0.2 + 0.002 ≤ 64 ms, so t ≤ 49.2 ms. Contents are specified as kept when the
+is the reset itself, the initialization (at most 200.2 µs) and at most one frame. Retention
+needs 14.58 + t + 0.2 + 0.002 ≤ 64 ms, so t ≤ 49.2 ms. Contents are specified as kept when the
 domain stays in reset less than 45 ms, which leaves 4.2 ms of margin. A host-requested reset
-lasts 2.56 µs and always keeps the contents.
+lasts a few microseconds and keeps the contents unless its slot wait is cut.
 
-During reset the pins carry NOP with DQM high, and a host-requested reset waits for the current
-slot to end before it asserts, so no burst is cut and no word is written from floating data. A
-reset by the pin or by loss of PLL A lock asserts at once and the contents are then declared
-lost.
+During reset the pins carry NOP with DQM high. A host-requested reset is synchronized to
+clk_sdram and taken at the end of the first slot that leaves no read burst behind (a write,
+drain, refresh or idle slot), so no burst is cut and no word is written from floating data. If
+no such slot ends within 256 clk_ref cycles (10.24 µs) of the request reaching the sequencer,
+the sequencer asserts the reset itself and the contents are reported lost. A reset by the pin
+or by loss of PLL A lock asserts at once and the contents are then declared lost. RESET_STATUS
+bit 7 in system control tells which.
 
 Register bus and host blocks
 ----------------------------
@@ -870,8 +932,11 @@ The register bus runs on clk_core and has seven masters, cores 0 to 5 and the QS
 master 6. It grants one transfer at a time round-robin, starting after the master served last.
 A register target is accessed in the cycle after the grant and answers one cycle later, and the
 next grant can be given in the access cycle, so the bus carries one transfer per cycle (50 M
-transfers/s, 200 MB/s). A scratchpad transfer waits for the core to leave port B free and ends
-with a bus error if port B is not free within four cycles. An unmapped address, an unknown
+transfers/s, 200 MB/s). A scratchpad transfer is handed to the core tile in the cycle after the
+grant and completes on the tile's answer, which comes three cycles after the tile accepts it,
+one cycle later when the core uses port B in that time. It therefore holds the bus for four or
+five cycles. A transfer that is not answered within eight cycles, because the core is in reset,
+ends with a bus error and holds the bus for nine. An unmapped address, an unknown
 register offset and the windows of blocks not built yet answer with a bus error. Each master's
 transfers complete in its own order. The register bus never waits on a clock that can stop, so
 state from other domains is mirrored into clk_core.
@@ -882,16 +947,18 @@ QSPI target
 The QSPI target is an SPI mode 0 device on qspi_sclk (up to 25 MHz) with a single-wire command
 byte, quad address and quad data. WRITE (0x02) posts each completed word to the register bus at
 an address that increments by 4. READ (0x0B) posts one read and returns a status byte and the
-data word after 13 dummy clocks. The formats and timing are in "Controller image interface".
-CS_N high clears only the bit counter and shifter, asynchronously, and the clear is released
-asynchronously when CS_N falls, so the first SCLK edge samples command bit 7. A completed word
-and its toggle sit in registers that CS_N does not clear. The bridge queues up to four posted
-words in clk_core.
+data word after 22 dummy clocks (DUMMY_CYCLES). The formats and timing are in "Controller image
+interface". CS_N high clears only the bit counter and shifter, asynchronously, and the clear is
+released asynchronously when CS_N falls, so the first SCLK edge samples command bit 7. A
+completed word and its toggle sit in registers that CS_N does not clear. The bridge queues up
+to four posted words in clk_core.
 
 The dummy count follows from the worst wait of a read. The read word and its toggle are
-registered at the 16th rising edge of the transaction. The status and data are loaded at the
-29th, and the answer tag must change before the 27th so that two qspi_sclk flops have taken it.
-That leaves 11 SCLK periods, 440 ns at 25 MHz.
+registered at the 16th rising edge of the transaction, and the status byte and data word are
+loaded at rising edge 16 + 22 = 38. The answer tag must change before edge 36 so that the two
+qspi_sclk flops have taken it, which leaves 20 SCLK periods, 800 ns at 25 MHz. In the worst case
+the bridge finds another master just granted and every core ahead of it, and every transfer is
+a scratchpad transfer that meets its core on port B.
 
 .. list-table::
    :header-rows: 1
@@ -900,30 +967,33 @@ That leaves 11 SCLK periods, 440 ns at 25 MHz.
    * - Step after the 16th rising edge
      - clk_core cycles
      - ns
-   * - Toggle through two clk_core flops and the arrival compare
+   * - Toggle through two clk_core flops and the arrival compare, word into the bridge queue
      - 3
      - 60
-   * - Word into the bridge queue
+   * - Grant to another master in the cycle the bridge asks
      - 1
      - 20
-   * - Grant behind six masters, each holding the bus for one cycle
-     - 6
-     - 120
-   * - Own access and response
-     - 2
+   * - Seven transfers, six cores ahead and the bridge's own, five cycles each
+     - 35
+     - 700
+   * - Response to the bridge, answer register and tag written at its end
+     - 1
+     - 20
+   * - Total against 800 ns
      - 40
-   * - Answer register with its tag
-     - 1
-     - 20
-   * - Total against 440 ns
-     - 13
-     - 260
+     - 800
 
-The margin of 180 ns covers one scratchpad transfer of another master that holds the bus for
-its full wait. When several masters make such transfers at once the answer can miss the status
-byte. Status bit 0 then reads 0 and the host repeats the read. A posted WRITE word is taken every
-8 SCLK periods (320 ns) and needs at most 240 ns to cross and pass the bus, so the four-word queue
-overflows only while clk_core is in reset or above 25 MHz.
+With the two tag flops (80 ns) the answer needs 880 ns, 22 SCLK periods. The worst case uses
+the whole window, so 22 is the smallest count that covers it and no period is spare. An answer
+that misses the status byte is never returned to another READ. Status bit 0 then reads 0 and the
+host repeats the READ, as it does when a master meets the scratchpad of a core in reset, whose
+transfer holds the bus for nine cycles.
+
+A posted WRITE word arrives every 8 SCLK periods (320 ns). With register targets, one round of
+the bus takes at most seven cycles (140 ns), so the four-word queue does not fill. It can
+overflow while clk_core is in reset, or when the other masters keep the bus with
+scratchpad transfers (a round of up to 700 ns), and then STATUS bit 16 and status bit 2 report
+the dropped word.
 
 Timer, semaphores and mailboxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -939,9 +1009,13 @@ System control
 ~~~~~~~~~~~~~~
 
 The system control block holds the chip ID, CORE_HOLD (reset value 0x3F, every core held),
-CORE_RESET, the host-requested domain resets and the reset status. A core whose CORE_RESET bit is
-set is held in reset, and after the bit is cleared it stays in reset until its port has no load
-outstanding. Register fields are in "Controller image interface".
+CORE_RESET, the host-requested domain resets, the reset status and the SDRAM status. CORE_RESET
+is a level register. A core whose bit is set is held in reset from the next cycle, and after the
+bit is cleared it stays in reset until its port has no load outstanding. A DOMAIN_RESET request
+is a level held until the sequencer shows that domain in its reset sequence, and for at least
+eight clk_core cycles, so that clk_ref always sees it. The reset status, the SDRAM contents flag,
+the SDRAM initialization done flag and the sticky SDRAM protocol error are synchronized into
+clk_core by two flops. Register fields are in "Controller image interface".
 
 Cache control
 ~~~~~~~~~~~~~
@@ -960,21 +1034,39 @@ Latency monitors
 
 Each core has a latency monitor that times every SDRAM load from its first request cycle to the
 cycle the core takes the answer, in clk_core cycles (20 ns). It keeps the maximum, the count of
-loads, the count of loads over 125 cycles (2.5 µs) and a 16-bin histogram of 8-cycle bins, the
-last bin also holding every load of 120 cycles or more. Counters saturate.
+every SDRAM load (COUNT), including those served from the held half, the count of loads served
+from the held half (LOCAL), the count of loads over 125 cycles (2.5 µs) and a 16-bin histogram
+of 8-cycle bins, the last bin also holding every load of 120 cycles or more. A load served from
+the held half takes one cycle and falls into bin 0. COUNT minus LOCAL is the number of bank
+loads. Counters saturate.
 
 Reset sequencer
 ~~~~~~~~~~~~~~~
 
 The reset sequencer runs on clk_ref, the 25 MHz reference, which the host never resets. It asserts
-each domain's reset asynchronously from the reset pin and from PLL lock, and it times every
-host-requested domain reset with a counter of its own, 64 clk_ref cycles (2.56 µs). A clk_core
-reset requested over the register bus is therefore a full pulse even though the requesting
-register is itself reset. After the pulse the domain stays in reset until both ends of every FIFO
-between it and its neighbours have been seen cleared and released. A host-requested SDRAM reset
-first waits for the current slot to end, at most 256 clk_ref cycles (10.24 µs), and a slot that
-does not end in that time is cut and the contents are declared lost. Every reset is released
-synchronously in its own domain by a two-flop reset synchronizer.
+each domain's reset asynchronously from the reset pin and from PLL lock, and a lock loss shorter
+than a clk_ref period is caught in a flop so that it still gives a full sequence. The
+host-requested resets arrive as levels from system control, are synchronized into clk_ref by
+two flops, and only a rising edge starts a sequence. A clk_core reset requested over the
+register bus is therefore a full pulse even though the requesting register is itself reset.
+
+Each domain has a counter of its own. On a request the sequencer asserts the domain's reset and
+waits until it sees the reset back in clk_ref, through the domain's reset synchronizer and two
+clk_ref flops. It then counts 65 clk_ref states (64 down to 0, 2.60 µs). The clk_core and
+clk_bank domains then wait until the port FIFO resets (rst_port_core and rst_port_bank) have been
+seen asserted and released at both ends. A core port clears its FIFOs only when that reset comes
+with rst_core, so a bank domain reset leaves them. The reset is released through the domain's two-flop reset synchronizer, and the
+domain reads as in its sequence until the release is seen back in clk_ref. Every host-requested
+reset therefore lasts more than 2.60 µs, which is the figure the miss latency bound uses. The
+reset sequencer testbench measured pulses of 2.77 µs (MAC TX and RX domains) to 3.16 µs
+(clk_bank, with the port FIFO handshake).
+
+A host-requested SDRAM reset is not asserted by the sequencer. The request is held up to the
+SDRAM side, which takes it at the end of a slot that leaves no read burst behind. The sequencer
+counts its pulse once it sees that reset, and if it has not seen it 256 clk_ref cycles (10.24 µs)
+after the request, it asserts the reset itself and the contents are reported lost. The bank and
+SDRAM domains count as in reset until their reset link has cleared both ends of every FIFO
+between them (see Resets).
 
 Ethernet MACs
 -------------
@@ -1067,12 +1159,13 @@ Clocks and crossings
      - 40
      - QSPI shifter
 
-PLL A takes the 25 MHz reference on its dedicated input with a 600 MHz VCO and gives clk_sdram on
-CLKOP (100), clk_sdram_out on CLKOS (100, with the phase set by the SDRAM budget), clk_bank on
-CLKOS2 (75) and clk_core on CLKOS3 (50). PLL B takes the reference over the global network with a
-500 MHz VCO and gives clk_tx on CLKOP (125) and clk_tx90 on CLKOS (125, 90 degrees). The dividers
-and phase settings are in "Pins and clocks". No clock is made in logic, and slow strobes such as
-MDC are clock enables.
+PLL A takes the 25 MHz reference on its dedicated input with a 600 MHz VCO (CLKI_DIV 1,
+CLKFB_DIV 4, feedback from CLKOP) and gives clk_sdram on CLKOP (DIV 6, 100 MHz), clk_sdram_out
+on CLKOS (DIV 6, 100 MHz, 247.5 degrees with CPHASE 6 and FPHASE 1), clk_bank on CLKOS2 (DIV 8,
+75 MHz) and clk_core on CLKOS3 (DIV 12, 50 MHz). PLL B takes the reference over the global
+network with a 500 MHz VCO (CLKFB_DIV 5) and gives clk_tx on CLKOP (DIV 4, 125 MHz) and clk_tx90
+on CLKOS (DIV 4, CPHASE 3, 90 degrees). The settings agree with "Pins and clocks". No clock is
+made in logic, and slow strobes such as MDC are clock enables.
 
 nextpnr does not time paths between clocks, so every crossing is built as asynchronous and its
 data bits are bounded on the routed design by the shorter of the two clock periods. The release
@@ -1090,17 +1183,21 @@ checks every bound.
      - clk_core, clk_bank
      - gray-pointer FIFO
      - 13.3 ns
-   * - Port store counts, bank running and slot busy flags
+   * - Port store counts (taken and accepted), bank running and load busy flags
      - clk_bank to clk_core
-     - gray-coded counts, two flops
+     - 3-bit gray-coded counts, two flops
      - 13.3 ns
    * - Bank to slot side, slot side to bank, one FIFO each way per bank
      - clk_bank, clk_sdram
      - gray-pointer FIFO
      - 10 ns
-   * - FIFO clear handshakes between port sides and between bank and slot side
-     - clk_ref and each end
-     - two-flop synchronizers
+   * - Port FIFO clear handshake
+     - clk_ref, clk_core, clk_bank
+     - reset synchronizers, two flops back to clk_ref
+     - 13.3 ns
+   * - Reset link between banks and slot side (reset state and acknowledgement each way)
+     - clk_bank, clk_sdram
+     - two flops
      - 10 ns
    * - Cache control commands and done toggles
      - clk_core, clk_bank
@@ -1112,13 +1209,21 @@ checks every bound.
      - 13.3 ns
    * - Domain reset requests
      - clk_core to clk_ref
-     - toggle
+     - level, two flops, edge detect
      - 20 ns
    * - Domain reset status, SDRAM contents kept
      - clk_ref to clk_core
      - two flops
      - 20 ns
-   * - SDRAM reset request and slot end
+   * - Domain resets seen back
+     - each domain to clk_ref
+     - two flops
+     - 8 ns
+   * - SDRAM initialization done, SDRAM protocol error
+     - clk_sdram to clk_core
+     - two flops
+     - 10 ns
+   * - SDRAM reset request and reset taken
      - clk_ref, clk_sdram
      - two flops
      - 10 ns
@@ -1166,13 +1271,16 @@ domain, loss of PLL A lock resets the clk_core, clk_bank and clk_sdram domains, 
 lock resets the MAC TX domains. The host requests a reset of one domain through DOMAIN_RESET and
 of one core through CORE_RESET.
 
-No port accepts a transfer while the logic behind it is in reset. The core port holds
-cp_req_ready low while its bank side or the banks are in reset or its FIFOs are being cleared.
-A bank holds req_ready low during its reset. The FIFOs between banks and slot side are held
-cleared at both ends while either side is in reset. The register bus answers a cache control
-command with no effect while the bank domain is in reset, and a scratchpad access with a bus
-error while the core behind it is in reset. The QSPI target reports a clk_core reset in its
-status byte.
+No port accepts a transfer while the logic behind it is in reset. The core side of a core port
+holds cp_req_ready low while the clk_core domain or its port FIFOs are in reset, for four cycles
+after a FIFO clear, and from the second clk_core edge after the bank domain reset rises until it
+has ended. The port's bank side holds its requests to the banks from the second clk_bank edge
+after that reset rises. A bank holds req_ready low during its reset. The banks and the slot side
+are joined by a reset link. Either side's reset clears both ends of every FIFO between them, and
+a side leaves reset only after the other side has seen its reset. The register bus answers a
+cache control command with no effect while the bank domain is in its reset sequence, and a
+scratchpad access with a bus error while the core behind it is in reset. The QSPI target reports
+a clk_core reset in its status byte.
 
 .. list-table::
    :header-rows: 1
@@ -1187,26 +1295,34 @@ status byte.
        answer is discarded. The core leaves reset only after its port has no load outstanding,
        so its first load finds its read slot free. Its semaphores are released.
    * - clk_core domain (all cores, port core sides, register bus and its blocks)
-     - A 2.56 µs pulse from the sequencer. Every clk_core register returns to its reset value,
-       so every core is held by CORE_HOLD, semaphores are free and mailboxes and monitors are
-       cleared. Scratchpads keep their contents. Both ends of every core-to-bank FIFO are
-       cleared by handshake. Loads outstanding get no answer, and their fills complete in the
-       banks with the answers discarded at the bank side. Posted stores not yet accepted by a
-       bank are lost, so the host issues FENCE or a flush first.
+     - A pulse of more than 2.60 µs from the sequencer. Every clk_core register returns to its
+       reset value, so every core is held by CORE_HOLD, semaphores are free and mailboxes and
+       monitors are cleared. Scratchpads keep their contents. Both ends of every port FIFO are
+       cleared by handshake, but the port's bank side is not reset. Stores already in its queue
+       are still sent and accepted, and only stores still in the request FIFO may be lost, so the
+       host issues FENCE or a flush first. A load outstanding gets no answer. Its fill completes
+       and the bank side drops the answer. A new load of that core waits in the port until the
+       old answer has arrived. After the reset the core side takes the count of stores queued
+       from the bank side, so a FENCE waits for the surviving stores.
    * - clk_bank domain
      - Tags, write buffers, miss tables and eviction buffers are cleared, so dirty data is lost
        (the host flushes first). All queued SDRAM work of the banks is dropped from the slot
-       side. The ports keep their loads and unaccepted stores and resend them after the reset.
+       side. The port FIFOs are not cleared. Each port keeps its load and every store not yet
+       accepted, and after the reset sends the load and then the stores from the oldest, in
+       order and with the sequence numbers they had. A bank just out of reset takes a port's
+       first store whatever its sequence number, because no refusal of that port is pending.
        The miss bound is suspended.
    * - clk_sdram domain, requested by the host
-     - Synchronized to clk_sdram, waits for the current slot to end, then asserts. The pins
-       carry NOP with DQM high. The slot side drops every place, the banks clear their issued
-       flags and resend every fill, eviction and drain, and repeating a write that had already
-       completed is harmless because its data and masks are unchanged. The SDRAM is
-       initialized again and the contents are kept. The bound is suspended until the
-       initialization completes (about 0.2 ms).
+     - Synchronized to clk_sdram and taken at the end of a slot that leaves no read burst
+       behind, or asserted by the sequencer after 10.24 µs without one (contents then reported
+       lost). The pins carry NOP with DQM high and CKE stays high. The slot side drops every
+       place, the banks clear their issued flags and resend every fill, eviction and drain, and
+       repeating a write that had already completed is harmless because its data and masks are
+       unchanged. The SDRAM is initialized again (0.28 µs) and the contents are kept. The bound
+       is suspended until the initialization completes.
    * - clk_sdram domain, by the reset pin or loss of PLL A lock
-     - Asserts at once, possibly within a burst. The contents are declared lost in RESET_STATUS.
+     - Asserts at once, possibly within a burst, and CKE falls. The contents are declared lost
+       in RESET_STATUS.
    * - One MAC TX (not built yet)
      - The frame in flight is aborted and the TX buffer is kept.
    * - One MAC RX, or loss of its clock (not built yet)
@@ -1343,165 +1459,272 @@ Test plan
 ~~~~~~~~~
 
 Every testbench is self-checking, ends with the line "N passed, N failed" and exits non-zero on
-any failure. Each finding of "Controller image design review" names the test or run that covers
-it. The status of each test is kept there.
+any failure. Each target also runs a negative case or planted faults that must fail, so a
+target that passes has been seen to fail. Each finding of "Controller image design review"
+names the test or run that covers it and its status.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 56
+   :widths: 16 24 60
+
+   * - Target
+     - Test
+     - What it shows
+   * - sim-core
+     - core_tile_tb (tests/tb/core)
+     - the firmware cases alu, branch, ldst, sdram, muldiv, csr, counters, traps, irq and
+       kernels on hart 2, each with two seeds of random register bus, scratchpad host and core
+       port delays, against signatures of the instruction-set model, and a corrupted signature
+       that must fail
+   * - sim-qspi
+     - qspi_tb (tests/tb/qspi)
+     - the host block through the QSPI host model: chip ID, writes with CS_N raised at the
+       earliest legal time, auto-increment into a scratchpad, a read aborted in its dummy cycles
+       then a read of another address, a read and a write during a clk_core reset, semaphores
+       taken and released by two masters, the write error and overflow flags with six cores
+       keeping the scratchpads busy, and a wrong expected ID that must fail
+   * - sim-sdram-model
+     - sdram_model_tb (tests/tb/sdram)
+     - the SDRAM model flags an early ACT, a tRCD violation, a command or DQM low during reset
+       and a refresh age violation, and accepts legal initialization, masked write bursts and
+       wrapping read bursts
+   * - sim-sdram
+     - sdram_side_tb (tests/tb/sdram)
+     - slot side, controller and pin cells against the SDRAM model at the 247.5 degree clock
+       phase: initialization, fills of every core at every bank and critical dword, evictions
+       and drains under masks, read-back, drain slot rotation, urgent drain first, slot order on
+       the pins, refresh age, and a host-requested SDRAM reset in mid-traffic with a fill in the
+       first cycle after it, and a corrupted reference word that must fail
+   * - sim-port
+     - tb_port_r1_store_load_forward (tests/tb/port)
+     - a store then a load of the same word, with the write buffer full and empty
+   * - sim-port
+     - tb_port_r3_refuse_replay
+     - sb 1 then sb 2 to one byte across a refusal, with the bank taking stores again in
+       between, squashed and stale copies
+   * - sim-port
+     - tb_port_r20_held_half
+     - the held half served once to the next load of exactly that half, discarded on every
+       listed event, an uncorrectable error marking both halves, and mon_load_local
+   * - sim-port
+     - tb_port_bank_order
+     - stores to several banks in flight to one bank at a time and accepted in program order
+   * - sim-port
+     - tb_port_fence
+     - FENCE waits for every older store, also through a long refusal
+   * - sim-port
+     - tb_port_core_reset_load
+     - a core reset with a load outstanding, port_busy holding the reset, the old answer
+       discarded
+   * - sim-port
+     - tb_port_core_domain_reset
+     - a clk_core domain reset with a load outstanding, then a load in the first cycle after it
+   * - sim-port
+     - tb_port_bank_reset
+     - a clk_bank domain reset with stores queued and a load outstanding, nothing lost, stores
+       posted while the reset comes and goes
+   * - sim-port
+     - tb_port_random, tb_port_random_bank_reset
+     - random traffic on a few words against a four-bank model that changes its behaviour,
+       without and with bank resets
+   * - sim-reset
+     - tb_reset_* (tests/tb/reset)
+     - power-up, reset pin, loss of PLL A, of PLL B and of both, one pulse of at least 64
+       clk_ref cycles per host request in every domain (held, short and odd-edge requests), the
+       port and link FIFO clears, the SDRAM reset taken at a slot end in five frame positions
+       and after a refresh slot, the cut after 10.24 µs, RESET_STATUS and the contents flag, and
+       four planted faults that must be caught
+   * - sim-bank
+     - tb_bank_r2_back_to_back (tests/tb/bank)
+     - eight word stores to one absent line ending in a fill-free allocation, two cores missing
+       on one line in adjacent cycles, a load one cycle behind a store to its word
+   * - sim-bank
+     - tb_bank_r3_refusal_order
+     - a store sequence to one byte across a refusal, with the blocking entry retiring at each
+       offset from the refusal
+   * - sim-bank
+     - tb_bank_r8_scrub_drop
+     - a corrected word with a drain pending to it, the scrub must not write the old word back
+   * - sim-bank
+     - tb_bank_r9_port_b_bypass
+     - one half of a word polled while the other half drains into it on port B
+   * - sim-bank
+     - tb_bank_r16_miss_race
+     - a store of another core accepted while a miss waits for its fill is returned
+   * - sim-bank
+     - tb_bank_ecc
+     - every single-bit error corrected and every double-bit error detected through the
+       injection register
+   * - sim-bank
+     - tb_bank_eviction_buffer
+     - a load of a line in an eviction buffer served from it, a drain of that line waiting for
+       the eviction
+   * - sim-bank
+     - tb_bank_whole_line_allocation
+     - stores of two cores complete a line, which is allocated without a fill
+   * - sim-bank
+     - tb_bank_partial_drain
+     - a partial entry of an absent line written under its byte mask and not allocated
+   * - sim-bank
+     - tb_bank_dirty_eviction_mask
+     - an eviction writes exactly the dirty 32-bit words of its line
+   * - sim-bank
+     - tb_bank_urgent_refused_store
+     - a refused store makes the bank mark its blocking drain place urgent
+   * - sim-bank
+     - tb_bank_core_reset_attached
+     - a core reset with another core attached to its fill, the fill completing for both and the
+       reset core's first load finding its read slot free
+   * - sim-bank
+     - tb_bank_random, tb_bank_random_frame
+     - random traffic of six ports on few lines of few sets, with a free and with a framed slot
+       model
+   * - sim-bank
+     - tb_bank_replay
+     - replay of every tests/cases/bank_*.txt, among them the counterexamples of the protocol
+       models
+   * - sim-bank-negative
+     - planted bank faults (tests/tb/bank/bank_faults.tsv)
+     - each planted fault of the bank fails its test
+   * - sim-top
+     - top_tb (tests/tb/top)
+     - ctrl_top with the PLL, SDRAM and QSPI models: clocks, the pins of blocks not built, ID
+       and CORE_HOLD after reset, scratchpads loaded over QSPI, every core running the firmware
+       against the instruction-set model, a bank domain reset with loads in flight, worst-case
+       traffic with the monitors against 2.5 µs and the words-read rate against 16 MB/s, loss
+       and return of an RX clock, a core reset in mid-traffic with its first load after release,
+       a host SDRAM reset in mid-traffic with the contents kept, and SDRAM contents against the
+       reference, and a short reference signature that must fail
+   * - sim-top-long, sim-top-worst
+     - top_tb, long modes (release-top)
+     - the same testbench over long and worst-case runs for the bound and the rates
+   * - check-lpf
+     - check_lpf.py (flow)
+     - the LPF agrees with the pin and clock tables, the PLL parameters and the device database
+   * - check-lpf-negative
+     - check_lpf_negative.py (flow)
+     - the constraint check fails on each fault operator applied to a copy of the LPF
+   * - mutants
+     - flow/mutants.tsv
+     - each planted fault of the committed table is caught by its check
+   * - model
+     - model-message, model-pipeline
+     - the Murphi models in Rumur, with their planted rule changes
+
+The tests below are planned and not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - Test
-     - Unit
-     - What it shows
-   * - core_tile_tb
-     - core
-     - the firmware test cases (ALU, branches, loads and stores, CSRs, counters,
-       traps, interrupts, multiply and divide, SDRAM access) against the instruction-set model
-   * - tb_core_scratchpad_host
-     - core
-     - host accesses while the core uses port B, the four-cycle limit, writes while held
-   * - tb_port_r1_store_load_forward
-     - port
-     - a store then a load of the same word, with the write buffer full and empty
-   * - tb_port_r3_refuse_replay
-     - port, bank
-     - a store sequence to one byte across a refusal with an entry retiring between
-   * - tb_port_r20_held_half
-     - port
-     - the held half served once and discarded on every listed event
-   * - tb_port_bank_order
-     - port
-     - stores to two banks in flight one bank at a time, seen in program order
-   * - tb_port_fence
-     - port
-     - FENCE completes only after every older store is accepted
-   * - tb_bank_r2_back_to_back
-     - bank
-     - back-to-back stores to one line ending in a fill-free allocation, two cores missing on
-       one line in adjacent cycles, a load one cycle behind a store
-   * - tb_bank_r8_scrub_drop
-     - bank
-     - an injected single-bit error on a word with a drain pending, then a load of the word
-   * - tb_bank_r9_port_b_bypass
-     - bank
-     - polling one half of a word while the other half drains, lookup and port B write in one
-       cycle
-   * - tb_bank_r16_miss_race
-     - bank
-     - a store of another core racing an outstanding miss, serialized at the fill merge
-   * - tb_bank_ecc
-     - bank
-     - every single-bit error corrected and every double-bit error detected
-   * - tb_bank_eviction_buffer
-     - bank
-     - a load served from the eviction buffer and a drain deferred behind it
+     - What it will show
    * - tb_bank_r14_way_lock
-     - bank
      - release 2.0, a core with every way locked storing and loading one line
-   * - sdram_model_tb
-     - SDRAM
-     - the SDRAM model checks its own timing rules on legal and illegal command sequences
-   * - sdram_side_tb
-     - SDRAM
-     - slot side and controller against the SDRAM model, slot ownership on the pins, refresh
-       age, acknowledgement of an SDRAM reset
-   * - tb_sdram_r13_refresh_reset
-     - SDRAM
-     - refresh age checked by the model across resets, no write during reset
-   * - tb_sdram_r22_host_reset
-     - SDRAM
-     - a host-requested reset in every slot position keeps the contents
-   * - tb_slot_urgent
-     - slot side
-     - the urgent place drains first in the write slot and the drain slot turn
-   * - qspi_tb
-     - host
-     - writes with CS_N raised at the earliest legal time, auto-increment into a scratchpad, a
-       read aborted in its dummy cycles followed by a read of another address, a read while
-       clk_core is in reset
-   * - tb_regbus_arbitration
-     - host
-     - round-robin over seven masters, one transfer at a time, error answers
-   * - tb_semaphore_race
-     - host
-     - two masters reading one free semaphore, owner-only release, release on core reset
-   * - tb_timer
-     - host
-     - mtime, mtimecmp and msip of every core
-   * - tb_monitor
-     - host
-     - maximum, count, over-limit count and histogram bins
-   * - tb_reset_sequencer
-     - top
-     - pulse length of each domain, FIFO clear handshakes, SDRAM wait for the slot end
-   * - check-lpf
-     - flow
-     - the LPF agrees with the pin and clock tables and the device database
-   * - check-lpf-negative
-     - flow
-     - the constraint check fails on each fault operator applied to a copy of the LPF
-   * - tb_top_smoke
-     - top
-     - every core runs a short program touching scratchpad, register bus and SDRAM, against
-       the reference models (also run on the synthesized netlist)
    * - tb_top_r4_store_flood
-     - top
      - one core floods absent-line stores while another stores, fences and loads, with store
        acceptance and load latency measured
-   * - tb_top_r6_bank_sdram_reset
-     - top
-     - a bank reset with a drain booked and an SDRAM reset with fills booked, each in
-       mid-traffic, then a load in the first cycle after each reset ends
-   * - tb_top_r7_core_reset_bound
-     - top
-     - a core reset between a miss being booked and its slot, then a miss in the first cycle
-       after release, with the monitor reading checked against 2.5 µs
-   * - tb_top_r21_core_reset_attached
-     - top
-     - a core reset while another core's load is attached to its fill, no hang
-   * - tb_top_r23_core_domain_reset
-     - top
-     - a clk_core reset requested over the register bus, a full pulse, both FIFO ends cleared,
-       an access in the first cycle after
    * - tb_top_r24_store_bound
-     - top
      - the store acceptance and FENCE bounds of this specification under the worst slot load
+   * - tb_top_r23_core_domain_reset
+     - a clk_core reset requested over the register bus with cores running, an access in the
+       first cycle after
    * - tb_top_reset_each
-     - top
-     - every other domain reset alone in mid-traffic with an access in the first cycle after
-   * - run_top_bound_long
-     - top
-     - long Verilator worst-case run, monitor maxima against the miss latency table
-   * - run_top_rates_long
-     - top
-     - long Verilator run of 16 MB/s per core and of sequential reading
+     - every other domain reset alone in mid-traffic, with an access in the first cycle after
    * - run_mac_r10_line_rate
-     - MAC
-     - back-to-back 64-byte and 1,522-byte frames on both ports in both directions, drop
-       counters and the software frame rate (MAC not built yet)
+     - back-to-back 64-byte and 1,522-byte frames on both ports in both directions (MAC not
+       built yet)
    * - run_top_fourstate
-     - top
      - Icarus four-state run, no unknown control output after reset
+   * - run_top_coverage
+     - line coverage of the top-level testbench and its smoke run on the synthesized netlist
 
-The Murphi models run under make model, and each of their counterexamples becomes a directed
-test, listed with the model findings above.
+The counterexamples of the protocol models are kept as tests/cases/bank_model_*.txt and
+tests/cases/bank_pipe_*.txt and replayed by tb_bank_replay.
+
+Results
+~~~~~~~
+
+The figures below are from the current source. Targets not listed have not been run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Result
+   * - sim-core
+     - 21 passed, 0 failed (ten cases on two seeds, and the corrupted signature fails)
+   * - sim-qspi
+     - 71 passed, 0 failed, and the negative run fails
+   * - sim-sdram-model
+     - 16 passed, 0 failed
+   * - sim-sdram
+     - 26 passed, 0 failed, and the negative run fails
+   * - sim-port
+     - 31 passed, 0 failed (19 seeded runs, 8 testbench faults and 4 port mutants caught)
+   * - sim-reset
+     - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
+   * - check-lpf
+     - 162 pins, 10 clocks, 0 errors
+   * - check-lpf-negative
+     - 6 passed, 0 failed
+   * - mutants
+     - 4 passed, 3 failed: m04 and m05 missed by sim-qspi, m06 cannot be planted
+   * - sim-bank, sim-bank-negative, sim-top
+     - not run, the cache bank is not complete
+   * - model-message
+     - 2 runs passed, the 3 planted rule changes give their counterexamples (message model run
+       record)
+   * - ooc-core, ooc-host, ooc-port, ooc-sdram
+     - pass at a third above their clocks on grades 8 and 7 (their out-of-context run records),
+       not rerun
+   * - model-pipeline, ooc-bank, synth, pack, pnr, release
+     - not run
 
 Known issues
 ~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 32 68
 
    * - Issue
      - Reason
-   * - MACs and DIO not built
-     - Their windows answer with a bus error. Line rate and the DIO behaviour are unverified.
-   * - Most tests of the plan not built
-     - The test plan lists them and the design review gives the status of each.
+   * - Cache bank not complete
+     - lint-bank, sim-bank, sim-bank-negative, lint-top, synth, pack and sim-top fail until it
+       is. No bank or top-level test has passed, so the bank behaviour, the miss bound and the
+       rates are unverified in simulation.
+   * - FILL behind more than one message in its crossing
+     - The slot side takes a FILL or B2S_URGENT every three cycles and an EVICT or DRAIN every
+       ten while its hold register is busy, slower than a bank can write. With two or three
+       EVICT or DRAIN messages ahead, a direct miss takes about 2.55 µs or 2.65 µs, above the
+       2.5 µs bound. The bound holds only if the bank issues at most one message ahead of a FILL.
    * - Store bound behind another core's closed entry of the same line
      - With urgent drains first, a core that keeps being refused can hold back its closed entry,
        and the store of the other core then has no bound. The message model does not cover
        this case.
+   * - Bank to SDRAM FIFOs at reset assertion
+     - Each side clears its own FIFO ends as soon as it enters reset, and the other side only a
+       cycle after its synchronizer shows the reset, so for one or two of its cycles it can see
+       the pointers jump and a stale head appear. The slot side's intake drops such a head, and
+       the bank must not act on an s2b head in that window either. This follows from the RTL
+       and has not been shown in simulation.
+   * - Planted faults not caught
+     - m04 (latency monitor) and m05 (timer) are missed by sim-qspi, which reads neither, and
+       m06 cannot be planted because its line in the core was rewritten. make mutants fails.
+   * - MACs and DIO not built
+     - Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are
+       held in reset and every DIO line is an input. Line rate and the DIO behaviour are
+       unverified.
    * - External interrupt input tied inactive
      - Its sources are the DIO block and the MACs.
+   * - Host interrupt driven inactive
+     - host_irq_n stays high until its source is built.
+   * - SDRAM slot counters not readable
+     - The frame, fill, eviction and drain counters of the slot side reach no register. The
+       initialization done flag, the protocol error and the contents flag do.
+   * - SDRAM interface budget
+     - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
+   * - Place and route
+     - Not yet run on the complete design, so no clock is known to meet timing.
