@@ -14,7 +14,7 @@ BANK_TB_CASES = $(addprefix case:,$(sort $(wildcard tests/cases/bank_*.txt)))
 BANK_TB_LONG := $(foreach seed,11 12 13 14 15 16 17 18,tb_bank_random:$(seed):6000) \
                 $(foreach seed,21 22 23 24,tb_bank_random_frame:$(seed):4000)
 
-.PHONY: sim-bank sim-bank-negative release-bank-long bank-tb-dut
+.PHONY: sim-bank sim-bank-negative release-bank-negative release-bank-long bank-tb-dut
 
 bank-tb-dut:
 	@test -f $(BANK_TB_TOP) || { echo "cache_bank not built: $(BANK_TB_TOP) does not exist"; exit 1; }
@@ -24,8 +24,13 @@ sim-bank: bank-tb-dut
 	$(BANK_TB_RUN) tests $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/logs $(BANK_TB_TESTS) $(BANK_TB_CASES)
 
 # each planted fault of the list is built into its own copy of the bank, and its test
-# must fail
+# must fail. ci builds the first two faults, a release builds all of them
 sim-bank-negative: bank-tb-dut
+	@mkdir -p $(BANK_TB_BUILD)
+	head -n 3 $(BANK_TB_FAULTS) > $(BANK_TB_BUILD)/faults_ci.tsv
+	$(BANK_TB_RUN) negative $(BANK_TB_BUILD)/negative $(BANK_TB_BUILD)/faults_ci.tsv $(BANK_TB_RTL)
+
+release-bank-negative: bank-tb-dut
 	$(BANK_TB_RUN) negative $(BANK_TB_BUILD)/negative $(BANK_TB_FAULTS) $(BANK_TB_RTL)
 
 release-bank-long: bank-tb-dut
