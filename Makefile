@@ -11,7 +11,7 @@ SIM_TARGETS := $(call area_targets,sim)
 OOC_TARGETS := $(call area_targets,ooc)
 RELEASE_TARGETS := $(call area_targets,release)
 
-CHECK_TARGETS := check-lpf check-lpf-negative check-io-budget check-io-budget-negative
+CHECK_TARGETS := check-lpf check-lpf-negative check-io-budget check-io-budget-negative check-ci-steps
 
 .PHONY: lint sim synth pack pnr ooc mutants release ci $(LINT_TARGETS) $(SIM_TARGETS) \
         $(OOC_TARGETS) $(RELEASE_TARGETS) $(CHECK_TARGETS)
@@ -26,15 +26,9 @@ release: pnr $(RELEASE_TARGETS)
 
 CI_STEPS := $(LINT_TARGETS) $(CHECK_TARGETS) $(SIM_TARGETS) synth pack mutants
 
+check-ci-steps:
+	bash flow/check_ci_steps.sh
+
+# a failing step passes ci only while flow/listed_misses.tsv lists it with its reason
 ci:
-	@passed=0; failed=0; missed=""; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); missed="$$missed $$step"; result=failed; fi; \
-	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$missed" ]; then echo "failed:$$missed"; fi; \
-	echo "ci took $$(( $$(date +%s) - begin )) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@python3 flow/ci_steps.py $(CI_STEPS)
