@@ -1,34 +1,39 @@
 module slot_side
   import ctrl_pkg::*;
   import sdram_pkg::*;
-(
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 bank_clear,
+#(
+  parameter bit FILLS_ON_B2S = 1'b1
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  bank_clear,
 
-  input  logic     [NBANK-1:0] b2s_valid,
-  output logic     [NBANK-1:0] b2s_ready,
-  input  b2s_msg_t [NBANK-1:0] b2s_data,
-  output logic     [NBANK-1:0] s2b_valid,
-  input  logic     [NBANK-1:0] s2b_ready,
-  output s2b_msg_t [NBANK-1:0] s2b_data,
+  input  logic      [NBANK-1:0] fill_valid,
+  output logic      [NBANK-1:0] fill_ready,
+  input  fill_msg_t [NBANK-1:0] fill_data,
+  input  logic      [NBANK-1:0] b2s_valid,
+  output logic      [NBANK-1:0] b2s_ready,
+  input  b2s_msg_t  [NBANK-1:0] b2s_data,
+  output logic      [NBANK-1:0] s2b_valid,
+  input  logic      [NBANK-1:0] s2b_ready,
+  output s2b_msg_t  [NBANK-1:0] s2b_data,
 
-  input  logic                 init_done,
-  output slot_cmd_t            slot_cmd,
-  output logic [3:0]           slot_pos,
-  output logic [31:0]          write_data,
-  output logic [3:0]           write_mask,
-  input  logic                 read_soon,
-  input  logic                 read_valid,
-  input  logic [31:0]          read_data,
+  input  logic                  init_done,
+  output slot_cmd_t             slot_cmd,
+  output logic [3:0]            slot_pos,
+  output logic [31:0]           write_data,
+  output logic [3:0]            write_mask,
+  input  logic                  read_soon,
+  input  logic                  read_valid,
+  input  logic [31:0]           read_data,
 
-  output logic                 slot_quiet,
-  output logic [31:0]          frame_count,
-  output logic [31:0]          fill_count,
-  output logic [31:0]          evict_count,
-  output logic [31:0]          drain_count,
-  output logic [31:0]          turn_drain_count,
-  output logic                 protocol_error
+  output logic                  slot_quiet,
+  output logic [31:0]           frame_count,
+  output logic [31:0]           fill_count,
+  output logic [31:0]           evict_count,
+  output logic [31:0]           drain_count,
+  output logic [31:0]           turn_drain_count,
+  output logic                  protocol_error
 );
 
   localparam int QUEUE_LOG2 = 5;
@@ -104,7 +109,7 @@ module slot_side
     return {core, bank, shared};
   endfunction
 
-  logic [PLACES-1:0]   fill_valid;
+  logic [PLACES-1:0]   fill_full;
   logic [PLACES-1:0]   evict_valid;
   logic [2*PLACES-1:0] drain_valid;
   logic [2*PLACES-1:0] urgent_flag;
@@ -118,11 +123,12 @@ module slot_side
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [NBANK-1:0]       set_urgent, bad_message;
-  logic [NBANK-1:0][2:0]  set_core;
+  logic [NBANK-1:0][2:0]  set_core, urgent_core;
   logic [NBANK-1:0][2:0]  set_entry;
   logic [NBANK-1:0]       set_shared;
 
   place_info_t [NBANK-1:0] fill_read, write_read;
+  logic        [2:0]       read_core;
   logic        [2:0]       choose_core;
   logic        [1:0]       choose_place;
 
@@ -130,30 +136,39 @@ module slot_side
   logic [4:0]             fetch_place;
   logic [2:0]             fetch_index;
 
-  // message intake, two engines per bank
+  // message intake, three engines per bank
 
   // A write slot taken just before a bank reset still reads its place for
   // up to eight cycles. Intake waits that long after the reset, so a new
   // message cannot overwrite the words being read.
   logic [3:0] clear_settle;
+  logic       intake_open;
 
+  // intake_open is clear_settle == 0, registered
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                        clear_settle <= 4'd8;
-    else if (bank_clear)            clear_settle <= 4'd8;
-    else if (clear_settle != '0)    clear_settle <= clear_settle - 4'd1;
+    if (rst) begin
+      clear_settle <= 4'd8;
+      intake_open  <= 1'b0;
+    end else begin
+      if (bank_clear)              clear_settle <= 4'd8;
+      else if (clear_settle != '0) clear_settle <= clear_settle - 4'd1;
+      intake_open <= !bank_clear && clear_settle <= 4'd1;
+    end
   end
 
-  // FILL, URGENT and malformed heads are latched, checked and then acted on
-  // and popped. EVICT and DRAIN heads are copied into a hold register and
-  // popped at once, so a FILL queued behind them is seen in the next cycle
-  // and may be placed before them.
+  // A FILL on the fill crossing is checked and placed in the cycle it is
+  // seen. URGENT and malformed b2s heads are latched, checked and then acted
+  // on and popped. EVICT and DRAIN heads are copied into a hold register and
+  // popped at once. With FILLS_ON_B2S a FILL on the b2s crossing is taken
+  // like an URGENT, in a cycle without a fill crossing message, else it is
+  // malformed.
   typedef enum logic [1:0] {
     INTAKE_IDLE,
     INTAKE_CHECK,
     INTAKE_ACT
   } intake_state_t;
 
-  logic [NBANK-1:0]      set_fill, set_write;
+  logic [NBANK-1:0]      set_fill, set_write, head_fill;
   logic [NBANK-1:0][2:0] hold_core;
   logic [NBANK-1:0][1:0] hold_place;
   logic [NBANK-1:0][2:0] hold_entry;
@@ -164,6 +179,9 @@ module slot_side
     intake_state_t state;
     logic          head_data, take_data;
     logic          malformed, is_urgent, bad;
+    logic          legacy_fill, legacy_wait;
+    logic          fill_take, fill_bad;
+    logic [2:0]    fill_core, control_core;
     logic [1:0]    hold_state;
     logic          hold_malformed, hold_bad, hold_occupied, hold_last;
     line_t         hold_line;
@@ -177,44 +195,61 @@ module slot_side
     assign message   = b2s_data[b];
     assign head_data = message.kind == B2S_EVICT || message.kind == B2S_DRAIN;
     assign take_data = b2s_valid[b] && head_data && state == INTAKE_IDLE && hold_state == 2'd0 &&
-                       clear_settle == '0 && !bank_clear;
+                       intake_open && !bank_clear;
+
+    // fill crossing
+    assign fill_ready[b] = intake_open && !bank_clear;
+    assign fill_take     = fill_valid[b] && fill_ready[b];
+    assign fill_core     = (fill_data[b].core < 3'(NCORE)) ? fill_data[b].core : 3'd0;
+    assign fill_bad      = fill_data[b].core >= 3'(NCORE) || fill_full[place_index(fill_core, 2'(b))];
 
     // control messages
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        state          <= INTAKE_IDLE;
-        set_core[b]    <= '0;
-        malformed      <= 1'b0;
-        is_urgent      <= 1'b0;
-        bad            <= 1'b0;
+        state        <= INTAKE_IDLE;
+        control_core <= '0;
+        malformed    <= 1'b0;
+        is_urgent    <= 1'b0;
+        bad          <= 1'b0;
       end else if (bank_clear) begin
         state <= INTAKE_IDLE;
       end else begin
         case (state)
-          INTAKE_IDLE: if (b2s_valid[b] && !head_data && clear_settle == '0) begin
-            state       <= INTAKE_CHECK;
-            set_core[b] <= (message.core < 3'(NCORE)) ? message.core : 3'd0;
-            malformed   <= message.core >= 3'(NCORE) || message.kind > B2S_URGENT;
-            is_urgent   <= message.kind == B2S_URGENT;
+          INTAKE_IDLE: if (b2s_valid[b] && !head_data && intake_open) begin
+            state        <= INTAKE_CHECK;
+            control_core <= (message.core < 3'(NCORE)) ? message.core : 3'd0;
+            malformed    <= message.core >= 3'(NCORE) || message.kind > B2S_URGENT ||
+                            (message.kind == B2S_FILL && !FILLS_ON_B2S);
+            is_urgent    <= message.kind == B2S_URGENT;
           end
-          INTAKE_CHECK: begin
+          // a b2s FILL is checked again after every cycle with a fill crossing message
+          INTAKE_CHECK: if (!legacy_wait) begin
             state <= INTAKE_ACT;
-            bad   <= malformed || (!is_urgent && fill_valid[place_index(set_core[b], 2'(b))]);
+            bad   <= malformed || (!is_urgent && fill_full[place_index(control_core, 2'(b))]);
           end
-          default: state <= INTAKE_IDLE;
+          default: if (legacy_wait) state <= INTAKE_CHECK;
+                   else             state <= INTAKE_IDLE;
         endcase
       end
     end
 
-    assign set_fill[b]   = state == INTAKE_ACT && !bad && !is_urgent;
-    assign set_urgent[b] = state == INTAKE_ACT && !bad && is_urgent;
-    assign set_entry[b]  = message.entry;
-    assign set_shared[b] = message.shared;
-    assign b2s_ready[b]  = take_data || state == INTAKE_ACT;
+    assign legacy_fill = FILLS_ON_B2S && !is_urgent && !malformed;
+    assign legacy_wait = legacy_fill && fill_valid[b];
+
+    assign set_fill[b]    = (fill_take && !fill_bad) ||
+                            (legacy_fill && state == INTAKE_ACT && !legacy_wait && !bad);
+    assign set_core[b]    = fill_take ? fill_core : control_core;
+    assign set_urgent[b]  = state == INTAKE_ACT && !bad && is_urgent;
+    assign urgent_core[b] = control_core;
+    assign set_entry[b]   = message.entry;
+    assign set_shared[b]  = message.shared;
+    assign b2s_ready[b]   = take_data || (state == INTAKE_ACT && !legacy_wait);
 
     always_ff @(posedge clk) begin
-      if (set_fill[b]) fill_info[set_core[b]] <= {message.line, message.dword,
-                                                  message.entry, message.shared};
+      if (set_fill[b])
+        fill_info[set_core[b]] <= fill_take ? {fill_data[b].line, fill_data[b].dword, 3'd0, 1'b0}
+                                            : {message.line, message.dword, message.entry,
+                                               message.shared};
     end
 
     // evictions and drains: check, then eight words
@@ -267,7 +302,8 @@ module slot_side
     end
 
     assign set_write[b]   = hold_state == 2'd2 && !hold_bad && hold_last;
-    assign bad_message[b] = (state == INTAKE_ACT && bad) || (hold_state == 2'd2 && hold_bad);
+    assign bad_message[b] = (fill_take && fill_bad) || (state == INTAKE_ACT && !legacy_wait && bad) ||
+                            (hold_state == 2'd2 && hold_bad);
 
     always_ff @(posedge clk) begin
       if (set_write[b]) write_info[{hold_core[b], hold_place[b]}] <= {hold_line, 2'd0,
@@ -285,7 +321,7 @@ module slot_side
       fetch_hold[b] <= fetch_word[b];
     end
 
-    assign fill_read[b]  = fill_info[choose_core];
+    assign fill_read[b]  = fill_info[read_core];
     assign write_read[b] = write_info[{choose_core, choose_place}];
   end
 
@@ -355,7 +391,7 @@ module slot_side
 
   always_comb begin
     for (int c = 0; c < NCORE; c++) begin
-      fill_mask[c]  = fill_valid[NBANK*c +: NBANK] & room & {NBANK{!line_busy[c]}};
+      fill_mask[c]  = fill_full[NBANK*c +: NBANK] & room & {NBANK{!line_busy[c]}};
       evict_mask[c] = evict_valid[NBANK*c +: NBANK] & room;
     end
   end
@@ -391,18 +427,17 @@ module slot_side
     end
   end
 
-  // A fill still at the head of its crossing, or placed in the last two cycles,
+  // A fill at the head of the fill crossing, or placed in the last two cycles,
   // is not yet among the registered candidates. It is taken here directly,
   // so that a head valid at the choice is served by the slot after it. The
   // gates and the read core's candidates are registered once more, and a
   // placed fill counts as recent for two cycles to cover that. Between a
   // slot decision and the next choice lie at least six cycles, so the read
   // slot's core is settled by then.
-  logic [2:0]             read_core;
   logic                   slot_read, fill_any_read;
   logic [1:0]             fill_pick_read;
   logic [NBANK-1:0][7:0]  head_gate;
-  logic [NBANK-1:0]       recent_gate, recent_late, head_fill, fast;
+  logic [NBANK-1:0]       recent_gate, recent_late, fast;
   logic                   fast_any;
   logic [1:0]             fast_bank;
 
@@ -421,9 +456,9 @@ module slot_side
       fill_any_read  <= fill_any[read_core] && !bank_clear;
       fill_pick_read <= fill_pick[read_core];
       for (int b = 0; b < NBANK; b++) begin
-        head_gate[b]   <= (8'd1 << read_core) & {8{!fill_valid[place_index(read_core, 2'(b))] &&
+        head_gate[b]   <= (8'd1 << read_core) & {8{!fill_full[place_index(read_core, 2'(b))] &&
                           !(set_fill[b] && set_core[b] == read_core) && room[b] &&
-                          !line_busy[read_core] && clear_settle == '0 && !bank_clear}};
+                          !line_busy[read_core] && intake_open && !bank_clear}};
         recent_gate[b] <= set_fill[b] && set_core[b] == read_core &&
                           room[b] && !line_busy[read_core] && !bank_clear;
       end
@@ -433,26 +468,23 @@ module slot_side
 
   always_comb begin
     for (int b = 0; b < NBANK; b++) begin
-      head_fill[b] = b2s_valid[b] && b2s_data[b].kind == B2S_FILL &&
-                     |(head_gate[b] & (8'd1 << b2s_data[b].core));
+      head_fill[b] = fill_valid[b] && |(head_gate[b] & (8'd1 << fill_data[b].core));
       fast[b]      = head_fill[b] || recent_gate[b] || recent_late[b];
     end
     fast_any  = |fast;
     fast_bank = 2'(lowest_set({4'd0, fast}));
   end
 
-  // the head itself is kept, since it may leave its crossing before the slot starts
-  logic                    choose_normal;
-  logic        [NBANK-1:0] choose_head;
-  place_info_t [NBANK-1:0] head_info;
+  // Each bank's read descriptor is registered with the choice, a head in
+  // place of the fill place, because the head leaves its crossing in this
+  // cycle. A fill placed up to this cycle is already in fill_info.
+  place_info_t [NBANK-1:0] read_info;
 
   always_ff @(posedge clk) begin
-    if (prepare) begin
-      choose_normal <= fill_any_read;
-      choose_head   <= head_fill;
+    if (prepare)
       for (int b = 0; b < NBANK; b++)
-        head_info[b] <= {b2s_data[b].line, b2s_data[b].dword, b2s_data[b].entry, b2s_data[b].shared};
-    end
+        read_info[b] <= (!fill_any_read && head_fill[b]) ?
+                        {fill_data[b].line, fill_data[b].dword, 3'd0, 1'b0} : fill_read[b];
   end
 
   always_comb begin
@@ -525,9 +557,8 @@ module slot_side
   logic take_read, take_write;
 
   always_comb begin
-    if (choose_op != SLOT_READ)                          choose_info = write_read[choose_bank];
-    else if (!choose_normal && choose_head[choose_bank]) choose_info = head_info[choose_bank];
-    else                                                 choose_info = fill_read[choose_bank];
+    if (choose_op != SLOT_READ) choose_info = write_read[choose_bank];
+    else                        choose_info = read_info[choose_bank];
   end
 
   assign take_read   = decide && choose_read && !bank_clear;
@@ -815,36 +846,46 @@ module slot_side
 
   logic [4:0] write_place;
   logic [5:0] write_drain;
+  logic       bad_seen;
+
+  // sticky error, a cycle late
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bad_seen       <= 1'b0;
+      protocol_error <= 1'b0;
+    end else begin
+      bad_seen <= |bad_message && !bank_clear;
+      if (bad_seen) protocol_error <= 1'b1;
+    end
+  end
 
   assign write_place = place_index(write_context.core, write_context.bank);
   assign write_drain = {write_place, write_context.shared};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      fill_valid     <= '0;
-      evict_valid    <= '0;
-      drain_valid    <= '0;
-      urgent_flag    <= '0;
+      fill_full   <= '0;
+      evict_valid <= '0;
+      drain_valid <= '0;
+      urgent_flag <= '0;
       for (int i = 0; i < 2*PLACES; i++) begin
         drain_entry[i]  <= '0;
         urgent_entry[i] <= '0;
       end
-      line_busy      <= '0;
-      protocol_error <= 1'b0;
+      line_busy   <= '0;
     end else if (bank_clear) begin
-      fill_valid  <= '0;
+      fill_full   <= '0;
       evict_valid <= '0;
       drain_valid <= '0;
       urgent_flag <= '0;
       line_busy   <= '0;
     end else begin
-      if (|bad_message) protocol_error <= 1'b1;
 
       if (take_read) line_busy[choose_core] <= 1'b1;
       if (pick_out_valid && pick_answer.kind == S2B_FILL_LINE) line_busy[pick_answer.core] <= 1'b0;
       if (direct_line) line_busy[capture.core] <= 1'b0;
 
-      if (clear_fill) fill_valid[place_index(capture.core, capture.bank)] <= 1'b0;
+      if (clear_fill) fill_full[place_index(capture.core, capture.bank)] <= 1'b0;
 
       if (clear_write) begin
         if (write_context.place == PLACE_EVICT) begin
@@ -858,7 +899,7 @@ module slot_side
       end
 
       for (int b = 0; b < NBANK; b++) begin
-        if (set_fill[b]) fill_valid[place_index(set_core[b], 2'(b))] <= 1'b1;
+        if (set_fill[b]) fill_full[place_index(set_core[b], 2'(b))] <= 1'b1;
         if (set_write[b]) begin
           if (hold_place[b] == PLACE_EVICT) begin
             evict_valid[place_index(hold_core[b], 2'(b))] <= 1'b1;
@@ -868,11 +909,11 @@ module slot_side
           end
         end
         if (set_urgent[b] && !(clear_write && write_context.place != PLACE_EVICT &&
-                               write_context.bank == 2'(b) && write_context.core == set_core[b] &&
+                               write_context.bank == 2'(b) && write_context.core == urgent_core[b] &&
                                write_context.shared == set_shared[b] &&
                                write_context.entry == set_entry[b])) begin
-          urgent_flag[drain_index(set_core[b], 2'(b), set_shared[b])]  <= 1'b1;
-          urgent_entry[drain_index(set_core[b], 2'(b), set_shared[b])] <= set_entry[b];
+          urgent_flag[drain_index(urgent_core[b], 2'(b), set_shared[b])]  <= 1'b1;
+          urgent_entry[drain_index(urgent_core[b], 2'(b), set_shared[b])] <= set_entry[b];
         end
       end
     end

@@ -184,6 +184,9 @@ module ctrl_top (
   // cache banks and their crossings to the slot side
   logic     [NBANK-1:0] b2s_valid, b2s_ready, b2s_read_valid, b2s_read_ready;
   b2s_msg_t [NBANK-1:0] b2s, b2s_read;
+  logic                 [NBANK-1:0] fill_write_valid, fill_write_ready, fill_read_valid, fill_read_ready;
+  logic                 [NBANK-1:0] wide_write_valid, wide_write_ready;
+  sdram_pkg::fill_msg_t [NBANK-1:0] fill_write, fill_read;
   logic     [NBANK-1:0] s2b_valid, s2b_ready, s2b_read_valid, s2b_read_ready;
   s2b_msg_t [NBANK-1:0] s2b, s2b_read;
 
@@ -250,10 +253,23 @@ module ctrl_top (
       .dbg_port_b_index      (unused_port_b_index)
     );
 
-    // each end of both fifos is cleared by its own side of the handshake
+    // each end of every fifo is cleared by its own side of the handshake
+    // fills cross on their own, so a miss never waits behind evictions and drains
+    assign fill_write_valid[b] = b2s_valid[b] && b2s[b].kind == B2S_FILL;
+    assign wide_write_valid[b] = b2s_valid[b] && b2s[b].kind != B2S_FILL;
+    assign b2s_ready[b]        = (b2s[b].kind == B2S_FILL) ? fill_write_ready[b] : wide_write_ready[b];
+    assign fill_write[b]       = {b2s[b].core, b2s[b].line, b2s[b].dword};
+
+    async_fifo #(.WIDTH($bits(sdram_pkg::fill_msg_t)), .DEPTH_LOG2(2)) to_slot_fill (
+      .wr_clk(clk_bank), .wr_rst(bank_fifo_clear),
+      .wr_valid(fill_write_valid[b]), .wr_ready(fill_write_ready[b]), .wr_data(fill_write[b]),
+      .rd_clk(clk_sdram), .rd_rst(sdram_fifo_clear),
+      .rd_valid(fill_read_valid[b]), .rd_ready(fill_read_ready[b]), .rd_data(fill_read[b])
+    );
+
     async_fifo #(.WIDTH($bits(b2s_msg_t)), .DEPTH_LOG2(2)) to_slot (
       .wr_clk(clk_bank), .wr_rst(bank_fifo_clear),
-      .wr_valid(b2s_valid[b]), .wr_ready(b2s_ready[b]), .wr_data(b2s[b]),
+      .wr_valid(wide_write_valid[b]), .wr_ready(wide_write_ready[b]), .wr_data(b2s[b]),
       .rd_clk(clk_sdram), .rd_rst(sdram_fifo_clear),
       .rd_valid(b2s_read_valid[b]), .rd_ready(b2s_read_ready[b]), .rd_data(b2s_read[b])
     );
@@ -273,7 +289,7 @@ module ctrl_top (
 
   assign unused_sdram_status = ^{frame_count, fill_count, evict_count, drain_count, turn_drain_count};
 
-  sdram_side sdram (
+  sdram_side #(.FILLS_ON_B2S(1'b0)) sdram (
     .clk_sdram,
     .clk_sdram_out,
     .rst_sdram        (rst_sdram_domain),
@@ -283,6 +299,9 @@ module ctrl_top (
     .sdram_in_reset   (rst_sdram),
     .sdram_reset_seen,
     .fifo_clear       (sdram_fifo_clear),
+    .fill_valid       (fill_read_valid),
+    .fill_ready       (fill_read_ready),
+    .fill_data        (fill_read),
     .b2s_valid        (b2s_read_valid),
     .b2s_ready        (b2s_read_ready),
     .b2s_data         (b2s_read),
