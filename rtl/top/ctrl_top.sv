@@ -253,13 +253,13 @@ module ctrl_top (
       .dbg_port_b_index      (unused_port_b_index)
     );
 
-    // each end of every fifo is cleared by its own side of the handshake
     // fills cross on their own, so a miss never waits behind evictions and drains
     assign fill_write_valid[b] = b2s_valid[b] && b2s[b].kind == B2S_FILL;
     assign wide_write_valid[b] = b2s_valid[b] && b2s[b].kind != B2S_FILL;
     assign b2s_ready[b]        = (b2s[b].kind == B2S_FILL) ? fill_write_ready[b] : wide_write_ready[b];
     assign fill_write[b]       = {b2s[b].core, b2s[b].line, b2s[b].dword};
 
+    // each end of every fifo is cleared by its own side of the handshake
     async_fifo #(.WIDTH($bits(sdram_pkg::fill_msg_t)), .DEPTH_LOG2(2)) to_slot_fill (
       .wr_clk(clk_bank), .wr_rst(bank_fifo_clear),
       .wr_valid(fill_write_valid[b]), .wr_ready(fill_write_ready[b]), .wr_data(fill_write[b]),
