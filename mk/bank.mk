@@ -33,17 +33,17 @@ BANK_BROKEN := $(subst rtl/bank/cache_bank.sv,$(BANK_BUILD)/negative/cache_bank.
 
 lint-bank-negative: $(BANK_BUILD)/waivers.vlt
 	mkdir -p $(BANK_BUILD)/negative
-	sed 's/assign req_ready = grant | drop;/assign req_ready = grant | drop_taken;/' \
+	sed 's/assign req_ready    = grant;/assign req_ready    = grant_taken;/' \
 	  rtl/bank/cache_bank.sv > $(BANK_BUILD)/negative/cache_bank.sv
 	! cmp -s rtl/bank/cache_bank.sv $(BANK_BUILD)/negative/cache_bank.sv
 	! verilator --lint-only -Wall --top-module cache_bank $(BANK_BUILD)/waivers.vlt $(BANK_BROKEN) \
 	  > $(BANK_BUILD)/negative/verilator.log 2>&1
-	grep -q drop_taken $(BANK_BUILD)/negative/verilator.log
+	grep -q grant_taken $(BANK_BUILD)/negative/verilator.log
 	! yosys -p 'read_slang $(BANK_BROKEN) --top cache_bank' > $(BANK_BUILD)/negative/yosys.log 2>&1
-	grep -q drop_taken $(BANK_BUILD)/negative/yosys.log
+	grep -q grant_taken $(BANK_BUILD)/negative/yosys.log
 	! iverilog -g2012 -o $(BANK_BUILD)/negative/cache_bank.vvp -s cache_bank $(BANK_BROKEN) \
 	  > $(BANK_BUILD)/negative/iverilog.log 2>&1
-	grep -q drop_taken $(BANK_BUILD)/negative/iverilog.log
+	grep -q grant_taken $(BANK_BUILD)/negative/iverilog.log
 
 # out of context at a third above clk_bank (75 -> 100 MHz)
 $(BANK_BUILD)/cache_bank.json: $(BANK_RTL) mk/bank.mk | $(BANK_BUILD)

@@ -1,0 +1,238 @@
+module bank_lookup
+  import ctrl_pkg::*;
+  import bank_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // stage 1 winner
+  input  logic                   issue_valid,
+  input  lookup_t                issue,
+
+  // table matches of the stage 2 line, and the stage 5 changes that update them
+  input  match_t                 table_match,
+  input  table_change_t          change,
+  input  logic                   squash,
+  input  logic [2:0]             squash_port,
+
+  // entry bytes of the stage 4 dword, open entry over closed entry
+  output key_t                   read_key,
+  output logic [1:0]             read_word,
+  output match_t                 read_match,
+  input  logic [63:0]            buffer_data,
+  input  logic [7:0]             buffer_mask,
+  input  logic [63:0]            evict_data,
+  input  store_merge_t           merge,
+
+  // port b writes of this cycle
+  input  logic                   port_b_data_write,
+  input  logic [1:0]             port_b_way,
+  input  logic [9:0]             port_b_index,
+  input  logic [71:0]            port_b_data,
+  input  logic                   port_b_tag_write,
+  input  logic [7:0]             port_b_set,
+  input  tag_set_t               port_b_tags,
+  input  logic [NWAY-1:0][71:0]  array_word,
+  input  tag_set_t               array_tags,
+  output logic [9:0]             array_index,
+  output logic                   array_read,
+
+  output key_t                   stage2_key,
+  output logic                   stage5_valid,
+  output stage5_t                stage5
+);
+
+  typedef struct packed {
+    lookup_t op;
+  } stage2_t;
+
+  typedef struct packed {
+    lookup_t               op;
+    match_t                match;
+    logic                  bypass_tags;
+    logic                  bypass_data;
+    logic [1:0]            bypass_way;
+    logic [71:0]           bypass_word;
+    tag_set_t              bypassed_tags;
+  } stage3_t;
+
+  typedef struct packed {
+    lookup_t               op;
+    match_t                match;
+    logic [NWAY-1:0]       hit;
+    logic [NWAY-1:0][71:0] word;
+  } stage4_t;
+
+  stage2_t s2;
+  stage3_t s3;
+  stage4_t s4;
+  logic    s2_valid, s3_valid, s4_valid;
+
+  function automatic match_t updated(input match_t m, input key_t key, input table_change_t c);
+    match_t            u;
+    logic [NENTRY-1:0] entry;
+    logic [NCORE-1:0]  fill, evict;
+    entry = m.entry & ~c.entry_clear;
+    fill  = m.fill & ~c.fill_clear;
+    evict = m.evict & ~c.evict_clear;
+    for (int e = 0; e < NENTRY; e++)
+      if (c.open_valid && c.open_entry == 3'(e)) entry[e] = (key == c.open_key);
+    for (int k = 0; k < NCORE; k++) begin
+      if (c.fill_valid && c.fill_core == 3'(k))   fill[k]  = (key == c.fill_key);
+      if (c.evict_valid && c.evict_core == 3'(k)) evict[k] = (key == c.evict_key);
+    end
+    u.entry = entry;
+    u.fill  = fill;
+    u.evict = evict;
+    return u;
+  endfunction
+
+  function automatic logic squashed(input logic valid, input logic store, input logic [2:0] port);
+    return valid && squash && store && port == squash_port;
+  endfunction
+
+  // stage 2: array read on port a, buffer compare
+  assign array_index = {s2.op.dword[11:4], s2.op.dword[1:0]};
+  assign array_read  = s2_valid;
+  assign stage2_key  = s2.op.dword[22:4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) s2_valid <= 1'b0;
+    else     s2_valid <= issue_valid && !squashed(issue_valid, issue.store, issue.port);
+  end
+
+  always_ff @(posedge clk) s2.op <= issue;
+
+  // stage 3: tag compare, a port b write in the cycle of the read is bypassed
+  logic [NWAY-1:0][71:0] way_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) s3_valid <= 1'b0;
+    else     s3_valid <= s2_valid && !squashed(s2_valid, s2.op.store, s2.op.port);
+  end
+
+  always_ff @(posedge clk) begin
+    s3.op            <= s2.op;
+    s3.match         <= updated(table_match, stage2_key, change);
+    s3.bypass_tags   <= port_b_tag_write && port_b_set == s2.op.dword[11:4];
+    s3.bypassed_tags <= port_b_tags;
+    s3.bypass_data   <= port_b_data_write && port_b_index == array_index;
+    s3.bypass_way    <= port_b_way;
+    s3.bypass_word   <= port_b_data;
+  end
+
+  // the bypass select comes after the compare, off the array output path
+  function automatic logic tag_hit(input tag_t tag, input logic [10:0] line_tag);
+    return tag.valid && tag.tag == line_tag;
+  endfunction
+
+  always_comb begin
+    for (int w = 0; w < NWAY; w++)
+      way_word[w] = (s3.bypass_data && s3.bypass_way == 2'(w)) ? s3.bypass_word : array_word[w];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) s4_valid <= 1'b0;
+    else     s4_valid <= s3_valid && !squashed(s3_valid, s3.op.store, s3.op.port);
+  end
+
+  // port b writes of this cycle reach the words and hits read one cycle earlier
+  logic [9:0] s3_index;
+  logic       s3_data_written, s3_tags_written;
+
+  assign s3_index        = {s3.op.dword[11:4], s3.op.dword[1:0]};
+  assign s3_data_written = port_b_data_write && port_b_index == s3_index;
+  assign s3_tags_written = port_b_tag_write && port_b_set == s3.op.dword[11:4];
+
+  logic [NWAY-1:0][71:0] s3_word;
+  logic [NWAY-1:0]       s3_hit;
+  tag_set_t              s3_bypassed;
+
+  assign s3_bypassed = s3.bypassed_tags;
+
+  always_comb begin
+    for (int w = 0; w < NWAY; w++) begin
+      s3_word[w] = (s3_data_written && port_b_way == 2'(w)) ? port_b_data : way_word[w];
+      if (s3_tags_written)     s3_hit[w] = tag_hit(port_b_tags[w], s3.op.dword[22:12]);
+      else if (s3.bypass_tags) s3_hit[w] = tag_hit(s3_bypassed[w], s3.op.dword[22:12]);
+      else                     s3_hit[w] = tag_hit(array_tags[w], s3.op.dword[22:12]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4.op    <= s3.op;
+    s4.match <= updated(s3.match, s3.op.dword[22:4], change);
+    s4.word  <= s3_word;
+    s4.hit   <= s3_hit;
+  end
+
+  // stage 4: way select, syndrome, buffer read. The syndrome is taken after the
+  // select, and the correction moves to stage 5, because the array output is
+  // not registered and leaves no time for both in stage 3.
+  logic [71:0] hit_word;
+  logic [1:0]  hit_way;
+  logic [63:0] merged_data;
+  logic [7:0]  merged_mask;
+
+  logic [9:0]            s4_index;
+  logic                  s4_data_written;
+  logic [NWAY-1:0]       s4_hit;
+  logic [NWAY-1:0][71:0] s4_word;
+  logic [63:0]           merge_data;
+  logic [7:0]            merge_be;
+
+  assign s4_word    = s4.word;
+  assign merge_data = merge.data;
+  assign merge_be   = merge.be;
+
+  assign s4_index        = {s4.op.dword[11:4], s4.op.dword[1:0]};
+  assign s4_data_written = port_b_data_write && port_b_index == s4_index;
+
+  always_comb begin
+    s4_hit = s4.hit;
+    if (port_b_tag_write && port_b_set == s4.op.dword[11:4])
+      for (int w = 0; w < NWAY; w++) s4_hit[w] = tag_hit(port_b_tags[w], s4.op.dword[22:12]);
+    hit_word = '0;
+    hit_way  = '0;
+    for (int w = 0; w < NWAY; w++) begin
+      if (s4_hit[w]) begin
+        hit_word |= (s4_data_written && port_b_way == 2'(w)) ? port_b_data : s4_word[w];
+        hit_way  |= 2'(w);
+      end
+    end
+  end
+
+  assign read_key   = s4.op.dword[22:4];
+  assign read_word  = s4.op.dword[1:0];
+  assign read_match = s4.match;
+
+  // a store merged in this cycle reaches the stage 5 copy of its dword
+  always_comb begin
+    merged_data = buffer_data;
+    merged_mask = buffer_mask;
+    if (merge.valid && merge.key == read_key && merge.word == read_word) begin
+      for (int i = 0; i < 8; i++) begin
+        if (merge_be[i]) merged_data[8*i +: 8] = merge_data[8*i +: 8];
+      end
+      merged_mask |= merge_be;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stage5_valid <= 1'b0;
+    else     stage5_valid <= s4_valid && !squashed(s4_valid, s4.op.store, s4.op.port);
+  end
+
+  always_ff @(posedge clk) begin
+    stage5.op            <= s4.op;
+    stage5.match         <= updated(s4.match, read_key, change);
+    stage5.hit           <= |s4_hit;
+    stage5.way           <= hit_way;
+    stage5.array_data    <= hit_word[63:0];
+    stage5.syndrome      <= (|s4_hit) ? ecc_syndrome(hit_word) : 8'h00;
+    stage5.buffer_data   <= merged_data;
+    stage5.buffer_mask   <= merged_mask;
+    stage5.evict_data    <= evict_data;
+  end
+
+endmodule

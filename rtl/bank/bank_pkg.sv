@@ -1,0 +1,142 @@
+package bank_pkg;
+
+  import ctrl_pkg::*;
+
+  localparam int NENTRY = WB_ENTRIES;
+
+  // bank-local line key {tag, set}, the bank bits being fixed
+  typedef logic [18:0] key_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [10:0] tag;
+  } tag_t;
+
+  typedef tag_t [NWAY-1:0] tag_set_t;
+
+  // one lookup, from a port or a replayed load
+  typedef struct packed {
+    logic             replay;
+    logic             store;
+    logic [2:0]       port;
+    logic [SEQ_W-1:0] seq;
+    dword_t           dword;
+    logic [63:0]      wdata;
+    logic [7:0]       be;
+  } lookup_t;
+
+  // lines in the tables that equal the lookup's line
+  typedef struct packed {
+    logic [NENTRY-1:0] entry;
+    logic [NCORE-1:0]  fill;
+    logic [NCORE-1:0]  evict;
+  } match_t;
+
+  // table changes of one stage 5 cycle, applied to the match vectors in flight
+  typedef struct packed {
+    logic              open_valid;
+    logic [2:0]        open_entry;
+    key_t              open_key;
+    logic [NENTRY-1:0] entry_clear;
+    logic              fill_valid;
+    logic [2:0]        fill_core;
+    key_t              fill_key;
+    logic [NCORE-1:0]  fill_clear;
+    logic              evict_valid;
+    logic [2:0]        evict_core;
+    key_t              evict_key;
+    logic [NCORE-1:0]  evict_clear;
+  } table_change_t;
+
+  // the store merged into the write buffer in this cycle
+  typedef struct packed {
+    logic        valid;
+    key_t        key;
+    logic [1:0]  word;
+    logic [63:0] data;
+    logic [7:0]  be;
+  } store_merge_t;
+
+  typedef struct packed {
+    lookup_t     op;
+    match_t      match;
+    logic        hit;
+    logic [1:0]  way;
+    logic [63:0] array_data;
+    logic [7:0]  syndrome;
+    logic [63:0] buffer_data;
+    logic [7:0]  buffer_mask;
+    logic [63:0] evict_data;
+  } stage5_t;
+
+  typedef enum logic [2:0] {
+    PB_SWEEP,
+    PB_INSTALL,
+    PB_ENTRY,
+    PB_SCRUB,
+    PB_INJECT
+  } port_b_kind_t;
+
+  // install of a fill, drain or allocation of a closed entry, scrub, injection
+  typedef struct packed {
+    port_b_kind_t kind;
+    logic [2:0]   index;
+    key_t         key;
+    logic [31:0]  mask;
+    logic         allocate;
+    logic [1:0]   way;
+    logic [1:0]   word;
+    logic [6:0]   bit_index;
+  } port_b_cmd_t;
+
+  // hsiao (72,64): the 56 weight-3 columns, then the first 8 weight-5 columns
+  typedef logic [511:0] column_t;
+
+  function automatic column_t hsiao_columns();
+    column_t columns;
+    int n;
+    n = 0;
+    for (int weight = 3; weight <= 5; weight += 2) begin
+      for (int value = 0; value < 256; value++) begin
+        if ($countones(8'(value)) == weight && n < 64) begin
+          columns[8*n +: 8] = 8'(value);
+          n++;
+        end
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam column_t HSIAO = hsiao_columns();
+
+  function automatic logic [7:0] ecc_check(input logic [63:0] data);
+    logic [7:0] check;
+    check = '0;
+    for (int i = 0; i < 64; i++) check ^= data[i] ? HSIAO[8*i +: 8] : 8'h00;
+    return check;
+  endfunction
+
+  function automatic logic [71:0] ecc_encode(input logic [63:0] data);
+    return {ecc_check(data), data};
+  endfunction
+
+  function automatic logic [7:0] ecc_syndrome(input logic [71:0] word);
+    return ecc_check(word[63:0]) ^ word[71:64];
+  endfunction
+
+  // a syndrome that equals one data column flips that bit, one of weight one
+  // is a check bit error, any other nonzero syndrome is uncorrectable
+  function automatic logic [63:0] ecc_flip(input logic [7:0] syndrome);
+    logic [63:0] flip;
+    for (int i = 0; i < 64; i++) flip[i] = (syndrome == HSIAO[8*i +: 8]);
+    return flip;
+  endfunction
+
+  function automatic logic ecc_uncorrectable(input logic [7:0] syndrome);
+    logic single;
+    single = $countones(syndrome) == 1;
+    for (int i = 0; i < 64; i++) single |= (syndrome == HSIAO[8*i +: 8]);
+    return syndrome != '0 && !single;
+  endfunction
+
+endpackage

@@ -1,0 +1,460 @@
+module bank_port_b
+  import ctrl_pkg::*;
+  import bank_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // one operation at a time
+  input  logic                 start,
+  input  port_b_cmd_t          cmd,
+  output logic                 busy,
+
+  // bytes merged into the dword being written
+  output logic [1:0]           source_word,
+  input  logic [63:0]          fill_data,
+  input  logic [63:0]          buffer_data,
+  input  logic [7:0]           buffer_mask,
+  input  logic                 evict_free,
+
+  // results
+  output logic                 victim_load,
+  output logic [1:0]           victim_word,
+  output logic [63:0]          victim_data,
+  output logic                 victim_valid,
+  output key_t                 victim_key,
+  output logic [7:0]           victim_mask,
+  output logic                 fill_done,
+  output logic                 entry_done,
+  output logic                 entry_absent,
+  output logic [2:0]           done_index,
+  output logic                 uncorrectable,
+
+  // error injection of the cache control register, and the test hook
+  input  logic                 inject_arm,
+  input  logic                 inject_double,
+  input  logic [5:0]           inject_bit,
+
+  // port b of the arrays
+  output logic                 data_enable,
+  output logic                 data_write,
+  output logic [1:0]           data_way,
+  output logic [9:0]           data_index,
+  output logic [71:0]          data_wdata,
+  input  logic [71:0]          data_word,
+  output logic                 tag_enable,
+  output logic                 tag_write,
+  output logic [7:0]           tag_set,
+  output tag_set_t             tag_wdata,
+  input  tag_set_t             tags,
+
+  // pseudo-lru of the lookups' hits
+  input  logic                 hit_update,
+  input  logic [7:0]           hit_set,
+  input  logic [1:0]           hit_way
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SWEEP,
+    TAGS,
+    DECIDE,
+    VICTIM,
+    INVALIDATE,
+    WRITE,
+    READ,
+    MERGE,
+    INSTALL_TAG
+  } state_t;
+
+  state_t      state;
+  port_b_cmd_t op;
+  tag_set_t    set_tags;
+  logic [1:0]  way, word;
+  logic [7:0]  sweep_set;
+  logic [3:0]  dword_mask;
+  logic [3:0]  victim_pending;
+  logic        victim_read_valid;
+  logic [1:0]  victim_read_word;
+  logic [7:0]  dirty_words;
+  logic        allocate;
+
+  // dirty words per set, way w in bits [8w+7:8w], and the pseudo-lru bits
+  logic [31:0] dirty_set, dirty_write_data;
+  logic        dirty_write;
+  logic [2:0]  lru_set, lru_hit, lru_write_data;
+  logic        lru_write;
+  logic [7:0]  lru_write_set;
+
+  bank_state_ram #(.WIDTH(32)) dirty_ram (
+    .clk, .read_set(op.key[7:0]), .read_data(dirty_set),
+    .write(dirty_write), .write_set(op.key[7:0]), .write_data(dirty_write_data)
+  );
+
+  // two copies of the lru bits, one read by the lookups and one here
+  bank_state_ram #(.WIDTH(3)) lru_ram (
+    .clk, .read_set(op.key[7:0]), .read_data(lru_set),
+    .write(lru_write), .write_set(lru_write_set), .write_data(lru_write_data)
+  );
+
+  bank_state_ram #(.WIDTH(3)) lru_hit_ram (
+    .clk, .read_set(hit_set), .read_data(lru_hit),
+    .write(lru_write), .write_set(lru_write_set), .write_data(lru_write_data)
+  );
+
+  // tree bit 0 picks the pair, bits 1 and 2 the way in pairs 0 and 1
+  function automatic logic [2:0] lru_touch(input logic [2:0] bits, input logic [1:0] w);
+    logic [2:0] next;
+    next = bits;
+    next[0] = ~w[1];
+    if (w[1]) next[2] = ~w[0];
+    else      next[1] = ~w[0];
+    return next;
+  endfunction
+
+  function automatic logic [1:0] lru_victim(input logic [2:0] bits);
+    return bits[0] ? {1'b1, bits[2]} : {1'b0, bits[1]};
+  endfunction
+
+  // flat copies, way w in bits [12w+11:12w], valid on top
+  logic [47:0] read_flat, held_flat;
+
+  assign read_flat = tags;
+  assign held_flat = set_tags;
+
+  function automatic logic way_valid(input logic [47:0] flat, input logic [1:0] w);
+    return flat[12*w + 11];
+  endfunction
+
+  function automatic logic [10:0] way_tag(input logic [47:0] flat, input logic [1:0] w);
+    return flat[12*w +: 11];
+  endfunction
+
+  // victim of an install: an invalid way, else the pseudo-lru way
+  // way of an allocation: an invalid way, else a clean way, else none
+  logic [1:0] resident_way, invalid_way, clean_way, install_way;
+  logic       resident, any_invalid, any_clean;
+
+  always_comb begin
+    resident     = 1'b0;
+    resident_way = '0;
+    any_invalid  = 1'b0;
+    invalid_way  = '0;
+    any_clean    = 1'b0;
+    clean_way    = '0;
+    for (int w = NWAY - 1; w >= 0; w--) begin
+      if (way_valid(read_flat, 2'(w)) && way_tag(read_flat, 2'(w)) == op.key[18:8]) begin
+        resident     = 1'b1;
+        resident_way = 2'(w);
+      end
+      if (!way_valid(read_flat, 2'(w))) begin
+        any_invalid = 1'b1;
+        invalid_way = 2'(w);
+      end
+      if (way_valid(read_flat, 2'(w)) && dirty_set[8*w +: 8] == '0) begin
+        any_clean = 1'b1;
+        clean_way = 2'(w);
+      end
+    end
+    install_way = any_invalid ? invalid_way : lru_victim(lru_set);
+  end
+
+  logic        victim_dirty;
+  logic [3:0]  victim_dwords;
+
+  assign victim_dirty = way_valid(read_flat, install_way) && dirty_set[8*install_way +: 8] != '0;
+
+  // the whole victim line is read, so loads of any word can be served from the buffer
+  assign victim_dwords = 4'hF;
+
+  // a correctable word is corrected, an uncorrectable one kept as read
+  logic [7:0]  read_syndrome;
+  logic [63:0] read_corrected;
+  logic        read_uncorrectable;
+
+  assign read_syndrome      = ecc_syndrome(data_word);
+  assign read_uncorrectable = ecc_uncorrectable(read_syndrome);
+  assign read_corrected     = data_word[63:0] ^ ecc_flip(read_syndrome);
+
+  // merge and encode of the dword written
+  logic [63:0] base, merged;
+  logic [71:0] encoded;
+  logic        keep_error;
+
+  always_comb begin
+    case (op.kind)
+      PB_INSTALL, PB_SCRUB: base = fill_data;
+      default:    base = read_corrected;
+    endcase
+    for (int i = 0; i < 8; i++)
+      merged[8*i +: 8] = buffer_mask[i] ? buffer_data[8*i +: 8] : base[8*i +: 8];
+    // an uncorrectable word stays detectable unless the entry covers all of it
+    keep_error = state == MERGE && read_uncorrectable && buffer_mask != 8'hFF;
+    encoded = {ecc_check(merged) ^ (keep_error ? 8'h03 : 8'h00), merged};
+  end
+
+  // injection of one or two inverted bits into the next data write
+  logic        inject_pending;
+  logic [71:0] inject_flip;
+
+  always_comb begin
+    inject_flip = '0;
+    inject_flip[7'(inject_bit)] = 1'b1;
+    if (inject_double) inject_flip[7'(6'(inject_bit + 6'd1))] = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                            inject_pending <= 1'b0;
+    else if (inject_arm)                inject_pending <= 1'b1;
+    else if (data_enable && data_write) inject_pending <= 1'b0;
+  end
+
+  logic [31:0] op_mask;
+  logic       drain_write, dword_full;
+  logic [1:0] drain_halves, victim_next;
+
+  assign drain_write  = op.kind == PB_ENTRY && !allocate;
+  assign op_mask      = op.mask;
+  assign dword_full   = op_mask[8*word +: 8] == 8'hFF;
+  assign drain_halves = {|op_mask[8*word+4 +: 4], |op_mask[8*word +: 4]};
+
+  always_comb begin
+    victim_next = '0;
+    for (int k = 3; k >= 0; k--) if (victim_pending[k]) victim_next = 2'(k);
+  end
+
+  // sequencer
+  assign busy = state != IDLE;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state             <= SWEEP;
+      op                <= '0;
+      sweep_set         <= '0;
+      set_tags          <= '0;
+      way               <= '0;
+      word              <= '0;
+      dword_mask        <= '0;
+      victim_pending    <= '0;
+      victim_read_valid <= 1'b0;
+      victim_read_word  <= '0;
+      dirty_words       <= '0;
+      allocate          <= 1'b0;
+    end else begin
+      victim_read_valid <= 1'b0;
+
+      case (state)
+        IDLE: if (start) begin
+          op    <= cmd;
+          if (cmd.kind == PB_SWEEP) state <= SWEEP;
+          else                      state <= TAGS;
+          sweep_set <= '0;
+        end
+
+        SWEEP: begin
+          sweep_set <= sweep_set + 8'd1;
+          if (sweep_set == 8'hFF) state <= IDLE;
+        end
+
+        TAGS: state <= DECIDE;
+
+        DECIDE: begin
+          set_tags    <= tags;
+          word        <= '0;
+          dirty_words <= '0;
+          allocate    <= 1'b0;
+          state       <= IDLE;
+          case (op.kind)
+            PB_INSTALL: begin
+              way <= install_way;
+              if (!victim_dirty) begin
+                state <= INVALIDATE;
+              end else if (evict_free) begin
+                victim_pending <= victim_dwords;
+                state          <= VICTIM;
+              end else begin
+                state <= DECIDE;
+              end
+            end
+            PB_ENTRY: begin
+              dword_mask <= {|op_mask[31:24], |op_mask[23:16], |op_mask[15:8], |op_mask[7:0]};
+              if (resident) begin
+                way   <= resident_way;
+                state <= WRITE;
+              end else if (op.allocate && (any_invalid || any_clean)) begin
+                way      <= any_invalid ? invalid_way : clean_way;
+                allocate <= 1'b1;
+                state    <= INVALIDATE;
+              end
+            end
+            PB_SCRUB: begin
+              way   <= op.way;
+              word  <= op.word;
+              state <= WRITE;
+            end
+            PB_INJECT: begin
+              way  <= resident_way;
+              word <= op.word;
+              if (resident) state <= READ;
+            end
+            default: ;
+          endcase
+        end
+
+        // dirty dwords of the victim, read one a cycle
+        VICTIM: begin
+          if (victim_pending != '0) begin
+            victim_read_valid <= 1'b1;
+            victim_read_word  <= victim_next;
+            victim_pending[victim_next] <= 1'b0;
+          end else if (!victim_read_valid) begin
+            state <= INVALIDATE;
+          end
+        end
+
+        INVALIDATE: begin
+          word  <= '0;
+          state <= WRITE;
+        end
+
+        // install and allocation write every dword, a drain only its own, and a
+        // partial dword of a drain is read first
+        WRITE: begin
+          if (op.kind == PB_SCRUB) begin
+            state <= IDLE;
+          end else if (drain_write) begin
+            if (dword_mask[word] && !dword_full) begin
+              state <= MERGE;
+            end else begin
+              dirty_words[2*word +: 2] <= drain_halves;
+              word <= word + 2'd1;
+              if (word == 2'd3) state <= INSTALL_TAG;
+            end
+          end else begin
+            dirty_words[2*word +: 2] <= allocate ? 2'b11 : {|buffer_mask[7:4], |buffer_mask[3:0]};
+            word <= word + 2'd1;
+            if (word == 2'd3) state <= INSTALL_TAG;
+          end
+        end
+
+        READ: state <= MERGE;
+
+        MERGE: begin
+          if (op.kind == PB_ENTRY) begin
+            dirty_words[2*word +: 2] <= drain_halves;
+            word  <= word + 2'd1;
+            if (word == 2'd3) state <= INSTALL_TAG;
+            else              state <= WRITE;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        INSTALL_TAG: state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // port b commands of the current state
+  logic [47:0] new_tags;
+
+  always_comb begin
+    new_tags = held_flat;
+    if (state == INVALIDATE)  new_tags[12*way +: 12] = {1'b0, way_tag(held_flat, way)};
+    if (state == INSTALL_TAG) new_tags[12*way +: 12] = {1'b1, op.key[18:8]};
+  end
+
+  always_comb begin
+    tag_enable  = 1'b0;
+    tag_write   = 1'b0;
+    tag_set     = op.key[7:0];
+    tag_wdata   = new_tags;
+    data_enable = 1'b0;
+    data_write  = 1'b0;
+    data_way    = way;
+    data_index  = {op.key[7:0], word};
+    data_wdata  = encoded;
+    source_word = word;
+
+    case (state)
+      SWEEP: begin
+        tag_enable = 1'b1;
+        tag_write  = 1'b1;
+        tag_set    = sweep_set;
+        tag_wdata  = '0;
+      end
+      TAGS: tag_enable = 1'b1;
+      VICTIM: begin
+        data_enable = victim_pending != '0;
+        data_index  = {op.key[7:0], victim_next};
+      end
+      INVALIDATE: begin
+        tag_enable = way_valid(held_flat, way);
+        tag_write  = 1'b1;
+      end
+      WRITE: begin
+        data_enable = !drain_write || dword_mask[word];
+        data_write  = !drain_write || (dword_mask[word] && dword_full);
+        if (op.kind == PB_SCRUB) data_wdata = ecc_encode(fill_data);
+      end
+      READ: data_enable = 1'b1;
+      MERGE: begin
+        data_enable = 1'b1;
+        data_write  = 1'b1;
+        if (op.kind == PB_INJECT) data_wdata = data_word ^ (72'd1 << op.bit_index);
+      end
+      INSTALL_TAG: begin
+        tag_enable = !drain_write;
+        tag_write  = 1'b1;
+      end
+      default: ;
+    endcase
+
+    if (data_write && inject_pending) data_wdata = data_wdata ^ inject_flip;
+  end
+
+  // dirty and lru state, written with the new tag
+  always_comb begin
+    dirty_write      = state == SWEEP || state == INSTALL_TAG;
+    dirty_write_data = dirty_set;
+    if (state == INSTALL_TAG) begin
+      if (op.kind == PB_ENTRY && !allocate) dirty_write_data[8*way +: 8] = dirty_set[8*way +: 8] | dirty_words;
+      else                                  dirty_write_data[8*way +: 8] = dirty_words;
+    end
+    if (state == SWEEP) dirty_write_data = '0;
+
+    lru_write      = 1'b0;
+    lru_write_set  = hit_set;
+    lru_write_data = lru_touch(lru_hit, hit_way);
+    if (state == SWEEP) begin
+      lru_write      = 1'b1;
+      lru_write_set  = sweep_set;
+      lru_write_data = '0;
+    end else if (state == INSTALL_TAG && (op.kind == PB_INSTALL || allocate)) begin
+      lru_write      = 1'b1;
+      lru_write_set  = op.key[7:0];
+      lru_write_data = lru_touch(lru_set, way);
+    end else if (hit_update) begin
+      lru_write = 1'b1;
+    end
+  end
+
+  // results
+  assign victim_load  = victim_read_valid;
+  assign victim_word  = victim_read_word;
+  assign victim_data  = read_corrected;
+  assign victim_valid = state == INVALIDATE && op.kind == PB_INSTALL && way_valid(held_flat, way)
+                     && dirty_set[8*way +: 8] != '0;
+  assign victim_key   = {way_tag(held_flat, way), op.key[7:0]};
+  assign victim_mask  = dirty_set[8*way +: 8];
+  assign fill_done    = state == INSTALL_TAG && op.kind == PB_INSTALL;
+  assign entry_done   = state == INSTALL_TAG && op.kind == PB_ENTRY;
+  assign entry_absent = state == DECIDE && op.kind == PB_ENTRY && !resident
+                     && !(op.allocate && (any_invalid || any_clean));
+  assign done_index   = op.index;
+  assign uncorrectable = (victim_read_valid || state == MERGE && op.kind == PB_ENTRY)
+                      && read_uncorrectable;
+
+endmodule

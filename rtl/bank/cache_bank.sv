@@ -1,0 +1,1180 @@
+module cache_bank
+  import ctrl_pkg::*;
+  import bank_pkg::*;
+(
+  input  logic                  clk_bank,
+  input  logic                  rst_bank,
+  input  logic                  rst_slot,
+
+  input  logic      [NCORE-1:0] req_valid,
+  output logic      [NCORE-1:0] req_ready,
+  input  bank_req_t [NCORE-1:0] req,
+  output logic      [NCORE-1:0] rsp_valid,
+  output bank_rsp_t [NCORE-1:0] rsp,
+
+  output logic                  b2s_valid,
+  input  logic                  b2s_ready,
+  output b2s_msg_t              b2s,
+  input  logic                  s2b_valid,
+  output logic                  s2b_ready,
+  input  s2b_msg_t              s2b,
+
+  input  logic                  cc_flush,
+  input  logic                  cc_invalidate,
+  input  logic [7:0]            cc_inject,
+  output logic                  cc_done_toggle,
+  output logic [15:0]           cc_corrected_gray,
+  output logic [15:0]           cc_uncorrectable_gray,
+  output logic [3:0]            cc_occupancy_gray,
+
+  // test hooks, inactive when left open
+  input  logic                  dbg_inject_valid = 1'b0,
+  input  dword_t                dbg_inject_dword = '0,
+  input  logic [6:0]            dbg_inject_bit = '0,
+  input  logic                  dbg_close_valid = 1'b0,
+  input  logic [2:0]            dbg_close_entry = '0,
+  output logic                  dbg_lookup_valid,
+  output logic [9:0]            dbg_lookup_index,
+  output logic                  dbg_port_b_write,
+  output logic [9:0]            dbg_port_b_index
+);
+
+  typedef enum logic [1:0] {
+    FREE,
+    OPEN,
+    CLOSED
+  } entry_state_t;
+
+  typedef enum logic [2:0] {
+    MISS_FREE,
+    MISS_BOOKED,
+    MISS_ANSWERED,
+    MISS_FILLED,
+    MISS_ATTACHED
+  } miss_state_t;
+
+  function automatic logic [63:0] dword_of(input logic [255:0] line, input logic [1:0] w);
+    case (w)
+      2'd0:    return line[63:0];
+      2'd1:    return line[127:64];
+      2'd2:    return line[191:128];
+      default: return line[255:192];
+    endcase
+  endfunction
+
+  function automatic logic [7:0] bytes_of(input logic [31:0] mask, input logic [1:0] w);
+    case (w)
+      2'd0:    return mask[7:0];
+      2'd1:    return mask[15:8];
+      2'd2:    return mask[23:16];
+      default: return mask[31:24];
+    endcase
+  endfunction
+
+  localparam int IDLE_RESIDENT = 4;
+  localparam int IDLE_ABSENT   = 63;
+
+  // write buffer
+  entry_state_t      wb_state [NENTRY];
+  key_t              wb_key [NENTRY];
+  logic [2:0]        wb_owner [NENTRY];
+  logic [NENTRY*32-1:0]  wb_mask;
+  logic [NENTRY*256-1:0] wb_data;
+  logic [NENTRY-1:0] wb_issued, wb_absent, wb_done, wb_resident, wb_close_request;
+  logic [5:0]        wb_idle [NENTRY];
+
+  // miss table, with the line of each fill
+  miss_state_t       miss_state [NCORE];
+  key_t              miss_key [NCORE];
+  logic [1:0]        miss_word [NCORE];
+  logic [2:0]        miss_owner [NCORE];
+  logic [255:0]      miss_line [NCORE];
+  logic [NCORE-1:0]  miss_issued;
+
+  // eviction buffer
+  logic [NCORE-1:0]  evict_valid, evict_issued;
+  key_t              evict_key [NCORE];
+  logic [NCORE*32-1:0]  evict_mask;
+  logic [NCORE*256-1:0] evict_data;
+
+  // loads sent back to stage 1, stores refused, urgent marks to send
+  logic [NCORE-1:0]  replay_valid, replay_ready;
+  dword_t            replay_dword [NCORE];
+  logic [NCORE-1:0]  refused;
+  logic [SEQ_W-1:0]  refused_seq [NCORE];
+  logic [NCORE-1:0]  urgent_pending;
+
+  // scrub of a corrected word
+  logic              scrub_valid, scrub_written;
+  logic [1:0]        scrub_way;
+  logic [9:0]        scrub_index;
+  logic [63:0]       scrub_data;
+
+  logic              running;
+  logic [1:0]        bank_id;
+
+  // port b results
+  logic        victim_load, victim_valid, fill_done, entry_done, entry_absent;
+  logic [1:0]  victim_word;
+  logic [63:0] victim_data;
+  key_t        victim_key;
+  logic [7:0]  victim_mask;
+  logic [2:0]  done_index;
+  logic        evict_set;
+
+  // cache control
+  logic              flush_active, invalidate_after, command_active;
+  logic [NENTRY-1:0] flush_entries;
+
+  // injection register from clk_core, acted on when it settles on a new armed value
+  logic [7:0] inject_sync, inject_seen, inject_last;
+  logic       inject_arm;
+
+  sync_bits #(.WIDTH(8)) sync_inject (
+    .clk(clk_bank), .rst(rst_bank), .d(cc_inject), .q(inject_sync)
+  );
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      inject_seen <= '0;
+      inject_last <= '0;
+    end else begin
+      inject_seen <= inject_sync;
+      if (inject_sync == inject_seen) inject_last <= inject_seen;
+    end
+  end
+
+  assign inject_arm = inject_sync == inject_seen && inject_sync[0] && inject_seen != inject_last;
+
+  // stage 1: replayed loads first, then the ports round-robin
+  logic [NCORE-1:0] eligible, grant, hold;
+  logic [2:0]       last_port, replay_core;
+  logic             issue_valid, replay_issue;
+  lookup_t          issue;
+
+  function automatic logic [NCORE-1:0] round_robin(input logic [NCORE-1:0] request,
+                                                   input logic [2:0] last);
+    logic [NCORE-1:0] pick;
+    pick = '0;
+    for (int k = NCORE; k >= 1; k--) begin
+      logic [3:0] p;
+      p = 4'(last) + 4'(k);
+      if (p >= 4'(NCORE)) p = p - 4'(NCORE);
+      if (request[3'(p)]) pick = NCORE'(1) << p;
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [7:0] onehot);
+    logic [2:0] p;
+    p = '0;
+    for (int i = 0; i < 8; i++) if (onehot[i]) p |= 3'(i);
+    return p;
+  endfunction
+
+  function automatic logic [7:0] lowest(input logic [7:0] bits);
+    return bits & ~(bits - 8'd1);
+  endfunction
+
+  assign replay_issue = running && |replay_ready;
+  assign replay_core  = index_of(8'(lowest(8'(replay_ready))));
+  assign eligible     = (running && !replay_issue) ? req_valid & ~hold : '0;
+  assign grant        = round_robin(eligible, last_port);
+  assign req_ready    = grant;
+  assign issue_valid  = replay_issue || |grant;
+
+  always_comb begin
+    issue = '0;
+    if (replay_issue) begin
+      issue.replay = 1'b1;
+      issue.port   = replay_core;
+      issue.dword  = replay_dword[replay_core];
+      issue.be     = 8'hFF;
+    end else begin
+      for (int p = 0; p < NCORE; p++) begin
+        if (grant[p]) begin
+          issue.store = req[p].store;
+          issue.port  = 3'(p);
+          issue.seq   = req[p].seq;
+          issue.dword = req[p].dword;
+          issue.wdata = req[p].wdata;
+          issue.be    = req[p].be;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      last_port <= 3'(NCORE - 1);
+      bank_id   <= '0;
+    end else if (|grant) begin
+      last_port <= index_of(8'(grant));
+      bank_id   <= issue.dword[3:2];
+    end
+  end
+
+  // lookup pipeline, stages 2 to 5
+  logic                  stage5_valid;
+  stage5_t               stage5;
+  key_t                  stage2_key, read_key;
+  logic [1:0]            read_word;
+  match_t                table_match, read_match;
+  table_change_t         change;
+  store_merge_t          merge;
+  logic                  squash;
+  logic [2:0]            squash_port;
+  logic [63:0]           buffer_data, evict_read;
+  logic [7:0]            buffer_mask;
+
+  logic [NWAY-1:0][71:0] array_word;
+  tag_set_t              array_tags;
+  logic [9:0]            array_index;
+  logic                  array_read;
+
+  logic                  pb_data_enable, pb_data_write, pb_tag_enable, pb_tag_write;
+  logic [1:0]            pb_way;
+  logic [9:0]            pb_index;
+  logic [71:0]           pb_wdata, pb_word;
+  logic [7:0]            pb_set;
+  tag_set_t              pb_tag_wdata, pb_tags;
+  logic                  pb_write;
+
+  assign pb_write = pb_data_enable && pb_data_write;
+
+  bank_lookup lookup (
+    .clk(clk_bank), .rst(rst_bank),
+    .issue_valid, .issue,
+    .table_match, .change, .squash, .squash_port,
+    .read_key, .read_word, .read_match, .buffer_data, .buffer_mask,
+    .evict_data(evict_read), .merge,
+    .port_b_data_write(pb_write), .port_b_way(pb_way),
+    .port_b_index(pb_index), .port_b_data(pb_wdata),
+    .port_b_tag_write(pb_tag_enable && pb_tag_write), .port_b_set(pb_set),
+    .port_b_tags(pb_tag_wdata),
+    .array_word, .array_tags, .array_index, .array_read,
+    .stage2_key, .stage5_valid, .stage5
+  );
+
+  bank_data_array data_array (
+    .clk(clk_bank),
+    .read_index(array_index), .read_word(array_word),
+    .port_b_enable(pb_data_enable), .port_b_write(pb_data_write), .port_b_way(pb_way),
+    .port_b_index(pb_index), .port_b_data(pb_wdata), .port_b_word(pb_word)
+  );
+
+  bank_tag_array tag_array (
+    .clk(clk_bank),
+    .read_set(array_index[9:2]), .read_tags(array_tags),
+    .port_b_enable(pb_tag_enable), .port_b_write(pb_tag_write), .port_b_set(pb_set),
+    .port_b_data(pb_tag_wdata), .port_b_tags(pb_tags)
+  );
+
+  // stage 2 compare against the tables
+  logic [NENTRY-1:0] match_entry;
+  logic [NCORE-1:0]  match_fill, match_evict;
+
+  always_comb begin
+    for (int e = 0; e < NENTRY; e++)
+      match_entry[e] = wb_state[e] != FREE && wb_key[e] == stage2_key;
+    for (int c = 0; c < NCORE; c++) begin
+      match_fill[c]  = (miss_state[c] == MISS_BOOKED || miss_state[c] == MISS_ANSWERED
+                        || miss_state[c] == MISS_FILLED) && miss_key[c] == stage2_key;
+      match_evict[c] = evict_valid[c] && evict_key[c] == stage2_key;
+    end
+    table_match.entry = match_entry;
+    table_match.fill  = match_fill;
+    table_match.evict = match_evict;
+  end
+
+  // stage 4 read of the entries and eviction buffer line named by the match vector
+  logic [NENTRY-1:0] read_open, read_closed;
+  logic [63:0]       open_data, closed_data;
+  logic [7:0]        open_mask, closed_mask;
+  logic [NENTRY-1:0] read_entry;
+  logic [NCORE-1:0]  read_evict;
+
+  // a victim placed in this cycle is read as if the vector already named it
+  assign read_entry = read_match.entry;
+
+  always_comb begin
+    read_evict = read_match.evict;
+    for (int c = 0; c < NCORE; c++)
+      if (evict_set && done_index == 3'(c) && victim_key == read_key) read_evict[c] = 1'b1;
+  end
+
+  always_comb begin
+    open_data   = '0;
+    open_mask   = '0;
+    closed_data = '0;
+    closed_mask = '0;
+    evict_read  = '0;
+    for (int e = 0; e < NENTRY; e++) begin
+      read_open[e]   = read_entry[e] && wb_state[e] == OPEN;
+      read_closed[e] = read_entry[e] && wb_state[e] == CLOSED;
+      if (read_open[e]) begin
+        open_data |= dword_of(wb_data[256*e +: 256], read_word);
+        open_mask |= bytes_of(wb_mask[32*e +: 32], read_word);
+      end
+      if (read_closed[e]) begin
+        closed_data |= dword_of(wb_data[256*e +: 256], read_word);
+        closed_mask |= bytes_of(wb_mask[32*e +: 32], read_word);
+      end
+    end
+    for (int c = 0; c < NCORE; c++)
+      if (read_evict[c]) evict_read |= dword_of(evict_data[256*c +: 256], read_word);
+    for (int i = 0; i < 8; i++)
+      buffer_data[8*i +: 8] = open_mask[i] ? open_data[8*i +: 8] : closed_data[8*i +: 8];
+    buffer_mask = open_mask | closed_mask;
+  end
+
+  // stage 5 data: correction, then buffered bytes over the array or eviction buffer
+  logic        s5_uncorrectable, s5_corrected;
+  logic [63:0] s5_array, s5_hit_data, s5_evict_data;
+  logic [63:0] s5_buffer_data, s5_evict_read, s5_wdata;
+  logic [7:0]  s5_buffer_mask, s5_be;
+  lookup_t     s5_op;
+  match_t      s5_match;
+  logic [2:0]  s5_port;
+  key_t        s5_key;
+  logic [1:0]  s5_word;
+
+  assign s5_op          = stage5.op;
+  assign s5_match       = stage5.match;
+  assign s5_port        = s5_op.port;
+  assign s5_key         = s5_op.dword[22:4];
+  assign s5_word        = s5_op.dword[1:0];
+  assign s5_wdata       = s5_op.wdata;
+  assign s5_be          = s5_op.be;
+  assign s5_buffer_data = stage5.buffer_data;
+  assign s5_buffer_mask = stage5.buffer_mask;
+  assign s5_evict_read  = stage5.evict_data;
+
+  assign s5_uncorrectable = ecc_uncorrectable(stage5.syndrome);
+  assign s5_corrected     = stage5.syndrome != '0 && !s5_uncorrectable;
+  assign s5_array         = stage5.array_data ^ ecc_flip(stage5.syndrome);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      s5_hit_data[8*i +: 8]   = s5_buffer_mask[i] ? s5_buffer_data[8*i +: 8] : s5_array[8*i +: 8];
+      s5_evict_data[8*i +: 8] = s5_buffer_mask[i] ? s5_buffer_data[8*i +: 8]
+                                                  : s5_evict_read[8*i +: 8];
+    end
+  end
+
+  // stage 5 decision
+  logic [NENTRY-1:0] s5_open, s5_entry;
+  logic [NCORE-1:0]  s5_fill, s5_evict;
+
+  assign s5_entry = s5_match.entry;
+  assign s5_fill  = s5_match.fill;
+  assign s5_evict = s5_match.evict;
+  logic              s5_load, s5_store, s5_drop, s5_accept, s5_refuse, s5_open_new;
+  logic [2:0]        s5_target;
+  logic              s5_answer, s5_error, s5_replay, s5_attach, s5_book;
+  logic [63:0]       s5_data;
+  logic [2:0]        s5_fill_owner;
+  logic              s5_fill_live, s5_fill_held;
+  logic              line_at_head;
+  logic [2:0]        line_core;
+
+  always_comb begin
+    s5_load     = stage5_valid && !s5_op.store;
+    s5_store    = stage5_valid && s5_op.store;
+    s5_drop     = s5_store && refused[s5_port] && s5_op.seq != refused_seq[s5_port];
+    s5_target   = '0;
+    s5_open_new = 1'b0;
+    s5_accept   = 1'b0;
+    s5_refuse   = 1'b0;
+    for (int e = 0; e < NENTRY; e++) begin
+      s5_open[e]       = s5_entry[e] && wb_state[e] == OPEN;
+    end
+    if (s5_store && !s5_drop) begin
+      if (|s5_open) begin
+        s5_target = index_of(s5_open);
+        s5_accept = 1'b1;
+      end else if (wb_state[s5_port] == FREE) begin
+        s5_target   = s5_port;
+        s5_accept   = 1'b1;
+        s5_open_new = 1'b1;
+      end else if (wb_state[NCORE] == FREE) begin
+        s5_target   = 3'(NCORE);
+        s5_accept   = 1'b1;
+        s5_open_new = 1'b1;
+      end else if (wb_state[NCORE+1] == FREE) begin
+        s5_target   = 3'(NCORE + 1);
+        s5_accept   = 1'b1;
+        s5_open_new = 1'b1;
+      end else begin
+        s5_refuse = 1'b1;
+      end
+    end
+
+    // loads: buffered bytes, array, eviction buffer, else a fill
+    s5_answer     = 1'b0;
+    s5_error      = 1'b0;
+    s5_replay     = 1'b0;
+    s5_attach     = 1'b0;
+    s5_book       = 1'b0;
+    s5_data       = s5_hit_data;
+    s5_fill_owner = '0;
+    s5_fill_live  = 1'b0;
+    s5_fill_held  = 1'b0;
+    for (int c = 0; c < NCORE; c++) begin
+      if (s5_fill[c]) begin
+        s5_fill_owner = 3'(c);
+        if ((miss_state[c] == MISS_BOOKED || miss_state[c] == MISS_ANSWERED)
+            && !(line_at_head && line_core == 3'(c)))
+          s5_fill_live = 1'b1;
+        else
+          s5_fill_held = 1'b1;
+      end
+    end
+    if (s5_load) begin
+      if (s5_buffer_mask == 8'hFF) begin
+        s5_answer = 1'b1;
+      end else if (stage5.hit) begin
+        s5_answer = 1'b1;
+        s5_error  = s5_uncorrectable;
+      end else if (|(s5_evict & evict_valid)) begin
+        s5_answer = 1'b1;
+        s5_data   = s5_evict_data;
+      end else if (miss_state[s5_port] != MISS_FREE || s5_fill_held) begin
+        s5_replay = 1'b1;
+      end else if (s5_fill_live) begin
+        s5_attach = 1'b1;
+      end else begin
+        s5_book = 1'b1;
+      end
+    end
+  end
+
+  assign squash      = s5_refuse;
+  assign squash_port = s5_port;
+
+  // the store merged this cycle, seen by the stage 5 copy of the next lookup
+  assign merge.valid = s5_accept;
+  assign merge.key   = s5_key;
+  assign merge.word  = s5_word;
+  assign merge.data  = s5_wdata;
+  assign merge.be    = s5_be;
+
+  // answers of fills, one a cycle, from the slot-to-bank queue head
+  logic        message_ok, message_take, message_blocked;
+  logic        fill_answer;
+  logic [2:0]  fill_port, message_core;
+  logic [1:0]  fill_word;
+  logic [63:0] fill_raw, fill_merged;
+  logic [63:0] head_crit;
+  logic [255:0] head_line;
+  logic [NCORE-1:0] attached;
+  logic [7:0]  fill_open_mask, fill_closed_mask;
+  logic [63:0] fill_open_data, fill_closed_data;
+  key_t        fill_key;
+
+  assign message_core = s2b.core;
+  assign head_line    = s2b.data;
+  assign head_crit    = head_line[63:0];
+  assign message_ok   = running && !rst_slot && s2b_valid;
+  assign line_at_head = message_ok && s2b.kind == S2B_FILL_LINE;
+  assign line_core    = message_core;
+
+  always_comb begin
+    for (int c = 0; c < NCORE; c++)
+      attached[c] = miss_state[c] == MISS_ATTACHED && miss_owner[c] == message_core;
+  end
+
+  always_comb begin
+    fill_answer = 1'b0;
+    fill_port   = message_core;
+    fill_word   = miss_word[message_core];
+    fill_raw    = head_crit;
+    if (message_ok) begin
+      case (s2b.kind)
+        S2B_FILL_CRIT: fill_answer = miss_state[message_core] == MISS_BOOKED;
+        S2B_FILL_LINE: begin
+          if (miss_state[message_core] == MISS_BOOKED) begin
+            fill_answer = 1'b1;
+            fill_raw    = dword_of(head_line, miss_word[message_core]);
+          end else if (miss_state[message_core] == MISS_ANSWERED && |attached) begin
+            fill_answer = 1'b1;
+            fill_port   = index_of(8'(lowest(8'(attached))));
+            fill_word   = miss_word[fill_port];
+            fill_raw    = dword_of(head_line, fill_word);
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // the open and closed entries of the fill's line, as they stand
+  assign fill_key = miss_key[message_core];
+
+  always_comb begin
+    fill_open_data   = '0;
+    fill_open_mask   = '0;
+    fill_closed_data = '0;
+    fill_closed_mask = '0;
+    for (int e = 0; e < NENTRY; e++) begin
+      if (wb_state[e] == OPEN && wb_key[e] == fill_key) begin
+        fill_open_data |= dword_of(wb_data[256*e +: 256], fill_word);
+        fill_open_mask |= bytes_of(wb_mask[32*e +: 32], fill_word);
+      end
+      if (wb_state[e] == CLOSED && wb_key[e] == fill_key) begin
+        fill_closed_data |= dword_of(wb_data[256*e +: 256], fill_word);
+        fill_closed_mask |= bytes_of(wb_mask[32*e +: 32], fill_word);
+      end
+    end
+    for (int i = 0; i < 8; i++)
+      fill_merged[8*i +: 8] = fill_open_mask[i]   ? fill_open_data[8*i +: 8]
+                            : fill_closed_mask[i] ? fill_closed_data[8*i +: 8]
+                            : fill_raw[8*i +: 8];
+  end
+
+  // an answer waits for a cycle in which stage 5 holds nothing of its port
+  assign message_blocked = fill_answer && stage5_valid && s5_port == fill_port;
+  assign message_take    = message_ok && !message_blocked
+                           && !(s2b.kind == S2B_FILL_LINE && fill_answer);
+  assign s2b_ready       = message_take;
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank)                              hold <= '0;
+    else if (message_blocked)                  hold <= hold | (NCORE'(1) << fill_port);
+    else if (!fill_answer || !message_ok)      hold <= '0;
+  end
+
+  // port b sequencer
+  logic        pb_start, pb_busy;
+  port_b_cmd_t pb_cmd, pb_op;
+  logic [1:0]  pb_source_word;
+  logic [63:0] pb_fill_data, pb_buffer_data;
+  logic [7:0]  pb_buffer_mask;
+  logic        pb_evict_free;
+  logic        pb_uncorrectable;
+  logic        lru_update;
+
+  bank_port_b port_b (
+    .clk(clk_bank), .rst(rst_bank),
+    .start(pb_start), .cmd(pb_cmd), .busy(pb_busy),
+    .source_word(pb_source_word), .fill_data(pb_fill_data),
+    .buffer_data(pb_buffer_data), .buffer_mask(pb_buffer_mask), .evict_free(pb_evict_free),
+    .victim_load, .victim_word, .victim_data, .victim_valid, .victim_key, .victim_mask,
+    .fill_done, .entry_done, .entry_absent, .done_index, .uncorrectable(pb_uncorrectable),
+    .inject_arm, .inject_double(inject_sync[1]), .inject_bit(inject_sync[7:2]),
+    .data_enable(pb_data_enable), .data_write(pb_data_write), .data_way(pb_way),
+    .data_index(pb_index), .data_wdata(pb_wdata), .data_word(pb_word),
+    .tag_enable(pb_tag_enable), .tag_write(pb_tag_write), .tag_set(pb_set),
+    .tag_wdata(pb_tag_wdata), .tags(pb_tags),
+    .hit_update(lru_update), .hit_set(s5_key[7:0]), .hit_way(stage5.way)
+  );
+
+  assign lru_update = s5_load && stage5.hit && s5_answer;
+
+  // sources of the dword that port b writes: the fill line or the scrub word, and the
+  // closed entry of an installed line or the drained entry
+  logic [NENTRY-1:0] pb_closed;
+
+  always_comb begin
+    pb_fill_data   = dword_of(miss_line[pb_op.index], pb_source_word);
+    if (pb_op.kind == PB_SCRUB) pb_fill_data = scrub_data;
+    pb_buffer_data = '0;
+    pb_buffer_mask = '0;
+    for (int e = 0; e < NENTRY; e++) begin
+      pb_closed[e] = wb_state[e] == CLOSED && wb_key[e] == pb_op.key;
+      if (pb_op.kind == PB_INSTALL ? pb_closed[e] : pb_op.index == 3'(e)) begin
+        pb_buffer_data |= dword_of(wb_data[256*e +: 256], pb_source_word);
+        pb_buffer_mask |= bytes_of(wb_mask[32*e +: 32], pb_source_word);
+      end
+    end
+    if (pb_op.kind == PB_SCRUB) pb_buffer_mask = '0;
+    pb_evict_free = !evict_valid[pb_op.index];
+  end
+
+  // lines that have a fill in flight or sit in an eviction buffer, per entry
+  logic [NENTRY-1:0] line_filling, line_evicting, line_installing;
+  logic [NCORE-1:0]  shared_busy;
+
+  always_comb begin
+    shared_busy = '0;
+    for (int e = 0; e < NENTRY; e++) begin
+      line_filling[e]    = 1'b0;
+      line_evicting[e]   = 1'b0;
+      line_installing[e] = 1'b0;
+      for (int c = 0; c < NCORE; c++) begin
+        if (miss_key[c] == wb_key[e] && (miss_state[c] == MISS_BOOKED
+            || miss_state[c] == MISS_ANSWERED || miss_state[c] == MISS_FILLED))
+          line_filling[e] = 1'b1;
+        if (miss_key[c] == wb_key[e] && miss_state[c] == MISS_FILLED)
+          line_installing[e] = 1'b1;
+        if (evict_valid[c] && evict_key[c] == wb_key[e]) line_evicting[e] = 1'b1;
+      end
+      if (s5_book && s5_key == wb_key[e])                  line_filling[e]  = 1'b1;
+      if (victim_valid && victim_key == wb_key[e])         line_evicting[e] = 1'b1;
+      if (e >= NCORE && wb_state[e] == CLOSED && wb_issued[e])
+        shared_busy[wb_owner[e]] = 1'b1;
+    end
+  end
+
+  // port b work, in order: invalidate, install, injection, closed entries, scrub
+  logic              sweep_request, inject_request;
+  dword_t            inject_dword;
+  logic [6:0]        inject_bit;
+  logic [NENTRY-1:0] entry_ready;
+  logic [NCORE-1:0]  install_ready;
+  logic [2:0]        entry_pick, install_pick;
+  logic [31:0]       pick_mask;
+
+  always_comb begin
+    for (int c = 0; c < NCORE; c++) install_ready[c] = miss_state[c] == MISS_FILLED;
+    for (int e = 0; e < NENTRY; e++)
+      entry_ready[e] = wb_state[e] == CLOSED && !wb_issued[e] && !wb_absent[e] && !wb_done[e]
+                    && !line_filling[e] && !line_evicting[e];
+    install_pick = index_of(8'(lowest(8'(install_ready))));
+    entry_pick   = index_of(lowest(entry_ready));
+    pick_mask    = '0;
+    for (int e = 0; e < NENTRY; e++)
+      if (entry_pick == 3'(e)) pick_mask = wb_mask[32*e +: 32];
+
+    pb_start = 1'b0;
+    pb_cmd   = '0;
+    if (running && !pb_busy) begin
+      if (sweep_request) begin
+        pb_start     = 1'b1;
+        pb_cmd.kind  = PB_SWEEP;
+      end else if (|install_ready) begin
+        pb_start     = 1'b1;
+        pb_cmd.kind  = PB_INSTALL;
+        pb_cmd.index = install_pick;
+        pb_cmd.key   = miss_key[install_pick];
+      end else if (inject_request) begin
+        pb_start          = 1'b1;
+        pb_cmd.kind       = PB_INJECT;
+        pb_cmd.key        = inject_dword[22:4];
+        pb_cmd.word       = inject_dword[1:0];
+        pb_cmd.bit_index  = inject_bit;
+      end else if (|entry_ready) begin
+        pb_start          = 1'b1;
+        pb_cmd.kind       = PB_ENTRY;
+        pb_cmd.index      = entry_pick;
+        pb_cmd.key        = wb_key[entry_pick];
+        pb_cmd.mask       = pick_mask;
+        pb_cmd.allocate   = pick_mask == '1;
+      end else if (scrub_valid && !scrub_written) begin
+        pb_start          = 1'b1;
+        pb_cmd.kind       = PB_SCRUB;
+        pb_cmd.key        = {11'd0, scrub_index[9:2]};
+        pb_cmd.word       = scrub_index[1:0];
+        pb_cmd.way        = scrub_way;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_bank) if (pb_start) pb_op <= pb_cmd;
+
+  // drain scheduler: closes one entry a cycle, an entry open at the start of the cycle
+  // whose line has no closed entry
+  logic [NENTRY-1:0] close_want;
+  logic [2:0]        close_pick;
+  logic              close_valid, close_sibling;
+
+  always_comb begin
+    for (int e = 0; e < NENTRY; e++)
+      close_want[e] = wb_state[e] == OPEN
+                   && (wb_mask[32*e +: 32] == '1 || wb_close_request[e] || flush_entries[e]
+                       || (e < NCORE && refused[e])
+                       || wb_idle[e] >= (wb_resident[e] ? 6'(IDLE_RESIDENT) : 6'(IDLE_ABSENT)));
+    close_pick    = index_of(lowest(close_want));
+    close_sibling = 1'b0;
+    for (int e = 0; e < NENTRY; e++)
+      if (wb_state[e] == CLOSED && wb_key[e] == wb_key[close_pick]) close_sibling = 1'b1;
+    close_valid = |close_want && !close_sibling;
+  end
+
+  // messages to the slot side: fill first, then eviction, urgent and drain
+  typedef enum logic [1:0] {
+    OUT_IDLE,
+    OUT_COPY,
+    OUT_SEND
+  } out_state_t;
+
+  out_state_t        out_state;
+  b2s_msg_t          out_msg;
+  logic [255:0]      out_data;
+  logic [31:0]       out_mask;
+  logic              out_evict;
+  logic [2:0]        out_index;
+  logic [1:0]        out_word;
+  logic [NCORE-1:0]  fill_ready, evict_ready;
+  logic [NENTRY-1:0] drain_ready;
+  logic [2:0]        fill_pick, urgent_pick, evict_pick, drain_pick;
+  logic              out_free, issue_fill, issue_urgent, issue_evict, issue_drain;
+
+  always_comb begin
+    for (int c = 0; c < NCORE; c++) begin
+      fill_ready[c]  = (miss_state[c] == MISS_BOOKED || miss_state[c] == MISS_ANSWERED)
+                    && !miss_issued[c];
+      evict_ready[c] = evict_valid[c] && !evict_issued[c];
+    end
+    for (int e = 0; e < NENTRY; e++)
+      drain_ready[e] = wb_state[e] == CLOSED && wb_absent[e] && !wb_issued[e] && !wb_done[e]
+                    && !line_filling[e] && !line_evicting[e]
+                    && (e < NCORE || !shared_busy[wb_owner[e]]);
+    fill_pick   = index_of(8'(lowest(8'(fill_ready))));
+    urgent_pick = index_of(8'(lowest(8'(urgent_pending))));
+    evict_pick  = index_of(8'(lowest(8'(evict_ready))));
+    drain_pick  = index_of(lowest(drain_ready));
+    out_free     = out_state == OUT_IDLE && running && !rst_slot;
+    issue_fill   = out_free && |fill_ready;
+    issue_evict  = out_free && !issue_fill && |evict_ready;
+    issue_urgent = out_free && !issue_fill && !issue_evict && |urgent_pending;
+    issue_drain  = out_free && !issue_fill && !issue_urgent && !issue_evict && |drain_ready;
+  end
+
+  logic [63:0] copy_data;
+  logic [7:0]  copy_mask;
+
+  always_comb begin
+    copy_data = '0;
+    copy_mask = '0;
+    for (int c = 0; c < NCORE; c++) begin
+      if (out_evict && out_index == 3'(c)) begin
+        copy_data |= dword_of(evict_data[256*c +: 256], out_word);
+        copy_mask |= bytes_of(evict_mask[32*c +: 32], out_word);
+      end
+    end
+    for (int e = 0; e < NENTRY; e++) begin
+      if (!out_evict && out_index == 3'(e)) begin
+        copy_data |= dword_of(wb_data[256*e +: 256], out_word);
+        copy_mask |= bytes_of(wb_mask[32*e +: 32], out_word);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      out_state <= OUT_IDLE;
+      out_msg   <= '0;
+      out_data  <= '0;
+      out_mask  <= '0;
+      out_evict <= 1'b0;
+      out_index <= '0;
+      out_word  <= '0;
+    end else if (rst_slot) begin
+      out_state <= OUT_IDLE;
+    end else begin
+      case (out_state)
+        OUT_IDLE: begin
+          out_word <= '0;
+          if (issue_fill) begin
+            out_msg       <= '0;
+            out_msg.kind  <= B2S_FILL;
+            out_msg.core  <= fill_pick;
+            out_msg.line  <= {miss_key[fill_pick], bank_id};
+            out_msg.dword <= miss_word[fill_pick];
+            out_state     <= OUT_SEND;
+          end else if (issue_urgent) begin
+            out_msg        <= '0;
+            out_msg.kind   <= B2S_URGENT;
+            out_msg.core   <= urgent_pick;
+            out_msg.entry  <= urgent_pick;
+            out_msg.line   <= {wb_key[urgent_pick], bank_id};
+            out_state      <= OUT_SEND;
+          end else if (issue_evict) begin
+            out_msg       <= '0;
+            out_msg.kind  <= B2S_EVICT;
+            out_msg.core  <= evict_pick;
+            out_msg.line  <= {evict_key[evict_pick], bank_id};
+            out_evict     <= 1'b1;
+            out_index     <= evict_pick;
+            out_state     <= OUT_COPY;
+          end else if (issue_drain) begin
+            out_msg        <= '0;
+            out_msg.kind   <= B2S_DRAIN;
+            out_msg.core   <= wb_owner[drain_pick];
+            out_msg.shared <= drain_pick >= 3'(NCORE);
+            out_msg.entry  <= drain_pick;
+            out_msg.line   <= {wb_key[drain_pick], bank_id};
+            out_evict      <= 1'b0;
+            out_index      <= drain_pick;
+            out_state      <= OUT_COPY;
+          end
+        end
+        OUT_COPY: begin
+          for (int w = 0; w < 4; w++) begin
+            if (out_word == 2'(w)) begin
+              out_data[64*w +: 64] <= copy_data;
+              out_mask[8*w +: 8]   <= copy_mask;
+            end
+          end
+          out_word <= out_word + 2'd1;
+          if (out_word == 2'd3) out_state <= OUT_SEND;
+        end
+        default: if (b2s_ready) out_state <= OUT_IDLE;
+      endcase
+    end
+  end
+
+  always_comb begin
+    b2s      = out_msg;
+    b2s.data = out_msg.kind == B2S_EVICT || out_msg.kind == B2S_DRAIN ? out_data : '0;
+    b2s.mask = out_msg.kind == B2S_EVICT || out_msg.kind == B2S_DRAIN ? out_mask : '0;
+  end
+
+  assign b2s_valid = out_state == OUT_SEND && !rst_slot;
+
+  // table changes of this cycle, for the match vectors in flight
+  logic [NENTRY-1:0] retire_now;
+  logic [NCORE-1:0]  free_miss_now, free_evict_now;
+  logic [31:0]       victim_bytes;
+
+  always_comb begin
+    retire_now     = '0;
+    free_miss_now  = '0;
+    free_evict_now = '0;
+    if (entry_done) retire_now[done_index] = 1'b1;
+    if (fill_done) begin
+      free_miss_now[done_index] = 1'b1;
+      for (int e = 0; e < NENTRY; e++)
+        if (wb_done[e] && wb_key[e] == miss_key[done_index]) retire_now[e] = 1'b1;
+    end
+    if (message_take && s2b.kind == S2B_DRAIN_DONE && wb_state[s2b.entry] == CLOSED
+        && wb_issued[s2b.entry] && !line_installing[s2b.entry])
+      retire_now[s2b.entry] = 1'b1;
+    if (message_take && s2b.kind == S2B_EVICT_DONE && evict_valid[message_core])
+      free_evict_now[message_core] = 1'b1;
+
+    // a victim leaves out the words of its line's closed entry whose drain is issued
+    for (int w = 0; w < 8; w++) victim_bytes[4*w +: 4] = {4{victim_mask[w]}};
+    for (int e = 0; e < NENTRY; e++)
+      if (wb_state[e] == CLOSED && wb_issued[e] && wb_key[e] == victim_key)
+        for (int w = 0; w < 8; w++)
+          if (wb_mask[32*e + 4*w +: 4] != '0) victim_bytes[4*w +: 4] = '0;
+    evict_set = victim_valid && victim_bytes != '0;
+
+    change             = '0;
+    change.open_valid  = s5_accept && s5_open_new;
+    change.open_entry  = s5_target;
+    change.open_key    = s5_key;
+    change.entry_clear = retire_now;
+    change.fill_valid  = s5_book;
+    change.fill_core   = s5_port;
+    change.fill_key    = s5_key;
+    change.fill_clear  = free_miss_now;
+    change.evict_valid = evict_set;
+    change.evict_core  = done_index;
+    change.evict_key   = victim_key;
+    change.evict_clear = free_evict_now;
+  end
+
+  // table state
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      for (int e = 0; e < NENTRY; e++) begin
+        wb_state[e] <= FREE;
+        wb_key[e]   <= '0;
+        wb_owner[e] <= '0;
+        wb_idle[e]  <= '0;
+      end
+      wb_mask          <= '0;
+      wb_issued        <= '0;
+      wb_absent        <= '0;
+      wb_done          <= '0;
+      wb_resident      <= '0;
+      wb_close_request <= '0;
+      for (int c = 0; c < NCORE; c++) begin
+        miss_state[c]  <= MISS_FREE;
+        miss_key[c]    <= '0;
+        miss_word[c]   <= '0;
+        miss_owner[c]  <= '0;
+        evict_key[c]   <= '0;
+        replay_dword[c] <= '0;
+        refused_seq[c] <= '0;
+      end
+      evict_mask     <= '0;
+      miss_issued    <= '0;
+      evict_valid    <= '0;
+      evict_issued   <= '0;
+      replay_valid   <= '0;
+      replay_ready   <= '0;
+      refused        <= '0;
+      urgent_pending <= '0;
+      scrub_valid    <= 1'b0;
+      scrub_written  <= 1'b0;
+      scrub_way      <= '0;
+      scrub_index    <= '0;
+      sweep_request  <= 1'b0;
+      inject_request <= 1'b0;
+      inject_dword   <= '0;
+      inject_bit     <= '0;
+    end else begin
+      // write buffer: store, then close, then retire
+      for (int e = 0; e < NENTRY; e++) begin
+        if (wb_state[e] == OPEN && wb_idle[e] != '1) wb_idle[e] <= wb_idle[e] + 6'd1;
+        if (dbg_close_valid && dbg_close_entry == 3'(e)) wb_close_request[e] <= 1'b1;
+        if (wb_state[e] != OPEN) wb_close_request[e] <= 1'b0;
+      end
+
+      if (s5_accept) begin
+        wb_idle[s5_target] <= '0;
+        if (s5_open_new) begin
+          wb_state[s5_target]    <= OPEN;
+          wb_key[s5_target]      <= s5_key;
+          wb_owner[s5_target]    <= s5_port;
+          for (int e = 0; e < NENTRY; e++)
+            if (s5_target == 3'(e)) wb_mask[32*e +: 32] <= {24'd0, s5_be} << (8 * s5_word);
+          wb_issued[s5_target]   <= 1'b0;
+          wb_absent[s5_target]   <= 1'b0;
+          wb_done[s5_target]     <= 1'b0;
+          wb_resident[s5_target] <= stage5.hit;
+        end else begin
+          for (int e = 0; e < NENTRY; e++)
+            if (s5_target == 3'(e))
+              wb_mask[32*e +: 32] <= wb_mask[32*e +: 32] | ({24'd0, s5_be} << (8 * s5_word));
+          wb_resident[s5_target] <= wb_resident[s5_target] | stage5.hit;
+        end
+      end
+
+      if (close_valid) wb_state[close_pick] <= CLOSED;
+
+      if (entry_absent) wb_absent[done_index] <= 1'b1;
+      if (fill_done)
+        for (int e = 0; e < NENTRY; e++)
+          if (wb_key[e] == miss_key[done_index]) wb_absent[e] <= 1'b0;
+      if (message_take && s2b.kind == S2B_DRAIN_DONE && line_installing[s2b.entry])
+        wb_done[s2b.entry] <= 1'b1;
+
+      for (int e = 0; e < NENTRY; e++) begin
+        if (retire_now[e]) begin
+          wb_state[e]  <= FREE;
+          wb_issued[e] <= 1'b0;
+          wb_absent[e] <= 1'b0;
+          wb_done[e]   <= 1'b0;
+        end
+      end
+
+      // stores refused and dropped until the refused one returns
+      if (s5_refuse) begin
+        refused[s5_port]     <= 1'b1;
+        refused_seq[s5_port] <= s5_op.seq;
+        if (!refused[s5_port] && wb_state[s5_port] != FREE) urgent_pending[s5_port] <= 1'b1;
+      end else if (s5_store && refused[s5_port] && !s5_drop) begin
+        refused[s5_port] <= 1'b0;
+      end
+
+      // miss table
+      if (s5_book) begin
+        miss_state[s5_port]  <= MISS_BOOKED;
+        miss_key[s5_port]    <= s5_key;
+        miss_word[s5_port]   <= s5_word;
+        miss_issued[s5_port] <= 1'b0;
+      end
+      if (s5_attach) begin
+        miss_state[s5_port] <= MISS_ATTACHED;
+        miss_key[s5_port]   <= s5_key;
+        miss_word[s5_port]  <= s5_word;
+        miss_owner[s5_port] <= s5_fill_owner;
+      end
+      if (message_take && s2b.kind == S2B_FILL_CRIT && fill_answer)
+        miss_state[message_core] <= MISS_ANSWERED;
+      if (message_ok && !message_blocked && s2b.kind == S2B_FILL_LINE && fill_answer) begin
+        if (fill_port == message_core) miss_state[message_core] <= MISS_ANSWERED;
+        else                           miss_state[fill_port] <= MISS_FREE;
+      end
+      if (message_take && s2b.kind == S2B_FILL_LINE
+          && miss_state[message_core] == MISS_ANSWERED) begin
+        miss_state[message_core] <= MISS_FILLED;
+        miss_line[message_core]  <= head_line;
+      end
+      for (int c = 0; c < NCORE; c++)
+        if (free_miss_now[c]) miss_state[c] <= MISS_FREE;
+
+      // loads sent back to stage 1 wait for an install
+      if (replay_issue) begin
+        replay_valid[replay_core] <= 1'b0;
+        replay_ready[replay_core] <= 1'b0;
+      end
+      for (int c = 0; c < NCORE; c++)
+        if (replay_valid[c] && |free_miss_now) replay_ready[c] <= 1'b1;
+      if (s5_replay) begin
+        replay_valid[s5_port] <= 1'b1;
+        replay_ready[s5_port] <= |free_miss_now;
+        replay_dword[s5_port] <= s5_op.dword;
+      end
+
+      // eviction buffer
+      if (evict_set) begin
+        evict_valid[done_index]  <= 1'b1;
+        evict_issued[done_index] <= 1'b0;
+        evict_key[done_index]    <= victim_key;
+        for (int c = 0; c < NCORE; c++)
+          if (done_index == 3'(c)) evict_mask[32*c +: 32] <= victim_bytes;
+      end
+      for (int c = 0; c < NCORE; c++)
+        if (free_evict_now[c]) evict_valid[c] <= 1'b0;
+
+      // messages issued, all issued again after a reset of the slot side
+      if (issue_fill)   miss_issued[fill_pick] <= 1'b1;
+      if (issue_urgent) urgent_pending[urgent_pick] <= 1'b0;
+      if (issue_evict)  evict_issued[evict_pick] <= 1'b1;
+      if (issue_drain)  wb_issued[drain_pick] <= 1'b1;
+      if (rst_slot) begin
+        miss_issued  <= '0;
+        evict_issued <= '0;
+        for (int e = 0; e < NENTRY; e++)
+          if (!retire_now[e] && !wb_done[e]) wb_issued[e] <= 1'b0;
+      end
+
+      // scrub of a word corrected by a load, dropped when port b writes the word
+      if (pb_start && pb_cmd.kind == PB_SCRUB) scrub_valid <= 1'b0;
+      if (scrub_valid && pb_write && pb_way == scrub_way && pb_index == scrub_index)
+        scrub_written <= 1'b1;
+      if (scrub_valid && scrub_written) scrub_valid <= 1'b0;
+      if (s5_load && s5_answer && stage5.hit && s5_corrected && !scrub_valid) begin
+        scrub_valid   <= 1'b1;
+        scrub_way     <= stage5.way;
+        scrub_index   <= {s5_key[7:0], s5_word};
+        scrub_written <= pb_write && pb_way == stage5.way && pb_index == {s5_key[7:0], s5_word};
+      end
+
+      // invalidate and test injection requests
+      if ((cc_invalidate && !cc_flush) || (invalidate_after && !flush_active)) sweep_request <= 1'b1;
+      if (pb_start && pb_cmd.kind == PB_SWEEP) sweep_request <= 1'b0;
+      if (dbg_inject_valid) begin
+        inject_request <= 1'b1;
+        inject_dword   <= dbg_inject_dword;
+        inject_bit     <= dbg_inject_bit;
+      end
+      if (pb_start && pb_cmd.kind == PB_INJECT) inject_request <= 1'b0;
+    end
+  end
+
+  // data of the tables, without reset
+  always_ff @(posedge clk_bank) begin
+    for (int e = 0; e < NENTRY; e++)
+      for (int w = 0; w < 4; w++)
+        for (int i = 0; i < 8; i++)
+          if (s5_accept && s5_target == 3'(e) && s5_word == 2'(w) && s5_be[i])
+            wb_data[256*e + 64*w + 8*i +: 8] <= s5_wdata[8*i +: 8];
+    for (int c = 0; c < NCORE; c++)
+      for (int w = 0; w < 4; w++)
+        if (victim_load && done_index == 3'(c) && victim_word == 2'(w))
+          evict_data[256*c + 64*w +: 64] <= victim_data;
+    if (s5_load && s5_answer && stage5.hit && s5_corrected && !scrub_valid)
+      scrub_data <= s5_array;
+  end
+
+  // responses, stage 6
+  logic [NCORE-1:0] rsp_valid_next;
+  bank_rsp_t        lookup_rsp, fill_rsp;
+
+  always_comb begin
+    lookup_rsp       = '0;
+    lookup_rsp.seq   = s5_op.seq;
+    lookup_rsp.rdata = s5_data;
+    lookup_rsp.error = s5_error;
+    if (s5_answer)      lookup_rsp.kind = RSP_LOAD;
+    else if (s5_accept) lookup_rsp.kind = RSP_ACCEPT;
+    else                lookup_rsp.kind = RSP_REFUSE;
+    fill_rsp       = '0;
+    fill_rsp.kind  = RSP_LOAD;
+    fill_rsp.rdata = fill_merged;
+    for (int p = 0; p < NCORE; p++)
+      rsp_valid_next[p] = ((s5_answer || s5_accept || s5_refuse) && s5_port == 3'(p))
+                       || (fill_answer && !message_blocked && fill_port == 3'(p));
+  end
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) rsp_valid <= '0;
+    else          rsp_valid <= rsp_valid_next;
+  end
+
+  always_ff @(posedge clk_bank) begin
+    for (int p = 0; p < NCORE; p++) begin
+      if ((s5_answer || s5_accept || s5_refuse) && s5_port == 3'(p)) rsp[p] <= lookup_rsp;
+      if (fill_answer && !message_blocked && fill_port == 3'(p))        rsp[p] <= fill_rsp;
+    end
+  end
+
+  // start after the reset sweep of the tags
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank)      running <= 1'b0;
+    else if (!pb_busy) running <= 1'b1;
+  end
+
+  // cache control: invalidate through the sweep, flush by closing every entry present
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      flush_active     <= 1'b0;
+      invalidate_after <= 1'b0;
+      command_active   <= 1'b0;
+      flush_entries    <= '0;
+      cc_done_toggle   <= 1'b0;
+    end else begin
+      if (cc_flush || cc_invalidate) command_active <= 1'b1;
+      if (cc_flush) begin
+        flush_active <= 1'b1;
+        for (int e = 0; e < NENTRY; e++) flush_entries[e] <= wb_state[e] != FREE;
+      end
+      if (cc_flush && cc_invalidate) invalidate_after <= 1'b1;
+      if (invalidate_after && !flush_active) invalidate_after <= 1'b0;
+      for (int e = 0; e < NENTRY; e++) if (retire_now[e]) flush_entries[e] <= 1'b0;
+      if (flush_active && flush_entries == '0) flush_active <= 1'b0;
+      if (command_active && !flush_active && !invalidate_after && !sweep_request && !pb_busy
+          && !cc_flush && !cc_invalidate) begin
+        command_active <= 1'b0;
+        cc_done_toggle <= ~cc_done_toggle;
+      end
+    end
+  end
+
+  // ecc counters, saturating, and write-buffer occupancy, gray coded for clk_core
+  logic [15:0] corrected_count, uncorrectable_count;
+  logic [3:0]  occupancy;
+  logic        count_corrected;
+  logic [1:0]  count_uncorrectable;
+
+  function automatic logic [15:0] to_gray(input logic [15:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  assign count_corrected     = s5_load && stage5.hit && s5_corrected;
+  assign count_uncorrectable = 2'(s5_load && stage5.hit && s5_uncorrectable) + 2'(pb_uncorrectable);
+
+  always_comb begin
+    occupancy = '0;
+    for (int e = 0; e < NENTRY; e++) occupancy += 4'(wb_state[e] != FREE);
+  end
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      corrected_count       <= '0;
+      uncorrectable_count   <= '0;
+      cc_corrected_gray     <= '0;
+      cc_uncorrectable_gray <= '0;
+      cc_occupancy_gray     <= '0;
+    end else begin
+      if (count_corrected && corrected_count != '1) corrected_count <= corrected_count + 16'd1;
+      if (count_uncorrectable != '0)
+        uncorrectable_count <= (uncorrectable_count > 16'hFFFD) ? 16'hFFFF
+                             : uncorrectable_count + 16'(count_uncorrectable);
+      cc_corrected_gray     <= to_gray(corrected_count);
+      cc_uncorrectable_gray <= to_gray(uncorrectable_count);
+      cc_occupancy_gray     <= 4'(to_gray(16'(occupancy)));
+    end
+  end
+
+  // fields that the bank carries but does not read
+  logic unused_fields;
+
+  assign unused_fields = ^{s2b.shared, read_match.fill, s5_op.replay, pb_op.mask, pb_op.allocate,
+                           pb_op.way, pb_op.word, pb_op.bit_index, inject_dword[3:2]};
+
+  // test observation of the array ports
+  assign dbg_lookup_valid = array_read;
+  assign dbg_lookup_index = array_index;
+  assign dbg_port_b_write = pb_write;
+  assign dbg_port_b_index = pb_index;
+
+endmodule
