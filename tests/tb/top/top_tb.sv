@@ -27,6 +27,9 @@ module top_tb;
   localparam int TAIL_WORDS = 'h07C;
   localparam int SIG_RECORDS = 'hC00;
   localparam int RECORD_MAX = 32;
+  localparam int TAIL_RECORD = 24;
+  localparam logic [25:0] COUNTER_ADDR = 26'h031_0000;
+  localparam logic [25:0] BARRIER_ADDR = 26'h031_0100;
   localparam logic [31:0] HOST_PAUSE = 32'h1;
   localparam logic [31:0] STATUS_PAUSED = 32'ha5e0_0000;
   localparam logic [31:0] STATUS_UNDER = 32'h7a12_0000;
@@ -378,12 +381,12 @@ module top_tb;
                                  c, misses));
   endtask
 
-  task automatic compare_memory();
-    int records, misses;
+  task automatic compare_records(input int first, input int last, output int records,
+                                 output int misses);
     records = 0;
     misses = 0;
     for (int c = 0; c < NCORE; c++)
-      for (int k = 0; k < RECORD_MAX; k++) begin
+      for (int k = first; k < last; k++) begin
         logic [31:0] offset, value, stored;
         offset = reference(c, SIG_RECORDS + 8 * k);
         value = reference(c, SIG_RECORDS + 8 * k + 4);
@@ -397,9 +400,30 @@ module top_tb;
                      offset, stored, value, c, k);
         end
       end
+  endtask
+
+  task automatic compare_memory();
+    int records, misses;
+    compare_records(0, RECORD_MAX, records, misses);
     check(records > 100 && misses == 0,
           $sformatf("sdram contents after the flush equal the reference model (%0d words, %0d differ)",
                     records, misses));
+  endtask
+
+  // the firmware reads its first-run data and the barrier count again after the bank reset,
+  // so the flush must have written them back
+  task automatic compare_flushed();
+    int records, misses;
+    logic [31:0] counter, barrier;
+    compare_records(0, TAIL_RECORD, records, misses);
+    counter = memory.peek(COUNTER_ADDR);
+    barrier = memory.peek(BARRIER_ADDR);
+    check(records > 80 && misses == 0,
+          $sformatf("sdram contents after the flush before the bank reset equal the reference model (%0d words, %0d differ)",
+                    records, misses));
+    check(counter === 8 * NCORE && barrier === 3 * NCORE,
+          $sformatf("shared counter %0d and barrier count %0d in sdram after the flush before the bank reset (%0d and %0d written)",
+                    counter, barrier, 8 * NCORE, 3 * NCORE));
   endtask
 
   // clocks from the pll models
@@ -559,6 +583,7 @@ module top_tb;
 
       // bank domain reset with loads in flight, after a flush
       flush_banks("before the bank reset");
+      compare_flushed();
       count = resets_seen["bank"];
       write(DOMAIN_RESET, 32'h2);
       #(20000);
