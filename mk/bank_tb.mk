@@ -11,6 +11,7 @@ BANK_TB_TESTS := tb_bank_r2_back_to_back tb_bank_r3_refusal_order tb_bank_r8_scr
                  tb_bank_urgent_refused_store tb_bank_core_reset_attached \
                  tb_bank_random:1 tb_bank_random:2 tb_bank_random:3 tb_bank_random_frame:1
 BANK_TB_CASES = $(addprefix case:,$(sort $(wildcard tests/cases/bank_*.txt)))
+BANK_TB_BAD_CASES = $(sort $(wildcard tests/tb/bank/bad_cases/*.txt))
 BANK_TB_LONG := $(foreach seed,11 12 13 14 15 16 17 18,tb_bank_random:$(seed):6000) \
                 $(foreach seed,21 22 23 24,tb_bank_random_frame:$(seed):4000)
 
@@ -21,7 +22,9 @@ bank-tb-dut:
 
 sim-bank: bank-tb-dut
 	$(BANK_TB_RUN) build $(BANK_TB_BUILD)/obj $(BANK_TB_RTL)
-	$(BANK_TB_RUN) tests $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/logs $(BANK_TB_TESTS) $(BANK_TB_CASES)
+	$(BANK_TB_RUN) tests $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/logs $(BANK_TB_TESTS) $(BANK_TB_CASES); \
+	status=$$?; \
+	$(BANK_TB_RUN) bad $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/bad $(BANK_TB_BAD_CASES) && exit $$status
 
 # each planted fault of the list is built into its own copy of the bank, and its test
 # must fail. ci builds the first two faults, a release builds all of them

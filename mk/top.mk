@@ -92,6 +92,8 @@ pack: $(TOP_BUILD)/ctrl_top.json
 	@grep -E "Warning: .*(unconstrained|not found|unknown)" $(TOP_BUILD)/pack.log || true
 	python3 flow/check_iologic.py --prefix sdram_ $(TOP_BUILD)/packed.json
 	python3 flow/check_iologic.py --prefix sdram_ --negative $(TOP_BUILD)/packed.json
+	python3 flow/check_utilization.py --negative
+	python3 flow/check_utilization.py $(TOP_BUILD)/pack.log
 
 # place and route, one job per seed
 PNR_DIRS := $(foreach seed,$(SEEDS),$(TOP_BUILD)/pnr/speed$(SPEED)_seed$(seed))

@@ -89,6 +89,7 @@ module bank_tb;
     logic [SEQ_W-1:0] seq;
     longint     posted;
     longint     sent_edge;
+    int         tag;
   } store_t;
 
   typedef enum int { LOAD_EMPTY, LOAD_ISSUE, LOAD_WAIT } load_state_t;
@@ -111,6 +112,8 @@ module bank_tb;
   longint      load_edge [NCORE];
   longint      load_start [NCORE];
   logic [7:0]  load_skip [NCORE];
+  logic [63:0] load_snapshot [NCORE];
+  int          load_tag [NCORE];
   bit          load_discard [NCORE];
   bit          load_error_expected [NCORE];
   logic [63:0] load_result [NCORE];
@@ -135,9 +138,14 @@ module bank_tb;
     int          port;
     dword_t      dword;
     logic [63:0] data;
+    int          tag;
   } expectation_t;
 
   expectation_t expected_loads [$];
+
+  // edges at which a tagged request was first offered to the bank and first taken
+  longint tag_offered [int];
+  longint tag_taken [int];
 
   // array port coincidence, the case of the port B bypass
   int coincidences = 0;
@@ -163,14 +171,18 @@ module bank_tb;
     end else if (!mem_model::check_load(load_dword[p], low, now - 1, load_skip[p], answer[p].rdata, why)) begin
       fail($sformatf("port %0d load stale or wrong: %s", p, why));
     end
-    for (int k = 0; k < expected_loads.size(); k++) begin
-      if (expected_loads[k].port == p && expected_loads[k].dword == load_dword[p]) begin
-        logic [63:0] mask;
+    // Expectations are checked against what the core sees, the answer with its own queued
+    // stores merged over it. A load discarded by a core reset never reaches the core.
+    for (int k = 0; k < expected_loads.size() && !load_discard[p]; k++) begin
+      if (expected_loads[k].tag >= 0 ? expected_loads[k].tag == load_tag[p]
+          : expected_loads[k].port == p && expected_loads[k].dword == load_dword[p]) begin
+        logic [63:0] mask, seen;
         mask = '0;
-        for (int i = 0; i < 8; i++) if (!load_skip[p][i]) mask[8*i +: 8] = 8'hFF;
-        if (((expected_loads[k].data ^ answer[p].rdata) & mask) != '0)
-          fail($sformatf("port %0d load of %06h got %016h, case expects %016h", p, load_dword[p],
-                         answer[p].rdata, expected_loads[k].data));
+        for (int i = 0; i < 8; i++) if (load_skip[p][i]) mask[8*i +: 8] = 8'hFF;
+        seen = (answer[p].rdata & ~mask) | (load_snapshot[p] & mask);
+        if (seen != expected_loads[k].data)
+          fail($sformatf("port %0d load of %06h got %016h (bank %016h, own stores under mask %02h), case expects %016h",
+                         p, load_dword[p], seen, answer[p].rdata, load_skip[p], expected_loads[k].data));
         expected_loads.delete(k);
         break;
       end
@@ -243,16 +255,23 @@ module bank_tb;
 
         if (taken && presented[p] == SENT_STORE) begin
           last_store_handshake[p] = now;
-          if (presented_index[p] < queue_count[p])
+          if (presented_index[p] < queue_count[p]) begin
             queue[p][presented_index[p]].sent_edge = now;
+            note_taken(queue[p][presented_index[p]].tag);
+          end
         end
 
         if (taken && presented[p] == SENT_LOAD) begin
           load_state[p] = LOAD_WAIT;
           load_edge[p] = now;
           load_skip[p] = '0;
-          for (int k = 0; k < queue_count[p]; k++)
-            if (queue[p][k].dword == load_dword[p]) load_skip[p] |= queue[p][k].be;
+          note_taken(load_tag[p]);
+          for (int k = 0; k < queue_count[p]; k++) begin
+            if (queue[p][k].dword != load_dword[p]) continue;
+            load_skip[p] |= queue[p][k].be;
+            for (int i = 0; i < 8; i++)
+              if (queue[p][k].be[i]) load_snapshot[p][8*i +: 8] = queue[p][k].data[8*i +: 8];
+          end
         end
 
         if (answer_valid[p]) begin
@@ -281,11 +300,13 @@ module bank_tb;
 
         if (load_state[p] == LOAD_ISSUE) begin
           presented[p] = SENT_LOAD;
+          note_offered(load_tag[p]);
           req_valid[p] <= 1'b1;
           req[p] <= '{store: 1'b0, seq: '0, dword: load_dword[p], wdata: '0, be: 8'hFF};
         end else if (sent[p] < queue_count[p]) begin
           presented[p] = SENT_STORE;
           presented_index[p] = sent[p];
+          note_offered(queue[p][sent[p]].tag);
           req_valid[p] <= 1'b1;
           req[p] <= '{store: 1'b1, seq: queue[p][sent[p]].seq, dword: queue[p][sent[p]].dword,
                       wdata: queue[p][sent[p]].data, be: queue[p][sent[p]].be};
@@ -307,6 +328,14 @@ module bank_tb;
     end
   end
 
+  function automatic void note_offered(int tag);
+    if (tag >= 0 && !tag_offered.exists(tag)) tag_offered[tag] = now + 1;
+  endfunction
+
+  function automatic void note_taken(int tag);
+    if (tag >= 0 && !tag_taken.exists(tag)) tag_taken[tag] = now;
+  endfunction
+
   function automatic bit busy();
     for (int p = 0; p < NCORE; p++)
       if (posted_count[p] > 0 || queue_count[p] > 0 || load_state[p] != LOAD_EMPTY) return 1'b1;
@@ -315,9 +344,11 @@ module bank_tb;
 
   // test api
 
-  function automatic void post_store(int p, dword_t dword, logic [63:0] data, logic [7:0] be);
+  function automatic void post_store(int p, dword_t dword, logic [63:0] data, logic [7:0] be,
+                                     int tag = -1);
     store_t s;
     s.id = store_ids++;
+    s.tag = tag;
     s.dword = dword;
     s.data = data;
     s.be = be;
@@ -332,8 +363,9 @@ module bank_tb;
     posted_count[p]++;
   endfunction
 
-  task automatic start_load(int p, dword_t dword);
+  task automatic start_load(int p, dword_t dword, int tag = -1);
     while (load_state[p] != LOAD_EMPTY) @(posedge clk_bank);
+    load_tag[p] = tag;
     load_dword[p] = dword;
     load_start[p] = now;
     load_state[p] = LOAD_ISSUE;
@@ -491,6 +523,8 @@ module bank_tb;
     mem_model::clear();
     for (int p = 0; p < NCORE; p++) begin
       load_state[p] = LOAD_EMPTY;
+      load_tag[p] = -1;
+      load_discard[p] = 1'b0;
       load_error_expected[p] = 1'b0;
       stores_accepted[p] = 0;
       refusals[p] = 0;

@@ -51,8 +51,9 @@ tests() {
       failed=$((failed + 1))
       missed="$missed $spec"
       echo "FAIL  $spec (exit $status, $log)"
-      grep -vE "^(- |\[.*\] slot side)" "$log" | grep -E "edge|slot side|hook|Error|unparsed|cannot" | head -5 | sed 's/^/      /'
+      grep -vE "^(- |\[.*\] slot side|case )" "$log" | grep -E "edge|slot side|hook|Error|unparsed|cannot" | head -5 | sed 's/^/      /'
     fi
+    grep "^case timing:" "$log" | sed 's/^/      /'
   done
   [ -n "$missed" ] && echo "failed:$missed"
   echo "$passed passed, $failed failed"
@@ -110,11 +111,48 @@ negative() {
   [ $missed -eq 0 ] && [ $caught -gt 0 ]
 }
 
+# Each bad case must fail its replay with the message given on its first line
+# ("# fails with: <text>"), so the replay is seen to reject what it must.
+bad() {
+  local obj=$1 logs=$2
+  shift 2
+  local caught=0 missed=0 names=""
+  mkdir -p "$logs"
+  if [ $# -eq 0 ]; then
+    echo "no bad cases given"
+    return 1
+  fi
+  for file in "$@"; do
+    local name want log status
+    name=$(basename "$file" .txt)
+    log="$logs/$name.log"
+    want=$(sed -n '1s/^# fails with: //p' "$file")
+    if [ -z "$want" ]; then
+      echo "MISSED $name: no fails-with line"
+      missed=$((missed + 1)); names="$names $name"
+      continue
+    fi
+    timeout 60 "$obj/bank_tb" +TEST=tb_bank_replay +CASE="$file" < /dev/null > "$log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] && ! grep -q "^1 passed, 0 failed" "$log" && grep -qF -- "$want" "$log"; then
+      echo "caught $name"
+      caught=$((caught + 1))
+    else
+      echo "MISSED $name: exit $status, '$want' not reported ($log)"
+      missed=$((missed + 1)); names="$names $name"
+    fi
+  done
+  [ -n "$names" ] && echo "missed:$names"
+  echo "$caught passed, $missed failed"
+  [ $missed -eq 0 ]
+}
+
 command=$1
 shift
 case $command in
   build) build "$@" ;;
   tests) tests "$@" ;;
   negative) negative "$@" ;;
+  bad) bad "$@" ;;
   *) echo "unknown command $command"; exit 2 ;;
 esac
