@@ -68,7 +68,11 @@ def invert_condition(lines, index, **_):
     line = lines[index]
     match = re.search(r"\bif\s*\(", line)
     if not match:
-        raise FaultError("no if on the line")
+        ternary = re.search(r"=\s*([^=?;]+?)\s*\?", line)
+        if not ternary:
+            raise FaultError("no if or conditional operator on the line")
+        lines[index] = line[:ternary.start(1)] + "!(" + ternary.group(1) + ")" + line[ternary.end(1):]
+        return
     start = match.end()
     depth = 1
     for position in range(start, len(line)):

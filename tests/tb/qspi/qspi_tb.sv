@@ -11,6 +11,8 @@ module qspi_tb;
   localparam logic [31:0] MAILBOX = 32'h1002_0100;
   localparam logic [31:0] SCRATCHPAD = 32'h1100_0000;
   localparam logic [31:0] DIO = 32'h1005_0000;
+  localparam logic [31:0] MTIME = 32'h1001_0000;
+  localparam logic [31:0] MONITOR = 32'h1004_0000;
 
   localparam int STATUS_IN_TIME = 0;
   localparam int STATUS_CORE_RESET = 1;
@@ -57,8 +59,10 @@ module qspi_tb;
     .sdram_kept(1'b0), .sdram_init_done(1'b1), .sdram_protocol_error(1'b0),
     .cc_flush, .cc_invalidate, .cc_inject, .cc_done_toggle('0),
     .cc_corrected_gray('0), .cc_uncorrectable_gray('0), .cc_occupancy_gray('0),
-    .mon_load_start('0), .mon_load_done('0), .mon_load_local('0)
+    .mon_load_start, .mon_load_done, .mon_load_local
   );
+
+  logic [NCORE-1:0] mon_load_start = '0, mon_load_done = '0, mon_load_local = '0;
 
   int passed = 0, failed = 0;
 
@@ -126,6 +130,23 @@ module qspi_tb;
     while (!rb_rsp_valid[core]) @(negedge clk_core);
     rdata = rb_rsp.rdata;
     error = rb_rsp.error;
+  endtask
+
+  // a load answered the given number of clk_core cycles after its request cycle
+  task automatic timed_load(int core, int cycles, bit local_load);
+    @(negedge clk_core);
+    mon_load_start[core] = 1'b1;
+    mon_load_local[core] = local_load;
+    @(negedge clk_core);
+    mon_load_start[core] = 1'b0;
+    mon_load_local[core] = 1'b0;
+    repeat (cycles - 1) @(negedge clk_core);
+    mon_load_done[core] = 1'b1;
+    mon_load_local[core] = local_load;
+    @(negedge clk_core);
+    mon_load_done[core] = 1'b0;
+    mon_load_local[core] = 1'b0;
+    repeat (4) @(negedge clk_core);
   endtask
 
   task automatic core_read(int core, logic [31:0] addr, output logic [31:0] rdata);
@@ -253,6 +274,29 @@ module qspi_tb;
     repeat (30) @(posedge clk_core);
     core_read(0, SYSCTL_STATUS, value);
     check(value[17], $sformatf("STATUS %h flags the failed host write", value));
+
+    // latency monitor of core 2: a bank load of 40 cycles, a held-half load, a load over 2.5 us
+    core_write(0, MONITOR + 32'h200 + 32'h0C, 32'h1);
+    repeat (40) @(posedge clk_core);
+    timed_load(2, 40, 1'b0);
+    timed_load(2, 1, 1'b1);
+    timed_load(2, 130, 1'b0);
+    core_read(0, MONITOR + 32'h200, value);
+    check(value == 130, $sformatf("monitor 2 MAX %0d cycles after loads of 40, 1 and 130", value));
+    core_read(0, MONITOR + 32'h204, value);
+    check(value == 3, $sformatf("monitor 2 COUNT %0d after three loads", value));
+    core_read(0, MONITOR + 32'h208, value);
+    check(value == 1, $sformatf("monitor 2 OVER %0d after one load over 125 cycles", value));
+    core_read(0, MONITOR + 32'h210, value);
+    check(value == 1, $sformatf("monitor 2 LOCAL %0d after one held-half load", value));
+    core_read(0, MONITOR + 32'h100 + 32'h04, value);
+    check(value == 0, $sformatf("monitor 1 COUNT %0d with no load of core 1", value));
+
+    // mtime takes a written low word and counts on from it
+    core_write(0, MTIME + 32'h4, 32'h0);
+    core_write(0, MTIME, 32'h0000_1000);
+    core_read(0, MTIME, value);
+    check(value >= 32'h1000 && value < 32'h1040, $sformatf("mtime %h read just after writing 00001000", value));
 
     // host writes starved by six cores on stalled scratchpads overflow the bridge
     scratch_stall = '1;
