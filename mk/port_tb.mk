@@ -24,7 +24,8 @@ PORT_TB_FAULTS := fault:tb_port_r20_held_half:ignore_discard fault:tb_port_fence
                   fault:tb_port_r3_refuse_replay:no_squash fault:tb_port_bank_order:swap_accept \
                   fault:tb_port_core_reset_load:stale_answer fault:tb_port_core_domain_reset:stale_answer \
                   fault:tb_port_random:swap_accept \
-                  fault:tb_port_random_bank_reset:ignore_discard
+                  fault:tb_port_random_bank_reset:ignore_discard \
+                  equivalent:tb_port_bank_reset:ready_in_reset
 PORT_TB_MUTANTS := mutant:tb_port_r1_store_load_forward:mutant_forward mutant:tb_port_bank_reset:mutant_no_resend \
                    mutant:tb_port_random:mutant_forward mutant:tb_port_r20_held_half:mutant_half
 

@@ -479,7 +479,7 @@ module port_tb;
         dropping[b] = 1'b0;
       end
       seq_free = 1'b1;
-      req_ready <= 4'h0;
+      req_ready <= (fault == "ready_in_reset") ? 4'hF : 4'h0;
       rsp_valid <= '0;
     end else begin
       logic [NBANK-1:0] ready_next, valid_next;

@@ -3,6 +3,8 @@
 #   pass:TEST:SEED          must pass on the port under test
 #   fault:TEST:FAULT        must fail with the planted testbench fault
 #   mutant:TEST:MUTANT      must fail on the mutant port build with +MUTANT
+#   equivalent:TEST:FAULT   a planted testbench fault shown to be unobservable; run and reported,
+#                           never counted as caught
 # PORT_TB and PORT_TB_MUTANT name the two simulators.
 set -u
 
@@ -17,7 +19,8 @@ for item in "$@"; do
   log=$logs/$kind-$name-$arg.log
   case $kind in
     pass)   simulator=$PORT_TB;        options="+test=$name +seed=$arg ${PORT_TB_OPTIONS:-}" ;;
-    fault)  simulator=$PORT_TB;        options="+test=$name +seed=1 +fault=$arg +stop" ;;
+    fault|equivalent)
+            simulator=$PORT_TB;        options="+test=$name +seed=1 +fault=$arg +stop" ;;
     mutant) simulator=$PORT_TB_MUTANT; options="+test=$name +seed=1 +$arg +stop" ;;
     *) echo "FAIL $item: unknown kind"; failed=$((failed + 1)); continue ;;
   esac
@@ -32,6 +35,13 @@ for item in "$@"; do
   timeout 120 "$simulator" $options > "$log" 2>&1 || status=$?
   clean=0
   if [ $status -eq 0 ] && grep -q "^1 passed, 0 failed" "$log"; then clean=1; fi
+
+  if [ "$kind" = equivalent ]; then
+    caught=no
+    if [ $clean -eq 0 ] && [ $status -ne 124 ] && grep -q "^FAIL $name:" "$log"; then caught=yes; fi
+    echo "note $name: planted fault $arg is listed as equivalent (caught: $caught)"
+    continue
+  fi
 
   if [ "$kind" = pass ]; then
     if [ $clean -eq 1 ]; then
