@@ -7,15 +7,17 @@ depths, clock crossings, resources and pins), its budgets were recomputed, and e
 could be shown with a failing case was fixed in the architecture. Findings R1 to R19 come from
 that review and R20 to R24 from the review of the changes that followed. R25 and R26 were found
 in the RTL as built, by simulation and by recomputing the miss latency from the slot side's
-figures. Each finding is given in the terms of "Controller image specification", which carries
-the fixes. A serious finding breaks a requirement or loses data, and each has a test or run of
-its own.
+figures, and R27 and R28 by recomputing it from the cache bank as built. Each finding is given
+in the terms of "Controller image specification", which carries the fixes. A serious finding
+breaks a requirement or loses data, and each has a test or run of its own. Gaps of the RTL
+against the specification that are no fault of the plan, such as the flush that writes back no
+dirty line, stand under Known issues of the specification.
 
 The "Covered by" column names the tests as they appear in the test plan of the specification.
-The status says what exists and what has run on the current source. "Passed" is claimed only
-for targets that were run: sim-core, sim-qspi, sim-sdram, sim-port, sim-reset, check-lpf,
-check-lpf-negative and mutants, and the message model from its run record. The cache bank is
-not complete, so no bank or top-level test has run.
+The status says what exists and what has run on the current source, with the results of the
+specification's section Results. "Passed" is claimed only for a test that was run and passed.
+A model case replayed on the bank is said to reproduce its collision only where the replay
+fails with the fault of its model planted in the bank.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ not complete, so no bank or top-level test has run.
      - The port snapshots the older overlapping queued stores at load issue and merges their
        bytes over the answer, so the load never waits for a store.
      - tb_port_r1_store_load_forward (write buffer full and empty)
-     - passed
+     - Passed, and the forwarding mutant is caught.
    * - R2
      - Stage 2 compares against tables that stage 5 has not updated. Eight stores to one absent
        line in consecutive cycles open three entries and cost three drains, two cores missing
@@ -45,7 +47,8 @@ not complete, so no bank or top-level test has run.
      - Every open, close, retire and miss allocation in stage 5 updates the match vectors of
        stages 2 to 4, and stage 5 merges into the entry as it stands.
      - tb_bank_r2_back_to_back, pipeline model (model-pipeline)
-     - test written, bank not built yet; pipeline model written, not run
+     - tb_bank_r2_back_to_back and the pipeline model passed. The replay of bank_pipe_match_stores
+       passed and reproduces its collision.
    * - R3
      - With the write buffer full, stb 1 and stb 2 to one byte. The first is refused, an entry
        retires, the second takes it and writes 2, and the replayed first store leaves 1.
@@ -53,7 +56,9 @@ not complete, so no bank or top-level test has run.
      - A refusal squashes the port's younger stores in the pipeline, and the port resends from
        the refused sequence number in order, dropping stale copies.
      - tb_port_r3_refuse_replay, tb_bank_r3_refusal_order
-     - port test passed; bank test written, bank not built yet
+     - The port test passed and its squash fault is caught. tb_bank_r3_refusal_order passed, and the
+       replays of bank_pipe_refuse_gap and bank_pipe_refuse_pass_timed reproduce their
+       collision. The planted bank fault refusal_squash no longer lands.
    * - R4
      - With every write slot evicting, one drain slot per frame serves all absent-line entries.
        One core writing one word per record fills all 32 entries in about 73 µs, and another
@@ -62,7 +67,7 @@ not complete, so no bank or top-level test has run.
      - One reserved entry per core per bank, entries charged to the opening core, absent-line
        drains only in that core's idle write slot or its drain slot turn.
      - tb_top_r4_store_flood, tb_bank_urgent_refused_store
-     - top test not written; bank test written, bank not built yet
+     - tb_bank_urgent_refused_store passed. The top test is not written.
    * - R5
      - A QSPI reset released synchronously on qspi_sclk loses command bits 7 and 6. CS_N rising
        20 ns after the last data edge clears the word before clk_core takes it. An aborted read
@@ -73,7 +78,7 @@ not complete, so no bank or top-level test has run.
        crosses in registers CS_N does not clear, reads carry a tag, and the status byte reports
        a late answer and a clk_core reset.
      - qspi_tb
-     - passed
+     - Passed.
    * - R6
      - A bank reset clears entry 5, a new store opens it for line Y, and the drain booked for
        the old entry writes Y's bytes over line X. An SDRAM reset drops a booked fill and the
@@ -85,7 +90,8 @@ not complete, so no bank or top-level test has run.
      - sdram_side_tb (SDRAM reset in mid-traffic, a fill in the first cycle after),
        tb_reset_host_bank, tb_reset_host_sdram (both FIFO ends cleared), top_tb (bank and SDRAM
        resets in mid-traffic)
-     - sdram_side_tb and tb_reset_* passed; top_tb written, bank not built yet
+     - sdram_side_tb and tb_reset_* passed. top_tb passed its bank domain reset and failed after it
+       on the flush, and its SDRAM reset phase has not run.
    * - R7
      - Core 3's load books a read slot, core 3 is reset, and its first new load finds the slot
        still taken and needs 3,570 ns. A port holding the new load with ready low hides it from
@@ -96,7 +102,8 @@ not complete, so no bank or top-level test has run.
        bound is suspended during bank and SDRAM domain resets.
      - top_tb (core 5 reset in mid-traffic, its first load after release),
        tb_bank_core_reset_attached, tb_port_core_reset_load
-     - port test passed; top and bank tests written, bank not built yet
+     - tb_port_core_reset_load and tb_bank_core_reset_attached passed. The core reset phase of
+       top_tb has not run.
    * - R8
      - A load finds a single-bit error in word 1 of line X and queues the corrected word. A
        drain writes that word on port B and retires, and the queued scrub writes the old word
@@ -105,7 +112,8 @@ not complete, so no bank or top-level test has run.
      - A scrub is a port B read, correct and write of its own, dropped if port B wrote the word
        after the lookup.
      - tb_bank_r8_scrub_drop
-     - written, bank not built yet
+     - tb_bank_r8_scrub_drop passed. The replay of bank_pipe_scrub_drop passed but is not shown to
+       reproduce its collision.
    * - R9
      - Core 0 polls a flag in bytes 0 to 3 of a word while core 1's counter in bytes 4 to 7
        drains into it. The lookup reads the word in the cycle port B writes it, and SECDED
@@ -113,7 +121,8 @@ not complete, so no bank or top-level test has run.
      - serious
      - Data words get the same port B bypass as tags.
      - tb_bank_r9_port_b_bypass
-     - written, bank not built yet
+     - tb_bank_r9_port_b_bypass passed. The replay of bank_pipe_drain_bypass passed but is not shown
+       to reproduce its collision.
    * - R10
      - Two ports sending new 1,518-byte frames need 246.8 MB/s into the TX buffers, and the
        register bus peaks at 200 MB/s.
@@ -122,7 +131,7 @@ not complete, so no bank or top-level test has run.
        line rate is defined as the MAC storing and sending back-to-back frames. Software keeps
        up from 230-byte frames at 100 cycles per frame pair.
      - run_mac_r10_line_rate
-     - not written, MACs not built
+     - Not written, MACs not built.
    * - R11
      - A FREQUENCY changed from 75 to 37.5 MHz or two DQ sites swapped in the LPF pass lint,
        simulation, synthesis and packing, so a planted constraint fault is never caught.
@@ -130,14 +139,14 @@ not complete, so no bank or top-level test has run.
      - A CI constraint check compares the LPF with the pin and clock tables and the device
        database, and constraint faults are drawn only from operators it covers.
      - check-lpf-negative, mutants rows m01 to m03
-     - passed, each constraint and flow fault caught
+     - Passed, each constraint and flow fault caught.
    * - R12
      - A gray pointer bit changing every 10 ns was allowed 13.3 ns of routing, so the bank can
        see a count that was never written.
      - minor
      - Every crossing bit is bounded by the shorter of its two clock periods.
      - routed crossing report of make pnr
-     - not run, place and route not run on the complete design
+     - Not run, because the image does not fit the device.
    * - R13
      - With one refresh per frame a reset longer than about 49 ms breaks the 64 ms retention,
        and a reset inside a write burst writes floating DQ.
@@ -145,7 +154,7 @@ not complete, so no bank or top-level test has run.
      - NOP and DQM high during reset, contents kept only for resets shorter than 45 ms.
      - sdram_side_tb (refresh age across an SDRAM reset, NOP and DQM high during it),
        sdram_model_tb
-     - passed
+     - Passed.
    * - R14
      - In release 2.0 a core with every way locked misses. The fill cannot install, a drain
        deferred on it never ends, and a whole entry has no victim.
@@ -153,41 +162,44 @@ not complete, so no bank or top-level test has run.
      - The fill answers without installing and ends the deferral, a whole entry with no allowed
        way is written under byte masks, and drain allocations avoid locked ways.
      - tb_bank_r14_way_lock (release 2.0)
-     - not written
+     - Not written.
    * - R15
      - Closing a line's second entry before its first retires lets the older data drain last.
      - minor
      - A line's open entry closes only after its closed entry retires.
      - pipeline model (model-pipeline), tb_bank_replay of bank_pipe_close_order
-     - model written, not run; replay written, bank not built yet
+     - The pipeline model passed. The replay of bank_pipe_close_order passed with every event on
+       time but has not been run against a planted fault.
    * - R16
      - A store of another core accepted after a missed load's stage 5 and before its fill merge
        is returned, which a model serialized at stage 5 forbids.
      - minor
      - The fill merge is a missed load's serialization point in the models and in the interface.
      - tb_bank_r16_miss_race
-     - written, bank not built yet
+     - Passed.
    * - R17
      - Four ways of tag, valid, dirty and LRU bits are 83 bits, five EBR per bank.
      - minor
      - Dirty and LRU bits in LUT RAM, three tag EBR per bank, 154 EBR in all.
      - utilization report of make synth
-     - not run, bank not built yet
+     - Synthesis gives 19 EBR per bank and 128 in the image.
    * - R18
      - Counting one source and three destination cycles per crossing and the SDRAM I/O registers
        adds time the first latency table left out.
      - minor
-     - The latency table is restated. With the slot side as built it gives 2,383 ns for a
-       direct miss and 2,443 ns for a load attached to another fill.
+     - The latency table is restated with one source and three destination cycles per
+       crossing and the slot side's own count. With the bank as built it gives 2,443 ns for a
+       direct miss.
      - sim-top-worst (monitor maxima against the latency table)
-     - written, bank not built yet
+     - sim-top-worst has not run. The short top_tb run measured at most 2.18 µs before it failed,
+       and the restated table exceeds 2.5 µs (R27, R28).
    * - R19
      - Bank 4 has no clock input pin, so qspi_sclk would reach the global network through fabric
        with an insertion delay that cannot be budgeted.
      - minor
      - QSPI moves to bank 0 with qspi_sclk on PCLKT0_0, beside the DIO lines (71 of 72 pins).
      - check-lpf
-     - passed
+     - Passed.
    * - R20
      - A core reading SDRAM word by word with 32-bit answers makes eight bank loads per line,
        about 2.8 µs per line, and gets about 9 MB/s.
@@ -195,7 +207,9 @@ not complete, so no bank or top-level test has run.
      - The bank answers with the whole 64-bit word and the port serves the other half once to
        the next load of exactly that half. Sequential reading keeps one line per frame.
      - tb_port_r20_held_half, top_tb (words-read rate), sim-top-long
-     - port test passed; top runs written, bank not built yet
+     - The port test passed, and its discard fault and held-half mutant are caught. The words-read
+       rate is measured only in a later phase of top_tb, which has not run, and sim-top-long
+       has not run.
    * - R21
      - Core 2 attaches to core 3's fill, core 3 is reset and its fill is cancelled, and core 2
        waits for ever.
@@ -204,8 +218,9 @@ not complete, so no bank or top-level test has run.
        core's answer is discarded, and the core leaves reset only when its port has no load
        outstanding.
      - tb_bank_core_reset_attached, tb_port_core_reset_load, message model
-     - port test passed, message model passed and gives the counterexample with the fault
-       planted; bank test written, bank not built yet
+     - tb_bank_core_reset_attached and tb_port_core_reset_load passed. The message model passed and
+       gives the deadlock with the fill cancelled. The replay of bank_model_reset_attached
+       passed with every event on time but has not been run against a planted fault.
    * - R22
      - A host-requested SDRAM reset asserted asynchronously in the middle of a write burst
        corrupts a word on the pins.
@@ -213,7 +228,7 @@ not complete, so no bank or top-level test has run.
      - A host-requested reset is synchronized to clk_sdram and waits for the current slot to
        end. The reset pin and PLL lock loss still assert at once and declare the contents lost.
      - tb_reset_sdram_slot_end_* and tb_reset_sdram_slot_cut, sdram_side_tb
-     - passed
+     - Passed. The SDRAM reset phase of top_tb has not run.
    * - R23
      - A clk_core domain reset had no defined result, and the register that requests it lies
        inside that domain and is cleared by it.
@@ -222,7 +237,7 @@ not complete, so no bank or top-level test has run.
        core-to-bank FIFO are cleared by handshake, outstanding loads get no answer and
        unaccepted stores are lost.
      - tb_reset_host_core, tb_port_core_domain_reset, tb_top_r23_core_domain_reset
-     - sequencer and port tests passed; top test not written
+     - The sequencer and port tests passed. The top test is not written.
    * - R24
      - A core's stores can need its reserved entry in each of the four banks, and with the
        four-entry store queue the one-drain bound of about 13 µs does not hold.
@@ -231,7 +246,9 @@ not complete, so no bank or top-level test has run.
        and the bounds are derived from the frame (13.5 µs per store, 45.5 µs to 88.3 µs for a
        FENCE).
      - tb_top_r24_store_bound, tb_bank_urgent_refused_store
-     - top test not written; bank test written, bank not built yet
+     - sim-sdram (urgent drain first) and tb_bank_urgent_refused_store passed. The top test is not
+       written. The bound stays open behind another core's closed entry, and it leaves out
+       message waits of up to about 0.9 µs.
    * - R25
      - A clk_bank domain reset emptied the ports' store queues and reset their sequence
        numbers, so posted stores were lost and a later FENCE found nothing to wait for. With the
@@ -243,14 +260,37 @@ not complete, so no bank or top-level test has run.
        sequence number, and a bank just out of reset takes a port's first store whatever its
        number.
      - tb_port_bank_reset, tb_port_random_bank_reset
-     - passed
+     - Passed, and the resend mutant is caught.
    * - R26
      - The slot side takes a FILL or B2S_URGENT every three clk_sdram cycles and an EVICT or
        DRAIN every ten while its hold register is busy, while a bank can write a message every
        13.3 ns. A FILL behind two or three EVICT or DRAIN messages of its bank reaches the head
        up to about 30 cycles late, and the direct miss takes about 2.65 µs.
      - serious
-     - None yet. The bound holds only while the bank issues at most one message ahead of a
-       FILL. Listed under Known issues.
-     - sim-top-worst, tb_bank_random_frame
-     - open, bank not built yet
+     - FILL crosses to the slot side on a crossing of its own per bank, which the slot side
+       reads one message a cycle, so the slot side's 13 to 190 cycles no longer depend on the
+       other messages of the bank.
+     - top_tb, sim-top-worst
+     - Fixed in the slot side. A unit simulation outside the test suite gives 13 and 190 cycles with
+       0 to 4 messages ahead, top_tb runs with the fill crossing, and sim-top-worst has not
+       run. The bank's one message register leaves the case of R27.
+   * - R27
+     - Bank 0 has four EVICT or DRAIN messages in its b2s crossing, the slot side has just
+       started one in its hold register, and the bank's message register holds a further EVICT
+       that waits for room. Core 1 misses in bank 0. Its FILL enters the message register only
+       after that EVICT has left, up to about 190 ns later (four copy cycles, one ten-cycle
+       intake period and the pointer return), and the direct miss takes about 2.64 µs.
+     - serious
+     - None yet. A FILL needs a path to its crossing that no EVICT or DRAIN can hold. Listed
+       under Known issues.
+     - tb_bank_r27_fill_behind_message, sim-top-worst
+     - Open, derived from the RTL. The test is not written and sim-top-worst has not run.
+   * - R28
+     - Core 0 books a fill and cores 1 to 5 attach to it on other dwords. Their answers come
+       from S2B_FILL_LINE one per cycle, and each waits while stage 5 holds a lookup of its
+       port. The last attached load takes 2,556 ns, and up to 2,824 ns when every answer
+       ahead of it waits as well.
+     - serious
+     - None yet. Listed under Known issues.
+     - sim-top-worst
+     - Open, derived from the RTL. sim-top-worst has not run.

@@ -205,7 +205,8 @@ been released and the release seen back in clk_ref.
        cycles and then 0.
    * - clk_bank domain (bit 1)
      - RESET_STATUS [1] reads 1, cache control commands have no effect
-     - RESET_STATUS [1] reads 0. The ECC counters and the occupancy restart from 0.
+     - RESET_STATUS [1] reads 0. The ECC counters and the occupancy restart from 0. The
+       banks take requests once their tag sweep has ended, about 3.4 µs after the release.
    * - clk_sdram domain, requested (bit 2)
      - RESET_STATUS [2] reads 1 through the slot wait, the pulse and the release. [7] reads 1
        from the moment the sequencer sees the reset taken at a slot end. STATUS [18] reads 0 and
@@ -330,8 +331,10 @@ One block per bank b at 0x1003_0000 + 0x100 × b.
 
 FLUSH writes back every line dirty at its start and drains every write-buffer entry present at
 its start, using only SDRAM slots that no core claims. INVALIDATE clears every valid bit of the
-bank, so dirty data is lost, and leaves the write buffer to drain. The counters are cleared by a
-reset of the bank domain.
+bank in a sweep of about 255 clk_bank cycles, so dirty data is lost, and leaves the write buffer
+to drain. The counters are cleared by a reset of the bank domain. The current bank does not meet
+FLUSH as given here. It drains the write-buffer entries present at its start and writes back no
+dirty line (listed under Known issues of "Controller image specification").
 
 Latency monitors
 ~~~~~~~~~~~~~~~~
@@ -671,7 +674,9 @@ SDRAM data
    * - Stores of two cores to one line
      - Both merge into the line's open entry, whoever opened it.
    * - Loads of two cores missing on one line
-     - One SDRAM read. The later load attaches to the earlier fill.
+     - One SDRAM read. The later load attaches to the earlier fill. If it reaches stage 5
+       after the fill's S2B_FILL_LINE was taken and before the line is installed, it returns
+       to stage 1 and hits after the install.
    * - A load and a drain of the entry holding its bytes
      - The load takes the entry bytes as they stand in stage 5, and the entry retires only after
        the load has passed stage 5.
@@ -752,9 +757,10 @@ No port accepts a transfer while the logic behind it is in reset.
    * - clk_bank domain
      - The ports hold cp_req_ready low and keep their load and their unaccepted stores. Cache
        control commands have no effect.
-     - Each port sends its load and then its stores from the oldest, with their sequence
-       numbers, and the bank takes the first store of each port whatever its number. The
-       first load misses (dirty data was lost) and the bound applies again.
+     - After the bank's tag sweep (about 3.4 µs), each port sends its load and then its stores
+       from the oldest, with their sequence numbers, and the bank takes the first store of
+       each port whatever its number. The first load misses (dirty data was lost) and the
+       bound applies again.
    * - clk_sdram domain, requested
      - Taken at the end of an SDRAM slot that leaves no read burst behind. Hits are served.
        Misses, evictions and drains wait and are resent by the banks.

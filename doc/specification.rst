@@ -330,16 +330,16 @@ latency derivation below, and a hit waits behind five other ports in the worst c
      - 960
    * - Four loads answered from the held half, one cycle each
      - 80
-   * - Next line's miss from the core to the head of its crossing, two cycles before the
-       slot starts (20 + 60 + 67 + 67 + 43 + 20, no stores queued)
-     - 277
+   * - Next line's miss from the core to the head of its fill crossing, two cycles before
+       the slot starts (20 + 60 + 67 + 67 + 13 + 43 + 20, no stores queued)
+     - 290
    * - Total before the next read slot of the core
-     - 1,610
+     - 1,623
 
-This leaves 170 ns (eight core cycles) per line for the other instructions of the loop, which
-an eight-times unrolled loop fits. With 32-bit answers a line needs one miss and seven hits,
-293 + 7 × 320 + 277 = 2,810 ns, so a sequential reader gets one line every two frames, about
-9 MB/s.
+This leaves 157 ns (seven core cycles) per line for the other instructions of the loop, enough
+for the address step and branch of an eight-times unrolled loop. With 32-bit answers a line
+needs one miss and seven hits, 293 + 7 × 320 + 290 = 2,823 ns, so a sequential reader would get
+one line every two frames, about 9 MB/s. The rate has not been measured (see Results).
 
 Cache banks
 -----------
@@ -370,6 +370,8 @@ Cache banks
      - one entry per core (a core has at most one load outstanding)
    * - Eviction buffer
      - one line per core with its dirty word mask
+   * - Bank index
+     - taken from bits [6:5] of the requests the bank is sent
 
 The bank capacity is 4 ways × 256 sets × 32 B = 32 KB, and four banks give 128 KB. The EBR
 count follows from true dual-port mode, which is needed because port A serves lookups while
@@ -389,19 +391,20 @@ The bank accepts one access per clk_bank cycle.
    * - Stage
      - Work
    * - 1
-     - Arbitrate the six ports round-robin, with a waiting load ahead of the same port's stores.
+     - Arbitrate. A load returned to stage 1 goes first, then the six ports round-robin, with a
+       waiting load ahead of the same port's stores.
    * - 2
      - Read the tags and the addressed 72-bit word of all ways on port A. Compare the line
        address with the write buffer, miss table and eviction buffer.
    * - 3
-     - Compare tags, compute ECC syndromes, register the match vectors.
+     - Compare tags, register the match vectors.
    * - 4
-     - Select the way, correct a single-bit error, read the matching buffer entries.
+     - Select the way, compute the ECC syndrome of the selected word, read the matching buffer
+       entries.
    * - 5
-     - Merge buffered bytes over array bytes for a load, or merge a store into its entry.
-       Every change of write buffer, miss table and eviction buffer happens here.
-   * - 6
-     - Register the response for the port.
+     - Correct a single-bit error. Merge buffered bytes over array bytes for a load, or merge a
+       store into its entry, and register the response for the port. Every change of write
+       buffer, miss table and eviction buffer happens here.
 
 Every entry opened, closed or retired and every miss allocated in stage 5 is compared each
 cycle with the line addresses in stages 2 to 4, and their match vectors are updated in place.
@@ -410,6 +413,23 @@ stage 5 takes the entry bytes as they stand, including a store merged one cycle 
 Consecutive stores to one line therefore fill one entry, a second miss to a line one cycle
 behind the first attaches to it, and a load one cycle behind a store to its word returns the
 stored bytes.
+
+A request taken at clk_bank edge E is in the response register from edge E + 4, and the port
+samples the answer at E + 5, five cycles (66.7 ns) after the take. A miss is booked at E + 4,
+its B2S_FILL is in the bank's message register from E + 5 and is written into the fill crossing
+at E + 6. An S2B_FILL_CRIT is merged with the buffered bytes in the cycle in which it is at the
+head of the slot-to-bank crossing, and the answer is registered at the end of that cycle, two
+cycles (27 ns) from the head. The bank has one response register per port, so a fill answer
+waits for a cycle in which stage 5 holds no lookup of its port. From the cycle after the first
+such wait the port is not granted in stage 1, but lookups of the port already granted still
+pass stage 5, so the answer can wait up to five cycles (67 ns).
+
+The bank sends every message to the slot side through one message register. When several are
+ready it takes a FILL first, then an EVICT, then a B2S_URGENT, then a DRAIN. An EVICT or DRAIN
+copies its four dwords into the register in four cycles. A message leaves the register when its
+crossing has room, and the next message is chosen in the cycle after that. At the top level the
+stream is split by kind, FILL into the fill crossing and every other message into the b2s
+crossing.
 
 Port B sequencer
 ~~~~~~~~~~~~~~~~
@@ -422,14 +442,14 @@ data words and then writes the new tag, six port B cycles in all. The answer to 
 goes to the port before the install, so port B traffic never delays it.
 
 The EBR gives no defined result for a read of the word that the other port writes in the same
-cycle. Every lookup therefore compares its way, set and word with the port B writes in flight
-and takes the written tag or data word through a bypass.
+cycle. Every lookup in stages 2 to 4 therefore compares its way, set and word with the port B
+writes of the cycle and takes the written tag or data word through a bypass.
 
 SECDED and scrub
 ~~~~~~~~~~~~~~~~
 
 Data words carry a Hsiao (72,64) code, whose check columns all have odd weight. A zero syndrome
-is clean. A syndrome equal to one column is a single-bit error, which stage 4 corrects. Any
+is clean. A syndrome equal to one column is a single-bit error, which stage 5 corrects. Any
 other syndrome is uncorrectable. A load that meets an uncorrectable word is answered with the
 error flag, and the core raises a load access fault. Each corrected and each uncorrectable
 lookup adds one to the bank's counters. A drain or eviction that reads an uncorrectable word
@@ -447,18 +467,22 @@ core that opened it. A core can always open its reserved entry once that entry h
 it takes a shared entry when one is free. Other cores merge into an open entry of the line
 whoever opened it. With no entry available the store is refused and its port replays it.
 
-The drain scheduler closes an entry in stage 5. A store and a close that meet in one cycle are
+The drain scheduler closes an open entry when all its mask bits are set, after 4 cycles without
+a store when its line is resident and after 63 when it is absent, when its core has a refused
+store, and on a flush. A test input of the bank can also close an entry and is tied off in the
+image. The close takes effect in stage 5. A store and a close that meet in one cycle are
 applied store first, and the drain reads the entry from the next cycle. A store that reaches
 stage 5 after its line's entry closed opens a new entry. A line's open entry is closed only after
 the line's closed entry has retired, so a line has at most one closed and one open entry.
 
 An entry whose line is resident drains on port B and needs no SDRAM slot. An entry whose line is
 absent drains in an SDRAM slot charged to the core that opened it. A whole-line entry (all mask
-bits set) is allocated into the array without a fill, and its slot then writes the victim's dirty
-words, or nothing if the victim is clean. A partial entry is written to SDRAM under its byte masks
-and not allocated. Each drain uses at most one SDRAM write. An entry retires only after its data
-is in the array or written to SDRAM, and after every load that read the stale array word has
-passed stage 5.
+bits set) of an absent line is allocated into the array without a fill when its set has an
+invalid or clean way, and is otherwise written to SDRAM under its masks like a partial entry, so
+no drain needs an eviction. A partial entry is written to SDRAM under its byte masks and not
+allocated. Each drain uses at most one SDRAM write. An entry retires only after its data is in
+the array or written to SDRAM, and after every load that read the stale array word has passed
+stage 5.
 
 A load takes bytes from the open entry first, then from the closed entry, then from the array or
 the fill. A load whose bytes are all in the buffer completes without a fill.
@@ -468,10 +492,17 @@ Miss table and eviction buffer
 
 A missed load allocates its core's miss table entry in stage 5 and sends B2S_FILL with the line
 and the critical dword, unless the line already has a fill in flight, in which case the load
-attaches to that fill. The victim way is read into the core's eviction buffer line, and its dirty
-words are sent with B2S_EVICT. A core's write slot comes six slots after its read slot, so a victim
-has left the eviction buffer before that core's next fill. Miss table entries, eviction buffer
-lines and closed entries carry an issued flag, set when their message is sent to the slot side.
+attaches to that fill. The owner's load is answered from S2B_FILL_CRIT, and the loads attached
+to the fill as given under Bank rules against the models. The victim way is read into the core's
+eviction buffer line, and its dirty words are sent with B2S_EVICT. A core's write slot comes six
+slots after its read slot, so a victim has left the eviction buffer before that core's next
+fill. Miss table entries, eviction buffer lines and closed entries carry an issued flag, set
+when their message is sent to the slot side. While the slot side is in reset (rst_slot high) the
+bank clears every issued flag and neither sends nor takes a message, so every fill, eviction and
+drain is sent again afterwards.
+
+After its reset the bank sweeps its tags for about 255 clk_bank cycles (3.4 µs) and takes no
+request meanwhile. INVALIDATE runs the same sweep.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -510,6 +541,65 @@ Ordering rules
 .. include:: protocol_models.rst
 
 .. include:: protocol_pipeline.rst
+
+Bank rules against the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank follows the rules of the two protocol models and of the ordering table above, except
+for the rules below, which the models leave open or state differently or which change the
+pipeline as first specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Earlier rule
+     - Bank
+     - Reason
+   * - Syndrome in stage 3, correction in stage 4 (lookup pipeline as first specified)
+     - Syndrome in stage 4 after the way select, correction in stage 5
+     - The array output is not registered, and the tag compare and the syndrome did not both
+       fit in stage 3 (105.1 MHz against 118.9 MHz on grade 8 for the datapath, out-of-context
+       run record of the cache bank).
+   * - Port B bypass over stages 2 to 5 (pipeline model, decision 3)
+     - Bypass over stages 2 to 4. A lookup in stage 5 in the cycle of a port B write takes
+       the bytes of the entry being written.
+     - The entry still holds those bytes in that cycle, because it retires only in the next
+       one (next row).
+   * - An entry drained on port B retires in the cycle of its last word write (decision 4)
+     - It retires one cycle after that write. A fill's miss entry is freed at the tag write.
+     - Every lookup that could read the old array word has then taken the entry bytes.
+   * - Attached loads answered at the install (message model, rule 4), and a load that finds a
+       fill answered but not installed attaches to it (pipeline model)
+     - Attached loads are answered from S2B_FILL_LINE before the install, one per cycle. A
+       miss on a line whose S2B_FILL_LINE has been taken but not installed returns to stage 1.
+     - The answers do not wait for port B, and the returned load hits once the install has
+       written the tag.
+   * - A fill answer and a stage 5 answer for one port in one cycle (left open by the
+       pipeline model)
+     - The fill answer waits and the port is held in stage 1, as under Lookup pipeline.
+     - The bank has one response register per port.
+   * - Eviction mask leaves out the bytes of the line's issued closed entry (rule 2)
+     - It leaves out every 32-bit word that holds a byte of that entry.
+     - Dirty bits and eviction masks are per 32-bit word. The other bytes of such a word are
+       clean, because the install marked only the entry's words dirty and no newer entry of
+       the line drains while the issued one exists.
+   * - An install that finds its eviction buffer full is an error (rule 6)
+     - The install waits until the eviction has been written.
+     - Waiting keeps both lines. In a running frame the buffer is free by then, as rule 6
+       derives.
+   * - S2B_DRAIN_DONE retires the entry (rules 1 and 7)
+     - An S2B_DRAIN_DONE that arrives while an install of the same line is pending retires
+       the entry only after the install has merged it.
+     - The fill read SDRAM before the drain was written, so the install still needs the
+       entry's bytes.
+   * - B2S_URGENT {core, entry, shared} marks the place that blocks the core's oldest refused
+       store (slot side)
+     - One B2S_URGENT when a store of a core is refused, always for that core's reserved
+       entry, and no further one until the refused store has been accepted.
+     - A refused store waits for its core's reserved entry, which the core can always open
+       once it has retired, and the drain scheduler closes the entries of a core that has a
+       refused store.
 
 Drains and SDRAM slots
 ----------------------
@@ -559,14 +649,23 @@ S2B_EVICT_DONE or S2B_DRAIN_DONE, or for a fill by S2B_FILL_LINE, so no credit f
 A message for a place that is still full, or for an unknown core or kind, is dropped and sets
 the sticky protocol error (STATUS bit 19 in system control).
 
-Each bank's crossing is read by an intake of its own. A FILL or B2S_URGENT at the head is
-latched, checked and acted on in three cycles. An EVICT or DRAIN head is copied into a hold
-register of the bank and popped in the cycle it is seen, when that register is free. Its eight
-words are then written into the place over ten cycles, during which a further EVICT or DRAIN of
-that bank waits at the head. A FILL behind an EVICT or DRAIN is therefore seen one cycle later
-and may be placed before it. This is safe because a bank never issues a FILL of a line while an
-EVICT of that line has no S2B_EVICT_DONE, and because the read slots of a frame come before its
-write slots, so no write reaches SDRAM ahead of a fill that was issued after it.
+Each bank has two crossings to the slot side. B2S_FILL travels on a fill crossing of its own,
+carrying core, line and critical dword, and the slot side takes one FILL a cycle from it. The
+intake checks the fill place and sets it in the cycle in which it takes the head, and a head is
+taken into the slot choice directly. EVICT, DRAIN and B2S_URGENT share the b2s crossing. A
+B2S_URGENT at its head is latched, checked and acted on in three cycles. An EVICT or DRAIN head
+is copied into a hold register of the bank and popped in the cycle it is seen, when that
+register is free. Its eight words are then written into the place over ten cycles, during which
+a further EVICT or DRAIN of that bank waits at the head.
+
+A FILL may therefore be placed before an EVICT or DRAIN that its bank wrote earlier. This is
+safe because a bank never issues a FILL of a line while an EVICT of that line has no
+S2B_EVICT_DONE, because the install merges the bytes of a closed entry over a fill that read
+SDRAM before the entry was drained, and because the read slots of a frame come before its write
+slots, so no write reaches SDRAM ahead of a fill that was issued after it. The slot side's
+parameter FILLS_ON_B2S is 0 in the image, where a FILL on the b2s crossing is malformed and sets
+the protocol error. At its default of 1, which the SDRAM side testbench uses, such a FILL goes
+through the three-cycle intake.
 
 A FILL that is at the head of its crossing two cycles before the core's read slot starts is
 served by that slot. The slot client answers a fill with S2B_FILL_CRIT (the critical 64-bit
@@ -578,8 +677,7 @@ position 11 of the write slot. The answers of one bank reach its crossing in the
 they were made, and S2B_FILL_CRIT comes before S2B_FILL_LINE of the same fill. From the cycle a
 FILL is first at the head of its crossing to the cycle S2B_FILL_CRIT is written, both included,
 takes 13 cycles at best and 190 at worst (a head one cycle too late for the read slot waits a
-whole frame). A FILL behind one EVICT or DRAIN of the same bank takes one cycle more, counted
-from the EVICT or DRAIN reaching the head.
+whole frame), whatever EVICT, DRAIN or B2S_URGENT messages its bank has written.
 
 A read slot serves the core's full fill place. A write slot carries the core's eviction if one of
 its evict places is full (one per frame, banks in rotation), else one of its drains. The drain
@@ -757,6 +855,14 @@ accepted within 184.4 µs of posting. While core B keeps having refused stores, 
 places go first at every opportunity and the closed entry of X can wait without bound. This
 case is listed under Known issues.
 
+The figures count B2S_URGENT and B2S_DRAIN as reaching their place one crossing after the bank
+sends them. As built, both wait in the bank's message register behind pending FILL and EVICT
+messages, a DRAIN also behind the drains of lower-numbered entries, and then in the b2s
+crossing, which the slot side empties at one EVICT or DRAIN per ten clk_sdram cycles. Each
+message ahead adds up to 100 ns, so a B2S_URGENT behind six evictions and three queued messages
+arrives up to about 0.9 µs late. The figures above leave these waits out, and they have been
+neither derived in full nor measured.
+
 Miss latency bound
 ------------------
 
@@ -766,7 +872,8 @@ Each crossing counts one source cycle and three destination cycles (the source r
 two-flop synchronizer with its alignment). Every core saturates its port and refresh is
 included. The slot side's segment is taken from its own count, which includes the cycle in which
 the FILL is first at the head and the cycle in which S2B_FILL_CRIT is written. Both cycles are
-also counted by the crossings on either side, so the totals are high by up to 20 ns.
+also counted by the crossings on either side, so the totals are high by up to 20 ns. The bank
+rows are those of the bank as built (Lookup pipeline).
 
 .. list-table::
    :header-rows: 1
@@ -787,15 +894,18 @@ also counted by the crossings on either side, so the totals are high by up to 20
    * - Arbitration behind five ports
      - 5 bank
      - 67
-   * - Stages 1 to 5, miss allocated
+   * - Stages 1 to 5, miss booked
      - 5 bank
      - 67
-   * - Bank to SDRAM crossing
+   * - B2S_FILL into the bank's message register
+     - 1 bank
+     - 13
+   * - Bank to SDRAM fill crossing
      - 1 bank, 3 SDRAM
      - 43
-   * - Behind one FILL or B2S_URGENT in that FIFO (three-cycle intake)
-     - 3 SDRAM
-     - 30
+   * - Behind one FILL of another core in that FIFO (one taken a cycle)
+     - 1 SDRAM
+     - 10
    * - FILL at the head of its crossing to S2B_FILL_CRIT written (one cycle too late for the
        read slot, a whole frame, then slot positions 0 to 10)
      - 190 SDRAM
@@ -809,6 +919,9 @@ also counted by the crossings on either side, so the totals are high by up to 20
    * - Merge with buffered bytes, response register
      - 2 bank
      - 27
+   * - Answer waiting while stage 5 holds lookups of its port
+     - 5 bank
+     - 67
    * - Bank to core crossing
      - 1 bank, 3 core
      - 73
@@ -817,32 +930,75 @@ also counted by the crossings on either side, so the totals are high by up to 20
      - 20
    * - Total
      -
-     - 2,383
+     - 2,443
 
-The margin is 117 ns (4.7 %). A load that attaches to another core's fill in flight may need a
-word other than that fill's critical dword and then waits for S2B_FILL_LINE, which is written
-six cycles after S2B_FILL_CRIT (position 4 of the next slot). That fill was allocated no later
-than the attaching miss (stage 5 at 227 ns), so its FILL is at the head of its crossing by
-300 ns and S2B_FILL_LINE is written by 300 + 1,960 = 2,260 ns. The core takes the answer
-50 + 13 + 27 + 73 + 20 ns later, at 2,443 ns. This is the worst case, with a margin of 57 ns
-(2.3 %).
+The margin of a direct miss is 57 ns (2.3 %). The slot side's figure does not depend on the
+EVICT, DRAIN and B2S_URGENT messages of the bank, because a FILL has a crossing of its own.
 
-The table holds only while a FILL has at most one message ahead of it in its crossing. A bank
-can write a message every clk_bank cycle (13.3 ns), but the intake takes a FILL or B2S_URGENT
-every three clk_sdram cycles and an EVICT or DRAIN every ten while its hold register is busy.
-With the hold register just filled and two EVICT or DRAIN messages of the same bank ahead of a
-FILL, the FILL reaches the head about 20 cycles later, 17 more than the table allows, and a
-direct miss then takes about 2.55 µs. With three ahead, which the four-entry FIFO allows, the
-FILL waits about 30 cycles and the miss takes about 2.65 µs. The bound therefore depends on the
-bank issuing at most one message ahead of a FILL, which no rule of the bank states yet. The case
-is listed under Known issues.
+A load that attaches to another core's fill in flight may need a word other than that fill's
+critical dword and then waits for S2B_FILL_LINE, which is written six cycles after
+S2B_FILL_CRIT (position 4 of the next slot). That fill was booked no later than the attaching
+miss (stage 5 at 227 ns), so its FILL is at the head of its crossing by 227 + 13 + 43 + 10 =
+293 ns, and S2B_FILL_LINE is written by 293 + 1,960 = 2,253 ns.
 
-The bound holds for the first load after any reset of one core, because the core leaves reset
-only when its port has no load outstanding, so its read slot is free. It holds after a clk_core
-domain reset, because every host-requested reset lasts more than 65 clk_ref cycles (2.60 µs,
-see the reset sequencer), longer than the rest of any fill booked before it (at most 2.44 µs
-from its request). It is suspended during a bank domain reset and during an SDRAM domain reset
-until the SDRAM initialization has completed.
+.. list-table::
+   :header-rows: 1
+   :widths: 56 26 18
+
+   * - Step of an attached load, from S2B_FILL_LINE written
+     - Cycles
+     - ns
+   * - S2B_FILL_LINE written
+     -
+     - 2,253
+   * - SDRAM to bank crossing, behind one message
+     - 1 SDRAM, 4 bank
+     - 63
+   * - Answers of four other attached loads first, one per cycle
+     - 4 bank
+     - 53
+   * - Merge with buffered bytes, response register
+     - 2 bank
+     - 27
+   * - Answer waiting while stage 5 holds lookups of its port
+     - 5 bank
+     - 67
+   * - Bank to core crossing, core takes the answer
+     - 1 bank, 4 core
+     - 93
+   * - Total
+     -
+     - 2,556
+
+An attached load therefore exceeds the bound by 56 ns. Each of the four answers ahead can wait
+for stage 5 in the same way, up to 67 ns each, so the arithmetic allows up to 2,824 ns. Neither
+figure meets 2.5 µs, and both are listed under Known issues.
+
+Both tables count the FILL as written into its crossing one cycle after the miss is booked. A
+FILL booked while the bank's message register holds an EVICT or DRAIN waits for that message,
+which may still be copying its dwords (up to four cycles). When the b2s crossing is full, the
+message leaves only after the slot side has taken the head ahead of it and the freed place has
+been seen back in clk_bank. The slot side takes that head once per ten clk_sdram cycles while
+its hold register is busy. This adds up to about 190 ns to either table and puts a direct miss
+at about 2.64 µs. The case follows from the RTL and has not been simulated.
+
+The rows "behind one message" also assume that the message ahead leaves the head of the
+slot-to-bank crossing within one cycle. An S2B_FILL_LINE stays at the head while it answers its
+attached loads, so an S2B_FILL_CRIT of the same bank written six cycles behind it can wait
+longer. This wait is not counted.
+
+The first load after a reset of one core meets the same figures as any other, because the core
+leaves reset only when its port has no load outstanding, so its read slot is free. After a
+clk_core domain reset, a new load of a core waits in the port until the answer of a load cut by
+the reset has arrived. Every host-requested reset lasts more than 65 clk_ref cycles (2.60 µs,
+see the reset sequencer), longer than the rest of a fill that meets the bound, so such a load
+then meets the same figures as well. A fill that takes longer than 2.60 µs, as in the cases
+above, delays that load by the difference. The bound is suspended during a bank domain reset with its tag sweep, and during an
+SDRAM domain reset until the SDRAM initialization has completed.
+
+The latency monitors of the top-level testbench measured 101 to 109 cycles (2.02 µs to 2.18 µs)
+as the largest latency of each core in its short run (Results). The worst-case runs that would
+show the bound have not been run.
 
 SDRAM controller
 ----------------
@@ -1026,8 +1182,13 @@ counters and occupancy cross to clk_core in gray code and a command completes wi
 A flush writes back every line that was dirty when it started and drains every write buffer entry
 that was closed or open when it started. Its write-backs use write and drain slots that no core's
 eviction or drain claims, so a flush never delays a core. Under full load it has no time bound.
-An invalidate clears the valid bits of the bank, so dirty data is lost, and leaves the write
-buffer to drain normally. While the bank domain is in reset a command is ignored.
+An invalidate clears the valid bits of the bank with the tag sweep, so dirty data is lost, and
+leaves the write buffer to drain normally. While the bank domain is in reset a command is
+ignored.
+
+The flush as built closes and drains the write-buffer entries present at its start and writes
+back no dirty line, so it does not meet this section. The top-level testbench shows the
+consequence (Results), and the item is listed under Known issues.
 
 Latency monitors
 ~~~~~~~~~~~~~~~~
@@ -1053,13 +1214,13 @@ register bus is therefore a full pulse even though the requesting register is it
 Each domain has a counter of its own. On a request the sequencer asserts the domain's reset and
 waits until it sees the reset back in clk_ref, through the domain's reset synchronizer and two
 clk_ref flops. It then counts 65 clk_ref states (64 down to 0, 2.60 µs). The clk_core and
-clk_bank domains then wait until the port FIFO resets (rst_port_core and rst_port_bank) have been
-seen asserted and released at both ends. A core port clears its FIFOs only when that reset comes
-with rst_core, so a bank domain reset leaves them. The reset is released through the domain's two-flop reset synchronizer, and the
-domain reads as in its sequence until the release is seen back in clk_ref. Every host-requested
-reset therefore lasts more than 2.60 µs, which is the figure the miss latency bound uses. The
-reset sequencer testbench measured pulses of 2.77 µs (MAC TX and RX domains) to 3.16 µs
-(clk_bank, with the port FIFO handshake).
+clk_bank domains then wait until the port FIFO resets (rst_port_core and rst_port_bank) have
+been seen asserted and released at both ends. A core port clears its FIFOs only when that reset
+comes with rst_core, so a bank domain reset leaves them. The reset is released through the
+domain's two-flop reset synchronizer, and the domain reads as in its sequence until the release
+is seen back in clk_ref. Every host-requested reset therefore lasts more than 2.60 µs, which is
+the figure the miss latency bound uses. The reset sequencer testbench measured pulses of 2.77 µs
+(MAC TX and RX domains) to 3.16 µs (clk_bank, with the port FIFO handshake).
 
 A host-requested SDRAM reset is not asserted by the sequencer. The request is held up to the
 SDRAM side, which takes it at the end of a slot that leaves no read burst behind. The sequencer
@@ -1187,7 +1348,8 @@ checks every bound.
      - clk_bank to clk_core
      - 3-bit gray-coded counts, two flops
      - 13.3 ns
-   * - Bank to slot side, slot side to bank, one FIFO each way per bank
+   * - Bank to slot side (a b2s and a fill FIFO per bank), slot side to bank (one FIFO per
+       bank)
      - clk_bank, clk_sdram
      - gray-pointer FIFO
      - 10 ns
@@ -1275,12 +1437,12 @@ No port accepts a transfer while the logic behind it is in reset. The core side 
 holds cp_req_ready low while the clk_core domain or its port FIFOs are in reset, for four cycles
 after a FIFO clear, and from the second clk_core edge after the bank domain reset rises until it
 has ended. The port's bank side holds its requests to the banks from the second clk_bank edge
-after that reset rises. A bank holds req_ready low during its reset. The banks and the slot side
-are joined by a reset link. Either side's reset clears both ends of every FIFO between them, and
-a side leaves reset only after the other side has seen its reset. The register bus answers a
-cache control command with no effect while the bank domain is in its reset sequence, and a
-scratchpad access with a bus error while the core behind it is in reset. The QSPI target reports
-a clk_core reset in its status byte.
+after that reset rises. A bank holds req_ready low during its reset and its tag sweep. The banks
+and the slot side are joined by a reset link. Either side's reset clears both ends of every FIFO
+between them, and a side leaves reset only after the other side has seen its reset. The register
+bus answers a cache control command with no effect while the bank domain is in its reset
+sequence, and a scratchpad access with a bus error while the core behind it is in reset. The
+QSPI target reports a clk_core reset in its status byte.
 
 .. list-table::
    :header-rows: 1
@@ -1311,7 +1473,8 @@ a clk_core reset in its status byte.
        accepted, and after the reset sends the load and then the stores from the oldest, in
        order and with the sequence numbers they had. A bank just out of reset takes a port's
        first store whatever its sequence number, because no refusal of that port is pending.
-       The miss bound is suspended.
+       The bank takes requests only after its tag sweep, about 3.4 µs after the release. The
+       miss bound is suspended until then.
    * - clk_sdram domain, requested by the host
      - Synchronized to clk_sdram and taken at the end of a slot that leaves no read burst
        behind, or asserted by the sequencer after 10.24 µs without one (contents then reported
@@ -1394,6 +1557,109 @@ reset sequencer and the PLLs are outside the estimate. Way locking in release 2.
 than a tenth of the bank logic (320 LUTs per bank). The grade 7 part uses the same pins, rates and
 bound with no unit removed.
 
+Each unit synthesized out of context (synth_ecp5 -nowidelut, then nextpnr packing) gives the
+figures below, from the out-of-context run records of the units. The SDRAM side record gives
+no LUT4 count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 11 11 10 10 8 12
+
+   * - Unit, one of each
+     - LUT estimate
+     - LUT4 after synthesis
+     - Logic cells after packing
+     - Flip-flops
+     - LUT RAM blocks
+     - EBR
+     - MULT18X18D
+   * - Core tile with scratchpad
+     - 2,800
+     - 2,751
+     - 3,543
+     - 1,091
+     - 32
+     - 8
+     - 4
+   * - Core port
+     - 900
+     - 1,387
+     - 1,587
+     - 638
+     - 33
+     - 0
+     - 0
+   * - Cache bank (first build)
+     - 3,200
+     - 25,423
+     - 27,137
+     - 6,935
+     - 224
+     - 19
+     - 2
+   * - SDRAM side (slot side, controller, pin cells)
+     - 4,300
+     -
+     - 6,121
+     - 3,402
+     - 172
+     - 4
+     - 0
+   * - Host block (QSPI, register bus, timer, semaphores, system and cache control, six
+       monitors)
+     - 4,800
+     - 4,842
+     - 7,200
+     - 2,292
+     - 113
+     - 0
+     - 0
+
+The whole image (make synth and the first place and route run record) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Resource
+     - After synthesis
+     - After packing
+     - Device, use
+   * - Logic cells (LUT4, TRELLIS_COMB)
+     - 91,395
+     - 104,236
+     - 83,640, 124 %
+   * - Flip-flops
+     - 29,915
+     - 30,231
+     - 83,640, 36 %
+   * - LUT RAM (DPR16X4, TRELLIS_RAMW)
+     - 3,087
+     - 3,087
+     - 10,455, 29 %
+   * - DP16KD
+     - 128
+     - 128
+     - 208, 61 %
+   * - MULT18X18D
+     - 32
+     - 24
+     - 156, 15 %
+   * - IOLOGIC
+     -
+     - 79
+     - 224, 35 %
+
+The image does not fit the device. One cache bank is almost eight times its estimate, because
+the write buffer, eviction buffer and fill lines are held in flip-flops and four readers each
+select a dword from every entry. Its two multipliers come from a byte-mask shift by a variable
+dword index. Counting packed cells against estimated LUTs, a core is 27 % above its estimate,
+a core port 76 %, the host block 50 % and the SDRAM side 42 %. The units out of context add up
+to about 152,600 logic cells, more than the image, and the share of each unit in the image has
+not been reported. The EBR count of the image (128) is the sum of the units (48 for the cores,
+76 for the banks and 4 for the SDRAM side). It is 26 below the estimate of 154, because the MACs
+are not built and the ports, monitors and host block use LUT RAM in place of their 14 EBR.
+
 Release 2.0 way locking
 -----------------------
 
@@ -1436,7 +1702,8 @@ Flow targets
        caught
      - CI
    * - ci
-     - lint, sim, synth, pack and mutants, about twenty minutes
+     - lint, sim, synth, pack and mutants. A failing step passes only while
+       flow/listed_misses.tsv lists it with its reason, and a listed step that passes fails.
      - CI
    * - model
      - the Murphi models in Rumur
@@ -1482,7 +1749,8 @@ names the test or run that covers it and its status.
        earliest legal time, auto-increment into a scratchpad, a read aborted in its dummy cycles
        then a read of another address, a read and a write during a clk_core reset, semaphores
        taken and released by two masters, the write error and overflow flags with six cores
-       keeping the scratchpads busy, and a wrong expected ID that must fail
+       keeping the scratchpads busy, the latency monitor registers after timed loads, mtime
+       after a write, and a wrong expected ID that must fail
    * - sim-sdram-model
      - sdram_model_tb (tests/tb/sdram)
      - the SDRAM model flags an early ACT, a tRCD violation, a command or DQM low during reset
@@ -1494,7 +1762,8 @@ names the test or run that covers it and its status.
        phase: initialization, fills of every core at every bank and critical dword, evictions
        and drains under masks, read-back, drain slot rotation, urgent drain first, slot order on
        the pins, refresh age, and a host-requested SDRAM reset in mid-traffic with a fill in the
-       first cycle after it, and a corrupted reference word that must fail
+       first cycle after it, and a corrupted reference word that must fail. FILLs are driven on
+       the b2s crossing (FILLS_ON_B2S = 1), so the fill crossing is not covered.
    * - sim-port
      - tb_port_r1_store_load_forward (tests/tb/port)
      - a store then a load of the same word, with the write buffer full and empty
@@ -1582,10 +1851,12 @@ names the test or run that covers it and its status.
    * - sim-bank
      - tb_bank_replay
      - replay of every tests/cases/bank_*.txt, among them the counterexamples of the protocol
-       models
+       models, each event at the cycle the case states, with a report of the events that
+       reached the bank late, and nine malformed cases that the replay must refuse
    * - sim-bank-negative
      - planted bank faults (tests/tb/bank/bank_faults.tsv)
-     - each planted fault of the bank fails its test
+     - each planted fault of the bank fails its test. CI builds the first two faults,
+       release-bank-negative all twelve.
    * - sim-top
      - top_tb (tests/tb/top)
      - ctrl_top with the PLL, SDRAM and QSPI models: clocks, the pins of blocks not built, ID
@@ -1621,6 +1892,9 @@ The tests below are planned and not written yet.
      - What it will show
    * - tb_bank_r14_way_lock
      - release 2.0, a core with every way locked storing and loading one line
+   * - tb_bank_r27_fill_behind_message
+     - a miss booked while the message register holds an EVICT that waits for room in a full
+       b2s crossing, with the time to its FILL measured
    * - tb_top_r4_store_flood
      - one core floods absent-line stores while another stores, fences and loads, with store
        acceptance and load latency measured
@@ -1645,18 +1919,23 @@ tests/cases/bank_pipe_*.txt and replayed by tb_bank_replay.
 Results
 ~~~~~~~
 
-The figures below are from the current source. Targets not listed have not been run on it.
+The results below are those of the current source. Timing and resource figures come from the
+run records, each of which names its run. Targets not listed have not been run on this source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 78
 
    * - Target
      - Result
+   * - lint
+     - passes: Verilator, read_slang and Icarus of every area and of ctrl_top with their
+       negative tests, check-lpf (162 pins, 10 clocks, 0 errors), check-lpf-negative (6 passed,
+       0 failed), check-io-budget and its negative, check-ci-steps (6 passed, 0 failed)
    * - sim-core
      - 21 passed, 0 failed (ten cases on two seeds, and the corrupted signature fails)
    * - sim-qspi
-     - 71 passed, 0 failed, and the negative run fails
+     - 86 passed, 0 failed, including the monitor and mtime checks, and the negative run fails
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram
@@ -1665,60 +1944,128 @@ The figures below are from the current source. Targets not listed have not been 
      - 31 passed, 0 failed (19 seeded runs, 8 testbench faults and 4 port mutants caught)
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
-   * - check-lpf
-     - 162 pins, 10 clocks, 0 errors
-   * - check-lpf-negative
-     - 6 passed, 0 failed
+   * - sim-bank
+     - 30 passed, 0 failed: 16 named runs (twelve tests, tb_bank_random on three seeds and
+       tb_bank_random_frame on one) and 14 case replays, and the nine malformed cases are
+       refused
+   * - sim-bank-negative
+     - fails, a listed miss. The planted faults are sed edits of bank source lines, and the
+       bank rewrite changed the line of refusal_squash, so that fault no longer lands.
+   * - sim-top
+     - 44 passed, 5 failed, a listed miss. See below.
    * - mutants
-     - 4 passed, 3 failed: m04 and m05 missed by sim-qspi, m06 cannot be planted
-   * - sim-bank, sim-bank-negative, sim-top
-     - not run, the cache bank is not complete
+     - 7 passed, 0 failed (m01 to m07 each caught by its check)
+   * - synth
+     - completes (figures under Resources)
+   * - pack
+     - fails, a listed miss: 104,236 logic cells against the device's 83,640 (124 %)
    * - model-message
-     - 2 runs passed, the 3 planted rule changes give their counterexamples (message model run
-       record)
+     - 2 runs passed (99 s and 29 s), and the 3 planted rule changes give their
+       counterexamples
+   * - model-pipeline
+     - 7 runs passed (the largest 85 s), and the 9 fixes switched off give their
+       counterexamples
    * - ooc-core, ooc-host, ooc-port, ooc-sdram
-     - pass at a third above their clocks on grades 8 and 7 (their out-of-context run records),
-       not rerun
-   * - model-pipeline, ooc-bank, synth, pack, pnr, release
+     - pass at a third above their clocks on grades 8 and 7, one seed each
+   * - ooc-bank
+     - fails: 38.2 MHz (grade 8) and 33.4 MHz (grade 7) after placement against 100 MHz,
+       routing stopped after 750 s
+   * - pnr
+     - one run, grade 8, seed 1: the placer cannot remove the overlap at 124 % of the logic
+       cells and was stopped at 900 s. No routing, timing or hold figure exists.
+   * - sim-top-long, sim-top-worst, release-bank-long, release-bank-negative, long-port,
+       release
      - not run
+
+The top-level testbench loads the six scratchpads over QSPI and runs every core to its
+checkpoint with its stores accepted. Before the bank domain reset every monitor reports OVER 0
+and a MAX of 101 to 109 cycles (2.02 µs to 2.18 µs), and the flush of every bank completes. The
+SDRAM check after the flush then fails, because the flush writes back no dirty line. One of 86
+words differs, and the barrier count is missing from SDRAM. The bank domain reset loses it, cores
+0 and 1 wait in the barrier, and the run ends at its limit of 12,000 µs. The SDRAM model
+reports no rule violation. Nothing after the bank reset has run: the later monitor checks, the
+words-read rate, the core reset, the host SDRAM reset, the RX clock loss and the comparison of
+signatures.
+
+Of the 14 case replays, bank_pipe_match_stores, bank_pipe_refuse_gap and
+bank_pipe_refuse_pass_timed fail with the fault of their model planted in the bank, so they
+reproduce their collision. The other eleven pass but have not been shown to reproduce it. Seven
+of them report events that reached the bank later than the case states, or a close of an entry
+that was not open (bank_attach_reset, bank_byte_order, bank_model_evict_drain,
+bank_model_install_open, bank_pipe_drain_bypass, bank_pipe_refuse_pass, bank_pipe_scrub_drop),
+and four had every event on time but have not been run against a planted fault
+(bank_load_behind_store, bank_model_reset_attached, bank_pipe_close_order,
+bank_pipe_install_tag).
 
 Known issues
 ~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 70
 
    * - Issue
      - Reason
-   * - Cache bank not complete
-     - lint-bank, sim-bank, sim-bank-negative, lint-top, synth, pack and sim-top fail until it
-       is. No bank or top-level test has passed, so the bank behaviour, the miss bound and the
-       rates are unverified in simulation.
-   * - FILL behind more than one message in its crossing
-     - The slot side takes a FILL or B2S_URGENT every three cycles and an EVICT or DRAIN every
-       ten while its hold register is busy, slower than a bank can write. With two or three
-       EVICT or DRAIN messages ahead, a direct miss takes about 2.55 µs or 2.65 µs, above the
-       2.5 µs bound. The bound holds only if the bank issues at most one message ahead of a FILL.
-   * - Store bound behind another core's closed entry of the same line
-     - With urgent drains first, a core that keeps being refused can hold back its closed entry,
-       and the store of the other core then has no bound. The message model does not cover
-       this case.
+   * - Miss latency bound not met by the arithmetic
+     - With the bank as built a direct miss takes 2,443 ns, but a load attached to another
+       core's fill takes 2,556 ns and up to 2,824 ns, and a FILL that waits behind an EVICT or
+       DRAIN in the bank's message register adds about 190 ns to either (Miss latency bound).
+       The worst-case runs have not been made.
+   * - Cache bank area and timing
+     - One bank is 25,423 LUT4 against its estimate of 3,200, with two multipliers from a
+       shift, and reaches 38.2 MHz (grade 8) and 33.4 MHz (grade 7) after placement against
+       75 MHz, with routing unfinished.
+   * - Image does not fit
+     - 104,236 logic cells against 83,640, so pack fails (a listed miss of CI) and place and
+       route cannot place. No clock of the image is known to meet timing, and no crossing
+       bound has been checked on a routed design.
+   * - Flush writes back no dirty line
+     - It drains only the write-buffer entries present at its start. The top-level testbench
+       fails on it (a listed miss of CI), and its phases after the bank reset have not run.
+   * - Top-level phases not run
+     - The words-read rate (16 MB/s), the monitors after the bank reset, a core reset, a host
+       SDRAM reset and the loss of an RX clock in the image are unverified, and the sequential
+       reading rate has not been measured.
+   * - Planted bank faults stale
+     - sim-bank-negative fails (a listed miss of CI) because the edit of refusal_squash no
+       longer matches the bank source.
+   * - Model cases not reproduced in the bank
+     - Eleven of the 14 case replays have not been shown to reproduce their collision at the
+       bank's timing.
+   * - Drain done in the last cycle of an install
+     - An entry whose S2B_DRAIN_DONE arrives in the cycle in which the install of its line ends
+       waits for that install and never retires, so every later store to the line is refused.
+       sim-bank does not reach this case at the current port B timing.
+   * - Store bound behind another core's closed entry
+     - With urgent drains first, a core that keeps being refused can hold back its closed
+       entry, and the store of the other core then has no bound. The message model does not
+       cover this case.
+   * - Store bound leaves out message waits
+     - B2S_URGENT and B2S_DRAIN can wait in the bank's message register and in the b2s
+       crossing, up to about 0.9 µs, which the store and FENCE figures do not include.
+   * - Fill crossing covered only in the image
+     - sim-sdram drives FILLs on the b2s crossing, and ooc-sdram times the default
+       FILLS_ON_B2S = 1. The fill crossing was checked by a unit simulation outside the test
+       suite and by the top-level testbench.
    * - Bank to SDRAM FIFOs at reset assertion
-     - Each side clears its own FIFO ends as soon as it enters reset, and the other side only a
-       cycle after its synchronizer shows the reset, so for one or two of its cycles it can see
-       the pointers jump and a stale head appear. The slot side's intake drops such a head, and
-       the bank must not act on an s2b head in that window either. This follows from the RTL
-       and has not been shown in simulation.
-   * - Planted faults not caught
-     - m04 (latency monitor) and m05 (timer) are missed by sim-qspi, which reads neither, and
-       m06 cannot be planted because its line in the core was rewritten. make mutants fails.
+     - Each side clears its own FIFO ends as soon as it enters reset, and the other side only
+       a cycle after its synchronizer shows the reset, so for one or two of its cycles it can
+       see the pointers jump and a stale head appear. The slot side's intake drops such a
+       head, and the bank must not act on an s2b head in that window either. This follows
+       from the RTL and has not been shown in simulation.
+   * - Core port at a bank reset edge
+     - A load answer sampled by the port at the edge at which the bank's reset clears its
+       answer register could be taken with wrong data, and no simulation can show it. No
+       planted fault checks that the port holds its requests during a bank reset.
+   * - Checks not yet seen to fail
+     - The IOLOGIC count check of ooc-sdram and the negative run of ooc-bank.
    * - MACs and DIO not built
-     - Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are
-       held in reset and every DIO line is an input. Line rate and the DIO behaviour are
+     - Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs
+       are held in reset and every DIO line is an input. Line rate and the DIO behaviour are
        unverified.
-   * - External interrupt input tied inactive
-     - Its sources are the DIO block and the MACs.
+   * - No external interrupt source
+     - Every core's external interrupt input is tied inactive, because its sources are the
+       DIO block and the MACs.
    * - Host interrupt driven inactive
      - host_irq_n stays high until its source is built.
    * - SDRAM slot counters not readable
@@ -1726,5 +2073,6 @@ Known issues
        initialization done flag, the protocol error and the contents flag do.
    * - SDRAM interface budget
      - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
-   * - Place and route
-     - Not yet run on the complete design, so no clock is known to meet timing.
+   * - CI time
+     - Synthesis of the image alone took 12 minutes, so make ci from a clean checkout takes
+       more than the twenty minutes CI aims at. The full time has not been recorded.

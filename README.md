@@ -1,83 +1,105 @@
 # Six-core real-time controller
 
-A production FPGA image for an LFE5U-85F in the CABGA554 package: six RV32IM
-cores with private 16 KB scratchpads share 64 MB of SDR SDRAM through a 128 KB
-write-back cache of four banks, which promises each core 16 MB/s and a
-worst-case miss of 2.5 µs. Two gigabit Ethernet ports (RGMII), 64 digital I/O
-lines and a QSPI host port complete it. The SDRAM runs a fixed slot frame at
-100 MHz, the cores at 50 MHz and the cache banks at 75 MHz. Release 1.0 is
-closed on speed grade 8, release 2.0 on grade 7 with the same pins.
+A production FPGA image for an LFE5U-85F in the CABGA554 package. Six RV32IM cores with private
+16 KB scratchpads share 64 MB of SDR SDRAM through a 128 KB write-back cache of four banks,
+which promises each core 16 MB/s and a worst-case miss of 2.5 µs. Two gigabit Ethernet ports
+(RGMII), 64 digital I/O lines and a QSPI host port complete it. The SDRAM runs a fixed slot frame
+at 100 MHz, the cores at 50 MHz and the cache banks at 75 MHz. Release 1.0 is to be closed on
+speed grade 8, release 2.0 on grade 7 with the same pins.
 
-The top level `ctrl_top` contains the two PLLs and the reset sequencer
-(`clock_reset`), six core tiles each with its core port, four cache banks, the
-SDRAM side (slot table, slot clients, drain scheduler, controller and pin
-cells), and the host side (QSPI target and bridge, register bus, system
-control, machine timer, semaphores, cache control and the six latency
-monitors). Each bank talks to the SDRAM side through a pair of gray-pointer
-FIFOs. Both ends of every such FIFO are cleared by one reset handshake between
-the bank and SDRAM domains, so neither side leaves reset before the other has
-cleared its ends. Cache control commands cross into clk_bank as toggles, and a
-core is held in reset by its domain reset or by its CORE_RESET bit, which the
-system control keeps set until the core's port has no load outstanding.
+The top level `ctrl_top` contains the two PLLs and the reset sequencer (`clock_reset`), six core
+tiles each with its core port, four cache banks, the SDRAM side (slot table, slot clients, drain
+scheduler, controller and pin cells) and the host side (QSPI target and bridge, register bus,
+system control, machine timer, semaphores, cache control and the six latency monitors). Each
+bank sends its fills to the SDRAM side on a FIFO of their own, which the slot side reads one
+fill a cycle, and its evictions, drains and urgent marks on a second FIFO. The answers come back
+on a third.
 
-The pin and bank plan, the clock table and the SDRAM interface budget are in
-`doc/pins.rst`. The constraints are in `constraints/ctrl_top.lpf`.
+The design is specified in "Controller image specification", the ports and registers in
+"Controller image interface", and the faults found in the plan in "Controller image design
+review". The pin and bank plan, the clock table and the SDRAM interface budget are in the
+specification's section "Pins and clocks", and the constraints in `constraints/ctrl_top.lpf`.
 
 ## Building and testing
 
-The tools are Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
-Verilator, Icarus Verilog, Python 3 and Debian's riscv64-unknown-elf GCC. The
-test command is
+The tools are Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database, Verilator,
+Icarus Verilog, Python 3, Rumur and Debian's riscv64-unknown-elf GCC. The test command is
 
     make ci
 
-which runs every lint and constraint check, every unit and top-level
-simulation, synthesis of the whole top level, nextpnr packing and the
-planted-fault check, and closes with a line `N passed, N failed`. `.ci/run`
-installs the Debian packages that the base machine lacks and then runs the same
-command.
+`.ci/run` installs the Debian packages that the base machine lacks and then runs the same
+command. Build outputs go to `build/`, which is never committed.
 
 | Target | Content |
 |---|---|
-| `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, and the SDRAM timing budget, each check with its negative test |
-| `make sim` | every unit testbench (`sim-core`, `sim-port`, `sim-bank`, `sim-sdram`, `sim-sdram-model`, `sim-qspi`, `sim-reset`) and the top-level testbench `sim-top` |
-| `make synth` | `synth_ecp5 -nowidelut` of `ctrl_top` from every RTL file into `build/top/`, redone when the content of an input changes |
-| `make pack` | nextpnr `--pack-only` with the constraints, and a check of the packed netlist that every SDRAM pin uses its I/O logic registers (with its negative test) |
-| `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8), with a summary of every clock and the utilization; `DIAGNOSTIC=1` allows failing timing and says so in the summary |
-| `make ooc` | out-of-context timing of each unit |
+| `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, the SDRAM timing budget and the CI judge, each with its negative test |
+| `make sim` | every unit testbench (`sim-core`, `sim-port`, `sim-bank`, `sim-bank-negative`, `sim-sdram`, `sim-sdram-model`, `sim-qspi`, `sim-reset`) and the top-level testbench `sim-top` |
+| `make synth` | `synth_ecp5 -nowidelut` of `ctrl_top` from every RTL file, redone when the content of an input changes |
+| `make pack` | nextpnr `--pack-only` with the constraints, a check that every SDRAM pin uses its I/O logic registers and a check that the design fits the device, each with its negative test |
 | `make mutants` | the planted faults of `flow/mutants.tsv`, each of which must be caught by its check |
-| `make model` | the Murphi models (outside CI) |
-| `make release` | full place and route on four seeds and every release check of the areas |
+| `make ci` | lint, sim, synth, pack and mutants, judged against the listed misses |
+| `make model` | the two Murphi models (outside CI) |
+| `make ooc` | out-of-context timing of each unit at a third above its clock, grades 8 and 7 |
+| `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8), with a summary of every clock and the utilization |
+| `make release` | `pnr`, the long top-level and bank runs and every planted bank fault |
 
-Synthesis reads the ECP5 cell port lists from Yosys's installed library
-(`cells_sim.v` as blackboxes, `cells_bb.v` through `read_slang -v`), and Icarus
-uses the same files. Verilator cannot read that library, so its lint takes the
-port lists from the testbench cell models in `tests/models/ecp5_prims.sv`.
+Synthesis reads the ECP5 cell port lists from Yosys's installed library, and Icarus uses the
+same files. Verilator cannot read that library, so its lint takes the port lists from the
+testbench cell models in `tests/models/ecp5_prims.sv`.
 
-Build outputs go to `build/`, which is never committed.
+`make ci` runs every step, prints the time of each and closes with a line `N passed, N failed`.
+A step that fails passes CI only while `flow/listed_misses.tsv` lists it with its reason. A
+listed step that passes, and a listed step that is not a CI step, fail CI, so a fixed miss must
+leave the list. Each listed miss is also a known issue below.
 
-`make ci` prints the time of every step. While the cache bank is incomplete,
-synthesis and packing stop at once, and a run took 11.5 minutes on this machine
-with the unit testbenches already built: 6.5 minutes for the bank's planted
-faults (`sim-bank-negative`), 2 minutes for the top-level testbench, 1.4 minutes
-for the planted faults of `flow/mutants.tsv` and 1 minute for the bank
-testbench. Synthesis and packing of the top level with a placeholder bank took
-3.3 minutes, so a complete run from a clean checkout is expected near 17
-minutes, close to the 20 minutes that CI may take.
+## State
+
+Timing and resource figures come from the run records in `runs/`, each of which names its run.
+Test results are those of the specification's section Results.
+
+| Item | State |
+|---|---|
+| Six RV32IM cores with scratchpads | built, `sim-core` 21 passed, 0 failed |
+| Core ports | built, `sim-port` 31 passed, 0 failed |
+| Cache banks | built, `sim-bank` 30 passed, 0 failed, about eight times the area estimate and far from 75 MHz |
+| SDRAM side and controller | built, `sim-sdram` 26 passed, 0 failed, meets a third above 100 MHz out of context on both grades |
+| QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed |
+| Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
+| Top level with every built unit | `sim-top` 44 passed, 5 failed (flush), listed miss |
+| Ethernet MACs, DIO | not built |
+| 16 MB/s per core | 18.0 MB/s by the slot frame, not measured |
+| 2.5 µs worst-case miss | not met by the arithmetic (2,443 ns direct, 2,556 ns attached), 2.18 µs the largest measured in the short top-level run, long runs not made |
+| Protocol models | both pass (`make model`) |
+| Planted faults | `make mutants` 7 passed, 0 failed |
+| Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
+| Fit in the LFE5U-85F | not met, 124 % of the logic cells, `pack` listed miss |
+| Timing on grade 8, every clock and hold, four seeds | not met, the image cannot be placed |
+| Coverage, four-state run, netlist smoke test | not run |
+| Release 2.0 (grade 7, way locking) | not started |
 
 ## Known issues
 
 | Item | State |
 |---|---|
-| Cache bank (`cache_bank`) | not complete, so `lint-bank`, `sim-bank`, `sim-bank-negative`, `lint-top`, `synth`, `pack` and `sim-top` fail; without the file they fail on the missing module |
-| Core port testbench | `sim-port` fails because its planted fault `ready_in_reset` (ready raised during a bank reset) is not caught by `tb_port_bank_reset` |
-| Ethernet MACs | not built; the RGMII pins and DDR cells are in place, transmit is idle and both PHYs are held in reset |
-| DIO unit | not built; every DIO line is an input |
-| External interrupt | every core's `meip` is tied low, because no interrupt source (DIO edges, MACs) is built |
-| Host interrupt | driven inactive until its source is defined |
-| SDRAM status | the SDRAM side's initialization, protocol-error and slot counters and the contents-kept flag of the reset sequencer reach no register, because system control has no inputs for them |
-| Bank to SDRAM FIFOs at reset assertion | each side clears its own FIFO ends as soon as it enters reset, but the other side clears its ends only a cycle after its synchronizer has shown the reset, so for one or two of its cycles it can see the pointers jump and a stale head appear; the slot side's three-step intake drops such a head, and the bank must not act on an `s2b` head in that window either (found by reading the RTL, not yet shown in simulation) |
-| Cell models in `rtl/sdram/ecp5_io_models.sv` | not RTL; lint, synthesis and the planted faults never read the file, but the SDRAM testbench still does, so it stays until that testbench uses `tests/models/ecp5_prims.sv` |
-| Planted faults | m04 (latency monitor) and m05 (timer) are not caught, because no testbench yet reads the monitor or timer registers; m06 cannot be planted, because its line in `rv_core.sv` was rewritten as a conditional assignment that the `invert_condition` operator does not parse; m07 (QSPI bit counter) is caught; so `make mutants` fails |
-| SDRAM interface budget | based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns |
-| Place and route | not yet run on the complete design, so no clock is known to meet timing |
+| `sim-top` (listed miss) | The cache bank's flush writes back no dirty line, so the bank domain reset in the test loses the barrier count and the cores wait in the barrier. The later phases (words-read rate, monitors after the reset, core reset, host SDRAM reset, RX clock loss, signatures) have not run. |
+| `pack` (listed miss) | The image needs 104,236 logic cells of the device's 83,640 (124 %), because one cache bank is 25,423 LUT4 against its estimate of 3,200. |
+| `sim-bank-negative` (listed miss) | The planted bank faults are sed edits of bank source lines, and the bank rewrite changed the line of `refusal_squash`, so that fault no longer lands. |
+| Cache bank area and timing | One bank reaches 38.2 MHz (grade 8) and 33.4 MHz (grade 7) after placement against 75 MHz, with routing unfinished, and holds two multipliers from a shift. |
+| Place and route | The first run on grade 8 could not place the image. No clock of the image is known to meet timing, and no crossing bound has been checked on a routed design. |
+| Miss latency bound | The arithmetic of the bank as built gives 2,556 ns (up to 2,824 ns) for a load attached to another core's fill, and a FILL that waits behind an EVICT or DRAIN in the bank's message register adds about 190 ns to any miss. |
+| Flush | It drains the write-buffer entries present at its start and writes back no dirty line. |
+| Drain done in the last cycle of an install | An entry whose S2B_DRAIN_DONE arrives in the cycle in which the install of its line ends never retires, so every later store to the line is refused. `sim-bank` does not reach this case at the current port B timing. |
+| Store bound | Behind another core's closed entry of the same line the store of a core has no bound while that other core keeps being refused. The store and FENCE figures also leave out waits of up to about 0.9 µs of B2S_URGENT and B2S_DRAIN in the bank and the b2s FIFO. |
+| Model cases in the bank | Of the 14 replayed cases, only `bank_pipe_match_stores`, `bank_pipe_refuse_gap` and `bank_pipe_refuse_pass_timed` are shown to reproduce their collision. The other eleven pass without that showing, seven of them with events that reached the bank late. |
+| Fill crossing | `sim-sdram` drives fills on the b2s FIFO and `ooc-sdram` times that default, so the image's fill FIFO is exercised only by the top-level testbench and by a unit simulation outside the test suite. |
+| Bank to SDRAM FIFOs at reset assertion | For one or two cycles after one side enters reset the other side can see the pointers jump and a stale head appear. The slot side drops such a head, and the bank must not act on it either. Found by reading the RTL, not shown in simulation. |
+| Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data, and no planted fault checks that the port holds its requests during a bank reset. |
+| Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram` and the negative run of `ooc-bank`. |
+| CI time | Synthesis of the image alone took 12 minutes, so `make ci` from a clean checkout takes more than the 20 minutes CI aims at. The full time has not been recorded. |
+| Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
+| External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
+| Host interrupt | `host_irq_n` is held high until its source is defined. |
+| SDRAM slot counters | The frame, fill, eviction and drain counters of the slot side reach no register. |
+| SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
+
+Figures: commit <hash>
