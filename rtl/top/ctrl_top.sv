@@ -253,7 +253,8 @@ module ctrl_top (
       .dbg_port_b_index      (unused_port_b_index)
     );
 
-    // fills cross on their own, so a miss never waits behind evictions and drains
+    // fills cross on their own, so the slot side never takes a fill after the evictions
+    // and drains queued ahead of it
     assign fill_write_valid[b] = b2s_valid[b] && b2s[b].kind == B2S_FILL;
     assign wide_write_valid[b] = b2s_valid[b] && b2s[b].kind != B2S_FILL;
     assign b2s_ready[b]        = (b2s[b].kind == B2S_FILL) ? fill_write_ready[b] : wide_write_ready[b];
