@@ -16,7 +16,6 @@ module bank_lookup
   input  logic [2:0]             squash_port,
 
   // entry bytes of the stage 4 dword, open entry over closed entry
-  output key_t                   read_key,
   output logic [1:0]             read_word,
   output match_t                 read_match,
   input  logic [63:0]            buffer_data,
@@ -87,8 +86,13 @@ module bank_lookup
     return u;
   endfunction
 
-  function automatic logic squashed(input logic valid, input logic store, input logic [2:0] port);
-    return valid && squash && store && port == squash_port;
+  typedef struct packed {
+    logic       store;
+    logic [2:0] port;
+  } squash_key_t;
+
+  function automatic logic squashed(input logic valid, input squash_key_t op);
+    return valid && squash && op.store && op.port == squash_port;
   endfunction
 
   // stage 2: array read on port a, buffer compare
@@ -98,7 +102,7 @@ module bank_lookup
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) s2_valid <= 1'b0;
-    else     s2_valid <= issue_valid && !squashed(issue_valid, issue.store, issue.port);
+    else     s2_valid <= issue_valid && !squashed(issue_valid, {issue.store, issue.port});
   end
 
   always_ff @(posedge clk) s2.op <= issue;
@@ -108,7 +112,7 @@ module bank_lookup
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) s3_valid <= 1'b0;
-    else     s3_valid <= s2_valid && !squashed(s2_valid, s2.op.store, s2.op.port);
+    else     s3_valid <= s2_valid && !squashed(s2_valid, {s2.op.store, s2.op.port});
   end
 
   always_ff @(posedge clk) begin
@@ -133,7 +137,7 @@ module bank_lookup
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) s4_valid <= 1'b0;
-    else     s4_valid <= s3_valid && !squashed(s3_valid, s3.op.store, s3.op.port);
+    else     s4_valid <= s3_valid && !squashed(s3_valid, {s3.op.store, s3.op.port});
   end
 
   // port b writes of this cycle reach the words and hits read one cycle earlier
@@ -202,6 +206,8 @@ module bank_lookup
     end
   end
 
+  key_t read_key;
+
   assign read_key   = s4.op.dword[22:4];
   assign read_word  = s4.op.dword[1:0];
   assign read_match = s4.match;
@@ -220,7 +226,7 @@ module bank_lookup
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) stage5_valid <= 1'b0;
-    else     stage5_valid <= s4_valid && !squashed(s4_valid, s4.op.store, s4.op.port);
+    else     stage5_valid <= s4_valid && !squashed(s4_valid, {s4.op.store, s4.op.port});
   end
 
   always_ff @(posedge clk) begin
@@ -228,11 +234,11 @@ module bank_lookup
     stage5.match         <= updated(s4.match, read_key, change);
     stage5.hit           <= |s4_hit;
     stage5.way           <= hit_way;
-    stage5.array_data    <= hit_word[63:0];
+    // a lookup without a hit carries the eviction buffer word in place of the array word
+    stage5.array_data    <= (|s4_hit) ? hit_word[63:0] : evict_data;
     stage5.syndrome      <= (|s4_hit) ? ecc_syndrome(hit_word) : 8'h00;
     stage5.buffer_data   <= merged_data;
     stage5.buffer_mask   <= merged_mask;
-    stage5.evict_data    <= evict_data;
   end
 
 endmodule

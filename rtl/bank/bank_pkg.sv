@@ -66,7 +66,6 @@ package bank_pkg;
     logic [7:0]  syndrome;
     logic [63:0] buffer_data;
     logic [7:0]  buffer_mask;
-    logic [63:0] evict_data;
   } stage5_t;
 
   typedef enum logic [2:0] {
@@ -127,15 +126,19 @@ package bank_pkg;
   // a syndrome that equals one data column flips that bit, one of weight one
   // is a check bit error, any other nonzero syndrome is uncorrectable
   function automatic logic [63:0] ecc_flip(input logic [7:0] syndrome);
+    logic [15:0] high, low;
     logic [63:0] flip;
-    for (int i = 0; i < 64; i++) flip[i] = (syndrome == HSIAO[8*i +: 8]);
+    for (int v = 0; v < 16; v++) begin
+      high[v] = syndrome[7:4] == 4'(v);
+      low[v]  = syndrome[3:0] == 4'(v);
+    end
+    for (int i = 0; i < 64; i++) flip[i] = high[HSIAO[8*i+4 +: 4]] && low[HSIAO[8*i +: 4]];
     return flip;
   endfunction
 
   function automatic logic ecc_uncorrectable(input logic [7:0] syndrome);
     logic single;
-    single = $countones(syndrome) == 1;
-    for (int i = 0; i < 64; i++) single |= (syndrome == HSIAO[8*i +: 8]);
+    single = $countones(syndrome) == 1 || |ecc_flip(syndrome);
     return syndrome != '0 && !single;
   endfunction
 

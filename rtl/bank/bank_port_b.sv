@@ -12,6 +12,7 @@ module bank_port_b
 
   // bytes merged into the dword being written
   output logic [1:0]           source_word,
+  output logic                 source_read,
   input  logic [63:0]          fill_data,
   input  logic [63:0]          buffer_data,
   input  logic [7:0]           buffer_mask,
@@ -58,11 +59,13 @@ module bank_port_b
     IDLE,
     SWEEP,
     TAGS,
+    LATCH,
     DECIDE,
     VICTIM,
     INVALIDATE,
     WRITE,
     READ,
+    WAIT,
     MERGE,
     INSTALL_TAG
   } state_t;
@@ -74,8 +77,6 @@ module bank_port_b
   logic [7:0]  sweep_set;
   logic [3:0]  dword_mask;
   logic [3:0]  victim_pending;
-  logic        victim_read_valid;
-  logic [1:0]  victim_read_word;
   logic [7:0]  dirty_words;
   logic        allocate;
 
@@ -83,6 +84,10 @@ module bank_port_b
   logic [31:0] dirty_set, dirty_write_data;
   logic        dirty_write;
   logic [2:0]  lru_set, lru_hit, lru_write_data;
+
+  // the decision works from registered copies of the tags, dirty bits and lru bits
+  logic [31:0] dirty_held;
+  logic [2:0]  lru_held;
   logic        lru_write;
   logic [7:0]  lru_write_set;
 
@@ -119,15 +124,38 @@ module bank_port_b
   // flat copies, way w in bits [12w+11:12w], valid on top
   logic [47:0] read_flat, held_flat;
 
-  assign read_flat = tags;
+  assign read_flat = set_tags;
   assign held_flat = set_tags;
 
+  // selects by a variable way or word are written as loops over constant slices,
+  // because a scaled index such as 8 * way is synthesized as a multiplier
   function automatic logic way_valid(input logic [47:0] flat, input logic [1:0] w);
-    return flat[12*w + 11];
+    logic valid;
+    valid = 1'b0;
+    for (int k = 0; k < NWAY; k++) if (w == 2'(k)) valid = flat[12*k + 11];
+    return valid;
   endfunction
 
   function automatic logic [10:0] way_tag(input logic [47:0] flat, input logic [1:0] w);
-    return flat[12*w +: 11];
+    logic [10:0] tag;
+    tag = '0;
+    for (int k = 0; k < NWAY; k++) if (w == 2'(k)) tag = flat[12*k +: 11];
+    return tag;
+  endfunction
+
+  function automatic logic [7:0] with_pair(input logic [7:0] bits, input logic [1:0] w,
+                                          input logic [1:0] pair);
+    logic [7:0] value;
+    value = bits;
+    for (int k = 0; k < 4; k++) if (w == 2'(k)) value[2*k +: 2] = pair;
+    return value;
+  endfunction
+
+  function automatic logic [7:0] way_byte(input logic [31:0] bits, input logic [1:0] w);
+    logic [7:0] value;
+    value = '0;
+    for (int k = 0; k < 4; k++) if (w == 2'(k)) value = bits[8*k +: 8];
+    return value;
   endfunction
 
   // victim of an install: an invalid way, else the pseudo-lru way
@@ -151,30 +179,48 @@ module bank_port_b
         any_invalid = 1'b1;
         invalid_way = 2'(w);
       end
-      if (way_valid(read_flat, 2'(w)) && dirty_set[8*w +: 8] == '0) begin
+      if (way_valid(read_flat, 2'(w)) && dirty_held[8*w +: 8] == '0) begin
         any_clean = 1'b1;
         clean_way = 2'(w);
       end
     end
-    install_way = any_invalid ? invalid_way : lru_victim(lru_set);
+    install_way = any_invalid ? invalid_way : lru_victim(lru_held);
   end
 
   logic        victim_dirty;
   logic [3:0]  victim_dwords;
 
-  assign victim_dirty = way_valid(read_flat, install_way) && dirty_set[8*install_way +: 8] != '0;
+  assign victim_dirty = way_valid(read_flat, install_way) && way_byte(dirty_held, install_way) != '0;
 
   // the whole victim line is read, so loads of any word can be served from the buffer
   assign victim_dwords = 4'hF;
 
-  // a correctable word is corrected, an uncorrectable one kept as read
-  logic [7:0]  read_syndrome;
+  // A read is used three cycles after it is issued. The array output and the ecc
+  // decode each get a cycle of their own, because together they exceed the period.
+  logic        issue_enable, issue_write, read_issue, write_pending;
+  logic [1:0]  issue_way, issue_word, write_way;
+  logic [9:0]  write_index;
+  logic [71:0] issue_wdata, write_data;
+  logic [2:0]  read_valid;
+  logic [1:0]  read_word_pipe [3];
+  logic [71:0] read_word_q;
   logic [63:0] read_corrected;
   logic        read_uncorrectable;
 
-  assign read_syndrome      = ecc_syndrome(data_word);
-  assign read_uncorrectable = ecc_uncorrectable(read_syndrome);
-  assign read_corrected     = data_word[63:0] ^ ecc_flip(read_syndrome);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_valid <= '0;
+    else     read_valid <= {read_valid[1:0], read_issue};
+  end
+
+  // a correctable word is corrected, an uncorrectable one kept as read
+  always_ff @(posedge clk) begin
+    read_word_pipe[0]  <= issue_word;
+    read_word_pipe[1]  <= read_word_pipe[0];
+    read_word_pipe[2]  <= read_word_pipe[1];
+    read_word_q        <= data_word;
+    read_corrected     <= read_word_q[63:0] ^ ecc_flip(ecc_syndrome(read_word_q));
+    read_uncorrectable <= ecc_uncorrectable(ecc_syndrome(read_word_q));
+  end
 
   // merge and encode of the dword written
   logic [63:0] base, merged;
@@ -197,16 +243,19 @@ module bank_port_b
   logic        inject_pending;
   logic [71:0] inject_flip;
 
-  always_comb begin
-    inject_flip = '0;
-    inject_flip[7'(inject_bit)] = 1'b1;
-    if (inject_double) inject_flip[7'(6'(inject_bit + 6'd1))] = 1'b1;
-  end
+  function automatic logic [71:0] bit_of(input logic [6:0] index);
+    logic [71:0] one;
+    for (int i = 0; i < 72; i++) one[i] = index == 7'(i);
+    return one;
+  endfunction
+
+  assign inject_flip = bit_of(7'(inject_bit))
+                     | (inject_double ? bit_of(7'(6'(inject_bit + 6'd1))) : '0);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                            inject_pending <= 1'b0;
     else if (inject_arm)                inject_pending <= 1'b1;
-    else if (data_enable && data_write) inject_pending <= 1'b0;
+    else if (issue_enable && issue_write) inject_pending <= 1'b0;
   end
 
   logic [31:0] op_mask;
@@ -215,8 +264,11 @@ module bank_port_b
 
   assign drain_write  = op.kind == PB_ENTRY && !allocate;
   assign op_mask      = op.mask;
-  assign dword_full   = op_mask[8*word +: 8] == 8'hFF;
-  assign drain_halves = {|op_mask[8*word+4 +: 4], |op_mask[8*word +: 4]};
+  logic [7:0] word_mask;
+
+  assign word_mask    = way_byte(op_mask, word);
+  assign dword_full   = word_mask == 8'hFF;
+  assign drain_halves = {|word_mask[7:4], |word_mask[3:0]};
 
   always_comb begin
     victim_next = '0;
@@ -224,7 +276,8 @@ module bank_port_b
   end
 
   // sequencer
-  assign busy = state != IDLE;
+  assign busy        = state != IDLE || write_pending;
+  assign source_read = state == WRITE || state == MERGE;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -232,17 +285,15 @@ module bank_port_b
       op                <= '0;
       sweep_set         <= '0;
       set_tags          <= '0;
+      dirty_held        <= '0;
+      lru_held          <= '0;
       way               <= '0;
       word              <= '0;
       dword_mask        <= '0;
       victim_pending    <= '0;
-      victim_read_valid <= 1'b0;
-      victim_read_word  <= '0;
       dirty_words       <= '0;
       allocate          <= 1'b0;
     end else begin
-      victim_read_valid <= 1'b0;
-
       case (state)
         IDLE: if (start) begin
           op    <= cmd;
@@ -256,10 +307,16 @@ module bank_port_b
           if (sweep_set == 8'hFF) state <= IDLE;
         end
 
-        TAGS: state <= DECIDE;
+        TAGS: state <= LATCH;
+
+        LATCH: begin
+          set_tags   <= tags;
+          dirty_held <= dirty_set;
+          lru_held   <= lru_set;
+          state      <= DECIDE;
+        end
 
         DECIDE: begin
-          set_tags    <= tags;
           word        <= '0;
           dirty_words <= '0;
           allocate    <= 1'b0;
@@ -304,10 +361,8 @@ module bank_port_b
         // dirty dwords of the victim, read one a cycle
         VICTIM: begin
           if (victim_pending != '0) begin
-            victim_read_valid <= 1'b1;
-            victim_read_word  <= victim_next;
             victim_pending[victim_next] <= 1'b0;
-          end else if (!victim_read_valid) begin
+          end else if (read_valid == '0) begin
             state <= INVALIDATE;
           end
         end
@@ -324,24 +379,28 @@ module bank_port_b
             state <= IDLE;
           end else if (drain_write) begin
             if (dword_mask[word] && !dword_full) begin
-              state <= MERGE;
+              if (!write_pending) state <= WAIT;
             end else begin
-              dirty_words[2*word +: 2] <= drain_halves;
+              dirty_words <= with_pair(dirty_words, word, drain_halves);
               word <= word + 2'd1;
               if (word == 2'd3) state <= INSTALL_TAG;
             end
           end else begin
-            dirty_words[2*word +: 2] <= allocate ? 2'b11 : {|buffer_mask[7:4], |buffer_mask[3:0]};
+            dirty_words <= with_pair(dirty_words, word,
+                                     allocate ? 2'b11 : {|buffer_mask[7:4], |buffer_mask[3:0]});
             word <= word + 2'd1;
             if (word == 2'd3) state <= INSTALL_TAG;
           end
         end
 
-        READ: state <= MERGE;
+        READ: state <= WAIT;
+
+        // an injection flips the word as read and needs no correction
+        WAIT: if (op.kind == PB_INJECT ? read_valid[0] : read_valid[1]) state <= MERGE;
 
         MERGE: begin
           if (op.kind == PB_ENTRY) begin
-            dirty_words[2*word +: 2] <= drain_halves;
+            dirty_words <= with_pair(dirty_words, word, drain_halves);
             word  <= word + 2'd1;
             if (word == 2'd3) state <= INSTALL_TAG;
             else              state <= WRITE;
@@ -362,8 +421,10 @@ module bank_port_b
 
   always_comb begin
     new_tags = held_flat;
-    if (state == INVALIDATE)  new_tags[12*way +: 12] = {1'b0, way_tag(held_flat, way)};
-    if (state == INSTALL_TAG) new_tags[12*way +: 12] = {1'b1, op.key[18:8]};
+    for (int k = 0; k < NWAY; k++) begin
+      if (way == 2'(k) && state == INVALIDATE)  new_tags[12*k + 11] = 1'b0;
+      if (way == 2'(k) && state == INSTALL_TAG) new_tags[12*k +: 12] = {1'b1, op.key[18:8]};
+    end
   end
 
   always_comb begin
@@ -371,12 +432,12 @@ module bank_port_b
     tag_write   = 1'b0;
     tag_set     = op.key[7:0];
     tag_wdata   = new_tags;
-    data_enable = 1'b0;
-    data_write  = 1'b0;
-    data_way    = way;
-    data_index  = {op.key[7:0], word};
-    data_wdata  = encoded;
-    source_word = word;
+    issue_enable = 1'b0;
+    issue_write  = 1'b0;
+    issue_way    = way;
+    issue_word   = word;
+    issue_wdata  = encoded;
+    source_word  = word;
 
     case (state)
       SWEEP: begin
@@ -387,23 +448,23 @@ module bank_port_b
       end
       TAGS: tag_enable = 1'b1;
       VICTIM: begin
-        data_enable = victim_pending != '0;
-        data_index  = {op.key[7:0], victim_next};
+        issue_enable = victim_pending != '0;
+        issue_word   = victim_next;
       end
       INVALIDATE: begin
         tag_enable = way_valid(held_flat, way);
         tag_write  = 1'b1;
       end
       WRITE: begin
-        data_enable = !drain_write || dword_mask[word];
-        data_write  = !drain_write || (dword_mask[word] && dword_full);
-        if (op.kind == PB_SCRUB) data_wdata = ecc_encode(fill_data);
+        issue_enable = !drain_write || (dword_mask[word] && (dword_full || !write_pending));
+        issue_write  = !drain_write || (dword_mask[word] && dword_full);
+        if (op.kind == PB_SCRUB) issue_wdata = ecc_encode(fill_data);
       end
-      READ: data_enable = 1'b1;
+      READ: issue_enable = 1'b1;
       MERGE: begin
-        data_enable = 1'b1;
-        data_write  = 1'b1;
-        if (op.kind == PB_INJECT) data_wdata = data_word ^ (72'd1 << op.bit_index);
+        issue_enable = 1'b1;
+        issue_write  = 1'b1;
+        if (op.kind == PB_INJECT) issue_wdata = read_word_q ^ bit_of(op.bit_index);
       end
       INSTALL_TAG: begin
         tag_enable = !drain_write;
@@ -412,16 +473,43 @@ module bank_port_b
       default: ;
     endcase
 
-    if (data_write && inject_pending) data_wdata = data_wdata ^ inject_flip;
+    if (issue_write && inject_pending) issue_wdata = issue_wdata ^ inject_flip;
   end
+
+  // Writes reach the array a cycle after they are issued, so that the encoder output and
+  // the bypass of the lookups start from registers. A read is never issued in that cycle.
+  assign read_issue = issue_enable && !issue_write;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_pending <= 1'b0;
+    else     write_pending <= issue_enable && issue_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_enable && issue_write) begin
+      write_way   <= issue_way;
+      write_index <= {op.key[7:0], issue_word};
+      write_data  <= issue_wdata;
+    end
+  end
+
+  assign data_enable = write_pending || read_issue;
+  assign data_write  = write_pending;
+  assign data_way    = write_pending ? write_way : issue_way;
+  assign data_index  = write_pending ? write_index : {op.key[7:0], issue_word};
+  assign data_wdata  = write_data;
 
   // dirty and lru state, written with the new tag
   always_comb begin
     dirty_write      = state == SWEEP || state == INSTALL_TAG;
     dirty_write_data = dirty_set;
     if (state == INSTALL_TAG) begin
-      if (op.kind == PB_ENTRY && !allocate) dirty_write_data[8*way +: 8] = dirty_set[8*way +: 8] | dirty_words;
-      else                                  dirty_write_data[8*way +: 8] = dirty_words;
+      for (int k = 0; k < NWAY; k++) begin
+        if (way == 2'(k) && op.kind == PB_ENTRY && !allocate)
+          dirty_write_data[8*k +: 8] = dirty_set[8*k +: 8] | dirty_words;
+        else if (way == 2'(k))
+          dirty_write_data[8*k +: 8] = dirty_words;
+      end
     end
     if (state == SWEEP) dirty_write_data = '0;
 
@@ -442,19 +530,19 @@ module bank_port_b
   end
 
   // results
-  assign victim_load  = victim_read_valid;
-  assign victim_word  = victim_read_word;
+  assign victim_load  = read_valid[2] && state == VICTIM;
+  assign victim_word  = read_word_pipe[2];
   assign victim_data  = read_corrected;
   assign victim_valid = state == INVALIDATE && op.kind == PB_INSTALL && way_valid(held_flat, way)
-                     && dirty_set[8*way +: 8] != '0;
+                     && way_byte(dirty_held, way) != '0;
   assign victim_key   = {way_tag(held_flat, way), op.key[7:0]};
-  assign victim_mask  = dirty_set[8*way +: 8];
+  assign victim_mask  = way_byte(dirty_held, way);
   assign fill_done    = state == INSTALL_TAG && op.kind == PB_INSTALL;
   assign entry_done   = state == INSTALL_TAG && op.kind == PB_ENTRY;
   assign entry_absent = state == DECIDE && op.kind == PB_ENTRY && !resident
                      && !(op.allocate && (any_invalid || any_clean));
   assign done_index   = op.index;
-  assign uncorrectable = (victim_read_valid || state == MERGE && op.kind == PB_ENTRY)
+  assign uncorrectable = (victim_load || state == MERGE && op.kind == PB_ENTRY)
                       && read_uncorrectable;
 
 endmodule

@@ -62,6 +62,16 @@ module cache_bank
     endcase
   endfunction
 
+  // byte enables of one dword placed in the line mask, written out to avoid a multiplier
+  function automatic logic [31:0] line_bytes(input logic [7:0] be, input logic [1:0] w);
+    case (w)
+      2'd0:    return {24'd0, be};
+      2'd1:    return {16'd0, be, 8'd0};
+      2'd2:    return {8'd0, be, 16'd0};
+      default: return {be, 24'd0};
+    endcase
+  endfunction
+
   function automatic logic [7:0] bytes_of(input logic [31:0] mask, input logic [1:0] w);
     case (w)
       2'd0:    return mask[7:0];
@@ -78,24 +88,34 @@ module cache_bank
   entry_state_t      wb_state [NENTRY];
   key_t              wb_key [NENTRY];
   logic [2:0]        wb_owner [NENTRY];
-  logic [NENTRY*32-1:0]  wb_mask;
-  logic [NENTRY*256-1:0] wb_data;
+  logic [31:0]       wb_mask [NENTRY];
   logic [NENTRY-1:0] wb_issued, wb_absent, wb_done, wb_resident, wb_close_request;
   logic [5:0]        wb_idle [NENTRY];
+
+  // lines that an entry shares with the miss table, the eviction buffer and a closed
+  // entry, kept per entry so that the keys are compared once, when either side is made
+  logic [NCORE-1:0]  wb_fill [NENTRY];
+  logic [NCORE-1:0]  wb_evict [NENTRY];
+  logic [NENTRY-1:0] wb_sibling_valid, victim_line, victim_seen;
+  logic [2:0]        wb_sibling [NENTRY];
 
   // miss table, with the line of each fill
   miss_state_t       miss_state [NCORE];
   key_t              miss_key [NCORE];
   logic [1:0]        miss_word [NCORE];
   logic [2:0]        miss_owner [NCORE];
-  logic [255:0]      miss_line [NCORE];
   logic [NCORE-1:0]  miss_issued;
 
   // eviction buffer
   logic [NCORE-1:0]  evict_valid, evict_issued;
   key_t              evict_key [NCORE];
-  logic [NCORE*32-1:0]  evict_mask;
-  logic [NCORE*256-1:0] evict_data;
+  logic [31:0]       evict_mask [NCORE];
+
+  // line data in lut ram, read by stage 4, the fill answer, port b and the message copy
+  logic [4:0][63:0] entry_read;
+  logic [1:0][63:0] evict_line_read;
+  logic [3:0][63:0] fill_line_read;
+  logic             pb_source_read;
 
   // loads sent back to stage 1, stores refused, urgent marks to send
   logic [NCORE-1:0]  replay_valid, replay_ready;
@@ -173,7 +193,10 @@ module cache_bank
   endfunction
 
   function automatic logic [7:0] lowest(input logic [7:0] bits);
-    return bits & ~(bits - 8'd1);
+    logic [7:0] pick;
+    pick = '0;
+    for (int i = 7; i >= 0; i--) if (bits[i]) pick = 8'd1 << i;
+    return pick;
   endfunction
 
   assign replay_issue = running && |replay_ready;
@@ -183,6 +206,19 @@ module cache_bank
   assign req_ready    = grant;
   assign issue_valid  = replay_issue || |grant;
 
+  // the grant is one-hot, so the request is taken as an and-or rather than a priority chain
+  bank_req_t granted;
+  logic [2:0] granted_port;
+
+  always_comb begin
+    granted      = '0;
+    granted_port = '0;
+    for (int p = 0; p < NCORE; p++) begin
+      granted      |= grant[p] ? req[p] : '0;
+      granted_port |= grant[p] ? 3'(p) : 3'd0;
+    end
+  end
+
   always_comb begin
     issue = '0;
     if (replay_issue) begin
@@ -191,16 +227,12 @@ module cache_bank
       issue.dword  = replay_dword[replay_core];
       issue.be     = 8'hFF;
     end else begin
-      for (int p = 0; p < NCORE; p++) begin
-        if (grant[p]) begin
-          issue.store = req[p].store;
-          issue.port  = 3'(p);
-          issue.seq   = req[p].seq;
-          issue.dword = req[p].dword;
-          issue.wdata = req[p].wdata;
-          issue.be    = req[p].be;
-        end
-      end
+      issue.store = granted.store;
+      issue.port  = granted_port;
+      issue.seq   = granted.seq;
+      issue.dword = granted.dword;
+      issue.wdata = granted.wdata;
+      issue.be    = granted.be;
     end
   end
 
@@ -209,7 +241,7 @@ module cache_bank
       last_port <= 3'(NCORE - 1);
       bank_id   <= '0;
     end else if (|grant) begin
-      last_port <= index_of(8'(grant));
+      last_port <= granted_port;
       bank_id   <= issue.dword[3:2];
     end
   end
@@ -217,7 +249,7 @@ module cache_bank
   // lookup pipeline, stages 2 to 5
   logic                  stage5_valid;
   stage5_t               stage5;
-  key_t                  stage2_key, read_key;
+  key_t                  stage2_key;
   logic [1:0]            read_word;
   match_t                table_match, read_match;
   table_change_t         change;
@@ -246,7 +278,7 @@ module cache_bank
     .clk(clk_bank), .rst(rst_bank),
     .issue_valid, .issue,
     .table_match, .change, .squash, .squash_port,
-    .read_key, .read_word, .read_match, .buffer_data, .buffer_mask,
+    .read_word, .read_match, .buffer_data, .buffer_mask,
     .evict_data(evict_read), .merge,
     .port_b_data_write(pb_write), .port_b_way(pb_way),
     .port_b_index(pb_index), .port_b_data(pb_wdata),
@@ -292,37 +324,31 @@ module cache_bank
   logic [63:0]       open_data, closed_data;
   logic [7:0]        open_mask, closed_mask;
   logic [NENTRY-1:0] read_entry;
-  logic [NCORE-1:0]  read_evict;
 
-  // a victim placed in this cycle is read as if the vector already named it
   assign read_entry = read_match.entry;
 
-  always_comb begin
-    read_evict = read_match.evict;
-    for (int c = 0; c < NCORE; c++)
-      if (evict_set && done_index == 3'(c) && victim_key == read_key) read_evict[c] = 1'b1;
-  end
+  // a line has one open and one closed entry at most, so each vector names one entry
+  logic [2:0] open_index, closed_index, evict_index;
+
+  // With no line named, the buffer of a victim placed in this cycle is read. Stage 5 uses
+  // the data only where the vector update names that buffer.
+  assign evict_index = |read_match.evict ? index_of(8'(read_match.evict)) : done_index;
 
   always_comb begin
-    open_data   = '0;
-    open_mask   = '0;
-    closed_data = '0;
-    closed_mask = '0;
-    evict_read  = '0;
     for (int e = 0; e < NENTRY; e++) begin
       read_open[e]   = read_entry[e] && wb_state[e] == OPEN;
       read_closed[e] = read_entry[e] && wb_state[e] == CLOSED;
-      if (read_open[e]) begin
-        open_data |= dword_of(wb_data[256*e +: 256], read_word);
-        open_mask |= bytes_of(wb_mask[32*e +: 32], read_word);
-      end
-      if (read_closed[e]) begin
-        closed_data |= dword_of(wb_data[256*e +: 256], read_word);
-        closed_mask |= bytes_of(wb_mask[32*e +: 32], read_word);
-      end
     end
-    for (int c = 0; c < NCORE; c++)
-      if (read_evict[c]) evict_read |= dword_of(evict_data[256*c +: 256], read_word);
+    open_index   = index_of(read_open);
+    closed_index = index_of(read_closed);
+  end
+
+  always_comb begin
+    open_data    = entry_read[0];
+    closed_data  = entry_read[1];
+    evict_read   = evict_line_read[0];
+    open_mask    = |read_open ? bytes_of(wb_mask[open_index], read_word) : '0;
+    closed_mask  = |read_closed ? bytes_of(wb_mask[closed_index], read_word) : '0;
     for (int i = 0; i < 8; i++)
       buffer_data[8*i +: 8] = open_mask[i] ? open_data[8*i +: 8] : closed_data[8*i +: 8];
     buffer_mask = open_mask | closed_mask;
@@ -330,8 +356,8 @@ module cache_bank
 
   // stage 5 data: correction, then buffered bytes over the array or eviction buffer
   logic        s5_uncorrectable, s5_corrected;
-  logic [63:0] s5_array, s5_hit_data, s5_evict_data;
-  logic [63:0] s5_buffer_data, s5_evict_read, s5_wdata;
+  logic [63:0] s5_array, s5_hit_data;
+  logic [63:0] s5_buffer_data, s5_wdata;
   logic [7:0]  s5_buffer_mask, s5_be;
   lookup_t     s5_op;
   match_t      s5_match;
@@ -348,7 +374,6 @@ module cache_bank
   assign s5_be          = s5_op.be;
   assign s5_buffer_data = stage5.buffer_data;
   assign s5_buffer_mask = stage5.buffer_mask;
-  assign s5_evict_read  = stage5.evict_data;
 
   assign s5_uncorrectable = ecc_uncorrectable(stage5.syndrome);
   assign s5_corrected     = stage5.syndrome != '0 && !s5_uncorrectable;
@@ -356,9 +381,7 @@ module cache_bank
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      s5_hit_data[8*i +: 8]   = s5_buffer_mask[i] ? s5_buffer_data[8*i +: 8] : s5_array[8*i +: 8];
-      s5_evict_data[8*i +: 8] = s5_buffer_mask[i] ? s5_buffer_data[8*i +: 8]
-                                                  : s5_evict_read[8*i +: 8];
+      s5_hit_data[8*i +: 8] = s5_buffer_mask[i] ? s5_buffer_data[8*i +: 8] : s5_array[8*i +: 8];
     end
   end
 
@@ -438,7 +461,6 @@ module cache_bank
         s5_error  = s5_uncorrectable;
       end else if (|(s5_evict & evict_valid)) begin
         s5_answer = 1'b1;
-        s5_data   = s5_evict_data;
       end else if (miss_state[s5_port] != MISS_FREE || s5_fill_held) begin
         s5_replay = 1'b1;
       end else if (s5_fill_live) begin
@@ -470,7 +492,6 @@ module cache_bank
   logic [NCORE-1:0] attached;
   logic [7:0]  fill_open_mask, fill_closed_mask;
   logic [63:0] fill_open_data, fill_closed_data;
-  key_t        fill_key;
 
   assign message_core = s2b.core;
   assign head_line    = s2b.data;
@@ -484,23 +505,42 @@ module cache_bank
       attached[c] = miss_state[c] == MISS_ATTACHED && miss_owner[c] == message_core;
   end
 
+  // The first load attached to each core's fill is chosen a cycle ahead, off the path
+  // from the queue head to the entry read. A choice made stale by an answer in the cycle
+  // before is skipped, and the line waits a cycle.
+  logic [NCORE-1:0] attached_to [NCORE];
+  logic [NCORE-1:0] attach_valid;
+  logic [2:0]       attach_first [NCORE];
+  logic [1:0]       attach_word [NCORE];
+
+  always_comb begin
+    for (int o = 0; o < NCORE; o++)
+      for (int c = 0; c < NCORE; c++)
+        attached_to[o][c] = miss_state[c] == MISS_ATTACHED && miss_owner[c] == 3'(o);
+  end
+
+  always_ff @(posedge clk_bank) begin
+    for (int o = 0; o < NCORE; o++) begin
+      attach_valid[o] <= |attached_to[o];
+      attach_first[o] <= index_of(8'(lowest(8'(attached_to[o]))));
+      attach_word[o]  <= miss_word[index_of(8'(lowest(8'(attached_to[o]))))];
+    end
+  end
+
   always_comb begin
     fill_answer = 1'b0;
     fill_port   = message_core;
     fill_word   = miss_word[message_core];
-    fill_raw    = head_crit;
     if (message_ok) begin
       case (s2b.kind)
         S2B_FILL_CRIT: fill_answer = miss_state[message_core] == MISS_BOOKED;
         S2B_FILL_LINE: begin
           if (miss_state[message_core] == MISS_BOOKED) begin
             fill_answer = 1'b1;
-            fill_raw    = dword_of(head_line, miss_word[message_core]);
           end else if (miss_state[message_core] == MISS_ANSWERED && |attached) begin
-            fill_answer = 1'b1;
-            fill_port   = index_of(8'(lowest(8'(attached))));
-            fill_word   = miss_word[fill_port];
-            fill_raw    = dword_of(head_line, fill_word);
+            fill_port   = attach_first[message_core];
+            fill_word   = attach_word[message_core];
+            fill_answer = attach_valid[message_core] && attached[fill_port];
           end
         end
         default: ;
@@ -508,24 +548,28 @@ module cache_bank
     end
   end
 
+  // the critical dword comes first in a FILL_CRIT
+  assign fill_raw = s2b.kind == S2B_FILL_LINE ? dword_of(head_line, fill_word) : head_crit;
+
   // the open and closed entries of the fill's line, as they stand
-  assign fill_key = miss_key[message_core];
+
+  logic [NENTRY-1:0] fill_open, fill_closed;
+  logic [2:0]        fill_open_index, fill_closed_index;
 
   always_comb begin
-    fill_open_data   = '0;
-    fill_open_mask   = '0;
-    fill_closed_data = '0;
-    fill_closed_mask = '0;
     for (int e = 0; e < NENTRY; e++) begin
-      if (wb_state[e] == OPEN && wb_key[e] == fill_key) begin
-        fill_open_data |= dword_of(wb_data[256*e +: 256], fill_word);
-        fill_open_mask |= bytes_of(wb_mask[32*e +: 32], fill_word);
-      end
-      if (wb_state[e] == CLOSED && wb_key[e] == fill_key) begin
-        fill_closed_data |= dword_of(wb_data[256*e +: 256], fill_word);
-        fill_closed_mask |= bytes_of(wb_mask[32*e +: 32], fill_word);
-      end
+      fill_open[e]   = wb_state[e] == OPEN && wb_fill[e][message_core];
+      fill_closed[e] = wb_state[e] == CLOSED && wb_fill[e][message_core];
     end
+    fill_open_index   = index_of(fill_open);
+    fill_closed_index = index_of(fill_closed);
+  end
+
+  always_comb begin
+    fill_open_data    = entry_read[2];
+    fill_closed_data  = entry_read[3];
+    fill_open_mask    = |fill_open ? bytes_of(wb_mask[fill_open_index], fill_word) : '0;
+    fill_closed_mask  = |fill_closed ? bytes_of(wb_mask[fill_closed_index], fill_word) : '0;
     for (int i = 0; i < 8; i++)
       fill_merged[8*i +: 8] = fill_open_mask[i]   ? fill_open_data[8*i +: 8]
                             : fill_closed_mask[i] ? fill_closed_data[8*i +: 8]
@@ -535,7 +579,8 @@ module cache_bank
   // an answer waits for a cycle in which stage 5 holds nothing of its port
   assign message_blocked = fill_answer && stage5_valid && s5_port == fill_port;
   assign message_take    = message_ok && !message_blocked
-                           && !(s2b.kind == S2B_FILL_LINE && fill_answer);
+                           && !(s2b.kind == S2B_FILL_LINE && (fill_answer
+                                || (miss_state[message_core] == MISS_ANSWERED && |attached)));
   assign s2b_ready       = message_take;
 
   always_ff @(posedge clk_bank or posedge rst_bank) begin
@@ -557,7 +602,7 @@ module cache_bank
   bank_port_b port_b (
     .clk(clk_bank), .rst(rst_bank),
     .start(pb_start), .cmd(pb_cmd), .busy(pb_busy),
-    .source_word(pb_source_word), .fill_data(pb_fill_data),
+    .source_word(pb_source_word), .source_read(pb_source_read), .fill_data(pb_fill_data),
     .buffer_data(pb_buffer_data), .buffer_mask(pb_buffer_mask), .evict_free(pb_evict_free),
     .victim_load, .victim_word, .victim_data, .victim_valid, .victim_key, .victim_mask,
     .fill_done, .entry_done, .entry_absent, .done_index, .uncorrectable(pb_uncorrectable),
@@ -575,44 +620,58 @@ module cache_bank
   // closed entry of an installed line or the drained entry
   logic [NENTRY-1:0] pb_closed;
 
+  // The entry merged by port B is found a cycle ahead, off the path into the encoder. A
+  // line's closed entry stays until its install ends, and one that closes meanwhile is
+  // merged from the next word on, its other words following by its own drain.
+  logic [2:0] pb_entry, pb_entry_next;
+  logic       pb_entry_valid, pb_entry_valid_next;
+
   always_comb begin
-    pb_fill_data   = dword_of(miss_line[pb_op.index], pb_source_word);
+    pb_fill_data = fill_line_read[pb_source_word];
     if (pb_op.kind == PB_SCRUB) pb_fill_data = scrub_data;
-    pb_buffer_data = '0;
-    pb_buffer_mask = '0;
-    for (int e = 0; e < NENTRY; e++) begin
-      pb_closed[e] = wb_state[e] == CLOSED && wb_key[e] == pb_op.key;
-      if (pb_op.kind == PB_INSTALL ? pb_closed[e] : pb_op.index == 3'(e)) begin
-        pb_buffer_data |= dword_of(wb_data[256*e +: 256], pb_source_word);
-        pb_buffer_mask |= bytes_of(wb_mask[32*e +: 32], pb_source_word);
-      end
-    end
-    if (pb_op.kind == PB_SCRUB) pb_buffer_mask = '0;
-    pb_evict_free = !evict_valid[pb_op.index];
+    for (int e = 0; e < NENTRY; e++)
+      pb_closed[e] = wb_state[e] == CLOSED && wb_fill[e][pb_op.index];
+    pb_entry_next       = pb_op.kind == PB_INSTALL ? index_of(pb_closed) : pb_op.index;
+    pb_entry_valid_next = pb_op.kind == PB_INSTALL ? |pb_closed : pb_op.kind == PB_ENTRY;
+  end
+
+  always_ff @(posedge clk_bank) begin
+    pb_entry       <= pb_entry_next;
+    pb_entry_valid <= pb_entry_valid_next;
+  end
+
+  always_comb begin
+    pb_buffer_data = entry_read[4];
+    pb_buffer_mask = pb_entry_valid ? bytes_of(wb_mask[pb_entry], pb_source_word) : '0;
+    pb_evict_free  = !evict_valid[pb_op.index];
   end
 
   // lines that have a fill in flight or sit in an eviction buffer, per entry
   logic [NENTRY-1:0] line_filling, line_evicting, line_installing;
   logic [NCORE-1:0]  shared_busy;
 
+  logic [NCORE-1:0] filled;
+
   always_comb begin
     shared_busy = '0;
+    for (int c = 0; c < NCORE; c++) filled[c] = miss_state[c] == MISS_FILLED;
     for (int e = 0; e < NENTRY; e++) begin
-      line_filling[e]    = 1'b0;
-      line_evicting[e]   = 1'b0;
-      line_installing[e] = 1'b0;
-      for (int c = 0; c < NCORE; c++) begin
-        if (miss_key[c] == wb_key[e] && (miss_state[c] == MISS_BOOKED
-            || miss_state[c] == MISS_ANSWERED || miss_state[c] == MISS_FILLED))
-          line_filling[e] = 1'b1;
-        if (miss_key[c] == wb_key[e] && miss_state[c] == MISS_FILLED)
-          line_installing[e] = 1'b1;
-        if (evict_valid[c] && evict_key[c] == wb_key[e]) line_evicting[e] = 1'b1;
-      end
-      if (s5_book && s5_key == wb_key[e])                  line_filling[e]  = 1'b1;
-      if (victim_valid && victim_key == wb_key[e])         line_evicting[e] = 1'b1;
+      victim_line[e]     = wb_state[e] != FREE && victim_seen[e];
+      line_filling[e]    = |wb_fill[e] || (s5_book && s5_entry[e]);
+      line_installing[e] = |(wb_fill[e] & filled);
+      line_evicting[e]   = |wb_evict[e] || (victim_valid && victim_line[e]);
       if (e >= NCORE && wb_state[e] == CLOSED && wb_issued[e])
         shared_busy[wb_owner[e]] = 1'b1;
+    end
+  end
+
+  // The victim line is compared with the entries a cycle ahead, off the path into the
+  // match vectors. Port B holds the victim key from the first victim read until the
+  // eviction buffer is set, and an entry that opens is compared with its new key.
+  always_ff @(posedge clk_bank) begin
+    for (int e = 0; e < NENTRY; e++) begin
+      if (s5_accept && s5_open_new && s5_target == 3'(e)) victim_seen[e] <= s5_key == victim_key;
+      else                                                victim_seen[e] <= wb_key[e] == victim_key;
     end
   end
 
@@ -620,54 +679,83 @@ module cache_bank
   logic              sweep_request, inject_request;
   dword_t            inject_dword;
   logic [6:0]        inject_bit;
-  logic [NENTRY-1:0] entry_ready;
+  logic [NENTRY-1:0] entry_waiting, entry_ready;
   logic [NCORE-1:0]  install_ready;
   logic [2:0]        entry_pick, install_pick;
   logic [31:0]       pick_mask;
+  port_b_cmd_t       next_cmd, queued_cmd, inject_cmd;
+  logic              next_valid, cmd_valid, cmd_live, inject_now;
 
+  // The next job is chosen a cycle ahead from registered state. It starts only if it is
+  // still wanted in the cycle of the start, which also sees a fill booked or a victim
+  // placed in that cycle.
   always_comb begin
     for (int c = 0; c < NCORE; c++) install_ready[c] = miss_state[c] == MISS_FILLED;
-    for (int e = 0; e < NENTRY; e++)
-      entry_ready[e] = wb_state[e] == CLOSED && !wb_issued[e] && !wb_absent[e] && !wb_done[e]
-                    && !line_filling[e] && !line_evicting[e];
-    install_pick = index_of(8'(lowest(8'(install_ready))));
-    entry_pick   = index_of(lowest(entry_ready));
-    pick_mask    = '0;
-    for (int e = 0; e < NENTRY; e++)
-      if (entry_pick == 3'(e)) pick_mask = wb_mask[32*e +: 32];
-
-    pb_start = 1'b0;
-    pb_cmd   = '0;
-    if (running && !pb_busy) begin
-      if (sweep_request) begin
-        pb_start     = 1'b1;
-        pb_cmd.kind  = PB_SWEEP;
-      end else if (|install_ready) begin
-        pb_start     = 1'b1;
-        pb_cmd.kind  = PB_INSTALL;
-        pb_cmd.index = install_pick;
-        pb_cmd.key   = miss_key[install_pick];
-      end else if (inject_request) begin
-        pb_start          = 1'b1;
-        pb_cmd.kind       = PB_INJECT;
-        pb_cmd.key        = inject_dword[22:4];
-        pb_cmd.word       = inject_dword[1:0];
-        pb_cmd.bit_index  = inject_bit;
-      end else if (|entry_ready) begin
-        pb_start          = 1'b1;
-        pb_cmd.kind       = PB_ENTRY;
-        pb_cmd.index      = entry_pick;
-        pb_cmd.key        = wb_key[entry_pick];
-        pb_cmd.mask       = pick_mask;
-        pb_cmd.allocate   = pick_mask == '1;
-      end else if (scrub_valid && !scrub_written) begin
-        pb_start          = 1'b1;
-        pb_cmd.kind       = PB_SCRUB;
-        pb_cmd.key        = {11'd0, scrub_index[9:2]};
-        pb_cmd.word       = scrub_index[1:0];
-        pb_cmd.way        = scrub_way;
-      end
+    for (int e = 0; e < NENTRY; e++) begin
+      entry_waiting[e] = wb_state[e] == CLOSED && !wb_issued[e] && !wb_absent[e] && !wb_done[e]
+                      && wb_fill[e] == '0 && wb_evict[e] == '0;
+      entry_ready[e]   = entry_waiting[e] && !line_filling[e] && !line_evicting[e];
     end
+    install_pick = index_of(8'(lowest(8'(install_ready))));
+    entry_pick   = index_of(lowest(entry_waiting));
+    pick_mask    = wb_mask[entry_pick];
+
+    next_valid = 1'b1;
+    next_cmd   = '0;
+    if (sweep_request) begin
+      next_cmd.kind  = PB_SWEEP;
+    end else if (|install_ready) begin
+      next_cmd.kind  = PB_INSTALL;
+      next_cmd.index = install_pick;
+      next_cmd.key   = miss_key[install_pick];
+    end else if (inject_request) begin
+      next_cmd.kind       = PB_INJECT;
+      next_cmd.key        = inject_dword[22:4];
+      next_cmd.word       = inject_dword[1:0];
+      next_cmd.bit_index  = inject_bit;
+    end else if (|entry_waiting) begin
+      next_cmd.kind       = PB_ENTRY;
+      next_cmd.index      = entry_pick;
+      next_cmd.key        = wb_key[entry_pick];
+      next_cmd.mask       = pick_mask;
+      next_cmd.allocate   = pick_mask == '1;
+    end else if (scrub_valid && !scrub_written) begin
+      next_cmd.kind       = PB_SCRUB;
+      next_cmd.key        = {11'd0, scrub_index[9:2]};
+      next_cmd.word       = scrub_index[1:0];
+      next_cmd.way        = scrub_way;
+    end else begin
+      next_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) cmd_valid <= 1'b0;
+    else          cmd_valid <= next_valid;
+  end
+
+  always_ff @(posedge clk_bank) queued_cmd <= next_cmd;
+
+  // an injection starts from its own registers without the wait, so that it lands
+  // within a few cycles of the request
+  always_comb begin
+    inject_cmd           = '0;
+    inject_cmd.kind      = PB_INJECT;
+    inject_cmd.key       = inject_dword[22:4];
+    inject_cmd.word      = inject_dword[1:0];
+    inject_cmd.bit_index = inject_bit;
+    case (queued_cmd.kind)
+      PB_SWEEP:   cmd_live = sweep_request;
+      PB_INSTALL: cmd_live = install_ready[queued_cmd.index];
+      PB_INJECT:  cmd_live = inject_request;
+      PB_ENTRY:   cmd_live = entry_ready[queued_cmd.index];
+      default:    cmd_live = scrub_valid && !scrub_written;
+    endcase
+    cmd_live   = cmd_valid && cmd_live;
+    inject_now = inject_request && !(cmd_live && (queued_cmd.kind == PB_SWEEP
+                                                  || queued_cmd.kind == PB_INSTALL));
+    pb_cmd     = inject_now ? inject_cmd : queued_cmd;
+    pb_start   = running && !pb_busy && (inject_now || cmd_live);
   end
 
   always_ff @(posedge clk_bank) if (pb_start) pb_op <= pb_cmd;
@@ -681,13 +769,11 @@ module cache_bank
   always_comb begin
     for (int e = 0; e < NENTRY; e++)
       close_want[e] = wb_state[e] == OPEN
-                   && (wb_mask[32*e +: 32] == '1 || wb_close_request[e] || flush_entries[e]
+                   && (wb_mask[e] == '1 || wb_close_request[e] || flush_entries[e]
                        || (e < NCORE && refused[e])
                        || wb_idle[e] >= (wb_resident[e] ? 6'(IDLE_RESIDENT) : 6'(IDLE_ABSENT)));
     close_pick    = index_of(lowest(close_want));
-    close_sibling = 1'b0;
-    for (int e = 0; e < NENTRY; e++)
-      if (wb_state[e] == CLOSED && wb_key[e] == wb_key[close_pick]) close_sibling = 1'b1;
+    close_sibling = wb_sibling_valid[close_pick];
     close_valid = |close_want && !close_sibling;
   end
 
@@ -734,22 +820,12 @@ module cache_bank
   logic [63:0] copy_data;
   logic [7:0]  copy_mask;
 
-  always_comb begin
-    copy_data = '0;
-    copy_mask = '0;
-    for (int c = 0; c < NCORE; c++) begin
-      if (out_evict && out_index == 3'(c)) begin
-        copy_data |= dword_of(evict_data[256*c +: 256], out_word);
-        copy_mask |= bytes_of(evict_mask[32*c +: 32], out_word);
-      end
-    end
-    for (int e = 0; e < NENTRY; e++) begin
-      if (!out_evict && out_index == 3'(e)) begin
-        copy_data |= dword_of(wb_data[256*e +: 256], out_word);
-        copy_mask |= bytes_of(wb_mask[32*e +: 32], out_word);
-      end
-    end
-  end
+  // the copy shares its entry read port with port b and waits while port b merges
+  logic copy_step;
+
+  assign copy_step = out_state == OUT_COPY && !pb_source_read;
+  assign copy_data = out_evict ? evict_line_read[1] : entry_read[4];
+  assign copy_mask = bytes_of(out_evict ? evict_mask[out_index] : wb_mask[out_index], out_word);
 
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) begin
@@ -766,6 +842,8 @@ module cache_bank
       case (out_state)
         OUT_IDLE: begin
           out_word <= '0;
+          out_data <= '0;
+          out_mask <= '0;
           if (issue_fill) begin
             out_msg       <= '0;
             out_msg.kind  <= B2S_FILL;
@@ -800,7 +878,7 @@ module cache_bank
             out_state      <= OUT_COPY;
           end
         end
-        OUT_COPY: begin
+        OUT_COPY: if (copy_step) begin
           for (int w = 0; w < 4; w++) begin
             if (out_word == 2'(w)) begin
               out_data[64*w +: 64] <= copy_data;
@@ -815,10 +893,11 @@ module cache_bank
     end
   end
 
+  // data and mask are cleared while idle, so a fill or urgent mark carries zeros
   always_comb begin
     b2s      = out_msg;
-    b2s.data = out_msg.kind == B2S_EVICT || out_msg.kind == B2S_DRAIN ? out_data : '0;
-    b2s.mask = out_msg.kind == B2S_EVICT || out_msg.kind == B2S_DRAIN ? out_mask : '0;
+    b2s.data = out_data;
+    b2s.mask = out_mask;
   end
 
   assign b2s_valid = out_state == OUT_SEND && !rst_slot;
@@ -836,10 +915,13 @@ module cache_bank
     if (fill_done) begin
       free_miss_now[done_index] = 1'b1;
       for (int e = 0; e < NENTRY; e++)
-        if (wb_done[e] && wb_key[e] == miss_key[done_index]) retire_now[e] = 1'b1;
+        if (wb_done[e] && wb_fill[e][done_index]) retire_now[e] = 1'b1;
     end
+    // A drain done in the cycle in which its line's install ends retires at once. Waiting
+    // for the install would wait for ever, because that install is the one ending now.
     if (message_take && s2b.kind == S2B_DRAIN_DONE && wb_state[s2b.entry] == CLOSED
-        && wb_issued[s2b.entry] && !line_installing[s2b.entry])
+        && wb_issued[s2b.entry]
+        && (!line_installing[s2b.entry] || (fill_done && wb_fill[s2b.entry][done_index])))
       retire_now[s2b.entry] = 1'b1;
     if (message_take && s2b.kind == S2B_EVICT_DONE && evict_valid[message_core])
       free_evict_now[message_core] = 1'b1;
@@ -847,9 +929,9 @@ module cache_bank
     // a victim leaves out the words of its line's closed entry whose drain is issued
     for (int w = 0; w < 8; w++) victim_bytes[4*w +: 4] = {4{victim_mask[w]}};
     for (int e = 0; e < NENTRY; e++)
-      if (wb_state[e] == CLOSED && wb_issued[e] && wb_key[e] == victim_key)
+      if (wb_state[e] == CLOSED && wb_issued[e] && victim_line[e])
         for (int w = 0; w < 8; w++)
-          if (wb_mask[32*e + 4*w +: 4] != '0) victim_bytes[4*w +: 4] = '0;
+          if (wb_mask[e][4*w +: 4] != '0) victim_bytes[4*w +: 4] = '0;
     evict_set = victim_valid && victim_bytes != '0;
 
     change             = '0;
@@ -875,8 +957,12 @@ module cache_bank
         wb_key[e]   <= '0;
         wb_owner[e] <= '0;
         wb_idle[e]  <= '0;
+        wb_mask[e]  <= '0;
+        wb_fill[e]  <= '0;
+        wb_evict[e] <= '0;
+        wb_sibling[e] <= '0;
       end
-      wb_mask          <= '0;
+      wb_sibling_valid <= '0;
       wb_issued        <= '0;
       wb_absent        <= '0;
       wb_done          <= '0;
@@ -890,8 +976,8 @@ module cache_bank
         evict_key[c]   <= '0;
         replay_dword[c] <= '0;
         refused_seq[c] <= '0;
+        evict_mask[c]  <= '0;
       end
-      evict_mask     <= '0;
       miss_issued    <= '0;
       evict_valid    <= '0;
       evict_issued   <= '0;
@@ -921,16 +1007,13 @@ module cache_bank
           wb_state[s5_target]    <= OPEN;
           wb_key[s5_target]      <= s5_key;
           wb_owner[s5_target]    <= s5_port;
-          for (int e = 0; e < NENTRY; e++)
-            if (s5_target == 3'(e)) wb_mask[32*e +: 32] <= {24'd0, s5_be} << (8 * s5_word);
+          wb_mask[s5_target]     <= line_bytes(s5_be, s5_word);
           wb_issued[s5_target]   <= 1'b0;
           wb_absent[s5_target]   <= 1'b0;
           wb_done[s5_target]     <= 1'b0;
           wb_resident[s5_target] <= stage5.hit;
         end else begin
-          for (int e = 0; e < NENTRY; e++)
-            if (s5_target == 3'(e))
-              wb_mask[32*e +: 32] <= wb_mask[32*e +: 32] | ({24'd0, s5_be} << (8 * s5_word));
+          wb_mask[s5_target] <= wb_mask[s5_target] | line_bytes(s5_be, s5_word);
           wb_resident[s5_target] <= wb_resident[s5_target] | stage5.hit;
         end
       end
@@ -940,7 +1023,7 @@ module cache_bank
       if (entry_absent) wb_absent[done_index] <= 1'b1;
       if (fill_done)
         for (int e = 0; e < NENTRY; e++)
-          if (wb_key[e] == miss_key[done_index]) wb_absent[e] <= 1'b0;
+          if (wb_fill[e][done_index]) wb_absent[e] <= 1'b0;
       if (message_take && s2b.kind == S2B_DRAIN_DONE && line_installing[s2b.entry])
         wb_done[s2b.entry] <= 1'b1;
 
@@ -984,7 +1067,6 @@ module cache_bank
       if (message_take && s2b.kind == S2B_FILL_LINE
           && miss_state[message_core] == MISS_ANSWERED) begin
         miss_state[message_core] <= MISS_FILLED;
-        miss_line[message_core]  <= head_line;
       end
       for (int c = 0; c < NCORE; c++)
         if (free_miss_now[c]) miss_state[c] <= MISS_FREE;
@@ -1007,11 +1089,28 @@ module cache_bank
         evict_valid[done_index]  <= 1'b1;
         evict_issued[done_index] <= 1'b0;
         evict_key[done_index]    <= victim_key;
-        for (int c = 0; c < NCORE; c++)
-          if (done_index == 3'(c)) evict_mask[32*c +: 32] <= victim_bytes;
+        evict_mask[done_index]   <= victim_bytes;
       end
       for (int c = 0; c < NCORE; c++)
         if (free_evict_now[c]) evict_valid[c] <= 1'b0;
+
+      // lines shared with the tables, set when either side is made
+      for (int e = 0; e < NENTRY; e++) begin
+        for (int c = 0; c < NCORE; c++) begin
+          if (free_miss_now[c])  wb_fill[e][c]  <= 1'b0;
+          if (free_evict_now[c]) wb_evict[e][c] <= 1'b0;
+        end
+        if (s5_book)                   wb_fill[e][s5_port]     <= s5_entry[e];
+        if (evict_set)                 wb_evict[e][done_index] <= victim_line[e];
+        if (retire_now[wb_sibling[e]]) wb_sibling_valid[e]     <= 1'b0;
+      end
+      if (s5_accept && s5_open_new) begin
+        wb_fill[s5_target]          <= s5_fill & ~free_miss_now;
+        wb_evict[s5_target]         <= s5_evict & ~free_evict_now;
+        if (evict_set && victim_key == s5_key) wb_evict[s5_target][done_index] <= 1'b1;
+        wb_sibling_valid[s5_target] <= |(s5_entry & ~retire_now);
+        wb_sibling[s5_target]       <= index_of(s5_entry & ~retire_now);
+      end
 
       // messages issued, all issued again after a reset of the slot side
       if (issue_fill)   miss_issued[fill_pick] <= 1'b1;
@@ -1051,17 +1150,41 @@ module cache_bank
 
   // data of the tables, without reset
   always_ff @(posedge clk_bank) begin
-    for (int e = 0; e < NENTRY; e++)
-      for (int w = 0; w < 4; w++)
-        for (int i = 0; i < 8; i++)
-          if (s5_accept && s5_target == 3'(e) && s5_word == 2'(w) && s5_be[i])
-            wb_data[256*e + 64*w + 8*i +: 8] <= s5_wdata[8*i +: 8];
-    for (int c = 0; c < NCORE; c++)
-      for (int w = 0; w < 4; w++)
-        if (victim_load && done_index == 3'(c) && victim_word == 2'(w))
-          evict_data[256*c + 64*w +: 64] <= victim_data;
     if (s5_load && s5_answer && stage5.hit && s5_corrected && !scrub_valid)
       scrub_data <= s5_array;
+  end
+
+  bank_line_ram #(.ROW_BITS(5), .READS(5)) entry_ram (
+    .clk(clk_bank),
+    .write(s5_accept), .write_row({s5_target, s5_word}), .write_bytes(s5_be),
+    .write_data(s5_wdata),
+    .read_row({pb_source_read ? {pb_entry, pb_source_word} : {out_index, out_word},
+               {fill_closed_index, fill_word}, {fill_open_index, fill_word},
+               {closed_index, read_word}, {open_index, read_word}}),
+    .read_data(entry_read)
+  );
+
+  bank_line_ram #(.ROW_BITS(5), .READS(2)) evict_ram (
+    .clk(clk_bank),
+    .write(victim_load), .write_row({done_index, victim_word}), .write_bytes(8'hFF),
+    .write_data(victim_data),
+    .read_row({{out_index, out_word}, {evict_index, read_word}}),
+    .read_data(evict_line_read)
+  );
+
+  // a fill line is written whole, so each dword has its own memory
+  logic fill_line_write;
+
+  assign fill_line_write = message_take && s2b.kind == S2B_FILL_LINE
+                        && miss_state[message_core] == MISS_ANSWERED;
+
+  for (genvar w = 0; w < 4; w++) begin : g_fill_line
+    bank_line_ram #(.ROW_BITS(3), .READS(1)) fill_ram (
+      .clk(clk_bank),
+      .write(fill_line_write), .write_row(message_core), .write_bytes(8'hFF),
+      .write_data(head_line[64*w +: 64]),
+      .read_row(pb_op.index), .read_data(fill_line_read[w])
+    );
   end
 
   // responses, stage 6
@@ -1169,7 +1292,8 @@ module cache_bank
   logic unused_fields;
 
   assign unused_fields = ^{s2b.shared, read_match.fill, s5_op.replay, pb_op.mask, pb_op.allocate,
-                           pb_op.way, pb_op.word, pb_op.bit_index, inject_dword[3:2]};
+                           pb_op.way, pb_op.word, pb_op.bit_index, pb_op.key,
+                           inject_dword[3:2]};
 
   // test observation of the array ports
   assign dbg_lookup_valid = array_read;
