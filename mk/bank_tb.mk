@@ -27,10 +27,10 @@ sim-bank: bank-tb-dut
 	$(BANK_TB_RUN) bad $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/bad $(BANK_TB_BAD_CASES) && exit $$status
 
 # each planted fault of the list is built into its own copy of the bank, and its test
-# must fail. ci builds the first two faults, a release builds all of them
+# must fail. ci builds the first two faults and the sequence drop, a release builds all of them
 sim-bank-negative: bank-tb-dut
 	@mkdir -p $(BANK_TB_BUILD)
-	head -n 3 $(BANK_TB_FAULTS) > $(BANK_TB_BUILD)/faults_ci.tsv
+	{ head -n 3 $(BANK_TB_FAULTS); grep '^refused_seq_drop' $(BANK_TB_FAULTS); } > $(BANK_TB_BUILD)/faults_ci.tsv
 	$(BANK_TB_RUN) negative $(BANK_TB_BUILD)/negative $(BANK_TB_BUILD)/faults_ci.tsv $(BANK_TB_RTL)
 
 release-bank-negative: bank-tb-dut

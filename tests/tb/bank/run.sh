@@ -72,6 +72,13 @@ negative() {
   fi
   while IFS=$'\t' read -r name spec file edit; do
     [[ -z $name || $name == \#* ]] && continue
+    # a fault shown to be equivalent stays in the list, is run and reported, and counts
+    # neither way
+    local equivalent=0
+    if [[ $spec == equivalent:* ]]; then
+      equivalent=1
+      spec=${spec#equivalent:}
+    fi
     local dir="$work/$name" sources=()
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
@@ -96,6 +103,14 @@ negative() {
     if ! build "$dir/obj" "${sources[@]}" > "$dir/build.txt" 2>&1; then
       echo "MISSED $name: the faulty bank does not build"
       missed=$((missed + 1)); names="$names $name"
+      continue
+    fi
+    if [ $equivalent -eq 1 ]; then
+      if tests "$dir/obj" "$dir/logs" $spec > "$dir/tests.txt" 2>&1; then
+        echo "equivalent $name: $spec passes with the fault, as listed"
+      else
+        echo "equivalent $name: listed as equivalent, but $spec caught it"
+      fi
       continue
     fi
     if tests "$dir/obj" "$dir/logs" $spec > "$dir/tests.txt" 2>&1; then
