@@ -61,7 +61,7 @@ Test results are those of the specification's section Results.
 |---|---|
 | Six RV32IM cores with scratchpads | built, `sim-core` 21 passed, 0 failed |
 | Core ports | built, `sim-port` 31 passed, 0 failed |
-| Cache banks | built, `sim-bank` 30 passed, 0 failed, about eight times the area estimate and far from 75 MHz |
+| Cache banks | built, `sim-bank` 30 passed, 0 failed, 11,834 LUT4 against the 3,200 estimate, 69.3 MHz routed out of context on grade 8 against 75 MHz |
 | SDRAM side and controller | built, `sim-sdram` 26 passed, 0 failed, meets a third above 100 MHz out of context on both grades |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
@@ -72,7 +72,7 @@ Test results are those of the specification's section Results.
 | Protocol models | both pass (`make model`) |
 | Planted faults | `make mutants` 7 passed, 0 failed |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
-| Fit in the LFE5U-85F | not met, 124 % of the logic cells, `pack` listed miss |
+| Fit in the LFE5U-85F | not met, 104,496 logic cells of 83,640 (124 %), `pack` listed miss |
 | Timing on grade 8, every clock and hold, four seeds | not met, the image cannot be placed |
 | Coverage, four-state run, netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
@@ -82,20 +82,19 @@ Test results are those of the specification's section Results.
 | Item | State |
 |---|---|
 | `sim-top` (listed miss) | The cache bank's flush writes back no dirty line, so the bank domain reset in the test loses the barrier count and the cores wait in the barrier. The later phases (words-read rate, monitors after the reset, core reset, host SDRAM reset, RX clock loss, signatures) have not run. |
-| `pack` (listed miss) | The image needs 104,236 logic cells of the device's 83,640 (124 %), because one cache bank is 25,423 LUT4 against its estimate of 3,200. |
-| `sim-bank-negative` (listed miss) | The planted bank faults are sed edits of bank source lines, and the bank rewrite changed the line of `refusal_squash`, so that fault no longer lands. |
-| Cache bank area and timing | One bank reaches 38.2 MHz (grade 8) and 33.4 MHz (grade 7) after placement against 75 MHz, with routing unfinished, and holds two multipliers from a shift. |
+| `pack` (listed miss) | The image needs 104,496 logic cells of the device's 83,640 (124 %). One cache bank is 14,766 logic cells out of context against its estimate of 3,200 LUTs, and the share of each unit in the packed image has not been measured: the units' out-of-context figures add up to more than the image. |
+| Bank planted faults | `refusal_squash` is equivalent (the bank also drops a refused port's stores of another sequence number, so the squash only saves pipeline slots) and stays listed as such; `refused_seq_drop` replaces it in CI. Seven other faults of `tests/tb/bank/bank_faults.tsv` edit lines the bank rewrite removed, so `release-bank-negative` would report them missed; it has not been run. |
+| Cache bank area and timing | One bank routes at 69.3 MHz (grade 8) and 61.3 MHz (grade 7) out of context against 75 MHz and the 100 MHz target, worst path from port B's tag write into the stage 4 hit recompute. |
 | Place and route | The first run on grade 8 could not place the image. No clock of the image is known to meet timing, and no crossing bound has been checked on a routed design. |
 | Miss latency bound | The arithmetic of the bank as built gives 2,556 ns (up to 2,824 ns) for a load attached to another core's fill, and a FILL that waits behind an EVICT or DRAIN in the bank's message register adds about 190 ns to any miss. |
 | Flush | It drains the write-buffer entries present at its start and writes back no dirty line. |
-| Drain done in the last cycle of an install | An entry whose S2B_DRAIN_DONE arrives in the cycle in which the install of its line ends never retires, so every later store to the line is refused. `sim-bank` does not reach this case at the current port B timing. |
 | Store bound | Behind another core's closed entry of the same line the store of a core has no bound while that other core keeps being refused. The store and FENCE figures also leave out waits of up to about 0.9 µs of B2S_URGENT and B2S_DRAIN in the bank and the b2s FIFO. |
 | Model cases in the bank | Of the 14 replayed cases, only `bank_pipe_match_stores`, `bank_pipe_refuse_gap` and `bank_pipe_refuse_pass_timed` are shown to reproduce their collision. The other eleven pass without that showing, seven of them with events that reached the bank late. |
 | Fill crossing | `sim-sdram` drives fills on the b2s FIFO and `ooc-sdram` times that default, so the image's fill FIFO is exercised only by the top-level testbench and by a unit simulation outside the test suite. |
 | Bank to SDRAM FIFOs at reset assertion | For one or two cycles after one side enters reset the other side can see the pointers jump and a stale head appear. The slot side drops such a head, and the bank must not act on it either. Found by reading the RTL, not shown in simulation. |
-| Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data, and no planted fault checks that the port holds its requests during a bank reset. |
+| Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. The planted fault of a bank model that stays ready during its reset is equivalent (a correct port sends nothing then) and is listed as such in `sim-port`. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram` and the negative run of `ooc-bank`. |
-| CI time | Synthesis of the image alone took 12 minutes, so `make ci` from a clean checkout takes more than the 20 minutes CI aims at. The full time has not been recorded. |
+| CI time | `make ci` from a clean clone took 1,773 s (29.6 min), of which synthesis took 862 s, over the 20 minutes CI aims at. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
