@@ -82,7 +82,7 @@ Test results are those of the specification's section Results.
 | Item | State |
 |---|---|
 | `sim-top` (listed miss) | The cache bank's flush writes back no dirty line, so the bank domain reset in the test loses the barrier count and the cores wait in the barrier. The later phases (words-read rate, monitors after the reset, core reset, host SDRAM reset, RX clock loss, signatures) have not run. |
-| `pack` (listed miss) | The image needs 104,496 logic cells of the device's 83,640 (124 %). One cache bank is 14,766 logic cells out of context against its estimate of 3,200 LUTs, and the share of each unit in the packed image has not been measured: the units' out-of-context figures add up to more than the image. |
+| `pack` (listed miss) | The image needs 104,496 logic cells of the device's 83,640 (124 %). The units' out-of-context cells add up to 103,165: four cache banks 59,064 (14,766 each against an estimate of 3,200 LUTs), six cores 21,258, six ports 9,522, the host block 7,200 and the SDRAM side 6,121. |
 | Bank planted faults | `refusal_squash` is equivalent (the bank also drops a refused port's stores of another sequence number, so the squash only saves pipeline slots) and stays listed as such; `refused_seq_drop` replaces it in CI. Seven other faults of `tests/tb/bank/bank_faults.tsv` edit lines the bank rewrite removed, so `release-bank-negative` would report them missed; it has not been run. |
 | Cache bank area and timing | One bank routes at 69.3 MHz (grade 8) and 61.3 MHz (grade 7) out of context against 75 MHz and the 100 MHz target, worst path from port B's tag write into the stage 4 hit recompute. |
 | Place and route | The first run on grade 8 could not place the image. No clock of the image is known to meet timing, and no crossing bound has been checked on a routed design. |
