@@ -58,7 +58,9 @@ fails with the fault of its model planted in the bank.
      - tb_port_r3_refuse_replay, tb_bank_r3_refusal_order
      - The port test passed and its squash fault is caught. tb_bank_r3_refusal_order passed, and the
        replays of bank_pipe_refuse_gap and bank_pipe_refuse_pass_timed reproduce their
-       collision. The planted bank fault refusal_squash no longer lands.
+       collision. The planted bank fault refusal_squash is equivalent, because the bank drops a
+       refused port's stores of another sequence number, and refused_seq_drop, which switches
+       that drop off, is caught by the replay of bank_pipe_refuse_gap.
    * - R4
      - With every write slot evicting, one drain slot per frame serves all absent-line entries.
        One core writing one word per record fills all 32 entries in about 73 µs, and another

@@ -441,6 +441,12 @@ SDRAM drains and scrubs corrected words. A fill install invalidates the old tag,
 data words and then writes the new tag, six port B cycles in all. The answer to the missed load
 goes to the port before the install, so port B traffic never delays it.
 
+Port B decides from latched tags, dirty and pseudo-LRU bits, registers its array read twice (array
+word, then corrected word) and writes the array a cycle after it issues the write, so the bypass
+and the array write start from flip-flops. A job may therefore wait a cycle to start, and the
+decision takes one cycle more, the victim read two more, an injection one more and a partial
+drain dword two more, or three when it follows a write.
+
 The EBR gives no defined result for a read of the word that the other port writes in the same
 cycle. Every lookup in stages 2 to 4 therefore compares its way, set and word with the port B
 writes of the cycle and takes the written tag or data word through a bypass.
@@ -564,11 +570,8 @@ pipeline as first specified.
    * - Port B bypass over stages 2 to 5 (pipeline model, decision 3)
      - Bypass over stages 2 to 4. A lookup in stage 5 in the cycle of a port B write takes
        the bytes of the entry being written.
-     - The entry still holds those bytes in that cycle, because it retires only in the next
-       one (next row).
-   * - An entry drained on port B retires in the cycle of its last word write (decision 4)
-     - It retires one cycle after that write. A fill's miss entry is freed at the tag write.
-     - Every lookup that could read the old array word has then taken the entry bytes.
+     - The entry still holds those bytes in that cycle, because a drained entry retires in
+       the cycle of its last array write.
    * - Attached loads answered at the install (message model, rule 4), and a load that finds a
        fill answered but not installed attaches to it (pipeline model)
      - Attached loads are answered from S2B_FILL_LINE before the install, one per cycle. A
@@ -1589,14 +1592,14 @@ no LUT4 count.
      - 33
      - 0
      - 0
-   * - Cache bank (first build)
+   * - Cache bank
      - 3,200
-     - 25,423
-     - 27,137
-     - 6,935
-     - 224
+     - 11,834
+     - 14,766
+     - 3,770
+     - 448
      - 19
-     - 2
+     - 0
    * - SDRAM side (slot side, controller, pin cells)
      - 4,300
      -
@@ -1615,7 +1618,9 @@ no LUT4 count.
      - 0
      - 0
 
-The whole image (make synth and the first place and route run record) gives:
+The whole image gives the figures below, from make synth and make pack of the current source.
+The IOLOGIC count comes from the first place and route run record, and the other packed counts
+of the current source have not been recorded.
 
 .. list-table::
    :header-rows: 1
@@ -1626,39 +1631,46 @@ The whole image (make synth and the first place and route run record) gives:
      - After packing
      - Device, use
    * - Logic cells (LUT4, TRELLIS_COMB)
-     - 91,395
-     - 104,236
+     - 79,216
+     - 104,496
      - 83,640, 124 %
+   * - Carry (CCU2C)
+     - 2,858
+     -
+     -
    * - Flip-flops
-     - 29,915
-     - 30,231
-     - 83,640, 36 %
+     - 31,587
+     -
+     - 83,640, 38 %
    * - LUT RAM (DPR16X4, TRELLIS_RAMW)
      - 3,087
-     - 3,087
+     -
      - 10,455, 29 %
    * - DP16KD
      - 128
-     - 128
+     -
      - 208, 61 %
    * - MULT18X18D
-     - 32
      - 24
+     -
      - 156, 15 %
    * - IOLOGIC
      -
      - 79
      - 224, 35 %
 
-The image does not fit the device. One cache bank is almost eight times its estimate, because
-the write buffer, eviction buffer and fill lines are held in flip-flops and four readers each
-select a dword from every entry. Its two multipliers come from a byte-mask shift by a variable
-dword index. Counting packed cells against estimated LUTs, a core is 27 % above its estimate,
-a core port 76 %, the host block 50 % and the SDRAM side 42 %. The units out of context add up
-to about 152,600 logic cells, more than the image, and the share of each unit in the image has
-not been reported. The EBR count of the image (128) is the sum of the units (48 for the cores,
-76 for the banks and 4 for the SDRAM side). It is 26 below the estimate of 154, because the MACs
-are not built and the ports, monitors and host block use LUT RAM in place of their 14 EBR.
+The image does not fit the device. One cache bank is 3.7 times its LUT estimate after synthesis,
+although its write buffer, eviction buffer and fill lines are now held in LUT RAM, one dword a
+row, with a copy for every reader that needs it in the same cycle, and the relations between
+entries are kept per entry in place of comparators. Counting packed cells against estimated
+LUTs, a core is 27 % above its estimate, a core port 76 %, the host block 50 % and the SDRAM
+side 42 %. The packed cells of the units out of context add up to 103,165, close to the image's
+104,496: four banks 59,064, six cores 21,258, six ports 9,522, the host block 7,200 and the SDRAM
+side 6,121. The banks must therefore shrink to about 6,000 cells each before the image fits
+with room to route. The EBR count of the image
+(128) is the sum of the units (48 for the cores, 76 for the banks and 4 for the SDRAM side). It
+is 26 below the estimate of 154, because the MACs are not built and the ports, monitors and
+host block use LUT RAM in place of their 14 EBR.
 
 Release 2.0 way locking
 -----------------------
@@ -1855,8 +1867,9 @@ names the test or run that covers it and its status.
        reached the bank late, and nine malformed cases that the replay must refuse
    * - sim-bank-negative
      - planted bank faults (tests/tb/bank/bank_faults.tsv)
-     - each planted fault of the bank fails its test. CI builds the first two faults,
-       release-bank-negative all twelve.
+     - each planted fault of the bank fails its test or is shown equivalent. CI runs
+       stage5_match_update, refusal_squash and refused_seq_drop, and release-bank-negative the
+       rest of the list.
    * - sim-top
      - top_tb (tests/tb/top)
      - ctrl_top with the PLL, SDRAM and QSPI models: clocks, the pins of blocks not built, ID
@@ -1949,8 +1962,12 @@ run records, each of which names its run. Targets not listed have not been run o
        tb_bank_random_frame on one) and 14 case replays, and the nine malformed cases are
        refused
    * - sim-bank-negative
-     - fails, a listed miss. The planted faults are sed edits of bank source lines, and the
-       bank rewrite changed the line of refusal_squash, so that fault no longer lands.
+     - 2 passed, 0 failed: stage5_match_update is caught by tb_bank_r2_back_to_back and
+       refused_seq_drop (the drop switched off) by the replay of bank_pipe_refuse_gap.
+       refusal_squash is equivalent and stays listed as such, because the bank drops a refused
+       port's stores of another sequence number and the squash only saves pipeline slots.
+   * - release-bank-long
+     - passes, 12 long runs (8 × 6,000 and 4 × 4,000 operations)
    * - sim-top
      - 44 passed, 5 failed, a listed miss. See below.
    * - mutants
@@ -1958,7 +1975,7 @@ run records, each of which names its run. Targets not listed have not been run o
    * - synth
      - completes (figures under Resources)
    * - pack
-     - fails, a listed miss: 104,236 logic cells against the device's 83,640 (124 %)
+     - fails, a listed miss: 104,496 logic cells against the device's 83,640 (124 %)
    * - model-message
      - 2 runs passed (99 s and 29 s), and the 3 planted rule changes give their
        counterexamples
@@ -1968,13 +1985,14 @@ run records, each of which names its run. Targets not listed have not been run o
    * - ooc-core, ooc-host, ooc-port, ooc-sdram
      - pass at a third above their clocks on grades 8 and 7, one seed each
    * - ooc-bank
-     - fails: 38.2 MHz (grade 8) and 33.4 MHz (grade 7) after placement against 100 MHz,
-       routing stopped after 750 s
+     - fails: 69.3 MHz (grade 8) and 61.3 MHz (grade 7) routed against 100 MHz. The worst
+       path runs from port B's tag write into the stage 4 hit recompute, the way select and the
+       stage 5 array word (14.4 ns on grade 8, of which 11.5 ns is routing).
    * - pnr
-     - one run, grade 8, seed 1: the placer cannot remove the overlap at 124 % of the logic
+     - not run on the current source. One run on the source before the bank rewrite, grade 8,
+       seed 1: the placer cannot remove the overlap at 124 % of the logic
        cells and was stopped at 900 s. No routing, timing or hold figure exists.
-   * - sim-top-long, sim-top-worst, release-bank-long, release-bank-negative, long-port,
-       release
+   * - sim-top-long, sim-top-worst, release-bank-negative, long-port, release
      - not run
 
 The top-level testbench loads the six scratchpads over QSPI and runs every core to its
@@ -2012,11 +2030,11 @@ Known issues
        DRAIN in the bank's message register adds about 190 ns to either (Miss latency bound).
        The worst-case runs have not been made.
    * - Cache bank area and timing
-     - One bank is 25,423 LUT4 against its estimate of 3,200, with two multipliers from a
-       shift, and reaches 38.2 MHz (grade 8) and 33.4 MHz (grade 7) after placement against
-       75 MHz, with routing unfinished.
+     - One bank is 11,834 LUT4 against its estimate of 3,200 and reaches 69.3 MHz (grade 8) and
+       61.3 MHz (grade 7) routed out of context against the target of 100 MHz, a third above
+       its 75 MHz clock.
    * - Image does not fit
-     - 104,236 logic cells against 83,640, so pack fails (a listed miss of CI) and place and
+     - 104,496 logic cells against 83,640, so pack fails (a listed miss of CI) and place and
        route cannot place. No clock of the image is known to meet timing, and no crossing
        bound has been checked on a routed design.
    * - Flush writes back no dirty line
@@ -2027,15 +2045,11 @@ Known issues
        SDRAM reset and the loss of an RX clock in the image are unverified, and the sequential
        reading rate has not been measured.
    * - Planted bank faults stale
-     - sim-bank-negative fails (a listed miss of CI) because the edit of refusal_squash no
-       longer matches the bank source.
+     - Several planted bank faults outside CI are sed edits of lines that no longer exist in the
+       bank source, so release-bank-negative would report them as missed. It has not been run.
    * - Model cases not reproduced in the bank
      - Eleven of the 14 case replays have not been shown to reproduce their collision at the
        bank's timing.
-   * - Drain done in the last cycle of an install
-     - An entry whose S2B_DRAIN_DONE arrives in the cycle in which the install of its line ends
-       waits for that install and never retires, so every later store to the line is refused.
-       sim-bank does not reach this case at the current port B timing.
    * - Store bound behind another core's closed entry
      - With urgent drains first, a core that keeps being refused can hold back its closed
        entry, and the store of the other core then has no bound. The message model does not
@@ -2074,5 +2088,6 @@ Known issues
    * - SDRAM interface budget
      - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
    * - CI time
-     - Synthesis of the image alone took 12 minutes, so make ci from a clean checkout takes
-       more than the twenty minutes CI aims at. The full time has not been recorded.
+     - make ci from a clean checkout took 1,773 s (29.6 min), of which synthesis took 862 s,
+       more than the twenty minutes CI aims at. That run had three listed misses. The listed
+       misses now are sim-top (flush) and pack (124 %).
