@@ -2088,6 +2088,6 @@ Known issues
    * - SDRAM interface budget
      - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
    * - CI time
-     - make ci from a clean checkout took 1,773 s (29.6 min), of which synthesis took 862 s,
-       more than the twenty minutes CI aims at. That run had three listed misses. The listed
-       misses now are sim-top (flush) and pack (124 %).
+     - make ci from a clean checkout took 1,365 s (22.8 min), of which synthesis took 469 s,
+       more than the twenty minutes CI aims at. It closed with 26 passed, 0 failed and two
+       listed misses, sim-top (flush) and pack (124 %).

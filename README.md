@@ -94,11 +94,11 @@ Test results are those of the specification's section Results.
 | Bank to SDRAM FIFOs at reset assertion | For one or two cycles after one side enters reset the other side can see the pointers jump and a stale head appear. The slot side drops such a head, and the bank must not act on it either. Found by reading the RTL, not shown in simulation. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. The planted fault of a bank model that stays ready during its reset is equivalent (a correct port sends nothing then) and is listed as such in `sim-port`. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram` and the negative run of `ooc-bank`. |
-| CI time | `make ci` from a clean clone took 1,773 s (29.6 min), of which synthesis took 862 s, over the 20 minutes CI aims at. |
+| CI time | `make ci` from a clean clone took 1,365 s (22.8 min), of which synthesis took 469 s, over the 20 minutes CI aims at. It closed with 26 passed, 0 failed and the two listed misses. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
 | SDRAM slot counters | The frame, fill, eviction and drain counters of the slot side reach no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit <hash>
+Figures: commit ee6a19c, the source of the last clean-clone CI run; the commits after it change documents and the wording of one listed reason only.
