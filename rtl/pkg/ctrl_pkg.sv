@@ -81,6 +81,16 @@ package ctrl_pkg;
     logic [255:0] data;
   } b2s_msg_t;
 
+  // a fill request, on a crossing of its own beside b2s_msg_t
+  typedef struct packed {
+    logic [2:0] core;
+    line_t      line;
+    logic [1:0] dword;
+  } b2s_fill_t;
+
+  // a flush write-back travels as an eviction of this buffer and place
+  localparam logic [2:0] FLUSH_CORE = 3'(NCORE);
+
   // slot side to cache bank, crossing clk_sdram to clk_bank
   typedef enum logic [1:0] {
     S2B_FILL_CRIT  = 2'd0,

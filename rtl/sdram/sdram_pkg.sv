@@ -37,12 +37,7 @@ package sdram_pkg;
     logic       shared;
   } place_info_t;
 
-  // a FILL on its own crossing, beside the b2s_msg_t one
-  typedef struct packed {
-    logic [2:0] core;
-    line_t      line;
-    logic [1:0] dword;
-  } fill_msg_t;
+  typedef b2s_fill_t fill_msg_t;
 
   typedef struct packed {
     s2b_kind_t  kind;
