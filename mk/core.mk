@@ -23,7 +23,7 @@ $(CORE_BUILD)/core_tile.json: $(CORE_RTL) mk/core.mk | $(CORE_BUILD)
 	  -p 'synth_ecp5 -nowidelut -top core_tile -json $@.tmp' \
 	  -p 'tee -q -o $(CORE_BUILD)/cells.txt stat'
 	$(call core_cells,$(CORE_BUILD)/cells.txt,MULT18X18D,4)
-	$(call core_cells,$(CORE_BUILD)/cells.txt,DP16KD,8)
+	$(call core_cells,$(CORE_BUILD)/cells.txt,DP16KD,10)
 	mv $@.tmp $@
 
 # the multiplier check must fail on a build without DSP cells

@@ -27,7 +27,7 @@ module rv_core #(
 );
 
   typedef enum logic [2:0] {
-    ALU_ADD, ALU_LESS, ALU_XOR, ALU_OR, ALU_AND, ALU_SHIFT
+    ALU_ADD, ALU_LESS, ALU_XOR, ALU_OR, ALU_AND
   } alu_sel_t;
 
   typedef enum logic [2:0] {
@@ -38,7 +38,7 @@ module rv_core #(
     alu_sel_t    alu;
     logic        sub;
     logic        compare_signed;
-    logic        shift_left;
+    logic        shift;
     logic        shift_arith;
     result_sel_t result;
     logic        write_rd;
@@ -57,6 +57,30 @@ module rv_core #(
     logic        wfi;
     logic        illegal;
   } control_t;
+
+  typedef struct packed {
+    logic mstatus;
+    logic misa;
+    logic mie;
+    logic mtvec;
+    logic mscratch;
+    logic mepc;
+    logic mcause;
+    logic mtval;
+    logic mip;
+    logic cycle;
+    logic cycleh;
+    logic instret;
+    logic instreth;
+    logic hartid;
+  } csr_select_t;
+
+  // source of mtval, none gives zero
+  typedef struct packed {
+    logic instr;
+    logic sum;
+    logic target;
+  } trap_value_select_t;
 
   localparam logic [6:0] OPC_LOAD     = 7'b0000011;
   localparam logic [6:0] OPC_MISC_MEM = 7'b0001111;
@@ -108,12 +132,18 @@ module rv_core #(
   localparam logic [3:0] CAUSE_TIMER_IRQ        = 4'd7;
   localparam logic [3:0] CAUSE_EXTERNAL_IRQ     = 4'd11;
 
-  // fetch and decode registers
+  // fetch registers, the instruction word is the scratchpad output
+  logic        fetch_valid;
+  logic [31:0] fetch_pc;
+  logic        fetch_fault;
+  logic        resume_valid;
+
+  // decode registers
   logic        decode_valid;
   logic [31:0] decode_pc;
+  logic [31:0] decode_link;
+  logic [31:0] decode_instr;
   logic        decode_fetch_fault;
-  logic        resume_valid;
-  logic [31:0] resume_pc;
 
   // execute registers
   logic        execute_valid;
@@ -129,7 +159,7 @@ module rv_core #(
   logic [2:0]  execute_funct3;
   logic        execute_fetch_fault;
   control_t    execute_control;
-  logic [31:0] execute_address;
+  csr_select_t execute_csr;
 
   // machine state
   logic        status_mie, status_mpie;
@@ -141,6 +171,7 @@ module rv_core #(
   // pipeline control
   logic        redirect;
   logic [31:0] redirect_pc;
+  logic        fetch_advance;
   logic        decode_advance;
   logic        execute_free;
   logic        execute_retire;
@@ -151,30 +182,59 @@ module rv_core #(
 
   // fetch
   logic [31:0] next_fetch;
+  logic [31:0] sequential_pc;
+  logic [12:0] sequential_index;
 
-  // a redirect in a cycle without a fetch, and reset, leave a resume
-  // address. fetch enable does not wait for the branch decision, which only
-  // steers the address.
-  assign next_fetch  = redirect ? redirect_pc : resume_valid ? resume_pc : decode_pc + 32'd4;
-  assign fetch_en    = !hold && (!decode_valid || decode_advance);
-  assign fetch_index = next_fetch[13:2];
+  // a redirect in a cycle without a fetch, and reset, leave the address to
+  // fetch next in fetch_pc with resume_valid set. Fetch enable does not
+  // wait for the branch decision, which only steers the address.
+  //
+  // only a pc inside the scratchpad needs an exact successor. Any other pc
+  // faults, and keeping its upper bits keeps the successor faulting.
+  assign sequential_index = {1'b0, fetch_pc[13:2]} + 13'(!resume_valid);
+  assign sequential_pc    = {fetch_pc[31:15], fetch_pc[14] | sequential_index[12],
+                             sequential_index[11:0], 2'b00};
+
+  assign next_fetch    = redirect ? redirect_pc : sequential_pc;
+  assign fetch_advance = fetch_valid && !hold && (!decode_valid || decode_advance);
+  assign fetch_en      = !hold && (!fetch_valid || fetch_advance);
+  assign fetch_index   = next_fetch[13:2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      resume_valid       <= 1'b1;
-      resume_pc          <= RESET_PC;
-      decode_valid       <= 1'b0;
-      decode_pc          <= '0;
-      decode_fetch_fault <= 1'b0;
+      resume_valid <= 1'b1;
+      fetch_valid  <= 1'b0;
+      fetch_pc     <= RESET_PC;
+      fetch_fault  <= 1'b0;
     end else if (fetch_en) begin
-      resume_valid       <= 1'b0;
-      decode_valid       <= 1'b1;
-      decode_pc          <= next_fetch;
-      decode_fetch_fault <= (next_fetch[31:14] != '0);
+      resume_valid <= 1'b0;
+      fetch_valid  <= 1'b1;
+      fetch_pc     <= next_fetch;
+      fetch_fault  <= (next_fetch[31:14] != '0);
     end else if (redirect) begin
-      resume_valid       <= 1'b1;
-      resume_pc          <= redirect_pc;
-      decode_valid       <= 1'b0;
+      resume_valid <= 1'b1;
+      fetch_valid  <= 1'b0;
+      fetch_pc     <= redirect_pc;
+    end
+  end
+
+  // fetch to decode
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      decode_valid <= 1'b0;
+    end else if (fetch_advance) begin
+      decode_valid <= !redirect;
+    end else if (decode_advance || redirect) begin
+      decode_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_advance) begin
+      decode_pc          <= fetch_pc;
+      decode_link        <= sequential_pc;
+      decode_instr       <= fetch_data;
+      decode_fetch_fault <= fetch_fault;
     end
   end
 
@@ -189,8 +249,9 @@ module rv_core #(
   logic        decode_use_imm;
   logic [31:0] decode_target;
   logic        csr_known, csr_read_only;
+  csr_select_t csr_select;
 
-  assign instr  = fetch_data;
+  assign instr  = decode_instr;
   assign opcode = instr[6:0];
   assign rd     = instr[11:7];
   assign funct3 = instr[14:12];
@@ -205,14 +266,25 @@ module rv_core #(
   assign imm_j = {{11{instr[31]}}, instr[31], instr[19:12], instr[20], instr[30:21], 1'b0};
 
   always_comb begin
+    csr_select = '0;
+    csr_known  = 1'b1;
     case (instr[31:20])
-      CSR_MSTATUS, CSR_MISA, CSR_MIE, CSR_MTVEC, CSR_MSTATUSH, CSR_MSCRATCH,
-      CSR_MEPC, CSR_MCAUSE, CSR_MTVAL, CSR_MIP, CSR_MCYCLE, CSR_MINSTRET,
-      CSR_MCYCLEH, CSR_MINSTRETH, CSR_CYCLE, CSR_INSTRET, CSR_CYCLEH,
-      CSR_INSTRETH, CSR_MVENDORID, CSR_MARCHID, CSR_MIMPID, CSR_MHARTID:
-        csr_known = 1'b1;
-      default:
-        csr_known = 1'b0;
+      CSR_MSTATUS:                 csr_select.mstatus  = 1'b1;
+      CSR_MISA:                    csr_select.misa     = 1'b1;
+      CSR_MIE:                     csr_select.mie      = 1'b1;
+      CSR_MTVEC:                   csr_select.mtvec    = 1'b1;
+      CSR_MSCRATCH:                csr_select.mscratch = 1'b1;
+      CSR_MEPC:                    csr_select.mepc     = 1'b1;
+      CSR_MCAUSE:                  csr_select.mcause   = 1'b1;
+      CSR_MTVAL:                   csr_select.mtval    = 1'b1;
+      CSR_MIP:                     csr_select.mip      = 1'b1;
+      CSR_MCYCLE, CSR_CYCLE:       csr_select.cycle    = 1'b1;
+      CSR_MCYCLEH, CSR_CYCLEH:     csr_select.cycleh   = 1'b1;
+      CSR_MINSTRET, CSR_INSTRET:   csr_select.instret  = 1'b1;
+      CSR_MINSTRETH, CSR_INSTRETH: csr_select.instreth = 1'b1;
+      CSR_MHARTID:                 csr_select.hartid   = 1'b1;
+      CSR_MSTATUSH, CSR_MVENDORID, CSR_MARCHID, CSR_MIMPID: ;
+      default:                     csr_known = 1'b0;
     endcase
   end
 
@@ -269,32 +341,38 @@ module rv_core #(
         control.write_rd = 1'b1;
         decode_use_imm   = (opcode == OPC_OP_IMM);
         case (funct3)
-          3'b000: control.alu = ALU_ADD;
-          3'b001: control.alu = ALU_SHIFT;
-          3'b010: control.alu = ALU_LESS;
-          3'b011: control.alu = ALU_LESS;
-          3'b100: control.alu = ALU_XOR;
-          3'b101: control.alu = ALU_SHIFT;
-          3'b110: control.alu = ALU_OR;
-          default: control.alu = ALU_AND;
+          3'b010,
+          3'b011:  control.alu = ALU_LESS;
+          3'b100:  control.alu = ALU_XOR;
+          3'b110:  control.alu = ALU_OR;
+          3'b111:  control.alu = ALU_AND;
+          default: control.alu = ALU_ADD;
         endcase
         control.compare_signed = (funct3 == 3'b010);
         control.sub            = (funct3 == 3'b010) || (funct3 == 3'b011)
                               || (opcode == OPC_OP && funct3 == 3'b000 && funct7[5]);
-        control.shift_left     = (funct3 == 3'b001);
         control.shift_arith    = funct7[5];
 
         if (opcode == OPC_OP && funct7 == 7'b0000001) begin
           control.muldiv = 1'b1;
           control.result = RES_MULDIV;
           control.sub    = 1'b0;
-        end else if (opcode == OPC_OP) begin
-          control.illegal = !(funct7 == 7'b0000000
-                           || (funct7 == 7'b0100000 && (funct3 == 3'b000 || funct3 == 3'b101)));
-        end else if (funct3 == 3'b001) begin
-          control.illegal = (funct7 != 7'b0000000);
-        end else if (funct3 == 3'b101) begin
-          control.illegal = (funct7 != 7'b0000000 && funct7 != 7'b0100000);
+        end else begin
+          // shifts run on the multipliers
+          if (funct3[1:0] == 2'b01) begin
+            control.shift  = 1'b1;
+            control.muldiv = 1'b1;
+            control.result = RES_MULDIV;
+          end
+
+          if (opcode == OPC_OP) begin
+            control.illegal = !(funct7 == 7'b0000000
+                             || (funct7 == 7'b0100000 && (funct3 == 3'b000 || funct3 == 3'b101)));
+          end else if (funct3 == 3'b001) begin
+            control.illegal = (funct7 != 7'b0000000);
+          end else if (funct3 == 3'b101) begin
+            control.illegal = (funct7 != 7'b0000000 && funct7 != 7'b0100000);
+          end
         end
       end
 
@@ -328,23 +406,71 @@ module rv_core #(
   end
 
   // branch, jal, lui and auipc targets
+  logic [31:0] target_base, target_offset;
+
   always_comb begin
+    target_base = (opcode == OPC_LUI) ? 32'b0 : decode_pc;
     case (opcode)
-      OPC_LUI:    decode_target = imm_u;
-      OPC_AUIPC:  decode_target = decode_pc + imm_u;
-      OPC_JAL:    decode_target = decode_pc + imm_j;
-      default:    decode_target = decode_pc + imm_b;
+      OPC_LUI, OPC_AUIPC: target_offset = imm_u;
+      OPC_JAL:            target_offset = imm_j;
+      default:            target_offset = imm_b;
     endcase
+    if (decode_fetch_fault) begin
+      target_base   = decode_pc;
+      target_offset = '0;
+    end
   end
 
-  // register file with bypass from the retiring instruction
-  logic [31:0] registers [32];
+  assign decode_target = target_base + target_offset;
+
+  // register file in two block rams, one per source, read in every cycle at
+  // the address of the instruction that will be in decode. A read that meets
+  // the write of the same register returns x, and the last write is kept
+  // beside the rams to take its place.
+  (* ram_style = "block" *) logic [31:0] registers [32];
+  logic [4:0]  read_rs1, read_rs2;
+  logic [31:0] rs1_read, rs2_read;
+  logic        register_write;
+  logic        last_valid;
+  logic [4:0]  last_rd;
+  logic [31:0] last_data;
+
+  assign read_rs1       = fetch_advance ? fetch_data[19:15] : rs1;
+  assign read_rs2       = fetch_advance ? fetch_data[24:20] : rs2;
+  assign register_write = execute_retire && execute_control.write_rd;
+
+  // x0 is never written and keeps its configured zero
+  initial registers[0] = '0;
+
+  always_ff @(posedge clk) begin
+    if (register_write) registers[execute_rd] <= writeback_data;
+
+    rs1_read <= registers[read_rs1];
+    rs2_read <= registers[read_rs2];
+    if (register_write && execute_rd == read_rs1) rs1_read <= 'x;
+    if (register_write && execute_rd == read_rs2) rs2_read <= 'x;
+
+    if (register_write) begin
+      last_rd   <= execute_rd;
+      last_data <= writeback_data;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                 last_valid <= 1'b0;
+    else if (register_write) last_valid <= 1'b1;
+  end
+
+  // bypass from the retiring instruction, then the last write
   logic [31:0] rs1_value, rs2_value;
   logic        bypass_rs1, bypass_rs2;
+  logic        last_rs1, last_rs2;
   logic        load_use;
 
   assign bypass_rs1 = execute_valid && execute_control.write_rd && (execute_rd == rs1);
   assign bypass_rs2 = execute_valid && execute_control.write_rd && (execute_rd == rs2);
+  assign last_rs1   = last_valid && (last_rd == rs1);
+  assign last_rs2   = last_valid && (last_rd == rs2);
 
   // load data is not bypassed, because the scratchpad output is already late
   // in the cycle. The next instruction waits one cycle in decode instead when
@@ -352,17 +478,8 @@ module rv_core #(
   assign load_use = execute_valid && execute_control.load && execute_control.write_rd
                  && (execute_rd == rs1 || execute_rd == rs2);
 
-  // x0 is never written and keeps its configured zero, so reads need no mux
-  initial registers[0] = '0;
-
-  assign rs1_value = bypass_rs1 ? bypass_data : registers[rs1];
-  assign rs2_value = bypass_rs2 ? bypass_data : registers[rs2];
-
-  always_ff @(posedge clk) begin
-    if (execute_retire && execute_control.write_rd) begin
-      registers[execute_rd] <= writeback_data;
-    end
-  end
+  assign rs1_value = bypass_rs1 ? bypass_data : last_rs1 ? last_data : rs1_read;
+  assign rs2_value = bypass_rs2 ? bypass_data : last_rs2 ? last_data : rs2_read;
 
   // decode to execute
   // an instruction moving up in a redirect cycle arrives invalid
@@ -386,7 +503,7 @@ module rv_core #(
   always_ff @(posedge clk) begin
     if (decode_advance) begin
       execute_pc          <= decode_pc;
-      execute_link        <= decode_pc + 32'd4;
+      execute_link        <= decode_link;
       execute_target      <= decode_target;
       execute_rs1         <= (control.csr && funct3[2]) ? {27'b0, rs1} : rs1_value;
       execute_rs2         <= rs2_value;
@@ -395,14 +512,13 @@ module rv_core #(
       execute_rd          <= rd;
       execute_funct3      <= funct3;
       execute_fetch_fault <= decode_fetch_fault;
+      execute_csr         <= csr_select;
     end
   end
 
   // adder and compare
   logic [32:0] sum;
   logic        less, equal;
-  logic [31:0] shift_input, shift_reversed, shift_reversed_out, shift_result;
-  logic [32:0] shift_extended;
   logic [31:0] alu_result;
 
   assign sum = {execute_control.compare_signed & execute_rs1[31], execute_rs1}
@@ -412,23 +528,12 @@ module rv_core #(
   assign less  = sum[32];
   assign equal = (execute_rs1 == execute_rs2);
 
-  // one right shifter, left shifts go through bit reversal
-  always_comb begin
-    for (int i = 0; i < 32; i++) shift_reversed[i] = execute_rs1[31-i];
-    shift_input    = execute_control.shift_left ? shift_reversed : execute_rs1;
-    shift_extended = $signed({execute_control.shift_arith & execute_rs1[31], shift_input})
-                     >>> execute_operand[4:0];
-    for (int i = 0; i < 32; i++) shift_reversed_out[i] = shift_extended[31-i];
-    shift_result   = execute_control.shift_left ? shift_reversed_out : shift_extended[31:0];
-  end
-
   always_comb begin
     case (execute_control.alu)
       ALU_LESS:  alu_result = {31'b0, less};
       ALU_XOR:   alu_result = execute_rs1 ^ execute_operand;
       ALU_OR:    alu_result = execute_rs1 | execute_operand;
       ALU_AND:   alu_result = execute_rs1 & execute_operand;
-      ALU_SHIFT: alu_result = shift_result;
       default:   alu_result = sum[31:0];
     endcase
   end
@@ -490,7 +595,7 @@ module rv_core #(
   logic [31:0] load_value;
   logic [1:0]  load_offset;
 
-  assign load_offset  = execute_address[1:0];
+  assign load_offset  = sum[1:0];
   assign load_shifted = 16'(data_rdata >> {load_offset, 3'b000});
 
   always_comb begin
@@ -521,7 +626,6 @@ module rv_core #(
   // execute sequencing
   logic        exception_early;
   logic [3:0]  exception_cause;
-  logic [31:0] exception_value;
   logic        late_fault;
   logic        finish;
   logic        muldiv_done;
@@ -532,28 +636,15 @@ module rv_core #(
 
   always_comb begin
     exception_early = 1'b1;
-    exception_value = '0;
     exception_cause = CAUSE_ILLEGAL;
-    if (execute_fetch_fault) begin
-      exception_cause = CAUSE_FETCH_FAULT;
-      exception_value = execute_pc;
-    end else if (execute_control.illegal) begin
-      exception_cause = CAUSE_ILLEGAL;
-      exception_value = execute_instr;
-    end else if (execute_control.ecall) begin
-      exception_cause = CAUSE_ECALL;
-    end else if (execute_control.ebreak) begin
-      exception_cause = CAUSE_BREAKPOINT;
-      exception_value = execute_pc;
-    end else if (jump_misaligned) begin
-      exception_cause = CAUSE_FETCH_MISALIGNED;
-      exception_value = jump_pc;
-    end else if (address_misaligned) begin
+    if (execute_fetch_fault)           exception_cause = CAUSE_FETCH_FAULT;
+    else if (execute_control.illegal)  exception_cause = CAUSE_ILLEGAL;
+    else if (execute_control.ecall)    exception_cause = CAUSE_ECALL;
+    else if (execute_control.ebreak)   exception_cause = CAUSE_BREAKPOINT;
+    else if (jump_misaligned)          exception_cause = CAUSE_FETCH_MISALIGNED;
+    else if (address_misaligned)
       exception_cause = execute_control.store ? CAUSE_STORE_MISALIGNED : CAUSE_LOAD_MISALIGNED;
-      exception_value = sum[31:0];
-    end else begin
-      exception_early = 1'b0;
-    end
+    else                               exception_early = 1'b0;
   end
 
   assign data_valid = execute_start && !irq_take && !exception_early && memory_op;
@@ -592,52 +683,45 @@ module rv_core #(
                      || ((!execute_first || !hold)
                          && (finish || late_fault || (execute_first && (irq_take || early_stop))));
 
-  always_ff @(posedge clk) begin
-    if (data_valid) execute_address <= sum[31:0];
-  end
-
   muldiv muldiv (
-    .clk   (clk),
-    .rst   (rst),
-    .start (execute_start && !irq_take && !exception_early && execute_control.muldiv),
-    .op    (execute_funct3),
-    .a     (execute_rs1),
-    .b     (execute_rs2),
-    .done  (muldiv_done),
-    .result(muldiv_result)
+    .clk       (clk),
+    .rst       (rst),
+    .start     (execute_start && !irq_take && !exception_early && execute_control.muldiv),
+    .op        (execute_funct3),
+    .shift     (execute_control.shift),
+    .arithmetic(execute_control.shift_arith),
+    .amount    (execute_operand[4:0]),
+    .a         (execute_rs1),
+    .b         (execute_rs2),
+    .done      (muldiv_done),
+    .result    (muldiv_result)
   );
 
   // control status registers
   logic [31:0] csr_value, csr_source, csr_new;
   logic        csr_update;
-  logic [11:0] csr_address;
 
-  assign csr_address = execute_instr[31:20];
   assign csr_source  = execute_rs1;
   assign csr_update  = execute_retire && execute_control.csr && execute_control.csr_write;
 
   always_comb begin
-    case (csr_address)
-      CSR_MSTATUS:   csr_value = {19'b0, 2'b11, 3'b0, status_mpie, 3'b0, status_mie, 3'b0};
-      CSR_MISA:      csr_value = MISA_VALUE;
-      CSR_MIE:       csr_value = {20'b0, mie_enable[2], 3'b0, mie_enable[1], 3'b0, mie_enable[0], 3'b0};
-      CSR_MTVEC:     csr_value = mtvec;
-      CSR_MSCRATCH:  csr_value = mscratch;
-      CSR_MEPC:      csr_value = mepc;
-      CSR_MCAUSE:    csr_value = mcause;
-      CSR_MTVAL:     csr_value = mtval;
-      CSR_MIP:       csr_value = {20'b0, mip_pending[2], 3'b0, mip_pending[1], 3'b0, mip_pending[0], 3'b0};
-      CSR_MCYCLE,
-      CSR_CYCLE:     csr_value = mcycle[31:0];
-      CSR_MCYCLEH,
-      CSR_CYCLEH:    csr_value = mcycle[63:32];
-      CSR_MINSTRET,
-      CSR_INSTRET:   csr_value = minstret[31:0];
-      CSR_MINSTRETH,
-      CSR_INSTRETH:  csr_value = minstret[63:32];
-      CSR_MHARTID:   csr_value = hart_id;
-      default:       csr_value = '0;
-    endcase
+    csr_value = '0;
+    if (execute_csr.mstatus)  csr_value |= {19'b0, 2'b11, 3'b0, status_mpie, 3'b0, status_mie, 3'b0};
+    if (execute_csr.misa)     csr_value |= MISA_VALUE;
+    if (execute_csr.mie)      csr_value |= {20'b0, mie_enable[2], 3'b0, mie_enable[1], 3'b0,
+                                            mie_enable[0], 3'b0};
+    if (execute_csr.mtvec)    csr_value |= mtvec;
+    if (execute_csr.mscratch) csr_value |= mscratch;
+    if (execute_csr.mepc)     csr_value |= mepc;
+    if (execute_csr.mcause)   csr_value |= mcause;
+    if (execute_csr.mtval)    csr_value |= mtval;
+    if (execute_csr.mip)      csr_value |= {20'b0, mip_pending[2], 3'b0, mip_pending[1], 3'b0,
+                                            mip_pending[0], 3'b0};
+    if (execute_csr.cycle)    csr_value |= mcycle[31:0];
+    if (execute_csr.cycleh)   csr_value |= mcycle[63:32];
+    if (execute_csr.instret)  csr_value |= minstret[31:0];
+    if (execute_csr.instreth) csr_value |= minstret[63:32];
+    if (execute_csr.hartid)   csr_value |= hart_id;
 
     case (execute_funct3[1:0])
       2'b01:   csr_new = csr_source;
@@ -654,9 +738,27 @@ module rv_core #(
   assign trap_cause  = irq_take ? irq_cause
                      : late_fault ? (execute_control.store ? CAUSE_STORE_FAULT : CAUSE_LOAD_FAULT)
                      : exception_cause;
-  assign trap_value  = irq_take ? 32'b0 : late_fault ? execute_address : exception_value;
-  assign trap_vector = (mtvec[0] && irq_take) ? {mtvec[31:2] + {26'b0, irq_cause}, 2'b00}
-                                              : {mtvec[31:2], 2'b00};
+  // a fetch fault and ebreak report their own pc, which is the target with a
+  // zero offset. jalr clears bit 0 of its target before the alignment check.
+  trap_value_select_t trap_select;
+
+  always_comb begin
+    trap_select = '0;
+    if (execute_fetch_fault)            trap_select.target = 1'b1;
+    else if (execute_control.illegal)   trap_select.instr  = 1'b1;
+    else if (execute_control.ecall)     ;
+    else if (execute_control.ebreak || execute_control.jal || execute_control.branch)
+                                        trap_select.target = 1'b1;
+    else                                trap_select.sum    = 1'b1;
+
+    trap_value = '0;
+    if (trap_select.instr)  trap_value |= execute_instr;
+    if (trap_select.sum)    trap_value |= {sum[31:1], sum[0] & !execute_control.jalr};
+    if (trap_select.target) trap_value |= execute_target;
+    if (irq_take)           trap_value  = '0;
+  end
+
+  assign trap_vector = {mtvec[31:2] + {26'b0, irq_cause & {4{mtvec[0] && irq_take}}}, 2'b00};
   assign trap_enter  = execute_trap;
 
   assign redirect    = execute_trap
@@ -697,23 +799,20 @@ module rv_core #(
       end
 
       if (csr_update) begin
-        case (csr_address)
-          CSR_MSTATUS: begin
-            status_mie  <= csr_new[3];
-            status_mpie <= csr_new[7];
-          end
-          CSR_MIE:       mie_enable <= {csr_new[11], csr_new[7], csr_new[3]};
-          CSR_MTVEC:     mtvec      <= {csr_new[31:2], 1'b0, csr_new[0]};
-          CSR_MSCRATCH:  mscratch   <= csr_new;
-          CSR_MEPC:      mepc       <= {csr_new[31:2], 2'b00};
-          CSR_MCAUSE:    mcause     <= csr_new;
-          CSR_MTVAL:     mtval      <= csr_new;
-          CSR_MCYCLE:    mcycle[31:0]    <= csr_new;
-          CSR_MCYCLEH:   mcycle[63:32]   <= csr_new;
-          CSR_MINSTRET:  minstret[31:0]  <= csr_new;
-          CSR_MINSTRETH: minstret[63:32] <= csr_new;
-          default: ;
-        endcase
+        if (execute_csr.mstatus) begin
+          status_mie  <= csr_new[3];
+          status_mpie <= csr_new[7];
+        end
+        if (execute_csr.mie)      mie_enable <= {csr_new[11], csr_new[7], csr_new[3]};
+        if (execute_csr.mtvec)    mtvec      <= {csr_new[31:2], 1'b0, csr_new[0]};
+        if (execute_csr.mscratch) mscratch   <= csr_new;
+        if (execute_csr.mepc)     mepc       <= {csr_new[31:2], 2'b00};
+        if (execute_csr.mcause)   mcause     <= csr_new;
+        if (execute_csr.mtval)    mtval      <= csr_new;
+        if (execute_csr.cycle)    mcycle[31:0]    <= csr_new;
+        if (execute_csr.cycleh)   mcycle[63:32]   <= csr_new;
+        if (execute_csr.instret)  minstret[31:0]  <= csr_new;
+        if (execute_csr.instreth) minstret[63:32] <= csr_new;
       end
     end
   end
