@@ -3,7 +3,6 @@ PORT_BUILD := $(BUILD)/port
 
 PORT_RTL := rtl/pkg/ctrl_pkg.sv \
             rtl/common/sync_bits.sv \
-            rtl/common/async_fifo.sv \
             rtl/port/port_core.sv \
             rtl/port/port_bank.sv \
             rtl/port/core_port.sv
@@ -33,7 +32,7 @@ PORT_BROKEN := $(subst rtl/port/port_bank.sv,$(PORT_BUILD)/negative/port_bank.sv
 
 lint-port-negative: $(PORT_BUILD)/waivers.vlt
 	mkdir -p $(PORT_BUILD)/negative
-	sed 's/assign granted    = |(req_valid & req_ready);/assign granted    = |(req_valid \& req_taken);/' \
+	sed 's/assign load_sent  = load_go \&\& req_ready\[load_bank\];/assign load_sent  = load_go \&\& req_taken[load_bank];/' \
 	  rtl/port/port_bank.sv > $(PORT_BUILD)/negative/port_bank.sv
 	! cmp -s rtl/port/port_bank.sv $(PORT_BUILD)/negative/port_bank.sv
 	! verilator --lint-only -Wall --top-module core_port $(PORT_BUILD)/waivers.vlt $(PORT_BROKEN) \

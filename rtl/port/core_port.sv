@@ -28,22 +28,31 @@ module core_port
   input  bank_rsp_t [NBANK-1:0]  rsp
 );
 
-  localparam int REQUEST_W = $bits(cp_req_t);
+  typedef struct packed {
+    dword_t      dword;
+    logic        half;
+    logic [3:0]  be;
+    logic [31:0] data;
+  } queue_entry_t;
 
-  logic        up_valid, up_ready, up_read_valid, up_read_ready;
-  cp_req_t     up_data, up_read_data;
-  logic        down_valid, down_ready, down_read_valid, down_read_ready;
-  logic [64:0] down_data, down_read_data;
+  queue_entry_t entry;
+  logic [1:0]   read_index;
+
+  logic        load_phase, load_phase_at_bank;
+  dword_t      load_dword;
+  logic [2:0]  posted, posted_gray, posted_at_bank;
+  logic        answer_phase, answer_at_core;
+  logic [63:0] slot_data;
+  logic        slot_error;
 
   logic        bank_running, slot_busy;
-  logic [2:0]  stores_taken, stores_freed;
+  logic [2:0]  stores_freed, freed_at_core;
   logic        running_at_core, slot_busy_at_core;
-  logic [2:0]  taken_at_core, freed_at_core;
   logic        fifo_clear_core, fifo_clear_bank, core_reset_at_bank;
-  logic        bank_side_reset, fifo_clear_at_bank;
+  logic        bank_side_reset, fifo_clear_at_bank, queue_reset;
 
-  // the fifos are cleared only in a port reset, which comes with rst_core. a bank
-  // domain reset alone leaves them, so no request or answer in the crossing is lost
+  // the crossing is cleared only in a port reset, which comes with rst_core. a bank
+  // domain reset alone leaves it, so no request or answer in the crossing is lost
   assign fifo_clear_core = rst_fifo_core && rst_core;
 
   // reset synchronizers, asserted at once and released on the second clk_bank edge
@@ -56,7 +65,7 @@ module core_port
 
   assign fifo_clear_bank = rst_fifo_bank && core_reset_at_bank;
 
-  // the bank side is reset only when its fifo end is cleared with the banks in reset
+  // the bank side is reset only when its crossing end is cleared with the banks in reset
   // (power-up), so no request it sent earlier can still be answered
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_bank_side_reset (
     .clk (clk_bank),
@@ -65,11 +74,20 @@ module core_port
     .q   (bank_side_reset)
   );
 
+  // the posted count and the store queue belong to both sides and are cleared together
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_queue_reset (
+    .clk (clk_core),
+    .rst (bank_side_reset),
+    .d   (1'b0),
+    .q   (queue_reset)
+  );
+
   port_core core_side (
     .clk_core,
     .rst_core,
     .fifo_clear     (fifo_clear_core),
     .fifo_reset     (rst_fifo_core),
+    .queue_reset,
     .cp_req_valid,
     .cp_req_ready,
     .cp_req,
@@ -81,53 +99,49 @@ module core_port
     .mon_load_start,
     .mon_load_done,
     .mon_load_local,
-    .request_valid  (up_valid),
-    .request_ready  (up_ready),
-    .request        (up_data),
-    .response_valid (down_read_valid),
-    .response_ready (down_read_ready),
-    .response       (down_read_data),
+    .read_index,
+    .entry,
+    .posted,
+    .posted_gray,
+    .load_phase,
+    .load_dword,
+    .answer_phase   (answer_at_core),
+    .answer_data    (slot_data),
+    .answer_error   (slot_error),
     .bank_running   (running_at_core),
     .slot_busy      (slot_busy_at_core),
-    .stores_taken   (taken_at_core),
     .stores_freed   (freed_at_core)
   );
 
-  // requests, clk_core to clk_bank
-  async_fifo #(.WIDTH(REQUEST_W), .DEPTH_LOG2(2)) request_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst   (fifo_clear_core),
-    .wr_valid (up_valid),
-    .wr_ready (up_ready),
-    .wr_data  (up_data),
-    .rd_clk   (clk_bank),
-    .rd_rst   (fifo_clear_bank),
-    .rd_valid (up_read_valid),
-    .rd_ready (up_read_ready),
-    .rd_data  (up_read_data)
+  // to clk_bank
+  sync_bits #(.WIDTH(1)) sync_load_phase (
+    .clk (clk_bank),
+    .rst (fifo_clear_bank),
+    .d   (load_phase),
+    .q   (load_phase_at_bank)
   );
 
-  // load answers, clk_bank to clk_core
-  async_fifo #(.WIDTH(65), .DEPTH_LOG2(2)) response_fifo (
-    .wr_clk   (clk_bank),
-    .wr_rst   (fifo_clear_bank),
-    .wr_valid (down_valid),
-    .wr_ready (down_ready),
-    .wr_data  (down_data),
-    .rd_clk   (clk_core),
-    .rd_rst   (fifo_clear_core),
-    .rd_valid (down_read_valid),
-    .rd_ready (down_read_ready),
-    .rd_data  (down_read_data)
+  sync_bits #(.WIDTH(3)) sync_posted (
+    .clk (clk_bank),
+    .rst (bank_side_reset),
+    .d   (posted_gray),
+    .q   (posted_at_bank)
   );
 
-  // store counts are gray coded. the slot flag reads busy until its synchronizer
-  // has filled, so port_busy never drops during a port reset
-  sync_bits #(.WIDTH(8), .RESET_VALUE(8'b0100_0000)) sync_to_core (
+  // to clk_core. the slot flag reads busy until its synchronizer has filled, so
+  // port_busy never drops during a port reset
+  sync_bits #(.WIDTH(3), .RESET_VALUE(3'b010)) sync_to_core (
     .clk (clk_core),
     .rst (fifo_clear_core),
-    .d   ({bank_running, slot_busy, stores_taken, stores_freed}),
-    .q   ({running_at_core, slot_busy_at_core, taken_at_core, freed_at_core})
+    .d   ({bank_running, slot_busy, answer_phase}),
+    .q   ({running_at_core, slot_busy_at_core, answer_at_core})
+  );
+
+  sync_bits #(.WIDTH(3)) sync_freed (
+    .clk (clk_core),
+    .rst (queue_reset),
+    .d   (stores_freed),
+    .q   (freed_at_core)
   );
 
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_fifo_clear (
@@ -141,16 +155,22 @@ module core_port
     .clk_bank,
     .rst            (bank_side_reset),
     .bank_in_reset  (rst_bank),
+    .fifo_clear     (fifo_clear_bank),
     .fifo_reset     (fifo_clear_at_bank),
-    .request_valid  (up_read_valid),
-    .request_ready  (up_read_ready),
-    .request        (up_read_data),
-    .response_valid (down_valid),
-    .response_ready (down_ready),
-    .response       (down_data),
+    .load_phase     (load_phase_at_bank),
+    .load_dword,
+    .posted,
+    .posted_gray    (posted_at_bank),
+    .queue_index    (read_index),
+    .entry_dword    (entry.dword),
+    .entry_half     (entry.half),
+    .entry_be       (entry.be),
+    .entry_data     (entry.data),
+    .answer_phase,
+    .slot_data,
+    .slot_error,
     .running        (bank_running),
     .slot_busy,
-    .stores_taken,
     .stores_freed,
     .req_valid,
     .req_ready,

@@ -4,19 +4,26 @@ module port_bank
   input  logic                   clk_bank,
   input  logic                   rst,
   input  logic                   bank_in_reset,
+  input  logic                   fifo_clear,
   input  logic                   fifo_reset,
 
-  input  logic                   request_valid,
-  output logic                   request_ready,
-  input  cp_req_t                request,
+  input  logic                   load_phase,
+  input  dword_t                 load_dword,
+  input  logic [2:0]             posted,
+  input  logic [2:0]             posted_gray,
 
-  output logic                   response_valid,
-  input  logic                   response_ready,
-  output logic [64:0]            response,
+  output logic [1:0]             queue_index,
+  input  dword_t                 entry_dword,
+  input  logic                   entry_half,
+  input  logic [3:0]             entry_be,
+  input  logic [31:0]            entry_data,
+
+  output logic                   answer_phase,
+  output logic [63:0]            slot_data,
+  output logic                   slot_error,
 
   output logic                   running,
   output logic                   slot_busy,
-  output logic [2:0]             stores_taken,
   output logic [2:0]             stores_freed,
 
   output logic [NBANK-1:0]       req_valid,
@@ -31,148 +38,96 @@ module port_bank
   typedef enum logic [1:0] {
     SLOT_EMPTY,
     SLOT_ISSUE,
-    SLOT_WAIT,
-    SLOT_DONE
+    SLOT_WAIT
   } slot_state_t;
+
+  function automatic logic [2:0] from_gray(input logic [2:0] g);
+    return {g[2], g[2] ^ g[1], g[2] ^ g[1] ^ g[0]};
+  endfunction
 
   function automatic logic [2:0] to_gray(input logic [2:0] b);
     return b ^ (b >> 1);
   endfunction
 
-  // store queue, oldest entry first, moving down as the oldest is accepted
-  dword_t           entry_dword [SQ_DEPTH];
-  logic             entry_half  [SQ_DEPTH];
-  logic [31:0]      entry_data  [SQ_DEPTH];
-  logic [3:0]       entry_be    [SQ_DEPTH];
-  logic [SEQ_W-1:0] entry_seq   [SQ_DEPTH];
-
-  logic [QW:0]      count, sent, tail;
-  logic [SEQ_W-1:0] next_seq;
-  logic [2:0]       taken_count, freed_count;
+  // store queue, kept in the core side's memory. the oldest store has sequence number
+  // oldest_seq, sent of them are with a bank, and send_seq is the next to go
+  logic [2:0]       posted_here, count;
+  logic [SEQ_W-1:0] oldest_seq, send_seq;
+  logic [QW:0]      sent;
+  logic [1:0]       flight_bank;
 
   // load slot
   slot_state_t slot_state, slot_next;
-  logic        slot_orphan;
-  dword_t      slot_dword;
-  logic [7:0]  snap_mask;
-  logic [63:0] snap_data;
-  logic [63:0] slot_data;
-  logic        slot_error;
-  logic        fifo_reset_q;
+  logic        slot_orphan, fifo_reset_q;
+  logic        taken_phase, answered, finish, answer_lost;
+  logic [1:0]  load_bank;
+  logic [2:0]  scan_seq;
+  logic [7:0]  covered;
   logic        started, bank_hold;
   logic [63:0] load_data;
   logic        load_error;
 
-  logic [1:0]  load_bank, store_bank, oldest_bank;
-  logic [QW-1:0] send_index;
-  logic        load_go, store_go, granted;
-  logic        load_sent, store_sent;
-  logic        request_load, request_store;
-  logic        take_load, take_store;
+  logic        load_pending, take_load, scanning, entry_hit;
+  logic        snap_hit, snap_half;
+  logic [3:0]  snap_be;
+  logic [31:0] snap_word;
+  logic        load_go, store_go, load_sent, store_sent;
   logic        oldest_answer, accepted, refused, load_answer;
-  logic [7:0]  snapshot_mask;
-  logic [63:0] snapshot_data;
+  logic [7:0]  snap_mask;
+  logic [63:0] snap_data;
 
-  // request split
-  assign request_load  = (request.op == CP_LOAD);
-  assign request_store = (request.op == CP_STORE);
+  assign posted_here = from_gray(posted_gray);
+  assign count       = posted_here - oldest_seq[2:0];
 
-  always_comb begin
-    request_ready = 1'b0;
-    if (started) begin
-      if (request_load)       request_ready = (slot_state == SLOT_EMPTY);
-      else if (request_store) request_ready = (count < (QW+1)'(SQ_DEPTH));
-      else                    request_ready = 1'b1;
-    end
-  end
+  // a load is taken once every older store is visible here. posted and load_dword are
+  // read straight from clk_core registers, which hold still while a load is outstanding
+  assign load_pending = started && load_phase != taken_phase && posted_here == posted;
+  assign take_load    = load_pending && slot_state == SLOT_EMPTY;
 
-  assign take_load  = request_valid && request_ready && request_load;
-  assign take_store = request_valid && request_ready && request_store;
+  // the queue's read port serves the forwarding scan ahead of the stores
+  assign load_go     = (slot_state == SLOT_ISSUE) && !slot_orphan && !bank_hold;
+  assign store_go    = !load_go && !scanning && (QW+1)'(count) > sent
+                    && (sent == '0 || entry_dword[3:2] == flight_bank) && !bank_hold;
+  assign queue_index = scanning ? scan_seq[1:0] : send_seq[1:0];
 
-  // bank channel, a waiting load goes ahead of the stores
-  assign load_bank  = slot_dword[3:2];
-  assign send_index = sent[QW-1:0];
-  assign store_bank = entry_dword[send_index][3:2];
-  assign oldest_bank = entry_dword[0][3:2];
-
-  assign load_go  = (slot_state == SLOT_ISSUE) && !slot_orphan && !bank_hold;
-  assign store_go = (sent < count) && (sent == '0 || store_bank == oldest_bank) && !bank_hold;
-
+  // bank channel
   always_comb begin
     req_valid = '0;
-    if (load_go) begin
-      req_valid[load_bank] = 1'b1;
-      req.store = 1'b0;
-      req.seq   = '0;
-      req.dword = slot_dword;
-      req.wdata = '0;
-      req.be    = 8'hFF;
-    end else begin
-      req_valid[store_bank] = store_go;
-      req.store = 1'b1;
-      req.seq   = entry_seq[send_index];
-      req.dword = entry_dword[send_index];
-      req.wdata = entry_half[send_index] ? {entry_data[send_index], 32'h0}
-                                         : {32'h0, entry_data[send_index]};
-      req.be    = entry_half[send_index] ? {entry_be[send_index], 4'h0}
-                                         : {4'h0, entry_be[send_index]};
-    end
+    if (load_go) req_valid[load_bank] = 1'b1;
+    else         req_valid[entry_dword[3:2]] = store_go;
+    req.store = !load_go;
+    req.seq   = load_go ? '0 : send_seq;
+    req.dword = load_go ? load_dword : entry_dword;
+    // the word goes out in both halves, and be selects one of them
+    req.wdata = {entry_data, entry_data};
+    req.be    = load_go    ? 8'hFF
+              : entry_half ? {entry_be, 4'h0}
+                           : {4'h0, entry_be};
   end
 
-  assign granted    = |(req_valid & req_ready);
-  assign load_sent  = load_go && granted;
-  assign store_sent = !load_go && granted;
+  assign load_sent  = load_go && req_ready[load_bank];
+  assign store_sent = store_go && req_ready[entry_dword[3:2]];
 
   // a store answer for any seq other than the oldest store's is stale
-  assign oldest_answer = (sent != '0) && rsp_valid[oldest_bank]
-                      && rsp[oldest_bank].seq == entry_seq[0];
-  assign accepted      = oldest_answer && rsp[oldest_bank].kind == RSP_ACCEPT;
-  assign refused       = oldest_answer && rsp[oldest_bank].kind == RSP_REFUSE;
+  assign oldest_answer = (sent != '0) && rsp_valid[flight_bank]
+                      && rsp[flight_bank].seq == oldest_seq;
+  assign accepted      = oldest_answer && rsp[flight_bank].kind == RSP_ACCEPT;
+  assign refused       = oldest_answer && rsp[flight_bank].kind == RSP_REFUSE;
 
-  assign load_answer = (slot_state == SLOT_WAIT) && rsp_valid[load_bank]
+  assign load_answer = (slot_state == SLOT_WAIT) && !answered && rsp_valid[load_bank]
                     && rsp[load_bank].kind == RSP_LOAD;
   assign load_data   = rsp[load_bank].rdata;
   assign load_error  = rsp[load_bank].error;
 
-  // older stores over the load's word, youngest last
+  // forwarding scan over the stores queued when the load is granted, one a cycle from
+  // the oldest, so the youngest overlapping store writes each byte last. the compare is
+  // registered before the byte lanes are decoded
+  assign entry_hit = scanning && entry_dword == load_dword;
+  assign snap_data = {snap_word, snap_word};
+
   always_comb begin
-    snapshot_mask = '0;
-    snapshot_data = '0;
-    for (int i = 0; i < SQ_DEPTH; i++) begin
-      if ((QW+1)'(i) < count && entry_dword[i] == slot_dword) begin
-        for (int j = 0; j < 4; j++) begin
-          if (entry_be[i][j] && entry_half[i]) begin
-            snapshot_mask[j+4]         = 1'b1;
-            snapshot_data[j*8+32 +: 8] = entry_data[i][j*8 +: 8];
-          end
-          if (entry_be[i][j] && !entry_half[i]) begin
-            snapshot_mask[j]       = 1'b1;
-            snapshot_data[j*8 +: 8] = entry_data[i][j*8 +: 8];
-          end
-        end
-      end
-    end
-  end
-
-  // store queue
-  assign tail = count - (QW+1)'(accepted);
-
-  always_ff @(posedge clk_bank) begin
-    for (int i = 0; i < SQ_DEPTH; i++) begin
-      if (take_store && tail == (QW+1)'(i)) begin
-        entry_dword[i] <= request.addr[25:3];
-        entry_half[i]  <= request.addr[2];
-        entry_data[i]  <= request.wdata;
-        entry_be[i]    <= request.be;
-        entry_seq[i]   <= next_seq;
-      end else if (accepted && i < SQ_DEPTH - 1) begin
-        entry_dword[i] <= entry_dword[i+1];
-        entry_half[i]  <= entry_half[i+1];
-        entry_data[i]  <= entry_data[i+1];
-        entry_be[i]    <= entry_be[i+1];
-        entry_seq[i]   <= entry_seq[i+1];
-      end
-    end
+    for (int j = 0; j < 8; j++)
+      snap_mask[j] = snap_hit && snap_half == j[2] && snap_be[j % 4];
   end
 
   // requests are held while the banks are in reset, and the load and every queued store
@@ -192,66 +147,82 @@ module port_bank
   always_ff @(posedge clk_bank or posedge rst) begin
     if (rst) begin
       started      <= 1'b0;
-      count        <= '0;
+      scanning     <= 1'b0;
       sent         <= '0;
-      next_seq     <= '0;
-      taken_count  <= '0;
-      freed_count  <= '0;
-      stores_taken <= '0;
+      send_seq     <= '0;
+      oldest_seq   <= '0;
       stores_freed <= '0;
     end else begin
       started <= 1'b1;
 
-      if (take_store) begin
-        next_seq     <= next_seq + 1'b1;
-        taken_count  <= taken_count + 1'b1;
-        stores_taken <= to_gray(taken_count + 1'b1);
-      end
+      if (load_sent)     scanning <= (count != '0);
+      else if (scanning) scanning <= (scan_seq + 1'b1 != posted_here);
 
       if (accepted) begin
-        freed_count  <= freed_count + 1'b1;
-        stores_freed <= to_gray(freed_count + 1'b1);
+        oldest_seq   <= oldest_seq + 1'b1;
+        stores_freed <= to_gray(oldest_seq[2:0] + 1'b1);
       end
-
-      count <= count + (QW+1)'(take_store) - (QW+1)'(accepted);
 
       // a refused store is sent again with every younger one, which the bank squashed
       if (refused || bank_hold) sent <= '0;
       else                      sent <= sent + (QW+1)'(store_sent) - (QW+1)'(accepted);
+
+      if (refused || bank_hold) send_seq <= oldest_seq + SEQ_W'(accepted);
+      else if (store_sent)      send_seq <= send_seq + 1'b1;
     end
   end
 
-  // load slot
+  // load slot. the answer is passed on once the scan is over, and a load whose answer
+  // the bank reset has swallowed is sent again
+  assign finish      = (answered || load_answer) && (!scanning || slot_orphan);
+  assign answer_lost = bank_hold && !answered && !load_answer;
+
   always_comb begin
     slot_next = slot_state;
     case (slot_state)
-      SLOT_EMPTY: if (take_load)                     slot_next = SLOT_ISSUE;
-      SLOT_ISSUE: if (load_sent)                     slot_next = SLOT_WAIT;
-                  else if (slot_orphan)              slot_next = SLOT_EMPTY;
-      SLOT_WAIT:  if (load_answer && slot_orphan)    slot_next = SLOT_EMPTY;
-                  else if (load_answer)              slot_next = SLOT_DONE;
-                  else if (bank_hold)                slot_next = SLOT_ISSUE;
-      SLOT_DONE:  if (response_ready || slot_orphan) slot_next = SLOT_EMPTY;
-      default:                                       slot_next = SLOT_EMPTY;
+      SLOT_EMPTY: if (take_load)             slot_next = SLOT_ISSUE;
+      SLOT_ISSUE: if (load_sent)             slot_next = SLOT_WAIT;
+                  else if (slot_orphan)      slot_next = SLOT_EMPTY;
+      SLOT_WAIT:  if (finish)                slot_next = SLOT_EMPTY;
+                  else if (answer_lost)      slot_next = SLOT_ISSUE;
+      default:                               slot_next = SLOT_EMPTY;
     endcase
   end
 
-  assign response_valid = (slot_state == SLOT_DONE) && !slot_orphan;
-  assign response       = {slot_data, slot_error};
-
+  // the bank word fills only the bytes that no queued store has written, and a store
+  // found later overwrites it
   always_ff @(posedge clk_bank) begin
-    if (take_load) slot_dword <= request.addr[25:3];
+    // the entry at the send index may be in the middle of a write from clk_core, so the
+    // scan registers load only while they point at queued stores
+    snap_hit <= entry_hit && !load_sent;
+    if (scanning) begin
+      snap_half <= entry_half;
+      snap_be   <= entry_be;
+      snap_word <= entry_data;
+    end
+
+    for (int j = 0; j < 8; j++) begin
+      if (snap_mask[j] || (load_answer && !covered[j]))
+        slot_data[j*8 +: 8] <= snap_mask[j] ? snap_data[j*8 +: 8] : load_data[j*8 +: 8];
+    end
+    if (load_answer) slot_error <= load_error;
+
+    if (take_load) begin
+      load_bank <= load_dword[3:2];
+      answered  <= 1'b0;
+    end else if (load_answer) begin
+      answered  <= 1'b1;
+    end
 
     if (load_sent) begin
-      snap_mask <= snapshot_mask;
-      snap_data <= snapshot_data;
+      scan_seq <= oldest_seq[2:0];
+      covered  <= '0;
+    end else begin
+      if (scanning) scan_seq <= scan_seq + 1'b1;
+      covered <= covered | snap_mask;
     end
 
-    if (load_answer) begin
-      for (int j = 0; j < 8; j++)
-        slot_data[j*8 +: 8] <= snap_mask[j] ? snap_data[j*8 +: 8] : load_data[j*8 +: 8];
-      slot_error <= load_error;
-    end
+    if (store_sent) flight_bank <= entry_dword[3:2];
   end
 
   // a load caught by a port reset is still answered by its bank, and that answer
@@ -269,6 +240,17 @@ module port_bank
       fifo_reset_q <= fifo_reset;
       if (slot_next == SLOT_EMPTY)          slot_orphan <= 1'b0;
       else if (fifo_reset && !fifo_reset_q) slot_orphan <= 1'b1;
+    end
+  end
+
+  // the load handshake is cleared with the port's crossing
+  always_ff @(posedge clk_bank or posedge fifo_clear) begin
+    if (fifo_clear) begin
+      taken_phase  <= 1'b0;
+      answer_phase <= 1'b0;
+    end else begin
+      if (take_load) taken_phase <= load_phase;
+      if (slot_state == SLOT_WAIT && finish && !slot_orphan) answer_phase <= taken_phase;
     end
   end
 
