@@ -34,8 +34,8 @@ fails with the fault of its model planted in the bank.
        store and returns the old word. Holding the load behind the store instead breaks the
        2.5 µs bound while the write buffer is full.
      - serious
-     - The port snapshots the older overlapping queued stores at load issue and merges their
-       bytes over the answer, so the load never waits for a store.
+     - The port scans the stores queued when the load is granted and writes the bytes of every
+       older overlapping store into the answer, so the load never waits for a store.
      - tb_port_r1_store_load_forward (write buffer full and empty)
      - Passed, and the forwarding mutant is caught.
    * - R2

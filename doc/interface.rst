@@ -749,9 +749,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - The core fetches from 0x0000_0000 unless held, and its first SDRAM load meets the
        2.5 µs bound.
    * - clk_core domain
-     - Loads outstanding get no answer. Stores already in a port's bank-side queue are still
-       accepted, and stores still in the port's request FIFO may be lost. A QSPI READ reports
-       status bit 1, a posted QSPI WRITE word is dropped.
+     - Loads outstanding get no answer. Every store posted to a port is still accepted. A QSPI
+       READ reports status bit 1, a posted QSPI WRITE word is dropped.
      - Every core is held by CORE_HOLD. A register bus access of the host is served normally.
        A FENCE of a released core waits for the stores that survived the reset.
    * - clk_bank domain

@@ -49,8 +49,8 @@ modeled, so every order of port B jobs is explored.
 
 Within one cycle the work is applied in this order:
 
-1. Stage 1 picks a port round-robin, a waiting load ahead of its stores. A load takes its
-   forwarding snapshot here.
+1. Stage 1 picks a port round-robin, a waiting load ahead of its stores. The port's forwarding
+   scan of a load covers the stores queued here.
 2. The answer registered in stage 6 in the cycle before reaches its port.
 3. Stage 2 reads tags and the data word of the array as they stood at the start of the cycle
    and compares the line with the write buffer, miss table and eviction buffer.
@@ -79,7 +79,7 @@ Checks
      - Check
    * - Data
      - A load that hits is compared with the serialized value in stage 5, and a load that misses
-       at the fill merge, unless its port snapshot holds an older store of its own to the word.
+       at the fill merge, unless its port's scan holds an older store of its own to the word.
        A load must never use a word that stage 2 read while port B wrote it. Every word, seen
        through the open entry, the closed entry, the array, the eviction buffer, an answered
        fill and SDRAM in that order, holds the last accepted store.

@@ -35,7 +35,7 @@ Units
      - 6
      - clk_core 50 MHz
      - 2,800, 8, 4
-   * - Core port (crossing FIFO, store queue, load slot, held half)
+   * - Core port (store queue, phase-bit crossings, load slot, held half)
      - 6
      - clk_core and clk_bank
      - 900, 1, 0
@@ -227,13 +227,17 @@ Core ports
 
 A core port connects one core to the four banks. Its core side runs on clk_core and its bank
 side on clk_bank. The core side counts posted stores against the store queue depth
-(SQ_DEPTH = 4), answers FENCE and keeps the held half. The bank side keeps the store queue with
-a sequence number per store, takes the forwarding snapshot of a load, sends requests to the
-banks and replays refused stores. Loads and stores cross to the bank side in a gray-pointer
-FIFO of four entries. Load answers cross back in a FIFO of their own, so an answer never queues
-behind store traffic. The counts of stores taken into the queue and of stores accepted by a
-bank cross back as 3-bit gray-coded counters, together with the bank running and load busy
-flags. A FENCE never crosses.
+(SQ_DEPTH = 4), writes each store into the store queue, holds the address of the outstanding
+load and answers FENCE. The bank side reads the queue, numbers and sends the stores, forwards
+queued stores into a load's answer and replays refused stores.
+
+The store queue is one LUT RAM of four entries, written on clk_core and read on clk_bank once
+the count of posted stores has crossed as a 3-bit gray code. An entry is written again only
+after the count of accepted stores has crossed back, so no entry changes while the bank side
+may read it. A load crosses as a phase bit, and its address stays in the core side's register
+while it is outstanding. The answer crosses back as a phase bit, and the core side reads the
+bank side's answer register, which holds still until the next bank load. The bank running and
+load busy flags cross through two flops. A FENCE never crosses.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +271,10 @@ flags. A FENCE never crosses.
 Stores and acceptance
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core side takes a store when fewer than four stores are held by the port and passes it to
-the crossing FIFO. Stores held are those posted and not yet accepted, counted as the stores
-posted minus the accepted count that crosses back, so the bank side always has room for a store
-at the head of the FIFO. The bank side numbers each store with a 4-bit sequence number.
+The core side takes a store when fewer than four stores are held by the port and writes it into
+the store queue. Stores held are those posted and not yet accepted, counted as the stores
+posted minus the accepted count that crosses back. Each store carries a 4-bit sequence number,
+counted from the accepted count.
 Sixteen values distinguish every store in flight (at most four) from every stale copy of a
 squashed store (at most four more). A store is accepted when a bank merges it into its write
 buffer in lookup stage 5, which is the point of global visibility. The bank answers RSP_ACCEPT
@@ -294,15 +298,20 @@ half.
 Loads and forwarding
 ~~~~~~~~~~~~~~~~~~~~
 
-The port holds at most one load because the core waits for every SDRAM load. When the load
-issues, the bank side takes a snapshot of every queued store that overlaps the load's 64-bit
-word. When the bank answers, the port merges the snapshot's bytes over the response, youngest
-store last, so a load always returns its own core's older stores without waiting for them to
-be accepted. The snapshot is taken at issue because the queue may drain before the answer
-arrives.
+The port holds at most one load because the core waits for every SDRAM load. The bank side
+takes the load only once the posted count it sees equals the core side's, so every older store
+of the core is in the queue it reads. When a bank grants the load, the bank side scans the
+stores queued in that cycle, one per clk_bank cycle from the oldest, and writes the bytes of
+every store that overlaps the load's 64-bit word into the answer register. The bank's word
+fills only the bytes that no store has written, and a store found after the bank's answer
+overwrites its bytes, so the youngest store wins in either order and a load always returns its
+own core's older stores without waiting for them to be accepted. Stores are not sent while the
+scan runs. A scan of four stores ends at the fifth clk_bank edge after the grant, the earliest
+edge at which a bank answer can be sampled, so it never delays the answer. A load sent again
+after a bank reset is scanned again.
 
 The bank returns the whole 64-bit word. The port passes the addressed half to the core and
-keeps the other half, with the snapshot applied, as the held half. The next load of exactly
+the other half stays in the answer register, with the forwarded bytes, as the held half. The next load of exactly
 that half is answered from the held half one cycle after its request, without a bank access,
 and the held half is then discarded. It is also discarded on any other data access of the core
 (scratchpad, register bus, store, FENCE, SDRAM load of another half) and on trap or interrupt
@@ -1462,10 +1471,9 @@ QSPI target reports a clk_core reset in its status byte.
    * - clk_core domain (all cores, port core sides, register bus and its blocks)
      - A pulse of more than 2.60 µs from the sequencer. Every clk_core register returns to its
        reset value, so every core is held by CORE_HOLD, semaphores are free and mailboxes and
-       monitors are cleared. Scratchpads keep their contents. Both ends of every port FIFO are
-       cleared by handshake, but the port's bank side is not reset. Stores already in its queue
-       are still sent and accepted, and only stores still in the request FIFO may be lost, so the
-       host issues FENCE or a flush first. A load outstanding gets no answer. Its fill completes
+       monitors are cleared. Scratchpads keep their contents. The port's crossings are cleared by
+       handshake, but the port's bank side and its store queue are not reset. Every posted store
+       is still sent and accepted. A load outstanding gets no answer. Its fill completes
        and the bank side drops the answer. A new load of that core waits in the port until the
        old answer has arrived. After the reset the core side takes the count of stores queued
        from the bank side, so a FENCE waits for the surviving stores.
