@@ -28,13 +28,14 @@ module cache_control
 
   logic [NBANK-1:0]       done_sync, done_mark, pending;
   logic [NBANK-1:0][15:0] corrected_sync, uncorrectable_sync;
-  logic [NBANK-1:0][15:0] corrected, uncorrectable;
-  logic [NBANK-1:0][3:0]  occupancy_sync, occupancy;
+  logic [NBANK-1:0][3:0]  occupancy_sync;
+  logic [15:0]            corrected, uncorrectable;
+  logic [3:0]             occupancy;
   logic [1:0]             settle;
 
   logic [1:0] bank;
   logic       at_bank, write, command;
-  logic [7:0]  written;
+  logic [7:0]  inject_value;
   logic [1:0]  command_bits;
 
   function automatic logic [15:0] from_gray(input logic [15:0] g);
@@ -58,21 +59,18 @@ module cache_control
     .clk(clk_core), .rst(rst_core), .d(cc_occupancy_gray), .q(occupancy_sync)
   );
 
-  always_comb begin
-    for (int b = 0; b < NBANK; b++) begin
-      corrected[b]     = from_gray(corrected_sync[b]);
-      uncorrectable[b] = from_gray(uncorrectable_sync[b]);
-      occupancy[b]     = 4'(from_gray(16'(occupancy_sync[b])));
-    end
-  end
-
   // register decode, 0x100 per bank
   assign bank    = req.offset[9:8];
   assign at_bank = (req.offset[15:10] == 6'd0);
   assign write   = access && req.write && at_bank;
-  assign written = req.be[0] ? req.wdata[7:0] : cc_inject[bank];
+  assign inject_value = req.wdata[7:0];
   assign command = write && req.offset[7:2] == REG_COMMAND;
   assign command_bits = req.be[0] ? req.wdata[1:0] : 2'b00;
+
+  // only the addressed bank's counters are converted from gray
+  assign corrected     = from_gray(corrected_sync[bank]);
+  assign uncorrectable = from_gray(uncorrectable_sync[bank]);
+  assign occupancy     = 4'(from_gray(16'(occupancy_sync[bank])));
 
   always_comb begin
     rdata = '0;
@@ -80,9 +78,9 @@ module cache_control
     if (at_bank) begin
       case (req.offset[7:2])
         REG_COMMAND:       rdata[0] = pending[bank];
-        REG_STATUS:        rdata = {20'h0, occupancy[bank], 7'h0, pending[bank]};
-        REG_CORRECTED:     rdata[15:0] = corrected[bank];
-        REG_UNCORRECTABLE: rdata[15:0] = uncorrectable[bank];
+        REG_STATUS:        rdata = {20'h0, occupancy, 7'h0, pending[bank]};
+        REG_CORRECTED:     rdata[15:0] = corrected;
+        REG_UNCORRECTABLE: rdata[15:0] = uncorrectable;
         REG_INJECT:        rdata[7:0] = cc_inject[bank];
         default:           error = 1'b1;
       endcase
@@ -109,14 +107,17 @@ module cache_control
         if (bank_in_reset)                    pending[b]   <= 1'b0;
       end
 
-      if (command && settle == 2'd3 && !pending[bank] && !bank_in_reset &&
-          command_bits != 2'b00) begin
-        cc_flush[bank]      <= command_bits[0];
-        cc_invalidate[bank] <= command_bits[1];
-        pending[bank]       <= 1'b1;
+      for (int b = 0; b < NBANK; b++) begin
+        if (bank == 2'(b)) begin
+          if (command && settle == 2'd3 && !pending[b] && !bank_in_reset &&
+              command_bits != 2'b00) begin
+            cc_flush[b]      <= command_bits[0];
+            cc_invalidate[b] <= command_bits[1];
+            pending[b]       <= 1'b1;
+          end
+          if (write && req.offset[7:2] == REG_INJECT && req.be[0]) cc_inject[b] <= inject_value;
+        end
       end
-
-      if (write && req.offset[7:2] == REG_INJECT) cc_inject[bank] <= written;
     end
   end
 

@@ -69,6 +69,7 @@ module host
   logic [NTARGET-1:0]       target_access;
   target_req_t              target_req;
   logic [2:0]               target_master;
+  logic [10:2]              target_next;
   logic [NTARGET-1:0][31:0] target_rdata;
   logic [NTARGET-1:0]       target_error;
 
@@ -100,7 +101,7 @@ module host
   regbus bus (
     .clk_core, .rst_core,
     .req_valid, .req_ready, .req, .rsp_valid, .rsp,
-    .target_access, .target_req, .target_master, .target_rdata, .target_error,
+    .target_access, .target_req, .target_master, .target_next, .target_rdata, .target_error,
     .hs_req_valid, .hs_req_ready, .hs_req, .hs_rsp_valid, .hs_rsp
   );
 
@@ -142,14 +143,11 @@ module host
     .cc_corrected_gray, .cc_uncorrectable_gray, .cc_occupancy_gray, .bank_in_reset
   );
 
-  for (genvar c = 0; c < NCORE; c++) begin : monitor
-    latency_monitor unit (
-      .clk_core, .rst_core,
-      .mon_load_start(mon_load_start[c]), .mon_load_done(mon_load_done[c]),
-      .mon_load_local(mon_load_local[c]),
-      .access(target_access[TARGET_MONITOR + c]), .req(target_req),
-      .rdata(target_rdata[TARGET_MONITOR + c]), .error(target_error[TARGET_MONITOR + c])
-    );
-  end
+  latency_monitor monitors (
+    .clk_core, .rst_core,
+    .mon_load_start, .mon_load_done, .mon_load_local,
+    .access(target_access[TARGET_MONITOR]), .req(target_req), .next_offset(target_next),
+    .rdata(target_rdata[TARGET_MONITOR]), .error(target_error[TARGET_MONITOR])
+  );
 
 endmodule

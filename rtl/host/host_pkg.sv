@@ -8,13 +8,13 @@ package host_pkg;
   // which twelve cycles meet with 20 ns to spare; one more SCLK is kept.
   localparam int DUMMY_CYCLES = 22;
 
-  // local register targets on the register bus
+  // local register targets on the register bus, numbered as their blocks in the address map
   localparam int TARGET_SYSCTL    = 0;
   localparam int TARGET_TIMER     = 1;
   localparam int TARGET_SEMAPHORE = 2;
   localparam int TARGET_CACHE     = 3;
   localparam int TARGET_MONITOR   = 4;
-  localparam int NTARGET          = TARGET_MONITOR + NCORE;
+  localparam int NTARGET          = TARGET_MONITOR + 1;
 
   // word posted by the qspi target, qspi_sclk to clk_core
   typedef struct packed {
@@ -40,14 +40,6 @@ package host_pkg;
     logic [31:0] wdata;
     logic [3:0]  be;
   } target_req_t;
-
-  function automatic logic [31:0] merge_bytes(input logic [31:0] old, input logic [31:0] data,
-                                              input logic [3:0] be);
-    for (int i = 0; i < 4; i++) begin
-      if (be[i]) old[8*i +: 8] = data[8*i +: 8];
-    end
-    return old;
-  endfunction
 
   function automatic logic [2:0] to_gray3(input logic [2:0] b);
     return b ^ (b >> 1);

@@ -139,8 +139,10 @@ module qspi_target
     end else begin
       if (post_address) address <= nibble_next;
 
+      // the data field of a read is never used; it takes the same bits as a
+      // write's data so that the field needs no multiplexer
       if (post_read) begin
-        word        <= {1'b1, to_gray3(read_count + 3'd1), nibble_next, 32'h0};
+        word        <= {1'b1, to_gray3(read_count + 3'd1), nibble_next, nibble_next};
         word_toggle <= ~word_toggle;
         read_count  <= read_count + 3'd1;
       end

@@ -16,6 +16,7 @@ module regbus
   output logic [NTARGET-1:0]           target_access,
   output target_req_t                  target_req,
   output logic [2:0]                   target_master,
+  output logic [10:2]                  target_next,
   input  logic [NTARGET-1:0][31:0]     target_rdata,
   input  logic [NTARGET-1:0]           target_error,
 
@@ -32,47 +33,38 @@ module regbus
     TO_SCRATCH
   } route_t;
 
-  typedef struct packed {
-    route_t     route;
-    logic [3:0] index;
-  } decode_t;
-
   localparam int MW = $clog2(RB_MASTERS);
   localparam int LW = $clog2(ACCEPT_LIMIT + 1);
 
-  logic                  busy;
-  rb_req_t               current;
-  decode_t               place;
-  logic [MW-1:0]         master;
-  logic [MW-1:0]         pointer;
-  logic                  accepted;
-  logic [LW-1:0]         waited;
+  logic                    busy;
+  rb_req_t                 current;
+  route_t                  route;
+  logic [2:0]              index;
+  logic [MW-1:0]           master;
+  logic [MW-1:0]           pointer;
+  logic                    accepted;
+  logic [LW-1:0]           waited;
 
-  logic                  grant_any;
-  logic [MW-1:0]         grant;
-  decode_t               grant_place;
-  decode_t [RB_MASTERS-1:0] places;
-  logic                  done, free, timed_out;
-  rb_rsp_t               answer;
+  logic                    grant_any;
+  logic [MW-1:0]           grant;
+  route_t [RB_MASTERS-1:0] routes;
+  logic                    done, free, timed_out;
+  rb_rsp_t                 answer;
+  rb_req_t                 granted;
 
-  // address map, by 64 KB block
-  function automatic decode_t decode(input logic [31:8] addr);
-    decode_t d;
-    d = {TO_NONE, 4'd0};
-    case (addr[31:16])
-      16'h1000: d = {TO_TARGET, 4'(TARGET_SYSCTL)};
-      16'h1001: d = {TO_TARGET, 4'(TARGET_TIMER)};
-      16'h1002: d = {TO_TARGET, 4'(TARGET_SEMAPHORE)};
-      16'h1003: d = {TO_TARGET, 4'(TARGET_CACHE)};
-      16'h1004: begin
-        if (addr[15:8] < 8'(NCORE)) d = {TO_TARGET, 4'(TARGET_MONITOR) + addr[11:8]};
-      end
-      default: begin
-        if (addr[31:20] == 12'h110 && addr[19:16] < 4'(NCORE) && addr[15:14] == 2'b00)
-          d = {TO_SCRATCH, addr[19:16]};
-      end
-    endcase
-    return d;
+  // register block n sits at 0x1000_0000 + 0x1_0000 * n and scratchpad c at
+  // 0x1100_0000 + 0x1_0000 * c, so address bits [18:16] give the target or the core
+  function automatic route_t route_of(input logic [31:8] addr);
+    route_t r;
+    r = TO_NONE;
+    if (addr[31:19] == 13'h0200) begin
+      if (!addr[18] ||
+          (addr[18:16] == 3'(TARGET_MONITOR) && addr[15:11] == '0 && addr[10:8] < 3'(NCORE)))
+        r = TO_TARGET;
+    end else if (addr[31:19] == 13'h0220 && addr[18:16] < 3'(NCORE) && addr[15:14] == 2'b00) begin
+      r = TO_SCRATCH;
+    end
+    return r;
   endfunction
 
   // round-robin from the master after the last one served
@@ -93,25 +85,27 @@ module regbus
   // every request is decoded before the grant, to keep the decode off the
   // arbitration path
   always_comb begin
-    for (int m = 0; m < RB_MASTERS; m++) places[m] = decode(req[m].addr[31:8]);
+    for (int m = 0; m < RB_MASTERS; m++) routes[m] = route_of(req[m].addr[31:8]);
   end
 
-  assign grant_place = places[grant];
-
   always_comb begin
+    granted = '0;
     for (int m = 0; m < RB_MASTERS; m++) begin
       req_ready[m] = free && grant_any && (grant == MW'(m));
+      if (grant == MW'(m)) granted = granted | req[m];
     end
   end
 
+  assign index = current.addr[18:16];
+
   // completion, decided from registered state only
   // a scratchpad answers two or more cycles after it accepts, later while its core holds port b
-  assign timed_out = (place.route == TO_SCRATCH) && (waited == LW'(ACCEPT_LIMIT));
+  assign timed_out = (route == TO_SCRATCH) && (waited == LW'(ACCEPT_LIMIT));
 
   always_comb begin
-    case (place.route)
+    case (route)
       TO_TARGET:  done = busy;
-      TO_SCRATCH: done = busy && ((accepted && hs_rsp_valid[place.index[2:0]]) || timed_out);
+      TO_SCRATCH: done = busy && ((accepted && hs_rsp_valid[index]) || timed_out);
       default:    done = busy;
     endcase
   end
@@ -119,32 +113,37 @@ module regbus
   assign free = !busy || done;
 
   always_comb begin
-    answer = {32'h0, 1'b1};
-    case (place.route)
-      TO_TARGET: begin
-        if (int'(place.index) < NTARGET)
-          answer = {target_rdata[place.index], target_error[place.index]};
+    logic answered;
+    answer   = '0;
+    answered = 1'b0;
+    for (int t = 0; t < NTARGET; t++) begin
+      if (route == TO_TARGET && index == 3'(t)) begin
+        answer   = answer | {target_rdata[t], target_error[t]};
+        answered = 1'b1;
       end
-      TO_SCRATCH: begin
-        if (accepted && hs_rsp_valid[place.index[2:0]]) answer = hs_rsp[place.index[2:0]];
+    end
+    for (int c = 0; c < NCORE; c++) begin
+      if (route == TO_SCRATCH && index == 3'(c) && accepted && hs_rsp_valid[c]) begin
+        answer   = answer | hs_rsp[c];
+        answered = 1'b1;
       end
-      default: ;
-    endcase
+    end
+    if (!answered) answer = {32'h0, 1'b1};
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       busy     <= 1'b0;
       current  <= '0;
-      place    <= {TO_NONE, 4'd0};
+      route    <= TO_NONE;
       master   <= '0;
       pointer  <= '0;
       accepted <= 1'b0;
       waited   <= '0;
     end else begin
-      if (busy && place.route == TO_SCRATCH && !timed_out) begin
+      if (busy && route == TO_SCRATCH && !timed_out) begin
         waited <= waited + 1'b1;
-        if (hs_req_valid[place.index[2:0]] && hs_req_ready[place.index[2:0]]) accepted <= 1'b1;
+        if (hs_req_valid[index] && hs_req_ready[index]) accepted <= 1'b1;
       end
 
       if (free) begin
@@ -152,8 +151,8 @@ module regbus
         accepted <= 1'b0;
         waited   <= '0;
         if (grant_any) begin
-          current <= req[grant];
-          place   <= grant_place;
+          current <= granted;
+          route   <= route_t'(routes[grant]);
           master  <= grant;
           pointer <= (grant == MW'(RB_MASTERS - 1)) ? '0 : grant + 1'b1;
         end
@@ -178,18 +177,17 @@ module regbus
   // local targets see a single-cycle access
   always_comb begin
     target_access = '0;
-    if (busy && place.route == TO_TARGET && int'(place.index) < NTARGET)
-      target_access[place.index] = 1'b1;
+    if (busy && route == TO_TARGET) target_access[index] = 1'b1;
   end
 
-  assign target_req = {current.write, current.addr[15:2], current.wdata, current.be};
+  assign target_req    = {current.write, current.addr[15:2], current.wdata, current.be};
   assign target_master = 3'(master);
+  assign target_next   = granted.addr[10:2];
 
   // scratchpads see the byte offset inside the 16 KB
   always_comb begin
     hs_req_valid = '0;
-    if (busy && place.route == TO_SCRATCH && !accepted && !timed_out && place.index < 4'(NCORE))
-      hs_req_valid[place.index[2:0]] = 1'b1;
+    if (busy && route == TO_SCRATCH && !accepted && !timed_out) hs_req_valid[index] = 1'b1;
   end
 
   assign hs_req = {current.write, 18'h0, current.addr[13:0], current.wdata, current.be};

@@ -45,6 +45,7 @@ module sysctl
   logic [2:0]         sdram_status;
   logic [2:0]         request_age;
   logic [31:0]        status, written;
+  logic [3:0]         be;
   logic               write;
 
   sync_bits #(.WIDTH(NDOMAIN)) sync_active (
@@ -83,17 +84,12 @@ module sysctl
     endcase
   end
 
-  always_comb begin
-    case (req.offset)
-      REG_CORE_HOLD:    written = merge_bytes(32'(hold_bits), req.wdata, req.be);
-      REG_CORE_RESET:   written = merge_bytes(32'(reset_bits), req.wdata, req.be);
-      REG_SCRATCH:      written = merge_bytes(scratch, req.wdata, req.be);
-      default:          written = merge_bytes(32'h0, req.wdata, req.be);
-    endcase
-  end
+  // bytes without their enable keep their value
+  assign be      = req.be;
+  assign written = req.wdata;
 
-  assign clear_qspi_overflow    = write && req.offset == REG_STATUS && written[16];
-  assign clear_qspi_write_error = write && req.offset == REG_STATUS && written[17];
+  assign clear_qspi_overflow    = write && req.offset == REG_STATUS && be[2] && written[16];
+  assign clear_qspi_write_error = write && req.offset == REG_STATUS && be[2] && written[17];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -101,12 +97,11 @@ module sysctl
       reset_bits <= '0;
       scratch    <= '0;
     end else if (write) begin
-      case (req.offset)
-        REG_CORE_HOLD:  hold_bits  <= written[NCORE-1:0];
-        REG_CORE_RESET: reset_bits <= written[NCORE-1:0];
-        REG_SCRATCH:    scratch    <= written;
-        default: ;
-      endcase
+      if (req.offset == REG_CORE_HOLD && be[0])  hold_bits  <= written[NCORE-1:0];
+      if (req.offset == REG_CORE_RESET && be[0]) reset_bits <= written[NCORE-1:0];
+      for (int b = 0; b < 4; b++) begin
+        if (req.offset == REG_SCRATCH && be[b]) scratch[8*b +: 8] <= written[8*b +: 8];
+      end
     end
   end
 
@@ -129,7 +124,7 @@ module sysctl
 
       if (request_age == 3'd7) domain_reset_request <= domain_reset_request & ~active;
 
-      if (write && req.offset == REG_DOMAIN_RESET && written[NDOMAIN-1:0] != '0) begin
+      if (write && req.offset == REG_DOMAIN_RESET && be[0] && written[NDOMAIN-1:0] != '0) begin
         domain_reset_request <= domain_reset_request | written[NDOMAIN-1:0];
         request_age          <= '0;
       end
