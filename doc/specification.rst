@@ -76,7 +76,9 @@ Cores
 -----
 
 Each core is an in-house RV32IM implementation with machine mode only and Zicsr. Multiply uses
-four MULT18X18D per core and divide is iterative. There is no A extension, so cores
+four MULT18X18D per core, shifts use the same multipliers and take three cycles, and divide is
+iterative (36 cycles). The register file is held in two EBR, which adds a pipeline stage, so a
+taken branch or jump takes three cycles. There is no A extension, so cores
 synchronize through the semaphore registers and FENCE. Memory order is RVWMO, with the
 stronger property that the stores of one core are seen by every other core in program order.
 A core resets to address 0x0000_0000 and stays held (no fetch) while its CORE_HOLD bit is set.
@@ -1212,6 +1214,16 @@ from the held half (LOCAL), the count of loads over 125 cycles (2.5 µs) and a 1
 of 8-cycle bins, the last bin also holding every load of 120 cycles or more. A load served from
 the held half takes one cycle and falls into bin 0. COUNT minus LOCAL is the number of bank
 loads. Counters saturate.
+
+Each core times its own load, and a finished load waits in a queue of two per core for one
+update engine shared by the six monitors, which applies one load a cycle. The histograms,
+OVER, COUNT and LOCAL are held in block RAM, with LUT RAM copies for register reads, and a
+clear marks the core's record as empty instead of sweeping it. A load answered in cycle d is
+seen in a register read from cycle d + 4, and up to d + 15 when loads of other cores are queued
+ahead, one cycle more for each load over the bound counted in between. OVER of a load over the
+bound changes one cycle after its COUNT, MAX and bin. No load is lost while no core finishes
+three loads within 12 cycles. A port cannot do so, because a bank load and the held half
+answered after it are followed by at least one more bank access of about 13 cycles.
 
 Reset sequencer
 ~~~~~~~~~~~~~~~
