@@ -4,7 +4,8 @@ BANK_BUILD := $(BUILD)/bank
 BANK_RTL := rtl/pkg/ctrl_pkg.sv \
             rtl/bank/bank_pkg.sv \
             rtl/common/sync_bits.sv \
-            rtl/bank/bank_state_ram.sv \
+            rtl/bank/bank_dirty_array.sv \
+            rtl/bank/bank_lru_array.sv \
             rtl/bank/bank_line_ram.sv \
             rtl/bank/bank_data_array.sv \
             rtl/bank/bank_tag_array.sv \

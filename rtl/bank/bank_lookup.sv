@@ -18,6 +18,8 @@ module bank_lookup
   // entry bytes of the stage 4 dword, open entry over closed entry
   output logic [1:0]             read_word,
   output match_t                 read_match,
+  output logic                   read_load,
+  output logic [7:0]             read_set,
   input  logic [63:0]            buffer_data,
   input  logic [7:0]             buffer_mask,
   input  logic [63:0]            evict_data,
@@ -60,6 +62,9 @@ module bank_lookup
     match_t                match;
     logic [NWAY-1:0]       hit;
     logic [NWAY-1:0][71:0] word;
+    logic                  bypass_data;
+    logic [1:0]            bypass_way;
+    logic [71:0]           bypass_word;
   } stage4_t;
 
   stage2_t s2;
@@ -70,19 +75,20 @@ module bank_lookup
   function automatic match_t updated(input match_t m, input key_t key, input table_change_t c);
     match_t            u;
     logic [NENTRY-1:0] entry;
-    logic [NCORE-1:0]  fill, evict;
+    logic [NCORE-1:0]  fills;
+    logic [NEVICT-1:0] evicts;
     entry = m.entry & ~c.entry_clear;
-    fill  = m.fill & ~c.fill_clear;
-    evict = m.evict & ~c.evict_clear;
+    fills  = m.fill & ~c.fill_clear;
+    evicts = m.evict & ~c.evict_clear;
     for (int e = 0; e < NENTRY; e++)
       if (c.open_valid && c.open_entry == 3'(e)) entry[e] = (key == c.open_key);
-    for (int k = 0; k < NCORE; k++) begin
-      if (c.fill_valid && c.fill_core == 3'(k))   fill[k]  = (key == c.fill_key);
-      if (c.evict_valid && c.evict_core == 3'(k)) evict[k] = (key == c.evict_key);
-    end
+    for (int k = 0; k < NCORE; k++)
+      if (c.fill_valid && c.fill_core == 3'(k)) fills[k] = (key == c.fill_key);
+    for (int k = 0; k < NEVICT; k++)
+      if (c.evict_valid && c.evict_core == 3'(k)) evicts[k] = (key == c.evict_key);
     u.entry = entry;
-    u.fill  = fill;
-    u.evict = evict;
+    u.fill  = fills;
+    u.evict = evicts;
     return u;
   endfunction
 
@@ -108,7 +114,6 @@ module bank_lookup
   always_ff @(posedge clk) s2.op <= issue;
 
   // stage 3: tag compare, a port b write in the cycle of the read is bypassed
-  logic [NWAY-1:0][71:0] way_word;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) s3_valid <= 1'b0;
@@ -125,22 +130,17 @@ module bank_lookup
     s3.bypass_word   <= port_b_data;
   end
 
-  // the bypass select comes after the compare, off the array output path
   function automatic logic tag_hit(input tag_t tag, input logic [10:0] line_tag);
     return tag.valid && tag.tag == line_tag;
   endfunction
-
-  always_comb begin
-    for (int w = 0; w < NWAY; w++)
-      way_word[w] = (s3.bypass_data && s3.bypass_way == 2'(w)) ? s3.bypass_word : array_word[w];
-  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) s4_valid <= 1'b0;
     else     s4_valid <= s3_valid && !squashed(s3_valid, {s3.op.store, s3.op.port});
   end
 
-  // port b writes of this cycle reach the words and hits read one cycle earlier
+  // Port B writes a given word at most once in five cycles, so one bypass word carried
+  // with the lookup covers stages 2 to 4, and it is applied after the way select.
   logic [9:0] s3_index;
   logic       s3_data_written, s3_tags_written;
 
@@ -148,7 +148,6 @@ module bank_lookup
   assign s3_data_written = port_b_data_write && port_b_index == s3_index;
   assign s3_tags_written = port_b_tag_write && port_b_set == s3.op.dword[11:4];
 
-  logic [NWAY-1:0][71:0] s3_word;
   logic [NWAY-1:0]       s3_hit;
   tag_set_t              s3_bypassed;
 
@@ -156,7 +155,6 @@ module bank_lookup
 
   always_comb begin
     for (int w = 0; w < NWAY; w++) begin
-      s3_word[w] = (s3_data_written && port_b_way == 2'(w)) ? port_b_data : way_word[w];
       if (s3_tags_written)     s3_hit[w] = tag_hit(port_b_tags[w], s3.op.dword[22:12]);
       else if (s3.bypass_tags) s3_hit[w] = tag_hit(s3_bypassed[w], s3.op.dword[22:12]);
       else                     s3_hit[w] = tag_hit(array_tags[w], s3.op.dword[22:12]);
@@ -166,8 +164,17 @@ module bank_lookup
   always_ff @(posedge clk) begin
     s4.op    <= s3.op;
     s4.match <= updated(s3.match, s3.op.dword[22:4], change);
-    s4.word  <= s3_word;
+    s4.word  <= array_word;
     s4.hit   <= s3_hit;
+    if (s3_data_written) begin
+      s4.bypass_data <= 1'b1;
+      s4.bypass_way  <= port_b_way;
+      s4.bypass_word <= port_b_data;
+    end else begin
+      s4.bypass_data <= s3.bypass_data;
+      s4.bypass_way  <= s3.bypass_way;
+      s4.bypass_word <= s3.bypass_word;
+    end
   end
 
   // stage 4: way select, syndrome, buffer read. The syndrome is taken after the
@@ -200,10 +207,12 @@ module bank_lookup
     hit_way  = '0;
     for (int w = 0; w < NWAY; w++) begin
       if (s4_hit[w]) begin
-        hit_word |= (s4_data_written && port_b_way == 2'(w)) ? port_b_data : s4_word[w];
+        hit_word |= s4_word[w];
         hit_way  |= 2'(w);
       end
     end
+    if (s4_data_written && s4_hit[port_b_way])       hit_word = port_b_data;
+    else if (s4.bypass_data && s4_hit[s4.bypass_way]) hit_word = s4.bypass_word;
   end
 
   key_t read_key;
@@ -211,6 +220,8 @@ module bank_lookup
   assign read_key   = s4.op.dword[22:4];
   assign read_word  = s4.op.dword[1:0];
   assign read_match = s4.match;
+  assign read_load  = s4_valid && !s4.op.store;
+  assign read_set   = s4.op.dword[11:4];
 
   // a store merged in this cycle reaches the stage 5 copy of its dword
   always_comb begin

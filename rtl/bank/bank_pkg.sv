@@ -4,6 +4,9 @@ package bank_pkg;
 
   localparam int NENTRY = WB_ENTRIES;
 
+  // one eviction buffer per core and one, FLUSH_CORE, for the flush write-back
+  localparam int NEVICT = NCORE + 1;
+
   // bank-local line key {tag, set}, the bank bits being fixed
   typedef logic [18:0] key_t;
 
@@ -29,7 +32,7 @@ package bank_pkg;
   typedef struct packed {
     logic [NENTRY-1:0] entry;
     logic [NCORE-1:0]  fill;
-    logic [NCORE-1:0]  evict;
+    logic [NEVICT-1:0] evict;
   } match_t;
 
   // table changes of one stage 5 cycle, applied to the match vectors in flight
@@ -45,7 +48,7 @@ package bank_pkg;
     logic              evict_valid;
     logic [2:0]        evict_core;
     key_t              evict_key;
-    logic [NCORE-1:0]  evict_clear;
+    logic [NEVICT-1:0] evict_clear;
   } table_change_t;
 
   // the store merged into the write buffer in this cycle
@@ -81,7 +84,6 @@ package bank_pkg;
     port_b_kind_t kind;
     logic [2:0]   index;
     key_t         key;
-    logic [31:0]  mask;
     logic         allocate;
     logic [1:0]   way;
     logic [1:0]   word;

@@ -9,6 +9,7 @@ module bank_port_b
   input  logic                 start,
   input  port_b_cmd_t          cmd,
   output logic                 busy,
+  input  logic                 hold,
 
   // bytes merged into the dword being written
   output logic [1:0]           source_word,
@@ -52,7 +53,8 @@ module bank_port_b
   // pseudo-lru of the lookups' hits
   input  logic                 hit_update,
   input  logic [7:0]           hit_set,
-  input  logic [1:0]           hit_way
+  input  logic [1:0]           hit_way,
+  input  logic [7:0]           hit_read_set
 );
 
   typedef enum logic [3:0] {
@@ -67,7 +69,8 @@ module bank_port_b
     READ,
     WAIT,
     MERGE,
-    INSTALL_TAG
+    INSTALL_TAG,
+    DONE
   } state_t;
 
   state_t      state;
@@ -75,37 +78,51 @@ module bank_port_b
   tag_set_t    set_tags;
   logic [1:0]  way, word;
   logic [7:0]  sweep_set;
-  logic [3:0]  dword_mask;
   logic [3:0]  victim_pending;
   logic [7:0]  dirty_words;
   logic        allocate;
 
   // dirty words per set, way w in bits [8w+7:8w], and the pseudo-lru bits
   logic [31:0] dirty_set, dirty_write_data;
-  logic        dirty_write;
-  logic [2:0]  lru_set, lru_hit, lru_write_data;
+  logic        dirty_enable, dirty_write;
+  logic [7:0]  dirty_index;
+  logic [2:0]  lru_set, lru_read, lru_old, lru_write_data;
 
   // the decision works from registered copies of the tags, dirty bits and lru bits
   logic [31:0] dirty_held;
   logic [2:0]  lru_held;
-  logic        lru_write;
+  logic        lru_enable, lru_write, hit_write;
   logic [7:0]  lru_write_set;
 
-  bank_state_ram #(.WIDTH(32)) dirty_ram (
-    .clk, .read_set(op.key[7:0]), .read_data(dirty_set),
-    .write(dirty_write), .write_set(op.key[7:0]), .write_data(dirty_write_data)
+  bank_dirty_array dirty_array (
+    .clk, .enable(dirty_enable), .write(dirty_write), .set(dirty_index),
+    .write_data(dirty_write_data), .read_data(dirty_set)
   );
 
-  // two copies of the lru bits, one read by the lookups and one here
-  bank_state_ram #(.WIDTH(3)) lru_ram (
-    .clk, .read_set(op.key[7:0]), .read_data(lru_set),
-    .write(lru_write), .write_set(lru_write_set), .write_data(lru_write_data)
+  // The lookups read the lru bits in stage 4 and write them back in stage 5. Bits written
+  // in the cycle of that read are taken from the last write, because the block ram gives no
+  // defined result for a read of the set that its other port writes.
+  logic       last_valid;
+  logic [7:0] last_set;
+  logic [2:0] last_data;
+
+  bank_lru_array lru_array (
+    .clk, .read_set(hit_read_set), .read_data(lru_read),
+    .enable(lru_enable), .write(lru_write), .set(lru_write_set), .write_data(lru_write_data),
+    .port_b_data(lru_set)
   );
 
-  bank_state_ram #(.WIDTH(3)) lru_hit_ram (
-    .clk, .read_set(hit_set), .read_data(lru_hit),
-    .write(lru_write), .write_set(lru_write_set), .write_data(lru_write_data)
-  );
+  assign lru_old = (last_valid && last_set == hit_set) ? last_data : lru_read;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) last_valid <= 1'b0;
+    else     last_valid <= lru_write;
+  end
+
+  always_ff @(posedge clk) begin
+    last_set  <= lru_write_set;
+    last_data <= lru_write_data;
+  end
 
   // tree bit 0 picks the pair, bits 1 and 2 the way in pairs 0 and 1
   function automatic logic [2:0] lru_touch(input logic [2:0] bits, input logic [1:0] w);
@@ -249,8 +266,13 @@ module bank_port_b
     return one;
   endfunction
 
-  assign inject_flip = bit_of(7'(inject_bit))
-                     | (inject_double ? bit_of(7'(6'(inject_bit + 6'd1))) : '0);
+  // the second bit of a double error is the next data bit, wrapping at 63
+  logic [63:0] inject_one;
+
+  always_comb for (int i = 0; i < 64; i++) inject_one[i] = inject_bit == 6'(i);
+
+  assign inject_flip = {8'd0, inject_one
+                              | (inject_double ? {inject_one[62:0], inject_one[63]} : '0)};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                            inject_pending <= 1'b0;
@@ -258,25 +280,27 @@ module bank_port_b
     else if (issue_enable && issue_write) inject_pending <= 1'b0;
   end
 
-  logic [31:0] op_mask;
-  logic       drain_write, dword_full;
+  // a drain takes the mask of its dword from the merge input, which then shows its entry
+  logic       drain_write, dword_full, dword_used;
   logic [1:0] drain_halves, victim_next;
 
   assign drain_write  = op.kind == PB_ENTRY && !allocate;
-  assign op_mask      = op.mask;
-  logic [7:0] word_mask;
-
-  assign word_mask    = way_byte(op_mask, word);
-  assign dword_full   = word_mask == 8'hFF;
-  assign drain_halves = {|word_mask[7:4], |word_mask[3:0]};
+  assign dword_used   = buffer_mask != '0;
+  assign dword_full   = buffer_mask == 8'hFF;
+  assign drain_halves = {|buffer_mask[7:4], |buffer_mask[3:0]};
 
   always_comb begin
     victim_next = '0;
     for (int k = 3; k >= 0; k--) if (victim_pending[k]) victim_next = 2'(k);
   end
 
+  // tag writes, issued here and landing a cycle later
+  logic       issue_tag_enable, issue_tag_write, tag_pending;
+  logic [7:0] issue_tag_set, tag_pending_set;
+  tag_set_t   issue_tag_wdata, tag_pending_data;
+
   // sequencer
-  assign busy        = state != IDLE || write_pending;
+  assign busy        = state != IDLE || write_pending || tag_pending;
   assign source_read = state == WRITE || state == MERGE;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -289,7 +313,6 @@ module bank_port_b
       lru_held          <= '0;
       way               <= '0;
       word              <= '0;
-      dword_mask        <= '0;
       victim_pending    <= '0;
       dirty_words       <= '0;
       allocate          <= 1'b0;
@@ -334,7 +357,6 @@ module bank_port_b
               end
             end
             PB_ENTRY: begin
-              dword_mask <= {|op_mask[31:24], |op_mask[23:16], |op_mask[15:8], |op_mask[7:0]};
               if (resident) begin
                 way   <= resident_way;
                 state <= WRITE;
@@ -373,12 +395,12 @@ module bank_port_b
         end
 
         // install and allocation write every dword, a drain only its own, and a
-        // partial dword of a drain is read first
-        WRITE: begin
+        // partial dword of a drain is read first. Both states wait while held.
+        WRITE: if (!hold) begin
           if (op.kind == PB_SCRUB) begin
             state <= IDLE;
           end else if (drain_write) begin
-            if (dword_mask[word] && !dword_full) begin
+            if (dword_used && !dword_full) begin
               if (!write_pending) state <= WAIT;
             end else begin
               dirty_words <= with_pair(dirty_words, word, drain_halves);
@@ -398,7 +420,7 @@ module bank_port_b
         // an injection flips the word as read and needs no correction
         WAIT: if (op.kind == PB_INJECT ? read_valid[0] : read_valid[1]) state <= MERGE;
 
-        MERGE: begin
+        MERGE: if (!hold) begin
           if (op.kind == PB_ENTRY) begin
             dirty_words <= with_pair(dirty_words, word, drain_halves);
             word  <= word + 2'd1;
@@ -409,10 +431,16 @@ module bank_port_b
           end
         end
 
-        INSTALL_TAG: state <= IDLE;
+        INSTALL_TAG: begin
+          if (drain_write) state <= IDLE;
+          else             state <= DONE;
+        end
 
         default: state <= IDLE;
       endcase
+
+      // the held lru bits follow hits to the set of the operation
+      if (hit_write && hit_set == op.key[7:0]) lru_held <= lru_write_data;
     end
   end
 
@@ -428,10 +456,10 @@ module bank_port_b
   end
 
   always_comb begin
-    tag_enable  = 1'b0;
-    tag_write   = 1'b0;
-    tag_set     = op.key[7:0];
-    tag_wdata   = new_tags;
+    issue_tag_enable = 1'b0;
+    issue_tag_write  = 1'b0;
+    issue_tag_set    = op.key[7:0];
+    issue_tag_wdata  = new_tags;
     issue_enable = 1'b0;
     issue_write  = 1'b0;
     issue_way    = way;
@@ -441,40 +469,59 @@ module bank_port_b
 
     case (state)
       SWEEP: begin
-        tag_enable = 1'b1;
-        tag_write  = 1'b1;
-        tag_set    = sweep_set;
-        tag_wdata  = '0;
+        issue_tag_enable = 1'b1;
+        issue_tag_write  = 1'b1;
+        issue_tag_set    = sweep_set;
+        issue_tag_wdata  = '0;
       end
-      TAGS: tag_enable = 1'b1;
+      TAGS: issue_tag_enable = 1'b1;
       VICTIM: begin
         issue_enable = victim_pending != '0;
         issue_word   = victim_next;
       end
       INVALIDATE: begin
-        tag_enable = way_valid(held_flat, way);
-        tag_write  = 1'b1;
+        issue_tag_enable = way_valid(held_flat, way);
+        issue_tag_write  = 1'b1;
       end
       WRITE: begin
-        issue_enable = !drain_write || (dword_mask[word] && (dword_full || !write_pending));
-        issue_write  = !drain_write || (dword_mask[word] && dword_full);
-        if (op.kind == PB_SCRUB) issue_wdata = ecc_encode(fill_data);
+        issue_enable = !hold && (!drain_write || (dword_used && (dword_full || !write_pending)));
+        issue_write  = !hold && (!drain_write || (dword_used && dword_full));
       end
       READ: issue_enable = 1'b1;
       MERGE: begin
-        issue_enable = 1'b1;
-        issue_write  = 1'b1;
+        issue_enable = !hold;
+        issue_write  = !hold;
         if (op.kind == PB_INJECT) issue_wdata = read_word_q ^ bit_of(op.bit_index);
       end
       INSTALL_TAG: begin
-        tag_enable = !drain_write;
-        tag_write  = 1'b1;
+        issue_tag_enable = !drain_write;
+        issue_tag_write  = 1'b1;
       end
       default: ;
     endcase
 
     if (issue_write && inject_pending) issue_wdata = issue_wdata ^ inject_flip;
   end
+
+  // Tag writes reach the array a cycle after they are issued, so that the tag bypass of the
+  // lookups starts from registers, and an install or allocation ends in the cycle in which
+  // its new tag lands. A tag read is never issued in that cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) tag_pending <= 1'b0;
+    else     tag_pending <= issue_tag_enable && issue_tag_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_tag_enable && issue_tag_write) begin
+      tag_pending_set  <= issue_tag_set;
+      tag_pending_data <= issue_tag_wdata;
+    end
+  end
+
+  assign tag_enable = tag_pending || (issue_tag_enable && !issue_tag_write);
+  assign tag_write  = tag_pending;
+  assign tag_set    = tag_pending ? tag_pending_set : issue_tag_set;
+  assign tag_wdata  = tag_pending_data;
 
   // Writes reach the array a cycle after they are issued, so that the encoder output and
   // the bypass of the lookups start from registers. A read is never issued in that cycle.
@@ -493,40 +540,49 @@ module bank_port_b
     end
   end
 
-  assign data_enable = write_pending || read_issue;
+  // The array port is enabled in every drain write state, whether the dword is read or not,
+  // to keep the byte mask of the entry off the path to the block ram enables.
+  assign data_enable = write_pending || state == READ || (state == VICTIM && victim_pending != '0)
+                    || (state == WRITE && drain_write);
   assign data_write  = write_pending;
   assign data_way    = write_pending ? write_way : issue_way;
   assign data_index  = write_pending ? write_index : {op.key[7:0], issue_word};
   assign data_wdata  = write_data;
 
-  // dirty and lru state, written with the new tag
+  // dirty and lru state, read with the tags and written with the new tag
   always_comb begin
     dirty_write      = state == SWEEP || state == INSTALL_TAG;
-    dirty_write_data = dirty_set;
+    dirty_enable     = dirty_write || state == TAGS;
+    dirty_index      = state == SWEEP ? sweep_set : op.key[7:0];
+    dirty_write_data = dirty_held;
     if (state == INSTALL_TAG) begin
       for (int k = 0; k < NWAY; k++) begin
         if (way == 2'(k) && op.kind == PB_ENTRY && !allocate)
-          dirty_write_data[8*k +: 8] = dirty_set[8*k +: 8] | dirty_words;
+          dirty_write_data[8*k +: 8] = dirty_held[8*k +: 8] | dirty_words;
         else if (way == 2'(k))
           dirty_write_data[8*k +: 8] = dirty_words;
       end
     end
     if (state == SWEEP) dirty_write_data = '0;
 
+    // a hit in a cycle in which the sequencer reads or writes the bits is not recorded
+    hit_write      = 1'b0;
     lru_write      = 1'b0;
-    lru_write_set  = hit_set;
-    lru_write_data = lru_touch(lru_hit, hit_way);
+    lru_write_set  = op.key[7:0];
+    lru_write_data = lru_touch(lru_old, hit_way);
     if (state == SWEEP) begin
       lru_write      = 1'b1;
       lru_write_set  = sweep_set;
       lru_write_data = '0;
     end else if (state == INSTALL_TAG && (op.kind == PB_INSTALL || allocate)) begin
       lru_write      = 1'b1;
-      lru_write_set  = op.key[7:0];
-      lru_write_data = lru_touch(lru_set, way);
-    end else if (hit_update) begin
-      lru_write = 1'b1;
+      lru_write_data = lru_touch(lru_held, way);
+    end else if (hit_update && state != TAGS) begin
+      hit_write     = 1'b1;
+      lru_write     = 1'b1;
+      lru_write_set = hit_set;
     end
+    lru_enable = lru_write || state == TAGS;
   end
 
   // results
@@ -537,8 +593,8 @@ module bank_port_b
                      && way_byte(dirty_held, way) != '0;
   assign victim_key   = {way_tag(held_flat, way), op.key[7:0]};
   assign victim_mask  = way_byte(dirty_held, way);
-  assign fill_done    = state == INSTALL_TAG && op.kind == PB_INSTALL;
-  assign entry_done   = state == INSTALL_TAG && op.kind == PB_ENTRY;
+  assign fill_done    = state == DONE && op.kind == PB_INSTALL;
+  assign entry_done   = op.kind == PB_ENTRY && (drain_write ? state == INSTALL_TAG : state == DONE);
   assign entry_absent = state == DECIDE && op.kind == PB_ENTRY && !resident
                      && !(op.allocate && (any_invalid || any_clean));
   assign done_index   = op.index;

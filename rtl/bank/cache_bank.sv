@@ -12,6 +12,9 @@ module cache_bank
   output logic      [NCORE-1:0] rsp_valid,
   output bank_rsp_t [NCORE-1:0] rsp,
 
+  output logic                  fill_valid,
+  input  logic                  fill_ready,
+  output b2s_fill_t             fill,
   output logic                  b2s_valid,
   input  logic                  b2s_ready,
   output b2s_msg_t              b2s,
@@ -91,11 +94,12 @@ module cache_bank
   logic [31:0]       wb_mask [NENTRY];
   logic [NENTRY-1:0] wb_issued, wb_absent, wb_done, wb_resident, wb_close_request;
   logic [5:0]        wb_idle [NENTRY];
+  logic [NENTRY-1:0] wb_full;
 
   // lines that an entry shares with the miss table, the eviction buffer and a closed
   // entry, kept per entry so that the keys are compared once, when either side is made
   logic [NCORE-1:0]  wb_fill [NENTRY];
-  logic [NCORE-1:0]  wb_evict [NENTRY];
+  logic [NEVICT-1:0] wb_evict [NENTRY];
   logic [NENTRY-1:0] wb_sibling_valid, victim_line, victim_seen;
   logic [2:0]        wb_sibling [NENTRY];
 
@@ -106,15 +110,16 @@ module cache_bank
   logic [2:0]        miss_owner [NCORE];
   logic [NCORE-1:0]  miss_issued;
 
-  // eviction buffer
-  logic [NCORE-1:0]  evict_valid, evict_issued;
-  key_t              evict_key [NCORE];
-  logic [31:0]       evict_mask [NCORE];
+  // eviction buffer, FLUSH_CORE reserved for the flush write-back and not yet used
+  logic [NEVICT-1:0] evict_valid, evict_issued;
+  key_t              evict_key [NEVICT];
+  logic [7:0]        evict_words [NEVICT];
 
   // line data in lut ram, read by stage 4, the fill answer, port b and the message copy
-  logic [4:0][63:0] entry_read;
-  logic [1:0][63:0] evict_line_read;
-  logic [3:0][63:0] fill_line_read;
+  logic [3:0][63:0] entry_read;
+  logic [63:0]      evict_line_read;
+  logic [1:0][63:0] fill_line_read;
+  logic             fill_line_write, fill_high_pending;
   logic             pb_source_read;
 
   // loads sent back to stage 1, stores refused, urgent marks to send
@@ -199,9 +204,9 @@ module cache_bank
     return pick;
   endfunction
 
-  assign replay_issue = running && |replay_ready;
+  assign replay_issue = |replay_ready;
   assign replay_core  = index_of(8'(lowest(8'(replay_ready))));
-  assign eligible     = (running && !replay_issue) ? req_valid & ~hold : '0;
+  assign eligible     = !replay_issue ? req_valid & ~hold : '0;
   assign grant        = round_robin(eligible, last_port);
   assign req_ready    = grant;
   assign issue_valid  = replay_issue || |grant;
@@ -239,10 +244,18 @@ module cache_bank
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) begin
       last_port <= 3'(NCORE - 1);
-      bank_id   <= '0;
     end else if (|grant) begin
       last_port <= granted_port;
-      bank_id   <= issue.dword[3:2];
+    end
+  end
+
+  // every request sent to this bank carries its index, taken here off the grant path
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      bank_id <= '0;
+    end else if (|req_valid) begin
+      for (int p = 0; p < NCORE; p++)
+        if (req_valid[p]) bank_id <= req[p].dword[3:2];
     end
   end
 
@@ -257,6 +270,8 @@ module cache_bank
   logic                  squash;
   logic [2:0]            squash_port;
   logic [63:0]           buffer_data, evict_read;
+  logic                  read_load;
+  logic [7:0]            read_set;
   logic [7:0]            buffer_mask;
 
   logic [NWAY-1:0][71:0] array_word;
@@ -278,7 +293,7 @@ module cache_bank
     .clk(clk_bank), .rst(rst_bank),
     .issue_valid, .issue,
     .table_match, .change, .squash, .squash_port,
-    .read_word, .read_match, .buffer_data, .buffer_mask,
+    .read_word, .read_match, .read_load, .read_set, .buffer_data, .buffer_mask,
     .evict_data(evict_read), .merge,
     .port_b_data_write(pb_write), .port_b_way(pb_way),
     .port_b_index(pb_index), .port_b_data(pb_wdata),
@@ -304,31 +319,37 @@ module cache_bank
 
   // stage 2 compare against the tables
   logic [NENTRY-1:0] match_entry;
-  logic [NCORE-1:0]  match_fill, match_evict;
+  logic [NCORE-1:0]  match_fill;
+  logic [NEVICT-1:0] match_evict;
 
   always_comb begin
     for (int e = 0; e < NENTRY; e++)
       match_entry[e] = wb_state[e] != FREE && wb_key[e] == stage2_key;
-    for (int c = 0; c < NCORE; c++) begin
-      match_fill[c]  = (miss_state[c] == MISS_BOOKED || miss_state[c] == MISS_ANSWERED
-                        || miss_state[c] == MISS_FILLED) && miss_key[c] == stage2_key;
+    for (int c = 0; c < NCORE; c++)
+      match_fill[c] = (miss_state[c] == MISS_BOOKED || miss_state[c] == MISS_ANSWERED
+                       || miss_state[c] == MISS_FILLED) && miss_key[c] == stage2_key;
+    for (int c = 0; c < NEVICT; c++)
       match_evict[c] = evict_valid[c] && evict_key[c] == stage2_key;
-    end
     table_match.entry = match_entry;
     table_match.fill  = match_fill;
     table_match.evict = match_evict;
   end
 
+  always_comb for (int e = 0; e < NENTRY; e++) wb_full[e] = wb_mask[e] == '1;
+
   // stage 4 read of the entries and eviction buffer line named by the match vector
   logic [NENTRY-1:0] read_open, read_closed;
-  logic [63:0]       open_data, closed_data;
+  logic [63:0]       first_data, closed_data;
   logic [7:0]        open_mask, closed_mask;
   logic [NENTRY-1:0] read_entry;
 
   assign read_entry = read_match.entry;
 
-  // a line has one open and one closed entry at most, so each vector names one entry
-  logic [2:0] open_index, closed_index, evict_index;
+  // A line has one open and one closed entry at most, so each vector names one entry. Stage 4
+  // reads the open entry, else the closed one, on its own copy. A load that needs both takes
+  // the copy shared by port B and the message copy for the closed entry, and both wait.
+  logic [2:0] open_index, closed_index, first_index, evict_index;
+  logic       read_both;
 
   // With no line named, the buffer of a victim placed in this cycle is read. Stage 5 uses
   // the data only where the vector update names that buffer.
@@ -341,16 +362,30 @@ module cache_bank
     end
     open_index   = index_of(read_open);
     closed_index = index_of(read_closed);
+    first_index  = |read_open ? open_index : closed_index;
+  end
+
+  // two entries named means an open and a closed one, found from registers alone
+  always_comb begin
+    read_both = 1'b0;
+    for (int e = 0; e < NENTRY; e++)
+      for (int f = e + 1; f < NENTRY; f++)
+        read_both |= read_entry[e] && read_entry[f];
+    read_both &= read_load;
   end
 
   always_comb begin
-    open_data    = entry_read[0];
-    closed_data  = entry_read[1];
-    evict_read   = evict_line_read[0];
-    open_mask    = |read_open ? bytes_of(wb_mask[open_index], read_word) : '0;
-    closed_mask  = |read_closed ? bytes_of(wb_mask[closed_index], read_word) : '0;
+    first_data   = entry_read[0];
+    closed_data  = |read_open ? entry_read[3] : entry_read[0];
+    evict_read   = evict_line_read;
+    open_mask    = '0;
+    closed_mask  = '0;
+    for (int e = 0; e < NENTRY; e++) begin
+      open_mask   |= read_open[e] ? bytes_of(wb_mask[e], read_word) : '0;
+      closed_mask |= read_closed[e] ? bytes_of(wb_mask[e], read_word) : '0;
+    end
     for (int i = 0; i < 8; i++)
-      buffer_data[8*i +: 8] = open_mask[i] ? open_data[8*i +: 8] : closed_data[8*i +: 8];
+      buffer_data[8*i +: 8] = open_mask[i] ? first_data[8*i +: 8] : closed_data[8*i +: 8];
     buffer_mask = open_mask | closed_mask;
   end
 
@@ -387,7 +422,8 @@ module cache_bank
 
   // stage 5 decision
   logic [NENTRY-1:0] s5_open, s5_entry;
-  logic [NCORE-1:0]  s5_fill, s5_evict;
+  logic [NCORE-1:0]  s5_fill;
+  logic [NEVICT-1:0] s5_evict;
 
   assign s5_entry = s5_match.entry;
   assign s5_fill  = s5_match.fill;
@@ -487,7 +523,6 @@ module cache_bank
   logic [2:0]  fill_port, message_core;
   logic [1:0]  fill_word;
   logic [63:0] fill_raw, fill_merged;
-  logic [63:0] head_crit;
   logic [255:0] head_line;
   logic [NCORE-1:0] attached;
   logic [7:0]  fill_open_mask, fill_closed_mask;
@@ -495,8 +530,7 @@ module cache_bank
 
   assign message_core = s2b.core;
   assign head_line    = s2b.data;
-  assign head_crit    = head_line[63:0];
-  assign message_ok   = running && !rst_slot && s2b_valid;
+  assign message_ok   = !rst_slot && s2b_valid;
   assign line_at_head = message_ok && s2b.kind == S2B_FILL_LINE;
   assign line_core    = message_core;
 
@@ -537,10 +571,11 @@ module cache_bank
         S2B_FILL_LINE: begin
           if (miss_state[message_core] == MISS_BOOKED) begin
             fill_answer = 1'b1;
-          end else if (miss_state[message_core] == MISS_ANSWERED && |attached) begin
+          end else if (miss_state[message_core] == MISS_ANSWERED
+                       && attach_valid[message_core]) begin
             fill_port   = attach_first[message_core];
             fill_word   = attach_word[message_core];
-            fill_answer = attach_valid[message_core] && attached[fill_port];
+            fill_answer = attached[fill_port];
           end
         end
         default: ;
@@ -549,7 +584,7 @@ module cache_bank
   end
 
   // the critical dword comes first in a FILL_CRIT
-  assign fill_raw = s2b.kind == S2B_FILL_LINE ? dword_of(head_line, fill_word) : head_crit;
+  assign fill_raw = dword_of(head_line, s2b.kind == S2B_FILL_LINE ? fill_word : 2'd0);
 
   // the open and closed entries of the fill's line, as they stand
 
@@ -566,10 +601,14 @@ module cache_bank
   end
 
   always_comb begin
-    fill_open_data    = entry_read[2];
-    fill_closed_data  = entry_read[3];
-    fill_open_mask    = |fill_open ? bytes_of(wb_mask[fill_open_index], fill_word) : '0;
-    fill_closed_mask  = |fill_closed ? bytes_of(wb_mask[fill_closed_index], fill_word) : '0;
+    fill_open_data    = entry_read[1];
+    fill_closed_data  = entry_read[2];
+    fill_open_mask    = '0;
+    fill_closed_mask  = '0;
+    for (int e = 0; e < NENTRY; e++) begin
+      fill_open_mask   |= fill_open[e] ? bytes_of(wb_mask[e], fill_word) : '0;
+      fill_closed_mask |= fill_closed[e] ? bytes_of(wb_mask[e], fill_word) : '0;
+    end
     for (int i = 0; i < 8; i++)
       fill_merged[8*i +: 8] = fill_open_mask[i]   ? fill_open_data[8*i +: 8]
                             : fill_closed_mask[i] ? fill_closed_data[8*i +: 8]
@@ -578,13 +617,17 @@ module cache_bank
 
   // an answer waits for a cycle in which stage 5 holds nothing of its port
   assign message_blocked = fill_answer && stage5_valid && s5_port == fill_port;
-  assign message_take    = message_ok && !message_blocked
+  assign message_take    = running && message_ok && !message_blocked
+                           && !(s2b.kind == S2B_FILL_LINE && fill_high_pending)
                            && !(s2b.kind == S2B_FILL_LINE && (fill_answer
                                 || (miss_state[message_core] == MISS_ANSWERED && |attached)));
   assign s2b_ready       = message_take;
 
+  // Every port is held until the reset sweep has ended, which keeps the sweep flag off the
+  // path through the stage 1 grant.
   always_ff @(posedge clk_bank or posedge rst_bank) begin
-    if (rst_bank)                              hold <= '0;
+    if (rst_bank)                              hold <= '1;
+    else if (!running)                         hold <= '1;
     else if (message_blocked)                  hold <= hold | (NCORE'(1) << fill_port);
     else if (!fill_answer || !message_ok)      hold <= '0;
   end
@@ -601,7 +644,7 @@ module cache_bank
 
   bank_port_b port_b (
     .clk(clk_bank), .rst(rst_bank),
-    .start(pb_start), .cmd(pb_cmd), .busy(pb_busy),
+    .start(pb_start), .cmd(pb_cmd), .busy(pb_busy), .hold(read_both),
     .source_word(pb_source_word), .source_read(pb_source_read), .fill_data(pb_fill_data),
     .buffer_data(pb_buffer_data), .buffer_mask(pb_buffer_mask), .evict_free(pb_evict_free),
     .victim_load, .victim_word, .victim_data, .victim_valid, .victim_key, .victim_mask,
@@ -611,7 +654,8 @@ module cache_bank
     .data_index(pb_index), .data_wdata(pb_wdata), .data_word(pb_word),
     .tag_enable(pb_tag_enable), .tag_write(pb_tag_write), .tag_set(pb_set),
     .tag_wdata(pb_tag_wdata), .tags(pb_tags),
-    .hit_update(lru_update), .hit_set(s5_key[7:0]), .hit_way(stage5.way)
+    .hit_update(lru_update), .hit_set(s5_key[7:0]), .hit_way(stage5.way),
+    .hit_read_set(read_set)
   );
 
   assign lru_update = s5_load && stage5.hit && s5_answer;
@@ -627,7 +671,7 @@ module cache_bank
   logic       pb_entry_valid, pb_entry_valid_next;
 
   always_comb begin
-    pb_fill_data = fill_line_read[pb_source_word];
+    pb_fill_data = fill_line_read[pb_source_word[0]];
     if (pb_op.kind == PB_SCRUB) pb_fill_data = scrub_data;
     for (int e = 0; e < NENTRY; e++)
       pb_closed[e] = wb_state[e] == CLOSED && wb_fill[e][pb_op.index];
@@ -641,7 +685,7 @@ module cache_bank
   end
 
   always_comb begin
-    pb_buffer_data = entry_read[4];
+    pb_buffer_data = entry_read[3];
     pb_buffer_mask = pb_entry_valid ? bytes_of(wb_mask[pb_entry], pb_source_word) : '0;
     pb_evict_free  = !evict_valid[pb_op.index];
   end
@@ -682,7 +726,10 @@ module cache_bank
   logic [NENTRY-1:0] entry_waiting, entry_ready;
   logic [NCORE-1:0]  install_ready;
   logic [2:0]        entry_pick, install_pick;
-  logic [31:0]       pick_mask;
+  logic [NENTRY-1:0] entry_first;
+  logic [NCORE-1:0]  install_first;
+  key_t              entry_key, install_key;
+  logic              entry_full;
   port_b_cmd_t       next_cmd, queued_cmd, inject_cmd;
   logic              next_valid, cmd_valid, cmd_live, inject_now;
 
@@ -696,9 +743,18 @@ module cache_bank
                       && wb_fill[e] == '0 && wb_evict[e] == '0;
       entry_ready[e]   = entry_waiting[e] && !line_filling[e] && !line_evicting[e];
     end
-    install_pick = index_of(8'(lowest(8'(install_ready))));
-    entry_pick   = index_of(lowest(entry_waiting));
-    pick_mask    = wb_mask[entry_pick];
+    install_first = NCORE'(lowest(8'(install_ready)));
+    entry_first   = lowest(entry_waiting);
+    install_pick  = index_of(8'(install_first));
+    entry_pick    = index_of(entry_first);
+    install_key   = '0;
+    entry_key     = '0;
+    entry_full    = 1'b0;
+    for (int c = 0; c < NCORE; c++) install_key |= install_first[c] ? miss_key[c] : '0;
+    for (int e = 0; e < NENTRY; e++) begin
+      entry_key  |= entry_first[e] ? wb_key[e] : '0;
+      entry_full |= entry_first[e] && wb_full[e];
+    end
 
     next_valid = 1'b1;
     next_cmd   = '0;
@@ -707,7 +763,7 @@ module cache_bank
     end else if (|install_ready) begin
       next_cmd.kind  = PB_INSTALL;
       next_cmd.index = install_pick;
-      next_cmd.key   = miss_key[install_pick];
+      next_cmd.key   = install_key;
     end else if (inject_request) begin
       next_cmd.kind       = PB_INJECT;
       next_cmd.key        = inject_dword[22:4];
@@ -716,9 +772,8 @@ module cache_bank
     end else if (|entry_waiting) begin
       next_cmd.kind       = PB_ENTRY;
       next_cmd.index      = entry_pick;
-      next_cmd.key        = wb_key[entry_pick];
-      next_cmd.mask       = pick_mask;
-      next_cmd.allocate   = pick_mask == '1;
+      next_cmd.key        = entry_key;
+      next_cmd.allocate   = entry_full;
     end else if (scrub_valid && !scrub_written) begin
       next_cmd.kind       = PB_SCRUB;
       next_cmd.key        = {11'd0, scrub_index[9:2]};
@@ -769,7 +824,7 @@ module cache_bank
   always_comb begin
     for (int e = 0; e < NENTRY; e++)
       close_want[e] = wb_state[e] == OPEN
-                   && (wb_mask[e] == '1 || wb_close_request[e] || flush_entries[e]
+                   && (wb_full[e] || wb_close_request[e] || flush_entries[e]
                        || (e < NCORE && refused[e])
                        || wb_idle[e] >= (wb_resident[e] ? 6'(IDLE_RESIDENT) : 6'(IDLE_ABSENT)));
     close_pick    = index_of(lowest(close_want));
@@ -777,7 +832,47 @@ module cache_bank
     close_valid = |close_want && !close_sibling;
   end
 
-  // messages to the slot side: fill first, then eviction, urgent and drain
+  // Fill requests have a channel of their own. A miss booked while the fill register is
+  // free is loaded in its booking cycle, a cycle ahead of the pick from the miss table.
+  logic [NCORE-1:0] fill_wanted;
+  logic [2:0]       fill_pick;
+  logic             fill_full, fill_free, issue_fill, issue_booked;
+
+  always_comb begin
+    for (int c = 0; c < NCORE; c++)
+      fill_wanted[c] = (miss_state[c] == MISS_BOOKED || miss_state[c] == MISS_ANSWERED)
+                    && !miss_issued[c];
+    fill_pick    = index_of(8'(lowest(8'(fill_wanted))));
+    fill_free    = running && !rst_slot && (!fill_full || fill_ready);
+    issue_fill   = fill_free && |fill_wanted;
+    issue_booked = fill_free && !issue_fill && s5_book;
+  end
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      fill_full <= 1'b0;
+      fill      <= '0;
+    end else if (rst_slot) begin
+      fill_full <= 1'b0;
+    end else begin
+      if (fill_ready) fill_full <= 1'b0;
+      if (issue_fill) begin
+        fill_full  <= 1'b1;
+        fill.core  <= fill_pick;
+        fill.line  <= {miss_key[fill_pick], bank_id};
+        fill.dword <= miss_word[fill_pick];
+      end else if (issue_booked) begin
+        fill_full  <= 1'b1;
+        fill.core  <= s5_port;
+        fill.line  <= {s5_key, bank_id};
+        fill.dword <= s5_word;
+      end
+    end
+  end
+
+  assign fill_valid = fill_full && !rst_slot;
+
+  // other messages to the slot side: eviction, then urgent, then drain
   typedef enum logic [1:0] {
     OUT_IDLE,
     OUT_COPY,
@@ -787,84 +882,89 @@ module cache_bank
   out_state_t        out_state;
   b2s_msg_t          out_msg;
   logic [255:0]      out_data;
-  logic [31:0]       out_mask;
   logic              out_evict;
   logic [2:0]        out_index;
   logic [1:0]        out_word;
-  logic [NCORE-1:0]  fill_ready, evict_ready;
+  logic [NENTRY-1:0] out_entries, out_drains;
+  logic [NEVICT-1:0] out_evicts;
+  logic [NEVICT-1:0] evict_ready;
   logic [NENTRY-1:0] drain_ready;
-  logic [2:0]        fill_pick, urgent_pick, evict_pick, drain_pick;
-  logic              out_free, issue_fill, issue_urgent, issue_evict, issue_drain;
+  logic [2:0]        urgent_pick, evict_pick, drain_pick;
+  logic              out_free, issue_urgent, issue_evict, issue_drain;
 
   always_comb begin
-    for (int c = 0; c < NCORE; c++) begin
-      fill_ready[c]  = (miss_state[c] == MISS_BOOKED || miss_state[c] == MISS_ANSWERED)
-                    && !miss_issued[c];
+    for (int c = 0; c < NEVICT; c++)
       evict_ready[c] = evict_valid[c] && !evict_issued[c];
-    end
     for (int e = 0; e < NENTRY; e++)
       drain_ready[e] = wb_state[e] == CLOSED && wb_absent[e] && !wb_issued[e] && !wb_done[e]
                     && !line_filling[e] && !line_evicting[e]
                     && (e < NCORE || !shared_busy[wb_owner[e]]);
-    fill_pick   = index_of(8'(lowest(8'(fill_ready))));
-    urgent_pick = index_of(8'(lowest(8'(urgent_pending))));
-    evict_pick  = index_of(8'(lowest(8'(evict_ready))));
-    drain_pick  = index_of(lowest(drain_ready));
+    urgent_pick  = index_of(8'(lowest(8'(urgent_pending))));
+    evict_pick   = index_of(8'(lowest(8'(evict_ready))));
+    drain_pick   = index_of(lowest(drain_ready));
     out_free     = out_state == OUT_IDLE && running && !rst_slot;
-    issue_fill   = out_free && |fill_ready;
-    issue_evict  = out_free && !issue_fill && |evict_ready;
-    issue_urgent = out_free && !issue_fill && !issue_evict && |urgent_pending;
-    issue_drain  = out_free && !issue_fill && !issue_urgent && !issue_evict && |drain_ready;
+    issue_evict  = out_free && |evict_ready;
+    issue_urgent = out_free && !issue_evict && |urgent_pending;
+    issue_drain  = out_free && !issue_urgent && !issue_evict && |drain_ready;
   end
 
+  // A fill booked for the line of a drain that has not yet left withdraws the drain, which
+  // is issued again after the install. The fill crossing is faster than the b2s crossing, so
+  // the drain would otherwise reach the slot side behind a fill that the bank booked after it.
+  logic drain_withdrawn;
+
+  assign drain_withdrawn = s5_book && out_state != OUT_IDLE && !out_evict
+                        && out_msg.kind == B2S_DRAIN && b2s.line[20:2] == s5_key
+                        && !(out_state == OUT_SEND && b2s_ready);
+
   logic [63:0] copy_data;
-  logic [7:0]  copy_mask;
 
-  // the copy shares its entry read port with port b and waits while port b merges
-  logic copy_step;
+  // A drain copy shares its entry read port with port B and waits while port B merges. An
+  // eviction copy shares the eviction buffer's one read port with stage 4 and waits while
+  // stage 4 holds a load whose line is in an eviction buffer, or while port B places a victim.
+  logic copy_step, evict_needed;
 
-  assign copy_step = out_state == OUT_COPY && !pb_source_read;
-  assign copy_data = out_evict ? evict_line_read[1] : entry_read[4];
-  assign copy_mask = bytes_of(out_evict ? evict_mask[out_index] : wb_mask[out_index], out_word);
+  assign evict_needed = read_load && (|read_match.evict || victim_valid);
+  assign copy_step    = out_state == OUT_COPY
+                        && (out_evict ? !evict_needed : !pb_source_read && !read_both);
+  assign copy_data    = out_evict ? evict_line_read : entry_read[3];
 
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) begin
       out_state <= OUT_IDLE;
       out_msg   <= '0;
-      out_data  <= '0;
-      out_mask  <= '0;
       out_evict <= 1'b0;
       out_index <= '0;
       out_word  <= '0;
+      out_entries <= '0;
+      out_drains  <= '0;
+      out_evicts  <= '0;
     end else if (rst_slot) begin
       out_state <= OUT_IDLE;
     end else begin
       case (out_state)
         OUT_IDLE: begin
           out_word <= '0;
-          out_data <= '0;
-          out_mask <= '0;
-          if (issue_fill) begin
-            out_msg       <= '0;
-            out_msg.kind  <= B2S_FILL;
-            out_msg.core  <= fill_pick;
-            out_msg.line  <= {miss_key[fill_pick], bank_id};
-            out_msg.dword <= miss_word[fill_pick];
-            out_state     <= OUT_SEND;
-          end else if (issue_urgent) begin
+          if (issue_urgent) begin
             out_msg        <= '0;
             out_msg.kind   <= B2S_URGENT;
             out_msg.core   <= urgent_pick;
             out_msg.entry  <= urgent_pick;
-            out_msg.line   <= {wb_key[urgent_pick], bank_id};
+            out_evict      <= 1'b0;
+            out_index      <= urgent_pick;
+            out_entries    <= NENTRY'(lowest(8'(urgent_pending)));
+            out_drains     <= '0;
+            out_evicts     <= '0;
             out_state      <= OUT_SEND;
           end else if (issue_evict) begin
             out_msg       <= '0;
             out_msg.kind  <= B2S_EVICT;
             out_msg.core  <= evict_pick;
-            out_msg.line  <= {evict_key[evict_pick], bank_id};
             out_evict     <= 1'b1;
             out_index     <= evict_pick;
+            out_entries   <= '0;
+            out_drains    <= '0;
+            out_evicts    <= NEVICT'(lowest(8'(evict_ready)));
             out_state     <= OUT_COPY;
           end else if (issue_drain) begin
             out_msg        <= '0;
@@ -872,30 +972,51 @@ module cache_bank
             out_msg.core   <= wb_owner[drain_pick];
             out_msg.shared <= drain_pick >= 3'(NCORE);
             out_msg.entry  <= drain_pick;
-            out_msg.line   <= {wb_key[drain_pick], bank_id};
             out_evict      <= 1'b0;
             out_index      <= drain_pick;
+            out_entries    <= lowest(drain_ready);
+            out_drains     <= lowest(drain_ready);
+            out_evicts     <= '0;
             out_state      <= OUT_COPY;
           end
         end
         OUT_COPY: if (copy_step) begin
-          for (int w = 0; w < 4; w++) begin
-            if (out_word == 2'(w)) begin
-              out_data[64*w +: 64] <= copy_data;
-              out_mask[8*w +: 8]   <= copy_mask;
-            end
-          end
           out_word <= out_word + 2'd1;
           if (out_word == 2'd3) out_state <= OUT_SEND;
         end
         default: if (b2s_ready) out_state <= OUT_IDLE;
       endcase
+      if (drain_withdrawn) out_state <= OUT_IDLE;
     end
   end
 
-  // data and mask are cleared while idle, so a fill or urgent mark carries zeros
+  // The line and mask are taken from the tables as the message leaves, since a closed entry
+  // and an eviction buffer line do not change while their message is out. The data is copied
+  // a dword a cycle, and an urgent mark carries a zero mask and stale data.
+  always_ff @(posedge clk_bank) begin
+    for (int w = 0; w < 4; w++)
+      if (copy_step && out_word == 2'(w)) out_data[64*w +: 64] <= copy_data;
+  end
+
+  logic [31:0] out_mask;
+  logic [7:0]  out_words;
+  key_t        out_key;
+
   always_comb begin
+    out_key   = '0;
+    out_mask  = '0;
+    out_words = '0;
+    for (int e = 0; e < NENTRY; e++) begin
+      out_key  |= out_entries[e] ? wb_key[e] : '0;
+      out_mask |= out_drains[e] ? wb_mask[e] : '0;
+    end
+    for (int c = 0; c < NEVICT; c++) begin
+      out_key   |= out_evicts[c] ? evict_key[c] : '0;
+      out_words |= out_evicts[c] ? evict_words[c] : '0;
+    end
+    for (int w = 0; w < 8; w++) out_mask[4*w +: 4] |= {4{out_words[w]}};
     b2s      = out_msg;
+    b2s.line = {out_key, bank_id};
     b2s.data = out_data;
     b2s.mask = out_mask;
   end
@@ -904,8 +1025,9 @@ module cache_bank
 
   // table changes of this cycle, for the match vectors in flight
   logic [NENTRY-1:0] retire_now;
-  logic [NCORE-1:0]  free_miss_now, free_evict_now;
-  logic [31:0]       victim_bytes;
+  logic [NCORE-1:0]  free_miss_now;
+  logic [NEVICT-1:0] free_evict_now;
+  logic [7:0]        victim_words;
 
   always_comb begin
     retire_now     = '0;
@@ -927,12 +1049,12 @@ module cache_bank
       free_evict_now[message_core] = 1'b1;
 
     // a victim leaves out the words of its line's closed entry whose drain is issued
-    for (int w = 0; w < 8; w++) victim_bytes[4*w +: 4] = {4{victim_mask[w]}};
+    victim_words = victim_mask;
     for (int e = 0; e < NENTRY; e++)
       if (wb_state[e] == CLOSED && wb_issued[e] && victim_line[e])
         for (int w = 0; w < 8; w++)
-          if (wb_mask[e][4*w +: 4] != '0) victim_bytes[4*w +: 4] = '0;
-    evict_set = victim_valid && victim_bytes != '0;
+          if (wb_mask[e][4*w +: 4] != '0) victim_words[w] = 1'b0;
+    evict_set = victim_valid && victim_words != '0;
 
     change             = '0;
     change.open_valid  = s5_accept && s5_open_new;
@@ -973,10 +1095,12 @@ module cache_bank
         miss_key[c]    <= '0;
         miss_word[c]   <= '0;
         miss_owner[c]  <= '0;
-        evict_key[c]   <= '0;
         replay_dword[c] <= '0;
         refused_seq[c] <= '0;
-        evict_mask[c]  <= '0;
+      end
+      for (int c = 0; c < NEVICT; c++) begin
+        evict_key[c]  <= '0;
+        evict_words[c] <= '0;
       end
       miss_issued    <= '0;
       evict_valid    <= '0;
@@ -1050,7 +1174,7 @@ module cache_bank
         miss_state[s5_port]  <= MISS_BOOKED;
         miss_key[s5_port]    <= s5_key;
         miss_word[s5_port]   <= s5_word;
-        miss_issued[s5_port] <= 1'b0;
+        miss_issued[s5_port] <= issue_booked;
       end
       if (s5_attach) begin
         miss_state[s5_port] <= MISS_ATTACHED;
@@ -1089,17 +1213,17 @@ module cache_bank
         evict_valid[done_index]  <= 1'b1;
         evict_issued[done_index] <= 1'b0;
         evict_key[done_index]    <= victim_key;
-        evict_mask[done_index]   <= victim_bytes;
+        evict_words[done_index]  <= victim_words;
       end
-      for (int c = 0; c < NCORE; c++)
+      for (int c = 0; c < NEVICT; c++)
         if (free_evict_now[c]) evict_valid[c] <= 1'b0;
 
       // lines shared with the tables, set when either side is made
       for (int e = 0; e < NENTRY; e++) begin
-        for (int c = 0; c < NCORE; c++) begin
-          if (free_miss_now[c])  wb_fill[e][c]  <= 1'b0;
+        for (int c = 0; c < NCORE; c++)
+          if (free_miss_now[c]) wb_fill[e][c] <= 1'b0;
+        for (int c = 0; c < NEVICT; c++)
           if (free_evict_now[c]) wb_evict[e][c] <= 1'b0;
-        end
         if (s5_book)                   wb_fill[e][s5_port]     <= s5_entry[e];
         if (evict_set)                 wb_evict[e][done_index] <= victim_line[e];
         if (retire_now[wb_sibling[e]]) wb_sibling_valid[e]     <= 1'b0;
@@ -1117,6 +1241,7 @@ module cache_bank
       if (issue_urgent) urgent_pending[urgent_pick] <= 1'b0;
       if (issue_evict)  evict_issued[evict_pick] <= 1'b1;
       if (issue_drain)  wb_issued[drain_pick] <= 1'b1;
+      if (drain_withdrawn) wb_issued[out_index] <= 1'b0;
       if (rst_slot) begin
         miss_issued  <= '0;
         evict_issued <= '0;
@@ -1154,36 +1279,60 @@ module cache_bank
       scrub_data <= s5_array;
   end
 
-  bank_line_ram #(.ROW_BITS(5), .READS(5)) entry_ram (
+  logic [4:0] shared_row;
+
+  always_comb begin
+    if (read_both)           shared_row = {closed_index, read_word};
+    else if (pb_source_read) shared_row = {pb_entry, pb_source_word};
+    else                     shared_row = {out_index, out_word};
+  end
+
+  bank_line_ram #(.ROW_BITS(5), .READS(4)) entry_ram (
     .clk(clk_bank),
     .write(s5_accept), .write_row({s5_target, s5_word}), .write_bytes(s5_be),
     .write_data(s5_wdata),
-    .read_row({pb_source_read ? {pb_entry, pb_source_word} : {out_index, out_word},
-               {fill_closed_index, fill_word}, {fill_open_index, fill_word},
-               {closed_index, read_word}, {open_index, read_word}}),
+    .read_row({shared_row, {fill_closed_index, fill_word}, {fill_open_index, fill_word},
+               {first_index, read_word}}),
     .read_data(entry_read)
   );
 
-  bank_line_ram #(.ROW_BITS(5), .READS(2)) evict_ram (
+  bank_line_ram #(.ROW_BITS(5), .READS(1)) evict_ram (
     .clk(clk_bank),
     .write(victim_load), .write_row({done_index, victim_word}), .write_bytes(8'hFF),
     .write_data(victim_data),
-    .read_row({{out_index, out_word}, {evict_index, read_word}}),
+    .read_row(copy_step && out_evict ? {out_index, out_word} : {evict_index, read_word}),
     .read_data(evict_line_read)
   );
 
-  // a fill line is written whole, so each dword has its own memory
-  logic fill_line_write;
+  // A fill line is written in two cycles, the low dwords when it is taken and the high dwords
+  // from a register in the cycle after, so that two memories of 16 rows hold every line. A
+  // second line is not taken in that cycle.
+  logic [2:0]   fill_high_core;
+  logic [127:0] fill_high;
 
   assign fill_line_write = message_take && s2b.kind == S2B_FILL_LINE
                         && miss_state[message_core] == MISS_ANSWERED;
 
-  for (genvar w = 0; w < 4; w++) begin : g_fill_line
-    bank_line_ram #(.ROW_BITS(3), .READS(1)) fill_ram (
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) fill_high_pending <= 1'b0;
+    else          fill_high_pending <= fill_line_write;
+  end
+
+  always_ff @(posedge clk_bank) begin
+    if (fill_line_write) begin
+      fill_high      <= head_line[255:128];
+      fill_high_core <= message_core;
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_fill_line
+    bank_line_ram #(.ROW_BITS(4), .READS(1)) fill_ram (
       .clk(clk_bank),
-      .write(fill_line_write), .write_row(message_core), .write_bytes(8'hFF),
-      .write_data(head_line[64*w +: 64]),
-      .read_row(pb_op.index), .read_data(fill_line_read[w])
+      .write(fill_line_write || fill_high_pending),
+      .write_row(fill_high_pending ? {fill_high_core, 1'b1} : {message_core, 1'b0}),
+      .write_bytes(8'hFF),
+      .write_data(fill_high_pending ? fill_high[64*w +: 64] : head_line[64*w +: 64]),
+      .read_row({pb_op.index, pb_source_word[1]}), .read_data(fill_line_read[w])
     );
   end
 
@@ -1291,7 +1440,7 @@ module cache_bank
   // fields that the bank carries but does not read
   logic unused_fields;
 
-  assign unused_fields = ^{s2b.shared, read_match.fill, s5_op.replay, pb_op.mask, pb_op.allocate,
+  assign unused_fields = ^{s2b.shared, read_match.fill, s5_op.replay, pb_op.allocate,
                            pb_op.way, pb_op.word, pb_op.bit_index, pb_op.key,
                            inject_dword[3:2]};
 

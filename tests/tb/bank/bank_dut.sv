@@ -75,6 +75,12 @@ module bank_dut
 
   assign hooks = {HAS_ARRAY, HAS_CLOSE, HAS_INJECT};
 
+  // the testbench has no ports for the fill channel, so the slot model is reached by name
+  logic      fill_valid, fill_ready;
+  b2s_fill_t fill;
+
+  assign fill_ready = slots.fill_ready;
+
   cache_bank bank (
     .clk_bank,
     .rst_bank,
@@ -84,6 +90,9 @@ module bank_dut
     .req,
     .rsp_valid,
     .rsp,
+    .fill_valid,
+    .fill_ready,
+    .fill,
     .b2s_valid,
     .b2s_ready,
     .b2s,

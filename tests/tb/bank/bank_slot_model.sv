@@ -145,25 +145,68 @@ module bank_slot_model
     outgoing.push_back(o);
   endfunction
 
-  // bank side of the crossing, handshakes sampled at the falling edge
-  logic     b2s_taken, s2b_taken;
-  b2s_msg_t b2s_sample;
+  // fill channel of the bank, which the testbench does not pass as ports
+  logic      fill_valid, fill_ready;
+  b2s_fill_t fill;
+
+  assign fill_valid = dut.fill_valid;
+  assign fill       = dut.fill;
+
+  // bank side of the crossings, handshakes sampled at the falling edge
+  logic      b2s_taken, s2b_taken, fill_taken;
+  b2s_msg_t  b2s_sample;
+  b2s_fill_t fill_sample;
 
   always @(negedge clk_bank) begin
     b2s_taken <= b2s_valid && b2s_ready;
     b2s_sample <= b2s;
     s2b_taken <= s2b_valid && s2b_ready;
+    fill_taken <= fill_valid && fill_ready;
+    fill_sample <= fill;
   end
+
+  // Both crossings feed one queue in the order of their bank-side handshakes, so that the
+  // places see fills and other messages in the order in which the bank let them go.
+  function automatic int queued(bit fills);
+    int n;
+    n = 0;
+    foreach (incoming[i]) n += int'((incoming[i].msg.kind == B2S_FILL) == fills);
+    return n;
+  endfunction
 
   always @(posedge clk_bank) begin
     if (rst) begin
       incoming.delete();
       b2s_ready <= 1'b0;
+      fill_ready <= 1'b0;
     end else begin
       if (b2s_taken) take(b2s_sample);
-      b2s_ready <= (incoming.size() < FIFO_DEPTH - 1) && ($urandom_range(99) >= stall_percent);
+      if (fill_taken) take_fill(fill_sample);
+      b2s_ready <= (queued(1'b0) < FIFO_DEPTH - 1) && ($urandom_range(99) >= stall_percent);
+      fill_ready <= (queued(1'b1) < FIFO_DEPTH - 1) && ($urandom_range(99) >= stall_percent);
     end
   end
+
+  function automatic void take_fill(b2s_fill_t f);
+    incoming_t i;
+    int line;
+    line = int'(f.line);
+    if (f.core >= NCORE) begin
+      error($sformatf("fill for core %0d", f.core));
+      return;
+    end
+    if (f.line[1:0] != 2'(BANK)) error($sformatf("FILL for line %06h of another bank", f.line));
+    fill_messages[line] = fill_messages.exists(line) ? fill_messages[line] + 1 : 1;
+    if (line == trace_line)
+      $display("edge %0d fill core %0d dword %0d", now, f.core, f.dword);
+    i.msg = '0;
+    i.msg.kind = B2S_FILL;
+    i.msg.core = f.core;
+    i.msg.line = f.line;
+    i.msg.dword = f.dword;
+    i.arrival = sdram_cycle;
+    incoming.push_back(i);
+  endfunction
 
   always @(posedge clk_bank) begin
     if (rst) begin
@@ -197,7 +240,7 @@ module bank_slot_model
     if (m.kind != B2S_URGENT && m.line[1:0] != 2'(BANK))
       error($sformatf("%s for line %06h of another bank", m.kind.name(), m.line));
     case (m.kind)
-      B2S_FILL: fill_messages[line] = fill_messages.exists(line) ? fill_messages[line] + 1 : 1;
+      B2S_FILL: error($sformatf("FILL of line %06h on the b2s channel", m.line));
       B2S_EVICT: begin
         evict_messages[line] = evict_messages.exists(line) ? evict_messages[line] + 1 : 1;
         evict_log.push_back(m);
