@@ -76,7 +76,8 @@ package bank_pkg;
     PB_INSTALL,
     PB_ENTRY,
     PB_SCRUB,
-    PB_INJECT
+    PB_INJECT,
+    PB_FLUSH
   } port_b_kind_t;
 
   // install of a fill, drain or allocation of a closed entry, scrub, injection

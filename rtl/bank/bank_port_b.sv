@@ -28,6 +28,7 @@ module bank_port_b
   output logic [7:0]           victim_mask,
   output logic                 fill_done,
   output logic                 entry_done,
+  output logic                 set_clean,
   output logic                 entry_absent,
   output logic [2:0]           done_index,
   output logic                 uncorrectable,
@@ -70,7 +71,8 @@ module bank_port_b
     WAIT,
     MERGE,
     INSTALL_TAG,
-    DONE
+    DONE,
+    CLEAN
   } state_t;
 
   state_t      state;
@@ -177,8 +179,8 @@ module bank_port_b
 
   // victim of an install: an invalid way, else the pseudo-lru way
   // way of an allocation: an invalid way, else a clean way, else none
-  logic [1:0] resident_way, invalid_way, clean_way, install_way;
-  logic       resident, any_invalid, any_clean;
+  logic [1:0] resident_way, invalid_way, clean_way, install_way, dirty_way;
+  logic       resident, any_invalid, any_clean, any_dirty;
 
   always_comb begin
     resident     = 1'b0;
@@ -187,6 +189,8 @@ module bank_port_b
     invalid_way  = '0;
     any_clean    = 1'b0;
     clean_way    = '0;
+    any_dirty    = 1'b0;
+    dirty_way    = '0;
     for (int w = NWAY - 1; w >= 0; w--) begin
       if (way_valid(read_flat, 2'(w)) && way_tag(read_flat, 2'(w)) == op.key[18:8]) begin
         resident     = 1'b1;
@@ -199,6 +203,10 @@ module bank_port_b
       if (way_valid(read_flat, 2'(w)) && dirty_held[8*w +: 8] == '0) begin
         any_clean = 1'b1;
         clean_way = 2'(w);
+      end
+      if (way_valid(read_flat, 2'(w)) && dirty_held[8*w +: 8] != '0) begin
+        any_dirty = 1'b1;
+        dirty_way = 2'(w);
       end
     end
     install_way = any_invalid ? invalid_way : lru_victim(lru_held);
@@ -376,6 +384,18 @@ module bank_port_b
               word <= op.word;
               if (resident) state <= READ;
             end
+            // one dirty line of the set a time, written back through the flush buffer
+            PB_FLUSH: begin
+              way <= dirty_way;
+              if (any_dirty) begin
+                if (evict_free) begin
+                  victim_pending <= 4'hF;
+                  state          <= VICTIM;
+                end else begin
+                  state <= DECIDE;
+                end
+              end
+            end
             default: ;
           endcase
         end
@@ -384,6 +404,8 @@ module bank_port_b
         VICTIM: begin
           if (victim_pending != '0) begin
             victim_pending[victim_next] <= 1'b0;
+          end else if (read_valid == '0 && op.kind == PB_FLUSH) begin
+            state <= CLEAN;
           end else if (read_valid == '0) begin
             state <= INVALIDATE;
           end
@@ -435,6 +457,8 @@ module bank_port_b
           if (drain_write) state <= IDLE;
           else             state <= DONE;
         end
+
+        CLEAN: state <= IDLE;
 
         default: state <= IDLE;
       endcase
@@ -551,10 +575,12 @@ module bank_port_b
 
   // dirty and lru state, read with the tags and written with the new tag
   always_comb begin
-    dirty_write      = state == SWEEP || state == INSTALL_TAG;
+    dirty_write      = state == SWEEP || state == INSTALL_TAG || state == CLEAN;
     dirty_enable     = dirty_write || state == TAGS;
     dirty_index      = state == SWEEP ? sweep_set : op.key[7:0];
     dirty_write_data = dirty_held;
+    if (state == CLEAN)
+      for (int k = 0; k < NWAY; k++) if (way == 2'(k)) dirty_write_data[8*k +: 8] = '0;
     if (state == INSTALL_TAG) begin
       for (int k = 0; k < NWAY; k++) begin
         if (way == 2'(k) && op.kind == PB_ENTRY && !allocate)
@@ -589,12 +615,14 @@ module bank_port_b
   assign victim_load  = read_valid[2] && state == VICTIM;
   assign victim_word  = read_word_pipe[2];
   assign victim_data  = read_corrected;
-  assign victim_valid = state == INVALIDATE && op.kind == PB_INSTALL && way_valid(held_flat, way)
-                     && way_byte(dirty_held, way) != '0;
+  assign victim_valid = (state == INVALIDATE && op.kind == PB_INSTALL
+                      || state == CLEAN && op.kind == PB_FLUSH)
+                     && way_valid(held_flat, way) && way_byte(dirty_held, way) != '0;
   assign victim_key   = {way_tag(held_flat, way), op.key[7:0]};
   assign victim_mask  = way_byte(dirty_held, way);
   assign fill_done    = state == DONE && op.kind == PB_INSTALL;
   assign entry_done   = op.kind == PB_ENTRY && (drain_write ? state == INSTALL_TAG : state == DONE);
+  assign set_clean    = state == DECIDE && op.kind == PB_FLUSH && !any_dirty;
   assign entry_absent = state == DECIDE && op.kind == PB_ENTRY && !resident
                      && !(op.allocate && (any_invalid || any_clean));
   assign done_index   = op.index;

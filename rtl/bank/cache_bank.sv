@@ -110,7 +110,7 @@ module cache_bank
   logic [2:0]        miss_owner [NCORE];
   logic [NCORE-1:0]  miss_issued;
 
-  // eviction buffer, FLUSH_CORE reserved for the flush write-back and not yet used
+  // eviction buffer, FLUSH_CORE for the flush write-back
   logic [NEVICT-1:0] evict_valid, evict_issued;
   key_t              evict_key [NEVICT];
   logic [7:0]        evict_words [NEVICT];
@@ -139,7 +139,7 @@ module cache_bank
   logic [1:0]        bank_id;
 
   // port b results
-  logic        victim_load, victim_valid, fill_done, entry_done, entry_absent;
+  logic        victim_load, victim_valid, fill_done, entry_done, entry_absent, set_clean;
   logic [1:0]  victim_word;
   logic [63:0] victim_data;
   key_t        victim_key;
@@ -150,6 +150,8 @@ module cache_bank
   // cache control
   logic              flush_active, invalidate_after, command_active;
   logic [NENTRY-1:0] flush_entries;
+  logic              flush_armed, flush_sweep;
+  logic [7:0]        flush_set;
 
   // injection register from clk_core, acted on when it settles on a new armed value
   logic [7:0] inject_sync, inject_seen, inject_last;
@@ -518,7 +520,7 @@ module cache_bank
   assign merge.be    = s5_be;
 
   // answers of fills, one a cycle, from the slot-to-bank queue head
-  logic        message_ok, message_take, message_blocked;
+  logic        message_ok, message_take;
   logic        fill_answer;
   logic [2:0]  fill_port, message_core;
   logic [1:0]  fill_word;
@@ -615,21 +617,17 @@ module cache_bank
                             : fill_raw[8*i +: 8];
   end
 
-  // an answer waits for a cycle in which stage 5 holds nothing of its port
-  assign message_blocked = fill_answer && stage5_valid && s5_port == fill_port;
-  assign message_take    = running && message_ok && !message_blocked
-                           && !(s2b.kind == S2B_FILL_LINE && fill_high_pending)
-                           && !(s2b.kind == S2B_FILL_LINE && (fill_answer
-                                || (miss_state[message_core] == MISS_ANSWERED && |attached)));
-  assign s2b_ready       = message_take;
+  assign message_take = running && message_ok
+                        && !(s2b.kind == S2B_FILL_LINE && fill_high_pending)
+                        && !(s2b.kind == S2B_FILL_LINE && (fill_answer
+                             || (miss_state[message_core] == MISS_ANSWERED && |attached)));
+  assign s2b_ready    = message_take;
 
   // Every port is held until the reset sweep has ended, which keeps the sweep flag off the
   // path through the stage 1 grant.
   always_ff @(posedge clk_bank or posedge rst_bank) begin
-    if (rst_bank)                              hold <= '1;
-    else if (!running)                         hold <= '1;
-    else if (message_blocked)                  hold <= hold | (NCORE'(1) << fill_port);
-    else if (!fill_answer || !message_ok)      hold <= '0;
+    if (rst_bank) hold <= '1;
+    else          hold <= {NCORE{!running}};
   end
 
   // port b sequencer
@@ -648,7 +646,8 @@ module cache_bank
     .source_word(pb_source_word), .source_read(pb_source_read), .fill_data(pb_fill_data),
     .buffer_data(pb_buffer_data), .buffer_mask(pb_buffer_mask), .evict_free(pb_evict_free),
     .victim_load, .victim_word, .victim_data, .victim_valid, .victim_key, .victim_mask,
-    .fill_done, .entry_done, .entry_absent, .done_index, .uncorrectable(pb_uncorrectable),
+    .fill_done, .entry_done, .set_clean, .entry_absent, .done_index,
+    .uncorrectable(pb_uncorrectable),
     .inject_arm, .inject_double(inject_sync[1]), .inject_bit(inject_sync[7:2]),
     .data_enable(pb_data_enable), .data_write(pb_data_write), .data_way(pb_way),
     .data_index(pb_index), .data_wdata(pb_wdata), .data_word(pb_word),
@@ -719,7 +718,7 @@ module cache_bank
     end
   end
 
-  // port b work, in order: invalidate, install, injection, closed entries, scrub
+  // port b work, in order: invalidate, install, injection, closed entries, flush, scrub
   logic              sweep_request, inject_request;
   dword_t            inject_dword;
   logic [6:0]        inject_bit;
@@ -731,7 +730,11 @@ module cache_bank
   key_t              entry_key, install_key;
   logic              entry_full;
   port_b_cmd_t       next_cmd, queued_cmd, inject_cmd;
-  logic              next_valid, cmd_valid, cmd_live, inject_now;
+  logic              next_valid, cmd_valid, cmd_live, inject_now, flush_ready;
+
+  // a flush sweep starts a set only with the flush buffer empty, so port b never waits
+  // for the slot side
+  assign flush_ready = flush_sweep && !evict_valid[FLUSH_CORE];
 
   // The next job is chosen a cycle ahead from registered state. It starts only if it is
   // still wanted in the cycle of the start, which also sees a fill booked or a victim
@@ -774,6 +777,10 @@ module cache_bank
       next_cmd.index      = entry_pick;
       next_cmd.key        = entry_key;
       next_cmd.allocate   = entry_full;
+    end else if (flush_ready) begin
+      next_cmd.kind       = PB_FLUSH;
+      next_cmd.index      = FLUSH_CORE;
+      next_cmd.key        = {11'd0, flush_set};
     end else if (scrub_valid && !scrub_written) begin
       next_cmd.kind       = PB_SCRUB;
       next_cmd.key        = {11'd0, scrub_index[9:2]};
@@ -804,6 +811,7 @@ module cache_bank
       PB_INSTALL: cmd_live = install_ready[queued_cmd.index];
       PB_INJECT:  cmd_live = inject_request;
       PB_ENTRY:   cmd_live = entry_ready[queued_cmd.index];
+      PB_FLUSH:   cmd_live = flush_ready && queued_cmd.key[7:0] == flush_set;
       default:    cmd_live = scrub_valid && !scrub_written;
     endcase
     cmd_live   = cmd_valid && cmd_live;
@@ -816,20 +824,19 @@ module cache_bank
   always_ff @(posedge clk_bank) if (pb_start) pb_op <= pb_cmd;
 
   // drain scheduler: closes one entry a cycle, an entry open at the start of the cycle
-  // whose line has no closed entry
+  // whose line has no closed entry, which is no candidate, so that it blocks no other
   logic [NENTRY-1:0] close_want;
   logic [2:0]        close_pick;
-  logic              close_valid, close_sibling;
+  logic              close_valid;
 
   always_comb begin
     for (int e = 0; e < NENTRY; e++)
-      close_want[e] = wb_state[e] == OPEN
+      close_want[e] = wb_state[e] == OPEN && !wb_sibling_valid[e]
                    && (wb_full[e] || wb_close_request[e] || flush_entries[e]
                        || (e < NCORE && refused[e])
                        || wb_idle[e] >= (wb_resident[e] ? 6'(IDLE_RESIDENT) : 6'(IDLE_ABSENT)));
-    close_pick    = index_of(lowest(close_want));
-    close_sibling = wb_sibling_valid[close_pick];
-    close_valid = |close_want && !close_sibling;
+    close_pick  = index_of(lowest(close_want));
+    close_valid = |close_want;
   end
 
   // Fill requests have a channel of their own. A miss booked while the fill register is
@@ -1184,7 +1191,7 @@ module cache_bank
       end
       if (message_take && s2b.kind == S2B_FILL_CRIT && fill_answer)
         miss_state[message_core] <= MISS_ANSWERED;
-      if (message_ok && !message_blocked && s2b.kind == S2B_FILL_LINE && fill_answer) begin
+      if (message_ok && s2b.kind == S2B_FILL_LINE && fill_answer) begin
         if (fill_port == message_core) miss_state[message_core] <= MISS_ANSWERED;
         else                           miss_state[fill_port] <= MISS_FREE;
       end
@@ -1339,6 +1346,8 @@ module cache_bank
   // responses, stage 6
   logic [NCORE-1:0] rsp_valid_next;
   bank_rsp_t        lookup_rsp, fill_rsp;
+  logic [NCORE-1:0] lookup_for, fill_for, skid_valid;
+  logic [$bits(bank_rsp_kind_t)+SEQ_W-1:0] skid_answer [NCORE];
 
   always_comb begin
     lookup_rsp       = '0;
@@ -1351,22 +1360,43 @@ module cache_bank
     fill_rsp       = '0;
     fill_rsp.kind  = RSP_LOAD;
     fill_rsp.rdata = fill_merged;
-    for (int p = 0; p < NCORE; p++)
-      rsp_valid_next[p] = ((s5_answer || s5_accept || s5_refuse) && s5_port == 3'(p))
-                       || (fill_answer && !message_blocked && fill_port == 3'(p));
+    for (int p = 0; p < NCORE; p++) begin
+      lookup_for[p]     = (s5_answer || s5_accept || s5_refuse) && s5_port == 3'(p);
+      fill_for[p]       = fill_answer && fill_port == 3'(p);
+      rsp_valid_next[p] = lookup_for[p] || fill_for[p] || skid_valid[p];
+    end
   end
 
+  // A fill answer never waits. A store answer of stage 5 that meets it goes to the port's
+  // skid register and leaves a cycle later, and the port's later stage 5 answers follow
+  // through the skid until a cycle without one. A load of the port cannot meet its own
+  // fill answer, because a port has one load in flight.
   always_ff @(posedge clk_bank or posedge rst_bank) begin
-    if (rst_bank) rsp_valid <= '0;
-    else          rsp_valid <= rsp_valid_next;
+    if (rst_bank) begin
+      rsp_valid  <= '0;
+      skid_valid <= '0;
+    end else begin
+      rsp_valid <= rsp_valid_next;
+      for (int p = 0; p < NCORE; p++)
+        skid_valid[p] <= lookup_for[p] && (fill_for[p] || skid_valid[p]);
+    end
   end
 
   always_ff @(posedge clk_bank) begin
     for (int p = 0; p < NCORE; p++) begin
-      if ((s5_answer || s5_accept || s5_refuse) && s5_port == 3'(p)) rsp[p] <= lookup_rsp;
-      if (fill_answer && !message_blocked && fill_port == 3'(p))        rsp[p] <= fill_rsp;
+      if (fill_for[p])        rsp[p] <= fill_rsp;
+      else if (skid_valid[p]) rsp[p] <= bank_rsp_t'({skid_answer[p], 64'd0, 1'b0});
+      else if (lookup_for[p]) rsp[p] <= lookup_rsp;
+      if (lookup_for[p]) skid_answer[p] <= {lookup_rsp.kind, lookup_rsp.seq};
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_bank)
+    for (int p = 0; p < NCORE; p++)
+      if (lookup_for[p] && (fill_for[p] || skid_valid[p]) && s5_answer)
+        $error("bank: a load answer of port %0d met its fill answer or skid", p);
+`endif
 
   // start after the reset sweep of the tags
   always_ff @(posedge clk_bank or posedge rst_bank) begin
@@ -1382,17 +1412,33 @@ module cache_bank
       invalidate_after <= 1'b0;
       command_active   <= 1'b0;
       flush_entries    <= '0;
+      flush_armed      <= 1'b0;
+      flush_sweep      <= 1'b0;
+      flush_set        <= '0;
       cc_done_toggle   <= 1'b0;
     end else begin
       if (cc_flush || cc_invalidate) command_active <= 1'b1;
+
+      // the entries present at the start drain first, so that those of resident lines are
+      // merged into the array before the sweep writes their lines back
       if (cc_flush) begin
         flush_active <= 1'b1;
+        flush_armed  <= 1'b1;
+        flush_sweep  <= 1'b0;
         for (int e = 0; e < NENTRY; e++) flush_entries[e] <= wb_state[e] != FREE;
+      end else if (flush_armed && flush_entries == '0) begin
+        flush_armed <= 1'b0;
+        flush_sweep <= 1'b1;
+        flush_set   <= '0;
+      end else if (set_clean) begin
+        flush_set <= flush_set + 8'd1;
+        if (flush_set == 8'hFF) flush_sweep <= 1'b0;
       end
       if (cc_flush && cc_invalidate) invalidate_after <= 1'b1;
       if (invalidate_after && !flush_active) invalidate_after <= 1'b0;
       for (int e = 0; e < NENTRY; e++) if (retire_now[e]) flush_entries[e] <= 1'b0;
-      if (flush_active && flush_entries == '0) flush_active <= 1'b0;
+      if (flush_active && !cc_flush && !flush_armed && !flush_sweep && !evict_valid[FLUSH_CORE])
+        flush_active <= 1'b0;
       if (command_active && !flush_active && !invalidate_after && !sweep_request && !pb_busy
           && !cc_flush && !cc_invalidate) begin
         command_active <= 1'b0;
