@@ -88,11 +88,30 @@ $(SDRAM_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sdram_si
 	  $^ > $(TESTS_BUILD)/sdram/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+# flush write-backs against the same core work without and with the flush places full; the
+# testbench checks the protocol error flag itself, so the slot side's own stop is left out
+SDRAM_FLUSH_TB := $(TESTS_BUILD)/sdram/sdram_flush_tb
+
+$(SDRAM_FLUSH_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sdram_flush_tb.sv
+	$(call tests_require,$(SDRAM_TB_RTL))
+	@mkdir -p $(TESTS_BUILD)/sdram
+	$(TESTS_VERILATOR) +define+SDRAM_NO_PROTOCOL_ASSERT --top-module sdram_flush_tb \
+	  --Mdir $(TESTS_BUILD)/sdram/flush_obj \
+	  -o ../sdram_flush_tb $^ > $(TESTS_BUILD)/sdram/verilate_flush.log 2>&1 \
+	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate_flush.log | head; echo "0 passed, 1 failed"; exit 1; }
+
 sim-sdram: sim-sdram-model
 	$(call tests_require,$(SDRAM_TB_RTL))
-	@$(MAKE) --no-print-directory $(SDRAM_TB)
+	@$(MAKE) --no-print-directory $(SDRAM_TB) $(SDRAM_FLUSH_TB)
 	@$(call tests_expect_pass,$(SDRAM_TB),$(TESTS_BUILD)/sdram/side.log)
 	@$(call tests_expect_fail,$(SDRAM_TB) +negative,$(TESTS_BUILD)/sdram/side_negative.log)
+	@status=0; $(SDRAM_FLUSH_TB) +negative > $(TESTS_BUILD)/sdram/flush_negative.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL no core eviction or drain lands in another slot" \
+	     $(TESTS_BUILD)/sdram/flush_negative.log; then \
+	  echo "FAIL sim-sdram: core work held back by a frame was not caught (log $(TESTS_BUILD)/sdram/flush_negative.log)"; \
+	  exit 1; fi; \
+	echo "negative run failed as it must: core work held back by a frame is caught"
+	@$(call tests_expect_pass,$(SDRAM_FLUSH_TB),$(TESTS_BUILD)/sdram/flush.log)
 
 # qspi target, bridge and register bus with the qspi host model
 QSPI_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/host/host_pkg.sv \

@@ -36,7 +36,9 @@ $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) mk/top_tb.mk | top
 	            "(log in $(TOP_TB_BUILD)/verilate.log)"; echo "0 passed, 1 failed"; exit 1; }
 
 # reference signatures: the image with its CONFIG word (scratchpad 0x070, hex line 29) set,
-# run with all six harts, once per hart under test
+# run with all six harts, once per hart under test. CONFIG [31:25] sets the passes of the
+# worst-case phases run ahead of everything else, so their figures come out even when a
+# later phase fails: four in ci, a hundred in the worst-case run.
 # $(1) run name, $(2) CONFIG word
 define top_tb_reference
 $(TOP_TB_BUILD)/$(1)/image.hex: $(TOP_TB_IMAGE) mk/top_tb.mk
@@ -54,16 +56,16 @@ $(TOP_TB_BUILD)/$(1)/reference.done: $(TOP_TB_BUILD)/$(1)/image.hex $(TOP_TB_ISS
 	touch $$@
 endef
 
-$(eval $(call top_tb_reference,ci,0000003f))
+$(eval $(call top_tb_reference,ci,0800003f))
 $(eval $(call top_tb_reference,long,0006083f))
-$(eval $(call top_tb_reference,worst,0100c83f))
+$(eval $(call top_tb_reference,worst,c900023f))
 
 build/tests/fw/top_main.elf: tests/cases/top_common.h
 
 # $(1) run name, $(2) mode, $(3) time limit in us
 top_tb_run = \
   mkdir -p $(TOP_TB_BUILD)/$(1); start=$$(date +%s); \
-  $(TOP_TB_BIN) +mode=$(2) +timeout_us=$(3) +image=$(TOP_TB_BUILD)/$(1)/image.hex \
+  $(TOP_TB_BIN) +mode=$(2) +timeout_us=$(3) +image=$(TOP_TB_BUILD)/$(1)/image.hex $(if $(BANK_STUB),+bank_stub) \
     $(foreach c,0 1 2 3 4 5,+signature$(c)=$(TOP_TB_BUILD)/$(1)/signature$(c).hex) \
     +summary=$(TOP_TB_BUILD)/$(1)/summary.txt > $(TOP_TB_BUILD)/$(1)/sim.log 2>&1; \
   status=$$?; \
@@ -92,8 +94,11 @@ sim-top: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/ci/reference.done
 TOP_TB_LONG := sim-top-long sim-top-worst
 .PHONY: $(TOP_TB_LONG) release-top
 
+# the worst-case figures are those of the cache bank, never of the behavioral one
 $(TOP_TB_LONG): top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/long/reference.done \
                 $(TOP_TB_BUILD)/worst/reference.done
+	@if [ -n "$(BANK_STUB)" ]; then \
+	  echo "FAIL $@: BANK_STUB is set, and the worst-case figures need the cache bank"; exit 1; fi
 	@$(if $(filter sim-top-long,$@),$(call top_tb_run,long,ci,30000),$(call top_tb_run,worst,worst,200000))
 
 release-top: $(TOP_TB_LONG)

@@ -16,13 +16,19 @@
 #define TAIL_WORDS      0x07c
 
 // CONFIG: [5:0] cores taking part, [15:8] measured passes, [23:16] passes under resets,
-// [24] worst-case traffic only; zero runs alone with the default passes
+// [24] worst-case traffic only, [31:25] passes of each early worst-case phase; zero runs
+// alone with the default passes
 #define CONFIG_TAIL_ONLY (1u << 24)
+#define CONFIG_EARLY(config) ((config) >> 25)
 
 // mailbox words: 0 to 5 core status, 6 host command
 #define MAILBOX(n)      REG32(MAILBOX_BASE + 4 * (n))
 #define HOST_PAUSE      1u
+#define HOST_HOLD_EARLY 2u
+#define HOST_HOLD_AFTER 4u
 #define STATUS_PAUSED   0xa5e00000u
+#define STATUS_EARLY    0x7a100000u
+#define STATUS_EARLY_DONE 0x7a130000u
 #define STATUS_TAIL     0x7a110000u
 #define STATUS_UNDER    0x7a120000u
 #define STATUS_DONE     0xd0e00000u
@@ -39,6 +45,7 @@
 #define FLAG_BASE       0x00330000u
 #define PARTIAL_BASE    0x00400000u
 #define WORST_BASE      0x01000000u
+#define OWN_SETS_BASE   0x01400000u
 #define PROBE_BASE      0x01800000u
 #define WAY_STRIDE      0x8000u
 

@@ -13,6 +13,15 @@ static void lock(uint32_t n) {
 
 static void unlock(uint32_t n) { SEMAPHORE(n) = 0; }
 
+// polls the host command word slowly, so that six cores leave the register bus to the host
+static void host_hold(uint32_t bit) {
+  while (MAILBOX(6) & bit) {
+    uint32_t start = cycles();
+    while (cycles() - start < 200) {
+    }
+  }
+}
+
 // counter in sdram under semaphore 0; generation g passes once every core has arrived
 static void barrier(uint32_t cores, uint32_t generation) {
   lock(0);
@@ -45,6 +54,54 @@ static uint32_t worst(uint32_t hart, uint32_t passes, int measured) {
     }
   }
   if (measured && passes > 1) {
+    REG32(TAIL_CYCLES) = cycles() - start;
+    REG32(TAIL_WORDS) = (passes - 1) * WORST_LINES * 8;
+  }
+  return total;
+}
+
+// Groups of four lines: every word loaded, word 1 stored over word 0 so that the line is
+// dirty, word 7 summed. Beside its loads the loop spends two cycles per line and
+// three per group, within the seven per line that a read slot per frame leaves a core.
+__asm__(".globl stream_groups\n"
+        "stream_groups:\n"
+        "  li a3, 0\n"
+        "1:\n"
+        "  lw t0, 0(a0)\n  lw t1, 4(a0)\n  lw t2, 8(a0)\n  lw t3, 12(a0)\n"
+        "  lw t4, 16(a0)\n  lw t5, 20(a0)\n  lw t6, 24(a0)\n  lw a4, 28(a0)\n"
+        "  sw t1, 0(a0)\n  add a3, a3, a4\n"
+        "  lw t0, 32(a0)\n  lw t1, 36(a0)\n  lw t2, 40(a0)\n  lw t3, 44(a0)\n"
+        "  lw t4, 48(a0)\n  lw t5, 52(a0)\n  lw t6, 56(a0)\n  lw a4, 60(a0)\n"
+        "  sw t1, 32(a0)\n  add a3, a3, a4\n"
+        "  lw t0, 64(a0)\n  lw t1, 68(a0)\n  lw t2, 72(a0)\n  lw t3, 76(a0)\n"
+        "  lw t4, 80(a0)\n  lw t5, 84(a0)\n  lw t6, 88(a0)\n  lw a4, 92(a0)\n"
+        "  sw t1, 64(a0)\n  add a3, a3, a4\n"
+        "  lw t0, 96(a0)\n  lw t1, 100(a0)\n  lw t2, 104(a0)\n  lw t3, 108(a0)\n"
+        "  lw t4, 112(a0)\n  lw t5, 116(a0)\n  lw t6, 120(a0)\n  lw a4, 124(a0)\n"
+        "  sw t1, 96(a0)\n  add a3, a3, a4\n"
+        "  add a0, a0, a2\n  addi a1, a1, -1\n  bnez a1, 1b\n"
+        "  mv a0, a3\n  ret\n");
+
+uint32_t stream_groups(uint32_t at, uint32_t groups, uint32_t step);
+
+// Shared sets: the six regions share eight sets of every bank, as in worst(). Own sets:
+// each core streams eight lines of one set per bank, so each fill evicts a dirty line of
+// its own core and no other core's fill can evict a line before it is read.
+static uint32_t stream(uint32_t hart, uint32_t passes, int own_sets) {
+  uint32_t base = own_sets ? OWN_SETS_BASE + hart * 0x80 : WORST_BASE + hart * WAY_STRIDE;
+  uint32_t step = own_sets ? WAY_STRIDE : 128;
+  uint32_t total = 0;
+  uint32_t start = 0;
+
+  for (uint32_t group = 0; group < WORST_LINES / 4; group++)
+    for (uint32_t word = 0; word < 32; word++)
+      SD32(base + step * group + 4 * word) = pattern(hart, 32 * group + word);
+
+  for (uint32_t pass = 0; pass < passes; pass++) {
+    if (pass == 1) start = cycles();
+    total += stream_groups(SDRAM_BASE + base, WORST_LINES / 4, step);
+  }
+  if (passes > 1) {
     REG32(TAIL_CYCLES) = cycles() - start;
     REG32(TAIL_WORDS) = (passes - 1) * WORST_LINES * 8;
   }
@@ -97,6 +154,18 @@ int main(void) {
   s.data = (volatile uint32_t *)SIG_DATA;
   s.record = (volatile uint32_t *)SIG_RECORDS;
   s.records = 0;
+
+  // worst-case phases, each held at both ends while the host clears and reads the monitors:
+  // the summing loop on shared sets, the streaming loop on shared and on own sets
+  uint32_t early = CONFIG_EARLY(config);
+  for (uint32_t phase = 0; early && phase < 3; phase++) {
+    MAILBOX(hart) = STATUS_EARLY | (phase << 8) | hart;
+    host_hold(HOST_HOLD_EARLY);
+    sig_put(&s, phase == 0 ? worst(hart, early, 1) : stream(hart, early, phase == 2));
+    fence();
+    MAILBOX(hart) = STATUS_EARLY_DONE | (phase << 8) | hart;
+    host_hold(HOST_HOLD_AFTER);
+  }
 
   if (config & CONFIG_TAIL_ONLY) {
     tail_signature(&s);

@@ -20,6 +20,8 @@ module bank_dut
   input  s2b_msg_t               s2b,
 
   input  logic [7:0]             cc_inject,
+  input  logic                   cc_flush,
+  output logic                   cc_done_toggle,
   output logic [15:0]            corrected,
   output logic [15:0]            uncorrectable,
   output logic [3:0]             occupancy,
@@ -36,7 +38,6 @@ module bank_dut
   output logic [2:0]             hooks
 );
 
-  logic        cc_done_toggle;
   logic [15:0] corrected_gray, uncorrectable_gray;
   logic [3:0]  occupancy_gray;
 
@@ -90,7 +91,7 @@ module bank_dut
     .s2b_valid,
     .s2b_ready,
     .s2b,
-    .cc_flush              (1'b0),
+    .cc_flush,
     .cc_invalidate         (1'b0),
     .cc_inject,
     .cc_done_toggle,

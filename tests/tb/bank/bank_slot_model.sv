@@ -40,6 +40,7 @@ module bank_slot_model
   bit hold_fills = 1'b0;
   bit hold_evicts = 1'b0;
   bit hold_drains = 1'b0;
+  bit hold_flush = 1'b0;
   bit release_fill [int];
 
   int errors = 0;
@@ -61,6 +62,17 @@ module bank_slot_model
   longint last_done_edge [NCORE][2];
   int last_done_entry [NCORE][2];
   int sdram_writes = 0;
+
+  // flush write-backs, logged at the bank side of the crossing
+  typedef struct {
+    b2s_msg_t msg;
+    longint   taken;
+    longint   answered;
+  } flush_record_t;
+
+  flush_record_t flush_log [$];
+  bit            flush_outstanding = 1'b0;
+  int            flush_answers = 0;
 
   typedef struct {
     b2s_msg_t msg;
@@ -93,6 +105,9 @@ module bank_slot_model
   bit       urgent_set [NCORE][2];
   int       urgent_for [NCORE][2];
   int       rotation [NCORE];
+
+  bit       flush_full;
+  b2s_msg_t flush_msg;
 
   bit       write_next [NCORE];
   longint   read_end [NCORE];
@@ -168,11 +183,14 @@ module bank_slot_model
   always @(posedge clk_bank) begin
     if (rst) begin
       outgoing.delete();
+      flush_outstanding = 1'b0;
       s2b_valid <= 1'b0;
     end else begin
       if (s2b_taken && trace_line >= 0)
         $display("edge %0d s2b %s core %0d entry %0d data %064h", now, outgoing[0].msg.kind.name(),
                  outgoing[0].msg.core, outgoing[0].msg.entry, outgoing[0].msg.data);
+      if (s2b_taken && outgoing[0].msg.kind == S2B_EVICT_DONE && outgoing[0].msg.core == FLUSH_CORE)
+        flush_answered();
       if (s2b_taken) void'(outgoing.pop_front());
       if (s2b_valid && !s2b_taken) begin
         s2b_valid <= 1'b1;
@@ -190,6 +208,10 @@ module bank_slot_model
     incoming_t i;
     int line;
     line = int'(m.line);
+    if (m.kind == B2S_EVICT && m.core == FLUSH_CORE) begin
+      flush_taken(m);
+      return;
+    end
     if (m.core >= NCORE) begin
       error($sformatf("message for core %0d", m.core));
       return;
@@ -223,11 +245,57 @@ module bank_slot_model
     incoming.push_back(i);
   endfunction
 
+  // one flush write-back per bank from its issue to the answer the bank takes
+  function automatic void flush_taken(b2s_msg_t m);
+    incoming_t i;
+    flush_record_t r;
+    if (m.line[1:0] != 2'(BANK)) error($sformatf("flush write-back of line %06h of another bank", m.line));
+    if (flush_outstanding)
+      error($sformatf("second flush write-back (line %06h) while line %06h waits for its answer", m.line,
+                      flush_log[$].msg.line));
+    flush_outstanding = 1'b1;
+    r.msg = m;
+    r.taken = now;
+    r.answered = -1;
+    flush_log.push_back(r);
+    if (int'(m.line) == trace_line)
+      $display("edge %0d b2s flush write-back mask %08h data %064h", now, m.mask, m.data);
+    i.msg = m;
+    i.arrival = sdram_cycle;
+    incoming.push_back(i);
+  endfunction
+
+  function automatic void flush_answered();
+    if (!flush_outstanding || flush_log.size() == 0) begin
+      error("flush answer with no flush write-back outstanding");
+      return;
+    end
+    flush_outstanding = 1'b0;
+    flush_log[$].answered = now;
+    flush_answers++;
+  endfunction
+
+  function automatic void place_flush(b2s_msg_t m);
+    if (flush_full) error($sformatf("flush write-back of line %06h into the full flush place", m.line));
+    if (m.mask == '0) error($sformatf("flush write-back of line %06h with an empty mask", m.line));
+    for (int w = 0; w < 8; w++)
+      if (m.mask[4*w +: 4] != 4'h0 && m.mask[4*w +: 4] != 4'hF)
+        error($sformatf("flush write-back of line %06h masks part of word %0d", m.line, w));
+    flush_full = 1'b1;
+    flush_msg = m;
+  endfunction
+
   // places fill from the crossing
   function automatic void place(b2s_msg_t m);
     int c, p;
     c = int'(m.core);
     p = int'(m.shared);
+    if (m.kind == B2S_EVICT && m.core == FLUSH_CORE) begin
+      place_flush(m);
+      return;
+    end
+    if (m.kind == B2S_DRAIN && flush_full && flush_msg.line == m.line)
+      error($sformatf("DRAIN of line %06h issued while its flush write-back waits", m.line));
     case (m.kind)
       B2S_FILL: begin
         for (int k = 0; k < NCORE; k++)
@@ -300,6 +368,12 @@ module bank_slot_model
     send(S2B_DRAIN_DONE, c, drain_msg[c][p].shared, drain_msg[c][p].entry, '0, WRITE_LENGTH);
   endfunction
 
+  function automatic void serve_flush();
+    write_line(flush_msg.line, flush_msg.data, flush_msg.mask, "flush write-back");
+    flush_full = 1'b0;
+    send(S2B_EVICT_DONE, int'(FLUSH_CORE), 1'b0, 3'd0, '0, WRITE_LENGTH);
+  endfunction
+
   // urgent place first, then the full places in rotation
   function automatic int drain_choice(int c);
     for (int p = 0; p < 2; p++)
@@ -332,10 +406,18 @@ module bank_slot_model
       serve_drain(c, p);
       return WRITE_LENGTH;
     end
+    if (flush_full && !hold_flush && !evict_full[c] && !has_drain(c)) begin
+      serve_flush();
+      return WRITE_LENGTH;
+    end
     return 0;
   endfunction
 
   function automatic void drain_slot(int turn);
+    bit waiting;
+    waiting = 1'b0;
+    for (int c = 0; c < NCORE; c++) waiting |= has_drain(c);
+    if (flush_full && !hold_flush && !waiting) serve_flush();
     if (hold_drains) return;
     for (int k = 0; k < NCORE; k++) begin
       int c, p;
@@ -405,6 +487,11 @@ module bank_slot_model
         choices.push_back(NCORE + k);
       if (has_drain(k) && !hold_drains) choices.push_back(2 * NCORE + k);
     end
+    if (flush_full && !hold_flush && $urandom_range(3) == 0) begin
+      serve_flush();
+      busy_until = sdram_cycle + WRITE_LENGTH + $urandom_range(max_gap);
+      return;
+    end
     if (choices.size() == 0) return;
     pick = choices[$urandom_range(choices.size() - 1)];
     foreach (choices[i]) begin
@@ -433,6 +520,7 @@ module bank_slot_model
       busy_until = 0;
       frame_slot = 0;
       frame_count = 0;
+      flush_full = 1'b0;
       for (int c = 0; c < NCORE; c++) begin
         fill_full[c] = 1'b0;
         evict_full[c] = 1'b0;
@@ -455,7 +543,7 @@ module bank_slot_model
 
   function automatic bit idle();
     bit busy;
-    busy = incoming.size() > 0 || outgoing.size() > 0;
+    busy = incoming.size() > 0 || outgoing.size() > 0 || flush_full;
     for (int c = 0; c < NCORE; c++)
       busy |= fill_full[c] || evict_full[c] || drain_full[c][0] || drain_full[c][1];
     return !busy;
@@ -463,7 +551,7 @@ module bank_slot_model
 
   function automatic int places_full();
     int n;
-    n = 0;
+    n = int'(flush_full);
     for (int c = 0; c < NCORE; c++)
       n += int'(fill_full[c]) + int'(evict_full[c]) + int'(drain_full[c][0]) + int'(drain_full[c][1]);
     return n;

@@ -32,6 +32,8 @@ module bank_tb;
   logic [7:0]  cc_inject = '0;
   logic [15:0] corrected, uncorrectable;
   logic [3:0]  occupancy;
+  logic        cc_flush = 1'b0;
+  logic        cc_done_toggle;
 
   logic       inject_valid = 1'b0;
   dword_t     inject_dword = '0;
@@ -49,6 +51,7 @@ module bank_tb;
     .req_valid, .req_ready, .req, .rsp_valid, .rsp,
     .b2s_valid, .b2s_ready, .b2s, .s2b_valid, .s2b_ready, .s2b,
     .cc_inject, .corrected, .uncorrectable, .occupancy,
+    .cc_flush, .cc_done_toggle,
     .inject_valid, .inject_dword, .inject_bit, .close_valid, .close_entry,
     .lookup_valid, .lookup_index, .port_b_write, .port_b_index, .hooks
   );

@@ -473,6 +473,10 @@
 
   `include "bank_replay.svh"
 
+  `include "bank_flush_tests.svh"
+
+  `include "bank_close_tests.svh"
+
   task automatic run_test(string name);
     string file;
     int operations;
@@ -523,6 +527,15 @@
       end
       "tb_bank_core_reset_attached": begin
         core_reset_attached();
+        final_reads();
+      end
+      "tb_bank_flush": begin
+        flush_clean();
+        flush_write_back(1'b1);
+      end
+      "tb_bank_flush_random": flush_write_back(1'b0);
+      "tb_bank_close_behind_sibling": begin
+        close_behind_sibling();
         final_reads();
       end
       "tb_bank_random": random_traffic(operations, 3, 7, 1'b0);

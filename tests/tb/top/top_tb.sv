@@ -31,6 +31,11 @@ module top_tb;
   localparam logic [25:0] COUNTER_ADDR = 26'h031_0000;
   localparam logic [25:0] BARRIER_ADDR = 26'h031_0100;
   localparam logic [31:0] HOST_PAUSE = 32'h1;
+  localparam logic [31:0] HOST_HOLD_EARLY = 32'h2;
+  localparam logic [31:0] HOST_HOLD_AFTER = 32'h4;
+  localparam logic [31:0] STATUS_EARLY = 32'h7a10_0000;
+  localparam logic [31:0] STATUS_EARLY_DONE = 32'h7a13_0000;
+  localparam int LINE_BYTES = 32;
   localparam logic [31:0] STATUS_PAUSED = 32'ha5e0_0000;
   localparam logic [31:0] STATUS_UNDER = 32'h7a12_0000;
   localparam logic [31:0] STATUS_DONE = 32'hd0e0_0000;
@@ -110,6 +115,32 @@ module top_tb;
     end
   end
 
+  // fills on the sdram pins by read slot, the frame placed by its refresh command
+  longint pin_cycle = 0;
+  longint refresh_cycle = -1;
+  int     read_owner = -1;
+  int     fills_seen [NCORE];
+  realtime first_fill [NCORE], last_fill [NCORE];
+
+  always @(posedge sdram_clk) begin
+    pin_cycle++;
+    case ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n})
+      4'b0001: refresh_cycle = pin_cycle;
+      4'b0011: begin
+        longint offset;
+        offset = pin_cycle - refresh_cycle - 8;
+        read_owner = (refresh_cycle >= 0 && offset >= 0 && offset < 12 * NCORE && offset % 12 == 0)
+                   ? int'(offset / 12) : -1;
+      end
+      4'b0101: if (read_owner >= 0) begin
+        if (fills_seen[read_owner] == 0) first_fill[read_owner] = $realtime;
+        last_fill[read_owner] = $realtime;
+        fills_seen[read_owner]++;
+      end
+      default: ;
+    endcase
+  end
+
   // domain resets seen at ctrl_top, to tell a request that never arrived from a slow one
   int resets_seen [string];
 
@@ -129,6 +160,7 @@ module top_tb;
   int passed = 0;
   int failed = 0;
   string mode = "ci";
+  string bank_kind = "cache";
   string summary_path = "";
   int summary = 0;
 
@@ -526,6 +558,70 @@ module top_tb;
     poll(RESET_STATUS, 32'h1 << 5, 32'h0, 100000.0, "rx0 domain leaves reset after its clock returns");
   endtask
 
+  function automatic bit latency_ok(logic [31:0] maximum, logic [31:0] over, logic [31:0] count);
+    return maximum <= BOUND_CYCLES && over == 0 && count != 0 && !$isunknown({maximum, over, count});
+  endfunction
+
+  function automatic real rate_mb_s(logic [31:0] words, logic [31:0] cycles);
+    if (cycles == 0 || $isunknown(cycles) || $isunknown(words)) return 0.0;
+    return real'(words) * 4.0 / (real'(cycles) * CORE_NS * 1.0e-9) / 1.0e6;
+  endfunction
+
+  // the limits must reject figures just beyond them
+  task automatic check_figure_limits();
+    check(latency_ok(125, 0, 1) && !latency_ok(126, 0, 1) && !latency_ok(100, 1, 1) &&
+          !latency_ok(100, 0, 0) && rate_mb_s(801, 10000) >= REQUIRED_MB_S &&
+          rate_mb_s(799, 10000) < REQUIRED_MB_S && rate_mb_s(800, 0) < REQUIRED_MB_S,
+          "worst-case limits reject MAX 126 cycles, OVER 1, COUNT 0 and 15.98 MB/s");
+  endtask
+
+  // worst-case figures of every core: monitor and words-read rate against their limits, and
+  // the fills seen on the pins, of which an own-sets phase needs one per line and pass
+  task automatic worst_case_figures(input string window, input int fills_needed);
+    logic [31:0] maximum, count, over, cycles, words;
+    real mb_s, fill_mb_s;
+    for (int c = 0; c < NCORE; c++) begin
+      fill_mb_s = (fills_seen[c] < 2) ? 0.0 :
+                  real'(fills_seen[c] - 1) * LINE_BYTES / ((last_fill[c] - first_fill[c]) * 1.0e-9) / 1.0e6;
+      read(MONITOR + 'h100 * c + 'h00, maximum);
+      read(MONITOR + 'h100 * c + 'h04, count);
+      read(MONITOR + 'h100 * c + 'h08, over);
+      read(SCRATCHPAD + 'h1_0000 * c + TAIL_CYCLES, cycles);
+      read(SCRATCHPAD + 'h1_0000 * c + TAIL_WORDS, words);
+      mb_s = rate_mb_s(words, cycles);
+      check(latency_ok(maximum, over, count),
+            $sformatf("core %0d latency %s: MAX %0d cycles (%0.0f ns, limit 2500 ns), OVER %0d (limit 0), COUNT %0d",
+                      c, window, maximum, real'(maximum) * CORE_NS, over, count));
+      check(mb_s >= REQUIRED_MB_S,
+            $sformatf("core %0d words read %s: %0.2f MB/s (limit %0.1f MB/s), %0d words in %0d cycles",
+                      c, window, mb_s, REQUIRED_MB_S, words, cycles));
+      if (fills_needed > 0)
+        check(fills_seen[c] >= fills_needed,
+              $sformatf("core %0d missed on every line %s: %0d fills on the pins, %0d lines read",
+                        c, window, fills_seen[c], fills_needed));
+      note($sformatf("worst case %s, %s bank, core %0d: MAX %0.0f ns, OVER %0d, COUNT %0d, words read %0.2f MB/s, fills %0d at %0.2f MB/s",
+                     window, bank_kind, c, real'(maximum) * CORE_NS, over, count, mb_s, fills_seen[c],
+                     fill_mb_s));
+    end
+  endtask
+
+  // six cores in the worst-case traffic together, the monitors cleared at its start and
+  // read at its end while the cores wait on the register bus
+  task automatic early_worst_phases(input logic [31:0] pause, input real limit_ns);
+    string layout [3] = '{"shared sets, summing loop", "shared sets, streaming loop",
+                          "own sets, streaming loop"};
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_cores(STATUS_EARLY | (phase << 8), 3.0e6, $sformatf("waiting for the worst-case phase on %s", layout[phase]));
+      clear_monitors();
+      for (int c = 0; c < NCORE; c++) fills_seen[c] = 0;
+      write(MAILBOX + 4 * 6, pause | HOST_HOLD_AFTER);
+      wait_cores(STATUS_EARLY_DONE | (phase << 8), limit_ns, $sformatf("through the worst-case phase on %s", layout[phase]));
+      worst_case_figures($sformatf("on %s", layout[phase]),
+                         phase == 2 ? 32 * int'(image[CONFIG_ADDR / 4][31:25]) : 0);
+      write(MAILBOX + 4 * 6, phase < 2 ? pause | HOST_HOLD_EARLY : pause);
+    end
+  endtask
+
   task automatic bandwidth(input string window);
     logic [31:0] cycles, words;
     real mb_s;
@@ -546,16 +642,19 @@ module top_tb;
   real timeout_us = 8000.0;
 
   initial begin
-    logic [31:0] value;
+    logic [31:0] value, pause;
     int count;
+    bit early;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    if ($test$plusargs("bank_stub")) bank_kind = "behavioral stub";
     if ($value$plusargs("summary=%s", summary_path)) begin
       summary = $fopen(summary_path, "w");
       check(summary != 0, $sformatf("summary file %s opened", summary_path));
       $fdisplay(summary, "top_tb mode %s", mode);
     end
     load_references();
+    check_figure_limits();
 
     #(1000);
     reset_n = 1'b1;
@@ -573,9 +672,12 @@ module top_tb;
     check(value === 32'h3F, $sformatf("CORE_HOLD holds every core after reset (%08h)", value));
     poll(RESET_STATUS, 32'h7F, 32'h0, 100000.0, "every domain out of reset");
 
-    if (mode == "ci") write(MAILBOX + 4 * 6, HOST_PAUSE);
+    pause = (mode == "ci") ? HOST_PAUSE : 32'h0;
+    early = image[CONFIG_ADDR / 4][31:25] != 0;
+    write(MAILBOX + 4 * 6, early ? pause | HOST_HOLD_EARLY | HOST_HOLD_AFTER : pause);
     load_scratchpads();
     write(CORE_HOLD, 32'h0);
+    if (early) early_worst_phases(pause, timeout_us * 1000.0);
 
     if (mode == "ci") begin
       wait_cores(STATUS_PAUSED, 3.0e6, "paused at the checkpoint, stores accepted");
@@ -624,8 +726,6 @@ module top_tb;
             $sformatf("first load of core 5 after its reset returned the probe word (%08h)", value));
     end else begin
       wait_cores(STATUS_DONE, timeout_us * 1000.0, "done");
-      check_monitors("over the worst-case run");
-      bandwidth("in the worst-case run");
     end
 
     for (int c = 0; c < NCORE; c++) compare_signature(c);
