@@ -38,22 +38,24 @@ $(CORE_TB): $(CORE_TB_RTL) tests/tb/core/core_tile_tb.sv
 	  $(CORE_TB_RTL) tests/tb/core/core_tile_tb.sv > $(TESTS_BUILD)/core/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TESTS_BUILD)/core/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+# name:seed:register bus delay, every case at 8 and 16 cycles and the timer program on a slow bus
+CORE_RUNS := $(foreach name,$(CORE_CASES),$(name):1:8 $(name):2:16) irq:3:64 irq:4:128
+
 sim-core: $(FW_SIG) $(FW_BUILD)/negative.hex
 	$(call tests_require,$(CORE_TB_RTL))
 	@$(MAKE) --no-print-directory $(CORE_TB)
 	@passed=0; failed=0; \
-	for name in $(CORE_CASES); do \
-	  for seed in 1 2; do \
-	    log=$(TESTS_BUILD)/core/$$name-$$seed.log; \
-	    if $(CORE_TB) +hex=$(FW_BUILD)/$$name.hex +sig=$(FW_BUILD)/$$name.sig +hart=$(FW_HART) \
-	         +seed=$$seed +max_delay=$$((seed * 8)) > $$log 2>&1 \
-	       && grep -q "^[0-9]* passed, 0 failed" $$log; then \
-	      passed=$$((passed + 1)); \
-	    else \
-	      failed=$$((failed + 1)); echo "FAIL sim-core $$name seed $$seed (log $$log)"; \
-	      grep -E "^(FAIL|signature|protocol error)" $$log | head -20; \
-	    fi; \
-	  done; \
+	for run in $(CORE_RUNS); do \
+	  IFS=: read -r name seed delay <<< "$$run"; \
+	  log=$(TESTS_BUILD)/core/$$name-$$seed.log; \
+	  if $(CORE_TB) +hex=$(FW_BUILD)/$$name.hex +sig=$(FW_BUILD)/$$name.sig +hart=$(FW_HART) \
+	       +seed=$$seed +max_delay=$$delay > $$log 2>&1 \
+	     && grep -q "^[0-9]* passed, 0 failed" $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL sim-core $$name seed $$seed delay $$delay (log $$log)"; \
+	    grep -E "^(FAIL|signature|protocol error)" $$log | head -20; \
+	  fi; \
 	done; \
 	sed '5s/.*/deadbeef/' $(FW_BUILD)/alu.sig > $(TESTS_BUILD)/core/negative.sig; \
 	if $(CORE_TB) +hex=$(FW_BUILD)/alu.hex +sig=$(TESTS_BUILD)/core/negative.sig +hart=$(FW_HART) \

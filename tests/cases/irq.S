@@ -64,16 +64,31 @@ main:
   // timer interrupt
   li t0, 0x80
   csrw mie, t0
+  li a0, 64
   call arm_timer
   wait_irqs 2
 
-  // wfi with interrupts taken
+  // wfi with interrupts taken. the timer is armed with interrupts off, and armed again further
+  // ahead until its match is still 32 cycles away, because a slow register bus could otherwise
+  // let the interrupt be taken before the wfi, which would then wait for ever
+  csrci mstatus, 8
+  li a0, 64
+1:
   call arm_timer
+  csrr t0, mcycle
+  sub t0, t0, a1
+  addi t0, t0, 32
+  bltu t0, a0, 2f
+  slli a0, a0, 1
+  j 1b
+2:
+  csrsi mstatus, 8
   wfi
   wait_irqs 3
 
   // wfi with mstatus.mie clear wakes without a trap
   csrci mstatus, 8
+  li a0, 64
   call arm_timer
   wfi
   wait_mip 0x80, 0x80
@@ -103,6 +118,7 @@ main:
   check t1, 3
 
   // software before timer when both are pending
+  li a0, 64
   call arm_timer
   wait_mip 0x88, 0x88
   li t0, 0x88
@@ -149,20 +165,24 @@ main:
   mv ra, s10
   ret
 
-// mtimecmp = mtime + 64, high word first so no early match
+// mtimecmp = mtime + a0, high word first so no early match. a1 returns mcycle from before the
+// mtime read, so the match comes no earlier than mcycle a1 + a0. the read back makes sure the new
+// value has reached the timer before the caller goes on
 arm_timer:
   li t0, -1
   sw t0, 0(s2)
 1:
+  csrr a1, mcycle
   lw t1, 4(s3)
   lw t0, 0(s3)
   lw t2, 4(s3)
   bne t1, t2, 1b
-  addi t0, t0, 64
-  sltiu t2, t0, 64
+  add t0, t0, a0
+  sltu t2, t0, a0
   add t1, t1, t2
   sw t1, 4(s2)
   sw t0, 0(s2)
+  lw t0, 0(s2)
   li t0, 0
   li t1, 0
   li t2, 0

@@ -112,6 +112,7 @@ module port_tb;
   logic discard_to_port;
   logic fence_done_seen;
   logic early_fence = 1'b0;
+  logic fence_faked = 1'b0;
 
   assign discard_to_port = cp_discard && fault != "ignore_discard";
   assign fence_done_seen = (fault == "early_fence") ? early_fence : cp_fence_done;
@@ -141,17 +142,24 @@ module port_tb;
     .rsp
   );
 
-  // memory model, serialized at acceptance
+  // memory model, serialized at acceptance. a store's epoch counts the clk_core domain resets
+  // before it was posted, and reached marks a store that a bank has taken at least once
   typedef struct {
     int          id;
+    int          epoch;
+    bit          reached;
+    int          accepted_before;
     dword_t      dword;
     logic [63:0] data;
     logic [7:0]  be;
   } store_t;
 
+  typedef logic [63:0] word_list_t [$];
+
   logic [63:0] memory [dword_t];
   store_t      pending [$];
   dword_t      pool [$];
+  int          core_resets, stores_lost, stores_over_reset, loads_over_reset;
 
   function automatic logic [63:0] merge(logic [63:0] base, logic [63:0] data, logic [7:0] be);
     logic [63:0] result;
@@ -171,6 +179,37 @@ module port_tb;
     word = memory_read(dword);
     foreach (pending[i]) if (pending[i].dword == dword) word = merge(word, pending[i].data, pending[i].be);
     return word;
+  endfunction
+
+  // a clk_core domain reset may lose the stores still in the port's request fifo, which are the
+  // youngest posted before it and have never been sent to a bank. bit i of lost marks pending[i]
+  function automatic bit loss_allowed(logic [15:0] lost, int survivors);
+    for (int i = 0; i < survivors; i++) begin
+      if (lost[i] && pending[i].reached) return 1'b0;
+      for (int j = i + 1; j < pending.size(); j++)
+        if (lost[i] && !(j < survivors && lost[j]) && pending[j].epoch <= pending[i].epoch) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // every bank word a load may see, one per allowed set of lost stores, the keep-all one first
+  function automatic word_list_t expected_words(dword_t dword);
+    word_list_t words;
+    int survivors;
+    survivors = 0;
+    while (survivors < pending.size() && survivors < 12 && pending[survivors].epoch < core_resets) survivors++;
+    for (int lost = 0; lost < (1 << survivors); lost++) begin
+      logic [63:0] word;
+      bit known;
+      if (!loss_allowed(16'(lost), survivors)) continue;
+      word = memory_read(dword);
+      foreach (pending[i])
+        if (pending[i].dword == dword && !(i < survivors && lost[i])) word = merge(word, pending[i].data, pending[i].be);
+      known = 1'b0;
+      foreach (words[k]) if (words[k] == word) known = 1'b1;
+      if (!known) words.push_back(word);
+    end
+    return words;
   endfunction
 
   function automatic logic [7:0] pending_bytes(dword_t dword);
@@ -203,13 +242,15 @@ module port_tb;
   bit          load_open, load_taken, load_local, load_abandoned;
   int          load_taken_cycle;
   int          last_answer_cycle = -100;
+  time         orphan_answer = 0;
   bit          held_valid;
   logic [25:2] held_address;
-  logic [31:0] held_data;
+  logic [31:0] held_data [$];
   logic        held_error;
   bit          held_optional;
   bit          fence_waiting;
   int          fence_need;
+  int          fence_epoch;
   int          fence_taken_cycle;
   logic [3:0]  bank_reset_at_core;
   bit          core_reset_active;
@@ -221,6 +262,7 @@ module port_tb;
 
   // bank answers by load id
   logic [63:0] answer_word [int];
+  word_list_t  answer_options [int];
   logic [63:0] answer_raw [int];
   logic        answer_error [int];
 
@@ -238,6 +280,14 @@ module port_tb;
     taken_now = 1'b0;
     answer_now = cp_rsp_valid;
     fence_now = fence_done_seen;
+
+    // early_fence_after_reset ends only a FENCE that has stores from before a reset to wait
+    // for, and swallows the port's own answer to it
+    if (fault == "early_fence_after_reset") begin
+      fence_now = early_fence || (cp_fence_done && !fence_faked);
+      if (early_fence) fence_faked = 1'b1;
+      else if (cp_fence_done) fence_faked = 1'b0;
+    end
     busy_now = port_busy;
 
     if (rst_core) begin
@@ -292,6 +342,12 @@ module port_tb;
             store_t entry;
             store_ids++;
             entry.id = store_ids;
+            entry.epoch = core_resets;
+            entry.reached = 1'b0;
+            entry.accepted_before = (fault == "uncounted_accepts") ? 0 : stores_accepted;
+            // the count is exact unless stores from before a reset may still be lost
+            if ((pending.size() == 0 || pending[0].epoch == core_resets) && pending.size() >= SQ_DEPTH)
+              fail($sformatf("store bound: store %0d taken with %0d stores held", entry.id, pending.size()));
             entry.dword = dword_of(cp_req.addr);
             entry.data = {cp_req.wdata, cp_req.wdata};
             entry.be = cp_req.addr[2] ? {cp_req.be, 4'b0} : {4'b0, cp_req.be};
@@ -305,8 +361,9 @@ module port_tb;
             if (fence_waiting) fail("FENCE taken while a FENCE waits");
             fence_waiting = 1'b1;
             fence_need = store_ids;
+            fence_epoch = core_resets;
             fence_taken_cycle = core_cycle;
-            early_fence <= 1'b1;
+            early_fence <= fault == "early_fence" || (pending.size() > 0 && pending[0].epoch < core_resets);
           end
           default: fail("request with an unknown op");
         endcase
@@ -328,9 +385,9 @@ module port_tb;
             fail($sformatf("held half of 0x%07h answered %0d cycles after its request", load_address,
                            core_cycle - present_cycle));
           if (cp_rsp.error != held_error) fail("held half lost its error mark");
-          if (!held_error && cp_rsp.rdata != held_data)
+          if (!held_error && !(cp_rsp.rdata inside {held_data}))
             fail($sformatf("held half of 0x%07h returned %08h, expected %08h", load_address,
-                           cp_rsp.rdata, held_data));
+                           cp_rsp.rdata, held_data[0]));
           load_open = 1'b0;
           last_answer_cycle = core_cycle;
         end else begin
@@ -340,18 +397,27 @@ module port_tb;
                            load_address));
           end else begin
             logic [31:0] expected;
+            bit found;
             expected = answer_word[load_id][32*load_address[2] +: 32];
             if (expected != answer_raw[load_id][32*load_address[2] +: 32]) loads_forwarded++;
             if (cp_rsp.error != answer_error[load_id])
               fail($sformatf("load %0d of 0x%07h error %0b, bank said %0b", load_id, load_address,
                              cp_rsp.error, answer_error[load_id]));
-            if (!answer_error[load_id] && cp_rsp.rdata != expected)
+
+            // the other half must come from the same bank word as this one
+            held_data.delete();
+            found = 1'b0;
+            foreach (answer_options[load_id][k])
+              if (answer_error[load_id] || answer_options[load_id][k][32*load_address[2] +: 32] == cp_rsp.rdata) begin
+                found = 1'b1;
+                held_data.push_back(answer_options[load_id][k][32*(~load_address[2]) +: 32]);
+              end
+            if (!found)
               fail($sformatf("load %0d of 0x%07h returned %08h, expected %08h (bank word %016h)",
                              load_id, load_address, cp_rsp.rdata, expected, answer_raw[load_id]));
             held_valid = 1'b1;
             held_optional = 1'b0;
             held_address = {load_address[25:3], ~load_address[2]};
-            held_data = answer_word[load_id][32*(~load_address[2]) +: 32];
             held_error = answer_error[load_id];
           end
           load_open = 1'b0;
@@ -360,10 +426,22 @@ module port_tb;
       end
 
       // FENCE answers
-      if (fence_done_seen) begin
+      if (fence_now) begin
         if (!fence_waiting) begin
           fail("cp_fence_done with no FENCE waiting");
         end else begin
+          // stores from before a reset that are still not accepted were lost with it
+          begin
+            int survivors;
+            survivors = 0;
+            while (survivors < pending.size() && survivors < 12 && pending[survivors].id <= fence_need &&
+                   pending[survivors].epoch < fence_epoch)
+              survivors++;
+            if (survivors > 0 && loss_allowed(16'((1 << survivors) - 1), survivors)) begin
+              repeat (survivors) void'(pending.pop_front());
+              stores_lost += survivors;
+            end
+          end
           if (pending.size() > 0 && pending[0].id <= fence_need)
             fail($sformatf("FENCE done with store %0d of %0d older stores not accepted", pending[0].id,
                            fence_need));
@@ -376,9 +454,10 @@ module port_tb;
       if (load_open && load_taken && !load_local && !cp_rsp_valid && core_cycle > load_taken_cycle + 1 &&
           !port_busy && !core_reset_active)
         fail($sformatf("port_busy low with load %0d outstanding", load_id));
-      // port_busy may stay high for a few cycles after a reset of the core side
+      // port_busy may stay high for a few cycles after a reset of the core side, and until a
+      // load caught by a clk_core domain reset has been answered
       if (!load_open && core_cycle > last_answer_cycle + 2 && core_cycle > reset_cycle + 4 && port_busy &&
-          !core_reset_active)
+          !core_reset_active && !loads_at_banks() && $time > orphan_answer + 300)
         fail("port_busy high with no load outstanding");
     end
   end
@@ -402,6 +481,7 @@ module port_tb;
   logic [SEQ_W-1:0] next_seq;
   bit               seq_free = 1'b1;
   longint           bank_cycle;
+  event             load_granted;
 
   // bank behaviour, changed by the tests
   int     ready_percent = 80;
@@ -435,19 +515,31 @@ module port_tb;
     return chance(refuse_percent);
   endfunction
 
+  function automatic bit loads_at_banks();
+    for (int b = 0; b < NBANK; b++) if (load_pipe[b].size() > 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // the store takes effect when its RSP_ACCEPT reaches the port
   function automatic void accept_store(int bank, bank_op_t op);
     if (pending.size() == 0) begin
       fail($sformatf("bank %0d accepted a store to %06h with no store posted", bank, op.dword));
     end else begin
       store_t oldest;
-      int match;
+      int match, held;
       oldest = pending[0];
       match = -1;
       foreach (pending[i])
         if (match < 0 && pending[i].dword == op.dword && pending[i].be == op.be &&
             merge(64'h0, pending[i].data, pending[i].be) == merge(64'h0, op.data, op.be))
           match = i;
+
+      // stores skipped over were lost with a clk_core domain reset, if it may have lost them
+      if (match > 0 && match <= 12 && loss_allowed(16'((1 << match) - 1), match)) begin
+        repeat (match) void'(pending.pop_front());
+        stores_lost += match;
+        match = 0;
+      end
 
       // a younger store accepted first: the older ones count as lost, to avoid a cascade
       if (match > 0) begin
@@ -461,6 +553,11 @@ module port_tb;
                        oldest.dword, oldest.be, merge(64'h0, oldest.data, oldest.be)));
       if (!seq_free && op.seq != next_seq)
         fail($sformatf("store accepted with seq %0d, expected %0d", op.seq, next_seq));
+
+      // stores held when it was taken, known only now that every older store is settled
+      held = pending[0].id - 1 - pending[0].accepted_before - stores_lost;
+      if (match == 0 && held >= SQ_DEPTH)
+        fail($sformatf("store bound: store %0d was taken with %0d stores held", pending[0].id, held));
       void'(pending.pop_front());
     end
     seq_free = 1'b0;
@@ -511,12 +608,23 @@ module port_tb;
                                req.seq, b, c));
             if (req.be == '0 || (req.be[7:4] != '0 && req.be[3:0] != '0))
               fail($sformatf("store with byte enables %02h", req.be));
+            foreach (pending[i])
+              if (pending[i].dword == req.dword && pending[i].be == req.be &&
+                  merge(64'h0, pending[i].data, pending[i].be) == merge(64'h0, req.wdata, req.be)) begin
+                pending[i].reached = 1'b1;
+                break;
+              end
             op.ready_at = bank_cycle + rand_range(store_delay_min, store_delay_max);
             if (store_pipe[b].size() > 0 && store_pipe[b][$].ready_at >= op.ready_at)
               op.ready_at = store_pipe[b][$].ready_at + 1;
             store_pipe[b].push_back(op);
           end else begin
             bank_loads++;
+            -> load_granted;
+            for (int c = 0; c < NBANK; c++)
+              if (load_pipe[c].size() > 0)
+                fail($sformatf("load of %06h sent to bank %0d while an older load waits at bank %0d", req.dword,
+                               b, c));
             op.load_id = load_id;
             if (dead_window && req.dword == dead_dword && (!load_open || dword_of(load_address) != req.dword)) begin
               op.load_id = dead_id;
@@ -551,7 +659,10 @@ module port_tb;
         load_due = load_pipe[b].size() > 0 && load_pipe[b][0].ready_at <= bank_cycle;
         if (store_due && (!load_due || chance(50))) begin
           bank_op_t op;
-          if (fault == "swap_accept" && !swap_done && store_pipe[b].size() > 1 && !dropping[b]) begin
+          if ((fault == "swap_accept" ||
+               (fault == "swap_after_reset" && pending.size() > 1 && pending[1].epoch == pending[0].epoch &&
+                pending[0].epoch < core_resets)) &&
+              !swap_done && store_pipe[b].size() > 1 && !dropping[b]) begin
             op = store_pipe[b][1];
             store_pipe[b].delete(1);
             swap_done = 1'b1;
@@ -587,6 +698,8 @@ module port_tb;
           rsp_next[b].error = chance(error_percent);
           answer_raw[op.load_id] = rsp_next[b].rdata;
           answer_word[op.load_id] = expected_word(op.dword);
+          answer_options[op.load_id] = expected_words(op.dword);
+          if (!load_open || op.load_id != load_id) orphan_answer = $time;
           answer_error[op.load_id] = rsp_next[b].error;
           if (fault == "stale_answer" && op.load_id == stale_target) rsp_next[b].rdata = stale_word;
         end
@@ -619,9 +732,13 @@ module port_tb;
     #1;
   endtask
 
+  // a clk_core domain reset drops the request in hand, as the core is reset with it
+  int driver_epoch;
+
   task automatic present(cp_op_t op, logic [25:0] address, logic [31:0] wdata, logic [3:0] be,
                          bit discard = 1'b0);
     int waited;
+    driver_epoch = core_resets;
     cp_req_valid = 1'b1;
     cp_req = '{op: op, addr: address, wdata: wdata, be: be};
     cp_discard = discard;
@@ -630,6 +747,7 @@ module port_tb;
       core_edge();
       cp_discard = 1'b0;
       waited++;
+      if (core_resets != driver_epoch) break;
       if (waited > 50000) begin
         fail($sformatf("request op %0d for 0x%07h not taken", op, address));
         break;
@@ -653,7 +771,7 @@ module port_tb;
   task automatic wait_answer();
     int waited;
     waited = 0;
-    while (!answer_now) begin
+    while (!answer_now && core_resets == driver_epoch) begin
       if (waited > 50000) begin
         fail("load not answered");
         break;
@@ -672,7 +790,7 @@ module port_tb;
     int waited;
     present(CP_FENCE, 26'(rand32()), rand32(), 4'(rand32()));
     waited = 0;
-    while (!fence_now) begin
+    while (!fence_now && core_resets == driver_epoch) begin
       if (waited > 100000) begin
         fail("FENCE not answered");
         break;
@@ -692,27 +810,41 @@ module port_tb;
     repeat (cycles) core_edge();
   endtask
 
-  // clk_core domain reset: both fifo ends cleared, fifo resets released before the core side
-  task automatic core_domain_reset(real length);
-    #(real'(rand_range(0, 19999)) / 1000.0);
+  // clk_core domain reset: both fifo ends cleared, fifo resets released before the core side,
+  // a negative delay is drawn at random
+  task automatic core_domain_reset(real length, real start_delay = -1.0, real fifo_delay = -1.0);
+    if (start_delay < 0.0) start_delay = real'(rand_range(0, 19999)) / 1000.0;
+    if (fifo_delay < 0.0) fifo_delay = real'(rand_range(0, 60000)) / 1000.0;
+
+    // reset_when_idle lets the port empty first, so no store or load meets the reset
+    if (fault == "reset_when_idle") begin
+      refuse_until = 0;
+      for (int i = 0; i < 4000 && (pending.size() > 0 || load_open); i++) @(posedge clk_core);
+    end
+    #(start_delay);
     rst_core = 1'b1;
     core_reset_active = 1'b1;
     cp_req_valid = 1'b0;
+
+    // the stores posted so far are kept or lost from here on, the request in hand is dropped
+    core_resets++;
+    stores_over_reset += pending.size();
+    if (load_open && load_taken) loads_over_reset++;
+    if (trace) $display("%0t clk_core domain reset %0d, %0d stores held, load open %b", $time, core_resets,
+                        pending.size(), load_open);
+    held_valid = 1'b0;
+    fence_waiting = 1'b0;
+    presenting = 1'b0;
 
     // the load in flight may still reach the bank until the bank side fifo end is cleared
     dead_window = load_open;
     dead_id = load_id;
     dead_dword = dword_of(load_address);
     load_open = 1'b0;
-    #(real'(rand_range(0, 60000)) / 1000.0);
+    #(fifo_delay);
     rst_fifo_core = 1'b1;
     rst_fifo_bank = 1'b1;
     load_abandoned = 1'b0;
-    held_valid = 1'b0;
-    fence_waiting = 1'b0;
-    presenting = 1'b0;
-    pending.delete();
-    seq_free = 1'b1;
     #(length);
     @(posedge clk_core);
     #0.1 rst_fifo_core = 1'b0;
@@ -804,6 +936,9 @@ module port_tb;
     $display("%s seed %0d fault %s: loads %0d (held half %0d, forwarded %0d), bank loads %0d, stores accepted %0d, refusals %0d, squashed %0d, stale dropped %0d, fences %0d, foreign writes %0d, answers discarded %0d",
              test_name, seed, fault, loads_checked, loads_local, loads_forwarded, bank_loads, stores_accepted,
              refusals, squashed, stale_dropped, fences_done, foreign_writes, answers_discarded);
+    if (core_resets > 0)
+      $display("clk_core domain resets %0d: stores held at a reset %0d, lost %0d, loads caught %0d", core_resets,
+               stores_over_reset, stores_lost, loads_over_reset);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
       $finish;

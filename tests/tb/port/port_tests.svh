@@ -364,8 +364,158 @@
     settle();
   endtask
 
+  function automatic logic [25:0] random_word();
+    return pool_word(rand_range(0, pool.size() - 1), rand_range(0, 1));
+  endfunction
+
+  // stores posted before a clk_core domain reset are accepted in order, the youngest of them
+  // possibly lost, and a load caught by the reset gets no answer
+  task automatic test_core_reset_stores();
+    standard_pool();
+    for (int round = 0; round < 16; round++) begin
+      int mode;
+      logic [25:0] word;
+      mode = round % 4;
+      word = pool_word(round % pool.size(), round % 2);
+      ready_percent = (round % 3 == 0) ? 60 : 100;
+      store_delay_min = 3;
+      store_delay_max = 12;
+      load_delay_min = 3;
+      load_delay_max = 10;
+
+      // refusals keep the stores queued and end before, during or after the reset
+      refuse_until = bank_cycle + rand_range(0, 250);
+      case (mode)
+        0: begin
+          repeat (rand_range(1, 4)) store_word(random_word(), rand32());
+          core_idle(rand_range(0, 10));
+          core_domain_reset(real'(rand_range(300, 1200)));
+        end
+        1: begin
+          store_word(word, rand32());
+          store_byte(word + 26'(rand_range(0, 3)), 8'(rand32()));
+          slow_bank = int'(word[6:5]);
+          slow_delay_min = 100;
+          slow_delay_max = 300;
+          fork
+            load_word(word);
+            begin
+              core_idle(rand_range(2, 30));
+              core_domain_reset(real'(rand_range(300, 1200)));
+            end
+          join
+          slow_bank = -1;
+        end
+        2: begin
+          fork
+            repeat (8) store_word(random_word(), rand32());
+            begin
+              core_idle(rand_range(0, 12));
+              core_domain_reset(real'(rand_range(300, 1200)));
+            end
+          join
+        end
+        default: begin
+          refuse_until = bank_cycle + 100000000;
+          repeat (4) store_word(random_word(), rand32());
+          fork
+            fence();
+            begin
+              core_idle(rand_range(1, 20));
+              core_domain_reset(real'(rand_range(300, 1200)));
+            end
+          join
+          refuse_until = bank_cycle + rand_range(0, 200);
+        end
+      endcase
+
+      // first cycle after the release
+      case (rand_range(0, 2))
+        0: store_word(word, rand32(), 4'b0011);
+        1: load_word(word);
+        default: fence();
+      endcase
+      load_word(word ^ 26'h4);
+      repeat (rand_range(0, 5)) store_word(random_word(), rand32());
+      load_word(word);
+      refuse_until = 0;
+      fence();
+    end
+    if (stores_over_reset < 16) fail($sformatf("only %0d stores were held at a reset", stores_over_reset));
+    if (loads_over_reset < 2) fail($sformatf("only %0d loads were caught by a reset", loads_over_reset));
+    settle();
+  endtask
+
+  // a load whose forwarding scan is cut by a clk_core domain reset, timed from its grant at the bank
+  task automatic test_core_reset_scan();
+    standard_pool();
+    ready_percent = 100;
+    store_delay_min = 2;
+    store_delay_max = 6;
+    for (int round = 0; round < 24; round++) begin
+      int index, other, cut;
+      logic [25:0] word, after;
+      index = round % pool.size();
+      other = (index < 3) ? (index + 1) % 3 : index;
+      word = pool_word(index, round % 2);
+      after = (round % 3 == 0) ? pool_word(other, rand_range(0, 1)) : word;
+
+      // stores for the scan to find, kept queued by refusals
+      refuse_until = bank_cycle + 100000000;
+      repeat (rand_range(1, 4)) begin
+        if (chance(75)) store_word(word ^ (chance(30) ? 26'h4 : 26'h0), rand32(), 4'(rand_range(1, 15)));
+        else store_word(random_word(), rand32());
+      end
+
+      // the bank answers inside the scan or long after it
+      if (chance(50)) begin
+        load_delay_min = 1;
+        load_delay_max = 3;
+      end else begin
+        load_delay_min = 40;
+        load_delay_max = 120;
+      end
+      cut = rand_range(0, 5);
+      fork
+        load_word(word);
+        begin
+          @(load_granted);
+          repeat (cut) @(posedge clk_bank);
+          #0.5;
+          core_domain_reset(real'(rand_range(300, 900)), 0.0, chance(50) ? 0.0 : -1.0);
+        end
+      join
+      load_delay_min = 3;
+      load_delay_max = 10;
+
+      // the queued stores may be accepted while the first load after the release waits
+      if (chance(50)) refuse_until = bank_cycle + rand_range(0, 60);
+      load_word(after);
+      load_word(after ^ 26'h4);
+      load_word(word);
+      refuse_until = 0;
+      fence();
+      load_word(word);
+    end
+    if (loads_over_reset < 12) fail($sformatf("only %0d loads were still open at the reset", loads_over_reset));
+    settle();
+  endtask
+
+  // one request of random traffic
+  task automatic traffic_step();
+    int index;
+    index = rand_range(0, pool.size() - 1);
+    case (rand_range(0, 9))
+      0, 1, 2: store_word(pool_word(index, rand_range(0, 1)), rand32(), chance(70) ? 4'hF : 4'(rand_range(1, 15)));
+      3, 4, 5: load_word(pool_word(index, rand_range(0, 1)));
+      6: fence();
+      7: if (held_valid) load_word({held_address, 2'b00});
+      default: core_idle(rand_range(0, 6));
+    endcase
+  endtask
+
   // random traffic on a few words, the bank changing its behaviour every few hundred requests
-  task automatic test_random(bit bank_resets);
+  task automatic test_random(bit bank_resets, bit core_domain_resets = 1'b0);
     standard_pool();
     for (int i = 0; i < ops; i++) begin
       int index, choice;
@@ -405,6 +555,16 @@
         fence();
       end else if (choice < 85) begin
         discard_pulse();
+      end else if (core_domain_resets && choice < 87) begin
+        // the reset lands on whatever a short burst of requests is doing
+        if (chance(50)) refuse_until = bank_cycle + rand_range(20, 300);
+        fork
+          repeat (rand_range(1, 6)) traffic_step();
+          begin
+            core_idle(rand_range(0, 25));
+            core_domain_reset(real'(rand_range(200, 900)));
+          end
+        join
       end else if (bank_resets && choice < 87) begin
         present(CP_LOAD, pool_word(index, rand_range(0, 1)), rand32(), 4'hF);
         fork
@@ -418,6 +578,8 @@
         core_idle(rand_range(0, 12));
       end
     end
+    if (core_domain_resets && (stores_over_reset < 8 || loads_over_reset < 4))
+      fail($sformatf("resets met only %0d stores and %0d loads", stores_over_reset, loads_over_reset));
     settle();
   endtask
 
@@ -433,6 +595,9 @@
       "tb_port_bank_reset":            test_bank_reset();
       "tb_port_random":                test_random(1'b0);
       "tb_port_random_bank_reset":     test_random(1'b1);
+      "tb_port_core_reset_stores":     test_core_reset_stores();
+      "tb_port_core_reset_scan":       test_core_reset_scan();
+      "tb_port_random_core_reset":     test_random(1'b0, 1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
