@@ -38,22 +38,24 @@ $(CORE_TB): $(CORE_TB_RTL) tests/tb/core/core_tile_tb.sv
 	  $(CORE_TB_RTL) tests/tb/core/core_tile_tb.sv > $(TESTS_BUILD)/core/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TESTS_BUILD)/core/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+# name:seed:register bus delay, every case at 8 and 16 cycles and the timer program on a slow bus
+CORE_RUNS := $(foreach name,$(CORE_CASES),$(name):1:8 $(name):2:16) irq:3:64 irq:4:128
+
 sim-core: $(FW_SIG) $(FW_BUILD)/negative.hex
 	$(call tests_require,$(CORE_TB_RTL))
 	@$(MAKE) --no-print-directory $(CORE_TB)
 	@passed=0; failed=0; \
-	for name in $(CORE_CASES); do \
-	  for seed in 1 2; do \
-	    log=$(TESTS_BUILD)/core/$$name-$$seed.log; \
-	    if $(CORE_TB) +hex=$(FW_BUILD)/$$name.hex +sig=$(FW_BUILD)/$$name.sig +hart=$(FW_HART) \
-	         +seed=$$seed +max_delay=$$((seed * 8)) > $$log 2>&1 \
-	       && grep -q "^[0-9]* passed, 0 failed" $$log; then \
-	      passed=$$((passed + 1)); \
-	    else \
-	      failed=$$((failed + 1)); echo "FAIL sim-core $$name seed $$seed (log $$log)"; \
-	      grep -E "^(FAIL|signature|protocol error)" $$log | head -20; \
-	    fi; \
-	  done; \
+	for run in $(CORE_RUNS); do \
+	  IFS=: read -r name seed delay <<< "$$run"; \
+	  log=$(TESTS_BUILD)/core/$$name-$$seed.log; \
+	  if $(CORE_TB) +hex=$(FW_BUILD)/$$name.hex +sig=$(FW_BUILD)/$$name.sig +hart=$(FW_HART) \
+	       +seed=$$seed +max_delay=$$delay > $$log 2>&1 \
+	     && grep -q "^[0-9]* passed, 0 failed" $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL sim-core $$name seed $$seed delay $$delay (log $$log)"; \
+	    grep -E "^(FAIL|signature|protocol error)" $$log | head -20; \
+	  fi; \
 	done; \
 	sed '5s/.*/deadbeef/' $(FW_BUILD)/alu.sig > $(TESTS_BUILD)/core/negative.sig; \
 	if $(CORE_TB) +hex=$(FW_BUILD)/alu.hex +sig=$(TESTS_BUILD)/core/negative.sig +hart=$(FW_HART) \
@@ -88,11 +90,30 @@ $(SDRAM_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sdram_si
 	  $^ > $(TESTS_BUILD)/sdram/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+# flush write-backs against the same core work without and with the flush places full; the
+# testbench checks the protocol error flag itself, so the slot side's own stop is left out
+SDRAM_FLUSH_TB := $(TESTS_BUILD)/sdram/sdram_flush_tb
+
+$(SDRAM_FLUSH_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sdram_flush_tb.sv
+	$(call tests_require,$(SDRAM_TB_RTL))
+	@mkdir -p $(TESTS_BUILD)/sdram
+	$(TESTS_VERILATOR) +define+SDRAM_NO_PROTOCOL_ASSERT --top-module sdram_flush_tb \
+	  --Mdir $(TESTS_BUILD)/sdram/flush_obj \
+	  -o ../sdram_flush_tb $^ > $(TESTS_BUILD)/sdram/verilate_flush.log 2>&1 \
+	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate_flush.log | head; echo "0 passed, 1 failed"; exit 1; }
+
 sim-sdram: sim-sdram-model
 	$(call tests_require,$(SDRAM_TB_RTL))
-	@$(MAKE) --no-print-directory $(SDRAM_TB)
+	@$(MAKE) --no-print-directory $(SDRAM_TB) $(SDRAM_FLUSH_TB)
 	@$(call tests_expect_pass,$(SDRAM_TB),$(TESTS_BUILD)/sdram/side.log)
 	@$(call tests_expect_fail,$(SDRAM_TB) +negative,$(TESTS_BUILD)/sdram/side_negative.log)
+	@status=0; $(SDRAM_FLUSH_TB) +negative > $(TESTS_BUILD)/sdram/flush_negative.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL no core eviction or drain lands in another slot" \
+	     $(TESTS_BUILD)/sdram/flush_negative.log; then \
+	  echo "FAIL sim-sdram: core work held back by a frame was not caught (log $(TESTS_BUILD)/sdram/flush_negative.log)"; \
+	  exit 1; fi; \
+	echo "negative run failed as it must: core work held back by a frame is caught"
+	@$(call tests_expect_pass,$(SDRAM_FLUSH_TB),$(TESTS_BUILD)/sdram/flush.log)
 
 # qspi target, bridge and register bus with the qspi host model
 QSPI_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/host/host_pkg.sv \
