@@ -13,7 +13,6 @@ module sdram_ctrl
   input  logic [31:0] write_data,
   input  logic [3:0]  write_mask,
   output logic        init_done,
-  output logic        read_soon,
   output logic        read_valid,
   output logic [31:0] read_data,
 
@@ -208,8 +207,5 @@ module sdram_ctrl
   always_ff @(posedge clk) begin
     read_data <= pin_dq_in;
   end
-
-  // three and two cycles before beat 0 reaches read_data
-  assign read_soon = read_launch[READ_CAPTURE-1] || read_launch[READ_CAPTURE];
 
 endmodule

@@ -47,6 +47,15 @@ package sdram_pkg;
     logic [1:0] dword;
   } answer_t;
 
+  // one fill beat into the line store of a bank crossing; columns 0 and 1
+  // take the critical dword's row when crit is set
+  typedef struct packed {
+    logic [7:0]  column;
+    logic        crit;
+    logic [2:0]  core;
+    logic [31:0] data;
+  } line_write_t;
+
   function automatic logic [3:0] slot_last_pos(input logic [3:0] slot);
     if (slot < 4'(NCORE))          return 4'(READ_SLOT_CYCLES - 1);
     else if (slot < 4'(REFRESH_SLOT)) return 4'(WRITE_SLOT_CYCLES - 1);

@@ -3,48 +3,44 @@ module sdram_side
   import sdram_pkg::*;
 #(
   parameter int INIT_WAIT    = 20_000,
-  parameter int READ_CAPTURE = 4,
-  parameter bit FILLS_ON_B2S = 1'b1
+  parameter int READ_CAPTURE = 4
 ) (
-  input  logic                  clk_sdram,
-  input  logic                  clk_sdram_out,
-  input  logic                  rst_sdram,
-  input  logic                  reset_request,
+  input  logic                    clk_sdram,
+  input  logic                    clk_sdram_out,
+  input  logic                    rst_sdram,
+  input  logic                    reset_request,
 
-  input  logic                  bank_in_reset,
-  input  logic                  bank_reset_seen,
-  output logic                  sdram_in_reset,
-  output logic                  sdram_reset_seen,
-  output logic                  fifo_clear,
+  input  logic                    bank_in_reset,
+  input  logic                    bank_reset_seen,
+  output logic                    sdram_in_reset,
+  output logic                    sdram_reset_seen,
+  output logic                    fifo_clear,
 
-  input  logic      [NBANK-1:0] fill_valid,
-  output logic      [NBANK-1:0] fill_ready,
-  input  fill_msg_t [NBANK-1:0] fill_data,
-  input  logic      [NBANK-1:0] b2s_valid,
-  output logic      [NBANK-1:0] b2s_ready,
-  input  b2s_msg_t  [NBANK-1:0] b2s_data,
-  output logic      [NBANK-1:0] s2b_valid,
-  input  logic      [NBANK-1:0] s2b_ready,
-  output s2b_msg_t  [NBANK-1:0] s2b_data,
+  input  logic        [NBANK-1:0] fill_valid,
+  output logic        [NBANK-1:0] fill_ready,
+  input  fill_msg_t   [NBANK-1:0] fill_data,
+  input  logic        [NBANK-1:0] b2s_valid,
+  output logic        [NBANK-1:0] b2s_ready,
+  input  b2s_msg_t    [NBANK-1:0] b2s_data,
+  output logic        [NBANK-1:0] answer_push,
+  output answer_t                 answer,
+  input  logic        [NBANK-1:0] answer_room,
+  output line_write_t [NBANK-1:0] line_write,
 
-  output logic                  init_done,
-  output logic                  protocol_error,
-  output logic [31:0]           frame_count,
-  output logic [31:0]           fill_count,
-  output logic [31:0]           evict_count,
-  output logic [31:0]           drain_count,
-  output logic [31:0]           turn_drain_count,
+  output logic                    init_done,
+  output logic                    protocol_error,
+  output logic        [31:0]      frame_count,
 
-  output wire                   sdram_clk,
-  output wire                   sdram_cke,
-  output wire                   sdram_cs_n,
-  output wire                   sdram_ras_n,
-  output wire                   sdram_cas_n,
-  output wire                   sdram_we_n,
-  output wire  [1:0]            sdram_ba,
-  output wire  [12:0]           sdram_a,
-  output wire  [3:0]            sdram_dqm,
-  inout  wire  [31:0]           sdram_dq
+  output wire                     sdram_clk,
+  output wire                     sdram_cke,
+  output wire                     sdram_cs_n,
+  output wire                     sdram_ras_n,
+  output wire                     sdram_cas_n,
+  output wire                     sdram_we_n,
+  output wire         [1:0]       sdram_ba,
+  output wire         [12:0]      sdram_a,
+  output wire         [3:0]       sdram_dqm,
+  inout  wire         [31:0]      sdram_dq
 );
 
   // requested reset, taken at the end of a slot
@@ -87,9 +83,9 @@ module sdram_side
   logic [3:0]  slot_pos;
   logic [31:0] write_data, read_data;
   logic [3:0]  write_mask;
-  logic        read_soon, read_valid;
+  logic        read_valid;
 
-  slot_side #(.FILLS_ON_B2S(FILLS_ON_B2S)) slots (
+  slot_side slots (
     .clk(clk_sdram),
     .rst(rst_local),
     .bank_clear(fifo_clear),
@@ -99,23 +95,19 @@ module sdram_side
     .b2s_valid(b2s_valid),
     .b2s_ready(b2s_ready),
     .b2s_data(b2s_data),
-    .s2b_valid(s2b_valid),
-    .s2b_ready(s2b_ready),
-    .s2b_data(s2b_data),
+    .answer_push(answer_push),
+    .answer(answer),
+    .answer_room(answer_room),
+    .line_write(line_write),
     .init_done(init_done),
     .slot_cmd(slot_cmd),
     .slot_pos(slot_pos),
     .write_data(write_data),
     .write_mask(write_mask),
-    .read_soon(read_soon),
     .read_valid(read_valid),
     .read_data(read_data),
     .slot_quiet(slot_quiet),
     .frame_count(frame_count),
-    .fill_count(fill_count),
-    .evict_count(evict_count),
-    .drain_count(drain_count),
-    .turn_drain_count(turn_drain_count),
     .protocol_error(protocol_error)
   );
 
@@ -134,7 +126,6 @@ module sdram_side
     .write_data(write_data),
     .write_mask(write_mask),
     .init_done(init_done),
-    .read_soon(read_soon),
     .read_valid(read_valid),
     .read_data(read_data),
     .pin_cke(pin_cke),

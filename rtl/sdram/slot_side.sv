@@ -1,45 +1,34 @@
 module slot_side
   import ctrl_pkg::*;
   import sdram_pkg::*;
-#(
-  parameter bit FILLS_ON_B2S = 1'b1
-) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  bank_clear,
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    bank_clear,
 
-  input  logic      [NBANK-1:0] fill_valid,
-  output logic      [NBANK-1:0] fill_ready,
-  input  fill_msg_t [NBANK-1:0] fill_data,
-  input  logic      [NBANK-1:0] b2s_valid,
-  output logic      [NBANK-1:0] b2s_ready,
-  input  b2s_msg_t  [NBANK-1:0] b2s_data,
-  output logic      [NBANK-1:0] s2b_valid,
-  input  logic      [NBANK-1:0] s2b_ready,
-  output s2b_msg_t  [NBANK-1:0] s2b_data,
+  input  logic        [NBANK-1:0] fill_valid,
+  output logic        [NBANK-1:0] fill_ready,
+  input  fill_msg_t   [NBANK-1:0] fill_data,
+  input  logic        [NBANK-1:0] b2s_valid,
+  output logic        [NBANK-1:0] b2s_ready,
+  input  b2s_msg_t    [NBANK-1:0] b2s_data,
+  output logic        [NBANK-1:0] answer_push,
+  output answer_t                 answer,
+  input  logic        [NBANK-1:0] answer_room,
+  output line_write_t [NBANK-1:0] line_write,
 
-  input  logic                  init_done,
-  output slot_cmd_t             slot_cmd,
-  output logic [3:0]            slot_pos,
-  output logic [31:0]           write_data,
-  output logic [3:0]            write_mask,
-  input  logic                  read_soon,
-  input  logic                  read_valid,
-  input  logic [31:0]           read_data,
+  input  logic                    init_done,
+  output slot_cmd_t               slot_cmd,
+  output logic [3:0]              slot_pos,
+  output logic [31:0]             write_data,
+  output logic [3:0]              write_mask,
+  input  logic                    read_valid,
+  input  logic [31:0]             read_data,
 
-  output logic                  slot_quiet,
-  output logic [31:0]           frame_count,
-  output logic [31:0]           fill_count,
-  output logic [31:0]           evict_count,
-  output logic [31:0]           drain_count,
-  output logic [31:0]           turn_drain_count,
-  output logic                  protocol_error
+  output logic                    slot_quiet,
+  output logic [31:0]             frame_count,
+  output logic                    protocol_error
 );
-
-  localparam int QUEUE_LOG2 = 5;
-  // Room is judged up to five cycles before the slot starts, so it must
-  // cover this slot's two answers, a fill line still to come and one more.
-  localparam int QUEUE_ROOM = 2**QUEUE_LOG2 - 6;
 
   typedef struct packed {
     logic       valid;
@@ -55,19 +44,26 @@ module slot_side
 
   logic [3:0] next_slot, pos, remaining;
   logic       running, last, decide, prepare, prepare_next;
+  logic       early, early_next, ahead, ahead_next;
 
-  // last and prepare mark remaining at 0 and 1, registered a cycle ahead
+  // last, prepare, early and ahead mark remaining at 0 to 3, registered a cycle ahead
   assign running = init_done;
   assign decide  = running && last;
   assign prepare = running && prepare_next;
+  assign early   = running && early_next;
+  assign ahead   = running && ahead_next;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       last         <= 1'b1;
       prepare_next <= 1'b0;
+      early_next   <= 1'b0;
+      ahead_next   <= 1'b0;
     end else begin
       last         <= !running || remaining == 4'd1;
       prepare_next <= running && remaining == 4'd2;
+      early_next   <= running && remaining == 4'd3;
+      ahead_next   <= running && remaining == 4'd4;
     end
   end
 
@@ -115,7 +111,7 @@ module slot_side
   logic [2*PLACES-1:0] urgent_flag;
   logic [2:0]          drain_entry  [2*PLACES];
   logic [2:0]          urgent_entry [2*PLACES];
-  logic [NCORE-1:0]    line_busy;
+  logic [NBANK-1:0]    flush_valid;
 
   // a write needs no dword and a capture no place
   /* verilator lint_off UNUSEDSIGNAL */
@@ -127,14 +123,15 @@ module slot_side
   logic [NBANK-1:0][2:0]  set_entry;
   logic [NBANK-1:0]       set_shared;
 
-  place_info_t [NBANK-1:0] fill_read, write_read;
-  logic        [2:0]       read_core;
-  logic        [2:0]       choose_core;
-  logic        [1:0]       choose_place;
+  logic [NBANK-1:0][22:0] fill_read;
+  logic [2:0]             read_core;
+  logic [2:0]             choose_core;
+  logic [1:0]             choose_place;
 
   logic [NBANK-1:0][35:0] fetch_word, fetch_hold;
-  logic [4:0]             fetch_place;
-  logic [2:0]             fetch_index;
+  logic [8:0]             fetch_address;
+  logic [1:0]             fetch_bank, fetch_bank_word;
+  logic [35:0]            fetch_out;
 
   // message intake, three engines per bank
 
@@ -159,9 +156,7 @@ module slot_side
   // A FILL on the fill crossing is checked and placed in the cycle it is
   // seen. URGENT and malformed b2s heads are latched, checked and then acted
   // on and popped. EVICT and DRAIN heads are copied into a hold register and
-  // popped at once. With FILLS_ON_B2S a FILL on the b2s crossing is taken
-  // like an URGENT, in a cycle without a fill crossing message, else it is
-  // malformed.
+  // popped at once. An EVICT of FLUSH_CORE goes to the bank's flush place.
   typedef enum logic [1:0] {
     INTAKE_IDLE,
     INTAKE_CHECK,
@@ -172,14 +167,16 @@ module slot_side
   logic [NBANK-1:0][2:0] hold_core;
   logic [NBANK-1:0][1:0] hold_place;
   logic [NBANK-1:0][2:0] hold_entry;
-  logic [NBANK-1:0]      hold_shared;
+  logic [NBANK-1:0]      hold_shared, hold_flush;
 
   for (genvar b = 0; b < NBANK; b++) begin : intake
+    // a fill never comes on b2s, so its dword field is unused
+    /* verilator lint_off UNUSEDSIGNAL */
     b2s_msg_t      message;
+    /* verilator lint_on UNUSEDSIGNAL */
     intake_state_t state;
-    logic          head_data, take_data;
-    logic          malformed, is_urgent, bad;
-    logic          legacy_fill, legacy_wait;
+    logic          head_data, take_data, flush_message;
+    logic          malformed, bad;
     logic          fill_take, fill_bad;
     logic [2:0]    fill_core, control_core;
     logic [1:0]    hold_state;
@@ -187,15 +184,17 @@ module slot_side
     line_t         hold_line;
     logic [31:0]   hold_mask;
     logic [255:0]  hold_data;
-    logic [2:0]    word;
-    place_info_t   fill_info  [8];
-    place_info_t   write_info [32];
-    logic [35:0]   data_mem   [256];
+    logic [3:0]    word;
+    logic [35:0]   hold_word;
+    logic [22:0]   fill_info [8];
+    // a place's words are written only while no slot reads them
+    (* no_rw_check *) logic [35:0] data_mem [512];
 
-    assign message   = b2s_data[b];
-    assign head_data = message.kind == B2S_EVICT || message.kind == B2S_DRAIN;
-    assign take_data = b2s_valid[b] && head_data && state == INTAKE_IDLE && hold_state == 2'd0 &&
-                       intake_open && !bank_clear;
+    assign message       = b2s_data[b];
+    assign head_data     = message.kind == B2S_EVICT || message.kind == B2S_DRAIN;
+    assign flush_message = message.kind == B2S_EVICT && message.core == FLUSH_CORE;
+    assign take_data     = b2s_valid[b] && head_data && state == INTAKE_IDLE && hold_state == 2'd0 &&
+                           intake_open && !bank_clear;
 
     // fill crossing
     assign fill_ready[b] = intake_open && !bank_clear;
@@ -203,13 +202,12 @@ module slot_side
     assign fill_core     = (fill_data[b].core < 3'(NCORE)) ? fill_data[b].core : 3'd0;
     assign fill_bad      = fill_data[b].core >= 3'(NCORE) || fill_full[place_index(fill_core, 2'(b))];
 
-    // control messages
+    // urgent marks and malformed heads
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         state        <= INTAKE_IDLE;
         control_core <= '0;
         malformed    <= 1'b0;
-        is_urgent    <= 1'b0;
         bad          <= 1'b0;
       end else if (bank_clear) begin
         state <= INTAKE_IDLE;
@@ -218,41 +216,31 @@ module slot_side
           INTAKE_IDLE: if (b2s_valid[b] && !head_data && intake_open) begin
             state        <= INTAKE_CHECK;
             control_core <= (message.core < 3'(NCORE)) ? message.core : 3'd0;
-            malformed    <= message.core >= 3'(NCORE) || message.kind > B2S_URGENT ||
-                            (message.kind == B2S_FILL && !FILLS_ON_B2S);
-            is_urgent    <= message.kind == B2S_URGENT;
+            malformed    <= message.core >= 3'(NCORE) || message.kind != B2S_URGENT;
           end
-          // a b2s FILL is checked again after every cycle with a fill crossing message
-          INTAKE_CHECK: if (!legacy_wait) begin
+          INTAKE_CHECK: begin
             state <= INTAKE_ACT;
-            bad   <= malformed || (!is_urgent && fill_full[place_index(control_core, 2'(b))]);
+            bad   <= malformed;
           end
-          default: if (legacy_wait) state <= INTAKE_CHECK;
-                   else             state <= INTAKE_IDLE;
+          default: state <= INTAKE_IDLE;
         endcase
       end
     end
 
-    assign legacy_fill = FILLS_ON_B2S && !is_urgent && !malformed;
-    assign legacy_wait = legacy_fill && fill_valid[b];
-
-    assign set_fill[b]    = (fill_take && !fill_bad) ||
-                            (legacy_fill && state == INTAKE_ACT && !legacy_wait && !bad);
-    assign set_core[b]    = fill_take ? fill_core : control_core;
-    assign set_urgent[b]  = state == INTAKE_ACT && !bad && is_urgent;
+    assign set_fill[b]    = fill_take && !fill_bad;
+    assign set_core[b]    = fill_core;
+    assign set_urgent[b]  = state == INTAKE_ACT && !bad;
     assign urgent_core[b] = control_core;
     assign set_entry[b]   = message.entry;
     assign set_shared[b]  = message.shared;
-    assign b2s_ready[b]   = take_data || (state == INTAKE_ACT && !legacy_wait);
+    assign b2s_ready[b]   = take_data || state == INTAKE_ACT;
 
     always_ff @(posedge clk) begin
-      if (set_fill[b])
-        fill_info[set_core[b]] <= fill_take ? {fill_data[b].line, fill_data[b].dword, 3'd0, 1'b0}
-                                            : {message.line, message.dword, message.entry,
-                                               message.shared};
+      if (set_fill[b]) fill_info[fill_core] <= {fill_data[b].line, fill_data[b].dword};
     end
 
-    // evictions and drains: check, then eight words
+    // evictions and drains: check, eight words, then the place's line and
+    // entry in the upper half of the data memory
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         hold_state     <= 2'd0;
@@ -272,8 +260,8 @@ module slot_side
           end
           default: begin
             if (hold_bad || hold_last) hold_state <= 2'd0;
-            word      <= word + 3'd1;
-            hold_last <= word == 3'd6;
+            word      <= word + 4'd1;
+            hold_last <= word == 4'd7;
           end
         endcase
       end
@@ -281,8 +269,9 @@ module slot_side
 
     always_ff @(posedge clk) begin
       if (take_data) begin
-        hold_core[b]   <= (message.core < 3'(NCORE)) ? message.core : 3'd0;
-        hold_malformed <= message.core >= 3'(NCORE);
+        hold_core[b]   <= (message.core < 3'(NCORE) || flush_message) ? message.core : 3'd0;
+        hold_flush[b]  <= flush_message;
+        hold_malformed <= message.core >= 3'(NCORE) && !flush_message;
         hold_place[b]  <= (message.kind == B2S_EVICT) ? PLACE_EVICT :
                           message.shared ? PLACE_SHARED : PLACE_RESERVED;
         hold_entry[b]  <= message.entry;
@@ -294,7 +283,8 @@ module slot_side
     end
 
     always_comb begin
-      case (hold_place[b])
+      if (hold_flush[b]) hold_occupied = flush_valid[b];
+      else case (hold_place[b])
         PLACE_EVICT:    hold_occupied = evict_valid[place_index(hold_core[b], 2'(b))];
         PLACE_RESERVED: hold_occupied = drain_valid[drain_index(hold_core[b], 2'(b), 1'b0)];
         default:        hold_occupied = drain_valid[drain_index(hold_core[b], 2'(b), 1'b1)];
@@ -302,36 +292,36 @@ module slot_side
     end
 
     assign set_write[b]   = hold_state == 2'd2 && !hold_bad && hold_last;
-    assign bad_message[b] = (fill_take && fill_bad) || (state == INTAKE_ACT && !legacy_wait && bad) ||
+    assign bad_message[b] = (fill_take && fill_bad) || (state == INTAKE_ACT && bad) ||
                             (hold_state == 2'd2 && hold_bad);
 
-    always_ff @(posedge clk) begin
-      if (set_write[b]) write_info[{hold_core[b], hold_place[b]}] <= {hold_line, 2'd0,
-                                                                    hold_entry[b], hold_shared[b]};
-    end
+    assign hold_word = word[3] ? 36'({hold_line, 2'd0, hold_entry[b], hold_shared[b]})
+                               : {hold_mask[4*word[2:0] +: 4], hold_data[32*word[2:0] +: 32]};
 
     always_ff @(posedge clk) begin
       if (hold_state == 2'd2 && !hold_bad)
-        data_mem[{hold_core[b], hold_place[b], word}] <= {hold_mask[4*word +: 4],
-                                                          hold_data[32*word +: 32]};
+        data_mem[{word[3], hold_core[b], hold_place[b], word[3] ? 3'd0 : word[2:0]}] <= hold_word;
     end
 
+    // only the addressed bank's word passes, so the four can be ORed
     always_ff @(posedge clk) begin
-      fetch_word[b] <= data_mem[{fetch_place, fetch_index}];
-      fetch_hold[b] <= fetch_word[b];
+      fetch_word[b] <= data_mem[fetch_address];
+      if (fetch_bank_word == 2'(b)) fetch_hold[b] <= fetch_word[b];
+      else                          fetch_hold[b] <= '0;
     end
 
-    assign fill_read[b]  = fill_info[read_core];
-    assign write_read[b] = write_info[{choose_core, choose_place}];
+    assign fill_read[b] = fill_info[read_core];
   end
 
   // candidates, registered every cycle
 
-  logic [NBANK-1:0]               room;
-  logic [NBANK-1:0]               queue_not_empty;
-  logic [NBANK-1:0][QUEUE_LOG2:0] queue_count;
-  logic [2*PLACES-1:0]            drain_ready, urgent_ready, drain_select;
-  logic [NCORE-1:0]               drain_seen;
+  logic [NBANK-1:0]    room;
+  logic [2*PLACES-1:0] drain_ready, urgent_ready, drain_select;
+  logic [NCORE-1:0]    drain_seen, core_quiet;
+  logic                drains_quiet;
+
+  // the answer queues' room is registered in the crossings
+  assign room = answer_room;
 
   always_comb begin
     for (int i = 0; i < 2*PLACES; i++) begin
@@ -342,20 +332,23 @@ module slot_side
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      room          <= '0;
       drain_select  <= '0;
       drain_seen    <= '0;
+      core_quiet    <= '0;
+      drains_quiet  <= 1'b0;
     end else if (bank_clear) begin
-      room          <= '0;
       drain_select  <= '0;
       drain_seen    <= '0;
+      core_quiet    <= '0;
+      drains_quiet  <= 1'b0;
     end else begin
-      for (int b = 0; b < NBANK; b++)
-        room[b] <= (queue_count[b] <= (QUEUE_LOG2+1)'(QUEUE_ROOM));
+      drains_quiet <= drain_valid == '0;
       for (int c = 0; c < NCORE; c++) begin
         drain_seen[c]          <= |drain_ready[8*c +: 8];
         drain_select[8*c +: 8] <= (|urgent_ready[8*c +: 8]) ? urgent_ready[8*c +: 8]
                                                             : drain_ready[8*c +: 8];
+        core_quiet[c]          <= evict_valid[NBANK*c +: NBANK] == '0 &&
+                                  drain_valid[8*c +: 8] == '0;
       end
     end
   end
@@ -365,6 +358,7 @@ module slot_side
   logic [1:0] fill_turn  [NCORE];
   logic [1:0] evict_turn [NCORE];
   logic [2:0] drain_turn [NCORE];
+  logic [1:0] flush_turn;
   logic [2:0] turn_core;
 
   logic       pick_valid;
@@ -378,7 +372,6 @@ module slot_side
   slot_op_t   choose_op;
   place_info_t choose_info;
 
-
   // best place of each core, drains urgent first
   logic [1:0]       fill_pick  [NCORE];
   logic [1:0]       evict_pick [NCORE];
@@ -386,12 +379,14 @@ module slot_side
   logic [NCORE-1:0] fill_any, evict_any, drain_any;
   logic [2:0]       turn_pick;
   logic             turn_any;
+  logic [1:0]       flush_pick;
+  logic             flush_any;
   logic [NBANK-1:0] fill_mask  [NCORE];
   logic [NBANK-1:0] evict_mask [NCORE];
 
   always_comb begin
     for (int c = 0; c < NCORE; c++) begin
-      fill_mask[c]  = fill_full[NBANK*c +: NBANK] & room & {NBANK{!line_busy[c]}};
+      fill_mask[c]  = fill_full[NBANK*c +: NBANK] & room;
       evict_mask[c] = evict_valid[NBANK*c +: NBANK] & room;
     end
   end
@@ -406,16 +401,21 @@ module slot_side
         evict_pick[c] <= '0;
         drain_pick[c] <= '0;
       end
-      turn_pick <= '0;
-      turn_any  <= 1'b0;
+      turn_pick  <= '0;
+      turn_any   <= 1'b0;
+      flush_pick <= '0;
+      flush_any  <= 1'b0;
     end else if (bank_clear) begin
       fill_any  <= '0;
       evict_any <= '0;
       drain_any <= '0;
       turn_any  <= 1'b0;
+      flush_any <= 1'b0;
     end else begin
-      turn_any  <= |drain_any;
-      turn_pick <= rotate_pick({2'd0, drain_any}, turn_core);
+      turn_any   <= |drain_any;
+      turn_pick  <= rotate_pick({2'd0, drain_any}, turn_core);
+      flush_any  <= |(flush_valid & room);
+      flush_pick <= 2'(rotate_pick({4'd0, flush_valid & room}, {1'b0, flush_turn}));
       for (int c = 0; c < NCORE; c++) begin
         fill_any[c]   <= |fill_mask[c];
         fill_pick[c]  <= 2'(rotate_pick({4'd0, fill_mask[c]}, {1'b0, fill_turn[c]}));
@@ -431,9 +431,7 @@ module slot_side
   // is not yet among the registered candidates. It is taken here directly,
   // so that a head valid at the choice is served by the slot after it. The
   // gates and the read core's candidates are registered once more, and a
-  // placed fill counts as recent for two cycles to cover that. Between a
-  // slot decision and the next choice lie at least six cycles, so the read
-  // slot's core is settled by then.
+  // placed fill counts as recent for two cycles to cover that.
   logic                   slot_read, fill_any_read;
   logic [1:0]             fill_pick_read;
   logic [NBANK-1:0][7:0]  head_gate;
@@ -458,9 +456,8 @@ module slot_side
       for (int b = 0; b < NBANK; b++) begin
         head_gate[b]   <= (8'd1 << read_core) & {8{!fill_full[place_index(read_core, 2'(b))] &&
                           !(set_fill[b] && set_core[b] == read_core) && room[b] &&
-                          !line_busy[read_core] && intake_open && !bank_clear}};
-        recent_gate[b] <= set_fill[b] && set_core[b] == read_core &&
-                          room[b] && !line_busy[read_core] && !bank_clear;
+                          intake_open && !bank_clear}};
+        recent_gate[b] <= set_fill[b] && set_core[b] == read_core && room[b] && !bank_clear;
       end
       recent_late <= bank_clear ? '0 : recent_gate;
     end
@@ -483,10 +480,13 @@ module slot_side
   always_ff @(posedge clk) begin
     if (prepare)
       for (int b = 0; b < NBANK; b++)
-        read_info[b] <= (!fill_any_read && head_fill[b]) ?
-                        {fill_data[b].line, fill_data[b].dword, 3'd0, 1'b0} : fill_read[b];
+        read_info[b] <= {(!fill_any_read && head_fill[b]) ? {fill_data[b].line, fill_data[b].dword}
+                                                         : fill_read[b], 3'd0, 1'b0};
   end
 
+  // A write slot with nothing of its own core writes a flush place, and so
+  // does the drain slot with no drain waiting. The core counts as idle only
+  // with every evict and drain place empty, whatever the answer room.
   always_comb begin
     pick_valid = 1'b0;
     pick_op    = SLOT_IDLE;
@@ -510,19 +510,31 @@ module slot_side
         pick_valid = 1'b1;
         pick_place = PLACE_EVICT;
         pick_bank  = evict_pick[slot_core];
-      end else begin
-        pick_valid = drain_any[slot_core];
+      end else if (drain_any[slot_core]) begin
+        pick_valid = 1'b1;
         pick_drain = drain_pick[slot_core];
         pick_place = pick_drain[0] ? PLACE_SHARED : PLACE_RESERVED;
         pick_bank  = pick_drain[2:1];
+      end else if (flush_any && core_quiet[slot_core]) begin
+        pick_valid = 1'b1;
+        pick_core  = FLUSH_CORE;
+        pick_place = PLACE_EVICT;
+        pick_bank  = flush_pick;
       end
     end else if (next_slot == 4'(DRAIN_SLOT)) begin
-      pick_op    = SLOT_WRITE;
-      pick_valid = turn_any;
-      pick_core  = turn_pick;
-      pick_drain = drain_pick[pick_core];
-      pick_place = pick_drain[0] ? PLACE_SHARED : PLACE_RESERVED;
-      pick_bank  = pick_drain[2:1];
+      pick_op = SLOT_WRITE;
+      if (turn_any) begin
+        pick_valid = 1'b1;
+        pick_core  = turn_pick;
+        pick_drain = drain_pick[pick_core];
+        pick_place = pick_drain[0] ? PLACE_SHARED : PLACE_RESERVED;
+        pick_bank  = pick_drain[2:1];
+      end else if (flush_any && drains_quiet) begin
+        pick_valid = 1'b1;
+        pick_core  = FLUSH_CORE;
+        pick_place = PLACE_EVICT;
+        pick_bank  = flush_pick;
+      end
     end
   end
 
@@ -538,7 +550,7 @@ module slot_side
     end else if (bank_clear) begin
       choose_read  <= 1'b0;
       choose_write <= 1'b0;
-    end else if (prepare) begin
+    end else if (slot_read ? prepare : ahead) begin
       choose_read  <= pick_valid && pick_op == SLOT_READ;
       choose_write <= pick_valid && pick_op == SLOT_WRITE;
       choose_op    <= pick_op;
@@ -554,29 +566,34 @@ module slot_side
 
   // descriptor at the slot boundary
 
-  logic take_read, take_write;
+  logic take_read, take_write, take_flush;
+
+  // the upper half holds 27 bits of a place in each 36-bit word
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] choose_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign choose_word = fetch_out;
 
   always_comb begin
-    if (choose_op != SLOT_READ) choose_info = write_read[choose_bank];
+    if (choose_op != SLOT_READ) choose_info = place_info_t'(choose_word[26:0]);
     else                        choose_info = read_info[choose_bank];
   end
 
-  assign take_read   = decide && choose_read && !bank_clear;
-  assign take_write  = decide && choose_write && !bank_clear;
+  assign take_read  = decide && choose_read && !bank_clear;
+  assign take_write = decide && choose_write && !bank_clear;
+  assign take_flush = take_write && choose_core == FLUSH_CORE;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      slot_cmd         <= '0;
+      slot_cmd <= '0;
       for (int c = 0; c < NCORE; c++) begin
         fill_turn[c]  <= '0;
         evict_turn[c] <= '0;
         drain_turn[c] <= '0;
       end
-      turn_core        <= '0;
-      fill_count       <= '0;
-      evict_count      <= '0;
-      drain_count      <= '0;
-      turn_drain_count <= '0;
+      flush_turn <= '0;
+      turn_core  <= '0;
     end else if (decide) begin
       slot_cmd.op     <= SLOT_IDLE;
       slot_cmd.bank   <= choose_info.line[7:6];
@@ -590,17 +607,13 @@ module slot_side
       end else if (take_read) begin
         slot_cmd.op            <= SLOT_READ;
         fill_turn[choose_core] <= choose_bank + 2'd1;
-        fill_count             <= fill_count + 32'd1;
+      end else if (take_flush) begin
+        slot_cmd.op <= SLOT_WRITE;
+        flush_turn  <= choose_bank + 2'd1;
       end else if (take_write) begin
         slot_cmd.op <= SLOT_WRITE;
-        if (choose_place == PLACE_EVICT) begin
-          evict_turn[choose_core] <= choose_bank + 2'd1;
-          evict_count             <= evict_count + 32'd1;
-        end else begin
-          drain_turn[choose_core] <= choose_drain + 3'd1;
-          if (next_slot == 4'(DRAIN_SLOT)) turn_drain_count <= turn_drain_count + 32'd1;
-          else                             drain_count      <= drain_count + 32'd1;
-        end
+        if (choose_place == PLACE_EVICT) evict_turn[choose_core] <= choose_bank + 2'd1;
+        else                             drain_turn[choose_core] <= choose_drain + 3'd1;
       end
     end
   end
@@ -608,7 +621,7 @@ module slot_side
   // write slot: eight words out, then the answer
 
   logic push_done, push_crit, push_line;
-  logic clear_fill, clear_write;
+  logic clear_fill, clear_write, free_place;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -623,49 +636,51 @@ module slot_side
   end
 
   always_ff @(posedge clk) begin
-    {write_mask, write_data} <= fetch_hold[write_context.bank];
+    {write_mask, write_data} <= fetch_out;
   end
 
   // The block RAM output is registered once more before the bank is chosen,
-  // so each word is read one cycle earlier, word 0 at the slot decision.
-  assign fetch_place = decide ? {choose_core, choose_place} : {write_context.core, write_context.place};
-  assign fetch_index = decide ? 3'd0 : pos[2:0] + 3'd1;
-
-  // read slot: beats into the line store
-
-  logic [2:0]   beat;
-  logic [2:0]   capture_core;
-  logic [1:0]   capture_dword;
-  logic [2:0]   beat_word;
-  logic [255:0] line_word;
-
-  assign capture_core  = (beat == 3'd0) ? read_context.core : capture.core;
-  assign capture_dword = (beat == 3'd0) ? read_context.dword : capture.dword;
-  assign beat_word     = {capture_dword, 1'b0} + beat;
-
-  // one memory per word of the line, each indexed by core
-  logic [2:0] line_read_core;
-
-  for (genvar w = 0; w < 8; w++) begin : line_store
-    logic [31:0] words [8];
-
-    always_ff @(posedge clk) begin
-      if (read_valid && beat_word == 3'(w)) words[capture_core] <= read_data;
+  // so each word is read one cycle earlier, word 0 at the slot decision. A
+  // write slot is chosen two cycles before a read slot would be, so that its
+  // line and entry are read from the upper half in time for the decision.
+  always_comb begin
+    if (decide) begin
+      fetch_address = {1'b0, choose_core, choose_place, 3'd0};
+      fetch_bank    = choose_bank;
+    end else if (early) begin
+      fetch_address = {1'b1, choose_core, choose_place, 3'd0};
+      fetch_bank    = choose_bank;
+    end else begin
+      fetch_address = {1'b0, write_context.core, write_context.place, pos[2:0] + 3'd1};
+      fetch_bank    = write_context.bank;
     end
-
-    assign line_word[32*w +: 32] = words[line_read_core];
   end
 
-  logic [31:0] first_word;
-  logic [2:0]  last_word;
+  always_ff @(posedge clk) begin
+    fetch_bank_word <= fetch_bank;
+  end
+
+  always_comb begin
+    fetch_out = '0;
+    for (int b = 0; b < NBANK; b++) fetch_out |= fetch_hold[b];
+  end
+
+  // read slot: beats into the line store of the bank's crossing
+
+  logic [2:0] beat;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t   beat_context;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0] beat_word;
+
+  assign beat_context = (beat == 3'd0) ? read_context : capture;
+  assign beat_word    = {beat_context.dword, 1'b0} + beat;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       read_context <= '0;
       capture      <= '0;
       beat         <= '0;
-      first_word   <= '0;
-      last_word    <= '0;
     end else begin
       if (take_read)
         read_context <= {1'b1, choose_bank, choose_core, PLACE_FILL,
@@ -678,167 +693,60 @@ module slot_side
       if (read_valid && beat == 3'd0) begin
         capture       <= read_context;
         capture.valid <= read_context.valid && !bank_clear;
-        first_word    <= read_data;
-        last_word     <= {read_context.dword, 1'b0} - 3'd1;
       end else if (bank_clear || push_line) begin
         capture.valid <= 1'b0;
       end
     end
   end
 
-  // answer strobes, each decided one cycle ahead
+  // The first two beats also go to the critical row, columns 0 and 1, when
+  // the critical dword is not dword 0.
+  logic       line_crit, line_beat;
+  logic [7:0] line_column;
 
-  // FILL_CRIT (with beat 1) and FILL_LINE (with beat 7) bypass the queues
-  // when their bank has nothing queued and its crossing has room. No answer
-  // is staged in the cycle before them, so the room seen then still holds.
-  logic direct_crit, direct_line, direct;
-  logic hold_pick;
+  assign line_crit   = beat < 3'd2 && beat_context.dword != 2'd0;
+  assign line_beat   = read_valid && beat_context.valid;
+  assign line_column = (8'd1 << beat_word) | (line_crit ? 8'd1 << beat : 8'd0);
 
+  for (genvar b = 0; b < NBANK; b++) begin : line
+    assign line_write[b] = {(line_beat && beat_context.bank == 2'(b)) ? line_column : 8'd0,
+                            line_crit, beat_context.core, read_data};
+  end
+
+  // answer strobes, each decided one cycle ahead, a fill's written into the
+  // crossing with the beat that completes it
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      push_done   <= 1'b0;
-      push_crit   <= 1'b0;
-      push_line   <= 1'b0;
-      direct_crit <= 1'b0;
-      direct_line <= 1'b0;
-      hold_pick   <= 1'b0;
+      free_place <= 1'b0;
+      push_done  <= 1'b0;
+      push_crit  <= 1'b0;
+      push_line  <= 1'b0;
     end else begin
-      push_done   <= write_context.valid && slot_cmd.op == SLOT_WRITE && pos == 4'd7 && !bank_clear;
-      push_crit   <= read_valid && beat == 3'd0 && read_context.valid && !bank_clear;
-      push_line   <= read_valid && beat == 3'd6 && capture.valid && !bank_clear;
-      direct_crit <= read_valid && beat == 3'd0 && read_context.valid && !bank_clear &&
-                     !queue_not_empty[read_context.bank] && s2b_ready[read_context.bank];
-      direct_line <= read_valid && beat == 3'd6 && capture.valid && !bank_clear &&
-                     !queue_not_empty[capture.bank] && s2b_ready[capture.bank];
-      hold_pick   <= read_soon || (read_valid && (beat == 3'd3 || beat == 3'd4 || beat == 3'd5));
+      free_place <= write_context.valid && slot_cmd.op == SLOT_WRITE && pos == 4'd5 && !bank_clear;
+      push_done  <= write_context.valid && slot_cmd.op == SLOT_WRITE && pos == 4'd10 && !bank_clear;
+      push_crit  <= read_valid && beat == 3'd0 && read_context.valid && !bank_clear;
+      push_line  <= read_valid && beat == 3'd6 && capture.valid && !bank_clear;
     end
   end
 
-  assign direct = direct_crit || direct_line;
-
-  // The last word is read from the data memory at position 6, so the
-  // place may be refilled from position 8 on.
-  assign clear_write = push_done;
+  // The place is released at position 6, while its last word is read, so
+  // that the drain turn no longer shows it at position 10, where the next
+  // write slot is chosen. Its words stay, because no new message can reach
+  // the place before the bank has seen the answer, which is written at
+  // position 11 after the last beat has left the pins.
+  assign clear_write = free_place;
   assign clear_fill  = push_line;
 
-  // answer queues, one per bank
-
-  logic                   push_any;
-  logic [1:0]             push_bank;
-  answer_t                push_answer;
-  logic [NBANK-1:0]       queue_pop;
-  answer_t [NBANK-1:0]    queue_head;
-
   always_comb begin
-    push_any    = push_done || (push_crit && !direct_crit) || (push_line && !direct_line);
-    push_bank   = write_context.bank;
-    push_answer = {(write_context.place == PLACE_EVICT) ? S2B_EVICT_DONE : S2B_DRAIN_DONE,
+    answer_push = '0;
+    answer      = {(write_context.place == PLACE_EVICT) ? S2B_EVICT_DONE : S2B_DRAIN_DONE,
                     write_context.core, write_context.shared, write_context.entry, 2'd0};
     if (push_crit || push_line) begin
-      push_bank   = capture.bank;
-      push_answer = {push_line ? S2B_FILL_LINE : S2B_FILL_CRIT, capture.core,
-                      capture.shared, capture.entry, capture.dword};
-    end
-  end
-
-  for (genvar b = 0; b < NBANK; b++) begin : queue
-    answer_queue #(.DEPTH_LOG2(QUEUE_LOG2)) answers (
-      .clk(clk),
-      .rst(rst),
-      .clear(bank_clear),
-      .push(push_any && push_bank == 2'(b)),
-      .push_data(push_answer),
-      .pop(queue_pop[b]),
-      .head(queue_head[b]),
-      .not_empty(queue_not_empty[b]),
-      .count(queue_count[b])
-    );
-  end
-
-  // queued answers, shared by the four crossings: pick, then line data
-
-  logic             pick_out_valid, stage_valid;
-  logic [1:0]       pick_out_bank, stage_bank;
-  logic [NBANK-1:0] pick_out_hot, stage_hot;
-  answer_t          pick_answer;
-  s2b_msg_t         stage, direct_message;
-  logic [NBANK-1:0] out_candidates;
-  logic [1:0]       out_bank;
-  logic             out_load;
-
-  // A crossing's ready falls only after a write of ours, so a bank with no
-  // answer in the pipeline keeps its ready until its answer arrives there.
-  // Lowest bank first starves no bank, because a frame makes at most 19
-  // answers and the pipeline passes one a cycle. Picks pause for two cycles
-  // before a bypass, and one more before FILL_LINE, which reads the line
-  // store in place of the pick.
-  always_comb begin
-    out_candidates = queue_not_empty & s2b_ready & ~pick_out_hot & ~stage_hot;
-    out_bank       = 2'(lowest_set({4'd0, out_candidates}));
-    out_load       = |out_candidates && !bank_clear && !hold_pick;
-    queue_pop      = out_candidates & ~(out_candidates - 1'b1);
-    if (bank_clear || hold_pick) queue_pop = '0;
-  end
-
-  assign line_read_core = direct_line ? capture.core : pick_answer.core;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      pick_out_valid <= 1'b0;
-      pick_out_bank  <= '0;
-      pick_out_hot   <= '0;
-      pick_answer    <= '0;
-      stage_valid    <= 1'b0;
-      stage_bank     <= '0;
-      stage_hot      <= '0;
-      stage          <= '0;
-    end else if (bank_clear) begin
-      pick_out_valid <= 1'b0;
-      pick_out_hot   <= '0;
-      stage_valid    <= 1'b0;
-      stage_hot      <= '0;
-    end else begin
-      pick_out_valid <= out_load;
-      pick_out_hot   <= queue_pop;
-      stage_hot      <= pick_out_hot;
-      if (out_load) begin
-        pick_out_bank <= out_bank;
-        pick_answer   <= queue_head[out_bank];
-      end
-
-      stage_valid <= pick_out_valid;
-      if (pick_out_valid) begin
-        stage_bank   <= pick_out_bank;
-        stage.kind   <= pick_answer.kind;
-        stage.core   <= pick_answer.core;
-        stage.shared <= pick_answer.shared;
-        stage.entry  <= pick_answer.entry;
-        case (pick_answer.kind)
-          S2B_FILL_LINE: stage.data <= line_word;
-          S2B_FILL_CRIT: stage.data <= {192'd0, line_word[64*pick_answer.dword +: 64]};
-          default:       stage.data <= '0;
-        endcase
-      end
-    end
-  end
-
-  // bypass answers, the last beat taken straight from the capture register
-  logic [255:0] direct_data;
-
-  always_comb begin
-    direct_data = {192'd0, read_data, first_word};
-    if (direct_line)
-      for (int w = 0; w < 8; w++)
-        direct_data[32*w +: 32] = (3'(w) == last_word) ? read_data : line_word[32*w +: 32];
-  end
-
-  assign direct_message = {direct_line ? S2B_FILL_LINE : S2B_FILL_CRIT, capture.core,
-                           capture.shared, capture.entry, direct_data};
-
-  always_comb begin
-    for (int b = 0; b < NBANK; b++) begin
-      s2b_valid[b] = (stage_valid && stage_bank == 2'(b)) || (direct && capture.bank == 2'(b));
-      s2b_data[b]  = direct ? direct_message : stage;
+      answer = {push_line ? S2B_FILL_LINE : S2B_FILL_CRIT, capture.core,
+                capture.shared, capture.entry, capture.dword};
+      answer_push[capture.bank] = !bank_clear;
+    end else if (push_done) begin
+      answer_push[write_context.bank] = !bank_clear;
     end
   end
 
@@ -868,27 +776,25 @@ module slot_side
       evict_valid <= '0;
       drain_valid <= '0;
       urgent_flag <= '0;
+      flush_valid <= '0;
       for (int i = 0; i < 2*PLACES; i++) begin
         drain_entry[i]  <= '0;
         urgent_entry[i] <= '0;
       end
-      line_busy   <= '0;
     end else if (bank_clear) begin
       fill_full   <= '0;
       evict_valid <= '0;
       drain_valid <= '0;
       urgent_flag <= '0;
-      line_busy   <= '0;
+      flush_valid <= '0;
     end else begin
-
-      if (take_read) line_busy[choose_core] <= 1'b1;
-      if (pick_out_valid && pick_answer.kind == S2B_FILL_LINE) line_busy[pick_answer.core] <= 1'b0;
-      if (direct_line) line_busy[capture.core] <= 1'b0;
 
       if (clear_fill) fill_full[place_index(capture.core, capture.bank)] <= 1'b0;
 
       if (clear_write) begin
-        if (write_context.place == PLACE_EVICT) begin
+        if (write_context.core == FLUSH_CORE) begin
+          flush_valid[write_context.bank] <= 1'b0;
+        end else if (write_context.place == PLACE_EVICT) begin
           evict_valid[write_place] <= 1'b0;
         end else begin
           drain_valid[write_drain] <= 1'b0;
@@ -901,7 +807,9 @@ module slot_side
       for (int b = 0; b < NBANK; b++) begin
         if (set_fill[b]) fill_full[place_index(set_core[b], 2'(b))] <= 1'b1;
         if (set_write[b]) begin
-          if (hold_place[b] == PLACE_EVICT) begin
+          if (hold_flush[b]) begin
+            flush_valid[b] <= 1'b1;
+          end else if (hold_place[b] == PLACE_EVICT) begin
             evict_valid[place_index(hold_core[b], 2'(b))] <= 1'b1;
           end else begin
             drain_valid[drain_index(hold_core[b], 2'(b), hold_shared[b])] <= 1'b1;
@@ -930,16 +838,14 @@ module slot_side
   always @(posedge clk) begin
     if (!rst && 32'(push_done) + 32'(push_crit) + 32'(push_line) > 1)
       $error("slot side: two answers in one cycle");
-    if (!rst && direct && (stage_valid || pick_out_valid && direct_line))
-      $error("slot side: bypass answer meets a queued one");
-    if (!rst && direct && !s2b_ready[capture.bank])
-      $error("slot side: crossing not ready for a bypass answer");
-    if (!rst && push_any && queue_count[push_bank] == (QUEUE_LOG2+1)'(2**QUEUE_LOG2))
-      $error("slot side: answer queue overflow");
-    if (!rst && stage_valid && !s2b_ready[stage_bank])
-      $error("slot side: crossing not ready for a staged answer");
     if (!rst && take_read && read_valid && beat == 3'd0)
       $error("slot side: read capture overlaps the next read decision");
+    if (!rst && take_write && !(choose_core == FLUSH_CORE ? flush_valid[choose_bank] :
+                                choose_place == PLACE_EVICT ?
+                                  evict_valid[place_index(choose_core, choose_bank)] :
+                                  drain_valid[drain_index(choose_core, choose_bank,
+                                                          choose_place == PLACE_SHARED)]))
+      $error("slot side: write slot taken for an empty place");
   end
 `endif
 

@@ -187,8 +187,11 @@ module ctrl_top (
   logic                 [NBANK-1:0] fill_write_valid, fill_write_ready, fill_read_valid, fill_read_ready;
   logic                 [NBANK-1:0] wide_write_valid, wide_write_ready;
   sdram_pkg::fill_msg_t [NBANK-1:0] fill_write, fill_read;
-  logic     [NBANK-1:0] s2b_valid, s2b_ready, s2b_read_valid, s2b_read_ready;
-  s2b_msg_t [NBANK-1:0] s2b, s2b_read;
+  logic     [NBANK-1:0] s2b_read_valid, s2b_read_ready;
+  s2b_msg_t [NBANK-1:0] s2b_read;
+  logic                   [NBANK-1:0] answer_push, answer_room;
+  sdram_pkg::answer_t                 answer;
+  sdram_pkg::line_write_t [NBANK-1:0] line_write;
 
   logic [NBANK-1:0]       cc_flush, cc_invalidate, cc_done_toggle;
   logic [NBANK-1:0][7:0]  cc_inject;
@@ -260,37 +263,42 @@ module ctrl_top (
     assign b2s_ready[b]        = (b2s[b].kind == B2S_FILL) ? fill_write_ready[b] : wide_write_ready[b];
     assign fill_write[b]       = {b2s[b].core, b2s[b].line, b2s[b].dword};
 
-    // each end of every fifo is cleared by its own side of the handshake
-    async_fifo #(.WIDTH($bits(sdram_pkg::fill_msg_t)), .DEPTH_LOG2(2)) to_slot_fill (
-      .wr_clk(clk_bank), .wr_rst(bank_fifo_clear),
-      .wr_valid(fill_write_valid[b]), .wr_ready(fill_write_ready[b]), .wr_data(fill_write[b]),
-      .rd_clk(clk_sdram), .rd_rst(sdram_fifo_clear),
-      .rd_valid(fill_read_valid[b]), .rd_ready(fill_read_ready[b]), .rd_data(fill_read[b])
-    );
-
-    async_fifo #(.WIDTH($bits(b2s_msg_t)), .DEPTH_LOG2(2)) to_slot (
-      .wr_clk(clk_bank), .wr_rst(bank_fifo_clear),
-      .wr_valid(wide_write_valid[b]), .wr_ready(wide_write_ready[b]), .wr_data(b2s[b]),
-      .rd_clk(clk_sdram), .rd_rst(sdram_fifo_clear),
-      .rd_valid(b2s_read_valid[b]), .rd_ready(b2s_read_ready[b]), .rd_data(b2s_read[b])
-    );
-
-    async_fifo #(.WIDTH($bits(s2b_msg_t)), .DEPTH_LOG2(2)) to_bank (
-      .wr_clk(clk_sdram), .wr_rst(sdram_fifo_clear),
-      .wr_valid(s2b_valid[b]), .wr_ready(s2b_ready[b]), .wr_data(s2b[b]),
-      .rd_clk(clk_bank), .rd_rst(bank_fifo_clear),
-      .rd_valid(s2b_read_valid[b]), .rd_ready(s2b_read_ready[b]), .rd_data(s2b_read[b])
+    // each end of every crossing is cleared by its own side of the handshake
+    bank_crossing crossing (
+      .clk_bank,
+      .bank_clear      (bank_fifo_clear),
+      .fill_valid      (fill_write_valid[b]),
+      .fill_ready      (fill_write_ready[b]),
+      .fill            (fill_write[b]),
+      .b2s_valid       (wide_write_valid[b]),
+      .b2s_ready       (wide_write_ready[b]),
+      .b2s             (b2s[b]),
+      .s2b_valid       (s2b_read_valid[b]),
+      .s2b_ready       (s2b_read_ready[b]),
+      .s2b             (s2b_read[b]),
+      .clk_sdram,
+      .sdram_clear     (sdram_fifo_clear),
+      .slot_fill_valid (fill_read_valid[b]),
+      .slot_fill_ready (fill_read_ready[b]),
+      .slot_fill       (fill_read[b]),
+      .slot_b2s_valid  (b2s_read_valid[b]),
+      .slot_b2s_ready  (b2s_read_ready[b]),
+      .slot_b2s        (b2s_read[b]),
+      .answer_push     (answer_push[b]),
+      .answer,
+      .answer_room     (answer_room[b]),
+      .line_write      (line_write[b])
     );
   end
 
   // slot side, controller and sdram pins
   logic        sdram_init_done, sdram_protocol_error;
-  logic [31:0] frame_count, fill_count, evict_count, drain_count, turn_drain_count;
+  logic [31:0] frame_count;
   logic        unused_sdram_status;
 
-  assign unused_sdram_status = ^{frame_count, fill_count, evict_count, drain_count, turn_drain_count};
+  assign unused_sdram_status = ^frame_count;
 
-  sdram_side #(.FILLS_ON_B2S(1'b0)) sdram (
+  sdram_side sdram (
     .clk_sdram,
     .clk_sdram_out,
     .rst_sdram        (rst_sdram_domain),
@@ -306,16 +314,13 @@ module ctrl_top (
     .b2s_valid        (b2s_read_valid),
     .b2s_ready        (b2s_read_ready),
     .b2s_data         (b2s_read),
-    .s2b_valid,
-    .s2b_ready,
-    .s2b_data         (s2b),
+    .answer_push,
+    .answer,
+    .answer_room,
+    .line_write,
     .init_done        (sdram_init_done),
     .protocol_error   (sdram_protocol_error),
     .frame_count,
-    .fill_count,
-    .evict_count,
-    .drain_count,
-    .turn_drain_count,
     .sdram_clk,
     .sdram_cke,
     .sdram_cs_n,

@@ -29,7 +29,7 @@ module sdram_side_tb;
   s2b_msg_t [NBANK-1:0] s2b_data;
 
   logic        init_done, protocol_error;
-  logic [31:0] frame_count, fill_count, evict_count, drain_count, turn_drain_count;
+  logic [31:0] frame_count;
 
   wire         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   wire  [1:0]  sdram_ba;
@@ -37,12 +37,39 @@ module sdram_side_tb;
   wire  [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
 
+  // the banks' messages and answers pass the crossings, both sides on clk_sdram
+  logic                  [NBANK-1:0] slot_fill_valid, slot_fill_ready, slot_b2s_valid, slot_b2s_ready;
+  sdram_pkg::fill_msg_t  [NBANK-1:0] slot_fill;
+  b2s_msg_t              [NBANK-1:0] slot_b2s;
+  logic                  [NBANK-1:0] answer_push, answer_room, fill_ready, wide_ready;
+  sdram_pkg::answer_t                answer;
+  sdram_pkg::line_write_t [NBANK-1:0] line_write;
+
+  for (genvar b = 0; b < NBANK; b++) begin : g_crossing
+    assign b2s_ready[b] = (b2s_data[b].kind == B2S_FILL) ? fill_ready[b] : wide_ready[b];
+
+    bank_crossing crossing (
+      .clk_bank(clk_sdram), .bank_clear(fifo_clear),
+      .fill_valid(b2s_valid[b] && b2s_data[b].kind == B2S_FILL), .fill_ready(fill_ready[b]),
+      .fill({b2s_data[b].core, b2s_data[b].line, b2s_data[b].dword}),
+      .b2s_valid(b2s_valid[b] && b2s_data[b].kind != B2S_FILL), .b2s_ready(wide_ready[b]),
+      .b2s(b2s_data[b]), .s2b_valid(s2b_valid[b]), .s2b_ready(s2b_ready[b]), .s2b(s2b_data[b]),
+      .clk_sdram, .sdram_clear(fifo_clear),
+      .slot_fill_valid(slot_fill_valid[b]), .slot_fill_ready(slot_fill_ready[b]),
+      .slot_fill(slot_fill[b]), .slot_b2s_valid(slot_b2s_valid[b]),
+      .slot_b2s_ready(slot_b2s_ready[b]), .slot_b2s(slot_b2s[b]),
+      .answer_push(answer_push[b]), .answer, .answer_room(answer_room[b]),
+      .line_write(line_write[b])
+    );
+  end
+
   sdram_side #(.INIT_WAIT(10_100)) dut (
     .clk_sdram, .clk_sdram_out, .rst_sdram, .reset_request,
     .bank_in_reset, .bank_reset_seen, .sdram_in_reset, .sdram_reset_seen, .fifo_clear,
-    .b2s_valid, .b2s_ready, .b2s_data, .s2b_valid, .s2b_ready, .s2b_data,
-    .init_done, .protocol_error, .frame_count, .fill_count, .evict_count, .drain_count,
-    .turn_drain_count,
+    .fill_valid(slot_fill_valid), .fill_ready(slot_fill_ready), .fill_data(slot_fill),
+    .b2s_valid(slot_b2s_valid), .b2s_ready(slot_b2s_ready), .b2s_data(slot_b2s),
+    .answer_push, .answer, .answer_room, .line_write,
+    .init_done, .protocol_error, .frame_count,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
@@ -161,6 +188,11 @@ module sdram_side_tb;
     int b, p;
     b = int'(message.line[1:0]);
     p = place_of(message);
+    // a fill crosses without entry and shared, and its answers carry zeros
+    if (message.kind == B2S_FILL) begin
+      message.entry = '0;
+      message.shared = 1'b0;
+    end
     if (message.kind == B2S_URGENT) begin
       send_queue[b].push_back(message);
       return;

@@ -1,0 +1,158 @@
+module bank_crossing
+  import ctrl_pkg::*;
+  import sdram_pkg::*;
+(
+  input  logic        clk_bank,
+  input  logic        bank_clear,
+  input  logic        fill_valid,
+  output logic        fill_ready,
+  input  b2s_fill_t   fill,
+  input  logic        b2s_valid,
+  output logic        b2s_ready,
+  input  b2s_msg_t    b2s,
+  output logic        s2b_valid,
+  input  logic        s2b_ready,
+  output s2b_msg_t    s2b,
+
+  input  logic        clk_sdram,
+  input  logic        sdram_clear,
+  output logic        slot_fill_valid,
+  input  logic        slot_fill_ready,
+  output b2s_fill_t   slot_fill,
+  output logic        slot_b2s_valid,
+  input  logic        slot_b2s_ready,
+  output b2s_msg_t    slot_b2s,
+  input  logic        answer_push,
+  input  answer_t     answer,
+  output logic        answer_room,
+  input  line_write_t line_write
+);
+
+  // fills
+  async_fifo #(.WIDTH($bits(b2s_fill_t)), .DEPTH_LOG2(2)) fills (
+    .wr_clk(clk_bank), .wr_rst(bank_clear),
+    .wr_valid(fill_valid), .wr_ready(fill_ready), .wr_data(fill),
+    .rd_clk(clk_sdram), .rd_rst(sdram_clear),
+    .rd_valid(slot_fill_valid), .rd_ready(slot_fill_ready), .rd_data(slot_fill)
+  );
+
+  // evictions, drains and urgent marks
+
+  // The message is held in one register and read by the slot side in place.
+  // The register is written only while the toggles agree, and the slot side
+  // flips its toggle only when it has taken the message, so the register
+  // never changes while the slot side can see it.
+  b2s_msg_t held;
+  logic     sent, sent_at_slot, taken, taken_at_bank;
+
+  assign b2s_ready = sent == taken_at_bank;
+
+  always_ff @(posedge clk_bank) begin
+    if (b2s_valid && b2s_ready) held <= b2s;
+  end
+
+  always_ff @(posedge clk_bank or posedge bank_clear) begin
+    if (bank_clear)                  sent <= 1'b0;
+    else if (b2s_valid && b2s_ready) sent <= ~sent;
+  end
+
+  sync_bits sync_taken (.clk(clk_bank), .rst(bank_clear), .d(taken), .q(taken_at_bank));
+  sync_bits sync_sent (.clk(clk_sdram), .rst(sdram_clear), .d(sent), .q(sent_at_slot));
+
+  assign slot_b2s_valid = sent_at_slot != taken;
+  assign slot_b2s       = held;
+
+  always_ff @(posedge clk_sdram or posedge sdram_clear) begin
+    if (sdram_clear)                           taken <= 1'b0;
+    else if (slot_b2s_valid && slot_b2s_ready) taken <= ~taken;
+  end
+
+  // answers
+  localparam int ANSWER_LOG2 = 6;
+
+  answer_t head;
+  logic    head_crit;
+
+  // four entries stay free for the answers of the slots chosen before the
+  // room was seen
+  answer_queue #(.DEPTH_LOG2(ANSWER_LOG2), .ROOM(4)) answers (
+    .wr_clk(clk_sdram), .wr_rst(sdram_clear),
+    .push(answer_push), .push_data(answer), .room(answer_room),
+    .rd_clk(clk_bank), .rd_rst(bank_clear),
+    .rd_valid(s2b_valid), .rd_ready(s2b_ready), .head(head)
+  );
+
+  // Line store, a row per core and a second row per core for a critical
+  // dword other than dword 0. A row is written no later than its answer is
+  // queued, and again only by the next fill of its place, which the bank
+  // issues after it has taken FILL_LINE. The bank therefore reads it without
+  // a handshake of its own.
+  logic [255:0] line_data;
+
+  assign head_crit = head.kind == S2B_FILL_CRIT && head.dword != 2'd0;
+
+  for (genvar w = 0; w < 8; w++) begin : column
+    logic [31:0] rows [16];
+    logic        crit_row;
+
+    assign crit_row = line_write.crit && w < 2;
+
+    always_ff @(posedge clk_sdram) begin
+      if (line_write.column[w]) rows[{crit_row, line_write.core}] <= line_write.data;
+    end
+
+    assign line_data[32*w +: 32] = rows[{head_crit, head.core}];
+  end
+
+  assign s2b = {head.kind, head.core, head.shared, head.entry, line_data};
+
+`ifndef SYNTHESIS
+  // The bank side writes the held message only after the slot side has
+  // taken the one before. A clear of the slot side alone may drop a message,
+  // so the check pauses from such a clear until the toggles agree again.
+  logic slot_cleared;
+
+  always @(posedge clk_bank or posedge sdram_clear) begin
+    if (sdram_clear) begin
+      slot_cleared <= 1'b1;
+    end else if (b2s_valid && b2s_ready) begin
+      if (taken != sent && !slot_cleared)
+        $error("bank crossing: held message written before the slot side took the last one");
+      if (taken == sent) slot_cleared <= 1'b0;
+    end
+  end
+
+  b2s_msg_t seen;
+  logic     seen_valid;
+
+  always @(posedge clk_sdram) begin
+    if (seen_valid && slot_b2s_valid && slot_b2s != seen)
+      $error("bank crossing: held message changed while the slot side could see it");
+    seen       <= slot_b2s;
+    seen_valid <= slot_b2s_valid && !slot_b2s_ready;
+  end
+
+  // no column of a row is written while a queued answer still reads it
+  logic [7:0] written;
+
+  assign written = line_write.column;
+
+  always @(posedge clk_sdram) begin
+    for (int k = 0; k < 2**ANSWER_LOG2; k++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      answer_t    queued;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [3:0] row;
+      queued = answers.mem[(ANSWER_LOG2)'(answers.rd_bin + (ANSWER_LOG2+1)'(k))];
+      row    = {queued.kind == S2B_FILL_CRIT && queued.dword != 2'd0, queued.core};
+      if ((ANSWER_LOG2+1)'(k) < answers.wr_bin - answers.rd_bin)
+        for (int w = 0; w < 8; w++)
+          if (written[w] && {line_write.crit && w < 2, line_write.core} == row &&
+              (queued.kind == S2B_FILL_LINE || queued.kind == S2B_FILL_CRIT && w < 2))
+            $error("bank crossing: line store row %0d column %0d written under queued kind %0d",
+                   row, w, queued.kind);
+    end
+  end
+`endif
+
+endmodule
