@@ -184,9 +184,8 @@ module ctrl_top (
   // cache banks and their crossings to the slot side
   logic     [NBANK-1:0] b2s_valid, b2s_ready, b2s_read_valid, b2s_read_ready;
   b2s_msg_t [NBANK-1:0] b2s, b2s_read;
-  logic                 [NBANK-1:0] fill_write_valid, fill_write_ready, fill_read_valid, fill_read_ready;
-  logic                 [NBANK-1:0] wide_write_valid, wide_write_ready;
-  sdram_pkg::fill_msg_t [NBANK-1:0] fill_write, fill_read;
+  logic      [NBANK-1:0] fill_write_valid, fill_write_ready, fill_read_valid, fill_read_ready;
+  b2s_fill_t [NBANK-1:0] fill_write, fill_read;
   logic     [NBANK-1:0] s2b_read_valid, s2b_read_ready;
   s2b_msg_t [NBANK-1:0] s2b_read;
   logic                   [NBANK-1:0] answer_push, answer_room;
@@ -237,6 +236,9 @@ module ctrl_top (
       .req                   (bank_req),
       .rsp_valid             (bank_rsp_valid[b]),
       .rsp                   (bank_rsp[b]),
+      .fill_valid            (fill_write_valid[b]),
+      .fill_ready            (fill_write_ready[b]),
+      .fill                  (fill_write[b]),
       .b2s_valid             (b2s_valid[b]),
       .b2s_ready             (b2s_ready[b]),
       .b2s                   (b2s[b]),
@@ -256,13 +258,6 @@ module ctrl_top (
       .dbg_port_b_index      (unused_port_b_index)
     );
 
-    // fills cross on their own, so the slot side never takes a fill after the evictions
-    // and drains queued ahead of it
-    assign fill_write_valid[b] = b2s_valid[b] && b2s[b].kind == B2S_FILL;
-    assign wide_write_valid[b] = b2s_valid[b] && b2s[b].kind != B2S_FILL;
-    assign b2s_ready[b]        = (b2s[b].kind == B2S_FILL) ? fill_write_ready[b] : wide_write_ready[b];
-    assign fill_write[b]       = {b2s[b].core, b2s[b].line, b2s[b].dword};
-
     // each end of every crossing is cleared by its own side of the handshake
     bank_crossing crossing (
       .clk_bank,
@@ -270,8 +265,8 @@ module ctrl_top (
       .fill_valid      (fill_write_valid[b]),
       .fill_ready      (fill_write_ready[b]),
       .fill            (fill_write[b]),
-      .b2s_valid       (wide_write_valid[b]),
-      .b2s_ready       (wide_write_ready[b]),
+      .b2s_valid       (b2s_valid[b]),
+      .b2s_ready       (b2s_ready[b]),
       .b2s             (b2s[b]),
       .s2b_valid       (s2b_read_valid[b]),
       .s2b_ready       (s2b_read_ready[b]),
