@@ -545,9 +545,11 @@ module cache_bank
   // from the queue head to the entry read. A choice made stale by an answer in the cycle
   // before is skipped, and the line waits a cycle.
   logic [NCORE-1:0] attached_to [NCORE];
-  logic [NCORE-1:0] attach_valid;
+  logic [NCORE-1:0] attach_valid, attach_next_valid, attach_taken;
   logic [2:0]       attach_first [NCORE];
   logic [1:0]       attach_word [NCORE];
+  logic [2:0]       attach_next [NCORE];
+  logic [1:0]       attach_next_word [NCORE];
 
   always_comb begin
     for (int o = 0; o < NCORE; o++)
@@ -555,11 +557,21 @@ module cache_bank
         attached_to[o][c] = miss_state[c] == MISS_ATTACHED && miss_owner[c] == 3'(o);
   end
 
+  // The second load is chosen as well. A choice answered in the cycle before is still
+  // attached when the next one is made, so the second is used in its place, and the loads
+  // of a line are answered one a cycle.
   always_ff @(posedge clk_bank) begin
     for (int o = 0; o < NCORE; o++) begin
-      attach_valid[o] <= |attached_to[o];
-      attach_first[o] <= index_of(8'(lowest(8'(attached_to[o]))));
-      attach_word[o]  <= miss_word[index_of(8'(lowest(8'(attached_to[o]))))];
+      logic [NCORE-1:0] rest;
+      rest = attached_to[o] & ~NCORE'(lowest(8'(attached_to[o])));
+      attach_valid[o]      <= |attached_to[o];
+      attach_first[o]      <= index_of(8'(lowest(8'(attached_to[o]))));
+      attach_word[o]       <= miss_word[index_of(8'(lowest(8'(attached_to[o]))))];
+      attach_next_valid[o] <= |rest;
+      attach_next[o]       <= index_of(8'(lowest(8'(rest))));
+      attach_next_word[o]  <= miss_word[index_of(8'(lowest(8'(rest))))];
+      attach_taken[o]      <= fill_answer && s2b.kind == S2B_FILL_LINE && message_core == 3'(o)
+                              && fill_port != message_core;
     end
   end
 
@@ -573,6 +585,10 @@ module cache_bank
         S2B_FILL_LINE: begin
           if (miss_state[message_core] == MISS_BOOKED) begin
             fill_answer = 1'b1;
+          end else if (miss_state[message_core] == MISS_ANSWERED && attach_taken[message_core]) begin
+            fill_port   = attach_next[message_core];
+            fill_word   = attach_next_word[message_core];
+            fill_answer = attach_next_valid[message_core] && attached[fill_port];
           end else if (miss_state[message_core] == MISS_ANSWERED
                        && attach_valid[message_core]) begin
             fill_port   = attach_first[message_core];
