@@ -7,11 +7,11 @@ depths, clock crossings, resources and pins), its budgets were recomputed, and e
 could be shown with a failing case was fixed in the architecture. Findings R1 to R19 come from
 that review and R20 to R24 from the review of the changes that followed. R25 and R26 were found
 in the RTL as built, by simulation and by recomputing the miss latency from the slot side's
-figures, and R27 and R28 by recomputing it from the cache bank as built. Each finding is given
-in the terms of "Controller image specification", which carries the fixes. A serious finding
-breaks a requirement or loses data, and each has a test or run of its own. Gaps of the RTL
-against the specification that are no fault of the plan, such as the flush that writes back no
-dirty line, stand under Known issues of the specification.
+figures, and R27 and R28 by recomputing it from the cache bank as built. R29 and R31 were found
+in the bank as built and R30 by the top-level testbench. Each finding is given in the terms of
+"Controller image specification", which carries the fixes. A serious finding breaks a
+requirement or loses data, and each has a test or run of its own. Other gaps of the RTL against
+the specification stand under Known issues of the specification.
 
 The "Covered by" column names the tests as they appear in the test plan of the specification.
 The status says what exists and what has run on the current source, with the results of the
@@ -92,8 +92,8 @@ fails with the fault of its model planted in the bank.
      - sdram_side_tb (SDRAM reset in mid-traffic, a fill in the first cycle after),
        tb_reset_host_bank, tb_reset_host_sdram (both FIFO ends cleared), top_tb (bank and SDRAM
        resets in mid-traffic)
-     - sdram_side_tb and tb_reset_* passed. top_tb passed its bank domain reset and failed after it
-       on the flush, and its SDRAM reset phase has not run.
+     - sdram_side_tb and tb_reset_* passed. top_tb passed its bank domain reset and its host
+       SDRAM reset in mid-traffic with the contents kept.
    * - R7
      - Core 3's load books a read slot, core 3 is reset, and its first new load finds the slot
        still taken and needs 3,570 ns. A port holding the new load with ready low hides it from
@@ -104,8 +104,9 @@ fails with the fault of its model planted in the bank.
        bound is suspended during bank and SDRAM domain resets.
      - top_tb (core 5 reset in mid-traffic, its first load after release),
        tb_bank_core_reset_attached, tb_port_core_reset_load
-     - tb_port_core_reset_load and tb_bank_core_reset_attached passed. The core reset phase of
-       top_tb has not run.
+     - tb_port_core_reset_load and tb_bank_core_reset_attached passed. top_tb passed its core 5
+       reset in mid-traffic, and the first load after release returned its probe word within
+       1,000 ns.
    * - R8
      - A load finds a single-bit error in word 1 of line X and queues the corrected word. A
        drain writes that word on port B and retires, and the queued scrub writes the old word
@@ -148,7 +149,7 @@ fails with the fault of its model planted in the bank.
      - minor
      - Every crossing bit is bounded by the shorter of its two clock periods.
      - routed crossing report of make pnr
-     - Not run, because the image does not fit the device.
+     - Not run. The image is not yet placed and routed.
    * - R13
      - With one refresh per frame a reset longer than about 49 ms breaks the 64 ms retention,
        and a reset inside a write burst writes floating DQ.
@@ -184,17 +185,18 @@ fails with the fault of its model planted in the bank.
      - minor
      - Dirty and LRU bits in LUT RAM, three tag EBR per bank, 154 EBR in all.
      - utilization report of make synth
-     - Synthesis gives 19 EBR per bank and 128 in the image.
+     - The dirty and pseudo-LRU bits have since moved from LUT RAM into one EBR each, which
+       saved about 130 LUT RAM blocks per bank, so a bank uses 21 EBR and the image 152 of 208.
    * - R18
      - Counting one source and three destination cycles per crossing and the SDRAM I/O registers
        adds time the first latency table left out.
      - minor
      - The latency table is restated with one source and three destination cycles per
-       crossing and the slot side's own count. With the bank as built it gives 2,443 ns for a
-       direct miss.
+       crossing and the slot side's own count. With the bank and the bank crossing as built it
+       gives 2,450 ns for a direct miss and 2,533 ns for an attached load.
      - sim-top-worst (monitor maxima against the latency table)
-     - sim-top-worst has not run. The short top_tb run measured at most 2.18 µs before it failed,
-       and the restated table exceeds 2.5 µs (R27, R28).
+     - sim-top-worst has not run. sim-top measured at most 2.20 µs with OVER 0 in every monitor
+       check, and the restated table of an attached load exceeds 2.5 µs (R28).
    * - R19
      - Bank 4 has no clock input pin, so qspi_sclk would reach the global network through fabric
        with an insertion delay that cannot be budgeted.
@@ -209,9 +211,10 @@ fails with the fault of its model planted in the bank.
      - The bank answers with the whole 64-bit word and the port serves the other half once to
        the next load of exactly that half. Sequential reading keeps one line per frame.
      - tb_port_r20_held_half, top_tb (words-read rate), sim-top-long
-     - The port test passed, and its discard fault and held-half mutant are caught. The words-read
-       rate is measured only in a later phase of top_tb, which has not run, and sim-top-long
-       has not run.
+     - The port test passed, and its discard fault and held-half mutant are caught. top_tb
+       measured 16.92 to 18.91 MB/s of words read in its streaming loops, 17.43 MB/s on every
+       core when every line misses. A loop with more work per line is R30. sim-top-long has not
+       run.
    * - R21
      - Core 2 attaches to core 3's fill, core 3 is reset and its fill is cancelled, and core 2
        waits for ever.
@@ -230,7 +233,7 @@ fails with the fault of its model planted in the bank.
      - A host-requested reset is synchronized to clk_sdram and waits for the current slot to
        end. The reset pin and PLL lock loss still assert at once and declare the contents lost.
      - tb_reset_sdram_slot_end_* and tb_reset_sdram_slot_cut, sdram_side_tb
-     - Passed. The SDRAM reset phase of top_tb has not run.
+     - Passed, and top_tb passed its host SDRAM reset in mid-traffic with the contents kept.
    * - R23
      - A clk_core domain reset had no defined result, and the register that requests it lies
        inside that domain and is cleared by it.
@@ -245,12 +248,12 @@ fails with the fault of its model planted in the bank.
        four-entry store queue the one-drain bound of about 13 µs does not hold.
      - minor
      - A core's drain opportunity goes first to the entry that blocks its oldest refused store,
-       and the bounds are derived from the frame (13.5 µs per store, 45.5 µs to 88.3 µs for a
-       FENCE).
+       and the bounds are derived from the frame (15.9 µs per store, 48.0 µs to 90.7 µs for a
+       FENCE, with the waits of the B2S_URGENT and the DRAIN in the bank's message register).
      - tb_top_r24_store_bound, tb_bank_urgent_refused_store
-     - sim-sdram (urgent drain first) and tb_bank_urgent_refused_store passed. The top test is not
-       written. The bound stays open behind another core's closed entry, and it leaves out
-       message waits of up to about 0.9 µs.
+     - sdram_side_tb (urgent drain first) and tb_bank_urgent_refused_store passed. The top test
+       is not written. The bound stays open behind another core's closed entry, and it leaves out
+       the port B decision of an absent line.
    * - R25
      - A clk_bank domain reset emptied the ports' store queues and reset their sequence
        numbers, so posted stores were lost and a later FENCE found nothing to wait for. With the
@@ -272,10 +275,10 @@ fails with the fault of its model planted in the bank.
      - FILL crosses to the slot side on a crossing of its own per bank, which the slot side
        reads one message a cycle, so the slot side's 13 to 190 cycles no longer depend on the
        other messages of the bank.
-     - top_tb, sim-top-worst
-     - Fixed in the slot side. A unit simulation outside the test suite gives 13 and 190 cycles with
-       0 to 4 messages ahead, top_tb runs with the fill crossing, and sim-top-worst has not
-       run. The bank's one message register leaves the case of R27.
+     - sdram_side_tb, top_tb, sim-top-worst
+     - Fixed in the slot side. A unit simulation outside the test suite gives 13 and 190 cycles
+       with 0 to 4 messages ahead. sdram_side_tb passes its FILLs through the fill path of the
+       bank crossing, and top_tb measured at most 2.20 µs. sim-top-worst has not run.
    * - R27
      - Bank 0 has four EVICT or DRAIN messages in its b2s crossing, the slot side has just
        started one in its hold register, and the bank's message register holds a further EVICT
@@ -283,16 +286,66 @@ fails with the fault of its model planted in the bank.
        after that EVICT has left, up to about 190 ns later (four copy cycles, one ten-cycle
        intake period and the pointer return), and the direct miss takes about 2.64 µs.
      - serious
-     - None yet. A FILL needs a path to its crossing that no EVICT or DRAIN can hold. Listed
-       under Known issues.
-     - tb_bank_r27_fill_behind_message, sim-top-worst
-     - Open, derived from the RTL. The test is not written and sim-top-worst has not run.
+     - Fill requests leave the bank on a fill channel of their own. A miss is loaded into the
+       fill register at its booking edge and is in the fill crossing a cycle later, and the
+       message register carries only EVICT, B2S_URGENT and DRAIN. A DRAIN that the crossing
+       has not taken is withdrawn when a fill of its line is booked.
+     - tb_bank_r27_fill_behind_message, sim-top, sim-top-worst
+     - Fixed. sim-top measured at most 2.20 µs with OVER 0 in every monitor check.
+       tb_bank_r27_fill_behind_message is not yet in the test suite and has not run, and
+       sim-top-worst has not run.
    * - R28
      - Core 0 books a fill and cores 1 to 5 attach to it on other dwords. Their answers come
        from S2B_FILL_LINE one per cycle, and each waits while stage 5 holds a lookup of its
        port. The last attached load takes 2,556 ns, and up to 2,824 ns when every answer
        ahead of it waits as well.
      - serious
-     - None yet. Listed under Known issues.
-     - sim-top-worst
-     - Open, derived from the RTL. sim-top-worst has not run.
+     - Fill answers never wait for stage 5. A store answer of stage 5 that meets a fill answer
+       of its port goes to the port's one-entry skid register and leaves a cycle later, and
+       the port's later stage 5 answers follow through the skid, so their order is kept. A
+       port has one load in flight, so a load answer cannot meet its own fill answer, which an
+       assertion checks. The hold of a port's requests while its fill answer waited is gone.
+     - sim-top, sim-top-worst
+     - The stage 5 wait is fixed, and sim-top measured at most 2.20 µs. Open in part: the bank
+       answers attached loads one every second cycle, and behind four replayed loads in
+       stage 1 the fifth attached load still takes 2,533 ns in the arithmetic. No test
+       produces the case, and sim-top-worst has not run.
+   * - R29
+     - Core 1's closed entry of absent line X waits for a drain slot, and core 2 stores to X
+       and opens a second entry of X, which may not close before the first retires. Another
+       core's entry of a resident line, higher-numbered, reaches its four idle cycles. The
+       drain scheduler tried only its lowest-numbered candidate, core 2's entry, so the other
+       entry stayed open until core 1's drain slot, and a core's store could wait for another
+       core's drain.
+     - serious
+     - An open entry whose line still has a closed entry is no close candidate, so it holds
+       back no other entry, and the scheduler closes the lowest-numbered candidate each cycle.
+     - tb_bank_close_behind_sibling
+     - Passed. A run against the earlier scheduler is not recorded.
+   * - R30
+     - Each core runs a loop that sums the eight words of each line of its region, on sets
+       shared by the six cores, and writes the sum over the line's first word. The loop spends
+       more core cycles per line than the 157 ns that sequential reading leaves. Its next miss
+       reaches the fill crossing too late for its next read slot, so it is served every second
+       frame and reads 11.04 to 12.09 MB/s of words (8.99 to 9.45 MB/s in the short
+       worst-case run) against the 16 MB/s required.
+     - serious
+     - None yet. The requirement of 16 MB/s per core holds for the streaming loop, measured
+       at 16.92 to 18.91 MB/s, but a loop with more than the spare core cycles per line gets a
+       read slot every second frame.
+     - top_tb (summing loop on shared sets, short measured worst-case run)
+     - Open. These are the nine failures of sim-top, listed as misses.
+   * - R31
+     - The host flushes every bank before a bank domain reset. The flush drained only the
+       write-buffer entries present at its start and wrote back no dirty line, so one of 86
+       words and the barrier count were missing from SDRAM, and the bank reset lost them.
+     - serious
+     - The flush closes and drains the entries present at its start, then sweeps the 256 sets
+       on port B. Each dirty line is read into the flush buffer (FLUSH_CORE), its dirty bits
+       are cleared and it is written back as a B2S_EVICT with core FLUSH_CORE, one at a time
+       per bank. The slot side writes it in a flush place per bank, only in slots that no
+       core's eviction or drain claims.
+     - tb_bank_flush, tb_bank_flush_random, sdram_flush_tb, sim-top
+     - tb_bank_flush and tb_bank_flush_random (two seeds) passed, and sim-top found SDRAM equal
+       to the reference model after both flushes. sdram_flush_tb does not build against the
+       current SDRAM side, so the flush place has no passing unit test.

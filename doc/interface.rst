@@ -329,12 +329,20 @@ One block per bank b at 0x1003_0000 + 0x100 × b.
        of the bank after the register changes to an armed value stores the word with bit i
        inverted, and with bit i + 1 (modulo 64) too if [1] is set.
 
-FLUSH writes back every line dirty at its start and drains every write-buffer entry present at
-its start, using only SDRAM slots that no core claims. INVALIDATE clears every valid bit of the
-bank in a sweep of about 255 clk_bank cycles, so dirty data is lost, and leaves the write buffer
-to drain. The counters are cleared by a reset of the bank domain. The current bank does not meet
-FLUSH as given here. It drains the write-buffer entries present at its start and writes back no
-dirty line (listed under Known issues of "Controller image specification").
+FLUSH drains every write-buffer entry in use at its start and then writes back every line
+that is dirty in the bank. Command pending reads 1 until the flush is complete. From then on
+SDRAM holds every line that was dirty at the start of the flush and every store that the bank
+accepted before that start, unless a later store has changed the bytes again. A line dirtied
+after the start may or may not be written back, and a line evicted by a miss during the flush
+is written back by that eviction. Loads and stores are served normally during a flush, and a
+load of a line waiting for its write-back is answered from the bank with its current bytes. The
+write-backs use only SDRAM slots that no core's eviction or drain claims, so a flush never
+delays a core, and under full load it has no time bound. A flush of a bank with nothing dirty
+and nothing buffered takes about 17 µs.
+
+INVALIDATE clears every valid bit of the bank in a sweep of 256 clk_bank cycles, so dirty data
+is lost, and leaves the write buffer to drain. FLUSH and INVALIDATE written together run the
+flush first. The counters are cleared by a reset of the bank domain.
 
 Latency monitors
 ~~~~~~~~~~~~~~~~
@@ -645,6 +653,71 @@ Successive READs pace themselves by their length. WRITE words arrive every 8 clo
 masters keep the register bus with scratchpad transfers for longer than the queue covers. A
 dropped word sets STATUS bit 16 and status bit 2 of the next READ.
 
+Cache bank channels
+-------------------
+
+Each cache bank runs on clk_bank and meets the core ports, its bank crossing and cache control
+on the channels below, which the bank testbench also drives. A channel with valid and ready
+moves one item in a cycle in which both are high, and an offered item stays unchanged until it
+is taken, except where the table says otherwise. Per-port channels carry the index p of the
+core port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 59
+
+   * - Port
+     - Dir
+     - Function
+   * - rst_bank
+     - in
+     - bank domain reset. req_ready stays low during it and during the tag sweep that follows.
+   * - rst_slot
+     - in
+     - the slot side end of the bank crossing is being cleared. The bank clears its issued
+       flags, offers no fill or message and takes no answer until it falls.
+   * - req_valid[p], req_ready[p], req[p]
+     - in, out, in
+     - request of port p (bank_req_t: store, seq, dword, wdata, be). req_ready is the stage 1
+       grant, at most one port a cycle, and never in a cycle in which a load that returned to
+       stage 1 is issued again.
+   * - rsp_valid[p], rsp[p]
+     - out
+     - answer to port p for one cycle (bank_rsp_t). RSP_LOAD carries the 64-bit word and the
+       error flag, RSP_ACCEPT and RSP_REFUSE the store's seq. A refused port's later stores
+       of another seq get no answer. A store answer may come one cycle later than its stage 5
+       when a fill answer of the port takes that cycle, and store answers keep their order.
+   * - fill_valid, fill_ready, fill
+     - out, in, out
+     - fill request (b2s_fill_t: core, line, critical dword), one per miss that books a fill,
+       lowest-numbered core first among those waiting. Withdrawn while rst_slot is high.
+   * - b2s_valid, b2s_ready, b2s
+     - out, in, out
+     - B2S_EVICT (also with core FLUSH_CORE = 6 for a flush write-back), B2S_URGENT and
+       B2S_DRAIN, in that order of preference, never B2S_FILL. A B2S_DRAIN offered and not
+       yet taken can be withdrawn when a fill of its line is booked, and is offered again
+       after the install.
+   * - s2b_valid, s2b_ready, s2b
+     - in, out, in
+     - answer at the head of the bank's answer queue (s2b_msg_t). S2B_FILL_CRIT carries the
+       critical dword in data[63:0]. S2B_FILL_LINE stays at the head while the bank answers the
+       loads attached to its fill, one every second cycle.
+   * - cc_flush, cc_invalidate
+     - in
+     - one-cycle command pulses from cache control
+   * - cc_inject[7:0]
+     - in
+     - the INJECT register, synchronized, acted on when it settles on a new armed value
+   * - cc_done_toggle
+     - out
+     - toggles when a command completes
+   * - cc_corrected_gray, cc_uncorrectable_gray, cc_occupancy_gray
+     - out
+     - ECC counters (16 bits) and write-buffer entries in use (4 bits), gray coded
+   * - dbg_inject_*, dbg_close_*, dbg_lookup_*, dbg_port_b_*
+     - in, out
+     - test hooks, inactive when left open as in the image
+
 Requests that meet
 ------------------
 
@@ -674,9 +747,10 @@ SDRAM data
    * - Stores of two cores to one line
      - Both merge into the line's open entry, whoever opened it.
    * - Loads of two cores missing on one line
-     - One SDRAM read. The later load attaches to the earlier fill. If it reaches stage 5
-       after the fill's S2B_FILL_LINE was taken and before the line is installed, it returns
-       to stage 1 and hits after the install.
+     - One SDRAM read. The later load attaches to the earlier fill and is answered from the
+       whole line. If it reaches stage 5 while the fill's S2B_FILL_LINE is answering or after
+       it was taken and before the line is installed, it returns to stage 1 and hits after the
+       install.
    * - A load and a drain of the entry holding its bytes
      - The load takes the entry bytes as they stand in stage 5, and the entry retires only after
        the load has passed stage 5.
@@ -695,9 +769,10 @@ SDRAM data
    * - A held half and a later store of another core to it
      - The held half returns the value of the original load, as if both halves had been read
        together. A FENCE of the reading core discards the held half.
-   * - A flush and stores
-     - Stores accepted during a flush are drained normally. The flush covers the lines dirty and
-       the entries present at its start.
+   * - A flush and stores or loads of its bank
+     - Stores accepted during a flush are drained normally. The flush covers the entries
+       present and the lines dirty at its start. A line dirtied later may or may not be
+       written back. A load of a line waiting for its write-back returns its current bytes.
 
 Register bus and scratchpads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

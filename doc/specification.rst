@@ -372,23 +372,32 @@ Cache banks
        parallel, 16 EBR as true dual port (×18)
    * - Tag array
      - 4 ways × 12 bits (11 tag bits and valid) per set, 3 EBR as true dual port (×18)
-   * - Dirty and LRU bits
-     - LUT RAM, one dirty bit per 32-bit word to match the SDRAM data masks, pseudo-LRU per set
+   * - Dirty bits
+     - one bit per 32-bit word to match the SDRAM data masks, 32 bits per set in one EBR,
+       read and written by port B only
+   * - Pseudo-LRU bits
+     - 3 bits per set in one EBR, read in stage 4 and written in stage 5
    * - Write buffer
      - 8 line entries, each 32 data bytes and a 32-bit byte mask. One entry is reserved for
        each core and two are shared.
    * - Miss table
      - one entry per core (a core has at most one load outstanding)
    * - Eviction buffer
-     - one line per core with its dirty word mask
+     - seven lines with their dirty word masks, one per core and one for the flush write-back
+       (index FLUSH_CORE = 6)
    * - Bank index
      - taken from bits [6:5] of the requests the bank is sent
 
 The bank capacity is 4 ways × 256 sets × 32 B = 32 KB, and four banks give 128 KB. The EBR
 count follows from true dual-port mode, which is needed because port A serves lookups while
 port B writes, and which gives at most 18 bits per EBR. A 72-bit word takes four EBR of
-1,024 words, so the 4,096 words take 16. The 48 tag bits of a set take three EBR. Keeping
-dirty and LRU bits in LUT RAM saves two EBR per bank against a tag word of 83 bits.
+1,024 words, so the 4,096 words take 16. The 48 tag bits of a set take three EBR. The dirty
+bits and the pseudo-LRU bits take one EBR each, so a bank uses 21 EBR. In LUT RAM the dirty
+bits alone took 128 DPR16X4. The line data of the write buffer, the eviction buffer and the
+fill lines is held in LUT RAM, one dword a row.
+
+The bank's channels to the ports, to the slot side and to cache control are listed in
+"Controller image interface", section Cache bank channels.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -411,7 +420,7 @@ The bank accepts one access per clk_bank cycle.
      - Compare tags, register the match vectors.
    * - 4
      - Select the way, compute the ECC syndrome of the selected word, read the matching buffer
-       entries.
+       entries and the pseudo-LRU bits.
    * - 5
      - Correct a single-bit error. Merge buffered bytes over array bytes for a load, or merge a
        store into its entry, and register the response for the port. Every change of write
@@ -426,41 +435,95 @@ behind the first attaches to it, and a load one cycle behind a store to its word
 stored bytes.
 
 A request taken at clk_bank edge E is in the response register from edge E + 4, and the port
-samples the answer at E + 5, five cycles (66.7 ns) after the take. A miss is booked at E + 4,
-its B2S_FILL is in the bank's message register from E + 5 and is written into the fill crossing
-at E + 6. An S2B_FILL_CRIT is merged with the buffered bytes in the cycle in which it is at the
-head of the slot-to-bank crossing, and the answer is registered at the end of that cycle, two
-cycles (27 ns) from the head. The bank has one response register per port, so a fill answer
-waits for a cycle in which stage 5 holds no lookup of its port. From the cycle after the first
-such wait the port is not granted in stage 1, but lookups of the port already granted still
-pass stage 5, so the answer can wait up to five cycles (67 ns).
+samples the answer at E + 5, five cycles (66.7 ns) after the take. A miss is booked at E + 4.
+When the fill register is free and no miss of the bank is still unsent, the fill request is
+loaded into the fill register at that same edge and written into the fill crossing at E + 5.
+The register waits only for room in the fill crossing, and misses left unsent meanwhile go out
+lowest-numbered core first. An S2B_FILL_CRIT is merged with the buffered bytes in the cycle in
+which it is at the head of the answer queue, and the answer is registered at the end of that
+cycle.
 
-The bank sends every message to the slot side through one message register. When several are
-ready it takes a FILL first, then an EVICT, then a B2S_URGENT, then a DRAIN. An EVICT or DRAIN
-copies its four dwords into the register in four cycles. A message leaves the register when its
-crossing has room, and the next message is chosen in the cycle after that. At the top level the
-stream is split by kind, FILL into the fill crossing and every other message into the b2s
-crossing.
+The bank has one response register per port, and a fill answer never waits for it. A store
+answer of stage 5 (RSP_ACCEPT or RSP_REFUSE) that meets a fill answer of the same port goes to
+the port's one-entry skid register and leaves a cycle later. The port's later stage 5 answers
+follow through the skid until a cycle without one, so the order of a port's store answers is
+kept. A load of the port cannot meet its own fill answer, because a port has one load in
+flight, and an assertion of the bank checks this in simulation. No port is held in stage 1
+for a fill answer.
+
+Messages to the slot side
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill requests leave on the fill channel (fill_valid, fill_ready and fill of type b2s_fill_t
+with core, line and critical dword), never on b2s. Every other message leaves through one
+message register, which takes a B2S_EVICT first, then a B2S_URGENT, then a B2S_DRAIN. Among
+evictions the lowest-numbered buffer goes first, so the flush buffer comes last, and among
+drains the lowest-numbered entry. An EVICT or DRAIN copies its four dwords into the register
+in four cycles, and its line and mask are taken from the tables as it leaves. The copy of an
+EVICT waits in every cycle in which stage 4 holds a load whose line is in an eviction buffer
+or port B places a victim. The copy of a DRAIN waits while port B merges and while stage 4
+holds a load whose line has an open and a closed entry. A message leaves when the held
+register of the bank crossing is free (Bank crossing), and the next message is chosen in the
+cycle after. A B2S_URGENT carries a zero mask and stale data.
+
+A DRAIN in the message register that the crossing has not yet taken is withdrawn in the cycle
+in which a load of its line books a fill, and it is issued again after the install, as any
+drain of a line with a fill in flight. Fills reach the slot side faster than other messages,
+and without the withdrawal the slot side could see a fill that the bank booked after the
+drain.
 
 Port B sequencer
 ~~~~~~~~~~~~~~~~
 
-Port B of every array belongs to one sequencer, which is the only writer of tags and data. In
-order of priority it installs fills, reads victims into the eviction buffer, drains
-write-buffer entries whose line is resident (read, merge, encode, write), reads out entries for
-SDRAM drains and scrubs corrected words. A fill install invalidates the old tag, writes the four
-data words and then writes the new tag, six port B cycles in all. The answer to the missed load
-goes to the port before the install, so port B traffic never delays it.
+Port B of every array belongs to one sequencer, which is the only writer of tags, data and
+dirty bits. It runs one job at a time, chosen in this order: the tag sweep, installs of fills,
+error injection, closed write-buffer entries (lowest-numbered first), flush jobs and scrubs.
+An entry job drains an entry whose line is resident (read, merge, encode, write), allocates a
+whole entry of an absent line, or marks the entry absent so that it drains in an SDRAM slot.
+The answer to a missed load goes to the port before the install, so port B traffic never
+delays it.
 
-Port B decides from latched tags, dirty and pseudo-LRU bits, registers its array read twice (array
-word, then corrected word) and writes the array a cycle after it issues the write, so the bypass
-and the array write start from flip-flops. A job may therefore wait a cycle to start, and the
-decision takes one cycle more, the victim read two more, an injection one more and a partial
-drain dword two more, or three when it follows a write.
+Port B decides from latched tags, dirty and pseudo-LRU bits, registers its array read twice
+(array word, then corrected word) and writes the array and the tags a cycle after it issues
+the write, so the bypass and the array write start from flip-flops. The next job is chosen a
+cycle ahead from registered state and starts in the first cycle in which port B is idle and
+the job is still wanted. A drain write or merge step waits for every cycle in which stage 4
+holds a load whose line has an open and a closed entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Job
+     - clk_bank cycles
+   * - Decision of every job (start, tag read, latch, decide)
+     - 4
+   * - Install of a fill over a clean or invalid way (decision, invalidate, four dword
+       writes, new tag, done)
+     - 11
+   * - Install over a dirty victim (four victim reads, three cycles of read latency and one
+       more before the invalidate)
+     - 19
+   * - Allocation of a whole entry
+     - 11
+   * - Drain of a resident line
+     - 5 plus one per dword, three more for a partial dword (four when it follows a write)
+   * - Injection, scrub
+     - 7, 5
+   * - Flush job of a set without a dirty way
+     - 4, and the next set starts one cycle later
+   * - Flush job with a write-back (victim reads as above, then the dirty bits cleared)
+     - 13
+
+The new tag of an install or allocation lands in its last cycle. In that cycle the miss is
+freed, the loads waiting for the install are released and the entries waiting on it retire.
 
 The EBR gives no defined result for a read of the word that the other port writes in the same
 cycle. Every lookup in stages 2 to 4 therefore compares its way, set and word with the port B
-writes of the cycle and takes the written tag or data word through a bypass.
+writes of the cycle and takes the written tag or data word through a bypass. Port B writes a
+given word at most once in five cycles, so one bypass word carried from stage 3 to stage 4
+covers stages 2 to 4. A hit whose set had its pseudo-LRU bits written in the cycle of its
+stage 4 read takes them from that write.
 
 SECDED and scrub
 ~~~~~~~~~~~~~~~~
@@ -484,13 +547,17 @@ core that opened it. A core can always open its reserved entry once that entry h
 it takes a shared entry when one is free. Other cores merge into an open entry of the line
 whoever opened it. With no entry available the store is refused and its port replays it.
 
-The drain scheduler closes an open entry when all its mask bits are set, after 4 cycles without
-a store when its line is resident and after 63 when it is absent, when its core has a refused
-store, and on a flush. A test input of the bank can also close an entry and is tied off in the
-image. The close takes effect in stage 5. A store and a close that meet in one cycle are
-applied store first, and the drain reads the entry from the next cycle. A store that reaches
-stage 5 after its line's entry closed opens a new entry. A line's open entry is closed only after
-the line's closed entry has retired, so a line has at most one closed and one open entry.
+The drain scheduler closes one open entry a cycle, the lowest-numbered candidate. An open entry
+is a candidate when all its mask bits are set, after 4 cycles without a store when its line is
+resident and after 63 when it is absent, when it is the reserved entry of a core with a
+refused store, or when it was in use at the start of a flush, and only while its line has no
+closed entry. An open entry that
+waits for its line's closed entry to retire is therefore no candidate and does not hold back
+the close of another entry. A test input of the bank can also close an entry and is tied off
+in the image. The close takes effect in stage 5. A store and a close that meet in one cycle
+are applied store first, and the drain reads the entry from the next cycle. A store that
+reaches stage 5 after its line's entry closed opens a new entry. A line has at most one closed
+and one open entry.
 
 An entry whose line is resident drains on port B and needs no SDRAM slot. An entry whose line is
 absent drains in an SDRAM slot charged to the core that opened it. A whole-line entry (all mask
@@ -507,19 +574,52 @@ the fill. A load whose bytes are all in the buffer completes without a fill.
 Miss table and eviction buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A missed load allocates its core's miss table entry in stage 5 and sends B2S_FILL with the line
-and the critical dword, unless the line already has a fill in flight, in which case the load
-attaches to that fill. The owner's load is answered from S2B_FILL_CRIT, and the loads attached
-to the fill as given under Bank rules against the models. The victim way is read into the core's
-eviction buffer line, and its dirty words are sent with B2S_EVICT. A core's write slot comes six
-slots after its read slot, so a victim has left the eviction buffer before that core's next
-fill. Miss table entries, eviction buffer lines and closed entries carry an issued flag, set
-when their message is sent to the slot side. While the slot side is in reset (rst_slot high) the
-bank clears every issued flag and neither sends nor takes a message, so every fill, eviction and
-drain is sent again afterwards.
+A missed load allocates its core's miss table entry in stage 5 and sends a fill request with
+the line and the critical dword, unless the line already has a fill in flight, in which case
+the load attaches to that fill. The owner's load is answered from S2B_FILL_CRIT, and every
+attached load from S2B_FILL_LINE, as given under Bank rules against the models. A load whose
+own core's miss entry is still in use, or whose line's S2B_FILL_LINE is at the head of the
+answer queue or taken and not yet installed, returns to stage 1 and is issued again after the
+next install of the bank.
+
+The victim way of an install is read into the core's eviction buffer line, and its dirty words
+are sent with B2S_EVICT. A core's write slot comes six slots after its read slot, so a victim
+has left the eviction buffer before that core's next fill. Miss table entries, eviction buffer
+lines and closed entries carry an issued flag, set when their message is sent to the slot
+side. While the slot side is in reset (rst_slot high) the bank clears every issued flag and
+neither sends nor takes a message, so every fill, eviction and drain is sent again afterwards.
 
 After its reset the bank sweeps its tags for about 255 clk_bank cycles (3.4 µs) and takes no
-request meanwhile. INVALIDATE runs the same sweep.
+request meanwhile.
+
+Flush and invalidate
+~~~~~~~~~~~~~~~~~~~~
+
+A flush first closes every write-buffer entry that is in use at its start and waits until
+they have all retired, so the entries of resident lines are merged into the array before their
+lines are written back. It then sweeps the 256 sets on port B with one flush job per set,
+ranked after closed entries and before scrubs. A flush job reads the tags and dirty bits of its
+set. The first valid way with a dirty bit is read whole into the flush buffer (eviction buffer
+FLUSH_CORE) as for a victim, its dirty bits are cleared, and the line stays valid and clean.
+The write-back leaves as a B2S_EVICT with core FLUSH_CORE under its dirty word mask. A flush
+job starts only while the flush buffer is empty, so port B never waits for the slot side, and
+the same set is read again until it has no dirty way.
+
+While a line is in the flush buffer, a load that misses the array is answered from the buffer
+and a drain of the line waits for its S2B_EVICT_DONE, as for an eviction. A line evicted by a
+core's miss during the flush is written back by that eviction. A line dirtied after the start
+may or may not be written back. The flush completes, and the bank toggles its done signal,
+when the entries present at its start have retired, the sweep has passed every set and the
+flush buffer is empty.
+
+A sweep that finds nothing dirty takes five cycles per set, 1,280 clk_bank cycles (17.1 µs).
+Each write-back holds the sweep until its S2B_EVICT_DONE, and the slot side writes the flush
+place only in slots that no core claims (Slot side), so a flush never delays a core and under
+full load has no time bound.
+
+INVALIDATE clears every valid, dirty and pseudo-LRU bit of the bank in a sweep of 256 cycles,
+so dirty data is lost, and leaves the write buffer to drain normally. FLUSH and INVALIDATE
+written together run the flush first.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -537,12 +637,13 @@ Ordering rules
        that merge
    * - Load hits
      - its serialization point is stage 5
-   * - Load misses, line sits in an eviction buffer
-     - served from the eviction buffer, never from SDRAM
+   * - Load misses, line sits in an eviction buffer or the flush buffer
+     - served from the buffer, never from SDRAM
    * - Fill installs a line that has buffered bytes
      - the install merges them, so the array is right when the entry retires
-   * - SDRAM drain of a line with a fill in flight or in an eviction buffer
-     - not issued until the fill installs or the eviction is written
+   * - SDRAM drain of a line with a fill in flight or in an eviction buffer or the flush buffer
+     - not issued until the fill installs or the write-back is written, and withdrawn from the
+       message register if a fill of its line is booked before the crossing takes it
    * - Store and close of one entry in one cycle
      - store first, the drain reads from the next cycle
    * - Entry retirement
@@ -552,6 +653,8 @@ Ordering rules
      - dropped if port B wrote the word since the lookup
    * - Lookup and port B write of one word in one cycle
      - the lookup takes the written value
+   * - Fill answer and a stage 5 store answer of one port in one cycle
+     - the fill answer first, the store answer a cycle later, later store answers in order
    * - Own older store to the load's bytes
      - merged by the port over the response
 
@@ -585,14 +688,27 @@ pipeline as first specified.
        the cycle of its last array write.
    * - Attached loads answered at the install (message model, rule 4), and a load that finds a
        fill answered but not installed attaches to it (pipeline model)
-     - Attached loads are answered from S2B_FILL_LINE before the install, one per cycle. A
-       miss on a line whose S2B_FILL_LINE has been taken but not installed returns to stage 1.
+     - Attached loads are answered from S2B_FILL_LINE before the install, lowest-numbered
+       core first, one every second cycle, while S2B_FILL_LINE holds the head of the answer
+       queue. A miss on a line whose S2B_FILL_LINE is at the head or has been taken but not
+       installed returns to stage 1.
      - The answers do not wait for port B, and the returned load hits once the install has
-       written the tag.
+       written the tag. The next attached load is chosen a cycle ahead, off the path from the
+       queue head, and a choice made stale by the answer before it is skipped.
    * - A fill answer and a stage 5 answer for one port in one cycle (left open by the
        pipeline model)
-     - The fill answer waits and the port is held in stage 1, as under Lookup pipeline.
-     - The bank has one response register per port.
+     - The fill answer goes out. A store answer of stage 5 waits a cycle in the port's skid
+       register, and the port's later stage 5 answers follow through it until a cycle without
+       one.
+     - The bank has one response register per port. A fill answer never waits, and the store
+       answers of a port keep their order. A port has one load in flight, so a load answer
+       cannot meet its own fill answer.
+   * - Messages of a bank reach the slot side in the order sent (message model, one channel)
+     - A fill request can overtake an EVICT or DRAIN sent before it. A DRAIN that the crossing
+       has not taken is withdrawn when a fill of its line is booked and issued again after the
+       install.
+     - Fills have a channel of their own so that no other message delays them. The other
+       overtakings are safe for the reasons given under Slot side.
    * - Eviction mask leaves out the bytes of the line's issued closed entry (rule 2)
      - It leaves out every 32-bit word that holds a byte of that entry.
      - Dirty bits and eviction masks are per 32-bit word. The other bytes of such a word are
@@ -638,11 +754,11 @@ beats.
    * - W0 to W5
      - 6
      - 14
-     - the core's eviction, else one of the core's drains
+     - the core's eviction, else one of the core's drains, else a flush write-back
    * - D
      - 1
      - 14
-     - one drain, turn rotating over the cores by frame
+     - one drain, turn rotating over the cores by frame, else a flush write-back
    * - F
      - 1
      - 8
@@ -657,50 +773,121 @@ Slot side
 
 The slot side (slot table, drain scheduler and one slot client per core) runs on clk_sdram. It
 keeps the issued copies of bank messages in places indexed by (core, bank), which are one fill
-place, one evict place, one reserved drain place and one shared drain place. A bank issues into
-a place only when its own record says the place is empty. The place is emptied by the matching
-S2B_EVICT_DONE or S2B_DRAIN_DONE, or for a fill by S2B_FILL_LINE, so no credit flow is needed.
-A message for a place that is still full, or for an unknown core or kind, is dropped and sets
-the sticky protocol error (STATUS bit 19 in system control).
-
-Each bank has two crossings to the slot side. B2S_FILL travels on a fill crossing of its own,
-carrying core, line and critical dword, and the slot side takes one FILL a cycle from it. The
-intake checks the fill place and sets it in the cycle in which it takes the head, and a head is
-taken into the slot choice directly. EVICT, DRAIN and B2S_URGENT share the b2s crossing. A
-B2S_URGENT at its head is latched, checked and acted on in three cycles. An EVICT or DRAIN head
-is copied into a hold register of the bank and popped in the cycle it is seen, when that
-register is free. Its eight words are then written into the place over ten cycles, during which
-a further EVICT or DRAIN of that bank waits at the head.
-
-A FILL may therefore be placed before an EVICT or DRAIN that its bank wrote earlier. This is
-safe because a bank never issues a FILL of a line while an EVICT of that line has no
-S2B_EVICT_DONE, because the install merges the bytes of a closed entry over a fill that read
-SDRAM before the entry was drained, and because the read slots of a frame come before its write
-slots, so no write reaches SDRAM ahead of a fill that was issued after it. The slot side's
-parameter FILLS_ON_B2S is 0 in the image, where a FILL on the b2s crossing is malformed and sets
-the protocol error. At its default of 1, which the SDRAM side testbench uses, such a FILL goes
-through the three-cycle intake.
+place, one evict place, one reserved drain place and one shared drain place, and in one flush
+place per bank. A bank issues into a place only when its own record says the place is empty.
+The place is emptied by the matching S2B_EVICT_DONE or S2B_DRAIN_DONE, or for a fill by
+S2B_FILL_LINE, so no credit flow is needed. The data words of every write place sit in block
+RAM with the place's line, entry and shared bit as a ninth word. A message for a place that is
+still full, for an unknown core or kind, a FILL on the b2s path, or any message with core
+FLUSH_CORE other than a B2S_EVICT is dropped and sets the sticky protocol error (STATUS bit 19
+in system control).
 
 A FILL that is at the head of its crossing two cycles before the core's read slot starts is
-served by that slot. The slot client answers a fill with S2B_FILL_CRIT (the critical 64-bit
-word), written into the crossing at slot position 10 with beat 1 in the capture register, and
-S2B_FILL_LINE (the whole line in address order), written at position 4 of the next slot with
-beat 7. Both bypass the bank's answer queue when that queue is empty and the crossing had room
-in the cycle before, and are queued otherwise. S2B_EVICT_DONE and S2B_DRAIN_DONE are written at
-position 11 of the write slot. The answers of one bank reach its crossing in the order in which
-they were made, and S2B_FILL_CRIT comes before S2B_FILL_LINE of the same fill. From the cycle a
-FILL is first at the head of its crossing to the cycle S2B_FILL_CRIT is written, both included,
-takes 13 cycles at best and 190 at worst (a head one cycle too late for the read slot waits a
-whole frame), whatever EVICT, DRAIN or B2S_URGENT messages its bank has written.
+served by that slot. The slot side takes one FILL a cycle from each crossing, checks the fill
+place and sets it in the cycle in which it takes the head, and a head is taken into the slot
+choice directly. From the cycle a FILL is first at the head of its crossing to the cycle
+S2B_FILL_CRIT is written, both included, takes 13 cycles at best and 190 at worst (a head one
+cycle too late for the read slot waits a whole frame), whatever EVICT, DRAIN or B2S_URGENT
+messages its bank has written.
 
-A read slot serves the core's full fill place. A write slot carries the core's eviction if one of
-its evict places is full (one per frame, banks in rotation), else one of its drains. The drain
-slot goes to the core whose turn it is, and if that core has no drain waiting, to the next core
-in order that has one. Within a core's drain opportunity the place marked by B2S_URGENT goes first,
-then the core's full drain places in rotation. B2S_URGENT {core, entry, shared} marks the drain
-place of (core, bank) that blocks the core's oldest refused store. One core's stores therefore
-never wait for another core's drains, except in the shared-line case described under the store
-bounds below.
+The slot client writes every answer into the bank's answer queue in the cycle in which it is
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Answer
+     - Written at
+   * - S2B_FILL_CRIT
+     - slot position 10 of the read slot, with beat 1 in the capture register
+   * - S2B_FILL_LINE
+     - slot position 4 of the next slot, with beat 7 in the capture register
+   * - S2B_EVICT_DONE, S2B_DRAIN_DONE
+     - slot position 11 of the write slot, after the last beat has left the pins
+
+The answers of one bank reach its queue in the order in which they were made, and S2B_FILL_CRIT
+comes before S2B_FILL_LINE of the same fill. A FILL may be placed before an EVICT or DRAIN that
+its bank wrote earlier. This is safe because a bank never issues a FILL of a line while an
+EVICT of that line has no S2B_EVICT_DONE, because the bank withdraws a DRAIN that the crossing
+has not taken when a fill of its line is booked, because the install merges the bytes of a
+closed entry over a fill that read SDRAM before the entry was drained, and because the read
+slots of a frame come before its write slots.
+
+A write or drain slot is chosen four cycles before it starts, from the place state two cycles
+before that, so a place must be full five cycles before the slot for an eviction and six for
+a drain. A written place is freed at slot position 6, in time for the choice of the next slot,
+and its answer is still written at position 11. A slot for a bank is chosen only while that
+bank's answer queue holds at most 60 answers, counted with the read pointer as seen in
+clk_sdram, so the four entries left cover the answers of the chosen slot and of the slot
+before it.
+
+A read slot serves the core's full fill place. A write slot of core c carries, in this order,
+an eviction of core c if one of its evict places is full (one per frame, banks in rotation),
+one of its drains, or a flush place. The drain slot goes to the core whose turn it is, and if
+that core has no drain waiting, to the next core in order that has one. It carries a flush
+place only when no drain place of any core is full. Within a core's drain opportunity the
+place marked by B2S_URGENT goes first, then the core's full drain places in rotation.
+B2S_URGENT {core, entry, shared} marks the drain place of (core, bank) that blocks the core's
+oldest refused store. One core's stores therefore never wait for another core's drains, except
+in the shared-line case described under the store bounds below.
+
+A flush place (a B2S_EVICT with core FLUSH_CORE) is written in a write slot only when the
+slot's core has no full evict or drain place in any bank, whatever the answer room, in the
+place state of the fifth cycle before the slot starts. The core's own choice sees its
+evictions in the same cycle and its drains a cycle earlier, so a flush never takes a slot that
+its core could have used. Flush places are served in bank rotation, a bank whose answer queue
+has no room is skipped, and the answer is S2B_EVICT_DONE with core FLUSH_CORE. A reset of
+either domain empties the flush places with the others.
+
+Bank crossing
+~~~~~~~~~~~~~
+
+Each bank is joined to the slot side by one bank crossing, which carries three paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Path
+     - Direction
+     - Construction
+   * - Fill requests (b2s_fill_t)
+     - clk_bank to clk_sdram
+     - gray-pointer FIFO of four entries
+   * - EVICT, DRAIN, B2S_URGENT (b2s_msg_t)
+     - clk_bank to clk_sdram
+     - one held register on clk_bank, read by the slot side in place under a toggle
+       handshake
+   * - Answers
+     - clk_sdram to clk_bank
+     - 11-bit headers (kind, core, shared, entry, critical dword) in a gray-pointer queue of
+       64 entries, line data in a line store of 16 rows of 256 bits in LUT RAM
+
+The bank writes the held register only in a cycle in which its toggle equals the slot side's
+toggle as seen through two clk_bank flops, and flips its toggle with the write. The slot side
+reads the register only while the two toggles differ as seen through two clk_sdram flops, and
+flips its own toggle when it has taken the message. A write therefore reaches the register at
+least two clk_sdram edges before the slot side can use it, and the register does not change
+until two clk_bank edges after the slot side has taken it. The round trip (one clk_bank cycle
+to write, three clk_sdram cycles to see, one to take and three clk_bank cycles to see the take)
+is 93 ns. The slot side takes an EVICT or DRAIN, checks it and writes its eight words and the
+place word in 11 cycles, which hides the round trip, so the register carries one such message
+per 110 ns, 16 per frame against the 7 that a frame writes. A B2S_URGENT is latched, checked
+and acted on in 3 cycles, and the next message follows within about 12.
+
+The line store holds one row per core and a second row per core for a critical dword other
+than dword 0. The slot side writes a row beat by beat on clk_sdram no later than it queues the
+answer that names it, and the bank reads the row named by the header at the head of the queue,
+so S2B_FILL_CRIT finds its dword in data[63:0]. A row is written again only by the next fill of
+its (core, bank) place, which the bank sends only after it has taken S2B_FILL_LINE, so the row
+needs no handshake of its own. The rest of the data of S2B_FILL_CRIT and of the DONE answers
+is not defined. The bank sees an answer one clk_sdram and three clk_bank cycles after it is
+written, and each answer ahead of it in the queue costs at least one clk_bank cycle.
+
+The crossing asserts in simulation that the bank never writes the held register while the
+slot side still owes a take, that the register does not change while the slot side sees it,
+and that no column of a row is written while a queued answer reads it.
 
 Slot lengths
 ~~~~~~~~~~~~
@@ -797,6 +984,12 @@ the peak (216 MB/s) for the worst case, and 13 × 8 = 104 carry data with the dr
 (234 MB/s). The external 280 MB/s figure stands as stated in the requirements and is not
 claimed for this frame. The figure that the product needs, 192 MB/s in the worst case, is met.
 
+A core gets its 18.0 MB/s only when its next miss reaches the head of its fill crossing two
+cycles before its next read slot. A loop that spends more core cycles per line than Sequential
+reading leaves (157 ns) misses that slot and is served every second frame, 32 B per 3.56 µs,
+which is 8.99 MB/s of fills. The 16 MB/s of the requirements therefore holds for a loop that
+reads its words with at most that much work per line, and not for one that does more.
+
 Store acceptance and FENCE bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -808,18 +1001,30 @@ carrying an eviction, so absent-line drains get only the drain slot, and a core'
 opportunity is its turn, once every six frames (6 × 1.78 = 10.68 µs). A drain opportunity of a
 core goes first to the entry that blocks that core's oldest refused store.
 
+The DRAIN of the blocking entry leaves the bank's message register behind every message ranked
+ahead of it. These are the message in the held register and the one in the message register (up
+to 120 ns each, the interval after a B2S_URGENT), the EVICTs of the seven eviction buffers (110
+ns each), the B2S_URGENT marks of the six cores, its own among them (120 ns each), and the
+DRAINs of the lower-numbered entries. The blocking entry is its core's reserved entry, so at
+most five lower-numbered entries go ahead of it. Each buffer and entry is counted once. One
+that is answered within that time and sends again adds up to 110 ns, which is not counted.
+
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Step of one blocked store
      - ns
-   * - Posting to refusal in stage 5 (20 + 60 + 13 + 67 + 67), then close and B2S_URGENT to
-       the place (43 + 10)
-     - 280
+   * - Posting to refusal in stage 5 (20 + 47 + 67 + 67)
+     - 201
    * - Issue deferred while the line has a fill in flight or sits in an eviction buffer
-       (1,780 + 140 + 50 + 13 + 80 for a fill, 1,780 + 140 + 63 for an eviction)
-     - 2,063
+       (1,780 + 140 + 50 + 13 + 93 for a fill, 1,780 + 50 + 140 + 63 for an eviction)
+     - 2,076
+   * - Messages ahead of the DRAIN (2 × 120 + 7 × 110 + 6 × 120 + 5 × 110)
+     - 2,280
+   * - DRAIN into the held register, intake and place, seen by the drain slot choice
+       (13 + 43 + 110 + 60)
+     - 226
    * - Wait for the core's turn of the drain slot, at most six frames
      - 10,680
    * - Drain slot, S2B_DRAIN_DONE crossing and retirement (140 + 63 + 27)
@@ -828,14 +1033,15 @@ core goes first to the entry that blocks that core's oldest refused store.
        (73 + 20)
      - 253
    * - Store accepted, one opportunity
-     - 13,506
+     - 15,946
 
 A store can wait for two of its core's opportunities when its core's reserved entry is open on a
 line whose closed entry is also charged to the core. The closed entry drains at the first turn,
-the open entry then closes and issues (within 2.4 µs, before the next turn), and it drains at
-the second turn. Each later store of the queue is refused again only after the store before it
-has been accepted, and each refusal is issued within 2.9 µs of the turn that freed the store
-before it, so each further opportunity adds exactly six frames.
+the open entry then closes, and after its port B decision its DRAIN reaches its place within
+2.52 µs (13 + 2,280 + 226 ns), before the next turn. It drains at the second turn. Each later store of the queue is refused again only after the store before it
+has been accepted, and its DRAIN reaches its place within 5.3 µs of the turn that freed the
+store before it (230 + 253 + 160 + 2,076 + 2,280 + 226 ns), so each further opportunity adds
+exactly six frames.
 
 .. list-table::
    :header-rows: 1
@@ -844,16 +1050,16 @@ before it, so each further opportunity adds exactly six frames.
    * - Case, worst case with every write slot evicting
      - Bound
    * - Store blocked by its core's reserved entry
-     - 13.5 µs
+     - 15.9 µs
    * - Store blocked behind the same core's closed entry of the line (two turns)
-     - 24.2 µs
+     - 26.6 µs
    * - Store instruction stalled on a full store queue (the oldest store's bound)
-     - 24.2 µs
+     - 26.6 µs
    * - FENCE, or the newest of SQ_DEPTH = 4 queued stores, every store one turn
-       (2,343 + 4 × 10,680 + 483)
-     - 45.5 µs
-   * - FENCE, or the newest of 4 queued stores, every store two turns (2,343 + 8 × 10,680 + 483)
-     - 88.3 µs
+       (4,783 + 4 × 10,680 + 483)
+     - 48.0 µs
+   * - FENCE, or the newest of 4 queued stores, every store two turns (4,783 + 8 × 10,680 + 483)
+     - 90.7 µs
 
 These figures replace the earlier estimate of about 13 µs, which counted one drain and one
 deferral and no queue depth. When the core's write slot is free of evictions, its
@@ -865,17 +1071,13 @@ entry cannot close until core B's entry retires, and that entry drains only in c
 opportunities. While core B has no refused store of its own, its drain places are served in
 rotation, eight places and at most one more round while the entry waits for its place to empty,
 so the closed entry drains within 16 of core B's turns (170.9 µs), and core A's store is
-accepted within 184.4 µs of posting. While core B keeps having refused stores, its own urgent
+accepted within 186.8 µs of posting. While core B keeps having refused stores, its own urgent
 places go first at every opportunity and the closed entry of X can wait without bound. This
 case is listed under Known issues.
 
-The figures count B2S_URGENT and B2S_DRAIN as reaching their place one crossing after the bank
-sends them. As built, both wait in the bank's message register behind pending FILL and EVICT
-messages, a DRAIN also behind the drains of lower-numbered entries, and then in the b2s
-crossing, which the slot side empties at one EVICT or DRAIN per ten clk_sdram cycles. Each
-message ahead adds up to 100 ns, so a B2S_URGENT behind six evictions and three queued messages
-arrives up to about 0.9 µs late. The figures above leave these waits out, and they have been
-neither derived in full nor measured.
+The figures leave out the wait of a closed entry for the port B job that finds its line absent,
+which ranks after installs, injections and lower-numbered entries and has not been derived.
+None of the store or FENCE figures has been measured.
 
 Miss latency bound
 ------------------
@@ -886,8 +1088,15 @@ Each crossing counts one source cycle and three destination cycles (the source r
 two-flop synchronizer with its alignment). Every core saturates its port and refresh is
 included. The slot side's segment is taken from its own count, which includes the cycle in which
 the FILL is first at the head and the cycle in which S2B_FILL_CRIT is written. Both cycles are
-also counted by the crossings on either side, so the totals are high by up to 20 ns. The bank
-rows are those of the bank as built (Lookup pipeline).
+also counted by the crossings on either side, so the totals are high by up to 20 ns. Rows are
+rounded to the nanosecond, and totals are summed before rounding.
+
+The worst direct miss of core c has three parts. In stage 1 the load waits behind five other
+ports and behind a replayed load of each of them, because a load returned to stage 1 goes
+ahead of every port. Its fill request is behind one FILL of another core at the head of the
+fill crossing. Its S2B_FILL_CRIT is queued behind the S2B_FILL_LINE of the read slot before its
+own, which holds the head of the answer queue while it answers the four loads attached to that
+fill, one every second cycle.
 
 .. list-table::
    :header-rows: 1
@@ -902,18 +1111,15 @@ rows are those of the bank as built (Lookup pipeline).
    * - Core to bank crossing
      - 1 core, 3 bank
      - 60
-   * - Behind one older request in that FIFO (the reader is faster than the writer)
-     - 1 bank
-     - 13
    * - Arbitration behind five ports
      - 5 bank
      - 67
-   * - Stages 1 to 5, miss booked
+   * - Behind five replayed loads in stage 1
      - 5 bank
      - 67
-   * - B2S_FILL into the bank's message register
-     - 1 bank
-     - 13
+   * - Stages 1 to 5, miss booked, fill register loaded
+     - 5 bank
+     - 67
    * - Bank to SDRAM fill crossing
      - 1 bank, 3 SDRAM
      - 43
@@ -927,15 +1133,13 @@ rows are those of the bank as built (Lookup pipeline).
    * - SDRAM to bank crossing (S2B_FILL_CRIT)
      - 1 SDRAM, 3 bank
      - 50
-   * - Behind one message in that FIFO
-     - 1 bank
-     - 13
+   * - Behind S2B_FILL_LINE of the previous read slot, written 6 SDRAM cycles earlier and
+       holding the head for 8 bank cycles
+     - 8 bank less 6 SDRAM
+     - 47
    * - Merge with buffered bytes, response register
      - 2 bank
      - 27
-   * - Answer waiting while stage 5 holds lookups of its port
-     - 5 bank
-     - 67
    * - Bank to core crossing
      - 1 bank, 3 core
      - 73
@@ -944,75 +1148,101 @@ rows are those of the bank as built (Lookup pipeline).
      - 20
    * - Total
      -
-     - 2,443
+     - 2,450
 
-The margin of a direct miss is 57 ns (2.3 %). The slot side's figure does not depend on the
-EVICT, DRAIN and B2S_URGENT messages of the bank, because a FILL has a crossing of its own.
+The direct miss meets the bound with a margin of 50 ns (2.0 %). The table adds waits that
+cannot all occur together. With the replays and the attached loads of the previous fill, no
+other core has a fill of its own booked just before, so the FILL ahead (10 ns) is left, which
+gives 2,440 ns. When instead the five other cores miss in the bank in the cycles before core c,
+none replays and no fill has attached loads. The fill request is then the sixth in a crossing
+of four entries, whose room returns one round trip (93 ns) after the first write, and it waits
+up to three cycles (40 ns). That case gives 2,377 ns.
 
-A load that attaches to another core's fill in flight may need a word other than that fill's
-critical dword and then waits for S2B_FILL_LINE, which is written six cycles after
-S2B_FILL_CRIT (position 4 of the next slot). That fill was booked no later than the attaching
-miss (stage 5 at 227 ns), so its FILL is at the head of its crossing by 227 + 13 + 43 + 10 =
-293 ns, and S2B_FILL_LINE is written by 293 + 1,960 = 2,253 ns.
+A load that attaches to another core's fill in flight is answered from S2B_FILL_LINE, whatever
+its dword, which is written six cycles after S2B_FILL_CRIT (position 4 of the next slot). The
+attached loads are answered lowest-numbered core first, one every second cycle, because the next
+one is chosen a cycle ahead and a choice made stale by the answer before it is skipped. The
+worst attached load is the fifth of five, so the other four cores are attached to the same fill
+and book no fill of their own in the bank. Its fill was booked at least one cycle before the
+attaching load's stage 5, which is at 267 ns when that load waits behind five ports and four
+replays (20 + 60 + 67 + 53 + 67). The four other cores can replay earlier loads in that time
+and attach afterwards.
 
 .. list-table::
    :header-rows: 1
    :widths: 56 26 18
 
-   * - Step of an attached load, from S2B_FILL_LINE written
+   * - Step of an attached load
      - Cycles
      - ns
-   * - S2B_FILL_LINE written
-     -
-     - 2,253
-   * - SDRAM to bank crossing, behind one message
-     - 1 SDRAM, 4 bank
-     - 63
-   * - Answers of four other attached loads first, one per cycle
-     - 4 bank
-     - 53
+   * - Attaching load to the end of its stage 5, behind five ports and four replays
+     - 2 core, 17 bank
+     - 267
+   * - Owner's miss booked one cycle earlier
+     - −1 bank
+     - −13
+   * - Bank to SDRAM fill crossing, FILL at the head
+     - 1 bank, 3 SDRAM
+     - 43
+   * - FILL at the head of its crossing to S2B_FILL_LINE written (190 + 6)
+     - 196 SDRAM
+     - 1,960
+   * - SDRAM to bank crossing (S2B_FILL_LINE)
+     - 1 SDRAM, 3 bank
+     - 50
+   * - Answers of four other attached loads first, one every second cycle
+     - 8 bank
+     - 107
    * - Merge with buffered bytes, response register
      - 2 bank
      - 27
-   * - Answer waiting while stage 5 holds lookups of its port
-     - 5 bank
-     - 67
-   * - Bank to core crossing, core takes the answer
-     - 1 bank, 4 core
-     - 93
+   * - Bank to core crossing
+     - 1 bank, 3 core
+     - 73
+   * - Core takes the answer
+     - 1 core
+     - 20
    * - Total
      -
-     - 2,556
+     - 2,533
 
-An attached load therefore exceeds the bound by 56 ns. Each of the four answers ahead can wait
-for stage 5 in the same way, up to 67 ns each, so the arithmetic allows up to 2,824 ns. Neither
-figure meets 2.5 µs, and both are listed under Known issues.
+An attached load therefore exceeds the bound by 33 ns in the arithmetic, and this is listed
+under Known issues. Either of two changes alone would bring it to 2,480 ns: attached answers
+one a cycle, or no replayed load ahead of the attaching load in stage 1. Nothing is queued
+ahead of its S2B_FILL_LINE in this case, because no other core has a fill in the bank, and the
+S2B_FILL_CRIT of the same fill is taken in its first cycle at the head.
 
-Both tables count the FILL as written into its crossing one cycle after the miss is booked. A
-FILL booked while the bank's message register holds an EVICT or DRAIN waits for that message,
-which may still be copying its dwords (up to four cycles). When the b2s crossing is full, the
-message leaves only after the slot side has taken the head ahead of it and the freed place has
-been seen back in clk_bank. The slot side takes that head once per ten clk_sdram cycles while
-its hold register is busy. This adds up to about 190 ns to either table and puts a direct miss
-at about 2.64 µs. The case follows from the RTL and has not been simulated.
+Both tables rest on these assumptions, each derived from the RTL and none simulated as such:
 
-The rows "behind one message" also assume that the message ahead leaves the head of the
-slot-to-bank crossing within one cycle. An S2B_FILL_LINE stays at the head while it answers its
-attached loads, so an S2B_FILL_CRIT of the same bank written six cycles behind it can wait
-longer. This wait is not counted.
+- The fill register is free unless the fill crossing is full, because the slot side takes a
+  fill request every clk_sdram cycle.
+- The slot side's 13 to 190 cycles do not depend on the bank's other messages, as its run
+  record measured for 0 to 4 messages ahead.
+- A replayed load is issued again only after an install of its bank, and an install takes at
+  least 11 port B cycles, so each other core replays at most once while the load waits in
+  stage 1.
+- No answer of the bank other than those counted is ahead in the answer queue. Write slot
+  answers are written at position 11 of write slots, which follow the read slots of the frame.
+- The port's answer path takes one clk_bank and three clk_core cycles, as measured in the
+  core port's run record.
+
+A load that reaches stage 5 while its line's S2B_FILL_LINE is at the head or waiting for its
+install, or while its own core's miss entry is still in use, returns to stage 1 and hits after
+the next install. Such a load was presented late in a fill, and it waits for port B to finish
+its current job and the install, longer while an install waits for its core's eviction buffer.
+The tables do not cover this case.
 
 The first load after a reset of one core meets the same figures as any other, because the core
 leaves reset only when its port has no load outstanding, so its read slot is free. After a
 clk_core domain reset, a new load of a core waits in the port until the answer of a load cut by
 the reset has arrived. Every host-requested reset lasts more than 65 clk_ref cycles (2.60 µs,
-see the reset sequencer), longer than the rest of a fill that meets the bound, so such a load
-then meets the same figures as well. A fill that takes longer than 2.60 µs, as in the cases
-above, delays that load by the difference. The bound is suspended during a bank domain reset with its tag sweep, and during an
-SDRAM domain reset until the SDRAM initialization has completed.
+see the reset sequencer), longer than the rest of a fill, so such a load then meets the same
+figures as well. The bound is suspended during a bank domain reset with its tag sweep, and
+during an SDRAM domain reset until the SDRAM initialization has completed.
 
-The latency monitors of the top-level testbench measured 101 to 109 cycles (2.02 µs to 2.18 µs)
-as the largest latency of each core in its short run (Results). The worst-case runs that would
-show the bound have not been run.
+The largest latency that any monitor recorded in the top-level testbench is 110 cycles
+(2.20 µs), with no load over the bound (Results). The cases of the tables have not been
+produced in simulation.
 
 SDRAM controller
 ----------------
@@ -1198,11 +1428,8 @@ that was closed or open when it started. Its write-backs use write and drain slo
 eviction or drain claims, so a flush never delays a core. Under full load it has no time bound.
 An invalidate clears the valid bits of the bank with the tag sweep, so dirty data is lost, and
 leaves the write buffer to drain normally. While the bank domain is in reset a command is
-ignored.
-
-The flush as built closes and drains the write-buffer entries present at its start and writes
-back no dirty line, so it does not meet this section. The top-level testbench shows the
-consequence (Results), and the item is listed under Known issues.
+ignored. The bank side of both commands is given under Cache banks, section Flush and
+invalidate.
 
 Latency monitors
 ~~~~~~~~~~~~~~~~
@@ -1372,10 +1599,21 @@ checks every bound.
      - clk_bank to clk_core
      - 3-bit gray-coded counts, two flops
      - 13.3 ns
-   * - Bank to slot side (a b2s and a fill FIFO per bank), slot side to bank (one FIFO per
-       bank)
-     - clk_bank, clk_sdram
+   * - Fill requests, four entries per bank
+     - clk_bank to clk_sdram
      - gray-pointer FIFO
+     - 10 ns
+   * - EVICT, DRAIN and B2S_URGENT, one held register per bank
+     - clk_bank to clk_sdram
+     - register read in place under a toggle handshake, two flops each way
+     - 10 ns
+   * - Answer headers, 64 entries per bank
+     - clk_sdram to clk_bank
+     - gray-pointer queue
+     - 10 ns
+   * - Answer line data, line store of 16 rows per bank
+     - clk_sdram to clk_bank
+     - written no later than its header is queued, read under the queue's pointer
      - 10 ns
    * - Port FIFO clear handshake
      - clk_ref, clk_core, clk_bank
@@ -1580,117 +1818,122 @@ reset sequencer and the PLLs are outside the estimate. Way locking in release 2.
 than a tenth of the bank logic (320 LUTs per bank). The grade 7 part uses the same pins, rates and
 bound with no unit removed.
 
-Each unit synthesized out of context (synth_ecp5 -nowidelut, then nextpnr packing) gives the
-figures below, from the out-of-context run records of the units. The SDRAM side record gives
-no LUT4 count.
+Each unit was synthesized out of context (synth_ecp5 -nowidelut) and placed and routed alone at
+a third above its clock on the default seed, with the figures below from the out-of-context run
+records of the units. Logic cells are TRELLIS_COMB after packing, which counts two cells for
+each LUT RAM block. The frequencies are those reached after routing on grades 8 and 7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 11 11 10 10 8 12
+   :widths: 24 9 9 9 8 6 7 17 11
 
    * - Unit, one of each
      - LUT estimate
-     - LUT4 after synthesis
-     - Logic cells after packing
+     - Logic cells
      - Flip-flops
      - LUT RAM blocks
      - EBR
      - MULT18X18D
+     - MHz, grade 8 / 7
+     - Target MHz
    * - Core tile with scratchpad
      - 2,800
-     - 2,751
-     - 3,543
-     - 1,091
-     - 32
-     - 8
+     - 2,641
+     - 1,172
+     - 0
+     - 10
      - 4
+     - 83.8 / 78.0
+     - 67
    * - Core port
      - 900
-     - 1,387
-     - 1,587
-     - 638
-     - 33
+     - 585
+     - 241
+     - 15
      - 0
      - 0
+     - clk_core 171.6 / 161.3, clk_bank 172.1 / 137.4
+     - 67, 100
    * - Cache bank
      - 3,200
-     - 11,834
-     - 14,766
-     - 3,770
-     - 448
-     - 19
+     - 11,106
+     - 3,984
+     - 192
+     - 21
      - 0
+     - 76.0 / 64.7
+     - 100
+   * - Bank crossing
+     -
+     - 632
+     - 404
+     - 83
+     - 0
+     - 0
+     - clk_bank 201.6 / 180.0, clk_sdram 183.7 / 149.6
+     - 100, 133
    * - SDRAM side (slot side, controller, pin cells)
      - 4,300
-     -
-     - 6,121
-     - 3,402
-     - 172
+     - 3,311
+     - 2,549
+     - 24
      - 4
      - 0
+     - 157.0 / 144.5
+     - 133
    * - Host block (QSPI, register bus, timer, semaphores, system and cache control, six
        monitors)
      - 4,800
-     - 4,842
-     - 7,200
-     - 2,292
-     - 113
+     - 3,867
+     - 1,996
+     - 75
+     - 4
      - 0
-     - 0
+     - 80.4 / 72.7
+     - 67
 
-The whole image gives the figures below, from make synth and make pack of the current source.
-The IOLOGIC count comes from the first place and route run record, and the other packed counts
-of the current source have not been recorded.
+The cache bank misses its target on both grades (75.95 MHz and 64.67 MHz against 100 MHz) and
+is 1,606 cells above its share of the image (9,500 cells). Every other unit meets its target on
+both grades. The units add up to 73,486 cells: four banks 44,424, four bank crossings 2,528, six
+cores 15,846, six ports 3,510, the host block 3,867 and the SDRAM side 3,311.
+
+The whole image gives the figures below after make pack of the current source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 20 20 20
 
    * - Resource
-     - After synthesis
      - After packing
-     - Device, use
-   * - Logic cells (LUT4, TRELLIS_COMB)
-     - 79,216
-     - 104,496
-     - 83,640, 124 %
-   * - Carry (CCU2C)
-     - 2,858
-     -
-     -
-   * - Flip-flops
-     - 31,587
-     -
-     - 83,640, 38 %
-   * - LUT RAM (DPR16X4, TRELLIS_RAMW)
-     - 3,087
-     -
-     - 10,455, 29 %
+     - Device
+     - Use
+   * - Logic cells (TRELLIS_COMB)
+     - 73,237
+     - 83,640
+     - 87.6 %
+   * - Flip-flops (TRELLIS_FF)
+     - 30,224
+     - 83,640
+     - 36.1 %
+   * - LUT RAM (TRELLIS_RAMW)
+     - 1,289
+     - 10,455
+     - 12.3 %
    * - DP16KD
-     - 128
-     -
-     - 208, 61 %
+     - 152
+     - 208
+     - 73.1 %
    * - MULT18X18D
      - 24
-     -
-     - 156, 15 %
-   * - IOLOGIC
-     -
-     - 79
-     - 224, 35 %
+     - 156
+     - 15.4 %
 
-The image does not fit the device. One cache bank is 3.7 times its LUT estimate after synthesis,
-although its write buffer, eviction buffer and fill lines are now held in LUT RAM, one dword a
-row, with a copy for every reader that needs it in the same cycle, and the relations between
-entries are kept per entry in place of comparators. Counting packed cells against estimated
-LUTs, a core is 27 % above its estimate, a core port 76 %, the host block 50 % and the SDRAM
-side 42 %. The packed cells of the units out of context add up to 103,165, close to the image's
-104,496: four banks 59,064, six cores 21,258, six ports 9,522, the host block 7,200 and the SDRAM
-side 6,121. The banks must therefore shrink to about 6,000 cells each before the image fits
-with room to route. The EBR count of the image
-(128) is the sum of the units (48 for the cores, 76 for the banks and 4 for the SDRAM side). It
-is 26 below the estimate of 154, because the MACs are not built and the ports, monitors and
-host block use LUT RAM in place of their 14 EBR.
+The packed image is 249 cells below the sum of the units out of context. Its EBR count (152) is
+the sum of the units: 60 for the cores (two of each core's ten hold its register file), 84 for
+the banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side and 4 for the
+host block (monitor histograms). It is two below the estimate of 154, although the MACs are not
+built. The image is not yet placed and routed, so no routed clock, hold or crossing figure
+exists for it.
 
 Release 2.0 way locking
 -----------------------
@@ -1794,8 +2037,21 @@ names the test or run that covers it and its status.
        phase: initialization, fills of every core at every bank and critical dword, evictions
        and drains under masks, read-back, drain slot rotation, urgent drain first, slot order on
        the pins, refresh age, and a host-requested SDRAM reset in mid-traffic with a fill in the
-       first cycle after it, and a corrupted reference word that must fail. FILLs are driven on
-       the b2s crossing (FILLS_ON_B2S = 1), so the fill crossing is not covered.
+       first cycle after it, and a corrupted reference word that must fail. Every message and
+       answer passes a bank crossing, FILLs on its fill path, and the crossing's assertions
+       stop the run on a held register written too early or changed while seen and on a line
+       store row written under a queued answer.
+   * - sim-sdram
+     - sdram_flush_tb (tests/tb/sdram)
+     - a lone flush write-back per bank written in an idle slot and answered with
+       S2B_EVICT_DONE of FLUSH_CORE, then the same core work of evictions and drains without
+       and with every flush place full, which must land in the same slots, and the flush places
+       draining once the cores stop. A negative run holds one round of core work back by a
+       frame and must fail.
+   * - negative-sdram-crossing
+     - planted crossing faults (outside CI)
+     - sdram_side_tb stops on the assertion of each: the bank side's ready tied high (held
+       register) and FILL_LINE queued a beat early (line store)
    * - sim-port
      - tb_port_r1_store_load_forward (tests/tb/port)
      - a store then a load of the same word, with the write buffer full and empty
@@ -1877,6 +2133,22 @@ names the test or run that covers it and its status.
      - a core reset with another core attached to its fill, the fill completing for both and the
        reset core's first load finding its read slot free
    * - sim-bank
+     - tb_bank_flush
+     - a flush of a bank with nothing dirty, which completes and writes nothing back, then a
+       flush with lines dirty in several sets and ways, entries open and closed at its start
+       and cores loading and storing during it, with its write-back answers and drains held
+       back for three frames. The flush must not complete while they are held, must issue one
+       write-back at a time, and must write back every line dirty at its start exactly once
+       with its dirty words, and SDRAM must then hold every byte stored before the start.
+   * - sim-bank
+     - tb_bank_flush_random:1, tb_bank_flush_random:2
+     - the same flush against a slot model that stalls at random, on two seeds
+   * - sim-bank
+     - tb_bank_close_behind_sibling
+     - core 1's closed entry of an absent line waits for a drain slot while core 2 opens a
+       second entry of that line, and an entry of a resident line opened by another core must
+       still close after its idle cycles and drain on port B
+   * - sim-bank
      - tb_bank_random, tb_bank_random_frame
      - random traffic of six ports on few lines of few sets, with a free and with a framed slot
        model
@@ -1892,13 +2164,19 @@ names the test or run that covers it and its status.
        rest of the list.
    * - sim-top
      - top_tb (tests/tb/top)
-     - ctrl_top with the PLL, SDRAM and QSPI models: clocks, the pins of blocks not built, ID
-       and CORE_HOLD after reset, scratchpads loaded over QSPI, every core running the firmware
-       against the instruction-set model, a bank domain reset with loads in flight, worst-case
-       traffic with the monitors against 2.5 µs and the words-read rate against 16 MB/s, loss
-       and return of an RX clock, a core reset in mid-traffic with its first load after release,
-       a host SDRAM reset in mid-traffic with the contents kept, and SDRAM contents against the
-       reference, and a short reference signature that must fail
+     - ctrl_top with the PLL, SDRAM and QSPI models. Clocks, the pins of blocks not built, ID
+       and CORE_HOLD after reset, scratchpads loaded over QSPI. Three worst-case phases with
+       refresh on, each core's monitor against 2.5 µs and its words-read rate against 16 MB/s:
+       a summing loop on shared sets, a streaming loop on shared sets, and a streaming loop on
+       own sets in which every line misses and every fill evicts a dirty line of the core. Then
+       every core runs the firmware against the instruction-set model to a checkpoint, a flush
+       of every bank with SDRAM against the reference model, a bank domain reset with loads in
+       flight, measured worst-case traffic with the monitors and the words-read rate, loss and
+       return of an RX clock, a core reset in mid-traffic with its first load after release, a
+       host SDRAM reset in mid-traffic with the contents kept, the signatures of every core,
+       a final flush with SDRAM against the reference, and the SDRAM model's rule counts. The
+       limits are seen to reject MAX 126 cycles, OVER 1, COUNT 0 and 15.98 MB/s, and a short
+       reference signature must fail.
    * - sim-top-long, sim-top-worst
      - top_tb, long modes (release-top)
      - the same testbench over long and worst-case runs for the bound and the rates
@@ -1926,8 +2204,8 @@ The tests below are planned and not written yet.
    * - tb_bank_r14_way_lock
      - release 2.0, a core with every way locked storing and loading one line
    * - tb_bank_r27_fill_behind_message
-     - a miss booked while the message register holds an EVICT that waits for room in a full
-       b2s crossing, with the time to its FILL measured
+     - a miss booked while the message register holds an EVICT that waits for the held
+       register, with its fill request leaving on the fill channel without waiting for it
    * - tb_top_r4_store_flood
      - one core floods absent-line stores while another stores, fences and loads, with store
        acceptance and load latency measured
@@ -1952,8 +2230,9 @@ tests/cases/bank_pipe_*.txt and replayed by tb_bank_replay.
 Results
 ~~~~~~~
 
-The results below are those of the current source. Timing and resource figures come from the
-run records, each of which names its run. Targets not listed have not been run on this source.
+The results below are those of the current source, except where a row names an earlier one.
+Timing and resource figures come from the run records, each of which names its run. Targets not
+listed have not been run on this source.
 
 .. list-table::
    :header-rows: 1
@@ -1972,58 +2251,81 @@ run records, each of which names its run. Targets not listed have not been run o
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram
-     - 26 passed, 0 failed, and the negative run fails
+     - fails on the current source, because sdram_flush_tb does not build. It connects
+       answer ports and counters that the SDRAM side no longer has (s2b_valid, s2b_ready,
+       s2b_data, fill_count). sdram_side_tb gave 26 passed, 0 failed with its negative run
+       failing in the SDRAM side's run record, before sdram_flush_tb joined the target.
    * - sim-port
      - 31 passed, 0 failed (19 seeded runs, 8 testbench faults and 4 port mutants caught)
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
-     - 30 passed, 0 failed: 16 named runs (twelve tests, tb_bank_random on three seeds and
-       tb_bank_random_frame on one) and 14 case replays, and the nine malformed cases are
-       refused
+     - 34 passed, 0 failed: 20 named runs (sixteen tests, tb_bank_flush_random on two seeds,
+       tb_bank_random on three and tb_bank_random_frame on one) and 14 case replays. The
+       refusal of the nine malformed cases is not in the logs of that run.
    * - sim-bank-negative
      - 2 passed, 0 failed: stage5_match_update is caught by tb_bank_r2_back_to_back and
        refused_seq_drop (the drop switched off) by the replay of bank_pipe_refuse_gap.
        refusal_squash is equivalent and stays listed as such, because the bank drops a refused
-       port's stores of another sequence number and the squash only saves pipeline slots.
+       port's stores of another sequence number and the squash only saves pipeline slots. Run
+       on the bank with the fill channel, before the flush write-back and the close rule.
    * - release-bank-long
-     - passes, 12 long runs (8 × 6,000 and 4 × 4,000 operations)
+     - passes, 12 long runs (8 × 6,000 and 4 × 4,000 operations), on the bank with the fill
+       channel and before the flush write-back and the close rule. Not run since.
    * - sim-top
-     - 44 passed, 5 failed, a listed miss. See below.
+     - 183 passed, 9 failed, listed misses (the read rate of the summing loop). See below.
    * - mutants
      - 7 passed, 0 failed (m01 to m07 each caught by its check)
    * - synth
      - completes (figures under Resources)
    * - pack
-     - fails, a listed miss: 104,496 logic cells against the device's 83,640 (124 %)
+     - 73,237 logic cells against the device's 83,640 (87.6 %), figures under Resources
    * - model-message
      - 2 runs passed (99 s and 29 s), and the 3 planted rule changes give their
        counterexamples
    * - model-pipeline
      - 7 runs passed (the largest 85 s), and the 9 fixes switched off give their
        counterexamples
-   * - ooc-core, ooc-host, ooc-port, ooc-sdram
-     - pass at a third above their clocks on grades 8 and 7, one seed each
+   * - ooc-core, ooc-host, ooc-port, ooc-sdram, ooc-sdram-crossing
+     - pass at a third above their clocks on grades 8 and 7, one seed each (figures under
+       Resources)
    * - ooc-bank
-     - fails: 69.3 MHz (grade 8) and 61.3 MHz (grade 7) routed against 100 MHz. The worst
-       path runs from port B's tag write into the stage 4 hit recompute, the way select and the
-       stage 5 array word (14.4 ns on grade 8, of which 11.5 ns is routing).
+     - fails on the bank with the fill channel, before the flush write-back and the close rule:
+       75.95 MHz (grade 8) and 64.67 MHz (grade 7) routed against 100 MHz. On grade 8
+       the worst path runs from the replay flags through the stage 1 grant into the stage 2
+       register (13.17 ns, of which 10.61 ns is routing). On grade 7 it runs from the stage 4
+       match vector through the row select of the shared entry copy into port B's merge and
+       encoder (15.46 ns), a path that port B never uses but that is timed.
    * - pnr
-     - not run on the current source. One run on the source before the bank rewrite, grade 8,
-       seed 1: the placer cannot remove the overlap at 124 % of the logic
-       cells and was stopped at 900 s. No routing, timing or hold figure exists.
-   * - sim-top-long, sim-top-worst, release-bank-negative, long-port, release
+     - not yet placed and routed on the current source. One run on an earlier source at 124 %
+       of the logic cells could not remove the overlap and was stopped at 900 s.
+   * - release-bank-negative
+     - 3 of 13 planted faults caught and refusal_squash shown equivalent, on the bank with the
+       fill channel before the flush write-back. The nine missed faults are listed under Known
+       issues.
+   * - long-port
+     - 15 passed, 0 failed (core port run record)
+   * - sim-top-long, sim-top-worst, release
      - not run
 
-The top-level testbench loads the six scratchpads over QSPI and runs every core to its
-checkpoint with its stores accepted. Before the bank domain reset every monitor reports OVER 0
-and a MAX of 101 to 109 cycles (2.02 µs to 2.18 µs), and the flush of every bank completes. The
-SDRAM check after the flush then fails, because the flush writes back no dirty line. One of 86
-words differs, and the barrier count is missing from SDRAM. The bank domain reset loses it, cores
-0 and 1 wait in the barrier, and the run ends at its limit of 12,000 µs. The SDRAM model
-reports no rule violation. Nothing after the bank reset has run: the later monitor checks, the
-words-read rate, the core reset, the host SDRAM reset, the RX clock loss and the comparison of
-signatures.
+The top-level testbench runs its worst-case phases first, with refresh on. In the streaming
+loop on own sets every line misses and every fill evicts a dirty line of the core. Every core
+reads 17.43 MB/s of words there, with fills of 17.30 to 17.56 MB/s, monitor maxima of 1,480 to
+2,160 ns and OVER 0. The streaming loop on shared sets gives 16.92 to 18.91 MB/s. The summing
+loop on shared sets gives 11.04 to 12.09 MB/s on the four cores that miss, and the short
+measured worst-case traffic after the bank reset gives 8.99 to 9.45 MB/s on the five cores that
+miss. The summing loop spends more core cycles per line than Sequential reading leaves, so each
+of these cores gets its read slot every second frame (fills at 8.99 MB/s). These nine rate
+checks are the failures of the run, and they are listed as misses.
+
+Every monitor check of the run (before the bank reset, in the measured worst-case traffic after
+it and during the RX clock loss) reads a maximum of 2,020 to 2,200 ns and OVER 0. The flush of
+every bank completes (22.8 µs to 36.7 µs before the bank reset, 50.6 µs at the end), and SDRAM
+equals the reference model after each flush (86 and 134 words). The bank, RX, core and SDRAM
+domain resets pass, core 5's first load after its reset returns its probe word within 1,000 ns,
+and every core's signature and SDRAM records equal the reference model. The SDRAM model counts
+3,825 refreshes and no rule violation. After the SDRAM domain reset only core 5 loads from
+SDRAM, 1,544 loads that all hit (at most 200 ns), so no miss after that reset has been timed.
 
 Of the 14 case replays, bank_pipe_match_stores, bank_pipe_refuse_gap and
 bank_pipe_refuse_pass_timed fail with the fault of their model planted in the bank, so they
@@ -2044,29 +2346,36 @@ Known issues
 
    * - Issue
      - Reason
-   * - Miss latency bound not met by the arithmetic
-     - With the bank as built a direct miss takes 2,443 ns, but a load attached to another
-       core's fill takes 2,556 ns and up to 2,824 ns, and a FILL that waits behind an EVICT or
-       DRAIN in the bank's message register adds about 190 ns to either (Miss latency bound).
-       The worst-case runs have not been made.
+   * - Attached load exceeds the miss bound in the arithmetic
+     - The fifth load attached to one fill, behind four replayed loads in stage 1, takes
+       2,533 ns, because attached loads are answered one every second cycle (Miss latency
+       bound). A direct miss takes at most 2,450 ns. No simulation has produced either case,
+       and the largest latency measured is 2,200 ns. sim-top-worst has not run.
+   * - Read rate of a loop with more work per line
+     - A core whose loop spends more core cycles per line than Sequential reading leaves gets
+       its read slot every second frame, 8.99 MB/s of fills. The summing loop of the
+       top-level testbench reads 8.99 to 12.09 MB/s of words on the cores that miss, and its
+       nine rate checks fail (listed misses). The streaming loop reads 16.92 MB/s or more.
    * - Cache bank area and timing
-     - One bank is 11,834 LUT4 against its estimate of 3,200 and reaches 69.3 MHz (grade 8) and
-       61.3 MHz (grade 7) routed out of context against the target of 100 MHz, a third above
-       its 75 MHz clock.
-   * - Image does not fit
-     - 104,496 logic cells against 83,640, so pack fails (a listed miss of CI) and place and
-       route cannot place. No clock of the image is known to meet timing, and no crossing
-       bound has been checked on a routed design.
-   * - Flush writes back no dirty line
-     - It drains only the write-buffer entries present at its start. The top-level testbench
-       fails on it (a listed miss of CI), and its phases after the bank reset have not run.
-   * - Top-level phases not run
-     - The words-read rate (16 MB/s), the monitors after the bank reset, a core reset, a host
-       SDRAM reset and the loss of an RX clock in the image are unverified, and the sequential
-       reading rate has not been measured.
+     - One bank is 11,106 logic cells, 1,606 above its share of the image, and reaches
+       75.95 MHz (grade 8) and 64.67 MHz (grade 7) routed out of context against the target of
+       100 MHz, a third above its 75 MHz clock. Those figures were taken before the flush
+       write-back and the close rule were added.
+   * - Image not placed and routed
+     - The image packs into 87.6 % of the logic cells but is not yet placed and routed. No
+       clock of the image is known to meet timing, and no crossing bound has been checked on a
+       routed design.
+   * - SDRAM flush testbench does not build
+     - sdram_flush_tb connects ports that the SDRAM side no longer has, so sim-sdram fails and
+       the flush place has no passing unit test on the current source.
+   * - Miss after an SDRAM domain reset not timed
+     - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
+       loads hit.
    * - Planted bank faults stale
-     - Several planted bank faults outside CI are sed edits of lines that no longer exist in the
-       bank source, so release-bank-negative would report them as missed. It has not been run.
+     - release-bank-negative catches 3 of its 13 planted faults and shows refusal_squash
+       equivalent. Seven of the nine it misses are sed edits of lines that no longer exist in
+       the bank source, and port_b_data_bypass and merge_byte_mask pass their tests with the
+       fault planted.
    * - Model cases not reproduced in the bank
      - Eleven of the 14 case replays have not been shown to reproduce their collision at the
        bank's timing.
@@ -2074,25 +2383,27 @@ Known issues
      - With urgent drains first, a core that keeps being refused can hold back its closed
        entry, and the store of the other core then has no bound. The message model does not
        cover this case.
-   * - Store bound leaves out message waits
-     - B2S_URGENT and B2S_DRAIN can wait in the bank's message register and in the b2s
-       crossing, up to about 0.9 µs, which the store and FENCE figures do not include.
-   * - Fill crossing covered only in the image
-     - sim-sdram drives FILLs on the b2s crossing, and ooc-sdram times the default
-       FILLS_ON_B2S = 1. The fill crossing was checked by a unit simulation outside the test
-       suite and by the top-level testbench.
-   * - Bank to SDRAM FIFOs at reset assertion
-     - Each side clears its own FIFO ends as soon as it enters reset, and the other side only
-       a cycle after its synchronizer shows the reset, so for one or two of its cycles it can
-       see the pointers jump and a stale head appear. The slot side's intake drops such a
-       head, and the bank must not act on an s2b head in that window either. This follows
-       from the RTL and has not been shown in simulation.
+   * - Store bound leaves out the port B decision
+     - The store and FENCE figures count the message waits in the bank, but not the wait of
+       a closed entry for the port B job that finds its line absent, and not a buffer or entry
+       that sends a second message within the wait. None of them has been measured.
+   * - Bank crossing at reset assertion
+     - Each side clears its own ends of the crossing as soon as it enters reset, and the other
+       side only a cycle after its synchronizer shows the reset, so for one or two of its
+       cycles it can see the pointers jump and a stale head appear. The slot side's intake
+       drops such a message, and the bank must not act on an answer in that window either.
+       This follows from the RTL and has not been shown in simulation.
+   * - Bank crossing paths not timed
+     - The paths from the held register to the slot side and from the line store to the bank
+       end at ports out of context and have not been timed. In the image the bank's answer
+       data passes two LUT RAM reads (queue head, then line store) before the bank's logic.
+       Rows of the line store never written are unknown in a four-state simulation.
    * - Core port at a bank reset edge
      - A load answer sampled by the port at the edge at which the bank's reset clears its
        answer register could be taken with wrong data, and no simulation can show it. No
        planted fault checks that the port holds its requests during a bank reset.
    * - Checks not yet seen to fail
-     - The IOLOGIC count check of ooc-sdram and the negative run of ooc-bank.
+     - The IOLOGIC count check of ooc-sdram.
    * - MACs and DIO not built
      - Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs
        are held in reset and every DIO line is an input. Line rate and the DIO behaviour are
@@ -2103,7 +2414,7 @@ Known issues
    * - Host interrupt driven inactive
      - host_irq_n stays high until its source is built.
    * - SDRAM slot counters not readable
-     - The frame, fill, eviction and drain counters of the slot side reach no register. The
+     - The slot side keeps only a frame counter, which reaches no register. The
        initialization done flag, the protocol error and the contents flag do.
    * - SDRAM interface budget
      - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
