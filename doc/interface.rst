@@ -701,7 +701,7 @@ core port.
      - in, out, in
      - answer at the head of the bank's answer queue (s2b_msg_t). S2B_FILL_CRIT carries the
        critical dword in data[63:0]. S2B_FILL_LINE stays at the head while the bank answers the
-       loads attached to its fill, one every second cycle.
+       loads attached to its fill, one a cycle.
    * - cc_flush, cc_invalidate
      - in
      - one-cycle command pulses from cache control

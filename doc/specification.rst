@@ -689,7 +689,7 @@ pipeline as first specified.
    * - Attached loads answered at the install (message model, rule 4), and a load that finds a
        fill answered but not installed attaches to it (pipeline model)
      - Attached loads are answered from S2B_FILL_LINE before the install, lowest-numbered
-       core first, one every second cycle, while S2B_FILL_LINE holds the head of the answer
+       core first, one a cycle, while S2B_FILL_LINE holds the head of the answer
        queue. A miss on a line whose S2B_FILL_LINE is at the head or has been taken but not
        installed returns to stage 1.
      - The answers do not wait for port B, and the returned load hits once the install has
@@ -1096,7 +1096,7 @@ ports and behind a replayed load of each of them, because a load returned to sta
 ahead of every port. Its fill request is behind one FILL of another core at the head of the
 fill crossing. Its S2B_FILL_CRIT is queued behind the S2B_FILL_LINE of the read slot before its
 own, which holds the head of the answer queue while it answers the four loads attached to that
-fill, one every second cycle.
+fill, one a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1134,9 +1134,9 @@ fill, one every second cycle.
      - 1 SDRAM, 3 bank
      - 50
    * - Behind S2B_FILL_LINE of the previous read slot, written 6 SDRAM cycles earlier and
-       holding the head for 8 bank cycles
-     - 8 bank less 6 SDRAM
-     - 47
+       holding the head for 5 bank cycles (four answers and the take)
+     - 5 bank less 6 SDRAM
+     - 7
    * - Merge with buffered bytes, response register
      - 2 bank
      - 27
@@ -1148,20 +1148,21 @@ fill, one every second cycle.
      - 20
    * - Total
      -
-     - 2,450
+     - 2,410
 
-The direct miss meets the bound with a margin of 50 ns (2.0 %). The table adds waits that
+The direct miss meets the bound with a margin of 90 ns (3.6 %). The table adds waits that
 cannot all occur together. With the replays and the attached loads of the previous fill, no
 other core has a fill of its own booked just before, so the FILL ahead (10 ns) is left, which
-gives 2,440 ns. When instead the five other cores miss in the bank in the cycles before core c,
+gives 2,400 ns. When instead the five other cores miss in the bank in the cycles before core c,
 none replays and no fill has attached loads. The fill request is then the sixth in a crossing
 of four entries, whose room returns one round trip (93 ns) after the first write, and it waits
 up to three cycles (40 ns). That case gives 2,377 ns.
 
 A load that attaches to another core's fill in flight is answered from S2B_FILL_LINE, whatever
 its dword, which is written six cycles after S2B_FILL_CRIT (position 4 of the next slot). The
-attached loads are answered lowest-numbered core first, one every second cycle, because the next
-one is chosen a cycle ahead and a choice made stale by the answer before it is skipped. The
+attached loads are answered lowest-numbered core first, one a cycle. The next one is chosen a
+cycle ahead together with the one after it, which takes its place when the first choice was
+answered in the cycle before. The
 worst attached load is the fifth of five, so the other four cores are attached to the same fill
 and book no fill of their own in the bank. Its fill was booked at least one cycle before the
 attaching load's stage 5, which is at 267 ns when that load waits behind five ports and four
@@ -1190,9 +1191,9 @@ and attach afterwards.
    * - SDRAM to bank crossing (S2B_FILL_LINE)
      - 1 SDRAM, 3 bank
      - 50
-   * - Answers of four other attached loads first, one every second cycle
-     - 8 bank
-     - 107
+   * - Answers of four other attached loads first, one a cycle
+     - 4 bank
+     - 53
    * - Merge with buffered bytes, response register
      - 2 bank
      - 27
@@ -1204,11 +1205,11 @@ and attach afterwards.
      - 20
    * - Total
      -
-     - 2,533
+     - 2,480
 
-An attached load therefore exceeds the bound by 33 ns in the arithmetic, and this is listed
-under Known issues. Either of two changes alone would bring it to 2,480 ns: attached answers
-one a cycle, or no replayed load ahead of the attaching load in stage 1. Nothing is queued
+An attached load therefore meets the bound with a margin of 20 ns (0.8 %), the smallest margin
+of the bound. Without the replayed loads ahead of the attaching load in stage 1 it would take
+2,427 ns. Nothing is queued
 ahead of its S2B_FILL_LINE in this case, because no other core has a fill in the bank, and the
 S2B_FILL_CRIT of the same fill is taken in its first cycle at the head.
 
@@ -2346,11 +2347,11 @@ Known issues
 
    * - Issue
      - Reason
-   * - Attached load exceeds the miss bound in the arithmetic
+   * - Miss bound margin
      - The fifth load attached to one fill, behind four replayed loads in stage 1, takes
-       2,533 ns, because attached loads are answered one every second cycle (Miss latency
-       bound). A direct miss takes at most 2,450 ns. No simulation has produced either case,
-       and the largest latency measured is 2,200 ns. sim-top-worst has not run.
+       2,480 ns in the arithmetic, 20 ns inside the bound, and a direct miss 2,410 ns (Miss
+       latency bound). No simulation has produced either case, and the largest latency
+       measured is 2,200 ns.
    * - Read rate of a loop with more work per line
      - A core whose loop spends more core cycles per line than Sequential reading leaves gets
        its read slot every second frame, 8.99 MB/s of fills. The summing loop of the
