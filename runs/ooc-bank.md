@@ -269,3 +269,35 @@ the image synthesis, pack and top-level testbench have not run with this bank. N
 R27 case. Only the default seed was placed, and paths from the ports are not timed out of
 context. The specification's latency tables, the message order and the port B cycle counts
 still describe the version above.
+
+## Flush write-back, answer skid and attached answers
+
+The version above was extended without a change of its structure. A flush now drains the
+entries present at its start and then sweeps the sets through port B, writing each dirty line
+back through the seventh eviction buffer. A store answer of stage 5 that meets a fill answer of
+its port waits in a one-entry skid register per port instead of the fill answer waiting for
+stage 5, and the requests of a port are no longer held for it. The next attached load is chosen
+together with the one after it, so attached loads are answered one a cycle instead of one every
+second cycle. An open entry behind a closed sibling is no longer a close candidate. The figures
+below are from `make ooc-bank` on the main line after these changes, default seed.
+
+| | Version above | Now |
+|---|---|---|
+| LUT4 after synthesis | 9,720 | 10,048 |
+| TRELLIS_DPR16X4 | 192 | 192 |
+| DP16KD | 21 | 21 |
+| Flip-flops | 3,984 | 4,073 |
+| TRELLIS_COMB after packing | 11,106 | 11,446 |
+| clk_bank Fmax, grade 8 | 75.95 MHz | 74.02 MHz |
+| clk_bank Fmax, grade 7 | 64.67 MHz | 62.77 MHz |
+
+```
+ERROR: Max frequency for clock 'clk_bank': 74.02 MHz (FAIL at 100.00 MHz)
+ERROR: Max frequency for clock 'clk_bank': 62.77 MHz (FAIL at 100.00 MHz)
+Info: 	        TRELLIS_COMB:   11446/  83640    13%
+```
+
+The bank now misses 75 MHz itself on grade 8 by 1.3 %, besides the 100 MHz target. `make
+sim-bank` passes 34 tests with the flush and close tests, and `make release-bank-long` passes
+its 12 runs on this version. The paths of the new logic were not examined one by one, and no
+other seed was placed.
