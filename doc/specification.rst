@@ -1226,6 +1226,11 @@ Both tables rest on these assumptions, each derived from the RTL and none simula
   answers are written at position 11 of write slots, which follow the read slots of the frame.
 - The port's answer path takes one clk_bank and three clk_core cycles, as measured in the
   core port's run record.
+- A load that misses while its own core's previous fill in the bank still waits for its install
+  returns to stage 1 until the install frees the miss entry (15 to 34 cycles from its first
+  request in the bank testbench). That fill was answered at position 10 of the core's read slot,
+  so the new FILL still reaches its crossing long before the core's next read slot, and the wait
+  is absorbed by the frame. It is not counted in the tables.
 
 A load that reaches stage 5 while its line's S2B_FILL_LINE is at the head or waiting for its
 install, or while its own core's miss entry is still in use, returns to stage 1 and hits after

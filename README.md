@@ -10,10 +10,10 @@ speed grade 8, release 2.0 on grade 7 with the same pins.
 The top level `ctrl_top` contains the two PLLs and the reset sequencer (`clock_reset`), six core
 tiles each with its core port, four cache banks, the SDRAM side (slot table, slot clients, drain
 scheduler, controller and pin cells) and the host side (QSPI target and bridge, register bus,
-system control, machine timer, semaphores, cache control and the six latency monitors). Each
-bank sends its fills to the SDRAM side on a FIFO of their own, which the slot side reads one
-fill a cycle, and its evictions, drains and urgent marks on a second FIFO. The answers come back
-on a third.
+system control, machine timer, semaphores, cache control and the latency monitors). Each bank
+reaches the SDRAM side through a crossing of its own (`bank_crossing`): fill requests in a FIFO,
+evictions, drains and urgent marks in a held register under a toggle handshake, and answers as
+headers in a queue beside a line store.
 
 The design is specified in "Controller image specification", the ports and registers in
 "Controller image interface", and the faults found in the plan in "Controller image design
