@@ -1862,12 +1862,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67, 100
    * - Cache bank
      - 3,200
-     - 11,106
-     - 3,984
+     - 11,446
+     - 4,073
      - 192
      - 21
      - 0
-     - 76.0 / 64.7
+     - 74.0 / 62.8
      - 100
    * - Bank crossing
      -
@@ -1898,9 +1898,9 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 80.4 / 72.7
      - 67
 
-The cache bank misses its target on both grades (75.95 MHz and 64.67 MHz against 100 MHz) and
-is 1,606 cells above its share of the image (9,500 cells). Every other unit meets its target on
-both grades. The units add up to 73,486 cells: four banks 44,424, four bank crossings 2,528, six
+The cache bank misses its target on both grades (74.02 MHz and 62.77 MHz against 100 MHz, and
+75 MHz too) and is 1,946 cells above its share of the image (9,500 cells). Every other unit meets
+its target on both grades. The units add up to 74,846 cells: four banks 45,784, four bank crossings 2,528, six
 cores 15,846, six ports 3,510, the host block 3,867 and the SDRAM side 3,311.
 
 The whole image gives the figures below after make pack of the current source.
@@ -1914,13 +1914,13 @@ The whole image gives the figures below after make pack of the current source.
      - Device
      - Use
    * - Logic cells (TRELLIS_COMB)
-     - 73,237
+     - 73,901
      - 83,640
-     - 87.6 %
+     - 88.4 %
    * - Flip-flops (TRELLIS_FF)
-     - 30,224
+     - 30,392
      - 83,640
-     - 36.1 %
+     - 36.3 %
    * - LUT RAM (TRELLIS_RAMW)
      - 1,289
      - 10,455
@@ -1934,7 +1934,7 @@ The whole image gives the figures below after make pack of the current source.
      - 156
      - 15.4 %
 
-The packed image is 249 cells below the sum of the units out of context. Its EBR count (152) is
+The packed image is 945 cells below the sum of the units out of context. Its EBR count (152) is
 the sum of the units: 60 for the cores (two of each core's ten hold its register file), 84 for
 the banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side and 4 for the
 host block (monitor histograms). It is two below the estimate of 154, although the MACs are not
@@ -2285,7 +2285,7 @@ listed have not been run on this source.
    * - synth
      - completes (figures under Resources)
    * - pack
-     - 73,237 logic cells against the device's 83,640 (87.6 %), figures under Resources
+     - 73,901 logic cells against the device's 83,640 (88.4 %), figures under Resources
    * - model-message
      - 2 runs passed (99 s and 29 s), and the 3 planted rule changes give their
        counterexamples
@@ -2296,12 +2296,13 @@ listed have not been run on this source.
      - pass at a third above their clocks on grades 8 and 7, one seed each (figures under
        Resources)
    * - ooc-bank
-     - fails on the bank with the fill channel, before the flush write-back and the close rule:
-       75.95 MHz (grade 8) and 64.67 MHz (grade 7) routed against 100 MHz. On grade 8
-       the worst path runs from the replay flags through the stage 1 grant into the stage 2
-       register (13.17 ns, of which 10.61 ns is routing). On grade 7 it runs from the stage 4
-       match vector through the row select of the shared entry copy into port B's merge and
-       encoder (15.46 ns), a path that port B never uses but that is timed.
+     - fails: 74.02 MHz (grade 8) and 62.77 MHz (grade 7) routed against 100 MHz. Before the
+       flush write-back, the answer skid and the one-a-cycle attached answers it reached
+       75.95 MHz and 64.67 MHz, with the worst path on grade 8 from the replay flags through
+       the stage 1 grant into the stage 2 register (13.17 ns, of which 10.61 ns is routing), and
+       on grade 7 from the stage 4 match vector through the row select of the shared entry
+       copy into port B's merge and encoder (15.46 ns), a path that port B never uses but that
+       is timed. The worst paths of the current bank were not examined.
    * - pnr
      - not yet placed and routed on the current source. One run on an earlier source at 124 %
        of the logic cells could not remove the overlap and was stopped at 900 s.
@@ -2363,10 +2364,9 @@ Known issues
        top-level testbench reads 8.99 to 12.09 MB/s of words on the cores that miss, and its
        nine rate checks fail (listed misses). The streaming loop reads 16.92 MB/s or more.
    * - Cache bank area and timing
-     - One bank is 11,106 logic cells, 1,606 above its share of the image, and reaches
-       75.95 MHz (grade 8) and 64.67 MHz (grade 7) routed out of context against the target of
-       100 MHz, a third above its 75 MHz clock. Those figures were taken before the flush
-       write-back and the close rule were added.
+     - One bank is 11,446 logic cells, 1,946 above its share of the image, and reaches
+       74.02 MHz (grade 8) and 62.77 MHz (grade 7) routed out of context, below its 75 MHz
+       clock on both grades and against the target of 100 MHz, a third above it.
    * - Image not placed and routed
      - The image packs into 87.6 % of the logic cells but is not yet placed and routed. No
        clock of the image is known to meet timing, and no crossing bound has been checked on a

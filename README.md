@@ -59,21 +59,22 @@ Test results are those of the specification's section Results.
 
 | Item | State |
 |---|---|
-| Six RV32IM cores with scratchpads | built, `sim-core` 21 passed, 0 failed |
-| Core ports | built, `sim-port` 31 passed, 0 failed |
-| Cache banks | built, `sim-bank` 30 passed, 0 failed, 11,834 LUT4 against the 3,200 estimate, 69.3 MHz routed out of context on grade 8 against 75 MHz |
-| SDRAM side and controller | built, `sim-sdram` 26 passed, 0 failed, meets a third above 100 MHz out of context on both grades |
-| QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed |
+| Six RV32IM cores with scratchpads | built, `sim-core` 23 passed, 0 failed, 2,641 cells and 83.8 MHz out of context on grade 8 |
+| Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
+| Cache banks | built, `sim-bank` 34 passed, 0 failed, 11,446 cells, 74.0 MHz out of context on grade 8 against 75 MHz |
+| SDRAM side, controller and bank crossings | built, `sim-sdram` does not build its flush testbench (below), 3,311 cells and 157.0 MHz out of context |
+| QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
-| Top level with every built unit | `sim-top` 44 passed, 5 failed (flush), listed miss |
+| Top level with every built unit | `sim-top` 183 passed, 9 failed (read rate of the summing loop), listed miss |
 | Ethernet MACs, DIO | not built |
-| 16 MB/s per core | 18.0 MB/s by the slot frame, not measured |
-| 2.5 µs worst-case miss | not met by the arithmetic (2,443 ns direct, 2,556 ns attached), 2.18 µs the largest measured in the short top-level run, long runs not made |
-| Protocol models | both pass (`make model`) |
+| 16 MB/s per core | met by the streaming loop with every line missing and every fill evicting a dirty line: 17.43 MB/s of words read on each core in `sim-top`; not met by the summing loop (9.0 to 12.1 MB/s) |
+| 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic; largest measured 2,200 ns with OVER 0 in every monitor check of `sim-top` |
+| Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
+| Protocol models | both pass (`make model`, not rerun after the bank changes) |
 | Planted faults | `make mutants` 7 passed, 0 failed |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
-| Fit in the LFE5U-85F | not met, 104,496 logic cells of 83,640 (124 %), `pack` listed miss |
-| Timing on grade 8, every clock and hold, four seeds | not met, the image cannot be placed |
+| Fit in the LFE5U-85F | met, 73,901 logic cells of 83,640 (88 %), 152 of 208 DP16KD |
+| Timing on grade 8, every clock and hold, four seeds | running |
 | Coverage, four-state run, netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
 
