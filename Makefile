@@ -31,4 +31,4 @@ check-ci-steps:
 
 # a failing step passes ci only while flow/listed_misses.tsv lists it with its reason
 ci:
-	@python3 flow/ci_steps.py $(CI_STEPS)
+	@python3 flow/ci_steps.py --early synth $(CI_STEPS)

@@ -1,6 +1,6 @@
 #!/bin/bash
 # the ci judge must pass a listed miss and fail an unlisted failure, a listed
-# step that passes, a stale listing and an unparsed listing line
+# step that passes, a stale listing and an unparsed listing line, early steps too
 set -u
 dir=$(mktemp -d)
 trap 'rm -rf "$dir"' EXIT
@@ -30,5 +30,8 @@ expect fail "" "unlisted failure" good bad
 expect fail "good\treason\n" "listed step that passes" good
 expect fail "other\treason\n" "stale listing" good
 expect fail "bad\n" "listing without a reason" good bad
+expect fail "" "early step that fails" --early bad good bad
+expect pass "bad\treason\n" "early step that is a listed miss" --early bad good bad
+expect fail "" "early step that is not a ci step" --early other good
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -22,19 +22,40 @@ def read_listed():
 
 
 def main():
-    steps = sys.argv[1:]
+    args = sys.argv[1:]
+    # steps named with --early start at once beside the others, their output is kept in a log
+    # and shown, and judged, at their place in the order
+    early = {}
+    while len(args) >= 2 and args[0] == "--early":
+        early[args[1]] = None
+        args = args[2:]
+    steps = args
     if not steps:
         sys.exit("no ci steps given")
+    missing = sorted(set(early) - set(steps))
+    if missing:
+        sys.exit("early steps that are not ci steps: " + " ".join(missing))
     listed = read_listed()
     unknown = sorted(set(listed) - set(steps))
     passed, failed, misses, fixed = [], [], [], []
     begin = time.time()
+    os.makedirs("build/ci", exist_ok=True)
+    for step in early:
+        log = open(f"build/ci/{step}.log", "w")
+        early[step] = (subprocess.Popen(["make", "--no-print-directory", step],
+                                        stdout=log, stderr=subprocess.STDOUT), log, time.time())
     for step in steps:
         print(f"== {step}", flush=True)
         start = time.time()
-        result = subprocess.run(["make", "--no-print-directory", step])
+        if step in early:
+            process, log, start = early[step]
+            returncode = process.wait()
+            log.close()
+            print(open(f"build/ci/{step}.log").read(), end="", flush=True)
+        else:
+            returncode = subprocess.run(["make", "--no-print-directory", step]).returncode
         took = time.time() - start
-        ok = result.returncode == 0
+        ok = returncode == 0
         if ok and step in listed:
             fixed.append(step)
             verdict = "passed, but is listed as a miss"
