@@ -82,24 +82,27 @@ Test results are those of the specification's section Results.
 
 | Item | State |
 |---|---|
-| `sim-top` (listed miss) | The cache bank's flush writes back no dirty line, so the bank domain reset in the test loses the barrier count and the cores wait in the barrier. The later phases (words-read rate, monitors after the reset, core reset, host SDRAM reset, RX clock loss, signatures) have not run. |
-| `pack` (listed miss) | The image needs 104,496 logic cells of the device's 83,640 (124 %). The units' out-of-context cells add up to 103,165: four cache banks 59,064 (14,766 each against an estimate of 3,200 LUTs), six cores 21,258, six ports 9,522, the host block 7,200 and the SDRAM side 6,121. |
-| Bank planted faults | `refusal_squash` is equivalent (the bank also drops a refused port's stores of another sequence number, so the squash only saves pipeline slots) and stays listed as such; `refused_seq_drop` replaces it in CI. Seven other faults of `tests/tb/bank/bank_faults.tsv` edit lines the bank rewrite removed, so `release-bank-negative` would report them missed; it has not been run. |
-| Cache bank area and timing | One bank routes at 69.3 MHz (grade 8) and 61.3 MHz (grade 7) out of context against 75 MHz and the 100 MHz target, worst path from port B's tag write into the stage 4 hit recompute. |
-| Place and route | The first run on grade 8 could not place the image. No clock of the image is known to meet timing, and no crossing bound has been checked on a routed design. |
-| Miss latency bound | The arithmetic of the bank as built gives 2,556 ns (up to 2,824 ns) for a load attached to another core's fill, and a FILL that waits behind an EVICT or DRAIN in the bank's message register adds about 190 ns to any miss. |
-| Flush | It drains the write-buffer entries present at its start and writes back no dirty line. |
-| Store bound | Behind another core's closed entry of the same line the store of a core has no bound while that other core keeps being refused. The store and FENCE figures also leave out waits of up to about 0.9 µs of B2S_URGENT and B2S_DRAIN in the bank and the b2s FIFO. |
-| Model cases in the bank | Of the 14 replayed cases, only `bank_pipe_match_stores`, `bank_pipe_refuse_gap` and `bank_pipe_refuse_pass_timed` are shown to reproduce their collision. The other eleven pass without that showing, seven of them with events that reached the bank late. |
-| Fill crossing | `sim-sdram` drives fills on the b2s FIFO and `ooc-sdram` times that default, so the image's fill FIFO is exercised only by the top-level testbench and by a unit simulation outside the test suite. |
-| Bank to SDRAM FIFOs at reset assertion | For one or two cycles after one side enters reset the other side can see the pointers jump and a stale head appear. The slot side drops such a head, and the bank must not act on it either. Found by reading the RTL, not shown in simulation. |
-| Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. The planted fault of a bank model that stays ready during its reset is equivalent (a correct port sends nothing then) and is listed as such in `sim-port`. |
-| Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram` and the negative run of `ooc-bank`. |
-| CI time | `make ci` from a clean clone took 1,365 s (22.8 min), of which synthesis took 469 s, over the 20 minutes CI aims at. It closed with 26 passed, 0 failed and the two listed misses. |
+| `sim-top` (listed miss) | The summing loop of the worst-case phases spends more core cycles per line than the slot frame leaves a core, so the four cores that miss read 11.0 to 12.1 MB/s of words and 9.0 to 9.5 MB/s in the tail's measured traffic, against 16 MB/s. Nine rate checks fail. Every other check of the run passes, the flush, the bank, RX, core and SDRAM domain resets and every core's signature among them. |
+| 16 MB/s over long runs | `sim-top-worst` (100 passes, outside CI) gives 15.98 MB/s per core for the streaming loop on each core's own sets, where every fill evicts a dirty line, and 15.5 MB/s on shared sets, against 17.4 MB/s over four passes. A read slot is lost about once in nine frames. The cause has not been traced (`runs/top-worst.md`). |
+| `sim-top-worst` SDRAM comparison | After the final flush the check compares 48 records, fewer than the 100 it asks for, and fails although none differs. |
+| Miss bound margin | The arithmetic gives 2,410 ns for a direct miss and 2,480 ns for the fifth load attached to one fill behind four replayed loads, 20 ns inside 2.5 µs. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
+| Cache bank area and timing | One bank is 11,446 logic cells against its share of 9,500 and an estimate of 3,200 LUTs, and routes out of context at 74.0 MHz (grade 8) and 62.8 MHz (grade 7), below its 75 MHz clock and the 100 MHz target. |
+| Image size | The image needs 73,901 logic cells of 83,640 (88 %), against the requirements' figure of about 48,000 LUTs. |
+| Place and route | Running on grade 8 (four seeds with the default router on commit 2a996ab, four with router2 on commit 9df6f5e). No clock of the image is yet known to meet timing, and no crossing bound has been checked on a routed design. |
+| Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
+| Bank planted faults | `release-bank-negative` catches 3 of its 13 faults on the bank before the flush write-back; seven of the others edit lines that no longer exist, and `port_b_data_bypass` and `merge_byte_mask` pass their tests with the fault planted. |
+| Model cases in the bank | Eleven of the 14 replayed cases have not been shown to reproduce their collision at the bank's timing. The Murphi models were not rerun after the bank and crossing changes. |
+| Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
+| Crossing paths not timed | Paths between clock domains (the bank crossing's held register and line store, the core port's store queue, load address and answer register) are not timed, out of context or in the image. |
+| Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
+| Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument; no assertion checks it in the image. |
+| Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
+| Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
+| CI time | `make ci` took 1,603 s (26.7 min) on the main line before synthesis was moved beside the other steps (synthesis 568 s, `sim-bank-negative` 457 s), more than the twenty minutes CI aims at. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
-| SDRAM slot counters | The frame, fill, eviction and drain counters of the slot side reach no register. |
+| SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit ee6a19c, the source of the last clean-clone CI run; the commits after it change documents and the wording of one listed reason only.
+Figures: commit 9df6f5e (RTL) unless a run record names another.
