@@ -118,8 +118,7 @@ $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BU
 	  --textcfg $(run)/ctrl_top.config --report $(run)/report.tmp.json \
 	  --placed-svg $(run)/placed.svg $(if $(DIAGNOSTIC),--timing-allow-fail) \
 	  --log $(run)/pnr.log > /dev/null 2>&1 || { tail -20 $(run)/pnr.log; exit 1; }
-	rsvg-convert -w 1000 $(run)/placed.svg -o $(run)/placed.png 2>/dev/null \
-	  || convert -resize 1000x $(run)/placed.svg $(run)/placed.png
+	python3 flow/placement_png.py $(run)/placed.svg $(run)/placed.png
 	mv $(run)/report.tmp.json $@
 
 # planted faults
