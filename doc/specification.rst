@@ -2304,8 +2304,11 @@ listed have not been run on this source.
        copy into port B's merge and encoder (15.46 ns), a path that port B never uses but that
        is timed. The worst paths of the current bank were not examined.
    * - pnr
-     - not yet placed and routed on the current source. One run on an earlier source at 124 %
-       of the logic cells could not remove the overlap and was stopped at 900 s.
+     - fails: the image places on eight seeds (router1 and router2, about 20 minutes each), but
+       neither router converges within an hour (router1 168,589 of 323,071 arcs left at best,
+       router2 24,070 to 29,032 overused wires and rising). After placement the estimates are
+       40.9 to 48.6 MHz for clk_core, 37.6 to 41.4 MHz for clk_bank and 81.4 to 96.1 MHz for
+       clk_sdram, against 50, 75 and 100 MHz.
    * - release-bank-negative
      - 3 of 13 planted faults caught and refusal_squash shown equivalent, on the bank with the
        fill channel before the flush write-back. The nine missed faults are listed under Known
@@ -2367,10 +2370,11 @@ Known issues
      - One bank is 11,446 logic cells, 1,946 above its share of the image, and reaches
        74.02 MHz (grade 8) and 62.77 MHz (grade 7) routed out of context, below its 75 MHz
        clock on both grades and against the target of 100 MHz, a third above it.
-   * - Image not placed and routed
-     - The image packs into 87.6 % of the logic cells but is not yet placed and routed. No
-       clock of the image is known to meet timing, and no crossing bound has been checked on a
-       routed design.
+   * - Image does not route
+     - The image places at 88.4 % of the logic cells but does not route on grade 8, and the
+       placement estimates miss clk_core, clk_bank and clk_sdram. No clock of the image is known
+       to meet timing, hold is not checked, and no crossing bound has been checked on a routed
+       design.
    * - SDRAM flush testbench does not build
      - sdram_flush_tb connects ports that the SDRAM side no longer has, so sim-sdram fails and
        the flush place has no passing unit test on the current source.

@@ -74,7 +74,7 @@ Test results are those of the specification's section Results.
 | Planted faults | `make mutants` 7 passed, 0 failed |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
 | Fit in the LFE5U-85F | met, 73,901 logic cells of 83,640 (88 %), 152 of 208 DP16KD |
-| Timing on grade 8, every clock and hold, four seeds | running |
+| Timing on grade 8, every clock and hold, four seeds | not met, the image places but does not route |
 | Coverage, four-state run, netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
 
@@ -88,7 +88,7 @@ Test results are those of the specification's section Results.
 | Miss bound margin | The arithmetic gives 2,410 ns for a direct miss and 2,480 ns for the fifth load attached to one fill behind four replayed loads, 20 ns inside 2.5 µs. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 11,446 logic cells against its share of 9,500 and an estimate of 3,200 LUTs, and routes out of context at 74.0 MHz (grade 8) and 62.8 MHz (grade 7), below its 75 MHz clock and the 100 MHz target. |
 | Image size | The image needs 73,901 logic cells of 83,640 (88 %), against the requirements' figure of about 48,000 LUTs. |
-| Place and route | Running on grade 8 (four seeds with the default router on commit 2a996ab, four with router2 on commit 9df6f5e). No clock of the image is yet known to meet timing, and no crossing bound has been checked on a routed design. |
+| Place and route (listed as not met) | On grade 8 the image places on eight seeds but does not route: router1 and router2 do not converge within an hour, and the placement estimates already miss clk_core (40.9 to 48.6 MHz), clk_bank (37.6 to 41.4 MHz) and clk_sdram (81.4 to 96.1 MHz) (`runs/pnr-top-grade8-second.md`). No clock is known to meet timing, hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked on a routed design. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
 | Bank planted faults | `release-bank-negative` catches 3 of its 13 faults on the bank before the flush write-back; seven of the others edit lines that no longer exist, and `port_b_data_bypass` and `merge_byte_mask` pass their tests with the fault planted. |
 | Model cases in the bank | Eleven of the 14 replayed cases have not been shown to reproduce their collision at the bank's timing. The Murphi models were not rerun after the bank and crossing changes. |
