@@ -10,9 +10,11 @@ BANK_TB_TESTS := tb_bank_r2_back_to_back tb_bank_r3_refusal_order tb_bank_r8_scr
                  tb_bank_whole_line_allocation tb_bank_partial_drain tb_bank_dirty_eviction_mask \
                  tb_bank_urgent_refused_store tb_bank_core_reset_attached \
                  tb_bank_flush tb_bank_flush_random:1 tb_bank_flush_random:2 tb_bank_close_behind_sibling \
+                 tb_bank_r27_fill_behind_message \
                  tb_bank_random:1 tb_bank_random:2 tb_bank_random:3 tb_bank_random_frame:1
 BANK_TB_CASES = $(addprefix case:,$(sort $(wildcard tests/cases/bank_*.txt)))
 BANK_TB_BAD_CASES = $(sort $(wildcard tests/tb/bank/bad_cases/*.txt))
+BANK_TB_MODEL_FAULTS := tests/tb/bank/slot_model_faults.tsv
 BANK_TB_LONG := $(foreach seed,11 12 13 14 15 16 17 18,tb_bank_random:$(seed):6000) \
                 $(foreach seed,21 22 23 24,tb_bank_random_frame:$(seed):4000)
 
@@ -25,7 +27,9 @@ sim-bank: bank-tb-dut
 	$(BANK_TB_RUN) build $(BANK_TB_BUILD)/obj $(BANK_TB_RTL)
 	$(BANK_TB_RUN) tests $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/logs $(BANK_TB_TESTS) $(BANK_TB_CASES); \
 	status=$$?; \
-	$(BANK_TB_RUN) bad $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/bad $(BANK_TB_BAD_CASES) && exit $$status
+	$(BANK_TB_RUN) bad $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/bad $(BANK_TB_BAD_CASES) \
+	  && $(BANK_TB_RUN) model-faults $(BANK_TB_BUILD)/obj $(BANK_TB_BUILD)/model_faults $(BANK_TB_MODEL_FAULTS) \
+	  && exit $$status
 
 # each planted fault of the list is built into its own copy of the bank, and its test
 # must fail. ci builds the first two faults and the sequence drop, a release builds all of them

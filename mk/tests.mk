@@ -81,9 +81,10 @@ sim-sdram-model: $(SDRAM_MODEL_TB)
 SDRAM_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/sdram/sdram_pkg.sv \
   rtl/sdram/answer_queue.sv tests/models/ecp5_prims.sv rtl/common/reset_link.sv \
   rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_phy.sv rtl/sdram/slot_side.sv rtl/sdram/sdram_side.sv
+SDRAM_TB_CROSSING := rtl/common/async_fifo.sv rtl/sdram/bank_crossing.sv
 SDRAM_TB := $(TESTS_BUILD)/sdram/sdram_side_tb
 
-$(SDRAM_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sdram_side_tb.sv
+$(SDRAM_TB): $(SDRAM_TB_RTL) $(SDRAM_TB_CROSSING) tests/models/sdram_model.sv tests/tb/sdram/sdram_side_tb.sv
 	$(call tests_require,$(SDRAM_TB_RTL))
 	@mkdir -p $(TESTS_BUILD)/sdram
 	$(TESTS_VERILATOR) --top-module sdram_side_tb --Mdir $(TESTS_BUILD)/sdram/obj -o ../sdram_side_tb \
@@ -94,8 +95,9 @@ $(SDRAM_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sdram_si
 # testbench checks the protocol error flag itself, so the slot side's own stop is left out
 SDRAM_FLUSH_TB := $(TESTS_BUILD)/sdram/sdram_flush_tb
 
-$(SDRAM_FLUSH_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sdram_flush_tb.sv
-	$(call tests_require,$(SDRAM_TB_RTL))
+$(SDRAM_FLUSH_TB): $(SDRAM_TB_RTL) $(SDRAM_TB_CROSSING) tests/models/sdram_model.sv \
+  tests/tb/sdram/sdram_flush_tb.sv
+	$(call tests_require,$(SDRAM_TB_RTL) $(SDRAM_TB_CROSSING))
 	@mkdir -p $(TESTS_BUILD)/sdram
 	$(TESTS_VERILATOR) +define+SDRAM_NO_PROTOCOL_ASSERT --top-module sdram_flush_tb \
 	  --Mdir $(TESTS_BUILD)/sdram/flush_obj \
@@ -103,10 +105,17 @@ $(SDRAM_FLUSH_TB): $(SDRAM_TB_RTL) tests/models/sdram_model.sv tests/tb/sdram/sd
 	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate_flush.log | head; echo "0 passed, 1 failed"; exit 1; }
 
 sim-sdram: sim-sdram-model
-	$(call tests_require,$(SDRAM_TB_RTL))
+	$(call tests_require,$(SDRAM_TB_RTL) $(SDRAM_TB_CROSSING))
 	@$(MAKE) --no-print-directory $(SDRAM_TB) $(SDRAM_FLUSH_TB)
 	@$(call tests_expect_pass,$(SDRAM_TB),$(TESTS_BUILD)/sdram/side.log)
 	@$(call tests_expect_fail,$(SDRAM_TB) +negative,$(TESTS_BUILD)/sdram/side_negative.log)
+	@for tb in $(SDRAM_TB) $(SDRAM_FLUSH_TB); do \
+	  log=$$tb.phantom.log; status=0; $$tb +phantom_work > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q "flush write-back .* while core .* had" $$log; then \
+	    echo "FAIL sim-sdram: a flush write-back ahead of waiting core work was not caught (log $$log)"; \
+	    exit 1; fi; \
+	done; \
+	echo "negative runs failed as they must: flush write-backs ahead of waiting core work are caught"
 	@status=0; $(SDRAM_FLUSH_TB) +negative > $(TESTS_BUILD)/sdram/flush_negative.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q "^FAIL no core eviction or drain lands in another slot" \
 	     $(TESTS_BUILD)/sdram/flush_negative.log; then \

@@ -12,6 +12,9 @@ module bank_dut
   output logic      [NCORE-1:0]  rsp_valid,
   output bank_rsp_t [NCORE-1:0]  rsp,
 
+  output logic                   fill_valid,
+  input  logic                   fill_ready,
+  output b2s_fill_t              fill,
   output logic                   b2s_valid,
   input  logic                   b2s_ready,
   output b2s_msg_t               b2s,
@@ -75,12 +78,6 @@ module bank_dut
 `endif
 
   assign hooks = {HAS_ARRAY, HAS_CLOSE, HAS_INJECT};
-
-  // the testbench has no ports for the fill channel, so the slot model is reached by name
-  logic      fill_valid, fill_ready;
-  b2s_fill_t fill;
-
-  assign fill_ready = slots.fill_ready;
 
   cache_bank bank (
     .clk_bank,

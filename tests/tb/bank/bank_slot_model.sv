@@ -11,6 +11,10 @@ module bank_slot_model
   input  logic     rst,
   input  longint   now,
 
+  input  logic      fill_valid,
+  output logic      fill_ready,
+  input  b2s_fill_t fill,
+
   input  logic     b2s_valid,
   output logic     b2s_ready,
   input  b2s_msg_t b2s,
@@ -41,7 +45,14 @@ module bank_slot_model
   bit hold_evicts = 1'b0;
   bit hold_drains = 1'b0;
   bit hold_flush = 1'b0;
+  bit hold_messages = 1'b0;
+  int messages_allowed = 0;
   bit release_fill [int];
+
+  // Planted fault of the fill test: fills are taken only while the b2s channel moves, as
+  // if they shared the message path.
+  bit fills_behind_messages = 1'b0;
+  initial fills_behind_messages = $test$plusargs("FILLS_BEHIND_MESSAGES");
 
   int errors = 0;
   int trace_line = -1;
@@ -160,13 +171,6 @@ module bank_slot_model
     outgoing.push_back(o);
   endfunction
 
-  // fill channel of the bank, which the testbench does not pass as ports
-  logic      fill_valid, fill_ready;
-  b2s_fill_t fill;
-
-  assign fill_valid = dut.fill_valid;
-  assign fill       = dut.fill;
-
   // bank side of the crossings, handshakes sampled at the falling edge
   logic      b2s_taken, s2b_taken, fill_taken;
   b2s_msg_t  b2s_sample;
@@ -196,9 +200,12 @@ module bank_slot_model
       fill_ready <= 1'b0;
     end else begin
       if (b2s_taken) take(b2s_sample);
+      if (b2s_taken && messages_allowed > 0) messages_allowed--;
       if (fill_taken) take_fill(fill_sample);
-      b2s_ready <= (queued(1'b0) < FIFO_DEPTH - 1) && ($urandom_range(99) >= stall_percent);
-      fill_ready <= (queued(1'b1) < FIFO_DEPTH - 1) && ($urandom_range(99) >= stall_percent);
+      b2s_ready <= (queued(1'b0) < FIFO_DEPTH - 1) && ($urandom_range(99) >= stall_percent)
+                   && (!hold_messages || messages_allowed > 0);
+      fill_ready <= (queued(1'b1) < FIFO_DEPTH - 1) && ($urandom_range(99) >= stall_percent)
+                    && !(fills_behind_messages && b2s_valid && !b2s_ready);
     end
   end
 

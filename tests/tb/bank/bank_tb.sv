@@ -25,9 +25,11 @@ module bank_tb;
   bank_req_t [NCORE-1:0] req;
   bank_rsp_t [NCORE-1:0] rsp;
 
-  logic     b2s_valid, b2s_ready, s2b_valid, s2b_ready;
-  b2s_msg_t b2s;
-  s2b_msg_t s2b;
+  logic      fill_valid, fill_ready;
+  b2s_fill_t fill;
+  logic      b2s_valid, b2s_ready, s2b_valid, s2b_ready;
+  b2s_msg_t  b2s;
+  s2b_msg_t  s2b;
 
   logic [7:0]  cc_inject = '0;
   logic [15:0] corrected, uncorrectable;
@@ -49,6 +51,7 @@ module bank_tb;
   bank_dut dut (
     .clk_bank, .rst_bank,
     .req_valid, .req_ready, .req, .rsp_valid, .rsp,
+    .fill_valid, .fill_ready, .fill,
     .b2s_valid, .b2s_ready, .b2s, .s2b_valid, .s2b_ready, .s2b,
     .cc_inject, .corrected, .uncorrectable, .occupancy,
     .cc_flush, .cc_done_toggle,
@@ -58,6 +61,7 @@ module bank_tb;
 
   bank_slot_model #(.BANK(BANK)) slots (
     .clk_bank, .clk_sdram, .rst(rst_bank), .now,
+    .fill_valid, .fill_ready, .fill,
     .b2s_valid, .b2s_ready, .b2s,
     .s2b_valid, .s2b_ready, .s2b
   );

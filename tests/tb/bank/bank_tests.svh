@@ -139,12 +139,14 @@
     int previous;
     need_hook(0, "dbg_inject");
     previous = int'(corrected);
-    for (int offset = -4; offset < 16; offset++) begin
+    // The load follows the store by up to 24 edges, so that the entry's port B drain, which
+    // starts about ten edges after the store, also falls between the lookup and its scrub.
+    for (int offset = -24; offset < 16; offset++) begin
       dword_t d;
       logic [63:0] data;
-      d = fresh_dword(56 + (offset + 4) % 8, (offset + 4) % 4);
+      d = fresh_dword(56 + (offset + 24) % 8, (offset + 24) % 4);
       make_resident(0, d);
-      inject(d, (offset * 7 + 64) % 64);
+      inject(d, (offset * 7 + 256) % 64);
       if (offset < 0) begin
         post_store(1, d, random64(), 8'hF0);
         edges(-offset);
@@ -477,6 +479,8 @@
 
   `include "bank_close_tests.svh"
 
+  `include "bank_fill_tests.svh"
+
   task automatic run_test(string name);
     string file;
     int operations;
@@ -536,6 +540,10 @@
       "tb_bank_flush_random": flush_write_back(1'b0);
       "tb_bank_close_behind_sibling": begin
         close_behind_sibling();
+        final_reads();
+      end
+      "tb_bank_r27_fill_behind_message": begin
+        r27_fill_behind_message();
         final_reads();
       end
       "tb_bank_random": random_traffic(operations, 3, 7, 1'b0);

@@ -27,7 +27,7 @@ build() {
 tests() {
   local obj=$1 logs=$2
   shift 2
-  local passed=0 failed=0 missed=""
+  local passed=0 failed=0 missed="" spec
   mkdir -p "$logs"
   for spec in "$@"; do
     local name seed ops args log
@@ -162,6 +162,34 @@ bad() {
   [ $missed -eq 0 ]
 }
 
+# Each planted fault of the slot model is switched on by its plusarg, and its test must
+# fail with the message given in the list.
+model_faults() {
+  local obj=$1 logs=$2 list=$3
+  local caught=0 missed=0 names=""
+  mkdir -p "$logs"
+  if [ ! -s "$list" ]; then
+    echo "fault list $list missing or empty"
+    return 1
+  fi
+  while IFS=$'\t' read -r name test plusarg want; do
+    [[ -z $name || $name == \#* ]] && continue
+    local log="$logs/$name.log" status
+    timeout 600 "$obj/bank_tb" +TEST="$test" +SEED=1 "$plusarg" < /dev/null > "$log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] && ! grep -q "^1 passed, 0 failed" "$log" && grep -qF -- "$want" "$log"; then
+      echo "caught $name by $test"
+      caught=$((caught + 1))
+    else
+      echo "MISSED $name: exit $status, '$want' not reported ($log)"
+      missed=$((missed + 1)); names="$names $name"
+    fi
+  done < "$list"
+  [ -n "$names" ] && echo "missed:$names"
+  echo "$caught passed, $missed failed"
+  [ $missed -eq 0 ] && [ $caught -gt 0 ]
+}
+
 command=$1
 shift
 case $command in
@@ -169,5 +197,6 @@ case $command in
   tests) tests "$@" ;;
   negative) negative "$@" ;;
   bad) bad "$@" ;;
+  model-faults) model_faults "$@" ;;
   *) echo "unknown command $command"; exit 2 ;;
 esac

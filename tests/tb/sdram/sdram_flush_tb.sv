@@ -24,15 +24,13 @@ module sdram_flush_tb;
   logic [1:0] seen_delay;
   always @(posedge clk_sdram) seen_delay <= {seen_delay[0], sdram_in_reset};
 
-  logic      [NBANK-1:0] fill_valid, fill_ready;
-  b2s_fill_t [NBANK-1:0] fill_data;
-  logic      [NBANK-1:0] b2s_valid, b2s_ready, s2b_valid;
-  logic      [NBANK-1:0] s2b_ready = '1;
-  b2s_msg_t  [NBANK-1:0] b2s_data;
-  s2b_msg_t  [NBANK-1:0] s2b_data;
+  logic     [NBANK-1:0] b2s_valid, b2s_ready, s2b_valid;
+  logic     [NBANK-1:0] s2b_ready = '1;
+  b2s_msg_t [NBANK-1:0] b2s_data;
+  s2b_msg_t [NBANK-1:0] s2b_data;
 
   logic        init_done, protocol_error;
-  logic [31:0] frame_count, fill_count, evict_count, drain_count, turn_drain_count;
+  logic [31:0] frame_count;
 
   wire         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   wire  [1:0]  sdram_ba;
@@ -40,13 +38,36 @@ module sdram_flush_tb;
   wire  [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
 
-  sdram_side #(.INIT_WAIT(10_100), .FILLS_ON_B2S(1'b0)) dut (
+  // bank crossings with both sides on clk_sdram; the fill crossings stay idle
+  logic                   [NBANK-1:0] slot_fill_valid, slot_fill_ready, slot_b2s_valid, slot_b2s_ready;
+  sdram_pkg::fill_msg_t   [NBANK-1:0] slot_fill;
+  b2s_msg_t               [NBANK-1:0] slot_b2s;
+  logic                   [NBANK-1:0] answer_push, answer_room, fill_ready;
+  sdram_pkg::answer_t                 answer;
+  sdram_pkg::line_write_t [NBANK-1:0] line_write;
+
+  for (genvar b = 0; b < NBANK; b++) begin : g_crossing
+    bank_crossing crossing (
+      .clk_bank(clk_sdram), .bank_clear(fifo_clear),
+      .fill_valid(1'b0), .fill_ready(fill_ready[b]), .fill('0),
+      .b2s_valid(b2s_valid[b]), .b2s_ready(b2s_ready[b]), .b2s(b2s_data[b]),
+      .s2b_valid(s2b_valid[b]), .s2b_ready(s2b_ready[b]), .s2b(s2b_data[b]),
+      .clk_sdram, .sdram_clear(fifo_clear),
+      .slot_fill_valid(slot_fill_valid[b]), .slot_fill_ready(slot_fill_ready[b]),
+      .slot_fill(slot_fill[b]), .slot_b2s_valid(slot_b2s_valid[b]),
+      .slot_b2s_ready(slot_b2s_ready[b]), .slot_b2s(slot_b2s[b]),
+      .answer_push(answer_push[b]), .answer, .answer_room(answer_room[b]),
+      .line_write(line_write[b])
+    );
+  end
+
+  sdram_side #(.INIT_WAIT(10_100)) dut (
     .clk_sdram, .clk_sdram_out, .rst_sdram, .reset_request(1'b0),
     .bank_in_reset(1'b0), .bank_reset_seen(seen_delay[1]), .sdram_in_reset, .sdram_reset_seen, .fifo_clear,
-    .fill_valid, .fill_ready, .fill_data,
-    .b2s_valid, .b2s_ready, .b2s_data, .s2b_valid, .s2b_ready, .s2b_data,
-    .init_done, .protocol_error, .frame_count, .fill_count, .evict_count, .drain_count,
-    .turn_drain_count,
+    .fill_valid(slot_fill_valid), .fill_ready(slot_fill_ready), .fill_data(slot_fill),
+    .b2s_valid(slot_b2s_valid), .b2s_ready(slot_b2s_ready), .b2s_data(slot_b2s),
+    .answer_push, .answer, .answer_room, .line_write,
+    .init_done, .protocol_error, .frame_count,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
@@ -105,7 +126,7 @@ module sdram_flush_tb;
     return {line, 3'(word), 2'b00};
   endfunction
 
-  // one sender per b2s crossing; the fill crossings stay idle
+  // one sender per b2s crossing
   b2s_msg_t send_queue [NBANK][$];
   int       queue_id [NBANK][$];
 
@@ -115,8 +136,6 @@ module sdram_flush_tb;
     initial begin
       b2s_valid[b] = 1'b0;
       b2s_data[b] = '0;
-      fill_valid[b] = 1'b0;
-      fill_data[b] = '0;
     end
 
     always @(posedge clk_sdram) begin
@@ -203,9 +222,14 @@ module sdram_flush_tb;
   // answers
   int answer_errors = 0;
   int flush_answers = 0;
+  int evicts_answered = 0, drains_answered = 0;
 
   for (genvar b = 0; b < NBANK; b++) begin : g_answer
     always @(posedge clk_sdram) begin
+      if (s2b_valid[b] && s2b_ready[b] && (s2b_data[b].kind == S2B_FILL_CRIT ||
+                                           s2b_data[b].kind == S2B_FILL_LINE))
+        error(answer_errors, $sformatf("bank %0d: %s for core %0d with no fill issued", b,
+                                       s2b_data[b].kind.name(), s2b_data[b].core));
       if (s2b_valid[b] && s2b_ready[b] && (s2b_data[b].kind == S2B_EVICT_DONE ||
                                            s2b_data[b].kind == S2B_DRAIN_DONE)) begin
         s2b_msg_t a;
@@ -231,6 +255,8 @@ module sdram_flush_tb;
           sent[id].answered = 1'b1;
           place_busy[core][b][p] = 1'b0;
           if (core == NCORE) flush_answers++;
+          else if (a.kind == S2B_EVICT_DONE) evicts_answered++;
+          else drains_answered++;
         end
       end
     end
@@ -253,9 +279,14 @@ module sdram_flush_tb;
     return -1;
   endfunction
 
+  // With +phantom_work every core is taken to have work waiting, so every flush write-back
+  // breaks the slot rules and the run must fail on them.
+  bit phantom_work = 1'b0;
+
   // work of a core waiting in the slot side at a slot start: taken at least 20 cycles
   // earlier, after the intake, and not yet written
   function automatic bit core_waiting(int core, bit drains_only, longint start);
+    if (phantom_work) return 1'b1;
     foreach (sent[i])
       if (sent[i].message.core == 3'(core) && sent[i].taken >= 0 && sent[i].taken < start - 20 &&
           sent[i].frame < 0 && (!drains_only || sent[i].message.kind == B2S_DRAIN))
@@ -379,6 +410,7 @@ module sdram_flush_tb;
     int moved, lone [NBANK];
 
     negative = $test$plusargs("negative");
+    phantom_work = $test$plusargs("phantom_work");
 
     // initialization
     repeat (10) @(posedge clk_sdram);
@@ -445,7 +477,8 @@ module sdram_flush_tb;
     check(!protocol_error, "slot side reports no protocol error");
     check(memory.errors == 0, $sformatf("sdram model timing and protocol (%0d errors)", memory.errors));
 
-    $display("%0d frames, %0d evictions, %0d drains", frame_count, evict_count, drain_count);
+    $display("%0d frames, %0d evictions, %0d drains and %0d flush write-backs answered", frame_count,
+             evicts_answered, drains_answered, flush_answers);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "sdram_flush_tb failed");
     $finish;

@@ -121,7 +121,8 @@ module sdram_side_tb;
     return reference.exists(index) ? reference[index] : 32'h0;
   endfunction
 
-  // places issued and not yet answered, by core, bank and place
+  // places issued and not yet answered, by core, bank and place; core FLUSH_CORE has only
+  // its evict place, the flush place of the bank
   typedef struct packed {
     logic     busy;
     logic     crit_seen;
@@ -130,12 +131,12 @@ module sdram_side_tb;
     b2s_msg_t message;
   } place_t;
 
-  place_t places [NCORE][NBANK][4];
+  place_t places [NCORE + 1][NBANK][4];
 
   int data_errors = 0;
   int answer_errors = 0;
   int slot_errors = 0;
-  int fills_answered = 0, evicts_answered = 0, drains_answered = 0;
+  int fills_answered = 0, evicts_answered = 0, drains_answered = 0, flushes_answered = 0;
 
   longint cycle = 0;
   always @(posedge clk_sdram) cycle <= cycle + 1;
@@ -278,7 +279,7 @@ module sdram_side_tb;
           S2B_EVICT_DONE: p = PLACE_EVICT;
           default: p = answer.shared ? PLACE_SHARED : PLACE_RESERVED;
         endcase
-        if (core >= NCORE || !places[core][b][p].busy) begin
+        if (core > NCORE || (core == NCORE && p != PLACE_EVICT) || !places[core][b][p].busy) begin
           note_error(answer_errors, $sformatf("bank %0d: answer %s for core %0d with no place issued",
                                               b, answer.kind.name(), core));
         end else begin
@@ -317,7 +318,8 @@ module sdram_side_tb;
             end
             S2B_EVICT_DONE: begin
               places[core][b][p].busy = 1'b0;
-              evicts_answered++;
+              if (core == NCORE) flushes_answered++;
+              else evicts_answered++;
             end
             default: begin
               places[core][b][p].busy = 1'b0;
@@ -371,6 +373,20 @@ module sdram_side_tb;
     return 0;
   endfunction
 
+  // with +phantom_work every flush write-back breaks the slot rules
+  bit phantom_work = 1'b0;
+  initial phantom_work = $test$plusargs("phantom_work");
+
+  // work of a core that was in its places before the slot was decided
+  function automatic bit core_waiting(int core, bit drains_only);
+    if (phantom_work) return 1'b1;
+    for (int b = 0; b < NBANK; b++)
+      for (int p = drains_only ? PLACE_RESERVED : PLACE_EVICT; p < 4; p++)
+        if (places[core][b][p].busy && places[core][b][p].in_flight && places[core][b][p].since < cycle - 20)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge sdram_clk) begin
     logic [3:0] command;
     pin_cycle++;
@@ -415,7 +431,11 @@ module sdram_side_tb;
           core = active_slot - 6;
           if (is_read)
             note_error(slot_errors, $sformatf("READ in write slot W%0d", core));
-          else if (!find_owner(core, 0, line, int'(sdram_a[2:0]), bank, place))
+          else if (find_owner(NCORE, 0, line, int'(sdram_a[2:0]), bank, place)) begin
+            if (core_waiting(core, 1'b0))
+              note_error(slot_errors, $sformatf("flush write-back of bank %0d in W%0d while core %0d had work waiting",
+                                                bank, core, core));
+          end else if (!find_owner(core, 0, line, int'(sdram_a[2:0]), bank, place))
             note_error(slot_errors, $sformatf("WRITE of line %h in W%0d matches no eviction or drain of core %0d",
                                               line, core, core));
           else begin
@@ -439,7 +459,12 @@ module sdram_side_tb;
             if (owner < 0 && find_owner(c, 0, line, int'(sdram_a[2:0]), bank, place) &&
                 place >= PLACE_RESERVED)
               owner = c;
-          if (owner < 0)
+          if (owner < 0 && find_owner(NCORE, 0, line, int'(sdram_a[2:0]), bank, place)) begin
+            for (int c = 0; c < NCORE; c++)
+              if (core_waiting(c, 1'b1))
+                note_error(slot_errors, $sformatf("flush write-back of bank %0d in D while core %0d had a drain waiting",
+                                                  bank, c));
+          end else if (owner < 0)
             note_error(slot_errors, $sformatf("WRITE of line %h in D matches no drain", line));
           else begin
             drain_slot_cores.push_back(owner);
@@ -462,7 +487,7 @@ module sdram_side_tb;
   function automatic int outstanding();
     int n;
     n = 0;
-    for (int c = 0; c < NCORE; c++)
+    for (int c = 0; c <= NCORE; c++)
       for (int b = 0; b < NBANK; b++)
         for (int p = 0; p < 4; p++) n += places[c][b][p].busy;
     return n;
@@ -506,7 +531,7 @@ module sdram_side_tb;
 
   // re-send every place whose answer is still missing, as the banks do after an sdram reset
   task automatic resend_open();
-    for (int c = 0; c < NCORE; c++)
+    for (int c = 0; c <= NCORE; c++)
       for (int b = 0; b < NBANK; b++)
         for (int p = 0; p < 4; p++)
           if (places[c][b][p].busy && !(c == 5 && b == 2 && p == PLACE_FILL)) begin
@@ -563,6 +588,8 @@ module sdram_side_tb;
                             0, c));
         issue(write_message(B2S_DRAIN, c, make_line(3, b, c * 8 + b), '1, 1, 6));
       end
+    for (int b = 0; b < NBANK; b++)
+      issue(write_message(B2S_EVICT, NCORE, make_line(9, b, b), b % 2 ? '1 : 32'hf0ff_0f0f, 0, 0));
     wait_idle(12, "evictions and drains");
     compare_memory("after masked writes");
 
@@ -643,6 +670,8 @@ module sdram_side_tb;
           issue(write_message(B2S_DRAIN, c, make_line(7, b, c * 8 + b), $urandom(), c % 2, 7));
           if (c % 2 == 0) issue(write_message(B2S_EVICT, c, make_line(8, b, c * 8 + b), '1, 0, 0));
         end
+      for (int b = 0; b < NBANK; b++)
+        issue(write_message(B2S_EVICT, NCORE, make_line(9, b, 4 + b), 32'h0fff_fff0, 0, 0));
       wait_frames(2);
       repeat ($urandom_range(100, 0)) @(posedge clk_sdram);
       @(negedge clk_sdram);
@@ -678,8 +707,8 @@ module sdram_side_tb;
     check(refreshes_seen > 0 && memory.refresh_count >= int'(frame_count),
           $sformatf("one refresh per frame (%0d refreshes, %0d frames)", memory.refresh_count, frame_count));
 
-    $display("%0d frames, %0d fills, %0d evictions, %0d drains answered", frame_count,
-             fills_answered, evicts_answered, drains_answered);
+    $display("%0d frames, %0d fills, %0d evictions, %0d drains, %0d flush write-backs answered", frame_count,
+             fills_answered, evicts_answered, drains_answered, flushes_answered);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "sdram_side_tb failed");
     $finish;
