@@ -278,7 +278,7 @@ fails with the fault of its model planted in the bank.
      - sdram_side_tb, top_tb, sim-top-worst
      - Fixed in the slot side. A unit simulation outside the test suite gives 13 and 190 cycles
        with 0 to 4 messages ahead. sdram_side_tb passes its FILLs through the fill path of the
-       bank crossing, and top_tb measured at most 2.20 µs. sim-top-worst has not run.
+       bank crossing, and top_tb measured at most 2.20 µs, sim-top-worst at most 2.16 µs.
    * - R27
      - Bank 0 has four EVICT or DRAIN messages in its b2s crossing, the slot side has just
        started one in its hold register, and the bank's message register holds a further EVICT
@@ -291,9 +291,9 @@ fails with the fault of its model planted in the bank.
        message register carries only EVICT, B2S_URGENT and DRAIN. A DRAIN that the crossing
        has not taken is withdrawn when a fill of its line is booked.
      - tb_bank_r27_fill_behind_message, sim-top, sim-top-worst
-     - Fixed. sim-top measured at most 2.20 µs with OVER 0 in every monitor check.
-       tb_bank_r27_fill_behind_message is not yet in the test suite and has not run, and
-       sim-top-worst has not run.
+     - Fixed. tb_bank_r27_fill_behind_message passes (every fill request 5 cycles from grant
+       to the fill crossing, eight behind an EVICT held for 1,444 cycles) and fails on its
+       planted faults. sim-top and sim-top-worst measured at most 2.20 µs with OVER 0.
    * - R28
      - Core 0 books a fill and cores 1 to 5 attach to it on other dwords. Their answers come
        from S2B_FILL_LINE one per cycle, and each waits while stage 5 holds a lookup of its
@@ -308,7 +308,7 @@ fails with the fault of its model planted in the bank.
      - sim-top, sim-top-worst
      - Fixed. The stage 5 wait is gone, attached loads are answered one a cycle, and the fifth
        attached load behind four replayed loads takes 2,480 ns in the arithmetic. sim-top
-       measured at most 2.20 µs. No test produces the case, and sim-top-worst has not run.
+       measured at most 2.20 µs and sim-top-worst 2.16 µs. No test produces the case.
    * - R29
      - Core 1's closed entry of absent line X waits for a drain slot, and core 2 stores to X
        and opens a second entry of X, which may not close before the first retires. Another

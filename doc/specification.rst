@@ -2163,6 +2163,13 @@ names the test or run that covers it and its status.
      - replay of every tests/cases/bank_*.txt, among them the counterexamples of the protocol
        models, each event at the cycle the case states, with a report of the events that
        reached the bank late, and nine malformed cases that the replay must refuse
+   * - sim-bank
+     - tb_bank_r27_fill_behind_message
+     - the slot model stops taking EVICT and DRAIN messages while four cores evict and two close
+       entries, and core 5 misses; every fill request must leave on the fill channel within six
+       cycles of the lookup's grant (miss booked at E+4, in the crossing by E+6). Its planted
+       slot-model fault takes fills only after the message channel moves
+       (tests/tb/bank/slot_model_faults.tsv).
    * - sim-bank-negative
      - planted bank faults (tests/tb/bank/bank_faults.tsv)
      - each planted fault of the bank fails its test or is shown equivalent. CI runs
@@ -2209,9 +2216,6 @@ The tests below are planned and not written yet.
      - What it will show
    * - tb_bank_r14_way_lock
      - release 2.0, a core with every way locked storing and loading one line
-   * - tb_bank_r27_fill_behind_message
-     - a miss booked while the message register holds an EVICT that waits for the held
-       register, with its fill request leaving on the fill channel without waiting for it
    * - tb_top_r4_store_flood
      - one core floods absent-line stores while another stores, fences and loads, with store
        acceptance and load latency measured
@@ -2310,12 +2314,26 @@ listed have not been run on this source.
        40.9 to 48.6 MHz for clk_core, 37.6 to 41.4 MHz for clk_bank and 81.4 to 96.1 MHz for
        clk_sdram, against 50, 75 and 100 MHz.
    * - release-bank-negative
-     - 3 of 13 planted faults caught and refusal_squash shown equivalent, on the bank with the
-       fill channel before the flush write-back. The nine missed faults are listed under Known
-       issues.
+     - 20 planted faults, rewritten against the current bank with rows for the flush write-back,
+       the answer skid, the close rule and the fill channel: 14 caught and refusal_squash
+       shown equivalent in the full run, scrub_drop caught in a rerun of its row after its test
+       was widened, and four missed (port_b_data_bypass, merge_byte_mask, eviction_buffer_hit,
+       fill_answer_skid_chain), listed under Known issues. Run on the bank before the
+       one-a-cycle attached answers.
+   * - sim-bank, sim-sdram
+     - 35 passed, 0 failed with tb_bank_r27_fill_behind_message (18 fill requests, each 5
+       cycles from grant to the fill crossing, eight of them behind an EVICT held for 1,444
+       cycles), and its planted slot-model fault caught. sim-sdram: model 16, sdram_side_tb 26
+       and sdram_flush_tb 15 passed, 0 failed, 81 flush write-backs in 24 frames with no core
+       eviction or drain moved, every negative run caught.
    * - long-port
      - 15 passed, 0 failed (core port run record)
-   * - sim-top-long, sim-top-worst, release
+   * - sim-top-worst
+     - 109 passed, 19 failed (100 passes per phase, 347 s): every monitor MAX at most 2,160 ns
+       with OVER 0, but the streaming loop reads 15.98 MB/s per core on own sets and 15.5 MB/s
+       on shared sets, the summing loop 9.2 to 10.5 MB/s, and the SDRAM comparison after the
+       final flush covers 48 records where its check asks for more than 100 (none differs).
+   * - sim-top-long, release
      - not run
 
 The top-level testbench runs its worst-case phases first, with refresh on. In the streaming
@@ -2365,7 +2383,12 @@ Known issues
      - A core whose loop spends more core cycles per line than Sequential reading leaves gets
        its read slot every second frame, 8.99 MB/s of fills. The summing loop of the
        top-level testbench reads 8.99 to 12.09 MB/s of words on the cores that miss, and its
-       nine rate checks fail (listed misses). The streaming loop reads 16.92 MB/s or more.
+       nine rate checks fail (listed misses). The streaming loop reads 16.92 MB/s or more over
+       four passes.
+   * - Read rate over long runs
+     - Over 100 passes (sim-top-worst) the streaming loop reads 15.98 MB/s per core on its own
+       sets, where every fill evicts a dirty line, and 15.5 MB/s on shared sets, because a read
+       slot is lost about once in nine frames. The cause has not been traced.
    * - Cache bank area and timing
      - One bank is 11,446 logic cells, 1,946 above its share of the image, and reaches
        74.02 MHz (grade 8) and 62.77 MHz (grade 7) routed out of context, below its 75 MHz
@@ -2375,17 +2398,16 @@ Known issues
        placement estimates miss clk_core, clk_bank and clk_sdram. No clock of the image is known
        to meet timing, hold is not checked, and no crossing bound has been checked on a routed
        design.
-   * - SDRAM flush testbench does not build
-     - sdram_flush_tb connects ports that the SDRAM side no longer has, so sim-sdram fails and
-       the flush place has no passing unit test on the current source.
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.
-   * - Planted bank faults stale
-     - release-bank-negative catches 3 of its 13 planted faults and shows refusal_squash
-       equivalent. Seven of the nine it misses are sed edits of lines that no longer exist in
-       the bank source, and port_b_data_bypass and merge_byte_mask pass their tests with the
-       fault planted.
+   * - Planted bank faults missed
+     - Four of the 20 planted bank faults pass their listed tests. port_b_data_bypass: the
+       array model returns the old word on a same-cycle collision and the entry merge covers
+       those bytes (tb_bank_random seed 2 catches it). merge_byte_mask: tb_bank_partial_drain
+       drains only to SDRAM, never through the port B merge (tb_bank_r9_port_b_bypass catches
+       it). eviction_buffer_hit: no test times an eviction created under a lookup in flight.
+       fill_answer_skid_chain: no test makes two store answers in a row meet a fill answer.
    * - Model cases not reproduced in the bank
      - Eleven of the 14 case replays have not been shown to reproduce their collision at the
        bank's timing.
