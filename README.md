@@ -61,14 +61,14 @@ Test results are those of the specification's section Results.
 |---|---|
 | Six RV32IM cores with scratchpads | built, `sim-core` 23 passed, 0 failed, 2,641 cells and 83.8 MHz out of context on grade 8 |
 | Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
-| Cache banks | built, `sim-bank` 34 passed, 0 failed, 11,446 cells, 74.0 MHz out of context on grade 8 against 75 MHz |
-| SDRAM side, controller and bank crossings | built, `sim-sdram` does not build its flush testbench (below), 3,311 cells and 157.0 MHz out of context |
+| Cache banks | built, `sim-bank` 35 passed, 0 failed, 11,446 cells, 74.0 MHz out of context on grade 8 against 75 MHz |
+| SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks), 3,311 cells and 157.0 MHz out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
 | Top level with every built unit | `sim-top` 183 passed, 9 failed (read rate of the summing loop), listed miss |
 | Ethernet MACs, DIO | not built |
-| 16 MB/s per core | met by the streaming loop with every line missing and every fill evicting a dirty line: 17.43 MB/s of words read on each core in `sim-top`; not met by the summing loop (9.0 to 12.1 MB/s) |
-| 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic; largest measured 2,200 ns with OVER 0 in every monitor check of `sim-top` |
+| 16 MB/s per core | met over four passes of the streaming loop with every line missing and every fill evicting a dirty line (17.43 MB/s on each core in `sim-top`), not met over 100 passes (15.98 MB/s in `sim-top-worst`) nor by the summing loop (9.0 to 12.1 MB/s) |
+| 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic; largest measured 2,200 ns in `sim-top` and 2,160 ns in `sim-top-worst`, OVER 0 in every monitor check |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | both pass (`make model`, not rerun after the bank changes) |
 | Planted faults | `make mutants` 7 passed, 0 failed |
@@ -90,7 +90,7 @@ Test results are those of the specification's section Results.
 | Image size | The image needs 73,901 logic cells of 83,640 (88 %), against the requirements' figure of about 48,000 LUTs. |
 | Place and route (listed as not met) | On grade 8 the image places on eight seeds but does not route: router1 and router2 do not converge within an hour, and the placement estimates already miss clk_core (40.9 to 48.6 MHz), clk_bank (37.6 to 41.4 MHz) and clk_sdram (81.4 to 96.1 MHz) (`runs/pnr-top-grade8-second.md`). No clock is known to meet timing, hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked on a routed design. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
-| Bank planted faults | `release-bank-negative` catches 3 of its 13 faults on the bank before the flush write-back; seven of the others edit lines that no longer exist, and `port_b_data_bypass` and `merge_byte_mask` pass their tests with the fault planted. |
+| Bank planted faults | Of the 20 faults of `release-bank-negative`, rewritten against the current bank, 15 are caught and `refusal_squash` is equivalent. Four pass their listed tests: `port_b_data_bypass` (the array model reads the old word on a collision), `merge_byte_mask` (its test drains only to SDRAM), `eviction_buffer_hit` and `fill_answer_skid_chain` (no test makes their case). The run was made before the one-a-cycle attached answers. |
 | Model cases in the bank | Eleven of the 14 replayed cases have not been shown to reproduce their collision at the bank's timing. The Murphi models were not rerun after the bank and crossing changes. |
 | Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
 | Crossing paths not timed | Paths between clock domains (the bank crossing's held register and line store, the core port's store queue, load address and answer register) are not timed, out of context or in the image. |
