@@ -2451,6 +2451,6 @@ Known issues
    * - SDRAM interface budget
      - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
    * - CI time
-     - make ci from a clean checkout took 1,365 s (22.8 min), of which synthesis took 469 s,
-       more than the twenty minutes CI aims at. It closed with 26 passed, 0 failed and two
-       listed misses, sim-top (flush) and pack (124 %).
+     - bash .ci/run from a clean clone took 20.8 min (make ci 1,243 s, synthesis 1,060 s run
+       beside the other steps), just over the twenty minutes CI aims at. It closed with 27
+       passed, 0 failed and one listed miss, sim-top (read rate of the summing loop).
