@@ -88,7 +88,7 @@ Test results are those of the specification's section Results.
 | Miss bound margin | The arithmetic gives 2,410 ns for a direct miss and 2,480 ns for the fifth load attached to one fill behind four replayed loads, 20 ns inside 2.5 µs. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 11,446 logic cells against its share of 9,500 and an estimate of 3,200 LUTs, and routes out of context at 74.0 MHz (grade 8) and 62.8 MHz (grade 7), below its 75 MHz clock and the 100 MHz target. |
 | Image size | The image needs 73,901 logic cells of 83,640 (88 %), against the requirements' figure of about 48,000 LUTs. |
-| Place and route (listed as not met) | On grade 8 the image places on eight seeds but does not route: router1 and router2 do not converge within an hour, and the placement estimates already miss clk_core (40.9 to 48.6 MHz), clk_bank (37.6 to 41.4 MHz) and clk_sdram (81.4 to 96.1 MHz) (`runs/pnr-top-grade8-second.md`). No clock is known to meet timing, hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked on a routed design. |
+| Place and route | On grade 8 the image places on eight seeds but does not route: router1 and router2 do not converge within an hour, and the placement estimates already miss clk_core (40.9 to 48.6 MHz), clk_bank (37.6 to 41.4 MHz) and clk_sdram (81.4 to 96.1 MHz) (`runs/pnr-top-grade8-second.md`). No clock is known to meet timing, hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked on a routed design. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
 | Bank planted faults | Of the 20 faults of `release-bank-negative`, rewritten against the current bank, 15 are caught and `refusal_squash` is equivalent. Four pass their listed tests: `port_b_data_bypass` (the array model reads the old word on a collision), `merge_byte_mask` (its test drains only to SDRAM), `eviction_buffer_hit` and `fill_answer_skid_chain` (no test makes their case). The run was made before the one-a-cycle attached answers. |
 | Model cases in the bank | Eleven of the 14 replayed cases have not been shown to reproduce their collision at the bank's timing. The Murphi models were not rerun after the bank and crossing changes. |
