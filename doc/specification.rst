@@ -1707,7 +1707,10 @@ after a FIFO clear, and from the second clk_core edge after the bank domain rese
 has ended. The port's bank side holds its requests to the banks from the second clk_bank edge
 after that reset rises. A bank holds req_ready low during its reset and its tag sweep. The banks
 and the slot side are joined by a reset link. Either side's reset clears both ends of every FIFO
-between them, and a side leaves reset only after the other side has seen its reset. The register
+between them, and a side leaves reset only after the other side has seen its reset. Each bank,
+each port's bank side and the slot side take the link's reset from a register copy of their own,
+equal to it in every cycle (the link checks this in simulation), so that every copy can be placed
+beside its loads instead of one net spanning the device. The register
 bus answers a cache control command with no effect while the bank domain is in its reset
 sequence, and a scratchpad access with a bus error while the core behind it is in reset. The
 QSPI target reports a clk_core reset in its status byte.

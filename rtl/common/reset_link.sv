@@ -1,4 +1,6 @@
-module reset_link (
+module reset_link #(
+  parameter int COPIES = 1
+) (
   input  logic clk,
   input  logic rst,
   input  logic hold,
@@ -6,12 +8,14 @@ module reset_link (
   input  logic far_seen,
   output logic in_reset,
   output logic seen,
-  output logic fifo_clear
+  output logic fifo_clear,
+  output logic [COPIES-1:0] in_reset_copy
 );
 
   logic far_in_reset_s;
   logic far_seen_s;
   logic [3:0] settle;
+  logic       release_now;
 
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_far_reset (
     .clk(clk), .rst(rst), .d(far_in_reset), .q(far_in_reset_s)
@@ -20,6 +24,8 @@ module reset_link (
   sync_bits #(.WIDTH(1)) sync_far_seen (
     .clk(clk), .rst(rst), .d(far_seen), .q(far_seen_s)
   );
+
+  assign release_now = in_reset && !hold && settle == '1 && far_seen_s;
 
   // The acknowledgement is taken only after 16 cycles in reset, so that one
   // left over from a previous reset has gone low or now belongs to this one.
@@ -36,11 +42,28 @@ module reset_link (
     end
   end
 
+  // Copies of in_reset for units far apart, one register each so that the
+  // placer can put every copy beside its loads. They change in the same cycle
+  // as in_reset, and keep stops synthesis from merging them.
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst)              in_reset_copy[k] <= 1'b1;
+      else if (hold)        in_reset_copy[k] <= 1'b1;
+      else if (release_now) in_reset_copy[k] <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) fifo_clear <= 1'b1;
     else     fifo_clear <= in_reset || far_in_reset_s;
   end
 
   assign seen = far_in_reset_s;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (in_reset_copy != {COPIES{in_reset}})
+      $error("reset link: a copy of in_reset differs from it");
+`endif
 
 endmodule

@@ -49,7 +49,7 @@ module sdram_side
 
   // a register, used as the domain reset and as data in reset_link
   /* verilator lint_off SYNCASYNCNET */
-  logic rst_local;
+  logic rst_local, rst_slots;
   /* verilator lint_on SYNCASYNCNET */
 
   sync_bits #(.WIDTH(1)) sync_request (
@@ -72,7 +72,8 @@ module sdram_side
     .far_seen(bank_reset_seen),
     .in_reset(rst_local),
     .seen(sdram_reset_seen),
-    .fifo_clear(fifo_clear)
+    .fifo_clear(fifo_clear),
+    .in_reset_copy(rst_slots)
   );
 
   assign sdram_in_reset = rst_local;
@@ -87,7 +88,7 @@ module sdram_side
 
   slot_side slots (
     .clk(clk_sdram),
-    .rst(rst_local),
+    .rst(rst_slots),
     .bank_clear(fifo_clear),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),

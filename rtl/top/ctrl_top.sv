@@ -58,6 +58,7 @@ module ctrl_top (
   // side has cleared its fifo ends. rst_sdram also covers a host-requested reset,
   // which the sdram side takes at the end of a slot.
   logic rst_bank, rst_sdram;
+  logic [NBANK+NCORE-1:0] rst_bank_near;
 
   assign reset_pin = ~reset_n;
 
@@ -145,7 +146,7 @@ module ctrl_top (
       .rst_core,
       .rst_fifo_core  (rst_port_core),
       .clk_bank,
-      .rst_bank,
+      .rst_bank       (rst_bank_near[NBANK + c]),
       .rst_fifo_bank  (rst_port_bank),
       .cp_req_valid   (cp_req_valid[c]),
       .cp_req_ready   (cp_req_ready[c]),
@@ -170,7 +171,7 @@ module ctrl_top (
   logic bank_reset_seen, sdram_reset_seen;
   logic bank_fifo_clear, sdram_fifo_clear;
 
-  reset_link bank_link (
+  reset_link #(.COPIES(NBANK + NCORE)) bank_link (
     .clk          (clk_bank),
     .rst          (rst_bank_domain),
     .hold         (1'b0),
@@ -178,7 +179,8 @@ module ctrl_top (
     .far_seen     (sdram_reset_seen),
     .in_reset     (rst_bank),
     .seen         (bank_reset_seen),
-    .fifo_clear   (bank_fifo_clear)
+    .fifo_clear   (bank_fifo_clear),
+    .in_reset_copy(rst_bank_near)
   );
 
   // cache banks and their crossings to the slot side
@@ -224,12 +226,12 @@ module ctrl_top (
     );
 
     sync_bits #(.WIDTH(8)) sync_inject (
-      .clk(clk_bank), .rst(rst_bank), .d(cc_inject[b]), .q(inject)
+      .clk(clk_bank), .rst(rst_bank_near[b]), .d(cc_inject[b]), .q(inject)
     );
 
     cache_bank bank (
       .clk_bank,
-      .rst_bank,
+      .rst_bank              (rst_bank_near[b]),
       .rst_slot              (bank_fifo_clear),
       .req_valid,
       .req_ready,

@@ -25,7 +25,7 @@ module sdram_slot_model (
                                                 4'd14, 4'd14, 4'd14, 4'd14, 4'd14, 4'd14,
                                                 4'd14, 4'd8};
 
-  logic       request_s, hold, slot_quiet, rst_local;
+  logic       request_s, hold, slot_quiet, rst_local, rst_local_copy;
   logic [3:0] slot, cycle;
 
   sync_bits #(.WIDTH(1)) sync_request (
@@ -46,7 +46,8 @@ module sdram_slot_model (
     .far_seen(bank_reset_seen),
     .in_reset(rst_local),
     .seen(sdram_reset_seen),
-    .fifo_clear(fifo_clear)
+    .fifo_clear(fifo_clear),
+    .in_reset_copy(rst_local_copy)
   );
 
   assign sdram_in_reset = rst_local;

@@ -86,7 +86,7 @@ module tb_reset_sequencer;
   logic       sdram_kept_at_core, sdram_reset_request;
   logic       rst_core, rst_bank_domain, rst_sdram_domain, rst_tx0, rst_tx1, rst_rx0, rst_rx1;
   logic       rst_core_power, rst_bank_power, rst_port_core, rst_port_bank;
-  logic       rst_bank, rst_sdram, bank_reset_seen, sdram_reset_seen;
+  logic       rst_bank, rst_sdram, bank_reset_seen, sdram_reset_seen, rst_bank_copy;
   logic       bank_fifo_clear, sdram_fifo_clear, slot_last;
   logic [1:0] slot_mode = QUIET_EVERY_SLOT;
 
@@ -110,7 +110,8 @@ module tb_reset_sequencer;
     .far_seen     (sdram_reset_seen),
     .in_reset     (rst_bank),
     .seen         (bank_reset_seen),
-    .fifo_clear   (bank_fifo_clear)
+    .fifo_clear   (bank_fifo_clear),
+    .in_reset_copy(rst_bank_copy)
   );
 
   sdram_slot_model sdram_side (
