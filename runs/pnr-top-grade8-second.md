@@ -70,3 +70,44 @@ the cache bank (11,446 cells against its share of 9,500) and a narrower path bet
 banks, then a new run. Not obtained: a routed design, the achieved frequency of any clock, the
 worst routed paths, hold (nextpnr-ecp5 reports no hold check for this device), grade 7, and
 any timing of the clock-domain crossings.
+
+## Congestion of seed 5
+
+The placement of seed 5 (commit 9df6f5e) was written out with `--no-route --write` and routed
+again with router2 and `--router2-heatmap`, with the same result: the overuse fell to 24,568
+wires by pass 8 and rose to 25,168 by pass 11, when the run was stopped. The overuse is spread
+over the whole die, highest in the centre, and lies in the short and medium wires and the tile
+input multiplexers, not in one wire type or one region.
+
+| Wire type | Overused, pass 1 | Overused, pass 11 |
+|---|---|---|
+| tile inputs (no type) | 52,585 | 5,240 |
+| V02 | 22,993 | 5,646 |
+| H02 | 12,720 | 4,446 |
+| H06 | 10,307 | 3,405 |
+| V06 | 4,388 | 2,237 |
+| H01, V01, H00, V00 | 15,297 | 4,927 |
+| all | 118,290 | 25,168 |
+
+The nets with the most overuse in pass 11 were the bank reset (302, 6,412 loads across the
+device), the constant-zero net (288), the answer selects of the ports' bank sides (74 to 108
+each), the line write bus from the slot side to the four bank crossings (72 to 79) and the line
+store outputs of the crossings (74).
+
+```
+Info:     iter=8 wires=1397524 overused=24568 overuse=24990 archfail=NA
+Info:     iter=11 wires=1423695 overused=25168 overuse=25623 archfail=NA
+```
+
+Fix taken: the reset link now gives every bank, every port's bank side and the slot side a
+register copy of its reset, equal to it in every cycle, which the placer can put beside its
+loads. The spread of the overuse says that density is the main cause, so the other fix is
+still the area cut of the cache bank. Not run: a placement of the image with the reset copies.
+
+A rough timing pass over the same placement (delays estimated from distance, not nextpnr's
+timing) shows why the clocks fall to half their out-of-context figures. The cells of one bank
+are spread over half the die, a core's scratchpad block RAM was placed 75 tiles from its core,
+and the longest clk_bank paths run from the answer queue head of a bank crossing through the
+bank's attached-answer choice to its response register in one cycle. The longest clk_core
+paths run from the core through its port's core side and back into the core's fetch enable and
+scratchpad clock enable within one cycle.
