@@ -5,7 +5,12 @@ TOP_TB_IMAGE := build/tests/fw/top_main.hex
 TOP_TB_RTL ?= rtl/pkg/ctrl_pkg.sv $(filter-out rtl/pkg/ctrl_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv))) \
               $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 TOP_TB_MODELS := tests/models/ecp5_prims.sv tests/models/sdram_model.sv tests/models/qspi_host.sv
-TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/tb/top/rx_clock.sv tests/tb/top/top_tb.sv
+
+# TOP_TB_TRACE=<file> writes an event trace of the fill path for tests/tb/top/slot_trace.py.
+# The traced testbench probes the cache bank's internals, so it is built apart and only on request
+TOP_TB_TRACE ?=
+TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/tb/top/rx_clock.sv \
+                  $(if $(TOP_TB_TRACE),tests/tb/top/slot_trace.sv) tests/tb/top/top_tb.sv
 
 # BANK_STUB names a behavioral cache bank for checking the testbench alone; its results
 # say nothing about the bank
@@ -13,7 +18,7 @@ BANK_STUB ?=
 TOP_TB_BANK := $(BANK_STUB)
 TOP_TB_RTL := $(if $(BANK_STUB),$(filter-out rtl/bank/%,$(TOP_TB_RTL)),$(TOP_TB_RTL))
 
-TOP_TB_BIN := $(TOP_TB_BUILD)/obj/top_tb
+TOP_TB_BIN := $(TOP_TB_BUILD)/$(if $(TOP_TB_TRACE),obj_trace,obj)/top_tb
 
 .PHONY: sim-top top-tb-bank
 
@@ -24,12 +29,16 @@ top-tb-bank:
 	  echo "0 passed, 1 failed"; exit 1; fi
 	@if [ -n "$(BANK_STUB)" ]; then \
 	  echo "NOTE sim-top: behavioral bank $(BANK_STUB) in place of the cache bank"; fi
+	@if [ -n "$(BANK_STUB)" ] && [ -n "$(TOP_TB_TRACE)" ]; then \
+	  echo "FAIL sim-top: TOP_TB_TRACE probes the cache bank and cannot trace $(BANK_STUB)"; \
+	  echo "0 passed, 1 failed"; exit 1; fi
 
 $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) mk/top_tb.mk | top-tb-bank
 	@mkdir -p $(TOP_TB_BUILD)
 	verilator --binary --timing -j 2 --top-module top_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-	  --Mdir $(TOP_TB_BUILD)/obj -o top_tb $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) \
+	  $(if $(TOP_TB_TRACE),+define+TOP_TB_TRACE) \
+	  --Mdir $(dir $(TOP_TB_BIN)) -o top_tb $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) \
 	  > $(TOP_TB_BUILD)/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TOP_TB_BUILD)/verilate.log | head -20; \
 	       echo "FAIL sim-top: the testbench with ctrl_top does not build" \
@@ -66,6 +75,7 @@ build/tests/fw/top_main.elf: tests/cases/top_common.h
 top_tb_run = \
   mkdir -p $(TOP_TB_BUILD)/$(1); start=$$(date +%s); \
   $(TOP_TB_BIN) +mode=$(2) +timeout_us=$(3) +image=$(TOP_TB_BUILD)/$(1)/image.hex $(if $(BANK_STUB),+bank_stub) \
+    $(if $(TOP_TB_TRACE),+trace=$(TOP_TB_TRACE)) \
     $(foreach c,0 1 2 3 4 5,+signature$(c)=$(TOP_TB_BUILD)/$(1)/signature$(c).hex) \
     +summary=$(TOP_TB_BUILD)/$(1)/summary.txt > $(TOP_TB_BUILD)/$(1)/sim.log 2>&1; \
   status=$$?; \

@@ -28,6 +28,7 @@ module top_tb;
   localparam int SIG_RECORDS = 'hC00;
   localparam int RECORD_MAX = 32;
   localparam int TAIL_RECORD = 24;
+  localparam logic [31:0] CONFIG_TAIL_ONLY = 32'h0100_0000;
   localparam logic [25:0] COUNTER_ADDR = 26'h031_0000;
   localparam logic [25:0] BARRIER_ADDR = 26'h031_0100;
   localparam logic [31:0] HOST_PAUSE = 32'h1;
@@ -99,6 +100,10 @@ module top_tb;
   );
 
   qspi_host host (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
+
+`ifdef TOP_TB_TRACE
+  slot_trace trace ();
+`endif
 
   // the reference model starts from zeroed SDRAM, so every row is zeroed when it is first opened
   bit row_ready [logic [14:0]];
@@ -379,6 +384,8 @@ module top_tb;
   endtask
 
   // signatures over qspi against the reference model, then sdram against the records
+  int device_records [NCORE];
+
   task automatic compare_signature(input int c);
     int first_miss;
     int misses;
@@ -405,9 +412,11 @@ module top_tb;
     check(misses == 0, $sformatf("core %0d signature equals the reference model (%0d words differ)",
                                  c, misses));
     misses = 0;
+    device_records[c] = 0;
     for (int k = 0; k < 2 * RECORD_MAX; k++) begin
       read(SCRATCHPAD + 'h1_0000 * c + SIG_RECORDS + 4 * k, value);
       if (value !== reference(c, SIG_RECORDS + 4 * k)) misses++;
+      if (k % 2 == 0 && value != 0) device_records[c]++;
     end
     check(misses == 0, $sformatf("core %0d sdram records read by the core equal the reference model (%0d words differ)",
                                  c, misses));
@@ -434,12 +443,23 @@ module top_tb;
       end
   endtask
 
+  // the device's records must be those the reference model predicts, no fewer than the run's
+  // floor, and every one equal in sdram
+  function automatic bit records_ok(int device, int predicted, int floor, int misses);
+    return device == predicted && predicted >= floor && misses == 0;
+  endfunction
+
+  // a tail-only image records eight lines per core and nothing else, so its floor is 48,
+  // and a full run keeps the floor of more than 100
   task automatic compare_memory();
-    int records, misses;
-    compare_records(0, RECORD_MAX, records, misses);
-    check(records > 100 && misses == 0,
-          $sformatf("sdram contents after the flush equal the reference model (%0d words, %0d differ)",
-                    records, misses));
+    int predicted, misses, floor, device;
+    compare_records(0, RECORD_MAX, predicted, misses);
+    floor = (image[CONFIG_ADDR / 4] & CONFIG_TAIL_ONLY) != 0 ? 8 * NCORE : 101;
+    device = 0;
+    for (int c = 0; c < NCORE; c++) device += device_records[c];
+    check(records_ok(device, predicted, floor, misses),
+          $sformatf("sdram contents after the flush equal the reference model (%0d records predicted, %0d made by the cores, at least %0d, %0d words differ)",
+                    predicted, device, floor, misses));
   endtask
 
   // the firmware reads its first-run data and the barrier count again after the bank reset,
@@ -573,6 +593,9 @@ module top_tb;
           !latency_ok(100, 0, 0) && rate_mb_s(801, 10000) >= REQUIRED_MB_S &&
           rate_mb_s(799, 10000) < REQUIRED_MB_S && rate_mb_s(800, 0) < REQUIRED_MB_S,
           "worst-case limits reject MAX 126 cycles, OVER 1, COUNT 0 and 15.98 MB/s");
+    check(records_ok(48, 48, 48, 0) && !records_ok(47, 48, 48, 0) && !records_ok(49, 48, 48, 0) &&
+          !records_ok(48, 48, 48, 1) && !records_ok(100, 100, 101, 0) && records_ok(134, 134, 101, 0),
+          "sdram comparison rejects a record count one off the prediction, a prediction below its floor and a differing word");
   endtask
 
   // worst-case figures of every core: monitor and words-read rate against their limits, and
@@ -615,7 +638,13 @@ module top_tb;
       clear_monitors();
       for (int c = 0; c < NCORE; c++) fills_seen[c] = 0;
       write(MAILBOX + 4 * 6, pause | HOST_HOLD_AFTER);
+`ifdef TOP_TB_TRACE
+      trace.mark($sformatf("start %s", layout[phase]));
+`endif
       wait_cores(STATUS_EARLY_DONE | (phase << 8), limit_ns, $sformatf("through the worst-case phase on %s", layout[phase]));
+`ifdef TOP_TB_TRACE
+      trace.mark($sformatf("end %s", layout[phase]));
+`endif
       worst_case_figures($sformatf("on %s", layout[phase]),
                          phase == 2 ? 32 * int'(image[CONFIG_ADDR / 4][31:25]) : 0);
       write(MAILBOX + 4 * 6, phase < 2 ? pause | HOST_HOLD_EARLY : pause);
