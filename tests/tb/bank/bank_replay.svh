@@ -10,6 +10,88 @@
   // load of that port and dword above it, with the port's own queued stores merged.
   // A fill line releases the held fill of that line to the slot model, which serves it in
   // a later read slot, so it does not fix the cycle of the fill answer.
+  //
+  // A case also states its collision in lines that begin with "collision", each of which
+  // must hold at the end of the replay, or the replay fails:
+  //   collision order <mark> <mark> ...        each mark at an earlier cycle than the next
+  //   collision gap <mark> <mark> <n> [<max>]  the second mark n (to max) cycles after the
+  //                                            first
+  //   collision write <dword> <mark> <lo> <hi> a port B write of the dword's word in the
+  //                                            cycle lo..hi after the mark (0 is stage 2 of
+  //                                            a request taken at the mark)
+  //   collision count fill|evict|drain <line> <n>
+  //   collision refused <case line>            the store of that line was refused
+  //   collision corrected <n>                  at least n lookups corrected an error
+  // A mark is taken:<case line>, answer:<case line> (first answer), applied:<case line>
+  // (close, inject, reset or fill), or fill:, crit:, line:, evict:, drain:, drained:<line>,
+  // the first fill request, FILL_CRIT, FILL_LINE, EVICT, DRAIN or DRAIN_DONE of that line.
+  // Marks count cycles from the case start, like the events.
+
+  // what the bank's channels showed during a replay
+  bit     case_watch = 1'b0;
+  longint case_origin = 0;
+  longint case_fill_at [int];
+  int     case_fills [int];
+  int     case_fill_line [NCORE];
+  longint case_crit_at [int];
+  longint case_line_at [int];
+  longint case_evict_at [int];
+  int     case_evicts [int];
+  longint case_drain_at [int];
+  int     case_drains [int];
+  int     case_drain_place [int];
+  longint case_drained_at [int];
+  int     case_corrected_start = 0;
+
+  typedef struct {
+    logic [9:0] index;
+    longint     at;
+  } case_write_t;
+
+  case_write_t case_writes [$];
+
+  function automatic int place_key(logic [2:0] core, logic shared, logic [2:0] entry);
+    return 16 * int'(core) + 8 * int'(shared) + int'(entry);
+  endfunction
+
+  function automatic void first_at(ref longint marks [int], input int key, input longint at);
+    if (!marks.exists(key)) marks[key] = at;
+  endfunction
+
+  function automatic void count_up(ref int counts [int], input int key);
+    counts[key] = counts.exists(key) ? counts[key] + 1 : 1;
+  endfunction
+
+  // handshakes are counted at the edge that completes them
+  always @(negedge clk_bank) begin
+    if (!rst_bank && case_watch) begin
+      longint at;
+      at = now + 1 - case_origin;
+      if (fill_valid && fill_ready && fill.core < NCORE) begin
+        first_at(case_fill_at, int'(fill.line), at);
+        count_up(case_fills, int'(fill.line));
+        case_fill_line[fill.core] = int'(fill.line);
+      end
+      if (s2b_valid && s2b_ready && s2b.core < NCORE) begin
+        if (s2b.kind == S2B_FILL_CRIT && case_fill_line[s2b.core] >= 0)
+          first_at(case_crit_at, case_fill_line[s2b.core], at);
+        if (s2b.kind == S2B_FILL_LINE && case_fill_line[s2b.core] >= 0)
+          first_at(case_line_at, case_fill_line[s2b.core], at);
+        if (s2b.kind == S2B_DRAIN_DONE && case_drain_place.exists(place_key(s2b.core, s2b.shared, s2b.entry)))
+          first_at(case_drained_at, case_drain_place[place_key(s2b.core, s2b.shared, s2b.entry)], at);
+      end
+      if (b2s_valid && b2s_ready && b2s.kind == B2S_EVICT) begin
+        first_at(case_evict_at, int'(b2s.line), at);
+        count_up(case_evicts, int'(b2s.line));
+      end
+      if (b2s_valid && b2s_ready && b2s.kind == B2S_DRAIN) begin
+        first_at(case_drain_at, int'(b2s.line), at);
+        count_up(case_drains, int'(b2s.line));
+        case_drain_place[place_key(b2s.core, b2s.shared, b2s.entry)] = int'(b2s.line);
+      end
+      if (port_b_write) case_writes.push_back('{index: port_b_index, at: now - case_origin});
+    end
+  end
 
   typedef struct {
     longint      cycle;
@@ -144,6 +226,143 @@
     endcase
   endfunction
 
+  function automatic bit signed_number(string word, output longint value);
+    bit negative;
+    negative = word.len() > 1 && word[0] == "-";
+    if (!decimal(negative ? word.substr(1, word.len() - 1) : word, 0, 1_000_000, value)) return 1'b0;
+    if (negative) value = -value;
+    return 1'b1;
+  endfunction
+
+  // cycle of a mark, or a reason why it has none
+  function automatic string case_mark(string word, event_t events [$], output longint at);
+    string kind, argument;
+    int colon, k, key;
+    longint number;
+    logic [63:0] value;
+    colon = -1;
+    at = 0;
+    for (int i = word.len() - 1; i >= 0; i--) if (word[i] == ":") colon = i;
+    if (colon < 1 || colon == word.len() - 1) return {"bad mark ", word};
+    kind = word.substr(0, colon - 1);
+    argument = word.substr(colon + 1, word.len() - 1);
+    if (kind == "taken" || kind == "answer" || kind == "applied") begin
+      if (!decimal(argument, 1, 1_000_000, number)) return {"bad case line in ", word};
+      k = -1;
+      foreach (events[i]) if (events[i].line_number == number) k = i;
+      if (k < 0) return {"no event on the case line of ", word};
+      if (kind == "applied") begin
+        if (events[k].port >= 0 && events[k].kind != "reset") return {word, " names a port request"};
+        at = events[k].issued;
+      end else if (kind == "taken") begin
+        if (!tag_taken.exists(k)) return {word, " was never taken"};
+        at = tag_taken[k] - case_origin;
+      end else begin
+        if (!tag_answered.exists(k)) return {word, " was never answered"};
+        at = tag_answered[k] - case_origin;
+      end
+      return "";
+    end
+    if (!hexadecimal(argument, $bits(line_t), value)) return {"bad line in ", word};
+    key = int'(value);
+    case (kind)
+      "fill":    if (case_fill_at.exists(key)) at = case_fill_at[key]; else return {"no ", word};
+      "crit":    if (case_crit_at.exists(key)) at = case_crit_at[key]; else return {"no ", word};
+      "line":    if (case_line_at.exists(key)) at = case_line_at[key]; else return {"no ", word};
+      "evict":   if (case_evict_at.exists(key)) at = case_evict_at[key]; else return {"no ", word};
+      "drain":   if (case_drain_at.exists(key)) at = case_drain_at[key]; else return {"no ", word};
+      "drained": if (case_drained_at.exists(key)) at = case_drained_at[key]; else return {"no ", word};
+      default: return {"unknown mark ", word};
+    endcase
+    return "";
+  endfunction
+
+  // "" when the collision line holds, else why not
+  function automatic string case_collision(string words [$], event_t events [$]);
+    longint at [$];
+    longint a, b, n, low, high;
+    logic [63:0] value;
+    string why;
+    case (words.size() > 1 ? words[1] : "")
+      "order": begin
+        if (words.size() < 4) return "order takes two marks or more";
+        for (int i = 2; i < words.size(); i++) begin
+          why = case_mark(words[i], events, a);
+          if (why != "") return why;
+          at.push_back(a);
+        end
+        for (int i = 1; i < at.size(); i++)
+          if (at[i - 1] >= at[i])
+            return $sformatf("%s at cycle %0d is not before %s at cycle %0d", words[i + 1], at[i - 1], words[i + 2],
+                             at[i]);
+      end
+      "gap": begin
+        // the simulator calls both functions of an && or ||, so the optional number is read
+        // on its own
+        if (words.size() < 5 || words.size() > 6 || !signed_number(words[4], low))
+          return "gap takes two marks and one or two numbers";
+        high = low;
+        if (words.size() == 6) begin
+          if (!signed_number(words[5], high)) return "gap takes two marks and one or two numbers";
+        end
+        why = case_mark(words[2], events, a);
+        if (why == "") why = case_mark(words[3], events, b);
+        if (why != "") return why;
+        if (b - a < low || b - a > high)
+          return $sformatf("%s is %0d cycles after %s, not %0d..%0d", words[3], b - a, words[2], low, high);
+      end
+      "write": begin
+        logic [9:0] index;
+        bit found;
+        string seen;
+        if (words.size() != 6 || !hexadecimal(words[2], $bits(dword_t), value) || !signed_number(words[4], low)
+            || !signed_number(words[5], high))
+          return "write takes a dword, a mark and two numbers";
+        index = {value[11:4], value[1:0]};
+        why = case_mark(words[3], events, a);
+        if (why != "") return why;
+        found = 1'b0;
+        seen = "";
+        foreach (case_writes[i]) begin
+          if (case_writes[i].index != index) continue;
+          seen = $sformatf("%s %0d", seen, case_writes[i].at - a);
+          if (case_writes[i].at - a >= low && case_writes[i].at - a <= high) found = 1'b1;
+        end
+        if (!found)
+          return $sformatf("no port B write of %s in cycles %0d..%0d after %s (writes at%s)", words[2], low, high,
+                           words[3], seen == "" ? " none" : seen);
+      end
+      "count": begin
+        int key, got;
+        if (words.size() != 5 || !hexadecimal(words[3], $bits(line_t), value) || !decimal(words[4], 0, 1000, n))
+          return "count takes fill, evict or drain, a line and a number";
+        key = int'(value);
+        case (words[2])
+          "fill":  got = case_fills.exists(key) ? case_fills[key] : 0;
+          "evict": got = case_evicts.exists(key) ? case_evicts[key] : 0;
+          "drain": got = case_drains.exists(key) ? case_drains[key] : 0;
+          default: return {"count of unknown messages ", words[2]};
+        endcase
+        if (got != n) return $sformatf("%0d %s messages of line %s, not %0d", got, words[2], words[3], n);
+      end
+      "refused": begin
+        int k;
+        if (words.size() != 3 || !decimal(words[2], 1, 1_000_000, n)) return "refused takes a case line";
+        k = -1;
+        foreach (events[i]) if (events[i].line_number == n && events[i].kind == "store") k = i;
+        if (k < 0) return $sformatf("no store on case line %0d", n);
+        if (!tag_refused.exists(k)) return $sformatf("the store of case line %0d was never refused", n);
+      end
+      "corrected": begin
+        if (words.size() != 3 || !decimal(words[2], 1, 1000, n)) return "corrected takes a number";
+        if (int'(corrected) - case_corrected_start < n)
+          return $sformatf("%0d lookups corrected an error, not %0d", int'(corrected) - case_corrected_start, n);
+      end
+      default: return "unknown collision check";
+    endcase
+    return "";
+  endfunction
+
   task automatic prime(event_t events [$]);
     bit used [256];
     dword_t d;
@@ -167,6 +386,8 @@
     int fd, line_number, late, on_time, unopened, close_check;
     string text, reason, late_lines, unopened_lines, summary;
     string words [$];
+    string collision_lines [$];
+    int collision_numbers [$];
     event_t events [$];
     longint base, last_cycle;
     bit uses_close, uses_inject, uses_fill;
@@ -185,6 +406,11 @@
       line_number++;
       split(text, words);
       if (words.size() == 0) continue;
+      if (words[0] == "collision") begin
+        collision_lines.push_back(text);
+        collision_numbers.push_back(line_number);
+        continue;
+      end
       e.line_number = line_number;
       e.done = 1'b0;
       e.expected = 1'b0;
@@ -239,6 +465,10 @@
     @(negedge clk_bank);
     base = now;
     $display("case cycle 0 is edge %0d", base + 2);
+    case_origin = base + 2;
+    case_corrected_start = int'(corrected);
+    foreach (case_fill_line[c]) case_fill_line[c] = -1;
+    case_watch = 1'b1;
     close_check = -1;
     forever begin
       longint port_cycle, hook_cycle;
@@ -368,6 +598,31 @@
       if (unopened > 0)
         summary = $sformatf("%s%0d closes of an entry not open (lines%s), ", summary, unopened, unopened_lines);
       $display("case timing: %sso the collision of the case may not happen", summary);
+    end
+
+    // the collision the case was written for
+    case_watch = 1'b0;
+    if (collision_lines.size() == 0) begin
+      fail($sformatf("case %s states no collision", file));
+    end else begin
+      string missed;
+      missed = "";
+      foreach (collision_lines[i]) begin
+        split(collision_lines[i], words);
+        reason = case_collision(words, events);
+        if (reason == "") begin
+          $display("case line %0d: collision check holds", collision_numbers[i]);
+        end else begin
+          $display("case line %0d: collision check fails, %s", collision_numbers[i], reason);
+          missed = $sformatf("%s %0d", missed, collision_numbers[i]);
+        end
+      end
+      if (missed == "") begin
+        $display("case collision: seen, %0d checks hold", collision_lines.size());
+      end else begin
+        $display("case collision: not seen (lines%s)", missed);
+        fail($sformatf("case %s did not make its collision (collision checks on lines%s fail)", file, missed));
+      end
     end
 
     foreach (expected_loads[k])

@@ -46,6 +46,7 @@ module bank_slot_model
   bit hold_drains = 1'b0;
   bit hold_flush = 1'b0;
   bit hold_messages = 1'b0;
+  bit hold_answers = 1'b0;
   int messages_allowed = 0;
   bit release_fill [int];
 
@@ -244,7 +245,7 @@ module bank_slot_model
       if (s2b_taken) void'(outgoing.pop_front());
       if (s2b_valid && !s2b_taken) begin
         s2b_valid <= 1'b1;
-      end else if (outgoing.size() > 0 && outgoing[0].ready_at <= sdram_cycle
+      end else if (outgoing.size() > 0 && outgoing[0].ready_at <= sdram_cycle && !hold_answers
                    && $urandom_range(99) >= stall_percent) begin
         s2b_valid <= 1'b1;
         s2b <= outgoing[0].msg;
@@ -590,6 +591,14 @@ module bank_slot_model
       else random_step();
     end
   end
+
+  // an answer of this kind for core c is queued and due
+  function automatic bit answer_due(s2b_kind_t kind, int c);
+    foreach (outgoing[i])
+      if (outgoing[i].msg.kind == kind && int'(outgoing[i].msg.core) == c && outgoing[i].ready_at <= sdram_cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic bit idle();
     bit busy;

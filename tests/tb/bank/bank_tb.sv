@@ -150,14 +150,23 @@ module bank_tb;
 
   expectation_t expected_loads [$];
 
-  // edges at which a tagged request was first offered to the bank and first taken
+  // edges at which a tagged request was first offered to the bank, first taken and first
+  // answered, and whether a tagged store was refused
   longint tag_offered [int];
   longint tag_taken [int];
+  longint tag_answered [int];
+  bit     tag_refused [int];
 
   // array port coincidence, the case of the port B bypass
   int coincidences = 0;
   always @(negedge clk_bank)
     if (!rst_bank && lookup_valid && port_b_write && lookup_index == port_b_index) coincidences++;
+
+  // answers of one watched port, with the store latency, -1 for a load
+  bit     watch_answers = 1'b0;
+  int     watched_port = -1;
+  longint answer_edges [$];
+  int     answer_latency [$];
 
   function automatic void answer_load(int p);
     string why;
@@ -168,6 +177,11 @@ module bank_tb;
     if (load_latency[p] > load_latency_max) load_latency_max = int'(load_latency[p]);
     low = load_edge[p] + PIPE_LATENCY - 1;
     if (low > now - 1) low = now - 1;
+    if (watch_answers && p == watched_port) begin
+      answer_edges.push_back(now);
+      answer_latency.push_back(-1);
+    end
+    note_answered(load_tag[p], 1'b0);
     load_result[p] = answer[p].rdata;
     load_result_error[p] = answer[p].error;
     load_taken_edge[p] = now;
@@ -209,6 +223,11 @@ module bank_tb;
     end
     if (now - queue[p][0].sent_edge < PIPE_LATENCY)
       fail($sformatf("port %0d store answered %0d edges after it was taken", p, now - queue[p][0].sent_edge));
+    if (watch_answers && p == watched_port) begin
+      answer_edges.push_back(now);
+      answer_latency.push_back(int'(now - queue[p][0].sent_edge));
+    end
+    note_answered(queue[p][0].tag, answer[p].kind == RSP_REFUSE);
     if (answer[p].kind == RSP_ACCEPT) begin
       int latency;
       latency = int'(now - queue[p][0].sent_edge);
@@ -341,6 +360,11 @@ module bank_tb;
 
   function automatic void note_taken(int tag);
     if (tag >= 0 && !tag_taken.exists(tag)) tag_taken[tag] = now;
+  endfunction
+
+  function automatic void note_answered(int tag, bit refused);
+    if (tag >= 0 && !tag_answered.exists(tag)) tag_answered[tag] = now;
+    if (tag >= 0 && refused) tag_refused[tag] = 1'b1;
   endfunction
 
   function automatic bit busy();

@@ -481,6 +481,8 @@
 
   `include "bank_fill_tests.svh"
 
+  `include "bank_collision_tests.svh"
+
   task automatic run_test(string name);
     string file;
     int operations;
@@ -544,6 +546,22 @@
       end
       "tb_bank_r27_fill_behind_message": begin
         r27_fill_behind_message();
+        final_reads();
+      end
+      "tb_bank_r9_forced_collision": begin
+        r9_forced_collision();
+        final_reads();
+      end
+      "tb_bank_resident_drain_merge": begin
+        resident_drain_merge();
+        final_reads();
+      end
+      "tb_bank_eviction_placement": begin
+        eviction_placement();
+        final_reads();
+      end
+      "tb_bank_fill_answer_chain": begin
+        fill_answer_chain();
         final_reads();
       end
       "tb_bank_random": random_traffic(operations, 3, 7, 1'b0);

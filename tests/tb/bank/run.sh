@@ -4,18 +4,40 @@ set -u
 here=$(dirname "$0")
 tb_sources="rtl/pkg/ctrl_pkg.sv tests/models/mem_model.sv $here/bank_slot_model.sv $here/bank_dut.sv $here/bank_tb.sv"
 
+# port list of module $2 in file $1, without comments and blanks
+ports() {
+  sed -n "/^module $2\b/,/);/p" "$1" | sed 's://.*::' | tr -d ' \t\n'
+}
+
 build() {
   local obj=$1
   shift
-  local defines=""
+  local defines="" models="" sources=() source array
   grep -qw dbg_inject_valid "$@" && defines="$defines +define+BANK_HOOK_INJECT"
   grep -qw dbg_close_valid "$@" && defines="$defines +define+BANK_HOOK_CLOSE"
   grep -qw dbg_port_b_write "$@" && defines="$defines +define+BANK_HOOK_ARRAY"
   mkdir -p "$obj"
+
+  # The bank's block RAM arrays are wrapped in a model that poisons a read of the word
+  # written on the other port at the same edge. A wrapper whose ports no longer match its
+  # array is left out, and the tests that need it fail by name.
+  for source in "$@"; do
+    array=$(sed -n 's/^module \(bank_data_array\|bank_tag_array\)\b.*/\1/p' "$source" | head -n 1)
+    if [ -n "$array" ] && [ "$(ports "$source" "$array")" = "$(ports "$here/${array}_collision.sv" "$array")" ]; then
+      sed "s/^module $array\b/module ${array}_cells/" "$source" > "$obj/${array}_cells.sv"
+      sources+=("$obj/${array}_cells.sv" "$here/${array}_collision.sv")
+      models="$models $array"
+    else
+      sources+=("$source")
+    fi
+  done
+  [[ $models == *bank_data_array* ]] && defines="$defines +define+BANK_COLLISION_DATA"
+
   echo "bank hooks:${defines:- none}" > "$obj/hooks.txt"
+  echo "array collision models:${models:- none}" >> "$obj/hooks.txt"
   cat "$obj/hooks.txt"
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module bank_tb \
-    -I"$here" $defines --Mdir "$obj" -o bank_tb $tb_sources "$@" > "$obj/build.log" 2>&1
+    -I"$here" $defines --Mdir "$obj" -o bank_tb $tb_sources "${sources[@]}" > "$obj/build.log" 2>&1
   local status=$?
   if [ $status -ne 0 ] || [ ! -x "$obj/bank_tb" ]; then
     grep -E "%Error" "$obj/build.log" | head -20
@@ -53,7 +75,7 @@ tests() {
       echo "FAIL  $spec (exit $status, $log)"
       grep -vE "^(- |\[.*\] slot side|case )" "$log" | grep -E "edge|slot side|hook|Error|unparsed|cannot" | head -5 | sed 's/^/      /'
     fi
-    grep "^case timing:" "$log" | sed 's/^/      /'
+    grep -E "^case (timing|collision):" "$log" | sed 's/^/      /'
   done
   [ -n "$missed" ] && echo "failed:$missed"
   echo "$passed passed, $failed failed"
