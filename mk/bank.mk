@@ -7,6 +7,7 @@ BANK_RTL := rtl/pkg/ctrl_pkg.sv \
             rtl/bank/bank_dirty_array.sv \
             rtl/bank/bank_lru_array.sv \
             rtl/bank/bank_line_ram.sv \
+            rtl/bank/bank_row_ram.sv \
             rtl/bank/bank_data_array.sv \
             rtl/bank/bank_tag_array.sv \
             rtl/bank/bank_lookup.sv \

@@ -15,13 +15,17 @@ module bank_lookup
   input  logic                   squash,
   input  logic [2:0]             squash_port,
 
-  // entry bytes of the stage 4 dword, open entry over closed entry
+  // entry bytes of the stage 4 dword, open entry over closed entry, named in stage 3
+  output logic [NENTRY-1:0]      early_entry,
+  output logic [1:0]             early_word,
+  output key_t                   read_key,
   output logic [1:0]             read_word,
   output match_t                 read_match,
   output logic                   read_load,
   output logic [7:0]             read_set,
   input  logic [63:0]            buffer_data,
   input  logic [7:0]             buffer_mask,
+  input  logic [7:0]             buffer_open,
   input  logic [63:0]            evict_data,
   input  store_merge_t           merge,
 
@@ -215,23 +219,28 @@ module bank_lookup
     else if (s4.bypass_data && s4_hit[s4.bypass_way]) hit_word = s4.bypass_word;
   end
 
-  key_t read_key;
-
-  assign read_key   = s4.op.dword[22:4];
+  assign early_entry = s3.match.entry;
+  assign early_word  = s3.op.dword[1:0];
+  assign read_key    = s4.op.dword[22:4];
   assign read_word  = s4.op.dword[1:0];
   assign read_match = s4.match;
   assign read_load  = s4_valid && !s4.op.store;
   assign read_set   = s4.op.dword[11:4];
 
-  // a store merged in this cycle reaches the stage 5 copy of its dword
+  // a store merged in this cycle reaches the stage 5 copy of its dword, and its entry is
+  // then the line's open one
+  logic [7:0] merged_open;
+
   always_comb begin
     merged_data = buffer_data;
     merged_mask = buffer_mask;
+    merged_open = buffer_open;
     if (merge.valid && merge.key == read_key && merge.word == read_word) begin
       for (int i = 0; i < 8; i++) begin
         if (merge_be[i]) merged_data[8*i +: 8] = merge_data[8*i +: 8];
       end
       merged_mask |= merge_be;
+      merged_open  = merge.flags;
     end
   end
 
@@ -250,6 +259,7 @@ module bank_lookup
     stage5.syndrome      <= (|s4_hit) ? ecc_syndrome(hit_word) : 8'h00;
     stage5.buffer_data   <= merged_data;
     stage5.buffer_mask   <= merged_mask;
+    stage5.open_mask     <= merged_open;
   end
 
 endmodule

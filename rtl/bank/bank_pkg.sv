@@ -51,13 +51,15 @@ package bank_pkg;
     logic [NEVICT-1:0] evict_clear;
   } table_change_t;
 
-  // the store merged into the write buffer in this cycle
+  // the store merged into the write buffer in this cycle, with the byte flags of its
+  // entry's dword after the merge
   typedef struct packed {
     logic        valid;
     key_t        key;
     logic [1:0]  word;
     logic [63:0] data;
     logic [7:0]  be;
+    logic [7:0]  flags;
   } store_merge_t;
 
   typedef struct packed {
@@ -69,6 +71,7 @@ package bank_pkg;
     logic [7:0]  syndrome;
     logic [63:0] buffer_data;
     logic [7:0]  buffer_mask;
+    logic [7:0]  open_mask;
   } stage5_t;
 
   typedef enum logic [2:0] {

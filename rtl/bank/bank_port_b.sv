@@ -9,14 +9,16 @@ module bank_port_b
   input  logic                 start,
   input  port_b_cmd_t          cmd,
   output logic                 busy,
-  input  logic                 hold,
 
   // bytes merged into the dword being written
   output logic [1:0]           source_word,
-  output logic                 source_read,
+  output logic [1:0]           source_word_next,
+  output logic                 source_next,
   input  logic [63:0]          fill_data,
   input  logic [63:0]          buffer_data,
   input  logic [7:0]           buffer_mask,
+  input  logic                 buffer_used,
+  input  logic                 buffer_full,
   input  logic                 evict_free,
 
   // results
@@ -264,9 +266,12 @@ module bank_port_b
     encoded = {ecc_check(merged) ^ (keep_error ? 8'h03 : 8'h00), merged};
   end
 
-  // injection of one or two inverted bits into the next data write
-  logic        inject_pending;
-  logic [71:0] inject_flip;
+  // Injection of one or two inverted bits into the next data write, or of the hook's bit into
+  // the word it reads. Both share one decoder, so a register injection skips the write of a
+  // hook injection and lands on the next write.
+  logic        inject_pending, hook_flip, flip_used;
+  logic [6:0]  flip_index;
+  logic [71:0] flip_one, inject_flip;
 
   function automatic logic [71:0] bit_of(input logic [6:0] index);
     logic [71:0] one;
@@ -275,26 +280,27 @@ module bank_port_b
   endfunction
 
   // the second bit of a double error is the next data bit, wrapping at 63
-  logic [63:0] inject_one;
-
-  always_comb for (int i = 0; i < 64; i++) inject_one[i] = inject_bit == 6'(i);
-
-  assign inject_flip = {8'd0, inject_one
-                              | (inject_double ? {inject_one[62:0], inject_one[63]} : '0)};
+  assign hook_flip   = state == MERGE && op.kind == PB_INJECT;
+  assign flip_index  = hook_flip ? op.bit_index : {1'b0, inject_bit};
+  assign flip_one    = bit_of(flip_index);
+  assign inject_flip = flip_one | (!hook_flip && inject_double
+                                   ? {8'd0, flip_one[62:0], flip_one[63]} : '0);
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                            inject_pending <= 1'b0;
-    else if (inject_arm)                inject_pending <= 1'b1;
-    else if (issue_enable && issue_write) inject_pending <= 1'b0;
+    if (rst)                                           inject_pending <= 1'b0;
+    else if (inject_arm)                               inject_pending <= 1'b1;
+    else if (issue_enable && issue_write && !hook_flip) inject_pending <= 1'b0;
   end
 
-  // a drain takes the mask of its dword from the merge input, which then shows its entry
+  // A drain takes the bytes of its dword from the merge input, which then shows its entry.
+  // Whether the dword is used or full comes from registers, to keep the entry memory output
+  // off the path to its own read address.
   logic       drain_write, dword_full, dword_used;
   logic [1:0] drain_halves, victim_next;
 
   assign drain_write  = op.kind == PB_ENTRY && !allocate;
-  assign dword_used   = buffer_mask != '0;
-  assign dword_full   = buffer_mask == 8'hFF;
+  assign dword_used   = buffer_used;
+  assign dword_full   = buffer_full;
   assign drain_halves = {|buffer_mask[7:4], |buffer_mask[3:0]};
 
   always_comb begin
@@ -307,9 +313,32 @@ module bank_port_b
   logic [7:0] issue_tag_set, tag_pending_set;
   tag_set_t   issue_tag_wdata, tag_pending_data;
 
+  // The entry memory has a registered read, so the dword merged next is named a cycle
+  // ahead. Port B claims the read in every state that can lead to a merge in the next cycle.
+  // An install or flush waiting in DECIDE for its eviction buffer claims nothing, because a
+  // drain copy held by the claim would keep the EVICT that frees the buffer from leaving.
+  always_comb begin
+    source_word_next = word;
+    case (state)
+      DECIDE:     source_word_next = (op.kind == PB_SCRUB || op.kind == PB_INJECT) ? op.word : '0;
+      INVALIDATE: source_word_next = '0;
+      WRITE:      if (op.kind != PB_SCRUB && !(drain_write && dword_used && !dword_full))
+                    source_word_next = word + 2'd1;
+      MERGE:      if (op.kind == PB_ENTRY) source_word_next = word + 2'd1;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) word <= '0;
+    else     word <= source_word_next;
+  end
+
+  assign source_next = (state == DECIDE && op.kind == PB_ENTRY) || state == INVALIDATE
+                    || state == WRITE || state == WAIT || state == MERGE;
+
   // sequencer
-  assign busy        = state != IDLE || write_pending || tag_pending;
-  assign source_read = state == WRITE || state == MERGE;
+  assign busy = state != IDLE || write_pending || tag_pending;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -320,7 +349,6 @@ module bank_port_b
       dirty_held        <= '0;
       lru_held          <= '0;
       way               <= '0;
-      word              <= '0;
       victim_pending    <= '0;
       dirty_words       <= '0;
       allocate          <= 1'b0;
@@ -348,7 +376,6 @@ module bank_port_b
         end
 
         DECIDE: begin
-          word        <= '0;
           dirty_words <= '0;
           allocate    <= 1'b0;
           state       <= IDLE;
@@ -376,12 +403,10 @@ module bank_port_b
             end
             PB_SCRUB: begin
               way   <= op.way;
-              word  <= op.word;
               state <= WRITE;
             end
             PB_INJECT: begin
               way  <= resident_way;
-              word <= op.word;
               if (resident) state <= READ;
             end
             // one dirty line of the set a time, written back through the flush buffer
@@ -411,14 +436,11 @@ module bank_port_b
           end
         end
 
-        INVALIDATE: begin
-          word  <= '0;
-          state <= WRITE;
-        end
+        INVALIDATE: state <= WRITE;
 
         // install and allocation write every dword, a drain only its own, and a
-        // partial dword of a drain is read first. Both states wait while held.
-        WRITE: if (!hold) begin
+        // partial dword of a drain is read first
+        WRITE: begin
           if (op.kind == PB_SCRUB) begin
             state <= IDLE;
           end else if (drain_write) begin
@@ -426,13 +448,11 @@ module bank_port_b
               if (!write_pending) state <= WAIT;
             end else begin
               dirty_words <= with_pair(dirty_words, word, drain_halves);
-              word <= word + 2'd1;
               if (word == 2'd3) state <= INSTALL_TAG;
             end
           end else begin
             dirty_words <= with_pair(dirty_words, word,
                                      allocate ? 2'b11 : {|buffer_mask[7:4], |buffer_mask[3:0]});
-            word <= word + 2'd1;
             if (word == 2'd3) state <= INSTALL_TAG;
           end
         end
@@ -442,10 +462,9 @@ module bank_port_b
         // an injection flips the word as read and needs no correction
         WAIT: if (op.kind == PB_INJECT ? read_valid[0] : read_valid[1]) state <= MERGE;
 
-        MERGE: if (!hold) begin
+        MERGE: begin
           if (op.kind == PB_ENTRY) begin
             dirty_words <= with_pair(dirty_words, word, drain_halves);
-            word  <= word + 2'd1;
             if (word == 2'd3) state <= INSTALL_TAG;
             else              state <= WRITE;
           end else begin
@@ -508,14 +527,14 @@ module bank_port_b
         issue_tag_write  = 1'b1;
       end
       WRITE: begin
-        issue_enable = !hold && (!drain_write || (dword_used && (dword_full || !write_pending)));
-        issue_write  = !hold && (!drain_write || (dword_used && dword_full));
+        issue_enable = !drain_write || (dword_used && (dword_full || !write_pending));
+        issue_write  = !drain_write || (dword_used && dword_full);
       end
       READ: issue_enable = 1'b1;
       MERGE: begin
-        issue_enable = !hold;
-        issue_write  = !hold;
-        if (op.kind == PB_INJECT) issue_wdata = read_word_q ^ bit_of(op.bit_index);
+        issue_enable = 1'b1;
+        issue_write  = 1'b1;
+        if (op.kind == PB_INJECT) issue_wdata = read_word_q;
       end
       INSTALL_TAG: begin
         issue_tag_enable = !drain_write;
@@ -524,7 +543,8 @@ module bank_port_b
       default: ;
     endcase
 
-    if (issue_write && inject_pending) issue_wdata = issue_wdata ^ inject_flip;
+    flip_used = hook_flip || (issue_write && inject_pending);
+    if (flip_used) issue_wdata = issue_wdata ^ inject_flip;
   end
 
   // Tag writes reach the array a cycle after they are issued, so that the tag bypass of the

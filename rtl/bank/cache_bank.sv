@@ -65,33 +65,17 @@ module cache_bank
     endcase
   endfunction
 
-  // byte enables of one dword placed in the line mask, written out to avoid a multiplier
-  function automatic logic [31:0] line_bytes(input logic [7:0] be, input logic [1:0] w);
-    case (w)
-      2'd0:    return {24'd0, be};
-      2'd1:    return {16'd0, be, 8'd0};
-      2'd2:    return {8'd0, be, 16'd0};
-      default: return {be, 24'd0};
-    endcase
-  endfunction
-
-  function automatic logic [7:0] bytes_of(input logic [31:0] mask, input logic [1:0] w);
-    case (w)
-      2'd0:    return mask[7:0];
-      2'd1:    return mask[15:8];
-      2'd2:    return mask[23:16];
-      default: return mask[31:24];
-    endcase
-  endfunction
-
   localparam int IDLE_RESIDENT = 4;
   localparam int IDLE_ABSENT   = 63;
 
-  // write buffer
+  // Write buffer. The byte mask of a dword is kept beside its data in the entry memory, and
+  // is valid only once the dword has been written since the entry opened.
   entry_state_t      wb_state [NENTRY];
   key_t              wb_key [NENTRY];
   logic [2:0]        wb_owner [NENTRY];
-  logic [31:0]       wb_mask [NENTRY];
+  logic [3:0]        wb_touched [NENTRY];
+  logic [3:0]        wb_dword_full [NENTRY];
+  logic [7:0]        wb_words [NENTRY];
   logic [NENTRY-1:0] wb_issued, wb_absent, wb_done, wb_resident, wb_close_request;
   logic [5:0]        wb_idle [NENTRY];
   logic [NENTRY-1:0] wb_full;
@@ -115,12 +99,11 @@ module cache_bank
   key_t              evict_key [NEVICT];
   logic [7:0]        evict_words [NEVICT];
 
-  // line data in lut ram, read by stage 4, the fill answer, port b and the message copy
-  logic [3:0][63:0] entry_read;
+  // entry rows of byte flags and data and the fill lines in block ram, eviction lines in lut ram
+  logic [2:0][71:0] entry_read;
   logic [63:0]      evict_line_read;
-  logic [1:0][63:0] fill_line_read;
-  logic             fill_line_write, fill_high_pending;
-  logic             pb_source_read;
+  logic [63:0]      fill_line_read;
+  logic             fill_line_write, fill_line_pending;
 
   // loads sent back to stage 1, stores refused, urgent marks to send
   logic [NCORE-1:0]  replay_valid, replay_ready;
@@ -274,7 +257,10 @@ module cache_bank
   logic [63:0]           buffer_data, evict_read;
   logic                  read_load;
   logic [7:0]            read_set;
-  logic [7:0]            buffer_mask;
+  logic [7:0]            buffer_mask, buffer_open;
+  logic [NENTRY-1:0]     early_entry;
+  logic [1:0]            early_word;
+  key_t                  read_key;
 
   logic [NWAY-1:0][71:0] array_word;
   tag_set_t              array_tags;
@@ -295,7 +281,8 @@ module cache_bank
     .clk(clk_bank), .rst(rst_bank),
     .issue_valid, .issue,
     .table_match, .change, .squash, .squash_port,
-    .read_word, .read_match, .read_load, .read_set, .buffer_data, .buffer_mask,
+    .early_entry, .early_word, .read_key,
+    .read_word, .read_match, .read_load, .read_set, .buffer_data, .buffer_mask, .buffer_open,
     .evict_data(evict_read), .merge,
     .port_b_data_write(pb_write), .port_b_way(pb_way),
     .port_b_index(pb_index), .port_b_data(pb_wdata),
@@ -337,58 +324,71 @@ module cache_bank
     table_match.evict = match_evict;
   end
 
-  always_comb for (int e = 0; e < NENTRY; e++) wb_full[e] = wb_mask[e] == '1;
+  always_comb for (int e = 0; e < NENTRY; e++) wb_full[e] = &wb_dword_full[e];
 
-  // stage 4 read of the entries and eviction buffer line named by the match vector
-  logic [NENTRY-1:0] read_open, read_closed;
-  logic [63:0]       first_data, closed_data;
-  logic [7:0]        open_mask, closed_mask;
+  // Stage 3 names the line's open entry, else its closed one, and the closed one when it has
+  // both. Stage 4 takes their rows from the block ram copies.
+  logic [NENTRY-1:0] early_open, early_closed;
+  logic [2:0]        first_next, second_next;
+  logic [2:0]        first_index, second_index;
+  logic              first_named, second_named, first_open, first_touched, second_touched;
+
+  always_comb begin
+    for (int e = 0; e < NENTRY; e++) begin
+      early_open[e]   = early_entry[e] && wb_state[e] == OPEN;
+      early_closed[e] = early_entry[e] && wb_state[e] == CLOSED;
+    end
+    second_next = index_of(early_closed);
+    first_next  = |early_open ? index_of(early_open) : second_next;
+  end
+
+  always_ff @(posedge clk_bank) begin
+    first_index    <= first_next;
+    second_index   <= second_next;
+    first_named    <= |early_open || |early_closed;
+    second_named   <= |early_open && |early_closed;
+    first_open     <= |early_open;
+    first_touched  <= wb_touched[first_next][early_word];
+    second_touched <= wb_touched[second_next][early_word];
+  end
+
+  // The store merged in the cycle of the read wrote the open entry's row, whose read is then
+  // undefined. That store's own copy of the row, flags and data complete, takes its place.
+  logic              last_valid;
+  key_t              last_key;
+  logic [1:0]        last_word;
+  logic [63:0]       last_data;
+  logic [7:0]        last_flags;
+  logic              last_match, first_live, second_live;
+  logic [7:0]        first_flags, second_flags, last_bytes;
+  logic [63:0]       first_data, second_data;
+
+  // With no line named, the buffer of a victim placed in this cycle is read. Stage 5 uses
+  // the data only where the vector update names that buffer.
+  logic [2:0] evict_index;
+
+  assign evict_index = |read_match.evict ? index_of(8'(read_match.evict)) : done_index;
+
   logic [NENTRY-1:0] read_entry;
 
   assign read_entry = read_match.entry;
 
-  // A line has one open and one closed entry at most, so each vector names one entry. Stage 4
-  // reads the open entry, else the closed one, on its own copy. A load that needs both takes
-  // the copy shared by port B and the message copy for the closed entry, and both wait.
-  logic [2:0] open_index, closed_index, first_index, evict_index;
-  logic       read_both;
-
-  // With no line named, the buffer of a victim placed in this cycle is read. Stage 5 uses
-  // the data only where the vector update names that buffer.
-  assign evict_index = |read_match.evict ? index_of(8'(read_match.evict)) : done_index;
-
   always_comb begin
-    for (int e = 0; e < NENTRY; e++) begin
-      read_open[e]   = read_entry[e] && wb_state[e] == OPEN;
-      read_closed[e] = read_entry[e] && wb_state[e] == CLOSED;
-    end
-    open_index   = index_of(read_open);
-    closed_index = index_of(read_closed);
-    first_index  = |read_open ? open_index : closed_index;
-  end
-
-  // two entries named means an open and a closed one, found from registers alone
-  always_comb begin
-    read_both = 1'b0;
-    for (int e = 0; e < NENTRY; e++)
-      for (int f = e + 1; f < NENTRY; f++)
-        read_both |= read_entry[e] && read_entry[f];
-    read_both &= read_load;
-  end
-
-  always_comb begin
-    first_data   = entry_read[0];
-    closed_data  = |read_open ? entry_read[3] : entry_read[0];
+    last_match   = last_valid && last_key == read_key && last_word == read_word;
+    first_live   = first_named && first_touched && read_entry[first_index]
+                && !(last_match && first_open);
+    second_live  = second_named && second_touched && read_entry[second_index];
+    first_data   = entry_read[0][63:0];
+    second_data  = entry_read[1][63:0];
+    first_flags  = first_live ? entry_read[0][71:64] : '0;
+    second_flags = second_live ? entry_read[1][71:64] : '0;
+    last_bytes   = last_match ? last_flags : '0;
     evict_read   = evict_line_read;
-    open_mask    = '0;
-    closed_mask  = '0;
-    for (int e = 0; e < NENTRY; e++) begin
-      open_mask   |= read_open[e] ? bytes_of(wb_mask[e], read_word) : '0;
-      closed_mask |= read_closed[e] ? bytes_of(wb_mask[e], read_word) : '0;
-    end
     for (int i = 0; i < 8; i++)
-      buffer_data[8*i +: 8] = open_mask[i] ? first_data[8*i +: 8] : closed_data[8*i +: 8];
-    buffer_mask = open_mask | closed_mask;
+      buffer_data[8*i +: 8] = last_bytes[i]  ? last_data[8*i +: 8]
+                            : first_flags[i] ? first_data[8*i +: 8] : second_data[8*i +: 8];
+    buffer_mask = last_bytes | first_flags | second_flags;
+    buffer_open = last_match ? last_flags : first_open ? first_flags : '0;
   end
 
   // stage 5 data: correction, then buffered bytes over the array or eviction buffer
@@ -411,6 +411,10 @@ module cache_bank
   assign s5_be          = s5_op.be;
   assign s5_buffer_data = stage5.buffer_data;
   assign s5_buffer_mask = stage5.buffer_mask;
+
+  // the row of a store: its bytes over the open entry's, whose bytes lead the stage 5 copy
+  logic [63:0] s5_row_data;
+  logic [7:0]  s5_row_flags;
 
   assign s5_uncorrectable = ecc_uncorrectable(stage5.syndrome);
   assign s5_corrected     = stage5.syndrome != '0 && !s5_uncorrectable;
@@ -509,6 +513,24 @@ module cache_bank
     end
   end
 
+  always_comb begin
+    s5_row_flags = s5_open_new ? s5_be : stage5.open_mask | s5_be;
+    for (int i = 0; i < 8; i++)
+      s5_row_data[8*i +: 8] = s5_be[i] ? s5_wdata[8*i +: 8] : s5_buffer_data[8*i +: 8];
+  end
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) last_valid <= 1'b0;
+    else          last_valid <= s5_accept;
+  end
+
+  always_ff @(posedge clk_bank) begin
+    last_key   <= s5_key;
+    last_word  <= s5_word;
+    last_data  <= s5_row_data;
+    last_flags <= s5_row_flags;
+  end
+
   assign squash      = s5_refuse;
   assign squash_port = s5_port;
 
@@ -518,6 +540,7 @@ module cache_bank
   assign merge.word  = s5_word;
   assign merge.data  = s5_wdata;
   assign merge.be    = s5_be;
+  assign merge.flags = s5_row_flags;
 
   // answers of fills, one a cycle, from the slot-to-bank queue head
   logic        message_ok, message_take;
@@ -527,8 +550,6 @@ module cache_bank
   logic [63:0] fill_raw, fill_merged;
   logic [255:0] head_line;
   logic [NCORE-1:0] attached;
-  logic [7:0]  fill_open_mask, fill_closed_mask;
-  logic [63:0] fill_open_data, fill_closed_data;
 
   assign message_core = s2b.core;
   assign head_line    = s2b.data;
@@ -604,37 +625,45 @@ module cache_bank
   // the critical dword comes first in a FILL_CRIT
   assign fill_raw = dword_of(head_line, s2b.kind == S2B_FILL_LINE ? fill_word : 2'd0);
 
-  // the open and closed entries of the fill's line, as they stand
-
-  logic [NENTRY-1:0] fill_open, fill_closed;
-  logic [2:0]        fill_open_index, fill_closed_index;
+  // Buffered bytes of the dwords that fills answer, a row per fill owner and dword. A load
+  // that books or attaches sets its row from the stage 5 copy, and a store to a line with a
+  // fill in flight merges into the owner's row. Attached loads read the owner's rows.
+  logic        answer_start, answer_write;
+  logic [4:0]  answer_row;
+  logic [7:0]  answer_bytes, answer_flags_old, answer_flags;
+  logic [63:0] answer_data, fill_held_data;
+  logic [7:0]  fill_held_mask;
 
   always_comb begin
-    for (int e = 0; e < NENTRY; e++) begin
-      fill_open[e]   = wb_state[e] == OPEN && wb_fill[e][message_core];
-      fill_closed[e] = wb_state[e] == CLOSED && wb_fill[e][message_core];
-    end
-    fill_open_index   = index_of(fill_open);
-    fill_closed_index = index_of(fill_closed);
+    answer_start = s5_book || s5_attach;
+    answer_write = answer_start || (s5_accept && |s5_fill);
+    answer_row   = {s5_book ? s5_port : s5_fill_owner, s5_word};
+    answer_bytes = answer_start ? 8'hFF : s5_be;
+    answer_data  = answer_start ? s5_buffer_data : s5_wdata;
+    answer_flags = answer_start ? s5_buffer_mask : answer_flags_old | s5_be;
   end
 
+  bank_line_ram #(.ROW_BITS(5), .READS(1)) answer_ram (
+    .clk(clk_bank),
+    .write(answer_write), .write_row(answer_row), .write_bytes(answer_bytes),
+    .write_data(answer_data),
+    .read_row({message_core, fill_word}), .read_data(fill_held_data)
+  );
+
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(8), .READS(2), .BLOCK(1'b0)) answer_flag_ram (
+    .clk(clk_bank),
+    .write(answer_write), .write_row(answer_row), .write_data(answer_flags),
+    .read_row({answer_row, {message_core, fill_word}}),
+    .read_data({answer_flags_old, fill_held_mask})
+  );
+
   always_comb begin
-    fill_open_data    = entry_read[1];
-    fill_closed_data  = entry_read[2];
-    fill_open_mask    = '0;
-    fill_closed_mask  = '0;
-    for (int e = 0; e < NENTRY; e++) begin
-      fill_open_mask   |= fill_open[e] ? bytes_of(wb_mask[e], fill_word) : '0;
-      fill_closed_mask |= fill_closed[e] ? bytes_of(wb_mask[e], fill_word) : '0;
-    end
     for (int i = 0; i < 8; i++)
-      fill_merged[8*i +: 8] = fill_open_mask[i]   ? fill_open_data[8*i +: 8]
-                            : fill_closed_mask[i] ? fill_closed_data[8*i +: 8]
-                            : fill_raw[8*i +: 8];
+      fill_merged[8*i +: 8] = fill_held_mask[i] ? fill_held_data[8*i +: 8] : fill_raw[8*i +: 8];
   end
 
   assign message_take = running && message_ok
-                        && !(s2b.kind == S2B_FILL_LINE && fill_high_pending)
+                        && !(s2b.kind == S2B_FILL_LINE && fill_line_pending)
                         && !(s2b.kind == S2B_FILL_LINE && (fill_answer
                              || (miss_state[message_core] == MISS_ANSWERED && |attached)));
   assign s2b_ready    = message_take;
@@ -650,17 +679,22 @@ module cache_bank
   logic        pb_start, pb_busy;
   port_b_cmd_t pb_cmd, pb_op;
   logic [1:0]  pb_source_word;
+  logic [1:0]  pb_source_word_next;
+  logic        pb_source_next;
   logic [63:0] pb_fill_data, pb_buffer_data;
   logic [7:0]  pb_buffer_mask;
+  logic        pb_buffer_used, pb_buffer_full;
   logic        pb_evict_free;
   logic        pb_uncorrectable;
   logic        lru_update;
 
   bank_port_b port_b (
     .clk(clk_bank), .rst(rst_bank),
-    .start(pb_start), .cmd(pb_cmd), .busy(pb_busy), .hold(read_both),
-    .source_word(pb_source_word), .source_read(pb_source_read), .fill_data(pb_fill_data),
-    .buffer_data(pb_buffer_data), .buffer_mask(pb_buffer_mask), .evict_free(pb_evict_free),
+    .start(pb_start), .cmd(pb_cmd), .busy(pb_busy),
+    .source_word(pb_source_word), .source_word_next(pb_source_word_next),
+    .source_next(pb_source_next), .fill_data(pb_fill_data),
+    .buffer_data(pb_buffer_data), .buffer_mask(pb_buffer_mask),
+    .buffer_used(pb_buffer_used), .buffer_full(pb_buffer_full), .evict_free(pb_evict_free),
     .victim_load, .victim_word, .victim_data, .victim_valid, .victim_key, .victim_mask,
     .fill_done, .entry_done, .set_clean, .entry_absent, .done_index,
     .uncorrectable(pb_uncorrectable),
@@ -686,7 +720,7 @@ module cache_bank
   logic       pb_entry_valid, pb_entry_valid_next;
 
   always_comb begin
-    pb_fill_data = fill_line_read[pb_source_word[0]];
+    pb_fill_data = fill_line_read;
     if (pb_op.kind == PB_SCRUB) pb_fill_data = scrub_data;
     for (int e = 0; e < NENTRY; e++)
       pb_closed[e] = wb_state[e] == CLOSED && wb_fill[e][pb_op.index];
@@ -700,8 +734,12 @@ module cache_bank
   end
 
   always_comb begin
-    pb_buffer_data = entry_read[3];
-    pb_buffer_mask = pb_entry_valid ? bytes_of(wb_mask[pb_entry], pb_source_word) : '0;
+    pb_buffer_data = entry_read[2][63:0];
+    pb_buffer_mask = pb_entry_valid && wb_touched[pb_entry][pb_source_word]
+                   ? entry_read[2][71:64] : '0;
+    pb_buffer_used = pb_entry_valid && (wb_words[pb_entry][{pb_source_word, 1'b0}]
+                                     || wb_words[pb_entry][{pb_source_word, 1'b1}]);
+    pb_buffer_full = pb_entry_valid && wb_dword_full[pb_entry][pb_source_word];
     pb_evict_free  = !evict_valid[pb_op.index];
   end
 
@@ -743,7 +781,7 @@ module cache_bank
   logic [2:0]        entry_pick, install_pick;
   logic [NENTRY-1:0] entry_first;
   logic [NCORE-1:0]  install_first;
-  key_t              entry_key, install_key;
+  key_t              entry_key, install_key, fill_key, out_entry_key, out_evict_key;
   logic              entry_full;
   port_b_cmd_t       next_cmd, queued_cmd, inject_cmd;
   logic              next_valid, cmd_valid, cmd_live, inject_now, flush_ready;
@@ -766,15 +804,11 @@ module cache_bank
     entry_first   = lowest(entry_waiting);
     install_pick  = index_of(8'(install_first));
     entry_pick    = index_of(entry_first);
-    install_key   = '0;
-    entry_key     = '0;
     entry_full    = 1'b0;
-    for (int c = 0; c < NCORE; c++) install_key |= install_first[c] ? miss_key[c] : '0;
-    for (int e = 0; e < NENTRY; e++) begin
-      entry_key  |= entry_first[e] ? wb_key[e] : '0;
-      entry_full |= entry_first[e] && wb_full[e];
-    end
+    for (int e = 0; e < NENTRY; e++) entry_full |= entry_first[e] && wb_full[e];
+  end
 
+  always_comb begin
     next_valid = 1'b1;
     next_cmd   = '0;
     if (sweep_request) begin
@@ -882,7 +916,7 @@ module cache_bank
       if (issue_fill) begin
         fill_full  <= 1'b1;
         fill.core  <= fill_pick;
-        fill.line  <= {miss_key[fill_pick], bank_id};
+        fill.line  <= {fill_key, bank_id};
         fill.dword <= miss_word[fill_pick];
       end else if (issue_booked) begin
         fill_full  <= 1'b1;
@@ -905,10 +939,10 @@ module cache_bank
   out_state_t        out_state;
   b2s_msg_t          out_msg;
   logic [255:0]      out_data;
+  logic [31:0]       out_flags;
   logic              out_evict;
   logic [2:0]        out_index;
-  logic [1:0]        out_word;
-  logic [NENTRY-1:0] out_entries, out_drains;
+  logic [2:0]        out_word;
   logic [NEVICT-1:0] out_evicts;
   logic [NEVICT-1:0] evict_ready;
   logic [NENTRY-1:0] drain_ready;
@@ -940,17 +974,25 @@ module cache_bank
                         && out_msg.kind == B2S_DRAIN && b2s.line[20:2] == s5_key
                         && !(out_state == OUT_SEND && b2s_ready);
 
-  logic [63:0] copy_data;
+  // A drain copy reads its entry on the block ram copy of port B, a cycle after it names the
+  // row, and only when port B cannot merge in that cycle. An eviction copy shares the
+  // eviction buffer's one read port with stage 4 and waits while stage 4 holds a load whose
+  // line is in an eviction buffer, or while port B places a victim.
+  logic       evict_step, evict_needed, pb_source_claim, drain_read, drain_copied;
+  logic [1:0] drain_word;
 
-  // A drain copy shares its entry read port with port B and waits while port B merges. An
-  // eviction copy shares the eviction buffer's one read port with stage 4 and waits while
-  // stage 4 holds a load whose line is in an eviction buffer, or while port B places a victim.
-  logic copy_step, evict_needed;
+  assign evict_needed    = read_load && (|read_match.evict || victim_valid);
+  assign evict_step      = out_state == OUT_COPY && out_evict && !evict_needed;
+  assign pb_source_claim = pb_source_next && pb_entry_valid_next;
+  assign drain_read      = out_state == OUT_COPY && !out_evict && !out_word[2] && !pb_source_claim;
 
-  assign evict_needed = read_load && (|read_match.evict || victim_valid);
-  assign copy_step    = out_state == OUT_COPY
-                        && (out_evict ? !evict_needed : !pb_source_read && !read_both);
-  assign copy_data    = out_evict ? evict_line_read : entry_read[3];
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank)                         drain_copied <= 1'b0;
+    else if (rst_slot || drain_withdrawn) drain_copied <= 1'b0;
+    else                                  drain_copied <= drain_read;
+  end
+
+  always_ff @(posedge clk_bank) drain_word <= out_word[1:0];
 
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) begin
@@ -959,15 +1001,15 @@ module cache_bank
       out_evict <= 1'b0;
       out_index <= '0;
       out_word  <= '0;
-      out_entries <= '0;
-      out_drains  <= '0;
+      out_flags <= '0;
       out_evicts  <= '0;
     end else if (rst_slot) begin
       out_state <= OUT_IDLE;
     end else begin
       case (out_state)
         OUT_IDLE: begin
-          out_word <= '0;
+          out_word  <= '0;
+          out_flags <= '0;
           if (issue_urgent) begin
             out_msg        <= '0;
             out_msg.kind   <= B2S_URGENT;
@@ -975,8 +1017,6 @@ module cache_bank
             out_msg.entry  <= urgent_pick;
             out_evict      <= 1'b0;
             out_index      <= urgent_pick;
-            out_entries    <= NENTRY'(lowest(8'(urgent_pending)));
-            out_drains     <= '0;
             out_evicts     <= '0;
             out_state      <= OUT_SEND;
           end else if (issue_evict) begin
@@ -985,8 +1025,6 @@ module cache_bank
             out_msg.core  <= evict_pick;
             out_evict     <= 1'b1;
             out_index     <= evict_pick;
-            out_entries   <= '0;
-            out_drains    <= '0;
             out_evicts    <= NEVICT'(lowest(8'(evict_ready)));
             out_state     <= OUT_COPY;
           end else if (issue_drain) begin
@@ -997,15 +1035,19 @@ module cache_bank
             out_msg.entry  <= drain_pick;
             out_evict      <= 1'b0;
             out_index      <= drain_pick;
-            out_entries    <= lowest(drain_ready);
-            out_drains     <= lowest(drain_ready);
             out_evicts     <= '0;
             out_state      <= OUT_COPY;
           end
         end
-        OUT_COPY: if (copy_step) begin
-          out_word <= out_word + 2'd1;
-          if (out_word == 2'd3) out_state <= OUT_SEND;
+        OUT_COPY: begin
+          if (evict_step || drain_read) out_word <= out_word + 3'd1;
+          if (evict_step && out_word[1:0] == 2'd3) out_state <= OUT_SEND;
+          if (drain_copied) begin
+            for (int w = 0; w < 4; w++)
+              if (drain_word == 2'(w))
+                out_flags[8*w +: 8] <= wb_touched[out_index][w] ? entry_read[2][71:64] : '0;
+            if (drain_word == 2'd3) out_state <= OUT_SEND;
+          end
         end
         default: if (b2s_ready) out_state <= OUT_IDLE;
       endcase
@@ -1013,12 +1055,19 @@ module cache_bank
     end
   end
 
-  // The line and mask are taken from the tables as the message leaves, since a closed entry
-  // and an eviction buffer line do not change while their message is out. The data is copied
-  // a dword a cycle, and an urgent mark carries a zero mask and stale data.
+  // The line and eviction mask are taken from the tables as the message leaves, since a
+  // closed entry and an eviction buffer line do not change while their message is out. The
+  // data and drain flags are copied a dword a cycle, and an urgent mark carries a zero mask
+  // and stale data.
+  logic [63:0] copy_data;
+  logic [1:0]  copy_word;
+
+  assign copy_data = drain_copied ? entry_read[2][63:0] : evict_line_read;
+  assign copy_word = drain_copied ? drain_word : out_word[1:0];
+
   always_ff @(posedge clk_bank) begin
     for (int w = 0; w < 4; w++)
-      if (copy_step && out_word == 2'(w)) out_data[64*w +: 64] <= copy_data;
+      if ((evict_step || drain_copied) && copy_word == 2'(w)) out_data[64*w +: 64] <= copy_data;
   end
 
   logic [31:0] out_mask;
@@ -1026,17 +1075,11 @@ module cache_bank
   key_t        out_key;
 
   always_comb begin
-    out_key   = '0;
-    out_mask  = '0;
+    out_key   = out_evict ? out_evict_key : out_entry_key;
+    out_mask  = out_flags;
     out_words = '0;
-    for (int e = 0; e < NENTRY; e++) begin
-      out_key  |= out_entries[e] ? wb_key[e] : '0;
-      out_mask |= out_drains[e] ? wb_mask[e] : '0;
-    end
-    for (int c = 0; c < NEVICT; c++) begin
-      out_key   |= out_evicts[c] ? evict_key[c] : '0;
+    for (int c = 0; c < NEVICT; c++)
       out_words |= out_evicts[c] ? evict_words[c] : '0;
-    end
     for (int w = 0; w < 8; w++) out_mask[4*w +: 4] |= {4{out_words[w]}};
     b2s      = out_msg;
     b2s.line = {out_key, bank_id};
@@ -1075,8 +1118,7 @@ module cache_bank
     victim_words = victim_mask;
     for (int e = 0; e < NENTRY; e++)
       if (wb_state[e] == CLOSED && wb_issued[e] && victim_line[e])
-        for (int w = 0; w < 8; w++)
-          if (wb_mask[e][4*w +: 4] != '0) victim_words[w] = 1'b0;
+        victim_words &= ~wb_words[e];
     evict_set = victim_valid && victim_words != '0;
 
     change             = '0;
@@ -1102,7 +1144,9 @@ module cache_bank
         wb_key[e]   <= '0;
         wb_owner[e] <= '0;
         wb_idle[e]  <= '0;
-        wb_mask[e]  <= '0;
+        wb_touched[e]    <= '0;
+        wb_dword_full[e] <= '0;
+        wb_words[e]      <= '0;
         wb_fill[e]  <= '0;
         wb_evict[e] <= '0;
         wb_sibling[e] <= '0;
@@ -1151,17 +1195,28 @@ module cache_bank
       if (s5_accept) begin
         wb_idle[s5_target] <= '0;
         if (s5_open_new) begin
-          wb_state[s5_target]    <= OPEN;
-          wb_key[s5_target]      <= s5_key;
-          wb_owner[s5_target]    <= s5_port;
-          wb_mask[s5_target]     <= line_bytes(s5_be, s5_word);
-          wb_issued[s5_target]   <= 1'b0;
-          wb_absent[s5_target]   <= 1'b0;
-          wb_done[s5_target]     <= 1'b0;
-          wb_resident[s5_target] <= stage5.hit;
+          wb_state[s5_target]      <= OPEN;
+          wb_key[s5_target]        <= s5_key;
+          wb_owner[s5_target]      <= s5_port;
+          wb_touched[s5_target]    <= '0;
+          wb_dword_full[s5_target] <= '0;
+          wb_words[s5_target]      <= '0;
+          wb_issued[s5_target]     <= 1'b0;
+          wb_absent[s5_target]     <= 1'b0;
+          wb_done[s5_target]       <= 1'b0;
+          wb_resident[s5_target]   <= stage5.hit;
         end else begin
-          wb_mask[s5_target] <= wb_mask[s5_target] | line_bytes(s5_be, s5_word);
           wb_resident[s5_target] <= wb_resident[s5_target] | stage5.hit;
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (s5_word == 2'(w)) begin
+            wb_touched[s5_target][w]    <= 1'b1;
+            wb_dword_full[s5_target][w] <= &s5_row_flags;
+            wb_words[s5_target][2*w]    <= (s5_open_new ? 1'b0 : wb_words[s5_target][2*w])
+                                           || |s5_be[3:0];
+            wb_words[s5_target][2*w+1]  <= (s5_open_new ? 1'b0 : wb_words[s5_target][2*w+1])
+                                           || |s5_be[7:4];
+          end
         end
       end
 
@@ -1193,16 +1248,16 @@ module cache_bank
       end
 
       // miss table
+      if (s5_book || s5_attach) begin
+        miss_key[s5_port]  <= s5_key;
+        miss_word[s5_port] <= s5_word;
+      end
       if (s5_book) begin
         miss_state[s5_port]  <= MISS_BOOKED;
-        miss_key[s5_port]    <= s5_key;
-        miss_word[s5_port]   <= s5_word;
         miss_issued[s5_port] <= issue_booked;
       end
       if (s5_attach) begin
         miss_state[s5_port] <= MISS_ATTACHED;
-        miss_key[s5_port]   <= s5_key;
-        miss_word[s5_port]  <= s5_word;
         miss_owner[s5_port] <= s5_fill_owner;
       end
       if (message_take && s2b.kind == S2B_FILL_CRIT && fill_answer)
@@ -1302,62 +1357,80 @@ module cache_bank
       scrub_data <= s5_array;
   end
 
+  // port b names its next row a cycle ahead, and a drain copy takes the cycles it leaves
   logic [4:0] shared_row;
 
-  always_comb begin
-    if (read_both)           shared_row = {closed_index, read_word};
-    else if (pb_source_read) shared_row = {pb_entry, pb_source_word};
-    else                     shared_row = {out_index, out_word};
-  end
+  assign shared_row = pb_source_claim ? {pb_entry_next, pb_source_word_next}
+                                      : {out_index, out_word[1:0]};
 
-  bank_line_ram #(.ROW_BITS(5), .READS(4)) entry_ram (
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(72), .READS(3), .BLOCK(1'b1)) entry_ram (
     .clk(clk_bank),
-    .write(s5_accept), .write_row({s5_target, s5_word}), .write_bytes(s5_be),
-    .write_data(s5_wdata),
-    .read_row({shared_row, {fill_closed_index, fill_word}, {fill_open_index, fill_word},
-               {first_index, read_word}}),
+    .write(s5_accept), .write_row({s5_target, s5_word}), .write_data({s5_row_flags, s5_row_data}),
+    .read_row({shared_row, {second_next, early_word}, {first_next, early_word}}),
     .read_data(entry_read)
+  );
+
+  // keys read by one index come from lut ram copies, the flip-flops serve the compares
+  bank_row_ram #(.ROW_BITS(3), .WIDTH(19), .READS(2), .BLOCK(1'b0)) entry_key_ram (
+    .clk(clk_bank),
+    .write(s5_accept && s5_open_new), .write_row(s5_target), .write_data(s5_key),
+    .read_row({entry_pick, out_index}), .read_data({entry_key, out_entry_key})
+  );
+
+  bank_row_ram #(.ROW_BITS(3), .WIDTH(19), .READS(2), .BLOCK(1'b0)) miss_key_ram (
+    .clk(clk_bank),
+    .write(s5_book || s5_attach), .write_row(s5_port), .write_data(s5_key),
+    .read_row({install_pick, fill_pick}), .read_data({install_key, fill_key})
+  );
+
+  bank_row_ram #(.ROW_BITS(3), .WIDTH(19), .READS(1), .BLOCK(1'b0)) evict_key_ram (
+    .clk(clk_bank),
+    .write(evict_set), .write_row(done_index), .write_data(victim_key),
+    .read_row(out_index), .read_data(out_evict_key)
   );
 
   bank_line_ram #(.ROW_BITS(5), .READS(1)) evict_ram (
     .clk(clk_bank),
     .write(victim_load), .write_row({done_index, victim_word}), .write_bytes(8'hFF),
     .write_data(victim_data),
-    .read_row(copy_step && out_evict ? {out_index, out_word} : {evict_index, read_word}),
+    .read_row(evict_step ? {out_index, out_word[1:0]} : {evict_index, read_word}),
     .read_data(evict_line_read)
   );
 
-  // A fill line is written in two cycles, the low dwords when it is taken and the high dwords
-  // from a register in the cycle after, so that two memories of 16 rows hold every line. A
-  // second line is not taken in that cycle.
-  logic [2:0]   fill_high_core;
-  logic [127:0] fill_high;
+  // A fill line is written into block ram a dword a cycle, the first when it is taken and the
+  // others from a shift register, and no other line is taken meanwhile. Port B reads the line
+  // a cycle after it names the dword.
+  logic [2:0]   fill_line_core;
+  logic [1:0]   fill_line_word;
+  logic [191:0] fill_line_rest;
 
   assign fill_line_write = message_take && s2b.kind == S2B_FILL_LINE
                         && miss_state[message_core] == MISS_ANSWERED;
 
   always_ff @(posedge clk_bank or posedge rst_bank) begin
-    if (rst_bank) fill_high_pending <= 1'b0;
-    else          fill_high_pending <= fill_line_write;
+    if (rst_bank)               fill_line_word <= '0;
+    else if (fill_line_write)   fill_line_word <= 2'd1;
+    else if (fill_line_pending) fill_line_word <= fill_line_word + 2'd1;
   end
+
+  assign fill_line_pending = fill_line_word != '0;
 
   always_ff @(posedge clk_bank) begin
     if (fill_line_write) begin
-      fill_high      <= head_line[255:128];
-      fill_high_core <= message_core;
+      fill_line_rest <= head_line[255:64];
+      fill_line_core <= message_core;
+    end else begin
+      fill_line_rest[127:0] <= fill_line_rest[191:64];
     end
   end
 
-  for (genvar w = 0; w < 2; w++) begin : g_fill_line
-    bank_line_ram #(.ROW_BITS(4), .READS(1)) fill_ram (
-      .clk(clk_bank),
-      .write(fill_line_write || fill_high_pending),
-      .write_row(fill_high_pending ? {fill_high_core, 1'b1} : {message_core, 1'b0}),
-      .write_bytes(8'hFF),
-      .write_data(fill_high_pending ? fill_high[64*w +: 64] : head_line[64*w +: 64]),
-      .read_row({pb_op.index, pb_source_word[1]}), .read_data(fill_line_read[w])
-    );
-  end
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(64), .READS(1), .BLOCK(1'b1)) fill_ram (
+    .clk(clk_bank),
+    .write(fill_line_write || fill_line_pending),
+    .write_row(fill_line_write ? {message_core, 2'd0} : {fill_line_core, fill_line_word}),
+    .write_data(fill_line_write ? head_line[63:0] : fill_line_rest[63:0]),
+    .read_row({pb_op.index, pb_source_word_next}), .read_data(fill_line_read)
+  );
 
   // responses, stage 6
   logic [NCORE-1:0] rsp_valid_next;

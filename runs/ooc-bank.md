@@ -301,3 +301,148 @@ The bank now misses 75 MHz itself on grade 8 by 1.3 %, besides the 100 MHz targe
 sim-bank` passes 34 tests with the flush and close tests, and `make release-bank-long` passes
 its 12 runs on this version. The paths of the new logic were not examined one by one, and no
 other seed was placed.
+
+## Entry memory in block RAM
+
+The four banks took 62 % of the image's logic cells, and the image did not route at 88 % of the
+device. This cut moves the write-buffer line data and the fill lines into block RAM, keeps each
+byte mask beside its data, and reads keys by index from LUT RAM copies. One bank goes from 11,446
+to 9,072 logic cells (21 % fewer) and from 192 to 97 TRELLIS_RAMW, with eight more DP16KD, and
+both grades are faster than before. The 8,000-cell target is missed by 1,072 cells. Every step
+was measured with `make ooc-bank` on the default seed, both grades side by side.
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB after packing | 11,446 | 9,072 |
+| LUT4 after synthesis | 10,048 | 8,244 |
+| TRELLIS_DPR16X4 (one TRELLIS_RAMW each) | 192 | 97 |
+| Flip-flops | 4,073 | 4,145 |
+| DP16KD | 21 | 29 |
+| clk_bank Fmax, grade 8 | 74.02 MHz | 81.16 MHz |
+| clk_bank Fmax, grade 7 | 62.77 MHz | 68.06 MHz |
+
+```
+Info: 	              DP16KD:      29/    208    13%
+Info: 	          TRELLIS_FF:    4145/  83640     4%
+Info: 	        TRELLIS_COMB:    9072/  83640    10%
+Info: 	        TRELLIS_RAMW:      97/  10455     0%
+ERROR: Max frequency for clock 'clk_bank': 81.16 MHz (FAIL at 100.00 MHz)
+ERROR: Max frequency for clock 'clk_bank': 68.06 MHz (FAIL at 100.00 MHz)
+```
+
+The first frequency is that of grade 8, the second that of grade 7.
+
+### Causes and fixes
+
+The entry memory had four LUT RAM read copies of 32 rows, 128 DPR16X4 with their read
+multiplexers, and the 32-bit byte mask of every entry sat in flip-flops. Each reader picked the
+bytes of its dword out of every entry's mask: stage 4, the two fill answer reads, port B and the
+message copy, besides the full-entry and victim checks. The mask of each dword is now kept as
+eight flag bits beside its data, so a row is 72 bits wide. Stage 5 writes the whole row of a
+store, its bytes over those of the line's open entry, which the lookup carries to stage 5 as
+`open_mask`. A row counts only once it has been written since its entry opened (`wb_touched`),
+and per-dword full bits and per-word used bits replace the rest of the mask.
+
+The rows are held in three block RAM copies of two DP16KD each, with a registered read. Stage 3
+names the line's open entry, else its closed one, on the first copy, and the closed one on the
+second copy when the line has both. The store merged in the cycle of that read writes the open
+entry's row, whose read is then undefined. That store's complete row is therefore kept in a
+register (`last_data`, `last_flags`) and takes the open entry's place in stage 4 when its line
+and dword match, while the store of the stage 4 cycle is merged as before. The third copy serves
+port B and the drain copy. Port B names its next dword a cycle ahead (`source_word_next`), and
+the drain copy reads in the cycles that port B leaves free. Both read closed entries only, which
+are never written, so they need no bypass.
+
+The fill answer read the line's open and closed entries at the queue head on two LUT RAM copies.
+It now reads one LUT RAM row per fill owner and dword (`answer_ram`). A load that books or
+attaches sets its row from its stage 5 copy of the buffered bytes, every later store to a line
+with a fill in flight merges into the owner's row, and attached loads read the owner's row of
+their own dword. A copy of each core's buffered dword in flip-flops was tried first and cost 791
+LUT4 more than the two LUT RAM copies.
+
+The fill lines moved from two LUT RAMs of 16 rows into one block RAM copy, written a dword a cycle
+from a shift register and read by port B a cycle after it names the dword. Keys read by one index
+(port B's next job, the fill request, the message line) come from small LUT RAM copies, and the
+flip-flop keys serve only the compares. A drain or eviction copy reaches the message register
+through one multiplexer, and port B's two injection decoders are one.
+
+Port B first claimed the drain copy's read in every state that can lead to a merge, DECIDE
+included. An install or flush waits in DECIDE for its eviction buffer, which is freed by an
+EVICT that may sit behind the drain in the message register, so the bank could deadlock. Port B
+now claims the read in DECIDE only for a drain. No test reached this case.
+
+| Step | Change | Cells | LUT4 | DPR16X4 | FF | DP16KD | Grade 8 | Grade 7 |
+|---|---|---|---|---|---|---|---|---|
+| 0 | version above | 11,446 | 10,048 | 192 | 4,073 | 21 | 74.0 MHz | 62.8 MHz |
+| 1 | entry rows with byte flags in three block RAM copies, fill answer on two 72-bit LUT RAM copies | 10,447 | 9,385 | 136 | 4,088 | 27 | 74.6 MHz | 60.4 MHz |
+| 2 | fill answer rows per owner and dword | 10,089 | 9,219 | 104 | 4,088 | 27 | 77.4 MHz | 69.2 MHz |
+| 3 | keys by index from LUT RAM, one copy multiplexer | 9,556 | 8,536 | 129 | 4,080 | 27 | 76.8 MHz | 70.2 MHz |
+| 4 | fill lines in block RAM | 9,389 | 8,561 | 97 | 4,145 | 29 | 74.2 MHz | 63.5 MHz |
+| 5 | one injection decoder, one miss key write | 9,588 | 8,760 | 97 | 4,145 | 29 | 76.1 MHz | 66.8 MHz |
+| 6 | port B claims the drain copy's read in DECIDE only for a drain | 9,072 | 8,244 | 97 | 4,145 | 29 | 81.2 MHz | 68.1 MHz |
+
+Synthesis moves by up to 500 LUT4 between equivalent forms of the same logic, so steps smaller
+than that are not resolved by these figures. With the fill lines still in LUT RAM, the logic of
+step 3 gave 8,599 LUT4. Writing the stage 1 request as an or of the replay fields gave 9,175,
+and that or with the replay dwords in LUT RAM gave 8,958, so both were left as they were. In step 1 the grade 7 path ran
+from the attached-load choice through the fill dword into the two fill answer copies. In step 4
+it ran from the queue head through the FILL_LINE take, which loaded the 192-bit shift register.
+
+The worst path of the final version is the same on both grades, from the write-buffer state
+through the choice of port B's next entry (`entry_pick`) and the key read from its LUT RAM copy
+into port B's queued command. It takes 12.32 ns on grade 8 (3.10 ns logic, 9.23 ns routing) and
+14.69 ns on grade 7 (3.58 ns logic, 11.11 ns routing). nextpnr names cells after nearby nets, so
+the start register is not certain.
+
+### Behaviour changes
+
+| Change | Rule and cycles |
+|---|---|
+| Byte masks | Kept per dword in the entry memory. Stage 5 writes the store's whole row, and the cycle counts at the ports are unchanged. |
+| Stage 4 entry read | Named in stage 3 from the stage 3 match vector. The store merged in the cycle of the read is taken from its own copy of the row. |
+| Port B and two-entry loads | Port B no longer waits for a stage 4 load whose line has an open and a closed entry. |
+| DRAIN copy | A dword is read a cycle after its row is named, so the copy takes five cycles at least instead of four. It waits in every cycle in which port B may merge in the next one (DECIDE of a drain, INVALIDATE, WRITE, WAIT, MERGE of a job with an entry), and no longer for stage 4 two-entry loads. |
+| Fill answer | Takes the buffered bytes from the row of its owner and dword, set when the load was booked or attached and merged by every store since. Bytes of an entry that retired meanwhile stay in the row, with the value that the entry drained. The answer leaves in the same cycle as before. |
+| FILL_LINE intake | A line is written a dword a cycle, and the next S2B_FILL_LINE at the head waits up to three cycles after a take instead of one. |
+| Register injection | An injection armed while a hook injection writes its word lands on the next data write instead of the same one. |
+| Block RAM | 29 DP16KD per bank, 32 more in the image (184 of 208). |
+
+The miss latency at the ports does not change: a request taken at edge E still reaches the fill
+crossing at E + 5 (`tb_bank_r27_fill_behind_message`: take to fill crossing 5..5 edges, as
+before), and S2B_FILL_CRIT is answered from the queue head in the cycle it is taken. Hits keep
+their stage count, and the pipe latency check of `tb_bank_r2_back_to_back` passes. The directed
+tests print the same load latencies as the version above (`tb_bank_r16_miss_race` 73 edges,
+`tb_bank_core_reset_attached` 136), and the random tests differ only in their traffic.
+
+### Tests
+
+`make lint-bank` passes. `make sim-bank` passes its 35 tests and case replays, catches the 9 bad
+case files and the slot model fault. `make sim-bank-negative` ends with `2 passed, 0 failed`
+(`stage5_match_update` and `refused_seq_drop` caught, `refusal_squash` equivalent as listed).
+`make release-bank-long` ends with `12 passed, 0 failed`. `make ooc-bank-negative` fails the
+netlist at 400 MHz as it must. `make ooc-bank` stops with `make: *** [mk/bank.mk:60:
+ooc-bank-7] Error 1` and the same line for `ooc-bank-8`, because nextpnr fails the 100 MHz
+target on both grades, as it did before, so `ooc-bank-negative` was run on its own. The
+`fill_merge` row of the bank fault list follows the rewritten fill answer line.
+
+`make release-bank-negative` ends with `15 passed, 4 failed` and
+`missed: port_b_data_bypass merge_byte_mask eviction_buffer_hit fill_answer_skid_chain`, with
+`refusal_squash` equivalent as listed. The version above misses `eviction_buffer_hit` and
+`fill_answer_skid_chain` as well (both were run on it), and `port_b_data_bypass` and
+`merge_byte_mask` were already recorded as missed there. Five faults planted by hand in the new
+logic, outside the list, were each caught: no bypass of the store written in the cycle of the
+stage 4 read, stale flags taken as written, the drain copy reading in port B's cycles, no store
+merge into the fill answer rows, and the open entry's flags left out of a store's row.
+
+### Not covered
+
+The bank misses the 8,000-cell target by 1,072 cells and 100 MHz on both grades. The remaining
+LUT RAM is the fill answer rows (40 DPR16X4), the eviction buffer (32) and the key copies (25).
+The largest logic left is the stage 1 request selection (six ways of 100 bits) and the six
+response registers (two sources of 64 bits each), about 400 LUT4 each. The eviction buffer
+could take the two DP16KD of the second stage 4 copy if stage 4 read a two-entry line on port
+B's copy again, which was not tried. The deadlock case above has no test. Only the default seed
+was placed, paths from the ports are not timed out of context, and the image synthesis, pack
+and top-level testbench were not run with this bank. The specification still gives 21 EBR per
+bank, the four-cycle DRAIN copy, port B waiting for two-entry loads and the one-cycle FILL_LINE
+wait.
