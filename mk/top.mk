@@ -21,6 +21,8 @@ PINS := doc/pins.rst
 SPEED ?= 8
 SEEDS ?= 1 2 3 4
 ROUTER ?= router1
+PLACER ?= static
+PLACER_OPTIONS ?=
 PNR_JOBS ?= 2
 DIAGNOSTIC ?=
 
@@ -106,7 +108,7 @@ pnr:
 
 $(TOP_BUILD)/pnr/speed%/pnr.inputs: FORCE
 	@python3 flow/content_hash.py $@ $(TOP_BUILD)/ctrl_top.json $(LPF) speed$* \
-	  $(ROUTER) $(if $(DIAGNOSTIC),diagnostic) "$$(nextpnr-ecp5 --version 2>&1)"
+	  $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(if $(DIAGNOSTIC),diagnostic) "$$(nextpnr-ecp5 --version 2>&1)"
 
 $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BUILD)/ctrl_top.json
 	$(eval run := $(TOP_BUILD)/pnr/speed$*)
@@ -115,7 +117,7 @@ $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BU
 	rm -f $@
 	@mkdir -p $(run)
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(grade) --lpf $(LPF) \
-	  --json $(TOP_BUILD)/ctrl_top.json --placer static --router $(ROUTER) --seed $(seed) \
+	  --json $(TOP_BUILD)/ctrl_top.json --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) --seed $(seed) \
 	  --textcfg $(run)/ctrl_top.config --report $(run)/report.tmp.json \
 	  --placed-svg $(run)/placed.svg $(if $(DIAGNOSTIC),--timing-allow-fail) \
 	  --log $(run)/pnr.log > /dev/null 2>&1 || { tail -20 $(run)/pnr.log; exit 1; }

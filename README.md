@@ -40,7 +40,7 @@ command. Build outputs go to `build/`, which is never committed.
 | `make ci` | lint, sim, synth, pack and mutants, judged against the listed misses |
 | `make model` | the two Murphi models (outside CI) |
 | `make ooc` | out-of-context timing of each unit at a third above its clock, grades 8 and 7 |
-| `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8) with `ROUTER` (default router1), with a summary of every clock and the utilization |
+| `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8) with `PLACER` (default static, `PLACER_OPTIONS` added) and `ROUTER` (default router1), with a summary of every clock and the utilization |
 | `make release` | `pnr`, the long top-level and bank runs and every planted bank fault |
 
 Synthesis reads the ECP5 cell port lists from Yosys's installed library, and Icarus uses the
