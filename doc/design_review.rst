@@ -8,16 +8,18 @@ could be shown with a failing case was fixed in the architecture. Findings R1 to
 that review and R20 to R24 from the review of the changes that followed. R25 and R26 were found
 in the RTL as built, by simulation and by recomputing the miss latency from the slot side's
 figures, and R27 and R28 by recomputing it from the cache bank as built. R29 and R31 were found
-in the bank as built and R30 by the top-level testbench. Each finding is given in the terms of
-"Controller image specification", which carries the fixes. A serious finding breaks a
+in the bank as built and R30 and R32 by the top-level testbench. Each finding is given in the
+terms of "Controller image specification", which carries the fixes. A serious finding breaks a
 requirement or loses data, and each has a test or run of its own. Other gaps of the RTL against
 the specification stand under Known issues of the specification.
 
 The "Covered by" column names the tests as they appear in the test plan of the specification.
-The status says what exists and what has run on the current source, with the results of the
-specification's section Results. "Passed" is claimed only for a test that was run and passed.
-A model case replayed on the bank is said to reproduce its collision only where the replay
-fails with the fault of its model planted in the bank.
+The status says what exists and what has run, with the results of the specification's section
+Results. Bank tests ran on the current bank, whose entry memory is in block RAM, unless the
+status says otherwise. "Passed" is claimed only for a test that was run and passed. A model
+case replayed on the bank makes its collision where its collision checks hold in the replay,
+and it reproduces the fault only where the replay also fails with the fault of its model
+planted in the bank.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +49,9 @@ fails with the fault of its model planted in the bank.
      - Every open, close, retire and miss allocation in stage 5 updates the match vectors of
        stages 2 to 4, and stage 5 merges into the entry as it stands.
      - tb_bank_r2_back_to_back, pipeline model (model-pipeline)
-     - tb_bank_r2_back_to_back and the pipeline model passed. The replay of bank_pipe_match_stores
-       passed and reproduces its collision.
+     - tb_bank_r2_back_to_back and the pipeline model passed, and the planted fault
+       stage5_match_update is caught. The replay of bank_pipe_match_stores makes its
+       collision, passes and reproduces the fault.
    * - R3
      - With the write buffer full, stb 1 and stb 2 to one byte. The first is refused, an entry
        retires, the second takes it and writes 2, and the replayed first store leaves 1.
@@ -56,11 +59,13 @@ fails with the fault of its model planted in the bank.
      - A refusal squashes the port's younger stores in the pipeline, and the port resends from
        the refused sequence number in order, dropping stale copies.
      - tb_port_r3_refuse_replay, tb_bank_r3_refusal_order
-     - The port test passed and its squash fault is caught. tb_bank_r3_refusal_order passed, and the
-       replays of bank_pipe_refuse_gap and bank_pipe_refuse_pass_timed reproduce their
-       collision. The planted bank fault refusal_squash is equivalent, because the bank drops a
-       refused port's stores of another sequence number, and refused_seq_drop, which switches
-       that drop off, is caught by the replay of bank_pipe_refuse_gap.
+     - The port test passed and its squash fault is caught. tb_bank_r3_refusal_order passed, and
+       the replays of bank_pipe_refuse_gap and bank_pipe_refuse_pass_timed make their collision
+       and reproduce the fault. bank_pipe_refuse_pass does not make its collision at the bank's
+       timing (sim-bank-cases, a listed miss). The planted bank fault refusal_squash is
+       equivalent, because the bank drops a refused port's stores of another sequence number,
+       and refused_seq_drop, which switches that drop off, is caught by the replay of
+       bank_pipe_refuse_gap.
    * - R4
      - With every write slot evicting, one drain slot per frame serves all absent-line entries.
        One core writing one word per record fills all 32 entries in about 73 µs, and another
@@ -114,18 +119,22 @@ fails with the fault of its model planted in the bank.
      - serious
      - A scrub is a port B read, correct and write of its own, dropped if port B wrote the word
        after the lookup.
-     - tb_bank_r8_scrub_drop
-     - tb_bank_r8_scrub_drop passed. The replay of bank_pipe_scrub_drop passed but is not shown to
-       reproduce its collision.
+     - tb_bank_r8_scrub_drop, tb_bank_replay of bank_pipe_scrub_drop_timed
+     - tb_bank_r8_scrub_drop passed. bank_pipe_scrub_drop does not make its collision at the
+       bank's timing (sim-bank-cases, a listed miss). Its retimed copy makes it and passes.
+       The planted fault scrub_drop is caught by tb_bank_r8_scrub_drop.
    * - R9
      - Core 0 polls a flag in bytes 0 to 3 of a word while core 1's counter in bytes 4 to 7
        drains into it. The lookup reads the word in the cycle port B writes it, and SECDED
        reports a double error or miscorrects the flag.
      - serious
      - Data words get the same port B bypass as tags.
-     - tb_bank_r9_port_b_bypass
-     - tb_bank_r9_port_b_bypass passed. The replay of bank_pipe_drain_bypass passed but is not shown
-       to reproduce its collision.
+     - tb_bank_r9_port_b_bypass, tb_bank_r9_forced_collision, tb_bank_replay of
+       bank_pipe_drain_bypass_timed, all with array models that poison a same-edge read
+     - Both tests passed, and tb_bank_r9_forced_collision sweeps the load over the cycle of the
+       array write, and the planted fault port_b_data_bypass is caught by it.
+       bank_pipe_drain_bypass does not make its collision at the bank's timing (sim-bank-cases,
+       a listed miss). Its retimed copy makes it and passes.
    * - R10
      - Two ports sending new 1,518-byte frames need 246.8 MB/s into the TX buffers, and the
        register bus peaks at 200 MB/s.
@@ -170,9 +179,10 @@ fails with the fault of its model planted in the bank.
      - Closing a line's second entry before its first retires lets the older data drain last.
      - minor
      - A line's open entry closes only after its closed entry retires.
-     - pipeline model (model-pipeline), tb_bank_replay of bank_pipe_close_order
-     - The pipeline model passed. The replay of bank_pipe_close_order passed with every event on
-       time but has not been run against a planted fault.
+     - pipeline model (model-pipeline), tb_bank_replay of bank_pipe_close_order_timed
+     - The pipeline model passed. bank_pipe_close_order does not make its collision at the bank's
+       timing (sim-bank-cases, a listed miss). Its retimed copy makes it and passes, and has not
+       been run against a planted fault.
    * - R16
      - A store of another core accepted after a missed load's stage 5 and before its fill merge
        is returned, which a model serialized at stage 5 forbids.
@@ -185,15 +195,18 @@ fails with the fault of its model planted in the bank.
      - minor
      - Dirty and LRU bits in LUT RAM, three tag EBR per bank, 154 EBR in all.
      - utilization report of make synth
-     - The dirty and pseudo-LRU bits have since moved from LUT RAM into one EBR each, which
-       saved about 130 LUT RAM blocks per bank, so a bank uses 21 EBR and the image 152 of 208.
+     - The dirty and pseudo-LRU bits have since moved from LUT RAM into one EBR each, and the
+       write-buffer rows (three copies) and the fill lines into block RAM as well, so a bank
+       uses 29 EBR. The image packed 152 of 208 with the bank before, and 184 is expected with
+       the current bank, for which no image pack is recorded yet.
    * - R18
      - Counting one source and three destination cycles per crossing and the SDRAM I/O registers
        adds time the first latency table left out.
      - minor
      - The latency table is restated with one source and three destination cycles per
        crossing and the slot side's own count. With the bank and the bank crossing as built it
-       gives 2,410 ns for a direct miss and 2,480 ns for an attached load.
+       gives 2,410 ns for a direct miss and 2,480 ns for an attached load, and the bank with its
+       entry memory in block RAM leaves both figures unchanged.
      - sim-top-worst (monitor maxima against the latency table)
      - sim-top measured at most 2.20 µs with OVER 0 in every monitor check, and the restated
        tables stay inside 2.5 µs by 90 ns (direct) and 20 ns (attached).
@@ -212,9 +225,9 @@ fails with the fault of its model planted in the bank.
        the next load of exactly that half. Sequential reading keeps one line per frame.
      - tb_port_r20_held_half, top_tb (words-read rate), sim-top-long
      - The port test passed, and its discard fault and held-half mutant are caught. top_tb
-       measured 16.92 to 18.91 MB/s of words read in its streaming loops, 17.43 MB/s on every
-       core when every line misses. A loop with more work per line is R30. sim-top-long has not
-       run.
+       measured 16.92 to 18.91 MB/s of words read in its streaming loops over four passes,
+       17.43 MB/s on every core when every line misses. A loop with more work per line is R30,
+       and the slots lost over long runs are R32. sim-top-long has not run.
    * - R21
      - Core 2 attaches to core 3's fill, core 3 is reset and its fill is cancelled, and core 2
        waits for ever.
@@ -223,9 +236,9 @@ fails with the fault of its model planted in the bank.
        core's answer is discarded, and the core leaves reset only when its port has no load
        outstanding.
      - tb_bank_core_reset_attached, tb_port_core_reset_load, message model
-     - tb_bank_core_reset_attached and tb_port_core_reset_load passed. The message model passed and
-       gives the deadlock with the fill cancelled. The replay of bank_model_reset_attached
-       passed with every event on time but has not been run against a planted fault.
+     - tb_bank_core_reset_attached and tb_port_core_reset_load passed. The message model passed
+       and gives the deadlock with the fill cancelled. The replay of bank_model_reset_attached
+       makes its collision and passes, and has not been run against a planted fault.
    * - R22
      - A host-requested SDRAM reset asserted asynchronously in the middle of a write burst
        corrupts a word on the pins.
@@ -305,10 +318,14 @@ fails with the fault of its model planted in the bank.
        the port's later stage 5 answers follow through the skid, so their order is kept. A
        port has one load in flight, so a load answer cannot meet its own fill answer, which an
        assertion checks. The hold of a port's requests while its fill answer waited is gone.
-     - sim-top, sim-top-worst
+     - tb_bank_fill_answer_chain, sim-top, sim-top-worst
      - Fixed. The stage 5 wait is gone, attached loads are answered one a cycle, and the fifth
        attached load behind four replayed loads takes 2,480 ns in the arithmetic. sim-top
-       measured at most 2.20 µs and sim-top-worst 2.16 µs. No test produces the case.
+       measured at most 2.20 µs and sim-top-worst 2.16 µs, both with the bank before the
+       current one. No test produces the latency case. tb_bank_fill_answer_chain passed, in
+       which a fill answer meets the first, second or third of four store answers of its port,
+       and it catches the planted fault fill_answer_skid_chain. fill_answer_skid is caught by
+       tb_bank_random and tb_bank_random_frame.
    * - R29
      - Core 1's closed entry of absent line X waits for a drain slot, and core 2 stores to X
        and opens a second entry of X, which may not close before the first retires. Another
@@ -346,5 +363,21 @@ fails with the fault of its model planted in the bank.
        core's eviction or drain claims.
      - tb_bank_flush, tb_bank_flush_random, sdram_flush_tb, sim-top
      - tb_bank_flush and tb_bank_flush_random (two seeds) passed, and sim-top found SDRAM equal
-       to the reference model after both flushes. sdram_flush_tb does not build against the
-       current SDRAM side, so the flush place has no passing unit test.
+       to the reference model after both flushes, with the bank before the current one.
+       sdram_flush_tb passed (15 checks, 81 flush write-backs in 24 frames with no core eviction
+       or drain moved), and its negative run fails.
+   * - R32
+     - Every core reads its lines word by word in sequence. The first hit on a line just
+       filled reaches stage 5 as the install ends, returns to stage 1 and waits for the
+       install. When port B is busy with another core's drain or with the
+       install of the core whose read slot comes just before in the same bank, the install
+       starts up to 170 ns after the line is taken. On the last line of a group of four the
+       next FILL then misses its read slot, about once in nine frames over 100 passes, and each
+       core reads 15.98 MB/s on its own sets and 15.53 to 15.59 MB/s on shared sets.
+     - serious
+     - A load whose line has been taken but not installed is answered in stage 5 from the fill
+       line memory, with the buffered bytes merged over it, and no longer returns to stage 1.
+       A copy of the bank with that rule read 17.43 to 17.44 MB/s per core over 100 passes.
+     - sim-top-worst
+     - Open. The rule is not in the bank yet, and sim-top-worst fails its twelve streaming rate
+       checks with the bank before the current one.

@@ -313,9 +313,9 @@ edge at which a bank answer can be sampled, so it never delays the answer. A loa
 after a bank reset is scanned again.
 
 The bank returns the whole 64-bit word. The port passes the addressed half to the core and
-the other half stays in the answer register, with the forwarded bytes, as the held half. The next load of exactly
-that half is answered from the held half one cycle after its request, without a bank access,
-and the held half is then discarded. It is also discarded on any other data access of the core
+the other half stays in the answer register, with the forwarded bytes, as the held half. The
+next load of exactly that half is answered from the held half one cycle after its request,
+without a bank access, and the held half is then discarded. It is also discarded on any other data access of the core
 (scratchpad, register bus, store, FENCE, SDRAM load of another half) and on trap or interrupt
 entry. An uncorrectable error marks both halves.
 
@@ -350,7 +350,26 @@ latency derivation below, and a hit waits behind five other ports in the worst c
 This leaves 157 ns (seven core cycles) per line for the other instructions of the loop, enough
 for the address step and branch of an eight-times unrolled loop. With 32-bit answers a line
 needs one miss and seven hits, 293 + 7 × 320 + 290 = 2,823 ns, so a sequential reader would get
-one line every two frames, about 9 MB/s. The rate has not been measured (see Results).
+one line every two frames, about 9 MB/s. The measured rates are given under Results.
+
+The table counts each hit as one pass of the lookup pipeline, which the first hit on a line
+just filled does not get. The bank takes S2B_FILL_LINE about 200 ns after the slot starts, and
+its install starts 20 to 50 ns later and lasts 240 ns. The first hit reaches stage 5 at about
+467 ns, finds the line taken and not yet installed, returns to stage 1 and is answered after
+the install (about 600 ns). In the 100-pass worst-case run this happened to 3,000 to 3,200 of
+the 3,200 fills of each core. The next line's FILL then reaches the head of its fill crossing
+110 to 170 ns before the deadline, and 20 to 60 ns before it on the last line of a group of
+four, where the loop also runs its add, addi and bnez.
+
+When port B is busy as the line arrives, the install starts 120 to 170 ns after the take and
+the first hit waits with it. Two jobs do this: the port B drain of another core's store to a
+resident line of the bank, and the install of the core whose read slot comes just before in the
+same bank. On the last line of a group the delay exceeds the slack, and the core loses its next
+read slot. Whether cores meet in one bank depends on their phase against each other, which the
+frame does not fix. In a 24-pass run 7 of 4,608 installs waited. Over 100 passes about a
+fifth did, and four of every 36 frames were lost, which gives 32 × 32 B / (36 × 1.78 µs) =
+15.98 MB/s. The slot side and the core port play no part in it. The loss is listed under Known
+issues.
 
 Cache banks
 -----------
@@ -380,21 +399,32 @@ Cache banks
    * - Write buffer
      - 8 line entries, each 32 data bytes and a 32-bit byte mask. One entry is reserved for
        each core and two are shared.
+   * - Entry memory
+     - 32 rows of 72 bits, one per entry and dword, holding the dword and its eight byte
+       flags, in three block RAM copies of 2 EBR each with a registered read
    * - Miss table
      - one entry per core (a core has at most one load outstanding)
    * - Eviction buffer
      - seven lines with their dirty word masks, one per core and one for the flush write-back
-       (index FLUSH_CORE = 6)
+       (index FLUSH_CORE = 6), in LUT RAM
+   * - Fill lines
+     - one line per core, 32 rows of 64 bits in one block RAM copy of 2 EBR
+   * - Fill answer rows
+     - one row per core and dword, the buffered bytes of the dword that a fill answers, in
+       LUT RAM
    * - Bank index
      - taken from bits [6:5] of the requests the bank is sent
 
 The bank capacity is 4 ways × 256 sets × 32 B = 32 KB, and four banks give 128 KB. The EBR
-count follows from true dual-port mode, which is needed because port A serves lookups while
-port B writes, and which gives at most 18 bits per EBR. A 72-bit word takes four EBR of
-1,024 words, so the 4,096 words take 16. The 48 tag bits of a set take three EBR. The dirty
-bits and the pseudo-LRU bits take one EBR each, so a bank uses 21 EBR. In LUT RAM the dirty
-bits alone took 128 DPR16X4. The line data of the write buffer, the eviction buffer and the
-fill lines is held in LUT RAM, one dword a row.
+count of the arrays follows from true dual-port mode, which is needed because port A serves
+lookups while port B writes, and which gives at most 18 bits per EBR. A 72-bit word takes four
+EBR of 1,024 words, so the 4,096 words take 16. The 48 tag bits of a set take three EBR. The
+dirty bits and the pseudo-LRU bits take one EBR each. In LUT RAM the dirty bits alone took 128
+DPR16X4. The entry memory and the fill lines have one write port and one read port per copy,
+so each copy uses the 36-bit mode and takes two EBR. A bank therefore uses 16 + 3 + 1 + 1 +
+3 × 2 + 2 = 29 EBR. The keys that are read by one index (port B's next job, the fill request
+and the line of a message) come from small LUT RAM copies, and the key flip-flops serve only
+the compares.
 
 The bank's channels to the ports, to the slot side and to cache control are listed in
 "Controller image interface", section Cache bank channels.
@@ -417,10 +447,12 @@ The bank accepts one access per clk_bank cycle.
      - Read the tags and the addressed 72-bit word of all ways on port A. Compare the line
        address with the write buffer, miss table and eviction buffer.
    * - 3
-     - Compare tags, register the match vectors.
+     - Compare tags, register the match vectors. Name the entry memory row of the line's open
+       entry, else of its closed entry, on the first copy, and of the closed entry on the
+       second copy when the line has both.
    * - 4
-     - Select the way, compute the ECC syndrome of the selected word, read the matching buffer
-       entries and the pseudo-LRU bits.
+     - Select the way, compute the ECC syndrome of the selected word, take the entry rows from
+       the entry memory and read the eviction buffer and the pseudo-LRU bits.
    * - 5
      - Correct a single-bit error. Merge buffered bytes over array bytes for a load, or merge a
        store into its entry, and register the response for the port. Every change of write
@@ -434,6 +466,13 @@ Consecutive stores to one line therefore fill one entry, a second miss to a line
 behind the first attaches to it, and a load one cycle behind a store to its word returns the
 stored bytes.
 
+Stage 5 writes the whole row of a store, its bytes over those of the line's open entry, which
+the lookup carries to stage 5. A row counts only once it has been written since its entry
+opened. The store merged in the cycle of a stage 3 read writes the row that is being read,
+and the block RAM then gives no defined result. The complete row of that store is therefore
+kept in a register and takes the place of the open entry's row in stage 4 when its line and
+dword match. The store of the stage 4 cycle is merged into the stage 5 copy as before.
+
 A request taken at clk_bank edge E is in the response register from edge E + 4, and the port
 samples the answer at E + 5, five cycles (66.7 ns) after the take. A miss is booked at E + 4.
 When the fill register is free and no miss of the bank is still unsent, the fill request is
@@ -442,6 +481,12 @@ The register waits only for room in the fill crossing, and misses left unsent me
 lowest-numbered core first. An S2B_FILL_CRIT is merged with the buffered bytes in the cycle in
 which it is at the head of the answer queue, and the answer is registered at the end of that
 cycle.
+
+The buffered bytes of a fill answer come from the fill answer rows, one per fill owner and
+dword. A load that books or attaches sets the owner's row of its dword from its stage 5 copy
+of the buffered bytes, and every later store accepted on a line with a fill in flight merges
+into the owner's row. Bytes of an entry that retires before the answer stay in the row with
+the value that the entry drained.
 
 The bank has one response register per port, and a fill answer never waits for it. A store
 answer of stage 5 (RSP_ACCEPT or RSP_REFUSE) that meets a fill answer of the same port goes to
@@ -459,12 +504,20 @@ with core, line and critical dword), never on b2s. Every other message leaves th
 message register, which takes a B2S_EVICT first, then a B2S_URGENT, then a B2S_DRAIN. Among
 evictions the lowest-numbered buffer goes first, so the flush buffer comes last, and among
 drains the lowest-numbered entry. An EVICT or DRAIN copies its four dwords into the register
-in four cycles, and its line and mask are taken from the tables as it leaves. The copy of an
-EVICT waits in every cycle in which stage 4 holds a load whose line is in an eviction buffer
-or port B places a victim. The copy of a DRAIN waits while port B merges and while stage 4
-holds a load whose line has an open and a closed entry. A message leaves when the held
-register of the bank crossing is free (Bank crossing), and the next message is chosen in the
-cycle after. A B2S_URGENT carries a zero mask and stale data.
+through one multiplexer, and its line and mask are taken from the tables as it leaves. An EVICT
+reads the eviction buffer and takes four cycles at least. It waits in every cycle in which
+stage 4 holds a load whose line is in an eviction buffer or port B places a victim. A DRAIN
+reads the third entry memory copy, which it shares with port B, and gets a dword a cycle after
+naming its row, so it takes five cycles at least. It names a row only in cycles that port B
+leaves free, and port B claims the read in every state after which it may merge in the next
+cycle (DECIDE of a drain, INVALIDATE, WRITE, WAIT and MERGE of a job with an entry). Both
+readers read closed entries only, which are never written, so they need no bypass. A message
+leaves when the held register of the bank crossing is free (Bank crossing), and the next
+message is chosen in the cycle after. A B2S_URGENT carries a zero mask and stale data.
+
+Port B claims nothing in DECIDE of an install or a flush job. Such a job can wait there for its
+eviction buffer, which only an EVICT frees, and a claim would hold a DRAIN copy in the message
+register ahead of that EVICT, so the bank would deadlock. No test reaches this case.
 
 A DRAIN in the message register that the crossing has not yet taken is withdrawn in the cycle
 in which a load of its line books a fill, and it is issued again after the install, as any
@@ -487,8 +540,9 @@ Port B decides from latched tags, dirty and pseudo-LRU bits, registers its array
 (array word, then corrected word) and writes the array and the tags a cycle after it issues
 the write, so the bypass and the array write start from flip-flops. The next job is chosen a
 cycle ahead from registered state and starts in the first cycle in which port B is idle and
-the job is still wanted. A drain write or merge step waits for every cycle in which stage 4
-holds a load whose line has an open and a closed entry.
+the job is still wanted. The entry memory has a registered read, so port B names the dword it
+merges next a cycle ahead, and it reads the fill line a cycle after naming its dword. No port
+B step waits for the lookups.
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +635,12 @@ attached load from S2B_FILL_LINE, as given under Bank rules against the models. 
 own core's miss entry is still in use, or whose line's S2B_FILL_LINE is at the head of the
 answer queue or taken and not yet installed, returns to stage 1 and is issued again after the
 next install of the bank.
+
+An S2B_FILL_LINE is taken once its attached loads have been answered. Its line is written into
+the fill line memory a dword a cycle, the first dword in the cycle of the take and the others
+from a shift register, and port B reads it from there for the install. No other S2B_FILL_LINE
+is taken meanwhile, so the next one at the head waits up to three cycles after a take. Other
+answers do not wait.
 
 The victim way of an install is read into the core's eviction buffer line, and its dirty words
 are sent with B2S_EVICT. A core's write slot comes six slots after its read slot, so a victim
@@ -1038,10 +1098,10 @@ that is answered within that time and sends again adds up to 110 ns, which is no
 A store can wait for two of its core's opportunities when its core's reserved entry is open on a
 line whose closed entry is also charged to the core. The closed entry drains at the first turn,
 the open entry then closes, and after its port B decision its DRAIN reaches its place within
-2.52 µs (13 + 2,280 + 226 ns), before the next turn. It drains at the second turn. Each later store of the queue is refused again only after the store before it
-has been accepted, and its DRAIN reaches its place within 5.3 µs of the turn that freed the
-store before it (230 + 253 + 160 + 2,076 + 2,280 + 226 ns), so each further opportunity adds
-exactly six frames.
+2.52 µs (13 + 2,280 + 226 ns), before the next turn. It drains at the second turn. Each later
+store of the queue is refused again only after the store before it has been accepted, and its
+DRAIN reaches its place within 5.3 µs of the turn that freed the store before it (230 + 253 +
+160 + 2,076 + 2,280 + 226 ns), so each further opportunity adds exactly six frames.
 
 .. list-table::
    :header-rows: 1
@@ -1231,12 +1291,31 @@ Both tables rest on these assumptions, each derived from the RTL and none simula
   request in the bank testbench). That fill was answered at position 10 of the core's read slot,
   so the new FILL still reaches its crossing long before the core's next read slot, and the wait
   is absorbed by the frame. It is not counted in the tables.
+- An S2B_FILL_LINE waits up to three cycles after the take of the one before it, and no other
+  answer waits. Two S2B_FILL_LINE of one bank are written at least 12 clk_sdram cycles apart,
+  eight or nine clk_bank cycles at the bank, and the first holds the head for one cycle per
+  attached load and one for its take. A fill two read slots before core c's has at most three
+  attached loads, because core c, the owner of the fill ahead and its own owner each have a
+  load of their own in flight. Its S2B_FILL_LINE frees the head within seven cycles, so the
+  S2B_FILL_LINE ahead of core c's S2B_FILL_CRIT is not delayed. In the attached case no other
+  core has a fill in the bank, so no S2B_FILL_LINE is taken just before the one that answers
+  the load.
+
+The tables were checked against the bank with its entry memory in block RAM. Its changes do
+not reach the rows. A request taken at edge E is still in the fill crossing at E + 5, which
+tb_bank_r27_fill_behind_message measures on every fill request, S2B_FILL_CRIT is still
+answered from the head of the answer queue in the cycle in which it is taken, and attached
+loads are still answered one a cycle. Port B no longer waits for lookups, so an install takes
+no longer than before. The directed bank tests give the same largest load latencies as with
+the bank before (tb_bank_r16_miss_race 73 edges, tb_bank_core_reset_attached 136). The totals
+of 2,410 ns and 2,480 ns therefore stand.
 
 A load that reaches stage 5 while its line's S2B_FILL_LINE is at the head or waiting for its
 install, or while its own core's miss entry is still in use, returns to stage 1 and hits after
 the next install. Such a load was presented late in a fill, and it waits for port B to finish
 its current job and the install, longer while an install waits for its core's eviction buffer.
-The tables do not cover this case.
+The tables do not cover this case. A first hit on a line just filled is such a load, and its
+cost to sequential reading is given under Sequential reading.
 
 The first load after a reset of one core meets the same figures as any other, because the core
 leaves reset only when its port has no load outstanding, so its read slot is free. After a
@@ -1865,12 +1944,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67, 100
    * - Cache bank
      - 3,200
-     - 11,446
-     - 4,073
-     - 192
-     - 21
+     - 9,072
+     - 4,145
+     - 97
+     - 29
      - 0
-     - 74.0 / 62.8
+     - 81.2 / 68.1
      - 100
    * - Bank crossing
      -
@@ -1901,12 +1980,19 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 80.4 / 72.7
      - 67
 
-The cache bank misses its target on both grades (74.02 MHz and 62.77 MHz against 100 MHz, and
-75 MHz too) and is 1,946 cells above its share of the image (9,500 cells). Every other unit meets
-its target on both grades. The units add up to 74,846 cells: four banks 45,784, four bank crossings 2,528, six
+The cache bank misses its target on both grades (81.16 MHz and 68.06 MHz against 100 MHz), and
+on grade 7 it misses its 75 MHz clock as well. Every other unit meets its target on both
+grades. The units add up to 65,350 cells: four banks 36,288, four bank crossings 2,528, six
 cores 15,846, six ports 3,510, the host block 3,867 and the SDRAM side 3,311.
 
-The whole image gives the figures below after make pack of the current source.
+The image is taken to route at about 62,000 cells (75 % of the device), a working figure and not
+a measured limit of the router. The units other than the banks take 29,062 cells, which leaves
+about 8,200 per bank, and the bank's share is set at 8,000 cells. The bank is 1,072 cells above
+it.
+
+The whole image gives the figures below after make pack of commit 5dfa7ea, with the bank as it
+was before its entry memory moved into block RAM (11,446 cells and 21 EBR each). No run record
+yet gives the image synthesized or packed with the current bank.
 
 .. list-table::
    :header-rows: 1
@@ -1937,12 +2023,13 @@ The whole image gives the figures below after make pack of the current source.
      - 156
      - 15.4 %
 
-The packed image is 945 cells below the sum of the units out of context. Its EBR count (152) is
-the sum of the units: 60 for the cores (two of each core's ten hold its register file), 84 for
-the banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side and 4 for the
-host block (monitor histograms). It is two below the estimate of 154, although the MACs are not
-built. The image is not yet placed and routed, so no routed clock, hold or crossing figure
-exists for it.
+That packed image was 945 cells below the sum of the units out of context at the time. Its EBR
+count (152) is the sum of the units: 60 for the cores (two of each core's ten hold its register
+file), 84 for the banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side
+and 4 for the host block (monitor histograms). The current bank adds eight EBR per bank, 184 of
+208 in all, which is 30 above the estimate of 154 although the MACs are not built. The MACs'
+12 EBR would bring the total to 196. The image has not been routed, so no routed clock, hold or
+crossing figure exists for it.
 
 Release 2.0 way locking
 -----------------------
@@ -2158,14 +2245,37 @@ names the test or run that covers it and its status.
        second entry of that line, and an entry of a resident line opened by another core must
        still close after its idle cycles and drain on port B
    * - sim-bank
+     - tb_bank_r9_forced_collision
+     - core 0 polls one half of a resident word while core 1's store to the other half drains
+       into it on port B, with the load one edge later in each round so that the array write
+       falls in its stages 2, 3 and 4, for the first and the last dword of the line
+   * - sim-bank
+     - tb_bank_resident_drain_merge
+     - partial stores with asymmetric byte masks to a resident line drain through the port B
+       merge, and a load after the entry has retired reads the merged word from the array
+   * - sim-bank
+     - tb_bank_eviction_placement
+     - a load of a dirty victim, one edge later in each round, so that some load is in stages
+       2 to 4 when port B places the victim in the eviction buffer, must be served from it
+   * - sim-bank
+     - tb_bank_fill_answer_chain
+     - a fill answer let go one edge later in each round meets the first, second or third of
+       four stage 5 store answers of its port, which must keep their order
+   * - sim-bank
      - tb_bank_random, tb_bank_random_frame
      - random traffic of six ports on few lines of few sets, with a free and with a framed slot
        model
    * - sim-bank
      - tb_bank_replay
-     - replay of every tests/cases/bank_*.txt, among them the counterexamples of the protocol
-       models, each event at the cycle the case states, with a report of the events that
-       reached the bank late, and nine malformed cases that the replay must refuse
+     - replay of the tests/cases/bank_*.txt that make their collision at the bank's timing,
+       among them counterexamples of the protocol models and three retimed copies of them.
+       Each event is placed at the cycle the case states, the events that reached the bank
+       late are reported, and the collision checks of the case must hold. Twelve malformed
+       cases, three of them with wrong collision checks, must be refused.
+   * - sim-bank-cases
+     - tb_bank_replay
+     - the seven replayed cases whose collision checks show that their collision does not
+       happen at the bank's timing (listed miss)
    * - sim-bank
      - tb_bank_r27_fill_behind_message
      - the slot model stops taking EVICT and DRAIN messages while four cores evict and two close
@@ -2238,14 +2348,24 @@ The tests below are planned and not written yet.
      - line coverage of the top-level testbench and its smoke run on the synthesized netlist
 
 The counterexamples of the protocol models are kept as tests/cases/bank_model_*.txt and
-tests/cases/bank_pipe_*.txt and replayed by tb_bank_replay.
+tests/cases/bank_pipe_*.txt and replayed by tb_bank_replay. A case names the collision it is
+meant to make in collision checks, and the replay fails when they do not hold. A case whose
+events reach the bank at other cycles than the model's has a retimed copy
+(bank_pipe_close_order_timed, bank_pipe_drain_bypass_timed, bank_pipe_refuse_pass_timed,
+bank_pipe_scrub_drop_timed).
+
+The bank testbench wraps the data and tag arrays in models that return the complement of the
+written word for one cycle to a port A read of the word that port B writes at the same edge.
+A lookup that misses the port B bypass then answers wrong data or an ECC error. A wrapper whose
+ports no longer match its array is left out, and the tests that need it fail by name.
 
 Results
 ~~~~~~~
 
-The results below are those of the current source, except where a row names an earlier one.
-Timing and resource figures come from the run records, each of which names its run. Targets not
-listed have not been run on this source.
+The results below were made on the main line at commit 5dfa7ea or later. A row that depends on
+the cache bank says whether it ran with the current bank, whose entry memory is in block RAM
+(commit 65b68bb), or with the bank before it. Timing and resource figures come from the run
+records, each of which names its run. Targets not listed have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -2264,29 +2384,36 @@ listed have not been run on this source.
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram
-     - fails on the current source, because sdram_flush_tb does not build. It connects
-       answer ports and counters that the SDRAM side no longer has (s2b_valid, s2b_ready,
-       s2b_data, fill_count). sdram_side_tb gave 26 passed, 0 failed with its negative run
-       failing in the SDRAM side's run record, before sdram_flush_tb joined the target.
+     - model 16, sdram_side_tb 26 and sdram_flush_tb 15 passed, 0 failed, 81 flush
+       write-backs in 24 frames with no core eviction or drain moved, every negative run
+       caught
    * - sim-port
      - 31 passed, 0 failed (19 seeded runs, 8 testbench faults and 4 port mutants caught)
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
-     - 34 passed, 0 failed: 20 named runs (sixteen tests, tb_bank_flush_random on two seeds,
-       tb_bank_random on three and tb_bank_random_frame on one) and 14 case replays. The
-       refusal of the nine malformed cases is not in the logs of that run.
+     - current bank, with the array collision models: 35 passed, 0 failed, that is 25 named
+       runs (twenty tests, tb_bank_flush_random on two seeds and tb_bank_random on three) and
+       10 case replays whose collision checks all hold. The 12 malformed cases are refused
+       (12 passed, 0 failed) and the slot model fault is caught (1 passed, 0 failed).
+       tb_bank_r27_fill_behind_message puts every one of 18 fill requests 5 cycles from grant
+       to the fill crossing, eight of them behind an EVICT held for 1,444 cycles.
+   * - sim-bank-cases
+     - current bank: 0 passed, 7 failed, each case stopping because its collision checks do
+       not hold (listed miss)
    * - sim-bank-negative
-     - 2 passed, 0 failed: stage5_match_update is caught by tb_bank_r2_back_to_back and
-       refused_seq_drop (the drop switched off) by the replay of bank_pipe_refuse_gap.
-       refusal_squash is equivalent and stays listed as such, because the bank drops a refused
-       port's stores of another sequence number and the squash only saves pipeline slots. Run
-       on the bank with the fill channel, before the flush write-back and the close rule.
+     - 2 passed, 0 failed on the current bank before the new bank tests joined it:
+       stage5_match_update is caught by tb_bank_r2_back_to_back and refused_seq_drop (the drop
+       switched off) by the replay of bank_pipe_refuse_gap. refusal_squash is equivalent and
+       stays listed as such, because the bank drops a refused port's stores of another sequence
+       number and the squash only saves pipeline slots. The same three rows give the same
+       result within release-bank-negative on the current bank with the new tests.
    * - release-bank-long
-     - passes, 12 long runs (8 × 6,000 and 4 × 4,000 operations), on the bank with the fill
-       channel and before the flush write-back and the close rule. Not run since.
+     - 12 passed, 0 failed (8 × 6,000 and 4 × 4,000 operations) on the current bank, built
+       without the array collision models
    * - sim-top
-     - 183 passed, 9 failed, listed misses (the read rate of the summing loop). See below.
+     - 184 passed, 9 failed, listed misses (the read rate of the summing loop), with the bank
+       before the current one. See below.
    * - mutants
      - 7 passed, 0 failed (m01 to m07 each caught by its check)
    * - synth
@@ -2303,39 +2430,34 @@ listed have not been run on this source.
      - pass at a third above their clocks on grades 8 and 7, one seed each (figures under
        Resources)
    * - ooc-bank
-     - fails: 74.02 MHz (grade 8) and 62.77 MHz (grade 7) routed against 100 MHz. Before the
-       flush write-back, the answer skid and the one-a-cycle attached answers it reached
-       75.95 MHz and 64.67 MHz, with the worst path on grade 8 from the replay flags through
-       the stage 1 grant into the stage 2 register (13.17 ns, of which 10.61 ns is routing), and
-       on grade 7 from the stage 4 match vector through the row select of the shared entry
-       copy into port B's merge and encoder (15.46 ns), a path that port B never uses but that
-       is timed. The worst paths of the current bank were not examined.
+     - fails: 81.16 MHz (grade 8) and 68.06 MHz (grade 7) routed against 100 MHz, 9,072
+       logic cells, 97 TRELLIS_RAMW and 29 DP16KD. The bank before it reached 74.02 MHz and
+       62.77 MHz with 11,446 cells. The worst path is the same on both grades, from the
+       write-buffer state through the choice of port B's next entry and the key read from its
+       LUT RAM copy into port B's queued command (12.32 ns on grade 8, of which 9.23 ns is
+       routing, and 14.69 ns on grade 7). Only the default seed was placed.
    * - pnr
-     - fails: the image places on eight seeds (router1 and router2, about 20 minutes each), but
-       neither router converges within an hour (router1 168,589 of 323,071 arcs left at best,
-       router2 24,070 to 29,032 overused wires and rising). After placement the estimates are
-       40.9 to 48.6 MHz for clk_core, 37.6 to 41.4 MHz for clk_bank and 81.4 to 96.1 MHz for
-       clk_sdram, against 50, 75 and 100 MHz.
+     - fails, with the bank before the current one: the image places on eight seeds (router1
+       and router2, about 20 minutes each), but neither router converges within an hour
+       (router1 168,589 of 323,071 arcs left at best, router2 24,070 to 29,032 overused wires
+       and rising). After placement the estimates are 40.9 to 48.6 MHz for clk_core, 37.6 to
+       41.4 MHz for clk_bank and 81.4 to 96.1 MHz for clk_sdram, against 50, 75 and 100 MHz.
+       The congestion is analysed below.
    * - release-bank-negative
-     - 20 planted faults, rewritten against the current bank with rows for the flush write-back,
-       the answer skid, the close rule and the fill channel: 14 caught and refusal_squash
-       shown equivalent in the full run, scrub_drop caught in a rerun of its row after its test
-       was widened, and four missed (port_b_data_bypass, merge_byte_mask, eviction_buffer_hit,
-       fill_answer_skid_chain), listed under Known issues. Run on the bank before the
-       one-a-cycle attached answers.
-   * - sim-bank, sim-sdram
-     - 35 passed, 0 failed with tb_bank_r27_fill_behind_message (18 fill requests, each 5
-       cycles from grant to the fill crossing, eight of them behind an EVICT held for 1,444
-       cycles), and its planted slot-model fault caught. sim-sdram: model 16, sdram_side_tb 26
-       and sdram_flush_tb 15 passed, 0 failed, 81 flush write-backs in 24 frames with no core
-       eviction or drain moved, every negative run caught.
+     - current bank, with the new bank tests and the array collision models: 19 passed,
+       0 failed of the 20 planted faults, and refusal_squash passes its test as listed
+       equivalent. The four faults that the bank before missed are caught: port_b_data_bypass
+       by tb_bank_r9_forced_collision, merge_byte_mask by tb_bank_resident_drain_merge,
+       eviction_buffer_hit by tb_bank_eviction_placement and fill_answer_skid_chain by
+       tb_bank_fill_answer_chain.
    * - long-port
      - 15 passed, 0 failed (core port run record)
    * - sim-top-worst
-     - 109 passed, 19 failed (100 passes per phase, 347 s): every monitor MAX at most 2,160 ns
-       with OVER 0, but the streaming loop reads 15.98 MB/s per core on own sets and 15.5 MB/s
-       on shared sets, the summing loop 9.2 to 10.5 MB/s, and the SDRAM comparison after the
-       final flush covers 48 records where its check asks for more than 100 (none differs).
+     - 111 passed, 18 failed (100 passes per phase), with the bank before the current one:
+       every monitor MAX at most 2,160 ns with OVER 0, but the streaming loop reads 15.98 MB/s
+       per core on own sets and 15.53 to 15.59 MB/s on shared sets (lost read slots, Sequential
+       reading), and the summing loop 9.15 to 10.48 MB/s. The SDRAM comparison after the final
+       flush passes, 48 records predicted and 48 made by the cores.
    * - sim-top-long, release
      - not run
 
@@ -2358,15 +2480,73 @@ and every core's signature and SDRAM records equal the reference model. The SDRA
 3,825 refreshes and no rule violation. After the SDRAM domain reset only core 5 loads from
 SDRAM, 1,544 loads that all hit (at most 200 ns), so no miss after that reset has been timed.
 
-Of the 14 case replays, bank_pipe_match_stores, bank_pipe_refuse_gap and
-bank_pipe_refuse_pass_timed fail with the fault of their model planted in the bank, so they
-reproduce their collision. The other eleven pass but have not been shown to reproduce it. Seven
-of them report events that reached the bank later than the case states, or a close of an entry
-that was not open (bank_attach_reset, bank_byte_order, bank_model_evict_drain,
-bank_model_install_open, bank_pipe_drain_bypass, bank_pipe_refuse_pass, bank_pipe_scrub_drop),
-and four had every event on time but have not been run against a planted fault
-(bank_load_behind_store, bank_model_reset_attached, bank_pipe_close_order,
-bank_pipe_install_tag).
+The 14 model and directed cases and the three retimed copies were replayed on the current bank
+with their collision checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Collision
+     - Cases
+   * - seen (sim-bank)
+     - bank_attach_reset, bank_byte_order, bank_load_behind_store, bank_model_reset_attached,
+       bank_pipe_match_stores, bank_pipe_refuse_gap, bank_pipe_refuse_pass_timed
+   * - seen in the retimed copy (sim-bank)
+     - bank_pipe_close_order_timed, bank_pipe_drain_bypass_timed, bank_pipe_scrub_drop_timed
+   * - not seen (sim-bank-cases)
+     - bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order,
+       bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop
+
+A seen collision shows that the case reaches the state its model found, and a replay that
+passes then shows the bank's outcome there. Besides, bank_pipe_match_stores,
+bank_pipe_refuse_gap and bank_pipe_refuse_pass_timed fail with the fault of their model planted
+in the bank. The other four cases that do not make their collision have retimed copies that
+do. The collisions of bank_model_evict_drain, bank_model_install_open and bank_pipe_install_tag
+are made by no case.
+
+The place and route of the image was diagnosed on the placement of seed 5, routed again with
+router2 and its heat map. The overuse falls to 24,568 wires by pass 8 and rises to 25,168 by
+pass 11. It is spread over the whole die, highest in the centre, and lies in the short and
+medium wires and the tile input multiplexers, not in one wire type or one region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Wire type
+     - Overused, pass 1
+     - Overused, pass 11
+   * - tile inputs
+     - 52,585
+     - 5,240
+   * - V02
+     - 22,993
+     - 5,646
+   * - H02
+     - 12,720
+     - 4,446
+   * - H06
+     - 10,307
+     - 3,405
+   * - V06
+     - 4,388
+     - 2,237
+   * - H01, V01, H00, V00
+     - 15,297
+     - 4,927
+   * - all
+     - 118,290
+     - 25,168
+
+The nets with the most overuse in pass 11 were the bank reset (302, with 6,412 loads across the
+device), the constant-zero net (288), the answer selects of the ports' bank sides (74 to 108
+each), the line write bus from the slot side to the four bank crossings (72 to 79) and the line
+store outputs of the crossings (74). The spread shows that density is the main cause. The
+register copies of the bank and SDRAM resets (Resets) and the area cut of the cache bank follow
+from it. No placement has been made with either. An estimate of the delays from distance on
+the same placement puts the cells of one bank over half the die and a core's scratchpad block
+RAM 75 tiles from its core.
 
 Known issues
 ~~~~~~~~~~~~
@@ -2390,30 +2570,41 @@ Known issues
        four passes.
    * - Read rate over long runs
      - Over 100 passes (sim-top-worst) the streaming loop reads 15.98 MB/s per core on its own
-       sets, where every fill evicts a dirty line, and 15.5 MB/s on shared sets, because a read
-       slot is lost about once in nine frames. The cause has not been traced.
+       sets, where every fill evicts a dirty line, and 15.53 to 15.59 MB/s on shared sets,
+       because a read slot is lost about once in nine frames. The first hit on a line just
+       filled returns to stage 1 and waits for the install, and a busy port B delays that
+       install past the slack of the last line of a group (Sequential reading). The fix
+       answers a load whose line has been taken but not installed in stage 5 from the fill
+       line memory, with the buffered bytes merged over it. A copy of the bank with that rule,
+       outside the tree and with the fill line in flip-flops, read 17.43 to 17.44 MB/s over 100
+       passes with monitor maxima of 1,580 to 2,080 ns. The rule is not in the bank yet, has
+       not been synthesized and is not in the pipeline model, and sim-top-worst fails its
+       twelve streaming rate checks.
    * - Cache bank area and timing
-     - One bank is 11,446 logic cells, 1,946 above its share of the image, and reaches
-       74.02 MHz (grade 8) and 62.77 MHz (grade 7) routed out of context, below its 75 MHz
-       clock on both grades and against the target of 100 MHz, a third above it.
+     - One bank is 9,072 logic cells, 1,072 above the 8,000 cells of its share, and reaches
+       81.16 MHz (grade 8) and 68.06 MHz (grade 7) routed out of context, below the target of
+       100 MHz on both grades and below its 75 MHz clock on grade 7.
    * - Image does not route
      - The image places at 88.4 % of the logic cells but does not route on grade 8, and the
-       placement estimates miss clk_core, clk_bank and clk_sdram. No clock of the image is known
-       to meet timing, hold is not checked, and no crossing bound has been checked on a routed
-       design.
+       placement estimates miss clk_core, clk_bank and clk_sdram. The overuse is spread over
+       the die, so density is the main cause. No clock of the image is known to meet timing,
+       hold is not checked, and no crossing bound has been checked on a routed design.
+   * - Image not built with the current bank
+     - No run record gives the image synthesized, packed, placed or simulated with the bank
+       whose entry memory is in block RAM. Its cell count and the use of 184 of the 208 DP16KD
+       are expected from the units.
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.
-   * - Planted bank faults missed
-     - Four of the 20 planted bank faults pass their listed tests. port_b_data_bypass: the
-       array model returns the old word on a same-cycle collision and the entry merge covers
-       those bytes (tb_bank_random seed 2 catches it). merge_byte_mask: tb_bank_partial_drain
-       drains only to SDRAM, never through the port B merge (tb_bank_r9_port_b_bypass catches
-       it). eviction_buffer_hit: no test times an eviction created under a lookup in flight.
-       fill_answer_skid_chain: no test makes two store answers in a row meet a fill answer.
-   * - Model cases not reproduced in the bank
-     - Eleven of the 14 case replays have not been shown to reproduce their collision at the
-       bank's timing.
+   * - Model cases not reproduced in the bank (sim-bank-cases)
+     - Seven replayed cases do not make their collision at the bank's timing, as their
+       collision checks show, and they fail as a listed miss. Retimed copies make four of these
+       collisions. Those of bank_model_evict_drain, bank_model_install_open and
+       bank_pipe_install_tag are made by no case.
+   * - Port B claim in DECIDE not tested
+     - No test reaches an install or flush job waiting in DECIDE for its eviction buffer while
+       a DRAIN copy is in the message register, the case in which a claim of the entry memory
+       read would deadlock the bank.
    * - Store bound behind another core's closed entry
      - With urgent drains first, a core that keeps being refused can hold back its closed
        entry, and the store of the other core then has no bound. The message model does not
@@ -2456,4 +2647,5 @@ Known issues
    * - CI time
      - bash .ci/run from a clean clone took 20.8 min (make ci 1,243 s, synthesis 1,060 s run
        beside the other steps), just over the twenty minutes CI aims at. It closed with 27
-       passed, 0 failed and one listed miss, sim-top (read rate of the summing loop).
+       passed, 0 failed and one listed miss, sim-top (read rate of the summing loop). It has
+       not been measured since the new bank tests and sim-bank-cases joined CI.
