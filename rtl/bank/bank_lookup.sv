@@ -18,6 +18,7 @@ module bank_lookup
   // entry bytes of the stage 4 dword, open entry over closed entry, named in stage 3
   output logic [NENTRY-1:0]      early_entry,
   output logic [1:0]             early_word,
+  output logic [NCORE-1:0]       early_fill,
   output key_t                   read_key,
   output logic [1:0]             read_word,
   output match_t                 read_match,
@@ -221,6 +222,7 @@ module bank_lookup
 
   assign early_entry = s3.match.entry;
   assign early_word  = s3.op.dword[1:0];
+  assign early_fill  = s3.match.fill;
   assign read_key    = s4.op.dword[22:4];
   assign read_word  = s4.op.dword[1:0];
   assign read_match = s4.match;
@@ -254,7 +256,7 @@ module bank_lookup
     stage5.match         <= updated(s4.match, read_key, change);
     stage5.hit           <= |s4_hit;
     stage5.way           <= hit_way;
-    // a lookup without a hit carries the eviction buffer word in place of the array word
+    // a lookup without a hit carries the eviction buffer or fill line word instead
     stage5.array_data    <= (|s4_hit) ? hit_word[63:0] : evict_data;
     stage5.syndrome      <= (|s4_hit) ? ecc_syndrome(hit_word) : 8'h00;
     stage5.buffer_data   <= merged_data;

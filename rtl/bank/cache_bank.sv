@@ -102,8 +102,9 @@ module cache_bank
   // entry rows of byte flags and data and the fill lines in block ram, eviction lines in lut ram
   logic [2:0][71:0] entry_read;
   logic [63:0]      evict_line_read;
-  logic [63:0]      fill_line_read;
+  logic [63:0]      fill_line_read, fill_lookup_read;
   logic             fill_line_write, fill_line_pending;
+  logic             fill_read_valid, s5_fill_read;
 
   // loads sent back to stage 1, stores refused, urgent marks to send
   logic [NCORE-1:0]  replay_valid, replay_ready;
@@ -260,6 +261,7 @@ module cache_bank
   logic [7:0]            buffer_mask, buffer_open;
   logic [NENTRY-1:0]     early_entry;
   logic [1:0]            early_word;
+  logic [NCORE-1:0]      early_fill;
   key_t                  read_key;
 
   logic [NWAY-1:0][71:0] array_word;
@@ -281,7 +283,7 @@ module cache_bank
     .clk(clk_bank), .rst(rst_bank),
     .issue_valid, .issue,
     .table_match, .change, .squash, .squash_port,
-    .early_entry, .early_word, .read_key,
+    .early_entry, .early_word, .early_fill, .read_key,
     .read_word, .read_match, .read_load, .read_set, .buffer_data, .buffer_mask, .buffer_open,
     .evict_data(evict_read), .merge,
     .port_b_data_write(pb_write), .port_b_way(pb_way),
@@ -383,7 +385,7 @@ module cache_bank
     first_flags  = first_live ? entry_read[0][71:64] : '0;
     second_flags = second_live ? entry_read[1][71:64] : '0;
     last_bytes   = last_match ? last_flags : '0;
-    evict_read   = evict_line_read;
+    evict_read   = fill_read_valid ? fill_lookup_read : evict_line_read;
     for (int i = 0; i < 8; i++)
       buffer_data[8*i +: 8] = last_bytes[i]  ? last_data[8*i +: 8]
                             : first_flags[i] ? first_data[8*i +: 8] : second_data[8*i +: 8];
@@ -391,7 +393,7 @@ module cache_bank
     buffer_open = last_match ? last_flags : first_open ? first_flags : '0;
   end
 
-  // stage 5 data: correction, then buffered bytes over the array or eviction buffer
+  // stage 5 data: correction, then buffered bytes over the array, eviction buffer or fill line
   logic        s5_uncorrectable, s5_corrected;
   logic [63:0] s5_array, s5_hit_data;
   logic [63:0] s5_buffer_data, s5_wdata;
@@ -439,7 +441,7 @@ module cache_bank
   logic              s5_answer, s5_error, s5_replay, s5_attach, s5_book;
   logic [63:0]       s5_data;
   logic [2:0]        s5_fill_owner;
-  logic              s5_fill_live, s5_fill_held;
+  logic              s5_fill_live, s5_fill_held, s5_fill_taken;
   logic              line_at_head;
   logic [2:0]        line_core;
 
@@ -475,7 +477,7 @@ module cache_bank
       end
     end
 
-    // loads: buffered bytes, array, eviction buffer, else a fill
+    // loads: buffered bytes, array, eviction buffer, taken fill line, else a fill
     s5_answer     = 1'b0;
     s5_error      = 1'b0;
     s5_replay     = 1'b0;
@@ -485,6 +487,7 @@ module cache_bank
     s5_fill_owner = '0;
     s5_fill_live  = 1'b0;
     s5_fill_held  = 1'b0;
+    s5_fill_taken = 1'b0;
     for (int c = 0; c < NCORE; c++) begin
       if (s5_fill[c]) begin
         s5_fill_owner = 3'(c);
@@ -493,6 +496,7 @@ module cache_bank
           s5_fill_live = 1'b1;
         else
           s5_fill_held = 1'b1;
+        if (miss_state[c] == MISS_FILLED) s5_fill_taken = 1'b1;
       end
     end
     if (s5_load) begin
@@ -502,6 +506,8 @@ module cache_bank
         s5_answer = 1'b1;
         s5_error  = s5_uncorrectable;
       end else if (|(s5_evict & evict_valid)) begin
+        s5_answer = 1'b1;
+      end else if (s5_fill_taken && s5_fill_read) begin
         s5_answer = 1'b1;
       end else if (miss_state[s5_port] != MISS_FREE || s5_fill_held) begin
         s5_replay = 1'b1;
@@ -1399,10 +1405,11 @@ module cache_bank
 
   // A fill line is written into block ram a dword a cycle, the first when it is taken and the
   // others from a shift register, and no other line is taken meanwhile. Port B reads the line
-  // a cycle after it names the dword.
-  logic [2:0]   fill_line_core;
+  // a cycle after it names the dword, and a second copy serves the lookups.
+  logic [2:0]   fill_line_core, early_owner;
   logic [1:0]   fill_line_word;
   logic [191:0] fill_line_rest;
+  logic         early_fill_read;
 
   assign fill_line_write = message_take && s2b.kind == S2B_FILL_LINE
                         && miss_state[message_core] == MISS_ANSWERED;
@@ -1424,13 +1431,37 @@ module cache_bank
     end
   end
 
-  bank_row_ram #(.ROW_BITS(5), .WIDTH(64), .READS(1), .BLOCK(1'b1)) fill_ram (
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(64), .READS(2), .BLOCK(1'b1)) fill_ram (
     .clk(clk_bank),
     .write(fill_line_write || fill_line_pending),
     .write_row(fill_line_write ? {message_core, 2'd0} : {fill_line_core, fill_line_word}),
     .write_data(fill_line_write ? head_line[63:0] : fill_line_rest[63:0]),
-    .read_row({pb_op.index, pb_source_word_next}), .read_data(fill_line_read)
+    .read_row({{early_owner, early_word}, {pb_op.index, pb_source_word_next}}),
+    .read_data({fill_lookup_read, fill_line_read})
   );
+
+  // A load of a line taken but not yet installed reads the owner's line in stage 3, and
+  // stage 5 answers from it. The read counts only if the line was taken before it and no
+  // dword of that line is written at the read edge, because a block ram read of the row
+  // being written is undefined. Otherwise the load goes back to stage 1 to wait for the
+  // install.
+  logic [NCORE-1:0] fill_writing;
+
+  always_comb begin
+    for (int c = 0; c < NCORE; c++) fill_writing[c] = fill_line_pending && fill_line_core == 3'(c);
+    early_owner     = index_of(8'(early_fill));
+    early_fill_read = |(early_fill & filled & ~fill_writing);
+  end
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      fill_read_valid <= 1'b0;
+      s5_fill_read    <= 1'b0;
+    end else begin
+      fill_read_valid <= early_fill_read;
+      s5_fill_read    <= fill_read_valid;
+    end
+  end
 
   // responses, stage 6
   logic [NCORE-1:0] rsp_valid_next;

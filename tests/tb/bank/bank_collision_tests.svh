@@ -278,3 +278,93 @@
     if (chains == 0) fail("no store answer followed a delayed store answer through the skid");
     $display("store answers delayed by a fill answer: %0d, following a delayed answer: %0d", skids, chains);
   endtask
+
+  // Core 1's fill line is taken while port B still installs core 0's line, so its own install
+  // starts late. Core 3 loads a dword of core 1's line, with core 2's partial store to it in
+  // the buffer, one edge later in each round, from a few edges before the take to well after
+  // it. A load taken two edges or more after the take reads the fill line with every dword
+  // written, and it must be answered from stage 6 whether or not the install has ended.
+  // Loads closer to the take read the line while it is written, and must wait.
+  localparam int TAKEN_LINE_OFFSETS = 24;
+
+  task automatic taken_line_round(int round, int delay, output int offset, output longint last_write);
+    dword_t first, second;
+    longint taken, released;
+    first = fresh_dword(96 + round % 16, round % 4);
+    second = fresh_dword(112 + round % 16, round / TAKEN_LINE_OFFSETS);
+
+    slots.hold_answers = 1'b1;
+    start_load(0, first);
+    wait_answer_due(S2B_FILL_LINE, 0);
+    start_load(1, second);
+    wait_answer_due(S2B_FILL_LINE, 1);
+    post_store(2, second, random64(), 8'h3C);
+    stores_done(2);
+    watched_index = {second[11:4], 2'd3};
+    write_edges.delete();
+    watch_writes = 1'b1;
+    taken = fill_line_taken[1];
+
+    @(negedge clk_bank);
+    slots.hold_answers = 1'b0;
+    released = now;
+    if (delay >= 0) begin
+      edges(delay);
+      start_load(3, second);
+    end
+    for (int k = 0; k < 400 && fill_line_taken[1] == taken; k++) @(posedge clk_bank);
+    if (fill_line_taken[1] == taken) begin
+      fail($sformatf("round %0d: the fill line of core 1 was never taken", round));
+      finish();
+    end
+    taken = fill_line_taken[1];
+    finish_load(0);
+    finish_load(1);
+    finish_load(3);
+    offset = delay < 0 ? int'(taken - released) : int'(load_edge[3] - taken);
+    for (int k = 0; k < 400 && write_edges.size() == 0; k++) @(posedge clk_bank);
+    watch_writes = 1'b0;
+    if (write_edges.size() == 0) begin
+      fail($sformatf("round %0d: the install of line %06h wrote no dword 3", round, line_of(second)));
+      finish();
+    end
+    last_write = write_edges[0];
+    if (delay >= 0 && load_result[3] != mem_model::current(second))
+      fail($sformatf("round %0d: load of %06h taken %0d edges after its fill line got %016h, holds %016h",
+                     round, second, offset, load_result[3], mem_model::current(second)));
+    edges(20);
+  endtask
+
+  task automatic taken_line_load();
+    int before_install, waited, written, offset, delay;
+    longint last_write, released;
+    string offsets;
+    need_hook(2, "dbg_lookup and dbg_port_b");
+    before_install = 0;
+    waited = 0;
+    written = 0;
+    offsets = "";
+
+    // the first round only finds how long the release takes to reach core 1's line
+    taken_line_round(0, -1, delay, last_write);
+    delay = delay - 6;
+    if (delay < 0) delay = 0;
+
+    for (int round = 0; round < 4 * TAKEN_LINE_OFFSETS; round++) begin
+      taken_line_round(round, delay + round % TAKEN_LINE_OFFSETS, offset, last_write);
+      if (offset >= 2 && load_latency[3] != PIPE_LATENCY)
+        fail($sformatf("round %0d: load taken %0d edges after its fill line, %0d before its install wrote dword 3, took %0d edges",
+                       round, offset, last_write - load_edge[3], load_latency[3]));
+      if (offset >= 2 && load_edge[3] + PIPE_LATENCY - 2 < last_write) before_install++;
+      if (offset >= -1 && offset <= 1 && round / TAKEN_LINE_OFFSETS > 0) written++;
+      if (load_latency[3] != PIPE_LATENCY) waited++;
+      offsets = $sformatf("%s %0d/%0d", offsets, offset, load_latency[3]);
+    end
+    if (before_install == 0)
+      fail("no load of a taken line reached stage 5 before its install ended");
+    if (written == 0)
+      fail("no load of dword 1 to 3 was taken within an edge of its fill line's take");
+    $display("loads of a taken line answered in stage 5 before its install: %0d, loads taken while the line was written: %0d, loads that waited: %0d",
+             before_install, written, waited);
+    $display("load offset from the take/latency, in edges:%s", offsets);
+  endtask

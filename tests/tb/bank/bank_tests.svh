@@ -564,6 +564,10 @@
         fill_answer_chain();
         final_reads();
       end
+      "tb_bank_taken_line_load": begin
+        taken_line_load();
+        final_reads();
+      end
       "tb_bank_random": random_traffic(operations, 3, 7, 1'b0);
       "tb_bank_random_frame": random_traffic(operations, 2, 6, 1'b1);
       "tb_bank_replay": begin

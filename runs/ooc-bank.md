@@ -446,3 +446,99 @@ was placed, paths from the ports are not timed out of context, and the image syn
 and top-level testbench were not run with this bank. The specification still gives 21 EBR per
 bank, the four-cycle DRAIN copy, port B waiting for two-entry loads and the one-cycle FILL_LINE
 wait.
+
+## Loads of a taken fill line
+
+A load whose line has a fill taken but not yet installed (miss entry MISS_FILLED) is now
+answered in stage 5 from the fill line memory, with the buffered bytes merged over it as for an
+eviction buffer line. Such a load used to go back to stage 1 and wait for the install, and in
+long runs a core reading its lines in sequence lost a read slot about once in nine frames
+(Worst-case traffic at the top level, Lost read slots).
+
+Stage 3 names the row {owner of the matched fill, dword} on a second read copy of `fill_ram`
+(`early_fill` from the lookup, `early_owner`), so the word is there in stage 4 and takes the
+path of the eviction buffer word (`evict_data`) to stage 5. The read is used only if the owner's
+miss entry was already MISS_FILLED in the cycle of the read and no dword of the owner's line is
+written at its edge (`fill_writing`), because the block RAM gives no defined result for a read
+of the row written at the same edge. A load that fails either condition goes back to stage 1 and
+waits for an install as before. Measured with `make ooc-bank` on the default seed:
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB after packing | 9,072 | 9,172 |
+| LUT4 after synthesis | 8,244 | 8,344 |
+| TRELLIS_DPR16X4 (one TRELLIS_RAMW each) | 97 | 97 |
+| Flip-flops | 4,145 | 4,147 |
+| DP16KD | 29 | 31 |
+| clk_bank Fmax, grade 8 | 81.16 MHz | 79.96 MHz |
+| clk_bank Fmax, grade 7 | 68.06 MHz | 68.05 MHz |
+
+```
+Info: 	              DP16KD:      31/    208    14%
+Info: 	        TRELLIS_COMB:    9172/  83640    10%
+Info: 	        TRELLIS_RAMW:      97/  10455     0%
+ERROR: Max frequency for clock 'clk_bank': 79.96 MHz (FAIL at 100.00 MHz)
+ERROR: Max frequency for clock 'clk_bank': 68.05 MHz (FAIL at 100.00 MHz)
+```
+
+The guard was first written as a compare of the writing core with the owner's index, which gave
+8,804 LUT4, 9,632 cells and 74.44 MHz on grade 8 (68.58 MHz on grade 7). Written on the one-hot
+fill match, as above, the same condition gives 8,344 LUT4. Both differences lie within the
+synthesis variation noted in the section above. The worst grade 8 path now runs from the stage 4
+tag bypass through the way hit into the stage 5 registers (12.51 ns, of which 9.95 ns routing),
+and the grade 7 path from port B's way register through the dirty bits into the message
+register (14.69 ns, 11.53 ns routing). Neither passes through the new logic.
+
+### Behaviour changes
+
+| Case | Rule |
+|---|---|
+| Load of a taken line, read usable | Answered in stage 5 and serialized there, as a hit is, five edges from its take. |
+| Load of a taken line within an edge of the take | Goes back to stage 1, because its stage 3 read meets a write of the line. |
+| Replayed load of a taken line | A load sent back to stage 1 that returns while its line is still taken is answered from the fill line. |
+| Pseudo-LRU | A load answered from the fill line records no hit. The install makes the line most recently used. |
+| Block RAM | 31 DP16KD per bank, 8 more in the image (192 of 208). |
+
+The fill answers, the fill request and the paths of the miss latency tables are unchanged, so
+the bound is unchanged. The change only shortens loads that the tables leave out.
+
+### Tests
+
+`tb_bank_taken_line_load` lets core 0's and core 1's fill answers go together, so that core 1's
+line is taken while port B installs core 0's. Core 3 then loads a dword of core 1's line, over
+core 2's partial store, one edge later in each of 96 rounds, from six edges before the take to
+eighteen after it. Every load taken two edges or more after the take must be answered five
+edges after it, and every load must return the reference model's bytes.
+
+```
+loads of a taken line answered in stage 5 before its install: 59, loads taken while the line was written: 9, loads that waited: 29
+tb_bank_taken_line_load PASS
+1 passed, 0 failed
+```
+
+Two rows of the bank fault list follow the new logic, and the test catches both. With the stage 5
+branch disabled (`taken_line_answer`) a load taken two edges after the take waits 24 edges.
+Without the write guard (`taken_line_write_guard`) a load taken an edge before the take reads a
+row of core 1's previous line.
+
+```
+round 7: load taken 2 edges after its fill line, 16 before its install wrote dword 3, took 24 edges
+port 3 load stale or wrong: dword 03c7c1 got c45dce973f607c85 mask ffffffffffffffff, serialized c5eece973f60479e at edge 3204, ...
+```
+
+| Check | Closing line |
+|---|---|
+| `make lint-bank` | passes (Verilator, Yosys and Icarus, and the negative copy) |
+| `make sim-bank` | `35 passed, 0 failed`, then `12 passed, 0 failed` (bad cases) and `1 passed, 0 failed` (slot model fault) |
+| `tb_bank_taken_line_load` through `tests/tb/bank/run.sh` | `1 passed, 0 failed` |
+| both new fault rows through `tests/tb/bank/run.sh negative` | `2 passed, 0 failed` |
+| `make sim-bank-negative` | `2 passed, 0 failed`, `refusal_squash` equivalent as listed |
+| `make release-bank-long` | `12 passed, 0 failed` |
+| `make ooc-bank` | fails the 100 MHz target on both grades, as before, and `ooc-bank-negative` passes |
+
+### Not covered
+
+`make sim-bank` does not run `tb_bank_taken_line_load`, because its test list is kept in the
+bank testbench's make file, which this change did not touch. `make release-bank-negative` was
+not run in full, only the two new rows. The rule is not in the pipeline model, and the
+specification does not yet describe it. Only the default seed was placed.

@@ -75,33 +75,63 @@ frames later), and no store was refused.
 
 ## Fix
 
-The fix belongs in the cache bank. A load whose line has a fill taken but not yet installed
-(miss entry MISS_FILLED) is answered in stage 5 from the fill line memory, with the buffered
-bytes merged over it as for an eviction buffer line, and is no longer returned to stage 1. The
-fill line memory needs a second read copy for stage 4, addressed by the owner of the matched
-fill and the dword, and its word can take the path that carries an eviction buffer word to
-stage 5. Its upper half is written one cycle after the line is taken, so a stage 4 read in
-that cycle must not be used. The change was applied to a copy of the cache bank outside the
-tree, with the fill line held in flip-flops, and run with the same image and testbench.
+The fix is in the cache bank. A load whose line has a fill taken but not yet installed (miss
+entry MISS_FILLED) is answered in stage 5 from the fill line memory, with the buffered bytes
+merged over it as for an eviction buffer line, and is no longer returned to stage 1. Stage 3
+reads the fill line's block RAM on a second copy, addressed by the owner of the matched fill
+and the dword, and the word takes the path of an eviction buffer word to stage 5. The line is
+written a dword a cycle over four cycles from its take, so a read made before the take or at
+the edge of one of those writes is not used (Cache bank out of context, Loads of a taken fill
+line).
 
-| Phase, 100 passes | Words read, main | Words read, bank change | Monitor MAX, main | Monitor MAX, bank change |
+The rule was first tried on a copy of the earlier bank outside the tree, with the fill line in
+flip-flops, and gave the same rates as the bank now does. The runs below were made with the
+same image and testbench on the main line at commit 65b68bb, before and after the change.
+
+| Phase, 100 passes | Words read, before | Words read, after | Monitor MAX, before | Monitor MAX, after |
 |---|---|---|---|---|
 | own sets, streaming | 15.98 MB/s | 17.43 MB/s | 2,120 to 2,160 ns | 1,580 to 2,080 ns |
 | shared sets, streaming | 15.53 to 15.59 MB/s | 17.43 to 17.44 MB/s | 2,140 to 2,160 ns | 1,580 to 2,060 ns |
 | shared sets, summing | 9.15 to 10.48 MB/s | 9.52 to 12.03 MB/s | 2,080 to 2,140 ns | 2,140 to 2,160 ns |
 
-With the change no first hit waits for an install, and installs that still start late (up to
-300 ns behind the install of the core before) cost no slot. The CI run with the change passed
-every check except the summing loop's rates. The fill answers, the slot frame and the paths of
-the latency tables (Controller image specification, Miss latency bound) are unchanged, so the
-bound stays at 2,410 ns for a direct miss and 2,480 ns for an attached load. The change only
-shortens loads that the tables leave out.
+```
+NOTE worst case on own sets, streaming loop, cache bank, core 0: MAX 1580 ns, OVER 0, COUNT 25600, words read 17.43 MB/s, fills 3200 at 17.44 MB/s
+NOTE worst case on shared sets, streaming loop, cache bank, core 1: MAX 2060 ns, OVER 0, COUNT 25600, words read 17.43 MB/s, fills 3200 at 17.44 MB/s
+123 passed, 6 failed
+```
+
+| Run | Before | After |
+|---|---|---|
+| `make sim-top-worst` | 111 passed, 18 failed | 123 passed, 6 failed |
+| `make sim-top` | 184 passed, 9 failed | 185 passed, 8 failed |
+
+The trace of the run after the change shows no first hit returned to stage 1 on any core in
+any phase, and 99 idle read slots per core in each streaming phase, one a pass (below).
+Installs still start late, up to 300 ns behind the install of the core before, and cost no slot.
+The traced run, whose testbench has one check more (the trace file), closed with `124 passed,
+6 failed`.
+
+```
+own sets, streaming loop: 3351 frames
+  core 5: read slots 3299, idle 99 (0 behind a hit held for an install started 100 ns or more late), fills 3200, first hit returned to stage 1 in 0, install waits (ns) {300: 3200}, behind {'install of core 4': 3200}, placed less than 100 ns before the head deadline 0
+shared sets, streaming loop: 3351 frames
+  core 5: read slots 3267, idle 99 (0 behind a hit held for an install started 100 ns or more late), fills 3168, first hit returned to stage 1 in 0, install waits (ns) {0: 11, 50: 6, 150: 392, 200: 2367, 300: 392}, behind {'install of core 4': 3151}, placed less than 100 ns before the head deadline 0
+```
+
+Every streaming check now passes over 100 passes, on own and shared sets, and the six summing
+checks of `sim-top-worst` still fail. In `sim-top` the four summing checks still fail, and the
+tail's measured traffic fails on four cores instead of five. Which cores miss in that tail
+depends on how they line up, and core 3 fails there after the change where it passed before,
+so the one check fewer is not a gain of the change. The fill answers, the slot frame and the
+paths of the latency tables (Controller image specification, Miss latency bound) are unchanged,
+so the bound stays at 2,410 ns for a direct miss and 2,480 ns for an attached load. The change
+only shortens loads that the tables leave out.
 
 One slot a pass is still lost, at the end of each pass, where the firmware returns from the
 streaming routine, steps its pass loop and calls it again. From the store of a pass's last
 line to the first load of the next pass takes 880 ns against 160 ns at the end of a group.
 The 720 ns (36 core cycles) more exceed the 120 to 160 ns of slack that the end of a group
-keeps with the change. That gives 32 × 32 B / (33 × 1.78 µs) = 17.43 MB/s, above 16 MB/s, and
+kept in the trial on the earlier bank, which was not measured again. That gives 32 × 32 B / (33 × 1.78 µs) = 17.43 MB/s, above 16 MB/s, and
 is the cost of the test loop, not of the memory system.
 
 ## SDRAM comparison after the final flush
@@ -127,15 +157,14 @@ FAIL sdram contents after the flush equal the reference model (133 records predi
 | `make sim-top-worst` | 109 passed, 19 failed | 111 passed, 18 failed |
 | comparison in `sim-top-worst` | 48 words, fails | 48 records predicted, 48 made by the cores, at least 48, passes |
 
-`sim-top` still fails the nine rate checks of the summing loop, and `sim-top-worst` its six
-summing checks and the twelve streaming checks, until the bank change lands. The worst-case
-run took 252 to 322 s of wall time against 60 to 83 s for the CI run, depending on the load
-of the machine.
+Before the bank change, `sim-top` failed the nine rate checks of the summing loop, and
+`sim-top-worst` its six summing checks and the twelve streaming checks. The worst-case run took
+252 to 348 s of wall time against 60 to 83 s for the CI run, depending on the load of the
+machine.
 
 ## Not checked
 
-The bank change has not been synthesized, and its cell count and its effect on the bank's
-clock are not known. Its rule has not been added to the pipeline model. The four-pass result on
+The rule of the bank change has not been added to the pipeline model. The four-pass result on
 own sets depends on how the cores happen to line up. A firmware change that added two stores
 after the worst-case phases, and with them moved the code that runs before, made the CI run
 lose slots on own sets too (15.98 MB/s), so the CI figure of 17.43 MB/s on the main line is not
