@@ -377,7 +377,10 @@ planted in the bank.
      - serious
      - A load whose line has been taken but not installed is answered in stage 5 from the fill
        line memory, with the buffered bytes merged over it, and no longer returns to stage 1.
-       A copy of the bank with that rule read 17.43 to 17.44 MB/s per core over 100 passes.
-     - sim-top-worst
-     - Open. The rule is not in the bank yet, and sim-top-worst fails its twelve streaming rate
-       checks with the bank before the current one.
+       The read counts only if the entry was MISS_FILLED when the row was read and no dword
+       of the line was written at that edge.
+     - sim-top-worst, tb_bank_taken_line_load
+     - Fixed. With the rule in the bank, sim-top-worst reads 17.43 to 17.44 MB/s on every core
+       over 100 passes on own and shared sets (123 passed, 6 failed, the six being the summing
+       loop of R30), and tb_bank_taken_line_load answers 59 loads before their install. Its
+       planted faults taken_line_answer and taken_line_write_guard are caught.

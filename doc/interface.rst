@@ -748,9 +748,10 @@ SDRAM data
      - Both merge into the line's open entry, whoever opened it.
    * - Loads of two cores missing on one line
      - One SDRAM read. The later load attaches to the earlier fill and is answered from the
-       whole line. If it reaches stage 5 while the fill's S2B_FILL_LINE is answering or after
-       it was taken and before the line is installed, it returns to stage 1 and hits after the
-       install.
+       whole line. If it reaches stage 5 while the fill's S2B_FILL_LINE is answering, it returns
+       to stage 1 and hits after the install. If it reaches stage 5 after the line was taken and
+       before it is installed, it is answered there from the fill line with the buffered bytes,
+       unless it came within an edge of the take, in which case it returns to stage 1.
    * - A load and a drain of the entry holding its bytes
      - The load takes the entry bytes as they stand in stage 5, and the entry retires only after
        the load has passed stage 5.

@@ -352,11 +352,13 @@ for the address step and branch of an eight-times unrolled loop. With 32-bit ans
 needs one miss and seven hits, 293 + 7 × 320 + 290 = 2,823 ns, so a sequential reader would get
 one line every two frames, about 9 MB/s. The measured rates are given under Results.
 
-The table counts each hit as one pass of the lookup pipeline, which the first hit on a line
-just filled does not get. The bank takes S2B_FILL_LINE about 200 ns after the slot starts, and
-its install starts 20 to 50 ns later and lasts 240 ns. The first hit reaches stage 5 at about
-467 ns, finds the line taken and not yet installed, returns to stage 1 and is answered after
-the install (about 600 ns). In the 100-pass worst-case run this happened to 3,000 to 3,200 of
+The table counts each hit as one pass of the lookup pipeline. The first hit on a line just
+filled gets that pass only because a load of a line taken and not yet installed is answered in
+stage 5 from the fill line memory (Miss table and eviction buffer). Without that rule the first
+hit waits for the install, as follows. The bank takes S2B_FILL_LINE about 200 ns after the slot
+starts, and its install starts 20 to 50 ns later and lasts 240 ns. The first hit reaches stage
+5 at about 467 ns, finds the line taken and not yet installed, returns to stage 1 and is
+answered after the install (about 600 ns). In the 100-pass worst-case run this happened to 3,000 to 3,200 of
 the 3,200 fills of each core. The next line's FILL then reaches the head of its fill crossing
 110 to 170 ns before the deadline, and 20 to 60 ns before it on the last line of a group of
 four, where the loop also runs its add, addi and bnez.
@@ -368,8 +370,10 @@ same bank. On the last line of a group the delay exceeds the slack, and the core
 read slot. Whether cores meet in one bank depends on their phase against each other, which the
 frame does not fix. In a 24-pass run 7 of 4,608 installs waited. Over 100 passes about a
 fifth did, and four of every 36 frames were lost, which gives 32 × 32 B / (36 × 1.78 µs) =
-15.98 MB/s. The slot side and the core port play no part in it. The loss is listed under Known
-issues.
+15.98 MB/s. The slot side and the core port play no part in it. With the stage 5 answer from
+the fill line no first hit waits for an install, and the same 100-pass run reads 17.43 to
+17.44 MB/s on every core. One slot a pass is still lost where the firmware ends one pass and
+starts the next, which gives 32 × 32 B / (33 × 1.78 µs) = 17.43 MB/s.
 
 Cache banks
 -----------
@@ -632,9 +636,15 @@ A missed load allocates its core's miss table entry in stage 5 and sends a fill 
 the line and the critical dword, unless the line already has a fill in flight, in which case
 the load attaches to that fill. The owner's load is answered from S2B_FILL_CRIT, and every
 attached load from S2B_FILL_LINE, as given under Bank rules against the models. A load whose
-own core's miss entry is still in use, or whose line's S2B_FILL_LINE is at the head of the
-answer queue or taken and not yet installed, returns to stage 1 and is issued again after the
-next install of the bank.
+line's S2B_FILL_LINE has been taken and is not yet installed (miss entry MISS_FILLED) is
+answered in stage 5 from the fill line memory, with the buffered bytes merged over the fill
+word, and records no pseudo-LRU hit. The fill line memory has a second block RAM copy for this
+read, addressed in stage 3 by the owner of the matched fill and the dword. The read counts only
+if the owner's entry was already MISS_FILLED in the cycle of the read and no dword of that
+owner's line was written at that edge, so a load within an edge of the take still returns to
+stage 1. A load whose own core's miss entry is still in use, or whose line's S2B_FILL_LINE is
+at the head of the answer queue, also returns to stage 1 and is issued again after the next
+install of the bank.
 
 An S2B_FILL_LINE is taken once its attached loads have been answered. Its line is written into
 the fill line memory a dword a cycle, the first dword in the cycle of the take and the others
@@ -750,8 +760,8 @@ pipeline as first specified.
        fill answered but not installed attaches to it (pipeline model)
      - Attached loads are answered from S2B_FILL_LINE before the install, lowest-numbered
        core first, one a cycle, while S2B_FILL_LINE holds the head of the answer
-       queue. A miss on a line whose S2B_FILL_LINE is at the head or has been taken but not
-       installed returns to stage 1.
+       queue. A miss on a line whose S2B_FILL_LINE is at the head returns to stage 1, and one on
+       a line taken but not installed is answered in stage 5 from the fill line memory.
      - The answers do not wait for port B, and the returned load hits once the install has
        written the tag. The next attached load is chosen a cycle ahead, off the path from the
        queue head, and a choice made stale by the answer before it is skipped.
@@ -2568,18 +2578,10 @@ Known issues
        top-level testbench reads 8.99 to 12.09 MB/s of words on the cores that miss, and its
        nine rate checks fail (listed misses). The streaming loop reads 16.92 MB/s or more over
        four passes.
-   * - Read rate over long runs
-     - Over 100 passes (sim-top-worst) the streaming loop reads 15.98 MB/s per core on its own
-       sets, where every fill evicts a dirty line, and 15.53 to 15.59 MB/s on shared sets,
-       because a read slot is lost about once in nine frames. The first hit on a line just
-       filled returns to stage 1 and waits for the install, and a busy port B delays that
-       install past the slack of the last line of a group (Sequential reading). The fix
-       answers a load whose line has been taken but not installed in stage 5 from the fill
-       line memory, with the buffered bytes merged over it. A copy of the bank with that rule,
-       outside the tree and with the fill line in flip-flops, read 17.43 to 17.44 MB/s over 100
-       passes with monitor maxima of 1,580 to 2,080 ns. The rule is not in the bank yet, has
-       not been synthesized and is not in the pipeline model, and sim-top-worst fails its
-       twelve streaming rate checks.
+   * - Stage 5 answer from the fill line not modelled
+     - The rule that answers a load of a line taken but not installed from the fill line
+       memory (Miss table and eviction buffer) is in the bank and in tb_bank_taken_line_load,
+       but not in the pipeline model.
    * - Cache bank area and timing
      - One bank is 9,072 logic cells, 1,072 above the 8,000 cells of its share, and reaches
        81.16 MHz (grade 8) and 68.06 MHz (grade 7) routed out of context, below the target of
