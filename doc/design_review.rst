@@ -197,8 +197,7 @@ planted in the bank.
      - utilization report of make synth
      - The dirty and pseudo-LRU bits have since moved from LUT RAM into one EBR each, and the
        write-buffer rows (three copies) and the fill lines into block RAM as well, so a bank
-       uses 29 EBR. The image packed 152 of 208 with the bank before, and 184 is expected with
-       the current bank, for which no image pack is recorded yet.
+       uses 31 with the second fill line copy. The image packs 192 of 208 (commit 421dff4).
    * - R18
      - Counting one source and three destination cycles per crossing and the SDRAM I/O registers
        adds time the first latency table left out.

@@ -425,8 +425,9 @@ lookups while port B writes, and which gives at most 18 bits per EBR. A 72-bit w
 EBR of 1,024 words, so the 4,096 words take 16. The 48 tag bits of a set take three EBR. The
 dirty bits and the pseudo-LRU bits take one EBR each. In LUT RAM the dirty bits alone took 128
 DPR16X4. The entry memory and the fill lines have one write port and one read port per copy,
-so each copy uses the 36-bit mode and takes two EBR. A bank therefore uses 16 + 3 + 1 + 1 +
-3 × 2 + 2 = 29 EBR. The keys that are read by one index (port B's next job, the fill request
+so each copy uses the 36-bit mode and takes two EBR. The fill line memory has a second copy for
+the stage 5 answer of a line taken and not yet installed. A bank therefore uses 16 + 3 + 1 + 1 +
+3 × 2 + 2 × 2 = 31 EBR. The keys that are read by one index (port B's next job, the fill request
 and the line of a message) come from small LUT RAM copies, and the key flip-flops serve only
 the compares.
 
@@ -1954,12 +1955,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67, 100
    * - Cache bank
      - 3,200
-     - 9,072
-     - 4,145
+     - 9,172
+     - 4,147
      - 97
-     - 29
+     - 31
      - 0
-     - 81.2 / 68.1
+     - 80.0 / 68.1
      - 100
    * - Bank crossing
      -
@@ -1990,56 +1991,62 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 80.4 / 72.7
      - 67
 
-The cache bank misses its target on both grades (81.16 MHz and 68.06 MHz against 100 MHz), and
+The cache bank misses its target on both grades (79.96 MHz and 68.05 MHz against 100 MHz), and
 on grade 7 it misses its 75 MHz clock as well. Every other unit meets its target on both
-grades. The units add up to 65,350 cells: four banks 36,288, four bank crossings 2,528, six
+grades. The units add up to 65,750 cells: four banks 36,688, four bank crossings 2,528, six
 cores 15,846, six ports 3,510, the host block 3,867 and the SDRAM side 3,311.
 
 The image is taken to route at about 62,000 cells (75 % of the device), a working figure and not
 a measured limit of the router. The units other than the banks take 29,062 cells, which leaves
-about 8,200 per bank, and the bank's share is set at 8,000 cells. The bank is 1,072 cells above
-it.
+about 8,200 per bank, and the bank's share is set at 8,000 cells. The bank is 1,172 cells above
+it. The image routed at 64,853 cells on one seed of four (below), so the working figure was
+not needed in full.
 
-The whole image gives the figures below after make pack of commit 5dfa7ea, with the bank as it
-was before its entry memory moved into block RAM (11,446 cells and 21 EBR each). No run record
-yet gives the image synthesized or packed with the current bank.
+The whole image gives the figures below after make pack of commit 421dff4, with the current
+bank. The figures of commit 5dfa7ea, with the bank before its entry memory moved into block RAM
+(11,446 cells and 21 EBR each), are given beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Resource
      - After packing
      - Device
      - Use
+     - Commit 5dfa7ea
    * - Logic cells (TRELLIS_COMB)
+     - 65,380
+     - 83,640
+     - 78.2 %
      - 73,901
-     - 83,640
-     - 88.4 %
    * - Flip-flops (TRELLIS_FF)
-     - 30,392
+     - 30,759
      - 83,640
-     - 36.3 %
+     - 36.8 %
+     - 30,392
    * - LUT RAM (TRELLIS_RAMW)
-     - 1,289
+     - 909
      - 10,455
-     - 12.3 %
+     - 8.7 %
+     - 1,289
    * - DP16KD
-     - 152
+     - 192
      - 208
-     - 73.1 %
+     - 92.3 %
+     - 152
    * - MULT18X18D
      - 24
      - 156
      - 15.4 %
+     - 24
 
 That packed image was 945 cells below the sum of the units out of context at the time. Its EBR
 count (152) is the sum of the units: 60 for the cores (two of each core's ten hold its register
 file), 84 for the banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side
-and 4 for the host block (monitor histograms). The current bank adds eight EBR per bank, 184 of
-208 in all, which is 30 above the estimate of 154 although the MACs are not built. The MACs'
-12 EBR would bring the total to 196. The image has not been routed, so no routed clock, hold or
-crossing figure exists for it.
+and 4 for the host block (monitor histograms). The current bank adds ten EBR per bank, 192 of
+208 in all, which is 38 above the estimate of 154 although the MACs are not built. The MACs'
+12 EBR would bring the total to 204 of 208. The routed figures of the image are under Results.
 
 Release 2.0 way locking
 -----------------------
@@ -2422,14 +2429,14 @@ records, each of which names its run. Targets not listed have not been run.
      - 12 passed, 0 failed (8 × 6,000 and 4 × 4,000 operations) on the current bank, built
        without the array collision models
    * - sim-top
-     - 184 passed, 9 failed, listed misses (the read rate of the summing loop), with the bank
-       before the current one. See below.
+     - 185 passed, 8 failed, listed misses (the read rate of the summing loop and of the short
+       worst-case run), with the current bank. See below.
    * - mutants
      - 7 passed, 0 failed (m01 to m07 each caught by its check)
    * - synth
      - completes (figures under Resources)
    * - pack
-     - 73,901 logic cells against the device's 83,640 (88.4 %), figures under Resources
+     - 65,380 logic cells against the device's 83,640 (78.2 %), figures under Resources
    * - model-message
      - 2 runs passed (99 s and 29 s), and the 3 planted rule changes give their
        counterexamples
@@ -2440,19 +2447,21 @@ records, each of which names its run. Targets not listed have not been run.
      - pass at a third above their clocks on grades 8 and 7, one seed each (figures under
        Resources)
    * - ooc-bank
-     - fails: 81.16 MHz (grade 8) and 68.06 MHz (grade 7) routed against 100 MHz, 9,072
-       logic cells, 97 TRELLIS_RAMW and 29 DP16KD. The bank before it reached 74.02 MHz and
+     - fails: 79.96 MHz (grade 8) and 68.05 MHz (grade 7) routed against 100 MHz, 9,172
+       logic cells, 97 TRELLIS_RAMW and 31 DP16KD, with the stage 5 answer from the fill line.
+       Before that answer the bank had 9,072 cells, 29 DP16KD and 81.16 MHz and 68.06 MHz, and
+       before its entry memory moved into block RAM it reached 74.02 MHz and
        62.77 MHz with 11,446 cells. The worst path is the same on both grades, from the
        write-buffer state through the choice of port B's next entry and the key read from its
        LUT RAM copy into port B's queued command (12.32 ns on grade 8, of which 9.23 ns is
        routing, and 14.69 ns on grade 7). Only the default seed was placed.
    * - pnr
-     - fails, with the bank before the current one: the image places on eight seeds (router1
-       and router2, about 20 minutes each), but neither router converges within an hour
-       (router1 168,589 of 323,071 arcs left at best, router2 24,070 to 29,032 overused wires
-       and rising). After placement the estimates are 40.9 to 48.6 MHz for clk_core, 37.6 to
-       41.4 MHz for clk_bank and 81.4 to 96.1 MHz for clk_sdram, against 50, 75 and 100 MHz.
-       The congestion is analysed below.
+     - fails on timing. Commit 65b68bb (64,853 logic cells, before the stage 5 answer from the
+       fill line) routes on seed 4 in 41 minutes with router1: clk_core 55.79 MHz (met),
+       clk_bank 56.57 MHz and clk_sdram 87.76 MHz (not met). Seeds 1 to 3 did not finish
+       routing, and HeAP at a density of 0.7 (seeds 5 and 6) gave 27 % more wire and routed
+       slower. The image before the bank cut (73,901 cells) placed on eight seeds but neither
+       router converged within an hour, the congestion analysed below.
    * - release-bank-negative
      - current bank, with the new bank tests and the array collision models: 19 passed,
        0 failed of the 20 planted faults, and refusal_squash passes its test as listed
@@ -2463,7 +2472,10 @@ records, each of which names its run. Targets not listed have not been run.
    * - long-port
      - 15 passed, 0 failed (core port run record)
    * - sim-top-worst
-     - 111 passed, 18 failed (100 passes per phase), with the bank before the current one:
+     - 123 passed, 6 failed (100 passes per phase) with the current bank: every monitor MAX at
+       most 2,160 ns with OVER 0, the streaming loop 17.43 to 17.44 MB/s on every core on own
+       and shared sets, and the six failures are the summing loop (9.52 to 12.03 MB/s). Before
+       the stage 5 answer from the fill line it gave 111 passed, 18 failed:
        every monitor MAX at most 2,160 ns with OVER 0, but the streaming loop reads 15.98 MB/s
        per core on own sets and 15.53 to 15.59 MB/s on shared sets (lost read slots, Sequential
        reading), and the summing loop 9.15 to 10.48 MB/s. The SDRAM comparison after the final
@@ -2583,18 +2595,18 @@ Known issues
        memory (Miss table and eviction buffer) is in the bank and in tb_bank_taken_line_load,
        but not in the pipeline model.
    * - Cache bank area and timing
-     - One bank is 9,072 logic cells, 1,072 above the 8,000 cells of its share, and reaches
-       81.16 MHz (grade 8) and 68.06 MHz (grade 7) routed out of context, below the target of
+     - One bank is 9,172 logic cells, 1,172 above the 8,000 cells of its share, and reaches
+       79.96 MHz (grade 8) and 68.05 MHz (grade 7) routed out of context, below the target of
        100 MHz on both grades and below its 75 MHz clock on grade 7.
-   * - Image does not route
-     - The image places at 88.4 % of the logic cells but does not route on grade 8, and the
-       placement estimates miss clk_core, clk_bank and clk_sdram. The overuse is spread over
-       the die, so density is the main cause. No clock of the image is known to meet timing,
-       hold is not checked, and no crossing bound has been checked on a routed design.
-   * - Image not built with the current bank
-     - No run record gives the image synthesized, packed, placed or simulated with the bank
-       whose entry memory is in block RAM. Its cell count and the use of 184 of the 208 DP16KD
-       are expected from the units.
+   * - Image timing
+     - The image of commit 65b68bb routes on grade 8 on one seed of four. clk_core reaches
+       55.79 MHz and meets 50 MHz, clk_bank 56.57 MHz against 75 MHz and clk_sdram 87.76 MHz
+       against 100 MHz. The worst paths run through the clock sides of the bank crossings:
+       from a crossing's answer queue head through the bank's fill answer into its response
+       register, and from the slot side across the die into a crossing's answer queue.
+       Registering either costs a cycle of the fill path, against the 20 ns margin of the
+       attached miss. Hold is not checked, and no crossing bound has been checked against its
+       routed delay.
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.

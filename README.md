@@ -61,20 +61,20 @@ Test results are those of the specification's section Results.
 |---|---|
 | Six RV32IM cores with scratchpads | built, `sim-core` 23 passed, 0 failed, 2,641 cells and 83.8 MHz out of context on grade 8 |
 | Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
-| Cache banks | built, `sim-bank` 35 passed, 0 failed, 11,446 cells, 74.0 MHz out of context on grade 8 against 75 MHz |
+| Cache banks | built, `sim-bank` 36 passed, 0 failed (with 12 malformed cases and 1 slot-model fault caught), 9,172 cells and 31 DP16KD, 80.0 MHz (grade 8) and 68.1 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
 | SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks), 3,311 cells and 157.0 MHz out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
-| Top level with every built unit | `sim-top` 183 passed, 9 failed (read rate of the summing loop), listed miss |
+| Top level with every built unit | `sim-top` 185 passed, 8 failed (read rate of the summing loop and of the short worst-case run), listed miss |
 | Ethernet MACs, DIO | not built |
-| 16 MB/s per core | met over four passes of the streaming loop with every line missing and every fill evicting a dirty line (17.43 MB/s on each core in `sim-top`), not met over 100 passes (15.98 MB/s in `sim-top-worst`) nor by the summing loop (9.0 to 12.1 MB/s) |
-| 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic; largest measured 2,200 ns in `sim-top` and 2,160 ns in `sim-top-worst`, OVER 0 in every monitor check |
+| 16 MB/s per core | met by the streaming loop with every line missing and every fill evicting a dirty line, 17.43 to 17.44 MB/s on every core over 100 passes on own and shared sets (`sim-top-worst`), not met by the summing loop (9.5 to 12.0 MB/s) |
+| 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst`, OVER 0 in every monitor check |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | both pass (`make model`, not rerun after the bank changes) |
 | Planted faults | `make mutants` 7 passed, 0 failed |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
-| Fit in the LFE5U-85F | met, 73,901 logic cells of 83,640 (88 %), 152 of 208 DP16KD |
-| Timing on grade 8, every clock and hold, four seeds | not met, the image places but does not route |
+| Fit in the LFE5U-85F | met, 65,380 logic cells of 83,640 (78 %), 192 of 208 DP16KD |
+| Timing on grade 8, every clock and hold, four seeds | not met. The image routes on one seed of four (commit 65b68bb): clk_core 55.8 MHz meets 50 MHz, clk_bank 56.6 MHz and clk_sdram 87.8 MHz miss 75 and 100 MHz (`runs/pnr-top-grade8-third.md`) |
 | Coverage, four-state run, netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
 
@@ -82,16 +82,15 @@ Test results are those of the specification's section Results.
 
 | Item | State |
 |---|---|
-| `sim-top` (listed miss) | The summing loop of the worst-case phases spends more core cycles per line than the slot frame leaves a core, so the four cores that miss read 11.0 to 12.1 MB/s of words and 9.0 to 9.5 MB/s in the tail's measured traffic, against 16 MB/s. Nine rate checks fail. Every other check of the run passes, the flush, the bank, RX, core and SDRAM domain resets and every core's signature among them. |
-| 16 MB/s over long runs | `sim-top-worst` (100 passes, outside CI) gives 15.98 MB/s per core for the streaming loop on each core's own sets, where every fill evicts a dirty line, and 15.5 MB/s on shared sets, against 17.4 MB/s over four passes. A read slot is lost about once in nine frames. The cause has not been traced (`runs/top-worst.md`). |
-| `sim-top-worst` SDRAM comparison | After the final flush the check compares 48 records, fewer than the 100 it asks for, and fails although none differs. |
+| `sim-top` (listed miss) | The summing loop of the worst-case phases spends more core cycles per line than the slot frame leaves a core, so the cores that miss read 11.0 to 12.1 MB/s of words and 9.0 to 9.5 MB/s in the tail's measured traffic, against 16 MB/s. Eight rate checks fail (which cores miss in the short run depends on how they line up). Every other check of the run passes, the flush, the bank, RX, core and SDRAM domain resets and every core's signature among them. Over 100 passes (`sim-top-worst`) the summing loop reads 9.5 to 12.0 MB/s. |
+| `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of three of them do and run in `sim-bank`. |
 | Miss bound margin | The arithmetic gives 2,410 ns for a direct miss and 2,480 ns for the fifth load attached to one fill behind four replayed loads, 20 ns inside 2.5 µs. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
-| Cache bank area and timing | One bank is 11,446 logic cells against its share of 9,500 and an estimate of 3,200 LUTs, and routes out of context at 74.0 MHz (grade 8) and 62.8 MHz (grade 7), below its 75 MHz clock and the 100 MHz target. |
-| Image size | The image needs 73,901 logic cells of 83,640 (88 %), against the requirements' figure of about 48,000 LUTs. |
-| Place and route | On grade 8 the image places on eight seeds but does not route: router1 and router2 do not converge within an hour, and the placement estimates already miss clk_core (40.9 to 48.6 MHz), clk_bank (37.6 to 41.4 MHz) and clk_sdram (81.4 to 96.1 MHz) (`runs/pnr-top-grade8-second.md`). No clock is known to meet timing, hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked on a routed design. |
+| Cache bank area and timing | One bank is 9,172 logic cells against an estimate of 3,200 LUTs, and routes out of context at 80.0 MHz (grade 8) and 68.1 MHz (grade 7), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7. |
+| Image size | The image needs 65,380 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
+| Place and route | On grade 8 the image of commit 65b68bb routes on seed 4 (router1, 41 min): clk_core 55.8 MHz meets 50 MHz, but clk_bank reaches 56.6 MHz against 75 MHz and clk_sdram 87.8 MHz against 100 MHz. Seeds 1 to 3 did not finish routing, and HeAP at a density of 0.7 (seeds 5 and 6) routed slower (`runs/pnr-top-grade8-third.md`). The worst clk_bank path runs from a bank crossing's answer queue head through the bank's fill answer into its response register, and the worst clk_sdram path from the slot side across the die into a crossing's answer queue; registering either costs a cycle of the fill path against the 20 ns margin of the attached miss. Hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked against its routed delay. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
-| Bank planted faults | Of the 20 faults of `release-bank-negative`, rewritten against the current bank, 15 are caught and `refusal_squash` is equivalent. Four pass their listed tests: `port_b_data_bypass` (the array model reads the old word on a collision), `merge_byte_mask` (its test drains only to SDRAM), `eviction_buffer_hit` and `fill_answer_skid_chain` (no test makes their case). The run was made before the one-a-cycle attached answers. |
-| Model cases in the bank | Eleven of the 14 replayed cases have not been shown to reproduce their collision at the bank's timing. The Murphi models were not rerun after the bank and crossing changes. |
+| Bank planted faults | `release-bank-negative` on commit 65b68bb caught 19 of the 20 faults with `refusal_squash` equivalent as listed, the four missed before among them. The two rows of the stage 5 answer from the fill line were caught on their own; RELEASE_BANK_NEGATIVE_RESULT |
+| Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above). The Murphi models were not rerun after the bank and crossing changes, and the pipeline model lacks the stage 5 answer from the fill line. |
 | Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
 | Crossing paths not timed | Paths between clock domains (the bank crossing's held register and line store, the core port's store queue, load address and answer register) are not timed, out of context or in the image. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
