@@ -97,11 +97,11 @@ Test results are those of the specification's section Results.
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument; no assertion checks it in the image. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
-| CI time | `bash .ci/run` from a clean clone of commit c7f6ce8 took 20.8 min (`make ci` 1,243 s), just over the twenty minutes CI aims at, with one placement run sharing the machine. Synthesis (1,060 s, beside the other steps) is the longest step, then `sim-bank-negative` (371 s). It closed with 27 passed, 0 failed and the one listed miss. |
+| CI time | `bash .ci/run` from a clean clone of commit a64ba67 took 23.4 min (1,402 s), over the twenty minutes CI aims at, with six placement runs and a bank fault run sharing the machine. Synthesis (1,211 s, beside the other steps) is the longest step, then `sim-bank-negative` (483 s) and `sim-top` (202 s). It closed with 27 passed, 0 failed and the two listed misses. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit c7f6ce8, the source of the last clean-clone CI run (its RTL is that of commit 9df6f5e), unless a run record names another; the commits after it change documents only.
+Figures: commit a64ba67, the source of the last clean-clone CI run, unless a run record names another (the routed image is commit 65b68bb, before the stage 5 answer from the fill line); the commits after it change documents and the reason text of a listed miss only.
