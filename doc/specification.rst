@@ -2463,9 +2463,10 @@ records, each of which names its run. Targets not listed have not been run.
        slower. The image before the bank cut (73,901 cells) placed on eight seeds but neither
        router converged within an hour, the congestion analysed below.
    * - release-bank-negative
-     - current bank, with the new bank tests and the array collision models: 19 passed,
-       0 failed of the 20 planted faults, and refusal_squash passes its test as listed
-       equivalent. The four faults that the bank before missed are caught: port_b_data_bypass
+     - current bank, with the new bank tests and the array collision models: 21 passed,
+       0 failed of the 22 planted faults, and refusal_squash passes its test as listed
+       equivalent. taken_line_answer and taken_line_write_guard, the rows of the stage 5
+       answer from the fill line, are caught by tb_bank_taken_line_load. The four faults that the bank before missed are caught: port_b_data_bypass
        by tb_bank_r9_forced_collision, merge_byte_mask by tb_bank_resident_drain_merge,
        eviction_buffer_hit by tb_bank_eviction_placement and fill_answer_skid_chain by
        tb_bank_fill_answer_chain.
