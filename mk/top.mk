@@ -110,17 +110,21 @@ $(TOP_BUILD)/pnr/speed%/pnr.inputs: FORCE
 	@python3 flow/content_hash.py $@ $(TOP_BUILD)/ctrl_top.json $(LPF) speed$* \
 	  $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(if $(DIAGNOSTIC),diagnostic) "$$(nextpnr-ecp5 --version 2>&1)"
 
+# a routed run that misses a clock still writes its report, and the summary fails it
 $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BUILD)/ctrl_top.json
 	$(eval run := $(TOP_BUILD)/pnr/speed$*)
 	$(eval seed := $(lastword $(subst _seed, ,$*)))
 	$(eval grade := $(firstword $(subst _seed, ,$*)))
-	rm -f $@
+	rm -f $@ $(run)/report.tmp.json
 	@mkdir -p $(run)
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(grade) --lpf $(LPF) \
 	  --json $(TOP_BUILD)/ctrl_top.json --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) --seed $(seed) \
 	  --textcfg $(run)/ctrl_top.config --report $(run)/report.tmp.json \
 	  --placed-svg $(run)/placed.svg $(if $(DIAGNOSTIC),--timing-allow-fail) \
-	  --log $(run)/pnr.log > /dev/null 2>&1 || { tail -20 $(run)/pnr.log; exit 1; }
+	  --log $(run)/pnr.log > /dev/null 2>&1 \
+	  || grep -q "^ERROR: Max frequency for clock" $(run)/pnr.log \
+	  || { tail -20 $(run)/pnr.log; exit 1; }
+	test -s $(run)/report.tmp.json || { echo "nextpnr wrote no report: $(run)/pnr.log"; exit 1; }
 	python3 flow/placement_png.py $(run)/placed.svg $(run)/placed.png
 	mv $(run)/report.tmp.json $@
 

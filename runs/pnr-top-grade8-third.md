@@ -23,7 +23,8 @@ placement density routes faster.
 
 ## Timing
 
-Seed 4 placed in 11.5 minutes and routed in 2,474 s. No other seed routed, see below.
+Seed 4 placed in 11.5 minutes and routed in 2,474 s, and its placement is in
+`pnr-top-grade8-third-seed4.png`. No other seed routed, see below.
 
 | Clock | Constraint | Seed 4 after placement | Seed 4 routed | Result |
 |---|---|---|---|---|
@@ -74,11 +75,42 @@ Spreading the placement with HeAP at a density of 0.7 made the wire length 27 % 
 the static placer's and routed no faster, so the static placer stays. Seeds 3, 5 and 6 were
 stopped to free the machine for the run of the final source.
 
+## Final source
+
+The netlist of commit 421dff4 (the stage 5 answer from the fill line: 65,380 logic cells,
+30,759 flip-flops, 909 TRELLIS_RAMW, 192 DP16KD) went through the same command on seeds 1 to 4
+in a clean build folder. Seed 4 routed in 3,574 s and gives the same picture: clk_core met,
+clk_bank and clk_sdram not, with the worst paths on the same routes through the bank
+crossings. Seeds 1 and 2 were at 13,573 and 18,381 arcs left after 63 minutes of routing and
+seed 3 at 44,723 when this record was written. Its placement is in `pnr-top-grade8-third-final-seed4.png`.
+
+| Clock | Constraint | Seed 4 after placement | Seed 4 routed | Result |
+|---|---|---|---|---|
+| clk_core | 50 MHz | 40.64 MHz | 52.74 MHz | met, 1.0 ns slack |
+| clk_bank | 75 MHz | 48.74 MHz | 56.07 MHz | not met, 4.50 ns short |
+| clk_sdram | 100 MHz | 90.30 MHz | 95.68 MHz | not met, 0.45 ns short |
+
+```
+Info: Max frequency for clock                 '$glbnet$clk_core': 52.74 MHz (PASS at 50.00 MHz)
+ERROR: Max frequency for clock                '$glbnet$clk_sdram': 95.68 MHz (FAIL at 100.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$clk_bank': 56.07 MHz (FAIL at 75.00 MHz)
+Info: Router1 time 3573.88s
+```
+
+| Clock | Delay | Logic, routing | Path |
+|---|---|---|---|
+| clk_bank | 17.83 ns | 3.10, 14.74 ns | bank 1 crossing answer queue read pointer at (21,57), header, bank fill-line and attached-word decisions down to (24,7), line store read and fill answer rows into the response register at (35,39) |
+| clk_sdram | 10.45 ns | 3.16, 7.29 ns | controller read valid, slot side intake of bank 3, one net of 3.26 ns into bank 3's crossing, answer queue write pointer and room compare |
+| clk_core | 18.96 ns | 3.89, 15.07 ns | core 0 request register through its port's forwarding and load start logic into the core's fetch advance |
+
+The largest delays between clock domains were 7.43 ns (clk_bank to clk_sdram) and 4.67 ns
+(clk_core to clk_bank). A run that misses a clock wrote its JSON report all the same, so `make
+pnr` now keeps the report and the placement picture of such a run and leaves the verdict to its
+summary, which fails it (`1 runs, 2 failures` on this report).
+
 ## Not checked
 
-Only seed 4 routed, so the sign-off rule of the committed seed and one of three others is not
-met, apart from the clocks that fail. Hold, the crossing bounds on routed delays and grade 7
-were not checked. The run failed on timing, so nextpnr wrote no JSON report and `make pnr`
-made no summary; the figures above are from its log. The commits after 65b68bb add the
-stage 5 answer from the fill line (100 cells and 2 DP16KD more per bank), which this run does
-not include.
+Only seed 4 routed in either netlist when this record was written, so the sign-off rule of the
+committed seed and one of three others is not met, apart from the clocks that fail. Hold, the crossing bounds on routed delays and grade 7
+were not checked. The figures are from the nextpnr logs, because the `make pnr` of both runs stopped at the
+timing failure before its summary.
