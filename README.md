@@ -74,7 +74,7 @@ Test results are those of the specification's section Results.
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 21 of 22 bank faults caught and `refusal_squash` listed equivalent, on commit a64ba67 |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
 | Fit in the LFE5U-85F | met, 65,380 logic cells of 83,640 (78 %), 192 of 208 DP16KD |
-| Timing on grade 8, every clock and hold, four seeds | not met. The image routes on one seed of four: on commit 421dff4 clk_core 52.7 MHz meets 50 MHz, clk_bank 56.1 MHz and clk_sdram 95.7 MHz miss 75 and 100 MHz (commit 65b68bb: 55.8, 56.6 and 87.8 MHz) (`runs/pnr-top-grade8-third.md`) |
+| Timing on grade 8, every clock and hold, four seeds | not met. Commit 421dff4 routes on seeds 4 and 1 of four: clk_core meets 50 MHz on both (52.7 and 56.0 MHz), clk_sdram meets 100 MHz on seed 1 (103.0 MHz) and misses it on seed 4 (95.7 MHz), and clk_bank misses 75 MHz on both (56.1 and 49.1 MHz) (`runs/pnr-top-grade8-third.md`) |
 | Coverage, four-state run, netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
 
@@ -87,20 +87,21 @@ Test results are those of the specification's section Results.
 | Miss bound margin | The arithmetic gives 2,410 ns for a direct miss and 2,480 ns for the fifth load attached to one fill behind four replayed loads, 20 ns inside 2.5 µs. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,172 logic cells against an estimate of 3,200 LUTs, and routes out of context at 80.0 MHz (grade 8) and 68.1 MHz (grade 7), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7. |
 | Image size | The image needs 65,380 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
-| Place and route | On grade 8 the image of commit 421dff4 routes on seed 4 (router1, 60 min): clk_core 52.7 MHz meets 50 MHz, but clk_bank reaches 56.1 MHz against 75 MHz and clk_sdram 95.7 MHz against 100 MHz; commit 65b68bb gave 55.8, 56.6 and 87.8 MHz on the same seed. Seeds 1 to 3 had not finished routing after an hour, and HeAP at a density of 0.7 (seeds 5 and 6) routed slower (`runs/pnr-top-grade8-third.md`). The worst clk_bank path runs from a bank crossing's answer queue head through the bank's fill answer into its response register, and the worst clk_sdram path from the slot side across the die into a crossing's answer queue; registering either costs a cycle of the fill path against the 20 ns margin of the attached miss. Hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked against its routed delay. |
+| Place and route | On grade 8 the image of commit 421dff4 routes on seed 4 (router1, 60 min) and seed 1 (68 min). clk_core meets 50 MHz on both, clk_sdram reaches 95.7 and 103.0 MHz against 100 MHz, and clk_bank 56.1 and 49.1 MHz against 75 MHz; commit 65b68bb gave 55.8, 87.8 and 56.6 MHz on seed 4. Seeds 2 and 3 had not finished routing after more than an hour, and HeAP at a density of 0.7 (seeds 5 and 6) routed slower (`runs/pnr-top-grade8-third.md`). The worst clk_bank path runs from a bank crossing's answer queue head through the bank's fill answer into its response register, and the worst clk_sdram path from the slot side across the die into a crossing's answer queue; registering either costs a cycle of the fill path against the 20 ns margin of the attached miss. Hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked against its routed delay. |
+| Port B claim in DECIDE | An install or flush job waiting in DECIDE for its eviction buffer while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
 | Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above). The Murphi models were not rerun after the bank and crossing changes, and the pipeline model lacks the stage 5 answer from the fill line. |
 | Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
-| Crossing paths not timed | Paths between clock domains (the bank crossing's held register and line store, the core port's store queue, load address and answer register) are not timed, out of context or in the image. |
+| Crossing paths not timed | Paths between clock domains (the bank crossing's held register and line store, the core port's store queue, load address and answer register) are not constrained. nextpnr reports their largest delays in the routed image (7.43 ns from clk_bank to clk_sdram, 4.67 ns from clk_core to clk_bank on commit 421dff4), but no bound has been set or checked for any of them. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument; no assertion checks it in the image. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
-| CI time | `bash .ci/run` from a clean clone of commit a64ba67 took 23.4 min (1,402 s), over the twenty minutes CI aims at, with six placement runs and a bank fault run sharing the machine. Synthesis (1,211 s, beside the other steps) is the longest step, then `sim-bank-negative` (483 s) and `sim-top` (202 s). It closed with 27 passed, 0 failed and the two listed misses. |
+| CI time | `bash .ci/run` from a clean clone of commit c240cde took 15.1 min (906 s) with three placement runs sharing the machine, and 23.4 min for commit a64ba67 with seven. Synthesis (801 s, beside the other steps) is the longest step, then `sim-bank-negative` (312 s) and `sim-top` (131 s). It closed with 27 passed, 0 failed and the two listed misses. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit a64ba67, the source of the last clean-clone CI run, unless a run record names another (the routed image is commit 65b68bb, before the stage 5 answer from the fill line); the commits after it change documents and the reason text of a listed miss only.
+Figures: commit c240cde, the source of the last clean-clone CI run, unless a run record names another (the routed images are commits 421dff4, whose source equals c240cde's, and 65b68bb); the commits after it change documents only.

@@ -81,14 +81,14 @@ The netlist of commit 421dff4 (the stage 5 answer from the fill line: 65,380 log
 30,759 flip-flops, 909 TRELLIS_RAMW, 192 DP16KD) went through the same command on seeds 1 to 4
 in a clean build folder. Seed 4 routed in 3,574 s and gives the same picture: clk_core met,
 clk_bank and clk_sdram not, with the worst paths on the same routes through the bank
-crossings. Seeds 1 and 2 were at 13,573 and 18,381 arcs left after 63 minutes of routing and
-seed 3 at 44,723 when this record was written. Its placement is in `pnr-top-grade8-third-final-seed4.png`.
+crossings. Seed 1 routed in 4,101 s, and there only clk_bank fails. Seed 2 was at 11,125 arcs
+left after 76 minutes of routing and seed 3 at 36,663 when this record was written. Its placement is in `pnr-top-grade8-third-final-seed4.png`.
 
-| Clock | Constraint | Seed 4 after placement | Seed 4 routed | Result |
-|---|---|---|---|---|
-| clk_core | 50 MHz | 40.64 MHz | 52.74 MHz | met, 1.0 ns slack |
-| clk_bank | 75 MHz | 48.74 MHz | 56.07 MHz | not met, 4.50 ns short |
-| clk_sdram | 100 MHz | 90.30 MHz | 95.68 MHz | not met, 0.45 ns short |
+| Clock | Constraint | Seed 4 placed | Seed 4 routed | Seed 1 placed | Seed 1 routed |
+|---|---|---|---|---|---|
+| clk_core | 50 MHz | 40.64 MHz | 52.74 MHz, met | 44.34 MHz | 56.01 MHz, met |
+| clk_bank | 75 MHz | 48.74 MHz | 56.07 MHz, 4.50 ns short | 41.53 MHz | 49.09 MHz, 7.04 ns short |
+| clk_sdram | 100 MHz | 90.30 MHz | 95.68 MHz, 0.45 ns short | 79.57 MHz | 102.99 MHz, met |
 
 ```
 Info: Max frequency for clock                 '$glbnet$clk_core': 52.74 MHz (PASS at 50.00 MHz)
@@ -102,15 +102,17 @@ Info: Router1 time 3573.88s
 | clk_bank | 17.83 ns | 3.10, 14.74 ns | bank 1 crossing answer queue read pointer at (21,57), header, bank fill-line and attached-word decisions down to (24,7), line store read and fill answer rows into the response register at (35,39) |
 | clk_sdram | 10.45 ns | 3.16, 7.29 ns | controller read valid, slot side intake of bank 3, one net of 3.26 ns into bank 3's crossing, answer queue write pointer and room compare |
 | clk_core | 18.96 ns | 3.89, 15.07 ns | core 0 request register through its port's forwarding and load start logic into the core's fetch advance |
+| clk_bank, seed 1 | 20.37 ns | 3.28, 17.10 ns | the same path as seed 4, in bank 1 |
 
 The largest delays between clock domains were 7.43 ns (clk_bank to clk_sdram) and 4.67 ns
-(clk_core to clk_bank). A run that misses a clock wrote its JSON report all the same, so `make
+(clk_core to clk_bank) on seed 4, and 8.77 ns and 4.95 ns on seed 1. A run that misses a clock wrote its JSON report all the same, so `make
 pnr` now keeps the report and the placement picture of such a run and leaves the verdict to its
 summary, which fails it (`1 runs, 2 failures` on this report).
 
 ## Not checked
 
-Only seed 4 routed in either netlist when this record was written, so the sign-off rule of the
-committed seed and one of three others is not met, apart from the clocks that fail. Hold, the crossing bounds on routed delays and grade 7
+Seeds 4 and 1 of the final source and seed 4 of commit 65b68bb routed when this record was
+written, and clk_bank fails on every one, so the sign-off rule of the committed seed and one of
+three others is not met. Hold, the crossing bounds on routed delays and grade 7
 were not checked. The figures are from the nextpnr logs, because the `make pnr` of both runs stopped at the
 timing failure before its summary.
