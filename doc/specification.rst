@@ -2462,7 +2462,8 @@ records, each of which names its run. Targets not listed have not been run.
        routing, and HeAP at a density of 0.7 (seeds 5 and 6) gave 27 % more wire and routed
        slower. Commit 421dff4 (65,380 cells) routes on seed 4 in 60 minutes (clk_core
        52.74 MHz, clk_bank 56.07 MHz, clk_sdram 95.68 MHz) and on seed 1 in 68 minutes
-       (56.01, 49.09 and 102.99 MHz). The image before the bank cut (73,901 cells) placed on eight seeds but neither
+       (56.01, 49.09 and 102.99 MHz) and on seed 2 in 89 minutes (53.17, 58.73 and
+       99.72 MHz). The image before the bank cut (73,901 cells) placed on eight seeds but neither
        router converged within an hour, the congestion analysed below.
    * - release-bank-negative
      - current bank, with the new bank tests and the array collision models: 21 passed,
@@ -2602,10 +2603,10 @@ Known issues
        79.96 MHz (grade 8) and 68.05 MHz (grade 7) routed out of context, below the target of
        100 MHz on both grades and below its 75 MHz clock on grade 7.
    * - Image timing
-     - The image of commit 421dff4 routes on grade 8 on seeds 4 and 1 of four. clk_core meets
-       50 MHz on both (52.74 and 56.01 MHz), clk_sdram reaches 95.68 and 102.99 MHz against
-       100 MHz, and clk_bank 56.07 and 49.09 MHz against 75 MHz (commit 65b68bb, seed 4:
-       55.79, 87.76 and 56.57 MHz). The worst paths run through the clock sides of the bank crossings:
+     - The image of commit 421dff4 routes on grade 8 on seeds 4, 1 and 2 of four. clk_core
+       meets 50 MHz on all three (52.74 to 56.01 MHz), clk_sdram reaches 95.68, 102.99 and
+       99.72 MHz against 100 MHz, and clk_bank 56.07, 49.09 and 58.73 MHz against 75 MHz
+       (commit 65b68bb, seed 4: 55.79, 87.76 and 56.57 MHz). The worst paths run through the clock sides of the bank crossings:
        from a crossing's answer queue head through the bank's fill answer into its response
        register, and from the slot side across the die into a crossing's answer queue.
        Registering either costs a cycle of the fill path, against the 20 ns margin of the

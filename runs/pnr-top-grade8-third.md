@@ -81,14 +81,15 @@ The netlist of commit 421dff4 (the stage 5 answer from the fill line: 65,380 log
 30,759 flip-flops, 909 TRELLIS_RAMW, 192 DP16KD) went through the same command on seeds 1 to 4
 in a clean build folder. Seed 4 routed in 3,574 s and gives the same picture: clk_core met,
 clk_bank and clk_sdram not, with the worst paths on the same routes through the bank
-crossings. Seed 1 routed in 4,101 s, and there only clk_bank fails. Seed 2 was at 11,125 arcs
-left after 76 minutes of routing and seed 3 at 36,663 when this record was written. Its placement is in `pnr-top-grade8-third-final-seed4.png`.
+crossings. Seed 1 routed in 4,101 s, and there only clk_bank fails. Seed 2 routed in 5,343 s,
+with clk_sdram 0.03 ns short. Seed 3 was at 36,663 arcs left after 76 minutes of routing when
+this record was written. Its placement is in `pnr-top-grade8-third-final-seed4.png`.
 
-| Clock | Constraint | Seed 4 placed | Seed 4 routed | Seed 1 placed | Seed 1 routed |
-|---|---|---|---|---|---|
-| clk_core | 50 MHz | 40.64 MHz | 52.74 MHz, met | 44.34 MHz | 56.01 MHz, met |
-| clk_bank | 75 MHz | 48.74 MHz | 56.07 MHz, 4.50 ns short | 41.53 MHz | 49.09 MHz, 7.04 ns short |
-| clk_sdram | 100 MHz | 90.30 MHz | 95.68 MHz, 0.45 ns short | 79.57 MHz | 102.99 MHz, met |
+| Clock | Constraint | Seed 4 placed | Seed 4 routed | Seed 1 placed | Seed 1 routed | Seed 2 placed | Seed 2 routed |
+|---|---|---|---|---|---|---|---|
+| clk_core | 50 MHz | 40.64 MHz | 52.74 MHz, met | 44.34 MHz | 56.01 MHz, met | 43.04 MHz | 53.17 MHz, met |
+| clk_bank | 75 MHz | 48.74 MHz | 56.07 MHz, 4.50 ns short | 41.53 MHz | 49.09 MHz, 7.04 ns short | 49.17 MHz | 58.73 MHz, 3.69 ns short |
+| clk_sdram | 100 MHz | 90.30 MHz | 95.68 MHz, 0.45 ns short | 79.57 MHz | 102.99 MHz, met | 83.18 MHz | 99.72 MHz, 0.03 ns short |
 
 ```
 Info: Max frequency for clock                 '$glbnet$clk_core': 52.74 MHz (PASS at 50.00 MHz)
@@ -103,16 +104,18 @@ Info: Router1 time 3573.88s
 | clk_sdram | 10.45 ns | 3.16, 7.29 ns | controller read valid, slot side intake of bank 3, one net of 3.26 ns into bank 3's crossing, answer queue write pointer and room compare |
 | clk_core | 18.96 ns | 3.89, 15.07 ns | core 0 request register through its port's forwarding and load start logic into the core's fetch advance |
 | clk_bank, seed 1 | 20.37 ns | 3.28, 17.10 ns | the same path as seed 4, in bank 1 |
+| clk_bank, seed 2 | 17.03 ns | 3.40, 13.62 ns | bank 1 crossing answer queue read pointer into the bank's fill line block RAM write data |
+| clk_sdram, seed 2 | 10.03 ns | 3.18, 6.84 ns | controller read valid into bank 1's crossing answer queue room compare, as on seed 4 |
 
 The largest delays between clock domains were 7.43 ns (clk_bank to clk_sdram) and 4.67 ns
-(clk_core to clk_bank) on seed 4, and 8.77 ns and 4.95 ns on seed 1. A run that misses a clock wrote its JSON report all the same, so `make
+(clk_core to clk_bank) on seed 4, 8.77 ns and 4.95 ns on seed 1, and 6.77 ns and 4.74 ns on
+seed 2. A run that misses a clock wrote its JSON report all the same, so `make
 pnr` now keeps the report and the placement picture of such a run and leaves the verdict to its
 summary, which fails it (`1 runs, 2 failures` on this report).
 
 ## Not checked
 
-Seeds 4 and 1 of the final source and seed 4 of commit 65b68bb routed when this record was
-written, and clk_bank fails on every one, so the sign-off rule of the committed seed and one of
-three others is not met. Hold, the crossing bounds on routed delays and grade 7
+Seeds 4, 1 and 2 of the final source and seed 4 of commit 65b68bb routed, and clk_bank fails on
+every one, so the sign-off rule of the committed seed and one of three others is not met. Hold, the crossing bounds on routed delays and grade 7
 were not checked. The figures are from the nextpnr logs, because the `make pnr` of both runs stopped at the
 timing failure before its summary.
