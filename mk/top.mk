@@ -119,7 +119,8 @@ $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BU
 	@mkdir -p $(run)
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(grade) --lpf $(LPF) \
 	  --json $(TOP_BUILD)/ctrl_top.json --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) --seed $(seed) \
-	  --textcfg $(run)/ctrl_top.config --report $(run)/report.tmp.json \
+	  --textcfg $(run)/ctrl_top.config --report $(run)/report.tmp.json --detailed-timing-report \
+	  --write $(run)/routed.json \
 	  --placed-svg $(run)/placed.svg $(if $(DIAGNOSTIC),--timing-allow-fail) \
 	  --log $(run)/pnr.log > /dev/null 2>&1 \
 	  || grep -q "^ERROR: Max frequency for clock" $(run)/pnr.log \

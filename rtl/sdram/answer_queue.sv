@@ -21,7 +21,7 @@ module answer_queue
 
   answer_t             mem [DEPTH];
   logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_bin, rd_gray;
-  logic [DEPTH_LOG2:0] wr_gray_at_rd, rd_gray_at_wr, rd_bin_at_wr;
+  logic [DEPTH_LOG2:0] wr_gray_at_rd, rd_gray_at_wr, rd_bin_at_wr, rd_bin_seen;
   logic [DEPTH_LOG2:0] wr_bin_next, rd_bin_next, used;
 
   function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] b);
@@ -38,22 +38,25 @@ module answer_queue
   // write side
   assign wr_bin_next  = wr_bin + (DEPTH_LOG2+1)'(push);
   assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
-  assign used         = wr_bin_next - rd_bin_at_wr;
+  assign used         = wr_bin - rd_bin_seen;
 
   always_ff @(posedge wr_clk) begin
     if (push) mem[wr_bin[DEPTH_LOG2-1:0]] <= push_data;
   end
 
-  // room counts answers not yet seen taken, so it is never too high
+  // Room counts answers not yet seen taken, a cycle late, and leaves out this cycle's
+  // push, so it is never too high. The push stays off the path into the compare.
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-      room    <= 1'b1;
+      wr_bin      <= '0;
+      wr_gray     <= '0;
+      rd_bin_seen <= '0;
+      room        <= 1'b1;
     end else begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= to_gray(wr_bin_next);
-      room    <= used <= (DEPTH_LOG2+1)'(DEPTH - ROOM);
+      wr_bin      <= wr_bin_next;
+      wr_gray     <= to_gray(wr_bin_next);
+      rd_bin_seen <= rd_bin_at_wr;
+      room        <= used <= (DEPTH_LOG2+1)'(DEPTH - ROOM - 1);
     end
   end
 

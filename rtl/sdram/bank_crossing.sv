@@ -70,8 +70,9 @@ module bank_crossing
   // answers
   localparam int ANSWER_LOG2 = 6;
 
-  answer_t head;
-  logic    head_crit;
+  answer_t  head;
+  logic     head_valid, head_load, head_crit;
+  s2b_msg_t head_message;
 
   // four entries stay free for the answers of the slots chosen before the
   // room was seen
@@ -79,7 +80,7 @@ module bank_crossing
     .wr_clk(clk_sdram), .wr_rst(sdram_clear),
     .push(answer_push), .push_data(answer), .room(answer_room),
     .rd_clk(clk_bank), .rd_rst(bank_clear),
-    .rd_valid(s2b_valid), .rd_ready(s2b_ready), .head(head)
+    .rd_valid(head_valid), .rd_ready(head_load), .head(head)
   );
 
   // Line store, a row per core and a second row per core for a critical
@@ -104,7 +105,21 @@ module bank_crossing
     assign line_data[32*w +: 32] = rows[{head_crit, head.core}];
   end
 
-  assign s2b = {head.kind, head.core, head.shared, head.entry, line_data};
+  assign head_message = {head.kind, head.core, head.shared, head.entry, line_data};
+
+  // The answer and its line are registered here, so both reads of the queue
+  // head stay off the bank's paths. This costs every answer a clk_bank cycle.
+  assign head_load = head_valid && (!s2b_valid || s2b_ready);
+
+  always_ff @(posedge clk_bank) begin
+    if (head_load) s2b <= head_message;
+  end
+
+  always_ff @(posedge clk_bank or posedge bank_clear) begin
+    if (bank_clear)     s2b_valid <= 1'b0;
+    else if (head_load) s2b_valid <= 1'b1;
+    else if (s2b_ready) s2b_valid <= 1'b0;
+  end
 
 `ifndef SYNTHESIS
   // The bank side writes the held message only after the slot side has
