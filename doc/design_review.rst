@@ -203,12 +203,12 @@ planted in the bank.
        adds time the first latency table left out.
      - minor
      - The latency table is restated with one source and three destination cycles per
-       crossing and the slot side's own count. With the bank and the bank crossing as built it
-       gives 2,410 ns for a direct miss and 2,480 ns for an attached load, and the bank with its
-       entry memory in block RAM leaves both figures unchanged.
+       crossing and the slot side's own count. With the bank and the bank crossing as built, the
+       answer crossing's output register included, it gives 2,423 ns for a direct miss and
+       2,493 ns for an attached load.
      - sim-top-worst (monitor maxima against the latency table)
      - sim-top measured at most 2.20 µs with OVER 0 in every monitor check, and the restated
-       tables stay inside 2.5 µs by 90 ns (direct) and 20 ns (attached).
+       tables stay inside 2.5 µs by 77 ns (direct) and 7 ns (attached).
    * - R19
      - Bank 4 has no clock input pin, so qspi_sclk would reach the global network through fabric
        with an insertion delay that cannot be budgeted.
@@ -260,7 +260,7 @@ planted in the bank.
        four-entry store queue the one-drain bound of about 13 µs does not hold.
      - minor
      - A core's drain opportunity goes first to the entry that blocks its oldest refused store,
-       and the bounds are derived from the frame (15.9 µs per store, 48.0 µs to 90.7 µs for a
+       and the bounds are derived from the frame (16.0 µs per store, 48.0 µs to 90.7 µs for a
        FENCE, with the waits of the B2S_URGENT and the DRAIN in the bank's message register).
      - tb_top_r24_store_bound, tb_bank_urgent_refused_store
      - sdram_side_tb (urgent drain first) and tb_bank_urgent_refused_store passed. The top test
@@ -319,7 +319,7 @@ planted in the bank.
        assertion checks. The hold of a port's requests while its fill answer waited is gone.
      - tb_bank_fill_answer_chain, sim-top, sim-top-worst
      - Fixed. The stage 5 wait is gone, attached loads are answered one a cycle, and the fifth
-       attached load behind four replayed loads takes 2,480 ns in the arithmetic. sim-top
+       attached load behind four replayed loads takes 2,493 ns in the arithmetic. sim-top
        measured at most 2.20 µs and sim-top-worst 2.16 µs, both with the bank before the
        current one. No test produces the latency case. tb_bank_fill_answer_chain passed, in
        which a fill answer meets the first, second or third of four store answers of its port,

@@ -335,8 +335,8 @@ latency derivation below, and a hit waits behind five other ports in the worst c
    * - Step, from the start of the core's read slot
      - ns
    * - Slot start to S2B_FILL_CRIT written at slot position 10, then to the core
-       (110 + 50 + 13 + 27 + 73 + 20)
-     - 293
+       (110 + 63 + 13 + 27 + 73 + 20)
+     - 306
    * - Three hits, each 20 + 60 + 67 + 80 + 73 + 20
      - 960
    * - Four loads answered from the held half, one cycle each
@@ -345,11 +345,11 @@ latency derivation below, and a hit waits behind five other ports in the worst c
        the slot starts (20 + 60 + 67 + 67 + 13 + 43 + 20, no stores queued)
      - 290
    * - Total before the next read slot of the core
-     - 1,623
+     - 1,636
 
-This leaves 157 ns (seven core cycles) per line for the other instructions of the loop, enough
+This leaves 144 ns (seven core cycles) per line for the other instructions of the loop, enough
 for the address step and branch of an eight-times unrolled loop. With 32-bit answers a line
-needs one miss and seven hits, 293 + 7 × 320 + 290 = 2,823 ns, so a sequential reader would get
+needs one miss and seven hits, 306 + 7 × 320 + 290 = 2,836 ns, so a sequential reader would get
 one line every two frames, about 9 MB/s. The measured rates are given under Results.
 
 The table counts each hit as one pass of the lookup pipeline. The first hit on a line just
@@ -933,7 +933,8 @@ Each bank is joined to the slot side by one bank crossing, which carries three p
    * - Answers
      - clk_sdram to clk_bank
      - 11-bit headers (kind, core, shared, entry, critical dword) in a gray-pointer queue of
-       64 entries, line data in a line store of 16 rows of 256 bits in LUT RAM
+       64 entries, line data in a line store of 16 rows of 256 bits in LUT RAM, header and
+       line registered on clk_bank at the output
 
 The bank writes the held register only in a cycle in which its toggle equals the slot side's
 toggle as seen through two clk_bank flops, and flips its toggle with the write. The slot side
@@ -953,8 +954,17 @@ answer that names it, and the bank reads the row named by the header at the head
 so S2B_FILL_CRIT finds its dword in data[63:0]. A row is written again only by the next fill of
 its (core, bank) place, which the bank sends only after it has taken S2B_FILL_LINE, so the row
 needs no handshake of its own. The rest of the data of S2B_FILL_CRIT and of the DONE answers
-is not defined. The bank sees an answer one clk_sdram and three clk_bank cycles after it is
-written, and each answer ahead of it in the queue costs at least one clk_bank cycle.
+is not defined. The head of the queue and its row are loaded into an output register on
+clk_bank whenever that register is empty or the bank takes its answer, so the bank decides
+from registers and both LUT RAM reads stay inside the crossing. The bank sees an answer one
+clk_sdram and four clk_bank cycles after it is written, and each answer ahead of it in the
+queue costs at least one clk_bank cycle.
+
+The slot side sees the queue's room as a register that compares the write pointer before
+this cycle's push with the read pointer a cycle late, against 64 less five entries. Leaving
+the push out keeps the slot side's answer strobes off the compare, and the threshold is one
+lower to make up for it, so room still guarantees four free entries for the slots chosen
+before it fell.
 
 The crossing asserts in simulation that the bank never writes the held register while the
 slot side still owes a take, that the register does not change while the slot side sees it,
@@ -1089,8 +1099,8 @@ that is answered within that time and sends again adds up to 110 ns, which is no
    * - Posting to refusal in stage 5 (20 + 47 + 67 + 67)
      - 201
    * - Issue deferred while the line has a fill in flight or sits in an eviction buffer
-       (1,780 + 140 + 50 + 13 + 93 for a fill, 1,780 + 50 + 140 + 63 for an eviction)
-     - 2,076
+       (1,780 + 140 + 63 + 13 + 93 for a fill, 1,780 + 50 + 140 + 76 for an eviction)
+     - 2,089
    * - Messages ahead of the DRAIN (2 × 120 + 7 × 110 + 6 × 120 + 5 × 110)
      - 2,280
    * - DRAIN into the held register, intake and place, seen by the drain slot choice
@@ -1098,21 +1108,21 @@ that is answered within that time and sends again adds up to 110 ns, which is no
      - 226
    * - Wait for the core's turn of the drain slot, at most six frames
      - 10,680
-   * - Drain slot, S2B_DRAIN_DONE crossing and retirement (140 + 63 + 27)
-     - 230
+   * - Drain slot, S2B_DRAIN_DONE crossing and retirement (140 + 76 + 27)
+     - 243
    * - Resent store reaches stage 5 (13 + 13 + 67 + 67) and RSP_ACCEPT reaches the core side
        (73 + 20)
      - 253
    * - Store accepted, one opportunity
-     - 15,946
+     - 15,972
 
 A store can wait for two of its core's opportunities when its core's reserved entry is open on a
 line whose closed entry is also charged to the core. The closed entry drains at the first turn,
 the open entry then closes, and after its port B decision its DRAIN reaches its place within
 2.52 µs (13 + 2,280 + 226 ns), before the next turn. It drains at the second turn. Each later
 store of the queue is refused again only after the store before it has been accepted, and its
-DRAIN reaches its place within 5.3 µs of the turn that freed the store before it (230 + 253 +
-160 + 2,076 + 2,280 + 226 ns), so each further opportunity adds exactly six frames.
+DRAIN reaches its place within 5.3 µs of the turn that freed the store before it (243 + 253 +
+160 + 2,089 + 2,280 + 226 ns), so each further opportunity adds exactly six frames.
 
 .. list-table::
    :header-rows: 1
@@ -1121,15 +1131,15 @@ DRAIN reaches its place within 5.3 µs of the turn that freed the store before i
    * - Case, worst case with every write slot evicting
      - Bound
    * - Store blocked by its core's reserved entry
-     - 15.9 µs
+     - 16.0 µs
    * - Store blocked behind the same core's closed entry of the line (two turns)
-     - 26.6 µs
+     - 26.7 µs
    * - Store instruction stalled on a full store queue (the oldest store's bound)
-     - 26.6 µs
+     - 26.7 µs
    * - FENCE, or the newest of SQ_DEPTH = 4 queued stores, every store one turn
-       (4,783 + 4 × 10,680 + 483)
+       (4,796 + 4 × 10,680 + 496)
      - 48.0 µs
-   * - FENCE, or the newest of 4 queued stores, every store two turns (4,783 + 8 × 10,680 + 483)
+   * - FENCE, or the newest of 4 queued stores, every store two turns (4,796 + 8 × 10,680 + 496)
      - 90.7 µs
 
 These figures replace the earlier estimate of about 13 µs, which counted one drain and one
@@ -1142,7 +1152,7 @@ entry cannot close until core B's entry retires, and that entry drains only in c
 opportunities. While core B has no refused store of its own, its drain places are served in
 rotation, eight places and at most one more round while the entry waits for its place to empty,
 so the closed entry drains within 16 of core B's turns (170.9 µs), and core A's store is
-accepted within 186.8 µs of posting. While core B keeps having refused stores, its own urgent
+accepted within 186.9 µs of posting. While core B keeps having refused stores, its own urgent
 places go first at every opportunity and the closed entry of X can wait without bound. This
 case is listed under Known issues.
 
@@ -1156,7 +1166,8 @@ Miss latency bound
 The latency of a load runs from the first cycle in which the core presents it (cp_req_valid) to
 the cycle in which the core takes the answer. The latency monitors count exactly this interval.
 Each crossing counts one source cycle and three destination cycles (the source register and the
-two-flop synchronizer with its alignment). Every core saturates its port and refresh is
+two-flop synchronizer with its alignment), and the answer crossing from the slot side to a bank
+one more for its output register. Every core saturates its port and refresh is
 included. The slot side's segment is taken from its own count, which includes the cycle in which
 the FILL is first at the head and the cycle in which S2B_FILL_CRIT is written. Both cycles are
 also counted by the crossings on either side, so the totals are high by up to 20 ns. Rows are
@@ -1201,9 +1212,9 @@ fill, one a cycle.
        read slot, a whole frame, then slot positions 0 to 10)
      - 190 SDRAM
      - 1,900
-   * - SDRAM to bank crossing (S2B_FILL_CRIT)
-     - 1 SDRAM, 3 bank
-     - 50
+   * - SDRAM to bank crossing with its output register (S2B_FILL_CRIT)
+     - 1 SDRAM, 4 bank
+     - 63
    * - Behind S2B_FILL_LINE of the previous read slot, written 6 SDRAM cycles earlier and
        holding the head for 5 bank cycles (four answers and the take)
      - 5 bank less 6 SDRAM
@@ -1219,15 +1230,15 @@ fill, one a cycle.
      - 20
    * - Total
      -
-     - 2,410
+     - 2,423
 
-The direct miss meets the bound with a margin of 90 ns (3.6 %). The table adds waits that
+The direct miss meets the bound with a margin of 77 ns (3.1 %). The table adds waits that
 cannot all occur together. With the replays and the attached loads of the previous fill, no
 other core has a fill of its own booked just before, so the FILL ahead (10 ns) is left, which
-gives 2,400 ns. When instead the five other cores miss in the bank in the cycles before core c,
+gives 2,413 ns. When instead the five other cores miss in the bank in the cycles before core c,
 none replays and no fill has attached loads. The fill request is then the sixth in a crossing
 of four entries, whose room returns one round trip (93 ns) after the first write, and it waits
-up to three cycles (40 ns). That case gives 2,377 ns.
+up to three cycles (40 ns). That case gives 2,390 ns.
 
 A load that attaches to another core's fill in flight is answered from S2B_FILL_LINE, whatever
 its dword, which is written six cycles after S2B_FILL_CRIT (position 4 of the next slot). The
@@ -1259,9 +1270,9 @@ and attach afterwards.
    * - FILL at the head of its crossing to S2B_FILL_LINE written (190 + 6)
      - 196 SDRAM
      - 1,960
-   * - SDRAM to bank crossing (S2B_FILL_LINE)
-     - 1 SDRAM, 3 bank
-     - 50
+   * - SDRAM to bank crossing with its output register (S2B_FILL_LINE)
+     - 1 SDRAM, 4 bank
+     - 63
    * - Answers of four other attached loads first, one a cycle
      - 4 bank
      - 53
@@ -1276,11 +1287,11 @@ and attach afterwards.
      - 20
    * - Total
      -
-     - 2,480
+     - 2,493
 
-An attached load therefore meets the bound with a margin of 20 ns (0.8 %), the smallest margin
+An attached load therefore meets the bound with a margin of 7 ns (0.3 %), the smallest margin
 of the bound. Without the replayed loads ahead of the attaching load in stage 1 it would take
-2,427 ns. Nothing is queued
+2,440 ns. Nothing is queued
 ahead of its S2B_FILL_LINE in this case, because no other core has a fill in the bank, and the
 S2B_FILL_CRIT of the same fill is taken in its first cycle at the head.
 
@@ -1319,7 +1330,9 @@ answered from the head of the answer queue in the cycle in which it is taken, an
 loads are still answered one a cycle. Port B no longer waits for lookups, so an install takes
 no longer than before. The directed bank tests give the same largest load latencies as with
 the bank before (tb_bank_r16_miss_race 73 edges, tb_bank_core_reset_attached 136). The totals
-of 2,410 ns and 2,480 ns therefore stand.
+were 2,410 ns and 2,480 ns until the bank crossing registered its answer head, which adds one
+clk_bank cycle to the answer crossing of both tables and gives 2,423 ns and 2,493 ns. The
+monitor maxima of sim-top did not change with it (2,160 ns).
 
 A load that reaches stage 5 while its line's S2B_FILL_LINE is at the head or waiting for its
 install, or while its own core's miss entry is still in use, returns to stage 1 and hits after
@@ -2585,7 +2598,7 @@ Known issues
      - Reason
    * - Miss bound margin
      - The fifth load attached to one fill, behind four replayed loads in stage 1, takes
-       2,480 ns in the arithmetic, 20 ns inside the bound, and a direct miss 2,410 ns (Miss
+       2,493 ns in the arithmetic, 7 ns inside the bound, and a direct miss 2,423 ns (Miss
        latency bound). No simulation has produced either case, and the largest latency
        measured is 2,200 ns.
    * - Read rate of a loop with more work per line
