@@ -77,10 +77,13 @@ module port_core
   assign drops_half = cp_req_valid && open_port
                    && (is_load || (is_store && store_room) || (is_fence && !fence_wait));
 
+  // The core waits for every load's answer, so a new load never finds the slot busy and
+  // a load is ready on load_free alone. This keeps the held half compare off the path
+  // into the core's pipeline advance.
   always_comb begin
     cp_req_ready = 1'b0;
     if (open_port) begin
-      if (is_load)       cp_req_ready = held_hit || load_free;
+      if (is_load)       cp_req_ready = load_free;
       else if (is_store) cp_req_ready = store_room;
       else               cp_req_ready = !fence_wait;
     end
@@ -143,6 +146,13 @@ module port_core
       else if (drops_half)                 held_valid <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core) begin
+    if (cp_req_valid && open_port && held_hit && !load_free)
+      $error("core port: load of the held half while a load is outstanding");
+  end
+`endif
 
   // store queue, read on clk_bank. an entry is read only after its count has passed a
   // synchronizer, and it is not written again until its store has been accepted
