@@ -1559,7 +1559,8 @@ seen in a register read from cycle d + 4, and up to d + 15 when loads of other c
 ahead, one cycle more for each load over the bound counted in between. OVER of a load over the
 bound changes one cycle after its COUNT, MAX and bin. No load is lost while no core finishes
 three loads within 12 cycles. A port cannot do so, because a bank load and the held half
-answered after it are followed by at least one more bank access of about 13 cycles.
+answered after it are followed by at least one more bank access of about 13 cycles. A
+simulation assertion reports a load that finds both of its core's queue places waiting.
 
 Reset sequencer
 ~~~~~~~~~~~~~~~

@@ -110,6 +110,13 @@ module latency_monitor
       end
     end
 
+`ifndef SYNTHESIS
+    always @(posedge clk_core) begin
+      if (!rst_core && !clear[c] && record && held == 2'd2 && !taken[c])
+        $error("latency monitor: core %0d finished a load with both slots waiting, load lost", c);
+    end
+`endif
+
     always_ff @(posedge clk_core) begin
       if (taken[c] && held == 2'd2) slot[c][0] <= slot[c][1];
       if (record) begin

@@ -187,6 +187,20 @@ module qspi_tb;
     #1 rst_core = 1'b0;
     repeat (10) @(posedge clk_core);
 
+    // every core finishing a load every other cycle overruns the monitor engine, whose
+    // assertion must end the run
+    if ($test$plusargs("monitor_flood")) begin
+      repeat (20) @(negedge clk_core);
+      for (int i = 0; i < 24; i++) begin
+        mon_load_start = '1;
+        @(negedge clk_core);
+        mon_load_start = '0;
+        mon_load_done  = '1;
+        @(negedge clk_core);
+        mon_load_done  = '0;
+      end
+    end
+
     // chip id, or a wrong one that must make the run fail
     expect_read(SYSCTL_ID, $test$plusargs("negative") ? 32'h5256_3600 : 32'h5256_3601, "ID");
 

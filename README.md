@@ -94,7 +94,7 @@ Test results are those of the specification's section Results.
 | Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
 | Crossing paths not timed | Paths between clock domains (the bank crossing's held register and line store, the core port's store queue, load address and answer register) are not constrained. nextpnr reports their largest delays in the routed image (7.43 ns from clk_bank to clk_sdram, 4.67 ns from clk_core to clk_bank on commit 421dff4), but no bound has been set or checked for any of them. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
-| Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument; no assertion checks it in the image. |
+| Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
 | CI time | `bash .ci/run` from a clean clone of commit c240cde took 15.1 min (906 s) with three placement runs sharing the machine, and 23.4 min for commit a64ba67 with seven. Synthesis (801 s, beside the other steps) is the longest step, then `sim-bank-negative` (312 s) and `sim-top` (131 s). It closed with 27 passed, 0 failed and the two listed misses. |
