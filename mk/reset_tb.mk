@@ -52,7 +52,7 @@ $(RESET_TB_BUILD)/%/clock_reset.sv: $(RESET_TB_DUT) mk/reset_tb.mk
 
 $(foreach m,$(RESET_TB_MUTANTS),$(eval $(call reset_tb_build,$(m),$(RESET_TB_BUILD)/$(m)/clock_reset.sv,$(RESET_TB_LINK))))
 
-RESET_TB_SED_link := -e 's/else     fifo_clear <= in_reset || far_in_reset_s;/else     fifo_clear <= in_reset;/'
+RESET_TB_SED_link := -e 's/assign clear_next = in_reset || far_in_reset_s;/assign clear_next = in_reset;/'
 
 $(RESET_TB_BUILD)/link/reset_link.sv: $(RESET_TB_LINK) mk/reset_tb.mk
 	@mkdir -p $(dir $@)

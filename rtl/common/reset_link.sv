@@ -1,5 +1,6 @@
 module reset_link #(
-  parameter int COPIES = 1
+  parameter int COPIES = 1,
+  parameter int CLEAR_COPIES = 1
 ) (
   input  logic clk,
   input  logic rst,
@@ -9,7 +10,8 @@ module reset_link #(
   output logic in_reset,
   output logic seen,
   output logic fifo_clear,
-  output logic [COPIES-1:0] in_reset_copy
+  output logic [COPIES-1:0] in_reset_copy,
+  output logic [CLEAR_COPIES-1:0] fifo_clear_copy
 );
 
   logic far_in_reset_s;
@@ -42,9 +44,9 @@ module reset_link #(
     end
   end
 
-  // Copies of in_reset for units far apart, one register each so that the
-  // placer can put every copy beside its loads. They change in the same cycle
-  // as in_reset, and keep stops synthesis from merging them.
+  // Copies of in_reset and fifo_clear for units far apart, one register each so that the
+  // placer can put every copy beside its loads. Each changes in the same cycle as its
+  // original, and keep stops synthesis from merging them.
   for (genvar k = 0; k < COPIES; k++) begin : g_copy
     (* keep *) always_ff @(posedge clk or posedge rst) begin
       if (rst)              in_reset_copy[k] <= 1'b1;
@@ -53,17 +55,28 @@ module reset_link #(
     end
   end
 
+  logic clear_next;
+
+  assign clear_next = in_reset || far_in_reset_s;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) fifo_clear <= 1'b1;
-    else     fifo_clear <= in_reset || far_in_reset_s;
+    else     fifo_clear <= clear_next;
+  end
+
+  for (genvar k = 0; k < CLEAR_COPIES; k++) begin : g_clear_copy
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) fifo_clear_copy[k] <= 1'b1;
+      else     fifo_clear_copy[k] <= clear_next;
+    end
   end
 
   assign seen = far_in_reset_s;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (in_reset_copy != {COPIES{in_reset}})
-      $error("reset link: a copy of in_reset differs from it");
+    if (in_reset_copy != {COPIES{in_reset}} || fifo_clear_copy != {CLEAR_COPIES{fifo_clear}})
+      $error("reset link: a copy of in_reset or fifo_clear differs from it");
 `endif
 
 endmodule

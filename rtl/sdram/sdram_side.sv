@@ -49,7 +49,7 @@ module sdram_side
 
   // a register, used as the domain reset and as data in reset_link
   /* verilator lint_off SYNCASYNCNET */
-  logic rst_local, rst_slots;
+  logic rst_local, rst_slots, slot_clear;
   /* verilator lint_on SYNCASYNCNET */
 
   sync_bits #(.WIDTH(1)) sync_request (
@@ -73,7 +73,8 @@ module sdram_side
     .in_reset(rst_local),
     .seen(sdram_reset_seen),
     .fifo_clear(fifo_clear),
-    .in_reset_copy(rst_slots)
+    .in_reset_copy(rst_slots),
+    .fifo_clear_copy(slot_clear)
   );
 
   assign sdram_in_reset = rst_local;
@@ -89,7 +90,7 @@ module sdram_side
   slot_side slots (
     .clk(clk_sdram),
     .rst(rst_slots),
-    .bank_clear(fifo_clear),
+    .bank_clear(slot_clear),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_data(fill_data),

@@ -59,6 +59,7 @@ module ctrl_top (
   // which the sdram side takes at the end of a slot.
   logic rst_bank, rst_sdram;
   logic [NBANK+NCORE-1:0] rst_bank_near;
+  logic [NBANK-1:0]       fifo_clear_near;
 
   assign reset_pin = ~reset_n;
 
@@ -171,7 +172,7 @@ module ctrl_top (
   logic bank_reset_seen, sdram_reset_seen;
   logic bank_fifo_clear, sdram_fifo_clear;
 
-  reset_link #(.COPIES(NBANK + NCORE)) bank_link (
+  reset_link #(.COPIES(NBANK + NCORE), .CLEAR_COPIES(NBANK)) bank_link (
     .clk          (clk_bank),
     .rst          (rst_bank_domain),
     .hold         (1'b0),
@@ -180,7 +181,8 @@ module ctrl_top (
     .in_reset     (rst_bank),
     .seen         (bank_reset_seen),
     .fifo_clear   (bank_fifo_clear),
-    .in_reset_copy(rst_bank_near)
+    .in_reset_copy(rst_bank_near),
+    .fifo_clear_copy(fifo_clear_near)
   );
 
   // cache banks and their crossings to the slot side
@@ -232,7 +234,7 @@ module ctrl_top (
     cache_bank bank (
       .clk_bank,
       .rst_bank              (rst_bank_near[b]),
-      .rst_slot              (bank_fifo_clear),
+      .rst_slot              (fifo_clear_near[b]),
       .req_valid,
       .req_ready,
       .req                   (bank_req),

@@ -25,7 +25,7 @@ module sdram_slot_model (
                                                 4'd14, 4'd14, 4'd14, 4'd14, 4'd14, 4'd14,
                                                 4'd14, 4'd8};
 
-  logic       request_s, hold, slot_quiet, rst_local, rst_local_copy;
+  logic       request_s, hold, slot_quiet, rst_local, rst_local_copy, fifo_clear_copy;
   logic [3:0] slot, cycle;
 
   sync_bits #(.WIDTH(1)) sync_request (
@@ -47,7 +47,8 @@ module sdram_slot_model (
     .in_reset(rst_local),
     .seen(sdram_reset_seen),
     .fifo_clear(fifo_clear),
-    .in_reset_copy(rst_local_copy)
+    .in_reset_copy(rst_local_copy),
+    .fifo_clear_copy(fifo_clear_copy)
   );
 
   assign sdram_in_reset = rst_local;

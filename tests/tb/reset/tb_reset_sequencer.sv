@@ -87,6 +87,7 @@ module tb_reset_sequencer;
   logic       rst_core, rst_bank_domain, rst_sdram_domain, rst_tx0, rst_tx1, rst_rx0, rst_rx1;
   logic       rst_core_power, rst_bank_power, rst_port_core, rst_port_bank;
   logic       rst_bank, rst_sdram, bank_reset_seen, sdram_reset_seen, rst_bank_copy;
+  logic       bank_fifo_clear_copy;
   logic       bank_fifo_clear, sdram_fifo_clear, slot_last;
   logic [1:0] slot_mode = QUIET_EVERY_SLOT;
 
@@ -111,7 +112,8 @@ module tb_reset_sequencer;
     .in_reset     (rst_bank),
     .seen         (bank_reset_seen),
     .fifo_clear   (bank_fifo_clear),
-    .in_reset_copy(rst_bank_copy)
+    .in_reset_copy(rst_bank_copy),
+    .fifo_clear_copy(bank_fifo_clear_copy)
   );
 
   sdram_slot_model sdram_side (
