@@ -204,11 +204,11 @@ planted in the bank.
      - minor
      - The latency table is restated with one source and three destination cycles per
        crossing and the slot side's own count. With the bank and the bank crossing as built, the
-       answer crossing's output register included, it gives 2,423 ns for a direct miss and
+       answer crossing's output register included, it gives 2,437 ns for a direct miss and
        2,493 ns for an attached load.
      - sim-top-worst (monitor maxima against the latency table)
      - sim-top measured at most 2.20 µs with OVER 0 in every monitor check, and the restated
-       tables stay inside 2.5 µs by 77 ns (direct) and 7 ns (attached).
+       tables stay inside 2.5 µs by 63 ns (direct) and 7 ns (attached).
    * - R19
      - Bank 4 has no clock input pin, so qspi_sclk would reach the global network through fabric
        with an insertion delay that cannot be budgeted.

@@ -955,10 +955,10 @@ so S2B_FILL_CRIT finds its dword in data[63:0]. A row is written again only by t
 its (core, bank) place, which the bank sends only after it has taken S2B_FILL_LINE, so the row
 needs no handshake of its own. The rest of the data of S2B_FILL_CRIT and of the DONE answers
 is not defined. The head of the queue and its row are loaded into an output register on
-clk_bank whenever that register is empty or the bank takes its answer, so the bank decides
-from registers and both LUT RAM reads stay inside the crossing. The bank sees an answer one
-clk_sdram and four clk_bank cycles after it is written, and each answer ahead of it in the
-queue costs at least one clk_bank cycle.
+clk_bank whenever that register is empty, so the bank decides from registers, both LUT RAM
+reads stay inside the crossing, and the bank's take reaches only the register's valid flag. The
+bank sees an answer one clk_sdram and four clk_bank cycles after it is written, and each answer
+ahead of it in the queue costs at least two clk_bank cycles, its take and the reload.
 
 The slot side sees the queue's room as a register that compares the write pointer before
 this cycle's push with the read pointer a cycle late, against 64 less five entries. Leaving
@@ -1215,10 +1215,11 @@ fill, one a cycle.
    * - SDRAM to bank crossing with its output register (S2B_FILL_CRIT)
      - 1 SDRAM, 4 bank
      - 63
-   * - Behind S2B_FILL_LINE of the previous read slot, written 6 SDRAM cycles earlier and
-       holding the head for 5 bank cycles (four answers and the take)
-     - 5 bank less 6 SDRAM
-     - 7
+   * - Behind S2B_FILL_LINE of the previous read slot, written 6 SDRAM cycles earlier,
+       holding the output register for 5 bank cycles (four answers and the take) and leaving it
+       empty for one
+     - 6 bank less 6 SDRAM
+     - 20
    * - Merge with buffered bytes, response register
      - 2 bank
      - 27
@@ -1230,12 +1231,12 @@ fill, one a cycle.
      - 20
    * - Total
      -
-     - 2,423
+     - 2,437
 
-The direct miss meets the bound with a margin of 77 ns (3.1 %). The table adds waits that
+The direct miss meets the bound with a margin of 63 ns (2.5 %). The table adds waits that
 cannot all occur together. With the replays and the attached loads of the previous fill, no
 other core has a fill of its own booked just before, so the FILL ahead (10 ns) is left, which
-gives 2,413 ns. When instead the five other cores miss in the bank in the cycles before core c,
+gives 2,427 ns. When instead the five other cores miss in the bank in the cycles before core c,
 none replays and no fill has attached loads. The fill request is then the sixth in a crossing
 of four entries, whose room returns one round trip (93 ns) after the first write, and it waits
 up to three cycles (40 ns). That case gives 2,390 ns.
@@ -1313,12 +1314,13 @@ Both tables rest on these assumptions, each derived from the RTL and none simula
   request in the bank testbench). That fill was answered at position 10 of the core's read slot,
   so the new FILL still reaches its crossing long before the core's next read slot, and the wait
   is absorbed by the frame. It is not counted in the tables.
-- An S2B_FILL_LINE waits up to three cycles after the take of the one before it, and no other
-  answer waits. Two S2B_FILL_LINE of one bank are written at least 12 clk_sdram cycles apart,
+- An S2B_FILL_LINE waits up to four cycles after the take of the one before it, the reload of
+  the crossing's output register included, and no other answer waits. Two S2B_FILL_LINE of one bank are written at least 12 clk_sdram cycles apart,
   eight or nine clk_bank cycles at the bank, and the first holds the head for one cycle per
-  attached load and one for its take. A fill two read slots before core c's has at most three
+  attached load and one for its take, and the crossing's output register stays empty for one
+  more. A fill two read slots before core c's has at most three
   attached loads, because core c, the owner of the fill ahead and its own owner each have a
-  load of their own in flight. Its S2B_FILL_LINE frees the head within seven cycles, so the
+  load of their own in flight. Its S2B_FILL_LINE frees the head within eight cycles, so the
   S2B_FILL_LINE ahead of core c's S2B_FILL_CRIT is not delayed. In the attached case no other
   core has a fill in the bank, so no S2B_FILL_LINE is taken just before the one that answers
   the load.
@@ -1330,8 +1332,9 @@ answered from the head of the answer queue in the cycle in which it is taken, an
 loads are still answered one a cycle. Port B no longer waits for lookups, so an install takes
 no longer than before. The directed bank tests give the same largest load latencies as with
 the bank before (tb_bank_r16_miss_race 73 edges, tb_bank_core_reset_attached 136). The totals
-were 2,410 ns and 2,480 ns until the bank crossing registered its answer head, which adds one
-clk_bank cycle to the answer crossing of both tables and gives 2,423 ns and 2,493 ns. The
+were 2,410 ns and 2,480 ns until the bank crossing registered its answer head. That adds one
+clk_bank cycle to the answer crossing of both tables, and the reload of the emptied register
+one more behind the S2B_FILL_LINE of the direct miss, which gives 2,437 ns and 2,493 ns. The
 monitor maxima of sim-top did not change with it (2,160 ns).
 
 A load that reaches stage 5 while its line's S2B_FILL_LINE is at the head or waiting for its
@@ -2599,7 +2602,7 @@ Known issues
      - Reason
    * - Miss bound margin
      - The fifth load attached to one fill, behind four replayed loads in stage 1, takes
-       2,493 ns in the arithmetic, 7 ns inside the bound, and a direct miss 2,423 ns (Miss
+       2,493 ns in the arithmetic, 7 ns inside the bound, and a direct miss 2,437 ns (Miss
        latency bound). No simulation has produced either case, and the largest latency
        measured is 2,200 ns.
    * - Read rate of a loop with more work per line

@@ -108,8 +108,10 @@ module bank_crossing
   assign head_message = {head.kind, head.core, head.shared, head.entry, line_data};
 
   // The answer and its line are registered here, so both reads of the queue
-  // head stay off the bank's paths. This costs every answer a clk_bank cycle.
-  assign head_load = head_valid && (!s2b_valid || s2b_ready);
+  // head stay off the bank's paths. The register is loaded only while empty,
+  // which keeps the bank's take off the queue pointer. This costs every
+  // answer a clk_bank cycle, and an answer behind another one more.
+  assign head_load = head_valid && !s2b_valid;
 
   always_ff @(posedge clk_bank) begin
     if (head_load) s2b <= head_message;

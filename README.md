@@ -68,7 +68,7 @@ Test results are those of the specification's section Results.
 | Top level with every built unit | `sim-top` 185 passed, 8 failed (read rate of the summing loop and of the short worst-case run), listed miss |
 | Ethernet MACs, DIO | not built |
 | 16 MB/s per core | met by the streaming loop with every line missing and every fill evicting a dirty line, 17.43 to 17.44 MB/s on every core over 100 passes on own and shared sets (`sim-top-worst`), not met by the summing loop (9.5 to 12.0 MB/s) |
-| 2.5 µs worst-case miss | 2,423 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst`, OVER 0 in every monitor check |
+| 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst`, OVER 0 in every monitor check |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | both pass (`make model`, not rerun after the bank changes) |
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 21 of 22 bank faults caught and `refusal_squash` listed equivalent, on commit a64ba67 |
@@ -84,7 +84,7 @@ Test results are those of the specification's section Results.
 |---|---|
 | `sim-top` (listed miss) | The summing loop of the worst-case phases spends more core cycles per line than the slot frame leaves a core, so the cores that miss read 11.0 to 12.1 MB/s of words and 9.0 to 9.5 MB/s in the tail's measured traffic, against 16 MB/s. Eight rate checks fail (which cores miss in the short run depends on how they line up). Every other check of the run passes, the flush, the bank, RX, core and SDRAM domain resets and every core's signature among them. Over 100 passes (`sim-top-worst`) the summing loop reads 9.5 to 12.0 MB/s. |
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of three of them do and run in `sim-bank`. |
-| Miss bound margin | The arithmetic gives 2,423 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of both. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
+| Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,172 logic cells against an estimate of 3,200 LUTs, and routes out of context at 80.0 MHz (grade 8) and 68.1 MHz (grade 7), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7. |
 | Image size | The image needs 65,380 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
 | Place and route | On grade 8 the image of commit 421dff4 routes on seeds 4, 1 and 2 (router1, 60 to 89 min). clk_core meets 50 MHz on all three, clk_sdram reaches 95.7, 103.0 and 99.7 MHz against 100 MHz, and clk_bank 56.1, 49.1 and 58.7 MHz against 75 MHz; commit 65b68bb gave 55.8, 87.8 and 56.6 MHz on seed 4. Seed 3 had not finished routing after 76 minutes, and HeAP at a density of 0.7 (seeds 5 and 6) routed slower (`runs/pnr-top-grade8-third.md`). The worst clk_bank path runs from a bank crossing's answer queue head through the bank's fill answer into its response register, and the worst clk_sdram path from the slot side across the die into a crossing's answer queue; registering either costs a cycle of the fill path against the 20 ns margin of the attached miss. Hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked against its routed delay. |
