@@ -950,7 +950,8 @@ and acted on in 3 cycles, and the next message follows within about 12.
 
 The line store holds one row per core and a second row per core for a critical dword other
 than dword 0. The slot side writes a row beat by beat on clk_sdram no later than it queues the
-answer that names it, and the bank reads the row named by the header at the head of the queue,
+answer that names it, with column enables that it decides a cycle ahead from the controller's
+next read valid, so that they leave flip-flops for the crossings, and the bank reads the row named by the header at the head of the queue,
 so S2B_FILL_CRIT finds its dword in data[63:0]. A row is written again only by the next fill of
 its (core, bank) place, which the bank sends only after it has taken S2B_FILL_LINE, so the row
 needs no handshake of its own. The rest of the data of S2B_FILL_CRIT and of the DONE answers

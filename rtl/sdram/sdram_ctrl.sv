@@ -14,6 +14,7 @@ module sdram_ctrl
   input  logic [3:0]  write_mask,
   output logic        init_done,
   output logic        read_valid,
+  output logic        read_valid_next,
   output logic [31:0] read_data,
 
   output logic        pin_cke,
@@ -185,6 +186,8 @@ module sdram_ctrl
   logic [READ_CAPTURE+1:0] read_launch;
   logic [2:0]              beats_left;
 
+  assign read_valid_next = read_launch[READ_CAPTURE+1] || beats_left != '0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       read_launch <= '0;
@@ -192,15 +195,9 @@ module sdram_ctrl
       read_valid  <= 1'b0;
     end else begin
       read_launch <= {read_launch[READ_CAPTURE:0], issue_read};
-      if (read_launch[READ_CAPTURE+1]) begin
-        read_valid <= 1'b1;
-        beats_left <= 3'd7;
-      end else if (beats_left != '0) begin
-        read_valid <= 1'b1;
-        beats_left <= beats_left - 3'd1;
-      end else begin
-        read_valid <= 1'b0;
-      end
+      read_valid  <= read_valid_next;
+      if (read_launch[READ_CAPTURE+1]) beats_left <= 3'd7;
+      else if (beats_left != '0)       beats_left <= beats_left - 3'd1;
     end
   end
 

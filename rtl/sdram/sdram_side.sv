@@ -85,7 +85,7 @@ module sdram_side
   logic [3:0]  slot_pos;
   logic [31:0] write_data, read_data;
   logic [3:0]  write_mask;
-  logic        read_valid;
+  logic        read_valid, read_valid_next;
 
   slot_side slots (
     .clk(clk_sdram),
@@ -107,6 +107,7 @@ module sdram_side
     .write_data(write_data),
     .write_mask(write_mask),
     .read_valid(read_valid),
+    .read_valid_next(read_valid_next),
     .read_data(read_data),
     .slot_quiet(slot_quiet),
     .frame_count(frame_count),
@@ -129,6 +130,7 @@ module sdram_side
     .write_mask(write_mask),
     .init_done(init_done),
     .read_valid(read_valid),
+    .read_valid_next(read_valid_next),
     .read_data(read_data),
     .pin_cke(pin_cke),
     .pin_cs_n(pin_cs_n),

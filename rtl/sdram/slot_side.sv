@@ -23,6 +23,7 @@ module slot_side
   output logic [31:0]             write_data,
   output logic [3:0]              write_mask,
   input  logic                    read_valid,
+  input  logic                    read_valid_next,
   input  logic [31:0]             read_data,
 
   output logic                    slot_quiet,
@@ -708,9 +709,55 @@ module slot_side
   assign line_beat   = read_valid && beat_context.valid;
   assign line_column = (8'd1 << beat_word) | (line_crit ? 8'd1 << beat : 8'd0);
 
+  // The column enables are decided a cycle ahead from the next beat and its
+  // context, so that they leave flip-flops for the crossings across the die.
+  // A read is never taken in the cycle before its own beat 0, so the context
+  // of that beat is the one held now.
+  logic [2:0]             beat_next, word_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t               context_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   crit_next;
+  logic [7:0]             column_next;
+  logic [NBANK-1:0][7:0]  write_column;
+  logic                   write_crit;
+  logic [2:0]             write_core;
+
+  assign beat_next = read_valid ? beat + 3'd1 : beat;
+
+  always_comb begin
+    if (read_valid && beat == 3'd0) begin
+      context_next       = read_context;
+      context_next.valid = read_context.valid && !bank_clear;
+    end else if (beat_next == 3'd0) begin
+      context_next = read_context;
+      if (bank_clear) context_next.valid = 1'b0;
+    end else begin
+      context_next = capture;
+      if (bank_clear || push_line) context_next.valid = 1'b0;
+    end
+  end
+
+  assign crit_next   = beat_next < 3'd2 && context_next.dword != 2'd0;
+  assign word_next   = {context_next.dword, 1'b0} + beat_next;
+  assign column_next = (8'd1 << word_next) | (crit_next ? 8'd1 << beat_next : 8'd0);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_column <= '0;
+      write_crit   <= 1'b0;
+      write_core   <= '0;
+    end else begin
+      for (int b = 0; b < NBANK; b++)
+        write_column[b] <= (read_valid_next && context_next.valid && context_next.bank == 2'(b))
+                           ? column_next : 8'd0;
+      write_crit <= crit_next;
+      write_core <= context_next.core;
+    end
+  end
+
   for (genvar b = 0; b < NBANK; b++) begin : line
-    assign line_write[b] = {(line_beat && beat_context.bank == 2'(b)) ? line_column : 8'd0,
-                            line_crit, beat_context.core, read_data};
+    assign line_write[b] = {write_column[b], write_crit, write_core, read_data};
   end
 
   // answer strobes, each decided one cycle ahead, a fill's written into the
@@ -840,6 +887,13 @@ module slot_side
       $error("slot side: two answers in one cycle");
     if (!rst && take_read && read_valid && beat == 3'd0)
       $error("slot side: read capture overlaps the next read decision");
+    if (!rst && take_read && read_valid_next && beat_next == 3'd0)
+      $error("slot side: read decision in the cycle before a beat 0");
+    for (int b = 0; b < NBANK; b++)
+      if (!rst && (write_column[b] != ((line_beat && beat_context.bank == 2'(b)) ? line_column : 8'd0)
+                   || write_column[b] != '0 && (write_crit != line_crit
+                                                || write_core != beat_context.core)))
+        $error("slot side: line store enables decided ahead differ from the beat's own");
     if (!rst && take_write && !(choose_core == FLUSH_CORE ? flush_valid[choose_bank] :
                                 choose_place == PLACE_EVICT ?
                                   evict_valid[place_index(choose_core, choose_bank)] :
