@@ -2409,10 +2409,11 @@ records, each of which names its run. Targets not listed have not been run.
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
-     - current bank, with the array collision models: 35 passed, 0 failed, that is 25 named
-       runs (twenty tests, tb_bank_flush_random on two seeds and tb_bank_random on three) and
-       10 case replays whose collision checks all hold. The 12 malformed cases are refused
-       (12 passed, 0 failed) and the slot model fault is caught (1 passed, 0 failed).
+     - current bank, with the array collision models: 38 passed, 0 failed, that is 26 named
+       runs (twenty tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
+       tb_bank_random_frame on one) and 12 case replays whose collision checks all hold. The 13
+       malformed cases are refused (13 passed, 0 failed) and the slot model fault is caught
+       (1 passed, 0 failed).
        tb_bank_r27_fill_behind_message puts every one of 18 fill requests 5 cycles from grant
        to the fill crossing, eight of them behind an EVICT held for 1,444 cycles.
    * - sim-bank-cases
@@ -2506,7 +2507,7 @@ and every core's signature and SDRAM records equal the reference model. The SDRA
 3,825 refreshes and no rule violation. After the SDRAM domain reset only core 5 loads from
 SDRAM, 1,544 loads that all hit (at most 200 ns), so no miss after that reset has been timed.
 
-The 14 model and directed cases and the three retimed copies were replayed on the current bank
+The 14 model and directed cases and the six retimed copies were replayed on the current bank
 with their collision checks.
 
 .. list-table::
@@ -2519,17 +2520,45 @@ with their collision checks.
      - bank_attach_reset, bank_byte_order, bank_load_behind_store, bank_model_reset_attached,
        bank_pipe_match_stores, bank_pipe_refuse_gap, bank_pipe_refuse_pass_timed
    * - seen in the retimed copy (sim-bank)
-     - bank_pipe_close_order_timed, bank_pipe_drain_bypass_timed, bank_pipe_scrub_drop_timed
+     - bank_model_install_open_timed, bank_pipe_close_order_timed,
+       bank_pipe_drain_bypass_timed, bank_pipe_install_tag_timed, bank_pipe_scrub_drop_timed
    * - not seen (sim-bank-cases)
      - bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order,
        bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop
 
 A seen collision shows that the case reaches the state its model found, and a replay that
 passes then shows the bank's outcome there. Besides, bank_pipe_match_stores,
-bank_pipe_refuse_gap and bank_pipe_refuse_pass_timed fail with the fault of their model planted
-in the bank. The other four cases that do not make their collision have retimed copies that
-do. The collisions of bank_model_evict_drain, bank_model_install_open and bank_pipe_install_tag
-are made by no case.
+bank_pipe_refuse_gap, bank_pipe_refuse_pass_timed, bank_model_install_open_timed and
+bank_pipe_install_tag_timed fail with the fault of their model planted in the bank. The last two
+were run with their fault rows alone (install_merges_open and the three port_b_tag_bypass rows,
+4 passed, 0 failed), and not yet within release-bank-negative. Six of the seven cases that do
+not make their collision have retimed copies that do.
+
+In the model of bank_pipe_install_tag the fill is installed a few cycles after the miss, but
+the bank takes S2B_FILL_LINE 23 cycles after the miss and writes the new tag 12 cycles later.
+In bank_pipe_install_tag_timed, loads of line 400 from ports 3, 2 and 0 are taken at cycles 33
+to 35, so the tag write of the install meets them in stages 4, 3 and 2. With the tag bypass of
+any one of these stages removed (port_b_tag_bypass, port_b_tag_bypass_stage3 and
+port_b_tag_bypass_stage4) the load in that stage misses and books a second fill of line 400.
+
+The model of bank_model_install_open has one way, so the fill of line 0 always evicts line 1.
+The bank places a fill in one of four ways by pseudo-LRU, and port B drains the line's closed
+entry as soon as it is free after the install. The retimed copy therefore fills the other three
+ways first, releases the fills of lines 400 and 0 so that their installs run back to back, and
+points the pseudo-LRU bits at line 400 with two hits taken at cycles 238 and 239. Line 400 then
+leaves in a B2S_EVICT before port B reaches the closed entry, which drains to SDRAM after the
+eviction, followed by the open entry. With install_merges_open planted, the install takes the
+open entry, the eviction carries its newer bytes and the slot model reports the closed entry's
+drain as an older value written over a newer one. The hits have no cycle to spare, so a change
+of the bank's fill or port B timing will make the collision checks of this copy fail.
+
+The collision of bank_model_evict_drain cannot be made in a bank that follows rule 2 of the
+message model. The case needs a B2S_EVICT of line 400 between the B2S_DRAIN of its closed entry
+and the S2B_DRAIN_DONE. The drain is issued only while the line is absent, so the line can only
+return by a fill, whose install marks only the closed entry's words dirty, and no newer entry
+of the line closes before the closed one retires. The eviction leaves out the issued entry's
+words, so the victim has no dirty word and no B2S_EVICT is sent. The case stays in
+sim-bank-cases.
 
 The place and route of the image was diagnosed on the placement of seed 5, routed again with
 router2 and its heat map. The overuse falls to 24,568 wires by pass 8 and rises to 25,168 by

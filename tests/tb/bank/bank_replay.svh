@@ -19,6 +19,9 @@
   //   collision write <dword> <mark> <lo> <hi> a port B write of the dword's word in the
   //                                            cycle lo..hi after the mark (0 is stage 2 of
   //                                            a request taken at the mark)
+  //   collision tag <line> <mark> <lo> <hi>    a port B tag write of the line's set in the
+  //                                            cycle lo..hi after the mark, counted as for
+  //                                            write
   //   collision count fill|evict|drain <line> <n>
   //   collision refused <case line>            the store of that line was refused
   //   collision corrected <n>                  at least n lookups corrected an error
@@ -49,6 +52,19 @@
   } case_write_t;
 
   case_write_t case_writes [$];
+
+  // tag writes are reported by the tag array collision model, which is the only place that
+  // sees them
+  typedef struct {
+    logic [7:0] set;
+    longint     at;
+  } case_tag_write_t;
+
+  case_tag_write_t case_tag_writes [$];
+
+  function automatic void note_tag_write(logic [7:0] set);
+    if (!rst_bank && case_watch) case_tag_writes.push_back('{set: set, at: now - case_origin});
+  endfunction
 
   function automatic int place_key(logic [2:0] core, logic shared, logic [2:0] entry);
     return 16 * int'(core) + 8 * int'(shared) + int'(entry);
@@ -331,6 +347,30 @@
         if (!found)
           return $sformatf("no port B write of %s in cycles %0d..%0d after %s (writes at%s)", words[2], low, high,
                            words[3], seen == "" ? " none" : seen);
+      end
+      "tag": begin
+        logic [7:0] set;
+        bit found;
+        string seen;
+        if (words.size() != 6 || !hexadecimal(words[2], $bits(line_t), value) || !signed_number(words[4], low)
+            || !signed_number(words[5], high))
+          return "tag takes a line, a mark and two numbers";
+`ifndef BANK_COLLISION_TAG
+        return "bank_tag_array is not wrapped in the collision model (its ports differ), so no tag write can be seen";
+`endif
+        set = value[9:2];
+        why = case_mark(words[3], events, a);
+        if (why != "") return why;
+        found = 1'b0;
+        seen = "";
+        foreach (case_tag_writes[i]) begin
+          if (case_tag_writes[i].set != set) continue;
+          seen = $sformatf("%s %0d", seen, case_tag_writes[i].at - a);
+          if (case_tag_writes[i].at - a >= low && case_tag_writes[i].at - a <= high) found = 1'b1;
+        end
+        if (!found)
+          return $sformatf("no port B tag write of the set of %s in cycles %0d..%0d after %s (writes at%s)", words[2],
+                           low, high, words[3], seen == "" ? " none" : seen);
       end
       "count": begin
         int key, got;

@@ -32,4 +32,9 @@ module bank_tag_array
 
   assign read_tags = collided ? poison : cells_tags;
 
+  // tag writes for the collision checks of the replay, sampled at the falling edge like
+  // the data array's writes
+  always @(negedge clk)
+    if (port_b_enable && port_b_write) bank_tb.note_tag_write(port_b_set);
+
 endmodule

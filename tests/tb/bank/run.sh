@@ -32,6 +32,7 @@ build() {
     fi
   done
   [[ $models == *bank_data_array* ]] && defines="$defines +define+BANK_COLLISION_DATA"
+  [[ $models == *bank_tag_array* ]] && defines="$defines +define+BANK_COLLISION_TAG"
 
   echo "bank hooks:${defines:- none}" > "$obj/hooks.txt"
   echo "array collision models:${models:- none}" >> "$obj/hooks.txt"
