@@ -2303,10 +2303,10 @@ names the test or run that covers it and its status.
    * - sim-bank
      - tb_bank_replay
      - replay of the tests/cases/bank_*.txt that make their collision at the bank's timing,
-       among them counterexamples of the protocol models and three retimed copies of them.
+       among them counterexamples of the protocol models and six retimed copies of them.
        Each event is placed at the cycle the case states, the events that reached the bank
-       late are reported, and the collision checks of the case must hold. Twelve malformed
-       cases, three of them with wrong collision checks, must be refused.
+       late are reported, and the collision checks of the case must hold. Thirteen malformed
+       cases, four of them with wrong collision checks, must be refused.
    * - sim-bank-cases
      - tb_bank_replay
      - the seven replayed cases whose collision checks show that their collision does not
@@ -2386,8 +2386,8 @@ The counterexamples of the protocol models are kept as tests/cases/bank_model_*.
 tests/cases/bank_pipe_*.txt and replayed by tb_bank_replay. A case names the collision it is
 meant to make in collision checks, and the replay fails when they do not hold. A case whose
 events reach the bank at other cycles than the model's has a retimed copy
-(bank_pipe_close_order_timed, bank_pipe_drain_bypass_timed, bank_pipe_refuse_pass_timed,
-bank_pipe_scrub_drop_timed).
+(bank_model_install_open_timed, bank_pipe_close_order_timed, bank_pipe_drain_bypass_timed,
+bank_pipe_install_tag_timed, bank_pipe_refuse_pass_timed, bank_pipe_scrub_drop_timed).
 
 The bank testbench wraps the data and tag arrays in models that return the complement of the
 written word for one cycle to a port A read of the word that port B writes at the same edge.
@@ -2664,9 +2664,9 @@ Known issues
        loads hit.
    * - Model cases not reproduced in the bank (sim-bank-cases)
      - Seven replayed cases do not make their collision at the bank's timing, as their
-       collision checks show, and they fail as a listed miss. Retimed copies make four of these
-       collisions. Those of bank_model_evict_drain, bank_model_install_open and
-       bank_pipe_install_tag are made by no case.
+       collision checks show, and they fail as a listed miss. Retimed copies make six of these
+       collisions. That of bank_model_evict_drain is made by no case, because a bank that
+       follows the message model's rule 2 sends no B2S_EVICT for the line (Results).
    * - Port B claim in DECIDE not tested
      - No test reaches an install or flush job waiting in DECIDE for its eviction buffer while
        a DRAIN copy is in the message register, the case in which a claim of the entry memory

@@ -61,7 +61,7 @@ Test results are those of the specification's section Results.
 |---|---|
 | Six RV32IM cores with scratchpads | built, `sim-core` 23 passed, 0 failed, 2,641 cells and 83.8 MHz out of context on grade 8 |
 | Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
-| Cache banks | built, `sim-bank` 36 passed, 0 failed (with 12 malformed cases and 1 slot-model fault caught), 9,172 cells and 31 DP16KD, 80.0 MHz (grade 8) and 68.1 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
+| Cache banks | built, `sim-bank` 38 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,172 cells and 31 DP16KD, 80.0 MHz (grade 8) and 68.1 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
 | SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks), 3,311 cells and 157.0 MHz out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
@@ -83,7 +83,7 @@ Test results are those of the specification's section Results.
 | Item | State |
 |---|---|
 | `sim-top` (listed miss) | The summing loop of the worst-case phases spends more core cycles per line than the slot frame leaves a core, so the cores that miss read 11.0 to 12.1 MB/s of words and 9.0 to 9.5 MB/s in the tail's measured traffic, against 16 MB/s. Eight rate checks fail (which cores miss in the short run depends on how they line up). Every other check of the run passes, the flush, the bank, RX, core and SDRAM domain resets and every core's signature among them. Over 100 passes (`sim-top-worst`) the summing loop reads 9.5 to 12.0 MB/s. |
-| `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of three of them do and run in `sim-bank`. |
+| `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2, because the victim then has no dirty word and no EVICT is sent (argued from the rules, not shown in simulation). |
 | Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,172 logic cells against an estimate of 3,200 LUTs, and routes out of context at 80.0 MHz (grade 8) and 68.1 MHz (grade 7), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7. |
 | Image size | The image needs 65,380 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
