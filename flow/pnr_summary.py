@@ -2,7 +2,29 @@
 import argparse
 import json
 import os
+import re
 import sys
+
+
+# nextpnr prints hold violations only when there are some, so a clean result
+# counts only after the routed design's own timing analysis is in the log
+def hold_result(log_path):
+    try:
+        log = open(log_path).read().splitlines()
+    except OSError as problem:
+        return f"log unreadable ({problem})"
+    routed = [i for i, line in enumerate(log) if re.match(r"Info: Router[12] time", line)]
+    if not routed:
+        return "no routing end in the log"
+    after = log[routed[-1]:]
+    if not any("Max frequency for clock" in line for line in after):
+        return "no timing analysis after routing in the log"
+    paths = [line for line in after if "Hold/min time violation for" in line]
+    counted = [int(m.group(1)) for line in after
+               for m in [re.search(r"(\d+) Hold/min time violations", line)] if m]
+    if paths or counted:
+        return f"{max(counted) if counted else len(paths)} violations"
+    return "0 violations in the routed timing analysis"
 
 
 def main():
@@ -27,6 +49,10 @@ def main():
             failed += 1
             continue
         lines.append(f"{run}")
+        hold = hold_result(os.path.join(os.path.dirname(path), "pnr.log"))
+        lines.append(f"  hold: {hold}")
+        if not hold.startswith("0 violations"):
+            failed += 1
         lines.append(f"  {'clock':<34} {'achieved':>10} {'constraint':>10}")
         for clock, figures in sorted(fmax.items()):
             achieved, constraint = figures["achieved"], figures["constraint"]

@@ -129,9 +129,21 @@ $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BU
 	python3 flow/placement_png.py $(run)/placed.svg $(run)/placed.png
 	mv $(run)/report.tmp.json $@
 
+# the summary on hand-made reports: a clean run passes, a hold violation or a log
+# without the routed timing analysis fails
+lint-pnr-summary:
+	python3 flow/pnr_summary.py --out $(TOP_BUILD)/pnr_summary_clean.txt \
+	  tests/cases/pnr_summary/clean/report.json > /dev/null
+	@for bad in hold unrouted; do \
+	  if python3 flow/pnr_summary.py --out $(TOP_BUILD)/pnr_summary_$$bad.txt \
+	       tests/cases/pnr_summary/$$bad/report.json > /dev/null; then \
+	    echo "FAIL lint-pnr-summary: the $$bad case passed"; exit 1; fi; \
+	  echo "pnr summary fails the $$bad case as it must: $$(grep hold: $(TOP_BUILD)/pnr_summary_$$bad.txt)"; \
+	done
+
 # planted faults
 mutants:
 	python3 flow/mutants.py --table flow/mutants.tsv --work build/mutants
 
-.PHONY: lint-top lint-clock lint-rtl-cells FORCE
+.PHONY: lint-top lint-clock lint-rtl-cells lint-pnr-summary FORCE
 FORCE:
