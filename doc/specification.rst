@@ -736,15 +736,72 @@ Ordering rules
 Bank rules against the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank follows the rules of the two protocol models and of the ordering table above, except
-for the rules below, which the models leave open or state differently or which change the
-pipeline as first specified.
+The bank follows the rules of the two protocol models and of the ordering table above. The
+rules in the first table below were added to the bank after the models were written, and both
+models now encode them and pass. A negative run is a model run with the rule switched off,
+which must find the counterexample given. The run records of the models give the state counts
+and times.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 37 37
+   :widths: 42 14 44
 
-   * - Earlier rule
+   * - Bank rule
+     - Model
+     - Negative run
+   * - S2B_FILL_CRIT answers the owner's load. The loads attached to the fill are answered from
+       S2B_FILL_LINE, one a cycle, while it holds the head of the answer queue, and the line is
+       taken once they have all been answered. A miss on a line whose S2B_FILL_LINE holds the
+       head returns to stage 1. The taken line is written into the fill line memory a word a
+       cycle, no other line is taken meanwhile, and port B installs it from there.
+     - pipeline, message
+     - none
+   * - A load of a line that has been taken and not yet installed is answered in stage 5 from
+       the fill line memory, read in stage 3. The read counts only if the line was taken before
+       the cycle of the read and no word of it is written at the read edge.
+     - pipeline, message
+     - fill_taken_guard and fill_write_guard (pipeline). A core loads again from the line
+       that S2B_FILL_CRIT answered. Without the first half of the guard its stage 3 reads the
+       fill line memory a cycle before the take, and without the second half it reads a word
+       in the cycle in which that word is written. Stage 5 then answers with a row that the
+       line had not yet written.
+   * - A load returned to stage 1 waits for the next install of the bank and then goes ahead of
+       every port.
+     - pipeline
+     - none
+   * - The port B bypass covers stages 2 to 4. A load in stage 5 in the cycle of a port B write
+       of its word takes the entry bytes, which a drained entry still holds because it retires
+       in the cycle of its last array write. A scrub that the load queues in that cycle is
+       dropped at once.
+     - pipeline
+     - none
+   * - An S2B_DRAIN_DONE taken while an install of its line is pending retires the entry at the
+       end of that install.
+     - message
+     - done_before_install (message). A drain is issued for an absent line, a miss of the
+       line's other word reads SDRAM before the drain is written, and after S2B_FILL_LINE and
+       S2B_DRAIN_DONE the core that stored the drained word loads it from the fill line and
+       gets the value from before its store.
+
+Neither counterexample has a bank case of its own. Planted by hand into a copy of the bank,
+the first half of the guard removed fails tb_bank_taken_line_load, and an entry retired at
+S2B_DRAIN_DONE during a pending install fails tb_bank_random:2 and tb_bank_random_frame:1. The
+second half of the guard is a planted fault of the bank testbench (taken_line_write_guard).
+
+Because a returned load waits for an install, the bounded wait of the pipeline model's loads
+run rose from 10 to 11 cycles (progress_loads passes with ``LIMIT`` = 11 and fails with 10).
+The longest wait is a load that reaches stage 5 in the cycle in which its line's S2B_FILL_LINE
+holds the head. It returns to stage 1 and waits for the whole install (Port B sequencer), even
+though the fill line memory could answer it two cycles after the take.
+
+The bank still differs from the models in the rules below, which the models leave open or
+state differently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Model or earlier rule
      - Bank
      - Reason
    * - Syndrome in stage 3, correction in stage 4 (lookup pipeline as first specified)
@@ -752,20 +809,15 @@ pipeline as first specified.
      - The array output is not registered, and the tag compare and the syndrome did not both
        fit in stage 3 (105.1 MHz against 118.9 MHz on grade 8 for the datapath, out-of-context
        run record of the cache bank).
-   * - Port B bypass over stages 2 to 5 (pipeline model, decision 3)
-     - Bypass over stages 2 to 4. A lookup in stage 5 in the cycle of a port B write takes
-       the bytes of the entry being written.
-     - The entry still holds those bytes in that cycle, because a drained entry retires in
-       the cycle of its last array write.
-   * - Attached loads answered at the install (message model, rule 4), and a load that finds a
-       fill answered but not installed attaches to it (pipeline model)
-     - Attached loads are answered from S2B_FILL_LINE before the install, lowest-numbered
-       core first, one a cycle, while S2B_FILL_LINE holds the head of the answer
-       queue. A miss on a line whose S2B_FILL_LINE is at the head returns to stage 1, and one on
-       a line taken but not installed is answered in stage 5 from the fill line memory.
-     - The answers do not wait for port B, and the returned load hits once the install has
-       written the tag. The next attached load is chosen a cycle ahead, off the path from the
-       queue head, and a choice made stale by the answer before it is skipped.
+   * - The attached loads of a fill are answered in one step at the take (message model), or in
+       any cycle in which S2B_FILL_LINE holds the head (pipeline model). The message model lets
+       a miss attach to a fill whose S2B_FILL_LINE holds the head.
+     - The next attached load is chosen a cycle ahead, and a choice made stale by the answer
+       before it is skipped, so an answer can come a cycle later. A miss on a line at the head
+       returns to stage 1.
+     - The choice a cycle ahead keeps the queue head off the path into the entry read. With two
+       cores the pipeline model has at most one attached load per fill, and the message model
+       answers them all in one step, so neither needs the choice.
    * - A fill answer and a stage 5 answer for one port in one cycle (left open by the
        pipeline model)
      - The fill answer goes out. A store answer of stage 5 waits a cycle in the port's skid
@@ -780,20 +832,23 @@ pipeline as first specified.
        install.
      - Fills have a channel of their own so that no other message delays them. The other
        overtakings are safe for the reasons given under Slot side.
-   * - Eviction mask leaves out the bytes of the line's issued closed entry (rule 2)
+   * - Answers reach the bank in the order written, from a queue of two answers (message
+       model) or between cycles (pipeline model)
+     - The bank crossing registers the answer at the head of its queue with its line, which
+       costs every answer a clk_bank cycle. The slot side sees the room of the queue a cycle
+       late and without the answer written in that cycle.
+     - Neither changes the order of the answers, and the room errs on the safe side, so the
+       models were not changed.
+   * - Eviction mask leaves out the bytes of the line's issued closed entry (message model,
+       rule 2)
      - It leaves out every 32-bit word that holds a byte of that entry.
      - Dirty bits and eviction masks are per 32-bit word. The other bytes of such a word are
        clean, because the install marked only the entry's words dirty and no newer entry of
        the line drains while the issued one exists.
-   * - An install that finds its eviction buffer full is an error (rule 6)
-     - The install waits until the eviction has been written.
+   * - An install that finds its eviction buffer full is an error (message model, rule 6)
+     - The install waits until the eviction has been written, as in the pipeline model.
      - Waiting keeps both lines. In a running frame the buffer is free by then, as rule 6
-       derives.
-   * - S2B_DRAIN_DONE retires the entry (rules 1 and 7)
-     - An S2B_DRAIN_DONE that arrives while an install of the same line is pending retires
-       the entry only after the install has merged it.
-     - The fill read SDRAM before the drain was written, so the install still needs the
-       entry's bytes.
+       derives, and the message model keeps the error to check that derivation.
    * - B2S_URGENT {core, entry, shared} marks the place that blocks the core's oldest refused
        store (slot side)
      - One B2S_URGENT when a store of a core is refused, always for that core's reserved
@@ -801,6 +856,12 @@ pipeline as first specified.
      - A refused store waits for its core's reserved entry, which the core can always open
        once it has retired, and the drain scheduler closes the entries of a core that has a
        refused store.
+   * - The port's forwarding scan is made at every stage 1 issue of a load, a returned load
+       included (pipeline model)
+     - The port scans its queued stores once, when the bank grants the load, and a returned
+       load stays in the bank.
+     - No store is posted while the load is outstanding, so a later scan finds fewer stores,
+       and the model then checks more loads against the serialized value, never fewer.
 
 Drains and SDRAM slots
 ----------------------

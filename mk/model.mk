@@ -12,7 +12,8 @@ MODEL_RUNS := \
 MODEL_NEGATIVE := \
   install_merges_open:NWAY=1,WHOLE_STORES=false,INSTALL_MERGES_OPEN=true:older~value~written~over~a~newer~one \
   evict_over_drain:NWAY=1,WHOLE_STORES=false,EVICT_SKIPS_ISSUED_DRAIN=false:older~drain~written~over~a~newer~eviction \
-  reset_cancels_fill:NWAY=1,WHOLE_STORES=false,CANCEL_FILL_ON_RESET=true:deadlock
+  reset_cancels_fill:NWAY=1,WHOLE_STORES=false,CANCEL_FILL_ON_RESET=true:deadlock \
+  done_before_install:NWAY=1,WHOLE_STORES=false,DONE_RETIRES_BEFORE_INSTALL=true:load~returns~the~serialized~value
 
 .PHONY: model model-message
 

@@ -12,7 +12,7 @@ MODEL_PIPELINE_RUNS := \
   replay:STORES0=1,STORES1=1,LOADS0=2,LOADS1=0,INJECTS=0 \
   refuse:STORES0=3,STORES1=1,LOADS0=0,LOADS1=1,INJECTS=0 \
   progress_stores:PROGRESS=true,STORES0=3,STORES1=1,LOADS0=0,LOADS1=0,INJECTS=0 \
-  progress_loads:PROGRESS=true,STORES0=1,STORES1=1,LOADS0=1,LOADS1=1,INJECTS=1
+  progress_loads:PROGRESS=true,LIMIT=11,STORES0=1,STORES1=1,LOADS0=1,LOADS1=1,INJECTS=1
 
 # each fix switched off must give its counterexample, and a short bound must fail. these
 # run on one thread, so that the first error found is always the same
@@ -25,7 +25,10 @@ MODEL_PIPELINE_NEGATIVE := \
   refuse_gap:REFUSE_SEQ_DROP=false,STORES0=3,STORES1=1,LOADS0=0,LOADS1=0,INJECTS=0:stores~of~a~port~accepted~in~order \
   refuse_pass:REFUSE_SEQ_DROP=false,REFUSE_SQUASH=false,STORES0=3,STORES1=1,LOADS0=0,LOADS1=0,INJECTS=0:stores~of~a~port~accepted~in~order \
   close_order:CLOSE_AFTER_RETIRE=false,STORES0=3,STORES1=1,LOADS0=0,LOADS1=0,INJECTS=0:one~open~and~one~closed~entry~per~line \
-  progress_bound:PROGRESS=true,LIMIT=8,STORES0=3,STORES1=1,LOADS0=0,LOADS1=0,INJECTS=0:a~request~waited~the~bound
+  fill_taken_guard:FILL_TAKEN_GUARD=false,STORES0=1,STORES1=1,LOADS0=2,LOADS1=0,INJECTS=0:load~used~a~word~read~while~it~was~written \
+  fill_write_guard:FILL_WRITE_GUARD=false,STORES0=1,STORES1=1,LOADS0=2,LOADS1=0,INJECTS=0:load~used~a~word~read~while~it~was~written \
+  progress_bound:PROGRESS=true,LIMIT=8,STORES0=3,STORES1=1,LOADS0=0,LOADS1=0,INJECTS=0:a~request~waited~the~bound \
+  progress_loads_bound:PROGRESS=true,LIMIT=10,STORES0=1,STORES1=1,LOADS0=1,LOADS1=1,INJECTS=1:a~request~waited~the~bound
 
 .PHONY: model-pipeline
 

@@ -13,6 +13,7 @@ const
   CANCEL_FILL_ON_RESET: false;
   INSTALL_MERGES_OPEN: false;
   EVICT_SKIPS_ISSUED_DRAIN: true;
+  DONE_RETIRES_BEFORE_INSTALL: false;
 
 type
   core_t: scalarset(NCORE);
@@ -53,6 +54,8 @@ type
     mask: mask_t;
     data: words_t;
     issued: boolean;
+    -- S2B_DRAIN_DONE taken while an install of the line is pending
+    done: boolean;
   end;
 
   way_rec_t: record
@@ -62,13 +65,15 @@ type
     dirty: mask_t;
   end;
 
-  miss_state_t: enum { MISS_FREE, MISS_BOOKED, MISS_ANSWERED, MISS_ATTACHED };
+  -- a MISS_FILLED line is in the fill line memory and waits for its install
+  miss_state_t: enum { MISS_FREE, MISS_BOOKED, MISS_ANSWERED, MISS_FILLED, MISS_ATTACHED };
 
   miss_t: record
     state: miss_state_t;
     line: line_t;
     word: word_t;
     fill_core: core_t;
+    data: words_t;
   end;
 
   evict_t: record
@@ -169,8 +174,14 @@ end;
 function filling(x: line_t): boolean;
 begin
   return exists k: core_t do
-    (miss[k].state = MISS_BOOKED | miss[k].state = MISS_ANSWERED) & miss[k].line = x
+    (miss[k].state = MISS_BOOKED | miss[k].state = MISS_ANSWERED | miss[k].state = MISS_FILLED)
+    & miss[k].line = x
   end;
+end;
+
+function line_taken(x: line_t): boolean;
+begin
+  return exists k: core_t do miss[k].state = MISS_FILLED & miss[k].line = x end;
 end;
 
 function in_entry(r: entry_ref_t; w: word_t): boolean;
@@ -216,7 +227,8 @@ end;
 -- a miss while the own miss entry still waits for its line install is replayed
 function load_waits(c: core_t; x: line_t; w: word_t): boolean;
 begin
-  return miss[c].state != MISS_FREE & !buffered(x, w) & !resident(x) & !evicting(x);
+  return miss[c].state != MISS_FREE & !buffered(x, w) & !resident(x) & !evicting(x)
+    & !line_taken(x);
 end;
 
 function older(a: age_t): age_t;
@@ -237,6 +249,9 @@ begin
   for k: core_t do
     if evict[k].valid then
       if evict[k].line = x then evict[k].data[w] := older(evict[k].data[w]); endif;
+    endif;
+    if miss[k].state = MISS_FILLED then
+      if miss[k].line = x then miss[k].data[w] := older(miss[k].data[w]); endif;
     endif;
     for p: place_t do
       if wb[k][p].state != FREE then
@@ -438,6 +453,12 @@ ruleset c: core_t; x: line_t; w: word_t do
           if evict[k].line = x then respond(c, x, w, evict[k].data[w]); endif;
         endif;
       endfor;
+    elsif line_taken(x) then
+      for k: core_t do
+        if miss[k].state = MISS_FILLED then
+          if miss[k].line = x then respond(c, x, w, merged(x, w, miss[k].data[w])); endif;
+        endif;
+      endfor;
     elsif filling(x) then
       port[c].load := LOAD_MISS;
       miss[c].state := MISS_ATTACHED;
@@ -480,6 +501,7 @@ ruleset c: core_t do
       wb[k][p].state := OPEN;
       wb[k][p].line := x;
       wb[k][p].issued := false;
+      wb[k][p].done := false;
       for u: word_t do wb[k][p].mask[u] := false; endfor;
     else
       taken := false;
@@ -584,6 +606,7 @@ ruleset c: core_t do
   -- installed the fill and its eviction has reached the place
   rule "write slot"
     (write_next[c] | evict_place[c].full) & s2b_count < S2B_DEPTH & !fill_pending(c)
+    & miss[c].state != MISS_FILLED
   ==>
   begin
     if evict_place[c].full then write_evict(c); endif;
@@ -618,15 +641,38 @@ begin
   s2b_pop();
 end;
 
-ruleset y: way_t do
-  rule "bank installs fill line"
-    s2b_count > 0 & s2b[0].kind = S2B_FILL_LINE
+-- attached loads are answered from the line before it is taken, and port B installs
+-- it later from the fill line memory
+rule "bank takes fill line"
+  s2b_count > 0 & s2b[0].kind = S2B_FILL_LINE
+==>
+var c: core_t; x: line_t;
+begin
+  c := s2b[0].core;
+  assert miss[c].state = MISS_ANSWERED "unexpected FILL_LINE";
+  x := miss[c].line;
+  for a: core_t do
+    if miss[a].state = MISS_ATTACHED then
+      if miss[a].fill_core = c then
+        assert miss[a].line = x "load attached to a fill of another line";
+        respond(a, x, miss[a].word, merged(x, miss[a].word, s2b[0].data[miss[a].word]));
+        undefine miss[a];
+        miss[a].state := MISS_FREE;
+      endif;
+    endif;
+  endfor;
+  miss[c].state := MISS_FILLED;
+  miss[c].data := s2b[0].data;
+  s2b_pop();
+end;
+
+ruleset c: core_t; y: way_t do
+  rule "port B installs fill line"
+    miss[c].state = MISS_FILLED
     & (!ways[y].valid | (forall z: way_t do ways[z].valid end))
   ==>
-  var c: core_t; x: line_t; k: entry_ref_t;
+  var x: line_t; k: entry_ref_t;
   begin
-    c := s2b[0].core;
-    assert miss[c].state = MISS_ANSWERED "unexpected FILL_LINE";
     x := miss[c].line;
     assert !resident(x) "fill of a resident line";
 
@@ -656,27 +702,21 @@ ruleset y: way_t do
     ways[y].line := x;
     for w: word_t do
       if INSTALL_MERGES_OPEN then
-        ways[y].data[w] := merged(x, w, s2b[0].data[w]);
+        ways[y].data[w] := merged(x, w, miss[c].data[w]);
         ways[y].dirty[w] := buffered(x, w);
       else
-        ways[y].data[w] := closed_merged(x, w, s2b[0].data[w]);
+        ways[y].data[w] := closed_merged(x, w, miss[c].data[w]);
         ways[y].dirty[w] := closed_buffered(x, w);
       endif;
     endfor;
 
-    for a: core_t do
-      if miss[a].state = MISS_ATTACHED then
-        if miss[a].fill_core = c then
-          assert miss[a].line = x "load attached to a fill of another line";
-          respond(a, x, miss[a].word, merged(x, miss[a].word, ways[y].data[miss[a].word]));
-          undefine miss[a];
-          miss[a].state := MISS_FREE;
-        endif;
-      endif;
-    endfor;
+    -- a closed entry whose S2B_DRAIN_DONE came before the install retires now
+    k := find(x, CLOSED);
+    if k.found then
+      if wb[k.core][k.place].done then retire(k.core, k.place); endif;
+    endif;
     undefine miss[c];
     miss[c].state := MISS_FREE;
-    s2b_pop();
   end;
 end;
 
@@ -692,8 +732,13 @@ begin
     evict[c].valid := false;
   else
     p := s2b[0].place;
-    assert wb[c][p].state = CLOSED & wb[c][p].issued "unexpected DRAIN_DONE";
-    retire(c, p);
+    assert wb[c][p].state = CLOSED & wb[c][p].issued & !wb[c][p].done "unexpected DRAIN_DONE";
+    -- the fill of a pending install read SDRAM before this drain was written
+    if line_taken(wb[c][p].line) & !DONE_RETIRES_BEFORE_INSTALL then
+      wb[c][p].done := true;
+    else
+      retire(c, p);
+    endif;
   endif;
   s2b_pop();
 end;
@@ -724,7 +769,7 @@ invariant "line never both resident and in flight"
 invariant "issued drain sits in its place or its done is queued"
   forall c: core_t do forall p: place_t do
     (wb[c][p].state = CLOSED & wb[c][p].issued) ->
-      (drain_place[c][p].full
+      (drain_place[c][p].full | wb[c][p].done
       | (exists i: 0..S2B_DEPTH-1 do
           i < s2b_count & s2b[i].kind = S2B_DRAIN_DONE & s2b[i].core = c & s2b[i].place = p
         end))

@@ -25,6 +25,8 @@ const
   REFUSE_SQUASH: true;
   REFUSE_SEQ_DROP: true;
   CLOSE_AFTER_RETIRE: true;
+  FILL_TAKEN_GUARD: true;
+  FILL_WRITE_GUARD: true;
 
   -- progress run: after PATIENCE cycles without a completion the environment acts
   -- whenever it can, and a completion must follow within LIMIT cycles
@@ -52,7 +54,8 @@ type
     word: word_t;
   end;
 
-  load_state_t: enum { LOAD_IDLE, LOAD_ISSUE, LOAD_WAIT };
+  -- a returned load waits in the bank for the next install, then goes first
+  load_state_t: enum { LOAD_IDLE, LOAD_ISSUE, LOAD_WAIT, LOAD_RETURNED, LOAD_READY };
 
   port_t: record
     queue: array [0..SQ_DEPTH-1] of store_t;
@@ -84,6 +87,8 @@ type
     entries: array [entry_t] of boolean;
     fills: array [core_t] of boolean;
     evicts: array [core_t] of boolean;
+    fill_read: boolean;
+    fill_data: value_t;
   end;
 
   response_kind_t: enum { RSP_NONE, RSP_LOAD, RSP_ACCEPT, RSP_REFUSE };
@@ -111,7 +116,7 @@ type
     data: words_t;
   end;
 
-  miss_state_t: enum { MISS_FREE, MISS_BOOKED, MISS_ANSWERED, MISS_ATTACHED };
+  miss_state_t: enum { MISS_FREE, MISS_BOOKED, MISS_ANSWERED, MISS_FILLED, MISS_ATTACHED };
 
   miss_t: record
     state: miss_state_t;
@@ -138,6 +143,25 @@ type
 
   port_b_kind_t: enum { PB_IDLE, PB_INSTALL, PB_DRAIN };
 
+  -- a core's S2B_FILL_LINE holding the head of the answer queue
+  head_t: record
+    busy: boolean;
+    core: core_t;
+  end;
+
+  -- words of a taken line still to be written into the fill line memory
+  fill_write_t: record
+    busy: boolean;
+    core: core_t;
+    word: word_t;
+  end;
+
+  data_write_t: record
+    valid: boolean;
+    way: way_t;
+    word: word_t;
+  end;
+
   port_b_t: record
     kind: port_b_kind_t;
     step: 0..3;
@@ -162,6 +186,11 @@ var
   refused: array [core_t] of boolean;
   refused_seq: array [core_t] of seq_t;
   injects_left: 0..INJECTS;
+  head: head_t;
+  fill_write: fill_write_t;
+
+  -- the port B data write of the current cycle, cleared before the cycle ends
+  pb_write: data_write_t;
 
   sdram: array [line_t] of words_t;
 
@@ -188,6 +217,16 @@ begin
   return NONE;
 end;
 
+function in_flight(k: core_t): boolean;
+begin
+  return miss[k].state = MISS_BOOKED | miss[k].state = MISS_ANSWERED | miss[k].state = MISS_FILLED;
+end;
+
+function has_line(k: core_t): boolean;
+begin
+  return miss[k].state = MISS_ANSWERED | miss[k].state = MISS_FILLED;
+end;
+
 function resident(x: line_t): boolean;
 begin
   for y: way_t do
@@ -199,7 +238,7 @@ end;
 function filling(x: line_t): boolean;
 begin
   for k: core_t do
-    if miss[k].state = MISS_BOOKED | miss[k].state = MISS_ANSWERED then
+    if in_flight(k) then
       if miss[k].line = x then return true; endif;
     endif;
   endfor;
@@ -231,7 +270,7 @@ var v: value_t;
 begin
   v := sdram[x][w];
   for k: core_t do
-    if miss[k].state = MISS_ANSWERED then if miss[k].line = x then v := miss[k].data[w]; endif; endif;
+    if has_line(k) then if miss[k].line = x then v := miss[k].data[w]; endif; endif;
   endfor;
   for k: core_t do
     if evict[k].valid then if evict[k].line = x then v := evict[k].data[w]; endif; endif;
@@ -301,7 +340,7 @@ begin
     endif;
   endfor;
   for k: core_t do
-    if miss[k].state = MISS_ANSWERED then
+    if has_line(k) then
       if miss[k].line = x then miss[k].data[w] := older(miss[k].data[w]); endif;
     endif;
     if evict[k].valid then
@@ -317,6 +356,9 @@ begin
     if pipe[i].valid & pipe[i].read then
       if pipe[i].hit & pipe[i].line = x & pipe[i].word = w then
         pipe[i].data := older_value(pipe[i].data);
+      endif;
+      if pipe[i].fill_read & pipe[i].line = x & pipe[i].word = w then
+        pipe[i].fill_data := older_value(pipe[i].fill_data);
       endif;
     endif;
   endfor;
@@ -359,7 +401,7 @@ end;
 -- load answers and their check against the serialized value
 procedure check(c: core_t; v: value_t);
 begin
-  assert v != GARBLED "load used a word read while port B wrote it";
+  assert v != GARBLED "load used a word read while it was written";
   if !port[c].forward then
     assert v = 0 "load returns the serialized value";
   endif;
@@ -385,16 +427,19 @@ begin
 end;
 
 -- port B writes: the array takes them at the end of the cycle, the lookups in
--- flight through the bypass
+-- stages 2 to 4 through the bypass
 procedure port_b_data(y: way_t; w: word_t; v: age_t);
 begin
   ways[y].data[w] := v;
   ways[y].flipped[w] := false;
+  pb_write.valid := true;
+  pb_write.way := y;
+  pb_write.word := w;
   if scrub.valid then
     if scrub.way = y & scrub.word = w then scrub.written := true; endif;
   endif;
   for i: stage_t do
-    if pipe[i].valid & pipe[i].read then
+    if i <= 4 & pipe[i].valid & pipe[i].read then
       if pipe[i].hit & pipe[i].way = y & pipe[i].word = w then
         if DATA_BYPASS then
           pipe[i].data := v;
@@ -413,7 +458,7 @@ begin
   ways[y].valid := false;
   if TAG_BYPASS then
     for i: stage_t do
-      if pipe[i].valid & pipe[i].read then
+      if i <= 4 & pipe[i].valid & pipe[i].read then
         if pipe[i].hit & pipe[i].way = y then
           pipe[i].hit := false;
           undefine pipe[i].way;
@@ -431,7 +476,7 @@ begin
   ways[y].line := x;
   if TAG_BYPASS then
     for i: stage_t do
-      if pipe[i].valid & pipe[i].read then
+      if i <= 4 & pipe[i].valid & pipe[i].read then
         if pipe[i].line = x then
           pipe[i].hit := true;
           pipe[i].way := y;
@@ -466,10 +511,38 @@ begin
     pipe[i].entries[e] := wb[e].state != FREE & wb[e].line = x;
   endfor;
   for k: core_t do
-    pipe[i].fills[k] := (miss[k].state = MISS_BOOKED | miss[k].state = MISS_ANSWERED)
-                        & miss[k].line = x;
+    pipe[i].fills[k] := in_flight(k) & miss[k].line = x;
     pipe[i].evicts[k] := evict[k].valid & evict[k].line = x;
   endfor;
+  pipe[i].fill_read := false;
+  undefine pipe[i].fill_data;
+end;
+
+-- a word of a taken line that the fill line memory already holds
+function fill_word_ready(k: core_t; w: word_t): boolean;
+begin
+  if miss[k].state != MISS_FILLED then return false; endif;
+  return !(fill_write.busy & fill_write.core = k & w >= fill_write.word);
+end;
+
+-- stage 3 names the fill line row of a load's line. The read counts only if the line
+-- was taken before this cycle and none of its words is written at this edge, because a
+-- block ram read of the row being written is undefined.
+procedure fill_lookup();
+var w: word_t;
+begin
+  if pipe[3].valid & pipe[3].read & pipe[3].kind = LOAD then
+    w := pipe[3].word;
+    for k: core_t do
+      if pipe[3].fills[k] & in_flight(k)
+         & (!FILL_TAKEN_GUARD | miss[k].state = MISS_FILLED)
+         & (!FILL_WRITE_GUARD | !(fill_write.busy & fill_write.core = k))
+      then
+        pipe[3].fill_read := true;
+        pipe[3].fill_data := fill_word_ready(k, w) ? miss[k].data[w] : GARBLED;
+      endif;
+    endfor;
+  endif;
 end;
 
 -- a refusal squashes the younger stores of the port in stages 1 to 4
@@ -490,7 +563,7 @@ end;
 -- stage 5, whose table changes reach the lookups in stages 2 to 4
 procedure stage5();
 var s: lookup_t; c: core_t; x: line_t; w: word_t; o, k: entry_opt_t; v: value_t;
-    done: boolean;
+    done, taken, live, held: boolean;
 begin
   s := pipe[5];
   c := s.port;
@@ -537,7 +610,21 @@ begin
     return;
   endif;
 
-  -- load
+  -- load: a fill whose line holds the head of the answer queue takes no new load
+  taken := false;
+  live := false;
+  held := false;
+  for j: core_t do
+    if s.fills[j] & in_flight(j) then
+      if miss[j].state = MISS_FILLED then taken := true; endif;
+      if miss[j].state != MISS_FILLED & !(head.busy & head.core = j) then
+        live := true;
+      else
+        held := true;
+      endif;
+    endif;
+  endfor;
+
   done := true;
   if o != NONE & wb[o].mask[w] then
     v := wb[o].data[w];
@@ -549,34 +636,34 @@ begin
     for j: core_t do
       if s.evicts[j] & evict[j].valid then v := evict[j].data[w]; endif;
     endfor;
+  elsif taken & s.fill_read then
+    v := s.fill_data;
   else
     done := false;
   endif;
 
+  -- a port B write of the word in this cycle drops the scrub at once
   if s.hit & s.flipped & !scrub.valid & s.data != GARBLED then
     scrub.valid := true;
     scrub.way := s.way;
     scrub.word := w;
     scrub.data := s.data;
-    scrub.written := false;
+    scrub.written := pb_write.valid & pb_write.way = s.way & pb_write.word = w;
   endif;
 
   if done then
     check(c, v);
     response.kind := RSP_LOAD;
     response.port := c;
-  elsif miss[c].state != MISS_FREE then
-    -- the own miss entry still waits for its install
-    port[c].load := LOAD_ISSUE;
-  elsif exists j: core_t do s.fills[j] & (miss[j].state = MISS_BOOKED | miss[j].state = MISS_ANSWERED) end then
+  elsif miss[c].state != MISS_FREE | held then
+    port[c].load := LOAD_RETURNED;
+  elsif live then
     undefine miss[c];
     miss[c].state := MISS_ATTACHED;
     miss[c].line := x;
     miss[c].word := w;
     for j: core_t do
-      if s.fills[j] & (miss[j].state = MISS_BOOKED | miss[j].state = MISS_ANSWERED) then
-        miss[c].fill_core := j;
-      endif;
+      if s.fills[j] & in_flight(j) then miss[c].fill_core := j; endif;
     endfor;
   else
     assert !resident(x) "second fill of a resident line";
@@ -618,6 +705,7 @@ begin
     elsif port_b.step <= NWORD then
       -- fill data with the closed entry merged, the open entry stays newer
       w := port_b.step - 1;
+      assert fill_word_ready(c, w) "install read a fill line word before it was written";
       e := closed_of(x);
       if e != NONE & wb[e].mask[w] then
         port_b_data(y, w, wb[e].data[w]);
@@ -651,18 +739,14 @@ begin
       c := port_b.core;
       x := miss[c].line;
       port_b_tag(y, x);
-      for j: core_t do
-        if miss[j].state = MISS_ATTACHED then
-          if miss[j].fill_core = c then
-            answer(j, merged(x, miss[j].word, ways[y].data[miss[j].word]));
-            undefine miss[j];
-            miss[j].state := MISS_FREE;
-          endif;
-        endif;
-      endfor;
+      assert !(exists j: core_t do miss[j].state = MISS_ATTACHED & miss[j].fill_core = c end)
+        "load still attached at its install";
       undefine miss[c];
       miss[c].state := MISS_FREE;
       note_fill(2, 4, c, false, x);
+      for j: core_t do
+        if port[j].load = LOAD_RETURNED then port[j].load := LOAD_READY; endif;
+      endfor;
       undefine port_b;
       port_b.kind := PB_IDLE;
     else
@@ -708,7 +792,7 @@ end;
 
 function can_install(c: core_t; y: way_t): boolean;
 begin
-  if miss[c].state != MISS_ANSWERED then return false; endif;
+  if miss[c].state != MISS_FILLED then return false; endif;
   if ways[y].valid then
     if dirty_line(y) & evict[c].valid then return false; endif;
   endif;
@@ -733,9 +817,12 @@ begin
   return !resident(wb[e].line) & !filling(wb[e].line) & !evicting(wb[e].line);
 end;
 
+-- answers queue behind a fill line at the head
 function slot_work(): boolean;
 begin
-  return (exists c: core_t do miss[c].state = MISS_BOOKED | evict[c].valid end)
+  if head.busy then return false; endif;
+  return (exists c: core_t do miss[c].state = MISS_BOOKED | miss[c].state = MISS_ANSWERED
+           | evict[c].valid end)
     | (exists e: entry_t do sdram_drain_ok(e) end);
 end;
 
@@ -777,6 +864,12 @@ begin
   scrub.valid := false;
   undefine port_b;
   port_b.kind := PB_IDLE;
+  undefine head;
+  head.busy := false;
+  undefine fill_write;
+  fill_write.busy := false;
+  undefine pb_write;
+  pb_write.valid := false;
   injects_left := INJECTS;
   for x: line_t do
     for w: word_t do sdram[x][w] := 0; endfor;
@@ -809,24 +902,58 @@ ruleset c: core_t; x: line_t; w: word_t do
   end;
 end;
 
+-- the take writes the first word at its own edge, and no other line is taken while
+-- the rest are written
+procedure answer_head(writing: boolean);
+var c: core_t; x: line_t; found: boolean;
+begin
+  c := head.core;
+  x := miss[c].line;
+  found := false;
+  for j: core_t do
+    if !found & miss[j].state = MISS_ATTACHED then
+      if miss[j].fill_core = c then
+        found := true;
+        answer(j, merged(x, miss[j].word, miss[c].data[miss[j].word]));
+        undefine miss[j];
+        miss[j].state := MISS_FREE;
+      endif;
+    endif;
+  endfor;
+  if !found & !writing then
+    miss[c].state := MISS_FILLED;
+    if NWORD > 1 then
+      fill_write.busy := true;
+      fill_write.core := c;
+      fill_write.word := 1;
+    endif;
+    undefine head;
+    head.busy := false;
+  endif;
+end;
+
 -- one clk_bank cycle
 procedure cycle(close: entry_opt_t; scrubbing: boolean);
-var c: core_t; picked: boolean; pick: lookup_t;
+var c: core_t; picked, returned, writing: boolean; pick: lookup_t;
 begin
   completed := false;
+  writing := fill_write.busy;
 
-  -- stage 1, a waiting load ahead of the port's stores
+  -- stage 1, a returned load first, then a waiting load ahead of the port's stores
   picked := false;
+  returned := exists j: core_t do port[j].load = LOAD_READY end;
   undefine pick;
   pick.valid := false;
   for n: core_t do
-    c := (n = 0) ? rr : 1 - rr;
-    if !picked & (port[c].load = LOAD_ISSUE | port[c].sent < port[c].count) then
+    c := returned ? n : ((n = 0) ? rr : 1 - rr);
+    if !picked & (returned -> port[c].load = LOAD_READY)
+       & (port[c].load = LOAD_ISSUE | port[c].load = LOAD_READY | port[c].sent < port[c].count)
+    then
       picked := true;
       pick.valid := true;
       pick.read := false;
       pick.port := c;
-      if port[c].load = LOAD_ISSUE then
+      if port[c].load = LOAD_ISSUE | port[c].load = LOAD_READY then
         pick.kind := LOAD;
         pick.line := port[c].load_line;
         pick.word := port[c].load_word;
@@ -842,7 +969,7 @@ begin
         pick.seq := (port[c].head + port[c].sent) % NSEQ;
         port[c].sent := port[c].sent + 1;
       endif;
-      rr := 1 - c;
+      if !returned then rr := 1 - c; endif;
     endif;
   endfor;
 
@@ -876,8 +1003,9 @@ begin
   undefine response;
   response.kind := RSP_NONE;
 
-  -- stage 2 reads the array as it stood at the start of the cycle
+  -- stages 2 and 3 read the tables as they stood at the start of the cycle
   if pipe[2].valid then lookup(2); endif;
+  fill_lookup();
 
   if scrubbing then
     port_b_scrub();
@@ -899,7 +1027,20 @@ begin
     if closable(close) then wb[close].state := CLOSED; endif;
   endif;
 
+  -- fill line at the head: attached loads one a cycle, then the take
+  if fill_write.busy then
+    if fill_write.word = NWORD - 1 then
+      undefine fill_write;
+      fill_write.busy := false;
+    else
+      fill_write.word := fill_write.word + 1;
+    endif;
+  endif;
+  if head.busy then answer_head(writing); endif;
+
   port_b_finish();
+  undefine pb_write;
+  pb_write.valid := false;
 
   pipe[5] := pipe[4];
   pipe[4] := pipe[3];
@@ -921,7 +1062,7 @@ end;
 function busy(): boolean;
 begin
   return outstanding() | pipe[2].valid | pipe[3].valid | pipe[4].valid | pipe[5].valid
-    | response.kind != RSP_NONE | port_b.kind != PB_IDLE
+    | response.kind != RSP_NONE | port_b.kind != PB_IDLE | head.busy | fill_write.busy
     | (exists e: entry_t do closable(e) end) | port_b_work();
 end;
 
@@ -984,11 +1125,12 @@ ruleset close: entry_opt_t; c: core_t; y: way_t do
   end;
 end;
 
--- slot side events, between bank cycles
+-- slot side events, between bank cycles. Every answer queues behind a fill line
+-- that holds the head.
 
 ruleset c: core_t do
-  rule "fill arrives"
-    miss[c].state = MISS_BOOKED
+  rule "fill crit arrives"
+    miss[c].state = MISS_BOOKED & !head.busy
   ==>
   var x: line_t;
   begin
@@ -996,21 +1138,20 @@ ruleset c: core_t do
     miss[c].data := sdram[x];
     miss[c].state := MISS_ANSWERED;
     answer(c, merged(x, miss[c].word, miss[c].data[miss[c].word]));
-    for j: core_t do
-      if miss[j].state = MISS_ATTACHED then
-        if miss[j].fill_core = c then
-          answer(j, merged(x, miss[j].word, miss[c].data[miss[j].word]));
-          undefine miss[j];
-          miss[j].state := MISS_FREE;
-        endif;
-      endif;
-    endfor;
     if PROGRESS then waited := 0; endif;
     completed := false;
   end;
 
+  rule "fill line reaches the head"
+    miss[c].state = MISS_ANSWERED & !head.busy
+  ==>
+  begin
+    head.busy := true;
+    head.core := c;
+  end;
+
   rule "eviction written"
-    evict[c].valid
+    evict[c].valid & !head.busy
   ==>
   var x: line_t;
   begin
@@ -1029,7 +1170,7 @@ end;
 
 ruleset e: entry_t do
   rule "sdram drain"
-    sdram_drain_ok(e)
+    sdram_drain_ok(e) & !head.busy
   ==>
   var x: line_t;
   begin
@@ -1058,7 +1199,7 @@ rule "quiescent"
   !outstanding() & port[0].stores_left = 0 & port[1].stores_left = 0
   & port[0].loads_left = 0 & port[1].loads_left = 0
   & !pipe[2].valid & !pipe[3].valid & !pipe[4].valid & !pipe[5].valid
-  & response.kind = RSP_NONE & port_b.kind = PB_IDLE
+  & response.kind = RSP_NONE & port_b.kind = PB_IDLE & !head.busy & !fill_write.busy
   & !(exists e: entry_t do wb[e].state != FREE end)
   & !(exists k: core_t do miss[k].state != MISS_FREE | evict[k].valid end)
 ==>

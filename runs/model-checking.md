@@ -84,3 +84,78 @@ Case: tests/cases/bank_model_reset_attached.txt.
   back a drain or an eviction, so the slot model's frame decides the order of the two
   writes, and the first two cases need three other tags in set 0 to force line 1 out of
   four ways. The slot model's older-value check then decides the outcome.
+
+## Fill line taken before its install
+
+The bank now takes S2B_FILL_LINE into its fill line memory and installs the line later on port
+B. Attached loads are answered from the line as it is taken, a load of a line taken and not yet
+installed is answered from the fill line memory, and an S2B_DRAIN_DONE that arrives while an
+install of its line is pending retires the entry only at the end of that install. The model took
+the line, installed it and answered the attached loads in one step, so none of this could
+happen in it. The step "bank takes fill line" now answers the attached loads and keeps the line
+in the miss entry (`MISS_FILLED`), and a separate step "port B installs fill line" places the
+victim, installs the line with the closed entry merged and frees the miss entry. A lookup of a
+taken line is answered from it, and a write slot of a core waits for that core's install, as
+the frame guarantees. The switch `DONE_RETIRES_BEFORE_INSTALL` brings back retirement at
+S2B_DRAIN_DONE and must fail.
+
+```
+message: 1435872 states, 9320477 rules fired in 182s. (wall 182 s)
+message_1way: 348263 states, 2328266 rules fired in 34s. (wall 34 s)
+install_merges_open: fails as it must (older value written over a newer one)
+evict_over_drain: fails as it must (older drain written over a newer eviction)
+reset_cancels_fill: fails as it must (deadlock)
+done_before_install: fails as it must (load returns the serialized value)
+message model: 2 runs passed, 4 counterexamples found
+```
+
+| Run | States before | States after | Time before | Time after |
+|---|---|---|---|---|
+| message | 737,429 | 1,435,872 | 99 s | 182 s |
+| message_1way | 250,212 | 348,263 | 29 s | 34 s |
+
+Both runs still use one thread and stay under the 300 s limit, the two-way run with 118 s to
+spare. `make model` ran the pipeline model as well and took 17 min 27 s in all. The earlier
+counterexamples are still found, in 19 steps (install merging the open entry) and 16 steps
+(eviction over a drain) instead of 18 and 14, because the take and the install are now two
+steps, and in 3 steps for the core reset as before.
+
+**Drain done before the install.** Core 1's closed entry of absent line 1 is issued to SDRAM.
+Core 0 misses on the other word of line 1, and its read slot reads SDRAM before the drain is
+written. The bank takes S2B_FILL_LINE and then S2B_DRAIN_DONE, and with the old rule retires the
+entry. Core 1's load of its own word is then answered from the fill line with the value from
+before its store (11 steps):
+
+```
+Assertion failed: build/model/done_before_install.m:276.3-50: load returns the serialized value
+  (three steps: core 1 stores word 0 of line 1, the store opens its entry, the entry closes)
+Rule "bank issues sdram drain", c: core_t_1, p: 0 fired.
+Rule "bank looks up load", c: core_t_0, x: line_t_1, w: 1 fired.
+Rule "read slot", c: core_t_0 fired.
+Rule "bank takes fill crit" fired.
+Rule "slot writes drain", c: core_t_1, p: 0 fired.
+Rule "bank takes fill line" fired.
+Rule "bank takes done" fired.
+Rule "bank looks up load", c: core_t_1, x: line_t_1, w: 0 fired.
+```
+
+After the install the same entry would be missing from the array, so a later hit would return
+the old value as well. The bank already has the rule.
+
+The bank crossing now registers the answer at the head of its queue, and the slot side sees the
+queue's room a cycle later and without the answer written in that cycle. Neither changes the
+order of the answers or lets the queue overflow, so the model, whose queue of two answers has
+an overflow assertion, was not changed for them.
+
+### Not checked
+
+- The attached loads of a fill are answered in one step at the take, and a miss on a line whose
+  S2B_FILL_LINE holds the head attaches here, where the bank returns it to stage 1. The pipeline
+  model has the bank's order.
+- The done_before_install counterexample is not a bank testbench case, and the bank's list of
+  planted faults has no fault for this rule. Planted by hand into a copy of the bank (the entry
+  retired at S2B_DRAIN_DONE whatever the install), the fault was caught by tb_bank_random:2 and
+  tb_bank_random_frame:1 and passed tb_bank_random:1 and tb_bank_random:3.
+- The specification's section on the message model still gives the earlier step list, rule 4
+  (attached loads answered at the install) and run figures. Its section Bank rules against the
+  models gives the rules that have changed.
