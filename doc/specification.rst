@@ -950,9 +950,9 @@ A write or drain slot is chosen four cycles before it starts, from the place sta
 before that, so a place must be full five cycles before the slot for an eviction and six for
 a drain. A written place is freed at slot position 6, in time for the choice of the next slot,
 and its answer is still written at position 11. A slot for a bank is chosen only while that
-bank's answer queue holds at most 60 answers, counted with the read pointer as seen in
-clk_sdram, so the four entries left cover the answers of the chosen slot and of the slot
-before it.
+bank's answer queue held at most 59 answers in the cycle before, counted with the read
+pointer as seen in clk_sdram a cycle late, so that with the answer written in that cycle at
+least four entries are left for the answers of the chosen slot and of the slot before it.
 
 A read slot serves the core's full fill place. A write slot of core c carries, in this order,
 an eviction of core c if one of its evict places is full (one per frame, banks in rotation),
@@ -2702,10 +2702,12 @@ Known issues
        top-level testbench reads 8.99 to 12.09 MB/s of words on the cores that miss, and its
        nine rate checks fail (listed misses). The streaming loop reads 16.92 MB/s or more over
        four passes.
-   * - Stage 5 answer from the fill line not modelled
-     - The rule that answers a load of a line taken but not installed from the fill line
-       memory (Miss table and eviction buffer) is in the bank and in tb_bank_taken_line_load,
-       but not in the pipeline model.
+   * - Load of a line whose fill line holds the head
+     - A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer
+       queue, or in the cycles in which the fill line memory is written, waits for the whole
+       install (11 to 19 cycles or more), although the fill line could answer it two cycles
+       after the take. This costs rate, not order, and the pipeline model's progress bound
+       counts it (Bank rules against the models).
    * - Cache bank area and timing
      - One bank is 9,172 logic cells, 1,172 above the 8,000 cells of its share, and reaches
        79.96 MHz (grade 8) and 68.05 MHz (grade 7) routed out of context, below the target of

@@ -70,7 +70,7 @@ Test results are those of the specification's section Results.
 | 16 MB/s per core | met by the streaming loop with every line missing and every fill evicting a dirty line, 17.43 to 17.44 MB/s on every core over 100 passes on own and shared sets (`sim-top-worst`), not met by the summing loop (9.5 to 12.0 MB/s) |
 | 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst`, OVER 0 in every monitor check |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
-| Protocol models | both pass (`make model`, not rerun after the bank changes) |
+| Protocol models | both pass with the bank's current rules (`make model`, 2 message and 7 pipeline runs, and each of 16 negative runs finds its counterexample, 1,047 s) |
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 21 of 22 bank faults caught and `refusal_squash` listed equivalent, on commit a64ba67 |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
 | Fit in the LFE5U-85F | met, 65,380 logic cells of 83,640 (78 %), 192 of 208 DP16KD |
@@ -90,7 +90,7 @@ Test results are those of the specification's section Results.
 | Place and route | On grade 8 the image of commit 421dff4 routes on seeds 4, 1 and 2 (router1, 60 to 89 min). clk_core meets 50 MHz on all three, clk_sdram reaches 95.7, 103.0 and 99.7 MHz against 100 MHz, and clk_bank 56.1, 49.1 and 58.7 MHz against 75 MHz; commit 65b68bb gave 55.8, 87.8 and 56.6 MHz on seed 4. Seed 3 had not finished routing after 76 minutes, and HeAP at a density of 0.7 (seeds 5 and 6) routed slower (`runs/pnr-top-grade8-third.md`). The worst clk_bank path runs from a bank crossing's answer queue head through the bank's fill answer into its response register, and the worst clk_sdram path from the slot side across the die into a crossing's answer queue; registering either costs a cycle of the fill path against the 20 ns margin of the attached miss. Hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked against its routed delay. |
 | Port B claim in DECIDE | An install or flush job waiting in DECIDE for its eviction buffer while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
-| Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above). The Murphi models were not rerun after the bank and crossing changes, and the pipeline model lacks the stage 5 answer from the fill line. |
+| Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above); retimed copies make six of them. The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, attached loads chosen a cycle ahead, the fill answer skid, the fill channel and DRAIN withdrawal, B2S_URGENT, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. |
 | Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
 | Crossing paths not timed | Paths between clock domains (the bank crossing's held register and line store, the core port's store queue, load address and answer register) are not constrained. nextpnr reports their largest delays in the routed image (7.43 ns from clk_bank to clk_sdram, 4.67 ns from clk_core to clk_bank on commit 421dff4), but no bound has been set or checked for any of them. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
