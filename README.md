@@ -88,6 +88,7 @@ Test results are those of the specification's section Results.
 | Cache bank area and timing | One bank is 9,172 logic cells against an estimate of 3,200 LUTs, and routes out of context at 80.0 MHz (grade 8) and 68.1 MHz (grade 7), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7. |
 | Image size | The image needs 65,380 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
 | Place and route | On grade 8 the image of commit 421dff4 routes on seeds 4, 1 and 2 (router1, 60 to 89 min). clk_core meets 50 MHz on all three, clk_sdram reaches 95.7, 103.0 and 99.7 MHz against 100 MHz, and clk_bank 56.1, 49.1 and 58.7 MHz against 75 MHz; commit 65b68bb gave 55.8, 87.8 and 56.6 MHz on seed 4. Seed 3 had not finished routing after 76 minutes, and HeAP at a density of 0.7 (seeds 5 and 6) routed slower (`runs/pnr-top-grade8-third.md`). The worst clk_bank path runs from a bank crossing's answer queue head through the bank's fill answer into its response register, and the worst clk_sdram path from the slot side across the die into a crossing's answer queue; registering either costs a cycle of the fill path against the 20 ns margin of the attached miss. Hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked against its routed delay. |
+| Load behind a fill line | A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer queue, or while the fill line memory is written, waits for the whole install (11 to 19 cycles or more) instead of being answered from the fill line. It costs rate, not order. |
 | Port B claim in DECIDE | An install or flush job waiting in DECIDE for its eviction buffer while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
 | Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above); retimed copies make six of them. The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, attached loads chosen a cycle ahead, the fill answer skid, the fill channel and DRAIN withdrawal, B2S_URGENT, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. |
