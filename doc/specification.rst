@@ -2518,11 +2518,11 @@ records, each of which names its run. Targets not listed have not been run.
    * - pack
      - 65,380 logic cells against the device's 83,640 (78.2 %), figures under Resources
    * - model-message
-     - 2 runs passed (99 s and 29 s), and the 3 planted rule changes give their
+     - 2 runs passed (182 s and 34 s), and the 4 planted rule changes give their
        counterexamples
    * - model-pipeline
-     - 7 runs passed (the largest 85 s), and the 9 fixes switched off give their
-       counterexamples
+     - 7 runs passed (the largest 112 s), and the 12 negative runs (10 fixes switched off, 2
+       shortened bounds) give their counterexamples
    * - ooc-core, ooc-host, ooc-port, ooc-sdram, ooc-sdram-crossing
      - pass at a third above their clocks on grades 8 and 7, one seed each (figures under
        Resources)

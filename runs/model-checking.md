@@ -156,6 +156,4 @@ an overflow assertion, was not changed for them.
   planted faults has no fault for this rule. Planted by hand into a copy of the bank (the entry
   retired at S2B_DRAIN_DONE whatever the install), the fault was caught by tb_bank_random:2 and
   tb_bank_random_frame:1 and passed tb_bank_random:1 and tb_bank_random:3.
-- The specification's section on the message model still gives the earlier step list, rule 4
-  (attached loads answered at the install) and run figures. Its section Bank rules against the
-  models gives the rules that have changed.
+- The specification's section on the message model was brought up to date afterwards.

@@ -200,6 +200,5 @@ a cycle ahead, and the skip of a stale choice, are not modeled, and the model ma
 attached load a cycle earlier than the bank. The pseudo-LRU bits, which a fill line answer does
 not update, are not modeled. Flush and invalidate are not modeled. The earlier limits (whole
 words, no shared entries, an atomic slot side, no whole-line allocation, no resets, two ages
-per word) still hold. The specification's section on the lookup pipeline model still describes
-the earlier fill answer, bypass range and run figures, and its section Bank rules against the
-models gives the rules that have changed.
+per word) still hold. The specification's section on the lookup pipeline model was brought up
+to date afterwards.
