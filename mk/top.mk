@@ -24,6 +24,7 @@ ROUTER ?= router1
 PLACER ?= static
 PLACER_OPTIONS ?=
 PNR_JOBS ?= 2
+FLOORPLAN ?=
 DIAGNOSTIC ?=
 
 CHECK_LPF = python3 flow/check_lpf.py --pins $(PINS) --top rtl/top/ctrl_top.sv \
@@ -107,7 +108,7 @@ pnr:
 	  --out $(TOP_BUILD)/pnr/summary_speed$(SPEED).txt $(addsuffix /report.json,$(PNR_DIRS))
 
 $(TOP_BUILD)/pnr/speed%/pnr.inputs: FORCE
-	@python3 flow/content_hash.py $@ $(TOP_BUILD)/ctrl_top.json $(LPF) speed$* \
+	@python3 flow/content_hash.py $@ $(TOP_BUILD)/ctrl_top.json $(LPF) $(FLOORPLAN) $(if $(FLOORPLAN),flow/floorplan.py) speed$* \
 	  $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(if $(DIAGNOSTIC),diagnostic) "$$(nextpnr-ecp5 --version 2>&1)"
 
 # a routed run that misses a clock still writes its report, and the summary fails it
@@ -117,8 +118,9 @@ $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BU
 	$(eval grade := $(firstword $(subst _seed, ,$*)))
 	rm -f $@ $(run)/report.tmp.json
 	@mkdir -p $(run)
-	nextpnr-ecp5 --85k --package CABGA554 --speed $(grade) --lpf $(LPF) \
+	FLOORPLAN=$(FLOORPLAN) nextpnr-ecp5 --85k --package CABGA554 --speed $(grade) --lpf $(LPF) \
 	  --json $(TOP_BUILD)/ctrl_top.json --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) --seed $(seed) \
+	  $(if $(FLOORPLAN),--pre-place flow/floorplan.py) \
 	  --textcfg $(run)/ctrl_top.config --report $(run)/report.tmp.json --detailed-timing-report \
 	  --write $(run)/routed.json \
 	  --placed-svg $(run)/placed.svg $(if $(DIAGNOSTIC),--timing-allow-fail) \

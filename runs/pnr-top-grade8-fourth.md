@@ -1,0 +1,101 @@
+# Fourth place and route of the image, grade 8
+
+The third run left clk_bank short on every seed, with its worst path from a bank crossing's
+answer queue read pointer through two LUT RAM reads into the bank's fill answer, and clk_sdram
+short on two seeds, with its worst path from the slot side's answer push into the answer
+queue's room compare across the die. Both crossings were changed, and the image was routed
+again. clk_core and clk_sdram now meet their clocks on every routed seed, and hold is checked
+for the first time, with no violation. clk_bank still fails, at 55 to 62 MHz against 75 MHz.
+
+The commands are those of `make pnr` (router1, static placer), which now also writes the
+routed netlist and a report with detailed net timings. Commit d22de82 ran on seeds 1 to 4 side
+by side, commit 7de0257 on seeds 1 and 2 in a second build folder.
+
+## Causes and fixes
+
+| Commit | Change | Path it removes |
+|---|---|---|
+| d22de82 | The crossing loads the answer queue head and its line store row into an output register on clk_bank, and the bank decides from that register. The answer room compares the write pointer before this cycle's push with the read pointer seen a cycle late, against a threshold one lower. | queue read pointer, header LUT RAM and line store LUT RAM in front of the bank's fill answer; slot side push into the room compare |
+| cc1bef0 (in 7de0257) | Every bank takes its own register copy of the link's FIFO clear (rst_slot), and the slot side its own on the SDRAM side. | one clear register at the head of the longest clk_bank paths of all four banks, seen in a placed netlist of d22de82 |
+| 9c8e99b (in 7de0257) | A core port's load is ready on a free load slot alone. | core request register through the held-half compare into the core's pipeline advance |
+| 7de0257 | The crossing's output register is loaded only while empty. | the bank's take decision back into the queue pointer and both LUT RAM reads |
+
+The output register costs every answer a clk_bank cycle, and the reload costs an answer behind
+another one more. The miss bound becomes 2,437 ns for a direct miss and 2,493 ns for an
+attached load (Controller image specification, Miss latency bound). The monitor maxima of
+`sim-top` did not change (2,160 ns).
+
+## Results
+
+| Clock | Constraint | d22de82 seed 2 | d22de82 seed 4 | 7de0257 seed 1 | Third run, 421dff4 |
+|---|---|---|---|---|---|
+| clk_core | 50 MHz | 54.77 MHz | 54.48 MHz | 62.30 MHz | 52.74 to 56.01 MHz |
+| clk_bank | 75 MHz | 54.98 MHz, fail | 58.83 MHz, fail | 61.75 MHz, fail | 49.09 to 58.73 MHz |
+| clk_sdram | 100 MHz | 112.30 MHz | 110.58 MHz | 114.90 MHz | 95.68 to 102.99 MHz |
+| hold | | 0 violations | 0 violations | 0 violations | not checked |
+| placement estimate core / bank / sdram | | 42.9 / 44.5 / 95.3 | 45.1 / 46.8 / 82.3 | 46.6 / 52.4 / 88.0 | |
+| router1 time | | 3,276 s | 6,189 s | 3,664 s | 3,574 to 5,343 s |
+
+```
+Info: Max frequency for clock                 '$glbnet$clk_core': 62.30 MHz (PASS at 50.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_sdram': 114.90 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$clk_bank': 61.75 MHz (FAIL at 75.00 MHz)
+Info: Router1 time 3664.11s
+```
+
+Seeds 1 and 3 of d22de82 were stopped after about 4,450 s of routing with 64,073 and 66,187 arcs
+left, to free the machine, and seed 2 of 7de0257 was still routing when this record was
+written. The utilization is 64,951 logic cells (77.7 %), 31,859 flip-flops, 909 TRELLIS_RAMW
+and 192 of 208 DP16KD for d22de82, and 65,028 logic cells for 7de0257. The placement of
+d22de82 seed 2 is in `pnr-top-grade8-fourth-seed2.png`.
+
+nextpnr-ecp5 0.11.1 checks hold in its final timing analysis and prints violations only when
+there are some. A design routed without global clocks was seen to print them and fail, so the
+summary of `make pnr` counts a run as clean only when its log shows the router's end followed
+by that analysis and no violation.
+
+## Worst paths
+
+| Run | Clock | Delay | Routing | Path |
+|---|---|---|---|---|
+| d22de82 seed 2 | clk_bank | 18.19 ns | 14.73 ns | bank 0 crossing's answer register at (118,75), the bank's take decision, port B's next job and start, into stage 5 logic and the scrub index |
+| d22de82 seed 4 | clk_bank | 17.00 ns | 13.54 ns | bank 1 crossing's answer register into port B's dirty array update |
+| 7de0257 seed 1 | clk_bank | 16.19 ns | 12.92 ns | core 5 port's scan flag, the store queue read (LUT RAM on the core side), the store's bank select, bank 0's stage 1 grant and issue |
+| 7de0257 seed 1 | clk_core | 16.05 ns | 12.78 ns | register bus grant into the semaphore step |
+| 7de0257 seed 1 | clk_sdram | 8.70 ns | 7.14 ns | controller read valid through the line store column decode into bank 3 crossing's LUT RAM write enable |
+
+The clk_bank result of 7de0257 is not one path. Its detailed net timings give 2,834 clk_bank
+endpoints whose arrival exceeds 13.0 ns, in every bank: the response registers (2,213 endpoints
+over 12 ns, worst 14.88 ns), the lookup pipeline (15.82 ns), the write-buffer entry pick
+(15.98 ns), port B (15.82 ns), the fill line memory (14.68 ns) and the ports' bank sides
+(15.40 ns). Each bank spreads over up to 77 columns (bank 0 of d22de82 seed 2 from x 12 to 89,
+10th to 90th percentile). The clk_sdram path of 7de0257 is removed in a79a5d6, where the column
+enables leave flip-flops.
+
+## Floorplan tried
+
+Regions that hold each bank in a quadrant of the die (`make pnr
+FLOORPLAN=flow/floorplan_quadrants.tsv`, applied by the pre-place script `flow/floorplan.py`)
+were placed on seed 1 of both netlists, once with the banks alone and once with their
+crossings. The placement estimates of clk_bank did not improve, so no run was routed with them.
+
+| Placement on seed 1 | clk_core | clk_bank | clk_sdram |
+|---|---|---|---|
+| d22de82, no regions | 46.46 MHz | 51.04 MHz | 90.76 MHz |
+| d22de82, banks in quadrants | 53.76 MHz | 50.75 MHz | 81.35 MHz |
+| d22de82, banks and crossings in quadrants | 48.46 MHz | 48.14 MHz | 90.47 MHz |
+| 7de0257, no regions | 46.56 MHz | 52.38 MHz | 88.00 MHz |
+| 7de0257, banks in quadrants | 51.69 MHz | 47.59 MHz | 89.57 MHz |
+| 7de0257, banks and crossings in quadrants | 50.91 MHz | 52.04 MHz | 95.92 MHz |
+
+## Paths between clock domains
+
+The largest delays between clocks in 7de0257 seed 1 are 8.47 ns from clk_bank to clk_sdram (a
+crossing's held message register into the slot side's intake), 4.96 ns from clk_core to
+clk_bank and 3.72 ns from qspi_sclk to clk_core, each within the shorter period of its two
+clocks.
+
+## Not checked
+
+clk_bank fails on every seed, so the release rule (the committed seed and one of three others)
+is not met. Only three seeds routed in full, and grade 7 was not run.
