@@ -2543,8 +2543,12 @@ records, each of which names its run. Targets not listed have not been run.
        slower. Commit 421dff4 (65,380 cells) routes on seed 4 in 60 minutes (clk_core
        52.74 MHz, clk_bank 56.07 MHz, clk_sdram 95.68 MHz) and on seed 1 in 68 minutes
        (56.01, 49.09 and 102.99 MHz) and on seed 2 in 89 minutes (53.17, 58.73 and
-       99.72 MHz). The image before the bank cut (73,901 cells) placed on eight seeds but neither
-       router converged within an hour, the congestion analysed below.
+       99.72 MHz). With the bank crossings' answer registers, commit d22de82 routes on seed 2
+       (54.77, 54.98 and 112.30 MHz, 55 minutes) and seed 4 (54.48, 58.83 and 110.58 MHz,
+       103 minutes), and commit 7de0257 on seed 1 (62.30, 61.75 and 114.90 MHz, 61 minutes), each
+       with no hold violation (runs/pnr-top-grade8-fourth.md). The image before the bank cut
+       (73,901 cells) placed on eight seeds but neither router converged within an hour, the
+       congestion analysed below.
    * - release-bank-negative
      - current bank, with the new bank tests and the array collision models: 21 passed,
        0 failed of the 22 planted faults, and refusal_squash passes its test as listed
@@ -2713,15 +2717,14 @@ Known issues
        79.96 MHz (grade 8) and 68.05 MHz (grade 7) routed out of context, below the target of
        100 MHz on both grades and below its 75 MHz clock on grade 7.
    * - Image timing
-     - The image of commit 421dff4 routes on grade 8 on seeds 4, 1 and 2 of four. clk_core
-       meets 50 MHz on all three (52.74 to 56.01 MHz), clk_sdram reaches 95.68, 102.99 and
-       99.72 MHz against 100 MHz, and clk_bank 56.07, 49.09 and 58.73 MHz against 75 MHz
-       (commit 65b68bb, seed 4: 55.79, 87.76 and 56.57 MHz). The worst paths run through the clock sides of the bank crossings:
-       from a crossing's answer queue head through the bank's fill answer into its response
-       register, and from the slot side across the die into a crossing's answer queue.
-       Registering either costs a cycle of the fill path, against the 20 ns margin of the
-       attached miss. Hold is not checked, and no crossing bound has been checked against its
-       routed delay.
+     - clk_bank misses 75 MHz on every routed seed: 54.98 and 58.83 MHz for commit d22de82
+       (seeds 2 and 4) and 61.75 MHz for commit 7de0257 (seed 1). clk_core and clk_sdram meet
+       their clocks on all three (54.48 to 62.30 MHz and 110.58 to 114.90 MHz), and hold has no
+       violation. The clk_bank shortfall is spread over every bank: 2,834 endpoints of 7de0257
+       arrive after 13.0 ns, in the response registers, the lookup pipeline, the write-buffer
+       entry pick, port B, the fill line memory and the ports' bank sides, and each bank spreads
+       over up to 77 columns. Placement regions for the banks did not help. No crossing bound
+       has been checked against its routed delay.
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.

@@ -74,7 +74,7 @@ Test results are those of the specification's section Results.
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 21 of 22 bank faults caught and `refusal_squash` listed equivalent, on commit a64ba67 |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
 | Fit in the LFE5U-85F | met, 65,380 logic cells of 83,640 (78 %), 192 of 208 DP16KD |
-| Timing on grade 8, every clock and hold, four seeds | not met. Commit 421dff4 routes on seeds 4, 1 and 2 of four: clk_core meets 50 MHz on all three (52.7 to 56.0 MHz), clk_sdram meets 100 MHz on seed 1 (103.0 MHz) and misses it on seeds 4 and 2 (95.7 and 99.7 MHz), and clk_bank misses 75 MHz on all three (49.1 to 58.7 MHz) (`runs/pnr-top-grade8-third.md`) |
+| Timing on grade 8, every clock and hold, four seeds | not met. clk_bank misses 75 MHz on every routed seed (54.98 and 58.83 MHz for commit d22de82, 61.75 MHz for commit 7de0257); clk_core (54.48 to 62.30 MHz) and clk_sdram (110.58 to 114.90 MHz) meet their clocks and hold has no violation on all three (`runs/pnr-top-grade8-fourth.md`) |
 | Coverage, four-state run, netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
 
@@ -87,7 +87,7 @@ Test results are those of the specification's section Results.
 | Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,172 logic cells against an estimate of 3,200 LUTs, and routes out of context at 80.0 MHz (grade 8) and 68.1 MHz (grade 7), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7. |
 | Image size | The image needs 65,380 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
-| Place and route | On grade 8 the image of commit 421dff4 routes on seeds 4, 1 and 2 (router1, 60 to 89 min). clk_core meets 50 MHz on all three, clk_sdram reaches 95.7, 103.0 and 99.7 MHz against 100 MHz, and clk_bank 56.1, 49.1 and 58.7 MHz against 75 MHz; commit 65b68bb gave 55.8, 87.8 and 56.6 MHz on seed 4. Seed 3 had not finished routing after 76 minutes, and HeAP at a density of 0.7 (seeds 5 and 6) routed slower (`runs/pnr-top-grade8-third.md`). The worst clk_bank path runs from a bank crossing's answer queue head through the bank's fill answer into its response register, and the worst clk_sdram path from the slot side across the die into a crossing's answer queue; registering either costs a cycle of the fill path against the 20 ns margin of the attached miss. Hold is not checked (nextpnr-ecp5 has no hold report for this device), and no crossing bound has been checked against its routed delay. |
+| Place and route | On grade 8 commit d22de82 routes on seeds 2 and 4 (router1, 55 and 103 min; seeds 1 and 3 were stopped unrouted after 74 min) and commit 7de0257 on seed 1 (61 min). clk_bank reaches 54.98, 58.83 and 61.75 MHz against 75 MHz, while clk_core and clk_sdram meet their clocks and hold has no violation. The clk_bank shortfall is spread over every bank (2,834 endpoints of 7de0257 arrive after 13.0 ns, in the response registers, lookup pipeline, write-buffer entry pick, port B, fill line memory and the ports' bank sides), each bank spreads over up to 77 columns, and placement regions for the banks did not raise the placement estimate (`runs/pnr-top-grade8-fourth.md`). The bank crossings' answer registers cost 13 ns of the attached miss's margin. No crossing bound has been checked against its routed delay. |
 | Load behind a fill line | A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer queue, or while the fill line memory is written, waits for the whole install (11 to 19 cycles or more) instead of being answered from the fill line. It costs rate, not order. |
 | Port B claim in DECIDE | An install or flush job waiting in DECIDE for its eviction buffer while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
