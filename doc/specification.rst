@@ -1754,9 +1754,9 @@ network with a 500 MHz VCO (CLKFB_DIV 5) and gives clk_tx on CLKOP (DIV 4, 125 M
 on CLKOS (DIV 4, CPHASE 3, 90 degrees). The settings agree with "Pins and clocks". No clock is
 made in logic, and slow strobes such as MDC are clock enables.
 
-nextpnr does not time paths between clocks, so every crossing is built as asynchronous and its
-data bits are bounded on the routed design by the shorter of the two clock periods. The release
-checks every bound.
+nextpnr does not time paths between clocks, so every crossing is built as asynchronous. The
+data bits of a crossing must arrive within the shorter of its two clock periods on the routed
+design, and ``make release-crossings`` checks this on every routed seed.
 
 .. list-table::
    :header-rows: 1
@@ -1766,9 +1766,10 @@ checks every bound.
      - Clocks
      - Synchronizer
      - Routed bound
-   * - Port requests and load answers, four entries each way per port
+   * - Port requests and load answers
      - clk_core, clk_bank
-     - gray-pointer FIFO
+     - store queue in LUT RAM read in place under the 3-bit gray posted count, load address
+       and load answer held under phase toggles, two flops
      - 13.3 ns
    * - Port store counts (taken and accepted), bank running and load busy flags
      - clk_bank to clk_core
@@ -1789,7 +1790,7 @@ checks every bound.
    * - Answer line data, line store of 16 rows per bank
      - clk_sdram to clk_bank
      - written no later than its header is queued, read under the queue's pointer
-     - 10 ns
+     - none (inside the LUT RAM)
    * - Port FIFO clear handshake
      - clk_ref, clk_core, clk_bank
      - reset synchronizers, two flops back to clk_ref
@@ -1830,6 +1831,15 @@ checks every bound.
      - clk_ref to each domain
      - reset synchronizer, asynchronous assertion
      - none
+   * - Reset pin, PLL lock and QSPI CS_N
+     - pins to every domain
+     - asynchronous assertion, reset synchronizer (CS_N releases the QSPI shifter
+       asynchronously)
+     - none
+   * - SDRAM, RGMII and QSPI interface pins
+     - pins and their interface clocks
+     - I/O registers
+     - none (interface budgets)
    * - QSPI posted word
      - qspi_sclk to clk_core
      - register and toggle
@@ -1858,6 +1868,31 @@ checks every bound.
      - clk_tx and clk_tx90, clk_sdram and clk_sdram_out
      - none, output cells only (phase budget)
      - none
+
+The check reads the report that nextpnr writes with ``--report`` and
+``--detailed-timing-report`` and the routed netlist that it writes with ``--write``. The
+detailed net timings give the arrival at every register input from each clock that launches a
+path to it, and an input whose launch clock differs from its own is a crossing endpoint.
+nextpnr names only the first launch clock of a net, so the launch clocks of an input reached
+from several clocks are taken from the routed netlist, and its delay is bounded by its largest
+arrival and by the worst path that the report gives for the clock pair, plus that path's setup
+time. The netlist is also traced from every register input back to registers, block RAM
+outputs, the PLL lock and pins, so a crossing without a timed path is found too. Each endpoint
+is assigned to a row by its two clocks, its instance name and the RTL file of the register
+(``flow/crossings_map.tsv``, rows and bounds in ``flow/crossings.tsv``). The check fails on a
+delay over the row's bound, an endpoint that matches no row, a bounded endpoint with no delay,
+a built row without endpoints, and a missing or unreadable report, netlist or section. CI runs
+it on small reports, one of which must pass and seven of which must be refused
+(``make lint-crossings``).
+
+Data held in LUT RAM crosses inside the RAM (port store queues, fill requests, answer headers
+and the line store). nextpnr has no timing arc from the write clock to the RAM's read output,
+so these bits have no routed crossing delay. The write is timed on the write clock, the read
+on the read clock, and the pointer or toggle that releases the data is bounded in its own row.
+On the global clock network nextpnr adds no insertion delay to the arrival, so the figure
+equals the register-to-register delay. The check does not examine how a synchronizer is built.
+Hold is checked by nextpnr within each clock, clock skew included, and reported only in its
+log and only when there are violations, which the summary of ``make pnr`` reads.
 
 .. include:: pins.rst
 
@@ -2723,8 +2758,7 @@ Known issues
        violation. The clk_bank shortfall is spread over every bank: 2,834 endpoints of 7de0257
        arrive after 13.0 ns, in the response registers, the lookup pipeline, the write-buffer
        entry pick, port B, the fill line memory and the ports' bank sides, and each bank spreads
-       over up to 77 columns. Placement regions for the banks did not help. No crossing bound
-       has been checked against its routed delay.
+       over up to 77 columns. Placement regions for the banks did not help.
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.

@@ -32,7 +32,7 @@ command. Build outputs go to `build/`, which is never committed.
 
 | Target | Content |
 |---|---|
-| `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, the SDRAM timing budget and the CI judge, each with its negative test |
+| `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, the SDRAM timing budget, the CI judge, the place-and-route summary and the crossing bound check, each with its negative test |
 | `make sim` | every unit testbench (`sim-core`, `sim-port`, `sim-bank`, `sim-bank-negative`, `sim-sdram`, `sim-sdram-model`, `sim-qspi`, `sim-reset`) and the top-level testbench `sim-top` |
 | `make synth` | `synth_ecp5 -nowidelut` of `ctrl_top` from every RTL file, redone when the content of an input changes |
 | `make pack` | nextpnr `--pack-only` with the constraints, a check that every SDRAM pin uses its I/O logic registers and a check that the design fits the device, each with its negative test |
@@ -40,8 +40,8 @@ command. Build outputs go to `build/`, which is never committed.
 | `make ci` | lint, sim, synth, pack and mutants, judged against the listed misses |
 | `make model` | the two Murphi models (outside CI) |
 | `make ooc` | out-of-context timing of each unit at a third above its clock, grades 8 and 7 |
-| `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8) with `PLACER` (default static, `PLACER_OPTIONS` added) and `ROUTER` (default router1), with a summary of every clock and the utilization |
-| `make release` | `pnr`, the long top-level and bank runs and every planted bank fault |
+| `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8) with `PLACER` (default static, `PLACER_OPTIONS` added) and `ROUTER` (default router1), with a summary of every clock, hold from each run's log and the utilization; `FLOORPLAN` names a table of placement regions |
+| `make release` | `pnr`, the crossing bound check on every routed seed, the long top-level and bank runs and every planted bank fault |
 
 Synthesis reads the ECP5 cell port lists from Yosys's installed library, and Icarus uses the
 same files. Verilator cannot read that library, so its lint takes the port lists from the
@@ -87,13 +87,13 @@ Test results are those of the specification's section Results.
 | Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,172 logic cells against an estimate of 3,200 LUTs, and routes out of context at 80.0 MHz (grade 8) and 68.1 MHz (grade 7), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7. |
 | Image size | The image needs 65,380 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
-| Place and route | On grade 8 commit d22de82 routes on seeds 2 and 4 (router1, 55 and 103 min; seeds 1 and 3 were stopped unrouted after 74 min) and commit 7de0257 on seed 1 (61 min). clk_bank reaches 54.98, 58.83 and 61.75 MHz against 75 MHz, while clk_core and clk_sdram meet their clocks and hold has no violation. The clk_bank shortfall is spread over every bank (2,834 endpoints of 7de0257 arrive after 13.0 ns, in the response registers, lookup pipeline, write-buffer entry pick, port B, fill line memory and the ports' bank sides), each bank spreads over up to 77 columns, and placement regions for the banks did not raise the placement estimate (`runs/pnr-top-grade8-fourth.md`). The bank crossings' answer registers cost 13 ns of the attached miss's margin. No crossing bound has been checked against its routed delay. |
+| Place and route | On grade 8 commit d22de82 routes on seeds 2 and 4 (router1, 55 and 103 min; seeds 1 and 3 were stopped unrouted after 74 min) and commit 7de0257 on seed 1 (61 min). clk_bank reaches 54.98, 58.83 and 61.75 MHz against 75 MHz, while clk_core and clk_sdram meet their clocks and hold has no violation. The clk_bank shortfall is spread over every bank (2,834 endpoints of 7de0257 arrive after 13.0 ns, in the response registers, lookup pipeline, write-buffer entry pick, port B, fill line memory and the ports' bank sides), each bank spreads over up to 77 columns, and placement regions for the banks did not raise the placement estimate (`runs/pnr-top-grade8-fourth.md`). The bank crossings' answer registers cost 13 ns of the attached miss's margin. Every crossing is within its routed bound (Crossing bounds below). |
 | Load behind a fill line | A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer queue, or while the fill line memory is written, waits for the whole install (11 to 19 cycles or more) instead of being answered from the fill line. It costs rate, not order. |
 | Port B claim in DECIDE | An install or flush job waiting in DECIDE for its eviction buffer while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
 | Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above); retimed copies make six of them. The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, attached loads chosen a cycle ahead, the fill answer skid, the fill channel and DRAIN withdrawal, B2S_URGENT, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. |
 | Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
-| Crossing paths not timed | Paths between clock domains (the bank crossing's held register and line store, the core port's store queue, load address and answer register) are not constrained. nextpnr reports their largest delays in the routed image (7.43 ns from clk_bank to clk_sdram, 4.67 ns from clk_core to clk_bank on commit 421dff4), but no bound has been set or checked for any of them. |
+| Crossing bounds | `make release-crossings` checks every routed endpoint between clocks against the specification's crossing table: 3,964 within bound, 0 over, 0 unmapped on each of d22de82 seeds 2 and 4 and 7de0257 seed 1, the tightest the bank crossing's held message register into the slot side's intake (8.81 ns against 10 ns). Data held in LUT RAM (store queues, fill requests, answer headers, line store) crosses inside the RAM, which nextpnr does not time, and the check does not examine how a synchronizer is built. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
