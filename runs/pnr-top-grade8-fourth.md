@@ -90,10 +90,19 @@ crossings. The placement estimates of clk_bank did not improve, so no run was ro
 
 ## Paths between clock domains
 
-The largest delays between clocks in 7de0257 seed 1 are 8.47 ns from clk_bank to clk_sdram (a
-crossing's held message register into the slot side's intake), 4.96 ns from clk_core to
-clk_bank and 3.72 ns from qspi_sclk to clk_core, each within the shorter period of its two
-clocks.
+`make release-crossings` maps every routed endpoint between clocks to a row of the
+specification's crossing table. On each of the three routed seeds it closes with
+`3964 crossings within bound, 0 over, 0 unmapped`.
+
+| Row | Bound | d22de82 seed 2 | d22de82 seed 4 | 7de0257 seed 1 |
+|---|---|---|---|---|
+| held message register (EVICT, DRAIN, B2S_URGENT) | 10 ns | 8.81 ns | 7.73 ns | 8.47 ns |
+| port requests and load answers | 13.3 ns | 4.72 ns | 4.72 ns | 4.96 ns |
+| answer headers | 10 ns | 1.87 ns | 1.39 ns | 1.38 ns |
+| QSPI posted word | 20 ns | 4.16 ns | 4.57 ns | 3.72 ns |
+
+The held register path runs through about nine logic levels of the slot side's intake check,
+which reads the register only after its toggle has passed two clk_sdram flops.
 
 ## Not checked
 
