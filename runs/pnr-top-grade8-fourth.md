@@ -99,7 +99,7 @@ specification's crossing table. On each of the three routed seeds it closes with
 | held message register (EVICT, DRAIN, B2S_URGENT) | 10 ns | 8.81 ns | 7.73 ns | 8.47 ns |
 | port requests and load answers | 13.3 ns | 4.72 ns | 4.72 ns | 4.96 ns |
 | answer headers | 10 ns | 1.87 ns | 1.39 ns | 1.38 ns |
-| QSPI posted word | 20 ns | 4.16 ns | 4.57 ns | 3.72 ns |
+| QSPI posted word (bounded from the pair's worst path) | 20 ns | at most 4.16 ns | at most 4.57 ns | at most 3.72 ns |
 
 The held register path runs through about nine logic levels of the slot side's intake check,
 which reads the register only after its toggle has passed two clk_sdram flops.
