@@ -23,6 +23,8 @@ module bank_lookup
   output logic [1:0]             read_word,
   output match_t                 read_match,
   output logic                   read_load,
+  output logic [2:0]             read_port,
+  output logic [SEQ_W-1:0]       read_seq,
   output logic [7:0]             read_set,
   input  logic [63:0]            buffer_data,
   input  logic [7:0]             buffer_mask,
@@ -38,6 +40,12 @@ module bank_lookup
   input  logic                   port_b_tag_write,
   input  logic [7:0]             port_b_set,
   input  tag_set_t               port_b_tags,
+  input  logic                   port_b_next_data_write,
+  input  logic [1:0]             port_b_next_way,
+  input  logic [9:0]             port_b_next_index,
+  input  logic                   port_b_next_tag_write,
+  input  logic [7:0]             port_b_next_set,
+  input  tag_set_t               port_b_next_tags,
   input  logic [NWAY-1:0][71:0]  array_word,
   input  tag_set_t               array_tags,
   output logic [9:0]             array_index,
@@ -67,6 +75,8 @@ module bank_lookup
     match_t                match;
     logic [NWAY-1:0]       hit;
     logic [NWAY-1:0][71:0] word;
+    logic                  write_live;
+    logic [1:0]            write_way;
     logic                  bypass_data;
     logic [1:0]            bypass_way;
     logic [71:0]           bypass_word;
@@ -153,6 +163,10 @@ module bank_lookup
   assign s3_data_written = port_b_data_write && port_b_index == s3_index;
   assign s3_tags_written = port_b_tag_write && port_b_set == s3.op.dword[11:4];
 
+  logic s4_tags_written;
+
+  assign s4_tags_written = port_b_next_tag_write && port_b_next_set == s3.op.dword[11:4];
+
   logic [NWAY-1:0]       s3_hit;
   tag_set_t              s3_bypassed;
 
@@ -166,11 +180,22 @@ module bank_lookup
     end
   end
 
+  // Port B's writes of the stage 4 cycle are issued in the stage 3 cycle, so their compares
+  // are made here and stage 4 starts from registers.
+  logic [NWAY-1:0] s4_next_hit;
+
+  always_comb begin
+    for (int w = 0; w < NWAY; w++)
+      s4_next_hit[w] = tag_hit(port_b_next_tags[w], s3.op.dword[22:12]);
+  end
+
   always_ff @(posedge clk) begin
     s4.op    <= s3.op;
     s4.match <= updated(s3.match, s3.op.dword[22:4], change);
     s4.word  <= array_word;
-    s4.hit   <= s3_hit;
+    s4.hit   <= s4_tags_written ? s4_next_hit : s3_hit;
+    s4.write_live <= port_b_next_data_write && port_b_next_index == s3_index;
+    s4.write_way  <= port_b_next_way;
     if (s3_data_written) begin
       s4.bypass_data <= 1'b1;
       s4.bypass_way  <= port_b_way;
@@ -190,8 +215,6 @@ module bank_lookup
   logic [63:0] merged_data;
   logic [7:0]  merged_mask;
 
-  logic [9:0]            s4_index;
-  logic                  s4_data_written;
   logic [NWAY-1:0]       s4_hit;
   logic [NWAY-1:0][71:0] s4_word;
   logic [63:0]           merge_data;
@@ -201,13 +224,9 @@ module bank_lookup
   assign merge_data = merge.data;
   assign merge_be   = merge.be;
 
-  assign s4_index        = {s4.op.dword[11:4], s4.op.dword[1:0]};
-  assign s4_data_written = port_b_data_write && port_b_index == s4_index;
+  assign s4_hit = s4.hit;
 
   always_comb begin
-    s4_hit = s4.hit;
-    if (port_b_tag_write && port_b_set == s4.op.dword[11:4])
-      for (int w = 0; w < NWAY; w++) s4_hit[w] = tag_hit(port_b_tags[w], s4.op.dword[22:12]);
     hit_word = '0;
     hit_way  = '0;
     for (int w = 0; w < NWAY; w++) begin
@@ -216,7 +235,7 @@ module bank_lookup
         hit_way  |= 2'(w);
       end
     end
-    if (s4_data_written && s4_hit[port_b_way])       hit_word = port_b_data;
+    if (s4.write_live && s4_hit[s4.write_way])        hit_word = port_b_data;
     else if (s4.bypass_data && s4_hit[s4.bypass_way]) hit_word = s4.bypass_word;
   end
 
@@ -227,6 +246,8 @@ module bank_lookup
   assign read_word  = s4.op.dword[1:0];
   assign read_match = s4.match;
   assign read_load  = s4_valid && !s4.op.store;
+  assign read_port  = s4.op.port;
+  assign read_seq   = s4.op.seq;
   assign read_set   = s4.op.dword[11:4];
 
   // a store merged in this cycle reaches the stage 5 copy of its dword, and its entry is

@@ -26,6 +26,7 @@ module bank_port_b
   output logic [1:0]           victim_word,
   output logic [63:0]          victim_data,
   output logic                 victim_valid,
+  output logic                 victim_cycle,
   output key_t                 victim_key,
   output logic [7:0]           victim_mask,
   output logic                 fill_done,
@@ -52,6 +53,14 @@ module bank_port_b
   output logic [7:0]           tag_set,
   output tag_set_t             tag_wdata,
   input  tag_set_t             tags,
+
+  // writes issued in this cycle, which reach the arrays in the next
+  output logic                 next_data_write,
+  output logic [1:0]           next_data_way,
+  output logic [9:0]           next_data_index,
+  output logic                 next_tag_write,
+  output logic [7:0]           next_tag_set,
+  output tag_set_t             next_tag_wdata,
 
   // pseudo-lru of the lookups' hits
   input  logic                 hit_update,
@@ -562,6 +571,10 @@ module bank_port_b
     end
   end
 
+  assign next_tag_write = issue_tag_enable && issue_tag_write;
+  assign next_tag_set   = issue_tag_set;
+  assign next_tag_wdata = issue_tag_wdata;
+
   assign tag_enable = tag_pending || (issue_tag_enable && !issue_tag_write);
   assign tag_write  = tag_pending;
   assign tag_set    = tag_pending ? tag_pending_set : issue_tag_set;
@@ -583,6 +596,10 @@ module bank_port_b
       write_data  <= issue_wdata;
     end
   end
+
+  assign next_data_write = issue_enable && issue_write;
+  assign next_data_way   = issue_way;
+  assign next_data_index = {op.key[7:0], issue_word};
 
   // The array port is enabled in every drain write state, whether the dword is read or not,
   // to keep the byte mask of the entry off the path to the block ram enables.
@@ -635,9 +652,10 @@ module bank_port_b
   assign victim_load  = read_valid[2] && state == VICTIM;
   assign victim_word  = read_word_pipe[2];
   assign victim_data  = read_corrected;
-  assign victim_valid = (state == INVALIDATE && op.kind == PB_INSTALL
-                      || state == CLEAN && op.kind == PB_FLUSH)
-                     && way_valid(held_flat, way) && way_byte(dirty_held, way) != '0;
+  assign victim_cycle = state == INVALIDATE && op.kind == PB_INSTALL
+                     || state == CLEAN && op.kind == PB_FLUSH;
+  assign victim_valid = victim_cycle && way_valid(held_flat, way)
+                     && way_byte(dirty_held, way) != '0;
   assign victim_key   = {way_tag(held_flat, way), op.key[7:0]};
   assign victim_mask  = way_byte(dirty_held, way);
   assign fill_done    = state == DONE && op.kind == PB_INSTALL;

@@ -123,7 +123,7 @@ module cache_bank
   logic [1:0]        bank_id;
 
   // port b results
-  logic        victim_load, victim_valid, fill_done, entry_done, entry_absent, set_clean;
+  logic        victim_load, victim_valid, victim_cycle, fill_done, entry_done, entry_absent, set_clean;
   logic [1:0]  victim_word;
   logic [63:0] victim_data;
   key_t        victim_key;
@@ -159,22 +159,10 @@ module cache_bank
 
   // stage 1: replayed loads first, then the ports round-robin
   logic [NCORE-1:0] eligible, grant, hold;
-  logic [2:0]       last_port, replay_core;
+  logic [NCORE-1:0] after_last;
+  logic [2:0]       replay_core;
   logic             issue_valid, replay_issue;
   lookup_t          issue;
-
-  function automatic logic [NCORE-1:0] round_robin(input logic [NCORE-1:0] request,
-                                                   input logic [2:0] last);
-    logic [NCORE-1:0] pick;
-    pick = '0;
-    for (int k = NCORE; k >= 1; k--) begin
-      logic [3:0] p;
-      p = 4'(last) + 4'(k);
-      if (p >= 4'(NCORE)) p = p - 4'(NCORE);
-      if (request[3'(p)]) pick = NCORE'(1) << p;
-    end
-    return pick;
-  endfunction
 
   function automatic logic [2:0] index_of(input logic [7:0] onehot);
     logic [2:0] p;
@@ -190,10 +178,18 @@ module cache_bank
     return pick;
   endfunction
 
+  function automatic logic [NCORE-1:0] round_robin(input logic [NCORE-1:0] request,
+                                                   input logic [NCORE-1:0] after);
+    logic [NCORE-1:0] late;
+    late = request & after;
+    return |late ? NCORE'(lowest(8'(late))) : NCORE'(lowest(8'(request)));
+  endfunction
+
+  // a replayed load masks the grant after the round robin, so that both are worked out at once
   assign replay_issue = |replay_ready;
   assign replay_core  = index_of(8'(lowest(8'(replay_ready))));
-  assign eligible     = !replay_issue ? req_valid & ~hold : '0;
-  assign grant        = round_robin(eligible, last_port);
+  assign eligible     = req_valid & ~hold;
+  assign grant        = !replay_issue ? round_robin(eligible, after_last) : '0;
   assign req_ready    = grant;
   assign issue_valid  = replay_issue || |grant;
 
@@ -227,11 +223,12 @@ module cache_bank
     end
   end
 
+  // the ports after the last one granted, which go first
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) begin
-      last_port <= 3'(NCORE - 1);
+      after_last <= '0;
     end else if (|grant) begin
-      last_port <= granted_port;
+      for (int p = 0; p < NCORE; p++) after_last[p] <= |(grant & NCORE'((1 << p) - 1));
     end
   end
 
@@ -257,6 +254,8 @@ module cache_bank
   logic [2:0]            squash_port;
   logic [63:0]           buffer_data, evict_read;
   logic                  read_load;
+  logic [2:0]            read_port;
+  logic [SEQ_W-1:0]      read_seq;
   logic [7:0]            read_set;
   logic [7:0]            buffer_mask, buffer_open;
   logic [NENTRY-1:0]     early_entry;
@@ -276,6 +275,11 @@ module cache_bank
   logic [7:0]            pb_set;
   tag_set_t              pb_tag_wdata, pb_tags;
   logic                  pb_write;
+  logic                  pb_next_write, pb_next_tag_write;
+  logic [1:0]            pb_next_way;
+  logic [9:0]            pb_next_index;
+  logic [7:0]            pb_next_set;
+  tag_set_t              pb_next_tags;
 
   assign pb_write = pb_data_enable && pb_data_write;
 
@@ -284,12 +288,16 @@ module cache_bank
     .issue_valid, .issue,
     .table_match, .change, .squash, .squash_port,
     .early_entry, .early_word, .early_fill, .read_key,
-    .read_word, .read_match, .read_load, .read_set, .buffer_data, .buffer_mask, .buffer_open,
+    .read_word, .read_match, .read_load, .read_port, .read_seq, .read_set, .buffer_data,
+    .buffer_mask, .buffer_open,
     .evict_data(evict_read), .merge,
     .port_b_data_write(pb_write), .port_b_way(pb_way),
     .port_b_index(pb_index), .port_b_data(pb_wdata),
     .port_b_tag_write(pb_tag_enable && pb_tag_write), .port_b_set(pb_set),
     .port_b_tags(pb_tag_wdata),
+    .port_b_next_data_write(pb_next_write), .port_b_next_way(pb_next_way),
+    .port_b_next_index(pb_next_index), .port_b_next_tag_write(pb_next_tag_write),
+    .port_b_next_set(pb_next_set), .port_b_next_tags(pb_next_tags),
     .array_word, .array_tags, .array_index, .array_read,
     .stage2_key, .stage5_valid, .stage5
   );
@@ -428,6 +436,17 @@ module cache_bank
     end
   end
 
+  // The port of stage 5 is decoded and its store compared with the port's refused sequence
+  // number a cycle ahead. A refusal in that cycle squashes the port's stores behind it, so
+  // the compare only has to see the number that stands.
+  logic [NCORE-1:0] s5_port_hot;
+  logic             s5_seq_differs;
+
+  always_ff @(posedge clk_bank) begin
+    for (int p = 0; p < NCORE; p++) s5_port_hot[p] <= read_port == 3'(p);
+    s5_seq_differs <= read_seq != refused_seq[read_port];
+  end
+
   // stage 5 decision
   logic [NENTRY-1:0] s5_open, s5_entry;
   logic [NCORE-1:0]  s5_fill;
@@ -436,10 +455,13 @@ module cache_bank
   assign s5_entry = s5_match.entry;
   assign s5_fill  = s5_match.fill;
   assign s5_evict = s5_match.evict;
-  logic              s5_load, s5_store, s5_drop, s5_accept, s5_refuse, s5_open_new;
+  logic              s5_load, s5_store, s5_drop, s5_accept, s5_refuse, s5_open_new, s5_has_open;
+  logic              refused_here, own_free, miss_busy;
   logic [2:0]        s5_target;
   logic              s5_answer, s5_error, s5_replay, s5_attach, s5_book;
-  logic [63:0]       s5_data;
+  // Kept as nets, so that the merges are made once and not again in each of the six
+  // response registers.
+  (* keep *) logic [63:0] s5_data;
   logic [2:0]        s5_fill_owner;
   logic              s5_fill_live, s5_fill_held, s5_fill_taken;
   logic              line_at_head;
@@ -448,7 +470,14 @@ module cache_bank
   always_comb begin
     s5_load     = stage5_valid && !s5_op.store;
     s5_store    = stage5_valid && s5_op.store;
-    s5_drop     = s5_store && refused[s5_port] && s5_op.seq != refused_seq[s5_port];
+    refused_here = |(s5_port_hot & refused);
+    own_free     = 1'b0;
+    miss_busy    = 1'b0;
+    for (int p = 0; p < NCORE; p++) begin
+      own_free  |= s5_port_hot[p] && wb_state[p] == FREE;
+      miss_busy |= s5_port_hot[p] && miss_state[p] != MISS_FREE;
+    end
+    s5_drop     = s5_store && refused_here && s5_seq_differs;
     s5_target   = '0;
     s5_open_new = 1'b0;
     s5_accept   = 1'b0;
@@ -456,11 +485,12 @@ module cache_bank
     for (int e = 0; e < NENTRY; e++) begin
       s5_open[e]       = s5_entry[e] && wb_state[e] == OPEN;
     end
+    s5_has_open = |s5_open;
     if (s5_store && !s5_drop) begin
-      if (|s5_open) begin
+      if (s5_has_open) begin
         s5_target = index_of(s5_open);
         s5_accept = 1'b1;
-      end else if (wb_state[s5_port] == FREE) begin
+      end else if (own_free) begin
         s5_target   = s5_port;
         s5_accept   = 1'b1;
         s5_open_new = 1'b1;
@@ -509,7 +539,7 @@ module cache_bank
         s5_answer = 1'b1;
       end else if (s5_fill_taken && s5_fill_read) begin
         s5_answer = 1'b1;
-      end else if (miss_state[s5_port] != MISS_FREE || s5_fill_held) begin
+      end else if (miss_busy || s5_fill_held) begin
         s5_replay = 1'b1;
       end else if (s5_fill_live) begin
         s5_attach = 1'b1;
@@ -520,7 +550,7 @@ module cache_bank
   end
 
   always_comb begin
-    s5_row_flags = s5_open_new ? s5_be : stage5.open_mask | s5_be;
+    s5_row_flags = s5_has_open ? stage5.open_mask | s5_be : s5_be;
     for (int i = 0; i < 8; i++)
       s5_row_data[8*i +: 8] = s5_be[i] ? s5_wdata[8*i +: 8] : s5_buffer_data[8*i +: 8];
   end
@@ -553,9 +583,11 @@ module cache_bank
   logic        fill_answer;
   logic [2:0]  fill_port, message_core;
   logic [1:0]  fill_word;
-  logic [63:0] fill_raw, fill_merged;
+  logic [63:0] fill_raw;
+  (* keep *) logic [63:0] fill_merged;
   logic [255:0] head_line;
-  logic [NCORE-1:0] attached;
+  logic        line_blocked;
+  logic [NCORE-1:0] fill_for, head_core;
 
   assign message_core = s2b.core;
   assign head_line    = s2b.data;
@@ -563,20 +595,16 @@ module cache_bank
   assign line_at_head = message_ok && s2b.kind == S2B_FILL_LINE;
   assign line_core    = message_core;
 
-  always_comb begin
-    for (int c = 0; c < NCORE; c++)
-      attached[c] = miss_state[c] == MISS_ATTACHED && miss_owner[c] == message_core;
-  end
-
   // The first load attached to each core's fill is chosen a cycle ahead, off the path
   // from the queue head to the entry read. A choice made stale by an answer in the cycle
   // before is skipped, and the line waits a cycle.
   logic [NCORE-1:0] attached_to [NCORE];
-  logic [NCORE-1:0] attach_valid, attach_next_valid, attach_taken;
+  logic [NCORE-1:0] attach_valid, attach_next_valid, attach_taken, attach_new, has_attached;
   logic [2:0]       attach_first [NCORE];
   logic [1:0]       attach_word [NCORE];
   logic [2:0]       attach_next [NCORE];
   logic [1:0]       attach_next_word [NCORE];
+  logic [2:0]       answered_port;
 
   always_comb begin
     for (int o = 0; o < NCORE; o++)
@@ -599,33 +627,82 @@ module cache_bank
       attach_next_word[o]  <= miss_word[index_of(8'(lowest(8'(rest))))];
       attach_taken[o]      <= fill_answer && s2b.kind == S2B_FILL_LINE && message_core == 3'(o)
                               && fill_port != message_core;
+      attach_new[o]        <= s5_attach && s5_fill_owner == 3'(o);
+    end
+    answered_port <= fill_port;
+  end
+
+  // Whether a fill has attached loads follows from the choices of the cycle before, the
+  // answer then and the loads attached then, which keeps the attach compares off the take.
+  always_comb begin
+    for (int o = 0; o < NCORE; o++)
+      has_attached[o] = (attach_valid[o] && !(attach_taken[o] && !attach_next_valid[o]))
+                     || attach_new[o];
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_bank)
+    for (int o = 0; o < NCORE; o++)
+      if (running && has_attached[o] != |attached_to[o])
+        $error("bank: attached loads of fill %0d mistracked", o);
+`endif
+
+  // The answer that each owner's FILL_LINE would give at the head is worked out from
+  // registers, so that only the pick by the head's core lies on the path to the answer rows.
+  logic [NCORE-1:0] line_answer, line_free, crit_answer, answered;
+  logic [2:0]       line_port [NCORE];
+  logic [1:0]       line_word [NCORE];
+
+  always_comb begin
+    for (int o = 0; o < NCORE; o++) begin
+      head_core[o]   = message_core == 3'(o);
+      crit_answer[o] = miss_state[o] == MISS_BOOKED;
+      answered[o]    = miss_state[o] == MISS_ANSWERED;
+      line_free[o]   = miss_state[o] != MISS_BOOKED && !(answered[o] && has_attached[o]);
+      line_port[o]   = 3'(o);
+      line_word[o]   = miss_word[o];
+      line_answer[o] = 1'b0;
+      if (miss_state[o] == MISS_BOOKED) begin
+        line_answer[o] = 1'b1;
+      end else if (miss_state[o] == MISS_ANSWERED && attach_taken[o]) begin
+        line_port[o]   = attach_next[o];
+        line_word[o]   = attach_next_word[o];
+        line_answer[o] = attach_next_valid[o] && attach_next[o] != answered_port;
+      end else if (miss_state[o] == MISS_ANSWERED && attach_valid[o]) begin
+        line_port[o]   = attach_first[o];
+        line_word[o]   = attach_word[o];
+        line_answer[o] = attach_valid[o];
+      end
     end
   end
 
+  // A load chosen in the cycle before is still attached unless it was answered then.
+`ifndef SYNTHESIS
+  always @(posedge clk_bank)
+    for (int o = 0; o < NCORE; o++)
+      if (running && miss_state[o] == MISS_ANSWERED
+          && line_answer[o] != (attach_taken[o]
+                                ? attach_next_valid[o] && attached_to[o][attach_next[o]]
+                                : attach_valid[o] && attached_to[o][attach_first[o]]))
+        $error("bank: stale attached load chosen for fill %0d", o);
+`endif
+
   always_comb begin
-    fill_answer = 1'b0;
-    fill_port   = message_core;
-    fill_word   = miss_word[message_core];
-    if (message_ok) begin
-      case (s2b.kind)
-        S2B_FILL_CRIT: fill_answer = miss_state[message_core] == MISS_BOOKED;
-        S2B_FILL_LINE: begin
-          if (miss_state[message_core] == MISS_BOOKED) begin
-            fill_answer = 1'b1;
-          end else if (miss_state[message_core] == MISS_ANSWERED && attach_taken[message_core]) begin
-            fill_port   = attach_next[message_core];
-            fill_word   = attach_next_word[message_core];
-            fill_answer = attach_next_valid[message_core] && attached[fill_port];
-          end else if (miss_state[message_core] == MISS_ANSWERED
-                       && attach_valid[message_core]) begin
-            fill_port   = attach_first[message_core];
-            fill_word   = attach_word[message_core];
-            fill_answer = attached[fill_port];
-          end
-        end
-        default: ;
-      endcase
+    fill_answer  = 1'b0;
+    fill_port    = '0;
+    fill_word    = '0;
+    line_blocked = 1'b0;
+    for (int o = 0; o < NCORE; o++) begin
+      if (head_core[o]) begin
+        fill_port |= s2b.kind == S2B_FILL_LINE ? line_port[o] : 3'(o);
+        fill_word |= s2b.kind == S2B_FILL_LINE ? line_word[o] : miss_word[o];
+        if (s2b.kind == S2B_FILL_CRIT) fill_answer |= crit_answer[o];
+        if (s2b.kind == S2B_FILL_LINE) fill_answer |= line_answer[o];
+        line_blocked |= !line_free[o];
+      end
     end
+    fill_answer = message_ok && fill_answer;
+    for (int p = 0; p < NCORE; p++) fill_for[p] = fill_answer && fill_port == 3'(p);
   end
 
   // the critical dword comes first in a FILL_CRIT
@@ -656,10 +733,11 @@ module cache_bank
     .read_row({message_core, fill_word}), .read_data(fill_held_data)
   );
 
+  // only a store merges over the old flags, and its row is the fill owner's
   bank_row_ram #(.ROW_BITS(5), .WIDTH(8), .READS(2), .BLOCK(1'b0)) answer_flag_ram (
     .clk(clk_bank),
     .write(answer_write), .write_row(answer_row), .write_data(answer_flags),
-    .read_row({answer_row, {message_core, fill_word}}),
+    .read_row({{s5_fill_owner, s5_word}, {message_core, fill_word}}),
     .read_data({answer_flags_old, fill_held_mask})
   );
 
@@ -670,8 +748,7 @@ module cache_bank
 
   assign message_take = running && message_ok
                         && !(s2b.kind == S2B_FILL_LINE && fill_line_pending)
-                        && !(s2b.kind == S2B_FILL_LINE && (fill_answer
-                             || (miss_state[message_core] == MISS_ANSWERED && |attached)));
+                        && !(s2b.kind == S2B_FILL_LINE && line_blocked);
   assign s2b_ready    = message_take;
 
   // Every port is held until the reset sweep has ended, which keeps the sweep flag off the
@@ -701,7 +778,8 @@ module cache_bank
     .source_next(pb_source_next), .fill_data(pb_fill_data),
     .buffer_data(pb_buffer_data), .buffer_mask(pb_buffer_mask),
     .buffer_used(pb_buffer_used), .buffer_full(pb_buffer_full), .evict_free(pb_evict_free),
-    .victim_load, .victim_word, .victim_data, .victim_valid, .victim_key, .victim_mask,
+    .victim_load, .victim_word, .victim_data, .victim_valid, .victim_cycle, .victim_key,
+    .victim_mask,
     .fill_done, .entry_done, .set_clean, .entry_absent, .done_index,
     .uncorrectable(pb_uncorrectable),
     .inject_arm, .inject_double(inject_sync[1]), .inject_bit(inject_sync[7:2]),
@@ -709,6 +787,9 @@ module cache_bank
     .data_index(pb_index), .data_wdata(pb_wdata), .data_word(pb_word),
     .tag_enable(pb_tag_enable), .tag_write(pb_tag_write), .tag_set(pb_set),
     .tag_wdata(pb_tag_wdata), .tags(pb_tags),
+    .next_data_write(pb_next_write), .next_data_way(pb_next_way),
+    .next_data_index(pb_next_index), .next_tag_write(pb_next_tag_write),
+    .next_tag_set(pb_next_set), .next_tag_wdata(pb_next_tags),
     .hit_update(lru_update), .hit_set(s5_key[7:0]), .hit_way(stage5.way),
     .hit_read_set(read_set)
   );
@@ -739,13 +820,32 @@ module cache_bank
     pb_entry_valid <= pb_entry_valid_next;
   end
 
+  // Whether the merged dword is written, used and full is registered with its name, off the
+  // path from those bits to the next name. The entry of a job is closed and does not change.
+  logic pb_touched;
+
+  always_ff @(posedge clk_bank) begin
+    pb_touched     <= pb_entry_valid_next && wb_touched[pb_entry_next][pb_source_word_next];
+    pb_buffer_used <= pb_entry_valid_next && (wb_words[pb_entry_next][{pb_source_word_next, 1'b0}]
+                                           || wb_words[pb_entry_next][{pb_source_word_next, 1'b1}]);
+    pb_buffer_full <= pb_entry_valid_next && wb_dword_full[pb_entry_next][pb_source_word_next];
+  end
+
+  // Port B reads them only in the states in which it names dwords, and its entry is then
+  // closed.
+`ifndef SYNTHESIS
+  always @(posedge clk_bank)
+    if (running && pb_source_next && pb_entry_valid && wb_state[pb_entry] == CLOSED
+        && (pb_touched != wb_touched[pb_entry][pb_source_word]
+            || pb_buffer_full != wb_dword_full[pb_entry][pb_source_word]
+            || pb_buffer_used != (wb_words[pb_entry][{pb_source_word, 1'b0}]
+                                  || wb_words[pb_entry][{pb_source_word, 1'b1}])))
+      $error("bank: port b dword flags of entry %0d stale", pb_entry);
+`endif
+
   always_comb begin
     pb_buffer_data = entry_read[2][63:0];
-    pb_buffer_mask = pb_entry_valid && wb_touched[pb_entry][pb_source_word]
-                   ? entry_read[2][71:64] : '0;
-    pb_buffer_used = pb_entry_valid && (wb_words[pb_entry][{pb_source_word, 1'b0}]
-                                     || wb_words[pb_entry][{pb_source_word, 1'b1}]);
-    pb_buffer_full = pb_entry_valid && wb_dword_full[pb_entry][pb_source_word];
+    pb_buffer_mask = pb_touched ? entry_read[2][71:64] : '0;
     pb_evict_free  = !evict_valid[pb_op.index];
   end
 
@@ -798,7 +898,8 @@ module cache_bank
 
   // The next job is chosen a cycle ahead from registered state. It starts only if it is
   // still wanted in the cycle of the start, which also sees a fill booked or a victim
-  // placed in that cycle.
+  // placed in that cycle. The line of an install or entry job is read by its queued index
+  // as it starts.
   always_comb begin
     for (int c = 0; c < NCORE; c++) install_ready[c] = miss_state[c] == MISS_FILLED;
     for (int e = 0; e < NENTRY; e++) begin
@@ -822,7 +923,6 @@ module cache_bank
     end else if (|install_ready) begin
       next_cmd.kind  = PB_INSTALL;
       next_cmd.index = install_pick;
-      next_cmd.key   = install_key;
     end else if (inject_request) begin
       next_cmd.kind       = PB_INJECT;
       next_cmd.key        = inject_dword[22:4];
@@ -831,7 +931,6 @@ module cache_bank
     end else if (|entry_waiting) begin
       next_cmd.kind       = PB_ENTRY;
       next_cmd.index      = entry_pick;
-      next_cmd.key        = entry_key;
       next_cmd.allocate   = entry_full;
     end else if (flush_ready) begin
       next_cmd.kind       = PB_FLUSH;
@@ -871,9 +970,13 @@ module cache_bank
       default:    cmd_live = scrub_valid && !scrub_written;
     endcase
     cmd_live   = cmd_valid && cmd_live;
-    inject_now = inject_request && !(cmd_live && (queued_cmd.kind == PB_SWEEP
-                                                  || queued_cmd.kind == PB_INSTALL));
+    inject_now = inject_request
+              && !(cmd_valid && (queued_cmd.kind == PB_SWEEP && sweep_request
+                                 || queued_cmd.kind == PB_INSTALL
+                                    && install_ready[queued_cmd.index]));
     pb_cmd     = inject_now ? inject_cmd : queued_cmd;
+    if (!inject_now && queued_cmd.kind == PB_INSTALL) pb_cmd.key = install_key;
+    if (!inject_now && queued_cmd.kind == PB_ENTRY)   pb_cmd.key = entry_key;
     pb_start   = running && !pb_busy && (inject_now || cmd_live);
   end
 
@@ -983,11 +1086,11 @@ module cache_bank
   // A drain copy reads its entry on the block ram copy of port B, a cycle after it names the
   // row, and only when port B cannot merge in that cycle. An eviction copy shares the
   // eviction buffer's one read port with stage 4 and waits while stage 4 holds a load whose
-  // line is in an eviction buffer, or while port B places a victim.
+  // line is in an eviction buffer, or in a cycle in which port B may place a victim.
   logic       evict_step, evict_needed, pb_source_claim, drain_read, drain_copied;
   logic [1:0] drain_word;
 
-  assign evict_needed    = read_load && (|read_match.evict || victim_valid);
+  assign evict_needed    = read_load && (|read_match.evict || victim_cycle);
   assign evict_step      = out_state == OUT_COPY && out_evict && !evict_needed;
   assign pb_source_claim = pb_source_next && pb_entry_valid_next;
   assign drain_read      = out_state == OUT_COPY && !out_evict && !out_word[2] && !pb_source_claim;
@@ -1380,13 +1483,13 @@ module cache_bank
   bank_row_ram #(.ROW_BITS(3), .WIDTH(19), .READS(2), .BLOCK(1'b0)) entry_key_ram (
     .clk(clk_bank),
     .write(s5_accept && s5_open_new), .write_row(s5_target), .write_data(s5_key),
-    .read_row({entry_pick, out_index}), .read_data({entry_key, out_entry_key})
+    .read_row({queued_cmd.index, out_index}), .read_data({entry_key, out_entry_key})
   );
 
   bank_row_ram #(.ROW_BITS(3), .WIDTH(19), .READS(2), .BLOCK(1'b0)) miss_key_ram (
     .clk(clk_bank),
     .write(s5_book || s5_attach), .write_row(s5_port), .write_data(s5_key),
-    .read_row({install_pick, fill_pick}), .read_data({install_key, fill_key})
+    .read_row({queued_cmd.index, fill_pick}), .read_data({install_key, fill_key})
   );
 
   bank_row_ram #(.ROW_BITS(3), .WIDTH(19), .READS(1), .BLOCK(1'b0)) evict_key_ram (
@@ -1411,8 +1514,7 @@ module cache_bank
   logic [191:0] fill_line_rest;
   logic         early_fill_read;
 
-  assign fill_line_write = message_take && s2b.kind == S2B_FILL_LINE
-                        && miss_state[message_core] == MISS_ANSWERED;
+  assign fill_line_write = message_take && s2b.kind == S2B_FILL_LINE && |(head_core & answered);
 
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank)               fill_line_word <= '0;
@@ -1466,7 +1568,7 @@ module cache_bank
   // responses, stage 6
   logic [NCORE-1:0] rsp_valid_next;
   bank_rsp_t        lookup_rsp, fill_rsp;
-  logic [NCORE-1:0] lookup_for, fill_for, skid_valid;
+  logic [NCORE-1:0] lookup_for, skid_valid;
   logic [$bits(bank_rsp_kind_t)+SEQ_W-1:0] skid_answer [NCORE];
 
   always_comb begin
@@ -1481,8 +1583,7 @@ module cache_bank
     fill_rsp.kind  = RSP_LOAD;
     fill_rsp.rdata = fill_merged;
     for (int p = 0; p < NCORE; p++) begin
-      lookup_for[p]     = (s5_answer || s5_accept || s5_refuse) && s5_port == 3'(p);
-      fill_for[p]       = fill_answer && fill_port == 3'(p);
+      lookup_for[p]     = (s5_answer || s5_accept || s5_refuse) && s5_port_hot[p];
       rsp_valid_next[p] = lookup_for[p] || fill_for[p] || skid_valid[p];
     end
   end

@@ -542,3 +542,167 @@ port 3 load stale or wrong: dword 03c7c1 got c45dce973f607c85 mask fffffffffffff
 bank testbench's make file, which this change did not touch. `make release-bank-negative` was
 not run in full, only the two new rows. The rule is not in the pipeline model, and the
 specification does not yet describe it. Only the default seed was placed.
+
+## Clock out of context, third cut
+
+The bank now reaches 83.9 MHz on grade 8 and 72.9 MHz on grade 7 on the default seed, against
+80.0 MHz and 68.1 MHz before, with 9,063 logic cells instead of 9,172 and the same 31 DP16KD.
+Neither grade reaches 100 MHz. Every step was measured with `make ooc-bank` (grades 8 and 7 side
+by side, default seed), and the steps are cumulative. The critical path of each run was read from
+the nextpnr log and report, and traced to the RTL through the nets that the report names.
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB after packing | 9,172 | 9,063 |
+| LUT4 after synthesis | 8,344 | 8,235 |
+| TRELLIS_DPR16X4 | 97 | 97 |
+| Flip-flops | 4,147 | 4,167 |
+| DP16KD | 31 | 31 |
+| clk_bank Fmax, grade 8 | 79.96 MHz | 83.86 MHz |
+| clk_bank Fmax, grade 7 | 68.05 MHz | 72.89 MHz |
+
+```
+Info: 	        TRELLIS_COMB:    9063/  83640    10%
+ERROR: Max frequency for clock 'clk_bank': 83.86 MHz (FAIL at 100.00 MHz)
+ERROR: Max frequency for clock 'clk_bank': 72.89 MHz (FAIL at 100.00 MHz)
+```
+
+Placement alone moves the figures by several percent, so both netlists were also placed on seeds
+2 and 3 with the same nextpnr command and `--seed`.
+
+| Seed | Grade 8 before | Grade 8 after | Grade 7 before | Grade 7 after |
+|---|---|---|---|---|
+| default | 79.96 MHz | 83.86 MHz | 68.05 MHz | 72.89 MHz |
+| 2 | 79.86 MHz | 82.03 MHz | 68.61 MHz | 71.14 MHz |
+| 3 | 78.17 MHz | 86.27 MHz | 68.05 MHz | 68.57 MHz |
+
+### Causes and fixes
+
+The first path ran from the stage 4 set compare of port B's tag write through the way hit, the
+way select and the data bypass into the stage 5 word (12.51 ns, 10 LUT levels). Port B's writes
+land a cycle after they are issued, so port B now exports the writes it issues (`next_data_write`,
+`next_tag_write` and their index, set, way and tags), and stage 3 makes the compares for the
+stage 4 cycle. The stage 4 hit and the live data bypass flag (`write_live`) are registers.
+
+The fill answer picked its dword through the head core's miss state and attach choices in one
+chain into the answer rows. Each owner's answer, port and dword for a FILL_LINE at the head are
+now worked out from registers (`line_answer`, `line_port`, `line_word`), and the head's core only
+picks among them. The take of a FILL_LINE uses `has_attached`, which follows from the choices of
+the cycle before, the answer then and the loads attached then (`attach_new`), instead of the 36
+attach compares. A chosen load is still attached unless it was answered in the cycle before, so
+a choice is checked against the port answered then (`answered_port`). Two assertions in
+simulation compare both shortcuts with the compares they replace. The old flags of a store's
+answer row are read at the fill owner's row, the only row a store merges into, which took the
+stage 5 decision off that read.
+
+The keys of install and entry jobs are read from their LUT RAM copies by the queued index as the
+job starts, off the entry pick. The dirty victim test reached the EVICT copy step, which now waits
+in every cycle in which port B may place a victim (`victim_cycle`). Stage 4 decodes the port of
+the next stage 5 lookup and compares its sequence number with the port's refused one
+(`s5_port_hot`, `s5_seq_differs`), since a refusal squashes the port's younger stores anyway.
+Whether port B's merged dword is written, used and full is registered with the dword's name. The
+choice between an injection and the queued job uses the liveness of a queued sweep or install,
+which comes from registers. The round robin of stage 1 works from a registered mask of the ports
+after the last grant (`after_last`), and a replayed load masks the grant after the round robin.
+The merged load word and fill word are kept as nets, so that the six response registers share
+them.
+
+| Step | Change | Cells | LUT4 | FF | DP16KD | Grade 8 | Grade 7 |
+|---|---|---|---|---|---|---|---|
+| 0 | main line | 9,172 | 8,344 | 4,147 | 31 | 79.96 MHz | 68.05 MHz |
+| 1 | stage 4 bypass compares made in stage 3 | 9,708 | 8,880 | 4,150 | 31 | 78.38 MHz | 68.38 MHz |
+| 2 | fill answer per owner from registers | 9,278 | 8,450 | 4,150 | 31 | 77.10 MHz | 65.79 MHz |
+| 3 | stage 5 load counts as a fill for port B (taken out at step 13) | 9,262 | 8,434 | 4,150 | 31 | 78.20 MHz | 70.78 MHz |
+| 4 | old answer flags at the owner's row | 9,157 | 8,329 | 4,150 | 31 | 80.86 MHz | 72.62 MHz |
+| 5 | job keys read as the job starts | 9,332 | 8,504 | 4,150 | 31 | 82.80 MHz | 70.93 MHz |
+| 6 | FILL_LINE take from the choices of the cycle before | 9,212 | 8,384 | 4,156 | 31 | 86.23 MHz | 75.80 MHz |
+| 7 | EVICT copy waits in every victim cycle | 9,232 | 8,404 | 4,156 | 31 | 88.72 MHz | 76.63 MHz |
+| 8 | chosen load checked against the port answered | 9,172 | 8,344 | 4,159 | 31 | 84.20 MHz | 71.49 MHz |
+| 9 | stage 5 port and sequence compare a cycle ahead | 9,207 | 8,379 | 4,166 | 31 | 85.40 MHz | 73.51 MHz |
+| 10 | port B dword flags registered | 9,290 | 8,462 | 4,165 | 31 | 85.51 MHz | 72.93 MHz |
+| 11 | injection choice, round robin mask, kept nets | 9,124 | 8,296 | 4,167 | 31 | 85.25 MHz | 72.98 MHz |
+| 12 | stage 4 hit written as a vector | 9,107 | 8,279 | 4,167 | 31 | 82.76 MHz | 72.58 MHz |
+| 13 | step 3 taken out (final) | 9,063 | 8,235 | 4,167 | 31 | 83.86 MHz | 72.89 MHz |
+
+Steps 1 to 3 raised neither figure on their own, because the next chain of about the same length
+then set the clock, and placement moves the result by a few percent. The same logic also moves by
+up to 500 LUT4 between equivalent forms, as noted in the sections above. Writing the stage 4 hit
+of step 12 with an index into the stage register, which Icarus rejects, gave 8,739 LUT4, 9,567
+cells and 80.48 MHz on grade 8.
+
+Step 3 counted a load of the line in stage 5 as a fill for port B starts and DRAIN messages,
+which kept the stage 5 decision off port B's start at the cost of a cycle of delay. With it,
+`tb_bank_random:16:6000` of `release-bank-long` fails with a stale load, and the failure follows
+the change alone (the same run with the EVICT and port B flag changes undone fails the same way,
+and passes with step 3 undone).
+
+```
+edge 82476: port 0 load stale or wrong: dword 005082 got ab713ab77f51710e mask ffffffffffffffff, serialized e5299bf47f51710e at edge 82475
+```
+
+The change only delays a job start or a DRAIN by a cycle, so it either breaks an assumption that
+was not found or reaches a hazard that other timing could reach as well. Its cause was not found
+in the time of this work, and the change was taken out.
+
+Three more changes were measured and taken out. Picking the fill answer port as a one-hot vector
+gave 9,730 cells (86.28 and 71.33 MHz). Counting a victim line as evicted in every victim cycle for
+port B starts gave 9,645 cells (86.41 and 68.79 MHz). Registering port B's merged dword and
+encoding it in the cycle of the write removes the path from the block RAM outputs through the
+merge and the encoder. The lookups' bypass then needs the syndrome of the word written, which is
+not zero when an injection inverts bits, and every form tried cost 180 to 340 LUT4 more for it.
+The best forms gave 9,387 cells (87.34 and 77.09 MHz) and 9,410 cells (85.62 and 80.50 MHz), at or
+over the 9,400-cell budget with nothing left for synthesis variation, and the others gave 9,305 to
+9,649 cells at 66.5 to 86.2 MHz.
+
+The worst path on grade 8 now runs from the attach choices through the fill answer dword, the
+answer row read and the fill merge into a response register (11.92 ns, 1.98 ns logic, 9.55 ns
+routing, 11 LUT levels). On grade 7 it runs from the fill line block RAM (5.05 ns clock to output)
+through port B's merge and encoder into `write_data` (13.72 ns, 1.87 ns logic, 6.80 ns routing, 9
+LUT levels), and seeds 2 and 3 end on that path on both grades but one (seed 3, grade 8, the fill
+answer). Both are the next targets, together with the stage 5 decision into the table updates.
+
+### Behaviour changes
+
+| Change | Rule and cycles |
+|---|---|
+| EVICT copy | A dword copy waits in the invalidate cycle of every install and the clean cycle of every flush job, whether or not a dirty victim is placed. Before, it waited only when one was. |
+
+Every other change keeps the cycles at the ports. The fill answers, the take of S2B_FILL_LINE, the
+stage 1 grant, the stage 5 decisions, port B's job order and its cycle counts are as before, so
+an install still takes at least 11 port B cycles. A request taken at edge E is in the fill
+crossing at E + 5 (`tb_bank_r27_fill_behind_message`: take to fill crossing 5..5 edges), and
+S2B_FILL_CRIT and the attached loads are answered from the head in the cycle in which they are
+taken, so the miss latency tables are unchanged. Every log of `make sim-bank`, the random runs
+included, is the same as on the main line apart from the simulator's own lines
+(`tb_bank_r16_miss_race` 73 edges, `tb_bank_core_reset_attached` 136).
+
+The `attached_fill_answer` row of the bank fault list follows the rewritten line of the first
+attached choice (`line_answer[o] = attach_valid[o];`), and `tb_bank_core_reset_attached` catches
+it (`caught attached_fill_answer by tb_bank_core_reset_attached`). The assertion on port B's
+registered dword flags first checked every cycle of a job and fired in the tag read cycle of an
+entry job in `tb_bank_random:15:6000`, where the flags still name the previous job's entry and
+are not read. It now checks the cycles in which port B names dwords.
+
+### Tests
+
+| Check | Closing line |
+|---|---|
+| `make lint-bank` | passes (Verilator, Yosys and Icarus, and the negative copy) |
+| `make sim-bank` | `36 passed, 0 failed`, then `12 passed, 0 failed` (bad cases) and `1 passed, 0 failed` (slot model fault) |
+| `make sim-bank-negative` | `2 passed, 0 failed`, `refusal_squash` equivalent as listed |
+| `make sim-top` | `185 passed, 8 failed`, the listed read rates of the summing loop and of the short worst-case run, and the log is the main line's apart from the wall time |
+| `make release-bank-long` | `12 passed, 0 failed` |
+| `tests/tb/bank/run.sh negative` on the `attached_fill_answer` row | `1 passed, 0 failed` |
+| `make ooc-bank` | fails the 100 MHz target on both grades, and `ooc-bank-negative` passes |
+
+The largest monitor reading of the worst-case phases of `make sim-top` stays at 2,160 ns, and the
+monitor after the bank reset and during the RX clock loss reads 2,180 ns, as on the main line.
+
+### Not covered
+
+The bank misses 100 MHz on both grades, by 16 % on grade 8 and 27 % on grade 7 on the default
+seed. The cause of the stale load with step 3 is not known, and no test shows whether the main
+line can reach the same state with other timing. `make release-bank-negative` was not run in
+full, only the changed row. The specification still says that an EVICT copy waits only while
+port B places a victim. Paths from the ports are not timed out of context, and the image was not
+synthesized or placed with this bank.
