@@ -511,7 +511,9 @@ evictions the lowest-numbered buffer goes first, so the flush buffer comes last,
 drains the lowest-numbered entry. An EVICT or DRAIN copies its four dwords into the register
 through one multiplexer, and its line and mask are taken from the tables as it leaves. An EVICT
 reads the eviction buffer and takes four cycles at least. It waits in every cycle in which
-stage 4 holds a load whose line is in an eviction buffer or port B places a victim. A DRAIN
+stage 4 holds a load whose line is in an eviction buffer or port B may place a victim (the
+invalidate cycle of every install and the clean cycle of every flush job, whether or not a
+dirty victim is placed). A DRAIN
 reads the third entry memory copy, which it shares with port B, and gets a dword a cycle after
 naming its row, so it takes five cycles at least. It names a row only in cycles that port B
 leaves free, and port B claims the read in every state after which it may merge in the next
@@ -2105,8 +2107,9 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 80.4 / 72.7
      - 67
 
-The cache bank misses its target on both grades (79.96 MHz and 68.05 MHz against 100 MHz), and
-on grade 7 it misses its 75 MHz clock as well. Every other unit meets its target on both
+The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against 100 MHz, 9,063
+cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
+above is that of the bank before its third cut (9,172 cells). Every other unit meets its target on both
 grades. The units add up to 65,750 cells: four banks 36,688, four bank crossings 2,528, six
 cores 15,846, six ports 3,510, the host block 3,867 and the SDRAM side 3,311.
 
@@ -2562,7 +2565,9 @@ records, each of which names its run. Targets not listed have not been run.
      - pass at a third above their clocks on grades 8 and 7, one seed each (figures under
        Resources)
    * - ooc-bank
-     - fails: 79.96 MHz (grade 8) and 68.05 MHz (grade 7) routed against 100 MHz, 9,172
+     - fails: 83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed against 100 MHz, 9,063
+       logic cells and 31 DP16KD, after the third cut (82.03 and 86.27 MHz, 71.14 and
+       68.57 MHz on seeds 2 and 3). Before it: 79.96 MHz and 68.05 MHz, 9,172
        logic cells, 97 TRELLIS_RAMW and 31 DP16KD, with the stage 5 answer from the fill line.
        Before that answer the bank had 9,072 cells, 29 DP16KD and 81.16 MHz and 68.06 MHz, and
        before its entry memory moved into block RAM it reached 74.02 MHz and
@@ -2748,8 +2753,8 @@ Known issues
        after the take. This costs rate, not order, and the pipeline model's progress bound
        counts it (Bank rules against the models).
    * - Cache bank area and timing
-     - One bank is 9,172 logic cells, 1,172 above the 8,000 cells of its share, and reaches
-       79.96 MHz (grade 8) and 68.05 MHz (grade 7) routed out of context, below the target of
+     - One bank is 9,063 logic cells, 1,063 above the 8,000 cells of its share, and reaches
+       83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed out of context, below the target of
        100 MHz on both grades and below its 75 MHz clock on grade 7.
    * - Image timing
      - clk_bank misses 75 MHz on every routed seed: 54.98 and 58.83 MHz for commit d22de82
@@ -2767,6 +2772,11 @@ Known issues
        collision checks show, and they fail as a listed miss. Retimed copies make six of these
        collisions. That of bank_model_evict_drain is made by no case, because a bank that
        follows the message model's rule 2 sends no B2S_EVICT for the line (Results).
+   * - Stale load after a one-cycle delay of port B
+     - Delaying a port B entry job's start or a DRAIN message by one cycle, a change that keeps
+       every rule of the bank, made tb_bank_random:16:6000 return a stale word to a load of
+       port 0. The change was taken out and the cause was not found, so the bank as built may
+       reach the same state with other timing. No test of the current bank fails.
    * - Port B claim in DECIDE not tested
      - No test reaches an install or flush job waiting in DECIDE for its eviction buffer while
        a DRAIN copy is in the message register, the case in which a claim of the entry memory
