@@ -170,3 +170,19 @@ after the worst-case phases, and with them moved the code that runs before, made
 lose slots on own sets too (15.98 MB/s), so the CI figure of 17.43 MB/s on the main line is not
 a margin. The rate with refresh off and any run
 with the image's real timing were not made.
+
+## Rerun after the crossing and bank timing changes
+
+`make sim-top-worst` was run again on commit 155e128, which registers the answer head in every
+bank crossing (a clk_bank cycle on every answer), decides the line store enables a cycle ahead
+and carries the bank's third timing cut. It took 263 s and closed with `123 passed, 6 failed`,
+the six failures being the summing loop's rate checks, as before.
+
+| Phase, 100 passes | Largest monitor reading | OVER | Words read | Fills |
+|---|---|---|---|---|
+| shared sets, summing | 2,140 to 2,180 ns | 0 | 9.20 to 11.27 MB/s | 7.14 to 8.99 MB/s |
+| shared sets, streaming | 1,440 to 1,880 ns | 0 | 17.43 to 17.48 MB/s | 17.42 to 17.44 MB/s |
+| own sets, streaming | 1,580 to 2,100 ns | 0 | 17.43 MB/s | 17.44 MB/s |
+
+The largest reading rose from 2,160 to 2,180 ns, still 320 ns inside 2.5 µs and below the
+arithmetic of 2,437 and 2,493 ns. No run with the image's routed timing was made.
