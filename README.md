@@ -67,8 +67,8 @@ Test results are those of the specification's section Results.
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
 | Top level with every built unit | `sim-top` 185 passed, 8 failed (read rate of the summing loop and of the short worst-case run), listed miss |
 | Ethernet MACs, DIO | not built |
-| 16 MB/s per core | met by the streaming loop with every line missing and every fill evicting a dirty line, 17.43 to 17.44 MB/s on every core over 100 passes on own and shared sets (`sim-top-worst`), not met by the summing loop (9.5 to 12.0 MB/s) |
-| 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst`, OVER 0 in every monitor check |
+| 16 MB/s per core | met by the streaming loop with every line missing and every fill evicting a dirty line, 17.43 to 17.48 MB/s on every core over 100 passes on own and shared sets (`sim-top-worst`, commit 155e128), not met by the summing loop (9.20 to 11.27 MB/s) |
+| 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,180 ns in `sim-top-worst` (commit 155e128), OVER 0 in every monitor check |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | both pass with the bank's current rules (`make model`, 2 message and 7 pipeline runs, and each of 16 negative runs finds its counterexample, 1,047 s) |
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 21 of 22 bank faults caught and `refusal_squash` listed equivalent, on commit a64ba67 |
@@ -82,7 +82,7 @@ Test results are those of the specification's section Results.
 
 | Item | State |
 |---|---|
-| `sim-top` (listed miss) | The summing loop of the worst-case phases spends more core cycles per line than the slot frame leaves a core, so the cores that miss read 11.0 to 12.1 MB/s of words and 9.0 to 9.5 MB/s in the tail's measured traffic, against 16 MB/s. Eight rate checks fail (which cores miss in the short run depends on how they line up). Every other check of the run passes, the flush, the bank, RX, core and SDRAM domain resets and every core's signature among them. Over 100 passes (`sim-top-worst`) the summing loop reads 9.5 to 12.0 MB/s. |
+| `sim-top` (listed miss) | The summing loop of the worst-case phases spends more core cycles per line than the slot frame leaves a core, so the cores that miss read 11.0 to 12.1 MB/s of words and 9.0 to 9.5 MB/s in the tail's measured traffic, against 16 MB/s. Eight rate checks fail (which cores miss in the short run depends on how they line up). Every other check of the run passes, the flush, the bank, RX, core and SDRAM domain resets and every core's signature among them. Over 100 passes (`sim-top-worst`, commit 155e128) the summing loop reads 9.20 to 11.27 MB/s. |
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2, because the victim then has no dirty word and no EVICT is sent (argued from the rules, not shown in simulation). |
 | Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,063 logic cells against an estimate of 3,200 LUTs, and routes out of context at 83.9 MHz (grade 8) and 72.9 MHz (grade 7) on the default seed (82.0 and 86.3 MHz, 71.1 and 68.6 MHz on seeds 2 and 3), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7 (`runs/ooc-bank.md`). |
