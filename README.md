@@ -73,7 +73,7 @@ Test results are those of the specification's section Results.
 | Protocol models | both pass with the bank's current rules (`make model`, 2 message and 7 pipeline runs, and each of 16 negative runs finds its counterexample, 1,047 s) |
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 21 of 22 bank faults caught and `refusal_squash` listed equivalent on commit a64ba67, and the five rows added or changed since (four for the retimed model cases, one following a rewritten line) caught on commit 155e128; the full list of 26 faults has not been run on one commit |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
-| Fit in the LFE5U-85F | met, 65,380 logic cells of 83,640 (78 %), 192 of 208 DP16KD |
+| Fit in the LFE5U-85F | met, 64,979 logic cells of 83,640 (78 %), 31,922 flip-flops, 192 of 208 DP16KD (commit 155e128) |
 | Timing on grade 8, every clock and hold, four seeds | not met. clk_bank misses 75 MHz on every routed seed (54.98 and 58.83 MHz for commit d22de82, 61.75 MHz for commit 7de0257); clk_core (54.48 to 62.30 MHz) and clk_sdram (110.58 to 114.90 MHz) meet their clocks and hold has no violation on all three (`runs/pnr-top-grade8-fourth.md`) |
 | Coverage, four-state run, netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
@@ -86,7 +86,7 @@ Test results are those of the specification's section Results.
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2, because the victim then has no dirty word and no EVICT is sent (argued from the rules, not shown in simulation). |
 | Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,063 logic cells against an estimate of 3,200 LUTs, and routes out of context at 83.9 MHz (grade 8) and 72.9 MHz (grade 7) on the default seed (82.0 and 86.3 MHz, 71.1 and 68.6 MHz on seeds 2 and 3), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7 (`runs/ooc-bank.md`). |
-| Image size | The image needs 65,380 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
+| Image size | The image needs 64,979 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
 | Place and route | On grade 8 commit d22de82 routes on seeds 2 and 4 (router1, 55 and 103 min; seeds 1 and 3 were stopped unrouted after 74 min) and commit 7de0257 on seed 1 (61 min). clk_bank reaches 54.98, 58.83 and 61.75 MHz against 75 MHz, while clk_core and clk_sdram meet their clocks and hold has no violation. The clk_bank shortfall is spread over every bank (2,834 endpoints of 7de0257 arrive after 13.0 ns, in the response registers, lookup pipeline, write-buffer entry pick, port B, fill line memory and the ports' bank sides), each bank spreads over up to 77 columns, and placement regions for the banks did not raise the placement estimate (`runs/pnr-top-grade8-fourth.md`). The bank crossings' answer registers cost 13 ns of the attached miss's margin. Every crossing is within its routed bound (Crossing bounds below). |
 | Load behind a fill line | A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer queue, or while the fill line memory is written, waits for the whole install (11 to 19 cycles or more) instead of being answered from the fill line. It costs rate, not order. |
 | Stale load after a one-cycle delay of port B | Delaying a port B entry job's start or a DRAIN message by one cycle, which keeps every rule of the bank, made `tb_bank_random:16:6000` return a stale word. The change was taken out without finding the cause, so the bank as built may reach the same state with other timing; no test of the current bank fails. |
@@ -99,7 +99,7 @@ Test results are those of the specification's section Results.
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
-| CI time | `bash .ci/run` from a clean clone of commit c240cde took 15.1 min (906 s) with three placement runs sharing the machine, and 23.4 min for commit a64ba67 with seven. Synthesis (801 s, beside the other steps) is the longest step, then `sim-bank-negative` (312 s) and `sim-top` (131 s). It closed with 27 passed, 0 failed and the two listed misses. |
+| CI time | `bash .ci/run` from a clean clone of commit 155e128 took 16.6 min (998 s) with four placement runs sharing the machine, and 16.2 min for commit a207375. Synthesis (871 s, beside the other steps) is the longest step, then `sim-bank-negative` (348 s) and `sim-top` (134 s). It closed with 29 passed, 0 failed and the two listed misses. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
