@@ -27,14 +27,14 @@ attached load (Controller image specification, Miss latency bound). The monitor 
 
 ## Results
 
-| Clock | Constraint | d22de82 seed 2 | d22de82 seed 4 | 7de0257 seed 1 | Third run, 421dff4 |
-|---|---|---|---|---|---|
-| clk_core | 50 MHz | 54.77 MHz | 54.48 MHz | 62.30 MHz | 52.74 to 56.01 MHz |
-| clk_bank | 75 MHz | 54.98 MHz, fail | 58.83 MHz, fail | 61.75 MHz, fail | 49.09 to 58.73 MHz |
-| clk_sdram | 100 MHz | 112.30 MHz | 110.58 MHz | 114.90 MHz | 95.68 to 102.99 MHz |
-| hold | | 0 violations | 0 violations | 0 violations | not checked |
-| placement estimate core / bank / sdram | | 42.9 / 44.5 / 95.3 | 45.1 / 46.8 / 82.3 | 46.6 / 52.4 / 88.0 | |
-| router1 time | | 3,276 s | 6,189 s | 3,664 s | 3,574 to 5,343 s |
+| Clock | Constraint | d22de82 seed 2 | d22de82 seed 4 | 7de0257 seed 1 | 7de0257 seed 2 | Third run, 421dff4 |
+|---|---|---|---|---|---|---|
+| clk_core | 50 MHz | 54.77 MHz | 54.48 MHz | 62.30 MHz | 65.88 MHz | 52.74 to 56.01 MHz |
+| clk_bank | 75 MHz | 54.98 MHz, fail | 58.83 MHz, fail | 61.75 MHz, fail | 54.75 MHz, fail | 49.09 to 58.73 MHz |
+| clk_sdram | 100 MHz | 112.30 MHz | 110.58 MHz | 114.90 MHz | 103.84 MHz | 95.68 to 102.99 MHz |
+| hold | | 0 violations | 0 violations | 0 violations | 0 violations | not checked |
+| placement estimate core / bank / sdram | | 42.9 / 44.5 / 95.3 | 45.1 / 46.8 / 82.3 | 46.6 / 52.4 / 88.0 | 54.4 / 41.0 / 69.6 | |
+| router1 time | | 3,276 s | 6,189 s | 3,664 s | 7,347 s | 3,574 to 5,343 s |
 
 ```
 Info: Max frequency for clock                 '$glbnet$clk_core': 62.30 MHz (PASS at 50.00 MHz)
@@ -44,8 +44,7 @@ Info: Router1 time 3664.11s
 ```
 
 Seeds 1 and 3 of d22de82 were stopped after about 4,450 s of routing with 64,073 and 66,187 arcs
-left, to free the machine, and seed 2 of 7de0257 was still routing when this record was
-written. The utilization is 64,951 logic cells (77.7 %), 31,859 flip-flops, 909 TRELLIS_RAMW
+left, to free the machine. The utilization is 64,951 logic cells (77.7 %), 31,859 flip-flops, 909 TRELLIS_RAMW
 and 192 of 208 DP16KD for d22de82, and 65,028 logic cells for 7de0257. The placement of
 d22de82 seed 2 is in `pnr-top-grade8-fourth-seed2.png`.
 
@@ -63,6 +62,7 @@ by that analysis and no violation.
 | 7de0257 seed 1 | clk_bank | 16.19 ns | 12.92 ns | core 5 port's scan flag, the store queue read (LUT RAM on the core side), the store's bank select, bank 0's stage 1 grant and issue |
 | 7de0257 seed 1 | clk_core | 16.05 ns | 12.78 ns | register bus grant into the semaphore step |
 | 7de0257 seed 1 | clk_sdram | 8.70 ns | 7.14 ns | controller read valid through the line store column decode into bank 3 crossing's LUT RAM write enable |
+| 7de0257 seed 2 | clk_bank | 18.26 ns | 15.71 ns | bank 1 crossing's answer register into the answer flag LUT RAM of the fill answer |
 
 The clk_bank result of 7de0257 is not one path. Its detailed net timings give 2,834 clk_bank
 endpoints whose arrival exceeds 13.0 ns, in every bank: the response registers (2,213 endpoints
@@ -91,7 +91,7 @@ crossings. The placement estimates of clk_bank did not improve, so no run was ro
 ## Paths between clock domains
 
 `make release-crossings` maps every routed endpoint between clocks to a row of the
-specification's crossing table. On each of the three routed seeds it closes with
+specification's crossing table. On each of the four routed seeds it closes with
 `3964 crossings within bound, 0 over, 0 unmapped`.
 
 | Row | Bound | d22de82 seed 2 | d22de82 seed 4 | 7de0257 seed 1 |
