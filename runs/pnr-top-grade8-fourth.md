@@ -107,4 +107,4 @@ which reads the register only after its toggle has passed two clk_sdram flops.
 ## Not checked
 
 clk_bank fails on every seed, so the release rule (the committed seed and one of three others)
-is not met. Only three seeds routed in full, and grade 7 was not run.
+is not met. Four runs routed in full (two seeds of each commit), and grade 7 was not run.
