@@ -2590,10 +2590,10 @@ records, each of which names its run. Targets not listed have not been run.
        (73,901 cells) placed on eight seeds but neither router converged within an hour, the
        congestion analysed below.
    * - release-bank-negative
-     - the five rows added or changed since (attached_fill_answer following its rewritten line,
-       port_b_tag_bypass for stages 2, 3 and 4, install_merges_open) on commit 155e128: 5
-       passed, 0 failed. The full list of 26 was last run on the bank before its third cut:
-       21 passed,
+     - commit 155e128: 25 passed, 0 failed of the 26 planted faults, and refusal_squash passes
+       its test as listed equivalent. The rows added since the bank before its third cut are
+       port_b_tag_bypass for stages 2, 3 and 4 and install_merges_open, and attached_fill_answer
+       follows its rewritten line. On that bank: 21 passed,
        0 failed of the 22 planted faults then listed, and refusal_squash passes its test as listed
        equivalent. taken_line_answer and taken_line_write_guard, the rows of the stage 5
        answer from the fill line, are caught by tb_bank_taken_line_load. The four faults that the bank before missed are caught: port_b_data_bypass

@@ -71,7 +71,7 @@ Test results are those of the specification's section Results.
 | 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,180 ns in `sim-top-worst` (commit 155e128), OVER 0 in every monitor check |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | both pass with the bank's current rules (`make model`, 2 message and 7 pipeline runs, and each of 16 negative runs finds its counterexample, 1,047 s) |
-| Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 21 of 22 bank faults caught and `refusal_squash` listed equivalent on commit a64ba67, and the five rows added or changed since (four for the retimed model cases, one following a rewritten line) caught on commit 155e128; the full list of 26 faults has not been run on one commit |
+| Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 25 of the 26 bank faults caught and `refusal_squash` listed equivalent, on commit 155e128 (49 min) |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
 | Fit in the LFE5U-85F | met, 64,979 logic cells of 83,640 (78 %), 31,922 flip-flops, 192 of 208 DP16KD (commit 155e128) |
 | Timing on grade 8, every clock and hold, four seeds | not met. clk_bank misses 75 MHz on every routed seed (54.98 and 58.83 MHz for commit d22de82, 61.75 MHz for commit 7de0257); clk_core (54.48 to 62.30 MHz) and clk_sdram (110.58 to 114.90 MHz) meet their clocks and hold has no violation on all three (`runs/pnr-top-grade8-fourth.md`) |
