@@ -279,6 +279,54 @@
     $display("store answers delayed by a fill answer: %0d, following a delayed answer: %0d", skids, chains);
   endtask
 
+  // Core 2's store to a resident dword meets the fill answer of its own miss in stage 5, so
+  // its RSP_ACCEPT leaves through the skid a cycle late. Core 4 loads the dword one cycle
+  // behind the store and takes the store's bytes in stage 5, and its answer leaves at the
+  // edge of the delayed RSP_ACCEPT. The fill answer is let go one edge later in each round.
+  task automatic skid_load_behind_store();
+    int met;
+    met = 0;
+    for (int round = 0; round < 16; round++) begin
+      dword_t miss, target;
+      logic [63:0] data;
+      int store_tag, load_tag;
+      miss = fresh_dword(80 + round % 8, round % 4);
+      target = fresh_dword(88 + round % 8, 1);
+      store_tag = 2 * round;
+      load_tag = 2 * round + 1;
+      data = random64();
+      make_resident(5, target);
+
+      slots.hold_answers = 1'b1;
+      start_load(2, miss);
+      wait_answer_due(S2B_FILL_CRIT, 2);
+      for (int k = -6; k < 12; k++) begin
+        @(negedge clk_bank);
+        if (k == round - 6) slots.hold_answers = 1'b0;
+        if (k == 0) post_store(2, target, data, 8'hF0, store_tag);
+        if (k == 1) start_load(4, target, load_tag);
+      end
+      slots.hold_answers = 1'b0;
+      finish_load(2);
+      finish_load(4);
+      stores_done(2);
+
+      if (!tag_answered.exists(store_tag) || !tag_taken.exists(load_tag)) begin
+        fail($sformatf("round %0d: the store or the load was never taken", round));
+      end else if (!tag_refused.exists(store_tag) && tag_taken[load_tag] == tag_taken[store_tag] + 1
+                   && tag_answered[store_tag] - tag_taken[store_tag] == PIPE_LATENCY + 1) begin
+        met++;
+        if (load_result[4][63:32] != data[63:32])
+          fail($sformatf("round %0d: load one cycle behind the store got %016h, store wrote %08h to the high half",
+                         round, load_result[4], data[63:32]));
+      end
+      wait_empty_buffer();
+      edges(20);
+    end
+    if (met == 0) fail("no load one cycle behind a store met that store's delayed answer");
+    $display("loads one cycle behind a store whose answer left through the skid: %0d", met);
+  endtask
+
   // Core 1's fill line is taken while port B still installs core 0's line, so its own install
   // starts late. Core 3 loads a dword of core 1's line, with core 2's partial store to it in
   // the buffer, one edge later in each round, from a few edges before the take to well after

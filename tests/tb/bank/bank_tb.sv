@@ -7,7 +7,8 @@ module bank_tb;
   localparam int BANK = 0;
 
   // Cycles from the edge that takes a request to the edge that samples its stage 6 answer.
-  // A store answered sooner is an error, because the load windows below rest on it.
+  // A store answered sooner, or later than the one cycle of the skid, is an error, because
+  // the load windows and the store dates below rest on it.
   localparam int PIPE_LATENCY = 5;
 
   localparam int LOAD_BOUND = 3000;
@@ -213,15 +214,30 @@ module bank_tb;
     loads_done[p]++;
   endfunction
 
+  function automatic bit head_answered(int p);
+    return queue_count[p] > 0 && sent[p] > 0 && answer[p].seq == queue[p][0].seq;
+  endfunction
+
+  // A store is dated by the edge after its stage 5 cycle, not by the edge that samples its
+  // RSP_ACCEPT, because an accept that meets a fill answer of its port leaves a cycle late
+  // through the skid while a load one cycle behind has already taken its bytes. The stores
+  // of an edge are applied before its loads are checked, the delayed ones first.
+  function automatic void apply_accepts();
+    for (int late = 1; late >= 0; late--)
+      for (int p = 0; p < NCORE; p++)
+        if (answer_valid[p] && answer[p].kind == RSP_ACCEPT && head_answered(p)
+            && (now - queue[p][0].sent_edge > PIPE_LATENCY) == (late == 1))
+          mem_model::store(queue[p][0].sent_edge + PIPE_LATENCY, queue[p][0].dword, queue[p][0].data,
+                           queue[p][0].be);
+  endfunction
+
   function automatic void answer_store(int p);
-    bit head;
-    head = queue_count[p] > 0 && sent[p] > 0 && answer[p].seq == queue[p][0].seq;
-    if (!head) begin
+    if (!head_answered(p)) begin
       fail($sformatf("port %0d %s for seq %0d, oldest unaccepted store has seq %0d (squashed or stale store answered)",
                      p, answer[p].kind.name(), answer[p].seq, queue_count[p] > 0 ? int'(queue[p][0].seq) : -1));
       return;
     end
-    if (now - queue[p][0].sent_edge < PIPE_LATENCY)
+    if (now - queue[p][0].sent_edge < PIPE_LATENCY || now - queue[p][0].sent_edge > PIPE_LATENCY + 1)
       fail($sformatf("port %0d store answered %0d edges after it was taken", p, now - queue[p][0].sent_edge));
     if (watch_answers && p == watched_port) begin
       answer_edges.push_back(now);
@@ -233,7 +249,6 @@ module bank_tb;
       latency = int'(now - queue[p][0].sent_edge);
       if (latency < store_latency_min) store_latency_min = latency;
       if (latency > store_latency_max) store_latency_max = latency;
-      mem_model::store(now, queue[p][0].dword, queue[p][0].data, queue[p][0].be);
       for (int k = 0; k + 1 < SQ_DEPTH; k++) queue[p][k] = queue[p][k + 1];
       queue_count[p]--;
       sent[p]--;
@@ -271,6 +286,7 @@ module bank_tb;
       last_progress = now;
     end else begin
       now = now + 1;
+      apply_accepts();
       for (int p = 0; p < NCORE; p++) begin
         bit taken;
         taken = taken_sample[p];

@@ -564,6 +564,10 @@
         fill_answer_chain();
         final_reads();
       end
+      "tb_bank_skid_load_behind_store": begin
+        skid_load_behind_store();
+        final_reads();
+      end
       "tb_bank_taken_line_load": begin
         taken_line_load();
         final_reads();
