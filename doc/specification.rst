@@ -2396,6 +2396,12 @@ names the test or run that covers it and its status.
      - a fill answer let go one edge later in each round meets the first, second or third of
        four stage 5 store answers of its port, which must keep their order
    * - sim-bank
+     - tb_bank_skid_load_behind_store
+     - a fill answer let go one edge later in each round meets a store answer of its port
+       whose RSP_ACCEPT then leaves a cycle late through the skid, while another core's load
+       one cycle behind the store must return the stored bytes. The testbench dates a store by
+       the edge after its stage 5 cycle, not by its answer.
+   * - sim-bank
      - tb_bank_random, tb_bank_random_frame
      - random traffic of six ports on few lines of few sets, with a free and with a framed slot
        model
@@ -2526,8 +2532,8 @@ records, each of which names its run. Targets not listed have not been run.
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
-     - current bank, with the array collision models: 38 passed, 0 failed, that is 26 named
-       runs (twenty tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
+     - current bank, with the array collision models: 39 passed, 0 failed, that is 27 named
+       runs (twenty-one tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
        tb_bank_random_frame on one) and 12 case replays whose collision checks all hold. The 13
        malformed cases are refused (13 passed, 0 failed) and the slot model fault is caught
        (1 passed, 0 failed).
@@ -2775,11 +2781,6 @@ Known issues
        collision checks show, and they fail as a listed miss. Retimed copies make six of these
        collisions. That of bank_model_evict_drain is made by no case, because a bank that
        follows the message model's rule 2 sends no B2S_EVICT for the line (Results).
-   * - Stale load after a one-cycle delay of port B
-     - Delaying a port B entry job's start or a DRAIN message by one cycle, a change that keeps
-       every rule of the bank, made tb_bank_random:16:6000 return a stale word to a load of
-       port 0. The change was taken out and the cause was not found, so the bank as built may
-       reach the same state with other timing. No test of the current bank fails.
    * - Port B claim in DECIDE not tested
      - No test reaches an install or flush job waiting in DECIDE for its eviction buffer while
        a DRAIN copy is in the message register, the case in which a claim of the entry memory

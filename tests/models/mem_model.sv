@@ -3,8 +3,8 @@ package mem_model;
   import ctrl_pkg::*;
 
   // One entry per value a byte has held, in order of acceptance at the bank, linked per
-  // byte. Edges count clk_bank cycles, and a store takes effect at the edge that samples its
-  // RSP_ACCEPT. Arrays of queues are avoided because Verilator 5.046 loses their contents
+  // byte. Edges count clk_bank cycles, and a store takes effect at the edge after its stage 5
+  // cycle, which the bank testbench derives from the edge that took it. Arrays of queues are avoided because Verilator 5.046 loses their contents
   // when they are indexed by a variable in a clocked process.
   typedef struct {
     longint     at;

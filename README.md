@@ -61,7 +61,7 @@ Test results are those of the specification's section Results.
 |---|---|
 | Six RV32IM cores with scratchpads | built, `sim-core` 23 passed, 0 failed, 2,641 cells and 83.8 MHz out of context on grade 8 |
 | Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
-| Cache banks | built, `sim-bank` 38 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,063 cells and 31 DP16KD, 83.9 MHz (grade 8) and 72.9 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
+| Cache banks | built, `sim-bank` 39 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,063 cells and 31 DP16KD, 83.9 MHz (grade 8) and 72.9 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
 | SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks), 3,311 cells and 157.0 MHz out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
@@ -89,7 +89,6 @@ Test results are those of the specification's section Results.
 | Image size | The image needs 64,979 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
 | Place and route | On grade 8 commit d22de82 routes on seeds 2 and 4 (router1, 55 and 103 min; seeds 1 and 3 were stopped unrouted after 74 min) and commit 7de0257 on seed 1 (61 min). clk_bank reaches 54.98, 58.83 and 61.75 MHz against 75 MHz, while clk_core and clk_sdram meet their clocks and hold has no violation. The clk_bank shortfall is spread over every bank (2,834 endpoints of 7de0257 arrive after 13.0 ns, in the response registers, lookup pipeline, write-buffer entry pick, port B, fill line memory and the ports' bank sides), each bank spreads over up to 77 columns, and placement regions for the banks did not raise the placement estimate (`runs/pnr-top-grade8-fourth.md`). The bank crossings' answer registers cost 13 ns of the attached miss's margin. Every crossing is within its routed bound (Crossing bounds below). |
 | Load behind a fill line | A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer queue, or while the fill line memory is written, waits for the whole install (11 to 19 cycles or more) instead of being answered from the fill line. It costs rate, not order. |
-| Stale load after a one-cycle delay of port B | Delaying a port B entry job's start or a DRAIN message by one cycle, which keeps every rule of the bank, made `tb_bank_random:16:6000` return a stale word. The change was taken out without finding the cause, so the bank as built may reach the same state with other timing; no test of the current bank fails. |
 | Port B claim in DECIDE | An install or flush job waiting in DECIDE for its eviction buffer while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
 | Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above); retimed copies make six of them. The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, attached loads chosen a cycle ahead, the fill answer skid, the fill channel and DRAIN withdrawal, B2S_URGENT, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. |
