@@ -701,8 +701,11 @@ monitor after the bank reset and during the RX clock loss reads 2,180 ns, as on 
 ### Not covered
 
 The bank misses 100 MHz on both grades, by 16 % on grade 8 and 27 % on grade 7 on the default
-seed. The cause of the stale load with step 3 is not known, and no test shows whether the main
-line can reach the same state with other timing. `make release-bank-negative` was not run in
-full, only the changed row. The specification still says that an EVICT copy waits only while
-port B places a victim. Paths from the ports are not timed out of context, and the image was not
+seed. The stale load with step 3 was traced afterwards to the bank testbench, which dated a
+store by its RSP_ACCEPT. The skid rule delays that answer by a cycle when it meets a fill answer
+of its port, while a load one cycle behind has already taken the store's bytes, as the lookup
+pipeline rule says. The testbench now dates a store by the edge after its stage 5 cycle, and
+tb_bank_skid_load_behind_store makes the case on the main line. Step 3 was not put back. `make release-bank-negative` was not run in
+full, only the changed row (the full list was run afterwards, 25 of 26 caught with
+refusal_squash equivalent). Paths from the ports are not timed out of context, and the image was not
 synthesized or placed with this bank.
