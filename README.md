@@ -62,7 +62,7 @@ Test results are those of the specification's section Results.
 | Six RV32IM cores with scratchpads | built, `sim-core` 23 passed, 0 failed, 2,641 cells and 83.8 MHz out of context on grade 8 |
 | Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
 | Cache banks | built, `sim-bank` 39 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,063 cells and 31 DP16KD, 83.9 MHz (grade 8) and 72.9 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
-| SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks), 3,311 cells and 157.0 MHz out of context |
+| SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks), 3,328 cells and 169.0 MHz (grade 8) and 140.2 MHz (grade 7) out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
 | Top level with every built unit | `sim-top` 185 passed, 8 failed (read rate of the summing loop and of the short worst-case run), listed miss |

@@ -390,3 +390,22 @@ yet. The room gate of the answer queue was not seen to close in any run. Rows of
 the line store that were never written are unknown in a four-state simulation,
 and DONE answers carry them as data. Grade 7 was placed with the static placer
 on the default seed only.
+
+## Rerun after the line store enables and the answer room change
+
+`make ooc-sdram` on commit b209186, where the slot side decides the line store column enables a
+cycle ahead and the answer queue's room leaves out the push, on the default seed.
+
+| Figure | Before (runs above) | Now |
+|---|---|---|
+| Logic cells | 3,311 | 3,328 |
+| Flip-flops | | 2,586 |
+| Grade 8 Fmax after routing | 157.04 MHz | 168.95 MHz |
+| Grade 7 Fmax after routing | 144.45 MHz | 140.19 MHz |
+
+```
+Info: Max frequency for clock 'clk_sdram': 168.95 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk_sdram': 140.19 MHz (PASS at 133.00 MHz)
+```
+
+Both grades stay above 133 MHz. The crossings alone (`make ooc-sdram-crossing`) were not rerun.
