@@ -5,11 +5,12 @@ answer queue read pointer through two LUT RAM reads into the bank's fill answer,
 short on two seeds, with its worst path from the slot side's answer push into the answer
 queue's room compare across the die. Both crossings were changed, and the image was routed
 again. clk_core and clk_sdram now meet their clocks on every routed seed, and hold is checked
-for the first time, with no violation. clk_bank still fails, at 55 to 62 MHz against 75 MHz.
+for the first time, with no violation. clk_bank still fails, at 55 to 63 MHz against 75 MHz.
 
 The commands are those of `make pnr` (router1, static placer), which now also writes the
 routed netlist and a report with detailed net timings. Commit d22de82 ran on seeds 1 to 4 side
-by side, commit 7de0257 on seeds 1 and 2 in a second build folder.
+by side, commit 7de0257 on seeds 1 and 2 in a second build folder, and the final source
+(2ae6c11) on seeds 1 to 4 in a third.
 
 ## Causes and fixes
 
@@ -91,7 +92,7 @@ crossings. The placement estimates of clk_bank did not improve, so no run was ro
 ## Paths between clock domains
 
 `make release-crossings` maps every routed endpoint between clocks to a row of the
-specification's crossing table. On each of the four routed seeds it closes with
+specification's crossing table. On each of the six routed seeds it closes with
 `3964 crossings within bound, 0 over, 0 unmapped`.
 
 | Row | Bound | d22de82 seed 2 | d22de82 seed 4 | 7de0257 seed 1 |
@@ -104,7 +105,40 @@ specification's crossing table. On each of the four routed seeds it closes with
 The held register path runs through about nine logic levels of the slot side's intake check,
 which reads the register only after its toggle has passed two clk_sdram flops.
 
+## Final source with the bank's third cut
+
+Commit 2ae6c11 adds the slot side's line store enables decided a cycle ahead (a79a5d6) and the
+bank's third timing cut (9,063 cells, 83.9 MHz alone on grade 8, runs/ooc-bank.md). Its RTL is
+that of every later commit of this record. It ran on seeds 1 to 4 side by side (64,979 logic
+cells, 31,922 flip-flops, 192 DP16KD). Seeds 2 and 3 routed, seeds 1 and 4 were still routing
+when this section was written. The placement of seed 3 is in
+`pnr-top-grade8-fourth-final-seed3.png`.
+
+| Clock | Constraint | Seed 2 | Seed 3 |
+|---|---|---|---|
+| clk_core | 50 MHz | 62.90 MHz | 67.56 MHz |
+| clk_bank | 75 MHz | 62.99 MHz, fail | 63.02 MHz, fail |
+| clk_sdram | 100 MHz | 125.79 MHz | 124.02 MHz |
+| hold | | 0 violations | 0 violations |
+| crossings | | 3,964 within bound, 0 over | 3,964 within bound, 0 over |
+| placement estimate core / bank / sdram | | 48.2 / 52.0 / 98.5 | 56.5 / 49.8 / 104.6 |
+| router1 time | | 5,573 s | 5,627 s |
+
+```
+Info: Max frequency for clock                 '$glbnet$clk_core': 67.56 MHz (PASS at 50.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_sdram': 124.02 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$clk_bank': 63.02 MHz (FAIL at 75.00 MHz)
+```
+
+The clk_bank endpoints that arrive after 13.0 ns fall from 2,834 (7de0257 seed 1) to 1,925 and
+1,526. The worst clk_bank paths are 15.87 ns on both seeds, each from bank 2 crossing's answer
+register (seed 2 into the crossing's held-message handshake through the bank's message choice,
+seed 3 into the choice of the next attached load), followed within half a nanosecond by the
+lookup pipeline, port B and the EVICT and DRAIN message logic. clk_sdram now ends at the fill
+crossing's read pointer into the slot side intake (7.95 ns), and clk_core at a core's reset or
+operand register into its register file or scratchpad block RAM.
+
 ## Not checked
 
 clk_bank fails on every seed, so the release rule (the committed seed and one of three others)
-is not met. Four runs routed in full (two seeds of each commit), and grade 7 was not run.
+is not met. Six runs routed in full (two seeds of each of three commits), and grade 7 was not run.
