@@ -2516,11 +2516,14 @@ records, each of which names its run. Targets not listed have not been run.
    * - lint
      - passes: Verilator, read_slang and Icarus of every area and of ctrl_top with their
        negative tests, check-lpf (162 pins, 10 clocks, 0 errors), check-lpf-negative (6 passed,
-       0 failed), check-io-budget and its negative, check-ci-steps (6 passed, 0 failed)
+       0 failed), check-io-budget and its negative, check-ci-steps, lint-crossings (one small
+       report passes and seven are refused) and lint-pnr-summary (a clean run passes, a hold
+       violation and a log without the routed analysis fail)
    * - sim-core
      - 21 passed, 0 failed (ten cases on two seeds, and the corrupted signature fails)
    * - sim-qspi
-     - 86 passed, 0 failed, including the monitor and mtime checks, and the negative run fails
+     - 86 passed, 0 failed, including the monitor and mtime checks, the negative run fails, and
+       a flood of finished loads trips the monitor's lost-load assertion
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram
