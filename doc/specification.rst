@@ -2119,8 +2119,8 @@ about 8,200 per bank, and the bank's share is set at 8,000 cells. The bank is 1,
 it. The image routed at 64,853 cells on one seed of four (below), so the working figure was
 not needed in full.
 
-The whole image gives the figures below after make pack of commit 421dff4, with the current
-bank. The figures of commit 5dfa7ea, with the bank before its entry memory moved into block RAM
+The whole image gives the figures below after make pack of commit b209186, with the bank after
+its third timing cut and the bank crossings' answer registers. The figures of commit 5dfa7ea, with the bank before its entry memory moved into block RAM
 (11,446 cells and 21 EBR each), are given beside them.
 
 .. list-table::
@@ -2133,14 +2133,14 @@ bank. The figures of commit 5dfa7ea, with the bank before its entry memory moved
      - Use
      - Commit 5dfa7ea
    * - Logic cells (TRELLIS_COMB)
-     - 65,380
+     - 64,979
      - 83,640
-     - 78.2 %
+     - 77.7 %
      - 73,901
    * - Flip-flops (TRELLIS_FF)
-     - 30,759
+     - 31,922
      - 83,640
-     - 36.8 %
+     - 38.2 %
      - 30,392
    * - LUT RAM (TRELLIS_RAMW)
      - 909
@@ -2563,7 +2563,7 @@ records, each of which names its run. Targets not listed have not been run.
    * - synth
      - completes (figures under Resources)
    * - pack
-     - 65,380 logic cells against the device's 83,640 (78.2 %), figures under Resources
+     - 64,979 logic cells against the device's 83,640 (77.7 %), figures under Resources
    * - model-message
      - 2 runs passed (182 s and 34 s), and the 4 planted rule changes give their
        counterexamples
