@@ -2597,8 +2597,9 @@ records, each of which names its run. Targets not listed have not been run.
        103 minutes), and commit 7de0257 on seed 1 (62.30, 61.75 and 114.90 MHz, 61 minutes), each
        with no hold violation (runs/pnr-top-grade8-fourth.md). The final RTL (commit 2ae6c11,
        the bank's third cut) routes on seed 2 (62.90, 62.99 and 125.79 MHz, 93 minutes) and seed 3
-       (67.56, 63.02 and 124.02 MHz, 94 minutes) and seed 4 (64.62, 58.11 and 110.13 MHz,
-       111 minutes), with no hold violation and every crossing within its bound. The image before the bank cut
+       (67.56, 63.02 and 124.02 MHz, 94 minutes), seed 4 (64.62, 58.11 and 110.13 MHz,
+       111 minutes) and seed 1 (64.61, 58.06 and 114.56 MHz, 126 minutes), with no hold
+       violation and every crossing within its bound. The image before the bank cut
        (73,901 cells) placed on eight seeds but neither router converged within an hour, the
        congestion analysed below.
    * - release-bank-negative
@@ -2772,8 +2773,8 @@ Known issues
        83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed out of context, below the target of
        100 MHz on both grades and below its 75 MHz clock on grade 7.
    * - Image timing
-     - clk_bank misses 75 MHz on every routed seed: 62.99, 63.02 and 58.11 MHz for the final
-       RTL (commit 2ae6c11, seeds 2, 3 and 4), 54.75 to 61.75 MHz for the commits before the bank's
+     - clk_bank misses 75 MHz on every routed seed: 58.06, 62.99, 63.02 and 58.11 MHz for the
+       final RTL (commit 2ae6c11, seeds 1 to 4), 54.75 to 61.75 MHz for the commits before the bank's
        third cut. clk_core and clk_sdram meet their clocks on every routed seed (62.90 to
        67.56 MHz and 110.13 to 125.79 MHz on the final RTL), and hold has no violation. The
        clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints of the final RTL

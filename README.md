@@ -74,7 +74,7 @@ Test results are those of the specification's section Results.
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 25 of the 26 bank faults caught and `refusal_squash` listed equivalent, on commit 155e128 (49 min) |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
 | Fit in the LFE5U-85F | met, 64,979 logic cells of 83,640 (78 %), 31,922 flip-flops, 192 of 208 DP16KD (commit 155e128) |
-| Timing on grade 8, every clock and hold, four seeds | not met. On the final RTL (commit 2ae6c11, seeds 2, 3 and 4 routed, seed 1 unfinished) clk_bank reaches 62.99, 63.02 and 58.11 MHz against 75 MHz, while clk_core (62.90 to 67.56 MHz) and clk_sdram (110.13 to 125.79 MHz) meet their clocks, hold has no violation and every crossing is within its bound (`runs/pnr-top-grade8-fourth.md`) |
+| Timing on grade 8, every clock and hold, four seeds | not met. On the final RTL (commit 2ae6c11, seeds 1 to 4) clk_bank reaches 58.06, 62.99, 63.02 and 58.11 MHz against 75 MHz, while clk_core (62.90 to 67.56 MHz) and clk_sdram (110.13 to 125.79 MHz) meet their clocks, hold has no violation and every crossing is within its bound (`runs/pnr-top-grade8-fourth.md`) |
 | Coverage, four-state run, netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
 
@@ -87,13 +87,13 @@ Test results are those of the specification's section Results.
 | Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,063 logic cells against an estimate of 3,200 LUTs, and routes out of context at 83.9 MHz (grade 8) and 72.9 MHz (grade 7) on the default seed (82.0 and 86.3 MHz, 71.1 and 68.6 MHz on seeds 2 and 3), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7 (`runs/ooc-bank.md`). |
 | Image size | The image needs 64,979 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
-| Place and route | On grade 8 the final RTL (commit 2ae6c11) routes on seeds 2, 3 and 4 (router1, 93 to 111 min; seed 1 had not finished after 117 min), and earlier commits d22de82 and 7de0257 on two seeds each. clk_bank reaches 62.99, 63.02 and 58.11 MHz against 75 MHz (54.75 to 61.75 MHz before the bank's third cut), while clk_core and clk_sdram meet their clocks and hold has no violation on every routed seed. The clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints arrive after 13.0 ns, in the crossings' answer registers into the bank's choices, the lookup pipeline, port B and the message logic, each bank spreads over up to 77 columns, and placement regions for the banks did not raise the placement estimate. The bank alone reaches 83.9 MHz, so closing 75 MHz in the image needs a deeper restructuring of the bank. The bank crossings' answer registers cost 13 ns of the attached miss's margin. Every crossing is within its routed bound (Crossing bounds below). |
+| Place and route | On grade 8 the final RTL (commit 2ae6c11) routes on seeds 1 to 4 (router1, 93 to 126 min), and earlier commits d22de82 and 7de0257 on two seeds each. clk_bank reaches 58.06 to 63.02 MHz against 75 MHz (54.75 to 61.75 MHz before the bank's third cut), while clk_core and clk_sdram meet their clocks and hold has no violation on every routed seed. The clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints arrive after 13.0 ns, in the crossings' answer registers into the bank's choices, the lookup pipeline, port B and the message logic, each bank spreads over up to 77 columns, and placement regions for the banks did not raise the placement estimate. The bank alone reaches 83.9 MHz, so closing 75 MHz in the image needs a deeper restructuring of the bank. The bank crossings' answer registers cost 13 ns of the attached miss's margin. Every crossing is within its routed bound (Crossing bounds below). |
 | Load behind a fill line | A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer queue, or while the fill line memory is written, waits for the whole install (11 to 19 cycles or more) instead of being answered from the fill line. It costs rate, not order. |
 | Port B claim in DECIDE | An install or flush job waiting in DECIDE for its eviction buffer while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
 | Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above); retimed copies make six of them. The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, attached loads chosen a cycle ahead, the fill answer skid, the fill channel and DRAIN withdrawal, B2S_URGENT, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. |
 | Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
-| Crossing bounds | `make release-crossings` checks every routed endpoint between clocks against the specification's crossing table: 3,964 within bound, 0 over, 0 unmapped on each of the seven routed seeds (commits d22de82, 7de0257 and 2ae6c11), the tightest the bank crossing's held message register into the slot side's intake (8.81 ns against 10 ns). Data held in LUT RAM (store queues, fill requests, answer headers, line store) crosses inside the RAM, which nextpnr does not time, and the check does not examine how a synchronizer is built. |
+| Crossing bounds | `make release-crossings` checks every routed endpoint between clocks against the specification's crossing table: 3,964 within bound, 0 over, 0 unmapped on each of the eight routed seeds (commits d22de82, 7de0257 and 2ae6c11), the tightest the bank crossing's held message register into the slot side's intake (8.81 ns against 10 ns). Data held in LUT RAM (store queues, fill requests, answer headers, line store) crosses inside the RAM, which nextpnr does not time, and the check does not examine how a synchronizer is built. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |

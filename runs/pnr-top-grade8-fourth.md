@@ -92,7 +92,7 @@ crossings. The placement estimates of clk_bank did not improve, so no run was ro
 ## Paths between clock domains
 
 `make release-crossings` maps every routed endpoint between clocks to a row of the
-specification's crossing table. On each of the seven routed seeds it closes with
+specification's crossing table. On each of the eight routed seeds it closes with
 `3964 crossings within bound, 0 over, 0 unmapped`.
 
 | Row | Bound | d22de82 seed 2 | d22de82 seed 4 | 7de0257 seed 1 |
@@ -110,19 +110,18 @@ which reads the register only after its toggle has passed two clk_sdram flops.
 Commit 2ae6c11 adds the slot side's line store enables decided a cycle ahead (a79a5d6) and the
 bank's third timing cut (9,063 cells, 83.9 MHz alone on grade 8, runs/ooc-bank.md). Its RTL is
 that of every later commit of this record. It ran on seeds 1 to 4 side by side (64,979 logic
-cells, 31,922 flip-flops, 192 DP16KD). Seeds 2, 3 and 4 routed, and seed 1 was still routing
-after 7,000 s with about 7,500 arcs left when this section was written. The placement of seed 3 is in
+cells, 31,922 flip-flops, 192 DP16KD), and all four routed. The placement of seed 3 is in
 `pnr-top-grade8-fourth-final-seed3.png`.
 
-| Clock | Constraint | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|
-| clk_core | 50 MHz | 62.90 MHz | 67.56 MHz | 64.62 MHz |
-| clk_bank | 75 MHz | 62.99 MHz, fail | 63.02 MHz, fail | 58.11 MHz, fail |
-| clk_sdram | 100 MHz | 125.79 MHz | 124.02 MHz | 110.13 MHz |
-| hold | | 0 violations | 0 violations | 0 violations |
-| crossings | | 3,964 within bound, 0 over | 3,964 within bound, 0 over | 3,964 within bound, 0 over |
-| placement estimate core / bank / sdram | | 48.2 / 52.0 / 98.5 | 56.5 / 49.8 / 104.6 | 54.0 / 43.8 / 81.4 |
-| router1 time | | 5,573 s | 5,627 s | 6,665 s |
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 50 MHz | 64.61 MHz | 62.90 MHz | 67.56 MHz | 64.62 MHz |
+| clk_bank | 75 MHz | 58.06 MHz, fail | 62.99 MHz, fail | 63.02 MHz, fail | 58.11 MHz, fail |
+| clk_sdram | 100 MHz | 114.56 MHz | 125.79 MHz | 124.02 MHz | 110.13 MHz |
+| hold | | 0 violations | 0 violations | 0 violations | 0 violations |
+| crossings within bound | | 3,964 of 3,964 | 3,964 of 3,964 | 3,964 of 3,964 | 3,964 of 3,964 |
+| placement estimate core / bank / sdram | | 59.6 / 42.8 / 78.8 | 48.2 / 52.0 / 98.5 | 56.5 / 49.8 / 104.6 | 54.0 / 43.8 / 81.4 |
+| router1 time | | 7,562 s | 5,573 s | 5,627 s | 6,665 s |
 
 ```
 Info: Max frequency for clock                 '$glbnet$clk_core': 67.56 MHz (PASS at 50.00 MHz)
@@ -131,8 +130,9 @@ ERROR: Max frequency for clock                 '$glbnet$clk_bank': 63.02 MHz (FA
 ```
 
 The clk_bank endpoints that arrive after 13.0 ns number 1,925 and 1,526 on seeds 2 and 3,
-against 2,834 for 7de0257 seed 1, and 4,402 on seed 4, whose worst path (17.21 ns) runs from bank
-0 crossing's answer register into port B's pseudo-LRU update. The worst clk_bank paths are 15.87 ns on both seeds, each from bank 2 crossing's answer
+against 2,834 for 7de0257 seed 1, and 4,031 and 4,402 on seeds 1 and 4, whose worst paths
+(17.22 and 17.21 ns) run from bank 1's stage 5 into its ECC error counter and from bank 0
+crossing's answer register into port B's pseudo-LRU update. The worst clk_bank paths are 15.87 ns on both seeds, each from bank 2 crossing's answer
 register (seed 2 into the crossing's held-message handshake through the bank's message choice,
 seed 3 into the choice of the next attached load), followed within half a nanosecond by the
 lookup pipeline, port B and the EVICT and DRAIN message logic. clk_sdram now ends at the fill
@@ -142,4 +142,4 @@ operand register into its register file or scratchpad block RAM.
 ## Not checked
 
 clk_bank fails on every seed, so the release rule (the committed seed and one of three others)
-is not met. Seven runs routed in full (two seeds of d22de82 and of 7de0257, three of the final source), and grade 7 was not run.
+is not met. Eight runs routed in full (two seeds of d22de82 and of 7de0257, four of the final source), and grade 7 was not run.
