@@ -98,11 +98,11 @@ Test results are those of the specification's section Results.
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
-| CI time | `bash .ci/run` from a clean clone of commit b209186 took 15.6 min (938 s) with four placement runs sharing the machine, and 16.6 min for commit 155e128. Synthesis (807 s, beside the other steps) is the longest step, then `sim-bank-negative` (331 s) and `sim-top` (125 s). It closed with 29 passed, 0 failed and the two listed misses. |
+| CI time | `bash .ci/run` from a clean clone of commit b886128 took 16.6 min (997 s), and 15.6 min for commit b209186 with four placement runs sharing the machine. Synthesis (about 810 s, beside the other steps) is the longest step, then `sim-bank-negative` (about 330 s) and `sim-top` (about 125 s). Both closed with 29 passed, 0 failed and the two listed misses. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit b209186, the source of the last clean-clone CI run (29 passed, 0 failed, two listed misses, 15.6 min), unless a run record names another. The routed images of the final RTL are commit 2ae6c11, whose RTL equals b209186's; the worst-case run and the bank fault list ran on 155e128, whose RTL equals it as well; the commits after b209186 change documents and run records only.
+Figures: commit b886128, the source of the last clean-clone CI run (29 passed, 0 failed, two listed misses, 16.6 min), unless a run record names another. Its RTL and tests equal those of b209186 (CI 15.6 min), of 2ae6c11, the routed images of the final RTL, and of 155e128, on which the worst-case run and the bank fault list ran; the commits after b886128 change documents and run records only.
