@@ -98,7 +98,7 @@ Test results are those of the specification's section Results.
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
-| CI time | `bash .ci/run` from a clean clone of commit b886128 took 16.6 min (997 s), and 15.6 min for commit b209186 with four placement runs sharing the machine. Synthesis (about 810 s, beside the other steps) is the longest step, then `sim-bank-negative` (about 330 s) and `sim-top` (about 125 s). Both closed with 29 passed, 0 failed and the two listed misses. |
+| CI time | `bash .ci/run` from a clean clone of commit b886128 took 16.6 min (997 s), and 15.6 min for commit b209186 with four placement runs sharing the machine. Synthesis (882 s and 807 s, beside the other steps) is the longest step, then `sim-bank-negative` (371 s and 331 s) and `sim-top` (131 s and 125 s). Both closed with 29 passed, 0 failed and the two listed misses. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
