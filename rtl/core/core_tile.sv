@@ -91,15 +91,26 @@ module core_tile #(
   access_state_t access_state;
   logic          response_ready, response_fault;
   logic [31:0]   response_data;
-  logic          cp_store_done;
+  logic          cp_store_done, cp_load_done;
   logic [31:0]   scratch_rdata;
 
   assign cp_store_done = (access_state == ACCESS_CP_SEND) && cp_req_ready
                       && (cp_req.op == CP_STORE);
 
-  assign data_done  = response_ready || cp_store_done || (access_state == ACCESS_SCRATCH_READ);
-  assign data_fault = response_ready && response_fault;
-  assign data_rdata = (access_state == ACCESS_SCRATCH_READ) ? scratch_rdata : response_data;
+  // a port load completes in the cycle its answer arrives
+  assign cp_load_done = (access_state == ACCESS_CP_LOAD) && cp_rsp_valid;
+
+  assign data_done  = response_ready || cp_store_done || cp_load_done
+                   || (access_state == ACCESS_SCRATCH_READ);
+  assign data_fault = (response_ready && response_fault) || (cp_load_done && cp_rsp.error);
+
+  always_comb begin
+    case (access_state)
+      ACCESS_SCRATCH_READ: data_rdata = scratch_rdata;
+      ACCESS_CP_LOAD:      data_rdata = cp_rsp.rdata;
+      default:             data_rdata = response_data;
+    endcase
+  end
 
   always_ff @(posedge clk_core or posedge rst) begin
     if (rst) begin
@@ -154,13 +165,7 @@ module core_tile #(
           end
         end
 
-        ACCESS_CP_LOAD: begin
-          if (cp_rsp_valid) begin
-            response_ready <= 1'b1;
-            response_fault <= cp_rsp.error;
-            access_state   <= ACCESS_IDLE;
-          end
-        end
+        ACCESS_CP_LOAD: if (cp_rsp_valid) access_state <= ACCESS_IDLE;
 
         ACCESS_CP_FENCE: begin
           if (cp_fence_done) begin
@@ -211,8 +216,7 @@ module core_tile #(
       rb_req.be    <= data_be;
     end
 
-    if (access_state == ACCESS_CP_LOAD && cp_rsp_valid) response_data <= cp_rsp.rdata;
-    else if (rb_rsp_valid)                               response_data <= rb_rsp.rdata;
+    if (rb_rsp_valid) response_data <= rb_rsp.rdata;
   end
 
   // host access waits for a cycle in which the core leaves port b free
