@@ -38,23 +38,76 @@ $(CORE_TB): $(CORE_TB_RTL) tests/tb/core/core_tile_tb.sv
 	  $(CORE_TB_RTL) tests/tb/core/core_tile_tb.sv > $(TESTS_BUILD)/core/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TESTS_BUILD)/core/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+# copies of the tile with a planted fault: completion registered one cycle after the answer,
+# and the error answer ignored
+CORE_FAULTS := registered noerror
+CORE_FAULT_TBS := $(foreach fault,$(CORE_FAULTS),$(TESTS_BUILD)/core/fault-$(fault)/core_tile_tb)
+
+# The old testbench is removed first, so a fault that no longer applies leaves no binary and
+# its run fails in sim-core after the ordinary runs.
+$(TESTS_BUILD)/core/fault-%/core_tile.sv: rtl/core/core_tile.sv tests/tb/core/plant_fault.py
+	@mkdir -p $(dir $@)
+	@rm -f $(dir $@)core_tile_tb
+	python3 tests/tb/core/plant_fault.py $* $< $@
+
+.PRECIOUS: $(TESTS_BUILD)/core/fault-%/core_tile.sv
+
+$(TESTS_BUILD)/core/fault-%/core_tile_tb: $(TESTS_BUILD)/core/fault-%/core_tile.sv $(CORE_TB_RTL) \
+  tests/tb/core/core_tile_tb.sv
+	@rm -f $@
+	$(TESTS_VERILATOR) --top-module core_tile_tb --Mdir $(dir $@)obj -o ../core_tile_tb \
+	  $(filter-out rtl/core/core_tile.sv,$(CORE_TB_RTL)) $< tests/tb/core/core_tile_tb.sv \
+	  > $(dir $@)verilate.log 2>&1 \
+	  || { grep -E "%Error" $(dir $@)verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
+
 # name:seed:register bus delay, every case at 8 and 16 cycles and the timer program on a slow bus
 CORE_RUNS := $(foreach name,$(CORE_CASES),$(name):1:8 $(name):2:16) irq:3:64 irq:4:128
 
-sim-core: $(FW_SIG) $(FW_BUILD)/negative.hex
+# name:seed:register bus delay:plusargs, fixed port timing and error answers
+CORE_ERROR_ADDR := 40003008
+CORE_TILE_RUNS := tile_timing:1:8:answer_delay=1,check_timing \
+  tile_timing:2:16:answer_delay=5,take_delay=2,check_timing tile_timing:3:8 \
+  tile_error:1:8:error_addr=$(CORE_ERROR_ADDR) \
+  tile_error:2:16:answer_delay=1,error_addr=$(CORE_ERROR_ADDR) tile_error:3:8
+
+# fault:name:seed:register bus delay:plusargs:check that must report the fault
+CORE_FAULT_RUNS := registered:tile_timing:1:8:answer_delay=1,check_timing:timing \
+  noerror:tile_error:1:8:error_addr=$(CORE_ERROR_ADDR):error
+
+CORE_TILE_SIG := $(FW_BUILD)/tile_timing.sig $(FW_BUILD)/tile_error.sig
+
+sim-core: $(FW_SIG) $(CORE_TILE_SIG) $(FW_BUILD)/negative.hex
 	$(call tests_require,$(CORE_TB_RTL))
 	@$(MAKE) --no-print-directory $(CORE_TB)
+	@$(MAKE) --no-print-directory -k $(CORE_FAULT_TBS) || true
 	@passed=0; failed=0; \
-	for run in $(CORE_RUNS); do \
-	  IFS=: read -r name seed delay <<< "$$run"; \
+	for run in $(CORE_RUNS) $(CORE_TILE_RUNS); do \
+	  IFS=: read -r name seed delay options <<< "$$run"; \
+	  plusargs=$${options:++$${options//,/ +}}; \
 	  log=$(TESTS_BUILD)/core/$$name-$$seed.log; \
 	  if $(CORE_TB) +hex=$(FW_BUILD)/$$name.hex +sig=$(FW_BUILD)/$$name.sig +hart=$(FW_HART) \
-	       +seed=$$seed +max_delay=$$delay > $$log 2>&1 \
+	       +seed=$$seed +max_delay=$$delay $$plusargs > $$log 2>&1 \
 	     && grep -q "^[0-9]* passed, 0 failed" $$log; then \
 	    passed=$$((passed + 1)); \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL sim-core $$name seed $$seed delay $$delay (log $$log)"; \
+	    failed=$$((failed + 1)); echo "FAIL sim-core $$name seed $$seed delay $$delay $$plusargs (log $$log)"; \
 	    grep -E "^(FAIL|signature|protocol error)" $$log | head -20; \
+	  fi; \
+	done; \
+	for run in $(CORE_FAULT_RUNS); do \
+	  IFS=: read -r fault name seed delay options kind <<< "$$run"; \
+	  log=$(TESTS_BUILD)/core/fault-$$fault/$$name-$$seed.log; \
+	  if [ ! -x $(TESTS_BUILD)/core/fault-$$fault/core_tile_tb ]; then \
+	    failed=$$((failed + 1)); echo "FAIL sim-core: the tile with fault $$fault was not built"; \
+	  elif $(TESTS_BUILD)/core/fault-$$fault/core_tile_tb +hex=$(FW_BUILD)/$$name.hex \
+	       +sig=$(FW_BUILD)/$$name.sig +hart=$(FW_HART) +seed=$$seed +max_delay=$$delay \
+	       +$${options//,/ +} > $$log 2>&1 \
+	     || ! grep -q "^FAIL: $$kind" $$log; then \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL sim-core: the $$kind check passed the tile with fault $$fault (log $$log)"; \
+	  else \
+	    passed=$$((passed + 1)); \
+	    echo "fault $$fault caught as it must: $$(grep -m1 "^FAIL: $$kind" $$log)"; \
 	  fi; \
 	done; \
 	sed '5s/.*/deadbeef/' $(FW_BUILD)/alu.sig > $(TESTS_BUILD)/core/negative.sig; \

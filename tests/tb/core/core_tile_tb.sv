@@ -51,6 +51,16 @@ module core_tile_tb;
   int max_delay = 8;
   string hex_file, sig_file;
 
+  // fixed port timing, zero answer delay keeps the random port
+  int answer_delay = 0;
+  int take_delay = 0;
+  bit check_timing = 0;
+
+  // error answers on every load of one word
+  bit error_answers_on = 0;
+  logic [31:0] error_addr = '0;
+  int error_answers = 0;
+
   logic [31:0] image [4096];
   logic [31:0] expected [SIG_WORDS];
 
@@ -189,9 +199,11 @@ module core_tile_tb;
     end
   end
 
-  // cache port memory: posted stores, loads after a random delay, fence done after a delay
+  // cache port memory: posted stores, loads after a random or fixed delay, fence done after a delay
   logic [31:0] sdram [logic [23:0]];
   bit load_outstanding = 0;
+  logic cp_waiting = 0;
+  int take_wait = 0;
 
   initial begin
     cp_req_ready = 1'b0;
@@ -200,9 +212,16 @@ module core_tile_tb;
     cp_fence_done = 1'b0;
   end
 
+  // with a fixed delay, ready rises take_delay cycles after valid and the answer comes
+  // answer_delay cycles after the take
   always @(posedge clk_core) begin
     #1;
-    cp_req_ready <= ($urandom_range(3, 0) != 0);
+    if (answer_delay == 0) begin
+      cp_req_ready <= ($urandom_range(3, 0) != 0);
+    end else begin
+      take_wait = (cp_req_valid && cp_waiting) ? take_wait + 1 : 0;
+      cp_req_ready <= cp_req_valid && take_wait >= take_delay;
+    end
   end
 
   always @(posedge clk_core) begin
@@ -226,11 +245,13 @@ module core_tile_tb;
           fork
             begin
               automatic logic [23:0] load_index = index;
-              repeat (1 + random_delay()) @(posedge clk_core);
+              automatic bit load_error = error_answers_on && index == error_addr[25:2];
+              repeat (answer_delay != 0 ? answer_delay - 1 : 1 + random_delay()) @(posedge clk_core);
               #1;
               cp_rsp_valid = 1'b1;
               cp_rsp.rdata = sdram.exists(load_index) ? sdram[load_index] : 32'h0;
-              cp_rsp.error = 1'b0;
+              cp_rsp.error = load_error;
+              if (load_error) error_answers++;
               load_outstanding = 0;
               @(posedge clk_core);
               #1;
@@ -258,7 +279,7 @@ module core_tile_tb;
   // requests must hold while not accepted
   cp_req_t cp_req_last;
   rb_req_t rb_req_last;
-  logic cp_waiting = 0, rb_waiting = 0;
+  logic rb_waiting = 0;
 
   always @(posedge clk_core) begin
     if (!rst) begin
@@ -320,6 +341,32 @@ module core_tile_tb;
     return "unused";
   endfunction
 
+  // A csrr of mcycle reads the count in its own execute cycle, so two reads around a block
+  // differ by one plus the cycles that the block holds execute. An SDRAM access sends its
+  // request in the cycle after execution starts, a store completes at the take and a load at
+  // the answer. The program writes the block size and the differences into the mailboxes.
+  task automatic check_block(string name, int measured, int accesses, int per_access);
+    int expected;
+    expected = 1 + accesses * per_access;
+    $display("timing of the %s: %0d cycles, %0d expected (1 + %0d x %0d)",
+             name, measured, expected, accesses, per_access);
+    check(measured == expected, $sformatf("timing of the %s: %0d cycles, %0d expected",
+                                          name, measured, expected));
+  endtask
+
+  task automatic check_access_timing();
+    int count, per_store, per_load;
+    count = int'(mailbox[0]);
+    per_store = 2 + take_delay;
+    per_load = 2 + take_delay + answer_delay;
+    check(count == 8, $sformatf("timing block size %0d, 8 expected", count));
+    check_block("empty block", int'(mailbox[1]), 0, 0);
+    check_block("SDRAM store block", int'(mailbox[2]), count, per_store);
+    check_block("SDRAM load block", int'(mailbox[3]), count, per_load);
+    check_block("scratchpad load block", int'(mailbox[4]), count, 2);
+    check_block("SDRAM store and load pair block", int'(mailbox[5]), count / 2, per_store + per_load);
+  endtask
+
   initial begin
     logic [31:0] scratch_base;
     logic [31:0] word;
@@ -332,6 +379,16 @@ module core_tile_tb;
     if (!$value$plusargs("hart=%d", hart)) hart = 2;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_delay=%d", max_delay));
+    void'($value$plusargs("answer_delay=%d", answer_delay));
+    void'($value$plusargs("take_delay=%d", take_delay));
+    check_timing = $test$plusargs("check_timing");
+    error_answers_on = $value$plusargs("error_addr=%h", error_addr);
+    if (answer_delay < 0 || take_delay < 0)
+      $fatal(1, "core_tile_tb: +answer_delay and +take_delay must not be negative");
+    if (check_timing && answer_delay == 0)
+      $fatal(1, "core_tile_tb: +check_timing needs +answer_delay=N with N at least 1");
+    if (error_answers_on && error_addr[31:26] != SDRAM_BASE[31:26])
+      $fatal(1, "core_tile_tb: +error_addr=%h is not an SDRAM address", error_addr);
     void'($urandom(seed));
     hart_id = hart;
     for (int i = 0; i < 4096; i++) image[i] = 'x;
@@ -344,6 +401,7 @@ module core_tile_tb;
     hs_req_valid = 1'b0;
     hs_req = '0;
     repeat (5) @(posedge clk_core);
+    if (error_answers_on) mailbox[7] = error_addr;
     #1 rst = 1'b0;
     repeat (3) @(posedge clk_core);
 
@@ -384,6 +442,14 @@ module core_tile_tb;
     end
     check(mismatches == 0, $sformatf("signature matches the model (%0d words differ)", mismatches));
     check(protocol_errors == 0, $sformatf("port and register bus protocol (%0d errors)", protocol_errors));
+
+    if (check_timing) check_access_timing();
+    if (error_answers_on) begin
+      check(error_answers > 0, $sformatf("error answers %0d, at least one expected", error_answers));
+      check(mailbox[6] == error_answers,
+            $sformatf("error answers %0d, load access faults taken by the program %0d",
+                      error_answers, mailbox[6]));
+    end
 
     $display("%s: %0d cycles", hex_file, cycles);
     $display("%0d passed, %0d failed", passed, failed);
