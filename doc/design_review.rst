@@ -226,7 +226,9 @@ planted in the bank.
      - The port test passed, and its discard fault and held-half mutant are caught. top_tb
        measured 16.92 to 18.91 MB/s of words read in its streaming loops over four passes,
        17.43 MB/s on every core when every line misses. A loop with more work per line is R30,
-       and the slots lost over long runs are R32. sim-top-long has not run.
+       and the slots lost over long runs are R32. sim-top-long has not run. The table of
+       Sequential reading counted a load from the held half as one core cycle, where it took
+       four and now takes three, and its worst case is restated.
    * - R21
      - Core 2 attaches to core 3's fill, core 3 is reset and its fill is cancelled, and core 2
        waits for ever.
@@ -345,11 +347,20 @@ planted in the bank.
        frame and reads 11.04 to 12.09 MB/s of words (8.99 to 9.45 MB/s in the short
        worst-case run) against the 16 MB/s required.
      - serious
-     - None yet. The requirement of 16 MB/s per core holds for the streaming loop, measured
-       at 16.92 to 18.91 MB/s, but a loop with more than the spare core cycles per line gets a
-       read slot every second frame.
-     - top_tb (summing loop on shared sets, short measured worst-case run)
-     - Open. These are the nine failures of sim-top, listed as misses.
+     - The core tile registered every port answer once more before the load completed, so
+       each SDRAM load cost one core cycle more than the port's answer. A load now completes
+       in the cycle in which the port's answer arrives, which saves eight core cycles per line
+       of the summing loop, and a load from the held half takes three cycles. The worst-case
+       arithmetic of Sequential reading still leaves no cycle for the loop (1,796 ns against
+       the 1,780 ns frame), so the rate rests on hits not all waiting behind five ports.
+     - top_tb (summing loop on shared sets, short measured worst-case run), sim-top-worst,
+       sim-core tile_timing and tile_error
+     - Fixed. sim-top passed (193 checks): the summing loop reads 17.43 to 18.94 MB/s over
+       four passes and the short worst-case run 17.44 to 19.71 MB/s, and sim-top-worst passed
+       (129 checks) with the summing loop at 17.43 to 17.47 MB/s over 100 passes. The trace
+       leaves 110 to 130 ns of the summing loop's line before the head deadline. tile_timing
+       checks the exact cycle counts at two port delays and fails on the tile with the
+       completion registered again.
    * - R31
      - The host flushes every bank before a bank domain reset. The flush drained only the
        write-buffer entries present at its start and wrote back no dirty line, so one of 86

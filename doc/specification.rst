@@ -81,6 +81,16 @@ iterative (36 cycles). The register file is held in two EBR, which adds a pipeli
 taken branch or jump takes three cycles. There is no A extension, so cores
 synchronize through the semaphore registers and FENCE. Memory order is RVWMO, with the
 stronger property that the stores of one core are seen by every other core in program order.
+
+Other instructions without a multiplier take one cycle, and a load holds the next instruction
+for one cycle when its destination matches either source field of that instruction (the
+compare reads those fields whatever the format). An SDRAM access is registered toward the core
+port in the cycle after it starts. A store completes in the cycle in which the port takes it,
+and a load in the cycle in which the port's answer arrives (cp_rsp_valid), with the answer's
+data, so a load served from the held half takes three cycles. A load answered with an
+uncorrectable error completes as a load access fault (mtval the load address) and writes no
+register.
+
 A core resets to address 0x0000_0000 and stays held (no fetch) while its CORE_HOLD bit is set.
 The register bus reset value of CORE_HOLD holds every core, so the host loads each scratchpad
 before it releases the core.
@@ -118,7 +128,7 @@ Address map
      - access fault
 
 Instruction fetch outside the scratchpad raises an instruction access fault. A scratchpad
-access takes one cycle. A register bus access holds the core until its response arrives, so
+access takes two cycles. A register bus access holds the core until its response arrives, so
 register bus stores are not posted and their errors are precise. SDRAM stores are posted into
 the core port. An SDRAM load holds the core until the port answers.
 
@@ -324,56 +334,68 @@ Sequential reading
 
 A core reading SDRAM word by word makes four bank loads per 32-byte line instead of eight. One
 misses and books the core's read slot, three hit, and four are served from the held half. The
-core keeps up with one line per frame (32 B per 1.78 µs, 18.0 MB/s of words read) when the
-work between its two misses fits into the frame. The miss latency figures come from the
-latency derivation below, and a hit waits behind five other ports in the worst case.
+core keeps up with one line per frame (32 B per 1.78 µs, 18.0 MB/s of words read) when its next
+miss reaches the head of its fill crossing two clk_sdram cycles before its next read slot. In
+the worst case every hit waits behind five other ports and every crossing takes three
+destination cycles. The miss latency figures come from the latency derivation below.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Step, from the start of the core's read slot
+   * - Step, from the start of the core's read slot, worst case
      - ns
    * - Slot start to S2B_FILL_CRIT written at slot position 10, then to the core
        (110 + 63 + 13 + 27 + 73 + 20)
      - 306
    * - Three hits, each 20 + 60 + 67 + 80 + 73 + 20
      - 960
-   * - Four loads answered from the held half, one cycle each
-     - 80
+   * - Four loads answered from the held half, three core cycles each
+     - 240
    * - Next line's miss from the core to the head of its fill crossing, two cycles before
        the slot starts (20 + 60 + 67 + 67 + 13 + 43 + 20, no stores queued)
      - 290
    * - Total before the next read slot of the core
-     - 1,636
+     - 1,796
 
-This leaves 144 ns (seven core cycles) per line for the other instructions of the loop, enough
-for the address step and branch of an eight-times unrolled loop. With 32-bit answers a line
-needs one miss and seven hits, 306 + 7 × 320 + 290 = 2,836 ns, so a sequential reader would get
+The worst case is 16 ns longer than the frame before any other instruction of the loop, so the
+arithmetic does not promise one line per frame to a sequential reader. That rate rests on the
+hits of a line not all meeting five other ports in their bank. The top-level testbench has six
+cores read lines of the same sets of every bank at once, and its trace gives the times below
+for the summing loop, which adds the eight words of each line and stores the sum over the
+first word (13 instructions and 16 core cycles per line beside its loads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event, from the start of the core's read slot, summing loop on shared sets
+     - ns
+   * - S2B_FILL_CRIT answer at the core side of the port
+     - 220
+   * - First, second and third hit answered
+     - 500, 780, 1,100
+   * - Store of the sum posted
+     - 1,340
+   * - Next line's miss sent to the bank
+     - 1,480
+   * - Next FILL at the head of its fill crossing
+     - 1,630 to 1,650
+   * - Head deadline of the next read slot
+     - 1,760
+
+This leaves 110 to 130 ns at the head deadline, and the streaming loop on own sets, with two
+instructions per line beside its loads, leaves 350 to 370 ns. With 32-bit answers a line would
+need one miss and seven hits, 306 + 7 × 320 + 290 = 2,836 ns, so a sequential reader would get
 one line every two frames, about 9 MB/s. The measured rates are given under Results.
 
-The table counts each hit as one pass of the lookup pipeline. The first hit on a line just
-filled gets that pass only because a load of a line taken and not yet installed is answered in
-stage 5 from the fill line memory (Miss table and eviction buffer). Without that rule the first
-hit waits for the install, as follows. The bank takes S2B_FILL_LINE about 200 ns after the slot
-starts, and its install starts 20 to 50 ns later and lasts 240 ns. The first hit reaches stage
-5 at about 467 ns, finds the line taken and not yet installed, returns to stage 1 and is
-answered after the install (about 600 ns). In the 100-pass worst-case run this happened to 3,000 to 3,200 of
-the 3,200 fills of each core. The next line's FILL then reaches the head of its fill crossing
-110 to 170 ns before the deadline, and 20 to 60 ns before it on the last line of a group of
-four, where the loop also runs its add, addi and bnez.
-
-When port B is busy as the line arrives, the install starts 120 to 170 ns after the take and
-the first hit waits with it. Two jobs do this: the port B drain of another core's store to a
-resident line of the bank, and the install of the core whose read slot comes just before in the
-same bank. On the last line of a group the delay exceeds the slack, and the core loses its next
-read slot. Whether cores meet in one bank depends on their phase against each other, which the
-frame does not fix. In a 24-pass run 7 of 4,608 installs waited. Over 100 passes about a
-fifth did, and four of every 36 frames were lost, which gives 32 × 32 B / (36 × 1.78 µs) =
-15.98 MB/s. The slot side and the core port play no part in it. With the stage 5 answer from
-the fill line no first hit waits for an install, and the same 100-pass run reads 17.43 to
-17.44 MB/s on every core. One slot a pass is still lost where the firmware ends one pass and
-starts the next, which gives 32 × 32 B / (33 × 1.78 µs) = 17.43 MB/s.
+The first hit on a line just filled gets one pass of the lookup pipeline only because a load of
+a line taken and not yet installed is answered in stage 5 from the fill line memory (Miss table
+and eviction buffer). Without that rule the first hit reaches stage 5 as the install runs,
+returns to stage 1 and is answered after the install, about 130 ns later. When port B is busy
+with another core's drain or install as the line arrives, the install starts up to 170 ns
+after the take, and the core then loses its next read slot. Before that rule the 100-pass
+worst-case run lost four of every 36 frames of each core this way (15.98 MB/s).
 
 Cache banks
 -----------
@@ -1131,9 +1153,10 @@ claimed for this frame. The figure that the product needs, 192 MB/s in the worst
 
 A core gets its 18.0 MB/s only when its next miss reaches the head of its fill crossing two
 cycles before its next read slot. A loop that spends more core cycles per line than Sequential
-reading leaves (157 ns) misses that slot and is served every second frame, 32 B per 3.56 µs,
-which is 8.99 MB/s of fills. The 16 MB/s of the requirements therefore holds for a loop that
-reads its words with at most that much work per line, and not for one that does more.
+reading leaves misses that slot and is served every second frame, 32 B per 3.56 µs, which is
+8.99 MB/s of fills. The 16 MB/s of the requirements therefore holds for a loop that reads its
+words with at most that much work per line (the summing loop of the top-level testbench keeps
+110 to 130 ns of it), and not for one that does more.
 
 Store acceptance and FENCE bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2247,7 +2270,12 @@ names the test or run that covers it and its status.
      - the firmware cases alu, branch, ldst, sdram, muldiv, csr, counters, traps, irq and
        kernels on hart 2, each with two seeds of random register bus, scratchpad host and core
        port delays, against signatures of the instruction-set model, and a corrupted signature
-       that must fail
+       that must fail. tile_timing measures SDRAM stores and loads and scratchpad loads with
+       mcycle at fixed port delays (answer 1, take 0 and answer 5, take 2) against the exact
+       counts of section Cores, and tile_error has the port answer three loads of one word with
+       an error, each of which must trap as a load access fault with mtval and the destination
+       register checked. Copies of the tile with the completion registered once more and with
+       the error ignored must fail these checks
    * - sim-qspi
      - qspi_tb (tests/tb/qspi)
      - the host block through the QSPI host model: chip ID, writes with CS_N raised at the
@@ -2520,7 +2548,8 @@ records, each of which names its run. Targets not listed have not been run.
        report passes and seven are refused) and lint-pnr-summary (a clean run passes, a hold
        violation and a log without the routed analysis fail)
    * - sim-core
-     - 21 passed, 0 failed (ten cases on two seeds, and the corrupted signature fails)
+     - 31 passed, 0 failed (ten cases on two seeds, two irq runs, six runs of tile_timing and
+       tile_error, both planted tile faults caught, and the corrupted signature fails)
    * - sim-qspi
      - 86 passed, 0 failed, including the monitor and mtime checks, the negative run fails, and
        a flood of finished loads trips the monitor's lost-load assertion
@@ -2556,8 +2585,7 @@ records, each of which names its run. Targets not listed have not been run.
      - 12 passed, 0 failed (8 × 6,000 and 4 × 4,000 operations) on the current bank, built
        without the array collision models
    * - sim-top
-     - 185 passed, 8 failed, listed misses (the read rate of the summing loop and of the short
-       worst-case run), with the current bank. See below.
+     - 193 passed, 0 failed. See below.
    * - mutants
      - 7 passed, 0 failed (m01 to m07 each caught by its check)
    * - synth
@@ -2616,10 +2644,11 @@ records, each of which names its run. Targets not listed have not been run.
    * - long-port
      - 15 passed, 0 failed (core port run record)
    * - sim-top-worst
-     - 123 passed, 6 failed (100 passes per phase) with the current bank: every monitor MAX at
-       most 2,160 ns with OVER 0, the streaming loop 17.43 to 17.44 MB/s on every core on own
-       and shared sets, and the six failures are the summing loop (9.52 to 12.03 MB/s). Before
-       the stage 5 answer from the fill line it gave 111 passed, 18 failed:
+     - 129 passed, 0 failed (100 passes per phase): every monitor MAX at most 2,160 ns with
+       OVER 0, the streaming loop 17.43 to 17.45 MB/s on every core on own and shared sets,
+       and the summing loop 17.43 to 17.47 MB/s. Before a port load completed in its answer
+       cycle it gave 123 passed, 6 failed, the six being the summing loop (9.52 to 12.03
+       MB/s). Before the stage 5 answer from the fill line it gave 111 passed, 18 failed:
        every monitor MAX at most 2,160 ns with OVER 0, but the streaming loop reads 15.98 MB/s
        per core on own sets and 15.53 to 15.59 MB/s on shared sets (lost read slots, Sequential
        reading), and the summing loop 9.15 to 10.48 MB/s. The SDRAM comparison after the final
@@ -2629,21 +2658,20 @@ records, each of which names its run. Targets not listed have not been run.
 
 The top-level testbench runs its worst-case phases first, with refresh on. In the streaming
 loop on own sets every line misses and every fill evicts a dirty line of the core. Every core
-reads 17.43 MB/s of words there, with fills of 17.30 to 17.56 MB/s, monitor maxima of 1,480 to
-2,160 ns and OVER 0. The streaming loop on shared sets gives 16.92 to 18.91 MB/s. The summing
-loop on shared sets gives 11.04 to 12.09 MB/s on the four cores that miss, and the short
-measured worst-case traffic after the bank reset gives 8.99 to 9.45 MB/s on the five cores that
-miss. The summing loop spends more core cycles per line than Sequential reading leaves, so each
-of these cores gets its read slot every second frame (fills at 8.99 MB/s). These nine rate
-checks are the failures of the run, and they are listed as misses.
+reads 17.43 MB/s of words there, with fills of 17.56 MB/s, monitor maxima of 1,740 ns and
+OVER 0. The streaming loop on shared sets gives 17.43 to 17.79 MB/s and the summing loop on
+shared sets 17.43 to 18.94 MB/s, with monitor maxima of 1,740 to 2,160 ns. The short measured
+worst-case traffic after the bank reset reads 17.44 to 19.71 MB/s. Before a port load completed
+in its answer cycle the summing loop read 11.04 to 12.09 MB/s and the short run 8.99 to 9.45
+MB/s on the cores that missed, because each of them got its read slot every second frame.
 
 Every monitor check of the run (before the bank reset, in the measured worst-case traffic after
-it and during the RX clock loss) reads a maximum of 2,020 to 2,200 ns and OVER 0. The flush of
+it and during the RX clock loss) reads a maximum of 1,920 to 2,160 ns and OVER 0. The flush of
 every bank completes (22.8 µs to 36.7 µs before the bank reset, 50.6 µs at the end), and SDRAM
 equals the reference model after each flush (86 and 134 words). The bank, RX, core and SDRAM
 domain resets pass, core 5's first load after its reset returns its probe word within 1,000 ns,
 and every core's signature and SDRAM records equal the reference model. The SDRAM model counts
-3,825 refreshes and no rule violation. After the SDRAM domain reset only core 5 loads from
+3,598 refreshes and no rule violation. After the SDRAM domain reset only core 5 loads from
 SDRAM, 1,544 loads that all hit (at most 200 ns), so no miss after that reset has been timed.
 
 The 14 model and directed cases and the six retimed copies were replayed on the current bank
@@ -2759,9 +2787,10 @@ Known issues
    * - Read rate of a loop with more work per line
      - A core whose loop spends more core cycles per line than Sequential reading leaves gets
        its read slot every second frame, 8.99 MB/s of fills. The summing loop of the
-       top-level testbench reads 8.99 to 12.09 MB/s of words on the cores that miss, and its
-       nine rate checks fail (listed misses). The streaming loop reads 16.92 MB/s or more over
-       four passes.
+       top-level testbench keeps 110 to 130 ns of its line in the measured trace and reads
+       17.43 MB/s or more, but the worst case of Sequential reading, with every hit behind
+       five ports, leaves no cycle for any loop, so the rate of a sequential reader is shown
+       by measurement and not by the arithmetic.
    * - Load of a line whose fill line holds the head
      - A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer
        queue, or in the cycles in which the fill line memory is written, waits for the whole

@@ -59,16 +59,16 @@ Test results are those of the specification's section Results.
 
 | Item | State |
 |---|---|
-| Six RV32IM cores with scratchpads | built, `sim-core` 23 passed, 0 failed, 2,641 cells and 83.8 MHz out of context on grade 8 |
+| Six RV32IM cores with scratchpads | built, `sim-core` 31 passed, 0 failed, 2,670 cells and 92.8 MHz (grade 8) and 77.5 MHz (grade 7) out of context |
 | Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
 | Cache banks | built, `sim-bank` 39 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,063 cells and 31 DP16KD, 83.9 MHz (grade 8) and 72.9 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
 | SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks), 3,328 cells and 169.0 MHz (grade 8) and 140.2 MHz (grade 7) out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
-| Top level with every built unit | `sim-top` 185 passed, 8 failed (read rate of the summing loop and of the short worst-case run), listed miss |
+| Top level with every built unit | `sim-top` 193 passed, 0 failed |
 | Ethernet MACs, DIO | not built |
-| 16 MB/s per core | met by the streaming loop with every line missing and every fill evicting a dirty line, 17.43 to 17.48 MB/s on every core over 100 passes on own and shared sets (`sim-top-worst`, commit 155e128), not met by the summing loop (9.20 to 11.27 MB/s) |
-| 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,180 ns in `sim-top-worst` (commit 155e128), OVER 0 in every monitor check |
+| 16 MB/s per core | met in measurement, 17.43 to 17.47 MB/s of words read on every core over 100 passes by the summing loop on shared sets and by the streaming loop on own and shared sets, in which every line misses and every fill evicts a dirty line (`sim-top-worst`, commit 604b451, `runs/top-worst.md`); the worst-case arithmetic of a sequential reader leaves no cycle (Known issues) |
+| 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst` (commit 604b451), OVER 0 in every monitor check |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | both pass with the bank's current rules (`make model`, 2 message and 7 pipeline runs, and each of 16 negative runs finds its counterexample, 1,047 s) |
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 25 of the 26 bank faults caught and `refusal_squash` listed equivalent, on commit 155e128 (49 min) |
@@ -82,9 +82,9 @@ Test results are those of the specification's section Results.
 
 | Item | State |
 |---|---|
-| `sim-top` (listed miss) | The summing loop of the worst-case phases spends more core cycles per line than the slot frame leaves a core, so the cores that miss read 11.0 to 12.1 MB/s of words and 9.0 to 9.5 MB/s in the tail's measured traffic, against 16 MB/s. Eight rate checks fail (which cores miss in the short run depends on how they line up). Every other check of the run passes, the flush, the bank, RX, core and SDRAM domain resets and every core's signature among them. Over 100 passes (`sim-top-worst`, commit 155e128) the summing loop reads 9.20 to 11.27 MB/s. |
+| Sequential reading in the worst case | A core reading its lines word by word needs 1,796 ns per line before any other instruction when every hit waits behind five ports and every crossing takes three destination cycles, 16 ns more than the frame (Controller image specification, Sequential reading). Its rate of one line per frame is shown by measurement (110 to 130 ns left per line of the summing loop, 350 to 370 ns of the streaming loop) and not by the arithmetic. |
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2, because the victim then has no dirty word and no EVICT is sent (argued from the rules, not shown in simulation). |
-| Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns, with OVER 0 in every monitor check. |
+| Miss bound margin | The arithmetic gives 2,437 ns for a direct miss and 2,493 ns for the fifth load attached to one fill behind four replayed loads, 7 ns inside 2.5 µs. The bank crossing's registered answer head costs 13 ns of the attached case and 27 ns of the direct one. No simulation has produced either case; the largest latency measured is 2,200 ns (2,160 ns in `sim-top` and `sim-top-worst` of commit 604b451), with OVER 0 in every monitor check. |
 | Cache bank area and timing | One bank is 9,063 logic cells against an estimate of 3,200 LUTs, and routes out of context at 83.9 MHz (grade 8) and 72.9 MHz (grade 7) on the default seed (82.0 and 86.3 MHz, 71.1 and 68.6 MHz on seeds 2 and 3), below the 100 MHz target on both grades and below its 75 MHz clock on grade 7 (`runs/ooc-bank.md`). |
 | Image size | The image needs 64,979 logic cells of 83,640 (78 %) and 192 of 208 DP16KD, against the requirements' figure of about 48,000 LUTs. |
 | Place and route | On grade 8 the final RTL (commit 2ae6c11) routes on seeds 1 to 4 (router1, 93 to 126 min), and earlier commits d22de82 and 7de0257 on two seeds each. clk_bank reaches 58.06 to 63.02 MHz against 75 MHz (54.75 to 61.75 MHz before the bank's third cut), while clk_core and clk_sdram meet their clocks and hold has no violation on every routed seed. The clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints arrive after 13.0 ns, in the crossings' answer registers into the bank's choices, the lookup pipeline, port B and the message logic, each bank spreads over up to 77 columns, and placement regions for the banks did not raise the placement estimate. The bank alone reaches 83.9 MHz, so closing 75 MHz in the image needs a deeper restructuring of the bank. The bank crossings' answer registers cost 13 ns of the attached miss's margin. Every crossing is within its routed bound (Crossing bounds below). |
@@ -96,7 +96,7 @@ Test results are those of the specification's section Results.
 | Crossing bounds | `make release-crossings` checks every routed endpoint between clocks against the specification's crossing table: 3,964 within bound, 0 over, 0 unmapped on each of the eight routed seeds (commits d22de82, 7de0257 and 2ae6c11), the tightest the bank crossing's held message register into the slot side's intake (8.81 ns against 10 ns). Data held in LUT RAM (store queues, fill requests, answer headers, line store) crosses inside the RAM, which nextpnr does not time, and the check does not examine how a synchronizer is built. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
-| Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. |
+| Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. An SDRAM load completes in the cycle of its port answer (commit 604b451); its path from the port's answer register into the core is timed only in the image's place and route. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
 | CI time | `bash .ci/run` from a clean clone of commit b886128 took 16.6 min (997 s), and 15.6 min for commit b209186 with four placement runs sharing the machine. Synthesis (882 s and 807 s, beside the other steps) is the longest step, then `sim-bank-negative` (371 s and 331 s) and `sim-top` (131 s and 125 s). Both closed with 29 passed, 0 failed and the two listed misses. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |

@@ -141,3 +141,25 @@ The instruction-set programs of `make sim-core` took these cycle counts with see
 ### Not checked
 
 There is no formal equivalence check of the rewritten core. The irq program fails with many seeds when the register bus delay is 16 cycles or more, with the first version as well, because arm_timer sets mtimecmp only 64 cycles ahead and a slow register bus lets the timer fire before the WFI. The CI seeds (delays 8 and 16) happen to pass. Only the out-of-context tile was timed, on three seeds. The testbench of the tile does not compile under Icarus (it overrides a variable lifetime), so the tile had no four-state run. The specification's resource table still lists the figures of the first version.
+
+## Load completion in the answer cycle
+
+Commit 604b451 completes an SDRAM load in the cycle in which the port's answer arrives, so the
+port's answer register drives the core's completion and load data paths directly. `make
+ooc-core` on that commit, default seed:
+
+| Figure | Before | 604b451 |
+| --- | --- | --- |
+| TRELLIS_COMB after packing | 2,641 | 2,670 |
+| Fmax, grade 8 | 83.77 MHz | 92.76 MHz |
+| Fmax, grade 7 | 77.98 MHz | 77.53 MHz |
+
+```
+Info: Max frequency for clock 'clk_core': 92.76 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock 'clk_core': 77.53 MHz (PASS at 67.00 MHz)
+```
+
+The worst paths still run from an execute operand or source register into the scratchpad's
+data and write enable inputs. The port's answer register lies outside the tile, and out of
+context nextpnr does not time paths from the tile's input ports, so the new path is timed only
+in the place and route of the image.

@@ -186,3 +186,51 @@ the six failures being the summing loop's rate checks, as before.
 
 The largest reading rose from 2,160 to 2,180 ns, still 320 ns inside 2.5 µs and below the
 arithmetic of 2,437 and 2,493 ns. No run with the image's routed timing was made.
+
+## Load completion in the answer cycle
+
+The summing loop lost every second read slot because the core tile registered the port's
+answer once more before the load completed, so every SDRAM load cost a core cycle beyond the
+port's answer, eight per line of the loop. Commit 604b451 completes a port load in the cycle in
+which cp_rsp_valid arrives, with cp_rsp.rdata as its data. A load from the held half now takes
+three core cycles instead of four. The latency monitors count to cp_rsp_valid, so their
+readings do not move.
+
+Times from the start of core 0's read slot in the summing loop on shared sets, from the trace
+of `make sim-top TOP_TB_TRACE=build/tests/top/ci/trace.txt` (93 frames, the two most common
+timelines):
+
+| Event | ns |
+|---|---|
+| FILL_CRIT answer at the core side of the port | 220 |
+| Hits sent by the port | 340, 620 to 640, 940 to 960 |
+| Hits answered | 500 to 520, 780 to 800, 1,100 to 1,120 |
+| Store of the sum posted | 1,340 to 1,360 |
+| Next line's miss sent | 1,480 to 1,500 |
+| Next FILL at the head of the fill crossing | 1,630 to 1,650 |
+| Head deadline of the next read slot | 1,760 |
+
+The streaming loop on own sets sends its next miss at 1,240 to 1,260 ns and places its FILL at
+1,390 to 1,410 ns, 350 to 370 ns ahead of the deadline, against 110 to 170 ns before.
+
+| Phase, 100 passes (`make sim-top-worst`) | Words read, 155e128 | Words read, 604b451 | Largest monitor reading, 604b451 |
+|---|---|---|---|
+| shared sets, summing | 9.20 to 11.27 MB/s | 17.43 to 17.47 MB/s | 2,140 to 2,160 ns |
+| shared sets, streaming | 17.43 to 17.48 MB/s | 17.43 to 17.45 MB/s | 1,460 to 2,140 ns |
+| own sets, streaming | 17.43 MB/s | 17.43 MB/s | 1,740 to 2,120 ns |
+
+```
+NOTE worst case on shared sets, summing loop, cache bank, core 5: MAX 2160 ns, OVER 0, COUNT 25600, words read 17.43 MB/s, fills 3200 at 17.44 MB/s
+NOTE worst case on own sets, streaming loop, cache bank, core 0: MAX 2120 ns, OVER 0, COUNT 25600, words read 17.43 MB/s, fills 3200 at 17.44 MB/s
+129 passed, 0 failed
+```
+
+| Run | 155e128 | 604b451 |
+|---|---|---|
+| `make sim-top` | 185 passed, 8 failed | 193 passed, 0 failed |
+| `make sim-top-worst` | 123 passed, 6 failed | 129 passed, 0 failed (212 s) |
+
+The summing loop still loses one slot a pass, where the firmware steps its pass loop. The worst
+case of the specification's Sequential reading, with every hit behind five ports, leaves no
+core cycle for any loop, and no run has produced that case. No run with the image's routed
+timing was made.
