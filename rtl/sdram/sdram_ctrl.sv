@@ -121,12 +121,13 @@ module sdram_ctrl
   assign issue_read = init_done && slot_cmd.op == SLOT_READ && slot_pos == 4'd2;
 
   always_comb begin
+    // ba and a stay low outside active, read and write, so idle and refresh slots
+    // never show a place word that was not written
     command         = CMD_NOP;
-    command_bank    = slot_cmd.bank;
-    command_address = slot_cmd.row;
+    command_bank    = '0;
+    command_address = '0;
 
     if (!init_done) begin
-      command_bank = '0;
       if (init_count == '0) begin
         case (init_state)
           INIT_PRECHARGE: begin
@@ -145,9 +146,12 @@ module sdram_ctrl
       case (slot_cmd.op)
         SLOT_READ, SLOT_WRITE: begin
           if (slot_pos == 4'd0) begin
-            command = CMD_ACTIVE;
+            command         = CMD_ACTIVE;
+            command_bank    = slot_cmd.bank;
+            command_address = slot_cmd.row;
           end else if (slot_pos == 4'd2) begin
             command         = (slot_cmd.op == SLOT_READ) ? CMD_READ : CMD_WRITE;
+            command_bank    = slot_cmd.bank;
             command_address = {2'b00, 1'b1, 1'b0, slot_cmd.column};
           end
         end
