@@ -1492,7 +1492,8 @@ slot sends ACT with the row, then READ with A10 high and the column of the even 
 critical dword. A write slot sends WRITE at the line's first column and drives the eight words in
 address order. DQM of a byte is high where the message mask bit is 0, so an eviction writes only
 its dirty words and a partial drain only its bytes. Outside write beats DQM is low once the
-initialization is done. A slot with no work sends NOP.
+initialization is done. A slot with no work sends NOP. BA and A are low in every cycle without
+ACTIVE, READ, WRITE or an initialization command.
 
 Every SDRAM output, DQ and DQM included, leaves from a PIO output register on clk_sdram, and read
 data is taken by a PIO input register on clk_sdram. The SDRAM clock pin is driven by an ODDRX1F
@@ -2474,6 +2475,20 @@ names the test or run that covers it and its status.
    * - sim-top-long, sim-top-worst
      - top_tb, long modes (release-top)
      - the same testbench over long and worst-case runs for the bound and the rates
+   * - release-coverage
+     - top_tb with --coverage-line, coverage_report.py (flow)
+     - the ci run of top_tb covers at least 90 % of the RTL lines. A line is one that a line
+       or branch point of Verilator names, and it is covered when any of its points counted
+       above zero, as in the DA records of verilator_coverage. lint-coverage shows the report
+       refusing a low figure and broken, cut or stale data
+   * - release-four-state
+     - fourstate_tb (tests/tb/fourstate), Icarus
+     - no unknown on the 246 bits of ctrl_top's outputs and pad enables, each sampled 1 ps
+       after both edges of its own clock, the SDRAM pins from the first clk_sdram edge through
+       reset and every other pin from the release of the reset pin, in a run to 31.8 µs past
+       the SDRAM initialization with the cores held. In reset the SDRAM pins carry NOP or
+       deselect with DQM high and no DQ drive, and CKE is low while the power reset lasts. A
+       copy of sdram_ctrl.sv without the reset of pin_ba must fail
    * - check-lpf
      - check_lpf.py (flow)
      - the LPF agrees with the pin and clock tables, the PLL parameters and the device database
@@ -2510,10 +2525,8 @@ The tests below are planned and not written yet.
    * - run_mac_r10_line_rate
      - back-to-back 64-byte and 1,522-byte frames on both ports in both directions (MAC not
        built yet)
-   * - run_top_fourstate
-     - Icarus four-state run, no unknown control output after reset
-   * - run_top_coverage
-     - line coverage of the top-level testbench and its smoke run on the synthesized netlist
+   * - run_top_netlist_smoke
+     - the smoke run of the top-level testbench on the synthesized netlist
 
 The counterexamples of the protocol models are kept as tests/cases/bank_model_*.txt and
 tests/cases/bank_pipe_*.txt and replayed by tb_bank_replay. A case names the collision it is
@@ -2545,8 +2558,9 @@ records, each of which names its run. Targets not listed have not been run.
      - passes: Verilator, read_slang and Icarus of every area and of ctrl_top with their
        negative tests, check-lpf (162 pins, 10 clocks, 0 errors), check-lpf-negative (6 passed,
        0 failed), check-io-budget and its negative, check-ci-steps, lint-crossings (one small
-       report passes and seven are refused) and lint-pnr-summary (a clean run passes, a hold
-       violation and a log without the routed analysis fail)
+       report passes and seven are refused), lint-pnr-summary (a clean run passes, a hold
+       violation and a log without the routed analysis fail) and lint-coverage (7 of 8 lines
+       pass at 85 % and fail at 90 %, seven bad inputs refused)
    * - sim-core
      - 31 passed, 0 failed (ten cases on two seeds, two irq runs, six runs of tile_timing and
        tile_error, both planted tile faults caught, and the corrupted signature fails)
@@ -2653,7 +2667,15 @@ records, each of which names its run. Targets not listed have not been run.
        per core on own sets and 15.53 to 15.59 MB/s on shared sets (lost read slots, Sequential
        reading), and the summing loop 9.15 to 10.48 MB/s. The SDRAM comparison after the final
        flush passes, 48 records predicted and 48 made by the cores.
-   * - sim-top-long, release
+   * - release-coverage
+     - 96.14 % of the RTL lines (2,946 of 3,064), 193 passed, 0 failed, commit 32b6c2c
+   * - release-four-state
+     - 257 passed, 0 failed on commit 32b6c2c, and the planted register fails the negative
+       run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
+       unknown from the end of the SDRAM initialization, because the controller put the slot's
+       bank and row, read from place memory that no message had written, on BA and A in every
+       NOP and refresh cycle
+   * - sim-top-long, netlist smoke run
      - not run
 
 The top-level testbench runs its worst-case phases first, with refresh on. In the streaming

@@ -32,7 +32,7 @@ command. Build outputs go to `build/`, which is never committed.
 
 | Target | Content |
 |---|---|
-| `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, the SDRAM timing budget, the CI judge, the place-and-route summary and the crossing bound check, each with its negative test |
+| `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, the SDRAM timing budget, the CI judge, the place-and-route summary, the crossing bound check and the line coverage report (on hand-written coverage data), each with its negative test |
 | `make sim` | every unit testbench (`sim-core`, `sim-port`, `sim-bank`, `sim-bank-negative`, `sim-sdram`, `sim-sdram-model`, `sim-qspi`, `sim-reset`) and the top-level testbench `sim-top` |
 | `make synth` | `synth_ecp5 -nowidelut` of `ctrl_top` from every RTL file, redone when the content of an input changes |
 | `make pack` | nextpnr `--pack-only` with the constraints, a check that every SDRAM pin uses its I/O logic registers and a check that the design fits the device, each with its negative test |
@@ -41,11 +41,15 @@ command. Build outputs go to `build/`, which is never committed.
 | `make model` | the two Murphi models (outside CI) |
 | `make ooc` | out-of-context timing of each unit at a third above its clock, grades 8 and 7 |
 | `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8) with `PLACER` (default static, `PLACER_OPTIONS` added) and `ROUTER` (default router1), with a summary of every clock, hold from each run's log and the utilization; `FLOORPLAN` names a table of placement regions |
-| `make release` | `pnr`, the crossing bound check on every routed seed, the long top-level and bank runs and every planted bank fault |
+| `make release` | `pnr`, the crossing bound check on every routed seed, the long top-level and bank runs, every planted bank fault, the four-state run (`release-four-state`) and the line coverage of the top-level testbench (`release-coverage`, at least 90 % of the RTL lines) |
 
 Synthesis reads the ECP5 cell port lists from Yosys's installed library, and Icarus uses the
 same files. Verilator cannot read that library, so its lint takes the port lists from the
-testbench cell models in `tests/models/ecp5_prims.sv`.
+testbench cell models in `tests/models/ecp5_prims.sv`. The four-state run reads the same library
+through a copy of `common_sim.vh` in which the pad enable of TRELLIS_IO is an `always_comb`,
+because Icarus never runs the library's `always @(*)` for an output buffer, whose enable is
+open. Its DDR cells come from `tests/models/ecp5_prims.sv` and its PLL from
+`tests/tb/fourstate/pll_model.sv`.
 
 `make ci` runs every step, prints the time of each and closes with a line `N passed, N failed`.
 A step that fails passes CI only while `flow/listed_misses.tsv` lists it with its reason. A
@@ -75,7 +79,9 @@ Test results are those of the specification's section Results.
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
 | Fit in the LFE5U-85F | met, 64,979 logic cells of 83,640 (78 %), 31,922 flip-flops, 192 of 208 DP16KD (commit 155e128) |
 | Timing on grade 8, every clock and hold, four seeds | not met. On the final RTL (commit 2ae6c11, seeds 1 to 4) clk_bank reaches 58.06, 62.99, 63.02 and 58.11 MHz against 75 MHz, while clk_core (62.90 to 67.56 MHz) and clk_sdram (110.13 to 125.79 MHz) meet their clocks, hold has no violation and every crossing is within its bound (`runs/pnr-top-grade8-fourth.md`) |
-| Coverage, four-state run, netlist smoke test | not run |
+| Line coverage of the top-level testbench | met, 96.14 % of 3,064 RTL lines against 90 % (`release-coverage`, commit 32b6c2c, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
+| Four-state run after reset | passes, 257 passed, 0 failed, no unknown on the 246 output and pad enable bits to 31.8 µs past the SDRAM initialization (commit 32b6c2c, `runs/four-state.md`); before the SDRAM controller drove BA and A low outside its commands, both were unknown in every NOP and refresh cycle |
+| Netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
 
 ## Known issues
@@ -97,6 +103,8 @@ Test results are those of the specification's section Results.
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. An SDRAM load completes in the cycle of its port answer (commit 604b451); its path from the port's answer register into the core is timed only in the image's place and route. |
+| Coverage gaps of the top-level testbench | The top-level testbench takes no trap or interrupt, injects no ECC error, never pulses the reset pin during its run and never answers a load wholly from the write buffer. Those lines are reached only by the unit testbenches, whose coverage is not measured. Continuous assignments and package functions carry no line point, so the coverage figure says nothing about them. |
+| Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and the MAC and DIO pins are constants. Icarus resolves an unknown select of an if or case optimistically, so an unknown can reach a pin as a known value. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
 | CI time | `bash .ci/run` from a clean clone of commit b886128 took 16.6 min (997 s), and 15.6 min for commit b209186 with four placement runs sharing the machine. Synthesis (882 s and 807 s, beside the other steps) is the longest step, then `sim-bank-negative` (371 s and 331 s) and `sim-top` (131 s and 125 s). Both closed with 29 passed, 0 failed and the two listed misses. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
