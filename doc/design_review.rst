@@ -8,7 +8,8 @@ could be shown with a failing case was fixed in the architecture. Findings R1 to
 that review and R20 to R24 from the review of the changes that followed. R25 and R26 were found
 in the RTL as built, by simulation and by recomputing the miss latency from the slot side's
 figures, and R27 and R28 by recomputing it from the cache bank as built. R29 and R31 were found
-in the bank as built and R30 and R32 by the top-level testbench. Each finding is given in the
+in the bank as built, R30 and R32 by the top-level testbench, and R33 by reading the bank
+crossing and then in its own testbench. Each finding is given in the
 terms of "Controller image specification", which carries the fixes. A serious finding breaks a
 requirement or loses data, and each has a test or run of its own. Other gaps of the RTL against
 the specification stand under Known issues of the specification.
@@ -394,3 +395,22 @@ planted in the bank.
        over 100 passes on own and shared sets (123 passed, 6 failed, the six being the summing
        loop of R30), and tb_bank_taken_line_load answers 59 loads before their install. Its
        planted faults taken_line_answer and taken_line_write_guard are caught.
+   * - R33
+     - The SDRAM domain is reset by its pin while bank 0's answer queue is empty at pointer 77.
+       The write pointer clears at once and the bank side sees 0 two edges later. If its
+       reset flag synchronizer resolves one edge late, the head register loads the answer
+       written 64 pushes earlier and the bank takes it with rst_slot low, so an old FILL_LINE
+       answers a load or an old DRAIN_DONE retires an entry that was never written. In the
+       mirror case a bank reset shows the slot side the last fill and the last held message
+       again even with no skew, and a repeated fill for an occupied place sets the sticky
+       SDRAM protocol error.
+     - serious
+     - Each crossing end is cleared only while both sides' FIFO clears are high, the other
+       side's seen through two flops of its own clock, so no side moves a pointer or toggle
+       while the other still takes messages.
+     - sim-sdram (bank_crossing_tb in four synchronizer settings and in Icarus, and a copy with
+       the fix undone)
+     - Fixed. Before the fix 16 to 28 of 92 checks failed in each setting (up to 10 stale
+       answers, 26 stale fills and 10 stale held messages), after it 92 passed, 0 failed in
+       each, and the undone copy fails. The testbench models both sides, so the bank's and the
+       slot side's reactions to a stale message come from reading the RTL.

@@ -363,7 +363,7 @@ arithmetic does not promise one line per frame to a sequential reader. That rate
 hits of a line not all meeting five other ports in their bank. The top-level testbench has six
 cores read lines of the same sets of every bank at once, and its trace gives the times below
 for the summing loop, which adds the eight words of each line and stores the sum over the
-first word (13 instructions and 16 core cycles per line beside its loads).
+first word (12 instructions and 15 core cycles per line beside its loads).
 
 .. list-table::
    :header-rows: 1
@@ -1052,9 +1052,25 @@ the push out keeps the slot side's answer strobes off the compare, and the thres
 lower to make up for it, so room still guarantees four free entries for the slots chosen
 before it fell.
 
+Each side stops using the crossing while its FIFO clear is high, the bank by rst_slot and the
+slot side by its copy of the clear, and the crossing holds s2b_valid low. The pointers and
+toggles are cleared by one register on each clock (bank_end_clear, sdram_end_clear), set while
+its side's clear is high and the other side's clear, seen through two flops of this clock, is
+high as well. A side that enters reset alone therefore moves no pointer or toggle until the
+other side has stopped, so the other side never sees a pointer jump to 0 or a toggle flip while
+it still takes messages, and until its own clear rises it can take only messages queued before
+the reset. Without this rule a bank reset showed the slot side the last fill and the last held
+message again, and an SDRAM reset could hand the bank an answer written 64 pushes earlier. Both
+ends are cleared within about 80 ns of the first clear, inside the 16 cycles that each side
+stays in reset before it takes the acknowledgement. An end leaves its clear one cycle after its
+side's clear falls. fill_ready is low in that cycle, and b2s_ready stays low two cycles longer,
+because the bank side's copy of the slot side's toggle clears to 1.
+
 The crossing asserts in simulation that the bank never writes the held register while the
 slot side still owes a take, that the register does not change while the slot side sees it,
-and that no column of a row is written while a queued answer reads it.
+that no column of a row is written while a queued answer reads it, that no answer is pushed
+while the slot end is cleared, and that neither side leaves its clear before both ends have
+been cleared.
 
 Slot lengths
 ~~~~~~~~~~~~
@@ -1821,7 +1837,8 @@ design, and ``make release-crossings`` checks this on every routed seed.
      - clk_ref, clk_core, clk_bank
      - reset synchronizers, two flops back to clk_ref
      - 13.3 ns
-   * - Reset link between banks and slot side (reset state and acknowledgement each way)
+   * - Reset link between banks and slot side (reset state and acknowledgement each way, and
+       each bank crossing's copy of the other side's FIFO clear)
      - clk_bank, clk_sdram
      - two flops
      - 10 ns
@@ -1936,8 +1953,10 @@ holds cp_req_ready low while the clk_core domain or its port FIFOs are in reset,
 after a FIFO clear, and from the second clk_core edge after the bank domain reset rises until it
 has ended. The port's bank side holds its requests to the banks from the second clk_bank edge
 after that reset rises. A bank holds req_ready low during its reset and its tag sweep. The banks
-and the slot side are joined by a reset link. Either side's reset clears both ends of every FIFO
-between them, and a side leaves reset only after the other side has seen its reset. Each bank,
+and the slot side are joined by a reset link. Either side's reset raises that side's FIFO clear
+at once and the other side's two flops and a register later, and a side leaves reset only after
+the other side has seen its reset. Both ends of every FIFO between the banks and the slot side
+are cleared while both FIFO clears are high (Bank crossing). Each bank,
 each port's bank side and the slot side take the link's reset from a register copy of their own,
 equal to it in every cycle (the link checks this in simulation), so that every copy can be placed
 beside its loads instead of one net spanning the device. The register
@@ -2301,6 +2320,15 @@ names the test or run that covers it and its status.
        stop the run on a held register written too early or changed while seen and on a line
        store row written under a queued answer.
    * - sim-sdram
+     - bank_crossing_tb (tests/tb/sdram)
+     - the crossing alone on both clocks with both reset links: 60 resets of the SDRAM domain,
+       the bank domain or both, idle with pointers away from 0 and in mid-traffic, with the
+       synchronizers on time, either link's reset flag a cycle late, or every changing bit late
+       one edge in three (a simulation model in sync_bits, +sync_skew and +sync_late). Every
+       answer the bank could use and every message the slot side takes must be the oldest one
+       owed. The same runs in Icarus as a four-state run, and a copy whose ends clear on their
+       own side's clear alone must fail.
+   * - sim-sdram
      - sdram_flush_tb (tests/tb/sdram)
      - a lone flush write-back per bank written in an idle slot and answered with
        S2B_EVICT_DONE of FLUSH_CORE, then the same core work of evictions and drains without
@@ -2571,8 +2599,10 @@ records, each of which names its run. Targets not listed have not been run.
      - 16 passed, 0 failed
    * - sim-sdram
      - model 16, sdram_side_tb 26 and sdram_flush_tb 15 passed, 0 failed, 81 flush
-       write-backs in 24 frames with no core eviction or drain moved, every negative run
-       caught
+       write-backs in 24 frames with no core eviction or drain moved, bank_crossing_tb 92
+       passed, 0 failed in each of its four synchronizer settings and 47 passed in Icarus,
+       every negative run caught. Before each crossing end waited for the far side's clear,
+       bank_crossing_tb failed 16 to 28 of its 92 checks in every setting
    * - sim-port
      - 31 passed, 0 failed (19 seeded runs, 8 testbench faults and 4 port mutants caught)
    * - sim-reset

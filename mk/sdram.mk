@@ -128,4 +128,4 @@ endef
 
 negative-sdram-crossing:
 	$(call sdram_negative,held,bank_crossing.sv,s/assign b2s_ready = sent == taken_at_bank;/assign b2s_ready = 1;/,bank crossing: held message)
-	$(call sdram_negative,row,slot_side.sv,s/beat == 3.d6 && capture.valid/beat == 5 \&\& capture.valid/; s/else if (bank_clear || push_line)/else if (bank_clear)/,bank crossing: line store row)
+	$(call sdram_negative,row,slot_side.sv,s/beat == 3.d6 && capture.valid/beat == 5 \&\& capture.valid/; s/else if (bank_clear || push_line)/else if (bank_clear)/; s/if (bank_clear || push_line) context_next.valid/if (bank_clear) context_next.valid/,bank crossing: line store row)

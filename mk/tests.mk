@@ -157,9 +157,60 @@ $(SDRAM_FLUSH_TB): $(SDRAM_TB_RTL) $(SDRAM_TB_CROSSING) tests/models/sdram_model
 	  -o ../sdram_flush_tb $^ > $(TESTS_BUILD)/sdram/verilate_flush.log 2>&1 \
 	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate_flush.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+# the crossing alone on its two clocks with both reset links, each domain reset alone and
+# together, idle and in mid-traffic, with the synchronizers on time, one of them a cycle late,
+# and every changing bit late at random
+CROSSING_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/sdram/sdram_pkg.sv \
+  rtl/common/reset_link.sv rtl/common/async_fifo.sv rtl/sdram/answer_queue.sv
+CROSSING_TB := $(TESTS_BUILD)/sdram/bank_crossing_tb
+CROSSING_RUNS := on_time: bank_late:+sync_late=bank_link.sync_far_reset \
+  slot_late:+sync_late=sdram_link.sync_far_reset random:+sync_skew=3
+
+$(CROSSING_TB): $(CROSSING_TB_RTL) rtl/sdram/bank_crossing.sv tests/tb/sdram/bank_crossing_tb.sv
+	$(call tests_require,$(CROSSING_TB_RTL) rtl/sdram/bank_crossing.sv)
+	@mkdir -p $(TESTS_BUILD)/sdram
+	$(TESTS_VERILATOR) --top-module bank_crossing_tb --Mdir $(TESTS_BUILD)/sdram/crossing_obj \
+	  -o ../bank_crossing_tb $^ > $(TESTS_BUILD)/sdram/verilate_crossing.log 2>&1 \
+	  || { grep -E "%Error" $(TESTS_BUILD)/sdram/verilate_crossing.log | head; echo "0 passed, 1 failed"; exit 1; }
+
+CROSSING_ICARUS := $(TESTS_BUILD)/sdram/bank_crossing_tb.vvp
+
+$(CROSSING_ICARUS): $(CROSSING_TB_RTL) rtl/sdram/bank_crossing.sv tests/tb/sdram/bank_crossing_tb.sv
+	@mkdir -p $(TESTS_BUILD)/sdram
+	iverilog -g2012 -s bank_crossing_tb -o $@ $^
+
+# A copy in which each side clears its own ends as soon as its clear rises, without waiting
+# for the far side's, must hand over stale messages.
+CROSSING_UNDONE := $(TESTS_BUILD)/sdram/crossing_undone
+
+$(CROSSING_UNDONE)/bank_crossing_tb: $(CROSSING_TB_RTL) rtl/sdram/bank_crossing.sv \
+  tests/tb/sdram/bank_crossing_tb.sv
+	@mkdir -p $(CROSSING_UNDONE)
+	sed 's/<= bank_clear \&\& sdram_clear_at_bank;/<= bank_clear;/; s/<= sdram_clear \&\& bank_clear_at_sdram;/<= sdram_clear;/' \
+	  rtl/sdram/bank_crossing.sv > $(CROSSING_UNDONE)/bank_crossing.sv
+	test $$(diff rtl/sdram/bank_crossing.sv $(CROSSING_UNDONE)/bank_crossing.sv | grep -c '^>') -eq 2
+	$(TESTS_VERILATOR) --top-module bank_crossing_tb --Mdir $(CROSSING_UNDONE)/obj \
+	  -o ../bank_crossing_tb $(CROSSING_TB_RTL) $(CROSSING_UNDONE)/bank_crossing.sv \
+	  tests/tb/sdram/bank_crossing_tb.sv > $(CROSSING_UNDONE)/verilate.log 2>&1 \
+	  || { grep -E "%Error" $(CROSSING_UNDONE)/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
+
 sim-sdram: sim-sdram-model
-	$(call tests_require,$(SDRAM_TB_RTL) $(SDRAM_TB_CROSSING))
-	@$(MAKE) --no-print-directory $(SDRAM_TB) $(SDRAM_FLUSH_TB)
+	$(call tests_require,$(SDRAM_TB_RTL) $(SDRAM_TB_CROSSING) $(CROSSING_TB_RTL))
+	@$(MAKE) --no-print-directory $(SDRAM_TB) $(SDRAM_FLUSH_TB) $(CROSSING_TB) $(CROSSING_ICARUS) \
+	  $(CROSSING_UNDONE)/bank_crossing_tb
+	@for run in $(CROSSING_RUNS); do \
+	  name=$${run%%:*}; log=$(TESTS_BUILD)/sdram/crossing_$$name.log; \
+	  echo "bank crossing, synchronizers $$name:"; \
+	  $(call tests_expect_pass,$(CROSSING_TB) $${run#*:},$$log) || exit 1; \
+	done
+	@echo "bank crossing, four-state, synchronizers at random:"
+	@$(call tests_expect_pass,vvp -n $(CROSSING_ICARUS) +episodes=30 +sync_skew=3,$(TESTS_BUILD)/sdram/crossing_icarus.log)
+	@log=$(TESTS_BUILD)/sdram/crossing_undone.log; status=0; \
+	$(CROSSING_UNDONE)/bank_crossing_tb +sync_skew=3 > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^stale at" $$log; then \
+	  echo "FAIL sim-sdram: ends cleared without the far side's clear handed over no stale message (log $$log)"; \
+	  exit 1; fi; \
+	echo "negative run failed as it must: $$(grep -m1 '^stale at' $$log)"
 	@$(call tests_expect_pass,$(SDRAM_TB),$(TESTS_BUILD)/sdram/side.log)
 	@$(call tests_expect_fail,$(SDRAM_TB) +negative,$(TESTS_BUILD)/sdram/side_negative.log)
 	@for tb in $(SDRAM_TB) $(SDRAM_FLUSH_TB); do \

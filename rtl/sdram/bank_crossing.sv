@@ -3,7 +3,10 @@ module bank_crossing
   import sdram_pkg::*;
 (
   input  logic        clk_bank,
+  // resets s2b_valid at once and gates the clear of the bank end
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        bank_clear,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        fill_valid,
   output logic        fill_ready,
   input  b2s_fill_t   fill,
@@ -28,11 +31,29 @@ module bank_crossing
   input  line_write_t line_write
 );
 
+  // A side stops using the crossing as soon as its clear rises, but clears its ends of the
+  // pointers and toggles only once it also sees the far side's clear. Otherwise a side that
+  // enters reset alone shows the other a pointer jump or a toggle flip while the other still
+  // takes messages. The ends leave their clear a cycle after the side's clear falls, and the
+  // bank side's readies stay low until then.
+  logic sdram_clear_at_bank, bank_clear_at_sdram, fills_ready;
+  /* verilator lint_off SYNCASYNCNET */
+  logic bank_end_clear, sdram_end_clear;
+  /* verilator lint_on SYNCASYNCNET */
+
+  sync_bits sync_sdram_clear (.clk(clk_bank), .rst(1'b0), .d(sdram_clear), .q(sdram_clear_at_bank));
+  sync_bits sync_bank_clear (.clk(clk_sdram), .rst(1'b0), .d(bank_clear), .q(bank_clear_at_sdram));
+
+  always_ff @(posedge clk_bank) bank_end_clear <= bank_clear && sdram_clear_at_bank;
+  always_ff @(posedge clk_sdram) sdram_end_clear <= sdram_clear && bank_clear_at_sdram;
+
   // fills
+  assign fill_ready = fills_ready && !bank_end_clear;
+
   async_fifo #(.WIDTH($bits(b2s_fill_t)), .DEPTH_LOG2(2)) fills (
-    .wr_clk(clk_bank), .wr_rst(bank_clear),
-    .wr_valid(fill_valid), .wr_ready(fill_ready), .wr_data(fill),
-    .rd_clk(clk_sdram), .rd_rst(sdram_clear),
+    .wr_clk(clk_bank), .wr_rst(bank_end_clear),
+    .wr_valid(fill_valid), .wr_ready(fills_ready), .wr_data(fill),
+    .rd_clk(clk_sdram), .rd_rst(sdram_end_clear),
     .rd_valid(slot_fill_valid), .rd_ready(slot_fill_ready), .rd_data(slot_fill)
   );
 
@@ -51,19 +72,23 @@ module bank_crossing
     if (b2s_valid && b2s_ready) held <= b2s;
   end
 
-  always_ff @(posedge clk_bank or posedge bank_clear) begin
-    if (bank_clear)                  sent <= 1'b0;
+  always_ff @(posedge clk_bank or posedge bank_end_clear) begin
+    if (bank_end_clear)              sent <= 1'b0;
     else if (b2s_valid && b2s_ready) sent <= ~sent;
   end
 
-  sync_bits sync_taken (.clk(clk_bank), .rst(bank_clear), .d(taken), .q(taken_at_bank));
-  sync_bits sync_sent (.clk(clk_sdram), .rst(sdram_clear), .d(sent), .q(sent_at_slot));
+  // The copy of taken clears to 1, against sent at 0, so the held register is not written
+  // until the slot side's toggle has been seen again after a clear.
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_taken (
+    .clk(clk_bank), .rst(bank_end_clear), .d(taken), .q(taken_at_bank)
+  );
+  sync_bits sync_sent (.clk(clk_sdram), .rst(sdram_end_clear), .d(sent), .q(sent_at_slot));
 
   assign slot_b2s_valid = sent_at_slot != taken;
   assign slot_b2s       = held;
 
-  always_ff @(posedge clk_sdram or posedge sdram_clear) begin
-    if (sdram_clear)                           taken <= 1'b0;
+  always_ff @(posedge clk_sdram or posedge sdram_end_clear) begin
+    if (sdram_end_clear)                       taken <= 1'b0;
     else if (slot_b2s_valid && slot_b2s_ready) taken <= ~taken;
   end
 
@@ -77,9 +102,9 @@ module bank_crossing
   // four entries stay free for the answers of the slots chosen before the
   // room was seen
   answer_queue #(.DEPTH_LOG2(ANSWER_LOG2), .ROOM(4)) answers (
-    .wr_clk(clk_sdram), .wr_rst(sdram_clear),
+    .wr_clk(clk_sdram), .wr_rst(sdram_end_clear),
     .push(answer_push), .push_data(answer), .room(answer_room),
-    .rd_clk(clk_bank), .rd_rst(bank_clear),
+    .rd_clk(clk_bank), .rd_rst(bank_end_clear),
     .rd_valid(head_valid), .rd_ready(head_load), .head(head)
   );
 
@@ -124,19 +149,55 @@ module bank_crossing
   end
 
 `ifndef SYNTHESIS
-  // The bank side writes the held message only after the slot side has
-  // taken the one before. A clear of the slot side alone may drop a message,
-  // so the check pauses from such a clear until the toggles agree again.
-  logic slot_cleared;
+  // the bank side writes the held message only after the slot side has taken the one before
+  always @(posedge clk_bank) begin
+    if (b2s_valid && b2s_ready && taken != sent)
+      $error("bank crossing: held message written before the slot side took the last one");
+  end
 
-  always @(posedge clk_bank or posedge sdram_clear) begin
-    if (sdram_clear) begin
-      slot_cleared <= 1'b1;
-    end else if (b2s_valid && b2s_ready) begin
-      if (taken != sent && !slot_cleared)
-        $error("bank crossing: held message written before the slot side took the last one");
-      if (taken == sent) slot_cleared <= 1'b0;
+  // the slot side has no ready to hold its answers back
+  always @(posedge clk_sdram) begin
+    if (sdram_end_clear && answer_push)
+      $error("bank crossing: an answer was pushed while the slot end was cleared");
+  end
+
+  // both ends are cleared before either side uses the crossing again
+  logic bank_clear_before, sdram_clear_before;
+  logic bank_saw_bank_end, bank_saw_sdram_end, sdram_saw_bank_end, sdram_saw_sdram_end;
+
+  initial begin
+    bank_clear_before   = 1'b0;
+    sdram_clear_before  = 1'b0;
+    bank_saw_bank_end   = 1'b0;
+    bank_saw_sdram_end  = 1'b0;
+    sdram_saw_bank_end  = 1'b0;
+    sdram_saw_sdram_end = 1'b0;
+  end
+
+  always @(posedge clk_bank) begin
+    bank_clear_before <= bank_clear;
+    if (bank_clear && !bank_clear_before) begin
+      bank_saw_bank_end  <= 1'b0;
+      bank_saw_sdram_end <= 1'b0;
+    end else begin
+      if (bank_end_clear)  bank_saw_bank_end  <= 1'b1;
+      if (sdram_end_clear) bank_saw_sdram_end <= 1'b1;
     end
+    if (!bank_clear && bank_clear_before && !(bank_saw_bank_end && bank_saw_sdram_end))
+      $error("bank crossing: the bank side left its clear before both ends were cleared");
+  end
+
+  always @(posedge clk_sdram) begin
+    sdram_clear_before <= sdram_clear;
+    if (sdram_clear && !sdram_clear_before) begin
+      sdram_saw_bank_end  <= 1'b0;
+      sdram_saw_sdram_end <= 1'b0;
+    end else begin
+      if (bank_end_clear)  sdram_saw_bank_end  <= 1'b1;
+      if (sdram_end_clear) sdram_saw_sdram_end <= 1'b1;
+    end
+    if (!sdram_clear && sdram_clear_before && !(sdram_saw_bank_end && sdram_saw_sdram_end))
+      $error("bank crossing: the slot side left its clear before both ends were cleared");
   end
 
   b2s_msg_t seen;

@@ -98,7 +98,7 @@ Test results are those of the specification's section Results.
 | Port B claim in DECIDE | An install or flush job waiting in DECIDE for its eviction buffer while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
 | Store bound | With urgent drains first, a core that keeps being refused can hold back its closed entry, and the store of another core behind it on the same line then has no bound. The store and FENCE figures leave out the port B decision of a closed entry whose line is absent. |
 | Model cases in the bank | Seven of the 14 replayed cases do not make their collision at the bank's timing (`sim-bank-cases` above); retimed copies make six of them. The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, attached loads chosen a cycle ahead, the fill answer skid, the fill channel and DRAIN withdrawal, B2S_URGENT, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. |
-| Bank crossing at reset assertion | For one or two cycles after one side enters reset the other side can see a pointer jump and a stale head. The slot side drops such a message, and the bank must not act on one either. Found by reading the RTL, not shown in simulation. |
+| Bank crossing clears | A bank crossing clears its pointers and toggles only while both sides' FIFO clears are high (found by reading, shown in `bank_crossing_tb` and fixed, Controller image design review R33). This relies on each side staying in reset longer than the clears take (16 cycles against about 6), and a reset that begins within a few cycles of the previous release is not simulated. The testbench models the bank and the slot side, so their reactions to a stale message come from reading the RTL. `s2b_valid` is still cleared asynchronously by the bank side's clear, which can cut a register just loaded into a glitch in the cycle in which `rst_slot` gates it. |
 | Crossing bounds | `make release-crossings` checks every routed endpoint between clocks against the specification's crossing table: 3,964 within bound, 0 over, 0 unmapped on each of the eight routed seeds (commits d22de82, 7de0257 and 2ae6c11), the tightest the bank crossing's held message register into the slot side's intake (8.81 ns against 10 ns). Data held in LUT RAM (store queues, fill requests, answer headers, line store) crosses inside the RAM, which nextpnr does not time, and the check does not examine how a synchronizer is built. |
 | Core port at a bank reset edge | A load answer sampled at the edge at which the bank's reset clears its answer register could be taken with wrong data. No simulation can show it, and the port rebuild has not been examined for it. |
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
