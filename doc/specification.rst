@@ -2698,9 +2698,9 @@ records, each of which names its run. Targets not listed have not been run.
        reading), and the summing loop 9.15 to 10.48 MB/s. The SDRAM comparison after the final
        flush passes, 48 records predicted and 48 made by the cores.
    * - release-coverage
-     - 96.14 % of the RTL lines (2,946 of 3,064), 193 passed, 0 failed, commit 32b6c2c
+     - 96.06 % of the RTL lines (2,982 of 3,104), 193 passed, 0 failed, commit 8439da6
    * - release-four-state
-     - 257 passed, 0 failed on commit 32b6c2c, and the planted register fails the negative
+     - 257 passed, 0 failed on commits 32b6c2c and 8439da6, and the planted register fails the negative
        run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
        unknown from the end of the SDRAM initialization, because the controller put the slot's
        bank and row, read from place memory that no message had written, on BA and A in every

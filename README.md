@@ -66,21 +66,21 @@ Test results are those of the specification's section Results.
 | Six RV32IM cores with scratchpads | built, `sim-core` 31 passed, 0 failed, 2,670 cells and 92.8 MHz (grade 8) and 77.5 MHz (grade 7) out of context |
 | Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
 | Cache banks | built, `sim-bank` 39 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,063 cells and 31 DP16KD, 83.9 MHz (grade 8) and 72.9 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
-| SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks), 3,328 cells and 169.0 MHz (grade 8) and 140.2 MHz (grade 7) out of context |
+| SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks, bank crossing 92 checks in each of four synchronizer skew settings), 3,328 cells and 169.0 MHz (grade 8) and 140.2 MHz (grade 7) out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
 | Top level with every built unit | `sim-top` 193 passed, 0 failed |
 | Ethernet MACs, DIO | not built |
-| 16 MB/s per core | met in measurement, 17.43 to 17.47 MB/s of words read on every core over 100 passes by the summing loop on shared sets and by the streaming loop on own and shared sets, in which every line misses and every fill evicts a dirty line (`sim-top-worst`, commit 604b451, `runs/top-worst.md`); the worst-case arithmetic of a sequential reader leaves no cycle (Known issues) |
-| 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst` (commit 604b451), OVER 0 in every monitor check |
+| 16 MB/s per core | met in measurement, 17.43 to 17.47 MB/s of words read on every core over 100 passes by the summing loop on shared sets and by the streaming loop on own and shared sets, in which every line misses and every fill evicts a dirty line (`sim-top-worst`, commits 604b451 and 8439da6, `runs/top-worst.md`); the worst-case arithmetic of a sequential reader leaves no cycle (Known issues) |
+| 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst` (commits 604b451 and 8439da6), OVER 0 in every monitor check |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | both pass with the bank's current rules (`make model`, 2 message and 7 pipeline runs, and each of 16 negative runs finds its counterexample, 1,047 s) |
 | Planted faults | `make mutants` 7 passed, 0 failed; `release-bank-negative` (outside CI) 25 of the 26 bank faults caught and `refusal_squash` listed equivalent, on commit 155e128 (49 min) |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors |
 | Fit in the LFE5U-85F | met, 64,979 logic cells of 83,640 (78 %), 31,922 flip-flops, 192 of 208 DP16KD (commit 155e128) |
 | Timing on grade 8, every clock and hold, four seeds | not met. On the final RTL (commit 2ae6c11, seeds 1 to 4) clk_bank reaches 58.06, 62.99, 63.02 and 58.11 MHz against 75 MHz, while clk_core (62.90 to 67.56 MHz) and clk_sdram (110.13 to 125.79 MHz) meet their clocks, hold has no violation and every crossing is within its bound (`runs/pnr-top-grade8-fourth.md`) |
-| Line coverage of the top-level testbench | met, 96.14 % of 3,064 RTL lines against 90 % (`release-coverage`, commit 32b6c2c, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
-| Four-state run after reset | passes, 257 passed, 0 failed, no unknown on the 246 output and pad enable bits to 31.8 µs past the SDRAM initialization (commit 32b6c2c, `runs/four-state.md`); before the SDRAM controller drove BA and A low outside its commands, both were unknown in every NOP and refresh cycle |
+| Line coverage of the top-level testbench | met, 96.06 % of 3,104 RTL lines against 90 % (`release-coverage`, commit 8439da6, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
+| Four-state run after reset | passes, 257 passed, 0 failed, no unknown on the 246 output and pad enable bits to 31.8 µs past the SDRAM initialization (commits 32b6c2c and 8439da6, `runs/four-state.md`); before the SDRAM controller drove BA and A low outside its commands, both were unknown in every NOP and refresh cycle |
 | Netlist smoke test | not run |
 | Release 2.0 (grade 7, way locking) | not started |
 

@@ -98,6 +98,7 @@ side would also remove the unknown, but leaves the pins dependent on the place m
 | 604b451 | 242 passed, 15 failed | sdram_ba[1:0], sdram_a[12:0] from 208.230 µs | 197 s |
 | 604b451, proposed sdram_ctrl.sv | 257 passed, 0 failed | none | 208 s |
 | 32b6c2c, with the change | 257 passed, 0 failed | none | 204 s |
+| 8439da6, bank crossing clears | 257 passed, 0 failed | none | 194 s |
 
 The simulated rate is about 1.2 µs per second of wall time on one core. The whole target,
 from an empty build directory and with the negative run, took 211 s. With the proposed

@@ -8,7 +8,9 @@ then `verilator_coverage --write-info` and `--annotate`, and flow/coverage_repor
 the rtl/ lines against 90 %. The RTL and testbench were first those of commit 604b451. From an
 empty build/coverage the target took 2 min 39 s on two cores, of which the run was 80 s. On
 commit 32b6c2c, whose SDRAM controller drives BA and A low outside its commands, it gives
-96.14 % (2,946 of 3,064 lines).
+96.14 % (2,946 of 3,064 lines), and on commit 8439da6, whose bank crossing clears its ends
+only while both sides are cleared and whose synchronizers carry a simulation skew model,
+96.06 % (2,982 of 3,104 lines).
 
 ```
 193 passed, 0 failed

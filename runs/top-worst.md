@@ -230,6 +230,9 @@ NOTE worst case on own sets, streaming loop, cache bank, core 0: MAX 2120 ns, OV
 | `make sim-top` | 185 passed, 8 failed | 193 passed, 0 failed |
 | `make sim-top-worst` | 123 passed, 6 failed | 129 passed, 0 failed (212 s) |
 
+Commit 8439da6, whose bank crossings clear their ends only while both sides are cleared, gives
+the same rates and monitor readings in `make sim-top-worst` (129 passed, 0 failed, 231 s).
+
 The summing loop still loses one slot a pass, where the firmware steps its pass loop. The worst
 case of the specification's Sequential reading, with every hit behind five ports, leaves no
 core cycle for any loop, and no run has produced that case. No run with the image's routed
