@@ -2509,6 +2509,14 @@ names the test or run that covers it and its status.
        or branch point of Verilator names, and it is covered when any of its points counted
        above zero, as in the DA records of verilator_coverage. lint-coverage shows the report
        refusing a low figure and broken, cut or stale data
+   * - release-netlist-smoke
+     - netlist_tb (tests/tb/netlist), Icarus
+     - the same testbench on the RTL and on the synthesized netlist (read_json and
+       write_verilog of make synth, Yosys's cell library with models of DP16KD and MULT18X18D
+       of its own): the ID after reset, four scratchpad words written and read back over
+       QSPI, and a 13-word program released on core 3 that stores a product (mul, mulhu) and
+       a loaded word to the mailboxes, without SDRAM traffic. A netlist with the answer bit 0
+       inverted and an RTL copy with the ID's bit 0 cleared must fail
    * - release-four-state
      - fourstate_tb (tests/tb/fourstate), Icarus
      - no unknown on the 246 bits of ctrl_top's outputs and pad enables, each sampled 1 ps
@@ -2553,8 +2561,9 @@ The tests below are planned and not written yet.
    * - run_mac_r10_line_rate
      - back-to-back 64-byte and 1,522-byte frames on both ports in both directions (MAC not
        built yet)
-   * - run_top_netlist_smoke
-     - the smoke run of the top-level testbench on the synthesized netlist
+   * - run_top_netlist
+     - the top-level testbench on the synthesized netlist, which runs at 0.21 µs of simulated
+       time per second in Icarus and is replaced for now by release-netlist-smoke
 
 The counterexamples of the protocol models are kept as tests/cases/bank_model_*.txt and
 tests/cases/bank_pipe_*.txt and replayed by tb_bank_replay. A case names the collision it is
@@ -2705,7 +2714,11 @@ records, each of which names its run. Targets not listed have not been run.
        unknown from the end of the SDRAM initialization, because the controller put the slot's
        bank and row, read from place memory that no message had written, on BA and A in every
        NOP and refresh cycle
-   * - sim-top-long, netlist smoke run
+   * - release-netlist-smoke
+     - 12 passed, 0 failed on the RTL and on the netlist of commit b7fc561, with the same values
+       at the same simulated times (37.24 µs, 24 s and 179 s of wall time). Both planted faults
+       fail the ID check
+   * - sim-top-long
      - not run
 
 The top-level testbench runs its worst-case phases first, with refresh on. In the streaming

@@ -5,7 +5,7 @@ module qspi_host #(
   parameter int DUMMY_CYCLES = 22,
   parameter real CS_SETUP_NS = 10.0,
   // hold of CS_N after the last rising SCLK edge when raised early
-  parameter real CS_HOLD_NS = 5.0,
+  parameter real CS_HOLD_NS = 10.0,
   parameter real CS_HIGH_NS = 40.0
 ) (
   output logic      sclk,

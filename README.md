@@ -41,7 +41,7 @@ command. Build outputs go to `build/`, which is never committed.
 | `make model` | the two Murphi models (outside CI) |
 | `make ooc` | out-of-context timing of each unit at a third above its clock, grades 8 and 7 |
 | `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8) with `PLACER` (default static, `PLACER_OPTIONS` added) and `ROUTER` (default router1), with a summary of every clock, hold from each run's log and the utilization; `FLOORPLAN` names a table of placement regions |
-| `make release` | `pnr`, the crossing bound check on every routed seed, the long top-level and bank runs, every planted bank fault, the four-state run (`release-four-state`) and the line coverage of the top-level testbench (`release-coverage`, at least 90 % of the RTL lines) |
+| `make release` | `pnr`, the crossing bound check on every routed seed, the long top-level and bank runs, every planted bank fault, the four-state run (`release-four-state`), the netlist smoke test (`release-netlist-smoke`) and the line coverage of the top-level testbench (`release-coverage`, at least 90 % of the RTL lines) |
 
 Synthesis reads the ECP5 cell port lists from Yosys's installed library, and Icarus uses the
 same files. Verilator cannot read that library, so its lint takes the port lists from the
@@ -49,7 +49,9 @@ testbench cell models in `tests/models/ecp5_prims.sv`. The four-state run reads 
 through a copy of `common_sim.vh` in which the pad enable of TRELLIS_IO is an `always_comb`,
 because Icarus never runs the library's `always @(*)` for an output buffer, whose enable is
 open. Its DDR cells come from `tests/models/ecp5_prims.sv` and its PLL from
-`tests/tb/fourstate/pll_model.sv`.
+`tests/tb/fourstate/pll_model.sv`. The netlist smoke test reads the netlist of `make synth`
+through the same library copy. Yosys's library declares DP16KD and MULT18X18D without
+behaviour, so `tests/tb/netlist/` has models of both that cover only what synth_ecp5 writes.
 
 `make ci` runs every step, prints the time of each and closes with a line `N passed, N failed`.
 A step that fails passes CI only while `flow/listed_misses.tsv` lists it with its reason. A
@@ -81,7 +83,7 @@ Test results are those of the specification's section Results.
 | Timing on grade 8, every clock and hold, four seeds | not met. On the final RTL (commit 2ae6c11, seeds 1 to 4) clk_bank reaches 58.06, 62.99, 63.02 and 58.11 MHz against 75 MHz, while clk_core (62.90 to 67.56 MHz) and clk_sdram (110.13 to 125.79 MHz) meet their clocks, hold has no violation and every crossing is within its bound (`runs/pnr-top-grade8-fourth.md`) |
 | Line coverage of the top-level testbench | met, 96.06 % of 3,104 RTL lines against 90 % (`release-coverage`, commit 8439da6, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
 | Four-state run after reset | passes, 257 passed, 0 failed, no unknown on the 246 output and pad enable bits to 31.8 µs past the SDRAM initialization (commits 32b6c2c and 8439da6, `runs/four-state.md`); before the SDRAM controller drove BA and A low outside its commands, both were unknown in every NOP and refresh cycle |
-| Netlist smoke test | not run |
+| Netlist smoke test | passes, 12 passed, 0 failed on the RTL and on the synthesized netlist with the same values at the same times: the ID after reset, scratchpad words written and read back over QSPI, and a program on core 3 with mul and mulhu storing to the mailboxes. Planted faults fail the ID check on each (commit b7fc561, `runs/netlist-smoke.md`) |
 | Release 2.0 (grade 7, way locking) | not started |
 
 ## Known issues
@@ -104,6 +106,7 @@ Test results are those of the specification's section Results.
 | Latency monitor loss | The shared monitor engine loses no load while no core finishes three loads within 12 cycles, which the ports cannot do by argument. A simulation assertion in the monitor reports a lost load (seen to fire in `sim-qspi` under a flood of finished loads); it has not fired in `sim-top`. The argument itself is not proven. |
 | Core cycle counts | Shifts take three cycles and a taken branch or jump three, so the kernels test program runs 12 % slower than before the area cut. An SDRAM load completes in the cycle of its port answer (commit 604b451); its path from the port's answer register into the core is timed only in the image's place and route. |
 | Coverage gaps of the top-level testbench | The top-level testbench takes no trap or interrupt, injects no ECC error, never pulses the reset pin during its run and never answers a load wholly from the write buffer. Those lines are reached only by the unit testbenches, whose coverage is not measured. Continuous assignments and package functions carry no line point, so the coverage figure says nothing about them. |
+| Netlist smoke test without SDRAM | The netlist run makes no SDRAM traffic, because the SDRAM initialization alone would take about 16 minutes at 0.21 µs of simulated time per second, so the cache banks, the slot side and the SDRAM controller are not checked on the netlist, and no delay is. The DP16KD and MULT18X18D models follow Yosys's mapping, not the device documentation, and the 18-bit DP16KD mode of the bank arrays is not exercised. The top-level testbench itself does not run on the netlist, as the specification's test plan once intended. |
 | Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and the MAC and DIO pins are constants. Icarus resolves an unknown select of an if or case optimistically, so an unknown can reach a pin as a known value. |
 | Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
 | CI time | `bash .ci/run` from a clean clone of commit b886128 took 16.6 min (997 s), and 15.6 min for commit b209186 with four placement runs sharing the machine. Synthesis (882 s and 807 s, beside the other steps) is the longest step, then `sim-bank-negative` (371 s and 331 s) and `sim-top` (131 s and 125 s). Both closed with 29 passed, 0 failed and the two listed misses. |
