@@ -2162,8 +2162,8 @@ about 8,200 per bank, and the bank's share is set at 8,000 cells. The bank is 1,
 it. The image routed at 64,853 cells on one seed of four (below), so the working figure was
 not needed in full.
 
-The whole image gives the figures below after make pack of commit b209186, with the bank after
-its third timing cut and the bank crossings' answer registers. The figures of commit 5dfa7ea, with the bank before its entry memory moved into block RAM
+The whole image gives the figures below after make pack of commit 8439da6, with the bank after
+its third timing cut, the bank crossings' answer registers and their clears. The figures of commit 5dfa7ea, with the bank before its entry memory moved into block RAM
 (11,446 cells and 21 EBR each), are given beside them.
 
 .. list-table::
@@ -2176,12 +2176,12 @@ its third timing cut and the bank crossings' answer registers. The figures of co
      - Use
      - Commit 5dfa7ea
    * - Logic cells (TRELLIS_COMB)
-     - 64,979
+     - 65,066
      - 83,640
-     - 77.7 %
+     - 77.8 %
      - 73,901
    * - Flip-flops (TRELLIS_FF)
-     - 31,922
+     - 31,928
      - 83,640
      - 38.2 %
      - 30,392
@@ -2644,7 +2644,7 @@ records, each of which names its run. Targets not listed have not been run.
    * - synth
      - completes (figures under Resources)
    * - pack
-     - 64,979 logic cells against the device's 83,640 (77.7 %), figures under Resources
+     - 65,066 logic cells against the device's 83,640 (77.8 %), figures under Resources
    * - model-message
      - 2 runs passed (182 s and 34 s), and the 4 planted rule changes give their
        counterexamples
@@ -2680,7 +2680,13 @@ records, each of which names its run. Targets not listed have not been run.
        the bank's third cut) routes on seed 2 (62.90, 62.99 and 125.79 MHz, 93 minutes) and seed 3
        (67.56, 63.02 and 124.02 MHz, 94 minutes), seed 4 (64.62, 58.11 and 110.13 MHz,
        111 minutes) and seed 1 (64.61, 58.06 and 114.56 MHz, 126 minutes), with no hold
-       violation and every crossing within its bound. The image before the bank cut
+       violation and every crossing within its bound. With a port load completed in its answer
+       cycle, commit 604b451 routes on seed 2 (61.00, 66.38 and 112.04 MHz) and seed 3 (67.58,
+       60.97 and 111.92 MHz), and with the crossing clears and BA and A low outside commands,
+       commit 8439da6 routes on seed 2 (66.88, 60.31 and 100.34 MHz, 61 minutes), seed 3
+       (65.38, 63.69 and 117.92 MHz, 150 minutes) and seed 4 (69.36, 59.33 and 116.27 MHz,
+       109 minutes), each with no hold violation and every crossing within its bound
+       (runs/pnr-top-grade8-fifth.md). Its seed 1 was stopped after 154 minutes of routing. The image before the bank cut
        (73,901 cells) placed on eight seeds but neither router converged within an hour, the
        congestion analysed below.
    * - release-bank-negative
@@ -2715,7 +2721,7 @@ records, each of which names its run. Targets not listed have not been run.
        bank and row, read from place memory that no message had written, on BA and A in every
        NOP and refresh cycle
    * - release-netlist-smoke
-     - 12 passed, 0 failed on the RTL and on the netlist of commit b7fc561, with the same values
+     - 12 passed, 0 failed on the RTL and on the netlist of commits b7fc561 and 50ecee8, with the same values
        at the same simulated times (37.24 µs, 24 s and 179 s of wall time). Both planted faults
        fail the ID check
    * - sim-top-long
@@ -2867,12 +2873,13 @@ Known issues
        83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed out of context, below the target of
        100 MHz on both grades and below its 75 MHz clock on grade 7.
    * - Image timing
-     - clk_bank misses 75 MHz on every routed seed: 58.06, 62.99, 63.02 and 58.11 MHz for the
-       final RTL (commit 2ae6c11, seeds 1 to 4), 54.75 to 61.75 MHz for the commits before the bank's
-       third cut. clk_core and clk_sdram meet their clocks on every routed seed (62.90 to
-       67.56 MHz and 110.13 to 125.79 MHz on the final RTL), and hold has no violation. The
-       clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints of the final RTL
-       arrive after 13.0 ns, in the crossings' answer registers into the bank's choices, the
+     - clk_bank misses 75 MHz on every routed seed: 60.31, 63.69 and 59.33 MHz for the final
+       RTL (commit 8439da6, seeds 2 to 4), 66.38 and 60.97 MHz for commit 604b451 with the same
+       bank, 58.06 to 63.02 MHz for commit 2ae6c11 and 54.75 to 61.75 MHz for the commits
+       before the bank's third cut. clk_core and clk_sdram meet their clocks on every routed
+       seed (65.38 to 69.36 MHz and 100.34 to 117.92 MHz on the final RTL), and hold has no
+       violation. The clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints of
+       commit 2ae6c11 arrive after 13.0 ns, in the crossings' answer registers into the bank's choices, the
        lookup pipeline, port B and the message logic, and each bank spreads over up to 77
        columns. Placement regions for the banks did not help. The bank alone reaches 83.9 MHz.
    * - Miss after an SDRAM domain reset not timed
@@ -2927,7 +2934,7 @@ Known issues
    * - SDRAM interface budget
      - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
    * - CI time
-     - bash .ci/run from a clean clone took 20.8 min (make ci 1,243 s, synthesis 1,060 s run
-       beside the other steps), just over the twenty minutes CI aims at. It closed with 27
-       passed, 0 failed and one listed miss, sim-top (read rate of the summing loop). It has
-       not been measured since the new bank tests and sim-bank-cases joined CI.
+     - make ci from a clean clone of commit 2d22e55 took 19.1 min (1,146 s, synthesis 954 s run
+       beside the other steps) with two place-and-route runs sharing the machine, just inside
+       the twenty minutes CI aims at. It closed with 31 passed, 0 failed and one listed miss,
+       sim-bank-cases.

@@ -5,7 +5,9 @@ and on the netlist of `make synth`, both in Icarus Verilog 13.0. The netlist is
 `build/top/ctrl_top.json` (`synth_ecp5 -nowidelut`, Yosys 0.69+post) written out as Verilog by
 Yosys (`read_json`, `write_verilog -noattr`) to `build/netlist/ctrl_top.v`. The testbench sees
 only the pins of `ctrl_top`, so both runs make the same checks from the same QSPI traffic. The
-run was made on commit b7fc561 with the files of this record.
+run was made on commit b7fc561 with the files of this record, and repeated on commit 50ecee8,
+whose RTL is that of 8439da6 (bank crossing clears), with the same result: 12 passed, 0 failed
+on the RTL (29 s) and on the netlist (183 s), and both planted faults caught.
 
 ## Cells
 
