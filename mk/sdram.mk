@@ -60,8 +60,10 @@ ooc-sdram:
 	  nextpnr-ecp5 --85k --package CABGA554 --speed $$grade --out-of-context --placer static \
 	    --json $(SDRAM_OOC)/sdram_side.json --lpf $(SDRAM_OOC)/pins.lpf --lpf-allow-unconstrained \
 	    --freq 133 --report $(SDRAM_OOC)/report_$$grade.json --log $(SDRAM_OOC)/pnr_$$grade.log || status=1; \
-	  test $$(grep -c "constrained to Bel" $(SDRAM_OOC)/pnr_$$grade.log) -eq $(SDRAM_PINS) || status=1; \
-	  grep -Eq "IOLOGIC: +$(SDRAM_IOLOGIC)/" $(SDRAM_OOC)/pnr_$$grade.log || status=1; \
+	  test $$(grep -c "constrained to Bel" $(SDRAM_OOC)/pnr_$$grade.log) -eq $(SDRAM_PINS) \
+	    || { echo "FAIL ooc-sdram: grade $$grade places other than $(SDRAM_PINS) pins from the pin file"; status=1; }; \
+	  grep -Eq "IOLOGIC: +$(SDRAM_IOLOGIC)/" $(SDRAM_OOC)/pnr_$$grade.log \
+	    || { echo "FAIL ooc-sdram: grade $$grade uses other than $(SDRAM_IOLOGIC) IOLOGIC"; status=1; }; \
 	  grep -E "Max frequency|IOLOGIC:|TRELLIS_FF:|TRELLIS_COMB:|DP16KD:|TRELLIS_RAMW:" \
 	    $(SDRAM_OOC)/pnr_$$grade.log; \
 	done; \

@@ -68,10 +68,10 @@ Test results are those of the specification's section Results.
 | Six RV32IM cores with scratchpads | built, `sim-core` 31 passed, 0 failed, 2,670 cells and 92.8 MHz (grade 8) and 77.5 MHz (grade 7) out of context |
 | Core ports | built, `sim-port` 51 passed, 0 failed, 585 cells |
 | Cache banks | built, `sim-bank` 39 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,063 cells and 31 DP16KD, 83.9 MHz (grade 8) and 72.9 MHz (grade 7) out of context against 75 MHz and the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
-| SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks, bank crossing 92 checks in each of four synchronizer skew settings), 3,328 cells and 169.0 MHz (grade 8) and 140.2 MHz (grade 7) out of context |
+| SDRAM side, controller and bank crossings | built, `sim-sdram` passes (model 16, slot side 26, flush place 15 checks, bank crossing 92 checks in each of four synchronizer skew settings), 3,342 cells and 173.7 MHz (grade 8) and 131.0 MHz (grade 7, below the 133 MHz asked of a unit alone) out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 86 passed, 0 failed, 3,867 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
-| Top level with every built unit | `sim-top` 193 passed, 0 failed |
+| Top level with every built unit | `sim-top` 193 passed, 0 failed; `sim-top-long` (outside CI) 115 passed, 0 failed, monitor MAX at most 2,160 ns (`runs/top-worst.md`) |
 | Ethernet MACs, DIO | not built |
 | 16 MB/s per core | met in measurement, 17.43 to 17.47 MB/s of words read on every core over 100 passes by the summing loop on shared sets and by the streaming loop on own and shared sets, in which every line misses and every fill evicts a dirty line (`sim-top-worst`, commits 604b451 and 8439da6, `runs/top-worst.md`); the worst-case arithmetic of a sequential reader leaves no cycle (Known issues) |
 | 2.5 µs worst-case miss | 2,437 ns direct and 2,493 ns attached by the arithmetic; largest measured 2,160 ns in `sim-top-worst` (commits 604b451 and 8439da6), OVER 0 in every monitor check |
@@ -108,12 +108,12 @@ Test results are those of the specification's section Results.
 | Coverage gaps of the top-level testbench | The top-level testbench takes no trap or interrupt, injects no ECC error, never pulses the reset pin during its run and never answers a load wholly from the write buffer. Those lines are reached only by the unit testbenches, whose coverage is not measured. Continuous assignments and package functions carry no line point, so the coverage figure says nothing about them. |
 | Netlist smoke test without SDRAM | The netlist run makes no SDRAM traffic, because the SDRAM initialization alone would take about 16 minutes at 0.21 µs of simulated time per second, so the cache banks, the slot side and the SDRAM controller are not checked on the netlist, and no delay is. The DP16KD and MULT18X18D models follow Yosys's mapping, not the device documentation, and the 18-bit DP16KD mode of the bank arrays is not exercised. The top-level testbench itself does not run on the netlist, as the specification's test plan once intended. |
 | Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and the MAC and DIO pins are constants. Icarus resolves an unknown select of an if or case optimistically, so an unknown can reach a pin as a known value. |
-| Checks not yet seen to fail | The IOLOGIC count check of `ooc-sdram`. |
-| CI time | `make ci` from a clean clone of commit 2d22e55 with an empty HOME took 19.1 min (1,146 s) while two place-and-route runs shared the machine. Synthesis (954 s, beside the other steps) is the longest step, then `sim-bank-negative` (369 s), `sim-sdram` (172 s, with the bank crossing testbench) and `mutants` (155 s). It closed with 31 passed, 0 failed and one listed miss. |
+| SDRAM side on grade 7 | Out of context the SDRAM side routes at 131.0 MHz on grade 7, 2 MHz short of the third above clk_sdram asked of a unit alone, on a path from the slot side's write take through bank 2's malformed intake check into the answer queue (`runs/ooc-sdram.md`, final RTL). Grade 8 gives 173.7 MHz. Grade 7 belongs to the second release. |
+| CI time | `make ci` from a clean clone of commit 49353b9 with an empty HOME took 20.5 min (1,232 s), beside two out-of-context and top-level runs. Synthesis (1,048 s, beside the other steps) is the longest step, then `sim-bank-negative` (415 s), `sim-sdram` (171 s), `sim-top` (152 s) and `mutants` (144 s). It closed with 31 passed, 0 failed and one listed miss. |
 | Ethernet MACs, DIO | Not built. Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line is an input. |
 | External interrupt | Every core's external interrupt input is tied low, because no interrupt source (DIO edges, MACs) is built. |
 | Host interrupt | `host_irq_n` is held high until its source is defined. |
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit 2d22e55, the source of the last clean-clone CI run (31 passed, 0 failed, one listed miss, 19.1 min), unless a run record names another. Its RTL equals that of 8439da6, on which the image was placed and routed and the worst-case, four-state and coverage runs were made; the netlist smoke test ran on b7fc561 and again on 50ecee8, and the commits after 2d22e55 change documents and run records only.
+Figures: commit 49353b9, the source of the last clean-clone CI run (31 passed, 0 failed, one listed miss, 20.5 min), unless a run record names another. Its RTL equals that of 8439da6, with which the image was placed and routed and the worst-case, long tail, four-state, coverage and SDRAM side out-of-context runs were made; the netlist smoke test ran on b7fc561 and again on 50ecee8, and the commits after 49353b9 change documents, run records and check messages only.

@@ -409,3 +409,32 @@ Info: Max frequency for clock 'clk_sdram': 140.19 MHz (PASS at 133.00 MHz)
 ```
 
 Both grades stay above 133 MHz. The crossings alone (`make ooc-sdram-crossing`) were not rerun.
+
+## Rerun on the final RTL, and the IOLOGIC count check
+
+`make ooc-sdram SDRAM_IOLOGIC=56` on the commit of this section, whose RTL is that of 8439da6 (BA and A
+driven low outside ACTIVE, READ and WRITE; each bank crossing clears only while both sides'
+clears are high), default seed. The wrong expected count makes the IOLOGIC check fail on both
+grades, as it must, and the run gives the figures of the final RTL, since the count enters no
+step but the check.
+
+```
+FAIL ooc-sdram: grade 8 uses other than 56 IOLOGIC
+Info: 	             IOLOGIC:      57/    224    25%
+Info: Max frequency for clock 'clk_sdram': 173.70 MHz (PASS at 133.00 MHz)
+FAIL ooc-sdram: grade 7 uses other than 56 IOLOGIC
+ERROR: Max frequency for clock 'clk_sdram': 130.99 MHz (FAIL at 133.00 MHz)
+```
+
+| Figure | b209186 | 8439da6 |
+|---|---|---|
+| Logic cells | 3,328 | 3,342 TRELLIS_COMB |
+| Flip-flops | 2,586 | 2,586 |
+| Grade 8 Fmax after routing | 168.95 MHz | 173.70 MHz |
+| Grade 7 Fmax after routing | 140.19 MHz | 130.99 MHz, 2.0 MHz below 133 MHz |
+
+The grade 7 path runs from the slot side's write take register through the answer choice and
+bank 2's malformed intake check into the answer queue's push enable, 7.63 ns with 5.93 ns in
+routing. It still leaves 31 % over clk_sdram at 100 MHz, but not the third asked of a unit on
+its own. Grade 7 belongs to the second release, and its image was not routed. Seeds other than
+the default were not run.

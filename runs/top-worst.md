@@ -237,3 +237,28 @@ The summing loop still loses one slot a pass, where the firmware steps its pass 
 case of the specification's Sequential reading, with every hit behind five ports, leaves no
 core cycle for any loop, and no run has produced that case. No run with the image's routed
 timing was made.
+
+## Long tail run
+
+`make sim-top-long` on the final RTL (commit 8439da6's, run from the commit of this section)
+runs the top-level testbench with CONFIG word 0006083f: no early phases, and a tail of 8
+measured streaming passes on each core's own sets followed by 6 unmeasured ones (12 on core 5),
+through the testbench's later phases (bank reset, receive clock loss, SDRAM side reset). It
+simulated 6,157.6 µs in 66 s.
+
+```
+monitor 2 before the bank reset: max 2140 ns, count 827, over 0
+monitor 1 during the rx clock loss: max 2160 ns, count 2756, over 0
+core 1 words read in the short worst-case run: 18.03 MB/s (1792 words, 397.6 us)
+core 3 words read in the short worst-case run: 17.47 MB/s (1792 words, 410.2 us)
+115 passed, 0 failed
+```
+
+| Figure | Six monitors or cores |
+|---|---|
+| MAX before the bank reset | 1,960 to 2,140 ns, OVER 0 |
+| MAX after the bank reset, tail traffic | 2,140 ns, OVER 0 |
+| MAX during the receive clock loss | 2,140 to 2,160 ns, OVER 0 |
+| Words read, 7 measured passes | 17.47 to 18.03 MB/s |
+
+The run has 115 checks against 193 of `sim-top` because it leaves out the three early phases.
