@@ -2132,12 +2132,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 100, 133
    * - SDRAM side (slot side, controller, pin cells)
      - 4,300
-     - 3,311
-     - 2,549
+     - 3,342
+     - 2,586
      - 24
      - 4
      - 0
-     - 157.0 / 144.5
+     - 173.7 / 131.0
      - 133
    * - Host block (QSPI, register bus, timer, semaphores, system and cache control, six
        monitors)
@@ -2152,9 +2152,11 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
 
 The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against 100 MHz, 9,063
 cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
-above is that of the bank before its third cut (9,172 cells). Every other unit meets its target on both
-grades. The units add up to 65,750 cells: four banks 36,688, four bank crossings 2,528, six
-cores 15,846, six ports 3,510, the host block 3,867 and the SDRAM side 3,311.
+above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
+misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
+other unit meets its target on both grades. The units add up to 65,781 cells: four banks
+36,688, four bank crossings 2,528, six cores 15,846, six ports 3,510, the host block 3,867 and
+the SDRAM side 3,342.
 
 The image is taken to route at about 62,000 cells (75 % of the device), a working figure and not
 a measured limit of the router. The units other than the banks take 29,062 cells, which leaves
@@ -2651,9 +2653,13 @@ records, each of which names its run. Targets not listed have not been run.
    * - model-pipeline
      - 7 runs passed (the largest 112 s), and the 12 negative runs (10 fixes switched off, 2
        shortened bounds) give their counterexamples
-   * - ooc-core, ooc-host, ooc-port, ooc-sdram, ooc-sdram-crossing
+   * - ooc-core, ooc-host, ooc-port, ooc-sdram-crossing
      - pass at a third above their clocks on grades 8 and 7, one seed each (figures under
        Resources)
+   * - ooc-sdram
+     - final RTL: 173.70 MHz on grade 8 and 130.99 MHz on grade 7 against 133 MHz, so it
+       fails on grade 7. Its IOLOGIC count check fails on both grades when it expects 56
+       instead of 57
    * - ooc-bank
      - fails: 83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed against 100 MHz, 9,063
        logic cells and 31 DP16KD, after the third cut (82.03 and 86.27 MHz, 71.14 and
@@ -2725,7 +2731,8 @@ records, each of which names its run. Targets not listed have not been run.
        at the same simulated times (37.24 µs, 24 s and 179 s of wall time). Both planted faults
        fail the ID check
    * - sim-top-long
-     - not run
+     - 115 passed, 0 failed on the final RTL (tail only, 8 measured passes): monitor MAX 1,960
+       to 2,160 ns with OVER 0 in every check, 17.47 to 18.03 MB/s of words read on every core
 
 The top-level testbench runs its worst-case phases first, with refresh on. In the streaming
 loop on own sets every line misses and every fill evicts a dirty line of the core. Every core
@@ -2903,11 +2910,13 @@ Known issues
        a closed entry for the port B job that finds its line absent, and not a buffer or entry
        that sends a second message within the wait. None of them has been measured.
    * - Bank crossing at reset assertion
-     - Each side clears its own ends of the crossing as soon as it enters reset, and the other
-       side only a cycle after its synchronizer shows the reset, so for one or two of its
-       cycles it can see the pointers jump and a stale head appear. The slot side's intake
-       drops such a message, and the bank must not act on an answer in that window either.
-       This follows from the RTL and has not been shown in simulation.
+     - Each crossing end clears only while both sides' FIFO clears are high (design review
+       R33, shown in bank_crossing_tb). This relies on each side staying in reset longer than
+       the clears take (16 cycles against about 6), and a reset that begins within a few cycles
+       of the previous release is not simulated. The bank's and the slot side's reactions to a
+       stale message come from reading the RTL. s2b_valid is still cleared asynchronously by
+       the bank side's clear, which can cut a register just loaded into a glitch in the cycle
+       in which rst_slot gates it.
    * - Bank crossing paths not timed
      - The paths from the held register to the slot side and from the line store to the bank
        end at ports out of context and have not been timed. In the image the bank's answer
@@ -2917,8 +2926,10 @@ Known issues
      - A load answer sampled by the port at the edge at which the bank's reset clears its
        answer register could be taken with wrong data, and no simulation can show it. No
        planted fault checks that the port holds its requests during a bank reset.
-   * - Checks not yet seen to fail
-     - The IOLOGIC count check of ooc-sdram.
+   * - SDRAM side on grade 7
+     - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
+       above clk_sdram, on a path from the slot side's write take through an intake's
+       malformed check into the answer queue.
    * - MACs and DIO not built
      - Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs
        are held in reset and every DIO line is an input. Line rate and the DIO behaviour are
