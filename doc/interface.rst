@@ -5,9 +5,8 @@ Controller image interface
 This document gives what is seen at the pins and registers of the controller image, and the
 outcome wherever two requests meet on one address or resource. The design behind it is in
 "Controller image specification". Sites, banks, I/O standards, clock settings and the SDRAM
-interface budget are in its section "Pins and clocks". Blocks that are not built yet (the MACs
-and DIO) are specified here, and their register windows answer with a bus error until they are
-built.
+interface budget are in its section "Pins and clocks". The MACs are specified here but not
+built yet, and their register windows answer with a bus error until they are built.
 
 Top-level ports
 ---------------
@@ -84,10 +83,11 @@ asynchronous to the internal clocks unless a clock is named.
      - QSPI data, driven by the image only in the answer of a READ
    * - host_irq_n
      - out
-     - host interrupt, low while mailbox word 7 is not zero (held high, not built yet)
+     - host interrupt, low while mailbox word 7 is not zero, high while the clk_core domain is
+       in reset
    * - dio[63:0]
      - inout
-     - digital I/O lines (every line an input, not built yet)
+     - digital I/O lines, driven from OUT where DIR is 1, inputs after reset
 
 Register map
 ------------
@@ -116,7 +116,7 @@ Reset values are those after a reset of the clk_core domain.
    * - 0x1004_0000 + 0x100 × c
      - latency monitor of core c (0 to 5)
    * - 0x1005_0000
-     - digital I/O (not built yet, bus error)
+     - digital I/O
    * - 0x1006_0000, 0x1007_0000
      - MAC 0, MAC 1 (not built yet, bus error)
    * - 0x1100_0000 + 0x1_0000 × c
@@ -281,7 +281,8 @@ Semaphores and mailboxes
      - MAILBOX n
      - RW
      - 0
-     - n = 0 to 7, plain words. host_irq_n is low while MAILBOX 7 is not zero.
+     - n = 0 to 7, plain words. host_irq_n is low while MAILBOX 7 is not zero, from the
+       second clk_core edge after the access cycle of the write.
 
 The masters are numbered 0 to 5 for the cores and 6 for the QSPI bridge. A reset of core c
 releases every semaphore that core c owns.
@@ -397,8 +398,8 @@ answer.
 Digital I/O
 ~~~~~~~~~~~
 
-Not built yet. The block at 0x1005_0000 is planned as follows, line n in bit n of a low word
-(lines 0 to 31) or bit n − 32 of a high word.
+The block at 0x1005_0000 holds line n in bit n of a low word (lines 0 to 31) or in bit n − 32 of
+a high word. Byte enables apply to SET, CLEAR and EDGE as to every other register.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +413,8 @@ Not built yet. The block at 0x1005_0000 is planned as follows, line n in bit n o
    * - 0x00, 0x04
      - IN low, high
      - R
-     -
-     - filtered input level of each line
+     - 0
+     - filtered input level of each line, read whatever the direction
    * - 0x08, 0x0C
      - OUT low, high
      - RW
@@ -428,17 +429,18 @@ Not built yet. The block at 0x1005_0000 is planned as follows, line n in bit n o
      - SET low, high
      - W
      -
-     - 1 sets the OUT bit
+     - 1 sets the OUT bit, 0 leaves it. Reads 0.
    * - 0x20, 0x24
      - CLEAR low, high
      - W
      -
-     - 1 clears the OUT bit
+     - 1 clears the OUT bit, 0 leaves it. Reads 0.
    * - 0x28
      - FILTER
      - RW
      - 0
-     - [7:0] clk_core cycles a new level must be stable before IN takes it
+     - [7:0] N. IN takes a new level once it has been at the synchronizer output for N + 1
+       consecutive clk_core cycles, so 0 passes every level.
    * - 0x30, 0x34
      - RISE low, high
      - RW
@@ -453,13 +455,26 @@ Not built yet. The block at 0x1005_0000 is planned as follows, line n in bit n o
      - EDGE low, high
      - R, W1C
      - 0
-     - enabled edge seen
+     - set when IN changes in a direction whose enable is set in that cycle, cleared by
+       writing 1
    * - 0x60 + 4k
      - ROUTE k
      - RW
      - 0xFFFF_FFFF
      - k = 0 to 7, line 8k + i in bits [4i + 3:4i], value 0 to 5 selects the core whose
        external interrupt the line raises, other values none
+
+A write of OUT, SET, CLEAR or DIR reaches the pin at the clk_core edge that ends its access
+cycle. A new level on a pin reaches IN FILTER + 2 clk_core edges after the first edge
+that samples it, and the same edge sets EDGE if the direction is enabled. The core's meip
+follows one edge later. A level held on the pin for (FILTER + 2) × 20 ns always reaches IN, and a
+pulse of at most (FILTER − 1) × 20 ns never does. Between the two the outcome depends on where
+the clock edges fall.
+
+Core c's meip is high while any line routed to c has its EDGE bit set, for core 4 also while
+MAC 0's interrupt is raised and for core 5 while MAC 1's is. After a reset of the clk_core domain
+IN reads 0 until the synchronizer and the filter have passed each line's level (FILTER + 2
+cycles), and no EDGE bit is set by it because RISE is 0.
 
 Ethernet MACs
 ~~~~~~~~~~~~~
@@ -806,6 +821,31 @@ Register bus and scratchpads
        by CORE_HOLD.
    * - A write to MTIMECMP c and the timer interrupt
      - The interrupt follows the new value from the cycle after the write.
+
+Digital I/O lines
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - SET and CLEAR, or OUT, of one line by two masters
+     - Never in one cycle, because the register bus carries one transfer at a time. The later
+       transfer decides the OUT bit, and which is later is free.
+   * - SET and CLEAR of one line in two consecutive accesses
+     - Each acts at the edge that ends its access cycle, so the line ends as the second access
+       says and the pin shows the first level for one cycle.
+   * - A write of 1 to an EDGE bit and a new edge of that line in its access cycle
+     - The bit stays set, so the edge is not lost.
+   * - A write of FILTER and a level waiting in the filter
+     - The waiting level is taken after the old count. A level that reaches the synchronizer
+       output after the write uses the new one.
+   * - A write of RISE or FALL and a change of IN in its access cycle
+     - The change is judged by the old enable. An enable never records an earlier change.
+   * - A write of ROUTE while the line's EDGE bit is set
+     - The interrupt moves to the new core from the second edge after the access cycle.
 
 Resets and accesses
 ~~~~~~~~~~~~~~~~~~~

@@ -13,9 +13,8 @@ SDRAM slot frame and is checked by per-core latency monitors.
 
 Release 1.0 is the complete image closed on speed grade 8. Release 2.0 closes the same source
 on grade 7 and grade 8 and adds per-core way locking to the cache banks. The two Ethernet
-MACs and the DIO block are specified here but not built yet. In the current source the MAC
-windows and the DIO window answer with a bus error, the RGMII transmit pins are idle, the PHYs
-are held in reset and every DIO line is an input.
+MACs are specified here but not built yet. In the current source their windows answer with a
+bus error, the RGMII transmit pins are idle and the PHYs are held in reset.
 
 The external interfaces, the register map and the outcome of every access that can meet
 another on one address or resource are given in "Controller image interface".
@@ -63,7 +62,7 @@ Units
      - 1
      - qspi_sclk, clk_core
      - 1,200, 2, 0
-   * - Digital I/O (not built yet)
+   * - Digital I/O
      - 1
      - clk_core
      - not in the estimate
@@ -131,6 +130,13 @@ Instruction fetch outside the scratchpad raises an instruction access fault. A s
 access takes two cycles. A register bus access holds the core until its response arrives, so
 register bus stores are not posted and their errors are precise. SDRAM stores are posted into
 the core port. An SDRAM load holds the core until the port answers.
+
+Cores 4 and 5 reach the buffers of MAC 0 and MAC 1 through the buffer port of their tile, which
+is enabled by a parameter of the tile. A load or store there is registered toward the MAC in
+the cycle after it starts, holds the core until the MAC answers and completes in the answer
+cycle, so it takes three cycles when the MAC answers in the cycle after it accepts. An error
+answer gives a load or store access fault. On cores 0 to 3, and from 0x2000_3000 on every
+core, the window is unmapped.
 
 Control and status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +224,7 @@ Exceptions and interrupts
      - machine timer interrupt (mtime at or above the core's mtimecmp)
      -
    * - 0x8000_000B
-     - machine external interrupt (DIO edges routed to the core, MAC events, not built yet)
+     - machine external interrupt (DIO edges routed to the core, and the MAC of core 4 or 5)
      -
 
 When several enabled interrupts are pending the external one is taken first, then the software
@@ -1553,8 +1559,8 @@ grant and completes on the tile's answer, which comes three cycles after the til
 one cycle later when the core uses port B in that time. It therefore holds the bus for four or
 five cycles. A transfer that is not answered within eight cycles, because the core is in reset,
 ends with a bus error and holds the bus for nine. An unmapped address, an unknown
-register offset and the windows of blocks not built yet answer with a bus error. Each master's
-transfers complete in its own order. The register bus never waits on a clock that can stop, so
+register offset and the windows of the MACs, which are not built yet, answer with a bus
+error. Each master's transfers complete in its own order. The register bus never waits on a clock that can stop, so
 state from other domains is mirrored into clk_core.
 
 QSPI target
@@ -1734,10 +1740,56 @@ clk_core cycles, and RX is then held in reset. RX leaves reset after the clock h
 Digital I/O
 -----------
 
-The DIO block is not built yet. Each of the 64 lines has direction, output, set and clear
-registers, a two-flop input synchronizer on clk_core, a glitch filter that passes a level only
-after it has been stable for a programmed number of cycles, and rising and falling edge
-interrupts routed to a chosen core's external interrupt.
+The DIO block serves 64 lines on clk_core. Each line has an output bit (OUT), a direction bit
+(DIR), a two-flop input synchronizer, a glitch filter and an edge detector whose events raise
+the external interrupt of one chosen core. The pads (BB) are placed in ctrl_top. A line whose
+DIR bit is set drives its OUT bit from the clock edge after the write. The input is read
+whatever the direction, so IN of an output line shows the level on the pin.
+
+Glitch filter
+~~~~~~~~~~~~~
+
+The block has one free-running 8-bit cycle count, and every line has an 8-bit deadline register.
+While the synchronizer output of a line equals its filtered level (IN), the deadline is loaded
+in every cycle with the count plus FILTER plus 1. Once the two differ, the deadline holds, and
+in the cycle in which the count equals the deadline IN takes the synchronizer output. A new
+level is therefore taken at the end of the cycle in which it has been at the synchronizer output
+for FILTER + 1 consecutive cycles, and a pulse of FILTER cycles or fewer never reaches IN.
+FILTER = 0 passes every level of the synchronizer one cycle later. The count wraps at 256 and FILTER + 1 is at most 256, so
+the first match is exactly the programmed one.
+
+A level is filtered by the FILTER value of the cycle before it reaches the synchronizer output.
+A level already waiting when FILTER is written is therefore taken after the old count, and every
+level that arrives later uses the new one.
+
+The deadline form needs no adder and no clear per line, only the load enable of its
+flip-flops and an 8-bit equality, so a line costs eight flip-flops and about eight LUTs.
+
+Edges and interrupts
+~~~~~~~~~~~~~~~~~~~~
+
+Edges are taken from IN. A change from 0 to 1 is a rising edge and a change from 1 to 0 a
+falling edge. The clock edge at which IN changes sets the line's EDGE bit if the enable for that
+direction (RISE or FALL) is set in that cycle. An enable set later does not record an earlier
+change. An EDGE bit stays set until it is written with 1. A change in the access cycle of a write
+that clears its EDGE bit sets the bit again, so no edge is lost.
+
+The external interrupt of core c (meip) is the OR of the EDGE bits of every line whose ROUTE
+field is c. For core 4 it also includes the interrupt of MAC 0, and for core 5 that of MAC 1.
+The DIO registers its interrupt outputs, and the core registers meip into mip. A write that
+clears the last EDGE bit of a core drops its meip before the core completes the store, because
+the register bus answers one cycle after the access. A ROUTE value of 6 to 15 raises no
+interrupt, and the line's EDGE bit can still be polled. Each ROUTE field is kept beside a
+decoded copy with one bit per core, written with it, so an interrupt is an OR of 64 pairs of
+EDGE and decoded bits.
+
+Writes that meet
+~~~~~~~~~~~~~~~~
+
+The register bus carries one transfer per cycle, so two masters never write the DIO in the same
+cycle, and a SET and a CLEAR of one line act in the order of their access cycles. A set of an
+EDGE bit wins over a clear in the same cycle. The outcomes are listed in "Controller image
+interface", section Requests that meet.
 
 Clocks and crossings
 --------------------
@@ -2930,15 +2982,12 @@ Known issues
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's
        malformed check into the answer queue.
-   * - MACs and DIO not built
-     - Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs
-       are held in reset and every DIO line is an input. Line rate and the DIO behaviour are
-       unverified.
-   * - No external interrupt source
-     - Every core's external interrupt input is tied inactive, because its sources are the
-       DIO block and the MACs.
-   * - Host interrupt driven inactive
-     - host_irq_n stays high until its source is built.
+   * - MACs not built
+     - Their windows answer with a bus error, the RGMII transmit pins are idle and both PHYs
+       are held in reset. Line rate is unverified.
+   * - DIO and host interrupt not verified
+     - No testbench drives the DIO lines, routes an edge to a core or writes MAILBOX 7, so the
+       filter, the edge interrupts and host_irq_n are checked by no test yet.
    * - SDRAM slot counters not readable
      - The slot side keeps only a frame counter, which reaches no register. The
        initialization done flag, the protocol error and the contents flag do.
