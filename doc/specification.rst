@@ -1750,9 +1750,10 @@ Glitch filter
 ~~~~~~~~~~~~~
 
 The block has one free-running 8-bit cycle count, and every line has an 8-bit deadline register.
-While the synchronizer output of a line equals its filtered level (IN), the deadline is loaded
-in every cycle with the count plus FILTER plus 1. Once the two differ, the deadline holds, and
-in the cycle in which the count equals the deadline IN takes the synchronizer output. A new
+While the synchronizer output of a line equals its filtered level (IN), and in the cycle in
+which IN takes a new level, the deadline is loaded with the count plus FILTER plus 1. Once the
+two differ, the deadline holds, and in the cycle in which the count equals the deadline IN takes
+the synchronizer output. A new
 level is therefore taken at the end of the cycle in which it has been at the synchronizer output
 for FILTER + 1 consecutive cycles, and a pulse of FILTER cycles or fewer never reaches IN.
 FILTER = 0 passes every level of the synchronizer one cycle later. The count wraps at 256 and FILTER + 1 is at most 256, so
@@ -1762,8 +1763,10 @@ A level is filtered by the FILTER value of the cycle before it reaches the synch
 A level already waiting when FILTER is written is therefore taken after the old count, and every
 level that arrives later uses the new one.
 
-The deadline form needs no adder and no clear per line, only the load enable of its
-flip-flops and an 8-bit equality, so a line costs eight flip-flops and about eight LUTs.
+The deadline form needs no adder per line, only the load enable of its flip-flops and an 8-bit
+equality, and the filters take about nine LUTs per line (600 in all). A counter per line that is
+cleared while the line is quiet and compared with FILTER needs a carry chain of its own and took
+about 18 per line (1,180) in the same synthesis.
 
 Edges and interrupts
 ~~~~~~~~~~~~~~~~~~~~
@@ -2124,7 +2127,10 @@ Resources
 
 The estimate is neither padded nor cut. Block RAM is eight blocks above the requirements' unit
 estimate of 146, because the tag array needs three EBR per bank and each RX ring is 8 KB. DIO, the
-reset sequencer and the PLLs are outside the estimate. Way locking in release 2.0 must add less
+reset sequencer and the PLLs are outside the estimate. Synthesized alone (synth_ecp5 -nowidelut)
+the DIO block takes 1,937 LUT4, 8 CCU2C and 1,686 flip-flops: about 600 LUTs for the filters,
+370 for the interrupt ORs, 550 for the register read multiplexer and the rest for register
+writes and edges. Way locking in release 2.0 must add less
 than a tenth of the bank logic (320 LUTs per bank). The grade 7 part uses the same pins, rates and
 bound with no unit removed.
 
