@@ -15,13 +15,15 @@ HOST_RTL := rtl/pkg/ctrl_pkg.sv \
 
 .PHONY: lint-host lint-host-negative ooc-host ooc-host-8 ooc-host-7
 
-# waivers: package constants used only by other areas, and rst_core sampled
-# on qspi_sclk as the status byte's reset bit
+# waivers: package constants used only by other areas (the target numbers of the
+# DIO and the MACs by ctrl_top), and rst_core sampled on qspi_sclk as the status
+# byte's reset bit
 $(HOST_BUILD)/waivers.vlt: mk/host.mk
 	mkdir -p $(HOST_BUILD)
 	printf '`verilator_config\n' > $@
 	printf 'lint_off -rule UNUSEDPARAM -file "*rtl/pkg/ctrl_pkg.sv"\n' >> $@
 	printf 'lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/ctrl_pkg.sv"\n' >> $@
+	printf 'lint_off -rule UNUSEDPARAM -file "*rtl/host/host_pkg.sv" -match "*TARGET_*"\n' >> $@
 	printf 'lint_off -rule SYNCASYNCNET -file "*rtl/host/host.sv" -match "*rst_core*"\n' >> $@
 
 lint-host: $(HOST_BUILD)/waivers.vlt lint-host-negative

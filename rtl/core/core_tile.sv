@@ -1,5 +1,6 @@
 module core_tile #(
-  parameter SCRATCH_INIT = ""
+  parameter SCRATCH_INIT = "",
+  parameter bit MAC_BUFFER = 1'b0
 ) (
   input  logic               clk_core,
   input  logic               rst,
@@ -32,7 +33,7 @@ module core_tile #(
   output logic               hs_rsp_valid,
   output ctrl_pkg::rb_rsp_t  hs_rsp,
 
-  // mac buffer port, tied off until the buffers are built
+  // mac buffer port, used only where MAC_BUFFER is set
   output logic               mb_req_valid,
   input  logic               mb_req_ready,
   output ctrl_pkg::rb_req_t  mb_req,
@@ -76,22 +77,24 @@ module core_tile #(
   );
 
   // address decode
-  logic to_scratch, to_regbus, to_sdram;
+  logic to_scratch, to_regbus, to_sdram, to_mac;
 
   assign to_scratch = !data_fence && (data_addr[31:14] == SCRATCH_BASE[31:14]);
   assign to_regbus  = !data_fence && (data_addr[31:28] == REGBUS_BASE[31:28]);
   assign to_sdram   = !data_fence && (data_addr[31:26] == SDRAM_BASE[31:26]);
+  assign to_mac     = MAC_BUFFER && !data_fence && (data_addr[31:14] == MACBUF_BASE[31:14])
+                   && (data_addr[13:12] != 2'b11);
 
   // data access sequencing
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ACCESS_IDLE, ACCESS_SCRATCH_READ, ACCESS_CP_SEND, ACCESS_CP_LOAD,
-    ACCESS_CP_FENCE, ACCESS_RB_SEND, ACCESS_RB_WAIT
+    ACCESS_CP_FENCE, ACCESS_RB_SEND, ACCESS_RB_WAIT, ACCESS_MB_SEND, ACCESS_MB_WAIT
   } access_state_t;
 
   access_state_t access_state;
   logic          response_ready, response_fault;
   logic [31:0]   response_data;
-  logic          cp_store_done, cp_load_done;
+  logic          cp_store_done, cp_load_done, mb_done;
   logic [31:0]   scratch_rdata;
 
   assign cp_store_done = (access_state == ACCESS_CP_SEND) && cp_req_ready
@@ -100,14 +103,19 @@ module core_tile #(
   // a port load completes in the cycle its answer arrives
   assign cp_load_done = (access_state == ACCESS_CP_LOAD) && cp_rsp_valid;
 
-  assign data_done  = response_ready || cp_store_done || cp_load_done
+  // a mac buffer access completes in the cycle its answer arrives
+  assign mb_done = (access_state == ACCESS_MB_WAIT) && mb_rsp_valid;
+
+  assign data_done  = response_ready || cp_store_done || cp_load_done || mb_done
                    || (access_state == ACCESS_SCRATCH_READ);
-  assign data_fault = (response_ready && response_fault) || (cp_load_done && cp_rsp.error);
+  assign data_fault = (response_ready && response_fault) || (cp_load_done && cp_rsp.error)
+                   || (mb_done && mb_rsp.error);
 
   always_comb begin
     case (access_state)
       ACCESS_SCRATCH_READ: data_rdata = scratch_rdata;
       ACCESS_CP_LOAD:      data_rdata = cp_rsp.rdata;
+      ACCESS_MB_WAIT:      data_rdata = mb_rsp.rdata;
       default:             data_rdata = response_data;
     endcase
   end
@@ -119,6 +127,7 @@ module core_tile #(
       response_fault <= 1'b0;
       cp_req_valid   <= 1'b0;
       rb_req_valid   <= 1'b0;
+      mb_req_valid   <= 1'b0;
       cp_discard     <= 1'b0;
     end else begin
       response_ready <= 1'b0;
@@ -134,6 +143,9 @@ module core_tile #(
             end else if (to_regbus) begin
               rb_req_valid <= 1'b1;
               access_state <= ACCESS_RB_SEND;
+            end else if (to_mac) begin
+              mb_req_valid <= 1'b1;
+              access_state <= ACCESS_MB_SEND;
             end else if (to_scratch) begin
               if (data_write) response_ready <= 1'b1;
               else            access_state   <= ACCESS_SCRATCH_READ;
@@ -194,6 +206,15 @@ module core_tile #(
             access_state   <= ACCESS_IDLE;
           end
         end
+
+        ACCESS_MB_SEND: begin
+          if (mb_req_ready) begin
+            mb_req_valid <= 1'b0;
+            access_state <= ACCESS_MB_WAIT;
+          end
+        end
+
+        ACCESS_MB_WAIT: if (mb_rsp_valid) access_state <= ACCESS_IDLE;
 
         default: access_state <= ACCESS_IDLE;
       endcase
@@ -296,11 +317,7 @@ module core_tile #(
     .b_rdata(scratch_rdata)
   );
 
-  // mac buffer tie-off
-  logic unused_mac_buffer;
-
-  assign mb_req_valid      = 1'b0;
-  assign mb_req            = '0;
-  assign unused_mac_buffer = ^{mb_req_ready, mb_rsp_valid, mb_rsp};
+  // the mac buffer request shares the register bus request register
+  assign mb_req = rb_req;
 
 endmodule

@@ -28,21 +28,23 @@ module dio (
 
   logic [NLINE-1:0]            synced, level, take, seen;
   logic [NLINE-1:0]            out, direction, rise, fall, edges;
-  logic [NLINE-1:0][3:0]       route;
-  logic [NLINE-1:0][NCORE-1:0] route_core;
+  logic [3:0]                  route [NLINE];
+  logic [NCORE-1:0]            route_core [NLINE];
   logic [7:0]                  filter, count, next_deadline;
   logic [7:0]                  deadline [NLINE];
 
   // register access
   logic [13:0]      offset, pair;
+  logic [3:0]       be;
   logic             write;
   logic [31:0]      byte_mask;
   logic [NLINE-1:0] mask, written, ones;
 
   assign offset    = reg_req.offset;
   assign pair      = {offset[13:1], 1'b0};
+  assign be        = reg_req.be;
   assign write     = reg_access && reg_req.write;
-  assign byte_mask = {{8{reg_req.be[3]}}, {8{reg_req.be[2]}}, {8{reg_req.be[1]}}, {8{reg_req.be[0]}}};
+  assign byte_mask = {{8{be[3]}}, {8{be[2]}}, {8{be[1]}}, {8{be[0]}}};
   assign mask      = offset[0] ? {byte_mask, 32'h0} : {32'h0, byte_mask};
   assign written   = {reg_req.wdata, reg_req.wdata};
   assign ones      = written & mask;
@@ -96,8 +98,10 @@ module dio (
       rise       <= '0;
       fall       <= '0;
       filter     <= '0;
-      route      <= '1;
-      route_core <= '0;
+      for (int n = 0; n < NLINE; n++) begin
+        route[n]      <= '1;
+        route_core[n] <= '0;
+      end
     end else if (write) begin
       for (int n = 0; n < NLINE; n++) begin
         if (mask[n]) begin
@@ -110,13 +114,13 @@ module dio (
         end
       end
 
-      if (offset == REG_FILTER && reg_req.be[0]) filter <= reg_req.wdata[7:0];
+      if (offset == REG_FILTER && be[0]) filter <= written[7:0];
 
       for (int k = 0; k < 8; k++) begin
         for (int i = 0; i < 8; i++) begin
-          if (offset == REG_ROUTE + 14'(k) && reg_req.be[i / 2]) begin
-            route[8*k + i]      <= reg_req.wdata[4*i +: 4];
-            route_core[8*k + i] <= decode_route(reg_req.wdata[4*i +: 4]);
+          if (offset == REG_ROUTE + 14'(k) && be[i / 2]) begin
+            route[8*k + i]      <= written[4*i +: 4];
+            route_core[8*k + i] <= decode_route(written[4*i +: 4]);
           end
         end
       end
@@ -143,7 +147,12 @@ module dio (
 
   // read data
   logic [NLINE-1:0] word_pair;
-  logic             at_pair;
+  logic [4*NLINE-1:0] routes;
+  logic               at_pair;
+
+  always_comb begin
+    for (int n = 0; n < NLINE; n++) routes[4*n +: 4] = route[n];
+  end
 
   always_comb begin
     at_pair   = 1'b1;
@@ -169,7 +178,7 @@ module dio (
     end else if (offset == REG_FILTER) begin
       reg_rdata[7:0] = filter;
     end else if (offset[13:3] == REG_ROUTE[13:3]) begin
-      reg_rdata = route[8*offset[2:0] +: 8];
+      reg_rdata = routes[32*offset[2:0] +: 32];
     end else begin
       reg_error = 1'b1;
     end

@@ -53,7 +53,15 @@ module host
   // latency monitor probes
   input  logic [NCORE-1:0]       mon_load_start,
   input  logic [NCORE-1:0]       mon_load_done,
-  input  logic [NCORE-1:0]       mon_load_local
+  input  logic [NCORE-1:0]       mon_load_local,
+
+  // register targets outside the block, DIO and both MACs
+  output logic [NEXTERNAL-1:0]       external_access,
+  output target_req_t                external_req,
+  input  logic [NEXTERNAL-1:0][31:0] external_rdata,
+  input  logic [NEXTERNAL-1:0]       external_error,
+
+  output logic                   host_irq_n
 );
 
   localparam int BRIDGE = NCORE;
@@ -75,6 +83,7 @@ module host
 
   logic overflow, write_error, clear_overflow, clear_write_error;
   logic bank_in_reset;
+  logic host_interrupt;
 
   // qspi side
   qspi_target target (
@@ -128,8 +137,13 @@ module host
     .clk_core, .rst_core,
     .access(target_access[TARGET_SEMAPHORE]), .req(target_req), .master(target_master),
     .rdata(target_rdata[TARGET_SEMAPHORE]), .error(target_error[TARGET_SEMAPHORE]),
-    .core_reset
+    .core_reset, .host_interrupt
   );
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) host_irq_n <= 1'b1;
+    else          host_irq_n <= !host_interrupt;
+  end
 
   sync_bits #(.WIDTH(1)) sync_bank_reset (
     .clk(clk_core), .rst(rst_core), .d(domain_reset_active[1]), .q(bank_in_reset)
@@ -149,5 +163,10 @@ module host
     .access(target_access[TARGET_MONITOR]), .req(target_req), .next_offset(target_next),
     .rdata(target_rdata[TARGET_MONITOR]), .error(target_error[TARGET_MONITOR])
   );
+
+  assign external_access                = target_access[NTARGET-1:NLOCAL];
+  assign external_req                   = target_req;
+  assign target_rdata[NTARGET-1:NLOCAL] = external_rdata;
+  assign target_error[NTARGET-1:NLOCAL] = external_error;
 
 endmodule

@@ -8,13 +8,19 @@ package host_pkg;
   // which twelve cycles meet with 20 ns to spare; one more SCLK is kept.
   localparam int DUMMY_CYCLES = 22;
 
-  // local register targets on the register bus, numbered as their blocks in the address map
+  // register targets on the register bus, numbered as their blocks in the address map.
+  // the host block holds the first five, ctrl_top the others
   localparam int TARGET_SYSCTL    = 0;
   localparam int TARGET_TIMER     = 1;
   localparam int TARGET_SEMAPHORE = 2;
   localparam int TARGET_CACHE     = 3;
   localparam int TARGET_MONITOR   = 4;
-  localparam int NTARGET          = TARGET_MONITOR + 1;
+  localparam int TARGET_DIO       = 5;
+  localparam int TARGET_MAC0      = 6;
+  localparam int TARGET_MAC1      = 7;
+  localparam int NLOCAL           = TARGET_MONITOR + 1;
+  localparam int NTARGET          = TARGET_MAC1 + 1;
+  localparam int NEXTERNAL        = NTARGET - NLOCAL;
 
   // word posted by the qspi target, qspi_sclk to clk_core
   typedef struct packed {

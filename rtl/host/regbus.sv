@@ -58,8 +58,8 @@ module regbus
     route_t r;
     r = TO_NONE;
     if (addr[31:19] == 13'h0200) begin
-      if (!addr[18] ||
-          (addr[18:16] == 3'(TARGET_MONITOR) && addr[15:11] == '0 && addr[10:8] < 3'(NCORE)))
+      if (addr[18:16] != 3'(TARGET_MONITOR) ||
+          (addr[15:11] == '0 && addr[10:8] < 3'(NCORE)))
         r = TO_TARGET;
     end else if (addr[31:19] == 13'h0220 && addr[18:16] < 3'(NCORE) && addr[15:14] == 2'b00) begin
       r = TO_SCRATCH;

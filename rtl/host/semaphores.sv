@@ -14,7 +14,8 @@ module semaphores
   output logic [31:0]      rdata,
   output logic             error,
 
-  input  logic [NCORE-1:0] core_reset
+  input  logic [NCORE-1:0] core_reset,
+  output logic             host_interrupt
 );
 
   localparam int EW = 6;
@@ -148,5 +149,21 @@ module semaphores
   always_comb begin
     for (int b = 0; b < 4; b++) message_read[8*b +: 8] = message_word[8*b +: 8] & {8{message_written[b]}};
   end
+
+  // the last mailbox drives the host interrupt. a flag per byte follows each write, so
+  // the lut ram needs no second read port
+  logic [3:0] last_nonzero;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      last_nonzero <= '0;
+    end else if (access && at_mailbox && req.write && int'(mailbox_index) == NMAILBOX - 1) begin
+      for (int b = 0; b < 4; b++) begin
+        if (be[b]) last_nonzero[b] <= |wdata[8*b +: 8];
+      end
+    end
+  end
+
+  assign host_interrupt = |last_nonzero;
 
 endmodule

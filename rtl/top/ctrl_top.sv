@@ -90,6 +90,8 @@ module ctrl_top (
   rb_req_t                            hs_req;
   rb_rsp_t [NCORE-1:0]                hs_rsp;
 
+  logic [NCORE-1:0]                   meip;
+
   logic [NCORE-1:0][NBANK-1:0]        bank_req_valid, bank_req_ready;
   bank_req_t [NCORE-1:0]              bank_req;
   logic [NBANK-1:0][NCORE-1:0]        bank_rsp_valid;
@@ -108,7 +110,6 @@ module ctrl_top (
     // sysctl keeps core_reset up until the port has no load outstanding
     assign core_rst = rst_core | core_reset[c];
 
-    // no external interrupt source is built
     core_tile tile (
       .clk_core,
       .rst           (core_rst),
@@ -116,7 +117,7 @@ module ctrl_top (
       .hart_id       (32'(c)),
       .mtip          (mtip[c]),
       .msip          (msip[c]),
-      .meip          (1'b0),
+      .meip          (meip[c]),
       .cp_req_valid  (cp_req_valid[c]),
       .cp_req_ready  (cp_req_ready[c]),
       .cp_req        (cp_req[c]),
@@ -335,6 +336,10 @@ module ctrl_top (
   // register bus, core control and qspi host port
   logic [3:0] qspi_in, qspi_out, qspi_oe;
 
+  logic [host_pkg::NEXTERNAL-1:0]       external_access, external_error;
+  host_pkg::target_req_t                external_req;
+  logic [host_pkg::NEXTERNAL-1:0][31:0] external_rdata;
+
   // the qspi device reset is the pin alone, released asynchronously while sclk is idle
   host host_side (
     .clk_core, .rst_core,
@@ -370,14 +375,17 @@ module ctrl_top (
     .cc_occupancy_gray,
     .mon_load_start,
     .mon_load_done,
-    .mon_load_local
+    .mon_load_local,
+    .external_access,
+    .external_req,
+    .external_rdata,
+    .external_error,
+    .host_irq_n
   );
 
   for (genvar i = 0; i < 4; i++) begin : g_qspi_pin
     BB pad (.I(qspi_out[i]), .T(~qspi_oe[i]), .O(qspi_in[i]), .B(qspi_io[i]));
   end
-
-  assign host_irq_n = 1'b1;
 
   // rgmii pins, mac not built: transmit idle, phys held in reset
   logic [1:0] rgmii_rxc;
@@ -429,11 +437,36 @@ module ctrl_top (
   BB mdio0_cell (.I(1'b0), .T(1'b1), .O(unused_mdio[0]), .B(rgmii0_mdio));
   BB mdio1_cell (.I(1'b0), .T(1'b1), .O(unused_mdio[1]), .B(rgmii1_mdio));
 
-  // digital i/o, not built: every line an input
-  logic [63:0] unused_dio;
+  // digital i/o
+  logic [63:0]      line_in, line_out, line_oe;
+  logic [NCORE-1:0] dio_irq;
+
+  dio digital_io (
+    .clk_core, .rst_core,
+    .reg_access (external_access[host_pkg::TARGET_DIO - host_pkg::NLOCAL]),
+    .reg_req    (external_req),
+    .reg_rdata  (external_rdata[host_pkg::TARGET_DIO - host_pkg::NLOCAL]),
+    .reg_error  (external_error[host_pkg::TARGET_DIO - host_pkg::NLOCAL]),
+    .line_in, .line_out, .line_oe,
+    .core_irq   (dio_irq)
+  );
 
   for (genvar i = 0; i < 64; i++) begin : g_dio
-    BB pad (.I(1'b0), .T(1'b1), .O(unused_dio[i]), .B(dio[i]));
+    BB pad (.I(line_out[i]), .T(~line_oe[i]), .O(line_in[i]), .B(dio[i]));
   end
+
+  // mac windows, not built: bus error
+  localparam int MAC0 = host_pkg::TARGET_MAC0 - host_pkg::NLOCAL;
+  localparam int MAC1 = host_pkg::TARGET_MAC1 - host_pkg::NLOCAL;
+
+  logic unused_mac_access;
+
+  assign unused_mac_access = ^{external_access[MAC0], external_access[MAC1]};
+  assign external_rdata[MAC0] = '0;
+  assign external_rdata[MAC1] = '0;
+  assign external_error[MAC0] = 1'b1;
+  assign external_error[MAC1] = 1'b1;
+
+  assign meip = dio_irq;
 
 endmodule

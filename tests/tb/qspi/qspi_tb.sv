@@ -47,6 +47,7 @@ module qspi_tb;
   logic [6:0]          domain_reset_request;
   logic [NBANK-1:0]    cc_flush, cc_invalidate;
   logic [NBANK-1:0][7:0] cc_inject;
+  logic                host_irq_n;
 
   host dut (
     .clk_core, .rst_core,
@@ -59,7 +60,9 @@ module qspi_tb;
     .sdram_kept(1'b0), .sdram_init_done(1'b1), .sdram_protocol_error(1'b0),
     .cc_flush, .cc_invalidate, .cc_inject, .cc_done_toggle('0),
     .cc_corrected_gray('0), .cc_uncorrectable_gray('0), .cc_occupancy_gray('0),
-    .mon_load_start, .mon_load_done, .mon_load_local
+    .mon_load_start, .mon_load_done, .mon_load_local,
+    .external_access(), .external_req(), .external_rdata('0), .external_error('1),
+    .host_irq_n
   );
 
   logic [NCORE-1:0] mon_load_start = '0, mon_load_done = '0, mon_load_local = '0;
@@ -204,6 +207,8 @@ module qspi_tb;
     // chip id, or a wrong one that must make the run fail
     expect_read(SYSCTL_ID, $test$plusargs("negative") ? 32'h5256_3600 : 32'h5256_3601, "ID");
 
+    check(host_irq_n === 1'b1, "host_irq_n high after reset");
+
     // single-word writes with CS_N raised at the earliest legal time
     qspi.early_cs = 1'b1;
     for (int i = 0; i < 8; i++) qspi.write_word(MAILBOX + 4 * i, 32'hA5A5_0000 + 32'(i * 'h111));
@@ -216,6 +221,20 @@ module qspi_tb;
     end
     core_read(1, SYSCTL_SCRATCH, value);
     check(value == 32'h0BAD_F00D, "early CS_N write reached SCRATCH");
+    check(host_irq_n === 1'b0, "host_irq_n low while MAILBOX 7 is not zero");
+
+    // host_irq_n follows MAILBOX 7 at the second edge after the access cycle, which is the
+    // edge after the core sees the answer
+    core_write(2, MAILBOX + 28, 32'h0);
+    check(host_irq_n === 1'b0, "host_irq_n still low in the answer cycle of the write of 0");
+    @(posedge clk_core);
+    #1 check(host_irq_n === 1'b1, "host_irq_n high once MAILBOX 7 reads 0");
+    core_write(2, MAILBOX + 28, 32'h0100_0000);
+    @(posedge clk_core);
+    #1 check(host_irq_n === 1'b0, "host_irq_n low for a word with only its top byte set");
+    qspi.write_word(MAILBOX + 28, 32'h0);
+    repeat (20) @(posedge clk_core);
+    check(host_irq_n === 1'b1, "host_irq_n high after the host writes 0 to MAILBOX 7");
     expect_read(MAILBOX + 12, 32'hA5A5_0333, "read with early CS_N");
 
     // auto-increment into a scratchpad
@@ -280,7 +299,7 @@ module qspi_tb;
     core_read(5, SEMAPHORE + 16, value);
     check(value == 0, "core 5 is refused semaphore 4 held by the host");
 
-    // a write to a block that is not built sets the write error flag
+    // a write to a window with no block behind it sets the write error flag
     core_write(0, SYSCTL_STATUS, 32'h0003_0000);
     core_read(0, SYSCTL_STATUS, value);
     check(!value[17] && !value[16], $sformatf("STATUS %h flags cleared", value));
