@@ -464,11 +464,64 @@ Not built yet. The block at 0x1005_0000 is planned as follows, line n in bit n o
 Ethernet MACs
 ~~~~~~~~~~~~~
 
-Not built yet. MAC 0 at 0x1006_0000 and MAC 1 at 0x1007_0000 are planned as follows. Core 4
-sees MAC 0's buffers and core 5 sees MAC 1's at 0x2000_0000, the RX ring at 0x0000 to 0x1FFF and
-the TX buffer at 0x2000 to 0x2FFF. Each received frame is stored at a word-aligned offset of the
-ring as a header word ([10:0] length in bytes including the CRC) followed by the frame bytes, and
-only when it fits whole. The ring wraps at 8 KB.
+MAC 0 has its registers at 0x1006_0000 and MAC 1 at 0x1007_0000. Core 4 sees the buffers of
+MAC 0 and core 5 those of MAC 1 at 0x2000_0000, the RX ring at 0x0000 to 0x1FFF and the TX
+buffer at 0x2000 to 0x2FFF. The buffer window takes one request per cycle and answers it in the
+next cycle. It takes no request while clk_core is in reset, nor in the cycle in which a release
+reads its frame header (RX_RELEASE below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 29 29
+
+   * - Offset in the window
+     - Content
+     - Load
+     - Store
+   * - 0x0000 to 0x1FFF
+     - RX ring
+     - the ring word
+     - bus error, no effect
+   * - 0x2000 to 0x2FFF
+     - TX buffer
+     - the buffer word
+     - the bytes whose byte enables are set
+   * - 0x3000 to 0x3FFF
+     - none
+     - bus error
+     - bus error, no effect
+
+Each received frame is stored at a word-aligned offset of the ring as a header word followed by
+the frame bytes, FCS included. The header holds the frame length in bytes in [10:0] and zero in
+[31:11]. Byte n of a frame whose header is at offset H lies at offset (H + 4 + n) mod 8,192,
+bytes in little-endian order within a word, so a frame may continue at offset 0. The next
+header follows at H + 4 + the length rounded up to a multiple of 4, modulo 8,192. The ring is
+empty when RX_HEAD equals RX_TAIL. One word is always left free, so the ring holds at most
+8,188 bytes of headers and frames. Frames are stored whole or not at all, and only frames of 64
+to 1,522 bytes with a good FCS are stored.
+
+RX_TAIL moves past a frame only after its header and all its bytes are in the ring. It moves
+within 8 RX clock cycles and 5 clk_core cycles after the last byte of the frame (the first RX
+clock edge with RX_CTL low), and RX frames steps and IRQ_STATUS [0] is set in the same cycle. A
+write to RX_RELEASE releases the oldest frame not yet released, and has no effect when every
+frame that RX_TAIL shows has been released already. RX_HEAD moves past the frame within four
+clk_core cycles of the write. Releases written in quick succession are served in order, one
+every two cycles. A released frame may be overwritten from then on.
+
+A write of TX_SEND with [0] = 1 queues the frame given by TX_START and TX_LENGTH in a send queue
+of four frames. Frames are sent in the order queued. Each is sent as seven bytes 0x55, the
+start delimiter 0xD5, TX_LENGTH bytes of the TX buffer from TX_START (the offset wraps at
+4,096), zero bytes up to 60 bytes, and the FCS. At least 12 byte times of idle follow before
+the next preamble. A queued frame starts only while CONTROL [1] is set. The first preamble
+byte of a frame queued while the MAC is idle leaves within 3 clk_core cycles and 8 clk_tx
+cycles of the write.
+
+The TX side reads each word of a frame once, while it sends the frame. A store to a word of a
+frame that is queued or being sent may or may not be seen in the frame, and a store in the same
+cycle as the read of that word can send a mix of old and new bytes. The FCS is computed over the
+bytes read, so the frame is well formed either way. Software changes a frame only while
+TX_SEND [0] reads 0, or keeps frames being sent and frames being prepared in separate parts of
+the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -483,22 +536,23 @@ only when it fits whole. The ring wraps at 8 KB.
      - CONTROL
      - RW
      - 0x4
-     - [0] RX enable, [1] TX enable, [2] PHY_RESET (phy_rst_n low)
+     - [0] RX enable, [1] TX enable, [2] PHY_RESET (phy_rst_n low while set)
    * - 0x04
      - STATUS
      - R
      -
-     - [0] RX clock present, [1] RX in reset, [2] TX busy
+     - [0] RX clock present, [1] RX in reset, [2] TX busy (a frame queued or being sent),
+       [3] PHY interrupt asserted (rgmiiN_int_n low), [4] TX in reset
    * - 0x08
      - RX_HEAD
      - R
      - 0
-     - ring offset of the oldest unreleased frame
+     - [12:2] ring offset of the oldest frame not released
    * - 0x0C
      - RX_TAIL
      - R
      - 0
-     - ring offset at which the next frame will be stored
+     - [12:2] ring offset at which the next frame will be stored
    * - 0x10
      - RX_RELEASE
      - W
@@ -508,28 +562,28 @@ only when it fits whole. The ring wraps at 8 KB.
      - TX_START
      - RW
      - 0
-     - TX buffer offset of the frame to send, word aligned
+     - [11:2] TX buffer offset of the frame to send
    * - 0x18
      - TX_LENGTH
      - RW
      - 0
-     - [10:0] frame length without CRC, 60 to 1,518, shorter frames padded
+     - [10:0] frame length in bytes without the FCS, at most 1,518, shorter frames padded to 60
    * - 0x1C
      - TX_SEND
      - R, W
      - 0
-     - write [0] = 1 sends the frame, read [0] sending
-   * - 0x20 to 0x38
+     - write [0] = 1 queues the frame. Read [0] sending (a frame queued or being sent), [1]
+       queue full
+   * - 0x20 to 0x38, 0x50, 0x54
      - counters
      - R
      - 0
-     - RX frames, RX dropped for a full ring, for a CRC error, for length, for reset or clock
-       loss, TX frames, TX aborted, saturating
+     - see below
    * - 0x3C
      - COUNTER_CLEAR
      - W
      -
-     - [0] = 1 clears the counters
+     - [0] = 1 clears every counter
    * - 0x40
      - MDIO_COMMAND
      - RW
@@ -545,13 +599,71 @@ only when it fits whole. The ring wraps at 8 KB.
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] frame received, [1] frame sent, [2] frame dropped
+     - [4:0] events as IRQ_STATUS
    * - 0x4C
      - IRQ_STATUS
      - R, W1C
      - 0
-     - events as IRQ_ENABLE, an enabled event raises the external interrupt of core 4 (MAC 0)
-       or core 5 (MAC 1)
+     - [0] frame stored, [1] send ended (sent or aborted), [2] frame dropped, [3] PHY interrupt
+       (falling edge of rgmiiN_int_n), [4] MDIO frame ended
+
+Unused bits read as zero. An enabled event raises the external interrupt of core 4 (MAC 0) or
+core 5 (MAC 1), as a level, while IRQ_STATUS & IRQ_ENABLE is not zero.
+
+Each counter is 32 bits wide and stops at 0xFFFF_FFFF. A received frame is counted once, under
+the first reason in the table that applies to it. A frame that starts while CONTROL [0] is clear
+is ignored and not counted, and so are bytes before the start delimiter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Offset
+     - Counter
+     - Counts
+   * - 0x20
+     - RX frames
+     - frames stored in the ring
+   * - 0x54
+     - RX error
+     - frames with RX_ER during the frame (RX_CTL high on the rising edge and low on the
+       falling edge)
+   * - 0x50
+     - RX oversize
+     - frames longer than 1,522 bytes
+   * - 0x2C
+     - RX runt
+     - frames shorter than 64 bytes, counted from the byte after the start delimiter
+   * - 0x28
+     - RX CRC
+     - frames with a wrong FCS
+   * - 0x24
+     - RX ring full
+     - frames that did not fit into the free part of the ring
+   * - 0x30
+     - RX reset
+     - frames cut by an RX reset or by loss of the RX clock
+   * - 0x34
+     - TX frames
+     - frames sent whole
+   * - 0x38
+     - TX aborted
+     - frames cut or dropped from the queue by a TX reset, and TX_SEND writes refused because
+       TX_LENGTH was above 1,518
+
+A frame cut by an RX reset or by loss of the RX clock is counted once the RX clock runs again.
+IRQ_STATUS [2] is set whenever one of the RX counters from 0x24 to 0x30 or at 0x50 or 0x54
+steps, and [1] whenever TX frames or TX aborted steps. After RX leaves reset the MAC waits for
+RX_CTL low, so it stores the next frame that starts, never the rest of one in progress.
+
+A management frame runs while MDIO_COMMAND [31] reads 1. It has 32 preamble bits of 1, start
+01, the operation (10 read, 01 write), PHY address, register and turnaround, then 16 data bits,
+most significant bit first, 64 bits in all. MDC runs at 2.5 MHz (20 clk_core cycles, 10 high
+and 10 low) during the frame and is low otherwise. The MAC changes MDIO when MDC falls, and
+the PHY takes it when MDC rises, 200 ns later. For a read the MAC releases MDIO for the
+turnaround and the data bits, and takes each data bit from the pin 40 to 60 ns before the MDC
+rising edge that ends the bit, which leaves the PHY 300 ns after the previous rising edge to
+drive it. mdio_oe is low outside a frame.
 
 Scratchpads
 ~~~~~~~~~~~
@@ -807,6 +919,44 @@ Register bus and scratchpads
    * - A write to MTIMECMP c and the timer interrupt
      - The interrupt follows the new value from the cycle after the write.
 
+Ethernet MACs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Two masters writing one MAC register
+     - The register bus serializes them and the later write stays. The order is free.
+   * - A MAC event and a W1C write of its IRQ_STATUS bit in one cycle
+     - The bit stays set.
+   * - A counter step and a COUNTER_CLEAR write in one cycle
+     - The counter restarts from the events of that cycle, so it reads 0 or 1.
+   * - A frame stored and an RX_RELEASE write in one cycle, with every earlier frame released
+     - The release has no effect and the new frame stays.
+   * - An RX_RELEASE write and a frame that needs the space it frees
+     - The RX side sees the new head about 100 ns after the write. A frame that reaches the
+       freed space earlier is dropped as ring full.
+   * - A load of a released frame
+     - May return bytes of a newer frame.
+   * - A TX_SEND write while the queue is full
+     - Ignored, nothing is counted.
+   * - A TX_SEND write with TX_LENGTH above 1,518
+     - Not queued. TX aborted steps and IRQ_STATUS [1] is set.
+   * - A TX_START or TX_LENGTH write while frames are queued
+     - Affects only later TX_SEND writes.
+   * - A store to the TX buffer and the sending of a frame that covers the word
+     - As the reading rule above. The frame may carry the old or the new bytes, or a mix in the
+       word read in that cycle, always with a matching FCS.
+   * - CONTROL [1] cleared while a frame is sent
+     - The frame completes. Queued frames wait until the bit is set again.
+   * - CONTROL [0] cleared while a frame is received
+     - The frame is received and stored as usual. Frames that start later are ignored.
+   * - An MDIO_COMMAND write while a management frame runs
+     - Ignored.
+
 Resets and accesses
 ~~~~~~~~~~~~~~~~~~~
 
@@ -844,12 +994,25 @@ No port accepts a transfer while the logic behind it is in reset.
    * - clk_sdram domain, by reset_n or PLL A lock
      - Every domain of PLL A is reset with it.
      - The SDRAM contents are undefined.
-   * - MAC TX (not built yet)
-     - The frame in flight is aborted, TX_SEND reads 0, the buffer is kept.
-     - TX_SEND starts a frame normally.
-   * - MAC RX or loss of its clock (not built yet)
-     - The partial frame is dropped and counted, frames in the ring are kept.
+   * - MAC TX
+     - The frame being sent ends with one byte time of TX_EN and TX_ER, so the PHY sends an
+       error symbol. Every queued frame is dropped. Both are counted under TX aborted, after
+       which TX_SEND reads 0. The TX buffer and the registers are kept, and TX_SEND writes are
+       queued and dropped in turn while the reset lasts. STATUS [4] reads 1.
+     - TX_SEND queues and starts a frame normally.
+   * - MAC RX or loss of its RX clock
+     - The frame being received is dropped and counted under RX reset once the RX clock runs.
+       Frames in the ring, RX_HEAD and RX_TAIL are kept, and releases still work. STATUS [1]
+       reads 1, and STATUS [0] reads 0 while the clock is lost. RX leaves reset only after the
+       clock has run for 1,024 clk_core cycles (20.5 µs). A DOMAIN_RESET of the RX domain is
+       released only once the clock runs.
      - The next frame that starts after RX leaves reset is stored.
+   * - clk_core domain, for the MACs
+     - Both MACs' registers and counters take their reset values, so PHY_RESET holds the PHYs
+       in reset. The send queue is emptied, the frame being sent is cut without an error
+       symbol, a management frame is cut, and the RX ring is emptied (RX_HEAD and RX_TAIL 0).
+     - The buffer window takes a request in the first cycle after the reset. RX stays in reset
+       until its clock has run for 1,024 clk_core cycles, as after a clock loss.
    * - qspi_cs_n high
      - A completed word is posted, a partial word is dropped, a READ whose address was taken
        is still performed on the register bus (taking a semaphore, for example) and its

@@ -12,10 +12,10 @@ cores missing continuously and every fill evicting a dirty line. The bound comes
 SDRAM slot frame and is checked by per-core latency monitors.
 
 Release 1.0 is the complete image closed on speed grade 8. Release 2.0 closes the same source
-on grade 7 and grade 8 and adds per-core way locking to the cache banks. The two Ethernet
-MACs and the DIO block are specified here but not built yet. In the current source the MAC
-windows and the DIO window answer with a bus error, the RGMII transmit pins are idle, the PHYs
-are held in reset and every DIO line is an input.
+on grade 7 and grade 8 and adds per-core way locking to the cache banks. The Ethernet MAC
+is written but not yet instantiated in the image, and the DIO block is specified here but not
+built yet. In the current image the MAC windows and the DIO window answer with a bus error, the
+RGMII transmit pins are idle, the PHYs are held in reset and every DIO line is an input.
 
 The external interfaces, the register map and the outcome of every access that can meet
 another on one address or resource are given in "Controller image interface".
@@ -51,7 +51,7 @@ Units
      - 1
      - clk_sdram 100 MHz
      - 1,800, 2, 0
-   * - Gigabit MAC with RX ring, TX buffer and MDIO (not built yet)
+   * - Gigabit MAC with RX ring, TX buffer and MDIO (not in the image yet)
      - 2
      - clk_tx, RX clock, clk_core
      - 2,000, 6, 0
@@ -1700,12 +1700,15 @@ between them (see Resets).
 Ethernet MACs
 -------------
 
-The MACs are not built yet. Each MAC runs 1000BASE-T over RGMII only, frames of 64 to 1,522 bytes
-with CRC generation and checking, padding, a 12-byte minimum gap, and a counter for every kind of
-drop. It has an 8 KB RX ring and a 4 KB TX buffer in dual-clock EBR (four and two blocks), and an
-MDIO master for its PHY. MAC 0 is served by core 4 and MAC 1 by core 5, which see their MAC's
-buffers as local data memory at 0x2000_0000, one access per cycle, because the core-side port of
-a dual-clock EBR serves one core. Registers of both MACs are on the register bus.
+Each MAC (``eth_mac``, one instance per port) runs 1000BASE-T over RGMII only, frames of 64 to
+1,522 bytes with CRC generation and checking, padding, a 12-byte minimum gap, and a counter for
+every kind of drop. It has an 8 KB RX ring and a 4 KB TX buffer in dual-clock EBR (four and two
+blocks), and an MDIO master for its PHY. MAC 0 is served by core 4 and MAC 1 by core 5, which see
+their MAC's buffers as local data memory at 0x2000_0000, one access per cycle, because the
+core-side port of a dual-clock EBR serves one core. Registers of both MACs are on the register
+bus. The ring format, the registers, the counters and the outcome of requests that meet are
+given in "Controller image interface". The MAC is written but not yet part of the image, so in
+the current image its windows still answer with a bus error.
 
 Line rate means that the MAC stores and sends back-to-back frames of every size in both
 directions on both ports, and drops a received frame only when software has left no room in the
@@ -1727,9 +1730,165 @@ frames both ports need 4 × 500,000 = 2.0 M transfers/s, 4 % of the bus, and at 
 5.95 M transfers/s (12 %). At least 44 M transfers/s (176 MB/s) are left for cores 0 to 3 and the
 host.
 
-Loss of an RX clock is detected in clk_core when the clock's toggle bit has not changed for eight
-clk_core cycles, and RX is then held in reset. RX leaves reset after the clock has toggled for
-1,024 clk_core cycles (20.5 µs). The memory system and the other port keep running.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 40
+
+   * - Part
+     - Clock
+     - Reset
+     - Content
+   * - register side
+     - clk_core
+     - rst_core
+     - registers, counters, send queue, release of ring frames, clock-loss detector, MDIO
+       master, core port of both buffers
+   * - ring side
+     - rgmiiN_rxc
+     - rst_core, synchronized
+     - ring tail, head as seen by RX, RX report, clock presence toggle
+   * - receive engine
+     - rgmiiN_rxc
+     - rst_rx or clock-loss hold, through two flops, and the ring side's reset
+     - capture, frame recognition, CRC check, ring writes
+   * - transmit side
+     - clk_tx
+     - rst_tx through two flops, and rst_core synchronized
+     - send offer, frame build, CRC, TX report, output cells
+
+Receive
+~~~~~~~
+
+RX_CTL and RXD enter IDDRX1F cells clocked by rgmiiN_rxc from its PCLK pin on the global
+network, each behind a DELAYG set by the RGMII budget (RGMII interface timing). The rising edge
+gives the low nibble and DV, the falling edge the high nibble and DV xor ER. The cell outputs
+are registered once more in the fabric. After a reset the receive engine waits for DV low.
+With DV high it skips bytes up to the first 0xD5, the start delimiter, and RX enable is sampled
+there.
+
+Data words are written from the word after the tail, one write every fourth byte. When DV falls
+the last partial word is written, then the header at the tail, and in that cycle the tail moves
+past the frame. A dropped frame leaves the tail where it was, and its words are overwritten by
+the next frame. Writing stops after byte 1,522, so an oversize frame never reaches beyond its
+own space. The FCS is checked by running the CRC over every byte including the FCS and comparing
+the register with the residue 0xDEBB20E3. The drop reasons are ranked in the order of the
+interface's counter table because RX_ER and oversize make the other tests meaningless, and ring
+full is the only reason that software can act on.
+
+The ring keeps one word free so that equal head and tail mean an empty ring. The receive engine
+may write any word except the one before the head as last reported to the RX side, which it
+checks at the header word and at every data word. A late head only makes the check stricter.
+The largest frame needs 382 words (header and 381 data words), so five 1,522-byte frames fit
+(1,910 of 2,047 words), and 120 frames of 64 bytes (2,040 words).
+
+RX_RELEASE is counted against the frames the register side knows to be stored. A pending
+release reads the header at the head through the core port of the ring, which takes no request
+from the core in that cycle, and the head moves past the frame in the next cycle, when the EBR
+answers. One release is served every two cycles.
+
+Transmit
+~~~~~~~~
+
+A TX_SEND write places TX_START and TX_LENGTH in a four-entry send queue in clk_core. The
+oldest entry is offered to the transmit side with a sequence number. The transmit side takes
+an offer when it is idle, its gap has ended, TX enable is set and the offer's number differs
+from the last one taken. The register side removes the entry once the TX report shows it taken
+and then offers the next. An offer and its report take about 10 clk_tx and 5 clk_core cycles
+(180 ns), far less than the 672 ns of the shortest frame and gap, so a queued frame follows the
+one before it after exactly the 12-byte gap.
+
+A frame leaves as seven bytes 0x55, 0xD5, the data, zero padding up to 60 bytes and the FCS,
+one byte per clk_tx cycle. The buffer is read through a registered EBR port one word ahead, one
+word every fourth byte. The FCS is the complement of the CRC register, least significant byte
+first. Then 12 idle cycles follow. The output registers feed ODDRX1F cells, low nibble and TX_EN
+in D0, high nibble and TX_EN xor TX_ER in D1, and TXC comes from an ODDRX1F on clk_tx90 with D0
+high and D1 low.
+
+When rst_tx is seen, a frame being sent ends with one cycle of TX_EN and TX_ER and counts as
+aborted. While the reset lasts the transmit side takes every offer at once and counts it as
+aborted, so the queue drains into TX aborted. If clk_tx stops, offers wait until it runs again.
+
+Crossings
+~~~~~~~~~
+
+Every multi-bit crossing of a MAC uses one handshake. The source loads a register with the
+current value and flips a toggle when the destination has returned the previous toggle and the
+value has changed. The destination takes the register in the cycle after it sees the toggle
+change through two flops, and returns the toggle through two flops. The destination therefore
+always holds a whole, recent value. Events travel as 3-bit counts inside the value, and the
+register side adds the difference since the last value it took, which stays below eight because
+events are rarer than handshakes. The rows are in the table of section Clocks and crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Value
+     - Direction
+     - Content
+   * - RX report
+     - rgmiiN_rxc to clk_core
+     - tail, counts of stored frames and of each drop reason
+   * - ring head
+     - clk_core to rgmiiN_rxc
+     - head after the last release
+   * - send offer
+     - clk_core to clk_tx
+     - sequence number, start word, length
+   * - TX report
+     - clk_tx to clk_core
+     - last sequence number taken, counts of frames sent and aborted
+
+Ring and buffer data cross inside the EBR. A ring word is read only below a tail that the RX
+report delivered after the word was written, and a TX buffer word is read only after the offer
+that follows the store, except as the interface's reading rule allows. The clock presence toggle,
+the clock-loss hold, RX and TX enable, and rst_rx and rst_tx for STATUS are levels through two
+flops.
+
+RX clock loss
+~~~~~~~~~~~~~
+
+A toggle flips on every rgmiiN_rxc edge, reset only with the ring side, and reaches clk_core
+through two flops. The clock counts as lost when that bit has not changed for eight clk_core
+cycles, and RX is then held in reset. RX leaves reset after the clock has toggled for 1,024
+clk_core cycles (20.5 µs). The toggle at 62.5 MHz seen at 50 MHz changes at least every third
+cycle. A receive clock of 2.5 MHz (10 Mb/s) counts as lost. The memory system and the other port
+keep running, and the register bus never waits on the RX clock because RX state is mirrored into
+clk_core.
+
+The hold and rst_rx reach the receive engine through two flops on rgmiiN_rxc, so the engine
+enters and leaves its reset on its own clock and never leaves the ring side half updated. When
+a stopped clock returns, the engine runs for two cycles before the reset reaches it. Those
+cycles cannot store a frame unless a random FCS matches.
+
+MDIO
+~~~~
+
+The master runs on clk_core with a clock enable. A bit takes 20 cycles, MDC low for the first
+10 and high for the last 10, and MDIO changes at the start of the bit. Read data passes through
+two flops and is taken in the cycle in which MDC rises. The frame and its timing are given in
+the interface. phy_int_n passes through two flops and shows in STATUS [3], and its falling edge
+sets IRQ_STATUS [3]. phy_rst_n is a register driven from CONTROL [2].
+
+Resets of a MAC
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Result
+   * - rst_tx
+     - The frame being sent ends with an error symbol, queued frames are dropped, and both are
+       counted under TX aborted. The buffer, registers and counters are kept.
+   * - rst_rx or loss of the RX clock
+     - The receive engine drops the frame in progress, which the ring side counts under RX reset
+       when it sees the reset on a running clock. The ring, head and tail are kept.
+   * - rst_core
+     - Everything is cleared except the buffer contents. The ring side and transmit side are
+       reset with it through their own reset synchronizers, so both ends of every handshake
+       start from zero together, and RX waits 1,024 cycles of its clock.
 
 Digital I/O
 -----------
@@ -1891,18 +2050,27 @@ design, and ``make release-crossings`` checks this on every routed seed.
      - clk_core to qspi_sclk
      - register and gray tag, two flops
      - 20 ns
-   * - MAC TX buffer pointers (not built yet)
+   * - MAC send offer and TX report (not in the image yet)
      - clk_core, clk_tx
-     - dual-clock EBR, gray pointers
+     - register and toggle handshake, two flops each way
      - 8 ns
-   * - MAC RX ring pointers and status (not built yet)
+   * - MAC RX report and ring head (not in the image yet)
      - rgmiiN_rxc, clk_core
-     - dual-clock EBR, gray pointers, two flops
+     - register and toggle handshake, two flops each way
      - 8 ns
-   * - RX clock presence (not built yet)
-     - rgmiiN_rxc to clk_core
-     - toggle, two flops
+   * - MAC buffer data (not in the image yet)
+     - clk_core to clk_tx, rgmiiN_rxc to clk_core
+     - dual-clock EBR, read under the handshakes above
+     - none (inside the EBR)
+   * - MAC levels: RX clock presence toggle, clock-loss hold, RX and TX enable, rst_rx and
+       rst_tx for STATUS (not in the image yet)
+     - rgmiiN_rxc, clk_tx, clk_core
+     - two flops
      - 8 ns
+   * - MAC ring and transmit side resets (not in the image yet)
+     - clk_core to rgmiiN_rxc and clk_tx
+     - reset synchronizer, asynchronous assertion
+     - none
    * - DIO inputs, PHY interrupts, MDIO input
      - pins to clk_core
      - two flops
@@ -2005,9 +2173,9 @@ QSPI target reports a clk_core reset in its status byte.
    * - clk_sdram domain, by the reset pin or loss of PLL A lock
      - Asserts at once, possibly within a burst, and CKE falls. The contents are declared lost
        in RESET_STATUS.
-   * - One MAC TX (not built yet)
-     - The frame in flight is aborted and the TX buffer is kept.
-   * - One MAC RX, or loss of its clock (not built yet)
+   * - One MAC TX
+     - The frame in flight is aborted and the TX buffer is kept (Resets of a MAC).
+   * - One MAC RX, or loss of its clock
      - The partial frame is dropped and counted, and RX restarts once the clock is stable again.
        Frames already in the ring are kept.
    * - QSPI
