@@ -300,6 +300,14 @@ module IDDRX1F (input logic D, SCLK, RST, output logic Q0, Q1);
   end
 endmodule
 
+// input delay, passed through without delay
+module DELAYG #(
+  parameter string DEL_MODE = "USER_DEFINED",
+  parameter int DEL_VALUE = 0
+) (input logic A, output logic Z);
+  assign Z = A;
+endmodule
+
 module BB (input logic I, T, output logic O, inout wire B);
   assign B = T ? 1'bz : I;
   assign O = B;
