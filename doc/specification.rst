@@ -2103,24 +2103,24 @@ design, and ``make release-crossings`` checks this on every routed seed.
      - clk_core to qspi_sclk
      - register and gray tag, two flops
      - 20 ns
-   * - MAC send offer and TX report (not in the image yet)
+   * - MAC send offer and TX report
      - clk_core, clk_tx
      - register and toggle handshake, two flops each way
      - 8 ns
-   * - MAC RX report and ring head (not in the image yet)
+   * - MAC RX report and ring head
      - rgmiiN_rxc, clk_core
      - register and toggle handshake, two flops each way
      - 8 ns
-   * - MAC buffer data (not in the image yet)
+   * - MAC buffer data
      - clk_core to clk_tx, rgmiiN_rxc to clk_core
      - dual-clock EBR, read under the handshakes above
      - none (inside the EBR)
    * - MAC levels: RX clock presence toggle, clock-loss hold, RX and TX enable, rst_rx and
-       rst_tx for STATUS (not in the image yet)
+       rst_tx for STATUS
      - rgmiiN_rxc, clk_tx, clk_core
      - two flops
      - 8 ns
-   * - MAC ring and transmit side resets (not in the image yet)
+   * - MAC ring and transmit side resets
      - clk_core to rgmiiN_rxc and clk_tx
      - reset synchronizer, asynchronous assertion
      - none

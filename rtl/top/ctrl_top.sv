@@ -92,6 +92,13 @@ module ctrl_top (
 
   logic [NCORE-1:0]                   meip;
 
+  // mac buffer ports, used by the serving cores only
+  localparam int MAC_CORE = 4;
+
+  logic [NCORE-1:0]                   mb_req_valid, mb_req_ready, mb_rsp_valid;
+  rb_req_t [NCORE-1:0]                mb_req;
+  rb_rsp_t [NCORE-1:0]                mb_rsp;
+
   logic [NCORE-1:0][NBANK-1:0]        bank_req_valid, bank_req_ready;
   bank_req_t [NCORE-1:0]              bank_req;
   logic [NBANK-1:0][NCORE-1:0]        bank_rsp_valid;
@@ -101,16 +108,11 @@ module ctrl_top (
 
   for (genvar c = 0; c < NCORE; c++) begin : g_core
     logic core_rst;
-    logic mb_req_valid;
-    rb_req_t mb_req;
-    logic unused_mac_buffer;
-
-    assign unused_mac_buffer = ^{mb_req_valid, mb_req};
 
     // sysctl keeps core_reset up until the port has no load outstanding
     assign core_rst = rst_core | core_reset[c];
 
-    core_tile tile (
+    core_tile #(.MAC_BUFFER(c >= MAC_CORE)) tile (
       .clk_core,
       .rst           (core_rst),
       .hold          (core_hold[c]),
@@ -135,11 +137,11 @@ module ctrl_top (
       .hs_req        (hs_req),
       .hs_rsp_valid  (hs_rsp_valid[c]),
       .hs_rsp        (hs_rsp[c]),
-      .mb_req_valid  (mb_req_valid),
-      .mb_req_ready  (1'b0),
-      .mb_req        (mb_req),
-      .mb_rsp_valid  (1'b0),
-      .mb_rsp        ('0)
+      .mb_req_valid  (mb_req_valid[c]),
+      .mb_req_ready  (mb_req_ready[c]),
+      .mb_req        (mb_req[c]),
+      .mb_rsp_valid  (mb_rsp_valid[c]),
+      .mb_rsp        (mb_rsp[c])
     );
 
     // a core reset leaves the port running, so a booked fill completes
@@ -387,55 +389,71 @@ module ctrl_top (
     BB pad (.I(qspi_out[i]), .T(~qspi_oe[i]), .O(qspi_in[i]), .B(qspi_io[i]));
   end
 
-  // rgmii pins, mac not built: transmit idle, phys held in reset
-  logic [1:0] rgmii_rxc;
-  logic [1:0] rgmii_rx_ctl;
-  logic [1:0][3:0] rgmii_rxd;
-  logic [1:0] rgmii_txc, rgmii_tx_ctl;
-  logic [1:0][3:0] rgmii_txd;
+  // ethernet macs, mac p served by core MAC_CORE + p
+  logic [1:0]      rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
+  logic [1:0][3:0] rgmii_rxd, rgmii_txd;
+  logic [1:0]      rgmii_mdc, rgmii_phy_rst_n, rgmii_int_n;
+  logic [1:0]      rst_tx, rst_rx, mac_irq;
 
   assign rgmii_rxc    = {rgmii1_rxc, rgmii0_rxc};
   assign rgmii_rx_ctl = {rgmii1_rx_ctl, rgmii0_rx_ctl};
   assign rgmii_rxd    = {rgmii1_rxd, rgmii0_rxd};
-  assign {rgmii1_txc, rgmii0_txc}       = rgmii_txc;
-  assign {rgmii1_tx_ctl, rgmii0_tx_ctl} = rgmii_tx_ctl;
-  assign {rgmii1_txd, rgmii0_txd}       = rgmii_txd;
+  assign rgmii_int_n  = {rgmii1_int_n, rgmii0_int_n};
+  assign rst_tx       = {rst_tx1, rst_tx0};
+  assign rst_rx       = {rst_rx1, rst_rx0};
 
-  logic unused_mac;
+  assign {rgmii1_txc, rgmii0_txc}             = rgmii_txc;
+  assign {rgmii1_tx_ctl, rgmii0_tx_ctl}       = rgmii_tx_ctl;
+  assign {rgmii1_txd, rgmii0_txd}             = rgmii_txd;
+  assign {rgmii1_mdc, rgmii0_mdc}             = rgmii_mdc;
+  assign {rgmii1_phy_rst_n, rgmii0_phy_rst_n} = rgmii_phy_rst_n;
 
-  assign unused_mac = ^{rst_tx0, rst_tx1, rst_rx0, rst_rx1, rgmii0_int_n, rgmii1_int_n};
+  for (genvar p = 0; p < 2; p++) begin : g_mac
+    localparam int TARGET = host_pkg::TARGET_MAC0 + p - host_pkg::NLOCAL;
+    localparam int CORE   = MAC_CORE + p;
 
-  assign rgmii0_mdc       = 1'b0;
-  assign rgmii1_mdc       = 1'b0;
-  assign rgmii0_phy_rst_n = 1'b0;
-  assign rgmii1_phy_rst_n = 1'b0;
+    logic mdio_out, mdio_oe, mdio_in;
 
-  for (genvar p = 0; p < 2; p++) begin : g_rgmii
-    logic       rx_ctl_rise, rx_ctl_fall;
-    logic [3:0] rxd_rise, rxd_fall;
-    logic       unused_receive;
+    eth_mac mac (
+      .clk_core, .rst_core,
+      .reg_access    (external_access[TARGET]),
+      .reg_req       (external_req),
+      .reg_rdata     (external_rdata[TARGET]),
+      .reg_error     (external_error[TARGET]),
+      .buf_req_valid (mb_req_valid[CORE]),
+      .buf_req_ready (mb_req_ready[CORE]),
+      .buf_req       (mb_req[CORE]),
+      .buf_rsp_valid (mb_rsp_valid[CORE]),
+      .buf_rsp       (mb_rsp[CORE]),
+      .irq           (mac_irq[p]),
+      .clk_tx, .clk_tx90,
+      .rst_tx        (rst_tx[p]),
+      .rst_rx        (rst_rx[p]),
+      .rgmii_rxc     (rgmii_rxc[p]),
+      .rgmii_rx_ctl  (rgmii_rx_ctl[p]),
+      .rgmii_rxd     (rgmii_rxd[p]),
+      .rgmii_txc     (rgmii_txc[p]),
+      .rgmii_tx_ctl  (rgmii_tx_ctl[p]),
+      .rgmii_txd     (rgmii_txd[p]),
+      .mdc           (rgmii_mdc[p]),
+      .mdio_out, .mdio_oe, .mdio_in,
+      .phy_rst_n     (rgmii_phy_rst_n[p]),
+      .phy_int_n     (rgmii_int_n[p])
+    );
 
-    assign unused_receive = ^{rx_ctl_rise, rx_ctl_fall, rxd_rise, rxd_fall};
-
-    ODDRX1F txc_cell (.SCLK(clk_tx90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc[p]));
-    ODDRX1F tx_ctl_cell (.SCLK(clk_tx), .RST(1'b0), .D0(1'b0), .D1(1'b0),
-                         .Q(rgmii_tx_ctl[p]));
-
-    (* keep *) IDDRX1F rx_ctl_cell (.SCLK(rgmii_rxc[p]), .RST(1'b0), .D(rgmii_rx_ctl[p]),
-                                    .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
-
-    for (genvar i = 0; i < 4; i++) begin : g_data
-      ODDRX1F txd_cell (.SCLK(clk_tx), .RST(1'b0), .D0(1'b0), .D1(1'b0),
-                        .Q(rgmii_txd[p][i]));
-      (* keep *) IDDRX1F rxd_cell (.SCLK(rgmii_rxc[p]), .RST(1'b0), .D(rgmii_rxd[p][i]),
-                                   .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+    if (p == 0) begin : g_pad
+      BB mdio_cell (.I(mdio_out), .T(~mdio_oe), .O(mdio_in), .B(rgmii0_mdio));
+    end else begin : g_pad
+      BB mdio_cell (.I(mdio_out), .T(~mdio_oe), .O(mdio_in), .B(rgmii1_mdio));
     end
   end
 
-  logic [1:0] unused_mdio;
-
-  BB mdio0_cell (.I(1'b0), .T(1'b1), .O(unused_mdio[0]), .B(rgmii0_mdio));
-  BB mdio1_cell (.I(1'b0), .T(1'b1), .O(unused_mdio[1]), .B(rgmii1_mdio));
+  // cores without a mac buffer never request
+  for (genvar c = 0; c < MAC_CORE; c++) begin : g_no_buffer
+    assign mb_req_ready[c] = 1'b0;
+    assign mb_rsp_valid[c] = 1'b0;
+    assign mb_rsp[c]       = '0;
+  end
 
   // digital i/o
   logic [63:0]      line_in, line_out, line_oe;
@@ -455,18 +473,6 @@ module ctrl_top (
     BB pad (.I(line_out[i]), .T(~line_oe[i]), .O(line_in[i]), .B(dio[i]));
   end
 
-  // mac windows, not built: bus error
-  localparam int MAC0 = host_pkg::TARGET_MAC0 - host_pkg::NLOCAL;
-  localparam int MAC1 = host_pkg::TARGET_MAC1 - host_pkg::NLOCAL;
-
-  logic unused_mac_access;
-
-  assign unused_mac_access = ^{external_access[MAC0], external_access[MAC1]};
-  assign external_rdata[MAC0] = '0;
-  assign external_rdata[MAC1] = '0;
-  assign external_error[MAC0] = 1'b1;
-  assign external_error[MAC1] = 1'b1;
-
-  assign meip = dio_irq;
+  assign meip = dio_irq | {mac_irq, {MAC_CORE{1'b0}}};
 
 endmodule
