@@ -5,8 +5,7 @@ Controller image interface
 This document gives what is seen at the pins and registers of the controller image, and the
 outcome wherever two requests meet on one address or resource. The design behind it is in
 "Controller image specification". Sites, banks, I/O standards, clock settings and the SDRAM
-interface budget are in its section "Pins and clocks". The MACs are specified here but not
-built yet, and their register windows answer with a bus error until they are built.
+interface budget are in its section "Pins and clocks".
 
 Top-level ports
 ---------------
@@ -50,10 +49,10 @@ asynchronous to the internal clocks unless a clock is named.
        initialization, low otherwise
    * - rgmii0_txc, rgmii1_txc
      - out
-     - transmit clock, 125 MHz from clk_tx90, 90 degrees after the data (idle, not built yet)
+     - transmit clock, 125 MHz from clk_tx90, 90 degrees after the data
    * - rgmii0_tx_ctl, rgmii0_txd[3:0] and port 1
      - out
-     - transmit data, both edges of clk_tx (low, not built yet)
+     - transmit data, both edges of clk_tx
    * - rgmii0_rxc, rgmii1_rxc
      - in
      - receive clock from the PHY, 125 MHz
@@ -62,16 +61,16 @@ asynchronous to the internal clocks unless a clock is named.
      - receive data, both edges of the receive clock
    * - rgmii0_mdc, rgmii1_mdc
      - out
-     - MDIO clock, 2.5 MHz while a management frame runs (not built yet)
+     - MDIO clock, 2.5 MHz while a management frame runs
    * - rgmii0_mdio, rgmii1_mdio
      - inout
-     - MDIO data (not built yet)
+     - MDIO data
    * - rgmii0_phy_rst_n, rgmii1_phy_rst_n
      - out
-     - PHY reset, low while the MAC CONTROL bit PHY_RESET is set (held low, not built yet)
+     - PHY reset, low while the MAC CONTROL bit PHY_RESET is set
    * - rgmii0_int_n, rgmii1_int_n
      - in
-     - PHY interrupt (not built yet)
+     - PHY interrupt
    * - qspi_sclk
      - in
      - QSPI clock from the host, at most 25 MHz, low when idle
@@ -118,7 +117,7 @@ Reset values are those after a reset of the clk_core domain.
    * - 0x1005_0000
      - digital I/O
    * - 0x1006_0000, 0x1007_0000
-     - MAC 0, MAC 1 (not built yet, bus error)
+     - MAC 0, MAC 1
    * - 0x1100_0000 + 0x1_0000 × c
      - scratchpad of core c (16 KB)
 

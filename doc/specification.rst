@@ -48,7 +48,7 @@ Units
      - 1
      - clk_sdram 100 MHz
      - 1,800, 2, 0
-   * - Gigabit MAC with RX ring, TX buffer and MDIO (not in the image yet)
+   * - Gigabit MAC with RX ring, TX buffer and MDIO
      - 2
      - clk_tx, RX clock, clk_core
      - 2,000, 6, 0
@@ -113,7 +113,7 @@ Address map
      - load, store
    * - 0x2000_0000
      - 12 KB
-     - own MAC buffers, cores 4 and 5 only (not built yet)
+     - own MAC buffers, cores 4 and 5 only
      - load, store
    * - 0x4000_0000
      - 64 MB
@@ -1557,8 +1557,7 @@ grant and completes on the tile's answer, which comes three cycles after the til
 one cycle later when the core uses port B in that time. It therefore holds the bus for four or
 five cycles. A transfer that is not answered within eight cycles, because the core is in reset,
 ends with a bus error and holds the bus for nine. An unmapped address, an unknown
-register offset and the windows of the MACs, which are not built yet, answer with a bus
-error. Each master's transfers complete in its own order. The register bus never waits on a clock that can stop, so
+register offset answer with a bus error. Each master's transfers complete in its own order. The register bus never waits on a clock that can stop, so
 state from other domains is mirrored into clk_core.
 
 QSPI target
@@ -1711,8 +1710,7 @@ blocks), and an MDIO master for its PHY. MAC 0 is served by core 4 and MAC 1 by 
 their MAC's buffers as local data memory at 0x2000_0000, one access per cycle, because the
 core-side port of a dual-clock EBR serves one core. Registers of both MACs are on the register
 bus. The ring format, the registers, the counters and the outcome of requests that meet are
-given in "Controller image interface". The MAC is written but not yet part of the image, so in
-the current image its windows still answer with a bus error.
+given in "Controller image interface".
 
 Line rate means that the MAC stores and sends back-to-back frames of every size in both
 directions on both ports, and drops a received frame only when software has left no room in the
@@ -2529,7 +2527,8 @@ names the test or run that covers it and its status.
        then a read of another address, a read and a write during a clk_core reset, semaphores
        taken and released by two masters, the write error and overflow flags with six cores
        keeping the scratchpads busy, the latency monitor registers after timed loads, mtime
-       after a write, and a wrong expected ID that must fail
+       after a write, host_irq_n against MAILBOX 7 (a word with only its top bit set among
+       them), and a wrong expected ID that must fail
    * - sim-sdram-model
      - sdram_model_tb (tests/tb/sdram)
      - the SDRAM model flags an early ACT, a tRCD violation, a command or DQM low during reset
@@ -2713,8 +2712,8 @@ names the test or run that covers it and its status.
        rest of the list.
    * - sim-top
      - top_tb (tests/tb/top)
-     - ctrl_top with the PLL, SDRAM and QSPI models. Clocks, the pins of blocks not built, ID
-       and CORE_HOLD after reset, scratchpads loaded over QSPI. Three worst-case phases with
+     - ctrl_top with the PLL, SDRAM and QSPI models. Clocks, the MAC pins and host_irq_n in
+       reset, ID and CORE_HOLD after reset, scratchpads loaded over QSPI. Three worst-case phases with
        refresh on, each core's monitor against 2.5 µs and its words-read rate against 16 MB/s:
        a summing loop on shared sets, a streaming loop on shared sets, and a streaming loop on
        own sets in which every line misses and every fill evicts a dirty line of the core. Then
@@ -2828,8 +2827,8 @@ records, each of which names its run. Targets not listed have not been run.
      - 31 passed, 0 failed (ten cases on two seeds, two irq runs, six runs of tile_timing and
        tile_error, both planted tile faults caught, and the corrupted signature fails)
    * - sim-qspi
-     - 86 passed, 0 failed, including the monitor and mtime checks, the negative run fails, and
-       a flood of finished loads trips the monitor's lost-load assertion
+     - 94 passed, 0 failed, including the monitor, mtime and host_irq_n checks, the negative run
+       fails, and a flood of finished loads trips the monitor's lost-load assertion
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram
@@ -3154,12 +3153,12 @@ Known issues
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's
        malformed check into the answer queue.
-   * - MACs not built
-     - Their windows answer with a bus error, the RGMII transmit pins are idle and both PHYs
-       are held in reset. Line rate is unverified.
-   * - DIO and host interrupt not verified
-     - No testbench drives the DIO lines, routes an edge to a core or writes MAILBOX 7, so the
-       filter, the edge interrupts and host_irq_n are checked by no test yet.
+   * - MACs not verified in the image
+     - No top-level test sends or receives a frame or uses the buffer window of cores 4 and 5,
+       so line rate and the MAC integration are unverified.
+   * - DIO not verified
+     - No committed testbench drives the DIO lines or routes an edge to a core, so the filter,
+       the edge bits and the external interrupts are checked by no test yet.
    * - SDRAM slot counters not readable
      - The slot side keeps only a frame counter, which reaches no register. The
        initialization done flag, the protocol error and the contents flag do.
