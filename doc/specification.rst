@@ -2386,51 +2386,61 @@ about 8,200 per bank, and the bank's share is set at 8,000 cells. The bank is 1,
 it. The image routed at 64,853 cells on one seed of four (below), so the working figure was
 not needed in full.
 
-The whole image gives the figures below after make pack of commit 8439da6, with the bank after
-its third timing cut, the bank crossings' answer registers and their clears. The figures of commit 5dfa7ea, with the bank before its entry memory moved into block RAM
-(11,446 cells and 21 EBR each), are given beside them.
+The whole image with both MACs and the DIO block gives the figures below after make pack of
+commit e9af77e. Beside them are commit 8439da6, the image before the MACs and the DIO block
+were placed in it, with the bank after its third timing cut, and commit 5dfa7ea, with the bank
+before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 14 12 12 17 17
 
    * - Resource
      - After packing
      - Device
      - Use
+     - Commit 8439da6
      - Commit 5dfa7ea
    * - Logic cells (TRELLIS_COMB)
-     - 65,066
+     - 72,102
      - 83,640
-     - 77.8 %
+     - 86.2 %
+     - 65,066
      - 73,901
    * - Flip-flops (TRELLIS_FF)
-     - 31,928
+     - 35,819
      - 83,640
-     - 38.2 %
+     - 42.8 %
+     - 31,928
      - 30,392
    * - LUT RAM (TRELLIS_RAMW)
-     - 909
+     - 921
      - 10,455
-     - 8.7 %
+     - 8.8 %
+     - 909
      - 1,289
    * - DP16KD
-     - 192
+     - 204
      - 208
-     - 92.3 %
+     - 98.1 %
+     - 192
      - 152
    * - MULT18X18D
      - 24
      - 156
      - 15.4 %
      - 24
+     - 24
 
-That packed image was 945 cells below the sum of the units out of context at the time. Its EBR
-count (152) is the sum of the units: 60 for the cores (two of each core's ten hold its register
-file), 84 for the banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side
-and 4 for the host block (monitor histograms). The current bank adds ten EBR per bank, 192 of
-208 in all, which is 38 above the estimate of 154 although the MACs are not built. The MACs'
-12 EBR would bring the total to 204 of 208. The routed figures of the image are under Results.
+The MACs and the DIO block add 7,036 cells. Synthesized alone with the same options, a MAC
+takes 1,490 LUT4, 373 CCU2C and 6 DP16KD, about 2,250 cells. The packed image of commit 5dfa7ea
+was 945 cells below the sum of the units out of context at the time. Its EBR count (152) is the
+sum of the units: 60 for the cores (two of each core's ten hold its register file), 84 for the
+banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side and 4 for the host
+block (monitor histograms). The current bank adds ten EBR per bank and the MACs six each, 204
+of 208 in all, which is 50 above the estimate of 154. At 86 % of the logic cells the image is
+above the 75 % at which it is taken to route. The routed figures of the image are under
+Results, and none of them has been taken with the MACs and the DIO block yet.
 
 Release 2.0 way locking
 -----------------------

@@ -20,14 +20,14 @@ $(FOURSTATE_BUILD)/common_sim.vh: $(FOURSTATE_CELLS)/common_sim.vh mk/fourstate.
 	            "in $(FOURSTATE_CELLS)/common_sim.vh"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# the ddr cells are taken from the verilator models, which icarus reads; their pll it
-# cannot read, so the testbench has its own
+# the ddr and input delay cells are taken from the verilator models, which icarus reads;
+# their pll it cannot read, so the testbench has its own
 $(FOURSTATE_BUILD)/ecp5_ddr.sv: tests/models/ecp5_prims.sv mk/fourstate.mk
 	@mkdir -p $(dir $@)
-	awk '/^`timescale/ { print } /^module (ODDRX1F|IDDRX1F)[ (]/ { keep = 1 } keep { print } \
+	awk '/^`timescale/ { print } /^module (ODDRX1F|IDDRX1F|DELAYG)[ (#]/ { keep = 1 } keep { print } \
 	  /^endmodule/ { keep = 0 }' $< > $@.tmp
-	@test "$$(grep -c '^module' $@.tmp)" = 2 \
-	  || { echo "FAIL release-four-state: ODDRX1F and IDDRX1F not both found in $<"; \
+	@test "$$(grep -c '^module' $@.tmp)" = 3 \
+	  || { echo "FAIL release-four-state: ODDRX1F, IDDRX1F and DELAYG not all found in $<"; \
 	       rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 

@@ -393,6 +393,7 @@ module ctrl_top (
   logic [1:0]      rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
   logic [1:0][3:0] rgmii_rxd, rgmii_txd;
   logic [1:0]      rgmii_mdc, rgmii_phy_rst_n, rgmii_int_n;
+  logic [1:0]      mdio_out, mdio_oe, mdio_in;
   logic [1:0]      rst_tx, rst_rx, mac_irq;
 
   assign rgmii_rxc    = {rgmii1_rxc, rgmii0_rxc};
@@ -411,8 +412,6 @@ module ctrl_top (
   for (genvar p = 0; p < 2; p++) begin : g_mac
     localparam int TARGET = host_pkg::TARGET_MAC0 + p - host_pkg::NLOCAL;
     localparam int CORE   = MAC_CORE + p;
-
-    logic mdio_out, mdio_oe, mdio_in;
 
     eth_mac mac (
       .clk_core, .rst_core,
@@ -436,17 +435,16 @@ module ctrl_top (
       .rgmii_tx_ctl  (rgmii_tx_ctl[p]),
       .rgmii_txd     (rgmii_txd[p]),
       .mdc           (rgmii_mdc[p]),
-      .mdio_out, .mdio_oe, .mdio_in,
+      .mdio_out      (mdio_out[p]),
+      .mdio_oe       (mdio_oe[p]),
+      .mdio_in       (mdio_in[p]),
       .phy_rst_n     (rgmii_phy_rst_n[p]),
       .phy_int_n     (rgmii_int_n[p])
     );
-
-    if (p == 0) begin : g_pad
-      BB mdio_cell (.I(mdio_out), .T(~mdio_oe), .O(mdio_in), .B(rgmii0_mdio));
-    end else begin : g_pad
-      BB mdio_cell (.I(mdio_out), .T(~mdio_oe), .O(mdio_in), .B(rgmii1_mdio));
-    end
   end
+
+  BB mdio0_cell (.I(mdio_out[0]), .T(~mdio_oe[0]), .O(mdio_in[0]), .B(rgmii0_mdio));
+  BB mdio1_cell (.I(mdio_out[1]), .T(~mdio_oe[1]), .O(mdio_in[1]), .B(rgmii1_mdio));
 
   // cores without a mac buffer never request
   for (genvar c = 0; c < MAC_CORE; c++) begin : g_no_buffer
