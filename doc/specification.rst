@@ -3169,6 +3169,10 @@ Known issues
    * - DIO not verified
      - No committed testbench drives the DIO lines or routes an edge to a core, so the filter,
        the edge bits and the external interrupts are checked by no test yet.
+   * - Logic use above the routing working figure
+     - With both MACs and the DIO block the packed image takes 72,102 logic cells (86.2 %),
+       well above the 62,000 (75 %) at which it is taken to route. It has not been placed and
+       routed in this form.
    * - SDRAM slot counters not readable
      - The slot side keeps only a frame counter, which reaches no register. The
        initialization done flag, the protocol error and the contents flag do.

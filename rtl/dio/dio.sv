@@ -26,12 +26,12 @@ module dio (
   localparam logic [13:0] REG_EDGE   = 14'h10;
   localparam logic [13:0] REG_ROUTE  = 14'h18;
 
-  logic [NLINE-1:0]            synced, level, take, seen;
-  logic [NLINE-1:0]            out, direction, rise, fall, edges;
-  logic [3:0]                  route [NLINE];
-  logic [NCORE-1:0]            route_core [NLINE];
-  logic [7:0]                  filter, count, next_deadline;
-  logic [7:0]                  deadline [NLINE];
+  logic [NLINE-1:0] synced, level, take, seen;
+  logic [NLINE-1:0] out, direction, rise, fall, edges;
+  logic [3:0]       route [NLINE];
+  logic [NCORE-1:0] route_core [NLINE];
+  logic [7:0]       filter, count, next_deadline;
+  logic [7:0]       deadline [NLINE];
 
   // register access
   logic [13:0]      offset, pair;
@@ -146,7 +146,7 @@ module dio (
   end
 
   // read data
-  logic [NLINE-1:0] word_pair;
+  logic [NLINE-1:0]   word_pair;
   logic [4*NLINE-1:0] routes;
   logic               at_pair;
 
