@@ -11,19 +11,33 @@ module eth_handshake #(
   output logic             target_update
 );
 
-  logic [WIDTH-1:0] held;
-  logic             source_toggle, returned_at_source;
-  logic             toggle_at_target, target_toggle;
+  localparam int GROUPS = (WIDTH + 7) / 8;
 
-  // the held register changes only after the target has returned the toggle,
-  // so the target always takes a settled value
+  logic [WIDTH-1:0]    held;
+  logic [GROUPS-1:0]   differs;
+  logic [8*GROUPS-1:0] value_wide, held_wide;
+  logic              source_toggle, returned_at_source;
+  logic              toggle_at_target, target_toggle;
+
+  assign value_wide = (8 * GROUPS)'(source_value);
+  assign held_wide  = (8 * GROUPS)'(held);
+
+  // The held register changes only after the target has returned the toggle,
+  // so the target always takes a settled value. The comparison with the held
+  // value is a cycle old, which is safe because the toggle cannot return
+  // before the third edge after a load.
   always_ff @(posedge source_clk or posedge source_rst) begin
     if (source_rst) begin
       held          <= '0;
+      differs       <= '0;
       source_toggle <= 1'b0;
-    end else if (source_toggle == returned_at_source && source_value != held) begin
-      held          <= source_value;
-      source_toggle <= ~source_toggle;
+    end else begin
+      for (int g = 0; g < GROUPS; g++)
+        differs[g] <= value_wide[8*g +: 8] != held_wide[8*g +: 8];
+      if (source_toggle == returned_at_source && differs != '0) begin
+        held          <= source_value;
+        source_toggle <= ~source_toggle;
+      end
     end
   end
 

@@ -71,45 +71,64 @@ module eth_rx
     HEADER
   } state_t;
 
+  // outcome of a frame, one-hot, in the order of the counter table
+  typedef struct packed {
+    logic error;
+    logic oversize;
+    logic runt;
+    logic crc;
+    logic full;
+    logic store;
+  } verdict_t;
+
   state_t                    state;
+  verdict_t                  verdict;
   logic [10:0]               count;
   logic [31:0]               crc;
   logic [23:0]               gathered;
-  logic                      errored, too_long, full;
+  logic                      errored, too_long, full, at_limit, short, crc_good, partial;
   logic [RING_WORD_BITS-1:0] tail, write_address;
-  logic                      no_room;
+  logic                      no_room, header_blocked, cut;
 
   logic [2:0] stored, full_count, crc_count, error_count, runt_count, oversize_count, cut_count;
 
-  assign no_room = write_address + 1'b1 == head;
+  assign partial = count[1:0] != 2'd0 && !too_long;
 
   always_ff @(posedge rgmii_rxc or posedge ring_reset) begin
     if (ring_reset) begin
       state              <= WAIT_IDLE;
+      verdict            <= '0;
       count              <= '0;
       crc                <= '1;
       gathered           <= '0;
       errored            <= 1'b0;
       too_long           <= 1'b0;
       full               <= 1'b0;
+      at_limit           <= 1'b0;
+      short              <= 1'b1;
+      crc_good           <= 1'b0;
       tail               <= '0;
       write_address      <= '0;
+      no_room            <= 1'b0;
+      header_blocked     <= 1'b0;
+      cut                <= 1'b0;
       ring_write         <= 1'b0;
       ring_write_address <= '0;
       ring_write_data    <= '0;
-      stored             <= '0;
-      full_count         <= '0;
-      crc_count          <= '0;
-      error_count        <= '0;
-      runt_count         <= '0;
-      oversize_count     <= '0;
-      cut_count          <= '0;
     end else if (receive_reset) begin
       ring_write <= 1'b0;
-      if (state == FRAME || state == LAST_WORD || state == HEADER) cut_count <= cut_count + 1'b1;
-      state <= WAIT_IDLE;
+      verdict    <= '0;
+      cut        <= state == FRAME || state == LAST_WORD || state == HEADER;
+      state      <= WAIT_IDLE;
     end else begin
       ring_write <= 1'b0;
+      verdict    <= '0;
+      cut        <= 1'b0;
+
+      // a cycle late, which is safe: every use is at least two cycles after the
+      // last move of write_address or tail, and the head never moves onto them
+      no_room        <= write_address + 1'b1 == head;
+      header_blocked <= tail + 1'b1 == head;
 
       case (state)
         WAIT_IDLE: if (!valid) state <= IDLE;
@@ -123,7 +142,9 @@ module eth_rx
             crc           <= '1;
             errored       <= 1'b0;
             too_long      <= 1'b0;
-            full          <= tail + 1'b1 == head;
+            at_limit      <= 1'b0;
+            short         <= 1'b1;
+            full          <= header_blocked;
             write_address <= tail + 1'b1;
           end
         end
@@ -132,14 +153,17 @@ module eth_rx
 
         FRAME: begin
           if (!valid) begin
-            state <= LAST_WORD;
+            state    <= LAST_WORD;
+            crc_good <= crc == CRC_RESIDUE;
           end else begin
             crc     <= crc_byte(crc, data);
             errored <= errored | error;
-            if (count == 11'(MAX_FRAME)) begin
+            if (at_limit) begin
               too_long <= 1'b1;
             end else begin
-              count <= count + 1'b1;
+              count    <= count + 1'b1;
+              at_limit <= count == 11'(MAX_FRAME - 1);
+              if (count == 11'(MIN_FRAME - 1)) short <= 1'b0;
               case (count[1:0])
                 2'd0: gathered[7:0]   <= data;
                 2'd1: gathered[15:8]  <= data;
@@ -160,36 +184,56 @@ module eth_rx
 
         LAST_WORD: begin
           state <= HEADER;
-          if (count[1:0] != 2'd0 && !too_long) begin
-            if (no_room) full <= 1'b1;
-            if (!full && !no_room) begin
-              ring_write         <= 1'b1;
-              ring_write_address <= write_address;
-              ring_write_data    <= {8'h00, gathered};
-              write_address      <= write_address + 1'b1;
-            end
+          if (partial && !full && !no_room) begin
+            ring_write         <= 1'b1;
+            ring_write_address <= write_address;
+            ring_write_data    <= {8'h00, gathered};
+            write_address      <= write_address + 1'b1;
           end
+          verdict.error    <= errored;
+          verdict.oversize <= !errored && too_long;
+          verdict.runt     <= !errored && !too_long && short;
+          verdict.crc      <= !errored && !too_long && !short && !crc_good;
+          verdict.full     <= !errored && !too_long && !short && crc_good &&
+                              (full || (partial && no_room));
+          verdict.store    <= !errored && !too_long && !short && crc_good &&
+                              !(full || (partial && no_room));
         end
 
-        // first reason that applies, in the order of the counter table
+        // the header goes in last, and the tail moves with it
         HEADER: begin
           state <= IDLE;
-          if (errored)                          error_count    <= error_count + 1'b1;
-          else if (too_long)                    oversize_count <= oversize_count + 1'b1;
-          else if (count < 11'(MIN_FRAME))      runt_count     <= runt_count + 1'b1;
-          else if (crc != CRC_RESIDUE)          crc_count      <= crc_count + 1'b1;
-          else if (full)                        full_count     <= full_count + 1'b1;
-          else begin
+          if (verdict.store) begin
             ring_write         <= 1'b1;
             ring_write_address <= tail;
             ring_write_data    <= {21'h0, count};
             tail               <= write_address;
-            stored             <= stored + 1'b1;
           end
         end
 
         default: state <= WAIT_IDLE;
       endcase
+    end
+  end
+
+  // counts for the report, stepped a cycle after the verdict
+  always_ff @(posedge rgmii_rxc or posedge ring_reset) begin
+    if (ring_reset) begin
+      stored         <= '0;
+      full_count     <= '0;
+      crc_count      <= '0;
+      error_count    <= '0;
+      runt_count     <= '0;
+      oversize_count <= '0;
+      cut_count      <= '0;
+    end else begin
+      stored         <= stored + 3'(verdict.store && !receive_reset);
+      full_count     <= full_count + 3'(verdict.full && !receive_reset);
+      crc_count      <= crc_count + 3'(verdict.crc && !receive_reset);
+      error_count    <= error_count + 3'(verdict.error && !receive_reset);
+      runt_count     <= runt_count + 3'(verdict.runt && !receive_reset);
+      oversize_count <= oversize_count + 3'(verdict.oversize && !receive_reset);
+      cut_count      <= cut_count + 3'(cut);
     end
   end
 

@@ -36,24 +36,29 @@ module eth_tx
 
   state_t      state;
   logic [3:0]  step;
-  logic [10:0] position, length, last;
-  logic [31:0] word, crc;
+  logic [10:0] position, left;
+  logic [31:0] word, crc, fetched;
   logic [2:0]  taken, sent, aborted;
   logic [7:0]  out_byte, payload;
   logic        out_enable, out_error;
-  logic        pending, sending;
+  logic        pending, sending, in_data, past_minimum;
+
+  // the buffer output is registered once more in the fabric, so a word arrives
+  // two cycles after its address, well inside the four cycles of a word
+  always_ff @(posedge clk_tx) fetched <= buffer_data;
 
   assign pending = offer.number != taken;
   assign sending = state == PREAMBLE || state == DATA || state == FCS;
-  assign payload = position < length ? word[8*position[1:0] +: 8] : 8'h00;
+  assign payload = in_data ? word[7:0] : 8'h00;
 
   always_ff @(posedge clk_tx or posedge link_reset) begin
     if (link_reset) begin
       state          <= IDLE;
       step           <= '0;
       position       <= '0;
-      length         <= '0;
-      last           <= '0;
+      left           <= '0;
+      in_data        <= 1'b0;
+      past_minimum   <= 1'b0;
       word           <= '0;
       crc            <= '1;
       buffer_address <= '0;
@@ -83,9 +88,7 @@ module eth_tx
               aborted <= aborted + 1'b1;
             end else if (pending && enable_at_tx) begin
               taken          <= offer.number;
-              length         <= offer.length;
-              last           <= (offer.length > 11'(MIN_PAYLOAD) ? offer.length
-                                                                 : 11'(MIN_PAYLOAD)) - 1'b1;
+              left           <= offer.length;
               buffer_address <= offer.start;
               step           <= '0;
               state          <= PREAMBLE;
@@ -100,8 +103,10 @@ module eth_tx
             if (step == 4'd7) begin
               state          <= DATA;
               position       <= '0;
+              past_minimum   <= 1'b0;
               crc            <= '1;
-              word           <= buffer_data;
+              in_data        <= left != '0;
+              word           <= fetched;
               buffer_address <= buffer_address + 1'b1;
             end
           end
@@ -111,11 +116,18 @@ module eth_tx
             out_byte   <= payload;
             crc        <= crc_byte(crc, payload);
             position   <= position + 1'b1;
+            word       <= {8'h00, word[31:8]};
+            if (in_data) begin
+              left <= left - 1'b1;
+              if (left == 11'd1) in_data <= 1'b0;
+            end
             if (position[1:0] == 2'd3) begin
-              word           <= buffer_data;
+              word           <= fetched;
               buffer_address <= buffer_address + 1'b1;
             end
-            if (position == last) begin
+            // the frame ends after its data, but not before 60 bytes
+            if (position == 11'(MIN_PAYLOAD - 2)) past_minimum <= 1'b1;
+            if (past_minimum && (!in_data || left == 11'd1)) begin
               state <= FCS;
               step  <= '0;
             end
