@@ -38,6 +38,7 @@ module eth_mac
 );
 
   localparam int QUEUE = 4;
+  localparam int MAX_PAYLOAD = 1518;
   localparam int STEADY_CYCLES = 1024;
   localparam int QUIET_CYCLES = 8;
 

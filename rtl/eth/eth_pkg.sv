@@ -3,14 +3,6 @@ package eth_pkg;
   localparam int RING_WORD_BITS   = 11;
   localparam int BUFFER_WORD_BITS = 10;
 
-  localparam int MIN_FRAME   = 64;
-  localparam int MAX_FRAME   = 1522;
-  localparam int MAX_PAYLOAD = 1518;
-  localparam int MIN_PAYLOAD = 60;
-
-  // crc register after a good frame and its fcs
-  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
-
   // reflected crc-32, one byte, least significant bit first
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] value;

@@ -18,6 +18,12 @@ module eth_rx
   output logic                      presence
 );
 
+  localparam int MIN_FRAME = 64;
+  localparam int MAX_FRAME = 1522;
+
+  // crc register after a good frame and its fcs
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
+
   // capture, data delayed to centre it on the clock after its global network delay
   logic       ctl_delayed, ctl_rise, ctl_fall;
   logic [3:0] data_delayed, data_rise, data_fall;

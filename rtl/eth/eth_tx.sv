@@ -18,6 +18,8 @@ module eth_tx
   output logic [3:0]                  rgmii_txd
 );
 
+  localparam int MIN_PAYLOAD = 60;
+
   logic send_reset, enable_at_tx;
 
   sync_bits #(.RESET_VALUE(1'b1)) sync_reset (
