@@ -513,7 +513,7 @@ of four frames. Frames are sent in the order queued. Each is sent as seven bytes
 start delimiter 0xD5, TX_LENGTH bytes of the TX buffer from TX_START (the offset wraps at
 4,096), zero bytes up to 60 bytes, and the FCS. At least 12 byte times of idle follow before
 the next preamble. A queued frame starts only while CONTROL [1] is set. The first preamble
-byte of a frame queued while the MAC is idle leaves within 3 clk_core cycles and 8 clk_tx
+byte of a frame queued while the MAC is idle leaves within 4 clk_core cycles and 8 clk_tx
 cycles of the write.
 
 The TX side reads each word of a frame once, while it sends the frame. A store to a word of a
