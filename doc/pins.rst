@@ -480,3 +480,66 @@ enters the round trip once. The SDRAM controller must capture the data of a READ
 launched at ``clk_sdram`` edge 0 at edge CL + 2 = 5. If the data sheets give a
 wider spread than assumed here, the capture moves to an input register with
 its input delay set, and this budget is recomputed.
+
+RGMII interface timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both directions carry data on both edges of a 125 MHz clock, so each nibble
+has half a period (4 ns) on the wires. The PHY must be set with its receive
+clock delay on and its transmit clock delay off, by strapping or over MDIO
+after its reset.
+
+On receive the PHY delays RXC by about a quarter period, so RXC is centred in
+each nibble at its pins. RXC enters on the PCLK pin of its bank and reaches
+the IDDRX1F cells over the global network. RX_CTL and RXD pass through a
+DELAYG in SCLK_CENTERED mode, whose preset delay matches the clock network,
+and the FPGA figures below are those of inputs with data and clock centred at
+the pins. On transmit the data leaves ODDRX1F cells on ``clk_tx``, and TXC
+leaves an ODDRX1F on ``clk_tx90``, a quarter period (2 ns) later, so each TXC
+edge sits in the middle of a nibble at the FPGA pins.
+
+The figures are assumed until they are replaced by the data sheets of the
+chosen PHY and of the FPGA grade. They are kept in ``flow/io_budget.py``,
+which ``make check-io-budget`` runs with the ``clk_tx90`` phase of the clock
+table and the DELAYG mode read from the receive RTL. It fails on a negative
+margin and on any other DELAYG mode, and ``make lint-eth-budget`` shows both
+refusals.
+
++---------------------------------------------------+----------+----------+
+| Figure                                            | Value    | Source   |
++===================================================+==========+==========+
+| PHY data valid before and after RXC, delay on     | 1.2 ns   | assumed  |
++---------------------------------------------------+----------+----------+
+| PHY input setup and hold to TXC, delay off        | 1.0 ns   | assumed  |
++---------------------------------------------------+----------+----------+
+| FPGA DDR input setup and hold, centred at the pin | 0.52 ns  | assumed  |
++---------------------------------------------------+----------+----------+
+| FPGA skew between DDR output pins of one bank     | 0.3 ns   | assumed  |
++---------------------------------------------------+----------+----------+
+| Skew between the clk_tx and clk_tx90 networks     | 0.2 ns   | assumed  |
++---------------------------------------------------+----------+----------+
+| PLL B output phase error                          | 0.1 ns   | assumed  |
++---------------------------------------------------+----------+----------+
+| Duty cycle error of clk_tx and clk_tx90           | 0.1 ns   | assumed  |
++---------------------------------------------------+----------+----------+
+| Board skew between RGMII traces of one direction  | 0.1 ns   | assumed  |
++---------------------------------------------------+----------+----------+
+
+The receive margins are the PHY window less the board skew and the FPGA
+requirement, 1.2 − 0.1 − 0.52 = 0.58 ns on each side. The transmit margins
+are the 2 ns between a data edge and the next TXC edge less the output, clock
+network, phase, duty cycle and board skews (0.8 ns in all) and the PHY
+requirement, 2.0 − 0.8 − 1.0 = 0.2 ns on each side.
+
++-----------+---------------+----------+----------+
+| Direction | Place         | Setup    | Hold     |
++===========+===============+==========+==========+
+| Receive   | IDDRX1F       | 0.58 ns  | 0.58 ns  |
++-----------+---------------+----------+----------+
+| Transmit  | PHY pins      | 0.20 ns  | 0.20 ns  |
++-----------+---------------+----------+----------+
+
+The transmit margin is small. If the data sheets give more skew, the
+``clk_tx90`` phase is moved by this budget in fine phase steps of a quarter
+nanosecond (an eighth of the 2 ns VCO period), as the SDRAM clock phase is. A
+TXC in phase with the data would leave a setup margin of −1.8 ns.

@@ -7,7 +7,7 @@ ETH_RTL := rtl/pkg/ctrl_pkg.sv rtl/host/host_pkg.sv rtl/eth/eth_pkg.sv rtl/commo
 ETH_MODELS := tests/models/ecp5_prims.sv
 ETH_ECP5 := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
-.PHONY: lint-eth lint-eth-negative ooc-eth
+.PHONY: lint-eth lint-eth-negative lint-eth-budget ooc-eth
 
 $(ETH_BUILD)/waivers.vlt: mk/eth.mk
 	mkdir -p $(ETH_BUILD)
@@ -50,6 +50,22 @@ lint-eth-negative: $(ETH_BUILD)/waivers.vlt
 	  -l $(ETH_ECP5)/cells_bb.v -l $(ETH_ECP5)/common_sim.vh $(ETH_BROKEN) \
 	  > $(ETH_BUILD)/negative/iverilog.log 2>&1
 	grep -q granted $(ETH_BUILD)/negative/iverilog.log
+
+# The RGMII budget passes in check-io-budget; here it must refuse a TXC
+# aligned with the data and a copy of the receive side with other input delays.
+lint-eth-budget:
+	mkdir -p $(ETH_BUILD)/budget
+	sed 's/DEL_MODE("SCLK_CENTERED")/DEL_MODE("USER_DEFINED")/' rtl/eth/eth_rx.sv \
+	  > $(ETH_BUILD)/budget/eth_rx.sv
+	! cmp -s rtl/eth/eth_rx.sv $(ETH_BUILD)/budget/eth_rx.sv
+	@if python3 flow/io_budget.py --pins doc/pins.rst --rgmii-phase 0 > $(ETH_BUILD)/budget/phase.log; then \
+	  echo "io_budget passed a TXC at 0 degrees"; exit 1; fi
+	grep -q "negative rgmii margin" $(ETH_BUILD)/budget/phase.log
+	@if python3 flow/io_budget.py --pins doc/pins.rst --rgmii-rtl $(ETH_BUILD)/budget/eth_rx.sv \
+	  > $(ETH_BUILD)/budget/delay.log; then \
+	  echo "io_budget passed RGMII input delays in USER_DEFINED mode"; exit 1; fi
+	grep -q "USER_DEFINED" $(ETH_BUILD)/budget/delay.log
+	@echo "io_budget refused a TXC at 0 degrees and USER_DEFINED input delays, as it must"
 
 # Out of context at a third above each clock: clk_tx and the RX clock 167 MHz,
 # clk_core 67 MHz. The twelve RGMII pins of port 0 are placed from the pin file
