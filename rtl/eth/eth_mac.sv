@@ -370,6 +370,7 @@ module eth_mac
       if (offer_taken) queue_read <= queue_read + 1'b1;
       queue_count <= queue_count + 3'(send_push) - 3'(offer_taken);
 
+      // a send into an empty queue is offered in its own cycle
       if (offer_taken) begin
         offer_open <= 1'b0;
       end else if (!offer_open && queue_count != '0) begin
@@ -377,6 +378,11 @@ module eth_mac
         offer.number <= offer.number + 1'b1;
         offer.start  <= queue_start[queue_read];
         offer.length <= queue_length[queue_read];
+      end else if (!offer_open && send_push) begin
+        offer_open   <= 1'b1;
+        offer.number <= offer.number + 1'b1;
+        offer.start  <= tx_start;
+        offer.length <= tx_length;
       end
 
       in_flight <= in_flight + taken_step - sent_step - aborted_step;

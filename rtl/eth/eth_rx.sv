@@ -37,18 +37,20 @@ module eth_rx
                        .Q0(data_rise[i]), .Q1(data_fall[i]));
   end
 
-  logic       valid, error;
+  logic       valid, error, delimiter;
   logic [7:0] data;
 
   always_ff @(posedge rgmii_rxc or posedge ring_reset) begin
     if (ring_reset) begin
-      valid <= 1'b0;
-      error <= 1'b0;
-      data  <= '0;
+      valid     <= 1'b0;
+      error     <= 1'b0;
+      delimiter <= 1'b0;
+      data      <= '0;
     end else begin
-      valid <= ctl_rise;
-      error <= ctl_rise ^ ctl_fall;
-      data  <= {data_fall, data_rise};
+      valid     <= ctl_rise;
+      error     <= ctl_rise ^ ctl_fall;
+      delimiter <= ctl_rise && {data_fall, data_rise} == 8'hD5;
+      data      <= {data_fall, data_rise};
     end
   end
 
@@ -141,7 +143,7 @@ module eth_rx
 
         // bytes before the first start delimiter are preamble
         IDLE: begin
-          if (valid && data == 8'hD5) begin
+          if (delimiter) begin
             if (enable_at_rx) state <= FRAME;
             else              state <= SKIP;
             count         <= '0;

@@ -43,13 +43,16 @@ module eth_tx
   logic [2:0]  taken, sent, aborted;
   logic [7:0]  out_byte, payload;
   logic        out_enable, out_error;
-  logic        pending, sending, in_data, past_minimum;
+  logic        pending, sending, in_data, past_minimum, take;
+  logic [2:0]  taken_next;
 
   // the buffer output is registered once more in the fabric, so a word arrives
   // two cycles after its address, well inside the four cycles of a word
   always_ff @(posedge clk_tx) fetched <= buffer_data;
 
-  assign pending = offer.number != taken;
+  // pending is registered, so it follows taken as it will be after this edge
+  assign take       = state == IDLE && pending && (send_reset || enable_at_tx);
+  assign taken_next = take ? offer.number : taken;
   assign sending = state == PREAMBLE || state == DATA || state == FCS;
   assign payload = in_data ? word[7:0] : 8'h00;
 
@@ -65,6 +68,7 @@ module eth_tx
       crc            <= '1;
       buffer_address <= '0;
       taken          <= '0;
+      pending        <= 1'b0;
       sent           <= '0;
       aborted        <= '0;
       out_byte       <= '0;
@@ -74,6 +78,7 @@ module eth_tx
       out_byte   <= 8'h00;
       out_enable <= 1'b0;
       out_error  <= 1'b0;
+      pending    <= offer.number != taken_next;
 
       // a reset cuts the frame with one error byte
       if (send_reset && sending) begin
