@@ -2387,7 +2387,7 @@ it. The image routed at 64,853 cells on one seed of four (below), so the working
 not needed in full.
 
 The whole image with both MACs and the DIO block gives the figures below after make pack of
-commit e9af77e. Beside them are commit 8439da6, the image before the MACs and the DIO block
+commit c048560. Beside them are commit 8439da6, the image before the MACs and the DIO block
 were placed in it, with the bank after its third timing cut, and commit 5dfa7ea, with the bank
 before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
 
@@ -2402,15 +2402,15 @@ before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
      - Commit 8439da6
      - Commit 5dfa7ea
    * - Logic cells (TRELLIS_COMB)
-     - 72,102
+     - 72,107
      - 83,640
      - 86.2 %
      - 65,066
      - 73,901
    * - Flip-flops (TRELLIS_FF)
-     - 35,819
+     - 35,915
      - 83,640
-     - 42.8 %
+     - 42.9 %
      - 31,928
      - 30,392
    * - LUT RAM (TRELLIS_RAMW)
@@ -2432,7 +2432,7 @@ before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
      - 24
      - 24
 
-The MACs and the DIO block add 7,036 cells. Synthesized alone with the same options, a MAC
+The MACs and the DIO block add 7,041 cells. Synthesized alone with the same options, a MAC
 takes 1,490 LUT4, 373 CCU2C and 6 DP16KD, about 2,250 cells. The packed image of commit 5dfa7ea
 was 945 cells below the sum of the units out of context at the time. Its EBR count (152) is the
 sum of the units: 60 for the cores (two of each core's ten hold its register file), 84 for the
@@ -3170,7 +3170,7 @@ Known issues
      - No committed testbench drives the DIO lines or routes an edge to a core, so the filter,
        the edge bits and the external interrupts are checked by no test yet.
    * - Logic use above the routing working figure
-     - With both MACs and the DIO block the packed image takes 72,102 logic cells (86.2 %),
+     - With both MACs and the DIO block the packed image takes 72,107 logic cells (86.2 %),
        well above the 62,000 (75 %) at which it is taken to route. It has not been placed and
        routed in this form.
    * - SDRAM slot counters not readable
