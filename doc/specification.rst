@@ -1908,11 +1908,11 @@ The block has one free-running 8-bit cycle count, and every line has an 8-bit de
 While the synchronizer output of a line equals its filtered level (IN), and in the cycle in
 which IN takes a new level, the deadline is loaded with the count plus FILTER plus 1. Once the
 two differ, the deadline holds, and in the cycle in which the count equals the deadline IN takes
-the synchronizer output. A new
-level is therefore taken at the end of the cycle in which it has been at the synchronizer output
-for FILTER + 1 consecutive cycles, and a pulse of FILTER cycles or fewer never reaches IN.
-FILTER = 0 passes every level of the synchronizer one cycle later. The count wraps at 256 and FILTER + 1 is at most 256, so
-the first match is exactly the programmed one.
+the synchronizer output. A new level is therefore taken at the end of the cycle in which it has
+been at the synchronizer output for FILTER + 1 consecutive cycles, and a pulse of FILTER cycles
+or fewer never reaches IN. FILTER = 0 passes every level of the synchronizer one cycle later.
+The count wraps at 256 and FILTER + 1 is at most 256, so the first match is exactly the
+programmed one.
 
 A level is filtered by the FILTER value of the cycle before it reaches the synchronizer output.
 A level already waiting when FILTER is written is therefore taken after the old count, and every
