@@ -2317,12 +2317,29 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 0
      - 80.4 / 72.7
      - 67
+   * - Ethernet MAC (not in the image yet)
+     - 2,000
+     - 2,447
+     - 1,143
+     - 6
+     - 6
+     - 0
+     - clk_tx 195.7 / 167.1, RX clock 175.9 / 176.4, clk_core 125.9 / 107.2
+     - 167, 167, 67
 
 The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against 100 MHz, 9,063
 cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
 above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
 misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
-other unit meets its target on both grades. The units add up to 65,781 cells: four banks
+other unit meets its target on both grades.
+
+The MAC is placed with the twelve RGMII pins of port 0 from the pin file and its other ports
+left as fabric ports (``make ooc-eth``). Out of context no clock reaches the global network, so
+hold is not judged there. On grade 7 its clk_tx is limited by the clock-to-output time of the TX
+buffer EBR, whose read is registered once more in the fabric. Two MACs will add 4,894 cells and
+12 EBR to the image.
+
+The units add up to 65,781 cells: four banks
 36,688, four bank crossings 2,528, six cores 15,846, six ports 3,510, the host block 3,867 and
 the SDRAM side 3,342.
 
