@@ -933,7 +933,7 @@ Ethernet MACs
    * - A MAC event and a W1C write of its IRQ_STATUS bit in one cycle
      - The bit stays set.
    * - A counter step and a COUNTER_CLEAR write in one cycle
-     - The counter restarts from the events of that cycle, so it reads 0 or 1.
+     - The counter restarts from the events counted in that cycle, usually none or one.
    * - A frame stored and an RX_RELEASE write in one cycle, with every earlier frame released
      - The release has no effect and the new frame stays.
    * - An RX_RELEASE write and a frame that needs the space it frees
