@@ -3115,10 +3115,12 @@ Known issues
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's
        malformed check into the answer queue.
-   * - MACs and DIO not built
-     - Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs
-       are held in reset and every DIO line is an input. Line rate and the DIO behaviour are
-       unverified.
+   * - MACs not in the image, DIO not built
+     - The MAC RTL passes lint-eth and ooc-eth but is not instantiated and has no unit
+       testbench yet, so its behaviour is unverified. The MAC and DIO windows answer with a bus
+       error, the RGMII transmit pins are idle, both PHYs are held in reset and every DIO line
+       is an input. Line rate and the DIO behaviour are unverified. The RGMII budget rests on
+       assumed PHY and FPGA figures, with 0.2 ns of transmit margin.
    * - No external interrupt source
      - Every core's external interrupt input is tied inactive, because its sources are the
        DIO block and the MACs.

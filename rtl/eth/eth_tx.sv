@@ -53,8 +53,8 @@ module eth_tx
   // pending is registered, so it follows taken as it will be after this edge
   assign take       = state == IDLE && pending && (send_reset || enable_at_tx);
   assign taken_next = take ? offer.number : taken;
-  assign sending = state == PREAMBLE || state == DATA || state == FCS;
-  assign payload = in_data ? word[7:0] : 8'h00;
+  assign sending    = state == PREAMBLE || state == DATA || state == FCS;
+  assign payload    = in_data ? word[7:0] : 8'h00;
 
   always_ff @(posedge clk_tx or posedge link_reset) begin
     if (link_reset) begin
