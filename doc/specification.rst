@@ -2371,7 +2371,7 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 0
      - 80.4 / 72.7
      - 67
-   * - Ethernet MAC (not in the image yet)
+   * - Ethernet MAC
      - 2,000
      - 2,447
      - 1,143
@@ -2390,8 +2390,8 @@ other unit meets its target on both grades.
 The MAC is placed with the twelve RGMII pins of port 0 from the pin file and its other ports
 left as fabric ports (``make ooc-eth``). Out of context no clock reaches the global network, so
 hold is not judged there. On grade 7 its clk_tx is limited by the clock-to-output time of the TX
-buffer EBR, whose read is registered once more in the fabric. Two MACs will add 4,894 cells and
-12 EBR to the image.
+buffer EBR, whose read is registered once more in the fabric. Two MACs take 4,894 cells and
+12 EBR out of context.
 
 The units add up to 65,781 cells: four banks
 36,688, four bank crossings 2,528, six cores 15,846, six ports 3,510, the host block 3,867 and
