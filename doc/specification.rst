@@ -2449,8 +2449,7 @@ before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
      - 24
      - 24
 
-The MACs and the DIO block add 7,041 cells. Synthesized alone with the same options, a MAC
-takes 1,490 LUT4, 373 CCU2C and 6 DP16KD, about 2,250 cells. The packed image of commit 5dfa7ea
+The MACs and the DIO block add 7,041 cells. The packed image of commit 5dfa7ea
 was 945 cells below the sum of the units out of context at the time. Its EBR count (152) is the
 sum of the units: 60 for the cores (two of each core's ten hold its register file), 84 for the
 banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side and 4 for the host
