@@ -701,7 +701,9 @@ core port.
      - in, out, in
      - answer at the head of the bank's answer queue (s2b_msg_t). S2B_FILL_CRIT carries the
        critical dword in data[63:0]. S2B_FILL_LINE stays at the head while the bank answers the
-       loads attached to its fill, one a cycle.
+       loads attached to its fill, one a cycle. s2b_valid is cleared at the first clk_bank edge
+       of the FIFO clear and can be high in the cycle in which rst_slot rises, which the bank
+       ignores.
    * - cc_flush, cc_invalidate
      - in
      - one-cycle command pulses from cache control

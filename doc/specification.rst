@@ -1053,7 +1053,8 @@ lower to make up for it, so room still guarantees four free entries for the slot
 before it fell.
 
 Each side stops using the crossing while its FIFO clear is high, the bank by rst_slot and the
-slot side by its copy of the clear, and the crossing holds s2b_valid low. The pointers and
+slot side by its copy of the clear, and the crossing clears s2b_valid at the first clk_bank edge
+of the clear. The pointers and
 toggles are cleared by one register on each clock (bank_end_clear, sdram_end_clear), set while
 its side's clear is high and the other side's clear, seen through two flops of this clock, is
 high as well. A side that enters reset alone therefore moves no pointer or toggle until the
@@ -1065,6 +1066,12 @@ ends are cleared within about 80 ns of the first clear, inside the 16 cycles tha
 stays in reset before it takes the acknowledgement. An end leaves its clear one cycle after its
 side's clear falls. fill_ready is low in that cycle, and b2s_ready stays low two cycles longer,
 because the bank side's copy of the slot side's toggle clears to 1.
+
+The clear of s2b_valid is synchronous. When the SDRAM domain alone is reset, the bank side's
+clear rises at a clk_bank edge, and an asynchronous clear would cut an answer register loaded at
+that edge into a runt pulse while the bank still decodes it. s2b_valid can therefore stay high
+for one cycle after the clear rises. The bank ignores that cycle, because rst_slot is a copy of
+the same clear and rises with it.
 
 The crossing asserts in simulation that the bank never writes the held register while the
 slot side still owes a take, that the register does not change while the slot side sees it,
@@ -2328,8 +2335,11 @@ names the test or run that covers it and its status.
        synchronizers on time, either link's reset flag a cycle late, or every changing bit late
        one edge in three (a simulation model in sync_bits, +sync_skew and +sync_late). Every
        answer the bank could use and every message the slot side takes must be the oldest one
-       owed. The same runs in Icarus as a four-state run, and a copy whose ends clear on their
-       own side's clear alone must fail.
+       owed. An answer register loaded at a clk_bank edge must still be valid at the next edge,
+       whatever clear rises in between, and a clear must rise in the cycle of a load at least
+       once. The same runs in Icarus as a four-state run. A copy whose ends clear on their own
+       side's clear alone must fail, and so must an Icarus copy whose s2b_valid is cleared
+       asynchronously, on a register cut at the edge that loaded it.
    * - sim-sdram
      - sdram_flush_tb (tests/tb/sdram)
      - a lone flush write-back per bank written in an idle slot and answered with
@@ -2610,10 +2620,12 @@ records, each of which names its run. Targets not listed have not been run.
      - 16 passed, 0 failed
    * - sim-sdram
      - model 16, sdram_side_tb 26 and sdram_flush_tb 15 passed, 0 failed, 81 flush
-       write-backs in 24 frames with no core eviction or drain moved, bank_crossing_tb 92
-       passed, 0 failed in each of its four synchronizer settings and 47 passed in Icarus,
+       write-backs in 24 frames with no core eviction or drain moved, bank_crossing_tb 153
+       passed, 0 failed in each of its four synchronizer settings and 78 passed in Icarus,
        every negative run caught. Before each crossing end waited for the far side's clear,
-       bank_crossing_tb failed 16 to 28 of its 92 checks in every setting
+       bank_crossing_tb failed 16 to 28 of its then 92 checks in every setting. With the
+       asynchronous clear of s2b_valid it failed 11 to 18 of its 153 checks, each a register
+       cut in the cycle of its load
    * - sim-port
      - 31 passed, 0 failed (19 seeded runs, 8 testbench faults and 4 port mutants caught)
    * - sim-reset
@@ -2914,9 +2926,7 @@ Known issues
        R33, shown in bank_crossing_tb). This relies on each side staying in reset longer than
        the clears take (16 cycles against about 6), and a reset that begins within a few cycles
        of the previous release is not simulated. The bank's and the slot side's reactions to a
-       stale message come from reading the RTL. s2b_valid is still cleared asynchronously by
-       the bank side's clear, which can cut a register just loaded into a glitch in the cycle
-       in which rst_slot gates it.
+       stale message come from reading the RTL.
    * - Bank crossing paths not timed
      - The paths from the held register to the slot side and from the line store to the bank
        end at ports out of context and have not been timed. In the image the bank's answer

@@ -194,10 +194,23 @@ $(CROSSING_UNDONE)/bank_crossing_tb: $(CROSSING_TB_RTL) rtl/sdram/bank_crossing.
 	  tests/tb/sdram/bank_crossing_tb.sv > $(CROSSING_UNDONE)/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(CROSSING_UNDONE)/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+# A copy whose answer register is cleared asynchronously again must cut a register loaded at
+# the edge at which the SDRAM domain's reset raises the bank side's clear.
+CROSSING_CUT := $(TESTS_BUILD)/sdram/crossing_cut
+
+$(CROSSING_CUT)/bank_crossing_tb.vvp: $(CROSSING_TB_RTL) rtl/sdram/bank_crossing.sv \
+  tests/tb/sdram/bank_crossing_tb.sv
+	@mkdir -p $(CROSSING_CUT)
+	perl -0pe 's/always_ff \@\(posedge clk_bank\) begin\n(    if \(bank_clear\)     s2b_valid)/always_ff \@(posedge clk_bank or posedge bank_clear) begin\n$$1/' \
+	  rtl/sdram/bank_crossing.sv > $(CROSSING_CUT)/bank_crossing.sv
+	test $$(diff rtl/sdram/bank_crossing.sv $(CROSSING_CUT)/bank_crossing.sv | grep -c '^>') -eq 1
+	iverilog -g2012 -s bank_crossing_tb -o $@ $(CROSSING_TB_RTL) $(CROSSING_CUT)/bank_crossing.sv \
+	  tests/tb/sdram/bank_crossing_tb.sv
+
 sim-sdram: sim-sdram-model
 	$(call tests_require,$(SDRAM_TB_RTL) $(SDRAM_TB_CROSSING) $(CROSSING_TB_RTL))
 	@$(MAKE) --no-print-directory $(SDRAM_TB) $(SDRAM_FLUSH_TB) $(CROSSING_TB) $(CROSSING_ICARUS) \
-	  $(CROSSING_UNDONE)/bank_crossing_tb
+	  $(CROSSING_UNDONE)/bank_crossing_tb $(CROSSING_CUT)/bank_crossing_tb.vvp
 	@for run in $(CROSSING_RUNS); do \
 	  name=$${run%%:*}; log=$(TESTS_BUILD)/sdram/crossing_$$name.log; \
 	  echo "bank crossing, synchronizers $$name:"; \
@@ -211,6 +224,12 @@ sim-sdram: sim-sdram-model
 	  echo "FAIL sim-sdram: ends cleared without the far side's clear handed over no stale message (log $$log)"; \
 	  exit 1; fi; \
 	echo "negative run failed as it must: $$(grep -m1 '^stale at' $$log)"
+	@log=$(TESTS_BUILD)/sdram/crossing_cut.log; status=0; \
+	vvp -n $(CROSSING_CUT)/bank_crossing_tb.vvp +episodes=60 +sync_skew=3 > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^cut at .* at the same edge" $$log; then \
+	  echo "FAIL sim-sdram: an answer register cleared asynchronously was not cut at its load edge (log $$log)"; \
+	  exit 1; fi; \
+	echo "negative run failed as it must: $$(grep -m1 '^cut at .* at the same edge' $$log)"
 	@$(call tests_expect_pass,$(SDRAM_TB),$(TESTS_BUILD)/sdram/side.log)
 	@$(call tests_expect_fail,$(SDRAM_TB) +negative,$(TESTS_BUILD)/sdram/side_negative.log)
 	@for tb in $(SDRAM_TB) $(SDRAM_FLUSH_TB); do \

@@ -3,10 +3,7 @@ module bank_crossing
   import sdram_pkg::*;
 (
   input  logic        clk_bank,
-  // resets s2b_valid at once and gates the clear of the bank end
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        bank_clear,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        fill_valid,
   output logic        fill_ready,
   input  b2s_fill_t   fill,
@@ -142,7 +139,11 @@ module bank_crossing
     if (head_load) s2b <= head_message;
   end
 
-  always_ff @(posedge clk_bank or posedge bank_clear) begin
+  // Cleared on the clock. The clear rises at a clk_bank edge when the SDRAM domain is reset,
+  // and an asynchronous clear would cut a register loaded at that edge into a runt pulse. The
+  // one cycle of s2b_valid that can remain is ignored by the bank, whose rst_slot rises with
+  // the clear.
+  always_ff @(posedge clk_bank) begin
     if (bank_clear)     s2b_valid <= 1'b0;
     else if (head_load) s2b_valid <= 1'b1;
     else if (s2b_ready) s2b_valid <= 1'b0;

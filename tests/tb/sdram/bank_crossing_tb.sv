@@ -160,6 +160,30 @@ module bank_crossing_tb;
     end
   end
 
+  // A register loaded at an edge must hold until the next edge, the cycle in which a clear
+  // rises included. The answer register is loaded when head_load is high and the bank side's
+  // clear low, and a clear that rises in that cycle must not cut it into a runt pulse.
+  logic loaded = 1'b0;
+  int   clears_at_load = 0, cut_loads = 0;
+  time  load_time = 0, clear_time = 0;
+
+  always @(posedge bank_clear) clear_time = $time;
+
+  always @(posedge clk_bank) begin
+    if (loaded && bank_clear) clears_at_load++;
+    if (loaded && !s2b_valid) begin
+      string when;
+      when = "before the next edge";
+      if (clear_time == load_time) when = "at the same edge";
+      cut_loads++;
+      if (cut_loads <= 20)
+        $display("cut at %0t: the answer register loaded at %0t was cleared %s", $time, load_time,
+                 when);
+    end
+    loaded    <= crossing.head_load && !bank_clear;
+    load_time <= $time;
+  end
+
   // slot side: takes while its clear is low and answers with fresh serials
 
   logic fill_take = 1'b0, message_take = 1'b0, push = 1'b0;
@@ -226,7 +250,7 @@ module bank_crossing_tb;
   endtask
 
   task automatic episode(int number, int side, bit busy);
-    int    before_answers, before_fills, before_messages;
+    int    before_answers, before_fills, before_messages, before_cuts;
     string what, domain, state;
     domain = "both domains";
     if (side == 0) domain = "sdram domain";
@@ -252,6 +276,7 @@ module bank_crossing_tb;
     before_answers  = stale_answers;
     before_fills    = stale_fills;
     before_messages = stale_messages;
+    before_cuts     = cut_loads;
 
     // assert at any phase of either clock
     #($urandom_range(40000) * 1ps);
@@ -273,6 +298,8 @@ module bank_crossing_tb;
           $sformatf("%s: %0d stale answers used by the bank, %0d stale fills and %0d stale held messages taken by the slot side",
                     what, stale_answers - before_answers, stale_fills - before_fills,
                     stale_messages - before_messages));
+    check(cut_loads == before_cuts,
+          $sformatf("%s: %0d answer register loads cut by the clear", what, cut_loads - before_cuts));
   endtask
 
   int episodes;
@@ -298,6 +325,10 @@ module bank_crossing_tb;
           answers_taken > 10 * episodes,
           $sformatf("traffic flowed (%0d fills, %0d held messages, %0d answers)",
                     fills_taken, messages_taken, answers_taken));
+
+    check(clears_at_load > 0,
+          $sformatf("a clear rose in the cycle of an answer register load (%0d times)",
+                    clears_at_load));
 
     $display("stale: %0d answers used by the bank, %0d fills and %0d held messages taken by the slot side",
              stale_answers, stale_fills, stale_messages);
