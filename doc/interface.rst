@@ -687,6 +687,7 @@ core port.
        error flag, RSP_ACCEPT and RSP_REFUSE the store's seq. A refused port's later stores
        of another seq get no answer. A store answer may come one cycle later than its stage 5
        when a fill answer of the port takes that cycle, and store answers keep their order.
+       rst_bank clears rsp_valid and req_ready at once, at any moment relative to clk_bank.
    * - fill_valid, fill_ready, fill
      - out, in, out
      - fill request (b2s_fill_t: core, line, critical dword), one per miss that books a fill,

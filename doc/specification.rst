@@ -329,6 +329,18 @@ without a bank access, and the held half is then discarded. It is also discarded
 (scratchpad, register bus, store, FENCE, SDRAM load of another half) and on trap or interrupt
 entry. An uncorrectable error marks both halves.
 
+A bank reset clears the bank's rsp_valid and req_ready at once, at any moment relative to
+clk_bank, so the clear can fall inside the setup window of the edge at which the port takes a
+load answer or sends the load. The port's bank side is built so that every split of that edge
+leaves it consistent. While the slot waits, the answer register follows the addressed bank's
+answer word on every edge, in the bytes that no store has written, and it stops once the answer
+has been taken or handed to the core. The answer data therefore never depends on rsp_valid.
+Only answered and answer_phase take rsp_valid at the edge. The slot leaves its wait state one
+cycle later on answered, or when the bank reset reaches the port if only answer_phase took the
+answer, and a load that neither took is sent again after the reset. The step from issue to wait
+changes one bit of the slot state, so a split grant leaves the slot issuing or waiting, and the
+load is sent again after the reset in either case.
+
 Sequential reading
 ~~~~~~~~~~~~~~~~~~
 
@@ -2380,6 +2392,15 @@ names the test or run that covers it and its status.
      - a clk_bank domain reset with stores queued and a load outstanding, nothing lost, stores
        posted while the reset comes and goes
    * - sim-port
+     - tb_port_answer_at_bank_reset
+     - 24 bank loads, a third of them with a refused store forwarded, each meeting a clk_bank
+       domain reset at the edge that takes its answer. A twin of the port sees the reset land
+       before that edge, and every register bit of the port's bank side (and the port's
+       clk_core synchronizer of the bank side flags) is taken from the port or the twin at
+       random. The loads must return their data and the other half must load after the reset.
+       Outside the cut edges the twin must match the port in every run of sim-port, and a
+       mutant whose answer register loads only with the answer must fail
+   * - sim-port
      - tb_port_random, tb_port_random_bank_reset
      - random traffic on a few words against a four-bank model that changes its behaviour,
        without and with bank resets
@@ -2627,7 +2648,10 @@ records, each of which names its run. Targets not listed have not been run.
        asynchronous clear of s2b_valid it failed 11 to 18 of its 153 checks, each a register
        cut in the cycle of its load
    * - sim-port
-     - 31 passed, 0 failed (19 seeded runs, 8 testbench faults and 4 port mutants caught)
+     - 54 passed, 0 failed (28 seeded runs, 14 testbench faults and 12 port mutants caught,
+       one testbench fault listed equivalent). With the answer register loaded only with the
+       answer and the slot leaving its wait state on the answer itself, tb_port_answer_at_bank_reset
+       returned wrong data or left a load unanswered on each of four seeds
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
@@ -2933,9 +2957,12 @@ Known issues
        data passes two LUT RAM reads (queue head, then line store) before the bank's logic.
        Rows of the line store never written are unknown in a four-state simulation.
    * - Core port at a bank reset edge
-     - A load answer sampled by the port at the edge at which the bank's reset clears its
-       answer register could be taken with wrong data, and no simulation can show it. No
-       planted fault checks that the port holds its requests during a bank reset.
+     - A load answer split by the bank reset at the edge that takes it is safe and is shown
+       in tb_port_answer_at_bank_reset (Loads and forwarding). A store answer is not. An
+       RSP_ACCEPT split the same way can advance some bits of oldest_seq, a binary count, and
+       not others, and leave stores_freed behind it, so the port could resend the wrong queue
+       entries after the reset. The test keeps store answers off its cut edges. No planted
+       fault checks that the port holds its requests during a bank reset.
    * - SDRAM side on grade 7
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's

@@ -19,11 +19,13 @@ PORT_TB_TESTS := pass:tb_port_r1_store_load_forward:1 pass:tb_port_r1_store_load
                  pass:tb_port_random_bank_reset:1 pass:tb_port_random_bank_reset:2 \
                  pass:tb_port_core_reset_stores:1 pass:tb_port_core_reset_stores:2 \
                  pass:tb_port_core_reset_scan:1 pass:tb_port_core_reset_scan:2 \
-                 pass:tb_port_random_core_reset:1 pass:tb_port_random_core_reset:2 pass:tb_port_random_core_reset:3
+                 pass:tb_port_random_core_reset:1 pass:tb_port_random_core_reset:2 pass:tb_port_random_core_reset:3 \
+                 pass:tb_port_answer_at_bank_reset:1 pass:tb_port_answer_at_bank_reset:2
 
 # every test must fail once on a planted fault: testbench faults at the port boundary, in the
 # bank model or in the scoreboard's own count, and a copy of the port with forwarding, the held
-# half address check, the store count, the store room or the orphaned load slot broken
+# half address check, the store count, the store room, the orphaned load slot or the answer
+# register's capture broken
 PORT_TB_FAULTS := fault:tb_port_r20_held_half:ignore_discard fault:tb_port_fence:early_fence \
                   fault:tb_port_r3_refuse_replay:no_squash fault:tb_port_bank_order:swap_accept \
                   fault:tb_port_core_reset_load:stale_answer fault:tb_port_core_domain_reset:stale_answer \
@@ -38,7 +40,8 @@ PORT_TB_MUTANTS := mutant:tb_port_r1_store_load_forward:mutant_forward mutant:tb
                    mutant:tb_port_core_reset_stores:mutant_posted_reset mutant:tb_port_core_reset_scan:mutant_posted_reset \
                    mutant:tb_port_random_core_reset:mutant_posted_reset \
                    mutant:tb_port_core_reset_scan:mutant_orphan_drop mutant:tb_port_core_reset_stores:mutant_orphan_drop \
-                   mutant:tb_port_core_reset_scan:mutant_forward mutant:tb_port_random_core_reset:mutant_room
+                   mutant:tb_port_core_reset_scan:mutant_forward mutant:tb_port_random_core_reset:mutant_room \
+                   mutant:tb_port_answer_at_bank_reset:mutant_cut
 
 PORT_TB_LONG := $(foreach seed,11 12 13 14 15 16,pass:tb_port_random:$(seed)) \
                 $(foreach seed,21 22 23,pass:tb_port_random_bank_reset:$(seed)) \
@@ -73,6 +76,8 @@ $(PORT_TB_BUILD)/mutant/port_tb: $(PORT_TB_RTL) $(PORT_TB_SOURCES) tests/tb/port
 	  || { echo "FAIL sim-port: the store room fault did not land in port_core.sv"; exit 1; }
 	grep -q mutant_orphan_drop $(PORT_TB_BUILD)/mutant/port_bank.sv \
 	  || { echo "FAIL sim-port: the orphan load fault did not land in port_bank.sv"; exit 1; }
+	grep -q mutant_cut $(PORT_TB_BUILD)/mutant/port_bank.sv \
+	  || { echo "FAIL sim-port: the answer capture fault did not land in port_bank.sv"; exit 1; }
 	$(PORT_TB_VERILATOR) --Mdir $(PORT_TB_BUILD)/mutant/obj -o ../port_tb $(PORT_TB_MUTANT_RTL) \
 	  tests/tb/port/port_tb.sv > $(PORT_TB_BUILD)/mutant/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(PORT_TB_BUILD)/mutant/verilate.log | head; echo "0 passed, 1 failed"; exit 1; }

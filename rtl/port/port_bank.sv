@@ -35,10 +35,12 @@ module port_bank
 
   localparam int QW = $clog2(SQ_DEPTH);
 
+  // The step from SLOT_ISSUE to SLOT_WAIT follows the bank's req_ready, which a bank reset
+  // clears at any moment, so that step changes one bit only.
   typedef enum logic [1:0] {
-    SLOT_EMPTY,
-    SLOT_ISSUE,
-    SLOT_WAIT
+    SLOT_EMPTY = 2'b00,
+    SLOT_ISSUE = 2'b01,
+    SLOT_WAIT  = 2'b11
   } slot_state_t;
 
   function automatic logic [2:0] from_gray(input logic [2:0] g);
@@ -59,7 +61,7 @@ module port_bank
   // load slot
   slot_state_t slot_state, slot_next;
   logic        slot_orphan, fifo_reset_q;
-  logic        taken_phase, answered, finish, answer_lost;
+  logic        taken_phase, answered, finish, answer_lost, delivered, capture, slot_done;
   logic [1:0]  load_bank;
   logic [2:0]  scan_seq;
   logic [7:0]  covered;
@@ -174,8 +176,18 @@ module port_bank
 
   // load slot. the answer is passed on once the scan is over, and a load whose answer
   // the bank reset has swallowed is sent again
-  assign finish      = (answered || load_answer) && (!scanning || slot_orphan);
-  assign answer_lost = bank_hold && !answered && !load_answer;
+  assign finish      = (answered || load_answer) && !scanning;
+  assign answer_lost = bank_hold && !answered;
+  assign delivered   = answer_phase == taken_phase;
+
+  // A bank reset clears rsp_valid at any moment, also inside the setup window of the edge
+  // that takes the answer. Only answered and answer_phase take rsp_valid at that edge, and
+  // either of them alone leaves the port consistent. The answer register follows the bank's
+  // word all the while the slot waits, so it holds the answer whichever of the two took it.
+  // The slot leaves SLOT_WAIT a cycle later on answered, or at the bank reset if only
+  // answer_phase took the answer.
+  assign capture   = slot_state == SLOT_WAIT && !answered && !delivered;
+  assign slot_done = (answered && (!scanning || slot_orphan)) || (bank_hold && delivered && !slot_orphan);
 
   always_comb begin
     slot_next = slot_state;
@@ -183,7 +195,7 @@ module port_bank
       SLOT_EMPTY: if (take_load)             slot_next = SLOT_ISSUE;
       SLOT_ISSUE: if (load_sent)             slot_next = SLOT_WAIT;
                   else if (slot_orphan)      slot_next = SLOT_EMPTY;
-      SLOT_WAIT:  if (finish)                slot_next = SLOT_EMPTY;
+      SLOT_WAIT:  if (slot_done)             slot_next = SLOT_EMPTY;
                   else if (answer_lost)      slot_next = SLOT_ISSUE;
       default:                               slot_next = SLOT_EMPTY;
     endcase
@@ -202,10 +214,10 @@ module port_bank
     end
 
     for (int j = 0; j < 8; j++) begin
-      if (snap_mask[j] || (load_answer && !covered[j]))
+      if (snap_mask[j] || (capture && !covered[j]))
         slot_data[j*8 +: 8] <= snap_mask[j] ? snap_data[j*8 +: 8] : load_data[j*8 +: 8];
     end
-    if (load_answer) slot_error <= load_error;
+    if (capture) slot_error <= load_error;
 
     if (take_load) begin
       load_bank <= load_dword[3:2];

@@ -142,6 +142,126 @@ module port_tb;
     .rsp
   );
 
+  // A twin of the port that sees a bank reset land just before a clk_bank edge, while the port
+  // sees it just after. The bank's rsp_valid and req_ready are then cleared at the edge
+  // itself, so every register of the port's bank side that samples them may take either value.
+  // At such an edge the test takes each bit from the port or from the twin at random, and then
+  // copies the result into the twin, which runs in step with the port everywhere else.
+  logic                  cut_early = 1'b0;
+  logic                  twin_req_ready, twin_rsp_valid, twin_fence_done, twin_busy;
+  cp_rsp_t               twin_rsp;
+  logic                  twin_load_start, twin_load_done, twin_load_local;
+  logic [NBANK-1:0]      twin_req_valid;
+  bank_req_t             twin_req;
+
+  core_port twin (
+    .clk_core,
+    .rst_core,
+    .rst_fifo_core,
+    .clk_bank,
+    .rst_bank       (rst_bank || cut_early),
+    .rst_fifo_bank,
+    .cp_req_valid,
+    .cp_req_ready   (twin_req_ready),
+    .cp_req,
+    .cp_rsp_valid   (twin_rsp_valid),
+    .cp_rsp         (twin_rsp),
+    .cp_fence_done  (twin_fence_done),
+    .cp_discard     (discard_to_port),
+    .port_busy      (twin_busy),
+    .mon_load_start (twin_load_start),
+    .mon_load_done  (twin_load_done),
+    .mon_load_local (twin_load_local),
+    .req_valid      (twin_req_valid),
+    .req_ready      (req_ready & ~{NBANK{cut_early}}),
+    .req            (twin_req),
+    .rsp_valid      (rsp_valid & ~{NBANK{cut_early}}),
+    .rsp
+  );
+
+  int cut_edges = 0, cut_bits = 0;
+
+  function automatic logic [63:0] cut_mix(logic [63:0] port, logic [63:0] early);
+    logic [63:0] keep;
+    keep = rand64();
+    cut_bits += $countones(port ^ early);
+    return (port & keep) | (early & ~keep);
+  endfunction
+
+  task automatic cut_port();
+    logic [1:0] state;
+    cut_edges++;
+    dut.bank_side.started      = 1'(cut_mix(64'(dut.bank_side.started), 64'(twin.bank_side.started)));
+    dut.bank_side.scanning     = 1'(cut_mix(64'(dut.bank_side.scanning), 64'(twin.bank_side.scanning)));
+    dut.bank_side.sent         = 3'(cut_mix(64'(dut.bank_side.sent), 64'(twin.bank_side.sent)));
+    dut.bank_side.send_seq     = SEQ_W'(cut_mix(64'(dut.bank_side.send_seq), 64'(twin.bank_side.send_seq)));
+    dut.bank_side.oldest_seq   = SEQ_W'(cut_mix(64'(dut.bank_side.oldest_seq), 64'(twin.bank_side.oldest_seq)));
+    dut.bank_side.stores_freed = 3'(cut_mix(64'(dut.bank_side.stores_freed), 64'(twin.bank_side.stores_freed)));
+    state = 2'(cut_mix(64'(dut.bank_side.slot_state), 64'(twin.bank_side.slot_state)));
+    dut.bank_side.slot_busy    = 1'(cut_mix(64'(dut.bank_side.slot_busy), 64'(twin.bank_side.slot_busy)));
+    dut.bank_side.slot_orphan  = 1'(cut_mix(64'(dut.bank_side.slot_orphan), 64'(twin.bank_side.slot_orphan)));
+    dut.bank_side.fifo_reset_q = 1'(cut_mix(64'(dut.bank_side.fifo_reset_q), 64'(twin.bank_side.fifo_reset_q)));
+    dut.bank_side.taken_phase  = 1'(cut_mix(64'(dut.bank_side.taken_phase), 64'(twin.bank_side.taken_phase)));
+    dut.bank_side.answer_phase = 1'(cut_mix(64'(dut.bank_side.answer_phase), 64'(twin.bank_side.answer_phase)));
+    dut.bank_side.answered     = 1'(cut_mix(64'(dut.bank_side.answered), 64'(twin.bank_side.answered)));
+    dut.bank_side.snap_hit     = 1'(cut_mix(64'(dut.bank_side.snap_hit), 64'(twin.bank_side.snap_hit)));
+    dut.bank_side.snap_half    = 1'(cut_mix(64'(dut.bank_side.snap_half), 64'(twin.bank_side.snap_half)));
+    dut.bank_side.snap_be      = 4'(cut_mix(64'(dut.bank_side.snap_be), 64'(twin.bank_side.snap_be)));
+    dut.bank_side.snap_word    = 32'(cut_mix(64'(dut.bank_side.snap_word), 64'(twin.bank_side.snap_word)));
+    dut.bank_side.slot_data    = cut_mix(dut.bank_side.slot_data, twin.bank_side.slot_data);
+    dut.bank_side.slot_error   = 1'(cut_mix(64'(dut.bank_side.slot_error), 64'(twin.bank_side.slot_error)));
+    dut.bank_side.load_bank    = 2'(cut_mix(64'(dut.bank_side.load_bank), 64'(twin.bank_side.load_bank)));
+    dut.bank_side.scan_seq     = 3'(cut_mix(64'(dut.bank_side.scan_seq), 64'(twin.bank_side.scan_seq)));
+    dut.bank_side.covered      = 8'(cut_mix(64'(dut.bank_side.covered), 64'(twin.bank_side.covered)));
+    dut.bank_side.flight_bank  = 2'(cut_mix(64'(dut.bank_side.flight_bank), 64'(twin.bank_side.flight_bank)));
+    dut.bank_side.sync_bank_reset.meta = 1'(cut_mix(64'(dut.bank_side.sync_bank_reset.meta),
+                                                    64'(twin.bank_side.sync_bank_reset.meta)));
+    dut.bank_side.sync_bank_reset.q    = 1'(cut_mix(64'(dut.bank_side.sync_bank_reset.q),
+                                                    64'(twin.bank_side.sync_bank_reset.q)));
+    dut.sync_to_core.meta      = 3'(cut_mix(64'(dut.sync_to_core.meta), 64'(twin.sync_to_core.meta)));
+    dut.sync_to_core.q         = 3'(cut_mix(64'(dut.sync_to_core.q), 64'(twin.sync_to_core.q)));
+
+    // an unused state code is where a real register could land as well
+    /* verilator lint_off ENUMVALUE */
+    dut.bank_side.slot_state = state;
+    /* verilator lint_on ENUMVALUE */
+
+    twin.bank_side.started      = dut.bank_side.started;
+    twin.bank_side.scanning     = dut.bank_side.scanning;
+    twin.bank_side.sent         = dut.bank_side.sent;
+    twin.bank_side.send_seq     = dut.bank_side.send_seq;
+    twin.bank_side.oldest_seq   = dut.bank_side.oldest_seq;
+    twin.bank_side.stores_freed = dut.bank_side.stores_freed;
+    twin.bank_side.slot_state   = dut.bank_side.slot_state;
+    twin.bank_side.slot_busy    = dut.bank_side.slot_busy;
+    twin.bank_side.slot_orphan  = dut.bank_side.slot_orphan;
+    twin.bank_side.fifo_reset_q = dut.bank_side.fifo_reset_q;
+    twin.bank_side.taken_phase  = dut.bank_side.taken_phase;
+    twin.bank_side.answer_phase = dut.bank_side.answer_phase;
+    twin.bank_side.answered     = dut.bank_side.answered;
+    twin.bank_side.snap_hit     = dut.bank_side.snap_hit;
+    twin.bank_side.snap_half    = dut.bank_side.snap_half;
+    twin.bank_side.snap_be      = dut.bank_side.snap_be;
+    twin.bank_side.snap_word    = dut.bank_side.snap_word;
+    twin.bank_side.slot_data    = dut.bank_side.slot_data;
+    twin.bank_side.slot_error   = dut.bank_side.slot_error;
+    twin.bank_side.load_bank    = dut.bank_side.load_bank;
+    twin.bank_side.scan_seq     = dut.bank_side.scan_seq;
+    twin.bank_side.covered      = dut.bank_side.covered;
+    twin.bank_side.flight_bank  = dut.bank_side.flight_bank;
+    twin.bank_side.sync_bank_reset.meta = dut.bank_side.sync_bank_reset.meta;
+    twin.bank_side.sync_bank_reset.q    = dut.bank_side.sync_bank_reset.q;
+    twin.sync_to_core.meta      = dut.sync_to_core.meta;
+    twin.sync_to_core.q         = dut.sync_to_core.q;
+  endtask
+
+  // outside a cut the twin must match the port, or a register left out above has diverged
+  always @(negedge clk_bank or negedge clk_core) begin
+    if (!cut_early && {twin_req_ready, twin_rsp_valid, twin_fence_done, twin_busy, twin_req_valid} !=
+                      {cp_req_ready, cp_rsp_valid, cp_fence_done, port_busy, req_valid})
+      fail("the twin of the port differs from it outside a cut edge");
+  end
+
   // memory model, serialized at acceptance. a store's epoch counts the clk_core domain resets
   // before it was posted, and reached marks a store that a bank has taken at least once
   typedef struct {
@@ -861,6 +981,37 @@ module port_tb;
   task automatic bank_domain_reset(real length);
     #(real'(rand_range(0, 13333)) / 1000.0);
     rst_bank = 1'b1;
+    #(real'(rand_range(0, 60000)) / 1000.0);
+    rst_fifo_core = 1'b1;
+    rst_fifo_bank = 1'b1;
+    #(length);
+    @(posedge clk_core);
+    #0.1 rst_fifo_core = 1'b0;
+    @(posedge clk_bank);
+    #0.1 rst_fifo_bank = 1'b0;
+    #120;
+    @(posedge clk_bank);
+    #0.1 rst_bank = 1'b0;
+    core_edge();
+  endtask
+
+  // a bank reset that lands on the edge at which the port takes a load answer, then the rest
+  // of a clk_bank domain reset
+  task automatic cut_next_answer(real length);
+    bit on_wire;
+    do begin
+      @(posedge clk_bank);
+      #0.05;
+      on_wire = 1'b0;
+      for (int b = 0; b < NBANK; b++) if (rsp_valid[b] && rsp[b].kind == RSP_LOAD) on_wire = 1'b1;
+    end while (!on_wire);
+    #(2.0 * bank_half - 0.25);
+    cut_early = 1'b1;
+    @(posedge clk_bank);
+    #0.05;
+    cut_port();
+    rst_bank = 1'b1;
+    cut_early = 1'b0;
     #(real'(rand_range(0, 60000)) / 1000.0);
     rst_fifo_core = 1'b1;
     rst_fifo_bank = 1'b1;

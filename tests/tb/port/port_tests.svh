@@ -583,6 +583,36 @@
     settle();
   endtask
 
+  // a bank load whose answer meets a bank reset at the edge that takes it, and the other half
+  // loaded after the reset, with stores forwarded into some of the loads
+  task automatic test_answer_at_bank_reset();
+    int cuts_before;
+    standard_pool();
+    for (int round = 0; round < 24; round++) begin
+      logic [25:0] word;
+      ready_percent = 60 + 10 * rand_range(0, 4);
+      load_delay_min = rand_range(1, 5);
+      load_delay_max = load_delay_min + rand_range(0, 20);
+      word = random_word();
+      if (round % 3 == 0) begin
+        refuse_until = bank_cycle + 100000000;
+        store_word(word, rand32(), 4'(rand_range(1, 15)));
+      end
+      cuts_before = cut_bits;
+      fork
+        load_word(word);
+        cut_next_answer(real'(rand_range(200, 600)));
+      join
+      if (cut_bits == cuts_before) fail($sformatf("round %0d: the cut edge changed no register", round));
+      refuse_until = 0;
+      fence();
+      load_word(word ^ 26'h4);
+      load_word(word);
+    end
+    $display("%0d cut edges, %0d register bits taken from either side", cut_edges, cut_bits);
+    settle();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "tb_port_r1_store_load_forward": test_r1_store_load_forward();
@@ -598,6 +628,7 @@
       "tb_port_core_reset_stores":     test_core_reset_stores();
       "tb_port_core_reset_scan":       test_core_reset_scan();
       "tb_port_random_core_reset":     test_random(1'b0, 1'b1);
+      "tb_port_answer_at_bank_reset":  test_answer_at_bank_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
