@@ -349,7 +349,8 @@ Latency monitors
 
 One block per core c at 0x1004_0000 + 0x100 × c. A latency is the number of clk_core cycles
 from the first cycle in which the core presents an SDRAM load to the cycle in which it takes the
-answer.
+answer. Every load is counted, at any rate of the cores. A load answered in cycle d is seen in
+these registers from cycle d + 4, and by cycle d + 27 at the latest.
 
 .. list-table::
    :header-rows: 1

@@ -1677,16 +1677,31 @@ of 8-cycle bins, the last bin also holding every load of 120 cycles or more. A l
 the held half takes one cycle and falls into bin 0. COUNT minus LOCAL is the number of bank
 loads. Counters saturate.
 
-Each core times its own load, and a finished load waits in a queue of two per core for one
-update engine shared by the six monitors, which applies one load a cycle. The histograms,
-OVER, COUNT and LOCAL are held in block RAM, with LUT RAM copies for register reads, and a
-clear marks the core's record as empty instead of sweeping it. A load answered in cycle d is
-seen in a register read from cycle d + 4, and up to d + 15 when loads of other cores are queued
-ahead, one cycle more for each load over the bound counted in between. OVER of a load over the
-bound changes one cycle after its COUNT, MAX and bin. No load is lost while no core finishes
-three loads within 12 cycles. A port cannot do so, because a bank load and the held half
-answered after it are followed by at least one more bank access of about 13 cycles. A
-simulation assertion reports a load that finds both of its core's queue places waiting.
+Each core times its own load. A load of eight cycles or more waits in a slot of its core.
+Shorter loads all fall into bin 0, and each core counts them in a batch, which holds the number
+of loads, the number served from the held half and the longest of them. One update engine
+shared by the six monitors picks a waiting core round-robin, one pick a cycle and never the
+same core twice in a row, and applies the core's slot, or its whole batch when the slot is
+empty. The histograms, OVER, COUNT and LOCAL are held in block RAM, with LUT RAM copies for
+register reads, and a clear marks the core's record as empty instead of sweeping it.
+
+No load can be lost, whatever the cores do, and the sizes follow from the pick order.
+
+* A waiting core is picked within six cycles, because at most the five other cores are picked
+  ahead of it.
+* A core times one load at a time, so a load of eight cycles or more ends at least eight cycles
+  after the previous load of its core. The slot is empty again two cycles before the next long
+  load can end, and one place is enough.
+* If picks P1 to Pn of a core all take slot loads, those loads become visible at least eight
+  cycles apart while the picks are at most six cycles apart, and the first is visible at most
+  five cycles before P1. Then 8(n − 1) − 5 ≤ 6(n − 1), so n ≤ 3, and a batch is taken within
+  6 + 3 × 6 = 24 cycles of its first load. It gathers at most 24 loads at one a cycle, which its
+  5-bit counts hold.
+
+A load answered in cycle d is seen in a register read from cycle d + 4. When the other cores
+keep the engine busy, a load of eight cycles or more is seen by cycle d + 9 and a shorter one by
+cycle d + 27. Simulation assertions report a long load that finds its core's slot waiting and a
+short load that finds its batch full.
 
 Reset sequencer
 ~~~~~~~~~~~~~~~
@@ -2161,21 +2176,22 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
    * - Host block (QSPI, register bus, timer, semaphores, system and cache control, six
        monitors)
      - 4,800
-     - 3,867
-     - 1,996
-     - 75
-     - 4
+     - 4,258
+     - 1,960
+     - 81
+     - 5
      - 0
-     - 80.4 / 72.7
+     - 80.6 / 75.0
      - 67
 
 The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against 100 MHz, 9,063
 cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
 above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
 misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
-other unit meets its target on both grades. The units add up to 65,781 cells: four banks
-36,688, four bank crossings 2,528, six cores 15,846, six ports 3,510, the host block 3,867 and
-the SDRAM side 3,342.
+other unit meets its target on both grades. The units add up to 66,172 cells: four banks
+36,688, four bank crossings 2,528, six cores 15,846, six ports 3,510, the host block 4,258 and
+the SDRAM side 3,342. The host block was 3,867 cells with 4 EBR before the latency monitors took
+short loads in batches and OVER into their count words (391 cells and one EBR more).
 
 The image is taken to route at about 62,000 cells (75 % of the device), a working figure and not
 a measured limit of the router. The units other than the banks take 29,062 cells, which leaves
@@ -2227,7 +2243,9 @@ count (152) is the sum of the units: 60 for the cores (two of each core's ten ho
 file), 84 for the banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side
 and 4 for the host block (monitor histograms). The current bank adds ten EBR per bank, 192 of
 208 in all, which is 38 above the estimate of 154 although the MACs are not built. The MACs'
-12 EBR would bring the total to 204 of 208. The routed figures of the image are under Results.
+12 EBR would bring the total to 204 of 208. The monitors' wider count words add one EBR to the
+host block, 193 of 208 in all and 205 with the MACs. The routed figures of the image are under
+Results.
 
 Release 2.0 way locking
 -----------------------
@@ -2324,7 +2342,11 @@ names the test or run that covers it and its status.
        then a read of another address, a read and a write during a clk_core reset, semaphores
        taken and released by two masters, the write error and overflow flags with six cores
        keeping the scratchpads busy, the latency monitor registers after timed loads, mtime
-       after a write, and a wrong expected ID that must fail
+       after a write, and a wrong expected ID that must fail. Floods of finished loads on all
+       six cores at once (a one-cycle load every other cycle, one every cycle, then 200 loads of
+       1 to 9 cycles back to back per core with held-half loads and loads over 2.5 µs among
+       them) must leave MAX, COUNT, OVER, LOCAL and all 16 bins of every monitor equal to the
+       testbench's own count, and a run that keeps one finished load from monitor 3 must fail
    * - sim-sdram-model
      - sdram_model_tb (tests/tb/sdram)
      - the SDRAM model flags an early ACT, a tRCD violation, a command or DQM low during reset
@@ -2635,8 +2657,10 @@ records, each of which names its run. Targets not listed have not been run.
      - 31 passed, 0 failed (ten cases on two seeds, two irq runs, six runs of tile_timing and
        tile_error, both planted tile faults caught, and the corrupted signature fails)
    * - sim-qspi
-     - 86 passed, 0 failed, including the monitor and mtime checks, the negative run fails, and
-       a flood of finished loads trips the monitor's lost-load assertion
+     - 332 passed, 0 failed, including the monitor and mtime checks and 240 checks of the six
+       monitors after the floods, and both negative runs fail. The monitor with a queue of two
+       loads per core fired its lost-load assertion 143 times under the same floods and
+       counted 156 to 216 of the 264 loads of each core
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram

@@ -265,8 +265,8 @@ sim-qspi:
 	@$(MAKE) --no-print-directory $(QSPI_TB)
 	@$(call tests_expect_pass,$(QSPI_TB),$(TESTS_BUILD)/qspi/qspi.log)
 	@$(call tests_expect_fail,$(QSPI_TB) +negative,$(TESTS_BUILD)/qspi/qspi_negative.log)
-	@log=$(TESTS_BUILD)/qspi/qspi_monitor_flood.log; status=0; \
-	$(QSPI_TB) +monitor_flood > $$log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ] || ! grep -q "load lost" $$log; then \
-	  echo "FAIL $@: a flood of finished loads did not trip the monitor's lost-load assertion (log $$log)"; exit 1; fi; \
-	echo "negative run failed as it must: $$(grep -m1 'load lost' $$log)"
+	@log=$(TESTS_BUILD)/qspi/qspi_monitor_drop.log; status=0; \
+	$(QSPI_TB) +monitor_drop > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "monitor 3 COUNT" $$log; then \
+	  echo "FAIL $@: a finished load kept from monitor 3 was not missed in its COUNT (log $$log)"; exit 1; fi; \
+	echo "negative run failed as it must: $$(grep -m1 'monitor 3 COUNT' $$log)"

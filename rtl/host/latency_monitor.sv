@@ -21,7 +21,11 @@ module latency_monitor
 
   localparam int TW = 20;
   localparam int CW = $clog2(NCORE);
-  localparam int VW = 17;
+  localparam int VW = 16;
+
+  // the engine takes a core's batch within 24 cycles, so five bits hold every short load
+  // that can finish meanwhile at one a cycle
+  localparam int BW = 5;
 
   localparam logic [5:0] REG_MAX     = 6'h00;
   localparam logic [5:0] REG_COUNT   = 6'h01;
@@ -29,20 +33,35 @@ module latency_monitor
   localparam logic [5:0] REG_CONTROL = 6'h03;
   localparam logic [5:0] REG_LOCAL   = 6'h04;
 
-  // OVER is kept as a seventeenth histogram word
-  localparam logic [4:0] OVER_WORD = 5'd16;
-
   typedef struct packed {
     logic          local_load;
     logic [TW-1:0] latency;
   } load_t;
 
+  // one update of the engine, a long load from its core's slot or a batch of short loads
+  typedef struct packed {
+    logic          batch;
+    logic [BW-1:0] loads;
+    logic [BW-1:0] locals;
+    load_t         load;
+  } pick_t;
+
   function automatic logic [3:0] bin_of(input logic [TW-1:BIN_SHIFT] latency);
     return (latency[TW-1:BIN_SHIFT+4] != '0) ? 4'hF : latency[BIN_SHIFT+3:BIN_SHIFT];
   endfunction
 
-  logic [NCORE-1:0] timing, clearing, fresh, clear, taken, waiting;
-  load_t slot [NCORE][2];
+  // the step is cut to the headroom near the top, which keeps the wide carry out of a mux
+  function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [BW-1:0] add);
+    logic [BW-1:0] headroom, step;
+    headroom = ~count[BW-1:0];
+    step     = (&count[31:BW] && add > headroom) ? headroom : add;
+    return count + 32'(step);
+  endfunction
+
+  logic [NCORE-1:0]     timing, clearing, fresh, clear, taken, waiting, held;
+  load_t                slot [NCORE];
+  logic [BW-1:0]        batch_loads [NCORE], batch_locals [NCORE];
+  logic [BIN_SHIFT-1:0] batch_max [NCORE];
 
   logic [CW-1:0] bus_core;
   logic [5:0]    bus_register;
@@ -64,37 +83,58 @@ module latency_monitor
     else          clear_tick <= clear_tick + 4'd1;
   end
 
-  // per core timing, and up to two finished loads waiting for the update engine
+  // Per core timing. A load of eight cycles or more waits alone in the core's slot, because
+  // the engine takes it within six cycles and the core's next such load ends eight cycles
+  // later at the earliest. Shorter loads fall into bin 0 and are counted in a batch.
   for (genvar c = 0; c < NCORE; c++) begin : core
-    logic          local_load, record;
+    logic          local_load, record, long_load, short_record, batch_taken;
     logic [TW-1:0] elapsed;
     logic [TW:0]   elapsed_next;
     logic [3:0]    clear_start;
-    logic [1:0]    held;
 
     assign record       = mon_load_done[c] && timing[c] && !clearing[c];
+    assign long_load    = elapsed[TW-1:BIN_SHIFT] != '0;
+    assign short_record = record && !long_load;
+    assign batch_taken  = taken[c] && !held[c];
     assign elapsed_next = {1'b0, elapsed} + (TW+1)'(1);
-    assign waiting[c]   = (held != 2'd0);
+    assign waiting[c]   = held[c] || batch_loads[c] != '0;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
       if (rst_core) begin
-        timing[c]    <= 1'b0;
-        clearing[c]  <= 1'b1;
-        clear_start  <= 4'hF;
-        held         <= '0;
+        timing[c]       <= 1'b0;
+        clearing[c]     <= 1'b1;
+        clear_start     <= 4'hF;
+        held[c]         <= 1'b0;
+        batch_loads[c]  <= '0;
+        batch_locals[c] <= '0;
+        batch_max[c]    <= '0;
       end else begin
         if (mon_load_start[c])     timing[c] <= 1'b1;
         else if (mon_load_done[c]) timing[c] <= 1'b0;
 
         if (clear_tick == clear_start) clearing[c] <= 1'b0;
 
-        held <= held + {1'b0, record} - {1'b0, taken[c]};
+        held[c] <= (held[c] && !taken[c]) || (record && long_load);
+
+        // a short load of the cycle in which the batch is taken starts the next batch
+        if (batch_taken) begin
+          batch_loads[c]  <= BW'(short_record);
+          batch_locals[c] <= BW'(short_record && local_load);
+          batch_max[c]    <= short_record ? elapsed[BIN_SHIFT-1:0] : '0;
+        end else if (short_record) begin
+          batch_loads[c]  <= batch_loads[c] + BW'(1);
+          batch_locals[c] <= batch_locals[c] + BW'(local_load);
+          if (elapsed[BIN_SHIFT-1:0] > batch_max[c]) batch_max[c] <= elapsed[BIN_SHIFT-1:0];
+        end
 
         // loads finished before the clear are dropped with it
         if (clear[c]) begin
-          clearing[c]  <= 1'b1;
-          clear_start  <= clear_tick;
-          held         <= '0;
+          clearing[c]     <= 1'b1;
+          clear_start     <= clear_tick;
+          held[c]         <= 1'b0;
+          batch_loads[c]  <= '0;
+          batch_locals[c] <= '0;
+          batch_max[c]    <= '0;
         end
       end
     end
@@ -112,61 +152,58 @@ module latency_monitor
 
 `ifndef SYNTHESIS
     always @(posedge clk_core) begin
-      if (!rst_core && !clear[c] && record && held == 2'd2 && !taken[c])
-        $error("latency monitor: core %0d finished a load with both slots waiting, load lost", c);
+      if (!rst_core && !clear[c] && record && long_load && held[c] && !taken[c])
+        $error("latency monitor: core %0d finished a long load with its slot waiting, load lost", c);
+      if (!rst_core && !clear[c] && short_record && !batch_taken && batch_loads[c] == '1)
+        $error("latency monitor: core %0d finished a short load with its batch full, load lost", c);
     end
 `endif
 
     always_ff @(posedge clk_core) begin
-      if (taken[c] && held == 2'd2) slot[c][0] <= slot[c][1];
       if (record) begin
-        if (held == 2'd0 || (held == 2'd1 && taken[c])) slot[c][0] <= {local_load, elapsed};
-        else                                           slot[c][1] <= {local_load, elapsed};
+        if (long_load) slot[c] <= {local_load, elapsed};
       end
     end
   end
 
-  // update engine. a finished load is picked round-robin, its words are read
-  // and then updated, one load per cycle. a core is never picked twice in a
-  // row, so that no read meets the write of the same word. a load over the
-  // limit holds the update a second cycle to count OVER
-  (* ram_style = "block", no_rw_check *) logic [31:0] histogram [2**(CW+5)];
-  (* ram_style = "block", no_rw_check *) logic [63:0] counts    [2**CW];
+  // Update engine. A waiting core is picked round-robin, its slot ahead of its batch, and
+  // its words are read and then updated, one pick per cycle. A core is never picked twice in
+  // a row, so that no read meets the write of the same word.
+  (* ram_style = "block", no_rw_check *) logic [31:0] histogram [2**(CW+4)];
+  (* ram_style = "block", no_rw_check *) logic [95:0] counts    [2**CW];
   logic [TW-1:0] max_engine   [2**CW];
   logic [VW-1:0] valid_engine [2**CW];
 
   logic [31:0]   count_copy [2**CW];
   logic [31:0]   local_copy [2**CW];
+  logic [31:0]   over_copy  [2**CW];
   logic [TW-1:0] max_copy   [2**CW];
   logic [VW-1:0] valid_copy [2**CW];
 
   logic [CW-1:0] pointer, chosen;
-  logic          chosen_any, repeat_stage;
-  load_t         picked;
+  logic          chosen_any;
+  pick_t         picked;
 
   logic          read_valid;
   logic [CW-1:0] read_core;
-  load_t         read_load;
+  pick_t         read_pick;
   logic [3:0]    read_bin;
   logic [VW-1:0] read_bin_valid;
-  logic [CW+4:0] word_address;
   logic          word_blank;
 
-  logic          stage_valid, stage_second, stage_write, stage_over;
+  logic          stage_valid, stage_write, stage_over;
   logic [CW-1:0] stage_core;
-  load_t         stage_load;
+  pick_t         stage_pick;
   logic [3:0]    stage_bin;
-  logic [4:0]    stage_word;
-  logic [63:0]   stage_counts;
+  logic [BW-1:0] stage_loads, stage_locals;
+  logic [95:0]   stage_counts;
   logic [31:0]   stage_word_count;
   logic [TW-1:0] stage_max;
   logic [VW-1:0] stage_bin_valid;
 
-  logic [31:0]   count_next, local_next, word_next;
+  logic [31:0]   count_next, local_next, over_next, word_next;
   logic [TW-1:0] max_next;
   logic [VW-1:0] valid_next;
-
-  assign repeat_stage = stage_valid && stage_over && !stage_second;
 
   // pick
   always_comb begin
@@ -176,7 +213,7 @@ module latency_monitor
     for (int i = 0; i < NCORE; i++) begin
       candidate = {1'b0, pointer} + (CW+1)'(i);
       if (candidate >= (CW+1)'(NCORE)) candidate = candidate - (CW+1)'(NCORE);
-      if (!chosen_any && !repeat_stage && waiting[candidate[CW-1:0]] &&
+      if (!chosen_any && waiting[candidate[CW-1:0]] &&
           !(read_valid && read_core == candidate[CW-1:0])) begin
         chosen_any = 1'b1;
         chosen     = candidate[CW-1:0];
@@ -189,85 +226,81 @@ module latency_monitor
     picked = '0;
     for (int c = 0; c < NCORE; c++) begin
       if (chosen_any && chosen == CW'(c)) begin
-        taken[c] = 1'b1;
-        picked   = slot[c][0];
+        taken[c]      = 1'b1;
+        picked.batch  = !held[c];
+        picked.loads  = batch_loads[c];
+        picked.locals = batch_locals[c];
+        picked.load   = held[c] ? slot[c] : {1'b0, TW'(batch_max[c])};
       end
     end
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      pointer      <= '0;
-      read_valid   <= 1'b0;
-      read_core    <= '0;
-      stage_valid  <= 1'b0;
-      stage_second <= 1'b0;
-      stage_core   <= '0;
-      fresh        <= '1;
+      pointer     <= '0;
+      read_valid  <= 1'b0;
+      read_core   <= '0;
+      stage_valid <= 1'b0;
+      stage_core  <= '0;
+      fresh       <= '1;
     end else begin
       if (chosen_any) pointer <= (chosen == CW'(NCORE - 1)) ? '0 : chosen + 1'b1;
-      stage_second <= repeat_stage;
-      if (!repeat_stage) begin
-        read_valid  <= chosen_any;
-        read_core   <= chosen;
-        stage_valid <= read_valid;
-        stage_core  <= read_core;
-      end
+      read_valid  <= chosen_any;
+      read_core   <= chosen;
+      stage_valid <= read_valid;
+      stage_core  <= read_core;
       fresh <= (fresh & ~(stage_write ? NCORE'(1) << stage_core : '0)) | clear;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (!repeat_stage) read_load <= picked;
+    read_pick <= picked;
   end
 
   // read, where a cleared core reads as zero until its first update
-  assign read_bin       = bin_of(read_load.latency[TW-1:BIN_SHIFT]);
+  assign read_bin       = read_pick.batch ? 4'd0 : bin_of(read_pick.load.latency[TW-1:BIN_SHIFT]);
   assign read_bin_valid = valid_engine[read_core];
-  assign word_address   = repeat_stage ? {stage_core, OVER_WORD} : {read_core, 1'b0, read_bin};
-  assign word_blank     = repeat_stage ? !stage_bin_valid[OVER_WORD] :
-                                         (fresh[read_core] || !read_bin_valid[{1'b0, read_bin}]);
+  assign word_blank     = fresh[read_core] || !read_bin_valid[read_bin];
 
   always_ff @(posedge clk_core) begin
-    if (!repeat_stage) begin
-      stage_load <= read_load;
-      stage_bin  <= read_bin;
-      stage_over <= read_load.latency > TW'(OVER_LIMIT);
-      if (fresh[read_core]) begin
-        stage_counts    <= '0;
-        stage_max       <= '0;
-        stage_bin_valid <= '0;
-      end else begin
-        stage_counts    <= counts[read_core];
-        stage_max       <= max_engine[read_core];
-        stage_bin_valid <= read_bin_valid;
-      end
+    stage_pick <= read_pick;
+    stage_bin  <= read_bin;
+    if (fresh[read_core]) begin
+      stage_counts    <= '0;
+      stage_max       <= '0;
+      stage_bin_valid <= '0;
+    end else begin
+      stage_counts    <= counts[read_core];
+      stage_max       <= max_engine[read_core];
+      stage_bin_valid <= read_bin_valid;
     end
 
     if (word_blank) stage_word_count <= '0;
-    else            stage_word_count <= histogram[word_address];
+    else            stage_word_count <= histogram[{read_core, read_bin}];
   end
 
-  // update, dropping a load whose core was cleared after it was picked
-  assign stage_write = stage_valid && !clearing[stage_core];
-  assign stage_word  = stage_second ? OVER_WORD : {1'b0, stage_bin};
+  // update, dropping a pick whose core was cleared after it was made
+  assign stage_write  = stage_valid && !clearing[stage_core];
+  assign stage_loads  = stage_pick.batch ? stage_pick.loads : BW'(1);
+  assign stage_locals = stage_pick.batch ? stage_pick.locals : BW'(stage_pick.load.local_load);
+  assign stage_over   = !stage_pick.batch && stage_pick.load.latency > TW'(OVER_LIMIT);
 
-  assign count_next = stage_counts[31:0] + 32'(!(&stage_counts[31:0]));
-  assign local_next = stage_counts[63:32] +
-                      32'(stage_load.local_load && !(&stage_counts[63:32]));
-  assign max_next   = (stage_load.latency > stage_max) ? stage_load.latency : stage_max;
-  assign valid_next = stage_bin_valid | (VW'(1) << stage_bin) |
-                      (stage_second ? VW'(1) << OVER_WORD : '0);
-  assign word_next  = stage_word_count + 32'(!(&stage_word_count));
+  assign count_next = saturating_add(stage_counts[31:0], stage_loads);
+  assign local_next = saturating_add(stage_counts[63:32], stage_locals);
+  assign over_next  = saturating_add(stage_counts[95:64], BW'(stage_over));
+  assign max_next   = (stage_pick.load.latency > stage_max) ? stage_pick.load.latency : stage_max;
+  assign valid_next = stage_bin_valid | (VW'(1) << stage_bin);
+  assign word_next  = saturating_add(stage_word_count, stage_loads);
 
   always_ff @(posedge clk_core) begin
     if (stage_write) begin
-      histogram[{stage_core, stage_word}] <= word_next;
-      counts[stage_core]       <= {local_next, count_next};
+      histogram[{stage_core, stage_bin}] <= word_next;
+      counts[stage_core]       <= {over_next, local_next, count_next};
       max_engine[stage_core]   <= max_next;
       valid_engine[stage_core] <= valid_next;
       count_copy[stage_core]   <= count_next;
       local_copy[stage_core]   <= local_next;
+      over_copy[stage_core]    <= over_next;
       max_copy[stage_core]     <= max_next;
       valid_copy[stage_core]   <= valid_next;
     end
@@ -276,16 +309,16 @@ module latency_monitor
   // register reads. a histogram word is read in the grant cycle from the
   // next offset, and a word written in that same cycle comes from the bypass
   logic [31:0]   bus_word_count, bypass_count, word_count;
-  logic [CW+4:0] bypass_address;
-  logic [4:0]    bus_word, next_word;
+  logic [CW+3:0] bypass_address;
+  logic [3:0]    bus_word;
   logic          bypass, bus_blank;
 
-  assign next_word = (next_offset[7:2] == REG_OVER) ? OVER_WORD : {1'b0, next_offset[5:2]};
-  assign bus_word  = (bus_register == REG_OVER) ? OVER_WORD : {1'b0, bus_register[3:0]};
+  assign bus_word = bus_register[3:0];
 
   always_ff @(posedge clk_core) begin
-    bus_word_count <= histogram[{next_offset[CW+7:8], next_word}];
-    bypass_address <= {stage_core, stage_word};
+    if (next_offset[7:6] == 2'b01)
+      bus_word_count <= histogram[{next_offset[CW+7:8], next_offset[5:2]}];
+    bypass_address <= {stage_core, stage_bin};
     bypass_count   <= word_next;
   end
 
@@ -308,7 +341,7 @@ module latency_monitor
     case (bus_register)
       REG_MAX:     rdata = 32'(max_copy[bus_core]);
       REG_COUNT:   rdata = count_copy[bus_core];
-      REG_OVER:    rdata = word_count;
+      REG_OVER:    rdata = over_copy[bus_core];
       REG_CONTROL: rdata = {30'h0, timing[bus_core], clearing[bus_core]};
       REG_LOCAL:   rdata = local_copy[bus_core];
       default: begin

@@ -132,6 +132,58 @@ module qspi_tb;
     error = rb_rsp.error;
   endtask
 
+  // reference figures of each monitor, kept by the flood below
+  int          flood_count [NCORE], flood_local [NCORE], flood_over [NCORE], flood_max [NCORE];
+  int          flood_bins [NCORE][16];
+  int          flood_dropped = 0;
+
+  // A load of the given length on one core, the next one starting in the cycle this one ends.
+  // With +monitor_drop the monitor misses one finished load that the reference counts.
+  task automatic flood_load(int core, int cycles, bit local_load, bit last);
+    mon_load_start[core] = 1'b1;
+    mon_load_local[core] = local_load;
+    @(negedge clk_core);
+    mon_load_start[core] = 1'b0;
+    mon_load_local[core] = 1'b0;
+    mon_load_done[core]  = 1'b0;
+    repeat (cycles - 1) @(negedge clk_core);
+    if (core == 3) flood_dropped++;
+    mon_load_done[core]  = !($test$plusargs("monitor_drop") && core == 3 && flood_dropped == 6);
+    mon_load_local[core] = local_load;
+    flood_count[core]++;
+    if (local_load) flood_local[core]++;
+    if (cycles > 125) flood_over[core]++;
+    if (cycles > flood_max[core]) flood_max[core] = cycles;
+    flood_bins[core][(cycles >> 3) > 15 ? 15 : cycles >> 3]++;
+    if (last) begin
+      @(negedge clk_core);
+      mon_load_done[core]  = 1'b0;
+      mon_load_local[core] = 1'b0;
+    end
+  endtask
+
+  // every monitor read back against the reference
+  task automatic check_monitors(string what);
+    logic [31:0] value;
+    for (int c = 0; c < NCORE; c++) begin
+      logic [31:0] base;
+      base = MONITOR + 32'h100 * 32'(c);
+      core_read(0, base, value);
+      check(value == 32'(flood_max[c]), $sformatf("%s: monitor %0d MAX %0d, expected %0d", what, c, value, flood_max[c]));
+      core_read(0, base + 32'h04, value);
+      check(value == 32'(flood_count[c]), $sformatf("%s: monitor %0d COUNT %0d, expected %0d", what, c, value, flood_count[c]));
+      core_read(0, base + 32'h08, value);
+      check(value == 32'(flood_over[c]), $sformatf("%s: monitor %0d OVER %0d, expected %0d", what, c, value, flood_over[c]));
+      core_read(0, base + 32'h10, value);
+      check(value == 32'(flood_local[c]), $sformatf("%s: monitor %0d LOCAL %0d, expected %0d", what, c, value, flood_local[c]));
+      for (int b = 0; b < 16; b++) begin
+        core_read(0, base + 32'h40 + 32'(4 * b), value);
+        check(value == 32'(flood_bins[c][b]),
+              $sformatf("%s: monitor %0d bin %0d holds %0d, expected %0d", what, c, b, value, flood_bins[c][b]));
+      end
+    end
+  endtask
+
   // a load answered the given number of clk_core cycles after its request cycle
   task automatic timed_load(int core, int cycles, bit local_load);
     @(negedge clk_core);
@@ -187,19 +239,64 @@ module qspi_tb;
     #1 rst_core = 1'b0;
     repeat (10) @(posedge clk_core);
 
-    // every core finishing a load every other cycle overruns the monitor engine, whose
-    // assertion must end the run
-    if ($test$plusargs("monitor_flood")) begin
-      repeat (20) @(negedge clk_core);
-      for (int i = 0; i < 24; i++) begin
-        mon_load_start = '1;
-        @(negedge clk_core);
-        mon_load_start = '0;
-        mon_load_done  = '1;
-        @(negedge clk_core);
-        mon_load_done  = '0;
+    // Floods of finished loads, every core at once. First every core finishes a one-cycle
+    // load every other cycle, then one every cycle, then each core runs its own mix of loads
+    // of 1 to 9 cycles, back to back, with held-half loads and loads over 2.5 us among them.
+    // The monitors must count every load.
+    foreach (flood_count[c]) begin
+      flood_count[c] = 0;
+      flood_local[c] = 0;
+      flood_over[c]  = 0;
+      flood_max[c]   = 0;
+      foreach (flood_bins[c][b]) flood_bins[c][b] = 0;
+    end
+    repeat (20) @(negedge clk_core);
+    for (int i = 0; i < 24; i++) begin
+      mon_load_start = '1;
+      @(negedge clk_core);
+      mon_load_start = '0;
+      mon_load_done  = '1;
+      @(negedge clk_core);
+      mon_load_done  = '0;
+      foreach (flood_count[c]) begin
+        flood_count[c]++;
+        flood_bins[c][0]++;
+        flood_max[c] = 1;
       end
     end
+    repeat (4) @(negedge clk_core);
+    flooding = NCORE;
+    for (int c = 0; c < NCORE; c++) begin
+      fork
+        automatic int core = c;
+        begin
+          for (int i = 0; i < 40; i++) flood_load(core, 1, 1'b0, i == 39);
+          flooding--;
+        end
+      join_none
+    end
+    wait (flooding == 0);
+    repeat (4) @(negedge clk_core);
+    flooding = NCORE;
+    for (int c = 0; c < NCORE; c++) begin
+      fork
+        automatic int core = c;
+        begin
+          for (int i = 0; i < 200; i++) begin
+            int cycles;
+            cycles = (i + core) % 4 == 0 ? 8 + (i + core) % 2 : 1 + (i * 7 + core) % 7;
+            if (i % 50 == 10 + 7 * core) cycles = 126 + core;
+            flood_load(core, cycles, cycles == 1 && (i + core) % 3 == 0, i == 199);
+          end
+          flooding--;
+        end
+      join_none
+    end
+    wait (flooding == 0);
+    repeat (40) @(negedge clk_core);
+    check_monitors("after the floods");
+    for (int c = 0; c < NCORE; c++) core_write(0, MONITOR + 32'h100 * 32'(c) + 32'h0C, 32'h1);
+    repeat (40) @(negedge clk_core);
 
     // chip id, or a wrong one that must make the run fail
     expect_read(SYSCTL_ID, $test$plusargs("negative") ? 32'h5256_3600 : 32'h5256_3601, "ID");
