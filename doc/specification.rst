@@ -2416,8 +2416,8 @@ names the test or run that covers it and its status.
    * - sim-port
      - tb_port_answer_at_bank_reset
      - 24 bank loads, a third of them with a refused store forwarded, each meeting a clk_bank
-       domain reset at the edge that takes its answer. A twin of the port sees the reset land
-       before that edge, and every register bit of the port's bank side (and the port's
+       domain reset at the edge that takes its answer or, in every other round, at the edge at
+       which the bank grants it. A twin of the port sees the reset land before that edge, and every register bit of the port's bank side (and the port's
        clk_core synchronizer of the bank side flags) is taken from the port or the twin at
        random. The loads must return their data and the other half must load after the reset.
        Outside the cut edges the twin must match the port in every run of sim-port, and a

@@ -995,16 +995,19 @@ module port_tb;
     core_edge();
   endtask
 
-  // a bank reset that lands on the edge at which the port takes a load answer, then the rest
-  // of a clk_bank domain reset
-  task automatic cut_next_answer(real length);
-    bit on_wire;
+  // a bank reset that lands on the edge at which the port takes a load answer, or at which a
+  // bank grants the load, then the rest of a clk_bank domain reset
+  task automatic cut_next_load(bit grant, real length);
+    bit due;
     do begin
       @(posedge clk_bank);
       #0.05;
-      on_wire = 1'b0;
-      for (int b = 0; b < NBANK; b++) if (rsp_valid[b] && rsp[b].kind == RSP_LOAD) on_wire = 1'b1;
-    end while (!on_wire);
+      due = 1'b0;
+      for (int b = 0; b < NBANK; b++) begin
+        if (!grant && rsp_valid[b] && rsp[b].kind == RSP_LOAD) due = 1'b1;
+        if (grant && req_valid[b] && req_ready[b] && !req.store) due = 1'b1;
+      end
+    end while (!due);
     #(2.0 * bank_half - 0.25);
     cut_early = 1'b1;
     @(posedge clk_bank);

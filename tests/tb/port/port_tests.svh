@@ -583,7 +583,7 @@
     settle();
   endtask
 
-  // a bank load whose answer meets a bank reset at the edge that takes it, and the other half
+  // a bank load whose answer or grant meets a bank reset at its edge, and the other half
   // loaded after the reset, with stores forwarded into some of the loads
   task automatic test_answer_at_bank_reset();
     int cuts_before;
@@ -601,7 +601,7 @@
       cuts_before = cut_bits;
       fork
         load_word(word);
-        cut_next_answer(real'(rand_range(200, 600)));
+        cut_next_load(round % 2 == 1, real'(rand_range(200, 600)));
       join
       if (cut_bits == cuts_before) fail($sformatf("round %0d: the cut edge changed no register", round));
       refuse_until = 0;
