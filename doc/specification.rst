@@ -2139,12 +2139,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67
    * - Core port
      - 900
-     - 585
+     - 579
      - 241
      - 15
      - 0
      - 0
-     - clk_core 171.6 / 161.3, clk_bank 172.1 / 137.4
+     - clk_core 195.5 / 164.7, clk_bank 163.7 / 136.3
      - 67, 100
    * - Cache bank
      - 3,200
@@ -2157,12 +2157,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 100
    * - Bank crossing
      -
-     - 632
-     - 404
+     - 634
+     - 683
      - 83
      - 0
      - 0
-     - clk_bank 201.6 / 180.0, clk_sdram 183.7 / 149.6
+     - clk_bank 159.4 / 140.4, clk_sdram 234.8 / 216.1
      - 100, 133
    * - SDRAM side (slot side, controller, pin cells)
      - 4,300
@@ -2188,8 +2188,8 @@ The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against
 cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
 above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
 misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
-other unit meets its target on both grades. The units add up to 66,172 cells: four banks
-36,688, four bank crossings 2,528, six cores 15,846, six ports 3,510, the host block 4,258 and
+other unit meets its target on both grades. The units add up to 66,144 cells: four banks
+36,688, four bank crossings 2,536, six cores 15,846, six ports 3,474, the host block 4,258 and
 the SDRAM side 3,342. The host block was 3,867 cells with 4 EBR before the latency monitors took
 short loads in batches and OVER into their count words (391 cells and one EBR more).
 
@@ -2781,8 +2781,8 @@ records, each of which names its run. Targets not listed have not been run.
    * - release-coverage
      - 96.06 % of the RTL lines (2,982 of 3,104), 193 passed, 0 failed, commit 8439da6
    * - release-four-state
-     - 257 passed, 0 failed on commits 32b6c2c and 8439da6, and the planted register fails the negative
-       run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
+     - 257 passed, 0 failed on commits 32b6c2c, 8439da6 and 8280788 (s2b_valid without its
+       asynchronous clear), and the planted register fails the negative run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
        unknown from the end of the SDRAM initialization, because the controller put the slot's
        bank and row, read from place memory that no message had written, on BA and A in every
        NOP and refresh cycle
