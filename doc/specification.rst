@@ -1971,6 +1971,14 @@ equals the register-to-register delay. The check does not examine how a synchron
 Hold is checked by nextpnr within each clock, clock skew included, and reported only in its
 log and only when there are violations, which the summary of ``make pnr`` reads.
 
+Within clk_bank, two registers are cleared by a reset while the logic that reads them keeps
+running. A bank reset clears the bank's rsp_valid and req_ready at once, at any moment, and each
+port's bank side stays out of reset. The port takes both in registers that tolerate either value
+at that edge (Core ports, section Loads and forwarding). The bank crossing's s2b_valid is
+cleared by the bank side's FIFO clear on the clock, because that clear rises at a clk_bank edge
+when the SDRAM domain alone is reset (Bank crossing). Neither case is a clock crossing, and the
+crossing check does not look for them.
+
 .. include:: pins.rst
 
 Resets
@@ -2024,7 +2032,8 @@ QSPI target reports a clk_core reset in its status byte.
        (the host flushes first). All queued SDRAM work of the banks is dropped from the slot
        side. The port FIFOs are not cleared. Each port keeps its load and every store not yet
        accepted, and after the reset sends the load and then the stores from the oldest, in
-       order and with the sequence numbers they had. A bank just out of reset takes a port's
+       order and with the sequence numbers they had. A load whose answer the port took at the
+       edge at which the reset arrived is not sent again. A bank just out of reset takes a port's
        first store whatever its sequence number, because no refusal of that port is pending.
        The bank takes requests only after its tag sweep, about 3.4 µs after the release. The
        miss bound is suspended until then.
