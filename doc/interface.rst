@@ -349,7 +349,8 @@ Latency monitors
 
 One block per core c at 0x1004_0000 + 0x100 × c. A latency is the number of clk_core cycles
 from the first cycle in which the core presents an SDRAM load to the cycle in which it takes the
-answer.
+answer. Every load is counted, at any rate of the cores. A load answered in cycle d is seen in
+these registers from cycle d + 4, and by cycle d + 27 at the latest.
 
 .. list-table::
    :header-rows: 1
@@ -813,6 +814,7 @@ core port.
        error flag, RSP_ACCEPT and RSP_REFUSE the store's seq. A refused port's later stores
        of another seq get no answer. A store answer may come one cycle later than its stage 5
        when a fill answer of the port takes that cycle, and store answers keep their order.
+       rst_bank clears rsp_valid and req_ready at once, at any moment relative to clk_bank.
    * - fill_valid, fill_ready, fill
      - out, in, out
      - fill request (b2s_fill_t: core, line, critical dword), one per miss that books a fill,
@@ -827,7 +829,9 @@ core port.
      - in, out, in
      - answer at the head of the bank's answer queue (s2b_msg_t). S2B_FILL_CRIT carries the
        critical dword in data[63:0]. S2B_FILL_LINE stays at the head while the bank answers the
-       loads attached to its fill, one a cycle.
+       loads attached to its fill, one a cycle. s2b_valid is cleared at the first clk_bank edge
+       of the FIFO clear and can be high in the cycle in which rst_slot rises, which the bank
+       ignores.
    * - cc_flush, cc_invalidate
      - in
      - one-cycle command pulses from cache control

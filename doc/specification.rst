@@ -333,6 +333,18 @@ without a bank access, and the held half is then discarded. It is also discarded
 (scratchpad, register bus, store, FENCE, SDRAM load of another half) and on trap or interrupt
 entry. An uncorrectable error marks both halves.
 
+A bank reset clears the bank's rsp_valid and req_ready at once, at any moment relative to
+clk_bank, so the clear can fall inside the setup window of the edge at which the port takes a
+load answer or sends the load. The port's bank side is built so that every split of that edge
+leaves it consistent. While the slot waits, the answer register follows the addressed bank's
+answer word on every edge, in the bytes that no store has written, and it stops once the answer
+has been taken or handed to the core. The answer data therefore never depends on rsp_valid.
+Only answered and answer_phase take rsp_valid at the edge. The slot leaves its wait state one
+cycle later on answered, or when the bank reset reaches the port if only answer_phase took the
+answer, and a load that neither took is sent again after the reset. The step from issue to wait
+changes one bit of the slot state, so a split grant leaves the slot issuing or waiting, and the
+load is sent again after the reset in either case.
+
 Sequential reading
 ~~~~~~~~~~~~~~~~~~
 
@@ -1057,7 +1069,8 @@ lower to make up for it, so room still guarantees four free entries for the slot
 before it fell.
 
 Each side stops using the crossing while its FIFO clear is high, the bank by rst_slot and the
-slot side by its copy of the clear, and the crossing holds s2b_valid low. The pointers and
+slot side by its copy of the clear, and the crossing clears s2b_valid at the first clk_bank edge
+of the clear. The pointers and
 toggles are cleared by one register on each clock (bank_end_clear, sdram_end_clear), set while
 its side's clear is high and the other side's clear, seen through two flops of this clock, is
 high as well. A side that enters reset alone therefore moves no pointer or toggle until the
@@ -1069,6 +1082,12 @@ ends are cleared within about 80 ns of the first clear, inside the 16 cycles tha
 stays in reset before it takes the acknowledgement. An end leaves its clear one cycle after its
 side's clear falls. fill_ready is low in that cycle, and b2s_ready stays low two cycles longer,
 because the bank side's copy of the slot side's toggle clears to 1.
+
+The clear of s2b_valid is synchronous. When the SDRAM domain alone is reset, the bank side's
+clear rises at a clk_bank edge, and an asynchronous clear would cut an answer register loaded at
+that edge into a runt pulse while the bank still decodes it. s2b_valid can therefore stay high
+for one cycle after the clear rises. The bank ignores that cycle, because rst_slot is a copy of
+the same clear and rises with it.
 
 The crossing asserts in simulation that the bank never writes the held register while the
 slot side still owes a take, that the register does not change while the slot side sees it,
@@ -1661,16 +1680,31 @@ of 8-cycle bins, the last bin also holding every load of 120 cycles or more. A l
 the held half takes one cycle and falls into bin 0. COUNT minus LOCAL is the number of bank
 loads. Counters saturate.
 
-Each core times its own load, and a finished load waits in a queue of two per core for one
-update engine shared by the six monitors, which applies one load a cycle. The histograms,
-OVER, COUNT and LOCAL are held in block RAM, with LUT RAM copies for register reads, and a
-clear marks the core's record as empty instead of sweeping it. A load answered in cycle d is
-seen in a register read from cycle d + 4, and up to d + 15 when loads of other cores are queued
-ahead, one cycle more for each load over the bound counted in between. OVER of a load over the
-bound changes one cycle after its COUNT, MAX and bin. No load is lost while no core finishes
-three loads within 12 cycles. A port cannot do so, because a bank load and the held half
-answered after it are followed by at least one more bank access of about 13 cycles. A
-simulation assertion reports a load that finds both of its core's queue places waiting.
+Each core times its own load. A load of eight cycles or more waits in a slot of its core.
+Shorter loads all fall into bin 0, and each core counts them in a batch, which holds the number
+of loads, the number served from the held half and the longest of them. One update engine
+shared by the six monitors picks a waiting core round-robin, one pick a cycle and never the
+same core twice in a row, and applies the core's slot, or its whole batch when the slot is
+empty. The histograms, OVER, COUNT and LOCAL are held in block RAM, with LUT RAM copies for
+register reads, and a clear marks the core's record as empty instead of sweeping it.
+
+No load can be lost, whatever the cores do, and the sizes follow from the pick order.
+
+* A waiting core is picked within six cycles, because at most the five other cores are picked
+  ahead of it.
+* A core times one load at a time, so a load of eight cycles or more ends at least eight cycles
+  after the previous load of its core. The slot is empty again two cycles before the next long
+  load can end, and one place is enough.
+* If picks P1 to Pn of a core all take slot loads, those loads become visible at least eight
+  cycles apart while the picks are at most six cycles apart, and the first is visible at most
+  five cycles before P1. Then 8(n − 1) − 5 ≤ 6(n − 1), so n ≤ 3, and a batch is taken within
+  6 + 3 × 6 = 24 cycles of its first load. It gathers at most 24 loads at one a cycle, which its
+  5-bit counts hold.
+
+A load answered in cycle d is seen in a register read from cycle d + 4. When the other cores
+keep the engine busy, a load of eight cycles or more is seen by cycle d + 9 and a shorter one by
+cycle d + 27. Simulation assertions report a long load that finds its core's slot waiting and a
+short load that finds its batch full.
 
 Reset sequencer
 ~~~~~~~~~~~~~~~
@@ -2156,6 +2190,14 @@ equals the register-to-register delay. The check does not examine how a synchron
 Hold is checked by nextpnr within each clock, clock skew included, and reported only in its
 log and only when there are violations, which the summary of ``make pnr`` reads.
 
+Within clk_bank, two registers are cleared by a reset while the logic that reads them keeps
+running. A bank reset clears the bank's rsp_valid and req_ready at once, at any moment, and each
+port's bank side stays out of reset. The port takes both in registers that tolerate either value
+at that edge (Core ports, section Loads and forwarding). The bank crossing's s2b_valid is
+cleared by the bank side's FIFO clear on the clock, because that clear rises at a clk_bank edge
+when the SDRAM domain alone is reset (Bank crossing). Neither case is a clock crossing, and the
+crossing check does not look for them.
+
 .. include:: pins.rst
 
 Resets
@@ -2209,7 +2251,8 @@ QSPI target reports a clk_core reset in its status byte.
        (the host flushes first). All queued SDRAM work of the banks is dropped from the slot
        side. The port FIFOs are not cleared. Each port keeps its load and every store not yet
        accepted, and after the reset sends the load and then the stores from the oldest, in
-       order and with the sequence numbers they had. A bank just out of reset takes a port's
+       order and with the sequence numbers they had. A load whose answer the port took at the
+       edge at which the reset arrived is not sent again. A bank just out of reset takes a port's
        first store whatever its sequence number, because no refusal of that port is pending.
        The bank takes requests only after its tag sweep, about 3.4 µs after the release. The
        miss bound is suspended until then.
@@ -2327,12 +2370,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67
    * - Core port
      - 900
-     - 585
+     - 579
      - 241
      - 15
      - 0
      - 0
-     - clk_core 171.6 / 161.3, clk_bank 172.1 / 137.4
+     - clk_core 195.5 / 164.7, clk_bank 163.7 / 136.3
      - 67, 100
    * - Cache bank
      - 3,200
@@ -2345,12 +2388,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 100
    * - Bank crossing
      -
-     - 632
-     - 404
+     - 634
+     - 683
      - 83
      - 0
      - 0
-     - clk_bank 201.6 / 180.0, clk_sdram 183.7 / 149.6
+     - clk_bank 159.4 / 140.4, clk_sdram 234.8 / 216.1
      - 100, 133
    * - SDRAM side (slot side, controller, pin cells)
      - 4,300
@@ -2364,12 +2407,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
    * - Host block (QSPI, register bus, timer, semaphores, system and cache control, six
        monitors)
      - 4,800
-     - 3,867
-     - 1,996
-     - 75
-     - 4
+     - 4,258
+     - 1,960
+     - 81
+     - 5
      - 0
-     - 80.4 / 72.7
+     - 80.6 / 75.0
      - 67
    * - Ethernet MAC
      - 2,000
@@ -2385,17 +2428,16 @@ The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against
 cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
 above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
 misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
-other unit meets its target on both grades.
+other unit meets its target on both grades. The units add up to 66,144 cells: four banks
+36,688, four bank crossings 2,536, six cores 15,846, six ports 3,474, the host block 4,258 and
+the SDRAM side 3,342. The host block was 3,867 cells with 4 EBR before the latency monitors took
+short loads in batches and OVER into their count words (391 cells and one EBR more).
 
 The MAC is placed with the twelve RGMII pins of port 0 from the pin file and its other ports
 left as fabric ports (``make ooc-eth``). Out of context no clock reaches the global network, so
 hold is not judged there. On grade 7 its clk_tx is limited by the clock-to-output time of the TX
 buffer EBR, whose read is registered once more in the fabric. Two MACs take 4,894 cells and
 12 EBR out of context.
-
-The units add up to 65,781 cells: four banks
-36,688, four bank crossings 2,528, six cores 15,846, six ports 3,510, the host block 3,867 and
-the SDRAM side 3,342.
 
 The image is taken to route at about 62,000 cells (75 % of the device), a working figure and not
 a measured limit of the router. The units other than the banks take 29,062 cells, which leaves
@@ -2554,7 +2596,11 @@ names the test or run that covers it and its status.
        taken and released by two masters, the write error and overflow flags with six cores
        keeping the scratchpads busy, the latency monitor registers after timed loads, mtime
        after a write, host_irq_n against MAILBOX 7 (a word with only its top bit set among
-       them), and a wrong expected ID that must fail
+       them), and a wrong expected ID that must fail. Floods of finished loads on all
+       six cores at once (a one-cycle load every other cycle, one every cycle, then 200 loads of
+       1 to 9 cycles back to back per core with held-half loads and loads over 2.5 µs among
+       them) must leave MAX, COUNT, OVER, LOCAL and all 16 bins of every monitor equal to the
+       testbench's own count, and a run that keeps one finished load from monitor 3 must fail
    * - sim-sdram-model
      - sdram_model_tb (tests/tb/sdram)
      - the SDRAM model flags an early ACT, a tRCD violation, a command or DQM low during reset
@@ -2577,8 +2623,11 @@ names the test or run that covers it and its status.
        synchronizers on time, either link's reset flag a cycle late, or every changing bit late
        one edge in three (a simulation model in sync_bits, +sync_skew and +sync_late). Every
        answer the bank could use and every message the slot side takes must be the oldest one
-       owed. The same runs in Icarus as a four-state run, and a copy whose ends clear on their
-       own side's clear alone must fail.
+       owed. An answer register loaded at a clk_bank edge must still be valid at the next edge,
+       whatever clear rises in between, and a clear must rise in the cycle of a load at least
+       once. The same runs in Icarus as a four-state run. A copy whose ends clear on their own
+       side's clear alone must fail, and so must an Icarus copy whose s2b_valid is cleared
+       asynchronously, on a register cut at the edge that loaded it.
    * - sim-sdram
      - sdram_flush_tb (tests/tb/sdram)
      - a lone flush write-back per bank written in an idle slot and answered with
@@ -2618,6 +2667,15 @@ names the test or run that covers it and its status.
      - tb_port_bank_reset
      - a clk_bank domain reset with stores queued and a load outstanding, nothing lost, stores
        posted while the reset comes and goes
+   * - sim-port
+     - tb_port_answer_at_bank_reset
+     - 24 bank loads, a third of them with a refused store forwarded, each meeting a clk_bank
+       domain reset at the edge that takes its answer or, in every other round, at the edge at
+       which the bank grants it. A twin of the port sees the reset land before that edge, and every register bit of the port's bank side (and the port's
+       clk_core synchronizer of the bank side flags) is taken from the port or the twin at
+       random. The loads must return their data and the other half must load after the reset.
+       Outside the cut edges the twin must match the port in every run of sim-port, and a
+       mutant whose answer register loads only with the answer must fail
    * - sim-port
      - tb_port_random, tb_port_random_bank_reset
      - random traffic on a few words against a four-bank model that changes its behaviour,
@@ -2853,18 +2911,25 @@ records, each of which names its run. Targets not listed have not been run.
      - 31 passed, 0 failed (ten cases on two seeds, two irq runs, six runs of tile_timing and
        tile_error, both planted tile faults caught, and the corrupted signature fails)
    * - sim-qspi
-     - 94 passed, 0 failed, including the monitor, mtime and host_irq_n checks, the negative run
-       fails, and a flood of finished loads trips the monitor's lost-load assertion
+     - 332 passed, 0 failed, including the monitor and mtime checks and 240 checks of the six
+       monitors after the floods, and both negative runs fail. The monitor with a queue of two
+       loads per core fired its lost-load assertion 143 times under the same floods and
+       counted 156 to 216 of the 264 loads of each core
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram
      - model 16, sdram_side_tb 26 and sdram_flush_tb 15 passed, 0 failed, 81 flush
-       write-backs in 24 frames with no core eviction or drain moved, bank_crossing_tb 92
-       passed, 0 failed in each of its four synchronizer settings and 47 passed in Icarus,
+       write-backs in 24 frames with no core eviction or drain moved, bank_crossing_tb 153
+       passed, 0 failed in each of its four synchronizer settings and 78 passed in Icarus,
        every negative run caught. Before each crossing end waited for the far side's clear,
-       bank_crossing_tb failed 16 to 28 of its 92 checks in every setting
+       bank_crossing_tb failed 16 to 28 of its then 92 checks in every setting. With the
+       asynchronous clear of s2b_valid it failed 11 to 18 of its 153 checks, each a register
+       cut in the cycle of its load
    * - sim-port
-     - 31 passed, 0 failed (19 seeded runs, 8 testbench faults and 4 port mutants caught)
+     - 54 passed, 0 failed (28 seeded runs, 14 testbench faults and 12 port mutants caught,
+       one testbench fault listed equivalent). With the answer register loaded only with the
+       answer and the slot leaving its wait state on the answer itself, tb_port_answer_at_bank_reset
+       returned wrong data or left a load unanswered on each of four seeds
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
@@ -2970,8 +3035,8 @@ records, each of which names its run. Targets not listed have not been run.
    * - release-coverage
      - 96.06 % of the RTL lines (2,982 of 3,104), 193 passed, 0 failed, commit 8439da6
    * - release-four-state
-     - 257 passed, 0 failed on commits 32b6c2c and 8439da6, and the planted register fails the negative
-       run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
+     - 257 passed, 0 failed on commits 32b6c2c, 8439da6 and 8280788 (s2b_valid without its
+       asynchronous clear), and the planted register fails the negative run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
        unknown from the end of the SDRAM initialization, because the controller put the slot's
        bank and row, read from place memory that no message had written, on BA and A in every
        NOP and refresh cycle
@@ -3163,18 +3228,19 @@ Known issues
        R33, shown in bank_crossing_tb). This relies on each side staying in reset longer than
        the clears take (16 cycles against about 6), and a reset that begins within a few cycles
        of the previous release is not simulated. The bank's and the slot side's reactions to a
-       stale message come from reading the RTL. s2b_valid is still cleared asynchronously by
-       the bank side's clear, which can cut a register just loaded into a glitch in the cycle
-       in which rst_slot gates it.
+       stale message come from reading the RTL.
    * - Bank crossing paths not timed
      - The paths from the held register to the slot side and from the line store to the bank
        end at ports out of context and have not been timed. In the image the bank's answer
        data passes two LUT RAM reads (queue head, then line store) before the bank's logic.
        Rows of the line store never written are unknown in a four-state simulation.
    * - Core port at a bank reset edge
-     - A load answer sampled by the port at the edge at which the bank's reset clears its
-       answer register could be taken with wrong data, and no simulation can show it. No
-       planted fault checks that the port holds its requests during a bank reset.
+     - A load answer split by the bank reset at the edge that takes it is safe and is shown
+       in tb_port_answer_at_bank_reset (Loads and forwarding). A store answer is not. An
+       RSP_ACCEPT split the same way can advance some bits of oldest_seq, a binary count, and
+       not others, and leave stores_freed behind it, so the port could resend the wrong queue
+       entries after the reset. The test keeps store answers off its cut edges. No planted
+       fault checks that the port holds its requests during a bank reset.
    * - SDRAM side on grade 7
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's
