@@ -129,7 +129,8 @@ $(TOP_BUILD)/pnr/speed%/report.json: $(TOP_BUILD)/pnr/speed%/pnr.inputs $(TOP_BU
 	  || { tail -20 $(run)/pnr.log; exit 1; }
 	test -s $(run)/report.tmp.json || { echo "nextpnr wrote no report: $(run)/pnr.log"; exit 1; }
 	python3 flow/placement_png.py $(run)/placed.svg $(run)/placed.png
-	python3 flow/placement_units_png.py $(run)/routed.json $(run)/units.png
+	if [ -s $(run)/routed.json ]; then python3 flow/placement_units_png.py $(run)/routed.json $(run)/units.png; \
+	else echo "no routed design written, no unit picture: $(run)"; fi
 	mv $(run)/report.tmp.json $@
 
 # the summary on hand-made reports: a clean run passes, a hold violation or a log
