@@ -290,7 +290,13 @@ counted from the accepted count.
 Sixteen values distinguish every store in flight (at most four) from every stale copy of a
 squashed store (at most four more). A store is accepted when a bank merges it into its write
 buffer in lookup stage 5, which is the point of global visibility. The bank answers RSP_ACCEPT
-and the store leaves the queue.
+and the store leaves the queue. The bank side keeps the accepted count only as a 4-bit gray code,
+which crosses to clk_core as it stands, and the sequence number of the oldest store is decoded
+from it. A bank reset that clears rsp_valid inside the setup window of an RSP_ACCEPT's edge
+changes one bit or none, so the count keeps its old or takes its new value. A store whose
+acceptance was not taken is sent again after the reset and accepted a second time with the same
+bytes. A store of another core to those bytes accepted between the two is then overwritten,
+which adds to what a bank reset loses anyway (the host flushes first).
 
 Stores of one port are in flight to one bank at a time. Before the bank side sends a store to
 another bank it waits for every acknowledgement of the stores already sent. Every core therefore
@@ -1849,7 +1855,7 @@ design, and ``make release-crossings`` checks this on every routed seed.
      - 13.3 ns
    * - Port store counts (taken and accepted), bank running and load busy flags
      - clk_bank to clk_core
-     - 3-bit gray-coded counts, two flops
+     - 3-bit gray count of stores taken, 4-bit gray count of stores accepted, two flops
      - 13.3 ns
    * - Fill requests, four entries per bank
      - clk_bank to clk_sdram
@@ -2033,7 +2039,8 @@ QSPI target reports a clk_core reset in its status byte.
        side. The port FIFOs are not cleared. Each port keeps its load and every store not yet
        accepted, and after the reset sends the load and then the stores from the oldest, in
        order and with the sequence numbers they had. A load whose answer the port took at the
-       edge at which the reset arrived is not sent again. A bank just out of reset takes a port's
+       edge at which the reset arrived is not sent again, and a store whose RSP_ACCEPT met that
+       edge may be accepted again. A bank just out of reset takes a port's
        first store whatever its sequence number, because no refusal of that port is pending.
        The bank takes requests only after its tag sweep, about 3.4 µs after the release. The
        miss bound is suspended until then.
@@ -2148,12 +2155,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67
    * - Core port
      - 900
-     - 579
+     - 577
      - 241
      - 15
      - 0
      - 0
-     - clk_core 195.5 / 164.7, clk_bank 163.7 / 136.3
+     - clk_core 200.9 / 169.0, clk_bank 159.5 / 137.8
      - 67, 100
    * - Cache bank
      - 3,200
@@ -2197,8 +2204,8 @@ The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against
 cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
 above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
 misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
-other unit meets its target on both grades. The units add up to 66,144 cells: four banks
-36,688, four bank crossings 2,536, six cores 15,846, six ports 3,474, the host block 4,258 and
+other unit meets its target on both grades. The units add up to 66,132 cells: four banks
+36,688, four bank crossings 2,536, six cores 15,846, six ports 3,462, the host block 4,258 and
 the SDRAM side 3,342. The host block was 3,867 cells with 4 EBR before the latency monitors took
 short loads in batches and OVER into their count words (391 cells and one EBR more).
 
@@ -2424,11 +2431,14 @@ names the test or run that covers it and its status.
        posted while the reset comes and goes
    * - sim-port
      - tb_port_answer_at_bank_reset
-     - 24 bank loads, a third of them with a refused store forwarded, each meeting a clk_bank
-       domain reset at the edge that takes its answer or, in every other round, at the edge at
-       which the bank grants it. A twin of the port sees the reset land before that edge, and every register bit of the port's bank side (and the port's
+     - 36 rounds, each meeting a clk_bank domain reset at one edge: the edge that takes a bank
+       load's answer (with a refused store forwarded into the load), the edge at which a bank
+       grants a load, or the edge that takes a store's RSP_ACCEPT. A twin of the port sees the
+       reset land before that edge, and every register bit of the port's bank side (and the port's
        clk_core synchronizer of the bank side flags) is taken from the port or the twin at
-       random. The loads must return their data and the other half must load after the reset.
+       random. The loads must return their data, the other half must load after the reset, a
+       store whose acceptance the port did not take must be accepted again, and every other
+       store exactly once in order.
        Outside the cut edges the twin must match the port in every run of sim-port, and a
        mutant whose answer register loads only with the answer must fail
    * - sim-port
@@ -2684,7 +2694,9 @@ records, each of which names its run. Targets not listed have not been run.
      - 54 passed, 0 failed (28 seeded runs, 14 testbench faults and 12 port mutants caught,
        one testbench fault listed equivalent). With the answer register loaded only with the
        answer and the slot leaving its wait state on the answer itself, tb_port_answer_at_bank_reset
-       returned wrong data or left a load unanswered on each of four seeds
+       returned wrong data or left a load unanswered on each of four seeds. With the accepted
+       count in binary it skipped stores or held five on six of eight seeds, and with the gray
+       count 16 seeds pass
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
@@ -2990,12 +3002,12 @@ Known issues
        data passes two LUT RAM reads (queue head, then line store) before the bank's logic.
        Rows of the line store never written are unknown in a four-state simulation.
    * - Core port at a bank reset edge
-     - A load answer split by the bank reset at the edge that takes it is safe and is shown
-       in tb_port_answer_at_bank_reset (Loads and forwarding). A store answer is not. An
-       RSP_ACCEPT split the same way can advance some bits of oldest_seq, a binary count, and
-       not others, and leave stores_freed behind it, so the port could resend the wrong queue
-       entries after the reset. The test keeps store answers off its cut edges. No planted
-       fault checks that the port holds its requests during a bank reset.
+     - A load answer, a load grant and a store acceptance split by the bank reset at their edge
+       leave the port consistent, as tb_port_answer_at_bank_reset shows with every register bit
+       of the port's bank side taken at random from either outcome. The test does not aim at
+       the edge of a refusal or of a store grant, whose effect on sent and send_seq the reset
+       sets again from the accepted count, and a bit split inside the bank is not modelled. No planted fault
+       checks that the port holds its requests during a bank reset.
    * - SDRAM side on grade 7
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's

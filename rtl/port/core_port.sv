@@ -46,7 +46,7 @@ module core_port
   logic        slot_error;
 
   logic        bank_running, slot_busy;
-  logic [2:0]  stores_freed, freed_at_core;
+  logic [SEQ_W-1:0] stores_freed, freed_at_core;
   logic        running_at_core, slot_busy_at_core;
   logic        fifo_clear_core, fifo_clear_bank, core_reset_at_bank;
   logic        bank_side_reset, fifo_clear_at_bank, queue_reset;
@@ -137,7 +137,7 @@ module core_port
     .q   ({running_at_core, slot_busy_at_core, answer_at_core})
   );
 
-  sync_bits #(.WIDTH(3)) sync_freed (
+  sync_bits #(.WIDTH(SEQ_W)) sync_freed (
     .clk (clk_core),
     .rst (queue_reset),
     .d   (stores_freed),

@@ -24,7 +24,7 @@ module port_bank
 
   output logic                   running,
   output logic                   slot_busy,
-  output logic [2:0]             stores_freed,
+  output logic [SEQ_W-1:0]       stores_freed,
 
   output logic [NBANK-1:0]       req_valid,
   input  logic [NBANK-1:0]       req_ready,
@@ -47,8 +47,15 @@ module port_bank
     return {g[2], g[2] ^ g[1], g[2] ^ g[1] ^ g[0]};
   endfunction
 
-  function automatic logic [2:0] to_gray(input logic [2:0] b);
+  function automatic logic [SEQ_W-1:0] seq_to_gray(input logic [SEQ_W-1:0] b);
     return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [SEQ_W-1:0] seq_from_gray(input logic [SEQ_W-1:0] g);
+    logic [SEQ_W-1:0] b;
+    b[SEQ_W-1] = g[SEQ_W-1];
+    for (int i = SEQ_W - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
   endfunction
 
   // store queue, kept in the core side's memory. the oldest store has sequence number
@@ -79,6 +86,12 @@ module port_bank
   logic [63:0] snap_data;
 
   assign posted_here = from_gray(posted_gray);
+
+  // The accepted count is held only in gray code and crosses to clk_core as it stands. A bank
+  // reset can clear rsp_valid inside the setup window of an RSP_ACCEPT's edge, and one bit
+  // changing leaves the count at its old or its new value. sent and send_seq are set again
+  // from it when the reset reaches the port.
+  assign oldest_seq = seq_from_gray(stores_freed);
   assign count       = posted_here - oldest_seq[2:0];
 
   // a load is taken once every older store is visible here. posted and load_dword are
@@ -152,7 +165,6 @@ module port_bank
       scanning     <= 1'b0;
       sent         <= '0;
       send_seq     <= '0;
-      oldest_seq   <= '0;
       stores_freed <= '0;
     end else begin
       started <= 1'b1;
@@ -160,10 +172,7 @@ module port_bank
       if (load_sent)     scanning <= (count != '0);
       else if (scanning) scanning <= (scan_seq + 1'b1 != posted_here);
 
-      if (accepted) begin
-        oldest_seq   <= oldest_seq + 1'b1;
-        stores_freed <= to_gray(oldest_seq[2:0] + 1'b1);
-      end
+      if (accepted) stores_freed <= seq_to_gray(oldest_seq + 1'b1);
 
       // a refused store is sent again with every younger one, which the bank squashed
       if (refused || bank_hold) sent <= '0;

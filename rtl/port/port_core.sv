@@ -33,11 +33,15 @@ module port_core
 
   input  logic        bank_running,
   input  logic        slot_busy,
-  input  logic [2:0]  stores_freed
+  input  logic [SEQ_W-1:0] stores_freed
 );
 
-  function automatic logic [2:0] from_gray(input logic [2:0] g);
-    return {g[2], g[2] ^ g[1], g[2] ^ g[1] ^ g[0]};
+  // the accepted count, kept by the bank side in gray code, modulo the queue's count width
+  function automatic logic [2:0] accepted_from_gray(input logic [SEQ_W-1:0] g);
+    logic [SEQ_W-1:0] b;
+    b[SEQ_W-1] = g[SEQ_W-1];
+    for (int i = SEQ_W - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b[2:0];
   endfunction
 
   function automatic logic [2:0] to_gray(input logic [2:0] b);
@@ -61,7 +65,7 @@ module port_core
   assign is_fence = (cp_req.op == CP_FENCE);
 
   // stores held by the port, counted against the store queue depth
-  assign queued     = posted - from_gray(stores_freed);
+  assign queued     = posted - accepted_from_gray(stores_freed);
   assign open_port  = bank_running && !rst_core && !fifo_reset && !queue_reset;
   assign store_room = (queued < 3'(SQ_DEPTH));
   assign load_free  = !load_wanted;

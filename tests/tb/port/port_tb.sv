@@ -195,8 +195,7 @@ module port_tb;
     dut.bank_side.scanning     = 1'(cut_mix(64'(dut.bank_side.scanning), 64'(twin.bank_side.scanning)));
     dut.bank_side.sent         = 3'(cut_mix(64'(dut.bank_side.sent), 64'(twin.bank_side.sent)));
     dut.bank_side.send_seq     = SEQ_W'(cut_mix(64'(dut.bank_side.send_seq), 64'(twin.bank_side.send_seq)));
-    dut.bank_side.oldest_seq   = SEQ_W'(cut_mix(64'(dut.bank_side.oldest_seq), 64'(twin.bank_side.oldest_seq)));
-    dut.bank_side.stores_freed = 3'(cut_mix(64'(dut.bank_side.stores_freed), 64'(twin.bank_side.stores_freed)));
+    dut.bank_side.stores_freed = SEQ_W'(cut_mix(64'(dut.bank_side.stores_freed), 64'(twin.bank_side.stores_freed)));
     state = 2'(cut_mix(64'(dut.bank_side.slot_state), 64'(twin.bank_side.slot_state)));
     dut.bank_side.slot_busy    = 1'(cut_mix(64'(dut.bank_side.slot_busy), 64'(twin.bank_side.slot_busy)));
     dut.bank_side.slot_orphan  = 1'(cut_mix(64'(dut.bank_side.slot_orphan), 64'(twin.bank_side.slot_orphan)));
@@ -230,7 +229,6 @@ module port_tb;
     twin.bank_side.scanning     = dut.bank_side.scanning;
     twin.bank_side.sent         = dut.bank_side.sent;
     twin.bank_side.send_seq     = dut.bank_side.send_seq;
-    twin.bank_side.oldest_seq   = dut.bank_side.oldest_seq;
     twin.bank_side.stores_freed = dut.bank_side.stores_freed;
     twin.bank_side.slot_state   = dut.bank_side.slot_state;
     twin.bank_side.slot_busy    = dut.bank_side.slot_busy;
@@ -642,6 +640,16 @@ module port_tb;
 
   // the store takes effect when its RSP_ACCEPT reaches the port
   function automatic void accept_store(int bank, bank_op_t op);
+    if (repeat_due && op.dword == repeat_op.dword && op.be == repeat_op.be &&
+        merge(64'h0, op.data, op.be) == merge(64'h0, repeat_op.data, repeat_op.be)) begin
+      repeat_due = 1'b0;
+      stores_repeated++;
+      seq_free = 1'b0;
+      next_seq = op.seq + 1'b1;
+      memory[op.dword] = merge(memory_read(op.dword), op.data, op.be);
+      return;
+    end
+    repeat_due = 1'b0;
     if (pending.size() == 0) begin
       fail($sformatf("bank %0d accepted a store to %06h with no store posted", bank, op.dword));
     end else begin
@@ -995,24 +1003,43 @@ module port_tb;
     core_edge();
   endtask
 
-  // a bank reset that lands on the edge at which the port takes a load answer, or at which a
-  // bank grants the load, then the rest of a clk_bank domain reset
-  task automatic cut_next_load(bit grant, real length);
-    bit due;
+  // A bank reset that lands on the edge at which the port takes a load answer (CUT_ANSWER),
+  // at which a bank grants the load (CUT_GRANT) or at which the port takes an RSP_ACCEPT
+  // (CUT_ACCEPT), then the rest of a clk_bank domain reset. A store whose acceptance the port
+  // did not take at the cut is sent again after the reset.
+  localparam int CUT_ANSWER = 0, CUT_GRANT = 1, CUT_ACCEPT = 2;
+
+  bank_op_t repeat_op;
+  bit       repeat_due = 1'b0;
+  int       stores_repeated = 0;
+
+  task automatic cut_next(int kind, real length);
+    bit               due;
+    bank_op_t         on_wire;
+    logic [SEQ_W-1:0] freed_early;
     do begin
       @(posedge clk_bank);
       #0.05;
       due = 1'b0;
       for (int b = 0; b < NBANK; b++) begin
-        if (!grant && rsp_valid[b] && rsp[b].kind == RSP_LOAD) due = 1'b1;
-        if (grant && req_valid[b] && req_ready[b] && !req.store) due = 1'b1;
+        if (kind == CUT_ANSWER && rsp_valid[b] && rsp[b].kind == RSP_LOAD) due = 1'b1;
+        if (kind == CUT_GRANT && req_valid[b] && req_ready[b] && !req.store) due = 1'b1;
+        if (kind == CUT_ACCEPT && rsp_valid[b] && rsp[b].kind == RSP_ACCEPT) begin
+          due = 1'b1;
+          on_wire = wire_op[b];
+        end
       end
     end while (!due);
     #(2.0 * bank_half - 0.25);
     cut_early = 1'b1;
     @(posedge clk_bank);
     #0.05;
+    freed_early = twin.bank_side.stores_freed;
     cut_port();
+    if (kind == CUT_ACCEPT && dut.bank_side.stores_freed == freed_early) begin
+      repeat_op  = on_wire;
+      repeat_due = 1'b1;
+    end
     rst_bank = 1'b1;
     cut_early = 1'b0;
     #(real'(rand_range(0, 60000)) / 1000.0);

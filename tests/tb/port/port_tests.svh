@@ -583,33 +583,53 @@
     settle();
   endtask
 
-  // a bank load whose answer or grant meets a bank reset at its edge, and the other half
-  // loaded after the reset, with stores forwarded into some of the loads
+  // a bank reset at the edge that takes a load answer (with a refused store forwarded into the
+  // load), that grants a load or that takes a store's acceptance, then the other half and the
+  // word loaded after the reset
   task automatic test_answer_at_bank_reset();
     int cuts_before;
     standard_pool();
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 36; round++) begin
       logic [25:0] word;
       ready_percent = 60 + 10 * rand_range(0, 4);
       load_delay_min = rand_range(1, 5);
       load_delay_max = load_delay_min + rand_range(0, 20);
+      store_delay_min = rand_range(1, 5);
+      store_delay_max = store_delay_min + rand_range(0, 10);
       word = random_word();
-      if (round % 3 == 0) begin
-        refuse_until = bank_cycle + 100000000;
-        store_word(word, rand32(), 4'(rand_range(1, 15)));
-      end
       cuts_before = cut_bits;
-      fork
-        load_word(word);
-        cut_next_load(round % 2 == 1, real'(rand_range(200, 600)));
-      join
+      case (round % 3)
+        CUT_ANSWER: begin
+          refuse_until = bank_cycle + 100000000;
+          store_word(word, rand32(), 4'(rand_range(1, 15)));
+          fork
+            load_word(word);
+            cut_next(CUT_ANSWER, real'(rand_range(200, 600)));
+          join
+        end
+        CUT_GRANT: begin
+          fork
+            load_word(word);
+            cut_next(CUT_GRANT, real'(rand_range(200, 600)));
+          join
+        end
+        default: begin
+          fork
+            repeat (4) store_word(random_word(), rand32(), 4'(rand_range(1, 15)));
+            cut_next(CUT_ACCEPT, real'(rand_range(200, 600)));
+          join
+        end
+      endcase
       if (cut_bits == cuts_before) fail($sformatf("round %0d: the cut edge changed no register", round));
       refuse_until = 0;
       fence();
+      if (repeat_due) fail($sformatf("round %0d: the store not accepted at the cut was not sent again", round));
       load_word(word ^ 26'h4);
       load_word(word);
     end
-    $display("%0d cut edges, %0d register bits taken from either side", cut_edges, cut_bits);
+    $display("%0d cut edges, %0d register bits taken from either side, %0d stores sent again",
+             cut_edges, cut_bits, stores_repeated);
+    if (stores_repeated == 0) fail("no store acceptance was left untaken at a cut edge");
     settle();
   endtask
 
