@@ -2802,8 +2802,8 @@ records, each of which names its run. Targets not listed have not been run.
    * - release-coverage
      - 96.06 % of the RTL lines (2,982 of 3,104), 193 passed, 0 failed, commit 8439da6
    * - release-four-state
-     - 257 passed, 0 failed on commits 32b6c2c, 8439da6 and 8280788 (s2b_valid without its
-       asynchronous clear), and the planted register fails the negative run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
+     - 257 passed, 0 failed on commits 32b6c2c, 8439da6, 8280788 (s2b_valid without its
+       asynchronous clear) and d181922, and the planted register fails the negative run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
        unknown from the end of the SDRAM initialization, because the controller put the slot's
        bank and row, read from place memory that no message had written, on BA and A in every
        NOP and refresh cycle
