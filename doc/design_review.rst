@@ -414,3 +414,44 @@ planted in the bank.
        answers, 26 stale fills and 10 stale held messages), after it 92 passed, 0 failed in
        each, and the undone copy fails. The testbench models both sides, so the bank's and the
        slot side's reactions to a stale message come from reading the RTL.
+   * - R34
+     - The SDRAM domain alone is reset while bank 2's crossing loads an answer. The slot side's
+       clear reaches the bank side's FIFO clear at the same clk_bank edge, and the asynchronous
+       clear of s2b_valid cuts the register just loaded into a runt pulse in the cycle in which
+       rst_slot gates it, so the bank can take half an answer.
+     - serious
+     - s2b_valid is cleared on clk_bank, with priority over the load. Its one remaining valid
+       cycle is ignored by the bank, because rst_slot rises with the clear.
+     - sim-sdram (bank_crossing_tb: a register loaded at an edge holds to the next edge, and a
+       clear lands in a load cycle at least once; an Icarus copy with the asynchronous clear)
+     - Fixed. The old crossing failed 11 to 18 of 153 checks in each synchronizer setting, the
+       fixed one passes 153 in each and 78 in Icarus, and the copy with the asynchronous clear
+       fails.
+   * - R35
+     - A host-requested bank reset clears rsp_valid and req_ready at any edge, while the port's
+       bank side runs on. At that edge the port's answer register can take some bytes and not
+       others, the load slot can empty without an answer, or the binary accepted count can
+       skip stores, so a core gets wrong data or hangs.
+     - serious
+     - The answer register follows the bank's word while the slot waits, so its data never
+       depends on rsp_valid. The accepted count is a 4-bit gray code. The other port registers
+       are arranged so that a split edge leaves the port consistent (Controller image
+       specification, Loads and forwarding).
+     - sim-port (tb_port_answer_at_bank_reset, 36 cut edges a run with every register bit
+       taken at random from either side; mutant_cut)
+     - Fixed. The old port gave wrong data or hung on 4 of 4 seeds and the binary count lost
+       stores on 6 of 8. The fixed port passes 16 seeds and mutant_cut is caught. Splits inside
+       the bank are not modelled.
+   * - R36
+     - Six cores finish one-cycle loads every cycle. The shared monitor engine, with a queue of
+       two loads a core and two cycles for a load over the limit, loses loads: the lost-load
+       assertion fires 143 times and COUNT reads 156 to 216 of 264 a core.
+     - serious
+     - A load of eight cycles or more waits in one slot a core, which the engine reaches within
+       six cycles, before that core can finish the next such load. Shorter loads add to a 5-bit
+       count a core, taken within 24 cycles. OVER is kept in the count word, so every pick takes
+       one cycle.
+     - sim-qspi (three floods compared bin by bin with the testbench's own count; a run that
+       keeps one load from monitor 3 must fail)
+     - Fixed. 332 passed, 0 failed, 240 of them monitor checks after the floods, and the run
+       with a kept load fails.
