@@ -19,7 +19,6 @@
   localparam logic [15:0] ROUTE      = 16'h60;
 
   localparam int          LINES = 64;
-  localparam int          NO_CORE = 15;
   localparam logic [31:0] ROUTE_RESET = 32'hFFFF_FFFF;
 
   // a pad level sampled first at edge k is in IN from edge k + FILTER + 2, so a read in the
@@ -38,8 +37,8 @@
   int          ref_limit [LINES];
   int          ref_count [LINES];
 
-  // events seen by the model, so a test can show what it exercised
-  int          ref_edges_taken, ref_edges_cleared, ref_edge_races, ref_filtered, ref_accesses;
+  // event counts
+  int          ref_edges_taken, ref_edges_cleared, ref_edge_races, ref_filtered;
 
   function automatic logic [3:0] model_route_of(int line);
     logic [31:0] word;
@@ -91,8 +90,8 @@
     return offset[2] ? {data, 32'h0} : {32'h0, data};
   endfunction
 
-  // expected answer of a read or write in the current cycle
-  function automatic bit model_error(logic [15:0] offset, bit write);
+  // expected answers
+  function automatic bit model_error(logic [15:0] offset);
     if (offset[15:7] != 0) return 1'b1;
     if (offset >= ROUTE) return 1'b0;
     if (offset == 16'h2C && plant != "model_unmapped") return 1'b1;
@@ -118,13 +117,12 @@
     return offset[2] ? word[63:32] : word[31:0];
   endfunction
 
-  // one clk_core edge: pins is the pad level just before it, and the register access of the
-  // cycle that it ends
-  function automatic void model_clock(logic [63:0] pins, bit access, target_req_t req);
+  // one clk_core edge, from the pad levels and the access of the cycle that it ends
+  function automatic void model_clock(logic [63:0] levels, bit access, target_req_t req);
     logic [63:0] in_next, rising, falling, taken, mask, data, clear;
     logic [15:0] offset;
 
-    // interrupt outputs are registered from EDGE and ROUTE as they stand in the cycle
+    // registered interrupt outputs
     ref_irq = model_irq();
 
     // synchronizer and glitch filter
@@ -141,9 +139,9 @@
         end
       end
     end
-    if (plant == "model_sync_one") ref_sync[1] = pins;
+    if (plant == "model_sync_one") ref_sync[1] = levels;
     else ref_sync[1] = ref_sync[0];
-    ref_sync[0] = pins;
+    ref_sync[0] = levels;
 
     // edges of the filtered level
     rising  = in_next & ~ref_in;
@@ -158,7 +156,7 @@
 
     // register write
     clear = '0;
-    if (access && req.write && !model_error({req.offset, 2'b00}, 1'b1)) begin
+    if (access && req.write && !model_error({req.offset, 2'b00})) begin
       offset = {req.offset, 2'b00};
       mask   = word_mask(offset, req.be);
       data   = widen(offset, req.wdata) & mask;
@@ -184,5 +182,4 @@
     else ref_edge = (ref_edge & ~clear) | taken;
     ref_edges_taken += $countones(taken);
     ref_edge_races  += $countones(clear & taken);
-    if (access) ref_accesses++;
   endfunction

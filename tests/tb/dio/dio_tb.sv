@@ -62,16 +62,14 @@ module dio_tb;
     .line_in
   );
 
-  // failures, named by test and by the class of check
+  // failures by test and class of check
   string current = "setup";
-  int    failures = 0;
   int    test_failures = 0;
   int    tests_passed = 0;
   int    tests_failed = 0;
   bit    verbose = 1'b0;
 
   function automatic void fail(string check, string message);
-    failures++;
     test_failures++;
     if (test_failures <= 10 || verbose)
       $display("FAIL %s [%s]: %s (t=%0t)", current, check, message, $time);
@@ -109,7 +107,7 @@ module dio_tb;
         logic [15:0] offset;
         bit          error_want;
         offset     = {reg_req.offset, 2'b00};
-        error_want = model_error(offset, reg_req.write);
+        error_want = model_error(offset);
         if (reg_error !== error_want)
           fail("model_error", $sformatf("%s of 0x%02h answered error %0b, expected %0b",
                                         reg_req.write ? "write" : "read", offset, reg_error, error_want));

@@ -398,31 +398,34 @@
     idle(4);
   endtask
 
-  // an edge taken in the cycle of the W1C write of its own bit, and of another bit
+  // an edge taken in the cycle of the W1C write of its own bit. the neighbour line's bit is
+  // cleared by the same write and takes no edge
   task automatic test_edge_race();
     write64(RISE_LOW, 64'hFFFF_FFFF_FFFF_FFFF);
     write64(FALL_LOW, 64'hFFFF_FFFF_FFFF_FFFF);
     for (int n = 0; n < LINES; n += 7) begin
       for (int delay = -2; delay <= 2; delay++) begin
-        int sampled_at;
-        logic want;
+        int          sampled_at, neighbour;
+        logic        want;
+        logic [31:0] word;
+        neighbour = n ^ 1;
 
-        // bit n already set by an earlier edge, then a second edge meets its W1C. an edge
-        // sampled at k is taken at k + IN_DELAY - 1, and the write ends delay edges later
+        // both bits set by earlier edges, then line n changes again so that its edge is taken
+        // at sampled_at + IN_DELAY - 1, and the W1C ends delay edges after that
         pins.drive(n, !pins.level(n));
+        pins.drive(neighbour, !pins.level(neighbour));
         idle(IN_DELAY + 1);
         drive_between_edges(n, !pins.level(n), 6.0, sampled_at);
         repeat (IN_DELAY - 1 + delay) @(posedge clk_core);
-        write_reg(word_of(n, EDGE_LOW), bit_of(n));
+        write_reg(word_of(n, EDGE_LOW), bit_of(n) | bit_of(neighbour));
         want = (delay <= 0) ? 1'b1 : 1'b0;
         if (plant == "expect_clear_wins" && delay == 0) want = 1'b0;
         idle(IN_DELAY);
-        begin
-          logic [31:0] word;
-          read_reg(word_of(n, EDGE_LOW), word);
-          expect_equal("edge_race", word[n % 32], want,
-                       $sformatf("EDGE of line %0d, W1C %0d cycles after the edge is taken", n, delay));
-        end
+        read_reg(word_of(n, EDGE_LOW), word);
+        expect_equal("edge_race", word[n % 32], want,
+                     $sformatf("EDGE of line %0d, W1C %0d cycles after the edge is taken", n, delay));
+        expect_equal("edge_race", word[neighbour % 32], 1'b0,
+                     $sformatf("EDGE of line %0d cleared beside the edge of line %0d", neighbour, n));
         write64(EDGE_LOW, 64'hFFFF_FFFF_FFFF_FFFF);
       end
     end
@@ -449,12 +452,22 @@
     for (int n = 0; n < LINES; n++) begin
       logic [15:0] route;
       logic [5:0]  previous;
+      int          sampled_at;
       route = ROUTE + 16'(4 * (n / 8));
-      write_reg(route, 32'hFFFF_FFFF);
-      pins.drive(n, 1'b1);
-      idle(IN_DELAY + 1);
-      expect_equal("route", core_irq, 6'h0, $sformatf("core_irq with line %0d routed to none", n));
-      previous = 6'h0;
+
+      // EDGE with IN, and meip one edge later
+      write_reg(route, route_word(n, n % 6));
+      drive_between_edges(n, 1'b1, 6.0, sampled_at);
+      for (int i = 0; i <= IN_DELAY; i++) begin
+        logic [31:0] word;
+        read_reg(word_of(n, EDGE_LOW), word);
+        expect_equal("route", word[n % 32], i == IN_DELAY, $sformatf("EDGE of line %0d read %0d cycles after sampling", n, i));
+        expect_equal("route", core_irq, (i == IN_DELAY) ? irq_of(n % 6) : 6'h0,
+                     $sformatf("core_irq %0d edges after line %0d is sampled", i, n));
+      end
+
+      // every ROUTE value
+      previous = irq_of(n % 6);
       for (int core = 0; core < 16; core++) begin
         write_reg(route, route_word(n, core));
         expect_equal("route", core_irq, previous, $sformatf("core_irq at the edge of the ROUTE write, line %0d to %0d", n, core));
@@ -472,6 +485,25 @@
       pins.drive(n, 1'b0);
       idle(IN_DELAY + 1);
     end
+
+    // byte writes of ROUTE with every EDGE bit set
+    pins.drive_all('1, 64'hFFFF_FFFF_FFFF_FFFF);
+    idle(IN_DELAY + 1);
+    for (int k = 0; k < 8; k++) begin
+      write_reg(ROUTE + 16'(4 * k), 32'hFFFF_FFFF);
+      for (int b = 0; b < 4; b++) begin
+        write_reg(ROUTE + 16'(4 * k), 32'h4444_4444, 4'(1 << b));
+        idle(1);
+        expect_equal("route", core_irq, irq_of(4), $sformatf("core_irq after ROUTE %0d byte %0d to core 4", k, b));
+        write_reg(ROUTE + 16'(4 * k), 32'h0000_00F1 << (8 * b), 4'(1 << b));
+        idle(1);
+        expect_equal("route", core_irq, irq_of(1), $sformatf("core_irq after ROUTE %0d byte %0d to cores 1 and none", k, b));
+        write_reg(ROUTE + 16'(4 * k), 32'hFFFF_FFFF);
+      end
+    end
+    write64(EDGE_LOW, 64'hFFFF_FFFF_FFFF_FFFF);
+    pins.drive_all('1, '0);
+    idle(IN_DELAY + 1);
 
     // several lines to one core, the level holds until the last is cleared
     write_reg(ROUTE, 32'hFFF3_FF3F);
@@ -518,22 +550,36 @@
   task automatic test_meet();
     logic [31:0] word;
 
-    // an enable written in the cycle that the edge is taken is not yet in force
-    for (int delay = -1; delay <= 1; delay++) begin
-      int sampled_at;
-      logic want;
-      drive_between_edges(20, 1'b1, 6.0, sampled_at);
-      repeat (IN_DELAY - 1 + delay) @(posedge clk_core);
-      write_reg(RISE_LOW, bit_of(20));
-      idle(IN_DELAY);
-      read_reg(EDGE_LOW, word);
-      want = (delay < 0) ? 1'b1 : 1'b0;
-      if (plant == "expect_enable_new" && delay == 0) want = 1'b1;
-      expect_equal("meet", word[20], want, $sformatf("EDGE with RISE written %0d cycles after the edge is taken", delay));
-      write_reg(RISE_LOW, 32'h0);
-      write_reg(EDGE_LOW, bit_of(20));
-      pins.drive(20, 1'b0);
-      idle(IN_DELAY + 1);
+    // an enable written in the cycle that the edge is taken is not yet in force, and one
+    // cleared in that cycle still is
+    for (int fall = 0; fall < 2; fall++) begin
+      for (int delay = -1; delay <= 1; delay++) begin
+        for (int clear = 0; clear < 2; clear++) begin
+          int sampled_at;
+          logic want;
+          logic [15:0] enable;
+          enable = fall ? FALL_HIGH : RISE_HIGH;
+          if (fall) begin
+            pins.drive(52, 1'b1);
+            idle(IN_DELAY + 1);
+          end
+          write_reg(enable, clear ? bit_of(52) : 32'h0);
+          write_reg(EDGE_HIGH, bit_of(52));
+          drive_between_edges(52, fall ? 1'b0 : 1'b1, 6.0, sampled_at);
+          repeat (IN_DELAY - 1 + delay) @(posedge clk_core);
+          write_reg(enable, clear ? 32'h0 : bit_of(52));
+          idle(IN_DELAY);
+          read_reg(EDGE_HIGH, word);
+          want = (delay < 0) ? !clear : clear;
+          if (plant == "expect_enable_new" && delay == 0) want = !clear;
+          expect_equal("meet", word[20], want, $sformatf("EDGE with %s %s %0d cycles after the edge is taken",
+                                                         fall ? "FALL" : "RISE", clear ? "cleared" : "set", delay));
+          write_reg(enable, 32'h0);
+          write_reg(EDGE_HIGH, bit_of(52));
+          pins.drive(52, 1'b0);
+          idle(IN_DELAY + 1);
+        end
+      end
     end
 
     // FILTER rewritten from 10 to 2 around the edge at which a level reaches the synchronizer
