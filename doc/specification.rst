@@ -2364,6 +2364,32 @@ names the test or run that covers it and its status.
        taken and released by two masters, the write error and overflow flags with six cores
        keeping the scratchpads busy, the latency monitor registers after timed loads, mtime
        after a write, and a wrong expected ID that must fail
+   * - sim-dio
+     - tb_dio_reset_values, tb_dio_rw, tb_dio_set_clear, tb_dio_outputs (tests/tb/dio)
+     - reset values of every register, a bus error for reads and writes of unlisted offsets,
+       every byte enable pattern on each RW register, SET and CLEAR against OUT with one line
+       set and cleared in consecutive accesses, line_out and line_oe at the edge that ends the
+       write, a driven line read back through IN, and a line driven from both sides reported
+       by the pin model
+   * - sim-dio
+     - tb_dio_sync_delay, tb_dio_filter
+     - FILTER + 2 edges from the first sampling edge to IN for every line and both levels,
+       pulses of FILTER samples and bouncing lines that never reach IN, levels of FILTER + 1
+       samples that reach it in the exact cycle, pulses of (FILTER − 1) × 20 ns and
+       (FILTER + 2) × 20 ns at four phases of the clock, and a single sample with FILTER 0
+   * - sim-dio
+     - tb_dio_edges, tb_dio_edge_race, tb_dio_route, tb_dio_meet
+     - edges with and without their enables, W1C under byte enables, a W1C in the cycle of a
+       new edge of its line and two cycles either side, every ROUTE value for every line with
+       meip one edge after EDGE and after a ROUTE or W1C write, byte writes of ROUTE, and RISE,
+       FALL, FILTER and ROUTE written in the cycle of the change they meet
+   * - sim-dio
+     - tb_dio_reset, tb_dio_random, tb_dio_skew
+     - rst_core in mid-operation with the outputs low 1 ns into it, an access in the first
+       cycle after it and IN at 0 for FILTER + 2 cycles, 4,000 cycles of random accesses, pad
+       changes, glitches and resets against a cycle model on three seeds, the filter bounds in
+       ns with the synchronizer's metastability model (+sync_skew), and 31 planted faults in the
+       expectations, the cycle model and the pin model, each of which must fail its own check
    * - sim-sdram-model
      - sdram_model_tb (tests/tb/sdram)
      - the SDRAM model flags an early ACT, a tRCD violation, a command or DQM low during reset
@@ -2664,6 +2690,9 @@ records, each of which names its run. Targets not listed have not been run.
    * - sim-qspi
      - 86 passed, 0 failed, including the monitor and mtime checks, the negative run fails, and
        a flood of finished loads trips the monitor's lost-load assertion
+   * - sim-dio
+     - 35 passed, 0 failed: the twelve tests in one run, random traffic on two more seeds, the
+       metastability run, and 31 planted faults each caught by its own class of check
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram

@@ -8,11 +8,12 @@ DIO_TB_INCLUDES := tests/tb/dio/dio_ref.svh tests/tb/dio/dio_tests.svh
 DIO_TB_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
   -Wno-style -Wno-TIMESCALEMOD -CFLAGS -O0 --top-module dio_tb -Itests/tb/dio
 
-# every test in one run, and the random traffic again on two more seeds
-DIO_TB_TESTS := pass:all:1 pass:tb_dio_random:2 pass:tb_dio_random:3
+# every test in one run, the random traffic again on two more seeds, and the interface's bounds
+# with the synchronizer's metastability model, where a changing bit resolves late one time in two
+DIO_TB_TESTS := pass:all:1 pass:tb_dio_random:2 pass:tb_dio_random:3 pass:tb_dio_skew:1:+sync_skew=2
 
 # each class of check must fail once: a wrong expectation in a directed test, a wrong reference
-# model, or a broken pin model. Items are test:plant:check
+# model, or a broken pin model. Items are test:plant:check, with a plusarg where the test needs one
 DIO_TB_PLANTS := \
   tb_dio_reset_values:expect_filter_reset:reset \
   tb_dio_reset_values:model_route_reset:model_read \
@@ -43,6 +44,7 @@ DIO_TB_PLANTS := \
   tb_dio_reset:model_keep_out:model_read \
   tb_dio_random:model_set_high_lost:model_pins \
   tb_dio_random:random_no_pads:random \
+  tb_dio_skew:expect_skew_exact:skew:+sync_skew=2 \
   tb_dio_missing:none:run
 
 # DIO_TB_PLANT=name runs only that plant against every test, and passes if any test catches it

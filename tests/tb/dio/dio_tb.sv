@@ -206,6 +206,7 @@ module dio_tb;
       "tb_dio_meet":         test_meet();
       "tb_dio_reset":        test_reset();
       "tb_dio_random":       test_random();
+      "tb_dio_skew":         test_skew();
       default: fail("run", $sformatf("unknown test %s", name));
     endcase
     idle(4);

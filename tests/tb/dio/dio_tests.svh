@@ -672,6 +672,68 @@
     write_reg(OUT_LOW, 32'h0);
   endtask
 
+  // the interface's bounds with the synchronizer's metastability model on (+sync_skew), where
+  // a changing bit can resolve a cycle late, so the cycle model is left out
+  task automatic test_skew();
+    int late, on_time, filters [$];
+    if (!$test$plusargs("sync_skew")) begin
+      fail("skew", "needs +sync_skew, the synchronizer's metastability model");
+      return;
+    end
+    model_on = 1'b0;
+    late = 0;
+    on_time = 0;
+
+    // latency from the first sampling edge, with FILTER 0
+    for (int i = 0; i < 200; i++) begin
+      int   line, seen_at, sampled_at, want;
+      logic level;
+      line  = rand_range(0, LINES - 1);
+      level = !pins.level(line);
+      drive_between_edges(line, level, real'(rand_range(1, 18)), sampled_at);
+      wait_in(line, level, 8, seen_at);
+      want = (plant == "expect_skew_exact") ? IN_DELAY : IN_DELAY + 1;
+      if (seen_at < 0) fail("skew", $sformatf("line %0d never reached IN", line));
+      else if (seen_at - sampled_at == IN_DELAY) on_time++;
+      else if (seen_at - sampled_at == want) late++;
+      else fail("skew", $sformatf("line %0d reached IN %0d cycles after sampling, expected %0d or %0d",
+                                  line, seen_at - sampled_at, IN_DELAY, want));
+    end
+    if (late == 0 || on_time == 0)
+      fail("skew", $sformatf("%0d late and %0d on time of 200, so the metastability model was not in effect", late, on_time));
+
+    // pulses of (FILTER - 1) x 20 ns never reach IN and levels of (FILTER + 2) x 20 ns always do
+    write64(RISE_LOW, 64'hFFFF_FFFF_FFFF_FFFF);
+    write64(FALL_LOW, 64'hFFFF_FFFF_FFFF_FFFF);
+    filters = '{0, 1, 2, 3, 8};
+    foreach (filters[f]) begin
+      write_reg(FILTER, 32'(filters[f]));
+      for (int i = 0; i < 40; i++) begin
+        int          line;
+        logic [31:0] word;
+        bit          long;
+        line = rand_range(0, LINES - 1);
+        long = (i % 2 == 1) || filters[f] < 2;
+        @(posedge clk_core);
+        #(real'(rand_range(1, 199)) / 10.0);
+        pins.glitch(line, real'(long ? filters[f] + 2 : filters[f] - 1) * PERIOD);
+        idle(filters[f] + 6);
+        read_reg(word_of(line, EDGE_LOW), word);
+        if (word[line % 32] != long)
+          fail("skew", $sformatf("a pulse of %0d ns on line %0d with FILTER %0d %s IN", (long ? filters[f] + 2 : filters[f] - 1) * 20,
+                                 line, filters[f], long ? "never reached" : "reached"));
+        write64(EDGE_LOW, 64'hFFFF_FFFF_FFFF_FFFF);
+      end
+    end
+    $display("skew: %0d of 200 changes resolved a cycle late", late);
+
+    pins.drive_all('1, '0);
+    idle(filters[filters.size() - 1] + 6);
+    reset_dio();
+    model_reset();
+    model_on = 1'b1;
+  endtask
+
   // random traffic against the model
   bit          pads_running = 1'b0;
   logic [63:0] pads_reserved = '0;

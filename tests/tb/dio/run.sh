@@ -1,8 +1,8 @@
 #!/bin/bash
 # run.sh SIMULATOR LOGDIR ITEM...
-#   pass:TEST:SEED           must pass, TEST all runs every test in one process
-#   plant:TEST:PLANT:CHECK   must fail with a FAIL line of TEST from CHECK, never by a crash,
-#                            a time-out or another check alone
+#   pass:TEST:SEED[:PLUSARG]         must pass, TEST all runs every test in one process
+#   plant:TEST:PLANT:CHECK[:PLUSARG] must fail with a FAIL line of TEST from CHECK, never by a
+#                                    crash, a time-out or another check alone
 set -u
 
 simulator=$1
@@ -19,10 +19,10 @@ if [ ! -x "$simulator" ]; then
 fi
 
 for item in "$@"; do
-  IFS=: read -r kind name arg check <<< "$item"
+  IFS=: read -r kind name arg check extra <<< "$item"
   case $kind in
-    pass)  log=$logs/$name-$arg.log;  options="+test=$name +seed=$arg" ;;
-    plant) log=$logs/$name-$arg.log;  options="+test=$name +plant=$arg" ;;
+    pass)  log=$logs/$name-$arg.log;  options="+test=$name +seed=$arg ${check:-}" ;;
+    plant) log=$logs/$name-$arg.log;  options="+test=$name +plant=$arg ${extra:-}" ;;
     *) echo "FAIL $item: unknown kind"; failed=$((failed + 1)); continue ;;
   esac
 
@@ -34,7 +34,7 @@ for item in "$@"; do
   if [ "$kind" = pass ]; then
     if [ $clean -eq 1 ]; then
       passed=$((passed + 1))
-      grep -E "^(ok|random:)" "$log" | sed "s/^/seed $arg  /"
+      grep -E "^(ok|random:|skew:)" "$log" | sed "s/^/seed $arg  /"
     else
       failed=$((failed + 1))
       echo "FAIL $name seed $arg (exit $status, log $log)"
