@@ -228,6 +228,16 @@ module dio_tb;
     "tb_dio_reset", "tb_dio_random"
   };
 
+  localparam string PLANTS [30] = '{
+    "none", "expect_be_ignored", "expect_clear_wins", "expect_enable_new", "expect_filter_new",
+    "expect_filter_reset", "expect_hole_open", "expect_out_kept", "expect_route_shift",
+    "expect_set_as_write", "expect_skew_exact", "expect_swap_edges", "expect_sync",
+    "model_clear_wins", "model_dir_low_only", "model_filter_short", "model_ignore_be",
+    "model_irq_early", "model_keep_out", "model_route_reset", "model_route_shift",
+    "model_set_as_write", "model_set_high_lost", "model_swap_edges", "model_sync_one",
+    "model_unmapped", "pins_blind", "pins_open", "pins_stretch", "random_no_pads"
+  };
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("plant=%s", plant));
@@ -239,6 +249,12 @@ module dio_tb;
     if (plant == "pins_stretch") pins.pulse_stretch = PERIOD;
     if (plant == "pins_blind") pins.check_conflicts = 1'b0;
     if (plant == "pins_open") pins.loop_back = 1'b0;
+
+    // a misspelt plant would run clean and pass for a caught one
+    if (!(plant inside {PLANTS})) begin
+      fail("run", $sformatf("unknown plant %s", plant));
+      tests_failed++;
+    end
 
     model_reset();
     model_on = 1'b1;
