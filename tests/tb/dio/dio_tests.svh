@@ -51,8 +51,8 @@
     expect_equal("reset", core_irq, 6'h0, "core_irq after reset");
 
     // every offset that the table leaves out answers a bus error, reads and writes alike
-    holes = '{(plant == "expect_hole_open") ? 16'h28 : 16'h2C, 16'h48, 16'h4C, 16'h50, 16'h54, 16'h58, 16'h5C, 16'h80, 16'h84, 16'hFC,
-              16'h100, 16'h400, 16'h1000, 16'h8000, 16'hFFFC};
+    holes = '{(plant == "expect_hole_open") ? 16'h28 : 16'h2C, 16'h48, 16'h4C, 16'h50, 16'h54, 16'h58,
+              16'h5C, 16'h80, 16'h84, 16'hFC, 16'h100, 16'h400, 16'h1000, 16'h8000, 16'hFFFC};
     foreach (holes[i]) begin
       access(1'b0, holes[i], 32'h0, 4'hF);
       if (!last_error) fail("bus_error", $sformatf("read of hole 0x%04h answered without error", holes[i]));
