@@ -3,13 +3,33 @@ ETH_TB_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fa
   -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -CFLAGS -O1
 
 ETH_MODELS := tests/models/eth_model_pkg.sv tests/models/rgmii_phy.sv tests/models/mdio_phy.sv
+ETH_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/host/host_pkg.sv rtl/eth/eth_pkg.sv rtl/common/sync_bits.sv \
+              rtl/common/reset_sync.sv $(filter-out rtl/eth/eth_pkg.sv,$(sort $(wildcard rtl/eth/*.sv)))
+ETH_TB_SOURCES := tests/models/ecp5_prims.sv $(ETH_MODELS) tests/tb/eth/eth_mac_tb.sv \
+                  tests/tb/eth/eth_mac_tests.svh
 
 ETH_MODEL_TESTS := pass:tb_eth_model_loopback:1 pass:tb_eth_model_loopback:2 \
                    pass:tb_eth_model_checker:1 pass:tb_eth_model_mdio:1
 ETH_MODEL_FAULTS := fault:tb_eth_model_loopback:checker_crc fault:tb_eth_model_loopback:checker_drop \
                     fault:tb_eth_model_loopback:drop_expected
 
-.PHONY: sim-eth
+ETH_TESTS := registers rx_frames rx_line_rate rx_errors rx_full tx_frames tx_line_rate tx_queue irq \
+             mdio phy_pins rx_clock_loss rst_rx rst_tx rst_core drift counters
+ETH_TB_TESTS := $(foreach test,$(ETH_TESTS),pass:tb_eth_$(test):1)
+
+# each class of check sees a planted bad expectation once
+ETH_TB_FAULTS := fault:tb_eth_tx_frames:checker_crc fault:tb_eth_tx_frames:checker_drop \
+                 fault:tb_eth_tx_frames:latency fault:tb_eth_tx_line_rate:gap_min \
+                 fault:tb_eth_rx_frames:ref_fcs fault:tb_eth_rx_frames:ref_ring_byte \
+                 fault:tb_eth_rx_frames:ref_counter fault:tb_eth_rx_full:ref_full \
+                 fault:tb_eth_irq:ref_irq fault:tb_eth_registers:ref_buffer \
+                 fault:tb_eth_mdio:mdio_data fault:tb_eth_phy_pins:phy_reset_pin \
+                 fault:tb_eth_rx_clock_loss:status_loss fault:tb_eth_rst_tx:tx_abort_count \
+                 fault:tb_eth_counters:ref_counter_clear fault:tb_eth_drift:ref_ring_byte
+
+ETH_TB_LONG := $(foreach test,$(ETH_TESTS),$(foreach seed,2 3 4,pass:tb_eth_$(test):$(seed)))
+
+.PHONY: sim-eth release-eth
 
 $(ETH_TB_BUILD)/eth_model_tb: $(ETH_MODELS) tests/tb/eth/eth_model_tb.sv mk/eth_tb.mk
 	@mkdir -p $(ETH_TB_BUILD)
@@ -17,5 +37,23 @@ $(ETH_TB_BUILD)/eth_model_tb: $(ETH_MODELS) tests/tb/eth/eth_model_tb.sv mk/eth_
 	  $(ETH_MODELS) tests/tb/eth/eth_model_tb.sv > $(ETH_TB_BUILD)/model_verilate.log 2>&1 \
 	  || { grep -E "%Error" $(ETH_TB_BUILD)/model_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
-sim-eth: $(ETH_TB_BUILD)/eth_model_tb
-	tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/model_logs $(ETH_MODEL_TESTS) $(ETH_MODEL_FAULTS)
+$(ETH_TB_BUILD)/eth_mac_tb: $(ETH_TB_RTL) $(ETH_TB_SOURCES) mk/eth_tb.mk
+	$(call tests_require,rtl/eth/eth_mac.sv)
+	@mkdir -p $(ETH_TB_BUILD)
+	$(ETH_TB_VERILATOR) --top-module eth_mac_tb -Itests/tb/eth --Mdir $(ETH_TB_BUILD)/mac_obj \
+	  -o ../eth_mac_tb $(ETH_TB_RTL) $(filter %.sv,$(ETH_TB_SOURCES)) \
+	  > $(ETH_TB_BUILD)/mac_verilate.log 2>&1 \
+	  || { grep -E "%Error" $(ETH_TB_BUILD)/mac_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
+
+# both lists run whatever the first one gives, and either failing fails the target
+sim-eth: $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/eth_mac_tb
+	@status=0; \
+	tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/model_logs \
+	  $(ETH_MODEL_TESTS) $(ETH_MODEL_FAULTS) || status=1; \
+	tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_mac_tb $(ETH_TB_BUILD)/mac_logs \
+	  $(ETH_TB_TESTS) $(ETH_TB_FAULTS) || status=1; \
+	exit $$status
+
+release-eth: $(ETH_TB_BUILD)/eth_mac_tb
+	ETH_TB_OPTIONS="+rounds=8 +limit_us=60000" \
+	  tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_mac_tb $(ETH_TB_BUILD)/long_logs $(ETH_TB_LONG)

@@ -127,7 +127,7 @@ module rgmii_phy
     real     used_ppm;
     longint  k;
     symbol_t symbol;
-    int      current;
+    int      current, ended;
 
     rxc = 1'b0;
     rx_ctl = 1'b0;
@@ -140,7 +140,7 @@ module rgmii_phy
 
     forever begin
       if (!clock_on) begin
-        if (current >= 0 && line.size() > 0 && line[0].frame == current) begin
+        if (current >= 0) begin
           while (line.size() > 0 && line[0].frame == current) void'(line.pop_front());
           cut.push_back(current);
         end
@@ -178,13 +178,9 @@ module rgmii_phy
         symbol = '{1'b0, 1'b0, 8'h00, -1};
         line_busy = 1'b0;
       end
-      if (current >= 0 && (!symbol.dv || symbol.frame != current)) begin
-        frames_sent++;
-        last_sent = current;
-        frame_end[current] = $realtime;
-        current = -1;
-      end
+      ended = current >= 0 && (!symbol.dv || symbol.frame != current) ? current : -1;
       if (symbol.dv) current = symbol.frame;
+      else current = -1;
 
       // rising edge carries dv and the low nibble, falling edge dv ^ er and the high nibble
       pause_until(edge_at - skew_ns);
@@ -192,6 +188,13 @@ module rgmii_phy
       rxd = symbol.dv || !inband_status ? symbol.data[3:0] : 4'hD;
       pause_until(edge_at);
       rxc = 1'b1;
+
+      // a frame ends at the first rising edge with rx_ctl low
+      if (ended >= 0) begin
+        frame_end[ended] = $realtime;
+        frames_sent++;
+        last_sent = ended;
+      end
       pause_until(edge_at + period / 2.0 - skew_ns);
       rx_ctl = symbol.dv ^ symbol.er;
       rxd = symbol.dv || !inband_status ? symbol.data[7:4] : 4'hD;
@@ -211,6 +214,7 @@ module rgmii_phy
   int        frames_seen = 0;
   int        frames_matched = 0;
   int        frames_aborted = 0;
+  int        aborts_with_error = 0;
   int        gap_lowest = 1 << 30;
   int        gap_last = 0;
   int        gaps[$];
@@ -224,6 +228,10 @@ module rgmii_phy
   // the oldest expected frame may be cut short or not appear at all
   function automatic void abort_head();
     if (expected.size() > 0) expected[0].may_abort = 1'b1;
+  endfunction
+
+  function automatic void abort_all();
+    foreach (expected[i]) expected[i].may_abort = 1'b1;
   endfunction
 
   function automatic int drop_aborted();
@@ -292,6 +300,7 @@ module rgmii_phy
       if (body.size() >= want.size() && fcs_good(body))
         fail($sformatf("tx frame %0d: aborted frame went out whole", frames_seen));
       frames_aborted++;
+      if (had_error) aborts_with_error++;
       void'(expected.pop_front());
       return;
     end
