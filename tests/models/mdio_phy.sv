@@ -27,6 +27,7 @@ module mdio_phy #(
   int      writes = 0;
   int      foreign = 0;
   int      resets = 0;
+  int      mdc_rises = 0;
   realtime reset_low_ns = 0.0;
   logic [4:0]  last_register;
   logic [15:0] last_data;
@@ -130,6 +131,7 @@ module mdio_phy #(
     if (mdc_rose >= 0.0 && $realtime - mdc_rose < mdc_period_ns)
       fail($sformatf("mdc period of %0.1f ns", $realtime - mdc_rose));
     mdc_rose = $realtime;
+    mdc_rises++;
     value = mdio;
     hold_window = rst_n && phase != IDLE && station_drives();
     if (hold_window && line_changed >= 0.0 && $realtime - line_changed < setup_ns)

@@ -14,12 +14,11 @@ module rgmii_phy
   input  logic [3:0] txd
 );
 
-  localparam real NOMINAL_NS = 8.0;
-
   // run-time settings
+  real nominal_ns = 8.0;
   real ppm = PPM;
   real wander_ppm = 0.0;
-  real skew_ns = NOMINAL_NS / 4.0;
+  real skew_ns = 2.0;
   bit  inband_status = 1'b1;
   int  min_gap = MIN_GAP;
   byte unsigned pad_value = 8'h00;
@@ -84,16 +83,26 @@ module rgmii_phy
     return id;
   endfunction
 
-  function automatic void send_idle(int cycles);
-    for (int i = 0; i < cycles; i++) line.push_back('{1'b0, 1'b0, 8'h00, -1});
+  // bytes with DV high exactly as given, for lines without a proper preamble
+  function automatic int send_symbols(bytes_t bytes, int gap = MIN_GAP);
+    int id;
+    id = frames_queued++;
+    foreach (bytes[i]) line.push_back('{1'b1, 1'b0, bytes[i], id});
+    for (int i = 0; i < gap; i++) line.push_back('{1'b0, 1'b0, 8'h00, -1});
+    return id;
+  endfunction
+
+  // idle cycles, with RX_ER set they signal a false carrier
+  function automatic void send_idle(int cycles, bit error = 1'b0);
+    for (int i = 0; i < cycles; i++) line.push_back('{1'b0, error, error ? 8'h0E : 8'h00, -1});
   endfunction
 
   task automatic wait_idle();
-    while (line.size() > 0 || line_busy) #(NOMINAL_NS);
+    while (line.size() > 0 || line_busy) #(8.0);
   endtask
 
   task automatic wait_sent(int id);
-    while (last_sent < id && !frame_cut(id)) #(NOMINAL_NS);
+    while (last_sent < id && !frame_cut(id)) #(8.0);
   endtask
 
   function automatic bit frame_cut(int id);
@@ -124,7 +133,7 @@ module rgmii_phy
   // edges are scheduled from an anchor, so sub-picosecond drift adds up over a run
   initial begin
     realtime anchor, period, edge_at;
-    real     used_ppm;
+    real     used_ppm, used_nominal;
     longint  k;
     symbol_t symbol;
     int      current, ended;
@@ -134,8 +143,9 @@ module rgmii_phy
     rxd = 4'h0;
     current = -1;
     used_ppm = ppm;
-    period = NOMINAL_NS / (1.0 + used_ppm * 1.0e-6);
-    anchor = $realtime + NOMINAL_NS;
+    used_nominal = nominal_ns;
+    period = used_nominal / (1.0 + used_ppm * 1.0e-6);
+    anchor = $realtime + used_nominal;
     k = 0;
 
     forever begin
@@ -150,7 +160,7 @@ module rgmii_phy
         rxd = 4'h0;
         clock_stopped = 1'b1;
         wait (clock_on);
-        anchor = $realtime + restart_offset_ns + NOMINAL_NS;
+        anchor = $realtime + restart_offset_ns + nominal_ns;
         k = 0;
         clock_stopped = 1'b0;
       end
@@ -161,11 +171,12 @@ module rgmii_phy
         if (ppm > wander_ppm) ppm = wander_ppm;
         if (ppm < -wander_ppm) ppm = -wander_ppm;
       end
-      if (ppm != used_ppm) begin
+      if (ppm != used_ppm || nominal_ns != used_nominal) begin
         anchor = anchor + real'(k) * period;
         k = 0;
         used_ppm = ppm;
-        period = NOMINAL_NS / (1.0 + used_ppm * 1.0e-6);
+        used_nominal = nominal_ns;
+        period = used_nominal / (1.0 + used_ppm * 1.0e-6);
         if (ppm < lowest_ppm) lowest_ppm = ppm;
         if (ppm > highest_ppm) highest_ppm = ppm;
       end
@@ -185,7 +196,7 @@ module rgmii_phy
       // rising edge carries dv and the low nibble, falling edge dv ^ er and the high nibble
       pause_until(edge_at - skew_ns);
       rx_ctl = symbol.dv;
-      rxd = symbol.dv || !inband_status ? symbol.data[3:0] : 4'hD;
+      rxd = symbol.dv || symbol.er || !inband_status ? symbol.data[3:0] : 4'hD;
       pause_until(edge_at);
       rxc = 1'b1;
 
@@ -197,7 +208,7 @@ module rgmii_phy
       end
       pause_until(edge_at + period / 2.0 - skew_ns);
       rx_ctl = symbol.dv ^ symbol.er;
-      rxd = symbol.dv || !inband_status ? symbol.data[7:4] : 4'hD;
+      rxd = symbol.dv || symbol.er || !inband_status ? symbol.data[7:4] : 4'hD;
       pause_until(edge_at + period / 2.0);
       rxc = 1'b0;
       k++;

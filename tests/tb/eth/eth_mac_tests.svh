@@ -806,6 +806,28 @@
     end
     check_rx("short preamble");
 
+    // junk before the delimiter, no delimiter, a delimiter alone, a false carrier
+    begin
+      bytes_t frame, line_bytes;
+      int id;
+      frame = with_fcs(source.data(120, 22));
+      line_bytes = '{8'h55, 8'h55, 8'h12, 8'h55, 8'hD5};
+      foreach (frame[i]) line_bytes.push_back(frame[i]);
+      id = phy.send_symbols(line_bytes);
+      rx_pending[id] = '{frame, 1'b0, 1'b0};
+      line_bytes = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55};
+      id = phy.send_symbols(line_bytes);
+      rx_pending[id] = '{line_bytes, 1'b0, 1'b1};
+      frame.delete();
+      line_bytes = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+      id = phy.send_symbols(line_bytes);
+      rx_pending[id] = '{frame, 1'b0, 1'b0};
+      phy.send_idle(20, 1'b1);
+      phy.send_idle(12);
+      rx_send_sized(MIN_FRAME);
+    end
+    check_rx("preamble without delimiter, delimiter alone, false carrier");
+
     // a frame that starts with RX disabled is ignored and not counted
     set_control(1'b0, 1'b1, 1'b0);
     rx_send_sized(200);
@@ -830,6 +852,7 @@
                     ref_count[C_RX_FULL]));
     rx_send_sized(MIN_FRAME);
     rx_send_sized(MAX_FRAME);
+    rx_send(source.data(3000, 40));
     check_rx("ring full");
     release_frames(1);
     #300;
@@ -1082,6 +1105,8 @@
                           logic [15:0] data, int limit_us = 40);
     logic [31:0] value;
     realtime start;
+    int rises;
+    rises = mdio.mdc_rises;
     reg_write(MDIO_COMMAND, {1'b1, 4'd0, write, phy_address, register, data});
     start = $realtime;
     reg_read(MDIO_COMMAND, value);
@@ -1093,10 +1118,13 @@
         fail($sformatf("management frame still running after %0d us", limit_us));
         break;
       end
-      core_cycles(20);
+      core_cycles(2);
     end
-    check($realtime - start > 25000.0, $sformatf("management frame ended after %0.0f ns, below 64 bits",
-                                                 $realtime - start));
+    check($realtime - start > 25600.0 && $realtime - start < 26400.0,
+          $sformatf("management frame ended after %0.0f ns, expected 64 bits of 400 ns",
+                    $realtime - start));
+    check(mdio.mdc_rises == rises + 64, $sformatf("%0d rising edges of mdc in a frame, expected 64",
+                                                  mdio.mdc_rises - rises));
   endtask
 
   task automatic mdio_read(logic [4:0] phy_address, logic [4:0] register, logic [15:0] expected,
@@ -1113,6 +1141,10 @@
     logic [31:0] value;
     int writes;
     start_up();
+    mdio.setup_ns = 190.0;
+    mdio.hold_ns = 190.0;
+    mdio.mdc_level_ns = 195.0;
+    mdio.mdc_period_ns = 395.0;
     check(mdc === 1'b0 && mdio_oe === 1'b0, "mdc or mdio_oe active outside a frame");
     mdio_read(5'd1, 5'd1, 16'h796D, "status register");
     mdio_run(1'b1, 5'd1, 5'd4, 16'h1234);
@@ -1236,6 +1268,19 @@
       check_rx($sformatf("after loss %0d", loss));
       release_frames(ring.size());
     end
+
+    // a 10 Mb/s receive clock is treated as lost
+    phy.nominal_ns = 400.0;
+    #3000;
+    reg_read(STATUS, value);
+    check(value[1:0] == 2'b10, $sformatf("STATUS reads %02x with a 2.5 MHz receive clock", value));
+    phy.nominal_ns = 8.0;
+    restart = $realtime;
+    wait_rx_ready();
+    check($realtime - restart > 20480.0, $sformatf("RX left reset %0.0f ns after the clock came back to 125 MHz",
+                                                   $realtime - restart));
+    repeat (3) rx_send_sized(source.range(MIN_FRAME, MAX_FRAME));
+    check_rx("after a 2.5 MHz clock");
     take_model_failures();
   endtask
 
@@ -1488,6 +1533,285 @@
     take_model_failures();
   endtask
 
+  // clk_core cycles, and the first cycle in which irq is seen high
+  longint core_cycle = 0;
+  longint irq_cycle = -1;
+  longint burst_cycle [3];
+
+  always @(posedge clk_core) core_cycle++;
+
+  always @(negedge clk_core) if (irq && irq_cycle < 0) irq_cycle = core_cycle;
+
+  // three register accesses in consecutive cycles, driven here without the agent
+  task automatic reg_burst(logic [15:0] offsets [3], bit writes [3], output logic [31:0] reads [3]);
+    @(posedge clk_core);
+    for (int i = 0; i < 3; i++) begin
+      #1;
+      reg_access = 1'b1;
+      reg_req = '{writes[i], offsets[i][15:2], 32'h0, 4'hF};
+      @(negedge clk_core);
+      reads[i] = reg_rdata;
+      burst_cycle[i] = core_cycle;
+      @(posedge clk_core);
+    end
+    #1;
+    reg_access = 1'b0;
+    reg_req = '0;
+  endtask
+
+  // a release in every cycle around the store of a frame takes it only if RX_TAIL shows it in
+  // the write cycle, which irq marks because IRQ_STATUS [0] is set in the cycle the tail moves
+  task automatic test_release_race();
+    logic [15:0] offsets [3] = '{RX_TAIL, RX_RELEASE, RX_TAIL};
+    bit writes [3] = '{1'b0, 1'b1, 1'b0};
+    logic [31:0] reads [3], value;
+    int taken, missed, id;
+    start_up();
+    reg_write(IRQ_ENABLE, 32'h1);
+    ref_irq_enable = 5'h1;
+    taken = 0;
+    missed = 0;
+    for (int delay = 0; delay < 40; delay++) begin
+      int old_tail, new_tail;
+      bit visible;
+      clear_irq();
+      irq_cycle = -1;
+      old_tail = ref_tail;
+      id = phy.frames_queued;
+      rx_send_sized(MIN_FRAME + delay);
+      phy.wait_sent(id);
+      #(real'(delay) * 5.0);
+      reg_burst(offsets, writes, reads);
+      while (rx_pending.exists(rx_judged)) #8;
+      new_tail = ref_tail;
+      core_cycles(20);
+      check(irq_cycle >= 0, $sformatf("delay %0d: irq did not rise for the stored frame", delay));
+      check((reads[0] == 32'(new_tail)) == (irq_cycle >= 0 && irq_cycle <= burst_cycle[0]) &&
+            (reads[2] == 32'(new_tail)) == (irq_cycle >= 0 && irq_cycle <= burst_cycle[2]),
+            $sformatf("delay %0d: RX_TAIL read %04x and %04x in cycles %0d and %0d, irq rose in cycle %0d",
+                      delay, reads[0], reads[2], burst_cycle[0], burst_cycle[2], irq_cycle));
+      visible = irq_cycle >= 0 && irq_cycle <= burst_cycle[1] + (fault == "release_cycle" ? 1 : 0);
+      reg_read(RX_HEAD, value);
+      if (visible) begin
+        taken++;
+        check(value == 32'(new_tail), $sformatf("delay %0d: RX_TAIL showed the frame in the write cycle, yet RX_HEAD reads %04x, expected %04x",
+                                                delay, value, new_tail));
+      end else begin
+        missed++;
+        check(value == 32'(old_tail), $sformatf("delay %0d: a release written before RX_TAIL showed the frame moved RX_HEAD to %04x, expected %04x",
+                                                delay, value, old_tail));
+        reg_write(RX_RELEASE, 32'h0);
+      end
+      void'(ring.pop_front());
+      ref_head = new_tail;
+      core_cycles(4);
+      check_ring($sformatf("delay %0d", delay));
+    end
+    $display("releases written after the store %0d, before or with it %0d", taken, missed);
+    check(taken > 0 && missed > 0, "the release times did not reach both sides of the store");
+    take_model_failures();
+  endtask
+
+  // one buffer request in every cycle while releases read their headers
+  bit          stream_on = 1'b0;
+  int          stream_words[$];
+  logic [31:0] stream_expected[$];
+  int          stream_accepted, stream_stalls, stream_answers, stream_next;
+  int          answer_due = -1;
+
+  always @(negedge clk_core) begin
+    if (stream_on || answer_due >= 0) begin
+      if (answer_due >= 0) begin
+        if (!buf_rsp_valid) fail($sformatf("no answer in the cycle after the request for %04x",
+                                           stream_words[answer_due]));
+        else if (buf_rsp.error || buf_rsp.rdata != stream_expected[answer_due])
+          fail($sformatf("buffer word %04x reads %08x (error %b), expected %08x",
+                         stream_words[answer_due], buf_rsp.rdata, buf_rsp.error,
+                         stream_expected[answer_due]));
+        else stream_answers++;
+      end else if (buf_rsp_valid) fail("a buffer answer without a request");
+      answer_due = -1;
+      if (stream_on && buf_req_valid) begin
+        if (buf_req_ready) begin
+          answer_due = stream_next;
+          stream_accepted++;
+        end else stream_stalls++;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    #1;
+    if (stream_on) begin
+      if (answer_due >= 0) stream_next = (stream_next + 1) % stream_words.size();
+      buf_req_valid = 1'b1;
+      buf_req = '{1'b0, 32'h2000_0000 | 32'(stream_words[stream_next]), 32'h0, 4'hF};
+    end else if (buf_req_valid && stream_words.size() > 0 && !agent_go) begin
+      buf_req_valid = 1'b0;
+      buf_req = '0;
+    end
+  end
+
+  task automatic test_buffer_stream();
+    logic [31:0] value;
+    int releases, cycles;
+    start_up();
+    repeat (12) rx_send_sized(source.range(MIN_FRAME, 600));
+    check_rx("frames for the stream");
+    foreach (ring[f]) begin
+      stream_words.push_back(ring[f].offset);
+      stream_expected.push_back(32'(ring[f].frame.size()));
+      for (int n = 0; n + 3 < ring[f].frame.size(); n += 4) begin
+        stream_words.push_back((ring[f].offset + 4 + n) % RING_BYTES);
+        stream_expected.push_back({ring[f].frame[n + 3], ring[f].frame[n + 2], ring[f].frame[n + 1],
+                                   ring[f].frame[n]});
+      end
+    end
+    if (fault == "stream_word") stream_expected[5] ^= 32'h0000_8000;
+    stream_next = 0;
+    stream_accepted = 0;
+    stream_stalls = 0;
+    stream_answers = 0;
+    @(posedge clk_core);
+    stream_on = 1'b1;
+    core_cycles(200);
+    releases = 6;
+    for (int i = 0; i < releases; i++) begin
+      reg_write(RX_RELEASE, 32'h0);
+      core_cycles(i % 3);
+    end
+    core_cycles(200);
+    stream_on = 1'b0;
+    @(posedge clk_core);
+    core_cycles(3);
+    cycles = stream_accepted + stream_stalls;
+    $display("buffer stream: %0d requests accepted in %0d cycles, %0d stalls, %0d answers",
+             stream_accepted, cycles, stream_stalls, stream_answers);
+    check(stream_stalls == releases, $sformatf("%0d cycles without ready for %0d releases",
+                                               stream_stalls, releases));
+    check(stream_answers == stream_accepted, "answers and accepted requests differ");
+    for (int i = 0; i < releases; i++) begin
+      stored_t gone;
+      gone = ring.pop_front();
+      ref_head = (gone.offset + ring_need(gone.frame.size())) % RING_BYTES;
+    end
+    check_ring("after the stream");
+    take_model_failures();
+  endtask
+
+  // an access in the first cycle after each reset
+  task automatic test_reset_edges();
+    logic [31:0] value;
+    start_up();
+    fill_tx(0, 200);
+
+    // a send in the first clk_core cycle after rst_tx, at several phases
+    for (int phase = 0; phase < 5; phase++) begin
+      reg_write(TX_START, 32'h0);
+      reg_write(TX_LENGTH, 32'd100 + 32'(phase));
+      rst_tx = 1'b1;
+      #500;
+      @(posedge clk_core);
+      #(1.0 + 4.0 * real'(phase));
+      @(posedge clk_tx);
+      #0.5 rst_tx = 1'b0;
+      reg_write(TX_SEND, 32'h1);
+      phy.expect_frame(tx_bytes(0, 100 + phase));
+      tx_queued++;
+      tx_wait();
+      phy.forget_gap();
+    end
+    check_counters("sends after rst_tx");
+
+    // a frame a few receive cycles after rst_rx
+    for (int cycles = 3; cycles < 9; cycles++) begin
+      rst_rx = 1'b1;
+      #400;
+      @(posedge rgmii_rxc);
+      #0.5 rst_rx = 1'b0;
+      phy.send_idle(cycles - 1);
+      rx_send_sized(MIN_FRAME + cycles);
+      phy.wait_idle();
+    end
+    check_rx("frames after rst_rx");
+    release_frames(ring.size());
+
+    // register and buffer windows in the first cycle after rst_core
+    rst_core = 1'b1;
+    #300;
+    @(posedge clk_core);
+    #1;
+    rst_core = 1'b0;
+    reg_access = 1'b1;
+    reg_req = '{1'b0, CONTROL[15:2], 32'h0, 4'hF};
+    buf_req_valid = 1'b1;
+    buf_req = '{1'b0, 32'h2000_2000, 32'h0, 4'hF};
+    @(negedge clk_core);
+    check(reg_rdata == (fault == "first_cycle" ? 32'h3 : 32'h4) && !reg_error,
+          $sformatf("CONTROL reads %08x in the first cycle after rst_core",
+                                                     reg_rdata));
+    check(buf_req_ready, "no buffer request taken in the first cycle after rst_core");
+    @(posedge clk_core);
+    #1;
+    reg_access = 1'b0;
+    reg_req = '0;
+    buf_req_valid = 1'b0;
+    buf_req = '0;
+    @(negedge clk_core);
+    check(buf_rsp_valid && buf_rsp.rdata == {tx_image[3], tx_image[2], tx_image[1], tx_image[0]},
+          "the first buffer load after rst_core was not answered with the TX buffer word");
+    take_model_failures();
+  endtask
+
+  // 64-byte frames both ways at line rate, software releasing and sending as it goes
+  task automatic test_line_rate_both();
+    logic [31:0] value, head, tail;
+    int released, sent, first, frames;
+    start_up();
+    if (fault == "gap_min") phy.min_gap = MIN_GAP + 1;
+    frames = 300;
+    fill_tx(0, 64);
+    reg_write(TX_START, 32'h0);
+    reg_write(TX_LENGTH, 32'd60);
+    phy.forget_gap();
+    first = phy.gaps.size();
+    repeat (frames) rx_send_sized(MIN_FRAME);
+    released = 0;
+    sent = 0;
+    while (released < frames || sent < frames) begin
+      if (sent < frames) begin
+        reg_read(TX_SEND, value);
+        if (!value[1]) begin
+          reg_write(TX_SEND, 32'h1);
+          phy.expect_frame(tx_bytes(0, 60));
+          tx_queued++;
+          sent++;
+        end
+      end
+      reg_read(RX_TAIL, tail);
+      reg_read(RX_HEAD, head);
+      if (head != tail && ring.size() > 0) begin
+        buf_read(head, value);
+        check(value == 32'(ring[0].frame.size()), $sformatf("header at %04x reads %08x", head, value));
+        reg_write(RX_RELEASE, 32'h0);
+        ref_head = (ring[0].offset + ring_need(ring[0].frame.size())) % RING_BYTES;
+        void'(ring.pop_front());
+        released++;
+      end else if (released < frames && phy.line.size() == 0 && !rx_pending.exists(rx_judged) &&
+                   ring.size() == 0) begin
+        core_cycles(50);
+        reg_read(RX_TAIL, tail);
+        if (tail == head) break;
+      end
+    end
+    tx_wait();
+    check(released == frames, $sformatf("%0d of %0d received frames seen", released, frames));
+    check_gaps("transmit at line rate while receiving", first);
+    core_cycles(4);
+    check_rx("both directions");
+    take_model_failures();
+  endtask
+
   // every test is a process of its own, which keeps each generated function small
   bit tests_go = 1'b0;
   bit test_done = 1'b0;
@@ -1509,13 +1833,19 @@
   initial begin wait (tests_go); if (test_name == "tb_eth_rst_core")      begin test_rst_core();      test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_drift")         begin test_drift();         test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_counters")      begin test_counters();      test_done = 1'b1; end end
+  initial begin wait (tests_go); if (test_name == "tb_eth_line_rate_both") begin test_line_rate_both(); test_done = 1'b1; end end
+  initial begin wait (tests_go); if (test_name == "tb_eth_reset_edges")   begin test_reset_edges();   test_done = 1'b1; end end
+  initial begin wait (tests_go); if (test_name == "tb_eth_buffer_stream") begin test_buffer_stream(); test_done = 1'b1; end end
+  initial begin wait (tests_go); if (test_name == "tb_eth_release_race")  begin test_release_race();  test_done = 1'b1; end end
 
   task automatic run_test();
     string known [$] = '{"tb_eth_registers", "tb_eth_rx_frames", "tb_eth_rx_line_rate",
                          "tb_eth_rx_errors", "tb_eth_rx_full", "tb_eth_tx_frames",
                          "tb_eth_tx_line_rate", "tb_eth_tx_queue", "tb_eth_irq", "tb_eth_mdio",
                          "tb_eth_phy_pins", "tb_eth_rx_clock_loss", "tb_eth_rst_rx",
-                         "tb_eth_rst_tx", "tb_eth_rst_core", "tb_eth_drift", "tb_eth_counters"};
+                         "tb_eth_rst_tx", "tb_eth_rst_core", "tb_eth_drift", "tb_eth_counters",
+                         "tb_eth_release_race", "tb_eth_buffer_stream", "tb_eth_reset_edges",
+                         "tb_eth_line_rate_both"};
     bit found;
     void'($value$plusargs("rounds=%d", rounds));
     found = 1'b0;
