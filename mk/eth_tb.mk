@@ -29,7 +29,8 @@ ETH_TB_FAULTS := fault:tb_eth_tx_frames:checker_crc fault:tb_eth_tx_frames:check
                  fault:tb_eth_rx_clock_loss:status_loss fault:tb_eth_rst_tx:tx_abort_count \
                  fault:tb_eth_counters:ref_counter_clear fault:tb_eth_drift:ref_ring_byte \
                  fault:tb_eth_release_race:release_cycle fault:tb_eth_buffer_stream:stream_word \
-                 fault:tb_eth_reset_edges:first_cycle fault:tb_eth_line_rate_both:gap_min
+                 fault:tb_eth_reset_edges:first_cycle fault:tb_eth_line_rate_both:gap_min \
+                 fault:tb_eth_release_race:tail_latency fault:tb_eth_mdio:mdio_window
 
 ETH_TB_LONG := $(foreach test,$(ETH_TESTS),$(foreach seed,2 3 4,pass:tb_eth_$(test):$(seed)))
 

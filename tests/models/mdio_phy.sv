@@ -14,6 +14,8 @@ module mdio_phy #(
   // run-time settings
   logic [4:0] address = ADDRESS;
   real        output_delay_ns = 100.0;
+  real        window_ns = 0.0;
+  real        window_centre_ns = 50.0;
   int         preamble_bits = 32;
   real        mdc_period_ns = 400.0;
   real        mdc_level_ns = 160.0;
@@ -91,6 +93,15 @@ module mdio_phy #(
   bit          driving = 1'b0;
   int          drive_serial = 0;
 
+  // forget a frame that the station cut short
+  function automatic void resync();
+    phase = IDLE;
+    ones = 0;
+    drive_serial++;
+    mdio_oe = 1'b0;
+    mdio_out = 1'b1;
+  endfunction
+
   function automatic bit station_drives();
     return !(phase == TURN && reading) && !(phase == DATA && reading);
   endfunction
@@ -108,6 +119,27 @@ module mdio_phy #(
     join_none
   endtask
 
+  // a read data bit that holds its value only window_ns around window_centre_ns before the next
+  // rising edge, and the inverse elsewhere, so a station that samples elsewhere reads it wrong
+  task automatic drive_window(bit value);
+    automatic int serial = ++drive_serial;
+    fork
+      begin
+        #(output_delay_ns);
+        if (serial == drive_serial) begin
+          mdio_oe = rst_n;
+          mdio_out = !value;
+        end
+        #(mdc_period_ns_nominal - window_centre_ns - window_ns / 2.0 - output_delay_ns);
+        if (serial == drive_serial) mdio_out = value;
+        #(window_ns);
+        if (serial == drive_serial) mdio_out = !value;
+      end
+    join_none
+  endtask
+
+  real mdc_period_ns_nominal = 400.0;
+
   // line timing
   realtime mdc_rose = -1.0, mdc_fell = -1.0, line_changed = -1.0;
   bit      hold_window = 1'b0;
@@ -118,10 +150,15 @@ module mdio_phy #(
     line_changed = $realtime;
   end
 
+  // an mdc pulse cut by a reset that also resets the phy is harmless, and the pin order within
+  // that time step is free, so the check waits a picosecond for rst_n
   always @(negedge mdc) begin
-    if (mdc_rose >= 0.0 && $realtime - mdc_rose < mdc_level_ns)
-      fail($sformatf("mdc high for %0.1f ns", $realtime - mdc_rose));
-    mdc_fell = $realtime;
+    realtime fell;
+    fell = $realtime;
+    #0.001;
+    if (rst_n && mdc_rose >= 0.0 && fell - mdc_rose < mdc_level_ns)
+      fail($sformatf("mdc high for %0.1f ns", fell - mdc_rose));
+    mdc_fell = fell;
   end
 
   always @(posedge mdc) begin
@@ -210,16 +247,20 @@ module mdio_phy #(
           if (count == 2) begin
             phase = DATA;
             count = 0;
-            if (reading && phy_field == address) drive_later(1'b1, data[15]);
+            if (reading && phy_field == address) begin
+              if (window_ns > 0.0) drive_window(data[15]);
+              else drive_later(1'b1, data[15]);
+            end
           end
         end
         DATA: begin
           if (!reading) data[15 - count] = value;
-          else if (phy_field == address && value != data[15 - count])
+          else if (phy_field == address && window_ns == 0.0 && value != data[15 - count])
             fail($sformatf("read data bit %0d did not reach the line", 15 - count));
           count++;
           if (reading && phy_field == address) begin
-            if (count < 16) drive_later(1'b1, data[15 - count]);
+            if (count < 16 && window_ns > 0.0) drive_window(data[15 - count]);
+            else if (count < 16) drive_later(1'b1, data[15 - count]);
             else drive_later(1'b0, 1'b1);
           end
           if (count == 16) begin

@@ -836,6 +836,28 @@
     set_control(1'b1, 1'b1, 1'b0);
     rx_send_sized(200);
     check_rx("RX enabled again");
+    rx_send_sized(MAX_FRAME);
+    #4000;
+    set_control(1'b0, 1'b1, 1'b0);
+    rx_enabled = 1'b1;
+    phy.wait_idle();
+    rx_enabled = 1'b0;
+    rx_send_sized(300);
+    check_rx("RX enable cleared in a frame");
+    set_control(1'b1, 1'b1, 1'b0);
+
+    // drop counts cross faster than any frame could be stored
+    begin
+      bytes_t empty;
+      int id;
+      for (int i = 0; i < 300; i++) begin
+        id = phy.send_symbols('{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5});
+        rx_pending[id] = '{empty, 1'b0, 1'b0};
+      end
+      for (int i = 0; i < 100; i++) rx_send(source.data(MIN_FRAME, 30 + i), MIN_GAP, 1'b1);
+      rx_send_sized(MIN_FRAME);
+    end
+    check_rx("300 delimiters alone and 100 bad frames back to back");
     take_model_failures();
   endtask
 
@@ -1140,6 +1162,7 @@
   task automatic test_mdio();
     logic [31:0] value;
     int writes;
+    logic [15:0] patterns [4] = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
     start_up();
     mdio.setup_ns = 190.0;
     mdio.hold_ns = 190.0;
@@ -1154,12 +1177,28 @@
     mdio_run(1'b1, 5'd1, 5'd31, 16'h8001);
     mdio_read(5'd1, 5'd31, 16'h8001, "register 31");
     mdio_read(5'd2, 5'd4, 16'hFFFF, "another PHY address");
+    reg_expect(MDIO_COMMAND, {1'b0, 4'd0, 1'b0, 5'd2, 5'd4, 16'h0}, '1, "MDIO_COMMAND after a read");
+    foreach (patterns[i]) begin
+      mdio_run(1'b1, 5'd1, 5'(16 + i), patterns[i]);
+      reg_expect(MDIO_COMMAND, {1'b0, 4'd0, 1'b1, 5'd1, 5'(16 + i), patterns[i]}, '1,
+                 "MDIO_COMMAND after a write");
+      mdio_read(5'd1, 5'(16 + i), patterns[i], "pattern");
+    end
 
     // read data late and early within the bit
     mdio.output_delay_ns = 300.0;
     mdio_read(5'd1, 5'd4, 16'h1234, "read data 300 ns after MDC rises");
     mdio.output_delay_ns = 5.0;
     mdio_read(5'd1, 5'd31, 16'h8001, "read data 5 ns after MDC rises");
+    mdio.output_delay_ns = 100.0;
+
+    // read data right only from 65 to 35 ns before the rising edge
+    mdio.window_ns = 30.0;
+    mdio.window_centre_ns = fault == "mdio_window" ? 120.0 : 50.0;
+    mdio.output_delay_ns = 20.0;
+    mdio_read(5'd1, 5'd4, 16'h1234, "read data held 30 ns around the sampling point");
+    mdio_read(5'd1, 5'd31, 16'h8001, "read data held 30 ns around the sampling point");
+    mdio.window_ns = 0.0;
     mdio.output_delay_ns = 100.0;
 
     // a command written while a frame runs is ignored
@@ -1182,7 +1221,7 @@
     reg_read(MDIO_DATA, value);
     check(value == 32'h1140, $sformatf("MDIO_DATA reads %08x after the first command, expected 1140",
                                        value));
-    check(mdio.reads == 6, $sformatf("the PHY saw %0d reads, expected 6", mdio.reads));
+    check(mdio.reads == 12, $sformatf("the PHY saw %0d reads, expected 12", mdio.reads));
     check(mdc === 1'b0 && mdio_oe === 1'b0, "mdc or mdio_oe active after the frames");
     take_model_failures();
   endtask
@@ -1390,6 +1429,7 @@
     tx_send(0, 100);
     cut_id = phy.frames_queued;
     rx_send_sized(MAX_FRAME);
+    reg_write(MDIO_COMMAND, {1'b1, 4'd0, 1'b0, 5'd1, 5'd2, 16'h0});
     #5000;
     rst_core = 1'b1;
     phy.abort_all();
@@ -1413,7 +1453,10 @@
     reg_expect(RX_TAIL, 32'h0, '1, "RX_TAIL after rst_core");
     reg_expect(TX_SEND, 32'h0, '1, "TX_SEND after rst_core");
     reg_expect(IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after rst_core");
+    reg_expect(MDIO_COMMAND, 32'h0, '1, "MDIO_COMMAND after rst_core");
     check(phy_rst_n === 1'b0, "phy_rst_n not low after rst_core");
+    check(mdc === 1'b0 && mdio_oe === 1'b0, "the management frame was not cut by rst_core");
+    mdio.resync();
     ring.delete();
     ref_head = 0;
     ref_tail = 0;
@@ -1540,7 +1583,15 @@
 
   always @(posedge clk_core) core_cycle++;
 
-  always @(negedge clk_core) if (irq && irq_cycle < 0) irq_cycle = core_cycle;
+  realtime core_edge, irq_time;
+
+  always @(posedge clk_core) core_edge = $realtime;
+
+  always @(negedge clk_core)
+    if (irq && irq_cycle < 0) begin
+      irq_cycle = core_cycle;
+      irq_time = core_edge;
+    end
 
   // three register accesses in consecutive cycles, driven here without the agent
   task automatic reg_burst(logic [15:0] offsets [3], bit writes [3], output logic [31:0] reads [3]);
@@ -1566,7 +1617,9 @@
     bit writes [3] = '{1'b0, 1'b1, 1'b0};
     logic [31:0] reads [3], value;
     int taken, missed, id;
+    realtime latency, worst;
     start_up();
+    worst = 0.0;
     reg_write(IRQ_ENABLE, 32'h1);
     ref_irq_enable = 5'h1;
     taken = 0;
@@ -1586,6 +1639,11 @@
       new_tail = ref_tail;
       core_cycles(20);
       check(irq_cycle >= 0, $sformatf("delay %0d: irq did not rise for the stored frame", delay));
+      latency = irq_time - phy.frame_end[id];
+      if (latency > worst) worst = latency;
+      check(latency <= (fault == "tail_latency" ? 100.0 : 164.0),
+            $sformatf("delay %0d: RX_TAIL moved %0.1f ns after the frame ended, bound 164 ns", delay,
+                      latency));
       check((reads[0] == 32'(new_tail)) == (irq_cycle >= 0 && irq_cycle <= burst_cycle[0]) &&
             (reads[2] == 32'(new_tail)) == (irq_cycle >= 0 && irq_cycle <= burst_cycle[2]),
             $sformatf("delay %0d: RX_TAIL read %04x and %04x in cycles %0d and %0d, irq rose in cycle %0d",
@@ -1608,6 +1666,7 @@
       check_ring($sformatf("delay %0d", delay));
     end
     $display("releases written after the store %0d, before or with it %0d", taken, missed);
+    $display("frame end to RX_TAIL at most %0.1f ns", worst);
     check(taken > 0 && missed > 0, "the release times did not reach both sides of the store");
     take_model_failures();
   endtask
@@ -1738,7 +1797,14 @@
 
     // register and buffer windows in the first cycle after rst_core
     rst_core = 1'b1;
-    #300;
+    #100;
+    buf_req_valid = 1'b1;
+    buf_req = '{1'b0, 32'h2000_2000, 32'h0, 4'hF};
+    repeat (5) begin
+      @(negedge clk_core);
+      check(!buf_req_ready && !buf_rsp_valid, "the buffer window is open during rst_core");
+    end
+    #100;
     @(posedge clk_core);
     #1;
     rst_core = 1'b0;
