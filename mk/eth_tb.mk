@@ -13,7 +13,7 @@ ETH_MODEL_TESTS := pass:tb_eth_model_loopback:1 pass:tb_eth_model_loopback:2 \
 ETH_MODEL_FAULTS := fault:tb_eth_model_loopback:checker_crc fault:tb_eth_model_loopback:checker_drop \
                     fault:tb_eth_model_loopback:drop_expected
 
-ETH_TESTS := registers rx_frames rx_line_rate rx_errors rx_full release_race buffer_stream tx_frames \
+ETH_TESTS := registers rx_frames rx_line_rate rx_errors rx_full release_race same_cycle buffer_stream tx_frames \
              tx_line_rate tx_queue line_rate_both irq reset_edges \
              mdio phy_pins rx_clock_loss rst_rx rst_tx rst_core drift counters
 ETH_TB_TESTS := $(foreach test,$(ETH_TESTS),pass:tb_eth_$(test):1) \
@@ -30,7 +30,8 @@ ETH_TB_FAULTS := fault:tb_eth_tx_frames:checker_crc fault:tb_eth_tx_frames:check
                  fault:tb_eth_counters:ref_counter_clear fault:tb_eth_drift:ref_ring_byte \
                  fault:tb_eth_release_race:release_cycle fault:tb_eth_buffer_stream:stream_word \
                  fault:tb_eth_reset_edges:first_cycle fault:tb_eth_line_rate_both:gap_min \
-                 fault:tb_eth_release_race:tail_latency fault:tb_eth_mdio:mdio_window
+                 fault:tb_eth_release_race:tail_latency fault:tb_eth_mdio:mdio_window \
+                 fault:tb_eth_same_cycle:same_cycle fault:tb_eth_rx_full:head_latency
 
 ETH_TB_LONG := $(foreach test,$(ETH_TESTS),$(foreach seed,2 3 4,pass:tb_eth_$(test):$(seed)))
 

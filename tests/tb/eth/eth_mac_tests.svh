@@ -822,6 +822,11 @@
       line_bytes = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
       id = phy.send_symbols(line_bytes);
       rx_pending[id] = '{frame, 1'b0, 1'b0};
+      line_bytes = '{8'hD5};
+      frame = with_fcs(source.data(90, 23));
+      foreach (frame[i]) line_bytes.push_back(frame[i]);
+      id = phy.send_symbols(line_bytes);
+      rx_pending[id] = '{frame, 1'b0, 1'b0};
       phy.send_idle(20, 1'b1);
       phy.send_idle(12);
       rx_send_sized(MIN_FRAME);
@@ -890,12 +895,30 @@
     rx_send_sized(1400);
     check_rx("two frames released");
 
+    // RX_HEAD within four cycles of a release
+    begin
+      logic [15:0] offsets [] = '{RX_RELEASE, RX_HEAD, RX_HEAD, RX_HEAD, RX_HEAD, RX_HEAD};
+      bit writes [] = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      logic [31:0] reads [];
+      stored_t gone;
+      int moved;
+      reg_burst(offsets, writes, reads);
+      gone = ring.pop_front();
+      ref_head = (gone.offset + ring_need(gone.frame.size())) % RING_BYTES;
+      moved = 0;
+      for (int i = 1; i < 6; i++) if (moved == 0 && reads[i] == 32'(ref_head)) moved = i;
+      check(moved > 0 && moved <= (fault == "head_latency" ? 1 : 4) && reads[5] == 32'(ref_head),
+            $sformatf("RX_HEAD read %04x to %04x in the five cycles after a release, new head %04x in cycle %0d",
+                      reads[1], reads[5], ref_head, moved));
+      $display("RX_HEAD moved in cycle %0d after the release", moved);
+    end
+
     // releases with nothing stored, then in quick succession
     release_frames(ring.size());
     release_frames(1);
     repeat (20) rx_send_sized(100);
     check_rx("twenty frames");
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < 25; i++) begin
       @(posedge clk_core);
       #1;
       reg_access = 1'b1;
@@ -911,7 +934,10 @@
       ref_head = (gone.offset + ring_need(gone.frame.size())) % RING_BYTES;
     end
     core_cycles(40);
-    check_ring("twenty releases in twenty cycles");
+    check_ring("twenty-five releases in twenty-five cycles for twenty frames");
+    rx_send_sized(MIN_FRAME);
+    rx_send_sized(MIN_FRAME);
+    check_rx("two frames after the surplus releases");
     take_model_failures();
   endtask
 
@@ -1579,7 +1605,7 @@
   // clk_core cycles, and the first cycle in which irq is seen high
   longint core_cycle = 0;
   longint irq_cycle = -1;
-  longint burst_cycle [3];
+  longint burst_cycle [8];
 
   always @(posedge clk_core) core_cycle++;
 
@@ -1593,10 +1619,11 @@
       irq_time = core_edge;
     end
 
-  // three register accesses in consecutive cycles, driven here without the agent
-  task automatic reg_burst(logic [15:0] offsets [3], bit writes [3], output logic [31:0] reads [3]);
+  // register accesses in consecutive cycles, driven here without the agent
+  task automatic reg_burst(logic [15:0] offsets [], bit writes [], output logic [31:0] reads []);
+    reads = new[offsets.size()];
     @(posedge clk_core);
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < offsets.size(); i++) begin
       #1;
       reg_access = 1'b1;
       reg_req = '{writes[i], offsets[i][15:2], 32'h0, 4'hF};
@@ -1613,9 +1640,9 @@
   // a release in every cycle around the store of a frame takes it only if RX_TAIL shows it in
   // the write cycle, which irq marks because IRQ_STATUS [0] is set in the cycle the tail moves
   task automatic test_release_race();
-    logic [15:0] offsets [3] = '{RX_TAIL, RX_RELEASE, RX_TAIL};
-    bit writes [3] = '{1'b0, 1'b1, 1'b0};
-    logic [31:0] reads [3], value;
+    logic [15:0] offsets [] = '{RX_TAIL, RX_RELEASE, RX_TAIL};
+    bit writes [] = '{1'b0, 1'b1, 1'b0};
+    logic [31:0] reads [], value;
     int taken, missed, id;
     realtime latency, worst;
     start_up();
@@ -1668,6 +1695,78 @@
     $display("releases written after the store %0d, before or with it %0d", taken, missed);
     $display("frame end to RX_TAIL at most %0.1f ns", worst);
     check(taken > 0 && missed > 0, "the release times did not reach both sides of the store");
+    take_model_failures();
+  endtask
+
+  // COUNTER_CLEAR and a W1C of IRQ_STATUS [0] in every cycle around the store of a frame,
+  // judged against the cycle in which irq rises
+  task automatic test_same_cycle();
+    logic [15:0] offsets [3];
+    bit writes [3] = '{1'b0, 1'b1, 1'b0};
+    logic [31:0] reads [3], value;
+    int kept [2], cleared [2], same [2], id;
+    start_up();
+    reg_write(IRQ_ENABLE, 32'h1);
+    ref_irq_enable = 5'h1;
+    kept = '{0, 0};
+    cleared = '{0, 0};
+    same = '{0, 0};
+    for (int scan = 0; scan < 2; scan++) begin
+      offsets = scan == 0 ? '{STATUS, COUNTER_CLEAR, STATUS} : '{STATUS, IRQ_STATUS, STATUS};
+      for (int delay = 0; delay < 30; delay++) begin
+        bit after;
+        reg_write(COUNTER_CLEAR, 32'h1);
+        foreach (ref_count[c]) ref_count[c] = 0;
+        clear_irq();
+        irq_cycle = -1;
+        id = phy.frames_queued;
+        rx_send_sized(MIN_FRAME + delay);
+        phy.wait_sent(id);
+        #(real'(delay) * 5.0);
+        @(posedge clk_core);
+        #1;
+        reg_access = 1'b1;
+        reg_req = '{1'b0, offsets[0][15:2], 32'h0, 4'hF};
+        @(posedge clk_core);
+        #1;
+        reg_req = '{1'b1, offsets[1][15:2], scan == 0 ? 32'h1 : 32'h1, 4'hF};
+        @(negedge clk_core);
+        burst_cycle[1] = core_cycle;
+        @(posedge clk_core);
+        #1;
+        reg_access = 1'b0;
+        reg_req = '0;
+        while (rx_pending.exists(rx_judged)) #8;
+        core_cycles(20);
+        check(irq_cycle >= 0, $sformatf("scan %0d delay %0d: irq did not rise", scan, delay));
+
+        // the event landed with or after the write when irq first shows it in the next cycle
+        after = irq_cycle >= burst_cycle[1] + (fault == "same_cycle" ? 0 : 1);
+        if (scan == 0) begin
+          reg_read(COUNTER_OFFSET[C_RX_FRAMES], value);
+          check(value == (after ? 32'd1 : 32'd0),
+                $sformatf("delay %0d: RX frames reads %0d after COUNTER_CLEAR in cycle %0d, irq rose in cycle %0d",
+                          delay, value, burst_cycle[1], irq_cycle));
+          ref_count[C_RX_FRAMES] = value;
+        end else begin
+          reg_read(IRQ_STATUS, value);
+          check(value[0] == after,
+                $sformatf("delay %0d: IRQ_STATUS reads %02x after a W1C in cycle %0d, irq rose in cycle %0d",
+                          delay, value, burst_cycle[1], irq_cycle));
+          ref_irq[IRQ_STORED] = value[0];
+        end
+        if (after) kept[scan]++;
+        else cleared[scan]++;
+        if (irq_cycle == burst_cycle[1] + 1) same[scan]++;
+        release_frames(1);
+      end
+      check(kept[scan] > 0 && cleared[scan] > 0 && same[scan] > 0,
+            $sformatf("scan %0d did not reach both sides of the store and the cycle of it", scan));
+    end
+    $display("COUNTER_CLEAR: frame counted %0d (%0d in the write cycle), cleared %0d",
+             kept[0], same[0], cleared[0]);
+    $display("W1C of IRQ_STATUS [0]: bit kept %0d (%0d in the write cycle), cleared %0d", kept[1],
+             same[1], cleared[1]);
     take_model_failures();
   endtask
 
@@ -1903,6 +2002,7 @@
   initial begin wait (tests_go); if (test_name == "tb_eth_reset_edges")   begin test_reset_edges();   test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_buffer_stream") begin test_buffer_stream(); test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_release_race")  begin test_release_race();  test_done = 1'b1; end end
+  initial begin wait (tests_go); if (test_name == "tb_eth_same_cycle")    begin test_same_cycle();    test_done = 1'b1; end end
 
   task automatic run_test();
     string known [$] = '{"tb_eth_registers", "tb_eth_rx_frames", "tb_eth_rx_line_rate",
@@ -1911,7 +2011,7 @@
                          "tb_eth_phy_pins", "tb_eth_rx_clock_loss", "tb_eth_rst_rx",
                          "tb_eth_rst_tx", "tb_eth_rst_core", "tb_eth_drift", "tb_eth_counters",
                          "tb_eth_release_race", "tb_eth_buffer_stream", "tb_eth_reset_edges",
-                         "tb_eth_line_rate_both"};
+                         "tb_eth_line_rate_both", "tb_eth_same_cycle"};
     bit found;
     void'($value$plusargs("rounds=%d", rounds));
     found = 1'b0;
