@@ -513,7 +513,7 @@ of four frames. Frames are sent in the order queued. Each is sent as seven bytes
 start delimiter 0xD5, TX_LENGTH bytes of the TX buffer from TX_START (the offset wraps at
 4,096), zero bytes up to 60 bytes, and the FCS. At least 12 byte times of idle follow before
 the next preamble. A queued frame starts only while CONTROL [1] is set. The first preamble
-byte of a frame queued while the MAC is idle leaves within 3 clk_core cycles and 8 clk_tx
+byte of a frame queued while the MAC is idle leaves within 4 clk_core cycles and 8 clk_tx
 cycles of the write.
 
 The TX side reads each word of a frame once, while it sends the frame. A store to a word of a
@@ -933,7 +933,7 @@ Ethernet MACs
    * - A MAC event and a W1C write of its IRQ_STATUS bit in one cycle
      - The bit stays set.
    * - A counter step and a COUNTER_CLEAR write in one cycle
-     - The counter restarts from the events of that cycle, so it reads 0 or 1.
+     - The counter restarts from the events counted in that cycle, usually none or one.
    * - A frame stored and an RX_RELEASE write in one cycle, with every earlier frame released
      - The release has no effect and the new frame stays.
    * - An RX_RELEASE write and a frame that needs the space it frees
