@@ -2,10 +2,10 @@ ETH_TB_BUILD := build/tests/eth
 ETH_TB_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
   -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -CFLAGS -O1
 
-ETH_MODELS := tests/models/eth_model_pkg.sv tests/models/rgmii_phy.sv tests/models/mdio_phy.sv
+ETH_TB_MODELS := tests/models/eth_model_pkg.sv tests/models/rgmii_phy.sv tests/models/mdio_phy.sv
 ETH_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/host/host_pkg.sv rtl/eth/eth_pkg.sv rtl/common/sync_bits.sv \
               rtl/common/reset_sync.sv $(filter-out rtl/eth/eth_pkg.sv,$(sort $(wildcard rtl/eth/*.sv)))
-ETH_TB_SOURCES := tests/models/ecp5_prims.sv $(ETH_MODELS) tests/tb/eth/eth_mac_tb.sv \
+ETH_TB_SOURCES := tests/models/ecp5_prims.sv $(ETH_TB_MODELS) tests/tb/eth/eth_mac_tb.sv \
                   tests/tb/eth/eth_mac_tests.svh
 
 ETH_MODEL_TESTS := pass:tb_eth_model_loopback:1 pass:tb_eth_model_loopback:2 \
@@ -37,10 +37,10 @@ ETH_TB_LONG := $(foreach test,$(ETH_TESTS),$(foreach seed,2 3 4,pass:tb_eth_$(te
 
 .PHONY: sim-eth release-eth
 
-$(ETH_TB_BUILD)/eth_model_tb: $(ETH_MODELS) tests/tb/eth/eth_model_tb.sv mk/eth_tb.mk
+$(ETH_TB_BUILD)/eth_model_tb: $(ETH_TB_MODELS) tests/tb/eth/eth_model_tb.sv mk/eth_tb.mk
 	@mkdir -p $(ETH_TB_BUILD)
 	$(ETH_TB_VERILATOR) --top-module eth_model_tb --Mdir $(ETH_TB_BUILD)/model_obj -o ../eth_model_tb \
-	  $(ETH_MODELS) tests/tb/eth/eth_model_tb.sv > $(ETH_TB_BUILD)/model_verilate.log 2>&1 \
+	  $(ETH_TB_MODELS) tests/tb/eth/eth_model_tb.sv > $(ETH_TB_BUILD)/model_verilate.log 2>&1 \
 	  || { grep -E "%Error" $(ETH_TB_BUILD)/model_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
 $(ETH_TB_BUILD)/eth_mac_tb: $(ETH_TB_RTL) $(ETH_TB_SOURCES) mk/eth_tb.mk

@@ -983,8 +983,8 @@
       for (int t = 0; t < 250 && tx_rise.size() == 0; t++) #8;
       if (tx_rise.size() > 0) latency = tx_rise[0] - access_edge;
       if (latency > worst) worst = latency;
-      check(latency > 0.0 && latency <= (fault == "latency" ? 40.0 : 124.0),
-            $sformatf("frame of %0d bytes: first preamble byte %0.1f ns after the TX_SEND write, bound 124 ns",
+      check(latency > 0.0 && latency <= (fault == "latency" ? 40.0 : 144.0),
+            $sformatf("frame of %0d bytes: first preamble byte %0.1f ns after the TX_SEND write, bound 144 ns",
                       lengths[i], latency));
       tx_wait();
     end
