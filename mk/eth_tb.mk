@@ -33,7 +33,7 @@ ETH_TB_FAULTS := fault:tb_eth_tx_frames:checker_crc fault:tb_eth_tx_frames:check
                  fault:tb_eth_release_race:tail_latency fault:tb_eth_mdio:mdio_window \
                  fault:tb_eth_same_cycle:same_cycle fault:tb_eth_rx_full:head_latency
 
-ETH_TB_LONG := $(foreach test,$(ETH_TESTS),$(foreach seed,2 3 4,pass:tb_eth_$(test):$(seed)))
+ETH_TB_LONG := $(foreach test,$(ETH_TESTS),$(foreach seed,2 3 4 5 6 7 8 9,pass:tb_eth_$(test):$(seed)))
 
 .PHONY: sim-eth release-eth
 

@@ -45,11 +45,11 @@ module rgmii_phy
   endfunction
 
   // receive line, one symbol per rxc cycle
-  typedef struct {
-    bit           dv;
-    bit           er;
-    byte unsigned data;
-    int           frame;
+  typedef struct packed {
+    logic        dv;
+    logic        er;
+    logic [7:0]  data;
+    logic [31:0] frame;
   } symbol_t;
 
   symbol_t line[$];
@@ -71,7 +71,7 @@ module rgmii_phy
     return send_wire(frame, gap, error_at, PREAMBLE_BYTES);
   endfunction
 
-  // frame as it goes on the wire after the start delimiter; error_at counts from its first byte
+  // frame bytes after the start delimiter, error_at counting from the first of them
   function automatic int send_wire(bytes_t frame, int gap = MIN_GAP, int error_at = -1,
                                    int preamble = PREAMBLE_BYTES);
     int id;
@@ -110,7 +110,7 @@ module rgmii_phy
     return 1'b0;
   endfunction
 
-  // clock control; a frame on the line when the clock stops is cut off
+  // clock control, which cuts off a frame on the line when the clock stops
   bit  clock_on = 1'b1;
   bit  clock_stopped = 1'b0;
   real restart_offset_ns = 0.0;
@@ -215,41 +215,57 @@ module rgmii_phy
     end
   end
 
-  // transmit checker
-  typedef struct {
-    bytes_t data;
-    bit     may_abort;
-  } expected_t;
-
-  expected_t expected[$];
-  int        frames_seen = 0;
-  int        frames_matched = 0;
-  int        frames_aborted = 0;
-  int        aborts_with_error = 0;
-  int        gap_lowest = 1 << 30;
-  int        gap_last = 0;
-  int        gaps[$];
-  realtime   tx_start_time[$];
+  // transmit checker, expected frames end to end in one byte queue
+  byte unsigned expected_bytes[$];
+  int           expected_length[$];
+  bit           expected_abort[$];
+  int           frames_seen = 0;
+  int           frames_matched = 0;
+  int           frames_aborted = 0;
+  int           aborts_with_error = 0;
+  int           gap_lowest = 1 << 30;
+  int           gap_last = 0;
+  int           gaps[$];
+  realtime      tx_start_time[$];
 
   // data as placed in the tx buffer, without padding or fcs
   function automatic void expect_frame(bytes_t data);
-    expected.push_back('{data, 1'b0});
+    foreach (data[i]) expected_bytes.push_back(data[i]);
+    expected_length.push_back(data.size());
+    expected_abort.push_back(1'b0);
+  endfunction
+
+  function automatic int expected_count();
+    return expected_length.size();
+  endfunction
+
+  function automatic bytes_t expected_head();
+    bytes_t data;
+    for (int i = 0; i < expected_length[0]; i++) data.push_back(expected_bytes[i]);
+    return data;
+  endfunction
+
+  function automatic void drop_head();
+    if (expected_length.size() == 0) return;
+    repeat (expected_length[0]) void'(expected_bytes.pop_front());
+    void'(expected_length.pop_front());
+    void'(expected_abort.pop_front());
   endfunction
 
   // the oldest expected frame may be cut short or not appear at all
   function automatic void abort_head();
-    if (expected.size() > 0) expected[0].may_abort = 1'b1;
+    if (expected_abort.size() > 0) expected_abort[0] = 1'b1;
   endfunction
 
   function automatic void abort_all();
-    foreach (expected[i]) expected[i].may_abort = 1'b1;
+    foreach (expected_abort[i]) expected_abort[i] = 1'b1;
   endfunction
 
   function automatic int drop_aborted();
     int dropped;
     dropped = 0;
-    while (expected.size() > 0 && expected[0].may_abort) begin
-      void'(expected.pop_front());
+    while (expected_abort.size() > 0 && expected_abort[0]) begin
+      drop_head();
       dropped++;
     end
     return dropped;
@@ -266,7 +282,7 @@ module rgmii_phy
   string plant = "none";
 
   function automatic void judge(bytes_t line_bytes, bit had_error);
-    bytes_t body, want;
+    bytes_t body, want, data;
     int     n, prefix, start;
     bit     good;
 
@@ -280,29 +296,29 @@ module rgmii_phy
       end
     if (start < 0 || line_bytes[start] != SFD) begin
       fail($sformatf("tx frame %0d: no start delimiter", frames_seen));
-      if (expected.size() > 0) void'(expected.pop_front());
+      drop_head();
       return;
     end
     if (start != PREAMBLE_BYTES)
       fail($sformatf("tx frame %0d: start delimiter after %0d preamble bytes", frames_seen, start));
     for (int i = start + 1; i < n; i++) body.push_back(line_bytes[i]);
 
-    if (expected.size() == 0) begin
+    if (expected_count() == 0) begin
       fail($sformatf("tx frame %0d of %0d bytes was not expected", frames_seen, body.size()));
       return;
     end
-    want = wire_body(expected[0].data);
     if (plant == "checker_drop" && frames_seen == 2) begin
-      void'(expected.pop_front());
-      if (expected.size() == 0) begin
+      drop_head();
+      if (expected_count() == 0) begin
         fail($sformatf("tx frame %0d was not expected", frames_seen));
         return;
       end
-      want = wire_body(expected[0].data);
     end
+    data = expected_head();
+    want = wire_body(data);
 
     // an aborted frame is a clean prefix of the frame it replaced
-    if (expected[0].may_abort && (had_error || body.size() < want.size() || !fcs_good(body))) begin
+    if (expected_abort[0] && (had_error || body.size() < want.size() || !fcs_good(body))) begin
       prefix = 0;
       while (prefix < body.size() && prefix < want.size() && body[prefix] == want[prefix]) prefix++;
       if (prefix + 1 < body.size())
@@ -312,7 +328,7 @@ module rgmii_phy
         fail($sformatf("tx frame %0d: aborted frame went out whole", frames_seen));
       frames_aborted++;
       if (had_error) aborts_with_error++;
-      void'(expected.pop_front());
+      drop_head();
       return;
     end
 
@@ -332,19 +348,19 @@ module rgmii_phy
     end
     if (body.size() != want.size()) begin
       fail($sformatf("tx frame %0d: %0d bytes, expected %0d (data %0d)", frames_seen, body.size(),
-                     want.size(), expected[0].data.size()));
+                     want.size(), data.size()));
       good = 1'b0;
     end else
       for (int i = 0; i < body.size() - 4; i++)
         if (body[i] != want[i]) begin
           fail($sformatf("tx frame %0d: byte %0d is %02x, expected %02x%s", frames_seen, i,
-                         body[i], want[i], i >= expected[0].data.size() ?
+                         body[i], want[i], i >= data.size() ?
                          " (padding)" : ""));
           good = 1'b0;
           break;
         end
     if (good) frames_matched++;
-    void'(expected.pop_front());
+    drop_head();
   endfunction
 
   logic        rise_ctl;

@@ -25,7 +25,7 @@ module eth_mac_tb;
 
   frame_source source;
 
-  // clocks: clk_core and clk_tx share a reference, the phy clock is its own
+  // clk_core and clk_tx share a reference, the phy clock is its own
   logic clk_core = 1'b0;
   logic clk_tx = 1'b0;
   logic clk_tx90 = 1'b0;

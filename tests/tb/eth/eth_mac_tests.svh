@@ -281,7 +281,7 @@
     end
   end
 
-  // frame given without fcs; a bad fcs has one bit inverted
+  // frame given without fcs, a bad fcs has one bit inverted
   task automatic rx_send(bytes_t data, int gap = MIN_GAP, bit bad_fcs = 1'b0, int error_at = -1,
                          bit ignore = 1'b0);
     bytes_t frame;
@@ -456,8 +456,8 @@
     #200;
     repeat (tx_queued) count(C_TX_FRAMES);
     tx_queued = 0;
-    check(phy.expected.size() == 0, $sformatf("%0d expected frames did not leave",
-                                              phy.expected.size()));
+    check(phy.expected_count() == 0, $sformatf("%0d expected frames did not leave",
+                                              phy.expected_count()));
   endtask
 
   // model failures become failures of the test
@@ -667,7 +667,7 @@
     reg_access_cycle(1'b0, STATUS, '0, 4'hF, value, error);
     check(!error, "read of STATUS answers a bus error");
 
-    // buffer window: the ring is read-only, 0x3000 up answers an error
+    // ring read-only, 0x3000 and above answer an error
     buf_access(1'b1, 32'h0000_0010, 32'hDEAD_BEEF, 4'hF, value, error);
     check(error, "a store to the ring answers no bus error");
     buf_access(1'b0, 32'h0000_0010, 32'h0, 4'hF, value, error);
@@ -2022,5 +2022,5 @@
     end
     tests_go = 1'b1;
     wait (test_done);
-    if (phy.expected.size() != 0) fail($sformatf("%0d expected TX frames never left", phy.expected.size()));
+    if (phy.expected_count() != 0) fail($sformatf("%0d expected TX frames never left", phy.expected_count()));
   endtask

@@ -110,7 +110,7 @@ module eth_model_tb;
       data = source.data(total, n);
       phy_b.expect_frame(data);
       phy_a.expect_frame(data);
-      if (fault == "drop_expected" && n == 1) void'(phy_b.expected.pop_front());
+      if (fault == "drop_expected" && n == 1) phy_b.drop_head();
       id = phy_a.send_wire(phy_a.wire_body(data), MIN_GAP + (n % 3 == 2 ? n % 7 : 0));
       id = phy_b.send_wire(phy_b.wire_body(data), MIN_GAP);
     end
@@ -143,7 +143,7 @@ module eth_model_tb;
     check(phy_b.frames_matched == 24 && phy_a.frames_matched == 24,
           $sformatf("frames matched %0d and %0d of 24", phy_b.frames_matched, phy_a.frames_matched));
     check(phy_b.gap_lowest == MIN_GAP, $sformatf("lowest gap %0d", phy_b.gap_lowest));
-    check(phy_b.expected.size() == 0 && phy_a.expected.size() == 0, "expected queues empty");
+    check(phy_b.expected_count() == 0 && phy_a.expected_count() == 0, "expected queues empty");
 
     // short frames padded by the sender
     matched_before = phy_b.frames_matched;
@@ -216,7 +216,7 @@ module eth_model_tb;
     phy_a.wait_idle();
     #100;
     take_failures("phy b on error, short gap, short preamble and short frame", phy_b.failures, 5);
-    check(phy_b.expected.size() == 0, "each bad frame took its expected entry");
+    check(phy_b.expected_count() == 0, "each bad frame took its expected entry");
 
     phy_b.forget_gap();
     phy_a.send_idle(50);
