@@ -51,9 +51,13 @@ $(ETH_TB_BUILD)/eth_mac_tb: $(ETH_TB_RTL) $(ETH_TB_SOURCES) mk/eth_tb.mk
 	  > $(ETH_TB_BUILD)/mac_verilate.log 2>&1 \
 	  || { grep -E "%Error" $(ETH_TB_BUILD)/mac_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+# ETH_TB_PLANT=<fault> runs every test with one planted fault of the testbench, so they fail
+ETH_TB_PLANT ?=
+
 # both lists run whatever the first one gives, and either failing fails the target
 sim-eth: $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/eth_mac_tb
 	@status=0; \
+	export ETH_TB_OPTIONS="$(if $(ETH_TB_PLANT),+fault=$(ETH_TB_PLANT))"; \
 	tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/model_logs \
 	  $(ETH_MODEL_TESTS) $(ETH_MODEL_FAULTS) || status=1; \
 	tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_mac_tb $(ETH_TB_BUILD)/mac_logs \
@@ -63,3 +67,25 @@ sim-eth: $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/eth_mac_tb
 release-eth: $(ETH_TB_BUILD)/eth_mac_tb
 	ETH_TB_OPTIONS="+rounds=8 +limit_us=60000" \
 	  tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_mac_tb $(ETH_TB_BUILD)/long_logs $(ETH_TB_LONG)
+
+# each row of tests/tb/eth/mutants.tsv mutates a copy of one MAC file, and the named test must
+# fail on it; a mutation that no longer lands fails as well
+.PHONY: release-eth-mutants
+
+release-eth-mutants: $(ETH_TB_RTL) $(ETH_TB_SOURCES) tests/tb/eth/mutants.tsv
+	@status=0; \
+	while IFS=$$'\t' read -r name file expression test; do \
+	  case $$name in '#'*|'') continue ;; esac; \
+	  dir=$(ETH_TB_BUILD)/mutant/$$name; mkdir -p $$dir; \
+	  sed "$$expression" $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then \
+	    echo "FAIL mutant $$name does not land in $$file"; status=1; continue; fi; \
+	  rtl=$$(echo $(ETH_TB_RTL) | sed "s|$$file|$$dir/$$(basename $$file)|"); \
+	  $(ETH_TB_VERILATOR) --top-module eth_mac_tb -Itests/tb/eth --Mdir $$dir/obj -o ../eth_mac_tb \
+	    $$rtl $(filter %.sv,$(ETH_TB_SOURCES)) > $$dir/verilate.log 2>&1 \
+	    || { echo "FAIL mutant $$name does not build"; status=1; continue; }; \
+	  tests/tb/eth/run.sh $$dir/eth_mac_tb $$dir/logs mutant:$$test:$$name || status=1; \
+	done < tests/tb/eth/mutants.tsv; \
+	exit $$status
+
+release-eth: release-eth-mutants

@@ -2,6 +2,7 @@
 # run.sh SIMULATOR LOGDIR ITEM...
 #   pass:TEST:SEED      must pass
 #   fault:TEST:FAULT    must fail on a check named after TEST with +fault=FAULT
+#   mutant:TEST:NAME    must fail on a check named after TEST, run on a mutated MAC
 set -u
 
 simulator=$1
@@ -23,6 +24,7 @@ for item in "$@"; do
   case $kind in
     pass)      options="+test=$name +seed=$arg ${ETH_TB_OPTIONS:-}" ;;
     fault)     options="+test=$name +seed=1 +fault=$arg" ;;
+    mutant)    options="+test=$name +seed=1" ;;
     *) echo "FAIL $item: unknown kind"; failed=$((failed + 1)); continue ;;
   esac
 
@@ -31,7 +33,7 @@ for item in "$@"; do
   clean=0
   if [ $status -eq 0 ] && grep -q "^1 passed, 0 failed" "$log"; then clean=1; fi
 
-  if [ "$kind" = fault ]; then
+  if [ "$kind" != pass ]; then
     # a planted fault counts as caught only by a check, never by a crash or time-out
     if [ $clean -eq 0 ] && [ $status -ne 124 ] && grep -q "^FAIL $name:" "$log"; then
       passed=$((passed + 1))
