@@ -217,12 +217,14 @@ module rgmii_phy
 
   // transmit checker, expected frames end to end in one byte queue
   byte unsigned expected_bytes[$];
+  byte unsigned expected_other[$];
   int           expected_length[$];
   bit           expected_abort[$];
   int           frames_seen = 0;
   int           frames_matched = 0;
   int           frames_aborted = 0;
   int           aborts_with_error = 0;
+  int           alternative_bytes = 0;
   int           gap_lowest = 1 << 30;
   int           gap_last = 0;
   int           gaps[$];
@@ -230,7 +232,15 @@ module rgmii_phy
 
   // data as placed in the tx buffer, without padding or fcs
   function automatic void expect_frame(bytes_t data);
-    foreach (data[i]) expected_bytes.push_back(data[i]);
+    expect_either(data, data);
+  endfunction
+
+  // each byte may come from either version, for a buffer changed while its frame is sent
+  function automatic void expect_either(bytes_t data, bytes_t other);
+    foreach (data[i]) begin
+      expected_bytes.push_back(data[i]);
+      expected_other.push_back(other[i]);
+    end
     expected_length.push_back(data.size());
     expected_abort.push_back(1'b0);
   endfunction
@@ -239,15 +249,19 @@ module rgmii_phy
     return expected_length.size();
   endfunction
 
-  function automatic bytes_t expected_head();
+  function automatic bytes_t expected_head(bit other = 1'b0);
     bytes_t data;
-    for (int i = 0; i < expected_length[0]; i++) data.push_back(expected_bytes[i]);
+    for (int i = 0; i < expected_length[0]; i++)
+      data.push_back(other ? expected_other[i] : expected_bytes[i]);
     return data;
   endfunction
 
   function automatic void drop_head();
     if (expected_length.size() == 0) return;
-    repeat (expected_length[0]) void'(expected_bytes.pop_front());
+    repeat (expected_length[0]) begin
+      void'(expected_bytes.pop_front());
+      void'(expected_other.pop_front());
+    end
     void'(expected_length.pop_front());
     void'(expected_abort.pop_front());
   endfunction
@@ -282,7 +296,7 @@ module rgmii_phy
   string plant = "none";
 
   function automatic void judge(bytes_t line_bytes, bit had_error);
-    bytes_t body, want, data;
+    bytes_t body, want, data, alternative;
     int     n, prefix, start;
     bit     good;
 
@@ -316,6 +330,7 @@ module rgmii_phy
     end
     data = expected_head();
     want = wire_body(data);
+    alternative = wire_body(expected_head(1'b1));
 
     // an aborted frame is a clean prefix of the frame it replaced
     if (expected_abort[0] && (had_error || body.size() < want.size() || !fcs_good(body))) begin
@@ -352,7 +367,8 @@ module rgmii_phy
       good = 1'b0;
     end else
       for (int i = 0; i < body.size() - 4; i++)
-        if (body[i] != want[i]) begin
+        if (body[i] != want[i] && body[i] == alternative[i]) alternative_bytes++;
+        else if (body[i] != want[i]) begin
           fail($sformatf("tx frame %0d: byte %0d is %02x, expected %02x%s", frames_seen, i,
                          body[i], want[i], i >= data.size() ?
                          " (padding)" : ""));

@@ -36,11 +36,20 @@ module eth_mac_tb;
     forever #10 clk_core = ~clk_core;
   end
 
-  initial forever #4 clk_tx = ~clk_tx;
+  // clk_tx and clk_tx90 stop low while tx_clock_on is clear
+  bit tx_clock_on = 1'b1;
+
+  initial forever begin
+    #4;
+    if (tx_clock_on || clk_tx) clk_tx = ~clk_tx;
+  end
 
   initial begin
     #2;
-    forever #4 clk_tx90 = ~clk_tx90;
+    forever begin
+      #4;
+      if (tx_clock_on || clk_tx90) clk_tx90 = ~clk_tx90;
+    end
   end
 
   logic rst_core = 1'b1;

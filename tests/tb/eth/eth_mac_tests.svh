@@ -1098,6 +1098,40 @@
     set_control(1'b1, 1'b1, 1'b0);
     tx_wait();
     check_counters("enable cleared and set");
+
+    // stores into a frame while it is sent give old or new bytes and a matching fcs
+    begin
+      bytes_t old_data, new_data;
+      old_data = tx_bytes(1024, 1518);
+      for (int i = 0; i < 1518; i++) new_data.push_back(8'(source.next()));
+      tx_send(1024, 1518, 1'b0);
+      phy.expect_either(old_data, new_data);
+
+      // stored from the end backwards, so the stores meet the read in the middle
+      tx_queued++;
+      #1000;
+      for (int i = 0; i < 1518; i++) tx_image[1024 + i] = new_data[i];
+      for (int address = 1024 + 1516; address >= 1024; address -= 4)
+        buf_write(32'(TX_BASE + address), {tx_image[address + 3], tx_image[address + 2],
+                                            tx_image[address + 1], tx_image[address]});
+      tx_wait();
+      $display("frame changed while sent: %0d of 1,518 bytes new", phy.alternative_bytes);
+      check(phy.alternative_bytes > 0 && phy.alternative_bytes < 1518,
+            "the stores did not meet the frame while it was sent");
+    end
+
+    // a send waits while clk_tx is stopped
+    seen = phy.frames_seen;
+    tx_clock_on = 1'b0;
+    #100;
+    tx_send(0, 200);
+    #3000;
+    check(phy.frames_seen == seen, "a frame left while clk_tx was stopped");
+    reg_read(TX_SEND, value);
+    check(value[0] == 1'b1, "TX_SEND does not read sending while clk_tx is stopped");
+    tx_clock_on = 1'b1;
+    tx_wait();
+    check_counters("after clk_tx stopped");
     take_model_failures();
   endtask
 
