@@ -21,7 +21,8 @@ NOT_RTL = set()
 
 # the testbench that contains each area's rtl
 AREA_CHECKS = {"core": "sim-core", "host": "sim-qspi", "sdram": "sim-sdram", "bank": "sim-bank",
-               "port": "sim-port", "common": "sim-port", "top": "sim-top"}
+               "port": "sim-port", "common": "sim-port", "top": "sim-top", "eth": "sim-eth",
+               "dio": "sim-dio"}
 
 
 def check_for(path, line):
@@ -89,6 +90,7 @@ def main():
     parser.add_argument("--lpf-rows", type=int, default=2)
     parser.add_argument("--pll-rows", type=int, default=1)
     parser.add_argument("--rtl-rows", type=int, default=4)
+    parser.add_argument("--areas", help="draw rtl rows only from these areas, comma separated")
     args = parser.parse_args()
 
     rows = []
@@ -102,6 +104,8 @@ def main():
     pll_pool = candidates("rtl/top/clock_reset.sv", ["off_by_one"], only=pll_setting)
     rtl_pool = []
     for path in sorted(glob.glob(RTL_GLOB)):
+        if args.areas and path.split("/")[1] not in args.areas.split(","):
+            continue
         if (not path.endswith("_pkg.sv") and path not in NOT_RTL
                 and has_target(check_for(path, ""), path)):
             rtl_pool += [entry for entry in candidates(path, faults.RTL_OPERATORS)
@@ -119,7 +123,9 @@ def main():
         handle.write(HEADER + "\n")
         for row in rows:
             handle.write(row + "\n")
-        for number, (path, operator, occurrence, check, text) in enumerate(new, len(rows) + 1):
+        # a row that left the table keeps its id unused
+        first = max([int(row.split("\t")[0][1:]) for row in rows] + [0]) + 1
+        for number, (path, operator, occurrence, check, text) in enumerate(new, first):
             handle.write(f"m{number:02d}\t{path}\t{operator}\t{occurrence}\t{check}\t{text}\n")
     print(f"draw_mutants: {len(rows)} rows kept, {len(new)} added")
 
