@@ -1930,7 +1930,9 @@ Resets of a MAC
    * - rst_core
      - Everything is cleared except the buffer contents. The ring side and transmit side are
        reset with it through their own reset synchronizers, so both ends of every handshake
-       start from zero together, and RX waits 1,024 cycles of its clock.
+       start from zero together. RX leaves reset after its clock has been seen toggling for
+       1,024 clk_core cycles (20.5 µs), as after a clock loss. A frame cut by rst_core is not
+       counted, because the counters restart with it.
 
 Digital I/O
 -----------
