@@ -28,6 +28,11 @@ const
   FILL_TAKEN_GUARD: true;
   FILL_WRITE_GUARD: true;
 
+  -- rules of the bank organized for 75 MHz: a replayed load takes its port's turn, and a
+  -- fill answer is merged in the cycle after its decision
+  REPLAY_FIRST: false;
+  ANSWER_STAGE: true;
+
   -- progress run: after PATIENCE cycles without a completion the environment acts
   -- whenever it can, and a completion must follow within LIMIT cycles
   PROGRESS: false;
@@ -143,6 +148,13 @@ type
 
   port_b_kind_t: enum { PB_IDLE, PB_INSTALL, PB_DRAIN };
 
+  pending_t: record
+    valid: boolean;
+    line: line_t;
+    word: word_t;
+    data: age_t;
+  end;
+
   -- a core's S2B_FILL_LINE holding the head of the answer queue
   head_t: record
     busy: boolean;
@@ -198,6 +210,8 @@ var
   next_accept: array [core_t] of seq_t;
   waited: 0..LIMIT;
   completed: boolean;
+  -- fill answers decided and merged in the next cycle
+  pending: array [core_t] of pending_t;
 
 -- table searches
 
@@ -347,6 +361,13 @@ begin
       if evict[k].line = x then evict[k].data[w] := older(evict[k].data[w]); endif;
     endif;
   endfor;
+  for k: core_t do
+    if pending[k].valid then
+      if pending[k].line = x & pending[k].word = w then
+        pending[k].data := older(pending[k].data);
+      endif;
+    endif;
+  endfor;
   if scrub.valid then
     if ways[scrub.way].valid then
       if ways[scrub.way].line = x & scrub.word = w then scrub.data := older(scrub.data); endif;
@@ -415,6 +436,19 @@ begin
   undefine port[c].load_word;
   port[c].forward := false;
   completed := true;
+end;
+
+-- a fill answer: merged at once, or in the next cycle with the answer stage
+procedure fill_answer(c: core_t; x: line_t; w: word_t; d: age_t);
+begin
+  if ANSWER_STAGE then
+    pending[c].valid := true;
+    pending[c].line := x;
+    pending[c].word := w;
+    pending[c].data := d;
+  else
+    answer(c, merged(x, w, d));
+  endif;
 end;
 
 procedure retire(e: entry_t; lo: stage_t; hi: stage_t);
@@ -841,6 +875,8 @@ begin
     miss[c].state := MISS_FREE;
     undefine evict[c];
     evict[c].valid := false;
+    undefine pending[c];
+    pending[c].valid := false;
     refused[c] := false;
     undefine refused_seq[c];
     next_accept[c] := 0;
@@ -914,7 +950,7 @@ begin
     if !found & miss[j].state = MISS_ATTACHED then
       if miss[j].fill_core = c then
         found := true;
-        answer(j, merged(x, miss[j].word, miss[c].data[miss[j].word]));
+        fill_answer(j, x, miss[j].word, miss[c].data[miss[j].word]);
         undefine miss[j];
         miss[j].state := MISS_FREE;
       endif;
@@ -939,9 +975,18 @@ begin
   completed := false;
   writing := fill_write.busy;
 
+  -- the answer stage merges the answers decided in the cycle before
+  for j: core_t do
+    if pending[j].valid then
+      answer(j, merged(pending[j].line, pending[j].word, pending[j].data));
+      undefine pending[j];
+      pending[j].valid := false;
+    endif;
+  endfor;
+
   -- stage 1, a returned load first, then a waiting load ahead of the port's stores
   picked := false;
-  returned := exists j: core_t do port[j].load = LOAD_READY end;
+  returned := REPLAY_FIRST & exists j: core_t do port[j].load = LOAD_READY end;
   undefine pick;
   pick.valid := false;
   for n: core_t do
@@ -1063,6 +1108,7 @@ function busy(): boolean;
 begin
   return outstanding() | pipe[2].valid | pipe[3].valid | pipe[4].valid | pipe[5].valid
     | response.kind != RSP_NONE | port_b.kind != PB_IDLE | head.busy | fill_write.busy
+    | (exists j: core_t do pending[j].valid end)
     | (exists e: entry_t do closable(e) end) | port_b_work();
 end;
 
@@ -1137,7 +1183,7 @@ ruleset c: core_t do
     x := miss[c].line;
     miss[c].data := sdram[x];
     miss[c].state := MISS_ANSWERED;
-    answer(c, merged(x, miss[c].word, miss[c].data[miss[c].word]));
+    fill_answer(c, x, miss[c].word, miss[c].data[miss[c].word]);
     if PROGRESS then waited := 0; endif;
     completed := false;
   end;
