@@ -112,6 +112,7 @@ module cache_bank
   logic [NCORE-1:0]  refused;
   logic [SEQ_W-1:0]  refused_seq [NCORE];
   logic [NCORE-1:0]  urgent_pending;
+  logic [2:0]        urgent_sent [NCORE];
 
   // scrub of a corrected word
   logic              scrub_valid, scrub_written;
@@ -157,8 +158,8 @@ module cache_bank
 
   assign inject_arm = inject_sync == inject_seen && inject_sync[0] && inject_seen != inject_last;
 
-  // stage 1: replayed loads first, then the ports round-robin
-  logic [NCORE-1:0] eligible, grant, hold;
+  // stage 1: the ports round-robin, a replayed load in its port's turn ahead of its stores
+  logic [NCORE-1:0] eligible, grant, hold, winner;
   logic [NCORE-1:0] after_last;
   logic [2:0]       replay_core;
   logic             issue_valid, replay_issue;
@@ -178,6 +179,19 @@ module cache_bank
     return pick;
   endfunction
 
+  function automatic logic [NENTRY-1:0] rotation(input logic [NENTRY-1:0] request,
+                                                  input logic [NENTRY-1:0] after);
+    logic [NENTRY-1:0] late;
+    late = request & after;
+    return |late ? lowest(late) : lowest(request);
+  endfunction
+
+  function automatic logic [NENTRY-1:0] after_entry(input logic [2:0] index);
+    logic [NENTRY-1:0] mask;
+    for (int e = 0; e < NENTRY; e++) mask[e] = 3'(e) > index;
+    return mask;
+  endfunction
+
   function automatic logic [NCORE-1:0] round_robin(input logic [NCORE-1:0] request,
                                                    input logic [NCORE-1:0] after);
     logic [NCORE-1:0] late;
@@ -185,13 +199,13 @@ module cache_bank
     return |late ? NCORE'(lowest(8'(late))) : NCORE'(lowest(8'(request)));
   endfunction
 
-  // a replayed load masks the grant after the round robin, so that both are worked out at once
-  assign replay_issue = |replay_ready;
-  assign replay_core  = index_of(8'(lowest(8'(replay_ready))));
-  assign eligible     = req_valid & ~hold;
-  assign grant        = !replay_issue ? round_robin(eligible, after_last) : '0;
+  assign eligible     = (req_valid | replay_ready) & ~hold;
+  assign winner       = round_robin(eligible, after_last);
+  assign replay_issue = |(winner & replay_ready);
+  assign replay_core  = index_of(8'(winner));
+  assign grant        = winner & ~replay_ready;
   assign req_ready    = grant;
-  assign issue_valid  = replay_issue || |grant;
+  assign issue_valid  = |winner;
 
   // the grant is one-hot, so the request is taken as an and-or rather than a priority chain
   bank_req_t granted;
@@ -223,12 +237,12 @@ module cache_bank
     end
   end
 
-  // the ports after the last one granted, which go first
+  // the ports after the last one picked, which go first
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) begin
       after_last <= '0;
-    end else if (|grant) begin
-      for (int p = 0; p < NCORE; p++) after_last[p] <= |(grant & NCORE'((1 << p) - 1));
+    end else if (|winner) begin
+      for (int p = 0; p < NCORE; p++) after_last[p] <= |(winner & NCORE'((1 << p) - 1));
     end
   end
 
@@ -708,6 +722,23 @@ module cache_bank
   // the critical dword comes first in a FILL_CRIT
   assign fill_raw = dword_of(head_line, s2b.kind == S2B_FILL_LINE ? fill_word : 2'd0);
 
+  // Answer stage. The answer decided at the head is registered with its dword, and the
+  // buffered bytes of its row are merged over it in the next cycle, which is its
+  // serialization point.
+  logic [NCORE-1:0] answer_for;
+  logic [4:0]       answer_read_row;
+  logic [63:0]      answer_raw;
+
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) answer_for <= '0;
+    else          answer_for <= fill_for;
+  end
+
+  always_ff @(posedge clk_bank) begin
+    answer_read_row <= {message_core, fill_word};
+    answer_raw      <= fill_raw;
+  end
+
   // Buffered bytes of the dwords that fills answer, a row per fill owner and dword. A load
   // that books or attaches sets its row from the stage 5 copy, and a store to a line with a
   // fill in flight merges into the owner's row. Attached loads read the owner's rows.
@@ -730,20 +761,20 @@ module cache_bank
     .clk(clk_bank),
     .write(answer_write), .write_row(answer_row), .write_bytes(answer_bytes),
     .write_data(answer_data),
-    .read_row({message_core, fill_word}), .read_data(fill_held_data)
+    .read_row(answer_read_row), .read_data(fill_held_data)
   );
 
   // only a store merges over the old flags, and its row is the fill owner's
   bank_row_ram #(.ROW_BITS(5), .WIDTH(8), .READS(2), .BLOCK(1'b0)) answer_flag_ram (
     .clk(clk_bank),
     .write(answer_write), .write_row(answer_row), .write_data(answer_flags),
-    .read_row({{s5_fill_owner, s5_word}, {message_core, fill_word}}),
+    .read_row({{s5_fill_owner, s5_word}, answer_read_row}),
     .read_data({answer_flags_old, fill_held_mask})
   );
 
   always_comb begin
     for (int i = 0; i < 8; i++)
-      fill_merged[8*i +: 8] = fill_held_mask[i] ? fill_held_data[8*i +: 8] : fill_raw[8*i +: 8];
+      fill_merged[8*i +: 8] = fill_held_mask[i] ? fill_held_data[8*i +: 8] : answer_raw[8*i +: 8];
   end
 
   assign message_take = running && message_ok
@@ -885,7 +916,7 @@ module cache_bank
   logic [NENTRY-1:0] entry_waiting, entry_ready;
   logic [NCORE-1:0]  install_ready;
   logic [2:0]        entry_pick, install_pick;
-  logic [NENTRY-1:0] entry_first;
+  logic [NENTRY-1:0] entry_first, entry_after;
   logic [NCORE-1:0]  install_first;
   key_t              entry_key, install_key, fill_key, out_entry_key, out_evict_key;
   logic              entry_full;
@@ -908,7 +939,7 @@ module cache_bank
       entry_ready[e]   = entry_waiting[e] && !line_filling[e] && !line_evicting[e];
     end
     install_first = NCORE'(lowest(8'(install_ready)));
-    entry_first   = lowest(entry_waiting);
+    entry_first   = rotation(entry_waiting, entry_after);
     install_pick  = index_of(8'(install_first));
     entry_pick    = index_of(entry_first);
     entry_full    = 1'b0;
@@ -982,6 +1013,15 @@ module cache_bank
 
   always_ff @(posedge clk_bank) if (pb_start) pb_op <= pb_cmd;
 
+  // closed entries take port B in rotation, so that no entry waits for more than the
+  // seven others
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank)
+      entry_after <= '0;
+    else if (pb_start && !inject_now && queued_cmd.kind == PB_ENTRY)
+      entry_after <= after_entry(queued_cmd.index);
+  end
+
   // drain scheduler: closes one entry a cycle, an entry open at the start of the cycle
   // whose line has no closed entry, which is no candidate, so that it blocks no other
   logic [NENTRY-1:0] close_want;
@@ -998,45 +1038,35 @@ module cache_bank
     close_valid = |close_want;
   end
 
-  // Fill requests have a channel of their own. A miss booked while the fill register is
-  // free is loaded in its booking cycle, a cycle ahead of the pick from the miss table.
+  // Fill requests have a channel of their own, written by stage 5 at the edge at which it
+  // books the miss. A miss left unsent goes out later, lowest-numbered core first.
   logic [NCORE-1:0] fill_wanted;
   logic [2:0]       fill_pick;
-  logic             fill_full, fill_free, issue_fill, issue_booked;
+  logic             fill_free, issue_fill, issue_booked;
 
   always_comb begin
     for (int c = 0; c < NCORE; c++)
       fill_wanted[c] = (miss_state[c] == MISS_BOOKED || miss_state[c] == MISS_ANSWERED)
                     && !miss_issued[c];
     fill_pick    = index_of(8'(lowest(8'(fill_wanted))));
-    fill_free    = running && !rst_slot && (!fill_full || fill_ready);
+    fill_free    = running && !rst_slot && fill_ready;
     issue_fill   = fill_free && |fill_wanted;
     issue_booked = fill_free && !issue_fill && s5_book;
   end
 
-  always_ff @(posedge clk_bank or posedge rst_bank) begin
-    if (rst_bank) begin
-      fill_full <= 1'b0;
-      fill      <= '0;
-    end else if (rst_slot) begin
-      fill_full <= 1'b0;
+  always_comb begin
+    fill_valid = running && !rst_slot && (|fill_wanted || s5_book);
+    fill       = '0;
+    if (|fill_wanted) begin
+      fill.core  = fill_pick;
+      fill.line  = {fill_key, bank_id};
+      fill.dword = miss_word[fill_pick];
     end else begin
-      if (fill_ready) fill_full <= 1'b0;
-      if (issue_fill) begin
-        fill_full  <= 1'b1;
-        fill.core  <= fill_pick;
-        fill.line  <= {fill_key, bank_id};
-        fill.dword <= miss_word[fill_pick];
-      end else if (issue_booked) begin
-        fill_full  <= 1'b1;
-        fill.core  <= s5_port;
-        fill.line  <= {s5_key, bank_id};
-        fill.dword <= s5_word;
-      end
+      fill.core  = s5_port;
+      fill.line  = {s5_key, bank_id};
+      fill.dword = s5_word;
     end
   end
-
-  assign fill_valid = fill_full && !rst_slot;
 
   // other messages to the slot side: eviction, then urgent, then drain
   typedef enum logic [1:0] {
@@ -1054,8 +1084,11 @@ module cache_bank
   logic [2:0]        out_word;
   logic [NEVICT-1:0] out_evicts;
   logic [NEVICT-1:0] evict_ready;
-  logic [NENTRY-1:0] drain_ready;
-  logic [2:0]        urgent_pick, evict_pick, drain_pick;
+  logic [NENTRY-1:0] drain_ready, drain_after, drain_choice;
+  logic [2:0]        urgent_pick, evict_pick, drain_pick, urgent_entry;
+  logic [2:0]        urgent_front [NCORE];
+  logic [NCORE-1:0]  urgent_again;
+
   logic              out_free, issue_urgent, issue_evict, issue_drain;
 
   always_comb begin
@@ -1066,12 +1099,25 @@ module cache_bank
                     && !line_filling[e] && !line_evicting[e]
                     && (e < NCORE || !shared_busy[wb_owner[e]]);
     urgent_pick  = index_of(8'(lowest(8'(urgent_pending))));
+    urgent_entry = urgent_front[urgent_pick];
     evict_pick   = index_of(8'(lowest(8'(evict_ready))));
-    drain_pick   = index_of(lowest(drain_ready));
+    drain_pick   = index_of(drain_choice);
     out_free     = out_state == OUT_IDLE && running && !rst_slot;
     issue_evict  = out_free && |evict_ready;
     issue_urgent = out_free && !issue_evict && |urgent_pending;
-    issue_drain  = out_free && !issue_urgent && !issue_evict && |drain_ready;
+    issue_drain  = out_free && !issue_urgent && !issue_evict && |(drain_choice & drain_ready);
+  end
+
+  // Drains leave in the same rotation. The drain is chosen a cycle ahead and leaves only if
+  // it is still ready, which keeps the victim and fill compares off the message register.
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      drain_after  <= '0;
+      drain_choice <= '0;
+    end else begin
+      if (issue_drain) drain_after <= after_entry(drain_pick);
+      drain_choice <= issue_drain ? '0 : rotation(drain_ready, drain_after);
+    end
   end
 
   // A fill booked for the line of a drain that has not yet left withdraws the drain, which
@@ -1122,8 +1168,9 @@ module cache_bank
           if (issue_urgent) begin
             out_msg        <= '0;
             out_msg.kind   <= B2S_URGENT;
-            out_msg.core   <= urgent_pick;
-            out_msg.entry  <= urgent_pick;
+            out_msg.core   <= wb_owner[urgent_entry];
+            out_msg.entry  <= urgent_entry;
+            out_msg.shared <= urgent_entry >= 3'(NCORE);
             out_evict      <= 1'b0;
             out_index      <= urgent_pick;
             out_evicts     <= '0;
@@ -1245,6 +1292,28 @@ module cache_bank
     change.evict_clear = free_evict_now;
   end
 
+  // A mark names the entry that blocks the refused store: its core's reserved entry, or the
+  // closed entry of that entry's line, or the other shared entry of the same owner that
+  // still holds their drain place. The mark is sent again whenever that entry retires or
+  // another entry takes the owner's shared place, so that the marked place always holds
+  // the entry that must drain next.
+  always_comb begin
+    for (int c = 0; c < NCORE; c++) begin
+      logic [2:0] blocking, other;
+      blocking = (wb_state[c] == OPEN && wb_sibling_valid[c]) ? wb_sibling[c] : 3'(c);
+      other    = blocking == 3'(NCORE) ? 3'(NCORE + 1) : 3'(NCORE);
+      urgent_front[c] = blocking;
+      if (blocking >= 3'(NCORE) && wb_state[other] == CLOSED && wb_issued[other]
+          && wb_owner[other] == wb_owner[blocking])
+        urgent_front[c] = other;
+      urgent_again[c] = refused[c] && urgent_sent[c] != 3'(c)
+                     && (retire_now[urgent_sent[c]]
+                         || (issue_drain && drain_pick >= 3'(NCORE) && urgent_sent[c] >= 3'(NCORE)
+                             && drain_pick != urgent_sent[c]
+                             && wb_owner[drain_pick] == wb_owner[urgent_sent[c]]));
+    end
+  end
+
   // table state
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) begin
@@ -1285,6 +1354,7 @@ module cache_bank
       replay_ready   <= '0;
       refused        <= '0;
       urgent_pending <= '0;
+      for (int c = 0; c < NCORE; c++) urgent_sent[c] <= 3'(c);
       scrub_valid    <= 1'b0;
       scrub_written  <= 1'b0;
       scrub_way      <= '0;
@@ -1425,7 +1495,11 @@ module cache_bank
 
       // messages issued, all issued again after a reset of the slot side
       if (issue_fill)   miss_issued[fill_pick] <= 1'b1;
-      if (issue_urgent) urgent_pending[urgent_pick] <= 1'b0;
+      if (issue_urgent) begin
+        urgent_pending[urgent_pick] <= 1'b0;
+        urgent_sent[urgent_pick]    <= urgent_entry;
+      end
+      for (int c = 0; c < NCORE; c++) if (urgent_again[c]) urgent_pending[c] <= 1'b1;
       if (issue_evict)  evict_issued[evict_pick] <= 1'b1;
       if (issue_drain)  wb_issued[drain_pick] <= 1'b1;
       if (drain_withdrawn) wb_issued[out_index] <= 1'b0;
@@ -1472,11 +1546,19 @@ module cache_bank
   assign shared_row = pb_source_claim ? {pb_entry_next, pb_source_word_next}
                                       : {out_index, out_word[1:0]};
 
-  bank_row_ram #(.ROW_BITS(5), .WIDTH(72), .READS(3), .BLOCK(1'b1)) entry_ram (
+  // Entry rows in lut ram. Stage 4 reads its two rows from the names registered in stage 3,
+  // and port B and the drain copy read theirs a cycle after naming them.
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(72), .READS(2), .BLOCK(1'b0), .REGISTER(1'b0)) entry_ram (
     .clk(clk_bank),
     .write(s5_accept), .write_row({s5_target, s5_word}), .write_data({s5_row_flags, s5_row_data}),
-    .read_row({shared_row, {second_next, early_word}, {first_next, early_word}}),
-    .read_data(entry_read)
+    .read_row({{second_index, read_word}, {first_index, read_word}}),
+    .read_data(entry_read[1:0])
+  );
+
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(72), .READS(1), .BLOCK(1'b0), .REGISTER(1'b1)) entry_ram_b (
+    .clk(clk_bank),
+    .write(s5_accept), .write_row({s5_target, s5_word}), .write_data({s5_row_flags, s5_row_data}),
+    .read_row(shared_row), .read_data(entry_read[2])
   );
 
   // keys read by one index come from lut ram copies, the flip-flops serve the compares
@@ -1533,7 +1615,7 @@ module cache_bank
     end
   end
 
-  bank_row_ram #(.ROW_BITS(5), .WIDTH(64), .READS(2), .BLOCK(1'b1)) fill_ram (
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(64), .READS(2), .BLOCK(1'b0), .REGISTER(1'b1)) fill_ram (
     .clk(clk_bank),
     .write(fill_line_write || fill_line_pending),
     .write_row(fill_line_write ? {message_core, 2'd0} : {fill_line_core, fill_line_word}),
@@ -1584,7 +1666,7 @@ module cache_bank
     fill_rsp.rdata = fill_merged;
     for (int p = 0; p < NCORE; p++) begin
       lookup_for[p]     = (s5_answer || s5_accept || s5_refuse) && s5_port_hot[p];
-      rsp_valid_next[p] = lookup_for[p] || fill_for[p] || skid_valid[p];
+      rsp_valid_next[p] = lookup_for[p] || answer_for[p] || skid_valid[p];
     end
   end
 
@@ -1599,13 +1681,13 @@ module cache_bank
     end else begin
       rsp_valid <= rsp_valid_next;
       for (int p = 0; p < NCORE; p++)
-        skid_valid[p] <= lookup_for[p] && (fill_for[p] || skid_valid[p]);
+        skid_valid[p] <= lookup_for[p] && (answer_for[p] || skid_valid[p]);
     end
   end
 
   always_ff @(posedge clk_bank) begin
     for (int p = 0; p < NCORE; p++) begin
-      if (fill_for[p])        rsp[p] <= fill_rsp;
+      if (answer_for[p])      rsp[p] <= fill_rsp;
       else if (skid_valid[p]) rsp[p] <= bank_rsp_t'({skid_answer[p], 64'd0, 1'b0});
       else if (lookup_for[p]) rsp[p] <= lookup_rsp;
       if (lookup_for[p]) skid_answer[p] <= {lookup_rsp.kind, lookup_rsp.seq};
@@ -1615,7 +1697,7 @@ module cache_bank
 `ifndef SYNTHESIS
   always @(posedge clk_bank)
     for (int p = 0; p < NCORE; p++)
-      if (lookup_for[p] && (fill_for[p] || skid_valid[p]) && s5_answer)
+      if (lookup_for[p] && (answer_for[p] || skid_valid[p]) && s5_answer)
         $error("bank: a load answer of port %0d met its fill answer or skid", p);
 `endif
 

@@ -32,3 +32,98 @@
       wait_empty_buffer();
     end
   endtask
+
+  // Core 0's store waits behind core 1's closed entry of the same line while core 1 keeps
+  // being refused. Core 1's shared entry of line x is closed and issued, core 0's reserved
+  // entry is open on x behind it, and core 2 keeps the other shared entry open, so core 0's
+  // next store is refused. Its mark must name core 1's closed entry, and core 1's urgent
+  // places are then served in rotation although core 1 is refused at every turn. The wait
+  // is checked against the specification's bound for this case, 194,223 ns.
+  localparam int BEHIND_ENTRY_BOUND_NS = 194223;
+
+  task automatic store_behind_refused_entry();
+    dword_t x, y;
+    longint refused_at, accepted_at;
+    int previous, marks_before, refusals_before, drains_before, bound;
+    bit named, keep_going;
+    slots.mode = 1;
+    wait_empty_buffer();
+    slots.hold_drains = 1'b1;
+    x = fresh_dword(230);
+    y = fresh_dword(231);
+
+    // core 1: reserved entry on another line, then shared entry 6 on x
+    post_store(1, fresh_dword(232), random64(), 8'h0F);
+    stores_done(1);
+    post_store(1, x, random64(), 8'h0F);
+    stores_done(1);
+
+    // core 2: reserved entry on another line, then shared entry 7, kept open by its stores
+    post_store(2, fresh_dword(233), random64(), 8'h0F);
+    stores_done(2);
+    keep_going = 1'b1;
+    threads++;
+    fork
+      begin
+        dword_t z;
+        z = fresh_dword(234);
+        while (keep_going) begin
+          post_store(2, z, random64(), 8'h0F);
+          stores_done(2);
+          edges(20);
+        end
+        threads--;
+      end
+    join_none
+
+    // core 1's entry of x closes and is issued, then core 0 opens its reserved entry on x
+    drains_before = drains_of(x);
+    for (int k = 0; k < 3000 && drains_of(x) == drains_before; k++) @(posedge clk_bank);
+    if (drains_of(x) == drains_before) fail("core 1's entry of the absent line was not issued");
+    post_store(0, x, random64(), 8'hF0);
+    stores_done(0);
+
+    // core 0's store to another line is refused and marks core 1's closed entry
+    marks_before = slots.urgent_log.size();
+    previous = refusals[0];
+    post_store(0, y, random64(), 8'hFF);
+    wait_refusal(0, previous);
+    refused_at = now;
+
+    // core 1 is refused again and again, four stores queued at a time
+    refusals_before = refusals[1];
+    threads++;
+    fork
+      begin
+        while (keep_going) begin
+          if (posted_count[1] + queue_count[1] < SQ_DEPTH)
+            post_store(1, fresh_dword(235 + $urandom_range(3)), random64(), 8'h0F);
+          @(posedge clk_bank);
+        end
+        threads--;
+      end
+    join_none
+    edges(200);
+    slots.hold_drains = 1'b0;
+
+    bound = BEHIND_ENTRY_BOUND_NS * 3 / 40;
+    for (int k = 0; k < bound && (posted_count[0] > 0 || queue_count[0] > 0); k++) @(posedge clk_bank);
+    accepted_at = now;
+    keep_going = 1'b0;
+    join_threads();
+
+    named = 1'b0;
+    for (int i = marks_before; i < slots.urgent_log.size(); i++)
+      if (slots.urgent_log[i].core == 3'd1 && slots.urgent_log[i].shared && slots.urgent_log[i].entry == 3'(NCORE))
+        named = 1'b1;
+    if (!named) fail("core 0's refusal sent no mark for core 1's closed entry of the line");
+    if (posted_count[0] > 0 || queue_count[0] > 0)
+      fail($sformatf("core 0's store behind core 1's closed entry not accepted within %0d edges of its refusal",
+                     bound));
+    if (refusals[1] - refusals_before < 4)
+      fail($sformatf("core 1 was refused only %0d times while core 0 waited", refusals[1] - refusals_before));
+    $display("store behind another core's closed entry: accepted %0d edges (%0d ns) after its refusal, core 1 refused %0d times meanwhile, bound %0d edges (%0d ns)",
+             accepted_at - refused_at, (accepted_at - refused_at) * 40 / 3, refusals[1] - refusals_before,
+             bound, BEHIND_ENTRY_BOUND_NS);
+    for (int c = 0; c < 3; c++) stores_done(c);
+  endtask

@@ -1,6 +1,6 @@
   // Edges from the take of a missed load to the edge that writes its fill request into the
-  // fill crossing: booked at E + 4, in the fill register from E + 5, written at E + 6.
-  localparam int FILL_REQUEST_EDGES = 6;
+  // fill crossing, which is the edge that books the miss.
+  localparam int FILL_REQUEST_EDGES = 4;
 
   longint evict_held_from = -1;
   bit     booked_behind [NCORE];

@@ -65,6 +65,7 @@ module bank_slot_model
   int partial_drains [int];
   int evict_messages [int];
   b2s_msg_t evict_log [$];
+  b2s_msg_t urgent_log [$];
   int urgent_count [NCORE];
   int urgent_entry [NCORE];
   int urgent_shared [NCORE];
@@ -281,6 +282,7 @@ module bank_slot_model
           partial_drains[line] = partial_drains.exists(line) ? partial_drains[line] + 1 : 1;
       end
       B2S_URGENT: begin
+        urgent_log.push_back(m);
         urgent_count[m.core]++;
         urgent_entry[m.core] = int'(m.entry);
         urgent_shared[m.core] = int'(m.shared);
@@ -425,11 +427,16 @@ module bank_slot_model
     send(S2B_EVICT_DONE, int'(FLUSH_CORE), 1'b0, 3'd0, '0, WRITE_LENGTH);
   endfunction
 
-  // urgent place first, then the full places in rotation
+  // urgent places first, then the full places, each in rotation as the slot side does
   function automatic int drain_choice(int c);
-    for (int p = 0; p < 2; p++)
-      if (drain_full[c][p] && urgent_set[c][p] && urgent_for[c][p] == int'(drain_msg[c][p].entry))
+    for (int k = 0; k < 2; k++) begin
+      int p;
+      p = (rotation[c] + k) % 2;
+      if (drain_full[c][p] && urgent_set[c][p] && urgent_for[c][p] == int'(drain_msg[c][p].entry)) begin
+        rotation[c] = (p + 1) % 2;
         return p;
+      end
+    end
     for (int k = 0; k < 2; k++) begin
       int p;
       p = (rotation[c] + k) % 2;

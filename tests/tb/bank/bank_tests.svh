@@ -544,6 +544,10 @@
         close_behind_sibling();
         final_reads();
       end
+      "tb_bank_store_behind_refused_entry": begin
+        store_behind_refused_entry();
+        final_reads();
+      end
       "tb_bank_r27_fill_behind_message": begin
         r27_fill_behind_message();
         final_reads();
