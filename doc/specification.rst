@@ -459,112 +459,87 @@ The bank's channels to the ports, to the slot side and to cache control are list
 Organization for 75 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank is built to be placed in one segment of one EBR row, with its crossing, so that no
-clk_bank path of the image leaves the segment. Every path of the bank must close at 100 MHz out
-of context on grades 8 and 7 (a third above clk_bank), which leaves room for the routing of the
-full image. The routed runs of the image showed 12 to 14 ns of routing in 15 to 17 ns paths,
-because each bank's 31 EBR and its logic spread over up to 77 columns. The bank therefore keeps
-only the data and tag arrays and the dirty bits in block RAM, and its other memories are in LUT
-RAM beside the logic that reads them.
+Every clk_bank path of the bank must close at 100 MHz out of context on grades 8 and 7, a
+third above clk_bank, so that the routing of the full image has room. The routed runs of the
+image showed 12 to 14 ns of routing in 15 to 17 ns paths, with each bank's logic and 31 EBR
+spread over up to 77 columns and the image at 78 % of the device. The organization below
+shortens the paths that those runs and the bank alone named, recovers in the bank the cycles
+that the added registers cost, keeps the bank inside a placement region of its own and gives
+every store a bound.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 22 24 28
+Memories
+^^^^^^^^
 
-   * - Memory
-     - Size
-     - Kind
-     - Reads
-   * - Data array
-     - 4,096 × 72 bits
-     - 16 EBR, true dual port (×18)
-     - port A in stage 2, port B
-   * - Tag array
-     - 256 × 48 bits
-     - 3 EBR, true dual port (×18)
-     - port A in stage 2, port B
-   * - Dirty bits
-     - 256 × 32 bits
-     - 1 EBR
-     - port B with the tags
-   * - Pseudo-LRU bits
-     - 256 × 3 bits
-     - 16 DPR16X4 per copy, two copies
-     - stage 4, port B, registered
-   * - Entry memory
-     - 32 rows × 72 bits
-     - 36 DPR16X4 per copy, three copies
-     - stage 4 (two copies, read from the row names registered in stage 3), port B and the
-       DRAIN copy (registered)
-   * - Fill lines
-     - 32 rows × 64 bits
-     - 32 DPR16X4 per copy, two copies
-     - port B and stage 3, registered
-   * - Eviction lines, fill answer rows, keys
-     - as before
-     - LUT RAM
-     - as before
-
-A bank thus uses 20 EBR, five groups of four in an EBR row, and spans about 45 columns. The
-four banks use 80 EBR instead of 124, which leaves room for the MACs' 12. The LUT RAM that
-replaces the other eleven EBR is 204 DPR16X4 (408 logic cells), and its read multiplexers
-take about 374 LUTs (3 × 72 + 2 × 64 for the row halves and 2 × 3 × 5 for the pseudo-LRU
-bits), so the bank grows by about 800 cells. The dirty bits stay in block RAM, because port B reads
-them in the cycle in which it reads the tags and writes them with the new tag, and in LUT RAM
-they would take 128 DPR16X4. A LUT RAM read with a registered address returns the row as written
-at the edge before, so the read of a row written in the same cycle is defined (the old row)
-and the existing bypasses keep their meaning.
+The bank keeps its 31 EBR (16 data, 3 tag, 1 dirty, 1 pseudo-LRU, 3 × 2 for the entry memory
+and 2 × 2 for the fill lines). A bank with every memory other than the data, tag and dirty
+arrays in LUT RAM (20 EBR) was built and measured. Its 204 added DPR16X4 pack into six logic
+cells each, so the bank grew from 9,063 to 10,729 cells, and four of them would bring the image
+to about 71,700 cells (86 %), denser than the image that failed to route at 75 MHz. Its speed
+alone did not change (81.4 MHz against 83.9 MHz on grade 8, default seed). The memories
+therefore stay in block RAM, and the spread is bounded by the placement regions instead. The
+image keeps 192 of 208 EBR, 204 with the MACs' 12.
 
 Floorplan
 ^^^^^^^^^
 
-Each bank has a placement region that is applied to routed runs (``make pnr
-FLOORPLAN=flow/floorplan_banks.tsv``). A region holds the bank and its whole crossing. The
-SDRAM end of the crossing reaches the slot side only from registers and through the
-crossing's synchronizers, so the distance to the slot side adds to clk_sdram paths that start
-at a register. A port's bank side serves all four banks and is placed in a strip beside
-them. A bank of about 9,800 logic cells fills 1,225 tiles of eight cells, so each region has
-about 1,500 tiles (82 % use).
+Each bank has a placement region (``make pnr FLOORPLAN=flow/floorplan_banks.tsv``) in the band
+of one EBR row. A region holds the bank alone. Its crossing is left to the placer between the
+bank and the slot side, because the crossing has clk_sdram paths of 10 ns at its SDRAM end
+(line store and header writes, the fill FIFO head into the slot choice) that cannot cross a
+region of 70 columns. The six ports' bank sides serve all four banks and are also left to the
+placer. Their request register feeds stage 1 through the round robin and an and-or of the
+requests (three LUT levels), and the port samples the bank's response register directly, so
+both paths are register to register within 13.3 ns in the image. They are timed only in the
+routed image.
+
+A region is sized for the bank (about 9,100 logic cells, 1,140 tiles of eight cells) at no
+more than 70 % use. The tile counts are PLC tiles of the Trellis database, whose rows 10, 22,
+34, 46, 58, 70, 82 and 94 hold EBR or DSP blocks and no logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 14 24 14 34
 
    * - Region
-     - EBR row (tile row)
+     - EBR row
      - Tiles x, y
-     - Contents
+     - PLC tiles
+     - EBR inside the region
    * - bank0
      - 22
-     - 56 to 115, 10 to 35
-     - bank 0 and its crossing, EBR at x 58 to 102
+     - 50 to 123, 11 to 33
+     - 1,628
+     - 32 (x 51 to 120), the bank uses 31
    * - bank1
      - 46
-     - 56 to 115, 36 to 61
-     - bank 1 and its crossing, EBR at x 58 to 102
+     - 50 to 123, 35 to 57
+     - 1,628
+     - 32 (x 51 to 120), the bank uses 31
    * - bank2
      - 70
-     - 2 to 61, 62 to 87
-     - bank 2 and its crossing, EBR at x 4 to 46
+     - 2 to 102, 59 to 75
+     - 1,616
+     - 44 (x 4 to 102), the bank uses 31
    * - bank3
-     - 70
-     - 62 to 115, 62 to 87
-     - bank 3 and its crossing, EBR at x 69 to 111
-   * - ports
-     -
-     - 44 to 55, 36 to 61
-     - the six ports' bank sides
+     - 82
+     - 2 to 102, 76 to 93
+     - 1,717
+     - 44 (x 4 to 102), the bank uses 31
 
-The LFE5U-85F has 52 EBR in each of the tile rows 22, 46, 70 and 82 (Trellis database), in
-groups of four at x 4 to 10, 13 to 19 and so on, with the centre clock spine between x 64 and
-69. The cores and their 60 EBR take the left parts of rows 22 and 46 and row 82, and the SDRAM
-side keeps the columns right of x 115 beside its pins.
+Two banks cannot share an EBR row (2 × 31 > 52), and rows 70 and 82 are 12 tile rows apart,
+so banks 2 and 3 take shorter and wider regions. The other units need 80 EBR (60 for the
+cores, 12 for the MACs, 4 for the SDRAM side and 4 for the monitors). Outside the regions lie
+56 (rows 22 and 46 left of x 50, rows 70 and 82 right of x 102), and 26 more lie inside the
+regions of banks 2 and 3, which are not exclusive. The cores take the top left and the bottom
+right, the MACs the left edge beside their pins and the SDRAM side the right edge. Whether
+these regions route is decided by the image runs. Placement of the image with them has not
+been run.
 
 Pipeline changes
 ^^^^^^^^^^^^^^^^
 
 The five lookup stages, the stage 5 merge, the match vector updates and the port B bypass are
-kept. The changes below remove the worst paths of the routed image and of the bank alone.
+kept.
 
 .. list-table::
    :header-rows: 1
@@ -574,58 +549,71 @@ kept. The changes below remove the worst paths of the routed image and of the ba
      - Change
    * - Crossing's answer register through the fill answer choice (attached word, port, answer
        row) into the response register, the eviction buffer read and port B
-     - Answer stage. The crossing register holds the head with its kind and core decoded one
-       hot. In the first cycle the bank decides the answer from that register and its own
-       registered state and registers the port, the answer row and the head's dword. In the
-       second cycle it reads the answer row, merges the buffered bytes and loads the response
-       register.
-   * - Crossing's answer register through the stage 5 test of a line at the head into the
-       scrub index and the table updates
-     - Stage 5 takes the flag of each core's FILL_LINE at the head from a register copy that
-       is loaded with the crossing register.
-   * - Stage 3 choice of the line's closed entry into the stage 4 registers
-     - The entry memory is read in stage 4 from the row names registered in stage 3.
+     - Answer stage. In the cycle in which the head is in the crossing register the bank
+       decides the answer from that register and its own registered state, and registers the
+       port, the answer row and the head's dword. In the next cycle it reads the answer row,
+       merges the buffered bytes and loads the response register.
    * - Replay flags through the stage 1 grant
-     - A replayed load takes its port's turn in the round robin (Stage 1 below).
-   * - Port B's touched-word register, entry pick and job keys
-     - Port B takes its entry's touched, used and full bits into registers of its own when
-       the job starts and steps them with the dword.
-
-Registers that fan out across the bank are replicated: the crossing register (one copy for
-the answer decision, one for stage 5, one for the take and the fill line write), the stage 5
-port decode, the running and hold flags and the copy of rst_slot.
-
-Stage 1
-^^^^^^^
+     - A replayed load takes its port's turn in the round robin (below).
+   * - Victim compare and fill booking through the DRAIN choice into the message register
+     - The next DRAIN is chosen a cycle ahead, in rotation, and leaves only if it is still
+       ready in the cycle in which the message register takes it.
+   * - Write-buffer state through the choice of port B's next entry
+     - The entry job is chosen a cycle ahead into port B's queued command, as before, now in
+       rotation, and its key is read from the queued index as the job starts.
 
 A load that returned to stage 1 and whose install has ended is its port's request, ahead of
 the port's stores, and takes that port's turn in the round robin. Before, it went ahead of
-every port, so a direct miss could wait behind five ports and five replayed loads. Now any
-load waits behind at most five other ports' turns, each a new request or a replay. A replayed
-load waits up to five cycles longer than before, and no bound counts it.
-
-Fill request and answer stage
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+every port, so a direct miss could wait behind five ports and five replayed loads. Any load
+now waits behind at most five other ports' turns.
 
 The fill register is removed. Stage 5 writes the fill request into the fill crossing at the
-edge at which it books the miss, so its write pointer changes at that edge (E + 4 for a
-request taken at E). When the crossing is full, or an earlier miss is unsent, the miss stays
-in the miss table and is written later, lowest-numbered core first, as before.
+edge at which it books the miss, so the crossing's write pointer changes at that edge (E + 4
+for a request taken at E). A miss that finds the crossing full, or an earlier miss unsent,
+stays in the miss table and is written later, lowest-numbered core first.
 
-The answer stage adds one clk_bank cycle to every fill answer. An S2B_FILL_CRIT or an attached
-load's S2B_FILL_LINE answer is decided in the cycle in which the head is in the crossing
-register and loaded into the response register at the end of the next cycle. A fill answer's
-serialization point is that second cycle, so it returns every store merged by stage 5 up to
-the cycle of the decision. Miss table changes, the take of S2B_FILL_LINE and the choice of the
-next attached load are made in the decision cycle, as before, so the head still moves one
-answer a cycle. The skid rule holds with the registered answer: a stage 5 store answer that
-meets a fill answer of its port in the response register waits a cycle in the skid register.
+The answer stage adds one clk_bank cycle to every fill answer. A fill answer's serialization
+point is the cycle after its decision, so it returns every store merged by stage 5 up to the
+cycle of the decision. Miss table changes, the take of S2B_FILL_LINE and the choice of the
+next attached load stay in the decision cycle, so the head still moves one answer a cycle. A
+stage 5 store answer that meets a fill answer of its port in the response register waits a
+cycle in the skid register, as before.
+
+An install starts only while its core's eviction buffer is empty. Before, an install over a
+dirty victim waited in its decision for the buffer, and every install behind it waited too.
+With six cores missing in one bank and every fill evicting a dirty line, the victims of one
+frame then left only in the next frame's write slots, the installs of that frame queued
+behind the first full buffer, and a core lost its read slot every second frame, with loads
+of about 3.6 µs. Now each install waits only for its own buffer, which its write slot frees
+(S2B_EVICT_DONE at most 173 ns after the slot starts). The last install of a frame then ends
+by W5 + 173 + 253 ns, 1,846 ns after the frame starts, and a core's next miss in the bank,
+which returns to stage 1 until that install ends, is at the head of its fill crossing by
+about 2,010 ns, before the deadline of its read slot in the next frame (1,820 + 600 − 20 ns
+for core 5).
+
+The pipeline model follows these rules: a returned load takes its port's turn and a fill
+answer is merged in the cycle after its decision (switches REPLAY_FIRST and ANSWER_STAGE).
+With them the seven runs pass, progress_loads still with ``LIMIT`` = 11 because with two ports
+a returned load waits for at most one other turn, and the twelve negative runs still find
+their counterexamples. The retimed cases bank_model_install_open_timed and
+bank_pipe_install_tag_timed make their collisions again with events moved by six and three
+cycles.
+
+Frame length
+^^^^^^^^^^^^
+
+The refresh slot is lengthened from 8 to 12 clk_sdram cycles (AUTO REFRESH at 0, tRFC ends at
+7, cycles 8 to 11 spare), so the frame is 6 × 12 + 7 × 14 + 12 = 182 cycles (1.82 µs). The
+shortest legal frame stays 170 cycles. The frame is set by the worst sequential reader below.
+Each core moves 32 B per 1.82 µs, 17.6 MB/s (10 % over 16 MB/s), and the worst case of six
+fills and six dirty evictions, 192 MB/s, fits in the read and write slots' 211 MB/s with 10 %
+margin. The frame uses 96 of 182 cycles for read and write slot data (53 % of the peak), and
+its refresh every 1.82 µs stays below the 7.8 µs that 8,192 refreshes per 64 ms allow.
 
 Miss latency
 ^^^^^^^^^^^^
 
-The figures below use the frame of 180 clk_sdram cycles (Frame length below) and the counting
-rules of Miss latency bound.
+The counting rules are those of Miss latency bound.
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +642,8 @@ rules of Miss latency bound.
      - 10
    * - FILL at the head of its crossing to S2B_FILL_CRIT written (one cycle too late, a whole
        frame, then slot positions 0 to 10)
-     - 192 SDRAM
-     - 1,920
+     - 194 SDRAM
+     - 1,940
    * - SDRAM to bank crossing with its output register
      - 1 SDRAM, 4 bank
      - 63
@@ -673,7 +661,7 @@ rules of Miss latency bound.
      - 20
    * - Total
      -
-     - 2,390
+     - 2,410
 
 .. list-table::
    :header-rows: 1
@@ -691,9 +679,9 @@ rules of Miss latency bound.
    * - Fill crossing, FILL at the head
      - 3 SDRAM
      - 30
-   * - FILL at the head to S2B_FILL_LINE written (192 + 6)
-     - 198 SDRAM
-     - 1,980
+   * - FILL at the head to S2B_FILL_LINE written (194 + 6)
+     - 200 SDRAM
+     - 2,000
    * - SDRAM to bank crossing with its output register
      - 1 SDRAM, 4 bank
      - 63
@@ -711,20 +699,15 @@ rules of Miss latency bound.
      - 20
    * - Total
      -
-     - 2,460
+     - 2,480
 
-The direct miss meets 2.5 µs with 110 ns (4.4 %) and the attached load with 40 ns (1.6 %),
+The direct miss meets 2.5 µs with 90 ns (3.6 %) and the attached load with 20 ns (0.8 %),
 against 63 ns and 7 ns before. Against the tables of Miss latency bound, the round robin of
 replays saves 67 ns and 53 ns, the fill request written at booking saves 13 ns in each, the
-answer stage costs 13 ns in each and the longer frame 20 ns in each.
+answer stage costs 13 ns in each and the longer frame 40 ns in each.
 
-Frame length and sequential reading
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The refresh slot is lengthened from 8 to 10 clk_sdram cycles (AUTO REFRESH at 0, tRFC ends at
-7, cycles 8 and 9 spare), so the frame is 6 × 12 + 7 × 14 + 10 = 180 cycles (1.80 µs). The
-shortest legal frame stays 170 cycles. The frame is set by the worst sequential reader, which
-must have its next FILL at the head of its crossing two cycles before its next read slot.
+Sequential reading
+^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -732,50 +715,51 @@ must have its next FILL at the head of its crossing two cycles before its next r
 
    * - Step of a sequential reader, from the start of its read slot, worst case
      - ns
-   * - Slot start to S2B_FILL_CRIT written at slot position 10, then to the core
-       (110 + 63 + 13 + 40 + 73 + 20)
-     - 319
+   * - Slot start to S2B_FILL_CRIT written at slot position 10, then to the core, behind the
+       previous slot's S2B_FILL_LINE (110 + 63 + 20 + 40 + 73 + 20)
+     - 326
    * - Three hits, each 20 + 60 + 67 + 80 + 73 + 20
      - 960
    * - Four loads answered from the held half, three core cycles each
      - 240
-   * - Next line's miss to the head of its fill crossing, two cycles before the slot
-       (20 + 60 + 67 + 67 + 30 + 20)
-     - 264
+   * - Next line's miss to the head of its fill crossing two cycles before the slot, behind
+       one FILL of another core (20 + 60 + 67 + 67 + 30 + 10 + 20)
+     - 274
    * - Total before the next read slot of the core
-     - 1,783
+     - 1,800
 
-The reader keeps one line per frame with 17 ns to spare. Counted as before, with a cycle for
-the fill register and one for the crossing's source, the next miss takes 277 ns and the total
-1,796 ns, which still leaves 4 ns. Each core then moves 32 B per 1.80 µs, 17.8 MB/s (11 %
-over 16 MB/s), and the worst case of six fills and six dirty evictions, 192 MB/s, fits in the
-read and write slots' 213 MB/s with 11 % margin. The frame uses 8 × 12 = 96 of 180 cycles for
-read and write slot data (53 % of the peak). Every figure that counts frames (store bounds,
-refresh interval, deferrals) uses 1.80 µs, and the refresh interval of 1.80 µs stays below the
-7.8 µs that 8,192 refreshes per 64 ms allow.
+The reader keeps one line per frame of 1,820 ns with 20 ns for the instructions of its loop.
+Counted with a cycle for a fill register and one for the crossing's source, as Sequential
+reading counts them, the total is 1,813 ns and 7 ns are left. The 16 MB/s of the requirements
+therefore holds for a sequential reader by the arithmetic, though only just.
 
 Store acceptance and FENCE
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Two rules give every store a bound.
 
-B2S_URGENT names the entry that blocks the refused store. That is the refused core's reserved
-entry, or, when that entry is open on a line whose closed entry has not retired, the closed
-entry, with its owner and shared bit. When the blocking entry changes (the closed entry
-retires and the reserved entry closes), the bank sends a second mark for the reserved entry.
-The slot side keeps one urgent flag per drain place and serves a core's urgent places ahead of
-its other places, in rotation. A core has at most one refused store, and every mark names one
-place, so at most six places are urgent at once and an urgent place is served within six of
-its owner's drain opportunities, whatever that owner's own refusals.
+B2S_URGENT names the entry that blocks the refused store, with that entry's owner and shared
+bit. That is the refused core's reserved entry, or, while that entry is open on a line whose
+closed entry has not retired, that closed entry. When the closed entry is a shared entry and
+the owner's other shared entry still holds their common drain place (closed and issued), the
+mark names the one in the place, because the slot side honours a mark only for the entry that
+its place holds. The bank sends the mark again whenever the named entry retires or a DRAIN of
+another shared entry of the same owner enters the place, so the marked place always holds, or
+next receives, the entry that must drain next. The slot side serves a core's urgent places
+ahead of its other places, in rotation among them. A flag whose entry retired without an SDRAM
+drain stays set until that entry number next drains in the place, so up to all eight of a
+core's places (four banks, reserved and shared) can be urgent, and an urgent place is served
+within eight of its owner's drain opportunities, whatever that owner's own refusals.
 
 Port B takes closed entries in rotation, from the entry after the last one served, instead of
 lowest-numbered first, and the message register takes DRAINs in the same rotation. A closed
 entry therefore waits for at most seven other entry jobs and the job in progress, each at most
 25 cycles (a drain of a resident line with four partial dwords, 5 + 4 × 5), 200 cycles in all.
-Installs rank first, and in one bank they are at most six a frame of 19 cycles each, 114 of
-the frame's 135 clk_bank cycles. In any n frames the other jobs get at least 135n − 114(n + 1)
-cycles, which reaches 200 for n = 15, so the port B decision of a closed entry comes within
-15 frames (27.0 µs), and within 200 cycles (2.7 µs) when no install runs.
+Installs rank first and no longer wait in their decision, and in one bank they are at most six
+a frame of 19 cycles each, 114 of the frame's 136 clk_bank cycles. In any n frames the other
+jobs get at least 136n − 114(n + 1) cycles, which reaches 200 for n = 15, so the port B
+decision of a closed entry comes within 15 frames (27.3 µs), and within 200 cycles (2.7 µs)
+when no install runs.
 
 .. list-table::
    :header-rows: 1
@@ -784,72 +768,88 @@ cycles, which reaches 200 for n = 15, so the port B decision of a closed entry c
    * - Step of one blocking entry, worst case
      - ns
    * - Port B decision
-     - 27,000
+     - 27,300
    * - Issue deferred while the line has a fill in flight or sits in an eviction buffer
-       (1,800 + 140 + 63 + 13 + 93)
-     - 2,109
+       (1,820 + 140 + 63 + 13 + 93)
+     - 2,129
    * - Messages ahead of the DRAIN (2 × 120 + 7 × 110 + 6 × 120 + 7 × 110)
      - 2,500
    * - DRAIN into the held register, intake and place, seen by the drain slot choice
      - 226
-   * - Six opportunities of the owner, each six frames apart with every write slot evicting
-     - 64,800
+   * - Eight opportunities of the owner, each six frames apart with every write slot evicting
+     - 87,360
    * - Drain slot, S2B_DRAIN_DONE crossing and retirement
      - 243
    * - Blocking entry retired
-     - 96,878
+     - 119,758
+
+A store refused for its reserved entry waits for one blocking entry. A store whose reserved
+entry is open behind a closed entry of its line waits for up to three in turn: the owner's
+other shared entry in the common place, the closed entry, then its own reserved entry, whose
+port B decision follows the close (one cycle) after the closed entry retires. The owner of the
+closed entry may be the same core or another one that keeps being refused.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 64 18 18
 
-   * - Store of core A, with every write slot evicting
+   * - Store, with every write slot evicting
      - Bound
      - One urgent place, no install
    * - Blocked by its reserved entry: posting to refusal (201), one blocking entry, resent
        store accepted (253)
-     - 97.3 µs
-     - 19.0 µs
-   * - Blocked by its reserved entry, open behind a closed entry of the same line of core A or
-       of any core B, whether B keeps being refused or not: two blocking entries and a close
-       (201 + 2 × 96,878 + 13 + 253)
-     - 194.2 µs
-     - 37.6 µs
+     - 120.2 µs
+     - 19.1 µs
+   * - Blocked by its reserved entry open behind a closed entry of the same line, of any
+       core: three blocking entries and a close (201 + 3 × 119,758 + 13 + 253)
+     - 359.7 µs
+     - 56.5 µs
    * - FENCE, or the newest of SQ_DEPTH = 4 queued stores, each of the four the case above
-     - 776.9 µs
-     - 150.2 µs
+     - 1,439.0 µs
+     - 226.1 µs
    * - Store instruction stalled on a full store queue (the oldest store's bound)
-     - 194.2 µs
-     - 37.6 µs
+     - 359.7 µs
+     - 56.5 µs
 
 The last column has one urgent place per owner and no install during the decision (2,667 ns
-and 10,800 ns in the rows above). The bounds hold for a store behind another core's closed
-entry because the mark makes that entry's place urgent at once, and the rotation of urgent
-places serves it within six of the owner's opportunities even when the owner keeps being
-refused. Each later store of a queue is refused only after the one before has been accepted,
-so a FENCE adds the four bounds, and its cp_fence_done follows the last RSP_ACCEPT by one
-crossing, which the resend row already counts.
+and 10,920 ns in the rows above). Each later store of a queue is refused only after the one
+before has been accepted, so a FENCE adds the four bounds, and its cp_fence_done follows the
+last RSP_ACCEPT by one crossing, which the resend row already counts. The worst figures are
+bounds, far above what the slot side gives in practice, and a core that waits that long on a
+FENCE or a full store queue does not keep its 16 MB/s meanwhile. tb_bank_store_behind_refused_entry
+makes the case with the other core refused throughout and prints the wait with this bound.
 
 Way locking
 ^^^^^^^^^^^
 
-Release 2.0 adds a 4-bit lock mask per core, written through cache control and taken into the
-bank through the command crossing as a quasi-static register, with the or of all six masks
-kept beside them. Port B applies them in its decision cycle, which works from latched tags,
-dirty and pseudo-LRU bits, so they add no path from the lookups. An install chooses the first
-invalid way that its owner has not locked, else the pseudo-LRU way forced away from locked
-subtrees. With no allowed way the install ends after its decision, frees the miss and releases
-the loads waiting for it, and the closed entries of the line become absent and drain in an
-SDRAM slot. An allocation avoids every way in the or of the masks and, with none left, marks the
-entry absent like a partial one. The masks take 28 flip-flops, the masked victim choice about
-40 LUTs and the skipped install about 30, under 2 % of the bank and well inside a tenth.
+Release 2.0 adds a 4-bit lock mask per core, written through cache control. Cache control
+sends the six masks to each bank as a cache control command (the existing toggle crossing,
+no new quasi-static bus) whenever a mask is written, whenever it sees the bank leave its
+reset sweep, and after a clk_core domain reset, which returns the masks to their reset value
+of zero, once the bank is running. The bank keeps the masks and their or in flip-flops,
+cleared by a bank reset until the next command. Port B applies them in its decision cycle,
+which works from latched tags, dirty and pseudo-LRU bits, so they add no path from the
+lookups. An install chooses the first invalid way that its owner has not locked, else the
+pseudo-LRU way forced away from locked subtrees. With no allowed way the install ends after
+its decision, frees the miss and releases the loads waiting for it, and the closed entries of
+the line become absent and drain in an SDRAM slot. An allocation avoids every way in the or of
+the masks and, with none left, marks the entry absent like a partial one. The masks take 28
+flip-flops, the masked victim choice about 40 LUTs and the skipped install about 30, under 2 %
+of the bank and well inside a tenth.
+
+INVALIDATE and the bound
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The INVALIDATE sweep ranks first on port B for 256 cycles (3.4 µs), and an install that is
+due meanwhile waits for it. The miss bound is therefore suspended while an INVALIDATE runs,
+as during a domain reset, for a host command that discards dirty data.
 
 State of the source
 ^^^^^^^^^^^^^^^^^^^
 
-Where the sections below give other figures (31 EBR, the fill register, replayed loads ahead
-of every port, the frame of 178 cycles, the store bounds), this organization replaces them.
-The source is brought to it in steps, and Known issues lists what the bank does not yet do.
+Where the sections below give other figures (the fill register, replayed loads ahead of every
+port, the frame of 178 cycles, the store bounds), this organization replaces them. Known
+issues lists what the bank does not yet do.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~

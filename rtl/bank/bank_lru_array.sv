@@ -11,9 +11,8 @@ module bank_lru_array (
   output logic [2:0] port_b_data
 );
 
-  // Pseudo-lru bits per set in lut ram, one copy for stage 4 and one for the sequencer.
-  // Both reads are registered and return the old bits of a set written at the same edge.
-  (* ram_style = "distributed" *) logic [2:0] sets [256];
+  // pseudo-lru bits per set in block ram, port a read by stage 4 and port b by the sequencer
+  (* ram_style = "block", no_rw_check *) logic [2:0] sets [256];
 
   always_ff @(posedge clk) read_data <= sets[read_set];
 

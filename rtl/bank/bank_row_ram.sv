@@ -2,8 +2,7 @@ module bank_row_ram #(
   parameter int ROW_BITS = 5,
   parameter int WIDTH    = 72,
   parameter int READS    = 1,
-  parameter bit BLOCK    = 1'b1,
-  parameter bit REGISTER = BLOCK
+  parameter bit BLOCK    = 1'b1
 ) (
   input  logic                           clk,
 
@@ -20,14 +19,6 @@ module bank_row_ram #(
     if (BLOCK) begin : g_block
       // registered read, and undefined for the row written in the same cycle
       (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] rows [2**ROW_BITS];
-
-      always_ff @(posedge clk) begin
-        if (write) rows[write_row] <= write_data;
-        read_data[r] <= rows[read_row[r]];
-      end
-    end else if (REGISTER) begin : g_registered
-      // registered read, which returns the old row when the row is written at the same edge
-      (* ram_style = "distributed" *) logic [WIDTH-1:0] rows [2**ROW_BITS];
 
       always_ff @(posedge clk) begin
         if (write) rows[write_row] <= write_data;

@@ -932,7 +932,9 @@ module cache_bank
   // placed in that cycle. The line of an install or entry job is read by its queued index
   // as it starts.
   always_comb begin
-    for (int c = 0; c < NCORE; c++) install_ready[c] = miss_state[c] == MISS_FILLED;
+    // An install starts only with its core's eviction buffer empty, so that it never waits
+    // in its decision for the slot side and holds back the installs behind it.
+    for (int c = 0; c < NCORE; c++) install_ready[c] = miss_state[c] == MISS_FILLED && !evict_valid[c];
     for (int e = 0; e < NENTRY; e++) begin
       entry_waiting[e] = wb_state[e] == CLOSED && !wb_issued[e] && !wb_absent[e] && !wb_done[e]
                       && wb_fill[e] == '0 && wb_evict[e] == '0;
@@ -1546,19 +1548,11 @@ module cache_bank
   assign shared_row = pb_source_claim ? {pb_entry_next, pb_source_word_next}
                                       : {out_index, out_word[1:0]};
 
-  // Entry rows in lut ram. Stage 4 reads its two rows from the names registered in stage 3,
-  // and port B and the drain copy read theirs a cycle after naming them.
-  bank_row_ram #(.ROW_BITS(5), .WIDTH(72), .READS(2), .BLOCK(1'b0), .REGISTER(1'b0)) entry_ram (
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(72), .READS(3), .BLOCK(1'b1)) entry_ram (
     .clk(clk_bank),
     .write(s5_accept), .write_row({s5_target, s5_word}), .write_data({s5_row_flags, s5_row_data}),
-    .read_row({{second_index, read_word}, {first_index, read_word}}),
-    .read_data(entry_read[1:0])
-  );
-
-  bank_row_ram #(.ROW_BITS(5), .WIDTH(72), .READS(1), .BLOCK(1'b0), .REGISTER(1'b1)) entry_ram_b (
-    .clk(clk_bank),
-    .write(s5_accept), .write_row({s5_target, s5_word}), .write_data({s5_row_flags, s5_row_data}),
-    .read_row(shared_row), .read_data(entry_read[2])
+    .read_row({shared_row, {second_next, early_word}, {first_next, early_word}}),
+    .read_data(entry_read)
   );
 
   // keys read by one index come from lut ram copies, the flip-flops serve the compares
@@ -1615,7 +1609,7 @@ module cache_bank
     end
   end
 
-  bank_row_ram #(.ROW_BITS(5), .WIDTH(64), .READS(2), .BLOCK(1'b0), .REGISTER(1'b1)) fill_ram (
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(64), .READS(2), .BLOCK(1'b1)) fill_ram (
     .clk(clk_bank),
     .write(fill_line_write || fill_line_pending),
     .write_row(fill_line_write ? {message_core, 2'd0} : {fill_line_core, fill_line_word}),

@@ -8,7 +8,7 @@ package sdram_pkg;
   localparam int REFRESH_SLOT = 2 * NCORE + 1;
   localparam int READ_SLOT_CYCLES = 12;
   localparam int WRITE_SLOT_CYCLES = 14;
-  localparam int REFRESH_SLOT_CYCLES = 8;
+  localparam int REFRESH_SLOT_CYCLES = 12;
 
   typedef enum logic [1:0] {
     SLOT_IDLE    = 2'd0,

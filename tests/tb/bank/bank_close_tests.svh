@@ -38,8 +38,8 @@
   // entry is open on x behind it, and core 2 keeps the other shared entry open, so core 0's
   // next store is refused. Its mark must name core 1's closed entry, and core 1's urgent
   // places are then served in rotation although core 1 is refused at every turn. The wait
-  // is checked against the specification's bound for this case, 194,223 ns.
-  localparam int BEHIND_ENTRY_BOUND_NS = 194223;
+  // is checked against the specification's bound for this case, 359,741 ns.
+  localparam int BEHIND_ENTRY_BOUND_NS = 359741;
 
   task automatic store_behind_refused_entry();
     dword_t x, y;

@@ -29,7 +29,7 @@ module bank_slot_model
 
   localparam int READ_LENGTH = 12;
   localparam int WRITE_LENGTH = 14;
-  localparam int REFRESH_LENGTH = 8;
+  localparam int REFRESH_LENGTH = 12;
   localparam int CRIT_AT = 8;
   localparam int LINE_AT = 14;
   localparam int WRITE_AFTER_READ = 72;

@@ -4,7 +4,7 @@ module sdram_flush_tb;
 
   import ctrl_pkg::*;
 
-  localparam int FRAME = 178;
+  localparam int FRAME = 182;
   localparam int ROUNDS = 24;
   localparam int FLUSH_ISSUE_AT = 100;
 

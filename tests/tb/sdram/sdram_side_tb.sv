@@ -4,7 +4,7 @@ module sdram_side_tb;
 
   import ctrl_pkg::*;
 
-  localparam int FRAME = 178;
+  localparam int FRAME = 182;
   localparam int PLACE_FILL = 0, PLACE_EVICT = 1, PLACE_RESERVED = 2, PLACE_SHARED = 3;
 
   logic clk_sdram = 1'b0;
