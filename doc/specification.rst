@@ -573,6 +573,18 @@ kept.
    * - Write-buffer state through the choice of port B's next entry
      - The entry job is chosen a cycle ahead into port B's queued command, as before, now in
        rotation, and its key is read from the queued index as the job starts.
+   * - Stage 5 decision and port B's victim placement through the key compares of the match
+       vector updates in stages 2 to 4
+     - The compares of each lookup's line with the line of the next stage 5 lookup and with
+       port B's victim line are made a cycle ahead and registered, because the pipeline never
+       stalls and port B holds its victim key for several cycles before it places the victim.
+       The update then needs only the decision and these bits.
+   * - Fill line and entry memory outputs (4.1 ns from the clock on grade 8, 5.05 ns on
+       grade 7) through port B's merge and encoder into its write register
+     - Port B registers the merged dword when it issues the write and encodes it in the cycle
+       in which the array takes it. The syndrome of the written word (zero, the uncorrectable
+       mark or the injected columns) is registered with it, so a lookup that meets the write
+       in stage 4 takes that syndrome and the data bits without the encoder.
 
 A load that returned to stage 1 and whose install has ended is its port's request, ahead of
 the port's stores, and takes that port's turn in the round robin. Before, it went ahead of

@@ -12,6 +12,7 @@ module bank_lookup
   // table matches of the stage 2 line, and the stage 5 changes that update them
   input  match_t                 table_match,
   input  table_change_t          change,
+  input  key_t                   victim_key,
   input  logic                   squash,
   input  logic [2:0]             squash_port,
 
@@ -37,6 +38,7 @@ module bank_lookup
   input  logic [1:0]             port_b_way,
   input  logic [9:0]             port_b_index,
   input  logic [71:0]            port_b_data,
+  input  logic [7:0]             port_b_syndrome,
   input  logic                   port_b_tag_write,
   input  logic [7:0]             port_b_set,
   input  tag_set_t               port_b_tags,
@@ -87,7 +89,12 @@ module bank_lookup
   stage4_t s4;
   logic    s2_valid, s3_valid, s4_valid;
 
-  function automatic match_t updated(input match_t m, input key_t key, input table_change_t c);
+  // The key compares of a match vector update are made a cycle ahead: same_line says whether
+  // the lookup's line equals that of the stage 5 lookup (opens and fills), same_victim
+  // whether it equals port B's victim line (evictions).
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic match_t updated(input match_t m, input logic same_line,
+                                     input logic same_victim, input table_change_t c);
     match_t            u;
     logic [NENTRY-1:0] entry;
     logic [NCORE-1:0]  fills;
@@ -96,16 +103,17 @@ module bank_lookup
     fills  = m.fill & ~c.fill_clear;
     evicts = m.evict & ~c.evict_clear;
     for (int e = 0; e < NENTRY; e++)
-      if (c.open_valid && c.open_entry == 3'(e)) entry[e] = (key == c.open_key);
+      if (c.open_valid && c.open_entry == 3'(e)) entry[e] = same_line;
     for (int k = 0; k < NCORE; k++)
-      if (c.fill_valid && c.fill_core == 3'(k)) fills[k] = (key == c.fill_key);
+      if (c.fill_valid && c.fill_core == 3'(k)) fills[k] = same_line;
     for (int k = 0; k < NEVICT; k++)
-      if (c.evict_valid && c.evict_core == 3'(k)) evicts[k] = (key == c.evict_key);
+      if (c.evict_valid && c.evict_core == 3'(k)) evicts[k] = same_victim;
     u.entry = entry;
     u.fill  = fills;
     u.evict = evicts;
     return u;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   typedef struct packed {
     logic       store;
@@ -128,6 +136,34 @@ module bank_lookup
 
   always_ff @(posedge clk) s2.op <= issue;
 
+  // Compares for the match vector updates, a cycle ahead. The lookup that reaches stage 5
+  // next is the one now in stage 4, and each other lookup moves up one stage, because the
+  // pipeline never stalls. Port B holds its victim key for several cycles before it places
+  // the victim, so the key seen a cycle early is the one placed.
+  logic line_2, line_3, line_4, victim_2, victim_3, victim_4;
+
+  always_ff @(posedge clk) begin
+    line_2   <= issue.dword[22:4] == s4.op.dword[22:4];
+    line_3   <= s2.op.dword[22:4] == s4.op.dword[22:4];
+    line_4   <= s3.op.dword[22:4] == s4.op.dword[22:4];
+    victim_2 <= issue.dword[22:4] == victim_key;
+    victim_3 <= s2.op.dword[22:4] == victim_key;
+    victim_4 <= s3.op.dword[22:4] == victim_key;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+      if ((change.open_valid || change.fill_valid)
+          && (line_2 != (stage2_key == change.open_key) || line_3 != (s3.op.dword[22:4] == change.open_key)
+              || line_4 != (read_key == change.open_key)))
+        $error("lookup: line compare made a cycle ahead is stale");
+      if (change.evict_valid
+          && (victim_2 != (stage2_key == change.evict_key) || victim_3 != (s3.op.dword[22:4] == change.evict_key)
+              || victim_4 != (read_key == change.evict_key)))
+        $error("lookup: victim compare made a cycle ahead is stale");
+    end
+`endif
+
   // stage 3: tag compare, a port b write in the cycle of the read is bypassed
 
   always_ff @(posedge clk or posedge rst) begin
@@ -137,7 +173,7 @@ module bank_lookup
 
   always_ff @(posedge clk) begin
     s3.op            <= s2.op;
-    s3.match         <= updated(table_match, stage2_key, change);
+    s3.match         <= updated(table_match, line_2, victim_2, change);
     s3.bypass_tags   <= port_b_tag_write && port_b_set == s2.op.dword[11:4];
     s3.bypassed_tags <= port_b_tags;
     s3.bypass_data   <= port_b_data_write && port_b_index == array_index;
@@ -191,7 +227,7 @@ module bank_lookup
 
   always_ff @(posedge clk) begin
     s4.op    <= s3.op;
-    s4.match <= updated(s3.match, s3.op.dword[22:4], change);
+    s4.match <= updated(s3.match, line_3, victim_3, change);
     s4.word  <= array_word;
     s4.hit   <= s4_tags_written ? s4_next_hit : s3_hit;
     s4.write_live <= port_b_next_data_write && port_b_next_index == s3_index;
@@ -212,6 +248,7 @@ module bank_lookup
   // not registered and leaves no time for both in stage 3.
   logic [71:0] hit_word;
   logic [1:0]  hit_way;
+  logic        live_hit;
   logic [63:0] merged_data;
   logic [7:0]  merged_mask;
 
@@ -235,8 +272,8 @@ module bank_lookup
         hit_way  |= 2'(w);
       end
     end
-    if (s4.write_live && s4_hit[s4.write_way])        hit_word = port_b_data;
-    else if (s4.bypass_data && s4_hit[s4.bypass_way]) hit_word = s4.bypass_word;
+    if (s4.bypass_data && s4_hit[s4.bypass_way]) hit_word = s4.bypass_word;
+    live_hit = s4.write_live && s4_hit[s4.write_way];
   end
 
   assign early_entry = s3.match.entry;
@@ -274,12 +311,14 @@ module bank_lookup
 
   always_ff @(posedge clk) begin
     stage5.op            <= s4.op;
-    stage5.match         <= updated(s4.match, read_key, change);
+    stage5.match         <= updated(s4.match, line_4, victim_4, change);
     stage5.hit           <= |s4_hit;
     stage5.way           <= hit_way;
     // a lookup without a hit carries the eviction buffer or fill line word instead
-    stage5.array_data    <= (|s4_hit) ? hit_word[63:0] : evict_data;
-    stage5.syndrome      <= (|s4_hit) ? ecc_syndrome(hit_word) : 8'h00;
+    // A write of port B that lands in this cycle gives its data bits and its syndrome from
+    // port B's registers, so the encoder of that write is not in front of this syndrome.
+    stage5.array_data    <= !(|s4_hit) ? evict_data : live_hit ? port_b_data[63:0] : hit_word[63:0];
+    stage5.syndrome      <= !(|s4_hit) ? 8'h00 : live_hit ? port_b_syndrome : ecc_syndrome(hit_word);
     stage5.buffer_data   <= merged_data;
     stage5.buffer_mask   <= merged_mask;
     stage5.open_mask     <= merged_open;

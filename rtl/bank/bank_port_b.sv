@@ -47,6 +47,7 @@ module bank_port_b
   output logic [1:0]           data_way,
   output logic [9:0]           data_index,
   output logic [71:0]          data_wdata,
+  output logic [7:0]           data_syndrome,
   input  logic [71:0]          data_word,
   output logic                 tag_enable,
   output logic                 tag_write,
@@ -236,7 +237,7 @@ module bank_port_b
   logic        issue_enable, issue_write, read_issue, write_pending;
   logic [1:0]  issue_way, issue_word, write_way;
   logic [9:0]  write_index;
-  logic [71:0] issue_wdata, write_data;
+  logic [63:0] issue_wdata;
   logic [2:0]  read_valid;
   logic [1:0]  read_word_pipe [3];
   logic [71:0] read_word_q;
@@ -258,9 +259,10 @@ module bank_port_b
     read_uncorrectable <= ecc_uncorrectable(ecc_syndrome(read_word_q));
   end
 
-  // merge and encode of the dword written
+  // Merge of the dword written. The merged dword is registered with the write and encoded
+  // in the cycle of the write, which keeps the block ram outputs of the fill line and the
+  // entry memory off the encoder.
   logic [63:0] base, merged;
-  logic [71:0] encoded;
   logic        keep_error;
 
   always_comb begin
@@ -272,7 +274,6 @@ module bank_port_b
       merged[8*i +: 8] = buffer_mask[i] ? buffer_data[8*i +: 8] : base[8*i +: 8];
     // an uncorrectable word stays detectable unless the entry covers all of it
     keep_error = state == MERGE && read_uncorrectable && buffer_mask != 8'hFF;
-    encoded = {ecc_check(merged) ^ (keep_error ? 8'h03 : 8'h00), merged};
   end
 
   // Injection of one or two inverted bits into the next data write, or of the hook's bit into
@@ -288,12 +289,28 @@ module bank_port_b
     return one;
   endfunction
 
+  // column of the check matrix for one bit of the 72-bit word
+  function automatic logic [7:0] column_of(input logic [6:0] index);
+    logic [7:0] column;
+    column = '0;
+    for (int i = 0; i < 64; i++) if (index == 7'(i)) column = HSIAO[8*i +: 8];
+    for (int i = 0; i < 8; i++) if (index == 7'(64 + i)) column = 8'(1 << i);
+    return column;
+  endfunction
+
   // the second bit of a double error is the next data bit, wrapping at 63
+  logic [7:0] flip_syndrome;
+
   assign hook_flip   = state == MERGE && op.kind == PB_INJECT;
   assign flip_index  = hook_flip ? op.bit_index : {1'b0, inject_bit};
   assign flip_one    = bit_of(flip_index);
   assign inject_flip = flip_one | (!hook_flip && inject_double
                                    ? {8'd0, flip_one[62:0], flip_one[63]} : '0);
+
+  // the syndrome of the inverted bits, taken from the index rather than from the 72 bits
+  assign flip_syndrome = column_of(flip_index)
+                       ^ (!hook_flip && inject_double && flip_index < 7'd64
+                          ? column_of(flip_index == 7'd63 ? 7'd0 : flip_index + 7'd1) : 8'h00);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                                           inject_pending <= 1'b0;
@@ -516,7 +533,7 @@ module bank_port_b
     issue_write  = 1'b0;
     issue_way    = way;
     issue_word   = word;
-    issue_wdata  = encoded;
+    issue_wdata  = merged;
     source_word  = word;
 
     case (state)
@@ -543,7 +560,7 @@ module bank_port_b
       MERGE: begin
         issue_enable = 1'b1;
         issue_write  = 1'b1;
-        if (op.kind == PB_INJECT) issue_wdata = read_word_q;
+        if (op.kind == PB_INJECT) issue_wdata = read_word_q[63:0];
       end
       INSTALL_TAG: begin
         issue_tag_enable = !drain_write;
@@ -553,7 +570,6 @@ module bank_port_b
     endcase
 
     flip_used = hook_flip || (issue_write && inject_pending);
-    if (flip_used) issue_wdata = issue_wdata ^ inject_flip;
   end
 
   // Tag writes reach the array a cycle after they are issued, so that the tag bypass of the
@@ -589,12 +605,34 @@ module bank_port_b
     else     write_pending <= issue_enable && issue_write;
   end
 
+  // The written word is the merged dword with its check bits, or the hook's word as read,
+  // with the injected bits inverted. Its syndrome follows from the registers alone (zero,
+  // the uncorrectable mark, the injected columns, or the read word's own syndrome), so the
+  // lookup that meets the write in stage 4 does not wait for the encoder.
+  logic [63:0] write_bits;
+  logic [7:0]  write_mark, write_syndrome;
+  logic        write_raw;
+  logic [71:0] write_flip;
+  logic [71:0] write_word;
+
   always_ff @(posedge clk) begin
     if (issue_enable && issue_write) begin
-      write_way   <= issue_way;
-      write_index <= {op.key[7:0], issue_word};
-      write_data  <= issue_wdata;
+      write_way      <= issue_way;
+      write_index    <= {op.key[7:0], issue_word};
+      write_raw      <= state == MERGE && op.kind == PB_INJECT;
+      write_bits     <= issue_wdata;
+      write_mark     <= state == MERGE && op.kind == PB_INJECT ? read_word_q[71:64]
+                      : keep_error ? 8'h03 : 8'h00;
+      write_flip     <= flip_used ? inject_flip : '0;
+      write_syndrome <= (state == MERGE && op.kind == PB_INJECT ? ecc_syndrome(read_word_q)
+                         : keep_error ? 8'h03 : 8'h00)
+                      ^ (flip_used ? flip_syndrome : 8'h00);
     end
+  end
+
+  always_comb begin
+    write_word = {write_raw ? write_mark : ecc_check(write_bits) ^ write_mark, write_bits};
+    write_word = write_word ^ write_flip;
   end
 
   assign next_data_write = issue_enable && issue_write;
@@ -608,7 +646,8 @@ module bank_port_b
   assign data_write  = write_pending;
   assign data_way    = write_pending ? write_way : issue_way;
   assign data_index  = write_pending ? write_index : {op.key[7:0], issue_word};
-  assign data_wdata  = write_data;
+  assign data_wdata    = write_word;
+  assign data_syndrome = write_syndrome;
 
   // dirty and lru state, read with the tags and written with the new tag
   always_comb begin

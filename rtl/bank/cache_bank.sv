@@ -286,6 +286,7 @@ module cache_bank
   logic [1:0]            pb_way;
   logic [9:0]            pb_index;
   logic [71:0]           pb_wdata, pb_word;
+  logic [7:0]            pb_syndrome;
   logic [7:0]            pb_set;
   tag_set_t              pb_tag_wdata, pb_tags;
   logic                  pb_write;
@@ -300,13 +301,13 @@ module cache_bank
   bank_lookup lookup (
     .clk(clk_bank), .rst(rst_bank),
     .issue_valid, .issue,
-    .table_match, .change, .squash, .squash_port,
+    .table_match, .change, .victim_key, .squash, .squash_port,
     .early_entry, .early_word, .early_fill, .read_key,
     .read_word, .read_match, .read_load, .read_port, .read_seq, .read_set, .buffer_data,
     .buffer_mask, .buffer_open,
     .evict_data(evict_read), .merge,
     .port_b_data_write(pb_write), .port_b_way(pb_way),
-    .port_b_index(pb_index), .port_b_data(pb_wdata),
+    .port_b_index(pb_index), .port_b_data(pb_wdata), .port_b_syndrome(pb_syndrome),
     .port_b_tag_write(pb_tag_enable && pb_tag_write), .port_b_set(pb_set),
     .port_b_tags(pb_tag_wdata),
     .port_b_next_data_write(pb_next_write), .port_b_next_way(pb_next_way),
@@ -815,7 +816,8 @@ module cache_bank
     .uncorrectable(pb_uncorrectable),
     .inject_arm, .inject_double(inject_sync[1]), .inject_bit(inject_sync[7:2]),
     .data_enable(pb_data_enable), .data_write(pb_data_write), .data_way(pb_way),
-    .data_index(pb_index), .data_wdata(pb_wdata), .data_word(pb_word),
+    .data_index(pb_index), .data_wdata(pb_wdata), .data_syndrome(pb_syndrome),
+    .data_word(pb_word),
     .tag_enable(pb_tag_enable), .tag_write(pb_tag_write), .tag_set(pb_set),
     .tag_wdata(pb_tag_wdata), .tags(pb_tags),
     .next_data_write(pb_next_write), .next_data_way(pb_next_way),

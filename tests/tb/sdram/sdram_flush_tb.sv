@@ -5,6 +5,7 @@ module sdram_flush_tb;
   import ctrl_pkg::*;
 
   localparam int FRAME = 182;
+  localparam int REFRESH_CYCLES = 12;
   localparam int ROUNDS = 24;
   localparam int FLUSH_ISSUE_AT = 100;
 
@@ -305,7 +306,7 @@ module sdram_flush_tb;
     if (init_done && command == 4'b0011) begin
       active_cycle = pin_cycle;
       active_row = sdram_a;
-      active_slot = (last_refresh < 0) ? -1 : slot_of(pin_cycle - last_refresh - 8);
+      active_slot = (last_refresh < 0) ? -1 : slot_of(pin_cycle - last_refresh - REFRESH_CYCLES);
     end
     if (init_done && command == 4'b0100) begin
       line_t line;

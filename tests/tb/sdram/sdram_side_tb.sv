@@ -5,6 +5,7 @@ module sdram_side_tb;
   import ctrl_pkg::*;
 
   localparam int FRAME = 182;
+  localparam int REFRESH_CYCLES = 12;
   localparam int PLACE_FILL = 0, PLACE_EVICT = 1, PLACE_RESERVED = 2, PLACE_SHARED = 3;
 
   logic clk_sdram = 1'b0;
@@ -406,10 +407,10 @@ module sdram_side_tb;
       end
       if (command == 4'b0011) begin
         active_cycle = pin_cycle;
-        active_slot = (last_refresh < 0) ? -1 : slot_of(pin_cycle - last_refresh - 8);
+        active_slot = (last_refresh < 0) ? -1 : slot_of(pin_cycle - last_refresh - REFRESH_CYCLES);
         if (last_refresh >= 0 && active_slot < 0)
           note_error(slot_errors, $sformatf("ACTIVE at frame offset %0d, not a slot start",
-                                            pin_cycle - last_refresh - 8));
+                                            pin_cycle - last_refresh - REFRESH_CYCLES));
       end
       if (command == 4'b0101 || command == 4'b0100) begin
         bit is_read;

@@ -120,7 +120,9 @@ module top_tb;
     end
   end
 
-  // fills on the sdram pins by read slot, the frame placed by its refresh command
+  // fills on the sdram pins by read slot, the frame placed by its refresh command, which
+  // opens a refresh slot of 12 cycles before R0
+  localparam int REFRESH_CYCLES = 12;
   longint pin_cycle = 0;
   longint refresh_cycle = -1;
   int     read_owner = -1;
@@ -133,7 +135,7 @@ module top_tb;
       4'b0001: refresh_cycle = pin_cycle;
       4'b0011: begin
         longint offset;
-        offset = pin_cycle - refresh_cycle - 8;
+        offset = pin_cycle - refresh_cycle - REFRESH_CYCLES;
         read_owner = (refresh_cycle >= 0 && offset >= 0 && offset < 12 * NCORE && offset % 12 == 0)
                    ? int'(offset / 12) : -1;
       end
