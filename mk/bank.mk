@@ -71,3 +71,33 @@ ooc-bank-negative: $(BANK_BUILD)/cache_bank.json
 	grep -q "FAIL" $(BANK_BUILD)/ooc_negative.log
 
 ooc-bank: ooc-bank-8 ooc-bank-7 ooc-bank-negative
+
+# The bank with its crossing, so that the paths from the crossing's answer register into the
+# bank are timed: clk_bank at 100 MHz and clk_sdram at 133 MHz, a third above their own.
+BANK_UNIT_RTL := $(filter-out rtl/bank/cache_bank.sv,$(BANK_RTL)) rtl/sdram/sdram_pkg.sv \
+                 rtl/common/async_fifo.sv rtl/sdram/answer_queue.sv rtl/sdram/bank_crossing.sv \
+                 rtl/bank/cache_bank.sv flow/bank_unit.sv
+
+.PHONY: ooc-bank-unit
+
+$(BANK_BUILD)/bank_unit.json: $(BANK_UNIT_RTL) mk/bank.mk | $(BANK_BUILD)
+	yosys -q -l $(BANK_BUILD)/unit_synth.log \
+	  -p 'read_slang -D SYNTHESIS $(BANK_UNIT_RTL) --top bank_unit' \
+	  -p 'synth_ecp5 -nowidelut -top bank_unit -json $@.tmp'
+	mv $@.tmp $@
+
+ooc-bank-unit: $(BANK_BUILD)/bank_unit.json
+	printf '%s\n' 'FREQUENCY PORT "clk_bank" 100 MHz;' 'FREQUENCY PORT "clk_sdram" 133 MHz;' \
+	  > $(BANK_BUILD)/unit_clocks.lpf
+	status=0; \
+	for grade in 8 7; do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed $$grade --out-of-context --placer static \
+	    --json $< --lpf $(BANK_BUILD)/unit_clocks.lpf --lpf-allow-unconstrained \
+	    --log $(BANK_BUILD)/unit_$$grade.log > /dev/null 2>&1 || status=1; \
+	  grep -E "Max frequency|TRELLIS_COMB:" $(BANK_BUILD)/unit_$$grade.log | tail -3; \
+	  for clock in clk_bank clk_sdram; do \
+	    grep -Eq "Max frequency for clock +'$$clock': .*PASS" $(BANK_BUILD)/unit_$$grade.log \
+	      || { echo "FAIL ooc-bank-unit: no passing figure for $$clock on grade $$grade"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status

@@ -720,15 +720,14 @@ module cache_bank
     for (int p = 0; p < NCORE; p++) fill_for[p] = fill_answer && fill_port == 3'(p);
   end
 
-  // the critical dword comes first in a FILL_CRIT
-  assign fill_raw = dword_of(head_line, s2b.kind == S2B_FILL_LINE ? fill_word : 2'd0);
 
   // Answer stage. The answer decided at the head is registered with its dword, and the
   // buffered bytes of its row are merged over it in the next cycle, which is its
   // serialization point.
   logic [NCORE-1:0] answer_for;
   logic [4:0]       answer_read_row;
-  logic [63:0]      answer_raw;
+  logic [1:0]       answer_word;
+  logic [255:0]     answer_line;
 
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) answer_for <= '0;
@@ -737,8 +736,12 @@ module cache_bank
 
   always_ff @(posedge clk_bank) begin
     answer_read_row <= {message_core, fill_word};
-    answer_raw      <= fill_raw;
+    answer_line     <= head_line;
+    answer_word     <= s2b.kind == S2B_FILL_LINE ? fill_word : 2'd0;
   end
+
+  // the critical dword comes first in a FILL_CRIT
+  assign fill_raw = dword_of(answer_line, answer_word);
 
   // Buffered bytes of the dwords that fills answer, a row per fill owner and dword. A load
   // that books or attaches sets its row from the stage 5 copy, and a store to a line with a
@@ -775,7 +778,7 @@ module cache_bank
 
   always_comb begin
     for (int i = 0; i < 8; i++)
-      fill_merged[8*i +: 8] = fill_held_mask[i] ? fill_held_data[8*i +: 8] : answer_raw[8*i +: 8];
+      fill_merged[8*i +: 8] = fill_held_mask[i] ? fill_held_data[8*i +: 8] : fill_raw[8*i +: 8];
   end
 
   assign message_take = running && message_ok
