@@ -868,12 +868,56 @@ The INVALIDATE sweep ranks first on port B for 256 cycles (3.4 µs), and an inst
 due meanwhile waits for it. The miss bound is therefore suspended while an INVALIDATE runs,
 as during a domain reset, for a host command that discards dirty data.
 
-State of the source
-^^^^^^^^^^^^^^^^^^^
+Figures of the source
+^^^^^^^^^^^^^^^^^^^^^
+
+The bank was timed alone with ``make ooc-bank`` (nextpnr --placer static, 100 MHz) on the
+default seed and with ``--seed 2`` and ``--seed 3``, and with its crossing by ``make
+ooc-bank-unit`` (clk_bank 100 MHz, clk_sdram 133 MHz, default seed). Every run misses the
+100 MHz asked of the bank alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run (commit 1841edb)
+     - Default seed
+     - Seed 2
+     - Seed 3
+   * - Bank alone, grade 8
+     - 92.53 MHz
+     - 91.37 MHz
+     - 92.46 MHz
+   * - Bank alone, grade 7
+     - 79.76 MHz
+     - 76.68 MHz
+     - 78.40 MHz
+   * - Bank with crossing, clk_bank, grade 8 and 7
+     - 86.54 and 75.48 MHz
+     -
+     -
+   * - Bank with crossing, clk_sdram, grade 8 and 7
+     - 238.2 and 208.1 MHz
+     -
+     -
+
+Before the reorganization the bank reached 83.86 MHz on grade 8 and 72.89 MHz on grade 7
+(default seed), with 9,063 logic cells. It now takes 9,538 cells, 4,536 flip-flops and 31 DP16KD.
+The worst paths left start at block RAM outputs, whose clock to output is 4.1 ns on grade 8
+and 5.05 ns on grade 7: the tag array into the stage 3 hit, and the stage 5 decision (its
+syndrome decode and the store choice) into the table updates, the scrub capture and the
+response registers. A block RAM output register would remove the first at the cost of a
+lookup stage, which the miss bound has no margin left to pay.
+
+The top-level testbench passes 193 checks. The worst-case run (``make sim-top-worst``, 100
+passes) passes 129 checks, with every monitor at OVER 0 and the largest latency 2,220 ns
+(summing loop on shared sets, cores 1 and 3). Every core reads 17.05 to 17.61 MB/s of words
+in every phase (17.58 MB/s of fills in the summing loop, 16.83 to 17.05 MB/s in the streaming
+loop).
 
 Where the sections below give other figures (the fill register, replayed loads ahead of every
-port, the frame of 178 cycles, the store bounds), this organization replaces them. Known
-issues lists what the bank does not yet do.
+port, the frame of 178 cycles, the store bounds, the bank's speed), this organization
+replaces them.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -1336,11 +1380,11 @@ beats.
      - one drain, turn rotating over the cores by frame, else a flush write-back
    * - F
      - 1
-     - 8
+     - 12
      - auto refresh
    * - Frame
      -
-     - 178 (1.78 µs)
+     - 182 (1.82 µs)
      - order R0..R5, W0..W5, D, F
 
 Slot side
@@ -1568,29 +1612,29 @@ every slot ends with its bank precharged.
        of a write from a following read.
    * - Drain, 14
      - as write
-   * - Refresh, 8
+   * - Refresh, 12
      - AUTO REFRESH at 0 (every bank is idle because the previous slot precharged), tRFC ends
-       at 7. One cycle is spare.
+       at 7. Four cycles are spare, set by the sequential reader (Organization for 75 MHz).
 
 The last read beat leaves the SDRAM pins during cycle 0 of the next slot, and a following write
 drives DQ from cycle 2, so the bus turns around without contention. The shortest legal frame is
-6 × 12 + 7 × 13 + 7 = 170 cycles, and the frame of 178 keeps 8 cycles (4.5 %) in reserve.
+6 × 12 + 7 × 13 + 7 = 170 cycles, and the frame of 182 keeps 12 cycles (6.6 %) in reserve.
 
 Bandwidth
 ~~~~~~~~~
 
-Each core gets one read and one write per frame, 32 B per 1.78 µs in each direction, which is
-17.98 MB/s, 18.0 MB/s against the required 16 MB/s (12 % margin). The worst case of the
+Each core gets one read and one write per frame, 32 B per 1.82 µs in each direction, which is
+17.58 MB/s, 17.6 MB/s against the required 16 MB/s (10 % margin). The worst case of the
 requirements is six cores at 16 MB/s of fills with every fill evicting a dirty line, 96 MB/s of
-reads and 96 MB/s of writes, 192 MB/s in all. The read and write slots carry 6 × 2 × 18.0 =
-216 MB/s, so the worst case fits with 12 % margin, and the drain slot reserves 18.0 MB/s for
+reads and 96 MB/s of writes, 192 MB/s in all. The read and write slots carry 6 × 2 × 17.58 =
+211 MB/s, so the worst case fits with 10 % margin, and the drain slot reserves 17.6 MB/s for
 stores on top.
 
 The requirements quote 400 MB/s peak and 280 MB/s at 70 % efficiency. The closed-page frame does
 not reach that efficiency, because every 8-beat burst costs a 12 or 14 cycle slot and refresh
-takes its own slot. Of the 178 cycles, 12 × 8 = 96 carry read and write slot data, 54 % of
-the peak (216 MB/s) for the worst case, and 13 × 8 = 104 carry data with the drain slot, 58 %
-(234 MB/s). The external 280 MB/s figure stands as stated in the requirements and is not
+takes its own slot. Of the 182 cycles, 12 × 8 = 96 carry read and write slot data, 53 % of
+the peak (211 MB/s) for the worst case, and 13 × 8 = 104 carry data with the drain slot, 57 %
+(229 MB/s). The external 280 MB/s figure stands as stated in the requirements and is not
 claimed for this frame. The figure that the product needs, 192 MB/s in the worst case, is met.
 
 A core gets its 18.0 MB/s only when its next miss reaches the head of its fill crossing two
@@ -1948,12 +1992,12 @@ READ leaves the controller's command register, this is edge CL + 2 = 5 of that b
 Refresh retention
 ~~~~~~~~~~~~~~~~~
 
-One refresh per frame refreshes all 8,192 rows every 8,192 × 1.78 µs = 14.58 ms, 4.4 times the
+One refresh per frame refreshes all 8,192 rows every 8,192 × 1.82 µs = 14.91 ms, 4.3 times the
 rate that 64 ms needs. The SDRAM's own row counter runs on across a reset of the SDRAM domain,
-so a row goes without refresh for 14.58 ms plus the time without refresh commands. That time
+so a row goes without refresh for 14.91 ms plus the time without refresh commands. That time
 is the reset itself, the initialization (at most 200.2 µs) and at most one frame. Retention
-needs 14.58 + t + 0.2 + 0.002 ≤ 64 ms, so t ≤ 49.2 ms. Contents are specified as kept when the
-domain stays in reset less than 45 ms, which leaves 4.2 ms of margin. A host-requested reset
+needs 14.91 + t + 0.2 + 0.002 ≤ 64 ms, so t ≤ 48.9 ms. Contents are specified as kept when the
+domain stays in reset less than 45 ms, which leaves 3.9 ms of margin. A host-requested reset
 lasts a few microseconds and keeps the contents unless its slot wait is cut.
 
 During reset the pins carry NOP with DQM high. A host-requested reset is synchronized to
@@ -2555,12 +2599,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67, 100
    * - Cache bank
      - 3,200
-     - 9,172
-     - 4,147
+     - 9,538
+     - 4,536
      - 97
      - 31
      - 0
-     - 80.0 / 68.1
+     - 92.5 / 79.8
      - 100
    * - Bank crossing
      -
@@ -2591,9 +2635,9 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 80.6 / 75.0
      - 67
 
-The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against 100 MHz, 9,063
-cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
-above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
+The cache bank misses its target on both grades (92.53 MHz and 79.76 MHz against 100 MHz on the
+default seed, 9,538 cells, Organization for 75 MHz), though it now meets its 75 MHz clock on
+both. The SDRAM side of the final RTL
 misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
 other unit meets its target on both grades. The units add up to 66,144 cells: four banks
 36,688, four bank crossings 2,536, six cores 15,846, six ports 3,474, the host block 4,258 and
@@ -3325,17 +3369,17 @@ Known issues
    * - Issue
      - Reason
    * - Miss bound margin
-     - The fifth load attached to one fill, behind four replayed loads in stage 1, takes
-       2,493 ns in the arithmetic, 7 ns inside the bound, and a direct miss 2,437 ns (Miss
-       latency bound). No simulation has produced either case, and the largest latency
-       measured is 2,200 ns.
+     - The fifth load attached to one fill takes 2,480 ns in the arithmetic, 20 ns inside the
+       bound, and a direct miss 2,410 ns (Organization for 75 MHz). No simulation has produced
+       either case, and the largest latency measured is 2,220 ns.
    * - Read rate of a loop with more work per line
      - A core whose loop spends more core cycles per line than Sequential reading leaves gets
        its read slot every second frame, 8.99 MB/s of fills. The summing loop of the
        top-level testbench keeps 110 to 130 ns of its line in the measured trace and reads
-       17.43 MB/s or more, but the worst case of Sequential reading, with every hit behind
-       five ports, leaves no cycle for any loop, so the rate of a sequential reader is shown
-       by measurement and not by the arithmetic.
+       17.58 MB/s, and the worst case of a sequential reader, with every hit behind five
+       ports, leaves 20 ns of the 1,820 ns frame for the instructions of its loop
+       (Organization for 75 MHz), 7 ns if the fill crossing's source cycle is counted as
+       before.
    * - Load of a line whose fill line holds the head
      - A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer
        queue, or in the cycles in which the fill line memory is written, waits for the whole
@@ -3343,9 +3387,12 @@ Known issues
        after the take. This costs rate, not order, and the pipeline model's progress bound
        counts it (Bank rules against the models).
    * - Cache bank area and timing
-     - One bank is 9,063 logic cells, 1,063 above the 8,000 cells of its share, and reaches
-       83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed out of context, below the target of
-       100 MHz on both grades and below its 75 MHz clock on grade 7.
+     - One bank is 9,538 logic cells, 1,538 above the 8,000 cells of its share, and reaches
+       91.37 to 92.53 MHz (grade 8) and 76.68 to 79.76 MHz (grade 7) routed out of context on
+       three seeds, below the target of 100 MHz on both grades. With its crossing it reaches
+       86.54 and 75.48 MHz. The worst paths start at block RAM outputs (Organization for
+       75 MHz). The image packs to 67,225 logic cells (80 %) and 193 of 208 DP16KD, 205 with
+       the MACs.
    * - Image timing
      - clk_bank misses 75 MHz on every routed seed: 60.31, 63.69 and 59.33 MHz for the final
        RTL (commit 8439da6, seeds 2 to 4), 66.38 and 60.97 MHz for commit 604b451 with the same
@@ -3355,7 +3402,8 @@ Known issues
        violation. The clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints of
        commit 2ae6c11 arrive after 13.0 ns, in the crossings' answer registers into the bank's choices, the
        lookup pipeline, port B and the message logic, and each bank spreads over up to 77
-       columns. Placement regions for the banks did not help. The bank alone reaches 83.9 MHz.
+       columns. Placement regions for the banks did not help. The reorganized bank and its
+       regions (flow/floorplan_banks.tsv) have not been placed or routed in the image.
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.
@@ -3368,14 +3416,14 @@ Known issues
      - No test reaches an install or flush job waiting in DECIDE for its eviction buffer while
        a DRAIN copy is in the message register, the case in which a claim of the entry memory
        read would deadlock the bank.
-   * - Store bound behind another core's closed entry
-     - With urgent drains first, a core that keeps being refused can hold back its closed
-       entry, and the store of the other core then has no bound. The message model does not
-       cover this case.
-   * - Store bound leaves out the port B decision
-     - The store and FENCE figures count the message waits in the bank, but not the wait of
-       a closed entry for the port B job that finds its line absent, and not a buffer or entry
-       that sends a second message within the wait. None of them has been measured.
+   * - Store and FENCE bounds
+     - Every store has a bound (Organization for 75 MHz), up to 359.7 µs for a store behind a
+       closed entry of its line and 1,439 µs for a FENCE in the worst case. Only
+       tb_bank_store_behind_refused_entry measures one case (the other core's closed entry,
+       that core refused throughout). A closed entry waiting behind the owner's other shared
+       entry in their common place has no directed test, and the message model does not
+       cover the marks. A buffer or entry that sends a second message within the wait is not
+       counted.
    * - Bank crossing at reset assertion
      - Each crossing end clears only while both sides' FIFO clears are high (design review
        R33, shown in bank_crossing_tb). This relies on each side staying in reset longer than
