@@ -478,6 +478,457 @@ the compares.
 The bank's channels to the ports, to the slot side and to cache control are listed in
 "Controller image interface", section Cache bank channels.
 
+Organization for 75 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clk_bank path of the bank must close at 100 MHz out of context on grades 8 and 7, a
+third above clk_bank, so that the routing of the full image has room. The routed runs of the
+image showed 12 to 14 ns of routing in 15 to 17 ns paths, with each bank's logic and 31 EBR
+spread over up to 77 columns and the image at 78 % of the device. The organization below
+shortens the paths that those runs and the bank alone named, recovers in the bank the cycles
+that the added registers cost, keeps the bank inside a placement region of its own and gives
+every store a bound.
+
+Memories
+^^^^^^^^
+
+The bank keeps its 31 EBR (16 data, 3 tag, 1 dirty, 1 pseudo-LRU, 3 × 2 for the entry memory
+and 2 × 2 for the fill lines). A bank with every memory other than the data, tag and dirty
+arrays in LUT RAM (20 EBR) was built and measured. Its 204 added DPR16X4 pack into six logic
+cells each, so the bank grew from 9,063 to 10,729 cells, and four of them would bring the image
+to about 71,700 cells (86 %), denser than the image that failed to route at 75 MHz. Its speed
+alone did not change (81.4 MHz against 83.9 MHz on grade 8, default seed). The memories
+therefore stay in block RAM, and the spread is bounded by the placement regions instead. The
+image keeps 192 of 208 EBR, 204 with the MACs' 12.
+
+Floorplan
+^^^^^^^^^
+
+Each bank has a placement region (``make pnr FLOORPLAN=flow/floorplan_banks.tsv``) in the band
+of one EBR row. A region holds the bank alone. Its crossing is left to the placer between the
+bank and the slot side, because the crossing has clk_sdram paths of 10 ns at its SDRAM end
+(line store and header writes, the fill FIFO head into the slot choice) that cannot cross a
+region of 70 columns. The six ports' bank sides serve all four banks and are also left to the
+placer. Their request register feeds stage 1 through the round robin and an and-or of the
+requests (three LUT levels), and the port samples the bank's response register directly, so
+both paths are register to register within 13.3 ns in the image. They are timed only in the
+routed image.
+
+A region is sized for the bank (about 9,100 logic cells, 1,140 tiles of eight cells) at no
+more than 70 % use. The tile counts are PLC tiles of the Trellis database, whose rows 10, 22,
+34, 46, 58, 70, 82 and 94 hold EBR or DSP blocks and no logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 14 34
+
+   * - Region
+     - EBR row
+     - Tiles x, y
+     - PLC tiles
+     - EBR inside the region
+   * - bank0
+     - 22
+     - 50 to 123, 11 to 33
+     - 1,628
+     - 32 (x 51 to 120), the bank uses 31
+   * - bank1
+     - 46
+     - 50 to 123, 35 to 57
+     - 1,628
+     - 32 (x 51 to 120), the bank uses 31
+   * - bank2
+     - 70
+     - 2 to 102, 59 to 75
+     - 1,616
+     - 44 (x 4 to 102), the bank uses 31
+   * - bank3
+     - 82
+     - 2 to 102, 76 to 93
+     - 1,717
+     - 44 (x 4 to 102), the bank uses 31
+
+Two banks cannot share an EBR row (2 × 31 > 52), and rows 70 and 82 are 12 tile rows apart,
+so banks 2 and 3 take shorter and wider regions. The other units need 80 EBR (60 for the
+cores, 12 for the MACs, 4 for the SDRAM side and 4 for the monitors). Outside the regions lie
+56 (rows 22 and 46 left of x 50, rows 70 and 82 right of x 102), and 26 more lie inside the
+regions of banks 2 and 3, which are not exclusive. The cores take the top left and the bottom
+right, the MACs the left edge beside their pins and the SDRAM side the right edge. Whether
+these regions route is decided by the image runs. Placement of the image with them has not
+been run.
+
+Pipeline changes
+^^^^^^^^^^^^^^^^
+
+The five lookup stages, the stage 5 merge, the match vector updates and the port B bypass are
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Change
+   * - Crossing's answer register through the fill answer choice (attached word, port, answer
+       row) into the response register, the eviction buffer read and port B
+     - Answer stage. In the cycle in which the head is in the crossing register the bank
+       decides the answer from that register and its own registered state, and registers the
+       port, the answer row and the head's dword. In the next cycle it reads the answer row,
+       merges the buffered bytes and loads the response register.
+   * - Replay flags through the stage 1 grant
+     - A replayed load takes its port's turn in the round robin (below).
+   * - Victim compare and fill booking through the DRAIN choice into the message register
+     - The next DRAIN is chosen a cycle ahead, in rotation, and leaves only if it is still
+       ready in the cycle in which the message register takes it.
+   * - Write-buffer state through the choice of port B's next entry
+     - The entry job is chosen a cycle ahead into port B's queued command, as before, now in
+       rotation, and its key is read from the queued index as the job starts.
+   * - Stage 5 decision and port B's victim placement through the key compares of the match
+       vector updates in stages 2 to 4
+     - The compares of each lookup's line with the line of the next stage 5 lookup and with
+       port B's victim line are made a cycle ahead and registered, because the pipeline never
+       stalls and port B holds its victim key for several cycles before it places the victim.
+       The update then needs only the decision and these bits.
+   * - Fill line and entry memory outputs (4.1 ns from the clock on grade 8, 5.05 ns on
+       grade 7) through port B's merge and encoder into its write register
+     - Port B registers the merged dword when it issues the write and encodes it in the cycle
+       in which the array takes it. The syndrome of the written word (zero, the uncorrectable
+       mark or the injected columns) is registered with it, so a lookup that meets the write
+       in stage 4 takes that syndrome and the data bits without the encoder.
+
+A load that returned to stage 1 and whose install has ended is its port's request, ahead of
+the port's stores, and takes that port's turn in the round robin. Before, it went ahead of
+every port, so a direct miss could wait behind five ports and five replayed loads. Any load
+now waits behind at most five other ports' turns.
+
+The fill register is removed. Stage 5 writes the fill request into the fill crossing at the
+edge at which it books the miss, so the crossing's write pointer changes at that edge (E + 4
+for a request taken at E). A miss that finds the crossing full, or an earlier miss unsent,
+stays in the miss table and is written later, lowest-numbered core first.
+
+The answer stage adds one clk_bank cycle to every fill answer. A fill answer's serialization
+point is the cycle after its decision, so it returns every store merged by stage 5 up to the
+cycle of the decision. Miss table changes, the take of S2B_FILL_LINE and the choice of the
+next attached load stay in the decision cycle, so the head still moves one answer a cycle. A
+stage 5 store answer that meets a fill answer of its port in the response register waits a
+cycle in the skid register, as before.
+
+An install starts only while its core's eviction buffer is empty. Before, an install over a
+dirty victim waited in its decision for the buffer, and every install behind it waited too.
+With six cores missing in one bank and every fill evicting a dirty line, the victims of one
+frame then left only in the next frame's write slots, the installs of that frame queued
+behind the first full buffer, and a core lost its read slot every second frame, with loads
+of about 3.6 µs. Now each install waits only for its own buffer, which its write slot frees
+(S2B_EVICT_DONE at most 173 ns after the slot starts). The last install of a frame then ends
+by W5 + 173 + 253 ns, 1,846 ns after the frame starts, and a core's next miss in the bank,
+which returns to stage 1 until that install ends, is at the head of its fill crossing by
+about 2,010 ns, before the deadline of its read slot in the next frame (1,820 + 600 − 20 ns
+for core 5).
+
+The pipeline model follows these rules: a returned load takes its port's turn and a fill
+answer is merged in the cycle after its decision (switches REPLAY_FIRST and ANSWER_STAGE).
+With them the seven runs pass, progress_loads still with ``LIMIT`` = 11 because with two ports
+a returned load waits for at most one other turn, and the twelve negative runs still find
+their counterexamples. The retimed cases bank_model_install_open_timed and
+bank_pipe_install_tag_timed make their collisions again with events moved by six and three
+cycles.
+
+Frame length
+^^^^^^^^^^^^
+
+The refresh slot is lengthened from 8 to 12 clk_sdram cycles (AUTO REFRESH at 0, tRFC ends at
+7, cycles 8 to 11 spare), so the frame is 6 × 12 + 7 × 14 + 12 = 182 cycles (1.82 µs). The
+shortest legal frame stays 170 cycles. The frame is set by the worst sequential reader below.
+Each core moves 32 B per 1.82 µs, 17.6 MB/s (10 % over 16 MB/s), and the worst case of six
+fills and six dirty evictions, 192 MB/s, fits in the read and write slots' 211 MB/s with 10 %
+margin. The frame uses 96 of 182 cycles for read and write slot data (53 % of the peak), and
+its refresh every 1.82 µs stays below the 7.8 µs that 8,192 refreshes per 64 ms allow.
+
+Miss latency
+^^^^^^^^^^^^
+
+The counting rules are those of Miss latency bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 26 18
+
+   * - Step of a load that misses
+     - Cycles
+     - ns
+   * - Request taken by the port
+     - 1 core
+     - 20
+   * - Core to bank crossing
+     - 1 core, 3 bank
+     - 60
+   * - Arbitration behind five ports, replayed loads included
+     - 5 bank
+     - 67
+   * - Stages 1 to 5, miss booked and fill request written into the fill crossing
+     - 5 bank
+     - 67
+   * - Fill crossing, from the pointer change at the booking edge
+     - 3 SDRAM
+     - 30
+   * - Behind one FILL of another core in that FIFO
+     - 1 SDRAM
+     - 10
+   * - FILL at the head of its crossing to S2B_FILL_CRIT written (one cycle too late, a whole
+       frame, then slot positions 0 to 10)
+     - 194 SDRAM
+     - 1,940
+   * - SDRAM to bank crossing with its output register
+     - 1 SDRAM, 4 bank
+     - 63
+   * - Behind S2B_FILL_LINE of the previous read slot (as before)
+     - 6 bank less 6 SDRAM
+     - 20
+   * - Answer stage: decision, then merge and response register
+     - 3 bank
+     - 40
+   * - Bank to core crossing
+     - 1 bank, 3 core
+     - 73
+   * - Core takes the answer
+     - 1 core
+     - 20
+   * - Total
+     -
+     - 2,410
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 26 18
+
+   * - Step of the fifth load attached to one fill
+     - Cycles
+     - ns
+   * - Attaching load to the end of its stage 5, behind five ports
+     - 2 core, 13 bank
+     - 213
+   * - Owner's miss booked one cycle earlier
+     - −1 bank
+     - −13
+   * - Fill crossing, FILL at the head
+     - 3 SDRAM
+     - 30
+   * - FILL at the head to S2B_FILL_LINE written (194 + 6)
+     - 200 SDRAM
+     - 2,000
+   * - SDRAM to bank crossing with its output register
+     - 1 SDRAM, 4 bank
+     - 63
+   * - Decisions for four other attached loads first, one a cycle
+     - 4 bank
+     - 53
+   * - Answer stage
+     - 3 bank
+     - 40
+   * - Bank to core crossing
+     - 1 bank, 3 core
+     - 73
+   * - Core takes the answer
+     - 1 core
+     - 20
+   * - Total
+     -
+     - 2,480
+
+The direct miss meets 2.5 µs with 90 ns (3.6 %) and the attached load with 20 ns (0.8 %),
+against 63 ns and 7 ns before. Against the tables of Miss latency bound, the round robin of
+replays saves 67 ns and 53 ns, the fill request written at booking saves 13 ns in each, the
+answer stage costs 13 ns in each and the longer frame 40 ns in each.
+
+Sequential reading
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step of a sequential reader, from the start of its read slot, worst case
+     - ns
+   * - Slot start to S2B_FILL_CRIT written at slot position 10, then to the core, behind the
+       previous slot's S2B_FILL_LINE (110 + 63 + 20 + 40 + 73 + 20)
+     - 326
+   * - Three hits, each 20 + 60 + 67 + 80 + 73 + 20
+     - 960
+   * - Four loads answered from the held half, three core cycles each
+     - 240
+   * - Next line's miss to the head of its fill crossing two cycles before the slot, behind
+       one FILL of another core (20 + 60 + 67 + 67 + 30 + 10 + 20)
+     - 274
+   * - Total before the next read slot of the core
+     - 1,800
+
+The reader keeps one line per frame of 1,820 ns with 20 ns for the instructions of its loop.
+Counted with a cycle for a fill register and one for the crossing's source, as Sequential
+reading counts them, the total is 1,813 ns and 7 ns are left. The 16 MB/s of the requirements
+therefore holds for a sequential reader by the arithmetic, though only just.
+
+Store acceptance and FENCE
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two rules give every store a bound.
+
+B2S_URGENT names the entry that blocks the refused store, with that entry's owner and shared
+bit. That is the refused core's reserved entry, or, while that entry is open on a line whose
+closed entry has not retired, that closed entry. When the closed entry is a shared entry and
+the owner's other shared entry still holds their common drain place (closed and issued), the
+mark names the one in the place, because the slot side honours a mark only for the entry that
+its place holds. The bank sends the mark again whenever the named entry retires or a DRAIN of
+another shared entry of the same owner enters the place, so the marked place always holds, or
+next receives, the entry that must drain next. The slot side serves a core's urgent places
+ahead of its other places, in rotation among them. A flag whose entry retired without an SDRAM
+drain stays set until that entry number next drains in the place, so up to all eight of a
+core's places (four banks, reserved and shared) can be urgent, and an urgent place is served
+within eight of its owner's drain opportunities, whatever that owner's own refusals.
+
+Port B takes closed entries in rotation, from the entry after the last one served, instead of
+lowest-numbered first, and the message register takes DRAINs in the same rotation. A closed
+entry therefore waits for at most seven other entry jobs and the job in progress, each at most
+25 cycles (a drain of a resident line with four partial dwords, 5 + 4 × 5), 200 cycles in all.
+Installs rank first and no longer wait in their decision, and in one bank they are at most six
+a frame of 19 cycles each, 114 of the frame's 136 clk_bank cycles. In any n frames the other
+jobs get at least 136n − 114(n + 1) cycles, which reaches 200 for n = 15, so the port B
+decision of a closed entry comes within 15 frames (27.3 µs), and within 200 cycles (2.7 µs)
+when no install runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step of one blocking entry, worst case
+     - ns
+   * - Port B decision
+     - 27,300
+   * - Issue deferred while the line has a fill in flight or sits in an eviction buffer
+       (1,820 + 140 + 63 + 13 + 93)
+     - 2,129
+   * - Messages ahead of the DRAIN (2 × 120 + 7 × 110 + 6 × 120 + 7 × 110)
+     - 2,500
+   * - DRAIN into the held register, intake and place, seen by the drain slot choice
+     - 226
+   * - Eight opportunities of the owner, each six frames apart with every write slot evicting
+     - 87,360
+   * - Drain slot, S2B_DRAIN_DONE crossing and retirement
+     - 243
+   * - Blocking entry retired
+     - 119,758
+
+A store refused for its reserved entry waits for one blocking entry. A store whose reserved
+entry is open behind a closed entry of its line waits for up to three in turn: the owner's
+other shared entry in the common place, the closed entry, then its own reserved entry, whose
+port B decision follows the close (one cycle) after the closed entry retires. The owner of the
+closed entry may be the same core or another one that keeps being refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Store, with every write slot evicting
+     - Bound
+     - One urgent place, no install
+   * - Blocked by its reserved entry: posting to refusal (201), one blocking entry, resent
+       store accepted (253)
+     - 120.2 µs
+     - 19.1 µs
+   * - Blocked by its reserved entry open behind a closed entry of the same line, of any
+       core: three blocking entries and a close (201 + 3 × 119,758 + 13 + 253)
+     - 359.7 µs
+     - 56.5 µs
+   * - FENCE, or the newest of SQ_DEPTH = 4 queued stores, each of the four the case above
+     - 1,439.0 µs
+     - 226.1 µs
+   * - Store instruction stalled on a full store queue (the oldest store's bound)
+     - 359.7 µs
+     - 56.5 µs
+
+The last column has one urgent place per owner and no install during the decision (2,667 ns
+and 10,920 ns in the rows above). Each later store of a queue is refused only after the one
+before has been accepted, so a FENCE adds the four bounds, and its cp_fence_done follows the
+last RSP_ACCEPT by one crossing, which the resend row already counts. The worst figures are
+bounds, far above what the slot side gives in practice, and a core that waits that long on a
+FENCE or a full store queue does not keep its 16 MB/s meanwhile. tb_bank_store_behind_refused_entry
+makes the case with the other core refused throughout and prints the wait with this bound.
+
+Way locking
+^^^^^^^^^^^
+
+Release 2.0 adds a 4-bit lock mask per core, written through cache control. Cache control
+sends the six masks to each bank as a cache control command (the existing toggle crossing,
+no new quasi-static bus) whenever a mask is written, whenever it sees the bank leave its
+reset sweep, and after a clk_core domain reset, which returns the masks to their reset value
+of zero, once the bank is running. The bank keeps the masks and their or in flip-flops,
+cleared by a bank reset until the next command. Port B applies them in its decision cycle,
+which works from latched tags, dirty and pseudo-LRU bits, so they add no path from the
+lookups. An install chooses the first invalid way that its owner has not locked, else the
+pseudo-LRU way forced away from locked subtrees. With no allowed way the install ends after
+its decision, frees the miss and releases the loads waiting for it, and the closed entries of
+the line become absent and drain in an SDRAM slot. An allocation avoids every way in the or of
+the masks and, with none left, marks the entry absent like a partial one. The masks take 28
+flip-flops, the masked victim choice about 40 LUTs and the skipped install about 30, under 2 %
+of the bank and well inside a tenth.
+
+INVALIDATE and the bound
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The INVALIDATE sweep ranks first on port B for 256 cycles (3.4 µs), and an install that is
+due meanwhile waits for it. The miss bound is therefore suspended while an INVALIDATE runs,
+as during a domain reset, for a host command that discards dirty data.
+
+Figures of the source
+^^^^^^^^^^^^^^^^^^^^^
+
+The bank was timed alone with ``make ooc-bank`` (nextpnr --placer static, 100 MHz) on the
+default seed and with ``--seed 2`` and ``--seed 3``, and with its crossing by ``make
+ooc-bank-unit`` (clk_bank 100 MHz, clk_sdram 133 MHz, default seed). Every run misses the
+100 MHz asked of the bank alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run (commit 1841edb)
+     - Default seed
+     - Seed 2
+     - Seed 3
+   * - Bank alone, grade 8
+     - 92.53 MHz
+     - 91.37 MHz
+     - 92.46 MHz
+   * - Bank alone, grade 7
+     - 79.76 MHz
+     - 76.68 MHz
+     - 78.40 MHz
+   * - Bank with crossing, clk_bank, grade 8 and 7
+     - 86.54 and 75.48 MHz
+     -
+     -
+   * - Bank with crossing, clk_sdram, grade 8 and 7
+     - 238.2 and 208.1 MHz
+     -
+     -
+
+Before the reorganization the bank reached 83.86 MHz on grade 8 and 72.89 MHz on grade 7
+(default seed), with 9,063 logic cells. It now takes 9,538 cells, 4,536 flip-flops and 31 DP16KD.
+The worst paths left start at block RAM outputs, whose clock to output is 4.1 ns on grade 8
+and 5.05 ns on grade 7: the tag array into the stage 3 hit, and the stage 5 decision (its
+syndrome decode and the store choice) into the table updates, the scrub capture and the
+response registers. A block RAM output register would remove the first at the cost of a
+lookup stage, which the miss bound has no margin left to pay.
+
+The top-level testbench passes 193 checks. The worst-case run (``make sim-top-worst``, 100
+passes) passes 129 checks, with every monitor at OVER 0 and the largest latency 2,220 ns
+(summing loop on shared sets, cores 1 and 3). Every core reads 17.05 to 17.61 MB/s of words
+in every phase (17.58 MB/s of fills in the summing loop, 16.83 to 17.05 MB/s in the streaming
+loop).
+
+Where the sections below give other figures (the fill register, replayed loads ahead of every
+port, the frame of 178 cycles, the store bounds, the bank's speed), this organization
+replaces them.
+
 Lookup pipeline
 ~~~~~~~~~~~~~~~
 
@@ -939,11 +1390,11 @@ beats.
      - one drain, turn rotating over the cores by frame, else a flush write-back
    * - F
      - 1
-     - 8
+     - 12
      - auto refresh
    * - Frame
      -
-     - 178 (1.78 µs)
+     - 182 (1.82 µs)
      - order R0..R5, W0..W5, D, F
 
 Slot side
@@ -1171,29 +1622,29 @@ every slot ends with its bank precharged.
        of a write from a following read.
    * - Drain, 14
      - as write
-   * - Refresh, 8
+   * - Refresh, 12
      - AUTO REFRESH at 0 (every bank is idle because the previous slot precharged), tRFC ends
-       at 7. One cycle is spare.
+       at 7. Four cycles are spare, set by the sequential reader (Organization for 75 MHz).
 
 The last read beat leaves the SDRAM pins during cycle 0 of the next slot, and a following write
 drives DQ from cycle 2, so the bus turns around without contention. The shortest legal frame is
-6 × 12 + 7 × 13 + 7 = 170 cycles, and the frame of 178 keeps 8 cycles (4.5 %) in reserve.
+6 × 12 + 7 × 13 + 7 = 170 cycles, and the frame of 182 keeps 12 cycles (6.6 %) in reserve.
 
 Bandwidth
 ~~~~~~~~~
 
-Each core gets one read and one write per frame, 32 B per 1.78 µs in each direction, which is
-17.98 MB/s, 18.0 MB/s against the required 16 MB/s (12 % margin). The worst case of the
+Each core gets one read and one write per frame, 32 B per 1.82 µs in each direction, which is
+17.58 MB/s, 17.6 MB/s against the required 16 MB/s (10 % margin). The worst case of the
 requirements is six cores at 16 MB/s of fills with every fill evicting a dirty line, 96 MB/s of
-reads and 96 MB/s of writes, 192 MB/s in all. The read and write slots carry 6 × 2 × 18.0 =
-216 MB/s, so the worst case fits with 12 % margin, and the drain slot reserves 18.0 MB/s for
+reads and 96 MB/s of writes, 192 MB/s in all. The read and write slots carry 6 × 2 × 17.58 =
+211 MB/s, so the worst case fits with 10 % margin, and the drain slot reserves 17.6 MB/s for
 stores on top.
 
 The requirements quote 400 MB/s peak and 280 MB/s at 70 % efficiency. The closed-page frame does
 not reach that efficiency, because every 8-beat burst costs a 12 or 14 cycle slot and refresh
-takes its own slot. Of the 178 cycles, 12 × 8 = 96 carry read and write slot data, 54 % of
-the peak (216 MB/s) for the worst case, and 13 × 8 = 104 carry data with the drain slot, 58 %
-(234 MB/s). The external 280 MB/s figure stands as stated in the requirements and is not
+takes its own slot. Of the 182 cycles, 12 × 8 = 96 carry read and write slot data, 53 % of
+the peak (211 MB/s) for the worst case, and 13 × 8 = 104 carry data with the drain slot, 57 %
+(229 MB/s). The external 280 MB/s figure stands as stated in the requirements and is not
 claimed for this frame. The figure that the product needs, 192 MB/s in the worst case, is met.
 
 A core gets its 18.0 MB/s only when its next miss reaches the head of its fill crossing two
@@ -1551,12 +2002,12 @@ READ leaves the controller's command register, this is edge CL + 2 = 5 of that b
 Refresh retention
 ~~~~~~~~~~~~~~~~~
 
-One refresh per frame refreshes all 8,192 rows every 8,192 × 1.78 µs = 14.58 ms, 4.4 times the
+One refresh per frame refreshes all 8,192 rows every 8,192 × 1.82 µs = 14.91 ms, 4.3 times the
 rate that 64 ms needs. The SDRAM's own row counter runs on across a reset of the SDRAM domain,
-so a row goes without refresh for 14.58 ms plus the time without refresh commands. That time
+so a row goes without refresh for 14.91 ms plus the time without refresh commands. That time
 is the reset itself, the initialization (at most 200.2 µs) and at most one frame. Retention
-needs 14.58 + t + 0.2 + 0.002 ≤ 64 ms, so t ≤ 49.2 ms. Contents are specified as kept when the
-domain stays in reset less than 45 ms, which leaves 4.2 ms of margin. A host-requested reset
+needs 14.91 + t + 0.2 + 0.002 ≤ 64 ms, so t ≤ 48.9 ms. Contents are specified as kept when the
+domain stays in reset less than 45 ms, which leaves 3.9 ms of margin. A host-requested reset
 lasts a few microseconds and keeps the contents unless its slot wait is cut.
 
 During reset the pins carry NOP with DQM high. A host-requested reset is synchronized to
@@ -2388,12 +2839,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67, 100
    * - Cache bank
      - 3,200
-     - 9,172
-     - 4,147
+     - 9,538
+     - 4,536
      - 97
      - 31
      - 0
-     - 80.0 / 68.1
+     - 92.5 / 79.8
      - 100
    * - Bank crossing
      -
@@ -2433,9 +2884,9 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - clk_tx 195.7 / 167.1, RX clock 175.9 / 176.4, clk_core 125.9 / 107.2
      - 167, 167, 67
 
-The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against 100 MHz, 9,063
-cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
-above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
+The cache bank misses its target on both grades (92.53 MHz and 79.76 MHz against 100 MHz on the
+default seed, 9,538 cells, Organization for 75 MHz), though it now meets its 75 MHz clock on
+both. The SDRAM side of the final RTL
 misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
 other unit meets its target on both grades. The units add up to 66,132 cells: four banks
 36,688, four bank crossings 2,536, six cores 15,846, six ports 3,462, the host block 4,258 and
@@ -3215,17 +3666,17 @@ Known issues
    * - Issue
      - Reason
    * - Miss bound margin
-     - The fifth load attached to one fill, behind four replayed loads in stage 1, takes
-       2,493 ns in the arithmetic, 7 ns inside the bound, and a direct miss 2,437 ns (Miss
-       latency bound). No simulation has produced either case, and the largest latency
-       measured is 2,200 ns.
+     - The fifth load attached to one fill takes 2,480 ns in the arithmetic, 20 ns inside the
+       bound, and a direct miss 2,410 ns (Organization for 75 MHz). No simulation has produced
+       either case, and the largest latency measured is 2,220 ns.
    * - Read rate of a loop with more work per line
      - A core whose loop spends more core cycles per line than Sequential reading leaves gets
        its read slot every second frame, 8.99 MB/s of fills. The summing loop of the
        top-level testbench keeps 110 to 130 ns of its line in the measured trace and reads
-       17.43 MB/s or more, but the worst case of Sequential reading, with every hit behind
-       five ports, leaves no cycle for any loop, so the rate of a sequential reader is shown
-       by measurement and not by the arithmetic.
+       17.58 MB/s, and the worst case of a sequential reader, with every hit behind five
+       ports, leaves 20 ns of the 1,820 ns frame for the instructions of its loop
+       (Organization for 75 MHz), 7 ns if the fill crossing's source cycle is counted as
+       before.
    * - Load of a line whose fill line holds the head
      - A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer
        queue, or in the cycles in which the fill line memory is written, waits for the whole
@@ -3233,9 +3684,12 @@ Known issues
        after the take. This costs rate, not order, and the pipeline model's progress bound
        counts it (Bank rules against the models).
    * - Cache bank area and timing
-     - One bank is 9,063 logic cells, 1,063 above the 8,000 cells of its share, and reaches
-       83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed out of context, below the target of
-       100 MHz on both grades and below its 75 MHz clock on grade 7.
+     - One bank is 9,538 logic cells, 1,538 above the 8,000 cells of its share, and reaches
+       91.37 to 92.53 MHz (grade 8) and 76.68 to 79.76 MHz (grade 7) routed out of context on
+       three seeds, below the target of 100 MHz on both grades. With its crossing it reaches
+       86.54 and 75.48 MHz. The worst paths start at block RAM outputs (Organization for
+       75 MHz). The image packs to 67,225 logic cells (80 %) and 193 of 208 DP16KD, 205 with
+       the MACs.
    * - Image timing
      - clk_bank misses 75 MHz on every routed seed: 60.31, 63.69 and 59.33 MHz for the final
        RTL (commit 8439da6, seeds 2 to 4), 66.38 and 60.97 MHz for commit 604b451 with the same
@@ -3245,7 +3699,8 @@ Known issues
        violation. The clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints of
        commit 2ae6c11 arrive after 13.0 ns, in the crossings' answer registers into the bank's choices, the
        lookup pipeline, port B and the message logic, and each bank spreads over up to 77
-       columns. Placement regions for the banks did not help. The bank alone reaches 83.9 MHz.
+       columns. Placement regions for the banks did not help. The reorganized bank and its
+       regions (flow/floorplan_banks.tsv) have not been placed or routed in the image.
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.
@@ -3258,14 +3713,14 @@ Known issues
      - No test reaches an install or flush job waiting in DECIDE for its eviction buffer while
        a DRAIN copy is in the message register, the case in which a claim of the entry memory
        read would deadlock the bank.
-   * - Store bound behind another core's closed entry
-     - With urgent drains first, a core that keeps being refused can hold back its closed
-       entry, and the store of the other core then has no bound. The message model does not
-       cover this case.
-   * - Store bound leaves out the port B decision
-     - The store and FENCE figures count the message waits in the bank, but not the wait of
-       a closed entry for the port B job that finds its line absent, and not a buffer or entry
-       that sends a second message within the wait. None of them has been measured.
+   * - Store and FENCE bounds
+     - Every store has a bound (Organization for 75 MHz), up to 359.7 µs for a store behind a
+       closed entry of its line and 1,439 µs for a FENCE in the worst case. Only
+       tb_bank_store_behind_refused_entry measures one case (the other core's closed entry,
+       that core refused throughout). A closed entry waiting behind the owner's other shared
+       entry in their common place has no directed test, and the message model does not
+       cover the marks. A buffer or entry that sends a second message within the wait is not
+       counted.
    * - Bank crossing at reset assertion
      - Each crossing end clears only while both sides' FIFO clears are high (design review
        R33, shown in bank_crossing_tb). This relies on each side staying in reset longer than
