@@ -46,7 +46,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--equivalent", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                            "mutants_equivalent.tsv"))
     args = parser.parse_args()
+
+    # faults shown to be equivalent stay in the table, planted but not run
+    equivalent = {}
+    for line in open(args.equivalent).read().splitlines():
+        if line and not line.startswith("#"):
+            fields = line.split("\t")
+            if len(fields) != 2 or not fields[1].strip():
+                sys.exit(f"{args.equivalent}: expected 'id<TAB>reason': {line!r}")
+            equivalent[fields[0]] = fields[1]
+    unknown = sorted(set(equivalent) - {row[0] for row in
+                     (line.split("\t") for line in open(args.table).read().splitlines()[1:] if line)})
+    if unknown:
+        sys.exit(f"{args.equivalent}: rows not in the table: {' '.join(unknown)}")
 
     rows = [line.split("\t") for line in open(args.table).read().splitlines()[1:] if line]
     os.makedirs(args.work, exist_ok=True)
@@ -77,6 +92,9 @@ def main():
             failed += 1
             print(f"{number}: {path} {operator}: cannot plant ({problem}), the row must be redrawn "
                   f"only if its logic was deleted")
+            continue
+        if number in equivalent:
+            print(f"{number}: {path} {operator}: equivalent, listed ({equivalent[number]})")
             continue
         try:
             status = run_check(tree, check, os.path.join(args.work, f"{number}.log"))
