@@ -571,6 +571,7 @@
 
   task automatic start_up();
     reset_state();
+    phy.ppm = real'(source.range(-100, 100));
     #100;
     @(posedge clk_tx);
     #0.5 rst_tx = 1'b0;
