@@ -9,9 +9,9 @@ ETH_TB_SOURCES := tests/models/ecp5_prims.sv $(ETH_TB_MODELS) tests/tb/eth/eth_m
                   tests/tb/eth/eth_mac_tests.svh
 
 ETH_MODEL_TESTS := pass:tb_eth_model_loopback:1 pass:tb_eth_model_loopback:2 \
-                   pass:tb_eth_model_checker:1 pass:tb_eth_model_mdio:1
+                   pass:tb_eth_model_checker:1 pass:tb_eth_model_mdio:1 pass:tb_eth_env:1
 ETH_MODEL_FAULTS := fault:tb_eth_model_loopback:checker_crc fault:tb_eth_model_loopback:checker_drop \
-                    fault:tb_eth_model_loopback:drop_expected
+                    fault:tb_eth_model_loopback:drop_expected fault:tb_eth_env:env_drop
 
 ETH_TESTS := registers rx_frames rx_line_rate rx_errors rx_full release_race same_cycle buffer_stream tx_frames \
              tx_line_rate tx_queue line_rate_both irq reset_edges \
@@ -37,10 +37,11 @@ ETH_TB_LONG := $(foreach test,$(ETH_TESTS),$(foreach seed,2 3 4 5 6 7 8 9,pass:t
 
 .PHONY: sim-eth release-eth
 
-$(ETH_TB_BUILD)/eth_model_tb: $(ETH_TB_MODELS) tests/tb/eth/eth_model_tb.sv mk/eth_tb.mk
+$(ETH_TB_BUILD)/eth_model_tb: $(ETH_TB_MODELS) tests/tb/top/eth_env.sv tests/tb/eth/eth_model_tb.sv mk/eth_tb.mk
 	@mkdir -p $(ETH_TB_BUILD)
 	$(ETH_TB_VERILATOR) --top-module eth_model_tb --Mdir $(ETH_TB_BUILD)/model_obj -o ../eth_model_tb \
-	  $(ETH_TB_MODELS) tests/tb/eth/eth_model_tb.sv > $(ETH_TB_BUILD)/model_verilate.log 2>&1 \
+	  $(ETH_TB_MODELS) tests/tb/top/eth_env.sv tests/tb/eth/eth_model_tb.sv \
+	  > $(ETH_TB_BUILD)/model_verilate.log 2>&1 \
 	  || { grep -E "%Error" $(ETH_TB_BUILD)/model_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
 $(ETH_TB_BUILD)/eth_mac_tb: $(ETH_TB_RTL) $(ETH_TB_SOURCES) mk/eth_tb.mk
@@ -51,17 +52,28 @@ $(ETH_TB_BUILD)/eth_mac_tb: $(ETH_TB_RTL) $(ETH_TB_SOURCES) mk/eth_tb.mk
 	  > $(ETH_TB_BUILD)/mac_verilate.log 2>&1 \
 	  || { grep -E "%Error" $(ETH_TB_BUILD)/mac_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
 
+$(ETH_TB_BUILD)/eth_env_tb: $(ETH_TB_RTL) $(ETH_TB_SOURCES) tests/tb/top/eth_env.sv \
+                            tests/tb/eth/eth_env_tb.sv mk/eth_tb.mk
+	$(call tests_require,rtl/eth/eth_mac.sv)
+	@mkdir -p $(ETH_TB_BUILD)
+	$(ETH_TB_VERILATOR) --top-module eth_env_tb --Mdir $(ETH_TB_BUILD)/env_obj -o ../eth_env_tb \
+	  $(ETH_TB_RTL) tests/models/ecp5_prims.sv $(ETH_TB_MODELS) tests/tb/top/eth_env.sv \
+	  tests/tb/eth/eth_env_tb.sv > $(ETH_TB_BUILD)/env_verilate.log 2>&1 \
+	  || { grep -E "%Error" $(ETH_TB_BUILD)/env_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
+
 # ETH_TB_PLANT=<fault> runs every test with one planted fault of the testbench, so they fail
 ETH_TB_PLANT ?=
 
 # both lists run whatever the first one gives, and either failing fails the target
-sim-eth: $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/eth_mac_tb
+sim-eth: $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/eth_mac_tb $(ETH_TB_BUILD)/eth_env_tb
 	@status=0; \
 	export ETH_TB_OPTIONS="$(if $(ETH_TB_PLANT),+fault=$(ETH_TB_PLANT))"; \
 	tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_model_tb $(ETH_TB_BUILD)/model_logs \
 	  $(ETH_MODEL_TESTS) $(ETH_MODEL_FAULTS) || status=1; \
 	tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_mac_tb $(ETH_TB_BUILD)/mac_logs \
 	  $(ETH_TB_TESTS) $(ETH_TB_FAULTS) || status=1; \
+	tests/tb/eth/run.sh $(ETH_TB_BUILD)/eth_env_tb $(ETH_TB_BUILD)/env_logs \
+	  pass:tb_eth_env_echo:1 fault:tb_eth_env_echo:env_echo || status=1; \
 	exit $$status
 
 release-eth: $(ETH_TB_BUILD)/eth_mac_tb

@@ -72,6 +72,12 @@ package eth_model_pkg;
     endfunction
   endclass
 
+  function automatic bit same_bytes(bytes_t a, bytes_t b);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[i]) if (a[i] != b[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic string hex_of(bytes_t data, int first, int count);
     string text;
     text = "";

@@ -249,11 +249,18 @@ module rgmii_phy
     return expected_length.size();
   endfunction
 
-  function automatic bytes_t expected_head(bit other = 1'b0);
+  function automatic bytes_t expected_entry(int k, bit other = 1'b0);
     bytes_t data;
-    for (int i = 0; i < expected_length[0]; i++)
+    int first;
+    first = 0;
+    for (int i = 0; i < k; i++) first += expected_length[i];
+    for (int i = first; i < first + expected_length[k]; i++)
       data.push_back(other ? expected_other[i] : expected_bytes[i]);
     return data;
+  endfunction
+
+  function automatic bytes_t expected_head(bit other = 1'b0);
+    return expected_entry(0, other);
   endfunction
 
   function automatic void drop_head();
@@ -295,6 +302,11 @@ module rgmii_phy
   // planted checker faults, so a broken comparison shows up as a failing test
   string plant = "none";
 
+  // with allow_skip set, expected frames ahead of the one that arrives are dropped and counted,
+  // for frames that the device may drop
+  bit allow_skip = 1'b0;
+  int frames_skipped = 0;
+
   function automatic void judge(bytes_t line_bytes, bit had_error);
     bytes_t body, want, data, alternative;
     int     n, prefix, start;
@@ -328,6 +340,13 @@ module rgmii_phy
         return;
       end
     end
+    if (allow_skip)
+      for (int k = 1; k < expected_count(); k++)
+        if (same_bytes(wire_body(expected_entry(k)), body)) begin
+          repeat (k) drop_head();
+          frames_skipped += k;
+          break;
+        end
     data = expected_head();
     want = wire_body(data);
     alternative = wire_body(expected_head(1'b1));

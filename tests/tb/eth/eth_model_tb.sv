@@ -40,7 +40,9 @@ module eth_model_tb;
   logic mdio_line;
   int   station_preamble = 32;
 
-  assign mdio_line = phy_oe ? phy_out : station_oe ? station_out : 1'b1;
+  bit   use_env = 1'b0;
+
+  assign mdio_line = phy_oe ? phy_out : station_oe && !use_env ? station_out : 1'b1;
 
   always @(posedge mdc) if (phy_oe && station_oe) fail("both ends drive mdio");
 
@@ -53,7 +55,7 @@ module eth_model_tb;
     station_oe = drive;
     station_out = value;
     #100 mdc = 1'b1;
-    seen = mdio_line;
+    seen = use_env ? env_mdio : mdio_line;
     #200 mdc = 1'b0;
     #100;
   endtask
@@ -83,6 +85,27 @@ module eth_model_tb;
   endtask
 
   frame_source source;
+
+  // the top-level environment with each port's line looped back into its own checker
+  logic       env_rxc [2], env_rx_ctl [2], env_int_n [2], env_stop = 1'b0;
+  logic [3:0] env_rxd [2];
+  wire        env_mdio, env_mdio_other;
+  int         env_sent [2], env_received [2], env_matched [2], env_errors;
+
+  assign env_mdio = station_oe && use_env ? station_out : 1'bz;
+
+  eth_env #(.SEED(5), .STOP_PORT(1)) env (
+    .rgmii0_rxc(env_rxc[0]), .rgmii0_rx_ctl(env_rx_ctl[0]), .rgmii0_rxd(env_rxd[0]),
+    .rgmii0_txc(env_rxc[0]), .rgmii0_tx_ctl(env_rx_ctl[0]), .rgmii0_txd(env_rxd[0]),
+    .rgmii0_mdc(use_env && mdc), .rgmii0_mdio(env_mdio), .rgmii0_phy_rst_n(1'b1),
+    .rgmii0_int_n(env_int_n[0]),
+    .rgmii1_rxc(env_rxc[1]), .rgmii1_rx_ctl(env_rx_ctl[1]), .rgmii1_rxd(env_rxd[1]),
+    .rgmii1_txc(env_rxc[1]), .rgmii1_tx_ctl(env_rx_ctl[1]), .rgmii1_txd(env_rxd[1]),
+    .rgmii1_mdc(1'b0), .rgmii1_mdio(env_mdio_other), .rgmii1_phy_rst_n(1'b1),
+    .rgmii1_int_n(env_int_n[1]),
+    .clock_stop(env_stop), .sent(env_sent), .received(env_received), .matched(env_matched),
+    .errors(env_errors)
+  );
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -258,6 +281,46 @@ module eth_model_tb;
     take_failures("mdio", mdio.failures, 0);
   endtask
 
+  // traffic both ways, a clock stop between frames, management through the pin
+  task automatic test_env();
+    logic [15:0] value;
+    env.frames = '{40, 25};
+    env.size_low = '{MIN_FRAME, 200};
+    env.size_high = '{MAX_FRAME, 300};
+    env.drift(1, -100.0, 0.0);
+    if (fault == "env_drop") begin
+      #1 env.phy0.drop_head();
+    end
+    env.start_traffic(0);
+    env.start_traffic(1);
+    #1000;
+    if (fault == "env_drop") env.phy0.drop_head();
+    wait (!env.running[1]);
+    env_stop = 1'b1;
+    #2000;
+    env_stop = 1'b0;
+    #100;
+    env.frames[1] = 10;
+    env.start_traffic(1);
+    #100;
+    wait (!env.running[0] && !env.running[1]);
+    #500;
+    env.report();
+    check(env_sent[0] == 40 && env_received[0] == 40 && env_matched[0] == 40,
+          $sformatf("port 0 sent %0d, received %0d, matched %0d of 40", env_sent[0],
+                    env_received[0], env_matched[0]));
+    check(env_sent[1] == 35 && env_received[1] == 35 && env_matched[1] == 35,
+          $sformatf("port 1 sent %0d, received %0d, matched %0d of 35", env_sent[1],
+                    env_received[1], env_matched[1]));
+    check(env.cut[1] == 0 && env.phy1.clock_stopped == 1'b0, "the clock stop between frames");
+    use_env = 1'b1;
+    station(1'b0, 5'd1, 5'd9, 16'hBEEF, value);
+    station(1'b1, 5'd1, 5'd9, 16'h0, value);
+    check(value == 16'hBEEF, $sformatf("register 9 reads %04x through the pin", value));
+    use_env = 1'b0;
+    check(env_errors == 0, $sformatf("%0d failures in the environment", env_errors));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("fault=%s", fault));
@@ -270,6 +333,7 @@ module eth_model_tb;
       "tb_eth_model_loopback": test_loopback();
       "tb_eth_model_checker": test_checker_faults();
       "tb_eth_model_mdio": test_mdio();
+      "tb_eth_env": test_env();
       default: fail("unknown test");
     endcase
 
