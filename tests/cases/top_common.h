@@ -15,23 +15,33 @@
 #define TAIL_CYCLES     0x078
 #define TAIL_WORDS      0x07c
 
-// CONFIG: [5:0] cores taking part, [15:8] measured passes, [23:16] passes under resets,
-// [24] worst-case traffic only, [31:25] passes of each early worst-case phase; zero runs
-// alone with the default passes
+// CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks,
+// [15:8] measured passes, [23:16] passes under resets, [24] worst-case traffic only,
+// [31:25] passes of each early worst-case phase; zero runs alone with the default passes
+#define CONFIG_CHECKS    (1u << 6)
 #define CONFIG_TAIL_ONLY (1u << 24)
 #define CONFIG_EARLY(config) ((config) >> 25)
 
 // mailbox words: 0 to 5 core status, 6 host command
 #define MAILBOX(n)      REG32(MAILBOX_BASE + 4 * (n))
-#define HOST_PAUSE      1u
-#define HOST_HOLD_EARLY 2u
-#define HOST_HOLD_AFTER 4u
-#define STATUS_PAUSED   0xa5e00000u
-#define STATUS_EARLY    0x7a100000u
-#define STATUS_EARLY_DONE 0x7a130000u
-#define STATUS_TAIL     0x7a110000u
-#define STATUS_UNDER    0x7a120000u
-#define STATUS_DONE     0xd0e00000u
+#define HOST_PAUSE           1u
+#define HOST_HOLD_EARLY      2u
+#define HOST_HOLD_AFTER      4u
+#define HOST_HOLD_CHECKS     8u
+#define HOST_ECC_SINGLE      16u
+#define HOST_ECC_DOUBLE      32u
+#define HOST_HOLD_CHECKS_END 64u
+#define STATUS_PAUSED        0xa5e00000u
+#define STATUS_EARLY         0x7a100000u
+#define STATUS_EARLY_DONE    0x7a130000u
+#define STATUS_TAIL          0x7a110000u
+#define STATUS_UNDER         0x7a120000u
+#define STATUS_DONE          0xd0e00000u
+#define STATUS_CHECKS        0x7c100000u
+#define STATUS_BUFFERED      0x7c110000u
+#define STATUS_ECC_SINGLE    0x7c120000u
+#define STATUS_ECC_DOUBLE    0x7c130000u
+#define STATUS_CHECKS_DONE   0x7c140000u
 
 #define SEMAPHORE(n)    REG32(SEMAPHORE_BASE + 4 * (n))
 
@@ -47,12 +57,25 @@
 #define WORST_BASE      0x01000000u
 #define OWN_SETS_BASE   0x01400000u
 #define PROBE_BASE      0x01800000u
+#define MISALIGNED_BASE 0x00500000u
+#define BUFFERED_BASE   0x00510000u
+#define ECC_SINGLE_LINE 0x00522a80u
+#define ECC_DOUBLE_LINE 0x00522b00u
+
+// core addresses that fault: unmapped, the MAC window of cores 0 to 3, no sysctl register
+#define UNMAPPED_ADDR   0x30000000u
+#define MAC_WINDOW      0x20000000u
+#define REGBUS_UNKNOWN  0x1000001cu
 #define WAY_STRIDE      0x8000u
+
+#define TEXT(x) VALUE_TEXT(x)
+#define VALUE_TEXT(x) #x
 
 #define SD32(off) (*(volatile uint32_t *)(uintptr_t)(SDRAM_BASE + (off)))
 #define SD16(off) (*(volatile uint16_t *)(uintptr_t)(SDRAM_BASE + (off)))
 #define SD8(off)  (*(volatile uint8_t *)(uintptr_t)(SDRAM_BASE + (off)))
 
+#define SIG_CHECKS      0x310
 #define SIG_RECORDS     0xc00
 #define SIG_RECORD_MAX  32
 
@@ -63,6 +86,13 @@ static inline uint32_t hart_id(void) {
   __asm__ volatile("csrr %0, mhartid" : "=r"(value));
   return value;
 }
+
+#define CSR_READ(name) ({ uint32_t value_; __asm__ volatile("csrr %0, " #name : "=r"(value_)); value_; })
+#define CSR_WRITE(name, value) __asm__ volatile("csrw " #name ", %0" :: "r"(value))
+#define CSR_SET(name, value) __asm__ volatile("csrs " #name ", %0" :: "r"(value))
+#define CSR_CLEAR(name, value) __asm__ volatile("csrc " #name ", %0" :: "r"(value))
+
+static inline void wfi(void) { __asm__ volatile("wfi" ::: "memory"); }
 
 static inline uint32_t cycles(void) {
   uint32_t value;

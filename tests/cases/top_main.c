@@ -108,6 +108,188 @@ static uint32_t stream(uint32_t hart, uint32_t passes, int own_sets) {
   return total;
 }
 
+// Every exception the core raises, each returning past itself. a0 holds an SDRAM address,
+// a1 a scratchpad address, a2 an unmapped address, a3 an unknown register and a4 the MAC
+// window, zero on a core that has MAC buffers. The fetch fault resumes at the next label.
+__asm__(".globl raise_exceptions\n"
+        "raise_exceptions:\n"
+        "  ecall\n"
+        "  ebreak\n"
+        "  csrr t0, 0x7c0\n"
+        "  csrw mhartid, zero\n"
+        "  lw t0, 2(a0)\n"
+        "  lh t0, 1(a1)\n"
+        "  sw t0, 2(a0)\n"
+        "  sh t0, 3(a1)\n"
+        "  lw t0, 0(a2)\n"
+        "  sw t0, 0(a2)\n"
+        "  lw t0, 0(a3)\n"
+        "  sw t0, 0(a3)\n"
+        "  beqz a4, 1f\n"
+        "  lw t0, 0(a4)\n"
+        "  sw t0, 4(a4)\n"
+        "1:\n"
+        "  la t1, 2f\n"
+        "  sw t1, " TEXT(TRAP_RESUME) "(x0)\n"
+        "  li t1, 0x40000000\n"
+        "  jr t1\n"
+        "2:\n"
+        "  la t1, 3f\n"
+        "  jalr zero, 2(t1)\n"
+        "3:\n"
+        "  ret\n");
+
+void raise_exceptions(uint32_t sdram, uint32_t scratch, uint32_t unmapped, uint32_t unknown,
+                      uint32_t mac_window);
+
+// returns the marker when the load traps, because the handler skips it
+__asm__(".globl load_or_marker\n"
+        "load_or_marker:\n"
+        "  li a1, 0xdeadbeef\n"
+        "  lw a1, 0(a0)\n"
+        "  mv a0, a1\n"
+        "  ret\n");
+
+uint32_t load_or_marker(uint32_t address);
+
+static uint64_t mtime(void) {
+  uint32_t high, low;
+  do {
+    high = REG32(TIMER_BASE + 4);
+    low = REG32(TIMER_BASE);
+  } while (high != REG32(TIMER_BASE + 4));
+  return ((uint64_t)high << 32) | low;
+}
+
+// takes the interrupt that ended the wfi, enabled only until its handler has run
+static void take_interrupt(signature_t *s, uint32_t pending_bit) {
+  uint32_t irqs = REG32(SIG_IRQS);
+  sig_check((CSR_READ(mip) >> pending_bit) & 1, 1);
+  CSR_SET(mstatus, 8);
+  for (uint32_t spin = 0; spin < 64 && REG32(SIG_IRQS) == irqs; spin++) {
+  }
+  CSR_CLEAR(mstatus, 8);
+  CSR_WRITE(mie, 0);
+  sig_put(s, REG32(SIG_IRQS) - irqs);
+}
+
+static void counters(signature_t *s) {
+  uint32_t first, second, machine;
+  sig_put(s, CSR_READ(mstatush));
+  __asm__ volatile("csrr %0, instret\n csrr %1, instret\n csrr %2, minstret"
+                   : "=r"(first), "=r"(second), "=r"(machine));
+  sig_put(s, second - first);
+  sig_put(s, machine - second);
+  __asm__ volatile("csrr %0, cycle\n csrr %1, mcycle" : "=r"(first), "=r"(machine));
+  sig_check(machine - first >= 1 && machine - first < 16, 1);
+  sig_put(s, CSR_READ(cycleh) == CSR_READ(mcycleh));
+  sig_put(s, CSR_READ(instreth) == CSR_READ(minstreth));
+}
+
+// mtimecmp is written high word first as all ones, so no early match can occur
+static void timer_wake(signature_t *s, uint32_t hart) {
+  volatile uint32_t *compare = (volatile uint32_t *)(TIMER_BASE + TIMER_MTIMECMP + 8 * hart);
+  uint64_t due = mtime() + 400;
+  CSR_WRITE(mie, 1u << 7);
+  compare[1] = ~0u;
+  compare[0] = (uint32_t)due;
+  compare[1] = (uint32_t)(due >> 32);
+  wfi();
+  sig_check(mtime() >= due, 1);
+  take_interrupt(s, 7);
+}
+
+static void software_wake(signature_t *s, uint32_t hart, uint32_t mask) {
+  uint32_t next = hart;
+  do next = (next + 1) % 6; while (!((mask >> next) & 1));
+  CSR_WRITE(mie, 1u << 3);
+  REG32(TIMER_BASE + TIMER_MSIP + 4 * next) = 1;
+  wfi();
+  take_interrupt(s, 3);
+}
+
+// a whole dword stored to an absent line and loaded while it sits in the write buffer
+static void buffered_load(signature_t *s, uint32_t hart) {
+  uint32_t line = BUFFERED_BASE + 0x20 * hart;
+  SD32(line + 8) = pattern(hart, 900);
+  SD32(line + 12) = pattern(hart, 901);
+  fence();
+  sig_put(s, SD32(line + 8));
+  sig_put(s, SD32(line + 12));
+}
+
+// seven words of a line, drained to sdram without allocation, the last left as it was
+static void ecc_lines(uint32_t hart) {
+  for (uint32_t word = 0; word < 7; word++) {
+    SD32(ECC_SINGLE_LINE + 4 * word) = pattern(hart, 700 + word);
+    SD32(ECC_DOUBLE_LINE + 4 * word) = pattern(hart, 800 + word);
+  }
+  fence();
+}
+
+static uint32_t read_line(uint32_t line) {
+  uint32_t sum = 0;
+  fence();
+  for (uint32_t word = 0; word < 8; word++) sum = sum * 31 + SD32(line + 4 * word);
+  return sum;
+}
+
+static void pause_cycles(uint32_t count) {
+  uint32_t start = cycles();
+  while (cycles() - start < count) {
+  }
+}
+
+// The host arms an error for the next data write of bank 0, which is the first dword of the
+// install that the load of word 4 starts. The fence discards the held half, so the first
+// pass looks the corrupted dword up once.
+static void ecc_checks(signature_t *s) {
+  uint32_t first, second;
+  sig_put(s, SD32(ECC_SINGLE_LINE + 16));
+  pause_cycles(400);
+  first = read_line(ECC_SINGLE_LINE);
+  pause_cycles(100);
+  second = read_line(ECC_SINGLE_LINE);
+  sig_put(s, first);
+  sig_check(second, first);
+  MAILBOX(0) = STATUS_ECC_SINGLE;
+
+  host_hold(HOST_ECC_DOUBLE);
+  sig_put(s, SD32(ECC_DOUBLE_LINE + 16));
+  pause_cycles(400);
+  fence();
+  sig_put(s, load_or_marker(SDRAM_BASE + ECC_DOUBLE_LINE));
+  first = 0;
+  for (uint32_t word = 2; word < 8; word++) first = first * 31 + SD32(ECC_DOUBLE_LINE + 4 * word);
+  sig_put(s, first);
+  MAILBOX(0) = STATUS_ECC_DOUBLE;
+}
+
+// words from SIG_CHECKS: counters 0 to 4, interrupts 5 and 6, buffered load 7 and 8, and on
+// core 0 the ECC loads 9 to 13
+static void checks(uint32_t hart, uint32_t mask) {
+  signature_t words = {(volatile uint32_t *)SIG_CHECKS, 0, 0};
+  signature_t *s = &words;
+  MAILBOX(hart) = STATUS_CHECKS | hart;
+  host_hold(HOST_HOLD_CHECKS);
+  counters(s);
+  raise_exceptions(SDRAM_BASE + MISALIGNED_BASE + 0x100 * hart, 0x50, UNMAPPED_ADDR,
+                   REGBUS_UNKNOWN, hart < 4 ? MAC_WINDOW : 0);
+  timer_wake(s, hart);
+  software_wake(s, hart, mask);
+  buffered_load(s, hart);
+  if (hart == 0) ecc_lines(hart);
+  MAILBOX(hart) = STATUS_BUFFERED | hart;
+  host_hold(HOST_ECC_SINGLE);
+  if (hart == 0) {
+    ecc_checks(s);
+  } else {
+    fence();
+    MAILBOX(hart) = STATUS_CHECKS_DONE | hart;
+  }
+  host_hold(HOST_HOLD_CHECKS_END);
+}
+
 // the tail writes the same signature words on a first run and on a restart
 static void tail_signature(signature_t *s) {
   s->data = (volatile uint32_t *)0x800;
@@ -166,6 +348,8 @@ int main(void) {
     MAILBOX(hart) = STATUS_EARLY_DONE | (phase << 8) | hart;
     host_hold(HOST_HOLD_AFTER);
   }
+
+  if (config & CONFIG_CHECKS) checks(hart, mask);
 
   if (config & CONFIG_TAIL_ONLY) {
     tail_signature(&s);

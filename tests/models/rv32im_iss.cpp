@@ -58,6 +58,7 @@ struct Machine {
   uint64_t mtime = 0;
   std::vector<Hart> harts;
   std::map<uint32_t, uint8_t> sdram;
+  std::vector<uint32_t> uncorrectable;
   uint32_t mailbox[8] = {0};
   int semaphore_owner[32];
   Machine() { for (int &o : semaphore_owner) o = -1; }
@@ -170,6 +171,8 @@ static bool load_word(Hart &h, uint32_t addr, uint32_t &data) {
     return true;
   }
   if (a >= SDRAM_BASE && a - SDRAM_BASE < SDRAM_BYTES) {
+    for (uint32_t dword : h.machine->uncorrectable)
+      if ((a - SDRAM_BASE) >> 3 == dword >> 3) return false;
     data = 0;
     for (int i = 0; i < 4; i++) {
       auto it = h.machine->sdram.find(a - SDRAM_BASE + i);
@@ -198,9 +201,12 @@ static bool store_word(Hart &h, uint32_t addr, uint32_t data, uint32_t be) {
 }
 
 static const uint32_t CSR_MSTATUS = 0x300, CSR_MISA = 0x301, CSR_MIE = 0x304, CSR_MTVEC = 0x305,
+                      CSR_MSTATUSH = 0x310,
                       CSR_MSCRATCH = 0x340, CSR_MEPC = 0x341, CSR_MCAUSE = 0x342,
                       CSR_MTVAL = 0x343, CSR_MIP = 0x344, CSR_MCYCLE = 0xb00,
                       CSR_MINSTRET = 0xb02, CSR_MCYCLEH = 0xb80, CSR_MINSTRETH = 0xb82,
+                      CSR_CYCLE = 0xc00, CSR_INSTRET = 0xc02, CSR_CYCLEH = 0xc80,
+                      CSR_INSTRETH = 0xc82,
                       CSR_MVENDORID = 0xf11, CSR_MARCHID = 0xf12, CSR_MIMPID = 0xf13,
                       CSR_MHARTID = 0xf14;
 
@@ -210,15 +216,16 @@ static bool csr_read(Hart &h, uint32_t csr, uint32_t &v) {
     case CSR_MISA: v = 0x40001100; return true;
     case CSR_MIE: v = h.mie; return true;
     case CSR_MTVEC: v = h.mtvec; return true;
+    case CSR_MSTATUSH: v = 0; return true;
     case CSR_MSCRATCH: v = h.mscratch; return true;
     case CSR_MEPC: v = h.mepc; return true;
     case CSR_MCAUSE: v = h.mcause; return true;
     case CSR_MTVAL: v = h.mtval; return true;
     case CSR_MIP: v = h.mip(); return true;
-    case CSR_MCYCLE: v = (uint32_t)h.mcycle; return true;
-    case CSR_MCYCLEH: v = (uint32_t)(h.mcycle >> 32); return true;
-    case CSR_MINSTRET: v = (uint32_t)h.minstret; return true;
-    case CSR_MINSTRETH: v = (uint32_t)(h.minstret >> 32); return true;
+    case CSR_MCYCLE: case CSR_CYCLE: v = (uint32_t)h.mcycle; return true;
+    case CSR_MCYCLEH: case CSR_CYCLEH: v = (uint32_t)(h.mcycle >> 32); return true;
+    case CSR_MINSTRET: case CSR_INSTRET: v = (uint32_t)h.minstret; return true;
+    case CSR_MINSTRETH: case CSR_INSTRETH: v = (uint32_t)(h.minstret >> 32); return true;
     case CSR_MVENDORID: case CSR_MARCHID: case CSR_MIMPID: v = 0; return true;
     case CSR_MHARTID: v = h.id; return true;
   }
@@ -228,7 +235,7 @@ static bool csr_read(Hart &h, uint32_t csr, uint32_t &v) {
 static bool csr_write(Hart &h, uint32_t csr, uint32_t v) {
   switch (csr) {
     case CSR_MSTATUS: h.mie_bit = (v >> 3) & 1; h.mpie_bit = (v >> 7) & 1; return true;
-    case CSR_MISA: return true;
+    case CSR_MISA: case CSR_MSTATUSH: return true;
     case CSR_MIE: h.mie = v & 0x888; return true;
     case CSR_MTVEC: h.mtvec = v & ~2u; return true;
     case CSR_MSCRATCH: h.mscratch = v; return true;
@@ -506,7 +513,7 @@ static bool read_hex(const char *path, std::vector<uint8_t> &mem) {
 static void usage() {
   fprintf(stderr,
           "usage: rv32im_iss [--hart N] [--harts N] [--max-steps N] [--trace FILE]\n"
-          "                  [--signature FILE] IMAGE.hex\n");
+          "                  [--signature FILE] [--uncorrectable OFFSET]... IMAGE.hex\n");
   exit(2);
 }
 
@@ -514,6 +521,7 @@ int main(int argc, char **argv) {
   int hart_id = 0, nharts = 1;
   uint64_t max_steps = 2000000;
   const char *image = nullptr, *signature = nullptr, *trace_path = nullptr;
+  std::vector<uint32_t> uncorrectable;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--hart" && i + 1 < argc) hart_id = atoi(argv[++i]);
@@ -521,6 +529,8 @@ int main(int argc, char **argv) {
     else if (arg == "--max-steps" && i + 1 < argc) max_steps = strtoull(argv[++i], nullptr, 0);
     else if (arg == "--trace" && i + 1 < argc) trace_path = argv[++i];
     else if (arg == "--signature" && i + 1 < argc) signature = argv[++i];
+    else if (arg == "--uncorrectable" && i + 1 < argc)
+      uncorrectable.push_back((uint32_t)strtoul(argv[++i], nullptr, 0));
     else if (arg[0] == '-') usage();
     else image = argv[i];
   }
@@ -528,7 +538,9 @@ int main(int argc, char **argv) {
     usage();
 
   // every hart runs the same image; the first one is the hart under test
+  // an SDRAM dword whose error the host injects: every load of it is a load access fault
   Machine machine;
+  machine.uncorrectable = uncorrectable;
   machine.harts.resize(6);
   for (int c = 0; c < 6; c++) {
     machine.harts[c].machine = &machine;

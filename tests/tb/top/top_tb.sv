@@ -15,6 +15,7 @@ module top_tb;
   localparam logic [31:0] CORE_RESET = SYSCTL + 'h0C;
   localparam logic [31:0] DOMAIN_RESET = SYSCTL + 'h10;
   localparam logic [31:0] RESET_STATUS = SYSCTL + 'h14;
+  localparam logic [31:0] TIMER = 32'h1001_0000;
   localparam logic [31:0] MAILBOX = 32'h1002_0100;
   localparam logic [31:0] CACHE = 32'h1003_0000;
   localparam logic [31:0] MONITOR = 32'h1004_0000;
@@ -42,6 +43,30 @@ module top_tb;
   localparam logic [31:0] STATUS_DONE = 32'hd0e0_0000;
   localparam logic [31:0] PROBE_BASE = 32'h0180_0000;
   localparam logic [31:0] WAY_STRIDE = 32'h8000;
+
+  // checks phase, CONFIG bit 6
+  localparam logic [31:0] CONFIG_CHECKS = 32'h40;
+  localparam logic [31:0] HOST_HOLD_CHECKS = 32'h8;
+  localparam logic [31:0] HOST_ECC_SINGLE = 32'h10;
+  localparam logic [31:0] HOST_ECC_DOUBLE = 32'h20;
+  localparam logic [31:0] HOST_HOLD_CHECKS_END = 32'h40;
+  localparam logic [31:0] STATUS_CHECKS = 32'h7c10_0000;
+  localparam logic [31:0] STATUS_BUFFERED = 32'h7c11_0000;
+  localparam logic [31:0] STATUS_ECC_SINGLE = 32'h7c12_0000;
+  localparam logic [31:0] STATUS_ECC_DOUBLE = 32'h7c13_0000;
+  localparam logic [31:0] STATUS_CHECKS_DONE = 32'h7c14_0000;
+  localparam int SIG_FAILS = 'h100;
+  localparam int SIG_TRAPS = 'h104;
+  localparam int SIG_TRAP_LOG = 'h110;
+  localparam int TRAP_MAX = 42;
+  localparam int SIG_CHECKS = 'h310;
+  localparam int TRAP_KINDS = 16;
+  localparam logic [25:0] BUFFERED_BASE = 26'h051_0000;
+  localparam logic [25:0] ECC_SINGLE_LINE = 26'h052_2a80;
+  localparam logic [25:0] ECC_DOUBLE_LINE = 26'h052_2b00;
+  localparam logic [63:0] MTIME_WRITTEN = 64'h0000_0007_ffff_0000;
+  localparam logic [5:0] ECC_SINGLE_BIT = 6'd13;
+  localparam logic [5:0] ECC_DOUBLE_BIT = 6'd40;
 
   localparam int BOUND_CYCLES = 125;
   localparam real CORE_NS = 20.0;
@@ -127,20 +152,30 @@ module top_tb;
   int     fills_seen [NCORE];
   realtime first_fill [NCORE], last_fill [NCORE];
 
+  // reads of every line on the pins, the row taken from the bank's last ACT
+  logic [12:0] open_row [4];
+  int          line_reads [logic [20:0]];
+
   always @(posedge sdram_clk) begin
     pin_cycle++;
     case ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n})
       4'b0001: refresh_cycle = pin_cycle;
       4'b0011: begin
         longint offset;
+        open_row[sdram_ba] = sdram_a;
         offset = pin_cycle - refresh_cycle - 8;
         read_owner = (refresh_cycle >= 0 && offset >= 0 && offset < 12 * NCORE && offset % 12 == 0)
                    ? int'(offset / 12) : -1;
       end
-      4'b0101: if (read_owner >= 0) begin
-        if (fills_seen[read_owner] == 0) first_fill[read_owner] = $realtime;
-        last_fill[read_owner] = $realtime;
-        fills_seen[read_owner]++;
+      4'b0101: begin
+        logic [20:0] line;
+        line = {open_row[sdram_ba], sdram_ba, sdram_a[8:3]};
+        line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
+        if (read_owner >= 0) begin
+          if (fills_seen[read_owner] == 0) first_fill[read_owner] = $realtime;
+          last_fill[read_owner] = $realtime;
+          fills_seen[read_owner]++;
+        end
       end
       default: ;
     endcase
@@ -257,7 +292,19 @@ module top_tb;
       if (count != SIG_WORDS) finish();
       for (int i = 0; i < SIG_WORDS; i++) expected[c][i] = words[i];
     end
+    if ((image[CONFIG_ADDR / 4] & CONFIG_CHECKS) != 0)
+      check(reference_kinds() == TRAP_KINDS,
+            $sformatf("the reference model's trap records hold %0d kinds of trap, %0d expected",
+                      reference_kinds(), TRAP_KINDS));
   endtask
+
+  function automatic int reference_kinds();
+    bit kinds [string];
+    for (int c = 0; c < NCORE; c++)
+      for (int k = 0; k < TRAP_MAX && k < reference(c, SIG_TRAPS); k++)
+        kinds[trap_kind(reference(c, SIG_TRAP_LOG + 12 * k), reference(c, SIG_TRAP_LOG + 12 * k + 8))] = 1'b1;
+    return kinds.num();
+  endfunction
 
   function automatic logic [31:0] reference(int core, int address);
     return expected[core][(address - SIG_BASE) / 4];
@@ -391,10 +438,10 @@ module top_tb;
     int misses;
     int last;
     logic [31:0] value;
-    int ranges [3][2] = '{'{'h100, 'h110}, '{'h400, 'h800}, '{'h800, 'hC00}};
+    int ranges [4][2] = '{'{'h100, 'h110}, '{'h110, 'h400}, '{'h400, 'h800}, '{'h800, 'hC00}};
     misses = 0;
     first_miss = -1;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < 4; r++) begin
       last = ranges[r][0];
       for (int a = ranges[r][0]; a < ranges[r][1]; a += 4) if (reference(c, a) != 0) last = a + 4;
       if (r == 0) last = ranges[r][1];
@@ -637,7 +684,7 @@ module top_tb;
       wait_cores(STATUS_EARLY | (phase << 8), 3.0e6, $sformatf("waiting for the worst-case phase on %s", layout[phase]));
       clear_monitors();
       for (int c = 0; c < NCORE; c++) fills_seen[c] = 0;
-      write(MAILBOX + 4 * 6, pause | HOST_HOLD_AFTER);
+      write(MAILBOX + 4 * 6, pause | HOST_HOLD_AFTER | held_checks);
 `ifdef TOP_TB_TRACE
       trace.mark($sformatf("start %s", layout[phase]));
 `endif
@@ -647,7 +694,7 @@ module top_tb;
 `endif
       worst_case_figures($sformatf("on %s", layout[phase]),
                          phase == 2 ? 32 * int'(image[CONFIG_ADDR / 4][31:25]) : 0);
-      write(MAILBOX + 4 * 6, phase < 2 ? pause | HOST_HOLD_EARLY : pause);
+      write(MAILBOX + 4 * 6, (phase < 2 ? pause | HOST_HOLD_EARLY : pause) | held_checks);
     end
   endtask
 
@@ -667,13 +714,232 @@ module top_tb;
     end
   endtask
 
+  // checks phase: the host holds the cores at each step with bits of MAILBOX 6
+  logic [31:0] held_checks = '0;
+
+  task automatic release_cores(input logic [31:0] bits, input logic [31:0] pause);
+    held_checks &= ~bits;
+    write(MAILBOX + 4 * 6, pause | held_checks);
+  endtask
+
+  function automatic int reads_of(logic [25:0] offset);
+    return line_reads.exists(offset[25:5]) ? line_reads[offset[25:5]] : 0;
+  endfunction
+
+  // high, low, high, and the low word again when the high word moved
+  task automatic read_mtime(output logic [63:0] value);
+    logic [31:0] high, low, again;
+    read(TIMER + 4, high);
+    read(TIMER, low);
+    read(TIMER + 4, again);
+    if (again !== high) read(TIMER, low);
+    value = {again, low};
+  endtask
+
+  task automatic mtime_write_readback();
+    logic [63:0] value, gained;
+    longint elapsed;
+    realtime start;
+    start = $realtime;
+    write(TIMER, MTIME_WRITTEN[31:0]);
+    write(TIMER + 4, MTIME_WRITTEN[63:32]);
+    read_mtime(value);
+    elapsed = longint'(($realtime - start) / CORE_NS);
+    gained = value - MTIME_WRITTEN;
+    check(!$isunknown(value) && value[63:32] == MTIME_WRITTEN[63:32] && value >= MTIME_WRITTEN &&
+          gained <= 64'(elapsed),
+          $sformatf("MTIME written over qspi as %016h reads back %016h, %0d cycles on, within the %0d cycles since the write began",
+                    MTIME_WRITTEN, value, gained, elapsed));
+  endtask
+
+  function automatic string trap_kind(logic [31:0] cause, logic [31:0] value);
+    string access;
+    access = cause == 5 ? "load" : "store";
+    case (cause)
+      0: return "instruction address misaligned";
+      1: return "instruction access fault";
+      2: return "illegal instruction";
+      3: return "ebreak";
+      4: return "load address misaligned";
+      6: return "store address misaligned";
+      5, 7: case (value[31:28])
+        4'h1: return {access, " access fault on a register bus error"};
+        4'h2: return {access, " access fault in the MAC window"};
+        4'h4: return {access, " access fault on an uncorrectable ECC error"};
+        default: return {access, " access fault at an unmapped address"};
+      endcase
+      11: return "ecall";
+      32'h8000_0003: return "software interrupt";
+      32'h8000_0007: return "timer interrupt";
+      default: return $sformatf("mcause %08h", cause);
+    endcase
+  endfunction
+
+  // every trap record of the reference model, grouped by kind, against the device's
+  task automatic compare_traps();
+    int records [string], misses [string];
+    logic [NCORE-1:0] cores [string];
+    int count_misses;
+    count_misses = 0;
+    for (int c = 0; c < NCORE; c++) begin
+      logic [31:0] value;
+      int traps;
+      for (int k = 0; k < 3; k++) begin
+        read(SCRATCHPAD + 'h1_0000 * c + SIG_FAILS + 4 * k, value);
+        if (value !== reference(c, SIG_FAILS + 4 * k)) begin
+          count_misses++;
+          $display("  core %0d word %03h: read %08h, reference %08h", c, SIG_FAILS + 4 * k, value,
+                   reference(c, SIG_FAILS + 4 * k));
+        end
+      end
+      traps = reference(c, SIG_TRAPS) > TRAP_MAX ? TRAP_MAX : int'(reference(c, SIG_TRAPS));
+      for (int k = 0; k < traps; k++) begin
+        logic [31:0] device [3], expected [3];
+        string kind;
+        bit same;
+        same = 1'b1;
+        for (int w = 0; w < 3; w++) begin
+          read(SCRATCHPAD + 'h1_0000 * c + SIG_TRAP_LOG + 12 * k + 4 * w, device[w]);
+          expected[w] = reference(c, SIG_TRAP_LOG + 12 * k + 4 * w);
+          if (device[w] !== expected[w]) same = 1'b0;
+        end
+        kind = trap_kind(expected[0], expected[2]);
+        if (!records.exists(kind)) begin
+          records[kind] = 0;
+          misses[kind] = 0;
+          cores[kind] = '0;
+        end
+        records[kind]++;
+        cores[kind] = cores[kind] | (NCORE'(1) << c);
+        if (!same) begin
+          misses[kind]++;
+          $display("  core %0d trap %0d: mcause %08h mepc %08h mtval %08h, reference %08h %08h %08h",
+                   c, k, device[0], device[1], device[2], expected[0], expected[1], expected[2]);
+        end
+      end
+    end
+    check(count_misses == 0,
+          $sformatf("self-check failures, traps and interrupts of every core equal the reference model after the checks phase (%0d words differ)",
+                    count_misses));
+    foreach (records[kind])
+      check(misses[kind] == 0,
+            $sformatf("%s: %0d trap records (mcause, mepc, mtval) of cores %b (5 to 0) equal the reference model, %0d differ",
+                      kind, records[kind], cores[kind], misses[kind]));
+  endtask
+
+  // the checks-phase words of every core, in the groups the firmware writes them
+  task automatic compare_check_words();
+    string names [4] = '{"mstatush and the user copies of the counters",
+                         "interrupts taken once after wfi",
+                         "loads of a dword held in the write buffer",
+                         "loads of the lines with injected errors (core 0)"};
+    int bounds [5] = '{0, 5, 7, 9, 14};
+    for (int g = 0; g < 4; g++) begin
+      int misses;
+      logic [31:0] value;
+      misses = 0;
+      for (int c = 0; c < NCORE; c++)
+        for (int w = bounds[g]; w < bounds[g + 1]; w++) begin
+          if (g == 3 && c != 0) continue;
+          read(SCRATCHPAD + 'h1_0000 * c + SIG_CHECKS + 4 * w, value);
+          if (value !== reference(c, SIG_CHECKS + 4 * w)) begin
+            misses++;
+            $display("  core %0d checks word %0d: read %08h, reference %08h", c, w, value,
+                     reference(c, SIG_CHECKS + 4 * w));
+          end
+        end
+      check(misses == 0, $sformatf("%s equal the reference model (%0d words differ)", names[g], misses));
+    end
+  endtask
+
+  task automatic ecc_counts(input int bank, output logic [31:0] corrected,
+                            output logic [31:0] uncorrectable);
+    read(CACHE + 'h100 * bank + 'h08, corrected);
+    read(CACHE + 'h100 * bank + 'h0C, uncorrectable);
+  endtask
+
+  // Errors are armed in bank 0 with its write buffer empty and the other cores on the register
+  // bus, so the next data write is the first dword of the install that core 0 starts.
+  task automatic ecc_injection(input logic [31:0] pause);
+    logic [31:0] corrected, uncorrectable, others;
+    poll(CACHE + 'h04, 32'h0F01, 32'h0, 200000.0,
+         "bank 0 write buffer empty and no command pending before the injection", 1000.0);
+    others = '0;
+    for (int b = 0; b < NBANK; b++) begin
+      ecc_counts(b, corrected, uncorrectable);
+      others |= corrected | uncorrectable;
+    end
+    check(others === 0, "CORRECTED and UNCORRECTABLE of every bank read 0 before the injection");
+
+    write(CACHE + 'h10, {24'h0, ECC_SINGLE_BIT, 2'b01});
+    release_cores(HOST_ECC_SINGLE, pause);
+    poll(MAILBOX, 32'hffff_ffff, STATUS_ECC_SINGLE, 300000.0, "core 0 through the loads of the single-bit error line",
+         2000.0);
+    ecc_counts(0, corrected, uncorrectable);
+    check(corrected === 1 && uncorrectable === 0,
+          $sformatf("single-bit error at data bit %0d of the first dword installed in bank 0: CORRECTED %0d (1 after two passes over the line, corrected and scrubbed), UNCORRECTABLE %0d (0)",
+                    ECC_SINGLE_BIT, corrected, uncorrectable));
+
+    write(CACHE + 'h10, {24'h0, ECC_DOUBLE_BIT, 2'b11});
+    release_cores(HOST_ECC_DOUBLE, pause);
+    poll(MAILBOX, 32'hffff_ffff, STATUS_ECC_DOUBLE, 300000.0, "core 0 through the loads of the double-bit error line",
+         2000.0);
+    ecc_counts(0, corrected, uncorrectable);
+    check(corrected === 1 && uncorrectable === 1,
+          $sformatf("double-bit error at data bits %0d and %0d of the first dword installed in bank 0: UNCORRECTABLE %0d (1), CORRECTED %0d (still 1)",
+                    ECC_DOUBLE_BIT, ECC_DOUBLE_BIT + 1, uncorrectable, corrected));
+    write(CACHE + 'h10, 32'h0);
+    others = '0;
+    for (int b = 1; b < NBANK; b++) begin
+      ecc_counts(b, corrected, uncorrectable);
+      others |= corrected | uncorrectable;
+    end
+    check(others === 0, "CORRECTED and UNCORRECTABLE of banks 1 to 3 still read 0 after the injection");
+    check(reads_of(ECC_SINGLE_LINE) == 1 && reads_of(ECC_DOUBLE_LINE) == 1,
+          $sformatf("each line with an injected error was filled by one SDRAM read (%0d and %0d reads)",
+                    reads_of(ECC_SINGLE_LINE), reads_of(ECC_DOUBLE_LINE)));
+  endtask
+
+  task automatic checks_phase(input logic [31:0] pause);
+    int reads;
+    logic [31:0] value, compare;
+    wait_cores(STATUS_CHECKS, 300000.0, "at the checks phase");
+    mtime_write_readback();
+    release_cores(HOST_HOLD_CHECKS, pause);
+
+    wait_cores(STATUS_BUFFERED, 300000.0, "through the trap, interrupt and buffered load checks");
+    reads = 0;
+    for (int c = 0; c < NCORE; c++) reads += reads_of(BUFFERED_BASE + 'h20 * c);
+    check(reads == 0,
+          $sformatf("a load of a dword held whole in the write buffer is answered without a fill: %0d SDRAM reads of the six lines",
+                    reads));
+    ecc_injection(pause);
+
+    for (int c = 1; c < NCORE; c++)
+      poll(MAILBOX + 4 * c, 32'hffff_ffff, STATUS_CHECKS_DONE | c, 300000.0,
+           $sformatf("core %0d through the checks phase", c), 10000.0);
+    compare_traps();
+    compare_check_words();
+    compare = '0;
+    for (int c = 0; c < NCORE; c++) begin
+      read(TIMER + 'h08 + 8 * c, value);
+      compare |= ~value;
+      read(TIMER + 'h0C + 8 * c, value);
+      compare |= ~value;
+      read(TIMER + 'h40 + 4 * c, value);
+      compare |= value;
+    end
+    check(compare === 0, "every MTIMECMP reads all ones again and every MSIP 0 after the interrupt handlers");
+    release_cores(HOST_HOLD_CHECKS_END, pause);
+  endtask
+
   // main sequence
   real timeout_us = 8000.0;
 
   initial begin
     logic [31:0] value, pause;
     int count;
-    bit early;
+    bit early, checks;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     if ($test$plusargs("bank_stub")) bank_kind = "behavioral stub";
@@ -703,10 +969,13 @@ module top_tb;
 
     pause = (mode == "ci") ? HOST_PAUSE : 32'h0;
     early = image[CONFIG_ADDR / 4][31:25] != 0;
-    write(MAILBOX + 4 * 6, early ? pause | HOST_HOLD_EARLY | HOST_HOLD_AFTER : pause);
+    checks = (image[CONFIG_ADDR / 4] & CONFIG_CHECKS) != 0;
+    if (checks) held_checks = HOST_HOLD_CHECKS | HOST_ECC_SINGLE | HOST_ECC_DOUBLE | HOST_HOLD_CHECKS_END;
+    write(MAILBOX + 4 * 6, (early ? pause | HOST_HOLD_EARLY | HOST_HOLD_AFTER : pause) | held_checks);
     load_scratchpads();
     write(CORE_HOLD, 32'h0);
     if (early) early_worst_phases(pause, timeout_us * 1000.0);
+    if (checks) checks_phase(pause);
 
     if (mode == "ci") begin
       wait_cores(STATUS_PAUSED, 3.0e6, "paused at the checkpoint, stores accepted");
