@@ -30,6 +30,7 @@ $(error TOP_TB_PLANT=$(TOP_TB_PLANT) is not a fault of tests/tb/top/plant_fault.
 endif
 TOP_TB_PLANT_COPY := $(TOP_TB_OUT)/$(notdir $(TOP_TB_PLANT_FILE))
 TOP_TB_RTL := $(patsubst $(TOP_TB_PLANT_FILE),$(TOP_TB_PLANT_COPY),$(TOP_TB_RTL))
+TOP_TB_SOURCES := $(patsubst $(TOP_TB_PLANT_FILE),$(TOP_TB_PLANT_COPY),$(TOP_TB_SOURCES))
 
 $(TOP_TB_PLANT_COPY): $(TOP_TB_PLANT_FILE) tests/tb/top/plant_fault.py
 	@mkdir -p $(dir $@)
@@ -57,7 +58,7 @@ $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) mk/top_tb.mk | top
 	@mkdir -p $(TOP_TB_OUT)
 	verilator --binary --timing -j $(TOP_TB_JOBS) --top-module top_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-	  $(if $(TOP_TB_TRACE),+define+TOP_TB_TRACE) \
+	  $(if $(TOP_TB_TRACE),+define+TOP_TB_TRACE) $(if $(BANK_STUB),+define+TOP_TB_BANK_STUB) \
 	  --Mdir $(dir $(TOP_TB_BIN)) -o top_tb $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) \
 	  > $(TOP_TB_OUT)/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TOP_TB_OUT)/verilate.log | head -20; \
@@ -89,19 +90,21 @@ $(TOP_TB_BUILD)/$(1)/reference.done: $(TOP_TB_BUILD)/$(1)/image.hex $(TOP_TB_ISS
 	touch $$@
 endef
 
-$(eval $(call top_tb_reference,ci,0800007f))
+$(eval $(call top_tb_reference,ci,080000ff))
 $(eval $(call top_tb_reference,long,0006083f))
 $(eval $(call top_tb_reference,worst,c900023f))
 
 build/tests/fw/top_main.elf: tests/cases/top_common.h
 
-# $(1) run name, $(2) mode, $(3) time limit in us
+# $(1) run name, $(2) mode, $(3) time limit in us; TOP_TB_RUN_ARGS adds plusargs
+TOP_TB_RUN_ARGS ?=
+
 top_tb_run = \
   mkdir -p $(TOP_TB_OUT)/$(1); start=$$(date +%s); \
   $(TOP_TB_BIN) +mode=$(2) +timeout_us=$(3) +image=$(TOP_TB_BUILD)/$(1)/image.hex $(if $(BANK_STUB),+bank_stub) \
     $(if $(TOP_TB_TRACE),+trace=$(TOP_TB_TRACE)) \
     $(foreach c,0 1 2 3 4 5,+signature$(c)=$(TOP_TB_BUILD)/$(1)/signature$(c).hex) \
-    +summary=$(TOP_TB_OUT)/$(1)/summary.txt > $(TOP_TB_OUT)/$(1)/sim.log 2>&1; \
+    +summary=$(TOP_TB_OUT)/$(1)/summary.txt $(TOP_TB_RUN_ARGS) > $(TOP_TB_OUT)/$(1)/sim.log 2>&1; \
   status=$$?; \
   grep -E "^(PASS|FAIL|NOTE)|passed, .* failed|Error|error|Assertion" $(TOP_TB_OUT)/$(1)/sim.log | head -400; \
   echo "wall time $$(( $$(date +%s) - start )) s" | tee -a $(TOP_TB_OUT)/$(1)/summary.txt; \
@@ -143,15 +146,16 @@ top-tb-planted: $(TOP_TB_BUILD)/ci/reference.done
 	@caught=0; missed=0; \
 	for fault in $(TOP_TB_FAULTS); do \
 	  log=$(TOP_TB_BUILD)/plant-$$fault/ci/sim.log; \
-	  expect=$$(python3 tests/tb/top/plant_fault.py --expect $$fault); \
 	  rm -f $$log; \
-	  if $(MAKE) --no-print-directory sim-top TOP_TB_PLANT=$$fault > $(TOP_TB_BUILD)/plant-$$fault.log 2>&1; then \
+	  if $(MAKE) --no-print-directory sim-top TOP_TB_PLANT=$$fault \
+	       TOP_TB_RUN_ARGS="$$(python3 tests/tb/top/plant_fault.py --plusargs $$fault)" \
+	       > $(TOP_TB_BUILD)/plant-$$fault.log 2>&1; then \
 	    missed=$$((missed + 1)); echo "FAIL top-tb-planted: sim-top passed with $$fault planted"; \
-	  elif [ -f $$log ] && grep -q -E "$$expect" $$log; then \
-	    caught=$$((caught + 1)); echo "PASS $$fault caught: $$(grep -m1 -E "$$expect" $$log)"; \
+	  elif python3 tests/tb/top/plant_fault.py --judge $$fault $$log > $(TOP_TB_BUILD)/plant-$$fault.judged; then \
+	    caught=$$((caught + 1)); echo "PASS $$fault caught:"; sed 's/^/  /' $(TOP_TB_BUILD)/plant-$$fault.judged; \
 	  else \
-	    missed=$$((missed + 1)); \
-	    echo "FAIL top-tb-planted: sim-top failed with $$fault planted, but not on \"$$expect\" (log $$log)"; \
+	    missed=$$((missed + 1)); echo "FAIL top-tb-planted: sim-top failed with $$fault planted, but not as expected (log $$log)"; \
+	    sed 's/^/  /' $(TOP_TB_BUILD)/plant-$$fault.judged; \
 	  fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; [ $$missed -eq 0 ]

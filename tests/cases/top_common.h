@@ -10,14 +10,18 @@
 #include "test.h"
 
 // scratchpad words below the signature window, written by the host
+#define RESET_MODE      0x064
+#define RESET_SEQUENCE  0x068
+#define RESET_ERRORS    0x06c
 #define CONFIG_ADDR     0x070
 #define PROBE_ADDR      0x074
 #define TAIL_CYCLES     0x078
 #define TAIL_WORDS      0x07c
 
 // CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks,
-// [15:8] measured passes, [23:16] passes under resets, [24] worst-case traffic only,
-// [31:25] passes of each early worst-case phase; zero runs alone with the default passes
+// [7] domain resets after the run, [15:8] measured passes, [23:16] passes under resets,
+// [24] worst-case traffic only, [31:25] passes of each early worst-case phase; zero runs
+// alone with the default passes
 #define CONFIG_CHECKS    (1u << 6)
 #define CONFIG_TAIL_ONLY (1u << 24)
 #define CONFIG_EARLY(config) ((config) >> 25)
@@ -42,6 +46,12 @@
 #define STATUS_ECC_SINGLE    0x7c120000u
 #define STATUS_ECC_DOUBLE    0x7c130000u
 #define STATUS_CHECKS_DONE   0x7c140000u
+#define STATUS_TRAFFIC       0x7d100000u
+#define STATUS_FENCED        0x7d110000u
+
+// RESET_MODE after the run: traffic, or a fence and then no access
+#define MODE_TRAFFIC    1u
+#define MODE_FENCE      2u
 
 #define SEMAPHORE(n)    REG32(SEMAPHORE_BASE + 4 * (n))
 
@@ -61,6 +71,8 @@
 #define BUFFERED_BASE   0x00510000u
 #define ECC_SINGLE_LINE 0x00522a80u
 #define ECC_DOUBLE_LINE 0x00522b00u
+#define RESET_STORES    0x00530000u
+#define RESET_LOADS     0x02000000u
 
 // core addresses that fault: unmapped, the MAC window of cores 0 to 3, no sysctl register
 #define UNMAPPED_ADDR   0x30000000u

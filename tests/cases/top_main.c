@@ -290,6 +290,32 @@ static void checks(uint32_t hart, uint32_t mask) {
   host_hold(HOST_HOLD_CHECKS_END);
 }
 
+// Traffic for the domain resets after the run: four stores to a ring of 128 words, their
+// sequence number in the scratchpad once the port has taken them, and a load that misses.
+// The loads read SDRAM that nothing writes, so every one must return zero.
+static void reset_traffic(uint32_t hart, uint32_t mode) {
+  uint32_t stores = RESET_STORES + hart * 0x200;
+  uint32_t loads = RESET_LOADS + hart * 0x10000;
+  uint32_t sequence = REG32(RESET_SEQUENCE);
+
+  if (mode == MODE_FENCE) {
+    fence();
+    MAILBOX(hart) = STATUS_FENCED | hart;
+    for (;;) {
+    }
+  }
+
+  MAILBOX(hart) = STATUS_TRAFFIC | hart;
+  for (;;) {
+    for (uint32_t k = 0; k < 4; k++) {
+      sequence++;
+      SD32(stores + 4 * (sequence & 127)) = sequence;
+    }
+    REG32(RESET_SEQUENCE) = sequence;
+    if (SD32(loads + 32 * ((sequence >> 2) & 2047)) != 0) REG32(RESET_ERRORS) += 1;
+  }
+}
+
 // the tail writes the same signature words on a first run and on a restart
 static void tail_signature(signature_t *s) {
   s->data = (volatile uint32_t *)0x800;
@@ -322,6 +348,8 @@ int main(void) {
   signature_t s;
 
   for (uint32_t c = 0; c < 6; c++) cores += (mask >> c) & 1;
+
+  if (REG32(RESET_MODE) != 0) reset_traffic(hart, REG32(RESET_MODE));
 
   // a restart after a core reset keeps the first run's signature and redoes the tail
   tail_signature(&s);

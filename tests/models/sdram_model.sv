@@ -125,6 +125,21 @@ module sdram_model #(
     memory[word_index(byte_addr[12:11], byte_addr[25:13], byte_addr[10:2])] = data;
   endfunction
 
+  // The reset pin cuts the controller anywhere, so the model forgets its bursts and waits for
+  // a new initialization. The contents are kept, although the device does not promise them.
+  function automatic void power_reset();
+    initialized = 0;
+    mode_set = 0;
+    init_refreshes = 0;
+    burst_end_cycle = -1;
+    read_beats.delete();
+    write_beats.delete();
+    for (int b = 0; b < 4; b++) begin
+      bank_active[b] = 0;
+      auto_precharge_cycle[b] = -1;
+    end
+  endfunction
+
   function automatic void fail(ref int counter, input string message);
     counter++;
     errors++;

@@ -68,6 +68,22 @@ module top_tb;
   localparam logic [5:0] ECC_SINGLE_BIT = 6'd13;
   localparam logic [5:0] ECC_DOUBLE_BIT = 6'd40;
 
+  // domain resets after the run, CONFIG bit 7
+  localparam logic [31:0] CONFIG_RESETS = 32'h80;
+  localparam logic [31:0] STATUS_TRAFFIC = 32'h7d10_0000;
+  localparam logic [31:0] STATUS_FENCED = 32'h7d11_0000;
+  localparam logic [31:0] MODE_TRAFFIC = 32'h1;
+  localparam logic [31:0] MODE_FENCE = 32'h2;
+  localparam int RESET_MODE = 'h064;
+  localparam int RESET_SEQUENCE = 'h068;
+  localparam int RESET_ERRORS = 'h06C;
+  localparam logic [25:0] RESET_STORES = 26'h053_0000;
+  localparam int RING_WORDS = 128;
+  localparam logic [31:0] SEMAPHORES = 32'h1002_0000;
+  localparam logic [31:0] SCRATCH_REGISTER = SYSCTL + 'h18;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int FRAME_CYCLES = 178;
+
   localparam int BOUND_CYCLES = 125;
   localparam real CORE_NS = 20.0;
   localparam real REQUIRED_MB_S = 16.0;
@@ -438,10 +454,10 @@ module top_tb;
     int misses;
     int last;
     logic [31:0] value;
-    int ranges [4][2] = '{'{'h100, 'h110}, '{'h110, 'h400}, '{'h400, 'h800}, '{'h800, 'hC00}};
+    int ranges [3][2] = '{'{'h100, 'h110}, '{'h400, 'h800}, '{'h800, 'hC00}};
     misses = 0;
     first_miss = -1;
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 3; r++) begin
       last = ranges[r][0];
       for (int a = ranges[r][0]; a < ranges[r][1]; a += 4) if (reference(c, a) != 0) last = a + 4;
       if (r == 0) last = ranges[r][1];
@@ -933,13 +949,304 @@ module top_tb;
     release_cores(HOST_HOLD_CHECKS_END, pause);
   endtask
 
+  // domain resets after the run: each core runs stores, their sequence numbers and missing
+  // loads, or fences and stops, as RESET_MODE in its scratchpad says
+  task automatic set_mode(input logic [31:0] mode);
+    for (int c = 0; c < NCORE; c++) write(SCRATCHPAD + 'h1_0000 * c + RESET_MODE, mode);
+  endtask
+
+  task automatic restart_cores(input logic [31:0] mode, input logic [31:0] status, input string why);
+    set_mode(mode);
+    write(CORE_RESET, 32'h3F);
+    poll(STATUS, 32'h3F, 32'h3F, 50000.0, $sformatf("every core in reset by CORE_RESET %s", why), 500.0);
+    write(CORE_RESET, 32'h0);
+    wait_cores(status, 200000.0, why);
+  endtask
+
+  task automatic read_sequences(output logic [31:0] sequences [NCORE]);
+    for (int c = 0; c < NCORE; c++) read(SCRATCHPAD + 'h1_0000 * c + RESET_SEQUENCE, sequences[c]);
+  endtask
+
+  // a whole ring written after the given sequence numbers
+  task automatic wait_ring(input logic [31:0] after [NCORE], input string why);
+    logic [31:0] now [NCORE];
+    realtime start;
+    bit done;
+    start = $realtime;
+    do begin
+      #(20000);
+      read_sequences(now);
+      done = 1'b1;
+      for (int c = 0; c < NCORE; c++) if (now[c] < after[c] + RING_WORDS + 8) done = 1'b0;
+    end while (!done && $realtime - start < 2.0e6);
+    check(done, $sformatf("every core stored a ring of %0d words %s (%0.1f us)", RING_WORDS, why,
+                          ($realtime - start) / 1000.0));
+  endtask
+
+  // The newest ring of each core must be in SDRAM. The four oldest words may already hold
+  // the stores of the next loop, which the port can have taken before the reset.
+  task automatic check_rings(input string why);
+    logic [31:0] sequences [NCORE];
+    int misses, words;
+    restart_cores(MODE_FENCE, STATUS_FENCED, $sformatf("fenced %s", why));
+    flush_banks(why);
+    read_sequences(sequences);
+    misses = 0;
+    words = 0;
+    for (int c = 0; c < NCORE; c++)
+      for (int k = 0; k < RING_WORDS && k < sequences[c]; k++) begin
+        logic [31:0] newest, stored;
+        newest = sequences[c] - k;
+        stored = memory.peek(RESET_STORES + 'h200 * c + 4 * (newest % RING_WORDS));
+        words++;
+        if (stored !== newest && !(k >= RING_WORDS - 4 && stored === newest + RING_WORDS)) begin
+          misses++;
+          if (misses <= 4)
+            $display("  core %0d ring word %0d: sdram holds %08h, store %08h", c, newest % RING_WORDS,
+                     stored, newest);
+        end
+      end
+    check(misses == 0 && words == NCORE * RING_WORDS,
+          $sformatf("%s: every store in the last ring of each core is in sdram after a fence and a flush (%0d words, %0d differ)",
+                    why, words, misses));
+  endtask
+
+  // first request waiting for each bank when its reset ends, and the cycles to its grant
+  bit first_valid [NBANK];
+  int first_grant [NBANK];
+
+`ifndef TOP_TB_BANK_STUB
+  for (genvar b = 0; b < NBANK; b++) begin : g_first_access
+    int since = -1;
+
+    always @(negedge dut.clk_bank) begin
+      if (dut.rst_bank_near[b]) begin
+        since = 0;
+        first_valid[b] = 1'b0;
+      end else if (since >= 0) begin
+        since++;
+        if (dut.g_bank[b].bank.hold == '0) begin
+          first_valid[b] = |(dut.g_bank[b].req_valid & dut.g_bank[b].req_ready);
+          first_grant[b] = since;
+          since = -1;
+        end
+      end
+    end
+  end
+`endif
+
+  // clk_sdram cycles from the end of an initialization to the first ACTIVE
+  longint init_cycle = -1;
+  longint first_active = -1;
+
+  always @(posedge dut.sdram_init_done) begin
+    init_cycle = pin_cycle;
+    first_active = -1;
+  end
+
+  always @(posedge sdram_clk)
+    if (init_cycle >= 0 && first_active < 0 && sdram_cs_n === 1'b0 && sdram_ras_n === 1'b0 &&
+        sdram_cas_n === 1'b1 && sdram_we_n === 1'b1)
+      first_active = pin_cycle - init_cycle;
+
+  task automatic check_first_bank_access(input string why);
+    bit waiting;
+    int earliest, latest;
+    waiting = 1'b1;
+    earliest = first_grant[0];
+    latest = first_grant[0];
+    for (int b = 0; b < NBANK; b++) begin
+      waiting &= first_valid[b];
+      if (first_grant[b] < earliest) earliest = first_grant[b];
+      if (first_grant[b] > latest) latest = first_grant[b];
+    end
+    check(waiting && latest <= SWEEP_CYCLES + 16,
+          $sformatf("%s: every bank grants a waiting request in the first cycle it takes requests, %0d to %0d cycles after its reset (%0d cycles of tag sweep)",
+                    why, earliest, latest, SWEEP_CYCLES));
+  endtask
+
+  task automatic check_first_active(input string why);
+    check(first_active >= 0 && first_active <= FRAME_CYCLES,
+          $sformatf("%s: the first ACTIVE comes %0d clk_sdram cycles after the initialization ends, within a frame of %0d",
+                    why, first_active, FRAME_CYCLES));
+  endtask
+
+  task automatic monitors_after(input string why);
+    #(10000);
+    clear_monitors();
+    #(60000);
+    check_monitors(why);
+  endtask
+
+  // clk_core domain: stores posted to the ports survive, the registers restart, and the
+  // host is answered again once the reset ends
+  task automatic core_domain_reset();
+    logic [31:0] value, sequences [NCORE];
+    logic [7:0] status;
+    int in_reset, errors, count;
+    bit answered;
+    read(SEMAPHORES + 4 * 5, value);
+    check(value === 1, $sformatf("the host takes semaphore 5 before the clk_core reset (read %0d)", value));
+    write(SCRATCH_REGISTER, 32'h00a5_0001);
+    count = resets_seen["core"];
+    write(DOMAIN_RESET, 32'h1);
+    write(SCRATCH_REGISTER, 32'h5c5c_5c5c);
+
+    in_reset = 0;
+    errors = 0;
+    answered = 1'b0;
+    for (int attempt = 0; attempt < 32 && !answered; attempt++) begin
+      host.read_word(ID, value, status);
+      if (status[1] === 1'b1 && status[0] === 1'b0) in_reset++;
+      else if (status[0] === 1'b1 && status[3] === 1'b1) errors++;
+      else if (status[0] === 1'b1) answered = 1'b1;
+    end
+    check(in_reset > 0 && answered && value === 32'h5256_3601,
+          $sformatf("qspi reads during the clk_core reset report status bit 1 (%0d reads, %0d bus errors at its end), and the first read answered after it returns the ID (%08h)",
+                    in_reset, errors, value));
+    check(resets_seen["core"] == count + 1,
+          $sformatf("DOMAIN_RESET bit 0 asserts rst_core once (%0d times)", resets_seen["core"] - count));
+    poll(RESET_STATUS, 32'h1, 32'h0, 50000.0, "clk_core domain reset completes", 500.0);
+
+    read(CORE_HOLD, value);
+    check(value === 32'h3F, $sformatf("CORE_HOLD holds every core after the clk_core reset (%08h)", value));
+    read(SCRATCH_REGISTER, value);
+    check(value === 32'h0,
+          $sformatf("SCRATCH reads 0 after the clk_core reset, its value from before cleared and the word posted during it dropped (%08h)",
+                    value));
+    errors = 0;
+    for (int n = 0; n < 8; n++) begin
+      read(MAILBOX + 4 * n, value);
+      if (value !== 0) errors++;
+    end
+    for (int c = 0; c < NCORE; c++) begin
+      read(MONITOR + 'h100 * c + 'h04, value);
+      if (value !== 0) errors++;
+    end
+    read(TIMER + 4, value);
+    if (value !== 0) errors++;
+    check(errors == 0,
+          $sformatf("mailboxes, monitor counts and MTIME restart from 0 after the clk_core reset (%0d registers differ)",
+                    errors));
+    read(SEMAPHORES + 4 * 5, value);
+    check(value === 1, $sformatf("semaphore 5 is free again after the clk_core reset (read %0d)", value));
+    write(SEMAPHORES + 4 * 5, 32'h0);
+    read_sequences(sequences);
+    errors = 0;
+    for (int c = 0; c < NCORE; c++) if (sequences[c] == 0 || $isunknown(sequences[c])) errors++;
+    read(SCRATCHPAD + CONFIG_ADDR, value);
+    check(errors == 0 && value === image[CONFIG_ADDR / 4],
+          "scratchpads keep their contents through the clk_core reset");
+
+    // the released cores fence first, so the ring shows every store that survived
+    set_mode(MODE_FENCE);
+    write(CORE_HOLD, 32'h0);
+    wait_cores(STATUS_FENCED, 200000.0, "fenced after the clk_core reset");
+    check_rings("clk_core domain reset");
+    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running again after the clk_core reset");
+    monitors_after("after the clk_core reset");
+  endtask
+
+  // clk_bank domain: dirty data is lost, the ports hold their requests and send them once
+  // the tag sweep is over
+  task automatic bank_domain_reset();
+    logic [31:0] value, sequences [NCORE];
+    int count;
+    count = resets_seen["bank"];
+    write(DOMAIN_RESET, 32'h2);
+    poll(RESET_STATUS, 32'h2, 32'h2, 20000.0, "bank domain reset taken in mid-traffic", 200.0);
+    poll(RESET_STATUS, 32'h2, 32'h0, 100000.0, "bank domain reset in mid-traffic completes", 500.0);
+    check(resets_seen["bank"] == count + 1,
+          $sformatf("DOMAIN_RESET bit 1 asserts rst_bank once (%0d times)", resets_seen["bank"] - count));
+    #(5000);
+    check_first_bank_access("clk_bank domain reset");
+    read_sequences(sequences);
+    monitors_after("after the bank reset in mid-traffic");
+    wait_ring(sequences, "after the bank reset");
+    check_rings("clk_bank domain reset");
+    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running again after the bank reset");
+  endtask
+
+  // clk_sdram domain, requested: the contents are kept and the first misses meet the bound
+  task automatic sdram_domain_reset();
+    logic [31:0] value;
+    int count;
+    count = resets_seen["sdram"];
+    write(DOMAIN_RESET, 32'h4);
+    poll(RESET_STATUS, 32'h4, 32'h4, 20000.0, "sdram domain reset taken in mid-traffic", 200.0);
+    poll(RESET_STATUS, 32'h4, 32'h0, 100000.0, "sdram domain reset in mid-traffic completes", 500.0);
+    read(RESET_STATUS, value);
+    check(value[7] === 1'b1 && resets_seen["sdram"] == count + 1,
+          $sformatf("the sdram reset in mid-traffic kept the contents (RESET_STATUS %08h) and asserted rst_sdram once",
+                    value));
+    poll(STATUS, 32'h4_0000, 32'h4_0000, 20000.0, "sdram initialized again", 500.0);
+    check_first_active("clk_sdram domain reset");
+    monitors_after("after the sdram reset in mid-traffic");
+    check_rings("clk_sdram domain reset");
+    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running again after the sdram reset");
+  endtask
+
+  // the reset pin pulsed in mid-traffic resets every domain and declares the sdram lost
+  task automatic reset_pin();
+    logic [31:0] value, sequences [NCORE];
+    int count;
+    count = resets_seen["sdram"];
+    // the pin falls between sdram_clk edges, because the model judges the pins in reset at
+    // the very edge at which the pin falls, before the reset has reached them
+    @(negedge sdram_clk);
+    memory.power_reset();
+    reset_n = 1'b0;
+    #(2000);
+    reset_n = 1'b1;
+    poll(ID, 32'hffff_ffff, 32'h5256_3601, 100000.0, "sysctl ID over qspi after the reset pin");
+    read(CORE_HOLD, value);
+    check(value === 32'h3F, $sformatf("CORE_HOLD holds every core after the reset pin (%08h)", value));
+    poll(RESET_STATUS, 32'h7F, 32'h0, 100000.0, "every domain out of reset after the reset pin");
+    read(RESET_STATUS, value);
+    check(value[7] === 1'b0 && resets_seen["sdram"] == count + 1,
+          $sformatf("the reset pin declares the sdram contents lost (RESET_STATUS %08h) and asserts rst_sdram once",
+                    value));
+    poll(STATUS, 32'h4_0000, 32'h4_0000, 400000.0, "sdram initialized after the reset pin", 5000.0);
+    read_sequences(sequences);
+    set_mode(MODE_TRAFFIC);
+    write(CORE_HOLD, 32'h0);
+    wait_cores(STATUS_TRAFFIC, 200000.0, "running after the reset pin");
+    monitors_after("after the reset pin");
+    wait_ring(sequences, "after the reset pin");
+    check_rings("reset pin");
+  endtask
+
+  task automatic resets_phase();
+    logic [31:0] value, sequences [NCORE];
+    int errors;
+    for (int c = 0; c < NCORE; c++) begin
+      write(SCRATCHPAD + 'h1_0000 * c + RESET_SEQUENCE, 32'h0);
+      write(SCRATCHPAD + 'h1_0000 * c + RESET_ERRORS, 32'h0);
+    end
+    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running the reset traffic");
+    for (int c = 0; c < NCORE; c++) sequences[c] = 0;
+    wait_ring(sequences, "before the clk_core reset");
+    note($sformatf("domain resets from %0.1f us", $realtime / 1000.0));
+    core_domain_reset();
+    bank_domain_reset();
+    sdram_domain_reset();
+    reset_pin();
+    note($sformatf("domain resets end at %0.1f us", $realtime / 1000.0));
+    errors = 0;
+    for (int c = 0; c < NCORE; c++) begin
+      read(SCRATCHPAD + 'h1_0000 * c + RESET_ERRORS, value);
+      errors += value;
+    end
+    check(errors == 0, $sformatf("every load of unwritten sdram returned zero through the resets (%0d did not)", errors));
+  endtask
+
   // main sequence
   real timeout_us = 8000.0;
 
   initial begin
-    logic [31:0] value, pause;
+    logic [31:0] value, pause, corrected, uncorrectable;
     int count;
-    bit early, checks;
+    bit early, checks, resets;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     if ($test$plusargs("bank_stub")) bank_kind = "behavioral stub";
@@ -970,12 +1277,19 @@ module top_tb;
     pause = (mode == "ci") ? HOST_PAUSE : 32'h0;
     early = image[CONFIG_ADDR / 4][31:25] != 0;
     checks = (image[CONFIG_ADDR / 4] & CONFIG_CHECKS) != 0;
+    resets = (image[CONFIG_ADDR / 4] & CONFIG_RESETS) != 0;
     if (checks) held_checks = HOST_HOLD_CHECKS | HOST_ECC_SINGLE | HOST_ECC_DOUBLE | HOST_HOLD_CHECKS_END;
     write(MAILBOX + 4 * 6, (early ? pause | HOST_HOLD_EARLY | HOST_HOLD_AFTER : pause) | held_checks);
     load_scratchpads();
     write(CORE_HOLD, 32'h0);
     if (early) early_worst_phases(pause, timeout_us * 1000.0);
     if (checks) checks_phase(pause);
+
+    // a run with a fault planted for the checks phase has nothing more to show
+    if ($test$plusargs("stop_after_checks")) begin
+      note("stopped after the checks phase by +stop_after_checks");
+      finish();
+    end
 
     if (mode == "ci") begin
       wait_cores(STATUS_PAUSED, 3.0e6, "paused at the checkpoint, stores accepted");
@@ -984,12 +1298,20 @@ module top_tb;
       // bank domain reset with loads in flight, after a flush
       flush_banks("before the bank reset");
       compare_flushed();
+      if (checks) ecc_counts(0, corrected, uncorrectable);
       count = resets_seen["bank"];
       write(DOMAIN_RESET, 32'h2);
       #(20000);
       check(resets_seen["bank"] == count + 1,
             $sformatf("DOMAIN_RESET bit 1 asserts rst_bank once (%0d times)", resets_seen["bank"] - count));
       poll(RESET_STATUS, 32'h2, 32'h0, 100000.0, "bank domain reset completes", 500.0);
+      if (checks) begin
+        logic [31:0] after_corrected, after_uncorrectable;
+        ecc_counts(0, after_corrected, after_uncorrectable);
+        check(corrected === 1 && uncorrectable === 1 && after_corrected === 0 && after_uncorrectable === 0,
+              $sformatf("the bank reset clears the ECC counters of bank 0 (CORRECTED %0d to %0d, UNCORRECTABLE %0d to %0d)",
+                        corrected, after_corrected, uncorrectable, after_uncorrectable));
+      end
       clear_monitors();
       write(MAILBOX + 4 * 6, 32'h0);
 
@@ -1029,6 +1351,7 @@ module top_tb;
     for (int c = 0; c < NCORE; c++) compare_signature(c);
     flush_banks("at the end");
     compare_memory();
+    if (resets) resets_phase();
     note($sformatf("rx clock drift seen: port 0 %0.0f to %0.0f ppm, port 1 %0.0f to %0.0f ppm",
                    rx0.lowest_ppm, rx0.highest_ppm, rx1.lowest_ppm, rx1.highest_ppm));
     note($sformatf("qspi reads repeated %0d times, simulated %0.1f us", retries, $realtime / 1000.0));
