@@ -12,10 +12,7 @@ cores missing continuously and every fill evicting a dirty line. The bound comes
 SDRAM slot frame and is checked by per-core latency monitors.
 
 Release 1.0 is the complete image closed on speed grade 8. Release 2.0 closes the same source
-on grade 7 and grade 8 and adds per-core way locking to the cache banks. The two Ethernet
-MACs and the DIO block are specified here but not built yet. In the current source the MAC
-windows and the DIO window answer with a bus error, the RGMII transmit pins are idle, the PHYs
-are held in reset and every DIO line is an input.
+on grade 7 and grade 8 and adds per-core way locking to the cache banks.
 
 The external interfaces, the register map and the outcome of every access that can meet
 another on one address or resource are given in "Controller image interface".
@@ -51,7 +48,7 @@ Units
      - 1
      - clk_sdram 100 MHz
      - 1,800, 2, 0
-   * - Gigabit MAC with RX ring, TX buffer and MDIO (not built yet)
+   * - Gigabit MAC with RX ring, TX buffer and MDIO
      - 2
      - clk_tx, RX clock, clk_core
      - 2,000, 6, 0
@@ -63,7 +60,7 @@ Units
      - 1
      - qspi_sclk, clk_core
      - 1,200, 2, 0
-   * - Digital I/O (not built yet)
+   * - Digital I/O
      - 1
      - clk_core
      - not in the estimate
@@ -116,7 +113,7 @@ Address map
      - load, store
    * - 0x2000_0000
      - 12 KB
-     - own MAC buffers, cores 4 and 5 only (not built yet)
+     - own MAC buffers, cores 4 and 5 only
      - load, store
    * - 0x4000_0000
      - 64 MB
@@ -131,6 +128,13 @@ Instruction fetch outside the scratchpad raises an instruction access fault. A s
 access takes two cycles. A register bus access holds the core until its response arrives, so
 register bus stores are not posted and their errors are precise. SDRAM stores are posted into
 the core port. An SDRAM load holds the core until the port answers.
+
+Cores 4 and 5 reach the buffers of MAC 0 and MAC 1 through the buffer port of their tile, which
+is enabled by a parameter of the tile. A load or store there is registered toward the MAC in
+the cycle after it starts, holds the core until the MAC answers and completes in the answer
+cycle, so it takes three cycles when the MAC answers in the cycle after it accepts. An error
+answer gives a load or store access fault. On cores 0 to 3, and from 0x2000_3000 on every
+core, the window is unmapped.
 
 Control and status registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +222,7 @@ Exceptions and interrupts
      - machine timer interrupt (mtime at or above the core's mtimecmp)
      -
    * - 0x8000_000B
-     - machine external interrupt (DIO edges routed to the core, MAC events, not built yet)
+     - machine external interrupt (DIO edges routed to the core, and the MAC of core 4 or 5)
      -
 
 When several enabled interrupts are pending the external one is taken first, then the software
@@ -1553,8 +1557,7 @@ grant and completes on the tile's answer, which comes three cycles after the til
 one cycle later when the core uses port B in that time. It therefore holds the bus for four or
 five cycles. A transfer that is not answered within eight cycles, because the core is in reset,
 ends with a bus error and holds the bus for nine. An unmapped address, an unknown
-register offset and the windows of blocks not built yet answer with a bus error. Each master's
-transfers complete in its own order. The register bus never waits on a clock that can stop, so
+register offset answer with a bus error. Each master's transfers complete in its own order. The register bus never waits on a clock that can stop, so
 state from other domains is mirrored into clk_core.
 
 QSPI target
@@ -1700,12 +1703,14 @@ between them (see Resets).
 Ethernet MACs
 -------------
 
-The MACs are not built yet. Each MAC runs 1000BASE-T over RGMII only, frames of 64 to 1,522 bytes
-with CRC generation and checking, padding, a 12-byte minimum gap, and a counter for every kind of
-drop. It has an 8 KB RX ring and a 4 KB TX buffer in dual-clock EBR (four and two blocks), and an
-MDIO master for its PHY. MAC 0 is served by core 4 and MAC 1 by core 5, which see their MAC's
-buffers as local data memory at 0x2000_0000, one access per cycle, because the core-side port of
-a dual-clock EBR serves one core. Registers of both MACs are on the register bus.
+Each MAC (``eth_mac``, one instance per port) runs 1000BASE-T over RGMII only, frames of 64 to
+1,522 bytes with CRC generation and checking, padding, a 12-byte minimum gap, and a counter for
+every kind of drop. It has an 8 KB RX ring and a 4 KB TX buffer in dual-clock EBR (four and two
+blocks), and an MDIO master for its PHY. MAC 0 is served by core 4 and MAC 1 by core 5, which see
+their MAC's buffers as local data memory at 0x2000_0000, one access per cycle, because the
+core-side port of a dual-clock EBR serves one core. Registers of both MACs are on the register
+bus. The ring format, the registers, the counters and the outcome of requests that meet are
+given in "Controller image interface".
 
 Line rate means that the MAC stores and sends back-to-back frames of every size in both
 directions on both ports, and drops a received frame only when software has left no room in the
@@ -1727,17 +1732,222 @@ frames both ports need 4 × 500,000 = 2.0 M transfers/s, 4 % of the bus, and at 
 5.95 M transfers/s (12 %). At least 44 M transfers/s (176 MB/s) are left for cores 0 to 3 and the
 host.
 
-Loss of an RX clock is detected in clk_core when the clock's toggle bit has not changed for eight
-clk_core cycles, and RX is then held in reset. RX leaves reset after the clock has toggled for
-1,024 clk_core cycles (20.5 µs). The memory system and the other port keep running.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 40
+
+   * - Part
+     - Clock
+     - Reset
+     - Content
+   * - register side
+     - clk_core
+     - rst_core
+     - registers, counters, send queue, release of ring frames, clock-loss detector, MDIO
+       master, core port of both buffers
+   * - ring side
+     - rgmiiN_rxc
+     - rst_core, synchronized
+     - ring tail, head as seen by RX, RX report, clock presence toggle
+   * - receive engine
+     - rgmiiN_rxc
+     - rst_rx or clock-loss hold, through two flops, and the ring side's reset
+     - capture, frame recognition, CRC check, ring writes
+   * - transmit side
+     - clk_tx
+     - rst_tx through two flops, and rst_core synchronized
+     - send offer, frame build, CRC, TX report, output cells
+
+Receive
+~~~~~~~
+
+RX_CTL and RXD enter IDDRX1F cells clocked by rgmiiN_rxc from its PCLK pin on the global
+network, each behind a DELAYG set by the RGMII budget (RGMII interface timing). The rising edge
+gives the low nibble and DV, the falling edge the high nibble and DV xor ER. The cell outputs
+are registered once more in the fabric. After a reset the receive engine waits for DV low.
+With DV high it skips bytes up to the first 0xD5, the start delimiter, and RX enable is sampled
+there.
+
+Data words are written from the word after the tail, one write every fourth byte. When DV falls
+the last partial word is written, then the header at the tail, and in that cycle the tail moves
+past the frame. A dropped frame leaves the tail where it was, and its words are overwritten by
+the next frame. Writing stops after byte 1,522, so an oversize frame never reaches beyond its
+own space. The FCS is checked by running the CRC over every byte including the FCS and comparing
+the register with the residue 0xDEBB20E3. The drop reasons are ranked in the order of the
+interface's counter table because RX_ER and oversize make the other tests meaningless, and ring
+full is the only reason that software can act on.
+
+The ring keeps one word free so that equal head and tail mean an empty ring. The receive engine
+may write any word except the one before the head as last reported to the RX side, which it
+checks at the header word and at every data word. A late head only makes the check stricter.
+The largest frame needs 382 words (header and 381 data words), so five 1,522-byte frames fit
+(1,910 of 2,047 words), and 120 frames of 64 bytes (2,040 words).
+
+RX_RELEASE is counted against the frames the register side knows to be stored. A pending
+release reads the header at the head through the core port of the ring, which takes no request
+from the core in that cycle, and the head moves past the frame in the next cycle, when the EBR
+answers. One release is served every two cycles.
+
+Transmit
+~~~~~~~~
+
+A TX_SEND write places TX_START and TX_LENGTH in a four-entry send queue in clk_core. The
+oldest entry is offered to the transmit side with a sequence number. The transmit side takes
+an offer when it is idle, its gap has ended, TX enable is set and the offer's number differs
+from the last one taken. The register side removes the entry once the TX report shows it taken
+and then offers the next. An offer and its report take about 10 clk_tx and 5 clk_core cycles
+(180 ns), far less than the 672 ns of the shortest frame and gap, so a queued frame follows the
+one before it after exactly the 12-byte gap.
+
+A frame leaves as seven bytes 0x55, 0xD5, the data, zero padding up to 60 bytes and the FCS,
+one byte per clk_tx cycle. The buffer is read through a registered EBR port one word ahead, one
+word every fourth byte. The FCS is the complement of the CRC register, least significant byte
+first. Then 12 idle cycles follow. The output registers feed ODDRX1F cells, low nibble and TX_EN
+in D0, high nibble and TX_EN xor TX_ER in D1, and TXC comes from an ODDRX1F on clk_tx90 with D0
+high and D1 low.
+
+When rst_tx is seen, a frame being sent ends with one cycle of TX_EN and TX_ER and counts as
+aborted. While the reset lasts the transmit side takes every offer at once and counts it as
+aborted, so the queue drains into TX aborted. If clk_tx stops, offers wait until it runs again.
+
+Crossings
+~~~~~~~~~
+
+Every multi-bit crossing of a MAC uses one handshake. The source loads a register with the
+current value and flips a toggle when the destination has returned the previous toggle and the
+value has changed. The destination takes the register in the cycle after it sees the toggle
+change through two flops, and returns the toggle through two flops. The destination therefore
+always holds a whole, recent value. Events travel as 3-bit counts inside the value, and the
+register side adds the difference since the last value it took, which stays below eight because
+events are rarer than handshakes. The rows are in the table of section Clocks and crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Value
+     - Direction
+     - Content
+   * - RX report
+     - rgmiiN_rxc to clk_core
+     - tail, counts of stored frames and of each drop reason
+   * - ring head
+     - clk_core to rgmiiN_rxc
+     - head after the last release
+   * - send offer
+     - clk_core to clk_tx
+     - sequence number, start word, length
+   * - TX report
+     - clk_tx to clk_core
+     - last sequence number taken, counts of frames sent and aborted
+
+Ring and buffer data cross inside the EBR. A ring word is read only below a tail that the RX
+report delivered after the word was written, and a TX buffer word is read only after the offer
+that follows the store, except as the interface's reading rule allows. The clock presence toggle,
+the clock-loss hold, RX and TX enable, and rst_rx and rst_tx for STATUS are levels through two
+flops.
+
+RX clock loss
+~~~~~~~~~~~~~
+
+A toggle flips on every rgmiiN_rxc edge, reset only with the ring side, and reaches clk_core
+through two flops. The clock counts as lost when that bit has not changed for eight clk_core
+cycles, and RX is then held in reset. RX leaves reset after the clock has toggled for 1,024
+clk_core cycles (20.5 µs). The toggle at 62.5 MHz seen at 50 MHz changes at least every third
+cycle. A receive clock of 2.5 MHz (10 Mb/s) counts as lost. The memory system and the other port
+keep running, and the register bus never waits on the RX clock because RX state is mirrored into
+clk_core.
+
+The hold and rst_rx reach the receive engine through two flops on rgmiiN_rxc, so the engine
+enters and leaves its reset on its own clock and never leaves the ring side half updated. When
+a stopped clock returns, the engine runs for two cycles before the reset reaches it. Those
+cycles cannot store a frame unless a random FCS matches.
+
+MDIO
+~~~~
+
+The master runs on clk_core with a clock enable. A bit takes 20 cycles, MDC low for the first
+10 and high for the last 10, and MDIO changes at the start of the bit. Read data passes through
+two flops and is taken in the cycle in which MDC rises. The frame and its timing are given in
+the interface. phy_int_n passes through two flops and shows in STATUS [3], and its falling edge
+sets IRQ_STATUS [3]. phy_rst_n is a register driven from CONTROL [2].
+
+Resets of a MAC
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Result
+   * - rst_tx
+     - The frame being sent ends with an error symbol, queued frames are dropped, and both are
+       counted under TX aborted. The buffer, registers and counters are kept.
+   * - rst_rx or loss of the RX clock
+     - The receive engine drops the frame in progress, which the ring side counts under RX reset
+       when it sees the reset on a running clock. The ring, head and tail are kept.
+   * - rst_core
+     - Everything is cleared except the buffer contents. The ring side and transmit side are
+       reset with it through their own reset synchronizers, so both ends of every handshake
+       start from zero together, and RX waits 1,024 cycles of its clock.
 
 Digital I/O
 -----------
 
-The DIO block is not built yet. Each of the 64 lines has direction, output, set and clear
-registers, a two-flop input synchronizer on clk_core, a glitch filter that passes a level only
-after it has been stable for a programmed number of cycles, and rising and falling edge
-interrupts routed to a chosen core's external interrupt.
+The DIO block serves 64 lines on clk_core. Each line has an output bit (OUT), a direction bit
+(DIR), a two-flop input synchronizer, a glitch filter and an edge detector whose events raise
+the external interrupt of one chosen core. The pads (BB) are placed in ctrl_top. A line whose
+DIR bit is set drives its OUT bit from the clock edge after the write. The input is read
+whatever the direction, so IN of an output line shows the level on the pin.
+
+Glitch filter
+~~~~~~~~~~~~~
+
+The block has one free-running 8-bit cycle count, and every line has an 8-bit deadline register.
+While the synchronizer output of a line equals its filtered level (IN), and in the cycle in
+which IN takes a new level, the deadline is loaded with the count plus FILTER plus 1. Once the
+two differ, the deadline holds, and in the cycle in which the count equals the deadline IN takes
+the synchronizer output. A new
+level is therefore taken at the end of the cycle in which it has been at the synchronizer output
+for FILTER + 1 consecutive cycles, and a pulse of FILTER cycles or fewer never reaches IN.
+FILTER = 0 passes every level of the synchronizer one cycle later. The count wraps at 256 and FILTER + 1 is at most 256, so
+the first match is exactly the programmed one.
+
+A level is filtered by the FILTER value of the cycle before it reaches the synchronizer output.
+A level already waiting when FILTER is written is therefore taken after the old count, and every
+level that arrives later uses the new one.
+
+The deadline form needs no adder per line, only the load enable of its flip-flops and an 8-bit
+equality, and the filters take about nine LUTs per line (600 in all). A counter per line that is
+cleared while the line is quiet and compared with FILTER needs a carry chain of its own and took
+about 18 per line (1,180) in the same synthesis.
+
+Edges and interrupts
+~~~~~~~~~~~~~~~~~~~~
+
+Edges are taken from IN. A change from 0 to 1 is a rising edge and a change from 1 to 0 a
+falling edge. The clock edge at which IN changes sets the line's EDGE bit if the enable for that
+direction (RISE or FALL) is set in that cycle. An enable set later does not record an earlier
+change. An EDGE bit stays set until it is written with 1. A change in the access cycle of a write
+that clears its EDGE bit sets the bit again, so no edge is lost.
+
+The external interrupt of core c (meip) is the OR of the EDGE bits of every line whose ROUTE
+field is c. For core 4 it also includes the interrupt of MAC 0, and for core 5 that of MAC 1.
+The DIO registers its interrupt outputs, and the core registers meip into mip. A write that
+clears the last EDGE bit of a core drops its meip before the core completes the store, because
+the register bus answers one cycle after the access. A ROUTE value of 6 to 15 raises no
+interrupt, and the line's EDGE bit can still be polled. Each ROUTE field is kept beside a
+decoded copy with one bit per core, written with it, so an interrupt is an OR of 64 pairs of
+EDGE and decoded bits.
+
+Writes that meet
+~~~~~~~~~~~~~~~~
+
+The register bus carries one transfer per cycle, so two masters never write the DIO in the same
+cycle, and a SET and a CLEAR of one line act in the order of their access cycles. A set of an
+EDGE bit wins over a clear in the same cycle. The outcomes are listed in "Controller image
+interface", section Requests that meet.
 
 Clocks and crossings
 --------------------
@@ -1891,18 +2101,27 @@ design, and ``make release-crossings`` checks this on every routed seed.
      - clk_core to qspi_sclk
      - register and gray tag, two flops
      - 20 ns
-   * - MAC TX buffer pointers (not built yet)
+   * - MAC send offer and TX report
      - clk_core, clk_tx
-     - dual-clock EBR, gray pointers
+     - register and toggle handshake, two flops each way
      - 8 ns
-   * - MAC RX ring pointers and status (not built yet)
+   * - MAC RX report and ring head
      - rgmiiN_rxc, clk_core
-     - dual-clock EBR, gray pointers, two flops
+     - register and toggle handshake, two flops each way
      - 8 ns
-   * - RX clock presence (not built yet)
-     - rgmiiN_rxc to clk_core
-     - toggle, two flops
+   * - MAC buffer data
+     - clk_core to clk_tx, rgmiiN_rxc to clk_core
+     - dual-clock EBR, read under the handshakes above
+     - none (inside the EBR)
+   * - MAC levels: RX clock presence toggle, clock-loss hold, RX and TX enable, rst_rx and
+       rst_tx for STATUS
+     - rgmiiN_rxc, clk_tx, clk_core
+     - two flops
      - 8 ns
+   * - MAC ring and transmit side resets
+     - clk_core to rgmiiN_rxc and clk_tx
+     - reset synchronizer, asynchronous assertion
+     - none
    * - DIO inputs, PHY interrupts, MDIO input
      - pins to clk_core
      - two flops
@@ -2005,9 +2224,9 @@ QSPI target reports a clk_core reset in its status byte.
    * - clk_sdram domain, by the reset pin or loss of PLL A lock
      - Asserts at once, possibly within a burst, and CKE falls. The contents are declared lost
        in RESET_STATUS.
-   * - One MAC TX (not built yet)
-     - The frame in flight is aborted and the TX buffer is kept.
-   * - One MAC RX, or loss of its clock (not built yet)
+   * - One MAC TX
+     - The frame in flight is aborted and the TX buffer is kept (Resets of a MAC).
+   * - One MAC RX, or loss of its clock
      - The partial frame is dropped and counted, and RX restarts once the clock is stable again.
        Frames already in the ring are kept.
    * - QSPI
@@ -2072,7 +2291,10 @@ Resources
 
 The estimate is neither padded nor cut. Block RAM is eight blocks above the requirements' unit
 estimate of 146, because the tag array needs three EBR per bank and each RX ring is 8 KB. DIO, the
-reset sequencer and the PLLs are outside the estimate. Way locking in release 2.0 must add less
+reset sequencer and the PLLs are outside the estimate. Synthesized alone (synth_ecp5 -nowidelut)
+the DIO block takes 1,937 LUT4, 8 CCU2C and 1,686 flip-flops: about 600 LUTs for the filters,
+370 for the interrupt ORs, 550 for the register read multiplexer and the rest for register
+writes and edges. Way locking in release 2.0 must add less
 than a tenth of the bank logic (320 LUTs per bank). The grade 7 part uses the same pins, rates and
 bound with no unit removed.
 
@@ -2164,51 +2386,61 @@ about 8,200 per bank, and the bank's share is set at 8,000 cells. The bank is 1,
 it. The image routed at 64,853 cells on one seed of four (below), so the working figure was
 not needed in full.
 
-The whole image gives the figures below after make pack of commit 8439da6, with the bank after
-its third timing cut, the bank crossings' answer registers and their clears. The figures of commit 5dfa7ea, with the bank before its entry memory moved into block RAM
-(11,446 cells and 21 EBR each), are given beside them.
+The whole image with both MACs and the DIO block gives the figures below after make pack of
+commit e9af77e. Beside them are commit 8439da6, the image before the MACs and the DIO block
+were placed in it, with the bank after its third timing cut, and commit 5dfa7ea, with the bank
+before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 14 12 12 17 17
 
    * - Resource
      - After packing
      - Device
      - Use
+     - Commit 8439da6
      - Commit 5dfa7ea
    * - Logic cells (TRELLIS_COMB)
-     - 65,066
+     - 72,102
      - 83,640
-     - 77.8 %
+     - 86.2 %
+     - 65,066
      - 73,901
    * - Flip-flops (TRELLIS_FF)
-     - 31,928
+     - 35,819
      - 83,640
-     - 38.2 %
+     - 42.8 %
+     - 31,928
      - 30,392
    * - LUT RAM (TRELLIS_RAMW)
-     - 909
+     - 921
      - 10,455
-     - 8.7 %
+     - 8.8 %
+     - 909
      - 1,289
    * - DP16KD
-     - 192
+     - 204
      - 208
-     - 92.3 %
+     - 98.1 %
+     - 192
      - 152
    * - MULT18X18D
      - 24
      - 156
      - 15.4 %
      - 24
+     - 24
 
-That packed image was 945 cells below the sum of the units out of context at the time. Its EBR
-count (152) is the sum of the units: 60 for the cores (two of each core's ten hold its register
-file), 84 for the banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side
-and 4 for the host block (monitor histograms). The current bank adds ten EBR per bank, 192 of
-208 in all, which is 38 above the estimate of 154 although the MACs are not built. The MACs'
-12 EBR would bring the total to 204 of 208. The routed figures of the image are under Results.
+The MACs and the DIO block add 7,036 cells. Synthesized alone with the same options, a MAC
+takes 1,490 LUT4, 373 CCU2C and 6 DP16KD, about 2,250 cells. The packed image of commit 5dfa7ea
+was 945 cells below the sum of the units out of context at the time. Its EBR count (152) is the
+sum of the units: 60 for the cores (two of each core's ten hold its register file), 84 for the
+banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side and 4 for the host
+block (monitor histograms). The current bank adds ten EBR per bank and the MACs six each, 204
+of 208 in all, which is 50 above the estimate of 154. At 86 % of the logic cells the image is
+above the 75 % at which it is taken to route. The routed figures of the image are under
+Results, and none of them has been taken with the MACs and the DIO block yet.
 
 Release 2.0 way locking
 -----------------------
@@ -2305,7 +2537,8 @@ names the test or run that covers it and its status.
        then a read of another address, a read and a write during a clk_core reset, semaphores
        taken and released by two masters, the write error and overflow flags with six cores
        keeping the scratchpads busy, the latency monitor registers after timed loads, mtime
-       after a write, and a wrong expected ID that must fail
+       after a write, host_irq_n against MAILBOX 7 (a word with only its top bit set among
+       them), and a wrong expected ID that must fail
    * - sim-sdram-model
      - sdram_model_tb (tests/tb/sdram)
      - the SDRAM model flags an early ACT, a tRCD violation, a command or DQM low during reset
@@ -2489,8 +2722,8 @@ names the test or run that covers it and its status.
        rest of the list.
    * - sim-top
      - top_tb (tests/tb/top)
-     - ctrl_top with the PLL, SDRAM and QSPI models. Clocks, the pins of blocks not built, ID
-       and CORE_HOLD after reset, scratchpads loaded over QSPI. Three worst-case phases with
+     - ctrl_top with the PLL, SDRAM and QSPI models. Clocks, the MAC pins and host_irq_n in
+       reset, ID and CORE_HOLD after reset, scratchpads loaded over QSPI. Three worst-case phases with
        refresh on, each core's monitor against 2.5 µs and its words-read rate against 16 MB/s:
        a summing loop on shared sets, a streaming loop on shared sets, and a streaming loop on
        own sets in which every line misses and every fill evicts a dirty line of the core. Then
@@ -2604,8 +2837,8 @@ records, each of which names its run. Targets not listed have not been run.
      - 31 passed, 0 failed (ten cases on two seeds, two irq runs, six runs of tile_timing and
        tile_error, both planted tile faults caught, and the corrupted signature fails)
    * - sim-qspi
-     - 86 passed, 0 failed, including the monitor and mtime checks, the negative run fails, and
-       a flood of finished loads trips the monitor's lost-load assertion
+     - 94 passed, 0 failed, including the monitor, mtime and host_irq_n checks, the negative run
+       fails, and a flood of finished loads trips the monitor's lost-load assertion
    * - sim-sdram-model
      - 16 passed, 0 failed
    * - sim-sdram
@@ -2930,15 +3163,16 @@ Known issues
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's
        malformed check into the answer queue.
-   * - MACs and DIO not built
-     - Their windows answer with a bus error, the RGMII transmit pins are idle, both PHYs
-       are held in reset and every DIO line is an input. Line rate and the DIO behaviour are
-       unverified.
-   * - No external interrupt source
-     - Every core's external interrupt input is tied inactive, because its sources are the
-       DIO block and the MACs.
-   * - Host interrupt driven inactive
-     - host_irq_n stays high until its source is built.
+   * - MACs not verified in the image
+     - No top-level test sends or receives a frame or uses the buffer window of cores 4 and 5,
+       so line rate and the MAC integration are unverified.
+   * - DIO not verified
+     - No committed testbench drives the DIO lines or routes an edge to a core, so the filter,
+       the edge bits and the external interrupts are checked by no test yet.
+   * - Logic use above the routing working figure
+     - With both MACs and the DIO block the packed image takes 72,102 logic cells (86.2 %),
+       well above the 62,000 (75 %) at which it is taken to route. It has not been placed and
+       routed in this form.
    * - SDRAM slot counters not readable
      - The slot side keeps only a frame counter, which reaches no register. The
        initialization done flag, the protocol error and the contents flag do.
