@@ -135,7 +135,7 @@ top_tb_negative = \
 
 sim-top: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/ci/reference.done
 	@$(top_tb_negative)
-	@$(call top_tb_run,ci,ci,12000)
+	@$(call top_tb_run,ci,ci,15000)
 
 # Each planted fault must fail the ci run on the check that names it. This runs outside ci,
 # and TOP_TB_FAULTS picks a subset.

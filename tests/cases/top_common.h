@@ -9,7 +9,9 @@
 
 #include "test.h"
 
-// scratchpad words below the signature window, written by the host
+// scratchpad words below the signature window, written by the host, and the cause of the
+// last DIO interrupt
+#define DIO_CAUSE       0x054
 #define RESET_MODE      0x064
 #define RESET_SEQUENCE  0x068
 #define RESET_ERRORS    0x06c
@@ -19,7 +21,7 @@
 #define TAIL_WORDS      0x07c
 
 // CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks,
-// [7] domain resets after the run, [15:8] measured passes, [23:16] passes under resets,
+// [7] domain resets and DIO after the run, [15:8] measured passes, [23:16] passes under resets,
 // [24] worst-case traffic only, [31:25] passes of each early worst-case phase; zero runs
 // alone with the default passes
 #define CONFIG_CHECKS    (1u << 6)
@@ -48,10 +50,16 @@
 #define STATUS_CHECKS_DONE   0x7c140000u
 #define STATUS_TRAFFIC       0x7d100000u
 #define STATUS_FENCED        0x7d110000u
+#define STATUS_DIO           0x7d120000u
 
-// RESET_MODE after the run: traffic, or a fence and then no access
+// RESET_MODE after the run: traffic, a fence and then no access, or DIO interrupts
 #define MODE_TRAFFIC    1u
 #define MODE_FENCE      2u
+#define MODE_DIO        3u
+
+// DIO line 8 + c interrupts core c
+#define DIO_EDGE        0x40
+#define DIO_FIRST_LINE  8
 
 #define SEMAPHORE(n)    REG32(SEMAPHORE_BASE + 4 * (n))
 

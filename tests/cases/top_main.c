@@ -316,6 +316,29 @@ static void reset_traffic(uint32_t hart, uint32_t mode) {
   }
 }
 
+// Each interrupt from the core's DIO line is counted in its mailbox, with the cause kept in
+// the scratchpad, and the line's edge is cleared before the next wfi.
+static void dio_interrupts(uint32_t hart) {
+  uint32_t taken = 0;
+
+  MAILBOX(hart) = STATUS_DIO | hart;
+  for (;;) {
+    uint32_t irqs = REG32(SIG_IRQS);
+    CSR_WRITE(mie, 1u << 11);
+    wfi();
+    CSR_SET(mstatus, 8);
+    while (REG32(SIG_IRQS) == irqs) {
+    }
+    CSR_CLEAR(mstatus, 8);
+
+    uint32_t traps = REG32(SIG_TRAPS);
+    REG32(DIO_CAUSE) = traps <= SIG_TRAP_MAX ? REG32(SIG_TRAP_LOG + 12 * (traps - 1)) : 0;
+    REG32(DIO_BASE + DIO_EDGE) = 1u << (DIO_FIRST_LINE + hart);
+    taken++;
+    MAILBOX(hart) = STATUS_DIO | (taken << 8) | hart;
+  }
+}
+
 // the tail writes the same signature words on a first run and on a restart
 static void tail_signature(signature_t *s) {
   s->data = (volatile uint32_t *)0x800;
@@ -349,6 +372,7 @@ int main(void) {
 
   for (uint32_t c = 0; c < 6; c++) cores += (mask >> c) & 1;
 
+  if (REG32(RESET_MODE) == MODE_DIO) dio_interrupts(hart);
   if (REG32(RESET_MODE) != 0) reset_traffic(hart, REG32(RESET_MODE));
 
   // a restart after a core reset keeps the first run's signature and redoes the tail

@@ -156,7 +156,7 @@ FAULTS = {
           "logic held_before;\n"
           "  always_ff @(posedge clk_bank) held_before <= |hold;\n"
           "  assign grant        = !replay_issue && !held_before ? round_robin(eligible, after_last) : '0;")],
-        r"^FAIL clk_bank domain reset: every bank grants a waiting request in the first cycle"),
+        r"^FAIL clk_bank domain reset: a waiting request is granted in the first cycle"),
     "slots_start_late": (
         "rtl/sdram/slot_side.sv",
         [(r"assign running = init_done;",
@@ -182,6 +182,29 @@ FAULTS = {
           'memory.poke(26\'h200_0040, 32\'h1);\n'
           '    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running the reset traffic");')],
         r"^FAIL every load of unwritten sdram returned zero through the resets"),
+
+    # dio after the resets
+    "dio_set_ignored": (
+        "rtl/dio/dio.sv",
+        [(r"if (pair == REG_SET && written[n]) out[n] <= 1'b1;",
+          "if (pair == REG_SET && written[n])    out[n]       <= out[n];")],
+        r"^FAIL dio lines 0 to 7 and 63 follow OUT"),
+    "dio_filter_halved": (
+        "rtl/dio/dio.sv",
+        [(r"assign next_deadline = count + filter + 8'd1;",
+          "assign next_deadline = count + (filter >> 1) + 8'd1;")],
+        r"^FAIL FILTER 10: a rise held 240 ns sets EDGE, a pulse of 180 ns does not"),
+    "dio_edge_not_cleared": (
+        "rtl/dio/dio.sv",
+        [(r"if (write && pair == REG_EDGE) edges <= (edges & ~ones) | seen;",
+          "if (write && pair == REG_EDGE) edges <= edges | seen;")],
+        (r"^FAIL EDGE cleared by writing 1",
+         r"^FAIL every core cleared the EDGE bit of its line")),
+    "dio_route_shifted": (
+        "rtl/dio/dio.sv",
+        [(r"route_core[8*k + i] <= decode_route(written[4*i +: 4]);",
+          "route_core[8*k + i] <= decode_route(written[4*i +: 4] + 4'd1);")],
+        r"^FAIL (core 0 takes the interrupt of dio line 8|dio line 8 interrupts core 0 only)"),
 }
 
 

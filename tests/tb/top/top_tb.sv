@@ -83,6 +83,12 @@ module top_tb;
   localparam logic [31:0] SCRATCH_REGISTER = SYSCTL + 'h18;
   localparam int SWEEP_CYCLES = 256;
   localparam int FRAME_CYCLES = 178;
+  localparam logic [31:0] DIO = 32'h1005_0000;
+  localparam logic [31:0] STATUS_DIO = 32'h7d12_0000;
+  localparam logic [31:0] MODE_DIO = 32'h3;
+  localparam int DIO_CAUSE = 'h054;
+  localparam int DIO_FIRST_LINE = 8;
+  localparam logic [31:0] DIO_FILTER = 32'd10;
 
   localparam int BOUND_CYCLES = 125;
   localparam real CORE_NS = 20.0;
@@ -113,6 +119,14 @@ module top_tb;
   wire  [3:0]  rgmii0_txd, rgmii1_txd;
   wire         rgmii0_mdio, rgmii1_mdio;
   wire  [63:0] dio;
+
+  // dio pins: the testbench holds lines 8 to 62 and leaves lines 0 to 7 and 63 to the device
+  logic [63:0] dio_level = '0;
+  logic [63:0] dio_drive = {1'b0, {55{1'b1}}, 8'h00};
+
+  for (genvar i = 0; i < 64; i++) begin : g_dio_pin
+    assign dio[i] = dio_drive[i] ? dio_level[i] : 1'bz;
+  end
 
   ctrl_top dut (
     .clk_ref, .reset_n,
@@ -1012,7 +1026,7 @@ module top_tb;
   endtask
 
   // first request waiting for each bank when its reset ends, and the cycles to its grant
-  bit first_valid [NBANK];
+  bit first_valid [NBANK], first_taken [NBANK];
   int first_grant [NBANK];
 
 `ifndef TOP_TB_BANK_STUB
@@ -1023,10 +1037,12 @@ module top_tb;
       if (dut.rst_bank_near[b]) begin
         since = 0;
         first_valid[b] = 1'b0;
+        first_taken[b] = 1'b0;
       end else if (since >= 0) begin
         since++;
         if (dut.g_bank[b].bank.hold == '0) begin
-          first_valid[b] = |(dut.g_bank[b].req_valid & dut.g_bank[b].req_ready);
+          first_valid[b] = |dut.g_bank[b].req_valid;
+          first_taken[b] = |(dut.g_bank[b].req_valid & dut.g_bank[b].req_ready);
           first_grant[b] = since;
           since = -1;
         end
@@ -1049,20 +1065,22 @@ module top_tb;
         sdram_cas_n === 1'b1 && sdram_we_n === 1'b1)
       first_active = pin_cycle - init_cycle;
 
+  // a bank that finds no request waiting in that cycle proves nothing, so one at least must
   task automatic check_first_bank_access(input string why);
-    bit waiting;
-    int earliest, latest;
-    waiting = 1'b1;
+    int waiting, taken, earliest, latest;
+    waiting = 0;
+    taken = 0;
     earliest = first_grant[0];
     latest = first_grant[0];
     for (int b = 0; b < NBANK; b++) begin
-      waiting &= first_valid[b];
+      waiting += first_valid[b];
+      taken += first_valid[b] && first_taken[b];
       if (first_grant[b] < earliest) earliest = first_grant[b];
       if (first_grant[b] > latest) latest = first_grant[b];
     end
-    check(waiting && latest <= SWEEP_CYCLES + 16,
-          $sformatf("%s: every bank grants a waiting request in the first cycle it takes requests, %0d to %0d cycles after its reset (%0d cycles of tag sweep)",
-                    why, earliest, latest, SWEEP_CYCLES));
+    check(waiting > 0 && taken == waiting && latest <= SWEEP_CYCLES + 16,
+          $sformatf("%s: a waiting request is granted in the first cycle its bank takes requests, %0d to %0d cycles after the reset (%0d cycles of tag sweep), in %0d of the %0d banks that had one",
+                    why, earliest, latest, SWEEP_CYCLES, taken, waiting));
   endtask
 
   task automatic check_first_active(input string why);
@@ -1232,12 +1250,83 @@ module top_tb;
     sdram_domain_reset();
     reset_pin();
     note($sformatf("domain resets end at %0.1f us", $realtime / 1000.0));
+    dio_phase();
     errors = 0;
     for (int c = 0; c < NCORE; c++) begin
       read(SCRATCHPAD + 'h1_0000 * c + RESET_ERRORS, value);
       errors += value;
     end
     check(errors == 0, $sformatf("every load of unwritten sdram returned zero through the resets (%0d did not)", errors));
+  endtask
+
+  // dio: outputs from the registers, inputs through the glitch filter, and edge interrupts
+  // routed to the cores
+  task automatic dio_phase();
+    logic [31:0] value, edges, level, cause;
+    logic [8:0] first_pins, later_pins;
+    int wrong;
+
+    write(DIO + 'h10, 32'h0000_00FF);
+    write(DIO + 'h14, 32'h8000_0000);
+    write(DIO + 'h08, 32'h0000_00A5);
+    #(400);
+    first_pins = {dio[63], dio[7:0]};
+    write(DIO + 'h18, 32'h0000_000A);
+    write(DIO + 'h1C, 32'h8000_0000);
+    write(DIO + 'h20, 32'h0000_0081);
+    #(400);
+    later_pins = {dio[63], dio[7:0]};
+    read(DIO + 'h08, value);
+    read(DIO + 'h00, level);
+    check(first_pins === 9'h0A5 && later_pins === 9'h12E && value === 32'h2E && level[7:0] === 8'h2E,
+          $sformatf("dio lines 0 to 7 and 63 follow OUT (%03h), SET and CLEAR (%03h), OUT reads %08h and IN %02h",
+                    first_pins, later_pins, value, level[7:0]));
+
+    // a pulse of FILTER - 1 cycles never reaches IN, a level of FILTER + 2 cycles always does
+    write(DIO + 'h28, DIO_FILTER);
+    write(DIO + 'h30, 32'h0003_0000);
+    #(1000);
+    @(negedge dut.clk_core);
+    #(3);
+    dio_level[16] = 1'b1;
+    dio_level[17] = 1'b1;
+    #((DIO_FILTER - 1) * CORE_NS);
+    dio_level[16] = 1'b0;
+    #(3 * CORE_NS);
+    dio_level[17] = 1'b0;
+    #(1000);
+    read(DIO + 'h40, edges);
+    check(edges[17:16] === 2'b10,
+          $sformatf("FILTER %0d: a rise held %0.0f ns sets EDGE, a pulse of %0.0f ns does not (EDGE low %08h)",
+                    DIO_FILTER, (DIO_FILTER + 2) * CORE_NS, (DIO_FILTER - 1) * CORE_NS, edges));
+    write(DIO + 'h40, 32'h0003_0000);
+    read(DIO + 'h40, edges);
+    read(DIO + 'h00, level);
+    check(edges === 0 && level[17:16] === 2'b00,
+          $sformatf("EDGE cleared by writing 1, and the fall of line 17 with FALL 0 sets none (EDGE %08h, IN %08h)",
+                    edges, level));
+
+    // line 8 + c raises the external interrupt of core c alone
+    write(DIO + 'h28, 32'h0);
+    write(DIO + 'h30, 32'h0000_3F00);
+    write(DIO + 'h64, 32'hFF54_3210);
+    restart_cores(MODE_DIO, STATUS_DIO, "waiting for dio interrupts");
+    for (int c = 0; c < NCORE; c++) begin
+      dio_level[DIO_FIRST_LINE + c] = 1'b1;
+      poll(MAILBOX + 4 * c, 32'hffff_ffff, STATUS_DIO | 32'h100 | c, 50000.0,
+           $sformatf("core %0d takes the interrupt of dio line %0d", c, DIO_FIRST_LINE + c), 1000.0);
+      read(SCRATCHPAD + 'h1_0000 * c + DIO_CAUSE, cause);
+      wrong = 0;
+      for (int k = 0; k < NCORE; k++) begin
+        read(MAILBOX + 4 * k, value);
+        if (value !== (STATUS_DIO | ((k <= c ? 1 : 0) << 8) | k)) wrong++;
+      end
+      check(cause === 32'h8000_000B && wrong == 0,
+            $sformatf("dio line %0d interrupts core %0d only, mcause %08h, %0d other cores differ", DIO_FIRST_LINE + c,
+                      c, cause, wrong));
+    end
+    read(DIO + 'h40, edges);
+    check(edges === 0, $sformatf("every core cleared the EDGE bit of its line (EDGE low %08h)", edges));
   endtask
 
   // main sequence
