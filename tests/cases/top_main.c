@@ -292,9 +292,11 @@ static void checks(uint32_t hart, uint32_t mask) {
 
 // Traffic for the domain resets after the run: four stores to a ring of 128 words, their
 // sequence number in the scratchpad once the port has taken them, and a load that misses.
-// The loads read SDRAM that nothing writes, so every one must return zero.
+// Each word of the ring lies in a line of its own that no load brings in, so every store
+// drains to SDRAM in a slot and the store queue stays full. The loads read SDRAM that
+// nothing writes, so every one must return zero.
 static void reset_traffic(uint32_t hart, uint32_t mode) {
-  uint32_t stores = RESET_STORES + hart * 0x200;
+  uint32_t stores = RESET_STORES + hart * 0x1000;
   uint32_t loads = RESET_LOADS + hart * 0x10000;
   uint32_t sequence = REG32(RESET_SEQUENCE);
 
@@ -309,7 +311,7 @@ static void reset_traffic(uint32_t hart, uint32_t mode) {
   for (;;) {
     for (uint32_t k = 0; k < 4; k++) {
       sequence++;
-      SD32(stores + 4 * (sequence & 127)) = sequence;
+      SD32(stores + 32 * (sequence & 127)) = sequence;
     }
     REG32(RESET_SEQUENCE) = sequence;
     if (SD32(loads + 32 * ((sequence >> 2) & 2047)) != 0) REG32(RESET_ERRORS) += 1;

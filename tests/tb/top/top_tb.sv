@@ -1011,7 +1011,7 @@ module top_tb;
       for (int k = 0; k < RING_WORDS && k < sequences[c]; k++) begin
         logic [31:0] newest, stored;
         newest = sequences[c] - k;
-        stored = memory.peek(RESET_STORES + 'h200 * c + 4 * (newest % RING_WORDS));
+        stored = memory.peek(RESET_STORES + 'h1000 * c + 32 * (newest % RING_WORDS));
         words++;
         if (stored !== newest && !(k >= RING_WORDS - 4 && stored === newest + RING_WORDS)) begin
           misses++;
