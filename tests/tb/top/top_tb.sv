@@ -82,7 +82,7 @@ module top_tb;
   localparam logic [31:0] SEMAPHORES = 32'h1002_0000;
   localparam logic [31:0] SCRATCH_REGISTER = SYSCTL + 'h18;
   localparam int SWEEP_CYCLES = 256;
-  localparam int FRAME_CYCLES = 178;
+  localparam int FRAME_CYCLES = 182;
   localparam logic [31:0] DIO = 32'h1005_0000;
   localparam logic [31:0] STATUS_DIO = 32'h7d12_0000;
   localparam logic [31:0] MODE_DIO = 32'h3;
