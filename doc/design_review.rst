@@ -9,7 +9,10 @@ that review and R20 to R24 from the review of the changes that followed. R25 and
 in the RTL as built, by simulation and by recomputing the miss latency from the slot side's
 figures, and R27 and R28 by recomputing it from the cache bank as built. R29 and R31 were found
 in the bank as built, R30 and R32 by the top-level testbench, and R33 by reading the bank
-crossing and then in its own testbench. Each finding is given in the
+crossing and then in its own testbench. R34 to R36 were found by reading the crossings, the
+port and the monitor engine and then shown in their testbenches. R37 to R47 come from the
+review of the bank's organization for 75 MHz (Controller image specification, Organization for
+75 MHz), which worked cases through the specification alone. Each finding is given in the
 terms of "Controller image specification", which carries the fixes. A serious finding breaks a
 requirement or loses data, and each has a test or run of its own. Other gaps of the RTL against
 the specification stand under Known issues of the specification.
@@ -455,3 +458,99 @@ planted in the bank.
        keeps one load from monitor 3 must fail)
      - Fixed. 332 passed, 0 failed, 240 of them monitor checks after the floods, and the run
        with a kept load fails.
+   * - R37
+     - The organization moves eleven EBR of each bank into LUT RAM and counts two logic cells a
+       DPR16X4. A design of 1, 4 and 8 DPR16X4 packs to 7, 25 and 49 cells, six a block, so the
+       204 blocks cost 1,224 cells and not 408, and the image rises to about 75,500 cells with
+       the MACs.
+     - serious
+     - The memories stay in block RAM (31 EBR a bank). The section gives the measured cost.
+     - make ooc-bank (10,729 cells with LUT RAM against 9,426 in block RAM)
+     - Fixed in the specification and the RTL. The bank is 9,538 cells with 31 EBR.
+   * - R38
+     - The bank regions lose the DSP rows and EBR row 82, so they hold 1,296 to 1,440 logic
+       tiles against about 1,500, and bank 3's region cannot take its bank and crossing (100.6 %
+       at the section's own cell count).
+     - serious
+     - Regions hold the bank only, sized from the logic tile count of the device database
+       (1,616 to 1,717 tiles, at most 70 % use), in flow/floorplan_banks.tsv.
+     - image place and route with FLOORPLAN=flow/floorplan_banks.tsv
+     - Fixed in the floorplan. Its routed result is under the specification's Results.
+   * - R39
+     - Row 82 and 20 EBR of the cores and MACs lie inside the regions of banks 2 and 3.
+     - minor
+     - Banks 2 and 3 take one EBR row each in stacked regions, and the section counts the
+       other units' EBR inside them. Regions do not exclude other cells.
+     - image place and route with the regions
+     - Fixed in the floorplan.
+   * - R40
+     - With its crossing inside bank 2's region, the fill FIFO head is read from LUT RAM at least
+       55 columns from the slot side within one 10 ns clk_sdram cycle. The ports' bank sides in
+       a strip beside the banks reach bank 3 over 59 to 86 tiles.
+     - serious (crossings), minor (ports)
+     - The crossings and the ports' bank sides are left to the placer. Their paths are register
+       to register and are timed in the routed image.
+     - image place and route, release-crossings
+     - Open until a routed image shows the paths.
+   * - R41
+     - Every core misses in one bank with a stride of four lines and every fill evicts a dirty
+       line. Installs of 253 ns each fall behind the write slots, a victim leaves a frame late,
+       and the next install waits in DECIDE for its core's eviction buffer with port B held.
+       Core 5's load takes about 3.6 µs and cores 4 and 5 fall to about 9 MB/s.
+     - serious
+     - An install starts only while its core's eviction buffer is empty, so no install waits in
+       DECIDE behind another. The section derives the next miss at the head of its crossing by
+       about 2,010 ns against 2,400 ns.
+     - sim-bank; one-bank worst-case phase of the top-level testbench
+     - Fixed in the RTL. See Results for the one-bank phase.
+   * - R42
+     - The urgent flag of a drain place carries no entry. A core holding both shared entries on
+       absent lines has its first entry served on the flag raised for a store blocked behind
+       the second, so the second entry and the store behind it wait without bound while the
+       owner keeps being refused.
+     - serious
+     - The mark names the entry that blocks the refused store and is sent again when that entry
+       retires or another shared entry of the owner takes the place. Closed entries take port
+       B and the message register in rotation. The bounds count up to eight urgent places and
+       three blocking entries (store 359.7 µs, FENCE 1,439 µs).
+     - sim-bank (tb_bank_store_behind_refused_entry, fault urgent_names_blocking_entry)
+     - Fixed. The store was accepted 4.25 µs after its refusal with the other core refused 53
+       times, against the bound of 359.7 µs. The case of two shared entries of one owner has no
+       directed test.
+   * - R43
+     - With a frame of 180 cycles the worst sequential reader needs 1,800 ns per line and has
+       no margin.
+     - minor
+     - The refresh slot is 12 cycles, so the frame is 182 cycles (1,820 ns) and the reader has
+       20 ns. Miss bounds are 2,410 ns direct and 2,480 ns attached.
+     - sim-sdram, sim-top-worst
+     - Fixed. sim-top-worst reads 17.05 to 17.61 MB/s per core.
+   * - R44
+     - A rotation of port B's entry pick lands on the bank's worst path alone (12.3 ns).
+     - minor
+     - The pick enters port B's queued command a cycle ahead and the DRAIN choice is registered
+       a cycle ahead.
+     - make ooc-bank, seeds 1 to 3, grades 8 and 7
+     - Fixed. The pick is in none of the six worst paths.
+   * - R45
+     - The way-lock masks of release 2.0 have no defined state after a reset of the bank or core
+       domain alone.
+     - minor
+     - The masks are sent as a cache control command on a write, when the bank leaves its tag
+       sweep and after a clk_core reset.
+     - release 2.0
+     - Design only.
+   * - R46
+     - The replayed-load turn, the answer stage and LUT RAM reads change rules that the pipeline
+       model encodes, and no rerun is stated.
+     - minor
+     - The pipeline model has the replay turn and the answer stage and is rerun.
+     - make model-pipeline
+     - Fixed. 7 runs pass and 12 planted counterexamples are found. The message model is not
+       rerun for the new urgent rule.
+   * - R47
+     - An INVALIDATE holds every install for 3.4 µs, so a load can take about 5.4 µs.
+     - minor
+     - The bound is stated as suspended while an INVALIDATE runs.
+     - none
+     - Stated in the specification.
