@@ -8,7 +8,8 @@ COVERAGE_RTL := rtl/pkg/ctrl_pkg.sv $(filter-out rtl/pkg/ctrl_pkg.sv,$(sort $(wi
                 $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 # mk/top_tb.mk is read after this file, so its lists are typed out again here
 COVERAGE_SOURCES := tests/models/ecp5_prims.sv tests/models/sdram_model.sv tests/models/qspi_host.sv \
-                    tests/tb/top/rx_clock.sv tests/tb/top/top_tb.sv
+                    tests/models/eth_model_pkg.sv tests/models/rgmii_phy.sv tests/models/mdio_phy.sv \
+                    tests/tb/top/top_tb.sv
 
 .PHONY: release-coverage coverage-settings lint-coverage
 
@@ -20,10 +21,10 @@ coverage-settings:
 	  || { echo "FAIL release-coverage: rtl/bank/cache_bank.sv does not exist"; exit 1; }
 
 # the same build as sim-top with line points added
-$(COVERAGE_BIN): $(COVERAGE_RTL) $(COVERAGE_SOURCES) mk/top_tb.mk mk/coverage.mk | coverage-settings
+$(COVERAGE_BIN): $(COVERAGE_RTL) $(COVERAGE_SOURCES) tests/tb/top/top_eth.svh mk/top_tb.mk mk/coverage.mk | coverage-settings
 	@mkdir -p $(COVERAGE_BUILD)
 	verilator --binary --timing -j 2 --top-module top_tb --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --coverage-line \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --coverage-line +incdir+tests/tb/top \
 	  --Mdir $(dir $@) -o top_tb $(COVERAGE_RTL) $(COVERAGE_SOURCES) \
 	  > $(COVERAGE_BUILD)/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(COVERAGE_BUILD)/verilate.log | head -20; \
@@ -35,7 +36,7 @@ release-coverage: coverage-settings $(COVERAGE_BIN) build/tests/top/ci/reference
 	@mkdir -p $(COVERAGE_BUILD)/ci
 	@rm -rf $(COVERAGE_DATA) $(COVERAGE_BUILD)/ci/coverage.info $(COVERAGE_BUILD)/ci/annotated
 	@reference=build/tests/top/ci; status=0; \
-	$(COVERAGE_BIN) +mode=ci +timeout_us=12000 +image=$$reference/image.hex \
+	$(COVERAGE_BIN) +mode=ci +timeout_us=14000 +image=$$reference/image.hex \
 	  $(foreach c,0 1 2 3 4 5,+signature$(c)=$$reference/signature$(c).hex) \
 	  +summary=$(COVERAGE_BUILD)/ci/summary.txt +verilator+coverage+file+$(COVERAGE_DATA) \
 	  > $(COVERAGE_BUILD)/ci/sim.log 2>&1 || status=$$?; \

@@ -9,7 +9,8 @@ TOP_TB_MODELS := tests/models/ecp5_prims.sv tests/models/sdram_model.sv tests/mo
 # TOP_TB_TRACE=<file> writes an event trace of the fill path for tests/tb/top/slot_trace.py.
 # The traced testbench probes the cache bank's internals, so it is built apart and only on request
 TOP_TB_TRACE ?=
-TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/tb/top/rx_clock.sv \
+TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/models/eth_model_pkg.sv tests/models/rgmii_phy.sv \
+                  tests/models/mdio_phy.sv \
                   $(if $(TOP_TB_TRACE),tests/tb/top/slot_trace.sv) tests/tb/top/top_tb.sv
 
 # BANK_STUB names a behavioral cache bank for checking the testbench alone; its results
@@ -53,11 +54,11 @@ top-tb-bank:
 
 TOP_TB_JOBS ?= 2
 
-$(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) mk/top_tb.mk | top-tb-bank
+$(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) tests/tb/top/top_eth.svh mk/top_tb.mk | top-tb-bank
 	@mkdir -p $(TOP_TB_OUT)
 	verilator --binary --timing -j $(TOP_TB_JOBS) --top-module top_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-	  $(if $(TOP_TB_TRACE),+define+TOP_TB_TRACE) \
+	  $(if $(TOP_TB_TRACE),+define+TOP_TB_TRACE) +incdir+tests/tb/top \
 	  --Mdir $(dir $(TOP_TB_BIN)) -o top_tb $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) \
 	  > $(TOP_TB_OUT)/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TOP_TB_OUT)/verilate.log | head -20; \
@@ -89,11 +90,12 @@ $(TOP_TB_BUILD)/$(1)/reference.done: $(TOP_TB_BUILD)/$(1)/image.hex $(TOP_TB_ISS
 	touch $$@
 endef
 
-$(eval $(call top_tb_reference,ci,0800007f))
+$(eval $(call top_tb_reference,ci,080000ff))
 $(eval $(call top_tb_reference,long,0006083f))
 $(eval $(call top_tb_reference,worst,c900023f))
+$(eval $(call top_tb_reference,eth,010000bf))
 
-build/tests/fw/top_main.elf: tests/cases/top_common.h
+build/tests/fw/top_main.elf: tests/cases/top_common.h tests/cases/top_eth.h
 
 # $(1) run name, $(2) mode, $(3) time limit in us
 top_tb_run = \
@@ -132,7 +134,7 @@ top_tb_negative = \
 
 sim-top: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/ci/reference.done
 	@$(top_tb_negative)
-	@$(call top_tb_run,ci,ci,12000)
+	@$(call top_tb_run,ci,ci,14000)
 
 # Each planted fault must fail the ci run on the check that names it. This runs outside ci,
 # and TOP_TB_FAULTS picks a subset.

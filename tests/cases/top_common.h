@@ -15,7 +15,7 @@
 #define TAIL_CYCLES     0x078
 #define TAIL_WORDS      0x07c
 
-// CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks,
+// CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks, [7] ethernet phase,
 // [15:8] measured passes, [23:16] passes under resets, [24] worst-case traffic only,
 // [31:25] passes of each early worst-case phase; zero runs alone with the default passes
 #define CONFIG_CHECKS    (1u << 6)

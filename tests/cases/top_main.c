@@ -290,6 +290,8 @@ static void checks(uint32_t hart, uint32_t mask) {
   host_hold(HOST_HOLD_CHECKS_END);
 }
 
+#include "top_eth.h"
+
 // the tail writes the same signature words on a first run and on a restart
 static void tail_signature(signature_t *s) {
   s->data = (volatile uint32_t *)0x800;
@@ -350,6 +352,7 @@ int main(void) {
   }
 
   if (config & CONFIG_CHECKS) checks(hart, mask);
+  if (config & CONFIG_ETH) ethernet(hart);
 
   if (config & CONFIG_TAIL_ONLY) {
     tail_signature(&s);

@@ -246,12 +246,20 @@ module rgmii_phy
   // planted checker faults, so a broken comparison shows up as a failing test
   string plant = "none";
 
+  // frames that a transmitter reset may cut before any expectation is given for them
+  int cut_allowed = 0;
+
   function automatic void judge(bytes_t line_bytes, bit had_error);
     bytes_t body, want;
     int     n, prefix, start;
     bit     good;
 
     frames_seen++;
+    if (had_error && cut_allowed > 0 && expected.size() == 0) begin
+      cut_allowed--;
+      frames_aborted++;
+      return;
+    end
     n = line_bytes.size();
     start = -1;
     for (int i = 0; i < n && i <= PREAMBLE_BYTES; i++)

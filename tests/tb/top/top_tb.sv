@@ -78,10 +78,9 @@ module top_tb;
 
   always #20 clk_ref = ~clk_ref;
 
-  wire rgmii0_rxc, rgmii1_rxc;
-
-  rx_clock #(.SEED(11)) rx0 (.clk(rgmii0_rxc));
-  rx_clock #(.SEED(29)) rx1 (.clk(rgmii1_rxc));
+  // phy side of both ports, driven by the models of top_eth.svh
+  wire rgmii0_rxc, rgmii1_rxc, rgmii0_rx_ctl, rgmii1_rx_ctl, rgmii0_int_n, rgmii1_int_n;
+  wire [3:0] rgmii0_rxd, rgmii1_rxd;
 
   // device
   wire         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
@@ -102,10 +101,10 @@ module top_tb;
     .clk_ref, .reset_n,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dq, .sdram_dqm,
-    .rgmii0_rxc, .rgmii0_rx_ctl(1'b0), .rgmii0_rxd(4'h0), .rgmii0_txc, .rgmii0_tx_ctl,
-    .rgmii0_txd, .rgmii0_mdc, .rgmii0_mdio, .rgmii0_phy_rst_n, .rgmii0_int_n(1'b1),
-    .rgmii1_rxc, .rgmii1_rx_ctl(1'b0), .rgmii1_rxd(4'h0), .rgmii1_txc, .rgmii1_tx_ctl,
-    .rgmii1_txd, .rgmii1_mdc, .rgmii1_mdio, .rgmii1_phy_rst_n, .rgmii1_int_n(1'b1),
+    .rgmii0_rxc, .rgmii0_rx_ctl, .rgmii0_rxd, .rgmii0_txc, .rgmii0_tx_ctl,
+    .rgmii0_txd, .rgmii0_mdc, .rgmii0_mdio, .rgmii0_phy_rst_n, .rgmii0_int_n,
+    .rgmii1_rxc, .rgmii1_rx_ctl, .rgmii1_rxd, .rgmii1_txc, .rgmii1_tx_ctl,
+    .rgmii1_txd, .rgmii1_mdc, .rgmii1_mdio, .rgmii1_phy_rst_n, .rgmii1_int_n,
     .qspi_sclk, .qspi_cs_n, .qspi_io, .host_irq_n,
     .dio
   );
@@ -606,7 +605,7 @@ module top_tb;
     int count;
     bit moving;
     for (int c = 0; c < NCORE; c++) read(MONITOR + 'h100 * c + 'h04, earlier[c]);
-    rx0.stopped = 1'b1;
+    phy0.stop_clock();
     count = resets_seen["rx0"];
     write(DOMAIN_RESET, 32'h1 << 5);
     #(30000);
@@ -621,7 +620,7 @@ module top_tb;
       if (later[c] == earlier[c]) moving = 1'b0;
     end
     check(moving, "every core keeps loading from sdram while the rx0 clock is stopped");
-    rx0.stopped = 1'b0;
+    phy0.start_clock();
     poll(RESET_STATUS, 32'h1 << 5, 32'h0, 100000.0, "rx0 domain leaves reset after its clock returns");
   endtask
 
@@ -933,6 +932,8 @@ module top_tb;
     release_cores(HOST_HOLD_CHECKS_END, pause);
   endtask
 
+`include "top_eth.svh"
+
   // main sequence
   real timeout_us = 8000.0;
 
@@ -971,11 +972,13 @@ module top_tb;
     early = image[CONFIG_ADDR / 4][31:25] != 0;
     checks = (image[CONFIG_ADDR / 4] & CONFIG_CHECKS) != 0;
     if (checks) held_checks = HOST_HOLD_CHECKS | HOST_ECC_SINGLE | HOST_ECC_DOUBLE | HOST_HOLD_CHECKS_END;
+    if ((image[CONFIG_ADDR / 4] & CONFIG_ETH) != 0) held_checks |= HOST_ETH;
     write(MAILBOX + 4 * 6, (early ? pause | HOST_HOLD_EARLY | HOST_HOLD_AFTER : pause) | held_checks);
     load_scratchpads();
     write(CORE_HOLD, 32'h0);
     if (early) early_worst_phases(pause, timeout_us * 1000.0);
     if (checks) checks_phase(pause);
+    if ((image[CONFIG_ADDR / 4] & CONFIG_ETH) != 0) ethernet_phase(pause);
 
     if (mode == "ci") begin
       wait_cores(STATUS_PAUSED, 3.0e6, "paused at the checkpoint, stores accepted");
@@ -1030,7 +1033,7 @@ module top_tb;
     flush_banks("at the end");
     compare_memory();
     note($sformatf("rx clock drift seen: port 0 %0.0f to %0.0f ppm, port 1 %0.0f to %0.0f ppm",
-                   rx0.lowest_ppm, rx0.highest_ppm, rx1.lowest_ppm, rx1.highest_ppm));
+                   phy0.lowest_ppm, phy0.highest_ppm, phy1.lowest_ppm, phy1.highest_ppm));
     note($sformatf("qspi reads repeated %0d times, simulated %0.1f us", retries, $realtime / 1000.0));
     finish();
   end
