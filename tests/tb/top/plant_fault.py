@@ -111,6 +111,42 @@ FAULTS = {
         "rtl/bank/cache_bank.sv",
         [(r"if (s5_buffer_mask == 8'hFF) begin", "if (1'b0) begin")],
         r"^FAIL a load of a dword held whole in the write buffer"),
+    "tx_fcs_not_inverted": (
+        "rtl/eth/eth_tx.sv",
+        [(r"out_byte   <= ~crc[7:0];", "out_byte   <= crc[7:0];")],
+        r"^FAIL port [01] frames with 64-byte and mixed frames echoed: 0 receive and [0-9]+ transmit problems, [1-9]"),
+    "ring_full_early": (
+        "rtl/eth/eth_rx.sv",
+        [(r"full          <= header_blocked;",
+          "full          <= header_blocked || (head - tail != '0 && head - tail < 11'd200);")],
+        r"^FAIL port [01] frames with 64-byte and mixed frames echoed: [1-9][0-9]* receive"),
+    "oversize_reads_full": (
+        "rtl/eth/eth_mac.sv",
+        [(r"RX_OVERSIZE:   reg_rdata = counter[C_RX_OVERSIZE];",
+          "RX_OVERSIZE:   reg_rdata = counter[C_RX_FULL];")],
+        r"^FAIL port [01] counters with RX_ER, FCS, runt and oversize frames over qspi"),
+    "clock_loss_missed": (
+        "rtl/eth/eth_mac.sv",
+        [(r"end else if (quiet == 3'(QUIET_CYCLES - 1)) begin clock_lost <= 1'b1;",
+          "end else if (quiet == 3'(QUIET_CYCLES - 1)) begin\n        clock_lost <= 1'b0;")],
+        r"^FAIL port 0 STATUS while its clock is stopped"),
+    "rx_reset_ignored": (
+        "rtl/eth/eth_mac.sv",
+        [(r".hold_reset(rst_rx || rx_hold)", ".hold_reset(rx_hold)")],
+        r"^FAIL port [01] frames that met its RX reset were not stored"),
+    "tx_queue_drop_uncounted": (
+        "rtl/eth/eth_tx.sv",
+        [(r"if (pending && send_reset) begin taken   <= offer.number; aborted <= aborted + 1'b1;",
+          "if (pending && send_reset) begin\n              taken   <= offer.number;")],
+        r"^FAIL port [01] counters over the port [01] TX reset over qspi"),
+    "phy_reset_inverted": (
+        "rtl/eth/eth_mac.sv",
+        [(r"phy_rst_n <= !reg_req.wdata[2];", "phy_rst_n <= reg_req.wdata[2];")],
+        r"^FAIL port 0 mdio read while PHY_RESET holds the phy"),
+    "phy_interrupt_edge_lost": (
+        "rtl/eth/eth_mac.sv",
+        [(r"assign irq_event[3] = phy_int_last && !phy_int_at_core;", "assign irq_event[3] = 1'b0;")],
+        r"^FAIL port 0 IRQ_STATUS \[3\] holds the interrupt edge"),
 }
 
 

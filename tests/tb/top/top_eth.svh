@@ -106,8 +106,10 @@
     return p == 0 ? phy0.last_sent : phy1.last_sent;
   endfunction
 
+  // zero for a frame that the phy cut or has not finished
   function automatic realtime phy_frame_end(int p, int id);
-    return p == 0 ? phy0.frame_end[id] : phy1.frame_end[id];
+    if (p == 0) return phy0.frame_end.exists(id) ? phy0.frame_end[id] : 0.0;
+    return phy1.frame_end.exists(id) ? phy1.frame_end[id] : 0.0;
   endfunction
 
   function automatic bit phy_in_frame(int p);
@@ -139,6 +141,10 @@
   function automatic void phy_allow_cut(int p, int count);
     if (p == 0) phy0.cut_allowed = count;
     else phy1.cut_allowed = count;
+  endfunction
+
+  function automatic int phy_cuts_left(int p);
+    return p == 0 ? phy0.cut_allowed : phy1.cut_allowed;
   endfunction
 
   function automatic int phy_errors(int p);
@@ -191,6 +197,7 @@
   int          eth_rx_problems [2];
   int          eth_tx_problems [2];
   int          eth_skipped [2];
+  int          eth_early_cuts [2];
   int          eth_flood_seen [2];
   int          eth_probes [2];
   int          eth_echo_on [2];
@@ -415,6 +422,12 @@
   // back-to-back frames, queued just ahead of the line so that a test can stop them in time
   int eth_feed_stop [2];
   bit eth_stop_on_reset [2];
+  realtime rx_reset_rise [2], rx_reset_fall [2];
+
+  always @(posedge dut.rst_rx0) rx_reset_rise[0] = $realtime;
+  always @(posedge dut.rst_rx1) rx_reset_rise[1] = $realtime;
+  always @(negedge dut.rst_rx0) rx_reset_fall[0] = $realtime;
+  always @(negedge dut.rst_rx1) rx_reset_fall[1] = $realtime;
 
   always @(posedge dut.rst_rx0) if (eth_stop_on_reset[0]) eth_feed_stop[0] = 1;
   always @(posedge dut.rst_rx1) if (eth_stop_on_reset[1]) eth_feed_stop[1] = 1;
@@ -493,7 +506,9 @@
     end
   endtask
 
-  // RX reset frames and TX aborts are given by the caller, -1 where any count is right
+  // The caller gives the RX reset count (-1 for any) and the TX aborted count, -1 where it is
+  // the frames cut on the line and the echoes that never left the queue. A frame cut before
+  // its fourth data byte is named by no echo, so it counts once as cut and once as missing.
   task automatic eth_window_check(input string window, input int cut0 = 0, input int cut1 = 0,
                                   input int abort0 = 0, input int abort1 = 0);
     logic [31:0] value;
@@ -512,9 +527,11 @@
         value -= counter_start[p][k];
         want = eth_count[p][k] - count_start[p][k];
         if (k == RX_CUT) want = cuts[p];
-        if (k == TX_ABORT) want = aborts[p];
-        if ((want >= 0 && value != want) ||
-            (k == TX_ABORT && want < 0 && value < phy_aborted(p) - aborted_start[p])) begin
+        if (k == TX_ABORT && aborts[p] < 0)
+          want = phy_aborted(p) - aborted_start[p] + eth_skipped[p] - skipped_start[p] - eth_early_cuts[p];
+        else if (k == TX_ABORT)
+          want = aborts[p];
+        if (want >= 0 && value != want) begin
           mismatches++;
           text = {text, $sformatf("%s%s %0d (%0d)", k == 0 ? "" : ", ", COUNTER_NAME[k], value, want)};
         end else begin
@@ -732,7 +749,7 @@
 
   // DOMAIN_RESET of one MAC RX domain in mid-traffic, a frame on the line as soon as it ends
   task automatic eth_rx_reset(input int p);
-    int first, lossy, lost;
+    int first, lossy, lost, met, stored;
     eth_window_start();
     eth_feed_stop = '{0, 0};
     first = -1;
@@ -765,6 +782,20 @@
     check(lost == 0 && lossy <= 3, $sformatf("port %0d lost only frames that met its RX reset (%0d lost, %0d met it)", p, lost, lossy));
     lost = eth_undecided(1 - p, lossy);
     check(lost == 0 && lossy == 0, $sformatf("port %0d lost nothing during the port %0d RX reset", 1 - p, p));
+
+    // a frame that ends while the reset has reached the receive engine is never stored
+    met = 0;
+    stored = 0;
+    foreach (eth_sent[p][id]) begin
+      realtime ended;
+      ended = phy_frame_end(p, id);
+      if (ended > rx_reset_rise[p] + 100.0 && ended < rx_reset_fall[p]) begin
+        met++;
+        if (eth_sent[p][id].fate == STORE) stored++;
+      end
+    end
+    check(met >= 1 && stored == 0,
+          $sformatf("port %0d frames that met its RX reset were not stored (%0d met it, %0d stored)", p, met, stored));
     eth_window_check($sformatf("over the port %0d RX reset", p), p == 0 ? -1 : 0, p == 1 ? -1 : 0);
     eth_forget();
   endtask
@@ -798,7 +829,9 @@
                     p, eth_probe_send[p] - ended, eth_probe_start[p] - ended));
     note($sformatf("port %0d first TX_SEND %0d clk_core cycles after rst_tx%0d fell", p,
                    int'((eth_probe_send[p] - ended) / CORE_NS), p));
+    eth_early_cuts[p] = 1 - phy_cuts_left(p);
     eth_window_check($sformatf("over the port %0d TX reset", p), 0, 0, p == 0 ? -1 : 0, p == 1 ? -1 : 0);
+    eth_early_cuts[p] = 0;
     check(phy_aborted(p) - aborted_start[p] + eth_skipped[p] - skipped_start[p] >= 1,
           $sformatf("port %0d TX reset in mid-traffic aborted a frame on the line or in the queue (%0d on the line, %0d queued)",
                     p, phy_aborted(p) - aborted_start[p], eth_skipped[p] - skipped_start[p]));
