@@ -36,7 +36,7 @@ release-coverage: coverage-settings $(COVERAGE_BIN) build/tests/top/ci/reference
 	@mkdir -p $(COVERAGE_BUILD)/ci
 	@rm -rf $(COVERAGE_DATA) $(COVERAGE_BUILD)/ci/coverage.info $(COVERAGE_BUILD)/ci/annotated
 	@reference=build/tests/top/ci; status=0; \
-	$(COVERAGE_BIN) +mode=ci +timeout_us=14000 +image=$$reference/image.hex \
+	$(COVERAGE_BIN) +mode=ci +timeout_us=17000 +image=$$reference/image.hex \
 	  $(foreach c,0 1 2 3 4 5,+signature$(c)=$$reference/signature$(c).hex) \
 	  +summary=$(COVERAGE_BUILD)/ci/summary.txt +verilator+coverage+file+$(COVERAGE_DATA) \
 	  > $(COVERAGE_BUILD)/ci/sim.log 2>&1 || status=$$?; \

@@ -31,6 +31,7 @@ $(error TOP_TB_PLANT=$(TOP_TB_PLANT) is not a fault of tests/tb/top/plant_fault.
 endif
 TOP_TB_PLANT_COPY := $(TOP_TB_OUT)/$(notdir $(TOP_TB_PLANT_FILE))
 TOP_TB_RTL := $(patsubst $(TOP_TB_PLANT_FILE),$(TOP_TB_PLANT_COPY),$(TOP_TB_RTL))
+TOP_TB_SOURCES := $(patsubst $(TOP_TB_PLANT_FILE),$(TOP_TB_PLANT_COPY),$(TOP_TB_SOURCES))
 
 $(TOP_TB_PLANT_COPY): $(TOP_TB_PLANT_FILE) tests/tb/top/plant_fault.py
 	@mkdir -p $(dir $@)
@@ -58,7 +59,8 @@ $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) tests/tb/top/top_e
 	@mkdir -p $(TOP_TB_OUT)
 	verilator --binary --timing -j $(TOP_TB_JOBS) --top-module top_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-	  $(if $(TOP_TB_TRACE),+define+TOP_TB_TRACE) +incdir+tests/tb/top \
+	  $(if $(TOP_TB_TRACE),+define+TOP_TB_TRACE) $(if $(BANK_STUB),+define+TOP_TB_BANK_STUB) \
+	  +incdir+tests/tb/top \
 	  --Mdir $(dir $(TOP_TB_BIN)) -o top_tb $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) \
 	  > $(TOP_TB_OUT)/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TOP_TB_OUT)/verilate.log | head -20; \
@@ -71,6 +73,8 @@ $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) tests/tb/top/top_e
 # later phase fails: four in ci, a hundred in the worst-case run. CONFIG [6], set in ci
 # only, adds the phase of traps, interrupts, ECC injection and write buffer loads after them.
 # The model faults every load of the dword in which that phase injects a double-bit error.
+# CONFIG [15] adds the ethernet phase, which the model skips because the host never starts it,
+# and the eth run is that phase at line rate followed by the tail alone.
 TOP_TB_UNCORRECTABLE := 0x00522b00
 
 # $(1) run name, $(2) CONFIG word
@@ -90,20 +94,22 @@ $(TOP_TB_BUILD)/$(1)/reference.done: $(TOP_TB_BUILD)/$(1)/image.hex $(TOP_TB_ISS
 	touch $$@
 endef
 
-$(eval $(call top_tb_reference,ci,080000ff))
+$(eval $(call top_tb_reference,ci,080080ff))
 $(eval $(call top_tb_reference,long,0006083f))
 $(eval $(call top_tb_reference,worst,c900023f))
-$(eval $(call top_tb_reference,eth,010000bf))
+$(eval $(call top_tb_reference,eth,0100803f))
 
 build/tests/fw/top_main.elf: tests/cases/top_common.h tests/cases/top_eth.h
 
-# $(1) run name, $(2) mode, $(3) time limit in us
+# $(1) run name, $(2) mode, $(3) time limit in us; TOP_TB_RUN_ARGS adds plusargs
+TOP_TB_RUN_ARGS ?=
+
 top_tb_run = \
   mkdir -p $(TOP_TB_OUT)/$(1); start=$$(date +%s); \
   $(TOP_TB_BIN) +mode=$(2) +timeout_us=$(3) +image=$(TOP_TB_BUILD)/$(1)/image.hex $(if $(BANK_STUB),+bank_stub) \
     $(if $(TOP_TB_TRACE),+trace=$(TOP_TB_TRACE)) \
     $(foreach c,0 1 2 3 4 5,+signature$(c)=$(TOP_TB_BUILD)/$(1)/signature$(c).hex) \
-    +summary=$(TOP_TB_OUT)/$(1)/summary.txt > $(TOP_TB_OUT)/$(1)/sim.log 2>&1; \
+    +summary=$(TOP_TB_OUT)/$(1)/summary.txt $(TOP_TB_RUN_ARGS) > $(TOP_TB_OUT)/$(1)/sim.log 2>&1; \
   status=$$?; \
   grep -E "^(PASS|FAIL|NOTE)|passed, .* failed|Error|error|Assertion" $(TOP_TB_OUT)/$(1)/sim.log | head -400; \
   echo "wall time $$(( $$(date +%s) - start )) s" | tee -a $(TOP_TB_OUT)/$(1)/summary.txt; \
@@ -134,7 +140,7 @@ top_tb_negative = \
 
 sim-top: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/ci/reference.done
 	@$(top_tb_negative)
-	@$(call top_tb_run,ci,ci,14000)
+	@$(call top_tb_run,ci,ci,17000)
 
 # Each planted fault must fail the ci run on the check that names it. This runs outside ci,
 # and TOP_TB_FAULTS picks a subset.
@@ -145,15 +151,16 @@ top-tb-planted: $(TOP_TB_BUILD)/ci/reference.done
 	@caught=0; missed=0; \
 	for fault in $(TOP_TB_FAULTS); do \
 	  log=$(TOP_TB_BUILD)/plant-$$fault/ci/sim.log; \
-	  expect=$$(python3 tests/tb/top/plant_fault.py --expect $$fault); \
 	  rm -f $$log; \
-	  if $(MAKE) --no-print-directory sim-top TOP_TB_PLANT=$$fault > $(TOP_TB_BUILD)/plant-$$fault.log 2>&1; then \
+	  if $(MAKE) --no-print-directory sim-top TOP_TB_PLANT=$$fault \
+	       TOP_TB_RUN_ARGS="$$(python3 tests/tb/top/plant_fault.py --plusargs $$fault)" \
+	       > $(TOP_TB_BUILD)/plant-$$fault.log 2>&1; then \
 	    missed=$$((missed + 1)); echo "FAIL top-tb-planted: sim-top passed with $$fault planted"; \
-	  elif [ -f $$log ] && grep -q -E "$$expect" $$log; then \
-	    caught=$$((caught + 1)); echo "PASS $$fault caught: $$(grep -m1 -E "$$expect" $$log)"; \
+	  elif python3 tests/tb/top/plant_fault.py --judge $$fault $$log > $(TOP_TB_BUILD)/plant-$$fault.judged; then \
+	    caught=$$((caught + 1)); echo "PASS $$fault caught:"; sed 's/^/  /' $(TOP_TB_BUILD)/plant-$$fault.judged; \
 	  else \
-	    missed=$$((missed + 1)); \
-	    echo "FAIL top-tb-planted: sim-top failed with $$fault planted, but not on \"$$expect\" (log $$log)"; \
+	    missed=$$((missed + 1)); echo "FAIL top-tb-planted: sim-top failed with $$fault planted, but not as expected (log $$log)"; \
+	    sed 's/^/  /' $(TOP_TB_BUILD)/plant-$$fault.judged; \
 	  fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; [ $$missed -eq 0 ]
@@ -170,3 +177,16 @@ $(TOP_TB_LONG): top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/long/reference.done \
 	@$(if $(filter sim-top-long,$@),$(call top_tb_run,long,ci,30000),$(call top_tb_run,worst,worst,200000))
 
 release-top: $(TOP_TB_LONG)
+
+# Line rate on both ports in both directions, outside ci: 64-byte frames in while one prepared
+# frame goes out again and again, then 230-byte frames (the specification's smallest that
+# software keeps up with) each echoed. ETH_LONG_FRAMES is the 64-byte count per port, a third
+# of it at 230 bytes.
+ETH_LONG_FRAMES ?= 20000
+
+.PHONY: release-top-eth
+release-top-eth: TOP_TB_RUN_ARGS += +eth_frames=$(ETH_LONG_FRAMES)
+release-top-eth: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/eth/reference.done
+	@if [ -n "$(BANK_STUB)" ] || [ -n "$(TOP_TB_PLANT)" ]; then \
+	  echo "FAIL $@: the line-rate figures need the cache bank and no planted fault"; exit 1; fi
+	@$(call top_tb_run,eth,eth,$(shell echo $$(( 8000 + $(ETH_LONG_FRAMES) * 2 ))))

@@ -9,15 +9,21 @@
 
 #include "test.h"
 
-// scratchpad words below the signature window, written by the host
+// scratchpad words below the signature window, written by the host, and the cause of the
+// last DIO interrupt
+#define DIO_CAUSE       0x054
+#define RESET_MODE      0x064
+#define RESET_SEQUENCE  0x068
+#define RESET_ERRORS    0x06c
 #define CONFIG_ADDR     0x070
 #define PROBE_ADDR      0x074
 #define TAIL_CYCLES     0x078
 #define TAIL_WORDS      0x07c
 
-// CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks, [7] ethernet phase,
-// [15:8] measured passes, [23:16] passes under resets, [24] worst-case traffic only,
-// [31:25] passes of each early worst-case phase; zero runs alone with the default passes
+// CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks,
+// [7] domain resets and DIO after the run, [14:8] measured passes, [15] ethernet phase,
+// [23:16] passes under resets, [24] worst-case traffic only, [31:25] passes of each early
+// worst-case phase; zero runs alone with the default passes
 #define CONFIG_CHECKS    (1u << 6)
 #define CONFIG_TAIL_ONLY (1u << 24)
 #define CONFIG_EARLY(config) ((config) >> 25)
@@ -42,6 +48,18 @@
 #define STATUS_ECC_SINGLE    0x7c120000u
 #define STATUS_ECC_DOUBLE    0x7c130000u
 #define STATUS_CHECKS_DONE   0x7c140000u
+#define STATUS_TRAFFIC       0x7d100000u
+#define STATUS_FENCED        0x7d110000u
+#define STATUS_DIO           0x7d120000u
+
+// RESET_MODE after the run: traffic, a fence and then no access, or DIO interrupts
+#define MODE_TRAFFIC    1u
+#define MODE_FENCE      2u
+#define MODE_DIO        3u
+
+// DIO line 8 + c interrupts core c
+#define DIO_EDGE        0x40
+#define DIO_FIRST_LINE  8
 
 #define SEMAPHORE(n)    REG32(SEMAPHORE_BASE + 4 * (n))
 
@@ -61,6 +79,8 @@
 #define BUFFERED_BASE   0x00510000u
 #define ECC_SINGLE_LINE 0x00522a80u
 #define ECC_DOUBLE_LINE 0x00522b00u
+#define RESET_STORES    0x00530000u
+#define RESET_LOADS     0x02000000u
 
 // core addresses that fault: unmapped, the MAC window of cores 0 to 3, no sysctl register
 #define UNMAPPED_ADDR   0x30000000u

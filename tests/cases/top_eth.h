@@ -42,7 +42,7 @@
 // sum of frame numbers, xor of first words, probes sent, sdram loads while idle
 #define ETH_RESULTS     0xe00
 
-#define CONFIG_ETH      (1u << 7)
+#define CONFIG_ETH      (1u << 15)
 #define HOST_ETH        (1u << 16)
 #define STATUS_ETH      0x7e100000u
 #define STATUS_ETH_DONE 0x7e110000u

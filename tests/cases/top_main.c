@@ -290,6 +290,55 @@ static void checks(uint32_t hart, uint32_t mask) {
   host_hold(HOST_HOLD_CHECKS_END);
 }
 
+// Traffic for the domain resets after the run: four stores to a ring of 128 words, their
+// sequence number in the scratchpad once the port has taken them, and a load that misses.
+// The loads read SDRAM that nothing writes, so every one must return zero.
+static void reset_traffic(uint32_t hart, uint32_t mode) {
+  uint32_t stores = RESET_STORES + hart * 0x200;
+  uint32_t loads = RESET_LOADS + hart * 0x10000;
+  uint32_t sequence = REG32(RESET_SEQUENCE);
+
+  if (mode == MODE_FENCE) {
+    fence();
+    MAILBOX(hart) = STATUS_FENCED | hart;
+    for (;;) {
+    }
+  }
+
+  MAILBOX(hart) = STATUS_TRAFFIC | hart;
+  for (;;) {
+    for (uint32_t k = 0; k < 4; k++) {
+      sequence++;
+      SD32(stores + 4 * (sequence & 127)) = sequence;
+    }
+    REG32(RESET_SEQUENCE) = sequence;
+    if (SD32(loads + 32 * ((sequence >> 2) & 2047)) != 0) REG32(RESET_ERRORS) += 1;
+  }
+}
+
+// Each interrupt from the core's DIO line is counted in its mailbox, with the cause kept in
+// the scratchpad, and the line's edge is cleared before the next wfi.
+static void dio_interrupts(uint32_t hart) {
+  uint32_t taken = 0;
+
+  MAILBOX(hart) = STATUS_DIO | hart;
+  for (;;) {
+    uint32_t irqs = REG32(SIG_IRQS);
+    CSR_WRITE(mie, 1u << 11);
+    wfi();
+    CSR_SET(mstatus, 8);
+    while (REG32(SIG_IRQS) == irqs) {
+    }
+    CSR_CLEAR(mstatus, 8);
+
+    uint32_t traps = REG32(SIG_TRAPS);
+    REG32(DIO_CAUSE) = traps <= SIG_TRAP_MAX ? REG32(SIG_TRAP_LOG + 12 * (traps - 1)) : 0;
+    REG32(DIO_BASE + DIO_EDGE) = 1u << (DIO_FIRST_LINE + hart);
+    taken++;
+    MAILBOX(hart) = STATUS_DIO | (taken << 8) | hart;
+  }
+}
+
 #include "top_eth.h"
 
 // the tail writes the same signature words on a first run and on a restart
@@ -300,7 +349,7 @@ static void tail_signature(signature_t *s) {
 }
 
 static void tail(signature_t *s, uint32_t hart, uint32_t config) {
-  uint32_t measured = (config >> 8) & 0xff;
+  uint32_t measured = (config >> 8) & 0x7f;
   uint32_t under = (config >> 16) & 0xff;
 
   if (measured == 0) measured = 3;
@@ -324,6 +373,9 @@ int main(void) {
   signature_t s;
 
   for (uint32_t c = 0; c < 6; c++) cores += (mask >> c) & 1;
+
+  if (REG32(RESET_MODE) == MODE_DIO) dio_interrupts(hart);
+  if (REG32(RESET_MODE) != 0) reset_traffic(hart, REG32(RESET_MODE));
 
   // a restart after a core reset keeps the first run's signature and redoes the tail
   tail_signature(&s);

@@ -1,8 +1,8 @@
-  // ethernet phase, CONFIG bit 7: cores 4 and 5 serve MAC 0 and MAC 1 while cores 0 to 3
+  // ethernet phase, CONFIG bit 15: cores 4 and 5 serve MAC 0 and MAC 1 while cores 0 to 3
   // stream through their own sets, shared with tests/cases/top_eth.h
   import eth_model_pkg::*;
 
-  localparam logic [31:0] CONFIG_ETH = 32'h80;
+  localparam logic [31:0] CONFIG_ETH = 32'h8000;
   localparam logic [31:0] HOST_ETH = 32'h1_0000;
   localparam logic [31:0] STATUS_ETH = 32'h7e10_0000;
   localparam logic [31:0] STATUS_ETH_DONE = 32'h7e11_0000;
@@ -18,7 +18,7 @@
   localparam int ECHO_MAX = 252;
   localparam int FLOOD_WORD = 'h200;
   localparam int PROBE_WORD = 'h280;
-  localparam int RING_WORDS = 2048;
+  localparam int RX_RING_WORDS = 2048;
 
   localparam int MAC_CONTROL = 'h00;
   localparam int MAC_STATUS = 'h04;
@@ -237,7 +237,7 @@
   endfunction
 
   function automatic int ring_free(int p, int head);
-    return (head - ring_tail[p] - 1 + RING_WORDS) % RING_WORDS;
+    return (head - ring_tail[p] - 1 + RX_RING_WORDS) % RX_RING_WORDS;
   endfunction
 
   int head_seen [2] = '{0, 0};
@@ -289,7 +289,7 @@
                                   needed, free_now));
     if (reason == FULL) return;
 
-    ring_tail[p] = (ring_tail[p] + needed) % RING_WORDS;
+    ring_tail[p] = (ring_tail[p] + needed) % RX_RING_WORDS;
     frame.stored_at = $realtime;
     frame.epoch = eth_tx_epoch[p];
     eth_number_sum[p] += {frame.data[15], frame.data[14], frame.data[13], frame.data[12]};
