@@ -1908,11 +1908,11 @@ The block has one free-running 8-bit cycle count, and every line has an 8-bit de
 While the synchronizer output of a line equals its filtered level (IN), and in the cycle in
 which IN takes a new level, the deadline is loaded with the count plus FILTER plus 1. Once the
 two differ, the deadline holds, and in the cycle in which the count equals the deadline IN takes
-the synchronizer output. A new
-level is therefore taken at the end of the cycle in which it has been at the synchronizer output
-for FILTER + 1 consecutive cycles, and a pulse of FILTER cycles or fewer never reaches IN.
-FILTER = 0 passes every level of the synchronizer one cycle later. The count wraps at 256 and FILTER + 1 is at most 256, so
-the first match is exactly the programmed one.
+the synchronizer output. A new level is therefore taken at the end of the cycle in which it has
+been at the synchronizer output for FILTER + 1 consecutive cycles, and a pulse of FILTER cycles
+or fewer never reaches IN. FILTER = 0 passes every level of the synchronizer one cycle later.
+The count wraps at 256 and FILTER + 1 is at most 256, so the first match is exactly the
+programmed one.
 
 A level is filtered by the FILTER value of the cycle before it reaches the synchronizer output.
 A level already waiting when FILTER is written is therefore taken after the old count, and every
@@ -2371,12 +2371,29 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 0
      - 80.4 / 72.7
      - 67
+   * - Ethernet MAC
+     - 2,000
+     - 2,447
+     - 1,143
+     - 6
+     - 6
+     - 0
+     - clk_tx 195.7 / 167.1, RX clock 175.9 / 176.4, clk_core 125.9 / 107.2
+     - 167, 167, 67
 
 The cache bank misses its target on both grades (83.86 MHz and 72.89 MHz against 100 MHz, 9,063
 cells, runs/ooc-bank.md), and on grade 7 it misses its 75 MHz clock as well. The resource row
 above is that of the bank before its third cut (9,172 cells). The SDRAM side of the final RTL
 misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
-other unit meets its target on both grades. The units add up to 65,781 cells: four banks
+other unit meets its target on both grades.
+
+The MAC is placed with the twelve RGMII pins of port 0 from the pin file and its other ports
+left as fabric ports (``make ooc-eth``). Out of context no clock reaches the global network, so
+hold is not judged there. On grade 7 its clk_tx is limited by the clock-to-output time of the TX
+buffer EBR, whose read is registered once more in the fabric. Two MACs take 4,894 cells and
+12 EBR out of context.
+
+The units add up to 65,781 cells: four banks
 36,688, four bank crossings 2,528, six cores 15,846, six ports 3,510, the host block 3,867 and
 the SDRAM side 3,342.
 
@@ -2387,7 +2404,7 @@ it. The image routed at 64,853 cells on one seed of four (below), so the working
 not needed in full.
 
 The whole image with both MACs and the DIO block gives the figures below after make pack of
-commit e9af77e. Beside them are commit 8439da6, the image before the MACs and the DIO block
+commit c048560. Beside them are commit 8439da6, the image before the MACs and the DIO block
 were placed in it, with the bank after its third timing cut, and commit 5dfa7ea, with the bank
 before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
 
@@ -2402,15 +2419,15 @@ before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
      - Commit 8439da6
      - Commit 5dfa7ea
    * - Logic cells (TRELLIS_COMB)
-     - 72,102
+     - 72,107
      - 83,640
      - 86.2 %
      - 65,066
      - 73,901
    * - Flip-flops (TRELLIS_FF)
-     - 35,819
+     - 35,915
      - 83,640
-     - 42.8 %
+     - 42.9 %
      - 31,928
      - 30,392
    * - LUT RAM (TRELLIS_RAMW)
@@ -2432,8 +2449,7 @@ before its entry memory moved into block RAM (11,446 cells and 21 EBR each).
      - 24
      - 24
 
-The MACs and the DIO block add 7,036 cells. Synthesized alone with the same options, a MAC
-takes 1,490 LUT4, 373 CCU2C and 6 DP16KD, about 2,250 cells. The packed image of commit 5dfa7ea
+The MACs and the DIO block add 7,041 cells. The packed image of commit 5dfa7ea
 was 945 cells below the sum of the units out of context at the time. Its EBR count (152) is the
 sum of the units: 60 for the cores (two of each core's ten hold its register file), 84 for the
 banks (the dirty and pseudo-LRU bits are in block RAM), 4 for the SDRAM side and 4 for the host
@@ -3164,13 +3180,15 @@ Known issues
        above clk_sdram, on a path from the slot side's write take through an intake's
        malformed check into the answer queue.
    * - MACs not verified in the image
-     - No top-level test sends or receives a frame or uses the buffer window of cores 4 and 5,
-       so line rate and the MAC integration are unverified.
+     - The MAC passes lint-eth and ooc-eth and has no unit testbench yet. No top-level test
+       sends or receives a frame or uses the buffer window of cores 4 and 5, so line rate and
+       the MAC integration are unverified. The RGMII budget rests on assumed PHY and FPGA
+       figures, with 0.2 ns of transmit margin.
    * - DIO not verified
      - No committed testbench drives the DIO lines or routes an edge to a core, so the filter,
        the edge bits and the external interrupts are checked by no test yet.
    * - Logic use above the routing working figure
-     - With both MACs and the DIO block the packed image takes 72,102 logic cells (86.2 %),
+     - With both MACs and the DIO block the packed image takes 72,107 logic cells (86.2 %),
        well above the 62,000 (75 %) at which it is taken to route. It has not been placed and
        routed in this form.
    * - SDRAM slot counters not readable
