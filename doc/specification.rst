@@ -2751,6 +2751,26 @@ names the test or run that covers it and its status.
        a final flush with SDRAM against the reference, and the SDRAM model's rule counts. The
        limits are seen to reject MAX 126 cycles, OVER 1, COUNT 0 and 15.98 MB/s, and a short
        reference signature must fail.
+   * - sim-top
+     - top_tb ethernet phase (tests/tb/top/top_eth.svh, tests/cases/top_eth.h)
+     - an RGMII PHY model with its own clock (within 100 ppm) and its own CRC on each port, and
+       an MDIO PHY model. Cores 4 and 5 read the length and two header words of every frame,
+       release it and send a copy with two words changed, or send one prepared frame again and
+       again, while cores 0 to 3 stream through their own sets. Back-to-back 64-byte and mixed
+       frames, frames with RX_ER, a bad FCS, runts and oversize frames, a ring held until five
+       1,522-byte frames fill it, loss of one receive clock in the middle of a frame with every
+       monitor checked and nothing lost on the other port, a DOMAIN_RESET of each MAC RX domain
+       with a frame starting in the first RX clock cycle after it, and of each TX domain with a
+       send in the first cycles after it, then MDIO reads and writes, PHY_RESET and the PHY
+       interrupt pin. Every frame must end as its kind says. A drop as ring full is accepted
+       only when the frame did not fit with the head of 300 ns before it started, and every
+       stored frame must be echoed byte for byte. The counters are read over QSPI and compared
+       with these outcomes. Eight planted MAC faults in plant_fault.py must each fail it.
+   * - release-top-eth
+     - top_tb, eth mode
+     - both ports at line rate in both directions: 64-byte frames in while one prepared frame
+       goes out, 64-byte frames echoed, and 230-byte frames echoed, which must lose none. Every
+       drop as in sim-top, and all six monitors against 2.5 µs.
    * - sim-top-long, sim-top-worst
      - top_tb, long modes (release-top)
      - the same testbench over long and worst-case runs for the bound and the rates
@@ -2810,8 +2830,8 @@ The tests below are planned and not written yet.
    * - tb_top_reset_each
      - every other domain reset alone in mid-traffic, with an access in the first cycle after
    * - run_mac_r10_line_rate
-     - back-to-back 64-byte and 1,522-byte frames on both ports in both directions (MAC not
-       built yet)
+     - back-to-back 1,522-byte frames on both ports in both directions over a long run
+       (release-top-eth covers 64 and 230 bytes)
    * - run_top_netlist
      - the top-level testbench on the synthesized netlist, which runs at 0.21 µs of simulated
        time per second in Icarus and is replaced for now by release-netlist-smoke

@@ -179,9 +179,9 @@ $(TOP_TB_LONG): top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/long/reference.done \
 release-top: $(TOP_TB_LONG)
 
 # Line rate on both ports in both directions, outside ci: 64-byte frames in while one prepared
-# frame goes out again and again, then 230-byte frames (the specification's smallest that
-# software keeps up with) each echoed. ETH_LONG_FRAMES is the 64-byte count per port, a third
-# of it at 230 bytes.
+# frame goes out again and again, 64-byte frames echoed with the ring full most of the time,
+# then 230-byte frames (the specification's smallest that software keeps up with) each echoed.
+# ETH_LONG_FRAMES is the count per port of the first run, the others take a quarter and a third.
 ETH_LONG_FRAMES ?= 20000
 
 .PHONY: release-top-eth

@@ -38,7 +38,7 @@
 #define ETH_PROBE       8u
 #define ETH_STOP        16u
 
-// results from ETH_RESULTS: frames handled, sends, busy cycles, most cycles for one frame,
+// results from ETH_RESULTS: frames handled, sends, busy cycles, runs of frames taken together,
 // sum of frame numbers, xor of first words, probes sent, sdram loads while idle
 #define ETH_RESULTS     0xe00
 
@@ -64,7 +64,7 @@ static inline uint32_t eth_cycles(void) {
 }
 
 typedef struct {
-  uint32_t handled, sends, busy, most, sum, mix, probes, loads, flood;
+  uint32_t handled, sends, busy, batches, sum, mix, probes, loads, flood;
 } eth_results_t;
 
 // Counts that change rarely live in the results words, so that the frame path keeps its
@@ -83,7 +83,7 @@ __attribute__((noinline)) static void eth_serve(uint32_t hart) {
   uint32_t head = mac[MAC_RX_HEAD / 4];
   uint32_t tail = head;
   uint32_t done = eth_completed(mac);
-  uint32_t sends = 0, handled = 0, busy = 0, most = 0, sum = 0, mix = 0;
+  uint32_t sends = 0, handled = 0, busy = 0, batches = 0, sum = 0, mix = 0;
   uint32_t last_length = ~0u, last_start = ~0u, flood = 0;
   uint32_t control;
 
@@ -117,13 +117,12 @@ __attribute__((noinline)) static void eth_serve(uint32_t hart) {
       }
     }
 
-    uint32_t start = eth_cycles();
     if (head == tail) {
       tail = mac[MAC_RX_TAIL / 4];
       if (head == tail) {
         // an sdram load now and then, so this core's monitor sees traffic too
         uint32_t idle = result->loads + 1;
-        if ((start & 0x3f0) == 0) {
+        if ((eth_cycles() & 0x3f0) == 0) {
           (void)SD32(ETH_SDRAM_BASE + 0x10000 * (hart - 4) + ((idle << 5) & 0xffe0));
           result->loads = idle;
         }
@@ -132,40 +131,43 @@ __attribute__((noinline)) static void eth_serve(uint32_t hart) {
     }
     if (!(control & ETH_RELEASE)) continue;
 
-    // length, first word and the word holding the frame number, then release
-    uint32_t length = MAC_RING[head >> 2] & 0x7ff;
-    uint32_t first = MAC_RING[((head + 4) & (RING_BYTES - 1)) >> 2];
-    uint32_t number = MAC_RING[((head + 16) & (RING_BYTES - 1)) >> 2];
-    mac[MAC_RX_RELEASE / 4] = 1;
-    head = (head + 4 + ((length + 3) & ~3u)) & (RING_BYTES - 1);
-    handled++;
-    sum += number;
-    mix ^= first;
+    // Frames behind one another are taken without going back to the control word. Flood
+    // frames need the queue refilled after each one, and a TX reset must be seen while it lasts.
+    uint32_t start = eth_cycles();
+    batches++;
+    do {
+      // length, first word and the word holding the frame number, then release
+      uint32_t length = MAC_RING[head >> 2] & 0x7ff;
+      uint32_t first = MAC_RING[((head + 4) & (RING_BYTES - 1)) >> 2];
+      uint32_t number = MAC_RING[((head + 16) & (RING_BYTES - 1)) >> 2];
+      mac[MAC_RX_RELEASE / 4] = 1;
+      head = (head + 4 + ((length + 3) & ~3u)) & (RING_BYTES - 1);
+      handled++;
+      sum += number;
+      mix ^= first;
 
-    // echo: two words changed in the next slot, which has left the queue
-    if (control & ETH_ECHO) {
-      while (sends - done >= 4) done = eth_completed(mac);
-      uint32_t slot = (sends & 7) * ECHO_SLOT_WORDS;
-      uint32_t out = length - 4 > ECHO_MAX ? ECHO_MAX : length - 4;
-      MAC_TX_BUFFER[slot] = number;
-      MAC_TX_BUFFER[slot + 1] = ~first;
-      mac[MAC_TX_START / 4] = 4 * slot;
-      if (out != last_length) mac[MAC_TX_LENGTH / 4] = out;
-      last_start = 4 * slot;
-      last_length = out;
-      mac[MAC_TX_SEND / 4] = 1;
-      sends++;
-    }
-
-    uint32_t spent = eth_cycles() - start;
-    busy += spent;
-    if (spent > most) most = spent;
+      // echo: two words changed in the next slot, which has left the queue
+      if (control & ETH_ECHO) {
+        while (sends - done >= 4) done = eth_completed(mac);
+        uint32_t slot = (sends & 7) * ECHO_SLOT_WORDS;
+        uint32_t out = length - 4 > ECHO_MAX ? ECHO_MAX : length - 4;
+        MAC_TX_BUFFER[slot] = number;
+        MAC_TX_BUFFER[slot + 1] = ~first;
+        mac[MAC_TX_START / 4] = 4 * slot;
+        if (out != last_length) mac[MAC_TX_LENGTH / 4] = out;
+        last_start = 4 * slot;
+        last_length = out;
+        mac[MAC_TX_SEND / 4] = 1;
+        sends++;
+      }
+    } while (head != tail && !(control & (ETH_FLOOD | ETH_PROBE)));
+    busy += eth_cycles() - start;
   }
 
   result->handled = handled;
   result->sends = sends;
   result->busy = busy;
-  result->most = most;
+  result->batches = batches;
   result->sum = sum;
   result->mix = mix;
   result->flood = flood;

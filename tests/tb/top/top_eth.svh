@@ -221,7 +221,17 @@
   int      head_value [2][$];
   realtime head_time [2][$];
 
+  // releases that leave frames in the ring, timed to give the firmware's cycles per frame
+  int      backlog_releases [2];
+  realtime backlog_time [2];
+  bit      backlog [2];
+
   function automatic void head_moved(int p, int head);
+    if (backlog[p] && head_value[p].size() != 0) begin
+      backlog_releases[p]++;
+      backlog_time[p] += $realtime - head_time[p][$];
+    end
+    backlog[p] = head != ring_tail[p];
     head_value[p].push_back(head);
     head_time[p].push_back($realtime);
     while (head_time[p].size() > 2 && head_time[p][1] < $realtime - 50000.0) begin
@@ -851,6 +861,8 @@
     eth_window_start();
     eth_set_control(control);
     eth_feed_stop = '{0, 0};
+    backlog_releases = '{0, 0};
+    backlog_time = '{0.0, 0.0};
     start = $realtime;
     eth_both(count, pattern);
     if (control & ETH_FLOOD) eth_set_control(ETH_RELEASE);
@@ -859,6 +871,13 @@
     for (int p = 0; p < 2; p++) begin
       lost = eth_undecided(p, lossy);
       check(lost == 0, $sformatf("port %0d every frame %s decided (%0d lost)", p, what, lost));
+      if (backlog_releases[p] != 0)
+        note($sformatf("port %0d %s: %0d releases with frames behind them, %0.1f core cycles apart", p, what,
+                       backlog_releases[p], backlog_time[p] / backlog_releases[p] / CORE_NS));
+      if (pattern == 4)
+        check(eth_count[p][FULL] == count_start[p][FULL],
+              $sformatf("port %0d firmware kept up %s: %0d frames dropped as ring full", p, what,
+                        eth_count[p][FULL] - count_start[p][FULL]));
     end
     eth_window_check(what);
     note($sformatf("%s: %0d frames a port in %0.1f us", what, count, ($realtime - start) / 1000.0));
@@ -892,6 +911,7 @@
       void'($value$plusargs("eth_frames=%d", eth_long_frames));
       for (int p = 0; p < 2; p++) mdio_checks(p);
       eth_line_rate("at 64 bytes, flood frames out", 0, ETH_RELEASE | ETH_FLOOD, eth_long_frames);
+      eth_line_rate("at 64 bytes, every frame echoed", 0, ETH_RELEASE | ETH_ECHO, eth_long_frames / 4);
       eth_line_rate("at 230 bytes, every frame echoed", 4, ETH_RELEASE | ETH_ECHO, eth_long_frames / 3);
     end else begin
       // back-to-back frames echoed, then mixed sizes, while the management checks run
@@ -963,7 +983,7 @@
                       4 + p, result[p][0], value, result[p][4], eth_number_sum[p], result[p][5], eth_first_mix[p]));
       handled = result[p][0];
       busy = result[p][2];
-      note($sformatf("core %0d firmware: %0d frames, %0d sends (%0d flood, %0d probes), %0.1f cycles a frame on average, at most %0d, %0d sdram loads while idle",
+      note($sformatf("core %0d firmware: %0d frames, %0d sends (%0d flood, %0d probes), %0.1f cycles a frame on average, %0d runs of frames, %0d sdram loads while idle",
                      4 + p, handled, result[p][1], result[p][8], result[p][6],
                      handled == 0 ? 0.0 : real'(busy) / real'(handled), result[p][3], result[p][7]));
       check(eth_flood_seen[p] == result[p][8],
@@ -977,6 +997,18 @@
                       p, busy, value, 4 + p, result[p][1]));
     end
     check_monitors("through the ethernet phase", 6'b00_1111);
+
+    // counters cleared with the lines idle
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] frames, full;
+      mac_write(p, MAC_COUNTER_CLEAR, 32'h1);
+      mac_read(p, COUNTER_OFFSET[STORE], frames);
+      mac_read(p, COUNTER_OFFSET[FULL], full);
+      mac_read(p, COUNTER_OFFSET[TX_SENT], value);
+      check(frames === 0 && full === 0 && value === 0,
+            $sformatf("port %0d COUNTER_CLEAR clears RX frames, RX ring full and TX frames (%0d, %0d, %0d)", p,
+                      frames, full, value));
+    end
     note($sformatf("ethernet phase ends at %0.1f us", $realtime / 1000.0));
     release_cores(HOST_ETH, pause);
   endtask
