@@ -39,7 +39,7 @@
 #define ETH_STOP        16u
 
 // results from ETH_RESULTS: frames handled, sends, busy cycles, runs of frames taken together,
-// sum of frame numbers, xor of first words, probes sent, sdram loads while idle
+// sum of frame numbers, xor of first words, probes sent, sdram loads while idle, flood frames
 #define ETH_RESULTS     0xe00
 
 #define CONFIG_ETH      (1u << 15)
