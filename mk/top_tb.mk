@@ -9,7 +9,8 @@ TOP_TB_MODELS := tests/models/ecp5_prims.sv tests/models/sdram_model.sv tests/mo
 # TOP_TB_TRACE=<file> writes an event trace of the fill path for tests/tb/top/slot_trace.py.
 # The traced testbench probes the cache bank's internals, so it is built apart and only on request
 TOP_TB_TRACE ?=
-TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/tb/top/rx_clock.sv \
+TOP_TB_SOURCES := $(TOP_TB_MODELS) tests/models/eth_model_pkg.sv tests/models/rgmii_phy.sv \
+                  tests/models/mdio_phy.sv \
                   $(if $(TOP_TB_TRACE),tests/tb/top/slot_trace.sv) tests/tb/top/top_tb.sv
 
 # BANK_STUB names a behavioral cache bank for checking the testbench alone; its results
@@ -54,11 +55,12 @@ top-tb-bank:
 
 TOP_TB_JOBS ?= 2
 
-$(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) mk/top_tb.mk | top-tb-bank
+$(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) tests/tb/top/top_eth.svh mk/top_tb.mk | top-tb-bank
 	@mkdir -p $(TOP_TB_OUT)
 	verilator --binary --timing -j $(TOP_TB_JOBS) --top-module top_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	  $(if $(TOP_TB_TRACE),+define+TOP_TB_TRACE) $(if $(BANK_STUB),+define+TOP_TB_BANK_STUB) \
+	  +incdir+tests/tb/top \
 	  --Mdir $(dir $(TOP_TB_BIN)) -o top_tb $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) \
 	  > $(TOP_TB_OUT)/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(TOP_TB_OUT)/verilate.log | head -20; \
@@ -71,6 +73,8 @@ $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) mk/top_tb.mk | top
 # later phase fails: four in ci, a hundred in the worst-case run. CONFIG [6], set in ci
 # only, adds the phase of traps, interrupts, ECC injection and write buffer loads after them.
 # The model faults every load of the dword in which that phase injects a double-bit error.
+# CONFIG [15] adds the ethernet phase, which the model skips because the host never starts it,
+# and the eth run is that phase at line rate followed by the tail alone.
 TOP_TB_UNCORRECTABLE := 0x00522b00
 
 # $(1) run name, $(2) CONFIG word
@@ -90,11 +94,12 @@ $(TOP_TB_BUILD)/$(1)/reference.done: $(TOP_TB_BUILD)/$(1)/image.hex $(TOP_TB_ISS
 	touch $$@
 endef
 
-$(eval $(call top_tb_reference,ci,080000ff))
+$(eval $(call top_tb_reference,ci,080080ff))
 $(eval $(call top_tb_reference,long,0006083f))
 $(eval $(call top_tb_reference,worst,c900023f))
+$(eval $(call top_tb_reference,eth,0100803f))
 
-build/tests/fw/top_main.elf: tests/cases/top_common.h
+build/tests/fw/top_main.elf: tests/cases/top_common.h tests/cases/top_eth.h
 
 # $(1) run name, $(2) mode, $(3) time limit in us; TOP_TB_RUN_ARGS adds plusargs
 TOP_TB_RUN_ARGS ?=
@@ -135,7 +140,7 @@ top_tb_negative = \
 
 sim-top: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/ci/reference.done
 	@$(top_tb_negative)
-	@$(call top_tb_run,ci,ci,15000)
+	@$(call top_tb_run,ci,ci,17000)
 
 # Each planted fault must fail the ci run on the check that names it. This runs outside ci,
 # and TOP_TB_FAULTS picks a subset.
@@ -172,3 +177,16 @@ $(TOP_TB_LONG): top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/long/reference.done \
 	@$(if $(filter sim-top-long,$@),$(call top_tb_run,long,ci,30000),$(call top_tb_run,worst,worst,200000))
 
 release-top: $(TOP_TB_LONG)
+
+# Line rate on both ports in both directions, outside ci: 64-byte frames in while one prepared
+# frame goes out again and again, 64-byte frames echoed with the ring full most of the time,
+# then 230-byte frames (the specification's smallest that software keeps up with) each echoed.
+# ETH_LONG_FRAMES is the count per port of the first run, the others take a quarter and a third.
+ETH_LONG_FRAMES ?= 20000
+
+.PHONY: release-top-eth
+release-top-eth: TOP_TB_RUN_ARGS += +eth_frames=$(ETH_LONG_FRAMES)
+release-top-eth: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/eth/reference.done
+	@if [ -n "$(BANK_STUB)" ] || [ -n "$(TOP_TB_PLANT)" ]; then \
+	  echo "FAIL $@: the line-rate figures need the cache bank and no planted fault"; exit 1; fi
+	@$(call top_tb_run,eth,eth,$(shell echo $$(( 8000 + $(ETH_LONG_FRAMES) * 2 ))))

@@ -21,9 +21,9 @@
 #define TAIL_WORDS      0x07c
 
 // CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks,
-// [7] domain resets and DIO after the run, [15:8] measured passes, [23:16] passes under resets,
-// [24] worst-case traffic only, [31:25] passes of each early worst-case phase; zero runs
-// alone with the default passes
+// [7] domain resets and DIO after the run, [14:8] measured passes, [15] ethernet phase,
+// [23:16] passes under resets, [24] worst-case traffic only, [31:25] passes of each early
+// worst-case phase; zero runs alone with the default passes
 #define CONFIG_CHECKS    (1u << 6)
 #define CONFIG_TAIL_ONLY (1u << 24)
 #define CONFIG_EARLY(config) ((config) >> 25)

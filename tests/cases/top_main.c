@@ -341,6 +341,8 @@ static void dio_interrupts(uint32_t hart) {
   }
 }
 
+#include "top_eth.h"
+
 // the tail writes the same signature words on a first run and on a restart
 static void tail_signature(signature_t *s) {
   s->data = (volatile uint32_t *)0x800;
@@ -349,7 +351,7 @@ static void tail_signature(signature_t *s) {
 }
 
 static void tail(signature_t *s, uint32_t hart, uint32_t config) {
-  uint32_t measured = (config >> 8) & 0xff;
+  uint32_t measured = (config >> 8) & 0x7f;
   uint32_t under = (config >> 16) & 0xff;
 
   if (measured == 0) measured = 3;
@@ -404,6 +406,7 @@ int main(void) {
   }
 
   if (config & CONFIG_CHECKS) checks(hart, mask);
+  if (config & CONFIG_ETH) ethernet(hart);
 
   if (config & CONFIG_TAIL_ONLY) {
     tail_signature(&s);

@@ -3,8 +3,9 @@ import re
 import sys
 
 # name: (source file, edits that must each match exactly once, the FAIL lines that must
-# report it, plusargs). The faults of the checks phase run only up to its end.
+# report it, plusargs). The faults of the checks and ethernet phases run only up to its end.
 CHECKS_PHASE = "stop_after_checks"
+ETH_PHASE = "stop_after_eth"
 
 FAULTS = {
     "ecall_cause": (
@@ -205,6 +206,44 @@ FAULTS = {
         [(r"route_core[8*k + i] <= decode_route(written[4*i +: 4]);",
           "route_core[8*k + i] <= decode_route(written[4*i +: 4] + 4'd1);")],
         r"^FAIL (core 0 takes the interrupt of dio line 8|dio line 8 interrupts core 0 only)"),
+
+    # ethernet phase
+    "tx_fcs_not_inverted": (
+        "rtl/eth/eth_tx.sv",
+        [(r"out_byte   <= ~crc[7:0];", "out_byte   <= crc[7:0];")],
+        r"^FAIL port [01] frames with 64-byte and mixed frames echoed: 0 receive and [0-9]+ transmit problems, [1-9]", ETH_PHASE),
+    "ring_full_early": (
+        "rtl/eth/eth_rx.sv",
+        [(r"full          <= header_blocked;",
+          "full          <= header_blocked || (head - tail != '0 && head - tail < 11'd200);")],
+        r"^FAIL port [01] frames with 64-byte and mixed frames echoed: [1-9][0-9]* receive", ETH_PHASE),
+    "oversize_reads_full": (
+        "rtl/eth/eth_mac.sv",
+        [(r"RX_OVERSIZE:   reg_rdata = counter[C_RX_OVERSIZE];",
+          "RX_OVERSIZE:   reg_rdata = counter[C_RX_FULL];")],
+        r"^FAIL port [01] counters with RX_ER, FCS, runt and oversize frames over qspi", ETH_PHASE),
+    "clock_loss_missed": (
+        "rtl/eth/eth_mac.sv",
+        [(r"end else if (quiet == 3'(QUIET_CYCLES - 1)) begin clock_lost <= 1'b1;",
+          "end else if (quiet == 3'(QUIET_CYCLES - 1)) begin\n        clock_lost <= 1'b0;")],
+        r"^FAIL port 0 STATUS while its clock is stopped", ETH_PHASE),
+    "rx_reset_ignored": (
+        "rtl/eth/eth_mac.sv",
+        [(r".hold_reset(rst_rx || rx_hold)", ".hold_reset(rx_hold)")],
+        r"^FAIL port [01] frames that met its RX reset were not stored", ETH_PHASE),
+    "tx_queue_drop_uncounted": (
+        "rtl/eth/eth_tx.sv",
+        [(r"if (pending && send_reset) begin taken   <= offer.number; aborted <= aborted + 1'b1;",
+          "if (pending && send_reset) begin\n              taken   <= offer.number;")],
+        r"^FAIL port [01] counters over the port [01] TX reset over qspi", ETH_PHASE),
+    "phy_reset_inverted": (
+        "rtl/eth/eth_mac.sv",
+        [(r"phy_rst_n <= !reg_req.wdata[2];", "phy_rst_n <= reg_req.wdata[2];")],
+        r"^FAIL port 0 mdio read while PHY_RESET holds the phy", ETH_PHASE),
+    "phy_interrupt_edge_lost": (
+        "rtl/eth/eth_mac.sv",
+        [(r"assign irq_event[3] = phy_int_last && !phy_int_at_core;", "assign irq_event[3] = 1'b0;")],
+        r"^FAIL port 0 IRQ_STATUS \[3\] holds the interrupt edge", ETH_PHASE),
 }
 
 
