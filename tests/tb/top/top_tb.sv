@@ -15,6 +15,7 @@ module top_tb;
   localparam logic [31:0] CORE_RESET = SYSCTL + 'h0C;
   localparam logic [31:0] DOMAIN_RESET = SYSCTL + 'h10;
   localparam logic [31:0] RESET_STATUS = SYSCTL + 'h14;
+  localparam logic [31:0] TIMER = 32'h1001_0000;
   localparam logic [31:0] MAILBOX = 32'h1002_0100;
   localparam logic [31:0] CACHE = 32'h1003_0000;
   localparam logic [31:0] MONITOR = 32'h1004_0000;
@@ -42,6 +43,52 @@ module top_tb;
   localparam logic [31:0] STATUS_DONE = 32'hd0e0_0000;
   localparam logic [31:0] PROBE_BASE = 32'h0180_0000;
   localparam logic [31:0] WAY_STRIDE = 32'h8000;
+
+  // checks phase, CONFIG bit 6
+  localparam logic [31:0] CONFIG_CHECKS = 32'h40;
+  localparam logic [31:0] HOST_HOLD_CHECKS = 32'h8;
+  localparam logic [31:0] HOST_ECC_SINGLE = 32'h10;
+  localparam logic [31:0] HOST_ECC_DOUBLE = 32'h20;
+  localparam logic [31:0] HOST_HOLD_CHECKS_END = 32'h40;
+  localparam logic [31:0] STATUS_CHECKS = 32'h7c10_0000;
+  localparam logic [31:0] STATUS_BUFFERED = 32'h7c11_0000;
+  localparam logic [31:0] STATUS_ECC_SINGLE = 32'h7c12_0000;
+  localparam logic [31:0] STATUS_ECC_DOUBLE = 32'h7c13_0000;
+  localparam logic [31:0] STATUS_CHECKS_DONE = 32'h7c14_0000;
+  localparam int SIG_FAILS = 'h100;
+  localparam int SIG_TRAPS = 'h104;
+  localparam int SIG_TRAP_LOG = 'h110;
+  localparam int TRAP_MAX = 42;
+  localparam int SIG_CHECKS = 'h310;
+  localparam int TRAP_KINDS = 16;
+  localparam logic [25:0] BUFFERED_BASE = 26'h051_0000;
+  localparam logic [25:0] ECC_SINGLE_LINE = 26'h052_2a80;
+  localparam logic [25:0] ECC_DOUBLE_LINE = 26'h052_2b00;
+  localparam logic [63:0] MTIME_WRITTEN = 64'h0000_0007_ffff_0000;
+  localparam logic [5:0] ECC_SINGLE_BIT = 6'd13;
+  localparam logic [5:0] ECC_DOUBLE_BIT = 6'd40;
+
+  // domain resets after the run, CONFIG bit 7
+  localparam logic [31:0] CONFIG_RESETS = 32'h80;
+  localparam logic [31:0] STATUS_TRAFFIC = 32'h7d10_0000;
+  localparam logic [31:0] STATUS_FENCED = 32'h7d11_0000;
+  localparam logic [31:0] MODE_TRAFFIC = 32'h1;
+  localparam logic [31:0] MODE_FENCE = 32'h2;
+  localparam int RESET_MODE = 'h064;
+  localparam int RESET_SEQUENCE = 'h068;
+  localparam int RESET_ERRORS = 'h06C;
+  localparam logic [25:0] RESET_STORES = 26'h053_0000;
+  localparam int RING_WORDS = 128;
+  localparam logic [31:0] SEMAPHORES = 32'h1002_0000;
+  localparam logic [31:0] SCRATCH_REGISTER = SYSCTL + 'h18;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int FRAME_CYCLES = 178;
+  localparam logic [31:0] DIO = 32'h1005_0000;
+  localparam logic [31:0] STATUS_DIO = 32'h7d12_0000;
+  localparam logic [31:0] MODE_DIO = 32'h3;
+  localparam int DIO_CAUSE = 'h054;
+  localparam int DIO_FIRST_LINE = 8;
+  localparam logic [31:0] DIO_FILTER = 32'd10;
 
   localparam int BOUND_CYCLES = 125;
   localparam real CORE_NS = 20.0;
@@ -72,6 +119,14 @@ module top_tb;
   wire  [3:0]  rgmii0_txd, rgmii1_txd;
   wire         rgmii0_mdio, rgmii1_mdio;
   wire  [63:0] dio;
+
+  // dio pins: the testbench holds lines 8 to 62 and leaves lines 0 to 7 and 63 to the device
+  logic [63:0] dio_level = '0;
+  logic [63:0] dio_drive = {1'b0, {55{1'b1}}, 8'h00};
+
+  for (genvar i = 0; i < 64; i++) begin : g_dio_pin
+    assign dio[i] = dio_drive[i] ? dio_level[i] : 1'bz;
+  end
 
   ctrl_top dut (
     .clk_ref, .reset_n,
@@ -129,20 +184,30 @@ module top_tb;
   int     fills_seen [NCORE];
   realtime first_fill [NCORE], last_fill [NCORE];
 
+  // reads of every line on the pins, the row taken from the bank's last ACT
+  logic [12:0] open_row [4];
+  int          line_reads [logic [20:0]];
+
   always @(posedge sdram_clk) begin
     pin_cycle++;
     case ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n})
       4'b0001: refresh_cycle = pin_cycle;
       4'b0011: begin
         longint offset;
+        open_row[sdram_ba] = sdram_a;
         offset = pin_cycle - refresh_cycle - REFRESH_CYCLES;
         read_owner = (refresh_cycle >= 0 && offset >= 0 && offset < 12 * NCORE && offset % 12 == 0)
                    ? int'(offset / 12) : -1;
       end
-      4'b0101: if (read_owner >= 0) begin
-        if (fills_seen[read_owner] == 0) first_fill[read_owner] = $realtime;
-        last_fill[read_owner] = $realtime;
-        fills_seen[read_owner]++;
+      4'b0101: begin
+        logic [20:0] line;
+        line = {open_row[sdram_ba], sdram_ba, sdram_a[8:3]};
+        line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
+        if (read_owner >= 0) begin
+          if (fills_seen[read_owner] == 0) first_fill[read_owner] = $realtime;
+          last_fill[read_owner] = $realtime;
+          fills_seen[read_owner]++;
+        end
       end
       default: ;
     endcase
@@ -259,7 +324,19 @@ module top_tb;
       if (count != SIG_WORDS) finish();
       for (int i = 0; i < SIG_WORDS; i++) expected[c][i] = words[i];
     end
+    if ((image[CONFIG_ADDR / 4] & CONFIG_CHECKS) != 0)
+      check(reference_kinds() == TRAP_KINDS,
+            $sformatf("the reference model's trap records hold %0d kinds of trap, %0d expected",
+                      reference_kinds(), TRAP_KINDS));
   endtask
+
+  function automatic int reference_kinds();
+    bit kinds [string];
+    for (int c = 0; c < NCORE; c++)
+      for (int k = 0; k < TRAP_MAX && k < reference(c, SIG_TRAPS); k++)
+        kinds[trap_kind(reference(c, SIG_TRAP_LOG + 12 * k), reference(c, SIG_TRAP_LOG + 12 * k + 8))] = 1'b1;
+    return kinds.num();
+  endfunction
 
   function automatic logic [31:0] reference(int core, int address);
     return expected[core][(address - SIG_BASE) / 4];
@@ -639,7 +716,7 @@ module top_tb;
       wait_cores(STATUS_EARLY | (phase << 8), 3.0e6, $sformatf("waiting for the worst-case phase on %s", layout[phase]));
       clear_monitors();
       for (int c = 0; c < NCORE; c++) fills_seen[c] = 0;
-      write(MAILBOX + 4 * 6, pause | HOST_HOLD_AFTER);
+      write(MAILBOX + 4 * 6, pause | HOST_HOLD_AFTER | held_checks);
 `ifdef TOP_TB_TRACE
       trace.mark($sformatf("start %s", layout[phase]));
 `endif
@@ -649,7 +726,7 @@ module top_tb;
 `endif
       worst_case_figures($sformatf("on %s", layout[phase]),
                          phase == 2 ? 32 * int'(image[CONFIG_ADDR / 4][31:25]) : 0);
-      write(MAILBOX + 4 * 6, phase < 2 ? pause | HOST_HOLD_EARLY : pause);
+      write(MAILBOX + 4 * 6, (phase < 2 ? pause | HOST_HOLD_EARLY : pause) | held_checks);
     end
   endtask
 
@@ -669,13 +746,598 @@ module top_tb;
     end
   endtask
 
+  // checks phase: the host holds the cores at each step with bits of MAILBOX 6
+  logic [31:0] held_checks = '0;
+
+  task automatic release_cores(input logic [31:0] bits, input logic [31:0] pause);
+    held_checks &= ~bits;
+    write(MAILBOX + 4 * 6, pause | held_checks);
+  endtask
+
+  function automatic int reads_of(logic [25:0] offset);
+    return line_reads.exists(offset[25:5]) ? line_reads[offset[25:5]] : 0;
+  endfunction
+
+  // high, low, high, and the low word again when the high word moved
+  task automatic read_mtime(output logic [63:0] value);
+    logic [31:0] high, low, again;
+    read(TIMER + 4, high);
+    read(TIMER, low);
+    read(TIMER + 4, again);
+    if (again !== high) read(TIMER, low);
+    value = {again, low};
+  endtask
+
+  task automatic mtime_write_readback();
+    logic [63:0] value, gained;
+    longint elapsed;
+    realtime start;
+    start = $realtime;
+    write(TIMER, MTIME_WRITTEN[31:0]);
+    write(TIMER + 4, MTIME_WRITTEN[63:32]);
+    read_mtime(value);
+    elapsed = longint'(($realtime - start) / CORE_NS);
+    gained = value - MTIME_WRITTEN;
+    check(!$isunknown(value) && value[63:32] == MTIME_WRITTEN[63:32] && value >= MTIME_WRITTEN &&
+          gained <= 64'(elapsed),
+          $sformatf("MTIME written over qspi as %016h reads back %016h, %0d cycles on, within the %0d cycles since the write began",
+                    MTIME_WRITTEN, value, gained, elapsed));
+  endtask
+
+  function automatic string trap_kind(logic [31:0] cause, logic [31:0] value);
+    string access;
+    access = cause == 5 ? "load" : "store";
+    case (cause)
+      0: return "instruction address misaligned";
+      1: return "instruction access fault";
+      2: return "illegal instruction";
+      3: return "ebreak";
+      4: return "load address misaligned";
+      6: return "store address misaligned";
+      5, 7: case (value[31:28])
+        4'h1: return {access, " access fault on a register bus error"};
+        4'h2: return {access, " access fault in the MAC window"};
+        4'h4: return {access, " access fault on an uncorrectable ECC error"};
+        default: return {access, " access fault at an unmapped address"};
+      endcase
+      11: return "ecall";
+      32'h8000_0003: return "software interrupt";
+      32'h8000_0007: return "timer interrupt";
+      default: return $sformatf("mcause %08h", cause);
+    endcase
+  endfunction
+
+  // every trap record of the reference model, grouped by kind, against the device's
+  task automatic compare_traps();
+    int records [string], misses [string];
+    logic [NCORE-1:0] cores [string];
+    int count_misses;
+    count_misses = 0;
+    for (int c = 0; c < NCORE; c++) begin
+      logic [31:0] value;
+      int traps;
+      for (int k = 0; k < 3; k++) begin
+        read(SCRATCHPAD + 'h1_0000 * c + SIG_FAILS + 4 * k, value);
+        if (value !== reference(c, SIG_FAILS + 4 * k)) begin
+          count_misses++;
+          $display("  core %0d word %03h: read %08h, reference %08h", c, SIG_FAILS + 4 * k, value,
+                   reference(c, SIG_FAILS + 4 * k));
+        end
+      end
+      traps = reference(c, SIG_TRAPS) > TRAP_MAX ? TRAP_MAX : int'(reference(c, SIG_TRAPS));
+      for (int k = 0; k < traps; k++) begin
+        logic [31:0] device [3], expected [3];
+        string kind;
+        bit same;
+        same = 1'b1;
+        for (int w = 0; w < 3; w++) begin
+          read(SCRATCHPAD + 'h1_0000 * c + SIG_TRAP_LOG + 12 * k + 4 * w, device[w]);
+          expected[w] = reference(c, SIG_TRAP_LOG + 12 * k + 4 * w);
+          if (device[w] !== expected[w]) same = 1'b0;
+        end
+        kind = trap_kind(expected[0], expected[2]);
+        if (!records.exists(kind)) begin
+          records[kind] = 0;
+          misses[kind] = 0;
+          cores[kind] = '0;
+        end
+        records[kind]++;
+        cores[kind] = cores[kind] | (NCORE'(1) << c);
+        if (!same) begin
+          misses[kind]++;
+          $display("  core %0d trap %0d: mcause %08h mepc %08h mtval %08h, reference %08h %08h %08h",
+                   c, k, device[0], device[1], device[2], expected[0], expected[1], expected[2]);
+        end
+      end
+    end
+    check(count_misses == 0,
+          $sformatf("self-check failures, traps and interrupts of every core equal the reference model after the checks phase (%0d words differ)",
+                    count_misses));
+    foreach (records[kind])
+      check(misses[kind] == 0,
+            $sformatf("%s: %0d trap records (mcause, mepc, mtval) of cores %b (5 to 0) equal the reference model, %0d differ",
+                      kind, records[kind], cores[kind], misses[kind]));
+  endtask
+
+  // the checks-phase words of every core, in the groups the firmware writes them
+  task automatic compare_check_words();
+    string names [4] = '{"mstatush and the user copies of the counters",
+                         "interrupts taken once after wfi",
+                         "loads of a dword held in the write buffer",
+                         "loads of the lines with injected errors (core 0)"};
+    int bounds [5] = '{0, 5, 7, 9, 14};
+    for (int g = 0; g < 4; g++) begin
+      int misses;
+      logic [31:0] value;
+      misses = 0;
+      for (int c = 0; c < NCORE; c++)
+        for (int w = bounds[g]; w < bounds[g + 1]; w++) begin
+          if (g == 3 && c != 0) continue;
+          read(SCRATCHPAD + 'h1_0000 * c + SIG_CHECKS + 4 * w, value);
+          if (value !== reference(c, SIG_CHECKS + 4 * w)) begin
+            misses++;
+            $display("  core %0d checks word %0d: read %08h, reference %08h", c, w, value,
+                     reference(c, SIG_CHECKS + 4 * w));
+          end
+        end
+      check(misses == 0, $sformatf("%s equal the reference model (%0d words differ)", names[g], misses));
+    end
+  endtask
+
+  task automatic ecc_counts(input int bank, output logic [31:0] corrected,
+                            output logic [31:0] uncorrectable);
+    read(CACHE + 'h100 * bank + 'h08, corrected);
+    read(CACHE + 'h100 * bank + 'h0C, uncorrectable);
+  endtask
+
+  // Errors are armed in bank 0 with its write buffer empty and the other cores on the register
+  // bus, so the next data write is the first dword of the install that core 0 starts.
+  task automatic ecc_injection(input logic [31:0] pause);
+    logic [31:0] corrected, uncorrectable, others;
+    poll(CACHE + 'h04, 32'h0F01, 32'h0, 200000.0,
+         "bank 0 write buffer empty and no command pending before the injection", 1000.0);
+    others = '0;
+    for (int b = 0; b < NBANK; b++) begin
+      ecc_counts(b, corrected, uncorrectable);
+      others |= corrected | uncorrectable;
+    end
+    check(others === 0, "CORRECTED and UNCORRECTABLE of every bank read 0 before the injection");
+
+    write(CACHE + 'h10, {24'h0, ECC_SINGLE_BIT, 2'b01});
+    release_cores(HOST_ECC_SINGLE, pause);
+    poll(MAILBOX, 32'hffff_ffff, STATUS_ECC_SINGLE, 300000.0, "core 0 through the loads of the single-bit error line",
+         2000.0);
+    ecc_counts(0, corrected, uncorrectable);
+    check(corrected === 1 && uncorrectable === 0,
+          $sformatf("single-bit error at data bit %0d of the first dword installed in bank 0: CORRECTED %0d (1 after two passes over the line, corrected and scrubbed), UNCORRECTABLE %0d (0)",
+                    ECC_SINGLE_BIT, corrected, uncorrectable));
+
+    write(CACHE + 'h10, {24'h0, ECC_DOUBLE_BIT, 2'b11});
+    release_cores(HOST_ECC_DOUBLE, pause);
+    poll(MAILBOX, 32'hffff_ffff, STATUS_ECC_DOUBLE, 300000.0, "core 0 through the loads of the double-bit error line",
+         2000.0);
+    ecc_counts(0, corrected, uncorrectable);
+    check(corrected === 1 && uncorrectable === 1,
+          $sformatf("double-bit error at data bits %0d and %0d of the first dword installed in bank 0: UNCORRECTABLE %0d (1), CORRECTED %0d (still 1)",
+                    ECC_DOUBLE_BIT, ECC_DOUBLE_BIT + 1, uncorrectable, corrected));
+    write(CACHE + 'h10, 32'h0);
+    others = '0;
+    for (int b = 1; b < NBANK; b++) begin
+      ecc_counts(b, corrected, uncorrectable);
+      others |= corrected | uncorrectable;
+    end
+    check(others === 0, "CORRECTED and UNCORRECTABLE of banks 1 to 3 still read 0 after the injection");
+    check(reads_of(ECC_SINGLE_LINE) == 1 && reads_of(ECC_DOUBLE_LINE) == 1,
+          $sformatf("each line with an injected error was filled by one SDRAM read (%0d and %0d reads)",
+                    reads_of(ECC_SINGLE_LINE), reads_of(ECC_DOUBLE_LINE)));
+  endtask
+
+  task automatic checks_phase(input logic [31:0] pause);
+    int reads;
+    logic [31:0] value, compare;
+    wait_cores(STATUS_CHECKS, 300000.0, "at the checks phase");
+    mtime_write_readback();
+    release_cores(HOST_HOLD_CHECKS, pause);
+
+    wait_cores(STATUS_BUFFERED, 300000.0, "through the trap, interrupt and buffered load checks");
+    reads = 0;
+    for (int c = 0; c < NCORE; c++) reads += reads_of(BUFFERED_BASE + 'h20 * c);
+    check(reads == 0,
+          $sformatf("a load of a dword held whole in the write buffer is answered without a fill: %0d SDRAM reads of the six lines",
+                    reads));
+    ecc_injection(pause);
+
+    for (int c = 1; c < NCORE; c++)
+      poll(MAILBOX + 4 * c, 32'hffff_ffff, STATUS_CHECKS_DONE | c, 300000.0,
+           $sformatf("core %0d through the checks phase", c), 10000.0);
+    compare_traps();
+    compare_check_words();
+    compare = '0;
+    for (int c = 0; c < NCORE; c++) begin
+      read(TIMER + 'h08 + 8 * c, value);
+      compare |= ~value;
+      read(TIMER + 'h0C + 8 * c, value);
+      compare |= ~value;
+      read(TIMER + 'h40 + 4 * c, value);
+      compare |= value;
+    end
+    check(compare === 0, "every MTIMECMP reads all ones again and every MSIP 0 after the interrupt handlers");
+    release_cores(HOST_HOLD_CHECKS_END, pause);
+  endtask
+
+  // domain resets after the run: each core runs stores, their sequence numbers and missing
+  // loads, or fences and stops, as RESET_MODE in its scratchpad says
+  task automatic set_mode(input logic [31:0] mode);
+    for (int c = 0; c < NCORE; c++) write(SCRATCHPAD + 'h1_0000 * c + RESET_MODE, mode);
+  endtask
+
+  task automatic restart_cores(input logic [31:0] mode, input logic [31:0] status, input string why);
+    set_mode(mode);
+    write(CORE_RESET, 32'h3F);
+    poll(STATUS, 32'h3F, 32'h3F, 50000.0, $sformatf("every core in reset by CORE_RESET %s", why), 500.0);
+    write(CORE_RESET, 32'h0);
+    wait_cores(status, 200000.0, why);
+  endtask
+
+  task automatic read_sequences(output logic [31:0] sequences [NCORE]);
+    for (int c = 0; c < NCORE; c++) read(SCRATCHPAD + 'h1_0000 * c + RESET_SEQUENCE, sequences[c]);
+  endtask
+
+  // a whole ring written after the given sequence numbers
+  task automatic wait_ring(input logic [31:0] after [NCORE], input string why);
+    logic [31:0] now [NCORE];
+    realtime start;
+    bit done;
+    start = $realtime;
+    do begin
+      #(20000);
+      read_sequences(now);
+      done = 1'b1;
+      for (int c = 0; c < NCORE; c++) if (now[c] < after[c] + RING_WORDS + 8) done = 1'b0;
+    end while (!done && $realtime - start < 2.0e6);
+    check(done, $sformatf("every core stored a ring of %0d words %s (%0.1f us)", RING_WORDS, why,
+                          ($realtime - start) / 1000.0));
+  endtask
+
+  // The newest ring of each core must be in SDRAM. The four oldest words may already hold
+  // the stores of the next loop, which the port can have taken before the reset.
+  task automatic check_rings(input string why);
+    logic [31:0] sequences [NCORE];
+    int misses, words;
+    restart_cores(MODE_FENCE, STATUS_FENCED, $sformatf("fenced %s", why));
+    flush_banks(why);
+    read_sequences(sequences);
+    misses = 0;
+    words = 0;
+    for (int c = 0; c < NCORE; c++)
+      for (int k = 0; k < RING_WORDS && k < sequences[c]; k++) begin
+        logic [31:0] newest, stored;
+        newest = sequences[c] - k;
+        stored = memory.peek(RESET_STORES + 'h1000 * c + 32 * (newest % RING_WORDS));
+        words++;
+        if (stored !== newest && !(k >= RING_WORDS - 4 && stored === newest + RING_WORDS)) begin
+          misses++;
+          if (misses <= 4)
+            $display("  core %0d ring word %0d: sdram holds %08h, store %08h", c, newest % RING_WORDS,
+                     stored, newest);
+        end
+      end
+    check(misses == 0 && words == NCORE * RING_WORDS,
+          $sformatf("%s: every store in the last ring of each core is in sdram after a fence and a flush (%0d words, %0d differ)",
+                    why, words, misses));
+  endtask
+
+  // first request waiting for each bank when its reset ends, and the cycles to its grant
+  bit first_valid [NBANK], first_taken [NBANK];
+  int first_grant [NBANK];
+
+`ifndef TOP_TB_BANK_STUB
+  for (genvar b = 0; b < NBANK; b++) begin : g_first_access
+    int since = -1;
+
+    always @(negedge dut.clk_bank) begin
+      if (dut.rst_bank_near[b]) begin
+        since = 0;
+        first_valid[b] = 1'b0;
+        first_taken[b] = 1'b0;
+      end else if (since >= 0) begin
+        since++;
+        if (dut.g_bank[b].bank.hold == '0) begin
+          first_valid[b] = |dut.g_bank[b].req_valid;
+          first_taken[b] = |(dut.g_bank[b].req_valid & dut.g_bank[b].req_ready);
+          first_grant[b] = since;
+          since = -1;
+        end
+      end
+    end
+  end
+`endif
+
+  // clk_sdram cycles from the end of an initialization to the first ACTIVE
+  longint init_cycle = -1;
+  longint first_active = -1;
+
+  always @(posedge dut.sdram_init_done) begin
+    init_cycle = pin_cycle;
+    first_active = -1;
+  end
+
+  always @(posedge sdram_clk)
+    if (init_cycle >= 0 && first_active < 0 && sdram_cs_n === 1'b0 && sdram_ras_n === 1'b0 &&
+        sdram_cas_n === 1'b1 && sdram_we_n === 1'b1)
+      first_active = pin_cycle - init_cycle;
+
+  // a bank that finds no request waiting in that cycle proves nothing, so one at least must
+  task automatic check_first_bank_access(input string why);
+    int waiting, taken, earliest, latest;
+    waiting = 0;
+    taken = 0;
+    earliest = first_grant[0];
+    latest = first_grant[0];
+    for (int b = 0; b < NBANK; b++) begin
+      waiting += first_valid[b];
+      taken += first_valid[b] && first_taken[b];
+      if (first_grant[b] < earliest) earliest = first_grant[b];
+      if (first_grant[b] > latest) latest = first_grant[b];
+    end
+    check(waiting > 0 && taken == waiting && latest <= SWEEP_CYCLES + 16,
+          $sformatf("%s: a waiting request is granted in the first cycle its bank takes requests, %0d to %0d cycles after the reset (%0d cycles of tag sweep), in %0d of the %0d banks that had one",
+                    why, earliest, latest, SWEEP_CYCLES, taken, waiting));
+  endtask
+
+  task automatic check_first_active(input string why);
+    check(first_active >= 0 && first_active <= FRAME_CYCLES,
+          $sformatf("%s: the first ACTIVE comes %0d clk_sdram cycles after the initialization ends, within a frame of %0d",
+                    why, first_active, FRAME_CYCLES));
+  endtask
+
+  task automatic monitors_after(input string why);
+    #(10000);
+    clear_monitors();
+    #(60000);
+    check_monitors(why);
+  endtask
+
+  // clk_core domain: stores posted to the ports survive, the registers restart, and the
+  // host is answered again once the reset ends
+  task automatic core_domain_reset();
+    logic [31:0] value, sequences [NCORE];
+    logic [7:0] status;
+    int in_reset, errors, count;
+    bit answered;
+    read(SEMAPHORES + 4 * 5, value);
+    check(value === 1, $sformatf("the host takes semaphore 5 before the clk_core reset (read %0d)", value));
+    write(SCRATCH_REGISTER, 32'h00a5_0001);
+    count = resets_seen["core"];
+    write(DOMAIN_RESET, 32'h1);
+    write(SCRATCH_REGISTER, 32'h5c5c_5c5c);
+
+    in_reset = 0;
+    errors = 0;
+    answered = 1'b0;
+    for (int attempt = 0; attempt < 32 && !answered; attempt++) begin
+      host.read_word(ID, value, status);
+      if (status[1] === 1'b1 && status[0] === 1'b0) in_reset++;
+      else if (status[0] === 1'b1 && status[3] === 1'b1) errors++;
+      else if (status[0] === 1'b1) answered = 1'b1;
+    end
+    check(in_reset > 0 && answered && value === 32'h5256_3601,
+          $sformatf("qspi reads during the clk_core reset report status bit 1 (%0d reads, %0d bus errors at its end), and the first read answered after it returns the ID (%08h)",
+                    in_reset, errors, value));
+    check(resets_seen["core"] == count + 1,
+          $sformatf("DOMAIN_RESET bit 0 asserts rst_core once (%0d times)", resets_seen["core"] - count));
+    poll(RESET_STATUS, 32'h1, 32'h0, 50000.0, "clk_core domain reset completes", 500.0);
+
+    read(CORE_HOLD, value);
+    check(value === 32'h3F, $sformatf("CORE_HOLD holds every core after the clk_core reset (%08h)", value));
+    read(SCRATCH_REGISTER, value);
+    check(value === 32'h0,
+          $sformatf("SCRATCH reads 0 after the clk_core reset, its value from before cleared and the word posted during it dropped (%08h)",
+                    value));
+    errors = 0;
+    for (int n = 0; n < 8; n++) begin
+      read(MAILBOX + 4 * n, value);
+      if (value !== 0) errors++;
+    end
+    for (int c = 0; c < NCORE; c++) begin
+      read(MONITOR + 'h100 * c + 'h04, value);
+      if (value !== 0) errors++;
+    end
+    read(TIMER + 4, value);
+    if (value !== 0) errors++;
+    check(errors == 0,
+          $sformatf("mailboxes, monitor counts and MTIME restart from 0 after the clk_core reset (%0d registers differ)",
+                    errors));
+    read(SEMAPHORES + 4 * 5, value);
+    check(value === 1, $sformatf("semaphore 5 is free again after the clk_core reset (read %0d)", value));
+    write(SEMAPHORES + 4 * 5, 32'h0);
+    read_sequences(sequences);
+    errors = 0;
+    for (int c = 0; c < NCORE; c++) if (sequences[c] == 0 || $isunknown(sequences[c])) errors++;
+    read(SCRATCHPAD + CONFIG_ADDR, value);
+    check(errors == 0 && value === image[CONFIG_ADDR / 4],
+          "scratchpads keep their contents through the clk_core reset");
+
+    // the released cores fence first, so the ring shows every store that survived
+    set_mode(MODE_FENCE);
+    write(CORE_HOLD, 32'h0);
+    wait_cores(STATUS_FENCED, 200000.0, "fenced after the clk_core reset");
+    check_rings("clk_core domain reset");
+    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running again after the clk_core reset");
+    monitors_after("after the clk_core reset");
+  endtask
+
+  // clk_bank domain: dirty data is lost, the ports hold their requests and send them once
+  // the tag sweep is over
+  task automatic bank_domain_reset();
+    logic [31:0] value, sequences [NCORE];
+    int count;
+    count = resets_seen["bank"];
+    write(DOMAIN_RESET, 32'h2);
+    poll(RESET_STATUS, 32'h2, 32'h2, 20000.0, "bank domain reset taken in mid-traffic", 200.0);
+    poll(RESET_STATUS, 32'h2, 32'h0, 100000.0, "bank domain reset in mid-traffic completes", 500.0);
+    check(resets_seen["bank"] == count + 1,
+          $sformatf("DOMAIN_RESET bit 1 asserts rst_bank once (%0d times)", resets_seen["bank"] - count));
+    #(5000);
+    check_first_bank_access("clk_bank domain reset");
+    read_sequences(sequences);
+    monitors_after("after the bank reset in mid-traffic");
+    wait_ring(sequences, "after the bank reset");
+    check_rings("clk_bank domain reset");
+    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running again after the bank reset");
+  endtask
+
+  // clk_sdram domain, requested: the contents are kept and the first misses meet the bound
+  task automatic sdram_domain_reset();
+    logic [31:0] value;
+    int count;
+    count = resets_seen["sdram"];
+    write(DOMAIN_RESET, 32'h4);
+    poll(RESET_STATUS, 32'h4, 32'h4, 20000.0, "sdram domain reset taken in mid-traffic", 200.0);
+    poll(RESET_STATUS, 32'h4, 32'h0, 100000.0, "sdram domain reset in mid-traffic completes", 500.0);
+    read(RESET_STATUS, value);
+    check(value[7] === 1'b1 && resets_seen["sdram"] == count + 1,
+          $sformatf("the sdram reset in mid-traffic kept the contents (RESET_STATUS %08h) and asserted rst_sdram once",
+                    value));
+    poll(STATUS, 32'h4_0000, 32'h4_0000, 20000.0, "sdram initialized again", 500.0);
+    check_first_active("clk_sdram domain reset");
+    monitors_after("after the sdram reset in mid-traffic");
+    check_rings("clk_sdram domain reset");
+    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running again after the sdram reset");
+  endtask
+
+  // the reset pin pulsed in mid-traffic resets every domain and declares the sdram lost
+  task automatic reset_pin();
+    logic [31:0] value, sequences [NCORE];
+    int count;
+    count = resets_seen["sdram"];
+    // the pin falls between sdram_clk edges, because the model judges the pins in reset at
+    // the very edge at which the pin falls, before the reset has reached them
+    @(negedge sdram_clk);
+    memory.power_reset();
+    reset_n = 1'b0;
+    #(2000);
+    reset_n = 1'b1;
+    poll(ID, 32'hffff_ffff, 32'h5256_3601, 100000.0, "sysctl ID over qspi after the reset pin");
+    read(CORE_HOLD, value);
+    check(value === 32'h3F, $sformatf("CORE_HOLD holds every core after the reset pin (%08h)", value));
+    poll(RESET_STATUS, 32'h7F, 32'h0, 100000.0, "every domain out of reset after the reset pin");
+    read(RESET_STATUS, value);
+    check(value[7] === 1'b0 && resets_seen["sdram"] == count + 1,
+          $sformatf("the reset pin declares the sdram contents lost (RESET_STATUS %08h) and asserts rst_sdram once",
+                    value));
+    poll(STATUS, 32'h4_0000, 32'h4_0000, 400000.0, "sdram initialized after the reset pin", 5000.0);
+    read_sequences(sequences);
+    set_mode(MODE_TRAFFIC);
+    write(CORE_HOLD, 32'h0);
+    wait_cores(STATUS_TRAFFIC, 200000.0, "running after the reset pin");
+    monitors_after("after the reset pin");
+    wait_ring(sequences, "after the reset pin");
+    check_rings("reset pin");
+  endtask
+
+  task automatic resets_phase();
+    logic [31:0] value, sequences [NCORE];
+    int errors;
+    for (int c = 0; c < NCORE; c++) begin
+      write(SCRATCHPAD + 'h1_0000 * c + RESET_SEQUENCE, 32'h0);
+      write(SCRATCHPAD + 'h1_0000 * c + RESET_ERRORS, 32'h0);
+    end
+    restart_cores(MODE_TRAFFIC, STATUS_TRAFFIC, "running the reset traffic");
+    for (int c = 0; c < NCORE; c++) sequences[c] = 0;
+    wait_ring(sequences, "before the clk_core reset");
+    note($sformatf("domain resets from %0.1f us", $realtime / 1000.0));
+    core_domain_reset();
+    bank_domain_reset();
+    sdram_domain_reset();
+    reset_pin();
+    note($sformatf("domain resets end at %0.1f us", $realtime / 1000.0));
+    dio_phase();
+    errors = 0;
+    for (int c = 0; c < NCORE; c++) begin
+      read(SCRATCHPAD + 'h1_0000 * c + RESET_ERRORS, value);
+      errors += value;
+    end
+    check(errors == 0, $sformatf("every load of unwritten sdram returned zero through the resets (%0d did not)", errors));
+  endtask
+
+  // dio: outputs from the registers, inputs through the glitch filter, and edge interrupts
+  // routed to the cores
+  task automatic dio_phase();
+    logic [31:0] value, edges, level, cause;
+    logic [8:0] first_pins, later_pins;
+    int wrong;
+
+    write(DIO + 'h10, 32'h0000_00FF);
+    write(DIO + 'h14, 32'h8000_0000);
+    write(DIO + 'h08, 32'h0000_00A5);
+    #(400);
+    first_pins = {dio[63], dio[7:0]};
+    write(DIO + 'h18, 32'h0000_000A);
+    write(DIO + 'h1C, 32'h8000_0000);
+    write(DIO + 'h20, 32'h0000_0081);
+    #(400);
+    later_pins = {dio[63], dio[7:0]};
+    read(DIO + 'h08, value);
+    read(DIO + 'h00, level);
+    check(first_pins === 9'h0A5 && later_pins === 9'h12E && value === 32'h2E && level[7:0] === 8'h2E,
+          $sformatf("dio lines 0 to 7 and 63 follow OUT (%03h), SET and CLEAR (%03h), OUT reads %08h and IN %02h",
+                    first_pins, later_pins, value, level[7:0]));
+
+    // a pulse of FILTER - 1 cycles never reaches IN, a level of FILTER + 2 cycles always does
+    write(DIO + 'h28, DIO_FILTER);
+    write(DIO + 'h30, 32'h0003_0000);
+    #(1000);
+    @(negedge dut.clk_core);
+    #(3);
+    dio_level[16] = 1'b1;
+    dio_level[17] = 1'b1;
+    #((DIO_FILTER - 1) * CORE_NS);
+    dio_level[16] = 1'b0;
+    #(3 * CORE_NS);
+    dio_level[17] = 1'b0;
+    #(1000);
+    read(DIO + 'h40, edges);
+    check(edges[17:16] === 2'b10,
+          $sformatf("FILTER %0d: a rise held %0.0f ns sets EDGE, a pulse of %0.0f ns does not (EDGE low %08h)",
+                    DIO_FILTER, (DIO_FILTER + 2) * CORE_NS, (DIO_FILTER - 1) * CORE_NS, edges));
+    write(DIO + 'h40, 32'h0003_0000);
+    read(DIO + 'h40, edges);
+    read(DIO + 'h00, level);
+    check(edges === 0 && level[17:16] === 2'b00,
+          $sformatf("EDGE cleared by writing 1, and the fall of line 17 with FALL 0 sets none (EDGE %08h, IN %08h)",
+                    edges, level));
+
+    // line 8 + c raises the external interrupt of core c alone
+    write(DIO + 'h28, 32'h0);
+    write(DIO + 'h30, 32'h0000_3F00);
+    write(DIO + 'h64, 32'hFF54_3210);
+    restart_cores(MODE_DIO, STATUS_DIO, "waiting for dio interrupts");
+    for (int c = 0; c < NCORE; c++) begin
+      dio_level[DIO_FIRST_LINE + c] = 1'b1;
+      poll(MAILBOX + 4 * c, 32'hffff_ffff, STATUS_DIO | 32'h100 | c, 50000.0,
+           $sformatf("core %0d takes the interrupt of dio line %0d", c, DIO_FIRST_LINE + c), 1000.0);
+      read(SCRATCHPAD + 'h1_0000 * c + DIO_CAUSE, cause);
+      wrong = 0;
+      for (int k = 0; k < NCORE; k++) begin
+        read(MAILBOX + 4 * k, value);
+        if (value !== (STATUS_DIO | ((k <= c ? 1 : 0) << 8) | k)) wrong++;
+      end
+      check(cause === 32'h8000_000B && wrong == 0,
+            $sformatf("dio line %0d interrupts core %0d only, mcause %08h, %0d other cores differ", DIO_FIRST_LINE + c,
+                      c, cause, wrong));
+    end
+    read(DIO + 'h40, edges);
+    check(edges === 0, $sformatf("every core cleared the EDGE bit of its line (EDGE low %08h)", edges));
+  endtask
+
   // main sequence
   real timeout_us = 8000.0;
 
   initial begin
-    logic [31:0] value, pause;
+    logic [31:0] value, pause, corrected, uncorrectable;
     int count;
-    bit early;
+    bit early, checks, resets;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     if ($test$plusargs("bank_stub")) bank_kind = "behavioral stub";
@@ -705,10 +1367,20 @@ module top_tb;
 
     pause = (mode == "ci") ? HOST_PAUSE : 32'h0;
     early = image[CONFIG_ADDR / 4][31:25] != 0;
-    write(MAILBOX + 4 * 6, early ? pause | HOST_HOLD_EARLY | HOST_HOLD_AFTER : pause);
+    checks = (image[CONFIG_ADDR / 4] & CONFIG_CHECKS) != 0;
+    resets = (image[CONFIG_ADDR / 4] & CONFIG_RESETS) != 0;
+    if (checks) held_checks = HOST_HOLD_CHECKS | HOST_ECC_SINGLE | HOST_ECC_DOUBLE | HOST_HOLD_CHECKS_END;
+    write(MAILBOX + 4 * 6, (early ? pause | HOST_HOLD_EARLY | HOST_HOLD_AFTER : pause) | held_checks);
     load_scratchpads();
     write(CORE_HOLD, 32'h0);
     if (early) early_worst_phases(pause, timeout_us * 1000.0);
+    if (checks) checks_phase(pause);
+
+    // a run with a fault planted for the checks phase has nothing more to show
+    if ($test$plusargs("stop_after_checks")) begin
+      note("stopped after the checks phase by +stop_after_checks");
+      finish();
+    end
 
     if (mode == "ci") begin
       wait_cores(STATUS_PAUSED, 3.0e6, "paused at the checkpoint, stores accepted");
@@ -717,12 +1389,20 @@ module top_tb;
       // bank domain reset with loads in flight, after a flush
       flush_banks("before the bank reset");
       compare_flushed();
+      if (checks) ecc_counts(0, corrected, uncorrectable);
       count = resets_seen["bank"];
       write(DOMAIN_RESET, 32'h2);
       #(20000);
       check(resets_seen["bank"] == count + 1,
             $sformatf("DOMAIN_RESET bit 1 asserts rst_bank once (%0d times)", resets_seen["bank"] - count));
       poll(RESET_STATUS, 32'h2, 32'h0, 100000.0, "bank domain reset completes", 500.0);
+      if (checks) begin
+        logic [31:0] after_corrected, after_uncorrectable;
+        ecc_counts(0, after_corrected, after_uncorrectable);
+        check(corrected === 1 && uncorrectable === 1 && after_corrected === 0 && after_uncorrectable === 0,
+              $sformatf("the bank reset clears the ECC counters of bank 0 (CORRECTED %0d to %0d, UNCORRECTABLE %0d to %0d)",
+                        corrected, after_corrected, uncorrectable, after_uncorrectable));
+      end
       clear_monitors();
       write(MAILBOX + 4 * 6, 32'h0);
 
@@ -762,6 +1442,7 @@ module top_tb;
     for (int c = 0; c < NCORE; c++) compare_signature(c);
     flush_banks("at the end");
     compare_memory();
+    if (resets) resets_phase();
     note($sformatf("rx clock drift seen: port 0 %0.0f to %0.0f ppm, port 1 %0.0f to %0.0f ppm",
                    rx0.lowest_ppm, rx0.highest_ppm, rx1.lowest_ppm, rx1.highest_ppm));
     note($sformatf("qspi reads repeated %0d times, simulated %0.1f us", retries, $realtime / 1000.0));
