@@ -68,7 +68,9 @@ $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) mk/top_tb.mk | top
 # reference signatures: the image with its CONFIG word (scratchpad 0x070, hex line 29) set,
 # run with all six harts, once per hart under test. CONFIG [31:25] sets the passes of the
 # worst-case phases run ahead of everything else, so their figures come out even when a
-# later phase fails: four in ci, a hundred in the worst-case run. CONFIG [6], set in ci
+# later phase fails: four in ci, a hundred in the worst-case run. CONFIG [15] adds the two
+# phases in which every core misses in bank 0 alone and then in bank 3 alone, and with [14]
+# they run without the others (fifty passes in the one-bank run). CONFIG [6], set in ci
 # only, adds the phase of traps, interrupts, ECC injection and write buffer loads after them.
 # The model faults every load of the dword in which that phase injects a double-bit error.
 TOP_TB_UNCORRECTABLE := 0x00522b00
@@ -92,7 +94,8 @@ endef
 
 $(eval $(call top_tb_reference,ci,080000ff))
 $(eval $(call top_tb_reference,long,0006083f))
-$(eval $(call top_tb_reference,worst,c900023f))
+$(eval $(call top_tb_reference,worst,c900823f))
+$(eval $(call top_tb_reference,onebank,6500c23f))
 
 build/tests/fw/top_main.elf: tests/cases/top_common.h
 
@@ -172,3 +175,9 @@ $(TOP_TB_LONG): top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/long/reference.done \
 	@$(if $(filter sim-top-long,$@),$(call top_tb_run,long,ci,30000),$(call top_tb_run,worst,worst,200000))
 
 release-top: $(TOP_TB_LONG)
+
+.PHONY: release-top-one-bank
+release-top-one-bank: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/onebank/reference.done
+	@if [ -n "$(BANK_STUB)" ]; then \
+	  echo "FAIL $@: BANK_STUB is set, and the worst-case figures need the cache bank"; exit 1; fi
+	@$(call top_tb_run,onebank,worst,60000)

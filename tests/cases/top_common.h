@@ -21,10 +21,13 @@
 #define TAIL_WORDS      0x07c
 
 // CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks,
-// [7] domain resets and DIO after the run, [15:8] measured passes, [23:16] passes under resets,
+// [7] domain resets and DIO after the run, [13:8] measured passes, [14] with [15] the
+// one-bank phases alone, [15] one-bank phases after the others, [23:16] passes under resets,
 // [24] worst-case traffic only, [31:25] passes of each early worst-case phase; zero runs
 // alone with the default passes
 #define CONFIG_CHECKS    (1u << 6)
+#define CONFIG_ONE_BANK_ONLY (1u << 14)
+#define CONFIG_ONE_BANK  (1u << 15)
 #define CONFIG_TAIL_ONLY (1u << 24)
 #define CONFIG_EARLY(config) ((config) >> 25)
 
@@ -75,6 +78,7 @@
 #define WORST_BASE      0x01000000u
 #define OWN_SETS_BASE   0x01400000u
 #define PROBE_BASE      0x01800000u
+#define ONE_BANK_BASE   0x01c00000u
 #define MISALIGNED_BASE 0x00500000u
 #define BUFFERED_BASE   0x00510000u
 #define ECC_SINGLE_LINE 0x00522a80u

@@ -108,6 +108,62 @@ static uint32_t stream(uint32_t hart, uint32_t passes, int own_sets) {
   return total;
 }
 
+// Groups of four lines 128 bytes apart, so every line lies in one bank: every word loaded,
+// word 1 stored over word 0 and word 7 summed, with the loop overhead of stream_groups.
+__asm__(".globl stream_bank\n"
+        "stream_bank:\n"
+        "  li a3, 0\n"
+        "1:\n"
+        "  lw t0, 0(a0)\n  lw t1, 4(a0)\n  lw t2, 8(a0)\n  lw t3, 12(a0)\n"
+        "  lw t4, 16(a0)\n  lw t5, 20(a0)\n  lw t6, 24(a0)\n  lw a4, 28(a0)\n"
+        "  sw t1, 0(a0)\n  add a3, a3, a4\n"
+        "  lw t0, 128(a0)\n  lw t1, 132(a0)\n  lw t2, 136(a0)\n  lw t3, 140(a0)\n"
+        "  lw t4, 144(a0)\n  lw t5, 148(a0)\n  lw t6, 152(a0)\n  lw a4, 156(a0)\n"
+        "  sw t1, 128(a0)\n  add a3, a3, a4\n"
+        "  lw t0, 256(a0)\n  lw t1, 260(a0)\n  lw t2, 264(a0)\n  lw t3, 268(a0)\n"
+        "  lw t4, 272(a0)\n  lw t5, 276(a0)\n  lw t6, 280(a0)\n  lw a4, 284(a0)\n"
+        "  sw t1, 256(a0)\n  add a3, a3, a4\n"
+        "  lw t0, 384(a0)\n  lw t1, 388(a0)\n  lw t2, 392(a0)\n  lw t3, 396(a0)\n"
+        "  lw t4, 400(a0)\n  lw t5, 404(a0)\n  lw t6, 408(a0)\n  lw a4, 412(a0)\n"
+        "  sw t1, 384(a0)\n  add a3, a3, a4\n"
+        "  add a0, a0, a2\n  addi a1, a1, -1\n  bnez a1, 1b\n"
+        "  mv a0, a3\n  ret\n");
+
+uint32_t stream_bank(uint32_t at, uint32_t groups, uint32_t step);
+
+// One bank: each core reads 32 sets of its own in that bank, one line a set per pass, and
+// each pass takes the next of eight tags. Every set then holds four lines that the loop made
+// dirty, so every load of a pass misses and every fill evicts a dirty line.
+static uint32_t one_bank_base(uint32_t hart, uint32_t bank) {
+  return ONE_BANK_BASE + hart * 0x1000 + 32 * bank;
+}
+
+static void one_bank_fill(uint32_t hart, uint32_t bank) {
+  uint32_t base = one_bank_base(hart, bank);
+
+  for (uint32_t tag = 0; tag < 8; tag++)
+    for (uint32_t line = 0; line < WORST_LINES; line++)
+      for (uint32_t word = 0; word < 8; word++)
+        SD32(base + tag * WAY_STRIDE + 128 * line + 4 * word) = pattern(hart, 256 * tag + 8 * line + word);
+  fence();
+}
+
+static uint32_t one_bank(uint32_t hart, uint32_t bank, uint32_t passes) {
+  uint32_t base = SDRAM_BASE + one_bank_base(hart, bank);
+  uint32_t total = 0;
+  uint32_t start = 0;
+
+  for (uint32_t pass = 0; pass < passes; pass++) {
+    if (pass == 1) start = cycles();
+    total += stream_bank(base + (pass & 7) * WAY_STRIDE, WORST_LINES / 4, 512);
+  }
+  if (passes > 1) {
+    REG32(TAIL_CYCLES) = cycles() - start;
+    REG32(TAIL_WORDS) = (passes - 1) * WORST_LINES * 8;
+  }
+  return total;
+}
+
 // Every exception the core raises, each returning past itself. a0 holds an SDRAM address,
 // a1 a scratchpad address, a2 an unmapped address, a3 an unknown register and a4 the MAC
 // window, zero on a core that has MAC buffers. The fetch fault resumes at the next label.
@@ -349,7 +405,7 @@ static void tail_signature(signature_t *s) {
 }
 
 static void tail(signature_t *s, uint32_t hart, uint32_t config) {
-  uint32_t measured = (config >> 8) & 0xff;
+  uint32_t measured = (config >> 8) & 0x3f;
   uint32_t under = (config >> 16) & 0xff;
 
   if (measured == 0) measured = 3;
@@ -392,12 +448,22 @@ int main(void) {
   s.records = 0;
 
   // worst-case phases, each held at both ends while the host clears and reads the monitors:
-  // the summing loop on shared sets, the streaming loop on shared and on own sets
+  // the summing loop on shared sets, the streaming loop on shared and on own sets, then
+  // every core in bank 0 alone and in bank 3 alone
   uint32_t early = CONFIG_EARLY(config);
-  for (uint32_t phase = 0; early && phase < 3; phase++) {
+  uint32_t first = (config & CONFIG_ONE_BANK_ONLY) ? 3 : 0;
+  uint32_t last = (config & CONFIG_ONE_BANK) ? 5 : 3;
+  for (uint32_t phase = first; early && phase < last; phase++) {
+    uint32_t bank = phase == 3 ? 0 : 3;
+    uint32_t result;
+
+    if (phase >= 3) one_bank_fill(hart, bank);
     MAILBOX(hart) = STATUS_EARLY | (phase << 8) | hart;
     host_hold(HOST_HOLD_EARLY);
-    sig_put(&s, phase == 0 ? worst(hart, early, 1) : stream(hart, early, phase == 2));
+    if (phase == 0) result = worst(hart, early, 1);
+    else if (phase < 3) result = stream(hart, early, phase == 2);
+    else result = one_bank(hart, bank, early);
+    sig_put(&s, result);
     fence();
     MAILBOX(hart) = STATUS_EARLY_DONE | (phase << 8) | hart;
     host_hold(HOST_HOLD_AFTER);

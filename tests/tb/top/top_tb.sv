@@ -30,6 +30,8 @@ module top_tb;
   localparam int RECORD_MAX = 32;
   localparam int TAIL_RECORD = 24;
   localparam logic [31:0] CONFIG_TAIL_ONLY = 32'h0100_0000;
+  localparam logic [31:0] CONFIG_ONE_BANK_ONLY = 32'h4000;
+  localparam logic [31:0] CONFIG_ONE_BANK = 32'h8000;
   localparam logic [25:0] COUNTER_ADDR = 26'h031_0000;
   localparam logic [25:0] BARRIER_ADDR = 26'h031_0100;
   localparam logic [31:0] HOST_PAUSE = 32'h1;
@@ -184,6 +186,11 @@ module top_tb;
   int     fills_seen [NCORE];
   realtime first_fill [NCORE], last_fill [NCORE];
 
+  // writes by write slot, which follow the six read slots in core order
+  localparam int WRITE_CYCLES = 14;
+  int     write_owner = -1;
+  int     writes_seen [NCORE];
+
   // reads of every line on the pins, the row taken from the bank's last ACT
   logic [12:0] open_row [4];
   int          line_reads [logic [20:0]];
@@ -198,7 +205,11 @@ module top_tb;
         offset = pin_cycle - refresh_cycle - REFRESH_CYCLES;
         read_owner = (refresh_cycle >= 0 && offset >= 0 && offset < 12 * NCORE && offset % 12 == 0)
                    ? int'(offset / 12) : -1;
+        offset -= 12 * NCORE;
+        write_owner = (refresh_cycle >= 0 && offset >= 0 && offset < WRITE_CYCLES * NCORE &&
+                       offset % WRITE_CYCLES == 0) ? int'(offset / WRITE_CYCLES) : -1;
       end
+      4'b0100: if (write_owner >= 0) writes_seen[write_owner]++;
       4'b0101: begin
         logic [20:0] line;
         line = {open_row[sdram_ba], sdram_ba, sdram_a[8:3]};
@@ -657,9 +668,14 @@ module top_tb;
     poll(RESET_STATUS, 32'h1 << 5, 32'h0, 100000.0, "rx0 domain leaves reset after its clock returns");
   endtask
 
-  function automatic bit latency_ok(logic [31:0] maximum, logic [31:0] over, logic [31:0] count);
-    return maximum <= BOUND_CYCLES && over == 0 && count != 0 && !$isunknown({maximum, over, count});
+  function automatic bit latency_ok(logic [31:0] maximum, logic [31:0] over, logic [31:0] count,
+                                    int bound = BOUND_CYCLES);
+    return maximum <= bound && over == 0 && count != 0 && !$isunknown({maximum, over, count});
   endfunction
+
+  // +plant_bound_ns lowers the bound of the worst-case phases alone, so that a run shows
+  // their checks failing
+  int phase_bound = BOUND_CYCLES;
 
   function automatic real rate_mb_s(logic [31:0] words, logic [31:0] cycles);
     if (cycles == 0 || $isunknown(cycles) || $isunknown(words)) return 0.0;
@@ -678,8 +694,11 @@ module top_tb;
   endtask
 
   // worst-case figures of every core: monitor and words-read rate against their limits, and
-  // the fills seen on the pins, of which an own-sets phase needs one per line and pass
-  task automatic worst_case_figures(input string window, input int fills_needed);
+  // the fills seen on the pins, of which an own-sets or one-bank phase needs one per line and
+  // pass. In a one-bank phase every fill evicts a dirty line, written in the core's write
+  // slot, and the last two victims may still wait when the host counts.
+  task automatic worst_case_figures(input string window, input int fills_needed,
+                                    input bit evicts = 1'b0);
     logic [31:0] maximum, count, over, cycles, words;
     real mb_s, fill_mb_s;
     for (int c = 0; c < NCORE; c++) begin
@@ -691,9 +710,10 @@ module top_tb;
       read(SCRATCHPAD + 'h1_0000 * c + TAIL_CYCLES, cycles);
       read(SCRATCHPAD + 'h1_0000 * c + TAIL_WORDS, words);
       mb_s = rate_mb_s(words, cycles);
-      check(latency_ok(maximum, over, count),
-            $sformatf("core %0d latency %s: MAX %0d cycles (%0.0f ns, limit 2500 ns), OVER %0d (limit 0), COUNT %0d",
-                      c, window, maximum, real'(maximum) * CORE_NS, over, count));
+      check(latency_ok(maximum, over, count, phase_bound),
+            $sformatf("core %0d latency %s: MAX %0d cycles (%0.0f ns, limit %0.0f ns), OVER %0d (limit 0), COUNT %0d",
+                      c, window, maximum, real'(maximum) * CORE_NS, real'(phase_bound) * CORE_NS,
+                      over, count));
       check(mb_s >= REQUIRED_MB_S,
             $sformatf("core %0d words read %s: %0.2f MB/s (limit %0.1f MB/s), %0d words in %0d cycles",
                       c, window, mb_s, REQUIRED_MB_S, words, cycles));
@@ -701,21 +721,35 @@ module top_tb;
         check(fills_seen[c] >= fills_needed,
               $sformatf("core %0d missed on every line %s: %0d fills on the pins, %0d lines read",
                         c, window, fills_seen[c], fills_needed));
-      note($sformatf("worst case %s, %s bank, core %0d: MAX %0.0f ns, OVER %0d, COUNT %0d, words read %0.2f MB/s, fills %0d at %0.2f MB/s",
+      if (evicts)
+        check(writes_seen[c] + 2 >= fills_seen[c],
+              $sformatf("core %0d evicted a dirty line with every fill %s: %0d writes in its write slots, %0d fills",
+                        c, window, writes_seen[c], fills_seen[c]));
+      note($sformatf("worst case %s, %s bank, core %0d: MAX %0.0f ns, OVER %0d, COUNT %0d, words read %0.2f MB/s, fills %0d at %0.2f MB/s, writes %0d",
                      window, bank_kind, c, real'(maximum) * CORE_NS, over, count, mb_s, fills_seen[c],
-                     fill_mb_s));
+                     fill_mb_s, writes_seen[c]));
     end
   endtask
 
   // six cores in the worst-case traffic together, the monitors cleared at its start and
   // read at its end while the cores wait on the register bus
   task automatic early_worst_phases(input logic [31:0] pause, input real limit_ns);
-    string layout [3] = '{"shared sets, summing loop", "shared sets, streaming loop",
-                          "own sets, streaming loop"};
-    for (int phase = 0; phase < 3; phase++) begin
+    string layout [5] = '{"shared sets, summing loop", "shared sets, streaming loop",
+                          "own sets, streaming loop", "bank 0 alone, stride of four lines",
+                          "bank 3 alone, stride of four lines"};
+    logic [31:0] setting;
+    int first, last, passes;
+    setting = image[CONFIG_ADDR / 4];
+    first = (setting & CONFIG_ONE_BANK_ONLY) != 0 ? 3 : 0;
+    last = (setting & CONFIG_ONE_BANK) != 0 ? 5 : 3;
+    passes = int'(setting[31:25]);
+    for (int phase = first; phase < last; phase++) begin
       wait_cores(STATUS_EARLY | (phase << 8), 3.0e6, $sformatf("waiting for the worst-case phase on %s", layout[phase]));
       clear_monitors();
-      for (int c = 0; c < NCORE; c++) fills_seen[c] = 0;
+      for (int c = 0; c < NCORE; c++) begin
+        fills_seen[c] = 0;
+        writes_seen[c] = 0;
+      end
       write(MAILBOX + 4 * 6, pause | HOST_HOLD_AFTER | held_checks);
 `ifdef TOP_TB_TRACE
       trace.mark($sformatf("start %s", layout[phase]));
@@ -724,9 +758,8 @@ module top_tb;
 `ifdef TOP_TB_TRACE
       trace.mark($sformatf("end %s", layout[phase]));
 `endif
-      worst_case_figures($sformatf("on %s", layout[phase]),
-                         phase == 2 ? 32 * int'(image[CONFIG_ADDR / 4][31:25]) : 0);
-      write(MAILBOX + 4 * 6, (phase < 2 ? pause | HOST_HOLD_EARLY : pause) | held_checks);
+      worst_case_figures($sformatf("on %s", layout[phase]), phase >= 2 ? 32 * passes : 0, phase >= 3);
+      write(MAILBOX + 4 * 6, (phase < last - 1 ? pause | HOST_HOLD_EARLY : pause) | held_checks);
     end
   endtask
 
@@ -1340,6 +1373,10 @@ module top_tb;
     bit early, checks, resets;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    if ($value$plusargs("plant_bound_ns=%d", phase_bound)) begin
+      phase_bound = phase_bound / int'(CORE_NS);
+      note($sformatf("worst-case phases judged against a planted bound of %0d cycles", phase_bound));
+    end
     if ($test$plusargs("bank_stub")) bank_kind = "behavioral stub";
     if ($value$plusargs("summary=%s", summary_path)) begin
       summary = $fopen(summary_path, "w");
