@@ -138,13 +138,12 @@ static uint32_t one_bank_base(uint32_t hart, uint32_t bank) {
   return ONE_BANK_BASE + hart * 0x1000 + 32 * bank;
 }
 
+// Eight unmeasured passes make every line dirty. Whole-line writes in their place left four
+// passes in fifty that hit, so not every load of the phase missed.
 static void one_bank_fill(uint32_t hart, uint32_t bank) {
-  uint32_t base = one_bank_base(hart, bank);
+  uint32_t base = SDRAM_BASE + one_bank_base(hart, bank);
 
-  for (uint32_t tag = 0; tag < 8; tag++)
-    for (uint32_t line = 0; line < WORST_LINES; line++)
-      for (uint32_t word = 0; word < 8; word++)
-        SD32(base + tag * WAY_STRIDE + 128 * line + 4 * word) = pattern(hart, 256 * tag + 8 * line + word);
+  for (uint32_t tag = 0; tag < 8; tag++) stream_bank(base + tag * WAY_STRIDE, WORST_LINES / 4, 512);
   fence();
 }
 
