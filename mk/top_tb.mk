@@ -70,7 +70,9 @@ $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) tests/tb/top/top_e
 # reference signatures: the image with its CONFIG word (scratchpad 0x070, hex line 29) set,
 # run with all six harts, once per hart under test. CONFIG [31:25] sets the passes of the
 # worst-case phases run ahead of everything else, so their figures come out even when a
-# later phase fails: four in ci, a hundred in the worst-case run. CONFIG [6], set in ci
+# later phase fails: four in ci, a hundred in the worst-case run. CONFIG [23] adds the two
+# phases in which every core misses in bank 0 alone and then in bank 3 alone, and with [14]
+# they run without the others (fifty passes in the one-bank run). CONFIG [6], set in ci
 # only, adds the phase of traps, interrupts, ECC injection and write buffer loads after them.
 # The model faults every load of the dword in which that phase injects a double-bit error.
 # CONFIG [15] adds the ethernet phase, which the model skips because the host never starts it,
@@ -96,8 +98,9 @@ endef
 
 $(eval $(call top_tb_reference,ci,080080ff))
 $(eval $(call top_tb_reference,long,0006083f))
-$(eval $(call top_tb_reference,worst,c900023f))
+$(eval $(call top_tb_reference,worst,c980023f))
 $(eval $(call top_tb_reference,eth,0100803f))
+$(eval $(call top_tb_reference,onebank,6580423f))
 
 build/tests/fw/top_main.elf: tests/cases/top_common.h tests/cases/top_eth.h
 
@@ -190,3 +193,9 @@ release-top-eth: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/eth/reference.done
 	@if [ -n "$(BANK_STUB)" ] || [ -n "$(TOP_TB_PLANT)" ]; then \
 	  echo "FAIL $@: the line-rate figures need the cache bank and no planted fault"; exit 1; fi
 	@$(call top_tb_run,eth,eth,$(shell echo $$(( 8000 + $(ETH_LONG_FRAMES) * 2 ))))
+
+.PHONY: release-top-one-bank
+release-top-one-bank: top-tb-bank $(TOP_TB_BIN) $(TOP_TB_BUILD)/onebank/reference.done
+	@if [ -n "$(BANK_STUB)" ]; then \
+	  echo "FAIL $@: BANK_STUB is set, and the worst-case figures need the cache bank"; exit 1; fi
+	@$(call top_tb_run,onebank,worst,60000)
