@@ -316,7 +316,7 @@ module rgmii_phy
     bit     good;
 
     frames_seen++;
-    if (had_error && cut_allowed > 0 && expected.size() == 0) begin
+    if (had_error && cut_allowed > 0 && expected_count() == 0) begin
       cut_allowed--;
       frames_aborted++;
       return;

@@ -125,7 +125,7 @@
   endfunction
 
   function automatic int phy_expected(int p);
-    return p == 0 ? phy0.expected.size() : phy1.expected.size();
+    return p == 0 ? phy0.expected_count() : phy1.expected_count();
   endfunction
 
   function automatic void phy_expect(int p, bytes_t data, bit may_abort);

@@ -709,3 +709,36 @@ tb_bank_skid_load_behind_store makes the case on the main line. Step 3 was not p
 full, only the changed row (the full list was run afterwards, 25 of 26 caught with
 refusal_squash equivalent). Paths from the ports are not timed out of context, and the image was not
 synthesized or placed with this bank.
+
+## Organization for 75 MHz
+
+The bank was reorganized (Controller image specification, Organization for 75 MHz, RTL of
+1841edb). A replayed load takes its port's turn, the fill request is written into the fill
+crossing at the booking edge, fill answers are decided in one cycle and merged into the
+response register in the next (the answer stage), port B registers the merged dword and
+encodes it in the write cycle, and the match update compares are made a cycle ahead. Moving
+eleven of the bank's EBR into LUT RAM was built first (6883b59) and measured at 10,729 cells,
+because a DPR16X4 packs into six cells, with no gain in speed, so the memories went back to
+block RAM. `make ooc-bank-unit` times the bank together with its crossing (`flow/bank_unit.sv`).
+
+| Run | 8439da6 | 1841edb default seed | seed 2 | seed 3 |
+|---|---|---|---|---|
+| bank alone, grade 8 | 83.86 MHz | 92.53 MHz | 91.37 MHz | 92.46 MHz |
+| bank alone, grade 7 | 72.89 MHz | 79.76 MHz | 76.68 MHz | 78.40 MHz |
+| bank with crossing, clk_bank, grade 8 / 7 | | 86.54 / 75.48 MHz | | |
+| bank with crossing, clk_sdram, grade 8 / 7 | | 238.2 / 208.1 MHz | | |
+| cells, flip-flops, DP16KD | 9,063, 31 | 9,538, 4,536, 31 | | |
+
+    ERROR: Max frequency for clock 'clk_bank': 92.53 MHz (FAIL at 100.00 MHz)
+    ERROR: Max frequency for clock 'clk_bank': 79.76 MHz (FAIL at 100.00 MHz)
+
+The remaining worst paths start at block RAM outputs, whose clock-to-output time is 4.1 ns on
+grade 8 and 5.05 ns on grade 7: the tag array into the stage 3 hit, and the stage 5 decision
+into the table updates and the response registers. A register on the block RAM outputs would add
+a lookup stage, which the attached miss (20 ns of margin) cannot pay for.
+
+### Not covered
+
+The bank misses 100 MHz alone on both grades. In the image it places lower than the bank
+before it (runs/pnr-top-grade8-sixth.md), and no routed image with it exists. The related-clock
+crossings and register copies named by the earlier routed runs were not built.

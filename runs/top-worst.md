@@ -262,3 +262,37 @@ core 3 words read in the short worst-case run: 17.47 MB/s (1792 words, 410.2 us)
 | Words read, 7 measured passes | 17.47 to 18.03 MB/s |
 
 The run has 115 checks against 193 of `sim-top` because it leaves out the three early phases.
+
+## Every core in one bank
+
+A phase added to `sim-top-worst` (CONFIG bit 23) and run alone by `make release-top-one-bank`
+(50 passes) loads with a stride of four lines, so that every miss of every core is in bank 0
+and then in bank 3, after eight passes that make every line dirty, so every fill evicts a dirty
+line. Each phase checks every monitor's MAX against 2,500 ns and OVER 0, the words-read rate
+against 16 MB/s, one fill on the pins per line read, and one write in the core's own write slot
+per fill. A bound lowered to 1,000 ns (`TOP_TB_RUN_ARGS=+plant_bound_ns=1000`) adds six failing
+latency checks, as it must.
+
+| Run | Bank | MAX (ns) / OVER, cores 0 to 5 | MB/s, cores 0 to 5 |
+|---|---|---|---|
+| bank of 8439da6, one-bank run | 0 | 2040/0, 2040/0, 2040/0, 2040/0, 2540/1, 4340/1 | 17.43, 17.43, 11.27, 9.27, 11.73, 9.34 |
+| | 3 | 2180/0, 2040/0, 2040/0, 2040/0, 2480/0, 2480/0 | 17.43, 9.39, 7.14, 17.43, 12.37, 9.18 |
+| reorganized bank (1841edb), one-bank run | 0 | 2220/0, 2260/0, 2260/0, 2640/4, 2640/8, 2640/7 | 12.94, 13.05, 12.91, 12.79, 12.85, 13.15 |
+| | 3 | 2260/0, 2260/0, 2280/0, 2640/6, 2640/8, 2640/15 | 13.05, 13.06, 12.93, 12.81, 13.00, 12.76 |
+| reorganized bank, `sim-top-worst` (100 passes) | 0 | 2240/0, 2240/0, 2520/1, 2540/6, 2640/26, 2640/26 | 13.09, 12.85, 13.00, 12.83, 12.87, 13.01 |
+| | 3 | 2260/0, 2220/0, 2280/0, 2640/11, 2640/24, 2640/30 | 13.01, 13.14, 12.88, 12.95, 12.81, 12.90 |
+
+Both banks break the 2.5 µs bound and the 16 MB/s rate in this case. The bank before the
+reorganization fails as the review of the organization predicted (Controller image design
+review, R41): an install waits in DECIDE for its core's eviction buffer while port B is held,
+so a victim leaves a frame late and some cores get a fill every other frame. The reorganized
+bank starts an install only while its core's eviction buffer is empty. A traced run shows that
+its installs still run one after another on port B and spill into the next frame: more than
+half wait over 300 ns behind other cores' installs, each core leaves about 26 % of its read
+slots idle, and core 5's worst load (2,620 ns) was booked 40 ns after its read slot's decision.
+The specification's figure for the end of the last install (1,846 ns into the frame) assumes
+that an install waits only for its own eviction buffer, which the run contradicts.
+
+The three earlier phases of `sim-top-worst` still pass on both banks. Only the reorganized
+bank's run was traced, and one phase alignment was run on each. The one-write-per-fill check
+came out 3 to 5 writes short of the fills on the earlier bank (1,596 for 1,600), not examined.
