@@ -3719,8 +3719,11 @@ Known issues
        violation. The clk_bank shortfall is spread over every bank: 1,526 to 4,402 endpoints of
        commit 2ae6c11 arrive after 13.0 ns, in the crossings' answer registers into the bank's choices, the
        lookup pipeline, port B and the message logic, and each bank spreads over up to 77
-       columns. Placement regions for the banks did not help. The reorganized bank and its
-       regions (flow/floorplan_banks.tsv) have not been placed or routed in the image.
+       columns. Placement regions for the banks did not help. The product with the MACs and the
+       DIO block has not routed (runs/pnr-top-grade8-sixth.md): four seeds of commit 88f07b8
+       were stopped with tens of thousands of overused wires, the reorganized bank (commit
+       8e5bccd) placed at 42.1 and 47.5 MHz for clk_bank, and with the regions of
+       flow/floorplan_banks.tsv its placement did not legalize.
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.
@@ -3763,18 +3766,20 @@ Known issues
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's
        malformed check into the answer queue.
-   * - MACs not verified in the image
-     - The MAC passes lint-eth and ooc-eth and has no unit testbench yet. No top-level test
-       sends or receives a frame or uses the buffer window of cores 4 and 5, so line rate and
-       the MAC integration are unverified. The RGMII budget rests on assumed PHY and FPGA
-       figures, with 0.2 ns of transmit margin.
-   * - DIO not verified
-     - No committed testbench drives the DIO lines or routes an edge to a core, so the filter,
-       the edge bits and the external interrupts are checked by no test yet.
+   * - One-bank worst case
+     - When every core misses in one bank and every fill evicts a dirty line, installs run one
+       after another on port B and spill into the next frame. The monitors read 2,640 ns with
+       OVER up to 30 and every core 12.8 to 13.2 MB/s (release-top-one-bank, runs/top-worst.md),
+       against the arithmetic of Organization for 75 MHz, which lets an install wait only for its
+       own eviction buffer. A second eviction line per core is not built.
+   * - Ethernet software rate and budget
+     - The echo firmware takes 81.5 core cycles per frame, against the stated W = 100. The RGMII
+       budget rests on assumed PHY and FPGA figures, with 0.2 ns of transmit margin, and
+       nextpnr does not time DELAYG. No long run covers frames between 64 and 230 bytes.
    * - Logic use above the routing working figure
-     - With both MACs and the DIO block the packed image takes 72,107 logic cells (86.2 %),
-       well above the 62,000 (75 %) at which it is taken to route. It has not been placed and
-       routed in this form.
+     - With both MACs, the DIO block and the reorganized bank the packed image takes 74,153
+       logic cells (88.7 %), well above the 62,000 (75 %) at which it is taken to route, and
+       it does not route (runs/pnr-top-grade8-sixth.md).
    * - SDRAM slot counters not readable
      - The slot side keeps only a frame counter, which reaches no register. The
        initialization done flag, the protocol error and the contents flag do.
