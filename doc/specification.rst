@@ -3468,13 +3468,16 @@ records, each of which names its run. Targets not listed have not been run.
      - 12 passed, 0 failed (8 × 6,000 and 4 × 4,000 operations) on the current bank, built
        without the array collision models
    * - sim-top
-     - 193 passed, 0 failed. See below.
+     - 554 passed, 0 failed on the product with the MACs, the DIO block and the reorganized
+       bank (221 s). See below.
    * - mutants
-     - 7 passed, 0 failed (m01 to m07 each caught by its check)
+     - 11 passed, 0 failed (m01 to m09, m11 and m13 each caught by its check), m12 listed
+       equivalent (a 1-bit register written 2'b0), m10 left the table because it does not build
    * - synth
      - completes (figures under Resources)
    * - pack
-     - 65,066 logic cells against the device's 83,640 (77.8 %), figures under Resources
+     - 74,153 logic cells against the device's 83,640 (88.7 %) and 205 of 208 DP16KD, commit
+       8e5bccd (65,066 cells before the MACs and the DIO block)
    * - model-message
      - 2 runs passed (182 s and 34 s), and the 4 planted rule changes give their
        counterexamples
@@ -3489,7 +3492,10 @@ records, each of which names its run. Targets not listed have not been run.
        fails on grade 7. Its IOLOGIC count check fails on both grades when it expects 56
        instead of 57
    * - ooc-bank
-     - fails: 83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed against 100 MHz, 9,063
+     - fails: the reorganized bank (commit 1841edb) reaches 92.53, 91.37 and 92.46 MHz on
+       grade 8 and 79.76, 76.68 and 78.40 MHz on grade 7 (default seed, seeds 2 and 3) against
+       100 MHz, with 9,538 cells and 31 DP16KD, and with its crossing (ooc-bank-unit) 86.54 and
+       75.48 MHz (runs/ooc-bank.md). Before the reorganization: 83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed against 100 MHz, 9,063
        logic cells and 31 DP16KD, after the third cut (82.03 and 86.27 MHz, 71.14 and
        68.57 MHz on seeds 2 and 3). Before it: 79.96 MHz and 68.05 MHz, 9,172
        logic cells, 97 TRELLIS_RAMW and 31 DP16KD, with the stage 5 answer from the fill line.
@@ -3522,7 +3528,9 @@ records, each of which names its run. Targets not listed have not been run.
        109 minutes), each with no hold violation and every crossing within its bound
        (runs/pnr-top-grade8-fifth.md). Its seed 1 was stopped after 154 minutes of routing. The image before the bank cut
        (73,901 cells) placed on eight seeds but neither router converged within an hour, the
-       congestion analysed below.
+       congestion analysed below. The product with the MACs and the DIO block (commit 88f07b8,
+       72,383 cells) did not route on four seeds, and with the reorganized bank (commit
+       8e5bccd) it placed at 42.14 and 47.48 MHz for clk_bank (runs/pnr-top-grade8-sixth.md).
    * - release-bank-negative
      - commit 155e128: 25 passed, 0 failed of the 26 planted faults, and refusal_squash passes
        its test as listed equivalent. The rows added since the bank before its third cut are
@@ -3536,8 +3544,17 @@ records, each of which names its run. Targets not listed have not been run.
        tb_bank_fill_answer_chain.
    * - long-port
      - 15 passed, 0 failed (core port run record)
+   * - release-top-one-bank
+     - fails on the reorganized bank: every core missing in bank 0 and then in bank 3 gives
+       monitor MAX 2,640 ns with OVER 4 to 15 on cores 3 to 5 and 12.79 to 13.15 MB/s on every
+       core (105 passed, 18 failed). The bank before the reorganization gives up to 4,340 ns and
+       7.14 MB/s (110 passed, 13 failed). A bound lowered to 1,000 ns adds six failing checks
+       (runs/top-worst.md)
    * - sim-top-worst
-     - 129 passed, 0 failed (100 passes per phase): every monitor MAX at most 2,160 ns with
+     - with the one-bank phases, on the reorganized bank: 182 passed, 19 failed, every failure in
+       the one-bank phases (MAX 2,640 ns, OVER up to 30, 12.81 to 13.14 MB/s). Its three
+       earlier phases on the reorganized bank: 129 passed, MAX at most 2,220 ns with OVER 0,
+       17.05 to 17.61 MB/s. Before the reorganization, without the one-bank phases: 129 passed, 0 failed (100 passes per phase): every monitor MAX at most 2,160 ns with
        OVER 0, the streaming loop 17.43 to 17.45 MB/s on every core on own and shared sets,
        and the summing loop 17.43 to 17.47 MB/s. Before a port load completed in its answer
        cycle it gave 123 passed, 6 failed, the six being the summing loop (9.52 to 12.03
@@ -3550,12 +3567,13 @@ records, each of which names its run. Targets not listed have not been run.
      - 96.06 % of the RTL lines (2,982 of 3,104), 193 passed, 0 failed, commit 8439da6
    * - release-four-state
      - 257 passed, 0 failed on commits 32b6c2c, 8439da6, 8280788 (s2b_valid without its
-       asynchronous clear) and d181922, and the planted register fails the negative run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
+       asynchronous clear), d181922 and a213ef9 (with the MACs and the DIO block, before the
+       bank's reorganization), and the planted register fails the negative run. On 604b451 it gave 242 passed, 15 failed, with sdram_ba[1:0] and sdram_a[12:0]
        unknown from the end of the SDRAM initialization, because the controller put the slot's
        bank and row, read from place memory that no message had written, on BA and A in every
        NOP and refresh cycle
    * - release-netlist-smoke
-     - 12 passed, 0 failed on the RTL and on the netlist of commits b7fc561 and 50ecee8, with the same values
+     - 12 passed, 0 failed on the RTL and on the netlist of commits b7fc561, 50ecee8 and 532d496 (with the MACs and the DIO block), with the same values
        at the same simulated times (37.24 µs, 24 s and 179 s of wall time). Both planted faults
        fail the ID check
    * - sim-top-long
