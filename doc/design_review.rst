@@ -146,8 +146,10 @@ planted in the bank.
      - Cores 4 and 5 see their MAC's buffers as local memory, frames stay in the buffers, and
        line rate is defined as the MAC storing and sending back-to-back frames. Software keeps
        up from 230-byte frames at 100 cycles per frame pair.
-     - run_mac_r10_line_rate
-     - Not written, MACs not built.
+     - release-top-eth
+     - Passed, 152 passed, 0 failed: both ports at line rate in both directions, no frame
+       dropped while the ring had room, 230-byte frames echoed without loss, every monitor
+       under 2.5 µs. The echo firmware takes 81.5 cycles per frame against the stated 100.
    * - R11
      - A FREQUENCY changed from 75 to 37.5 MHz or two DQ sites swapped in the LPF pass lint,
        simulation, synthesis and packing, so a planted constraint fault is never caught.
