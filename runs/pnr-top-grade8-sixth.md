@@ -45,16 +45,19 @@ device the cells outside them have too little room, so no routed run with the re
 
 | Netlist, seed | Routing time when stopped | Overused wires when stopped |
 |---|---|---|
-| 88f07b8, seed 1 | see below | see below |
-| 88f07b8, seed 2 | see below | see below |
-| 88f07b8, seed 3 | 118 min | 98,981 |
-| 88f07b8, seed 4 | 118 min | 82,329 |
-| 88f07b8, seed 1, grade 7 | see below | see below |
-| 8e5bccd, seeds 1 and 2, no regions | see below | see below |
+| 88f07b8, seed 1 | 170 min | 95,531 |
+| 88f07b8, seed 2 | SEED2_TIME | SEED2_OVERUSE |
+| 88f07b8, seed 3 | 117 min | 98,981 |
+| 88f07b8, seed 4 | 117 min | 82,329 |
+| 88f07b8, seed 1, grade 7 | 134 min | 217,493 |
+| 8e5bccd, seed 1, no regions | 40 min | 222,991 |
+| 8e5bccd, seed 2, no regions | 41 min | 266,799 |
 
 Router1 logs the overused wires of every thousand iterations. On 88f07b8 seed 2 they fell from
-108,698 after 32 minutes to 23,853 after 158 minutes. Seeds 3 and 4 were stopped after 118
-minutes of routing, which is also the last figure in the table.
+108,698 after 32 minutes to 23,853 after 158 minutes and then stayed near 24,000, and on seed 1
+they stayed above 95,000 from the 70th minute. The runs of 8e5bccd without regions were started
+late and stopped early, so they show only that the reorganized bank begins routing with as
+much overuse as the earlier one.
 
 The cause is congestion. The image before the MACs routed at 65,066 cells in 93 to 154 minutes
 (runs/pnr-top-grade8-fifth.md). The MACs, the DIO block and the monitor change add 7,317 cells
