@@ -3577,8 +3577,10 @@ records, each of which names its run. Targets not listed have not been run.
        at the same simulated times (37.24 µs, 24 s and 179 s of wall time). Both planted faults
        fail the ID check
    * - sim-top-long
-     - 115 passed, 0 failed on the final RTL (tail only, 8 measured passes): monitor MAX 1,960
-       to 2,160 ns with OVER 0 in every check, 17.47 to 18.03 MB/s of words read on every core
+     - 115 passed, 0 failed on the product with the reorganized bank (commit fe22934, tail
+       only, 8 measured passes): monitor MAX 1,160 to 2,220 ns with OVER 0 in every check,
+       17.45 to 18.00 MB/s of words read on every core. Before the reorganization (8439da6)
+       MAX 1,960 to 2,160 ns and 17.47 to 18.03 MB/s
 
 The top-level testbench runs its worst-case phases first, with refresh on. In the streaming
 loop on own sets every line misses and every fill evicts a dirty line of the core. Every core

@@ -75,7 +75,7 @@ Test results are those of the specification's section Results.
 | Ethernet MACs | built, `sim-eth` 54 passed, 0 failed against the RGMII PHY and frame models (with 7 model and 2 environment checks, 29 planted faults caught), 2,447 cells and 6 DP16KD each, clk_tx 195.7 MHz, RX clock 175.9 MHz and clk_core 125.9 MHz (grade 8), 167.1, 176.4 and 107.2 MHz (grade 7) out of context (`runs/ooc-eth.md`) |
 | Digital I/O | built, `sim-dio` 35 passed, 0 failed (31 planted faults caught), 1,922 LUT4 alone |
 | Interrupts | DIO edges routed to any core, MAC events to cores 4 and 5, host_irq_n low while MAILBOX 7 is not zero |
-| Top level with every unit | `sim-top` 554 passed, 0 failed: every core's program, traps against the ISS, timer and software interrupts, ECC injection, a load wholly from the write buffer, each domain reset in mid-traffic and the reset pin, DIO pins and edge interrupts, both Ethernet ports in both directions with errors, a full ring, RX clock loss, MAC domain resets and MDIO; `release-top-eth` (outside CI) 152 passed, 0 failed (`runs/top-eth.md`) |
+| Top level with every unit | `sim-top` 554 passed, 0 failed: every core's program, traps against the ISS, timer and software interrupts, ECC injection, a load wholly from the write buffer, each domain reset in mid-traffic and the reset pin, DIO pins and edge interrupts, both Ethernet ports in both directions with errors, a full ring, RX clock loss, MAC domain resets and MDIO; `release-top-eth` (outside CI) 152 passed, 0 failed (`runs/top-eth.md`); `sim-top-long` (outside CI) 115 passed, 0 failed, monitor MAX at most 2,220 ns, OVER 0 (`runs/top-worst.md`) |
 | 16 MB/s per core | met by the arithmetic for the specification's worst sequential reader (20 ns to spare in the frame of 182 cycles) and in measurement when the cores' misses spread over the banks, 17.05 to 17.61 MB/s (`sim-top-worst`, reorganized bank); NOT MET when every core misses in one bank, 12.8 to 13.2 MB/s (`runs/top-worst.md`) |
 | 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic, which leaves out installs queued behind other cores' installs; largest measured 2,220 ns with the misses spread over the banks; NOT MET when every core misses in one bank, 2,640 ns with OVER up to 30 (`runs/top-worst.md`) |
 | Store and FENCE bounds | every store has a bound, 359.7 µs for a store behind another core's refused closed entry and 1,439 µs for a FENCE; `tb_bank_store_behind_refused_entry` shows 4.25 µs |

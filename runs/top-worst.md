@@ -296,3 +296,11 @@ that an install waits only for its own eviction buffer, which the run contradict
 The three earlier phases of `sim-top-worst` still pass on both banks. Only the reorganized
 bank's run was traced, and one phase alignment was run on each. The one-write-per-fill check
 came out 3 to 5 writes short of the fills on the earlier bank (1,596 for 1,600), not examined.
+
+## Long tail run on the product
+
+`make sim-top-long` on the product with the MACs, the DIO block and the reorganized bank (commit
+fe22934, CONFIG 0006083f, tail only, 8 measured passes): 115 passed, 0 failed in 127 s. Every
+monitor check reads MAX 1,160 to 2,220 ns with OVER 0, and every core reads 17.45 to 18.00 MB/s
+of words. The tail spreads its misses over the banks, so it does not reach the one-bank case
+above.
