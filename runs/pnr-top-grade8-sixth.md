@@ -46,7 +46,7 @@ device the cells outside them have too little room, so no routed run with the re
 | Netlist, seed | Routing time when stopped | Overused wires when stopped |
 |---|---|---|
 | 88f07b8, seed 1 | 170 min | 95,531 |
-| 88f07b8, seed 2 | SEED2_TIME | SEED2_OVERUSE |
+| 88f07b8, seed 2 | 174 min | 25,195 |
 | 88f07b8, seed 3 | 117 min | 98,981 |
 | 88f07b8, seed 4 | 117 min | 82,329 |
 | 88f07b8, seed 1, grade 7 | 134 min | 217,493 |
