@@ -88,13 +88,13 @@ Test results are those of the specification's section Results.
 | Line coverage of the top-level testbench | COVERAGE_ROW |
 | Four-state run after reset | passes, 257 passed, 0 failed on the image with the MACs and DIO (commit a213ef9) |
 | Netlist smoke test | passes on the image with the MACs and DIO, 12 passed on the RTL and on the netlist (commit 532d496) |
-| Release 2.0 (grade 7, way locking) | not started; way locking is planned in the specification (Way locking); one grade 7 place and route of the product was stopped with 217,000 overused wires (`runs/pnr-top-grade8-sixth.md`) |
+| Release 2.0 (grade 7, way locking) | not started; way locking is planned in the specification (Way locking); one grade 7 place and route of the product was stopped after 134 minutes of routing with 217,493 overused wires (`runs/pnr-top-grade8-sixth.md`) |
 
 ## Known issues
 
 | Item | State |
 |---|---|
-| Place and route of the product | The product does not route on grade 8. At 86.5 % of the logic cells (72,383, commit 88f07b8) router1 left 24,000 to 104,000 overused wires on four seeds when they were stopped, and the placement estimates were 50.0 to 52.0 MHz for clk_bank. The image routes at about 62,000 to 65,000 cells, so it needs an area cut of about 10,000 cells before any clock can be judged. The requirements' estimate is 48,100 LUTs against 74,153 cells now, of which the four banks take 38,152 and the DIO block 1,922. |
+| Place and route of the product | The product does not route on grade 8. At 86.5 % of the logic cells (72,383, commit 88f07b8) router1 left 25,195 to 98,981 overused wires on four seeds when they were stopped after 117 to 174 minutes of routing, and the placement estimates were 50.0 to 52.0 MHz for clk_bank. The image routes at about 62,000 to 65,000 cells, so it needs an area cut of about 10,000 cells before any clock can be judged. The requirements' estimate is 48,100 LUTs against 74,153 cells now, of which the four banks take 38,152 and the DIO block 1,922. |
 | clk_bank at 75 MHz | Not met. Before the MACs the image reached 59.3 to 66.4 MHz. The reorganization for 75 MHz (the first of three restructurings) raised the bank alone from 83.9 to 92.5 MHz on grade 8 and 72.9 to 79.8 MHz on grade 7, still below the 100 MHz asked of a unit alone, and its placement estimate in the product (42.1 and 47.5 MHz) is below the earlier bank's (50.0 to 52.0 MHz) because the product is denser. Its worst paths start at block RAM outputs (4.1 ns on grade 8), and a register there would cost a lookup stage that the attached miss cannot pay. The bank regions of `flow/floorplan_banks.tsv` did not legalize at 88.7 % use. |
 | One-bank worst case (release-top-one-bank, sim-top-worst) | When every core misses in one bank with dirty victims, both banks break the bound: the reorganized bank gives 2,640 ns with OVER up to 30 on cores 3 to 5 and 12.8 to 13.2 MB/s on every core, the earlier bank up to 4,340 ns and 7.1 MB/s. Installs run one after another on port B and spill into the next frame, which the specification's arithmetic leaves out. The review's remedy, a second eviction line per core, is not built. `sim-top-worst` and `release-top-one-bank` fail, so `make release` fails. |
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2 (argued from the rules, not shown in simulation). |
