@@ -3564,7 +3564,8 @@ records, each of which names its run. Targets not listed have not been run.
        reading), and the summing loop 9.15 to 10.48 MB/s. The SDRAM comparison after the final
        flush passes, 48 records predicted and 48 made by the cores.
    * - release-coverage
-     - 96.06 % of the RTL lines (2,982 of 3,104), 193 passed, 0 failed, commit 8439da6
+     - 98.25 % of the RTL lines (3,664 of 3,729), 554 passed, 0 failed, commit fe22934 (the
+       product). Before the MACs and the DIO block 96.06 % (2,982 of 3,104), commit 8439da6
    * - release-four-state
      - 257 passed, 0 failed on commits 32b6c2c, 8439da6, 8280788 (s2b_valid without its
        asynchronous clear), d181922 and a213ef9 (with the MACs and the DIO block, before the

@@ -85,7 +85,7 @@ Test results are those of the specification's section Results.
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures |
 | Fit in the LFE5U-85F | met, 74,153 logic cells of 83,640 (88.7 %), 37,323 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 8e5bccd) |
 | Timing on grade 8, every clock and hold, four seeds | NOT MET. The whole product did not route: four seeds of commit 88f07b8 (86.5 % of the logic cells) were stopped with 25,195 to 98,981 overused wires after 117 to 174 minutes of routing, and the reorganized bank (8e5bccd) placed at 42.1 and 47.5 MHz for clk_bank; with bank regions its placement did not legalize (`runs/pnr-top-grade8-sixth.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
-| Line coverage of the top-level testbench | COVERAGE_ROW |
+| Line coverage of the top-level testbench | met, 98.25 % of 3,729 RTL lines against 90 % (`release-coverage`, commit fe22934, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
 | Four-state run after reset | passes, 257 passed, 0 failed on the image with the MACs and DIO (commit a213ef9) |
 | Netlist smoke test | passes on the image with the MACs and DIO, 12 passed on the RTL and on the netlist (commit 532d496) |
 | Release 2.0 (grade 7, way locking) | not started; way locking is planned in the specification (Way locking); one grade 7 place and route of the product was stopped after 134 minutes of routing with 217,493 overused wires (`runs/pnr-top-grade8-sixth.md`) |
@@ -110,7 +110,7 @@ Test results are those of the specification's section Results.
 | Ethernet software rate | The echo firmware takes 81.5 core cycles per frame with the ring backed up, against the stated 100, so software keeps up from about 184-byte frames. No long run was made between 64 and 230 bytes, nor of back-to-back 1,522-byte frames. |
 | RGMII budget | Based on assumed PHY, board and FPGA input figures, with 0.20 ns of transmit margin, which needs the PHY's RX delay on and TX delay off. nextpnr does not time DELAYG. On grade 7 the MAC's clk_tx has no margin out of context. |
 | DIO size | The DIO block is 1,922 LUT4 for 64 lines, most of it the per-line filter deadlines and the decoded routes. |
-| Coverage of the top-level testbench | COVERAGE_GAPS |
+| Coverage of the top-level testbench | The testbench now takes traps, interrupts, ECC injections, reset pin pulses, Ethernet frames and DIO edges. Of 3,729 lines 65 are not reached, the largest groups being the bank's held-back ECC injection request and the MAC's TX enable at a reset. ECC is injected only into the first install dword of bank 0, so drains, evictions and scrubs of a bad word are not tested. The reset pin is pulsed between SDRAM clock edges and the SDRAM model keeps its contents through it. Continuous assignments and package functions carry no line point. |
 | Netlist smoke test without SDRAM | The netlist run makes no SDRAM traffic and no Ethernet frame, so the banks, the slot side, the SDRAM controller and the MAC data paths are not checked on the netlist, and no delay is. |
 | Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and no frame reaches the RGMII pins. The RGMII and MDIO models are Verilator only. Icarus resolves an unknown select optimistically. |
 | SDRAM side on grade 7 | 131.0 MHz out of context on grade 7, 2 MHz short of the third above clk_sdram asked of a unit alone (`runs/ooc-sdram.md`). |

@@ -115,3 +115,21 @@ not the line figure.
 Coverage of the unit testbenches, of the long and worst-case top-level runs, and toggle,
 expression or FSM coverage were not run. The smoke test on the synthesized netlist, which
 the release names beside the coverage, is not part of this target and was not run.
+
+## The product
+
+On the product with the MACs, the DIO block and the reorganized bank (commit fe22934, CONFIG
+080080ff with the checks, domain reset, DIO and Ethernet phases) the target gives 98.25 %
+(3,664 of 3,729 lines) in 8 min 6 s on a loaded machine, with sim-top's 554 passed, 0 failed.
+
+```
+rtl line coverage 98.25 % (3664 of 3729 lines), minimum 90 %, pass
+```
+
+The largest uncovered groups are the bank's ECC injection request into port B (cache_bank.sv
+964-968 and 1536-1538, bank_port_b.sv 434-436), the TX output enable of the MAC at a reset
+(eth_tx.sv 85-89), the bank's dword selection function (cache_bank.sv 61-64, a function body),
+the synchronizer's simulation path check (sync_bits.sv 21-24) and a core tile answer of the MAC
+buffer window (core_tile.sv 193-195). The ECC injection is reached in the top-level testbench
+through cache control, so the uncovered lines of the request are the cases in which the bank
+holds it back.
