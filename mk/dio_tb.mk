@@ -4,9 +4,9 @@ DIO_TB_BUILD := $(BUILD)/tests/dio
 DIO_TB_DUT := rtl/dio/dio.sv
 DIO_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/host/host_pkg.sv $(wildcard $(DIO_TB_DUT))
 DIO_TB_SOURCES := tests/models/dio_pins.sv tests/tb/dio/dio_tb.sv
-DIO_TB_INCLUDES := tests/tb/dio/dio_ref.svh tests/tb/dio/dio_tests.svh
+DIO_TB_INCLUDES := tests/tb/dio/dio_ref.svh tests/tb/dio/dio_tests.svh tests/tb/common/random.svh
 DIO_TB_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-  -Wno-style -Wno-TIMESCALEMOD -CFLAGS -O0 --top-module dio_tb -Itests/tb/dio
+  -Wno-style -Wno-TIMESCALEMOD -CFLAGS -O0 --top-module dio_tb -Itests/tb/dio -Itests/tb/common
 
 # every test in one run, the random traffic again on two more seeds, and the interface's bounds
 # with the synchronizer's metastability model, where a changing bit resolves late one time in two

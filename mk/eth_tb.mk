@@ -6,7 +6,7 @@ ETH_TB_MODELS := tests/models/eth_model_pkg.sv tests/models/rgmii_phy.sv tests/m
 ETH_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/host/host_pkg.sv rtl/eth/eth_pkg.sv rtl/common/sync_bits.sv \
               rtl/common/reset_sync.sv $(filter-out rtl/eth/eth_pkg.sv,$(sort $(wildcard rtl/eth/*.sv)))
 ETH_TB_SOURCES := tests/models/ecp5_prims.sv $(ETH_TB_MODELS) tests/tb/eth/eth_mac_tb.sv \
-                  tests/tb/eth/eth_mac_tests.svh
+                  tests/tb/eth/eth_mac_tests.svh tests/tb/eth/checks.svh
 
 ETH_MODEL_TESTS := pass:tb_eth_model_loopback:1 pass:tb_eth_model_loopback:2 \
                    pass:tb_eth_model_checker:1 pass:tb_eth_model_mdio:1 pass:tb_eth_env:1
@@ -37,9 +37,10 @@ ETH_TB_LONG := $(foreach test,$(ETH_TESTS),$(foreach seed,2 3 4 5 6 7 8 9,pass:t
 
 .PHONY: sim-eth release-eth
 
-$(ETH_TB_BUILD)/eth_model_tb: $(ETH_TB_MODELS) tests/tb/top/eth_env.sv tests/tb/eth/eth_model_tb.sv mk/eth_tb.mk
+$(ETH_TB_BUILD)/eth_model_tb: $(ETH_TB_MODELS) tests/tb/top/eth_env.sv tests/tb/eth/eth_model_tb.sv \
+                              tests/tb/eth/checks.svh mk/eth_tb.mk
 	@mkdir -p $(ETH_TB_BUILD)
-	$(ETH_TB_VERILATOR) --top-module eth_model_tb --Mdir $(ETH_TB_BUILD)/model_obj -o ../eth_model_tb \
+	$(ETH_TB_VERILATOR) --top-module eth_model_tb -Itests/tb/eth --Mdir $(ETH_TB_BUILD)/model_obj -o ../eth_model_tb \
 	  $(ETH_TB_MODELS) tests/tb/top/eth_env.sv tests/tb/eth/eth_model_tb.sv \
 	  > $(ETH_TB_BUILD)/model_verilate.log 2>&1 \
 	  || { grep -E "%Error" $(ETH_TB_BUILD)/model_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }
@@ -56,7 +57,7 @@ $(ETH_TB_BUILD)/eth_env_tb: $(ETH_TB_RTL) $(ETH_TB_SOURCES) tests/tb/top/eth_env
                             tests/tb/eth/eth_env_tb.sv mk/eth_tb.mk
 	$(call tests_require,rtl/eth/eth_mac.sv)
 	@mkdir -p $(ETH_TB_BUILD)
-	$(ETH_TB_VERILATOR) --top-module eth_env_tb --Mdir $(ETH_TB_BUILD)/env_obj -o ../eth_env_tb \
+	$(ETH_TB_VERILATOR) --top-module eth_env_tb -Itests/tb/eth --Mdir $(ETH_TB_BUILD)/env_obj -o ../eth_env_tb \
 	  $(ETH_TB_RTL) tests/models/ecp5_prims.sv $(ETH_TB_MODELS) tests/tb/top/eth_env.sv \
 	  tests/tb/eth/eth_env_tb.sv > $(ETH_TB_BUILD)/env_verilate.log 2>&1 \
 	  || { grep -E "%Error" $(ETH_TB_BUILD)/env_verilate.log | head; echo "0 passed, 1 failed"; exit 1; }

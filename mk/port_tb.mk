@@ -3,11 +3,11 @@ PORT_TB_BUILD := $(BUILD)/tests/port
 
 PORT_TB_RTL := rtl/pkg/ctrl_pkg.sv rtl/common/sync_bits.sv rtl/common/async_fifo.sv \
                rtl/port/port_core.sv rtl/port/port_bank.sv rtl/port/core_port.sv
-PORT_TB_SOURCES := tests/tb/port/port_tb.sv tests/tb/port/port_tests.svh
+PORT_TB_SOURCES := tests/tb/port/port_tb.sv tests/tb/port/port_tests.svh tests/tb/common/random.svh
 # -O0 halves the C++ build, which dominates the target, and the runs are short
 PORT_TB_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
   -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-INITIALDLY -CFLAGS -O0 \
-  --top-module port_tb -Itests/tb/port
+  --top-module port_tb -Itests/tb/port -Itests/tb/common
 
 PORT_TB_TESTS := pass:tb_port_r1_store_load_forward:1 pass:tb_port_r1_store_load_forward:2 \
                  pass:tb_port_r3_refuse_replay:1 pass:tb_port_r3_refuse_replay:2 \

@@ -11,15 +11,7 @@ module eth_env_tb;
   int    errors = 0;
   int    checks = 0;
 
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20) $display("FAIL %s: %s (t=%0t)", test_name, message, $time);
-  endfunction
-
-  function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition) fail(message);
-  endfunction
+  `include "checks.svh"
 
   logic clk_core = 1'b0, clk_tx = 1'b0, clk_tx90 = 1'b0;
   logic rst_core = 1'b1, rst_tx = 1'b1;

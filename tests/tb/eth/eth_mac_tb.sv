@@ -13,15 +13,7 @@ module eth_mac_tb;
   int    errors = 0;
   int    checks = 0;
 
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20) $display("FAIL %s: %s (t=%0t)", test_name, message, $time);
-  endfunction
-
-  function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition) fail(message);
-  endfunction
+  `include "checks.svh"
 
   frame_source source;
 

@@ -10,15 +10,7 @@ module eth_model_tb;
   int    errors = 0;
   int    checks = 0;
 
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20) $display("FAIL %s: %s (t=%0t)", test_name, message, $time);
-  endfunction
-
-  function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition) fail(message);
-  endfunction
+  `include "checks.svh"
 
   // two phys, each line looped into the other's transmit checker
   logic       a_rxc, a_rx_ctl, b_rxc, b_rx_ctl;
