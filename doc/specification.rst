@@ -3807,7 +3807,7 @@ Known issues
    * - SDRAM interface budget
      - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
    * - CI time
-     - make ci from a clean clone of commit 2d22e55 took 19.1 min (1,146 s, synthesis 954 s run
-       beside the other steps) with two place-and-route runs sharing the machine, just inside
-       the twenty minutes CI aims at. It closed with 31 passed, 0 failed and one listed miss,
-       sim-bank-cases.
+     - make ci from a clean clone of commit 162010c took 33.0 min (1,975 s) on a quiet
+       machine, over the twenty minutes CI aims at, because synthesis of the product takes
+       1,328 s beside the other steps and the planted faults 615 s. It closed with 36 passed,
+       0 failed and one listed miss, sim-bank-cases.

@@ -114,8 +114,8 @@ Test results are those of the specification's section Results.
 | Netlist smoke test without SDRAM | The netlist run makes no SDRAM traffic and no Ethernet frame, so the banks, the slot side, the SDRAM controller and the MAC data paths are not checked on the netlist, and no delay is. |
 | Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and no frame reaches the RGMII pins. The RGMII and MDIO models are Verilator only. Icarus resolves an unknown select optimistically. |
 | SDRAM side on grade 7 | 131.0 MHz out of context on grade 7, 2 MHz short of the third above clk_sdram asked of a unit alone (`runs/ooc-sdram.md`). |
-| CI time | CI_TIME |
+| CI time | `bash .ci/run` from a clean clone of commit 162010c with an empty HOME took 33.0 min (`make ci` 1,975 s) on a quiet machine, over the twenty minutes CI aims at. Synthesis of the product (1,328 s, beside the other steps) sets it, then `mutants` (615 s, now with MAC and DIO rows), `sim-top` (413 s) and `sim-bank-negative` (364 s). It closed with 36 passed, 0 failed and one listed miss. |
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-FIGURES_LINE
+Figures: commit 162010c, the source of the last clean-clone CI run (36 passed, 0 failed, one listed miss, 33.0 min), unless a run record names another. Its RTL equals that of 8e5bccd, with which the product was synthesized, packed and placed; the place and route without the reorganized bank used 88f07b8, the four-state run a213ef9 and the netlist smoke test 532d496 (both before the bank's reorganization); the one-bank worst case ran on the reorganized bank of 1841edb with the testbench of 68b59cb; sim-top-long and the line coverage ran on fe22934, whose RTL and testbench equal 162010c's apart from the include files of three unit testbenches. The commits after 162010c change documents only.
