@@ -26,9 +26,8 @@ module dio (
   localparam logic [13:0] REG_EDGE   = 14'h10;
   localparam logic [13:0] REG_ROUTE  = 14'h18;
 
-  logic [NLINE-1:0] synced, level, take, seen;
+  logic [NLINE-1:0] synced, level, quiet, match, take, seen;
   logic [NLINE-1:0] out, direction, rise, fall, edges;
-  logic [3:0]       route [NLINE];
   logic [NCORE-1:0] route_core [NLINE];
   logic [7:0]       filter, count, next_deadline;
   logic [7:0]       deadline [NLINE];
@@ -64,14 +63,19 @@ module dio (
   // cycles with no counter per line
   assign next_deadline = count + filter + 8'd1;
 
-  always_ff @(posedge clk_core) begin
+  always_comb begin
     for (int n = 0; n < NLINE; n++) begin
-      if (synced[n] == level[n] || take[n]) deadline[n] <= next_deadline;
+      quiet[n] = synced[n] == level[n];
+      match[n] = count == deadline[n];
     end
   end
 
-  always_comb begin
-    for (int n = 0; n < NLINE; n++) take[n] = (synced[n] != level[n]) && (count == deadline[n]);
+  assign take = ~quiet & match;
+
+  always_ff @(posedge clk_core) begin
+    for (int n = 0; n < NLINE; n++) begin
+      if (quiet[n] || match[n]) deadline[n] <= next_deadline;
+    end
   end
 
   // edges of the filtered level
@@ -84,7 +88,7 @@ module dio (
       edges <= '0;
     end else begin
       count <= count + 8'd1;
-      level <= level ^ take;
+      level <= (level & ~take) | (synced & take);
       if (write && pair == REG_EDGE) edges <= (edges & ~ones) | seen;
       else                           edges <= edges | seen;
     end
@@ -98,10 +102,7 @@ module dio (
       rise       <= '0;
       fall       <= '0;
       filter     <= '0;
-      for (int n = 0; n < NLINE; n++) begin
-        route[n]      <= '1;
-        route_core[n] <= '0;
-      end
+      for (int n = 0; n < NLINE; n++) route_core[n] <= '0;
     end else if (write) begin
       for (int n = 0; n < NLINE; n++) begin
         if (mask[n]) begin
@@ -118,10 +119,7 @@ module dio (
 
       for (int k = 0; k < 8; k++) begin
         for (int i = 0; i < 8; i++) begin
-          if (offset == REG_ROUTE + 14'(k) && be[i / 2]) begin
-            route[8*k + i]      <= written[4*i +: 4];
-            route_core[8*k + i] <= decode_route(written[4*i +: 4]);
-          end
+          if (offset == REG_ROUTE + 14'(k) && be[i / 2]) route_core[8*k + i] <= decode_route(written[4*i +: 4]);
         end
       end
     end
@@ -145,14 +143,42 @@ module dio (
     else          core_irq <= raised;
   end
 
-  // read data
-  logic [NLINE-1:0]   word_pair;
-  logic [4*NLINE-1:0] routes;
-  logic               at_pair;
+  // readback copy of DIR, RISE, FALL and ROUTE in LUT RAM, one word per register. The RAM
+  // has no reset, so a byte reads its reset value until it is written after a reset
+  logic [31:0] shadow [16];
+  logic [3:0]  shadow_written [16];
+  logic [3:0]  shadow_address;
+  logic [31:0] shadow_word;
+  logic        at_route, at_shadow;
+
+  assign at_route       = offset[13:3] == REG_ROUTE[13:3];
+  assign at_shadow      = at_route || pair == REG_DIR || pair == REG_RISE || pair == REG_FALL;
+  assign shadow_address = offset[4] ? {1'b1, offset[2:0]} : {1'b0, offset[3], offset[1:0]};
+
+  always_ff @(posedge clk_core) begin
+    for (int j = 0; j < 4; j++) begin
+      if (write && at_shadow && be[j]) shadow[shadow_address][8*j +: 8] <= reg_req.wdata[8*j +: 8];
+    end
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      for (int a = 0; a < 16; a++) shadow_written[a] <= '0;
+    end else if (write && at_shadow) begin
+      shadow_written[shadow_address] <= shadow_written[shadow_address] | be;
+    end
+  end
 
   always_comb begin
-    for (int n = 0; n < NLINE; n++) routes[4*n +: 4] = route[n];
+    for (int j = 0; j < 4; j++) begin
+      shadow_word[8*j +: 8] = shadow_written[shadow_address][j] ? shadow[shadow_address][8*j +: 8]
+                                                                : {8{at_route}};
+    end
   end
+
+  // read data
+  logic [NLINE-1:0] word_pair;
+  logic             at_pair;
 
   always_comb begin
     at_pair   = 1'b1;
@@ -160,11 +186,8 @@ module dio (
     case (pair)
       REG_IN:    word_pair = level;
       REG_OUT:   word_pair = out;
-      REG_DIR:   word_pair = direction;
       REG_SET:   word_pair = '0;
       REG_CLEAR: word_pair = '0;
-      REG_RISE:  word_pair = rise;
-      REG_FALL:  word_pair = fall;
       REG_EDGE:  word_pair = edges;
       default:   at_pair   = 1'b0;
     endcase
@@ -173,12 +196,12 @@ module dio (
   always_comb begin
     reg_rdata = '0;
     reg_error = 1'b0;
-    if (at_pair) begin
+    if (at_shadow) begin
+      reg_rdata = shadow_word;
+    end else if (at_pair) begin
       reg_rdata = offset[0] ? word_pair[63:32] : word_pair[31:0];
     end else if (offset == REG_FILTER) begin
       reg_rdata[7:0] = filter;
-    end else if (offset[13:3] == REG_ROUTE[13:3]) begin
-      reg_rdata = routes[32*offset[2:0] +: 32];
     end else begin
       reg_error = 1'b1;
     end
