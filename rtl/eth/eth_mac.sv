@@ -306,6 +306,13 @@ module eth_mac
     counter_step[C_RX_ERROR]    = {1'b0, error_step};
   end
 
+  // a carry out of the sum saturates the counter
+  logic [32:0] counter_sum [NCOUNTER];
+
+  always_comb begin
+    for (int c = 0; c < NCOUNTER; c++) counter_sum[c] = {1'b0, counter[c]} + 33'(counter_step[c]);
+  end
+
   assign irq_event[0] = stored_step != '0;
   assign irq_event[1] = sent_step != '0 || aborted_step != '0 || send_refused;
   assign irq_event[2] = full_step != '0 || crc_step != '0 || error_step != '0 ||
@@ -320,12 +327,9 @@ module eth_mac
       phy_int_last <= 1'b1;
     end else begin
       for (int c = 0; c < NCOUNTER; c++) begin
-        if (counter_clear)
-          counter[c] <= 32'(counter_step[c]);
-        else if (counter[c] > 32'hFFFF_FFFF - 32'(counter_step[c]))
-          counter[c] <= 32'hFFFF_FFFF;
-        else
-          counter[c] <= counter[c] + 32'(counter_step[c]);
+        if (counter_clear)           counter[c] <= 32'(counter_step[c]);
+        else if (counter_sum[c][32]) counter[c] <= 32'hFFFF_FFFF;
+        else                         counter[c] <= counter_sum[c][31:0];
       end
 
       phy_int_last <= phy_int_at_core;
