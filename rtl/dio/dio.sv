@@ -145,7 +145,7 @@ module dio (
 
   // readback copy of DIR, RISE, FALL and ROUTE in LUT RAM, one word per register. The RAM
   // has no reset, so a byte reads its reset value until it is written after a reset
-  logic [31:0] shadow [16];
+  logic [31:0] shadow;
   logic [3:0]  shadow_written [16];
   logic [3:0]  shadow_address;
   logic [31:0] shadow_word;
@@ -155,10 +155,14 @@ module dio (
   assign at_shadow      = at_route || pair == REG_DIR || pair == REG_RISE || pair == REG_FALL;
   assign shadow_address = offset[4] ? {1'b1, offset[2:0]} : {1'b0, offset[3], offset[1:0]};
 
-  always_ff @(posedge clk_core) begin
-    for (int j = 0; j < 4; j++) begin
-      if (write && at_shadow && be[j]) shadow[shadow_address][8*j +: 8] <= reg_req.wdata[8*j +: 8];
+  for (genvar j = 0; j < 4; j++) begin : g_lane
+    logic [7:0] lane [16];
+
+    always_ff @(posedge clk_core) begin
+      if (write && at_shadow && be[j]) lane[shadow_address] <= reg_req.wdata[8*j +: 8];
     end
+
+    assign shadow[8*j +: 8] = lane[shadow_address];
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -171,8 +175,7 @@ module dio (
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      shadow_word[8*j +: 8] = shadow_written[shadow_address][j] ? shadow[shadow_address][8*j +: 8]
-                                                                : {8{at_route}};
+      shadow_word[8*j +: 8] = shadow_written[shadow_address][j] ? shadow[8*j +: 8] : {8{at_route}};
     end
   end
 
