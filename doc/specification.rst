@@ -2412,9 +2412,10 @@ A level already waiting when FILTER is written is therefore taken after the old 
 level that arrives later uses the new one.
 
 The deadline form needs no adder per line, only the load enable of its flip-flops and an 8-bit
-equality, and the filters take about nine LUTs per line (600 in all). A counter per line that is
-cleared while the line is quiet and compared with FILTER needs a carry chain of its own and took
-about 18 per line (1,180) in the same synthesis.
+equality. The load enable is the quiet term or the equality, which loads in the same cycles as
+the quiet term or the take, and the filters take about seven LUTs per line (430 in all).
+A counter per line that is cleared while the line is quiet and compared with FILTER needs a carry
+chain of its own and took about 18 per line (1,180) in the same synthesis.
 
 Edges and interrupts
 ~~~~~~~~~~~~~~~~~~~~
@@ -2430,9 +2431,18 @@ field is c. For core 4 it also includes the interrupt of MAC 0, and for core 5 t
 The DIO registers its interrupt outputs, and the core registers meip into mip. A write that
 clears the last EDGE bit of a core drops its meip before the core completes the store, because
 the register bus answers one cycle after the access. A ROUTE value of 6 to 15 raises no
-interrupt, and the line's EDGE bit can still be polled. Each ROUTE field is kept beside a
-decoded copy with one bit per core, written with it, so an interrupt is an OR of 64 pairs of
+interrupt, and the line's EDGE bit can still be polled. Each ROUTE field is decoded when it is
+written and kept in flip-flops only as one bit per core, so an interrupt is an OR of 64 pairs of
 EDGE and decoded bits.
+
+Readback
+~~~~~~~~
+
+ROUTE, DIR, RISE and FALL are read back from a copy in LUT RAM, one 32-bit word per register
+address, written in the same cycle as the flip-flops that act on the lines. The copy has no
+reset, so every byte of it has a flag that rst_core clears and a write of that byte sets. A byte
+whose flag is clear reads its reset value (0xFF for ROUTE, 0 for the others). IN, OUT, EDGE and
+FILTER are read from their flip-flops.
 
 Writes that meet
 ~~~~~~~~~~~~~~~~
@@ -2795,8 +2805,9 @@ Resources
 The estimate is neither padded nor cut. Block RAM is eight blocks above the requirements' unit
 estimate of 146, because the tag array needs three EBR per bank and each RX ring is 8 KB. DIO, the
 reset sequencer and the PLLs are outside the estimate. Synthesized alone (synth_ecp5 -nowidelut)
-the DIO block takes 1,937 LUT4, 8 CCU2C and 1,686 flip-flops: about 600 LUTs for the filters,
-370 for the interrupt ORs, 550 for the register read multiplexer and the rest for register
+the DIO block takes 1,511 LUT4, 8 CCU2C, 8 LUT RAM blocks and 1,494 flip-flops (1,543 cells,
+counting two for each CCU2C and each LUT RAM block): about 430 cells for the filters, 370 for the
+interrupt ORs and the decoded routes, 320 for the register readback and the rest for register
 writes and edges. Way locking in release 2.0 must add less
 than a tenth of the bank logic (320 LUTs per bank). The grade 7 part uses the same pins, rates and
 bound with no unit removed.
