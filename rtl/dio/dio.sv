@@ -72,6 +72,7 @@ module dio (
 
   assign take = ~quiet & match;
 
+  // quiet or match loads in the same cycles as quiet or take, and maps to far fewer LUTs
   always_ff @(posedge clk_core) begin
     for (int n = 0; n < NLINE; n++) begin
       if (quiet[n] || match[n]) deadline[n] <= next_deadline;
