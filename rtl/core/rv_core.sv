@@ -26,16 +26,18 @@ module rv_core #(
   output logic        trap_enter
 );
 
-  typedef enum logic [2:0] {
-    ALU_ADD, ALU_LESS, ALU_XOR, ALU_OR, ALU_AND
-  } alu_sel_t;
-
-  typedef enum logic [2:0] {
-    RES_ALU, RES_LINK, RES_TARGET, RES_CSR, RES_MULDIV, RES_LOAD
+  // one-hot result source, the logic operations select by their own code
+  typedef struct packed {
+    logic       sum;
+    logic       less;
+    logic [1:0] logic_op;
+    logic       link;
+    logic       target;
+    logic       muldiv;
+    logic       load;
   } result_sel_t;
 
   typedef struct packed {
-    alu_sel_t    alu;
     logic        sub;
     logic        compare_signed;
     logic        shift;
@@ -81,6 +83,10 @@ module rv_core #(
     logic sum;
     logic target;
   } trap_value_select_t;
+
+  localparam logic [1:0] LOGIC_XOR = 2'd1;
+  localparam logic [1:0] LOGIC_OR  = 2'd2;
+  localparam logic [1:0] LOGIC_AND = 2'd3;
 
   localparam logic [6:0] OPC_LOAD     = 7'b0000011;
   localparam logic [6:0] OPC_MISC_MEM = 7'b0001111;
@@ -292,28 +298,26 @@ module rv_core #(
 
   always_comb begin
     control = '0;
-    control.alu    = ALU_ADD;
-    control.result = RES_ALU;
     decode_use_imm = 1'b1;
     decode_operand_imm = imm_i;
 
     case (opcode)
       OPC_LUI, OPC_AUIPC: begin
-        control.result   = RES_TARGET;
-        control.write_rd = 1'b1;
+        control.result.target = 1'b1;
+        control.write_rd      = 1'b1;
       end
 
       OPC_JAL: begin
-        control.jal      = 1'b1;
-        control.result   = RES_LINK;
-        control.write_rd = 1'b1;
+        control.jal         = 1'b1;
+        control.result.link = 1'b1;
+        control.write_rd    = 1'b1;
       end
 
       OPC_JALR: begin
-        control.jalr     = 1'b1;
-        control.result   = RES_LINK;
-        control.write_rd = 1'b1;
-        control.illegal  = (funct3 != 3'b000);
+        control.jalr        = 1'b1;
+        control.result.link = 1'b1;
+        control.write_rd    = 1'b1;
+        control.illegal     = (funct3 != 3'b000);
       end
 
       OPC_BRANCH: begin
@@ -325,10 +329,10 @@ module rv_core #(
       end
 
       OPC_LOAD: begin
-        control.load     = 1'b1;
-        control.result   = RES_LOAD;
-        control.write_rd = 1'b1;
-        control.illegal  = (funct3 == 3'b011) || (funct3[2:1] == 2'b11);
+        control.load        = 1'b1;
+        control.result.load = 1'b1;
+        control.write_rd    = 1'b1;
+        control.illegal     = (funct3 == 3'b011) || (funct3[2:1] == 2'b11);
       end
 
       OPC_STORE: begin
@@ -340,30 +344,30 @@ module rv_core #(
       OPC_OP_IMM, OPC_OP: begin
         control.write_rd = 1'b1;
         decode_use_imm   = (opcode == OPC_OP_IMM);
-        case (funct3)
-          3'b010,
-          3'b011:  control.alu = ALU_LESS;
-          3'b100:  control.alu = ALU_XOR;
-          3'b110:  control.alu = ALU_OR;
-          3'b111:  control.alu = ALU_AND;
-          default: control.alu = ALU_ADD;
-        endcase
         control.compare_signed = (funct3 == 3'b010);
         control.sub            = (funct3 == 3'b010) || (funct3 == 3'b011)
                               || (opcode == OPC_OP && funct3 == 3'b000 && funct7[5]);
         control.shift_arith    = funct7[5];
 
         if (opcode == OPC_OP && funct7 == 7'b0000001) begin
-          control.muldiv = 1'b1;
-          control.result = RES_MULDIV;
-          control.sub    = 1'b0;
+          control.muldiv        = 1'b1;
+          control.result.muldiv = 1'b1;
+          control.sub           = 1'b0;
         end else begin
-          // shifts run on the multipliers
-          if (funct3[1:0] == 2'b01) begin
-            control.shift  = 1'b1;
-            control.muldiv = 1'b1;
-            control.result = RES_MULDIV;
-          end
+          case (funct3)
+            3'b000:  control.result.sum      = 1'b1;
+            3'b010,
+            3'b011:  control.result.less     = 1'b1;
+            3'b100:  control.result.logic_op = LOGIC_XOR;
+            3'b110:  control.result.logic_op = LOGIC_OR;
+            3'b111:  control.result.logic_op = LOGIC_AND;
+            // shifts run on the multipliers
+            default: begin
+              control.shift         = 1'b1;
+              control.muldiv        = 1'b1;
+              control.result.muldiv = 1'b1;
+            end
+          endcase
 
           if (opcode == OPC_OP) begin
             control.illegal = !(funct7 == 7'b0000000
@@ -391,7 +395,6 @@ module rv_core #(
           control.illegal = !(control.ecall || control.ebreak || control.mret || control.wfi);
         end else begin
           control.csr           = 1'b1;
-          control.result        = RES_CSR;
           control.write_rd      = 1'b1;
           control.csr_write     = (funct3[1:0] == 2'b01) || (rs1 != '0);
           control.illegal       = (funct3[1:0] == 2'b00) || !csr_known
@@ -512,7 +515,7 @@ module rv_core #(
       execute_rd          <= rd;
       execute_funct3      <= funct3;
       execute_fetch_fault <= decode_fetch_fault;
-      execute_csr         <= csr_select;
+      execute_csr         <= control.csr ? csr_select : '0;
     end
   end
 
@@ -529,13 +532,14 @@ module rv_core #(
   assign equal = (execute_rs1 == execute_rs2);
 
   always_comb begin
-    case (execute_control.alu)
-      ALU_LESS:  alu_result = {31'b0, less};
-      ALU_XOR:   alu_result = execute_rs1 ^ execute_operand;
-      ALU_OR:    alu_result = execute_rs1 | execute_operand;
-      ALU_AND:   alu_result = execute_rs1 & execute_operand;
-      default:   alu_result = sum[31:0];
+    case (execute_control.result.logic_op)
+      LOGIC_XOR: alu_result = execute_rs1 ^ execute_operand;
+      LOGIC_OR:  alu_result = execute_rs1 | execute_operand;
+      LOGIC_AND: alu_result = execute_rs1 & execute_operand;
+      default:   alu_result = '0;
     endcase
+    if (execute_control.result.sum)  alu_result |= sum[31:0];
+    if (execute_control.result.less) alu_result |= {31'b0, less};
   end
 
   // branch decision
@@ -817,17 +821,16 @@ module rv_core #(
     end
   end
 
-  // writeback
+  // writeback, csr_value is zero outside csr instructions and the result of
+  // a load is never bypassed
   always_comb begin
-    case (execute_control.result)
-      RES_LINK:   bypass_data = execute_link;
-      RES_TARGET: bypass_data = execute_target;
-      RES_CSR:    bypass_data = csr_value;
-      RES_MULDIV: bypass_data = muldiv_result;
-      default:    bypass_data = alu_result;
-    endcase
+    bypass_data = alu_result;
+    if (execute_control.result.link)   bypass_data |= execute_link;
+    if (execute_control.result.target) bypass_data |= execute_target;
+    bypass_data |= csr_value;
+    if (execute_control.result.muldiv) bypass_data |= muldiv_result;
   end
 
-  assign writeback_data = execute_control.load ? load_value : bypass_data;
+  assign writeback_data = execute_control.result.load ? load_value : bypass_data;
 
 endmodule
