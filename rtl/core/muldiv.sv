@@ -48,6 +48,9 @@ module muldiv (
   logic        [31:0] product_ll, product_hh;
   logic signed [33:0] product_lh, product_hl;
   logic               mul_sum, mul_high;
+  logic               mul_done, div_done;
+  logic        [63:0] product_result;
+  logic        [31:0] div_result;
   logic signed [33:0] product_middle;
   logic        [63:0] product;
 
@@ -120,6 +123,8 @@ module muldiv (
     if (rst) begin
       mul_sum     <= 1'b0;
       mul_high    <= 1'b0;
+      mul_done    <= 1'b0;
+      div_done    <= 1'b0;
       div_prepare <= 1'b0;
       div_busy    <= 1'b0;
       div_fix     <= 1'b0;
@@ -139,14 +144,23 @@ module muldiv (
       end
       div_fix <= div_busy && (div_count == '0);
 
-      done <= mul_sum || div_fix;
+      mul_done <= mul_sum;
+      div_done <= div_fix;
+      done     <= mul_sum || div_fix;
     end
   end
 
-  // result register
+  // result registers, the result is zero outside the done cycle
   always_ff @(posedge clk) begin
-    if (mul_sum)      result <= mul_high ? product[63:32] : product[31:0];
-    else if (div_fix) result <= negate_output;
+    if (mul_sum) product_result <= product;
+    if (div_fix) div_result     <= negate_output;
+  end
+
+  always_comb begin
+    result = '0;
+    if (mul_done && !mul_high) result |= product_result[31:0];
+    if (mul_done && mul_high)  result |= product_result[63:32];
+    if (div_done)              result |= div_result;
   end
 
 endmodule

@@ -821,14 +821,14 @@ module rv_core #(
     end
   end
 
-  // writeback, csr_value is zero outside csr instructions and the result of
-  // a load is never bypassed
+  // writeback. csr_value is zero outside csr instructions and muldiv_result
+  // outside its done cycle, and the result of a load is never bypassed.
   always_comb begin
     bypass_data = alu_result;
     if (execute_control.result.link)   bypass_data |= execute_link;
     if (execute_control.result.target) bypass_data |= execute_target;
     bypass_data |= csr_value;
-    if (execute_control.result.muldiv) bypass_data |= muldiv_result;
+    bypass_data |= muldiv_result;
   end
 
   assign writeback_data = execute_control.result.load ? load_value : bypass_data;
