@@ -510,7 +510,7 @@ module rv_core #(
       execute_target      <= decode_target;
       execute_rs1         <= (control.csr && funct3[2]) ? {27'b0, rs1} : rs1_value;
       execute_rs2         <= rs2_value;
-      execute_operand     <= decode_use_imm ? decode_operand_imm : rs2_value;
+      execute_operand     <= (decode_use_imm ? decode_operand_imm : rs2_value) ^ {32{control.sub}};
       execute_instr       <= instr;
       execute_rd          <= rd;
       execute_funct3      <= funct3;
@@ -524,12 +524,14 @@ module rv_core #(
   logic        less, equal;
   logic [31:0] alu_result;
 
+  // the operand arrives inverted for a subtraction
   assign sum = {execute_control.compare_signed & execute_rs1[31], execute_rs1}
-             + ({execute_control.compare_signed & execute_operand[31], execute_operand}
-                ^ {33{execute_control.sub}})
+             + {execute_control.compare_signed ? execute_operand[31] : execute_control.sub,
+                execute_operand}
              + 33'(execute_control.sub);
   assign less  = sum[32];
-  assign equal = (execute_rs1 == execute_rs2);
+  // branches subtract rs2, so a zero difference is equality
+  assign equal = (sum[31:0] == '0);
 
   always_comb begin
     case (execute_control.result.logic_op)
