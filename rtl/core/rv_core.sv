@@ -596,21 +596,24 @@ module rv_core #(
   assign data_write = execute_control.store;
   assign data_fence = execute_control.fence;
 
-  // load extraction
-  logic [15:0] load_shifted;
+  // load extraction. A load that retires is aligned, so a halfword sits at
+  // offset 0 or 2 and a word at 0, and the lanes need no size select.
+  logic [7:0]  load_byte;
+  logic [15:0] load_half;
+  logic        load_sign;
   logic [31:0] load_value;
   logic [1:0]  load_offset;
 
-  assign load_offset  = sum[1:0];
-  assign load_shifted = 16'(data_rdata >> {load_offset, 3'b000});
+  assign load_offset = sum[1:0];
+  assign load_byte   = data_rdata[8*load_offset +: 8];
+  assign load_half   = load_offset[1] ? data_rdata[31:16] : data_rdata[15:0];
+  assign load_sign   = !execute_funct3[2] && (execute_funct3[0] ? load_half[15] : load_byte[7]);
 
   always_comb begin
-    case (execute_funct3)
-      3'b000:  load_value = {{24{load_shifted[7]}}, load_shifted[7:0]};
-      3'b001:  load_value = {{16{load_shifted[15]}}, load_shifted[15:0]};
-      3'b100:  load_value = {24'b0, load_shifted[7:0]};
-      3'b101:  load_value = {16'b0, load_shifted[15:0]};
-      default: load_value = data_rdata;
+    case (execute_funct3[1:0])
+      2'b00:   load_value = {{24{load_sign}}, load_byte};
+      2'b01:   load_value = {{16{load_sign}}, load_half[15:8], load_byte};
+      default: load_value = {data_rdata[31:8], load_byte};
     endcase
   end
 
