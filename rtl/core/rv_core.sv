@@ -176,7 +176,6 @@ module rv_core #(
 
   // pipeline control
   logic        redirect;
-  logic [31:0] redirect_pc;
   logic        fetch_advance;
   logic        decode_advance;
   logic        execute_free;
@@ -201,7 +200,6 @@ module rv_core #(
   assign sequential_pc    = {fetch_pc[31:15], fetch_pc[14] | sequential_index[12],
                              sequential_index[11:0], 2'b00};
 
-  assign next_fetch    = redirect ? redirect_pc : sequential_pc;
   assign fetch_advance = fetch_valid && !hold && (!decode_valid || decode_advance);
   assign fetch_en      = !hold && (!fetch_valid || fetch_advance);
   assign fetch_index   = next_fetch[13:2];
@@ -212,15 +210,13 @@ module rv_core #(
       fetch_valid  <= 1'b0;
       fetch_pc     <= RESET_PC;
       fetch_fault  <= 1'b0;
-    end else if (fetch_en) begin
-      resume_valid <= 1'b0;
-      fetch_valid  <= 1'b1;
-      fetch_pc     <= next_fetch;
-      fetch_fault  <= (next_fetch[31:14] != '0);
-    end else if (redirect) begin
-      resume_valid <= 1'b1;
-      fetch_valid  <= 1'b0;
-      fetch_pc     <= redirect_pc;
+    end else begin
+      if (fetch_en || redirect) begin
+        resume_valid <= !fetch_en;
+        fetch_valid  <= fetch_en;
+        fetch_pc     <= next_fetch;
+      end
+      if (fetch_en) fetch_fault <= (next_fetch[31:14] != '0);
     end
   end
 
@@ -773,9 +769,21 @@ module rv_core #(
   assign redirect    = execute_trap
                      || (execute_start && !irq_take && !exception_early
                          && (jump || execute_control.mret));
-  assign redirect_pc = execute_trap ? trap_vector
-                     : execute_control.mret ? mepc
-                     : jump_pc;
+
+  // next fetch address, one source at a time
+  logic redirect_jump;
+
+  assign redirect_jump = redirect && !execute_trap && !execute_control.mret;
+
+  always_comb begin
+    next_fetch = '0;
+    if (execute_trap)                               next_fetch |= trap_vector;
+    if (redirect && !execute_trap && execute_control.mret)
+                                                    next_fetch |= mepc;
+    if (redirect_jump && execute_control.jalr)      next_fetch |= {sum[31:1], 1'b0};
+    if (redirect_jump && !execute_control.jalr)     next_fetch |= execute_target;
+    if (!redirect)                                  next_fetch |= sequential_pc;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
