@@ -735,6 +735,25 @@ module rv_core #(
     endcase
   end
 
+  // counters. A written half takes the new value and is not incremented, so
+  // the write data enters ahead of the incrementer. The upper half carries
+  // from the old lower half, written or not.
+  logic        write_cycle_low, write_cycle_high, write_instret_low, write_instret_high;
+  logic [31:0] cycle_low, cycle_high, instret_low, instret_high;
+
+  assign write_cycle_low    = csr_update && execute_csr.cycle;
+  assign write_cycle_high   = csr_update && execute_csr.cycleh;
+  assign write_instret_low  = csr_update && execute_csr.instret;
+  assign write_instret_high = csr_update && execute_csr.instreth;
+
+  assign cycle_low    = (write_cycle_low ? csr_new : mcycle[31:0]) + 32'(!write_cycle_low);
+  assign cycle_high   = (write_cycle_high ? csr_new : mcycle[63:32])
+                      + 32'(!write_cycle_high && (&mcycle[31:0]));
+  assign instret_low  = (write_instret_low ? csr_new : minstret[31:0])
+                      + 32'(!write_instret_low && execute_retire);
+  assign instret_high = (write_instret_high ? csr_new : minstret[63:32])
+                      + 32'(!write_instret_high && execute_retire && (&minstret[31:0]));
+
   // trap entry and return
   logic [3:0]  trap_cause;
   logic [31:0] trap_value;
@@ -801,8 +820,8 @@ module rv_core #(
     end else begin
       mip_pending <= {meip, mtip, msip};
 
-      mcycle <= mcycle + 64'd1;
-      if (execute_retire) minstret <= minstret + 64'd1;
+      mcycle   <= {cycle_high, cycle_low};
+      minstret <= {instret_high, instret_low};
 
       if (execute_trap) begin
         mepc        <= execute_pc;
@@ -826,10 +845,6 @@ module rv_core #(
         if (execute_csr.mepc)     mepc       <= {csr_new[31:2], 2'b00};
         if (execute_csr.mcause)   mcause     <= csr_new;
         if (execute_csr.mtval)    mtval      <= csr_new;
-        if (execute_csr.cycle)    mcycle[31:0]    <= csr_new;
-        if (execute_csr.cycleh)   mcycle[63:32]   <= csr_new;
-        if (execute_csr.instret)  minstret[31:0]  <= csr_new;
-        if (execute_csr.instreth) minstret[63:32] <= csr_new;
       end
     end
   end
