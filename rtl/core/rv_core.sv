@@ -79,6 +79,7 @@ module rv_core #(
 
   // source of mtval, none gives zero
   typedef struct packed {
+    logic written;
     logic instr;
     logic sum;
     logic target;
@@ -542,7 +543,6 @@ module rv_core #(
 
   // branch decision
   logic branch_taken, jump, jump_misaligned;
-  logic [31:0] jump_pc;
 
   always_comb begin
     case (execute_funct3)
@@ -556,8 +556,7 @@ module rv_core #(
   end
 
   assign jump            = execute_control.jal || execute_control.jalr || branch_taken;
-  assign jump_pc         = execute_control.jalr ? {sum[31:1], 1'b0} : execute_target;
-  assign jump_misaligned = jump && jump_pc[1];
+  assign jump_misaligned = jump && (execute_control.jalr ? sum[1] : execute_target[1]);
 
   // memory access
   logic memory_op, address_misaligned;
@@ -595,20 +594,20 @@ module rv_core #(
   // load extraction. A load that retires is aligned, so a halfword sits at
   // offset 0 or 2 and a word at 0, and the lanes need no size select.
   logic [7:0]  load_byte;
-  logic [15:0] load_half;
+  logic [7:0]  load_upper;
   logic        load_sign;
   logic [31:0] load_value;
   logic [1:0]  load_offset;
 
   assign load_offset = sum[1:0];
   assign load_byte   = data_rdata[8*load_offset +: 8];
-  assign load_half   = load_offset[1] ? data_rdata[31:16] : data_rdata[15:0];
-  assign load_sign   = !execute_funct3[2] && (execute_funct3[0] ? load_half[15] : load_byte[7]);
+  assign load_upper  = load_offset[1] ? data_rdata[31:24] : data_rdata[15:8];
+  assign load_sign   = !execute_funct3[2] && (execute_funct3[0] ? load_upper[7] : load_byte[7]);
 
   always_comb begin
     case (execute_funct3[1:0])
       2'b00:   load_value = {{24{load_sign}}, load_byte};
-      2'b01:   load_value = {{16{load_sign}}, load_half[15:8], load_byte};
+      2'b01:   load_value = {{16{load_sign}}, load_upper, load_byte};
       default: load_value = {data_rdata[31:8], load_byte};
     endcase
   end
@@ -756,7 +755,6 @@ module rv_core #(
 
   // trap entry and return
   logic [3:0]  trap_cause;
-  logic [31:0] trap_value;
   logic [31:0] trap_vector;
 
   assign trap_cause  = irq_take ? irq_cause
@@ -775,11 +773,36 @@ module rv_core #(
                                         trap_select.target = 1'b1;
     else                                trap_select.sum    = 1'b1;
 
-    trap_value = '0;
-    if (trap_select.instr)  trap_value |= execute_instr;
-    if (trap_select.sum)    trap_value |= {sum[31:1], sum[0] & !execute_control.jalr};
-    if (trap_select.target) trap_value |= execute_target;
-    if (irq_take)           trap_value  = '0;
+    if (irq_take) trap_select = '0;
+  end
+
+  // a trap keeps each candidate of mtval in its own register and records
+  // which one holds, and mcause keeps the trap cause apart from a written
+  // value, so no register needs a choice of inputs
+  trap_value_select_t mtval_source;
+  logic [31:0] mtval_written, mtval_instr, mtval_sum, mtval_target;
+  logic        mcause_from_csr;
+  logic [4:0]  mcause_trap;
+  logic [31:0] mcause_written;
+
+  always_ff @(posedge clk) begin
+    if (execute_trap) begin
+      mtval_instr  <= execute_instr;
+      mtval_sum    <= {sum[31:1], sum[0] & !execute_control.jalr};
+      mtval_target <= execute_target;
+    end
+    if (csr_update && execute_csr.mtval)  mtval_written  <= csr_new;
+    if (csr_update && execute_csr.mcause) mcause_written <= csr_new;
+  end
+
+  always_comb begin
+    mtval = '0;
+    if (mtval_source.written) mtval |= mtval_written;
+    if (mtval_source.instr)   mtval |= mtval_instr;
+    if (mtval_source.sum)     mtval |= mtval_sum;
+    if (mtval_source.target)  mtval |= mtval_target;
+
+    mcause = mcause_from_csr ? mcause_written : {mcause_trap[4], 27'b0, mcause_trap[3:0]};
   end
 
   assign trap_vector = {mtvec[31:2] + {26'b0, irq_cause & {4{mtvec[0] && irq_take}}}, 2'b00};
@@ -806,17 +829,18 @@ module rv_core #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      status_mie  <= 1'b0;
-      status_mpie <= 1'b0;
-      mie_enable  <= '0;
-      mip_pending <= '0;
-      mtvec       <= '0;
-      mepc        <= '0;
-      mcause      <= '0;
-      mtval       <= '0;
-      mscratch    <= '0;
-      mcycle      <= '0;
-      minstret    <= '0;
+      status_mie      <= 1'b0;
+      status_mpie     <= 1'b0;
+      mie_enable      <= '0;
+      mip_pending     <= '0;
+      mtvec           <= '0;
+      mepc            <= '0;
+      mcause_from_csr <= 1'b0;
+      mcause_trap     <= '0;
+      mtval_source    <= '0;
+      mscratch        <= '0;
+      mcycle          <= '0;
+      minstret        <= '0;
     end else begin
       mip_pending <= {meip, mtip, msip};
 
@@ -824,11 +848,12 @@ module rv_core #(
       minstret <= {instret_high, instret_low};
 
       if (execute_trap) begin
-        mepc        <= execute_pc;
-        mcause      <= {irq_take, 27'b0, trap_cause};
-        mtval       <= trap_value;
-        status_mpie <= status_mie;
-        status_mie  <= 1'b0;
+        mepc            <= execute_pc;
+        mcause_from_csr <= 1'b0;
+        mcause_trap     <= {irq_take, trap_cause};
+        mtval_source    <= trap_select;
+        status_mpie     <= status_mie;
+        status_mie      <= 1'b0;
       end else if (execute_retire && execute_control.mret) begin
         status_mie  <= status_mpie;
         status_mpie <= 1'b1;
@@ -843,8 +868,11 @@ module rv_core #(
         if (execute_csr.mtvec)    mtvec      <= {csr_new[31:2], 1'b0, csr_new[0]};
         if (execute_csr.mscratch) mscratch   <= csr_new;
         if (execute_csr.mepc)     mepc       <= {csr_new[31:2], 2'b00};
-        if (execute_csr.mcause)   mcause     <= csr_new;
-        if (execute_csr.mtval)    mtval      <= csr_new;
+        if (execute_csr.mcause)   mcause_from_csr <= 1'b1;
+        if (execute_csr.mtval) begin
+          mtval_source         <= '0;
+          mtval_source.written <= 1'b1;
+        end
       end
     end
   end
