@@ -112,12 +112,12 @@ module core_tile #(
                    || (mb_done && mb_rsp.error);
 
   always_comb begin
-    case (access_state)
-      ACCESS_SCRATCH_READ: data_rdata = scratch_rdata;
-      ACCESS_CP_LOAD:      data_rdata = cp_rsp.rdata;
-      ACCESS_MB_WAIT:      data_rdata = mb_rsp.rdata;
-      default:             data_rdata = response_data;
-    endcase
+    data_rdata = '0;
+    if (access_state == ACCESS_SCRATCH_READ) data_rdata |= scratch_rdata;
+    if (access_state == ACCESS_CP_LOAD)      data_rdata |= cp_rsp.rdata;
+    if (access_state == ACCESS_MB_WAIT)      data_rdata |= mb_rsp.rdata;
+    if (access_state != ACCESS_SCRATCH_READ && access_state != ACCESS_CP_LOAD
+        && access_state != ACCESS_MB_WAIT)   data_rdata |= response_data;
   end
 
   always_ff @(posedge clk_core or posedge rst) begin

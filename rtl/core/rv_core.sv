@@ -160,6 +160,7 @@ module rv_core #(
   logic [31:0] execute_target;
   logic [31:0] execute_rs1;
   logic [31:0] execute_rs2;
+  logic        execute_equal;
   logic [31:0] execute_operand;
   logic [31:0] execute_instr;
   logic [4:0]  execute_rd;
@@ -507,6 +508,8 @@ module rv_core #(
       execute_target      <= decode_target;
       execute_rs1         <= (control.csr && funct3[2]) ? {27'b0, rs1} : rs1_value;
       execute_rs2         <= rs2_value;
+      // compared here to keep the branch decision off the adder
+      execute_equal       <= (rs1_value == rs2_value);
       execute_operand     <= (decode_use_imm ? decode_operand_imm : rs2_value) ^ {32{control.sub}};
       execute_instr       <= instr;
       execute_rd          <= rd;
@@ -527,8 +530,7 @@ module rv_core #(
                 execute_operand}
              + 33'(execute_control.sub);
   assign less  = sum[32];
-  // branches subtract rs2, so a zero difference is equality
-  assign equal = (sum[31:0] == '0);
+  assign equal = execute_equal;
 
   always_comb begin
     case (execute_control.result.logic_op)
