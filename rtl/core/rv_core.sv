@@ -173,7 +173,9 @@ module rv_core #(
   logic        status_mie, status_mpie;
   logic [2:0]  mip_pending;
   logic [2:0]  mie_enable;
-  logic [31:0] mtvec, mscratch, mepc, mcause, mtval;
+  logic [31:0] mtvec, mscratch, mcause, mtval;
+  logic        mepc_from_csr;
+  logic [31:0] mepc_written, mepc_trap;
   logic [63:0] mcycle, minstret;
 
   // pipeline control
@@ -718,7 +720,8 @@ module rv_core #(
                                             mie_enable[0], 3'b0};
     if (execute_csr.mtvec)    csr_value |= mtvec;
     if (execute_csr.mscratch) csr_value |= mscratch;
-    if (execute_csr.mepc)     csr_value |= mepc;
+    if (execute_csr.mepc && mepc_from_csr)  csr_value |= mepc_written;
+    if (execute_csr.mepc && !mepc_from_csr) csr_value |= mepc_trap;
     if (execute_csr.mcause)   csr_value |= mcause;
     if (execute_csr.mtval)    csr_value |= mtval;
     if (execute_csr.mip)      csr_value |= {20'b0, mip_pending[2], 3'b0, mip_pending[1], 3'b0,
@@ -779,8 +782,8 @@ module rv_core #(
   end
 
   // a trap keeps each candidate of mtval in its own register and records
-  // which one holds, and mcause keeps the trap cause apart from a written
-  // value, so no register needs a choice of inputs
+  // which one holds, and mepc and mcause keep the trap's value apart from a
+  // written one, so no register needs a choice of inputs
   trap_value_select_t mtval_source;
   logic [31:0] mtval_written, mtval_instr, mtval_sum, mtval_target;
   logic        mcause_from_csr;
@@ -793,6 +796,7 @@ module rv_core #(
       mtval_sum    <= {sum[31:1], sum[0] & !execute_control.jalr};
       mtval_target <= execute_target;
     end
+    if (csr_update && execute_csr.mepc)   mepc_written   <= {csr_new[31:2], 2'b00};
     if (csr_update && execute_csr.mtval)  mtval_written  <= csr_new;
     if (csr_update && execute_csr.mcause) mcause_written <= csr_new;
   end
@@ -822,8 +826,10 @@ module rv_core #(
   always_comb begin
     next_fetch = '0;
     if (execute_trap)                               next_fetch |= trap_vector;
-    if (redirect && !execute_trap && execute_control.mret)
-                                                    next_fetch |= mepc;
+    if (redirect && !execute_trap && execute_control.mret && mepc_from_csr)
+                                                    next_fetch |= mepc_written;
+    if (redirect && !execute_trap && execute_control.mret && !mepc_from_csr)
+                                                    next_fetch |= mepc_trap;
     if (redirect_jump && execute_control.jalr)      next_fetch |= {sum[31:1], 1'b0};
     if (redirect_jump && !execute_control.jalr)     next_fetch |= execute_target;
     if (!redirect)                                  next_fetch |= sequential_pc;
@@ -836,7 +842,8 @@ module rv_core #(
       mie_enable      <= '0;
       mip_pending     <= '0;
       mtvec           <= '0;
-      mepc            <= '0;
+      mepc_from_csr   <= 1'b0;
+      mepc_trap       <= '0;
       mcause_from_csr <= 1'b0;
       mcause_trap     <= '0;
       mtval_source    <= '0;
@@ -850,7 +857,8 @@ module rv_core #(
       minstret <= {instret_high, instret_low};
 
       if (execute_trap) begin
-        mepc            <= execute_pc;
+        mepc_from_csr   <= 1'b0;
+        mepc_trap       <= execute_pc;
         mcause_from_csr <= 1'b0;
         mcause_trap     <= {irq_take, trap_cause};
         mtval_source    <= trap_select;
@@ -869,7 +877,7 @@ module rv_core #(
         if (execute_csr.mie)      mie_enable <= {csr_new[11], csr_new[7], csr_new[3]};
         if (execute_csr.mtvec)    mtvec      <= {csr_new[31:2], 1'b0, csr_new[0]};
         if (execute_csr.mscratch) mscratch   <= csr_new;
-        if (execute_csr.mepc)     mepc       <= {csr_new[31:2], 2'b00};
+        if (execute_csr.mepc)     mepc_from_csr   <= 1'b1;
         if (execute_csr.mcause)   mcause_from_csr <= 1'b1;
         if (execute_csr.mtval) begin
           mtval_source         <= '0;
