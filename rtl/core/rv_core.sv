@@ -606,7 +606,9 @@ module rv_core #(
   assign load_offset = sum[1:0];
   assign load_byte   = data_rdata[8*load_offset +: 8];
   assign load_upper  = load_offset[1] ? data_rdata[31:24] : data_rdata[15:8];
-  assign load_sign   = !execute_funct3[2] && (execute_funct3[0] ? load_upper[7] : load_byte[7]);
+  // the sign of a halfword is the top bit of its upper byte
+  assign load_sign   = !execute_funct3[2]
+                    && data_rdata[{load_offset[1], load_offset[0] | execute_funct3[0], 3'd7}];
 
   always_comb begin
     case (execute_funct3[1:0])
