@@ -111,6 +111,7 @@ module core_tile #(
   assign data_fault = (response_ready && response_fault) || (cp_load_done && cp_rsp.error)
                    || (mb_done && mb_rsp.error);
 
+  // load data, one source per state
   always_comb begin
     data_rdata = '0;
     if (access_state == ACCESS_SCRATCH_READ) data_rdata |= scratch_rdata;
