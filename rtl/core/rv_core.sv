@@ -26,16 +26,18 @@ module rv_core #(
   output logic        trap_enter
 );
 
-  typedef enum logic [2:0] {
-    ALU_ADD, ALU_LESS, ALU_XOR, ALU_OR, ALU_AND
-  } alu_sel_t;
-
-  typedef enum logic [2:0] {
-    RES_ALU, RES_LINK, RES_TARGET, RES_CSR, RES_MULDIV, RES_LOAD
+  // one-hot result source, the logic operations select by their own code
+  typedef struct packed {
+    logic       sum;
+    logic       less;
+    logic [1:0] logic_op;
+    logic       link;
+    logic       target;
+    logic       muldiv;
+    logic       load;
   } result_sel_t;
 
   typedef struct packed {
-    alu_sel_t    alu;
     logic        sub;
     logic        compare_signed;
     logic        shift;
@@ -77,10 +79,15 @@ module rv_core #(
 
   // source of mtval, none gives zero
   typedef struct packed {
+    logic written;
     logic instr;
     logic sum;
     logic target;
   } trap_value_select_t;
+
+  localparam logic [1:0] LOGIC_XOR = 2'd1;
+  localparam logic [1:0] LOGIC_OR  = 2'd2;
+  localparam logic [1:0] LOGIC_AND = 2'd3;
 
   localparam logic [6:0] OPC_LOAD     = 7'b0000011;
   localparam logic [6:0] OPC_MISC_MEM = 7'b0001111;
@@ -153,6 +160,7 @@ module rv_core #(
   logic [31:0] execute_target;
   logic [31:0] execute_rs1;
   logic [31:0] execute_rs2;
+  logic        execute_equal;
   logic [31:0] execute_operand;
   logic [31:0] execute_instr;
   logic [4:0]  execute_rd;
@@ -165,12 +173,13 @@ module rv_core #(
   logic        status_mie, status_mpie;
   logic [2:0]  mip_pending;
   logic [2:0]  mie_enable;
-  logic [31:0] mtvec, mscratch, mepc, mcause, mtval;
+  logic [31:0] mtvec, mscratch, mcause, mtval;
+  logic        mepc_from_csr;
+  logic [31:0] mepc_written, mepc_trap;
   logic [63:0] mcycle, minstret;
 
   // pipeline control
   logic        redirect;
-  logic [31:0] redirect_pc;
   logic        fetch_advance;
   logic        decode_advance;
   logic        execute_free;
@@ -195,7 +204,6 @@ module rv_core #(
   assign sequential_pc    = {fetch_pc[31:15], fetch_pc[14] | sequential_index[12],
                              sequential_index[11:0], 2'b00};
 
-  assign next_fetch    = redirect ? redirect_pc : sequential_pc;
   assign fetch_advance = fetch_valid && !hold && (!decode_valid || decode_advance);
   assign fetch_en      = !hold && (!fetch_valid || fetch_advance);
   assign fetch_index   = next_fetch[13:2];
@@ -206,15 +214,13 @@ module rv_core #(
       fetch_valid  <= 1'b0;
       fetch_pc     <= RESET_PC;
       fetch_fault  <= 1'b0;
-    end else if (fetch_en) begin
-      resume_valid <= 1'b0;
-      fetch_valid  <= 1'b1;
-      fetch_pc     <= next_fetch;
-      fetch_fault  <= (next_fetch[31:14] != '0);
-    end else if (redirect) begin
-      resume_valid <= 1'b1;
-      fetch_valid  <= 1'b0;
-      fetch_pc     <= redirect_pc;
+    end else begin
+      if (fetch_en || redirect) begin
+        resume_valid <= !fetch_en;
+        fetch_valid  <= fetch_en;
+        fetch_pc     <= next_fetch;
+      end
+      if (fetch_en) fetch_fault <= (next_fetch[31:14] != '0);
     end
   end
 
@@ -292,28 +298,26 @@ module rv_core #(
 
   always_comb begin
     control = '0;
-    control.alu    = ALU_ADD;
-    control.result = RES_ALU;
     decode_use_imm = 1'b1;
     decode_operand_imm = imm_i;
 
     case (opcode)
       OPC_LUI, OPC_AUIPC: begin
-        control.result   = RES_TARGET;
-        control.write_rd = 1'b1;
+        control.result.target = 1'b1;
+        control.write_rd      = 1'b1;
       end
 
       OPC_JAL: begin
-        control.jal      = 1'b1;
-        control.result   = RES_LINK;
-        control.write_rd = 1'b1;
+        control.jal         = 1'b1;
+        control.result.link = 1'b1;
+        control.write_rd    = 1'b1;
       end
 
       OPC_JALR: begin
-        control.jalr     = 1'b1;
-        control.result   = RES_LINK;
-        control.write_rd = 1'b1;
-        control.illegal  = (funct3 != 3'b000);
+        control.jalr        = 1'b1;
+        control.result.link = 1'b1;
+        control.write_rd    = 1'b1;
+        control.illegal     = (funct3 != 3'b000);
       end
 
       OPC_BRANCH: begin
@@ -325,10 +329,10 @@ module rv_core #(
       end
 
       OPC_LOAD: begin
-        control.load     = 1'b1;
-        control.result   = RES_LOAD;
-        control.write_rd = 1'b1;
-        control.illegal  = (funct3 == 3'b011) || (funct3[2:1] == 2'b11);
+        control.load        = 1'b1;
+        control.result.load = 1'b1;
+        control.write_rd    = 1'b1;
+        control.illegal     = (funct3 == 3'b011) || (funct3[2:1] == 2'b11);
       end
 
       OPC_STORE: begin
@@ -340,30 +344,30 @@ module rv_core #(
       OPC_OP_IMM, OPC_OP: begin
         control.write_rd = 1'b1;
         decode_use_imm   = (opcode == OPC_OP_IMM);
-        case (funct3)
-          3'b010,
-          3'b011:  control.alu = ALU_LESS;
-          3'b100:  control.alu = ALU_XOR;
-          3'b110:  control.alu = ALU_OR;
-          3'b111:  control.alu = ALU_AND;
-          default: control.alu = ALU_ADD;
-        endcase
         control.compare_signed = (funct3 == 3'b010);
         control.sub            = (funct3 == 3'b010) || (funct3 == 3'b011)
                               || (opcode == OPC_OP && funct3 == 3'b000 && funct7[5]);
         control.shift_arith    = funct7[5];
 
         if (opcode == OPC_OP && funct7 == 7'b0000001) begin
-          control.muldiv = 1'b1;
-          control.result = RES_MULDIV;
-          control.sub    = 1'b0;
+          control.muldiv        = 1'b1;
+          control.result.muldiv = 1'b1;
+          control.sub           = 1'b0;
         end else begin
-          // shifts run on the multipliers
-          if (funct3[1:0] == 2'b01) begin
-            control.shift  = 1'b1;
-            control.muldiv = 1'b1;
-            control.result = RES_MULDIV;
-          end
+          case (funct3)
+            3'b000:  control.result.sum      = 1'b1;
+            3'b010,
+            3'b011:  control.result.less     = 1'b1;
+            3'b100:  control.result.logic_op = LOGIC_XOR;
+            3'b110:  control.result.logic_op = LOGIC_OR;
+            3'b111:  control.result.logic_op = LOGIC_AND;
+            // shifts run on the multipliers
+            default: begin
+              control.shift         = 1'b1;
+              control.muldiv        = 1'b1;
+              control.result.muldiv = 1'b1;
+            end
+          endcase
 
           if (opcode == OPC_OP) begin
             control.illegal = !(funct7 == 7'b0000000
@@ -391,7 +395,6 @@ module rv_core #(
           control.illegal = !(control.ecall || control.ebreak || control.mret || control.wfi);
         end else begin
           control.csr           = 1'b1;
-          control.result        = RES_CSR;
           control.write_rd      = 1'b1;
           control.csr_write     = (funct3[1:0] == 2'b01) || (rs1 != '0);
           control.illegal       = (funct3[1:0] == 2'b00) || !csr_known
@@ -507,12 +510,14 @@ module rv_core #(
       execute_target      <= decode_target;
       execute_rs1         <= (control.csr && funct3[2]) ? {27'b0, rs1} : rs1_value;
       execute_rs2         <= rs2_value;
-      execute_operand     <= decode_use_imm ? decode_operand_imm : rs2_value;
+      // compared here to keep the branch decision off the adder
+      execute_equal       <= (rs1_value == rs2_value);
+      execute_operand     <= (decode_use_imm ? decode_operand_imm : rs2_value) ^ {32{control.sub}};
       execute_instr       <= instr;
       execute_rd          <= rd;
       execute_funct3      <= funct3;
       execute_fetch_fault <= decode_fetch_fault;
-      execute_csr         <= csr_select;
+      execute_csr         <= control.csr ? csr_select : '0;
     end
   end
 
@@ -521,26 +526,27 @@ module rv_core #(
   logic        less, equal;
   logic [31:0] alu_result;
 
+  // the operand arrives inverted for a subtraction
   assign sum = {execute_control.compare_signed & execute_rs1[31], execute_rs1}
-             + ({execute_control.compare_signed & execute_operand[31], execute_operand}
-                ^ {33{execute_control.sub}})
+             + {execute_control.compare_signed ? execute_operand[31] : execute_control.sub,
+                execute_operand}
              + 33'(execute_control.sub);
   assign less  = sum[32];
-  assign equal = (execute_rs1 == execute_rs2);
+  assign equal = execute_equal;
 
   always_comb begin
-    case (execute_control.alu)
-      ALU_LESS:  alu_result = {31'b0, less};
-      ALU_XOR:   alu_result = execute_rs1 ^ execute_operand;
-      ALU_OR:    alu_result = execute_rs1 | execute_operand;
-      ALU_AND:   alu_result = execute_rs1 & execute_operand;
-      default:   alu_result = sum[31:0];
+    case (execute_control.result.logic_op)
+      LOGIC_XOR: alu_result = execute_rs1 ^ execute_operand;
+      LOGIC_OR:  alu_result = execute_rs1 | execute_operand;
+      LOGIC_AND: alu_result = execute_rs1 & execute_operand;
+      default:   alu_result = '0;
     endcase
+    if (execute_control.result.sum)  alu_result |= sum[31:0];
+    if (execute_control.result.less) alu_result |= {31'b0, less};
   end
 
   // branch decision
   logic branch_taken, jump, jump_misaligned;
-  logic [31:0] jump_pc;
 
   always_comb begin
     case (execute_funct3)
@@ -554,8 +560,7 @@ module rv_core #(
   end
 
   assign jump            = execute_control.jal || execute_control.jalr || branch_taken;
-  assign jump_pc         = execute_control.jalr ? {sum[31:1], 1'b0} : execute_target;
-  assign jump_misaligned = jump && jump_pc[1];
+  assign jump_misaligned = jump && (execute_control.jalr ? sum[1] : execute_target[1]);
 
   // memory access
   logic memory_op, address_misaligned;
@@ -590,21 +595,26 @@ module rv_core #(
   assign data_write = execute_control.store;
   assign data_fence = execute_control.fence;
 
-  // load extraction
-  logic [15:0] load_shifted;
+  // load extraction. A load that retires is aligned, so a halfword sits at
+  // offset 0 or 2 and a word at 0, and the lanes need no size select.
+  logic [7:0]  load_byte;
+  logic [7:0]  load_upper;
+  logic        load_sign;
   logic [31:0] load_value;
   logic [1:0]  load_offset;
 
-  assign load_offset  = sum[1:0];
-  assign load_shifted = 16'(data_rdata >> {load_offset, 3'b000});
+  assign load_offset = sum[1:0];
+  assign load_byte   = data_rdata[8*load_offset +: 8];
+  assign load_upper  = load_offset[1] ? data_rdata[31:24] : data_rdata[15:8];
+  // the sign of a halfword is the top bit of its upper byte
+  assign load_sign   = !execute_funct3[2]
+                    && data_rdata[{load_offset[1], load_offset[0] | execute_funct3[0], 3'd7}];
 
   always_comb begin
-    case (execute_funct3)
-      3'b000:  load_value = {{24{load_shifted[7]}}, load_shifted[7:0]};
-      3'b001:  load_value = {{16{load_shifted[15]}}, load_shifted[15:0]};
-      3'b100:  load_value = {24'b0, load_shifted[7:0]};
-      3'b101:  load_value = {16'b0, load_shifted[15:0]};
-      default: load_value = data_rdata;
+    case (execute_funct3[1:0])
+      2'b00:   load_value = {{24{load_sign}}, load_byte};
+      2'b01:   load_value = {{16{load_sign}}, load_upper, load_byte};
+      default: load_value = {data_rdata[31:8], load_byte};
     endcase
   end
 
@@ -712,7 +722,8 @@ module rv_core #(
                                             mie_enable[0], 3'b0};
     if (execute_csr.mtvec)    csr_value |= mtvec;
     if (execute_csr.mscratch) csr_value |= mscratch;
-    if (execute_csr.mepc)     csr_value |= mepc;
+    if (execute_csr.mepc && mepc_from_csr)  csr_value |= mepc_written;
+    if (execute_csr.mepc && !mepc_from_csr) csr_value |= mepc_trap;
     if (execute_csr.mcause)   csr_value |= mcause;
     if (execute_csr.mtval)    csr_value |= mtval;
     if (execute_csr.mip)      csr_value |= {20'b0, mip_pending[2], 3'b0, mip_pending[1], 3'b0,
@@ -730,9 +741,27 @@ module rv_core #(
     endcase
   end
 
+  // counters. A written half takes the new value and is not incremented, so
+  // the write data enters ahead of the incrementer. The upper half carries
+  // from the old lower half, written or not.
+  logic        write_cycle_low, write_cycle_high, write_instret_low, write_instret_high;
+  logic [31:0] cycle_low, cycle_high, instret_low, instret_high;
+
+  assign write_cycle_low    = csr_update && execute_csr.cycle;
+  assign write_cycle_high   = csr_update && execute_csr.cycleh;
+  assign write_instret_low  = csr_update && execute_csr.instret;
+  assign write_instret_high = csr_update && execute_csr.instreth;
+
+  assign cycle_low    = (write_cycle_low ? csr_new : mcycle[31:0]) + 32'(!write_cycle_low);
+  assign cycle_high   = (write_cycle_high ? csr_new : mcycle[63:32])
+                      + 32'(!write_cycle_high && (&mcycle[31:0]));
+  assign instret_low  = (write_instret_low ? csr_new : minstret[31:0])
+                      + 32'(!write_instret_low && execute_retire);
+  assign instret_high = (write_instret_high ? csr_new : minstret[63:32])
+                      + 32'(!write_instret_high && execute_retire && (&minstret[31:0]));
+
   // trap entry and return
   logic [3:0]  trap_cause;
-  logic [31:0] trap_value;
   logic [31:0] trap_vector;
 
   assign trap_cause  = irq_take ? irq_cause
@@ -751,11 +780,37 @@ module rv_core #(
                                         trap_select.target = 1'b1;
     else                                trap_select.sum    = 1'b1;
 
-    trap_value = '0;
-    if (trap_select.instr)  trap_value |= execute_instr;
-    if (trap_select.sum)    trap_value |= {sum[31:1], sum[0] & !execute_control.jalr};
-    if (trap_select.target) trap_value |= execute_target;
-    if (irq_take)           trap_value  = '0;
+    if (irq_take) trap_select = '0;
+  end
+
+  // a trap keeps each candidate of mtval in its own register and records
+  // which one holds, and mepc and mcause keep the trap's value apart from a
+  // written one, so no register needs a choice of inputs
+  trap_value_select_t mtval_source;
+  logic [31:0] mtval_written, mtval_instr, mtval_sum, mtval_target;
+  logic        mcause_from_csr;
+  logic [4:0]  mcause_trap;
+  logic [31:0] mcause_written;
+
+  always_ff @(posedge clk) begin
+    if (execute_trap) begin
+      mtval_instr  <= execute_instr;
+      mtval_sum    <= {sum[31:1], sum[0] & !execute_control.jalr};
+      mtval_target <= execute_target;
+    end
+    if (csr_update && execute_csr.mepc)   mepc_written   <= {csr_new[31:2], 2'b00};
+    if (csr_update && execute_csr.mtval)  mtval_written  <= csr_new;
+    if (csr_update && execute_csr.mcause) mcause_written <= csr_new;
+  end
+
+  always_comb begin
+    mtval = '0;
+    if (mtval_source.written) mtval |= mtval_written;
+    if (mtval_source.instr)   mtval |= mtval_instr;
+    if (mtval_source.sum)     mtval |= mtval_sum;
+    if (mtval_source.target)  mtval |= mtval_target;
+
+    mcause = mcause_from_csr ? mcause_written : {mcause_trap[4], 27'b0, mcause_trap[3:0]};
   end
 
   assign trap_vector = {mtvec[31:2] + {26'b0, irq_cause & {4{mtvec[0] && irq_take}}}, 2'b00};
@@ -764,35 +819,53 @@ module rv_core #(
   assign redirect    = execute_trap
                      || (execute_start && !irq_take && !exception_early
                          && (jump || execute_control.mret));
-  assign redirect_pc = execute_trap ? trap_vector
-                     : execute_control.mret ? mepc
-                     : jump_pc;
+
+  // next fetch address, one source at a time
+  logic redirect_jump;
+
+  assign redirect_jump = redirect && !execute_trap && !execute_control.mret;
+
+  always_comb begin
+    next_fetch = '0;
+    if (execute_trap)                               next_fetch |= trap_vector;
+    if (redirect && !execute_trap && execute_control.mret && mepc_from_csr)
+                                                    next_fetch |= mepc_written;
+    if (redirect && !execute_trap && execute_control.mret && !mepc_from_csr)
+                                                    next_fetch |= mepc_trap;
+    if (redirect_jump && execute_control.jalr)      next_fetch |= {sum[31:1], 1'b0};
+    if (redirect_jump && !execute_control.jalr)     next_fetch |= execute_target;
+    if (!redirect)                                  next_fetch |= sequential_pc;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      status_mie  <= 1'b0;
-      status_mpie <= 1'b0;
-      mie_enable  <= '0;
-      mip_pending <= '0;
-      mtvec       <= '0;
-      mepc        <= '0;
-      mcause      <= '0;
-      mtval       <= '0;
-      mscratch    <= '0;
-      mcycle      <= '0;
-      minstret    <= '0;
+      status_mie      <= 1'b0;
+      status_mpie     <= 1'b0;
+      mie_enable      <= '0;
+      mip_pending     <= '0;
+      mtvec           <= '0;
+      mepc_from_csr   <= 1'b0;
+      mepc_trap       <= '0;
+      mcause_from_csr <= 1'b0;
+      mcause_trap     <= '0;
+      mtval_source    <= '0;
+      mscratch        <= '0;
+      mcycle          <= '0;
+      minstret        <= '0;
     end else begin
       mip_pending <= {meip, mtip, msip};
 
-      mcycle <= mcycle + 64'd1;
-      if (execute_retire) minstret <= minstret + 64'd1;
+      mcycle   <= {cycle_high, cycle_low};
+      minstret <= {instret_high, instret_low};
 
       if (execute_trap) begin
-        mepc        <= execute_pc;
-        mcause      <= {irq_take, 27'b0, trap_cause};
-        mtval       <= trap_value;
-        status_mpie <= status_mie;
-        status_mie  <= 1'b0;
+        mepc_from_csr   <= 1'b0;
+        mepc_trap       <= execute_pc;
+        mcause_from_csr <= 1'b0;
+        mcause_trap     <= {irq_take, trap_cause};
+        mtval_source    <= trap_select;
+        status_mpie     <= status_mie;
+        status_mie      <= 1'b0;
       end else if (execute_retire && execute_control.mret) begin
         status_mie  <= status_mpie;
         status_mpie <= 1'b1;
@@ -806,28 +879,26 @@ module rv_core #(
         if (execute_csr.mie)      mie_enable <= {csr_new[11], csr_new[7], csr_new[3]};
         if (execute_csr.mtvec)    mtvec      <= {csr_new[31:2], 1'b0, csr_new[0]};
         if (execute_csr.mscratch) mscratch   <= csr_new;
-        if (execute_csr.mepc)     mepc       <= {csr_new[31:2], 2'b00};
-        if (execute_csr.mcause)   mcause     <= csr_new;
-        if (execute_csr.mtval)    mtval      <= csr_new;
-        if (execute_csr.cycle)    mcycle[31:0]    <= csr_new;
-        if (execute_csr.cycleh)   mcycle[63:32]   <= csr_new;
-        if (execute_csr.instret)  minstret[31:0]  <= csr_new;
-        if (execute_csr.instreth) minstret[63:32] <= csr_new;
+        if (execute_csr.mepc)     mepc_from_csr   <= 1'b1;
+        if (execute_csr.mcause)   mcause_from_csr <= 1'b1;
+        if (execute_csr.mtval) begin
+          mtval_source         <= '0;
+          mtval_source.written <= 1'b1;
+        end
       end
     end
   end
 
-  // writeback
+  // writeback. csr_value is zero outside csr instructions and muldiv_result
+  // outside its done cycle, and the result of a load is never bypassed.
   always_comb begin
-    case (execute_control.result)
-      RES_LINK:   bypass_data = execute_link;
-      RES_TARGET: bypass_data = execute_target;
-      RES_CSR:    bypass_data = csr_value;
-      RES_MULDIV: bypass_data = muldiv_result;
-      default:    bypass_data = alu_result;
-    endcase
+    bypass_data = alu_result;
+    if (execute_control.result.link)   bypass_data |= execute_link;
+    if (execute_control.result.target) bypass_data |= execute_target;
+    bypass_data |= csr_value;
+    bypass_data |= muldiv_result;
   end
 
-  assign writeback_data = execute_control.load ? load_value : bypass_data;
+  assign writeback_data = execute_control.result.load ? load_value : bypass_data;
 
 endmodule
