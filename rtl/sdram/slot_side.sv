@@ -186,6 +186,7 @@ module slot_side
     logic [31:0]   hold_mask;
     logic [255:0]  hold_data;
     logic [3:0]    word;
+    logic [8:0]    word_select;
     logic [35:0]   hold_word;
     logic [22:0]   fill_info [8];
     // a place's words are written only while no slot reads them
@@ -296,8 +297,17 @@ module slot_side
     assign bad_message[b] = (fill_take && fill_bad) || (state == INTAKE_ACT && bad) ||
                             (hold_state == 2'd2 && hold_bad);
 
-    assign hold_word = word[3] ? 36'({hold_line, 2'd0, hold_entry[b], hold_shared[b]})
-                               : {hold_mask[4*word[2:0] +: 4], hold_data[32*word[2:0] +: 32]};
+    // a one-hot copy of word picks the word with an and-or, which maps to
+    // fewer LUTs than a select by index
+    always_ff @(posedge clk) begin
+      word_select <= (hold_state == 2'd1) ? 9'd1 : word_select << 1;
+    end
+
+    always_comb begin
+      hold_word = word_select[8] ? 36'({hold_line, 2'd0, hold_entry[b], hold_shared[b]}) : '0;
+      for (int k = 0; k < 8; k++)
+        hold_word = hold_word | ({hold_mask[4*k +: 4], hold_data[32*k +: 32]} & {36{word_select[k]}});
+    end
 
     always_ff @(posedge clk) begin
       if (hold_state == 2'd2 && !hold_bad)
