@@ -50,11 +50,30 @@ module latency_monitor
     return (latency[TW-1:BIN_SHIFT+4] != '0) ? 4'hF : latency[BIN_SHIFT+3:BIN_SHIFT];
   endfunction
 
+  // The batch counts and these compares are built in LUTs. An adder or a compare here
+  // would take a carry chain and still need the LUTs around it.
+  function automatic logic [BW-1:0] step_count(input logic [BW-1:0] count, input logic step);
+    for (int i = 0; i < BW; i++) step_count[i] = count[i] ^ (step && &(count | ~BW'((1 << i) - 1)));
+  endfunction
+
+  function automatic logic above(input logic [BW-1:0] a, input logic [BW-1:0] b);
+    above = 1'b0;
+    for (int i = 0; i < BW; i++) above = (a[i] && !b[i]) || (a[i] == b[i] && above);
+  endfunction
+
+  function automatic logic over_limit(input logic [TW-1:0] latency);
+    logic [TW-1:0] limit;
+    limit      = TW'(OVER_LIMIT);
+    over_limit = 1'b0;
+    for (int i = 0; i < TW; i++)
+      over_limit = (latency[i] && !limit[i]) || (latency[i] == limit[i] && over_limit);
+  endfunction
+
   // the step is cut to the headroom near the top, which keeps the wide carry out of a mux
   function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [BW-1:0] add);
     logic [BW-1:0] headroom, step;
     headroom = ~count[BW-1:0];
-    step     = (&count[31:BW] && add > headroom) ? headroom : add;
+    step     = (&count[31:BW] && above(add, headroom)) ? headroom : add;
     return count + 32'(step);
   endfunction
 
@@ -122,8 +141,8 @@ module latency_monitor
           batch_locals[c] <= BW'(short_record && local_load);
           batch_max[c]    <= short_record ? elapsed[BIN_SHIFT-1:0] : '0;
         end else if (short_record) begin
-          batch_loads[c]  <= batch_loads[c] + BW'(1);
-          batch_locals[c] <= batch_locals[c] + BW'(local_load);
+          batch_loads[c]  <= step_count(batch_loads[c], 1'b1);
+          batch_locals[c] <= step_count(batch_locals[c], local_load);
           if (elapsed[BIN_SHIFT-1:0] > batch_max[c]) batch_max[c] <= elapsed[BIN_SHIFT-1:0];
         end
 
@@ -283,7 +302,7 @@ module latency_monitor
   assign stage_write  = stage_valid && !clearing[stage_core];
   assign stage_loads  = stage_pick.batch ? stage_pick.loads : BW'(1);
   assign stage_locals = stage_pick.batch ? stage_pick.locals : BW'(stage_pick.load.local_load);
-  assign stage_over   = !stage_pick.batch && stage_pick.load.latency > TW'(OVER_LIMIT);
+  assign stage_over   = !stage_pick.batch && over_limit(stage_pick.load.latency);
 
   assign count_next = saturating_add(stage_counts[31:0], stage_loads);
   assign local_next = saturating_add(stage_counts[63:32], stage_locals);
