@@ -35,6 +35,15 @@ module answer_queue
     return b;
   endfunction
 
+  // a compare in LUTs, where a carry chain would cost more
+  function automatic logic above_room(input logic [DEPTH_LOG2:0] count);
+    logic [DEPTH_LOG2:0] limit;
+    limit      = (DEPTH_LOG2+1)'(DEPTH - ROOM - 1);
+    above_room = 1'b0;
+    for (int i = 0; i <= DEPTH_LOG2; i++)
+      above_room = (count[i] && !limit[i]) || (count[i] == limit[i] && above_room);
+  endfunction
+
   // write side
   assign wr_bin_next  = wr_bin + (DEPTH_LOG2+1)'(push);
   assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
@@ -56,7 +65,7 @@ module answer_queue
       wr_bin      <= wr_bin_next;
       wr_gray     <= to_gray(wr_bin_next);
       rd_bin_seen <= rd_bin_at_wr;
-      room        <= used <= (DEPTH_LOG2+1)'(DEPTH - ROOM - 1);
+      room        <= !above_room(used);
     end
   end
 
