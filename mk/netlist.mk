@@ -1,11 +1,15 @@
 NETLIST_BUILD := build/netlist
 NETLIST_LIMIT_US ?= 60
 
-# the synthesized image as verilog, redone whenever make synth redoes the json
+# The synthesized image as verilog, redone whenever make synth redoes the json. The units
+# are flattened into the top as nextpnr does, so every cell is named by its instance path.
 $(NETLIST_BUILD)/ctrl_top.v: build/top/ctrl_top.json mk/netlist.mk
 	@mkdir -p $(dir $@)
 	yosys -q -l $(NETLIST_BUILD)/write_verilog.log \
-	  -p "read_json $<; write_verilog -noattr $@.tmp"
+	  -p "read_json $<; hierarchy -top ctrl_top; setattr -mod -unset keep_hierarchy; flatten; \
+	      hierarchy -top ctrl_top; write_verilog -noattr $@.tmp"
+	@test "$$(grep -c '^module' $@.tmp)" = 1 \
+	  || { echo "FAIL netlist: $@ has more than the top module"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 $(NETLIST_BUILD)/cells.txt: $(NETLIST_BUILD)/ctrl_top.v

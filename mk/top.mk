@@ -74,17 +74,28 @@ check-io-budget-negative:
 # synthesis of every rtl file, redone when the content of an input changes
 $(TOP_BUILD)/synth.inputs: FORCE
 	@mkdir -p $(TOP_BUILD)
-	@python3 flow/content_hash.py $@ $(RTL_FILES) $(ECP5_LIBRARY) flow/synth.ys mk/top.mk \
-	  "$$(command -v yosys)" "$$(yosys -V 2>/dev/null)"
+	@python3 flow/content_hash.py $@ $(RTL_FILES) $(ECP5_LIBRARY) flow/synth.ys flow/synth_units.py \
+	  mk/top.mk "$$(command -v yosys)" "$$(yosys -V 2>/dev/null)"
 
-$(TOP_BUILD)/ctrl_top.json: $(TOP_BUILD)/synth.inputs
+# The repeated units stay modules of their own, one per parameter set, so that each is
+# mapped once. nextpnr flattens them again on reading the netlist.
+SYNTH_UNITS := cache_bank core_tile core_port eth_mac
+
+$(TOP_BUILD)/units.ys: $(TOP_BUILD)/synth.inputs
 	rm -f $@
-	yosys -l $(TOP_BUILD)/synth.log -p "$(call SLANG_READ,ctrl_top,$(RTL_FILES)); \
-	  script flow/synth.ys" > /dev/null \
+	python3 flow/synth_units.py --top ctrl_top $(addprefix --unit ,$(SYNTH_UNITS)) \
+	  --library "read_verilog -lib -specify +/ecp5/cells_sim.v" \
+	  --read "-D SYNTHESIS -v $(ECP5_BLACKBOX)" --out $@.tmp $(RTL_FILES)
+	mv $@.tmp $@
+
+$(TOP_BUILD)/ctrl_top.json: $(TOP_BUILD)/units.ys
+	rm -f $@
+	yosys -l $(TOP_BUILD)/synth.log -p "script $(TOP_BUILD)/units.ys; script flow/synth.ys" > /dev/null \
 	  || { grep -E "ERROR|error:" $(TOP_BUILD)/synth.log | head -20; rm -f $@; exit 1; }
 
+# counts of the whole image, units included
 synth: $(TOP_BUILD)/ctrl_top.json
-	@sed -n '/=== ctrl_top ===/,$$p' $(TOP_BUILD)/synth_stat.txt \
+	@sed -n '/=== design hierarchy ===/,$$p' $(TOP_BUILD)/synth_stat.txt \
 	  | grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO)$$"
 
 # packing, with every sdram pin in its i/o logic
