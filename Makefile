@@ -29,6 +29,18 @@ CI_STEPS := $(LINT_TARGETS) $(CHECK_TARGETS) $(SIM_TARGETS) synth pack mutants
 check-ci-steps:
 	bash flow/check_ci_steps.sh
 
+# Steps run side by side on CI_JOBS slots. Each chain lists steps that write the same
+# outputs, which run one after another: the lint negatives ahead of their lints, the sdram
+# model ahead of sim-sdram, the bank testbench of sim-bank and sim-bank-cases, the
+# instruction-set model and firmware of sim-core and sim-top, and the netlist of pack.
+CI_JOBS ?= 8
+MUTANT_JOBS ?= 4
+CI_CHAINS := lint-bank-negative,lint-bank lint-port-negative,lint-port lint-eth-negative,lint-eth \
+             lint-host-negative,lint-host lint-rtl-cells,lint-top sim-sdram-model,sim-sdram \
+             sim-bank,sim-bank-cases sim-core,sim-top synth,pack
+
 # a failing step passes ci only while flow/listed_misses.tsv lists it with its reason
 ci:
-	@python3 flow/ci_steps.py --early synth $(CI_STEPS)
+	@python3 flow/ci_steps.py --jobs $(CI_JOBS) --slots mutants=$(MUTANT_JOBS) \
+	  --early synth --early mutants --early sim-bank-negative --early sim-core \
+	  $(addprefix --chain ,$(CI_CHAINS)) $(CI_STEPS)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -46,6 +47,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--equivalent", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                             "mutants_equivalent.tsv"))
     args = parser.parse_args()
@@ -66,43 +68,73 @@ def main():
     rows = [line.split("\t") for line in open(args.table).read().splitlines()[1:] if line]
     os.makedirs(args.work, exist_ok=True)
     passed = failed = waiting = 0
-    clean_status = {}
 
+    # plant every fault first; the clean checks and the planted runs then share the jobs,
+    # each in its own copy of the tree
+    planted = {}
+    clean_runs = {}
     for number, path, operator, occurrence, check, text in rows:
         tree = os.path.join(args.work, number)
         copy_tree(tree)
         if not has_target(tree, check):
+            planted[number] = ("waiting", None)
+            continue
+        if check not in clean_runs:
+            clean = os.path.join(args.work, f"clean_{check}")
+            copy_tree(clean)
+            clean_runs[check] = (clean, os.path.join(args.work, f"clean_{check}.log"))
+        try:
+            faults.apply(os.path.join(tree, path), operator, text, int(occurrence), iodb=IODB)
+        except faults.FaultError as problem:
+            planted[number] = ("unplanted", problem)
+            continue
+        if number in equivalent:
+            planted[number] = ("equivalent", None)
+            continue
+        planted[number] = ("run", (tree, os.path.join(args.work, f"{number}.log")))
+
+    def timed_run(tree, check, log):
+        try:
+            return run_check(tree, check, log)
+        except subprocess.TimeoutExpired:
+            return "timeout"
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        clean_status = {check: pool.submit(timed_run, tree, check, log)
+                        for check, (tree, log) in clean_runs.items()}
+        planted_status = {}
+        for number, path, operator, occurrence, check, text in rows:
+            state, detail = planted[number]
+            if state == "run":
+                planted_status[number] = pool.submit(timed_run, detail[0], check, detail[1])
+        clean_status = {check: future.result() for check, future in clean_status.items()}
+        planted_status = {number: future.result() for number, future in planted_status.items()}
+
+    # judged in table order, and the check must pass on the clean tree, or a failure proves nothing
+    for number, path, operator, occurrence, check, text in rows:
+        state, detail = planted[number]
+        if state == "waiting":
             waiting += 1
             print(f"{number}: {path} {operator}: not catchable yet, {check} does not exist")
             continue
-
-        # the check must pass on the clean tree, or a failure proves nothing
-        if check not in clean_status:
-            clean = os.path.join(args.work, "clean")
-            copy_tree(clean)
-            clean_status[check] = run_check(clean, check, os.path.join(args.work, f"clean_{check}.log"))
         if clean_status[check] != 0:
             failed += 1
             print(f"{number}: {check} fails on the clean tree")
             continue
-
-        try:
-            faults.apply(os.path.join(tree, path), operator, text, int(occurrence), iodb=IODB)
-        except faults.FaultError as problem:
+        if state == "unplanted":
             failed += 1
-            print(f"{number}: {path} {operator}: cannot plant ({problem}), the row must be redrawn "
+            print(f"{number}: {path} {operator}: cannot plant ({detail}), the row must be redrawn "
                   f"only if its logic was deleted")
             continue
-        if number in equivalent:
+        if state == "equivalent":
             print(f"{number}: {path} {operator}: equivalent, listed ({equivalent[number]})")
             continue
-        try:
-            status = run_check(tree, check, os.path.join(args.work, f"{number}.log"))
-        except subprocess.TimeoutExpired:
+        status = planted_status[number]
+        log = detail[1]
+        if status == "timeout":
             failed += 1
             print(f"{number}: {check} timed out")
-            continue
-        if status != 0 and does_not_build(os.path.join(args.work, f"{number}.log")):
+        elif status != 0 and does_not_build(log):
             failed += 1
             print(f"{number}: {path} {operator}: does not build, so {check} proves nothing")
         elif status != 0:

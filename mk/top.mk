@@ -158,7 +158,7 @@ lint-pnr-summary:
 
 # planted faults
 mutants:
-	python3 flow/mutants.py --table flow/mutants.tsv --work build/mutants
+	python3 flow/mutants.py --jobs $(MUTANT_JOBS) --table flow/mutants.tsv --work build/mutants
 
 .PHONY: lint-top lint-clock lint-rtl-cells lint-pnr-summary FORCE
 FORCE:
