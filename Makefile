@@ -33,6 +33,7 @@ check-ci-steps:
 # outputs, which run one after another: the lint negatives ahead of their lints, the sdram
 # model ahead of sim-sdram, the bank testbench of sim-bank and sim-bank-cases, the
 # instruction-set model and firmware of sim-core and sim-top, and the netlist of pack.
+# The longest steps and chains start first.
 CI_JOBS ?= 8
 MUTANT_JOBS ?= 4
 CI_CHAINS := lint-bank-negative,lint-bank lint-port-negative,lint-port lint-eth-negative,lint-eth \
@@ -42,5 +43,5 @@ CI_CHAINS := lint-bank-negative,lint-bank lint-port-negative,lint-port lint-eth-
 # a failing step passes ci only while flow/listed_misses.tsv lists it with its reason
 ci:
 	@python3 flow/ci_steps.py --jobs $(CI_JOBS) --slots mutants=$(MUTANT_JOBS) \
-	  --early synth --early mutants --early sim-bank-negative --early sim-core \
+	  $(addprefix --early ,synth mutants sim-bank-negative sim-core sim-top sim-sdram-model sim-bank) \
 	  $(addprefix --chain ,$(CI_CHAINS)) $(CI_STEPS)

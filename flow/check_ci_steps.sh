@@ -39,7 +39,9 @@ expect fail "" "early step that is not a ci step" --early other good
 expect pass "" "parallel steps" --jobs 3 slow good slow
 expect fail "" "parallel step that fails" --jobs 3 slow bad good
 expect pass "bad\treason\n" "parallel listed miss" --jobs 3 bad slow
+rm -f "$dir/mark"
 expect pass "" "chained steps" --jobs 2 --chain first,second first second
+rm -f "$dir/mark"
 expect fail "" "the same steps unchained" --jobs 2 first second
 expect fail "" "step in two chains" --jobs 2 --chain good,slow --chain bad,slow good slow bad
 expect fail "" "more slots than jobs" --jobs 2 --slots slow=3 slow
