@@ -2991,7 +2991,9 @@ Flow targets
        (short frames, stalls, errors, resets and drifting clocks)
      - CI
    * - synth
-     - synth_ecp5 -nowidelut of the full top
+     - synth_ecp5 -nowidelut of the full top, with each repeated unit (cache bank, core tile, core
+       port, Ethernet MAC) kept as one module per parameter set and the constants and unused ports
+       at its boundary propagated, so that each unit is mapped once
      - CI
    * - pack
      - nextpnr pack-only of the synthesized top
@@ -3002,8 +3004,10 @@ Flow targets
        caught
      - CI
    * - ci
-     - lint, sim, synth, pack and mutants. A failing step passes only while
-       flow/listed_misses.tsv lists it with its reason, and a listed step that passes fails.
+     - lint, sim, synth, pack and mutants, run side by side on eight job slots, with the steps
+       that write the same outputs run one after another. Each step's output is shown whole and
+       in order. A failing step passes only while flow/listed_misses.tsv lists it with its
+       reason, and a listed step that passes fails.
      - CI
    * - model
      - the Murphi models in Rumur
