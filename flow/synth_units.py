@@ -14,7 +14,7 @@ def sv_value(text):
         return f"{sized.group(1)}'b{sized.group(2)}"
     if re.fullmatch(r"-?\d+", text) or re.fullmatch(r'"[^"\\]*"', text):
         return text
-    raise ValueError(f"parameter value {text!r} cannot be passed to read_slang")
+    sys.exit(f"synth_units: parameter value {text!r} cannot be passed to read_slang")
 
 
 def read_instances(dump, units):
