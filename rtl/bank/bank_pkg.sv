@@ -130,7 +130,8 @@ package bank_pkg;
   endfunction
 
   // a syndrome that equals one data column flips that bit, one of weight one
-  // is a check bit error, any other nonzero syndrome is uncorrectable
+  // is a check bit error, any other nonzero syndrome is uncorrectable. Every
+  // weight-3 value is a data column.
   function automatic logic [63:0] ecc_flip(input logic [7:0] syndrome);
     logic [15:0] high, low;
     logic [63:0] flip;
@@ -144,7 +145,8 @@ package bank_pkg;
 
   function automatic logic ecc_uncorrectable(input logic [7:0] syndrome);
     logic single;
-    single = $countones(syndrome) == 1 || |ecc_flip(syndrome);
+    single = $countones(syndrome) == 1 || $countones(syndrome) == 3;
+    for (int i = 56; i < 64; i++) single |= syndrome == HSIAO[8*i +: 8];
     return syndrome != '0 && !single;
   endfunction
 

@@ -79,6 +79,8 @@ module cache_bank
   logic [NENTRY-1:0] wb_issued, wb_absent, wb_done, wb_resident, wb_close_request;
   logic [5:0]        wb_idle [NENTRY];
   logic [NENTRY-1:0] wb_full;
+  logic [3:0][3:0]   touched_read;
+  logic [2:0]        dword_read;
 
   // lines that an entry shares with the miss table, the eviction buffer and a closed
   // entry, kept per entry so that the keys are compared once, when either side is made
@@ -97,7 +99,7 @@ module cache_bank
   // eviction buffer, FLUSH_CORE for the flush write-back
   logic [NEVICT-1:0] evict_valid, evict_issued;
   key_t              evict_key [NEVICT];
-  logic [7:0]        evict_words [NEVICT];
+  logic [7:0]        evict_words_read;
 
   // entry rows of byte flags and data and the fill lines in block ram, eviction lines in lut ram
   logic [2:0][71:0] entry_read;
@@ -108,9 +110,9 @@ module cache_bank
 
   // loads sent back to stage 1, stores refused, urgent marks to send
   logic [NCORE-1:0]  replay_valid, replay_ready;
-  dword_t            replay_dword [NCORE];
+  dword_t            replay_dword;
   logic [NCORE-1:0]  refused;
-  logic [SEQ_W-1:0]  refused_seq [NCORE];
+  logic [SEQ_W-1:0]  refused_seq;
   logic [NCORE-1:0]  urgent_pending;
   logic [2:0]        urgent_sent [NCORE];
 
@@ -225,7 +227,7 @@ module cache_bank
     if (replay_issue) begin
       issue.replay = 1'b1;
       issue.port   = replay_core;
-      issue.dword  = replay_dword[replay_core];
+      issue.dword  = replay_dword;
       issue.be     = 8'hFF;
     end else begin
       issue.store = granted.store;
@@ -373,8 +375,8 @@ module cache_bank
     first_named    <= |early_open || |early_closed;
     second_named   <= |early_open && |early_closed;
     first_open     <= |early_open;
-    first_touched  <= wb_touched[first_next][early_word];
-    second_touched <= wb_touched[second_next][early_word];
+    first_touched  <= touched_read[0][early_word];
+    second_touched <= touched_read[1][early_word];
   end
 
   // The store merged in the cycle of the read wrote the open entry's row, whose read is then
@@ -459,7 +461,7 @@ module cache_bank
 
   always_ff @(posedge clk_bank) begin
     for (int p = 0; p < NCORE; p++) s5_port_hot[p] <= read_port == 3'(p);
-    s5_seq_differs <= read_seq != refused_seq[read_port];
+    s5_seq_differs <= read_seq != refused_seq;
   end
 
   // stage 5 decision
@@ -861,10 +863,10 @@ module cache_bank
   logic pb_touched;
 
   always_ff @(posedge clk_bank) begin
-    pb_touched     <= pb_entry_valid_next && wb_touched[pb_entry_next][pb_source_word_next];
-    pb_buffer_used <= pb_entry_valid_next && (wb_words[pb_entry_next][{pb_source_word_next, 1'b0}]
-                                           || wb_words[pb_entry_next][{pb_source_word_next, 1'b1}]);
-    pb_buffer_full <= pb_entry_valid_next && wb_dword_full[pb_entry_next][pb_source_word_next];
+    pb_touched     <= pb_entry_valid_next && touched_read[2][pb_source_word_next];
+    pb_buffer_used <= pb_entry_valid_next && touched_read[2][pb_source_word_next]
+                   && |dword_read[2:1];
+    pb_buffer_full <= pb_entry_valid_next && touched_read[2][pb_source_word_next] && dword_read[0];
   end
 
   // Port B reads them only in the states in which it names dwords, and its entry is then
@@ -1089,7 +1091,6 @@ module cache_bank
   logic              out_evict;
   logic [2:0]        out_index;
   logic [2:0]        out_word;
-  logic [NEVICT-1:0] out_evicts;
   logic [NEVICT-1:0] evict_ready;
   logic [NENTRY-1:0] drain_ready, drain_after, drain_choice;
   logic [2:0]        urgent_pick, evict_pick, drain_pick, urgent_entry;
@@ -1164,7 +1165,6 @@ module cache_bank
       out_index <= '0;
       out_word  <= '0;
       out_flags <= '0;
-      out_evicts  <= '0;
     end else if (rst_slot) begin
       out_state <= OUT_IDLE;
     end else begin
@@ -1180,7 +1180,6 @@ module cache_bank
             out_msg.shared <= urgent_entry >= 3'(NCORE);
             out_evict      <= 1'b0;
             out_index      <= urgent_pick;
-            out_evicts     <= '0;
             out_state      <= OUT_SEND;
           end else if (issue_evict) begin
             out_msg       <= '0;
@@ -1188,7 +1187,6 @@ module cache_bank
             out_msg.core  <= evict_pick;
             out_evict     <= 1'b1;
             out_index     <= evict_pick;
-            out_evicts    <= NEVICT'(lowest(8'(evict_ready)));
             out_state     <= OUT_COPY;
           end else if (issue_drain) begin
             out_msg        <= '0;
@@ -1198,7 +1196,6 @@ module cache_bank
             out_msg.entry  <= drain_pick;
             out_evict      <= 1'b0;
             out_index      <= drain_pick;
-            out_evicts     <= '0;
             out_state      <= OUT_COPY;
           end
         end
@@ -1208,7 +1205,7 @@ module cache_bank
           if (drain_copied) begin
             for (int w = 0; w < 4; w++)
               if (drain_word == 2'(w))
-                out_flags[8*w +: 8] <= wb_touched[out_index][w] ? entry_read[2][71:64] : '0;
+                out_flags[8*w +: 8] <= touched_read[3][w] ? entry_read[2][71:64] : '0;
             if (drain_word == 2'd3) out_state <= OUT_SEND;
           end
         end
@@ -1240,9 +1237,7 @@ module cache_bank
   always_comb begin
     out_key   = out_evict ? out_evict_key : out_entry_key;
     out_mask  = out_flags;
-    out_words = '0;
-    for (int c = 0; c < NEVICT; c++)
-      out_words |= out_evicts[c] ? evict_words[c] : '0;
+    out_words = out_evict ? evict_words_read : '0;
     for (int w = 0; w < 8; w++) out_mask[4*w +: 4] |= {4{out_words[w]}};
     b2s      = out_msg;
     b2s.line = {out_key, bank_id};
@@ -1347,13 +1342,8 @@ module cache_bank
         miss_key[c]    <= '0;
         miss_word[c]   <= '0;
         miss_owner[c]  <= '0;
-        replay_dword[c] <= '0;
-        refused_seq[c] <= '0;
       end
-      for (int c = 0; c < NEVICT; c++) begin
-        evict_key[c]  <= '0;
-        evict_words[c] <= '0;
-      end
+      for (int c = 0; c < NEVICT; c++) evict_key[c] <= '0;
       miss_issued    <= '0;
       evict_valid    <= '0;
       evict_issued   <= '0;
@@ -1427,7 +1417,6 @@ module cache_bank
       // stores refused and dropped until the refused one returns
       if (s5_refuse) begin
         refused[s5_port]     <= 1'b1;
-        refused_seq[s5_port] <= s5_op.seq;
         if (!refused[s5_port] && wb_state[s5_port] != FREE) urgent_pending[s5_port] <= 1'b1;
       end else if (s5_store && refused[s5_port] && !s5_drop) begin
         refused[s5_port] <= 1'b0;
@@ -1469,7 +1458,6 @@ module cache_bank
       if (s5_replay) begin
         replay_valid[s5_port] <= 1'b1;
         replay_ready[s5_port] <= |free_miss_now;
-        replay_dword[s5_port] <= s5_op.dword;
       end
 
       // eviction buffer
@@ -1477,7 +1465,6 @@ module cache_bank
         evict_valid[done_index]  <= 1'b1;
         evict_issued[done_index] <= 1'b0;
         evict_key[done_index]    <= victim_key;
-        evict_words[done_index]  <= victim_words;
       end
       for (int c = 0; c < NEVICT; c++)
         if (free_evict_now[c]) evict_valid[c] <= 1'b0;
@@ -1560,6 +1547,26 @@ module cache_bank
     .read_data(entry_read)
   );
 
+  // The dword flags of an entry read by one index come from lut ram copies. A copy of the
+  // written dwords of each entry is kept per read, and the halves and fullness of a dword
+  // are kept by row, where only a written dword's row is read.
+  logic [3:0]      touched_write;
+
+  assign touched_write = (s5_open_new ? 4'd0 : wb_touched[s5_target]) | 4'(1 << s5_word);
+
+  bank_row_ram #(.ROW_BITS(3), .WIDTH(4), .READS(4), .BLOCK(1'b0)) touched_ram (
+    .clk(clk_bank),
+    .write(s5_accept), .write_row(s5_target), .write_data(touched_write),
+    .read_row({out_index, pb_entry_next, second_next, first_next}), .read_data(touched_read)
+  );
+
+  bank_row_ram #(.ROW_BITS(5), .WIDTH(3), .READS(1), .BLOCK(1'b0)) dword_ram (
+    .clk(clk_bank),
+    .write(s5_accept), .write_row({s5_target, s5_word}),
+    .write_data({|s5_row_flags[7:4], |s5_row_flags[3:0], &s5_row_flags}),
+    .read_row({pb_entry_next, pb_source_word_next}), .read_data(dword_read)
+  );
+
   // keys read by one index come from lut ram copies, the flip-flops serve the compares
   bank_row_ram #(.ROW_BITS(3), .WIDTH(19), .READS(2), .BLOCK(1'b0)) entry_key_ram (
     .clk(clk_bank),
@@ -1571,6 +1578,25 @@ module cache_bank
     .clk(clk_bank),
     .write(s5_book || s5_attach), .write_row(s5_port), .write_data(s5_key),
     .read_row({queued_cmd.index, fill_pick}), .read_data({install_key, fill_key})
+  );
+
+  bank_row_ram #(.ROW_BITS(3), .WIDTH(8), .READS(1), .BLOCK(1'b0)) evict_words_ram (
+    .clk(clk_bank),
+    .write(evict_set), .write_row(done_index), .write_data(victim_words),
+    .read_row(out_index), .read_data(evict_words_read)
+  );
+
+  // the refused sequence number and the replayed dword are read by one port index each
+  bank_row_ram #(.ROW_BITS(3), .WIDTH(SEQ_W), .READS(1), .BLOCK(1'b0)) refused_seq_ram (
+    .clk(clk_bank),
+    .write(s5_refuse), .write_row(s5_port), .write_data(s5_op.seq),
+    .read_row(read_port), .read_data(refused_seq)
+  );
+
+  bank_row_ram #(.ROW_BITS(3), .WIDTH($bits(dword_t)), .READS(1), .BLOCK(1'b0)) replay_ram (
+    .clk(clk_bank),
+    .write(s5_replay), .write_row(s5_port), .write_data(s5_op.dword),
+    .read_row(replay_core), .read_data(replay_dword)
   );
 
   bank_row_ram #(.ROW_BITS(3), .WIDTH(19), .READS(1), .BLOCK(1'b0)) evict_key_ram (
