@@ -1323,10 +1323,6 @@ module cache_bank
         wb_state[e] <= FREE;
         wb_key[e]   <= '0;
         wb_owner[e] <= '0;
-        wb_idle[e]  <= '0;
-        wb_touched[e]    <= '0;
-        wb_dword_full[e] <= '0;
-        wb_words[e]      <= '0;
         wb_fill[e]  <= '0;
         wb_evict[e] <= '0;
         wb_sibling[e] <= '0;
@@ -1363,36 +1359,21 @@ module cache_bank
     end else begin
       // write buffer: store, then close, then retire
       for (int e = 0; e < NENTRY; e++) begin
-        if (wb_state[e] == OPEN && wb_idle[e] != '1) wb_idle[e] <= wb_idle[e] + 6'd1;
         if (dbg_close_valid && dbg_close_entry == 3'(e)) wb_close_request[e] <= 1'b1;
         if (wb_state[e] != OPEN) wb_close_request[e] <= 1'b0;
       end
 
       if (s5_accept) begin
-        wb_idle[s5_target] <= '0;
         if (s5_open_new) begin
           wb_state[s5_target]      <= OPEN;
           wb_key[s5_target]        <= s5_key;
           wb_owner[s5_target]      <= s5_port;
-          wb_touched[s5_target]    <= '0;
-          wb_dword_full[s5_target] <= '0;
-          wb_words[s5_target]      <= '0;
           wb_issued[s5_target]     <= 1'b0;
           wb_absent[s5_target]     <= 1'b0;
           wb_done[s5_target]       <= 1'b0;
           wb_resident[s5_target]   <= stage5.hit;
         end else begin
           wb_resident[s5_target] <= wb_resident[s5_target] | stage5.hit;
-        end
-        for (int w = 0; w < 4; w++) begin
-          if (s5_word == 2'(w)) begin
-            wb_touched[s5_target][w]    <= 1'b1;
-            wb_dword_full[s5_target][w] <= &s5_row_flags;
-            wb_words[s5_target][2*w]    <= (s5_open_new ? 1'b0 : wb_words[s5_target][2*w])
-                                           || |s5_be[3:0];
-            wb_words[s5_target][2*w+1]  <= (s5_open_new ? 1'b0 : wb_words[s5_target][2*w+1])
-                                           || |s5_be[7:4];
-          end
         end
       end
 
@@ -1525,6 +1506,31 @@ module cache_bank
         inject_bit     <= dbg_inject_bit;
       end
       if (pb_start && pb_cmd.kind == PB_INJECT) inject_request <= 1'b0;
+    end
+  end
+
+  // Idle counts and dword flags of the entries, without reset. An entry opens only by a
+  // stage 5 accept, which clears them, and they are read only while it is open or closed.
+  always_ff @(posedge clk_bank) begin
+    for (int e = 0; e < NENTRY; e++)
+      if (wb_state[e] == OPEN && wb_idle[e] != '1) wb_idle[e] <= wb_idle[e] + 6'd1;
+    if (s5_accept) begin
+      wb_idle[s5_target] <= '0;
+      if (s5_open_new) begin
+        wb_touched[s5_target]    <= '0;
+        wb_dword_full[s5_target] <= '0;
+        wb_words[s5_target]      <= '0;
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (s5_word == 2'(w)) begin
+          wb_touched[s5_target][w]    <= 1'b1;
+          wb_dword_full[s5_target][w] <= &s5_row_flags;
+          wb_words[s5_target][2*w]    <= (s5_open_new ? 1'b0 : wb_words[s5_target][2*w])
+                                         || |s5_be[3:0];
+          wb_words[s5_target][2*w+1]  <= (s5_open_new ? 1'b0 : wb_words[s5_target][2*w+1])
+                                         || |s5_be[7:4];
+        end
+      end
     end
   end
 
