@@ -279,8 +279,15 @@ module bank_port_b
   // Injection of one or two inverted bits into the next data write, or of the hook's bit into
   // the word it reads. Both share one decoder, so a register injection skips the write of a
   // hook injection and lands on the next write.
-  logic        inject_pending, hook_flip, flip_used, flip_double;
+  logic        inject_pending, hook_flip, flip_used;
   logic [6:0]  flip_index;
+  logic [71:0] flip_one, inject_flip;
+
+  function automatic logic [71:0] bit_of(input logic [6:0] index);
+    logic [71:0] one;
+    for (int i = 0; i < 72; i++) one[i] = index == 7'(i);
+    return one;
+  endfunction
 
   // column of the check matrix for one bit of the 72-bit word
   function automatic logic [7:0] column_of(input logic [6:0] index);
@@ -296,28 +303,13 @@ module bank_port_b
 
   assign hook_flip   = state == MERGE && op.kind == PB_INJECT;
   assign flip_index  = hook_flip ? op.bit_index : {1'b0, inject_bit};
-  assign flip_double = !hook_flip && inject_double;
-
-  // The inverted bits are kept as a row and a column of the grid of eight bits a row, and
-  // decoded behind the write register. The second bit of a double error in the last column
-  // lands in the next row, which is marked by a carry of its own.
-  logic [8:0] flip_row, flip_carry;
-  logic [7:0] flip_column;
-
-  always_comb begin
-    for (int h = 0; h < 9; h++) begin
-      flip_row[h]   = flip_used && flip_index[6:3] == 4'(h);
-      flip_carry[h] = h < 8 && flip_used && flip_double && flip_index[2:0] == 3'd7
-                   && flip_index[6:3] == 4'((h + 7) % 8);
-    end
-    for (int l = 0; l < 8; l++)
-      flip_column[l] = flip_index[2:0] == 3'(l)
-                    || (l > 0 && flip_double && flip_index[2:0] == 3'(l - 1));
-  end
+  assign flip_one    = bit_of(flip_index);
+  assign inject_flip = flip_one | (!hook_flip && inject_double
+                                   ? {8'd0, flip_one[62:0], flip_one[63]} : '0);
 
   // the syndrome of the inverted bits, taken from the index rather than from the 72 bits
   assign flip_syndrome = column_of(flip_index)
-                       ^ (flip_double && flip_index < 7'd64
+                       ^ (!hook_flip && inject_double && flip_index < 7'd64
                           ? column_of(flip_index == 7'd63 ? 7'd0 : flip_index + 7'd1) : 8'h00);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -620,8 +612,6 @@ module bank_port_b
   logic [63:0] write_bits;
   logic [7:0]  write_mark, write_syndrome;
   logic        write_raw;
-  logic [8:0]  write_row, write_carry;
-  logic [7:0]  write_column;
   logic [71:0] write_flip;
   logic [71:0] write_word;
 
@@ -633,9 +623,7 @@ module bank_port_b
       write_bits     <= issue_wdata;
       write_mark     <= state == MERGE && op.kind == PB_INJECT ? read_word_q[71:64]
                       : keep_error ? 8'h03 : 8'h00;
-      write_row      <= flip_row;
-      write_column   <= flip_column;
-      write_carry    <= flip_carry;
+      write_flip     <= flip_used ? inject_flip : '0;
       write_syndrome <= (state == MERGE && op.kind == PB_INJECT ? ecc_syndrome(read_word_q)
                          : keep_error ? 8'h03 : 8'h00)
                       ^ (flip_used ? flip_syndrome : 8'h00);
@@ -643,8 +631,6 @@ module bank_port_b
   end
 
   always_comb begin
-    for (int i = 0; i < 72; i++)
-      write_flip[i] = write_row[i / 8] && write_column[i % 8] || (i % 8 == 0 && write_carry[i / 8]);
     write_word = {write_raw ? write_mark : ecc_check(write_bits) ^ write_mark, write_bits};
     write_word = write_word ^ write_flip;
   end
