@@ -618,7 +618,9 @@ module cache_bank
   logic [NCORE-1:0] attached_to [NCORE];
   logic [NCORE-1:0] attach_valid, attach_next_valid, attach_taken, attach_new, has_attached;
   logic [2:0]       attach_first [NCORE];
+  logic [1:0]       attach_word [NCORE];
   logic [2:0]       attach_next [NCORE];
+  logic [1:0]       attach_next_word [NCORE];
   logic [2:0]       answered_port;
 
   always_comb begin
@@ -636,8 +638,10 @@ module cache_bank
       rest = attached_to[o] & ~NCORE'(lowest(8'(attached_to[o])));
       attach_valid[o]      <= |attached_to[o];
       attach_first[o]      <= index_of(8'(lowest(8'(attached_to[o]))));
+      attach_word[o]       <= miss_word[index_of(8'(lowest(8'(attached_to[o]))))];
       attach_next_valid[o] <= |rest;
       attach_next[o]       <= index_of(8'(lowest(8'(rest))));
+      attach_next_word[o]  <= miss_word[index_of(8'(lowest(8'(rest))))];
       attach_taken[o]      <= fill_answer && s2b.kind == S2B_FILL_LINE && message_core == 3'(o)
                               && fill_port != message_core;
       attach_new[o]        <= s5_attach && s5_fill_owner == 3'(o);
@@ -664,6 +668,7 @@ module cache_bank
   // registers, so that only the pick by the head's core lies on the path to the answer rows.
   logic [NCORE-1:0] line_answer, line_free, crit_answer, answered;
   logic [2:0]       line_port [NCORE];
+  logic [1:0]       line_word [NCORE];
 
   always_comb begin
     for (int o = 0; o < NCORE; o++) begin
@@ -672,14 +677,17 @@ module cache_bank
       answered[o]    = miss_state[o] == MISS_ANSWERED;
       line_free[o]   = miss_state[o] != MISS_BOOKED && !(answered[o] && has_attached[o]);
       line_port[o]   = 3'(o);
+      line_word[o]   = miss_word[o];
       line_answer[o] = 1'b0;
       if (miss_state[o] == MISS_BOOKED) begin
         line_answer[o] = 1'b1;
       end else if (miss_state[o] == MISS_ANSWERED && attach_taken[o]) begin
         line_port[o]   = attach_next[o];
+        line_word[o]   = attach_next_word[o];
         line_answer[o] = attach_next_valid[o] && attach_next[o] != answered_port;
       end else if (miss_state[o] == MISS_ANSWERED && attach_valid[o]) begin
         line_port[o]   = attach_first[o];
+        line_word[o]   = attach_word[o];
         line_answer[o] = attach_valid[o];
       end
     end
@@ -699,10 +707,12 @@ module cache_bank
   always_comb begin
     fill_answer  = 1'b0;
     fill_port    = '0;
+    fill_word    = '0;
     line_blocked = 1'b0;
     for (int o = 0; o < NCORE; o++) begin
       if (head_core[o]) begin
         fill_port |= s2b.kind == S2B_FILL_LINE ? line_port[o] : 3'(o);
+        fill_word |= s2b.kind == S2B_FILL_LINE ? line_word[o] : miss_word[o];
         if (s2b.kind == S2B_FILL_CRIT) fill_answer |= crit_answer[o];
         if (s2b.kind == S2B_FILL_LINE) fill_answer |= line_answer[o];
         line_blocked |= !line_free[o];
@@ -710,10 +720,6 @@ module cache_bank
     end
     fill_answer = message_ok && fill_answer;
     for (int p = 0; p < NCORE; p++) fill_for[p] = fill_answer && fill_port == 3'(p);
-
-    // A core books or attaches only with its miss table entry free, so the word of the load
-    // answered is still the one it booked or attached with.
-    fill_word = miss_word[fill_port];
   end
 
 
