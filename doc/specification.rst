@@ -473,7 +473,9 @@ so each copy uses the 36-bit mode and takes two EBR. The fill line memory has a 
 the stage 5 answer of a line taken and not yet installed. A bank therefore uses 16 + 3 + 1 + 1 +
 3 × 2 + 2 × 2 = 31 EBR. The keys that are read by one index (port B's next job, the fill request
 and the line of a message) come from small LUT RAM copies, and the key flip-flops serve only
-the compares.
+the compares. The same holds for the replayed dword of a port, its refused sequence number, the
+dirty word mask of an eviction buffer, and the dword flags of an entry (written, used halves and
+full), which are read by stage 3, port B and the drain copy.
 
 The bank's channels to the ports, to the slot side and to cache control are listed in
 "Controller image interface", section Cache bank channels.
