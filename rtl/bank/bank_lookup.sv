@@ -287,15 +287,22 @@ module bank_lookup
   assign read_seq   = s4.op.seq;
   assign read_set   = s4.op.dword[11:4];
 
-  // a store merged in this cycle reaches the stage 5 copy of its dword, and its entry is
-  // then the line's open one
+  // A store merged in this cycle reaches the stage 5 copy of its dword, and its entry is
+  // then the line's open one. Its line is that of stage 5, so the compare made a cycle
+  // ahead for the vector update serves.
   logic [7:0] merged_open;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (merge.valid && line_4 != (merge.key == read_key))
+      $error("lookup: line compare of the merged store is stale");
+`endif
 
   always_comb begin
     merged_data = buffer_data;
     merged_mask = buffer_mask;
     merged_open = buffer_open;
-    if (merge.valid && merge.key == read_key && merge.word == read_word) begin
+    if (merge.valid && line_4 && merge.word == read_word) begin
       for (int i = 0; i < 8; i++) begin
         if (merge_be[i]) merged_data[8*i +: 8] = merge_data[8*i +: 8];
       end

@@ -1299,6 +1299,11 @@ module cache_bank
   // still holds their drain place. The mark is sent again whenever that entry retires or
   // another entry takes the owner's shared place, so that the marked place always holds
   // the entry that must drain next.
+  // the two shared entries are the only candidates of both owner compares below
+  logic shared_same_owner;
+
+  assign shared_same_owner = wb_owner[NCORE] == wb_owner[NCORE + 1];
+
   always_comb begin
     for (int c = 0; c < NCORE; c++) begin
       logic [2:0] blocking, other;
@@ -1306,13 +1311,13 @@ module cache_bank
       other    = blocking == 3'(NCORE) ? 3'(NCORE + 1) : 3'(NCORE);
       urgent_front[c] = blocking;
       if (blocking >= 3'(NCORE) && wb_state[other] == CLOSED && wb_issued[other]
-          && wb_owner[other] == wb_owner[blocking])
+          && shared_same_owner)
         urgent_front[c] = other;
       urgent_again[c] = refused[c] && urgent_sent[c] != 3'(c)
                      && (retire_now[urgent_sent[c]]
                          || (issue_drain && drain_pick >= 3'(NCORE) && urgent_sent[c] >= 3'(NCORE)
                              && drain_pick != urgent_sent[c]
-                             && wb_owner[drain_pick] == wb_owner[urgent_sent[c]]));
+                             && shared_same_owner));
     end
   end
 
