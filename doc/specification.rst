@@ -2816,8 +2816,10 @@ bound with no unit removed.
 
 Each unit was synthesized out of context (synth_ecp5 -nowidelut) and placed and routed alone at
 a third above its clock on the default seed, with the figures below from the out-of-context run
-records of the units. Logic cells are TRELLIS_COMB after packing, which counts two cells for
-each LUT RAM block. The frequencies are those reached after routing on grades 8 and 7.
+records of the units. Logic cells are TRELLIS_COMB after packing, in which each LUT RAM block takes six cells (four
+RAM cells and two held by its write port). The frequencies are those reached after routing on
+grades 8 and 7. The core tile, bank, MAC and host rows are those of commit 55120a1
+(runs/area-cut.md).
 
 .. list-table::
    :header-rows: 1
@@ -2834,12 +2836,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - Target MHz
    * - Core tile with scratchpad
      - 2,800
-     - 2,641
-     - 1,172
+     - 2,425
+     - 1,376
      - 0
      - 10
      - 4
-     - 83.8 / 78.0
+     - 90.2 / 81.1
      - 67
    * - Core port
      - 900
@@ -2852,12 +2854,12 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
      - 67, 100
    * - Cache bank
      - 3,200
-     - 9,538
-     - 4,536
-     - 97
+     - 8,915
+     - 4,101
+     - 116
      - 31
      - 0
-     - 92.5 / 79.8
+     - 93.3 / 78.4
      - 100
    * - Bank crossing
      -
@@ -2880,31 +2882,30 @@ each LUT RAM block. The frequencies are those reached after routing on grades 8 
    * - Host block (QSPI, register bus, timer, semaphores, system and cache control, six
        monitors)
      - 4,800
-     - 4,258
+     - 4,169
      - 1,960
      - 81
      - 5
      - 0
-     - 80.6 / 75.0
+     - 80.8 / 69.5
      - 67
    * - Ethernet MAC
      - 2,000
-     - 2,447
+     - 2,072
      - 1,143
      - 6
      - 6
      - 0
-     - clk_tx 195.7 / 167.1, RX clock 175.9 / 176.4, clk_core 125.9 / 107.2
+     - clk_tx 197.0 / 162.3, RX clock 187.7 / 165.0, clk_core 129.3 / 110.4
      - 167, 167, 67
 
-The cache bank misses its target on both grades (92.53 MHz and 79.76 MHz against 100 MHz on the
-default seed, 9,538 cells, Organization for 75 MHz), though it now meets its 75 MHz clock on
-both. The SDRAM side of the final RTL
-misses its target on grade 7 by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md). Every
-other unit meets its target on both grades. The units add up to 66,132 cells: four banks
-36,688, four bank crossings 2,536, six cores 15,846, six ports 3,462, the host block 4,258 and
-the SDRAM side 3,342. The host block was 3,867 cells with 4 EBR before the latency monitors took
-short loads in batches and OVER into their count words (391 cells and one EBR more).
+The cache bank misses its target on both grades (93.30 MHz and 78.43 MHz against 100 MHz on the
+default seed, 8,915 cells, Organization for 75 MHz). The SDRAM side misses its target on grade 7
+by 2 MHz (131.0 MHz against 133 MHz, runs/ooc-sdram.md), and the MAC's clk_tx and RX clock fall
+below 167 MHz on grade 7 (162.3 and 165.0 MHz) after the area cut, with the transmit and
+receive logic unchanged. Every other unit meets its target on both grades. Packed whole, the
+product takes 68,619 logic cells (82.0 %), 37,462 flip-flops, 205 DP16KD and 24 MULT18X18D
+(commit 55120a1), against 74,153 cells before the area cut of runs/area-cut.md.
 
 The MAC is placed with the twelve RGMII pins of port 0 from the pin file and its other ports
 left as fabric ports (``make ooc-eth``). Out of context no clock reaches the global network, so

@@ -66,14 +66,14 @@ Test results are those of the specification's section Results.
 
 | Item | State |
 |---|---|
-| Six RV32IM cores with scratchpads | built, `sim-core` 31 passed, 0 failed, 2,670 cells and 92.8 MHz (grade 8) and 77.5 MHz (grade 7) out of context |
+| Six RV32IM cores with scratchpads | built, `sim-core` 31 passed, 0 failed, 2,425 cells and 90.19 MHz (grade 8) and 81.09 MHz (grade 7) out of context (`runs/area-cut.md`) |
 | Core ports | built, `sim-port` 54 passed, 0 failed, 577 cells |
-| Cache banks | built and reorganized for 75 MHz (specification, Organization for 75 MHz), `sim-bank` 40 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,538 cells and 31 DP16KD, 92.53 MHz (grade 8) and 79.76 MHz (grade 7) out of context against the 100 MHz target; `sim-bank-cases` 0 passed, 7 failed, listed miss |
+| Cache banks | built and reorganized for 75 MHz (specification, Organization for 75 MHz), `sim-bank` 40 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 8,915 cells and 31 DP16KD, 93.30 MHz (grade 8) and 78.43 MHz (grade 7) out of context against the 100 MHz target (`runs/area-cut.md`); `sim-bank-cases` 0 passed, 7 failed, listed miss |
 | SDRAM side, controller and bank crossings | built, frame of 182 cycles, `sim-sdram` passes (model 16, slot side 26, flush place 15, bank crossing 153 checks in each of four synchronizer skew settings and 78 in Icarus), 3,342 cells and 173.7 MHz (grade 8) and 131.0 MHz (grade 7) out of context |
-| QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 340 passed, 0 failed, 4,258 cells |
+| QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 340 passed, 0 failed, 4,169 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
-| Ethernet MACs | built, `sim-eth` 54 passed, 0 failed against the RGMII PHY and frame models (with 7 model and 2 environment checks, 29 planted faults caught), 2,447 cells and 6 DP16KD each, clk_tx 195.7 MHz, RX clock 175.9 MHz and clk_core 125.9 MHz (grade 8), 167.1, 176.4 and 107.2 MHz (grade 7) out of context (`runs/ooc-eth.md`) |
-| Digital I/O | built, `sim-dio` 35 passed, 0 failed (31 planted faults caught), 1,922 LUT4 alone |
+| Ethernet MACs | built, `sim-eth` 54 passed, 0 failed against the RGMII PHY and frame models (with 7 model and 2 environment checks, 29 planted faults caught), 2,072 cells and 6 DP16KD each, clk_tx 197.0 MHz, RX clock 187.7 MHz and clk_core 129.3 MHz (grade 8), 162.3, 165.0 and 110.4 MHz (grade 7) out of context (`runs/area-cut.md`) |
+| Digital I/O | built, `sim-dio` 35 passed, 0 failed (31 planted faults caught), 1,587 cells alone |
 | Interrupts | DIO edges routed to any core, MAC events to cores 4 and 5, host_irq_n low while MAILBOX 7 is not zero |
 | Top level with every unit | `sim-top` 554 passed, 0 failed: every core's program, traps against the ISS, timer and software interrupts, ECC injection, a load wholly from the write buffer, each domain reset in mid-traffic and the reset pin, DIO pins and edge interrupts, both Ethernet ports in both directions with errors, a full ring, RX clock loss, MAC domain resets and MDIO; `release-top-eth` (outside CI) 152 passed, 0 failed (`runs/top-eth.md`); `sim-top-long` (outside CI) 115 passed, 0 failed, monitor MAX at most 2,220 ns, OVER 0 (`runs/top-worst.md`) |
 | 16 MB/s per core | met by the arithmetic for the specification's worst sequential reader (20 ns to spare in the frame of 182 cycles) and in measurement when the cores' misses spread over the banks, 17.05 to 17.61 MB/s (`sim-top-worst`, reorganized bank); NOT MET when every core misses in one bank, 12.8 to 13.2 MB/s (`runs/top-worst.md`) |
@@ -83,7 +83,7 @@ Test results are those of the specification's section Results.
 | Protocol models | the pipeline model has the replay turn and the answer stage, 7 runs pass and 12 planted counterexamples are found; the message model was not rerun for the new urgent rule |
 | Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` 24 of 26 caught on the reorganized bank before two rows were moved after their rewritten lines, both caught afterwards, `refusal_squash` listed equivalent |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures |
-| Fit in the LFE5U-85F | met, 74,153 logic cells of 83,640 (88.7 %), 37,323 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 8e5bccd) |
+| Fit in the LFE5U-85F | met, 68,619 logic cells of 83,640 (82.0 %), 37,462 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 55120a1, `runs/area-cut.md`) |
 | Timing on grade 8, every clock and hold, four seeds | NOT MET. The whole product did not route: four seeds of commit 88f07b8 (86.5 % of the logic cells) were stopped with 25,195 to 98,981 overused wires after 117 to 174 minutes of routing, and the reorganized bank (8e5bccd) placed at 42.1 and 47.5 MHz for clk_bank; with bank regions its placement did not legalize (`runs/pnr-top-grade8-sixth.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
 | Line coverage of the top-level testbench | met, 98.25 % of 3,729 RTL lines against 90 % (`release-coverage`, commit fe22934, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
 | Four-state run after reset | passes, 257 passed, 0 failed on the image with the MACs and DIO (commit a213ef9) |
@@ -109,7 +109,7 @@ Test results are those of the specification's section Results.
 | Latency monitors | Loss is impossible by construction (R36), shown by floods in `sim-qspi`. Register reads wait up to 27 cycles while the monitors are busy, and the argument depends on six cores and 8-cycle bins. |
 | Ethernet software rate | The echo firmware takes 81.5 core cycles per frame with the ring backed up, against the stated 100, so software keeps up from about 184-byte frames. No long run was made between 64 and 230 bytes, nor of back-to-back 1,522-byte frames. |
 | RGMII budget | Based on assumed PHY, board and FPGA input figures, with 0.20 ns of transmit margin, which needs the PHY's RX delay on and TX delay off. nextpnr does not time DELAYG. On grade 7 the MAC's clk_tx has no margin out of context. |
-| DIO size | The DIO block is 1,922 LUT4 for 64 lines, most of it the per-line filter deadlines and the decoded routes. |
+| DIO size | The DIO block is 1,587 cells for 64 lines: about 430 for the filters, 370 for the interrupt ORs and decoded routes and 320 for the register readback. A route per group of eight lines would save about 200 cells and change the interface. |
 | Coverage of the top-level testbench | The testbench now takes traps, interrupts, ECC injections, reset pin pulses, Ethernet frames and DIO edges. Of 3,729 lines 65 are not reached, the largest groups being the bank's held-back ECC injection request and the MAC's TX enable at a reset. ECC is injected only into the first install dword of bank 0, so drains, evictions and scrubs of a bad word are not tested. The reset pin is pulsed between SDRAM clock edges and the SDRAM model keeps its contents through it. Continuous assignments and package functions carry no line point. |
 | Netlist smoke test without SDRAM | The netlist run makes no SDRAM traffic and no Ethernet frame, so the banks, the slot side, the SDRAM controller and the MAC data paths are not checked on the netlist, and no delay is. |
 | Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and no frame reaches the RGMII pins. The RGMII and MDIO models are Verilator only. Icarus resolves an unknown select optimistically. |
