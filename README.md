@@ -86,8 +86,8 @@ Test results are those of the specification's section Results.
 | Fit in the LFE5U-85F | met, 68,619 logic cells of 83,640 (82.0 %), 37,462 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 55120a1, `runs/area-cut.md`) |
 | Timing on grade 8, every clock and hold, four seeds | NOT MET. The whole product did not route: four seeds of commit 88f07b8 (86.5 % of the logic cells) were stopped with 25,195 to 98,981 overused wires after 117 to 174 minutes of routing, and the reorganized bank (8e5bccd) placed at 42.1 and 47.5 MHz for clk_bank; with bank regions its placement did not legalize (`runs/pnr-top-grade8-sixth.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
 | Line coverage of the top-level testbench | met, 98.25 % of 3,729 RTL lines against 90 % (`release-coverage`, commit fe22934, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
-| Four-state run after reset | passes, 257 passed, 0 failed on the image with the MACs and DIO (commit a213ef9) |
-| Netlist smoke test | passes on the image with the MACs and DIO, 12 passed on the RTL and on the netlist (commit 532d496) |
+| Four-state run after reset | passes, 257 passed, 0 failed (commit e5c10e5, whose RTL is that of 55120a1) |
+| Netlist smoke test | passes, 12 passed on the RTL and on the netlist of the hierarchical synthesis (commit e5c10e5) |
 | Release 2.0 (grade 7, way locking) | not started; way locking is planned in the specification (Way locking); one grade 7 place and route of the product was stopped after 134 minutes of routing with 217,493 overused wires (`runs/pnr-top-grade8-sixth.md`) |
 
 ## Known issues
