@@ -6,14 +6,24 @@ const
   NAGE: 2;
   S2B_DEPTH: 2;
 
+  -- shared write-buffer entries, each held by one core at a time
+  NSHARED: 1;
+
   -- a store writes word 0, or with WHOLE_STORES also the whole line at once
   WHOLE_STORES: true;
+  LOADS: true;
+
+  -- without URGENT_MARKS no mark is sent and the slot side writes drains in any order
+  URGENT_MARKS: true;
 
   -- protocol switches, each set to the rule the specification keeps
   CANCEL_FILL_ON_RESET: false;
   INSTALL_MERGES_OPEN: false;
   EVICT_SKIPS_ISSUED_DRAIN: true;
   DONE_RETIRES_BEFORE_INSTALL: false;
+  URGENT_NAMES_BLOCKER: true;
+  URGENT_RESENT_AT_RETIRE: true;
+  URGENT_RESENT_AT_DRAIN: true;
 
 type
   core_t: scalarset(NCORE);
@@ -26,13 +36,16 @@ type
   words_t: array [word_t] of age_t;
   mask_t: array [word_t] of boolean;
 
-  -- entry [c][0] is the reserved entry of core c, entry [c][1] the shared entry while c holds it
+  -- entry [c][0] is the reserved entry of core c, entry [c][i] shared entry i while c holds it
+  entry_t: 0..NSHARED;
+
+  -- drain place 0 of a core takes its reserved entry, place 1 every shared entry it holds
   place_t: 0..1;
 
   entry_ref_t: record
     found: boolean;
     core: core_t;
-    place: place_t;
+    entry: entry_t;
   end;
 
   load_state_t: enum { LOAD_IDLE, LOAD_MISS, LOAD_HALTED };
@@ -87,7 +100,7 @@ type
   s2b_msg_t: record
     kind: s2b_kind_t;
     core: core_t;
-    place: place_t;
+    entry: entry_t;
     data: words_t;
   end;
 
@@ -105,15 +118,26 @@ type
 
   drain_place_t: record
     full: boolean;
+    entry: entry_t;
     line: line_t;
     mask: mask_t;
     evicted: mask_t;
+    -- passed over once by its owner while it held a blocking entry
+    passed: boolean;
+  end;
+
+  -- urgent flag of a drain place, honoured only while the place holds the named entry
+  mark_t: record
+    set: boolean;
+    entry: entry_t;
   end;
 
 var
   port: array [core_t] of port_t;
 
-  wb: array [core_t] of array [place_t] of wb_entry_t;
+  wb: array [core_t] of array [entry_t] of wb_entry_t;
+  -- entry named by the mark of the refused store of a core
+  named: array [core_t] of entry_ref_t;
   ways: array [way_t] of way_rec_t;
   miss: array [core_t] of miss_t;
   evict: array [core_t] of evict_t;
@@ -124,6 +148,7 @@ var
   fill_place: array [core_t] of fill_place_t;
   evict_place: array [core_t] of evict_place_t;
   drain_place: array [core_t] of array [place_t] of drain_place_t;
+  mark: array [core_t] of array [place_t] of mark_t;
   write_next: array [core_t] of boolean;
 
   sdram: array [line_t] of words_t;
@@ -136,12 +161,12 @@ begin
   undefine r;
   r.found := false;
   for c: core_t do
-    for p: place_t do
-      if wb[c][p].state = s then
-        if wb[c][p].line = x then
+    for e: entry_t do
+      if wb[c][e].state = s then
+        if wb[c][e].line = x then
           r.found := true;
           r.core := c;
-          r.place := p;
+          r.entry := e;
         endif;
       endif;
     endfor;
@@ -151,14 +176,27 @@ end;
 
 function has_closed(x: line_t): boolean;
 begin
-  return exists c: core_t do exists p: place_t do
-    wb[c][p].state = CLOSED & wb[c][p].line = x
+  return exists c: core_t do exists e: entry_t do
+    wb[c][e].state = CLOSED & wb[c][e].line = x
   end end;
 end;
 
-function shared_free(): boolean;
+function shared_free(i: entry_t): boolean;
 begin
-  return forall c: core_t do wb[c][1].state = FREE end;
+  return i > 0 & forall c: core_t do wb[c][i].state = FREE end;
+end;
+
+function place_of(e: entry_t): place_t;
+begin
+  return (e = 0) ? 0 : 1;
+end;
+
+-- the bank's record of the place, which only S2B_DRAIN_DONE empties
+function place_busy(c: core_t; e: entry_t): boolean;
+begin
+  return exists i: entry_t do
+    place_of(i) = place_of(e) & wb[c][i].state = CLOSED & wb[c][i].issued & !wb[c][i].done
+  end;
 end;
 
 function resident(x: line_t): boolean;
@@ -187,7 +225,7 @@ end;
 function in_entry(r: entry_ref_t; w: word_t): boolean;
 begin
   if !r.found then return false; endif;
-  return wb[r.core][r.place].mask[w];
+  return wb[r.core][r.entry].mask[w];
 end;
 
 function closed_buffered(x: line_t; w: word_t): boolean;
@@ -204,7 +242,7 @@ function closed_merged(x: line_t; w: word_t; base: age_t): age_t;
 var k: entry_ref_t;
 begin
   k := find(x, CLOSED);
-  if in_entry(k, w) then return wb[k.core][k.place].data[w]; endif;
+  if in_entry(k, w) then return wb[k.core][k.entry].data[w]; endif;
   return base;
 end;
 
@@ -213,7 +251,7 @@ function merged(x: line_t; w: word_t; base: age_t): age_t;
 var o: entry_ref_t;
 begin
   o := find(x, OPEN);
-  if in_entry(o, w) then return wb[o.core][o.place].data[w]; endif;
+  if in_entry(o, w) then return wb[o.core][o.entry].data[w]; endif;
   return closed_merged(x, w, base);
 end;
 
@@ -253,10 +291,10 @@ begin
     if miss[k].state = MISS_FILLED then
       if miss[k].line = x then miss[k].data[w] := older(miss[k].data[w]); endif;
     endif;
-    for p: place_t do
-      if wb[k][p].state != FREE then
-        if wb[k][p].line = x & wb[k][p].mask[w] then
-          wb[k][p].data[w] := older(wb[k][p].data[w]);
+    for e: entry_t do
+      if wb[k][e].state != FREE then
+        if wb[k][e].line = x & wb[k][e].mask[w] then
+          wb[k][e].data[w] := older(wb[k][e].data[w]);
         endif;
       endif;
     endfor;
@@ -300,10 +338,121 @@ begin
   undefine s2b[s2b_count];
 end;
 
-procedure retire(c: core_t; p: place_t);
+-- urgent marks
+
+-- the entry that must drain next for the refused store of core c: its reserved entry, or the
+-- closed entry of that entry's line, or the other shared entry of the same owner that holds
+-- their common place
+function blocking(c: core_t): entry_ref_t;
+var r, k: entry_ref_t;
 begin
-  undefine wb[c][p];
-  wb[c][p].state := FREE;
+  r.found := true;
+  r.core := c;
+  r.entry := 0;
+  if wb[c][0].state = OPEN then
+    k := find(wb[c][0].line, CLOSED);
+    if k.found then
+      r := k;
+      for i: entry_t do
+        if i > 0 & i != k.entry & k.entry > 0 then
+          if wb[k.core][i].state = CLOSED & wb[k.core][i].issued then r.entry := i; endif;
+        endif;
+      endfor;
+    endif;
+  endif;
+  return r;
+end;
+
+function blocks(c: core_t; k: core_t; e: entry_t): boolean;
+var r: entry_ref_t;
+begin
+  r := blocking(c);
+  return port[c].store & r.core = k & r.entry = e;
+end;
+
+function holds_blocking(k: core_t; p: place_t): boolean;
+begin
+  return drain_place[k][p].full & exists c: core_t do blocks(c, k, drain_place[k][p].entry) end;
+end;
+
+function urgent(k: core_t; p: place_t): boolean;
+begin
+  return drain_place[k][p].full & mark[k][p].set & mark[k][p].entry = drain_place[k][p].entry;
+end;
+
+-- B2S_URGENT, taken by the slot side in the same step
+procedure send_mark(c: core_t);
+var r: entry_ref_t;
+begin
+  if !URGENT_MARKS then
+    return;
+  elsif URGENT_NAMES_BLOCKER then
+    r := blocking(c);
+  else
+    r.found := true;
+    r.core := c;
+    r.entry := 0;
+  endif;
+  named[c] := r;
+  mark[r.core][place_of(r.entry)].set := true;
+  mark[r.core][place_of(r.entry)].entry := r.entry;
+end;
+
+procedure retire(c: core_t; e: entry_t);
+begin
+  undefine wb[c][e];
+  wb[c][e].state := FREE;
+  for a: core_t do
+    if URGENT_MARKS & URGENT_RESENT_AT_RETIRE & port[a].store then
+      if named[a].core = c & named[a].entry = e & (c != a | e != 0) then send_mark(a); endif;
+    endif;
+  endfor;
+end;
+
+-- a store is looked up when it is posted, as a load is, and a refused store stays queued
+-- and is replayed. The first refusal sends the mark.
+procedure look_up_store(c: core_t; first: boolean);
+var x: line_t; o: entry_ref_t; k: core_t; e: entry_t; taken: boolean;
+begin
+  x := port[c].store_line;
+  o := find(x, OPEN);
+  taken := true;
+  if o.found then
+    k := o.core;
+    e := o.entry;
+  elsif wb[c][0].state = FREE | exists i: entry_t do shared_free(i) end then
+    k := c;
+    e := 0;
+    if wb[c][0].state != FREE then
+      for i: entry_t do
+        if shared_free(i) & (e = 0 | i < e) then e := i; endif;
+      endfor;
+    endif;
+    undefine wb[k][e];
+    wb[k][e].state := OPEN;
+    wb[k][e].line := x;
+    wb[k][e].issued := false;
+    wb[k][e].done := false;
+    for u: word_t do wb[k][e].mask[u] := false; endfor;
+  else
+    taken := false;
+  endif;
+
+  if taken then
+    for w: word_t do
+      if w = 0 | port[c].store_whole then
+        age_word(x, w);
+        wb[k][e].mask[w] := true;
+        wb[k][e].data[w] := 0;
+      endif;
+    endfor;
+    port[c].store := false;
+    undefine port[c].store_line;
+    undefine port[c].store_whole;
+    undefine named[c];
+  elsif first then
+    send_mark(c);
+  endif;
 end;
 
 -- sdram writes, each marking the other places of its line for the order checks
@@ -337,16 +486,17 @@ begin
 end;
 
 procedure write_drain(c: core_t; p: place_t);
-var x: line_t;
+var x: line_t; e: entry_t;
 begin
   x := drain_place[c][p].line;
-  assert wb[c][p].state = CLOSED & wb[c][p].issued & wb[c][p].line = x
+  e := drain_place[c][p].entry;
+  assert wb[c][e].state = CLOSED & wb[c][e].issued & wb[c][e].line = x
     "drain place without its closed entry";
   for w: word_t do
     if drain_place[c][p].mask[w] then
       assert !drain_place[c][p].evicted[w] "older drain written over a newer eviction";
-      assert wb[c][p].data[w] <= sdram[x][w] "older value written over a newer one";
-      sdram[x][w] := wb[c][p].data[w];
+      assert wb[c][e].data[w] <= sdram[x][w] "older value written over a newer one";
+      sdram[x][w] := wb[c][e].data[w];
     endif;
   endfor;
   for k: core_t do
@@ -358,10 +508,16 @@ begin
       endif;
     endif;
   endfor;
+  -- a flag clears only when the entry it names drains in the place
+  if mark[c][p].set & mark[c][p].entry = e then
+    undefine mark[c][p];
+    mark[c][p].set := false;
+  endif;
   undefine drain_place[c][p];
   drain_place[c][p].full := false;
+  drain_place[c][p].passed := false;
   s2b_push(S2B_DRAIN_DONE, c);
-  s2b[s2b_count - 1].place := p;
+  s2b[s2b_count - 1].entry := e;
 end;
 
 startstate
@@ -370,12 +526,19 @@ begin
     undefine port[c];
     port[c].store := false;
     port[c].load := LOAD_IDLE;
+    for e: entry_t do
+      undefine wb[c][e];
+      wb[c][e].state := FREE;
+    endfor;
+    undefine named[c];
     for p: place_t do
-      undefine wb[c][p];
-      wb[c][p].state := FREE;
       undefine drain_place[c][p];
       drain_place[c][p].full := false;
+      drain_place[c][p].passed := false;
+      undefine mark[c][p];
+      mark[c][p].set := false;
     endfor;
+
     undefine miss[c];
     miss[c].state := MISS_FREE;
     undefine evict[c];
@@ -409,6 +572,16 @@ ruleset c: core_t; x: line_t; whole: boolean do
     port[c].store := true;
     port[c].store_line := x;
     port[c].store_whole := whole;
+    look_up_store(c, true);
+  end;
+end;
+
+ruleset c: core_t do
+  rule "bank replays refused store"
+    port[c].store
+  ==>
+  begin
+    look_up_store(c, false);
   end;
 end;
 
@@ -434,7 +607,7 @@ end;
 
 ruleset c: core_t; x: line_t; w: word_t do
   rule "bank looks up load"
-    port[c].load = LOAD_IDLE & !port[c].store & !load_waits(c, x, w)
+    LOADS & port[c].load = LOAD_IDLE & !port[c].store & !load_waits(c, x, w)
   ==>
   begin
     port[c].load_line := x;
@@ -481,105 +654,76 @@ ruleset c: core_t; x: line_t; w: word_t do
   end;
 end;
 
--- a refused store stays queued and is replayed
-ruleset c: core_t do
-  rule "bank looks up store"
-    port[c].store
-  ==>
-  var x: line_t; o: entry_ref_t; k: core_t; p: place_t; taken: boolean;
-  begin
-    x := port[c].store_line;
-    o := find(x, OPEN);
-    taken := true;
-    if o.found then
-      k := o.core;
-      p := o.place;
-    elsif wb[c][0].state = FREE | shared_free() then
-      k := c;
-      p := (wb[c][0].state = FREE) ? 0 : 1;
-      undefine wb[k][p];
-      wb[k][p].state := OPEN;
-      wb[k][p].line := x;
-      wb[k][p].issued := false;
-      wb[k][p].done := false;
-      for u: word_t do wb[k][p].mask[u] := false; endfor;
-    else
-      taken := false;
-    endif;
-
-    if taken then
-      for w: word_t do
-        if w = 0 | port[c].store_whole then
-          age_word(x, w);
-          wb[k][p].mask[w] := true;
-          wb[k][p].data[w] := 0;
-        endif;
-      endfor;
-      port[c].store := false;
-      undefine port[c].store_line;
-      undefine port[c].store_whole;
-    endif;
-  end;
-end;
-
 -- drain scheduler and port B
 
-ruleset c: core_t; p: place_t do
+ruleset c: core_t; e: entry_t do
   rule "drain scheduler closes entry"
-    wb[c][p].state = OPEN & !has_closed(wb[c][p].line)
+    wb[c][e].state = OPEN & !has_closed(wb[c][e].line)
   ==>
   begin
-    wb[c][p].state := CLOSED;
+    wb[c][e].state := CLOSED;
   end;
 
   rule "port B drains resident line"
-    wb[c][p].state = CLOSED & !wb[c][p].issued & resident(wb[c][p].line)
+    wb[c][e].state = CLOSED & !wb[c][e].issued & resident(wb[c][e].line)
   ==>
   begin
     for y: way_t do
       if ways[y].valid then
-        if ways[y].line = wb[c][p].line then
+        if ways[y].line = wb[c][e].line then
           for w: word_t do
-            if wb[c][p].mask[w] then
-              ways[y].data[w] := wb[c][p].data[w];
+            if wb[c][e].mask[w] then
+              ways[y].data[w] := wb[c][e].data[w];
               ways[y].dirty[w] := true;
             endif;
           endfor;
         endif;
       endif;
     endfor;
-    retire(c, p);
+    retire(c, e);
   end;
 
   rule "bank issues sdram drain"
-    wb[c][p].state = CLOSED & !wb[c][p].issued & !resident(wb[c][p].line)
-    & !filling(wb[c][p].line) & !evicting(wb[c][p].line)
+    wb[c][e].state = CLOSED & !wb[c][e].issued & !resident(wb[c][e].line)
+    & !filling(wb[c][e].line) & !evicting(wb[c][e].line) & !place_busy(c, e)
   ==>
+  var p: place_t;
   begin
+    p := place_of(e);
     assert !drain_place[c][p].full "drain into a full place";
-    wb[c][p].issued := true;
+    wb[c][e].issued := true;
     drain_place[c][p].full := true;
-    drain_place[c][p].line := wb[c][p].line;
-    drain_place[c][p].mask := wb[c][p].mask;
+    drain_place[c][p].entry := e;
+    drain_place[c][p].line := wb[c][e].line;
+    drain_place[c][p].mask := wb[c][e].mask;
     for w: word_t do drain_place[c][p].evicted[w] := false; endfor;
+
+    -- a mark naming the other shared entry of this owner now names the one in the place
+    for a: core_t do
+      if URGENT_MARKS & URGENT_RESENT_AT_DRAIN & port[a].store then
+        if named[a].core = c & named[a].entry > 0 & named[a].entry != e & e > 0 then
+          send_mark(a);
+        endif;
+      endif;
+    endfor;
   end;
 end;
 
 -- a whole absent line is allocated in place of a clean or empty way
-ruleset c: core_t; p: place_t; y: way_t do
+ruleset c: core_t; e: entry_t; y: way_t do
   rule "port B allocates whole line"
-    wb[c][p].state = CLOSED & !wb[c][p].issued & !resident(wb[c][p].line)
-    & !filling(wb[c][p].line) & !evicting(wb[c][p].line)
-    & (forall w: word_t do wb[c][p].mask[w] end)
+    wb[c][e].state = CLOSED & !wb[c][e].issued & !resident(wb[c][e].line)
+    & !filling(wb[c][e].line) & !evicting(wb[c][e].line)
+    & (forall w: word_t do wb[c][e].mask[w] end)
     & (!ways[y].valid | (forall w: word_t do !ways[y].dirty[w] end))
   ==>
   begin
     undefine ways[y];
     ways[y].valid := true;
-    ways[y].line := wb[c][p].line;
-    ways[y].data := wb[c][p].data;
+    ways[y].line := wb[c][e].line;
+    ways[y].data := wb[c][e].data;
     for w: word_t do ways[y].dirty[w] := true; endfor;
-    retire(c, p);
+    retire(c, e);
   end;
 end;
 
@@ -614,14 +758,28 @@ ruleset c: core_t do
   end;
 end;
 
--- a drain is written in the drain slot or in a write slot of its core that carries no
--- eviction, and every order is left open, urgent or not
-ruleset c: core_t; p: place_t do
+-- a drain opportunity of a core, in the drain slot or in a write slot of its core that
+-- carries no eviction, writes an urgent place first. Among places of equal rank a place
+-- passed over before goes first, which is the rotation for two places and leaves the
+-- first choice open.
+ruleset c: core_t; q: place_t do
   rule "slot writes drain"
-    s2b_count < S2B_DEPTH & drain_place[c][p].full
+    s2b_count < S2B_DEPTH & drain_place[c][q].full
+    & (urgent(c, q) | !exists p: place_t do urgent(c, p) end)
+    & (!URGENT_MARKS | drain_place[c][q].passed
+       | !exists p: place_t do
+           p != q & drain_place[c][p].passed & urgent(c, p) = urgent(c, q)
+         end)
   ==>
   begin
-    write_drain(c, p);
+    for p: place_t do
+      if URGENT_MARKS & p != q & drain_place[c][p].full then
+        assert !(drain_place[c][p].passed & holds_blocking(c, p))
+          "blocking drain passed over twice by its owner";
+        drain_place[c][p].passed := true;
+      endif;
+    endfor;
+    write_drain(c, q);
   end;
 end;
 
@@ -688,9 +846,9 @@ ruleset c: core_t; y: way_t do
       for w: word_t do evict_place[c].drained[w] := false; endfor;
       k := find(ways[y].line, CLOSED);
       if EVICT_SKIPS_ISSUED_DRAIN & k.found then
-        if wb[k.core][k.place].issued then
+        if wb[k.core][k.entry].issued then
           for w: word_t do
-            if wb[k.core][k.place].mask[w] then evict_place[c].mask[w] := false; endif;
+            if wb[k.core][k.entry].mask[w] then evict_place[c].mask[w] := false; endif;
           endfor;
         endif;
       endif;
@@ -713,7 +871,7 @@ ruleset c: core_t; y: way_t do
     -- a closed entry whose S2B_DRAIN_DONE came before the install retires now
     k := find(x, CLOSED);
     if k.found then
-      if wb[k.core][k.place].done then retire(k.core, k.place); endif;
+      if wb[k.core][k.entry].done then retire(k.core, k.entry); endif;
     endif;
     undefine miss[c];
     miss[c].state := MISS_FREE;
@@ -723,7 +881,7 @@ end;
 rule "bank takes done"
   s2b_count > 0 & (s2b[0].kind = S2B_EVICT_DONE | s2b[0].kind = S2B_DRAIN_DONE)
 ==>
-var c: core_t; p: place_t;
+var c: core_t; e: entry_t;
 begin
   c := s2b[0].core;
   if s2b[0].kind = S2B_EVICT_DONE then
@@ -731,13 +889,13 @@ begin
     undefine evict[c];
     evict[c].valid := false;
   else
-    p := s2b[0].place;
-    assert wb[c][p].state = CLOSED & wb[c][p].issued & !wb[c][p].done "unexpected DRAIN_DONE";
+    e := s2b[0].entry;
+    assert wb[c][e].state = CLOSED & wb[c][e].issued & !wb[c][e].done "unexpected DRAIN_DONE";
     -- the fill of a pending install read SDRAM before this drain was written
-    if line_taken(wb[c][p].line) & !DONE_RETIRES_BEFORE_INSTALL then
-      wb[c][p].done := true;
+    if line_taken(wb[c][e].line) & !DONE_RETIRES_BEFORE_INSTALL then
+      wb[c][e].done := true;
     else
-      retire(c, p);
+      retire(c, e);
     endif;
   endif;
   s2b_pop();
@@ -746,15 +904,15 @@ end;
 -- ownership and order
 
 invariant "one open and one closed entry per line"
-  forall c: core_t do forall p: place_t do forall k: core_t do forall q: place_t do
-    ((c != k | p != q) & wb[c][p].state != FREE & wb[c][p].state = wb[k][q].state)
-      -> wb[c][p].line != wb[k][q].line
+  forall c: core_t do forall e: entry_t do forall k: core_t do forall i: entry_t do
+    ((c != k | e != i) & wb[c][e].state != FREE & wb[c][e].state = wb[k][i].state)
+      -> wb[c][e].line != wb[k][i].line
   end end end end;
 
-invariant "one holder of the shared entry"
-  forall c: core_t do forall k: core_t do
-    (c != k & wb[c][1].state != FREE) -> wb[k][1].state = FREE
-  end end;
+invariant "one holder of each shared entry"
+  forall c: core_t do forall k: core_t do forall i: entry_t do
+    (i > 0 & c != k & wb[c][i].state != FREE) -> wb[k][i].state = FREE
+  end end end;
 
 invariant "line resident in one way"
   forall y: way_t do forall z: way_t do
@@ -767,12 +925,17 @@ invariant "line never both resident and in flight"
   end;
 
 invariant "issued drain sits in its place or its done is queued"
-  forall c: core_t do forall p: place_t do
-    (wb[c][p].state = CLOSED & wb[c][p].issued) ->
-      (drain_place[c][p].full | wb[c][p].done
+  forall c: core_t do forall e: entry_t do
+    (wb[c][e].state = CLOSED & wb[c][e].issued) ->
+      ((drain_place[c][place_of(e)].full & drain_place[c][place_of(e)].entry = e) | wb[c][e].done
       | (exists i: 0..S2B_DEPTH-1 do
-          i < s2b_count & s2b[i].kind = S2B_DRAIN_DONE & s2b[i].core = c & s2b[i].place = p
+          i < s2b_count & s2b[i].kind = S2B_DRAIN_DONE & s2b[i].core = c & s2b[i].entry = e
         end))
+  end end;
+
+invariant "blocking entry in its place is marked urgent"
+  forall k: core_t do forall p: place_t do
+    (URGENT_MARKS & holds_blocking(k, p)) -> urgent(k, p)
   end end;
 
 -- progress
