@@ -1019,9 +1019,14 @@ readers read closed entries only, which are never written, so they need no bypas
 leaves when the held register of the bank crossing is free (Bank crossing), and the next
 message is chosen in the cycle after. A B2S_URGENT carries a zero mask and stale data.
 
-Port B claims nothing in DECIDE of an install or a flush job. Such a job can wait there for its
-eviction buffer, which only an EVICT frees, and a claim would hold a DRAIN copy in the message
-register ahead of that EVICT, so the bank would deadlock. No test reaches this case.
+Port B claims nothing in DECIDE of an install or a flush job. An install starts only while its
+core's eviction buffer is empty and a flush job only while the flush buffer is empty, so neither
+waits in DECIDE, and a claim there would delay a DRAIN copy by one cycle. Were either allowed to
+start earlier, it would wait in DECIDE for its buffer, which only an EVICT frees, and a claim
+would hold a DRAIN copy in the message register ahead of that EVICT, so the bank would deadlock.
+tb_bank_install_waits_behind_drain holds an install with an entry to merge behind its full
+eviction buffer while DRAIN copies wait for the message register. With the start condition in
+place a claim in DECIDE of an install is an equivalent fault of that test.
 
 A DRAIN in the message register that the crossing has not yet taken is withdrawn in the cycle
 in which a load of its line books a fill, and it is issued again after the install, as any
@@ -1281,9 +1286,17 @@ and times.
        line's other word reads SDRAM before the drain is written, and after S2B_FILL_LINE and
        S2B_DRAIN_DONE the core that stored the drained word loads it from the fill line and
        gets the value from before its store.
+   * - B2S_URGENT names the entry that blocks the refused store and is sent again when that
+       entry retires or a DRAIN of the owner's other shared entry is issued. The slot side
+       honours a flag only for the entry that its place holds.
+     - message
+     - urgent_names_reserved, urgent_kept_at_retire and urgent_kept_at_drain (message). A
+       mark that always names the refused core's reserved entry, or that is not sent again
+       at either event, leaves a blocking entry unmarked in its drain place. The bank cases are
+       tb_bank_store_behind_refused_entry (the first two) and tb_bank_urgent_shared_place.
 
-Neither counterexample has a bank case of its own. Planted by hand into a copy of the bank,
-the first half of the guard removed fails tb_bank_taken_line_load, and an entry retired at
+The fill line guard and done_before_install have no bank case of their own. Planted by hand
+into a copy of the bank, the first half of the guard removed fails tb_bank_taken_line_load, and an entry retired at
 S2B_DRAIN_DONE during a pending install fails tb_bank_random:2 and tb_bank_random_frame:1. The
 second half of the guard is a planted fault of the bank testbench (taken_line_write_guard).
 
@@ -1348,13 +1361,6 @@ state differently.
      - The install waits until the eviction has been written, as in the pipeline model.
      - Waiting keeps both lines. In a running frame the buffer is free by then, as rule 6
        derives, and the message model keeps the error to check that derivation.
-   * - B2S_URGENT {core, entry, shared} marks the place that blocks the core's oldest refused
-       store (slot side)
-     - One B2S_URGENT when a store of a core is refused, always for that core's reserved
-       entry, and no further one until the refused store has been accepted.
-     - A refused store waits for its core's reserved entry, which the core can always open
-       once it has retired, and the drain scheduler closes the entries of a core that has a
-       refused store.
    * - The port's forwarding scan is made at every stage 1 issue of a load, a returned load
        included (pipeline model)
      - The port scans its queued stores once, when the bank grants the load, and a returned
@@ -3231,6 +3237,14 @@ names the test or run that covers it and its status.
    * - sim-bank
      - tb_bank_urgent_refused_store
      - a refused store makes the bank mark its blocking drain place urgent
+   * - sim-bank
+     - tb_bank_urgent_shared_place
+     - a mark that names one shared entry of a core is sent again when the DRAIN of that core's
+       other shared entry takes the shared place first
+   * - sim-bank
+     - tb_bank_install_waits_behind_drain
+     - an install with an entry to merge held back by its core's full eviction buffer, while
+       two DRAINs wait on b2s. Both must leave the bank before the eviction is let go.
    * - sim-bank
      - tb_bank_core_reset_attached
      - a core reset with another core attached to its fill, the fill completing for both and the

@@ -10,11 +10,11 @@ BANK_TB_TESTS := tb_bank_r2_back_to_back tb_bank_r3_refusal_order tb_bank_r8_scr
                  tb_bank_whole_line_allocation tb_bank_partial_drain tb_bank_dirty_eviction_mask \
                  tb_bank_urgent_refused_store tb_bank_core_reset_attached \
                  tb_bank_flush tb_bank_flush_random:1 tb_bank_flush_random:2 tb_bank_close_behind_sibling \
-                 tb_bank_store_behind_refused_entry \
+                 tb_bank_store_behind_refused_entry tb_bank_urgent_shared_place \
                  tb_bank_r27_fill_behind_message tb_bank_r9_forced_collision \
                  tb_bank_resident_drain_merge tb_bank_eviction_placement tb_bank_fill_answer_chain \
                  tb_bank_skid_load_behind_store \
-                 tb_bank_taken_line_load \
+                 tb_bank_taken_line_load tb_bank_install_waits_behind_drain \
                  tb_bank_random:1 tb_bank_random:2 tb_bank_random:3 tb_bank_random_frame:1
 
 # replayed model cases whose collision does not happen at the bank's timing run in a step

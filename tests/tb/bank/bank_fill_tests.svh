@@ -168,3 +168,88 @@
     $display("bookings after a message left, in edges: %p, %0d of them while the next was chosen or copied",
              step_offsets, booked_in_copy);
   endtask
+
+  // An install held back by its core's full eviction buffer must not hold back the DRAIN
+  // copies of the message register. Core 3's first miss in a set of dirty lines leaves its
+  // victim at the slot side, which holds evictions, and its second miss is a line with a
+  // closed entry, so that install has an entry to merge and a dirty victim. Two DRAINs are
+  // held on b2s meanwhile, and the second is copied while the install waits. Both must
+  // leave the bank before the eviction is let go, and the install must then place its
+  // victim.
+  task automatic install_waits_behind_drain();
+    slots.mode = 1;
+    for (int round = 0; round < 2; round++) begin
+      int set, evicts_before, core3_evicts;
+      dword_t lines [4];
+      dword_t first, second, drained [2];
+      logic [63:0] data;
+      bit left;
+
+      // every way of the set dirty
+      set = 150 + round;
+      for (int k = 0; k < 4; k++) begin
+        lines[k] = dword_of(700 + 8 * round + k, set, k % 4);
+        make_resident(k, lines[k]);
+        post_store(k, lines[k], random64(), 8'hFF);
+        stores_done(k);
+      end
+      edges(60);
+
+      // first miss, its victim held at the slot side
+      slots.hold_evicts = 1'b1;
+      evicts_before = slots.evict_log.size();
+      first = dword_of(704 + 8 * round, set, 1);
+      load(3, first, data);
+      for (int k = 0; k < 3000 && slots.evict_log.size() == evicts_before; k++) @(posedge clk_bank);
+      if (slots.evict_log.size() == evicts_before) fail($sformatf("core 3's miss in dirty set %0d evicted nothing", set));
+
+      // second miss booked and held, and a closed entry of its line
+      slots.hold_fills = 1'b1;
+      second = dword_of(705 + 8 * round, set, 2);
+      start_load(3, second);
+      edges(20);
+      post_store(4, second + 1, random64(), 8'h0F);
+      stores_done(4);
+
+      // one DRAIN held on b2s, the other behind it
+      slots.hold_messages = 1'b1;
+      slots.messages_allowed = 0;
+      drained[0] = fresh_dword(160 + round);
+      drained[1] = fresh_dword(170 + round);
+      post_store(1, drained[0], random64(), 8'h0F);
+      post_store(2, drained[1], random64(), 8'hF0);
+      stores_done(1);
+      stores_done(2);
+      edges(200);
+      if (!b2s_valid) fail("no message held on b2s before the install");
+
+      // the install waits for core 3's eviction buffer, then b2s moves again
+      slots.release_fill[int'(line_of(second))] = 1'b1;
+      finish_load(3);
+      edges(40);
+      evicts_before = slots.evict_log.size();
+      slots.hold_messages = 1'b0;
+      left = 1'b0;
+      for (int k = 0; k < 300 && !left; k++) begin
+        @(posedge clk_bank);
+        left = drains_of(drained[0]) > 0 && drains_of(drained[1]) > 0;
+      end
+      if (!left)
+        fail($sformatf("DRAINs of lines %06h and %06h still in the bank 300 edges after b2s moved, while core 3's install waited",
+                       line_of(drained[0]), line_of(drained[1])));
+
+      // the eviction let go, the install must place its own dirty victim
+      slots.hold_evicts = 1'b0;
+      slots.hold_fills = 1'b0;
+      core3_evicts = 0;
+      for (int k = 0; k < 6000 && core3_evicts == 0; k++) begin
+        @(posedge clk_bank);
+        for (int i = evicts_before; i < slots.evict_log.size(); i++)
+          core3_evicts += int'(slots.evict_log[i].core == 3'd3);
+      end
+      if (core3_evicts == 0) fail("core 3's second install placed no victim, so it never waited for its eviction buffer");
+      load(5, second + 1, data);
+      load(5, second, data);
+      wait_empty_buffer();
+    end
+  endtask

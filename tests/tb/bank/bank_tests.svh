@@ -548,6 +548,10 @@
         store_behind_refused_entry();
         final_reads();
       end
+      "tb_bank_urgent_shared_place": begin
+        urgent_shared_place();
+        final_reads();
+      end
       "tb_bank_r27_fill_behind_message": begin
         r27_fill_behind_message();
         final_reads();
@@ -570,6 +574,10 @@
       end
       "tb_bank_skid_load_behind_store": begin
         skid_load_behind_store();
+        final_reads();
+      end
+      "tb_bank_install_waits_behind_drain": begin
+        install_waits_behind_drain();
         final_reads();
       end
       "tb_bank_taken_line_load": begin
