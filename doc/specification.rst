@@ -3479,8 +3479,8 @@ records, each of which names its run. Targets not listed have not been run.
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
-     - current bank, with the array collision models: 39 passed, 0 failed, that is 27 named
-       runs (twenty-one tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
+     - current bank, with the array collision models: 42 passed, 0 failed, that is 30 named
+       runs (24 tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
        tb_bank_random_frame on one) and 12 case replays whose collision checks all hold. The 13
        malformed cases are refused (13 passed, 0 failed) and the slot model fault is caught
        (1 passed, 0 failed).
@@ -3495,7 +3495,12 @@ records, each of which names its run. Targets not listed have not been run.
        switched off) by the replay of bank_pipe_refuse_gap. refusal_squash is equivalent and
        stays listed as such, because the bank drops a refused port's stores of another sequence
        number and the squash only saves pipeline slots. The same three rows give the same
-       result within release-bank-negative on the current bank with the new tests.
+       result within release-bank-negative on the current bank with the new tests. Of the rows
+       added with the urgent mark tests, urgent_resent_at_retire is caught by
+       tb_bank_store_behind_refused_entry and urgent_resent_at_drain by
+       tb_bank_urgent_shared_place, and port_b_install_claim passes
+       tb_bank_install_waits_behind_drain as an equivalent fault (run alone, not within a full
+       release-bank-negative).
    * - release-bank-long
      - 12 passed, 0 failed (8 × 6,000 and 4 × 4,000 operations) on the current bank, built
        without the array collision models
@@ -3785,18 +3790,22 @@ Known issues
        collision checks show, and they fail as a listed miss. Retimed copies make six of these
        collisions. That of bank_model_evict_drain is made by no case, because a bank that
        follows the message model's rule 2 sends no B2S_EVICT for the line (Results).
-   * - Port B claim in DECIDE not tested
-     - No test reaches an install or flush job waiting in DECIDE for its eviction buffer while
-       a DRAIN copy is in the message register, the case in which a claim of the entry memory
-       read would deadlock the bank.
+   * - Port B claim in DECIDE equivalent
+     - An install or flush job starts only when its buffer is empty, so it never waits in
+       DECIDE, and a claim of the entry memory read there is an equivalent fault
+       (port_b_install_claim). tb_bank_install_waits_behind_drain holds an install behind
+       its full eviction buffer while DRAIN copies wait. In a copy of the bank whose installs
+       start with the buffer full, it fails with the claim and passes without it, which was
+       run by hand and is not part of the fault list.
    * - Store and FENCE bounds
      - Every store has a bound (Organization for 75 MHz), up to 359.7 µs for a store behind a
        closed entry of its line and 1,439 µs for a FENCE in the worst case. Only
        tb_bank_store_behind_refused_entry measures one case (the other core's closed entry,
-       that core refused throughout). A closed entry waiting behind the owner's other shared
-       entry in their common place has no directed test, and the message model does not
-       cover the marks. A buffer or entry that sends a second message within the wait is not
-       counted.
+       that core refused throughout). tb_bank_urgent_shared_place checks the mark for a
+       closed entry behind the owner's other shared entry but measures no wait. The message
+       model checks that a blocking entry in its place is marked and served first, with two
+       places per core and no time bound. A buffer or entry that sends a second message
+       within the wait is not counted.
    * - Bank crossing at reset assertion
      - Each crossing end clears only while both sides' FIFO clears are high (design review
        R33, shown in bank_crossing_tb). This relies on each side staying in reset longer than
