@@ -1019,9 +1019,14 @@ readers read closed entries only, which are never written, so they need no bypas
 leaves when the held register of the bank crossing is free (Bank crossing), and the next
 message is chosen in the cycle after. A B2S_URGENT carries a zero mask and stale data.
 
-Port B claims nothing in DECIDE of an install or a flush job. Such a job can wait there for its
-eviction buffer, which only an EVICT frees, and a claim would hold a DRAIN copy in the message
-register ahead of that EVICT, so the bank would deadlock. No test reaches this case.
+Port B claims nothing in DECIDE of an install or a flush job. An install starts only while its
+core's eviction buffer is empty and a flush job only while the flush buffer is empty, so neither
+waits in DECIDE, and a claim there would delay a DRAIN copy by one cycle. Were either allowed to
+start earlier, it would wait in DECIDE for its buffer, which only an EVICT frees, and a claim
+would hold a DRAIN copy in the message register ahead of that EVICT, so the bank would deadlock.
+tb_bank_install_waits_behind_drain holds an install with an entry to merge behind its full
+eviction buffer while DRAIN copies wait for the message register. With the start condition in
+place a claim in DECIDE of an install is an equivalent fault of that test.
 
 A DRAIN in the message register that the crossing has not yet taken is withdrawn in the cycle
 in which a load of its line books a fill, and it is issued again after the install, as any
@@ -1281,9 +1286,17 @@ and times.
        line's other word reads SDRAM before the drain is written, and after S2B_FILL_LINE and
        S2B_DRAIN_DONE the core that stored the drained word loads it from the fill line and
        gets the value from before its store.
+   * - B2S_URGENT names the entry that blocks the refused store and is sent again when that
+       entry retires or a DRAIN of the owner's other shared entry is issued. The slot side
+       honours a flag only for the entry that its place holds.
+     - message
+     - urgent_names_reserved, urgent_kept_at_retire and urgent_kept_at_drain (message). A
+       mark that always names the refused core's reserved entry, or that is not sent again
+       at either event, leaves a blocking entry unmarked in its drain place. The bank cases are
+       tb_bank_store_behind_refused_entry (the first two) and tb_bank_urgent_shared_place.
 
-Neither counterexample has a bank case of its own. Planted by hand into a copy of the bank,
-the first half of the guard removed fails tb_bank_taken_line_load, and an entry retired at
+The fill line guard and done_before_install have no bank case of their own. Planted by hand
+into a copy of the bank, the first half of the guard removed fails tb_bank_taken_line_load, and an entry retired at
 S2B_DRAIN_DONE during a pending install fails tb_bank_random:2 and tb_bank_random_frame:1. The
 second half of the guard is a planted fault of the bank testbench (taken_line_write_guard).
 
@@ -1348,13 +1361,6 @@ state differently.
      - The install waits until the eviction has been written, as in the pipeline model.
      - Waiting keeps both lines. In a running frame the buffer is free by then, as rule 6
        derives, and the message model keeps the error to check that derivation.
-   * - B2S_URGENT {core, entry, shared} marks the place that blocks the core's oldest refused
-       store (slot side)
-     - One B2S_URGENT when a store of a core is refused, always for that core's reserved
-       entry, and no further one until the refused store has been accepted.
-     - A refused store waits for its core's reserved entry, which the core can always open
-       once it has retired, and the drain scheduler closes the entries of a core that has a
-       refused store.
    * - The port's forwarding scan is made at every stage 1 issue of a load, a returned load
        included (pipeline model)
      - The port scans its queued stores once, when the bank grants the load, and a returned
@@ -3232,6 +3238,14 @@ names the test or run that covers it and its status.
      - tb_bank_urgent_refused_store
      - a refused store makes the bank mark its blocking drain place urgent
    * - sim-bank
+     - tb_bank_urgent_shared_place
+     - a mark that names one shared entry of a core is sent again when the DRAIN of that core's
+       other shared entry takes the shared place first
+   * - sim-bank
+     - tb_bank_install_waits_behind_drain
+     - an install with an entry to merge held back by its core's full eviction buffer, while
+       two DRAINs wait on b2s. Both must leave the bank before the eviction is let go.
+   * - sim-bank
      - tb_bank_core_reset_attached
      - a core reset with another core attached to its fill, the fill completing for both and the
        reset core's first load finding its read slot free
@@ -3465,8 +3479,8 @@ records, each of which names its run. Targets not listed have not been run.
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
-     - current bank, with the array collision models: 39 passed, 0 failed, that is 27 named
-       runs (twenty-one tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
+     - current bank, with the array collision models: 42 passed, 0 failed, that is 30 named
+       runs (24 tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
        tb_bank_random_frame on one) and 12 case replays whose collision checks all hold. The 13
        malformed cases are refused (13 passed, 0 failed) and the slot model fault is caught
        (1 passed, 0 failed).
@@ -3481,7 +3495,12 @@ records, each of which names its run. Targets not listed have not been run.
        switched off) by the replay of bank_pipe_refuse_gap. refusal_squash is equivalent and
        stays listed as such, because the bank drops a refused port's stores of another sequence
        number and the squash only saves pipeline slots. The same three rows give the same
-       result within release-bank-negative on the current bank with the new tests.
+       result within release-bank-negative on the current bank with the new tests. Of the rows
+       added with the urgent mark tests, urgent_resent_at_retire is caught by
+       tb_bank_store_behind_refused_entry and urgent_resent_at_drain by
+       tb_bank_urgent_shared_place, and port_b_install_claim passes
+       tb_bank_install_waits_behind_drain as an equivalent fault (run alone, not within a full
+       release-bank-negative).
    * - release-bank-long
      - 12 passed, 0 failed (8 × 6,000 and 4 × 4,000 operations) on the current bank, built
        without the array collision models
@@ -3771,18 +3790,22 @@ Known issues
        collision checks show, and they fail as a listed miss. Retimed copies make six of these
        collisions. That of bank_model_evict_drain is made by no case, because a bank that
        follows the message model's rule 2 sends no B2S_EVICT for the line (Results).
-   * - Port B claim in DECIDE not tested
-     - No test reaches an install or flush job waiting in DECIDE for its eviction buffer while
-       a DRAIN copy is in the message register, the case in which a claim of the entry memory
-       read would deadlock the bank.
+   * - Port B claim in DECIDE equivalent
+     - An install or flush job starts only when its buffer is empty, so it never waits in
+       DECIDE, and a claim of the entry memory read there is an equivalent fault
+       (port_b_install_claim). tb_bank_install_waits_behind_drain holds an install behind
+       its full eviction buffer while DRAIN copies wait. In a copy of the bank whose installs
+       start with the buffer full, it fails with the claim and passes without it, which was
+       run by hand and is not part of the fault list.
    * - Store and FENCE bounds
      - Every store has a bound (Organization for 75 MHz), up to 359.7 µs for a store behind a
        closed entry of its line and 1,439 µs for a FENCE in the worst case. Only
        tb_bank_store_behind_refused_entry measures one case (the other core's closed entry,
-       that core refused throughout). A closed entry waiting behind the owner's other shared
-       entry in their common place has no directed test, and the message model does not
-       cover the marks. A buffer or entry that sends a second message within the wait is not
-       counted.
+       that core refused throughout). tb_bank_urgent_shared_place checks the mark for a
+       closed entry behind the owner's other shared entry but measures no wait. The message
+       model checks that a blocking entry in its place is marked and served first, with two
+       places per core and no time bound. A buffer or entry that sends a second message
+       within the wait is not counted.
    * - Bank crossing at reset assertion
      - Each crossing end clears only while both sides' FIFO clears are high (design review
        R33, shown in bank_crossing_tb). This relies on each side staying in reset longer than
