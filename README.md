@@ -68,7 +68,7 @@ Test results are those of the specification's section Results.
 |---|---|
 | Six RV32IM cores with scratchpads | built, `sim-core` 31 passed, 0 failed, 2,425 cells and 90.19 MHz (grade 8) and 81.09 MHz (grade 7) out of context (`runs/area-cut.md`) |
 | Core ports | built, `sim-port` 54 passed, 0 failed, 577 cells |
-| Cache banks | built and reorganized for 75 MHz (specification, Organization for 75 MHz), `sim-bank` 40 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 8,915 cells and 31 DP16KD, 93.30 MHz (grade 8) and 78.43 MHz (grade 7) out of context against the 100 MHz target (`runs/area-cut.md`); `sim-bank-cases` 0 passed, 7 failed, listed miss |
+| Cache banks | built and reorganized for 75 MHz (specification, Organization for 75 MHz), `sim-bank` 42 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 8,915 cells and 31 DP16KD, 93.30 MHz (grade 8) and 78.43 MHz (grade 7) out of context against the 100 MHz target (`runs/area-cut.md`); `sim-bank-cases` 0 passed, 7 failed, listed miss |
 | SDRAM side, controller and bank crossings | built, frame of 182 cycles, `sim-sdram` passes (model 16, slot side 26, flush place 15, bank crossing 153 checks in each of four synchronizer skew settings and 78 in Icarus), 3,342 cells and 173.7 MHz (grade 8) and 131.0 MHz (grade 7) out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 340 passed, 0 failed, 4,169 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
@@ -80,7 +80,7 @@ Test results are those of the specification's section Results.
 | 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic, which leaves out installs queued behind other cores' installs; largest measured 2,220 ns with the misses spread over the banks; NOT MET when every core misses in one bank, 2,640 ns with OVER up to 30 (`runs/top-worst.md`) |
 | Store and FENCE bounds | every store has a bound, 359.7 µs for a store behind another core's refused closed entry and 1,439 µs for a FENCE; `tb_bank_store_behind_refused_entry` shows 4.25 µs |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
-| Protocol models | the pipeline model has the replay turn and the answer stage, 7 runs pass and 12 planted counterexamples are found; the message model was not rerun for the new urgent rule |
+| Protocol models | the pipeline model has the replay turn and the answer stage, 7 runs pass and 12 planted counterexamples are found; the message model has the urgent mark (named blocking entry, sent again at retirement and at a shared DRAIN, urgent places first), 4 runs pass and 7 counterexamples are found (`runs/model-checking.md`) |
 | Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` 24 of 26 caught on the reorganized bank before two rows were moved after their rewritten lines, both caught afterwards, `refusal_squash` listed equivalent |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures |
 | Fit in the LFE5U-85F | met, 68,619 logic cells of 83,640 (82.0 %), 37,462 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 55120a1, `runs/area-cut.md`) |
@@ -100,9 +100,9 @@ Test results are those of the specification's section Results.
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2 (argued from the rules, not shown in simulation). |
 | Miss bound margin | The arithmetic gives 2,410 ns direct and 2,480 ns attached, 20 ns inside 2.5 µs, and the sequential reader 1,800 ns in a frame of 1,820 ns. The bounds assume a port's path to a bank within 13.3 ns in the image, which no routed run of the product has checked. An INVALIDATE suspends the bound while it runs (3.4 µs). |
 | Store bound | Every store has a bound, but the figures are loose (359.7 µs for a store and 1,439 µs for a FENCE), and stale urgent flags can leave up to eight places urgent per core. The case of two shared entries of one owner has no directed test. |
-| Port B claim in DECIDE | An install or flush job waiting in DECIDE while a DRAIN copy holds the message register would deadlock the bank if port B claimed the entry memory read there. Port B claims it in DECIDE only for a drain, which rests on review; no test reaches the case. |
+| Port B claim in DECIDE | An install or flush starts only while its eviction buffer is empty, so no job waits in DECIDE and the claim of the entry memory read there cannot deadlock the bank. `tb_bank_install_waits_behind_drain` holds an install behind its full buffer while two DRAINs wait, and the planted claim for installs (`port_b_install_claim`) passes it, so it is listed as equivalent. A bank without the start rule and with the claim fails the test (run by hand, not in the fault list). |
 | Load behind a fill line | A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer queue, or while the fill line memory is written, waits for the whole install instead of being answered from the fill line. It costs rate, not order. |
-| Model cases and models | The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, the fill answer skid, the fill channel and DRAIN withdrawal, B2S_URGENT, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. The message model was not rerun for the urgent mark that names its entry. |
+| Model cases and models | The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, the fill answer skid, the fill channel and DRAIN withdrawal, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. The message model carries the urgent mark only in a one-way run and a run of two shared entries without loads, with two places per core and no frame, so it does not show the time bound. |
 | Crossing bounds | `make release-crossings` checks every routed endpoint between clocks against the specification's crossing table. It was last run on the image without the MACs and DIO (8439da6: 3,966 within bound, 0 over, 0 unmapped, tightest 9.99 of 10 ns). The MAC and DIO crossings are in the table and the map, and the map traced on the packed product left 0 endpoints unmapped, but no routed product exists to check their delays. Data held in LUT RAM or EBR crosses inside the memory, which nextpnr does not time. |
 | Bank crossing clears | A bank crossing clears its pointers and toggles only while both sides' FIFO clears are high (R33), and s2b_valid is cleared on clk_bank (R34). A reset that begins within a few cycles of the previous release is not simulated, and the testbench models the bank and the slot side. |
 | Core port at a bank reset edge | Fixed (R35): `tb_port_answer_at_bank_reset` cuts answer, grant and accept edges. A split inside the bank is not modelled, and a store whose acceptance the port missed is accepted twice after the reset, which can overwrite another core's later write of the same bytes (stated in the specification). |

@@ -157,3 +157,25 @@ an overflow assertion, was not changed for them.
   retired at S2B_DRAIN_DONE whatever the install), the fault was caught by tb_bank_random:2 and
   tb_bank_random_frame:1 and passed tb_bank_random:1 and tb_bank_random:3.
 - The specification's section on the message model was brought up to date afterwards.
+
+## Urgent marks
+
+The model now has the urgent mark of the specification (Organization for 75 MHz): the mark
+names the blocking entry, is sent again when that entry retires and when a DRAIN of the
+owner's other shared entry is issued, and the slot side serves urgent places first. A store is
+looked up in the step that posts it. `make model-message`, 2 threads for the passing runs and 1
+for the negative ones, 5 min 50 s in all:
+
+| Run | States | Rules fired | Wall |
+|---|---|---|---|
+| message (2 ways, no marks) | 550,900 | 4,435,335 | 47 s |
+| message_1way (no marks) | 195,100 | 1,487,238 | 12 s |
+| message_urgent (1 way, marks) | 2,779,179 | 22,057,518 | 197 s |
+| message_urgent_shared (two shared entries, no loads) | 112,109 | 552,955 | 6 s |
+
+The three new negative runs (a mark naming the reserved entry, a mark not sent again at
+retirement, a mark not sent again at a shared DRAIN) give their counterexamples in 7 to 12
+steps, and the four earlier ones still do. The two-way run carries no marks, because with them
+it passed 4.4 million states in 600 s without finishing. The shared-place run has no loads,
+and the model has two places per core instead of eight and no frame, so it shows that the
+marks land on the right entry and that urgent places go first, not the time bound.
