@@ -66,9 +66,10 @@ Within one cycle the work is applied in this order:
 6. The drain scheduler's close is applied, so a store and a close that meet apply the store
    first.
 7. The fill line at the head answers one attached load, or with none left is taken.
-8. Port B ends its job (retire of a drained entry, tag write and miss free of an install). The
+8. A victim word lands in its eviction buffer.
+9. Port B ends its job (retire of a drained entry, tag write and miss free of an install). The
    end of an install releases every returned load.
-9. The stages advance.
+10. The stages advance.
 
 A booked fill is answered in two parts. When its critical word arrives, the owner's load is
 answered with the open entry, then the closed entry, merged over the fill word as the tables
@@ -98,8 +99,10 @@ Checks
      - A load is compared with the serialized value when it is answered (in stage 5, at the
        critical word or from the fill line at the head), unless its port's scan holds an older
        store of its own to the word. A load must never use a word that stage 2 read while port
-       B wrote it, or a fill line word that stage 3 read before or while it was written. An
-       install must never read a fill line word before it is written. Every word, seen through
+       B wrote it, a fill line word that stage 3 read before or while it was written, or an
+       eviction buffer word that has not landed. An install must never read a fill line word
+       before it is written, and an eviction must never write a word that has not landed.
+       Every word, seen through
        the open entry, the closed entry, the array, the eviction buffer, an answered or taken
        fill and SDRAM in that order, holds the last accepted store.
    * - Order
@@ -118,7 +121,7 @@ Checks
      - In the progress runs, once two cycles pass without a completion the environment must act
        whenever it can (close an entry, start port B, deliver a fill, write an eviction or a
        drain). A load answer or a store acceptance must then come within ``LIMIT`` cycles,
-       which is 10 in progress_stores and 11 in progress_loads.
+       which is 10 in progress_stores, 11 in progress_loads and 16 in progress_victim.
 
 Decisions
 ^^^^^^^^^
@@ -144,13 +147,18 @@ These rules were fixed while writing the model, and the bank follows them.
    already given every load in stages 2 to 4 the written word, and a load in stage 5 in that
    cycle still finds the entry, whose retirement is applied after stage 5. This meets the
    retirement rule without a further wait.
-#. An install reads its victim into the eviction buffer and invalidates the tag in its first
-   cycle, writes the words of the fill line memory with the closed entry merged (their dirty
-   bits set), and writes the tag last. The open entry stays newer than the array.
+#. An install invalidates the tag in its first cycle and places a dirty victim in the eviction
+   buffer in the same cycle, writes the words of the fill line memory with the closed entry
+   merged (their dirty bits set), and writes the tag last. The open entry stays newer than the
+   array. Each victim word is read by the write of its fill word, so the victim's words land in
+   the buffer one a cycle from the cycle after the first fill write, and the last lands after
+   the install has ended (``VICTIM_IN_WRITE``). A load that finds its word of the buffer not yet
+   landed returns to stage 1 and is issued again at once (``VICTIM_GUARD``). The slot side
+   writes an eviction only once every word has landed (``EVICT_AFTER_LANDING``).
 #. A load that misses while its core's miss table entry still waits for its install, or whose
    line's S2B_FILL_LINE holds the head of the answer queue or is taken without a stage 3 read
    that counts, returns to stage 1. It waits in the bank for the end of the next install and then
-   goes ahead of every port.
+   goes ahead of every port. A load returned for a victim word not yet landed does not wait.
 #. A scrub carries the word that its load corrected, as the bypass kept it, and is dropped if
    port B writes that way and word in the cycle of the load's stage 5 or later. A write in the
    cycle of stage 5 does not reach the load through the bypass, so the scrub queued in that cycle
@@ -166,8 +174,8 @@ Runs
 compiles it with ``cc -O2 -mcx16 -pthread`` and runs it on two threads with a limit of 300 s.
 Any error, deadlock or time-out fails the target. It then switches each fix off in turn, runs
 that model on one thread, and fails unless the named error is found. The figures below are from
-the last ``make model``, which took 17 min 27 s for both models with compilation. Its longest
-pipeline run was the negative run progress_loads_bound (123 s).
+the last ``make model-pipeline``, which took 16 min 47 s with compilation. Its longest run that
+passes was refuse (124 s).
 
 .. list-table::
    :header-rows: 1
@@ -190,38 +198,50 @@ pipeline run was the negative run progress_loads_bound (123 s).
      - 1 store, 1 load
      - misses in adjacent cycles, attach, load behind store, scrub, bypass, eviction, answer
        from a taken line
-     - 1,444,611
-     - 43 s
+     - 1,637,415
+     - 52 s
    * - forward
      - 2 stores, 1 load
      - 1 load
      - own store forwarding, refusal with a load in flight
-     - 678,226
-     - 17 s
+     - 814,531
+     - 23 s
    * - replay
      - 1 store, 2 loads
      - 1 store
      - returned load while the own miss entry waits for its install, answer from a taken line
-     - 380,075
-     - 11 s
+     - 381,108
+     - 12 s
    * - refuse
      - 3 stores
      - 1 store, 1 load
      - refusal and replay with a miss in flight
-     - 3,576,592
-     - 112 s
+     - 3,927,024
+     - 124 s
    * - progress_stores
      - as stores
      - as stores
      - bounded wait
      - 92,757
-     - 3 s
+     - 2 s
    * - progress_loads
      - as loads
      - as loads
      - bounded wait
-     - 2,595,263
-     - 71 s
+     - 2,873,001
+     - 82 s
+   * - victim
+     - 1 store, 2 loads
+     - 1 load
+     - a load of a dirty victim while its words land, eviction after landing
+     - 505,330
+     - 15 s
+   * - progress_victim
+     - as victim
+     - as victim
+     - bounded wait
+     - 695,586
+     - 18 s
 
 The loads and progress_loads runs inject one single-bit error. The longest wait in
 progress_stores is a refused store that waits for its entry to be closed and drained on port B
@@ -229,14 +249,17 @@ and is then replayed. In progress_loads it is a load that reaches stage 5 in the
 its line's S2B_FILL_LINE holds the head, returns to stage 1 and waits for the install, 11 cycles
 without a completion (with ``LIMIT`` = 10 the run failed after 20 steps). The negative runs
 progress_bound (progress_stores with ``LIMIT`` = 8) and progress_loads_bound (progress_loads
-with ``LIMIT`` = 10) must fail.
+with ``LIMIT`` = 10) must fail. progress_victim passes with ``LIMIT`` = 16 and fails with 15,
+and gives the same two results with the victim read before the invalidate
+(``VICTIM_IN_WRITE`` = false), so the later landing does not lengthen the longest wait of that
+run.
 
 Counterexamples
 ^^^^^^^^^^^^^^^
 
 Each fix switched off gives a counterexample. The first seven are kept as bank testbench cases,
-and the two fill line guards, which fail in 14 steps each, are covered by the bank test
-tb_bank_taken_line_load.
+the two fill line guards, which fail in 14 steps each, are covered by the bank test
+tb_bank_taken_line_load, and the two victim landing rules by tb_bank_eviction_placement.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +299,14 @@ tb_bank_taken_line_load.
      - the second load is of the other word, and stage 3 reads that word in the cycle after the
        take, in which it is written
      - tb_bank_taken_line_load
+   * - victim landing guard (``VICTIM_GUARD``)
+     - core 0 stores to a line and installs it, loads its other word as the install of core 1's
+       fill evicts the line, and stage 5 answers from the eviction buffer with a word that has
+       not landed (19 steps)
+     - tb_bank_eviction_placement
+   * - eviction after landing (``EVICT_AFTER_LANDING``)
+     - the slot side writes the eviction of a victim whose words have not all landed
+     - tb_bank_eviction_placement
 
 The cases give the model's events at the model's cycles on ports 0 and 1 with line L and word w
 at dword (L << 12) | w. Because the bank has shared entries, the refusal cases first fill them
@@ -295,7 +326,9 @@ Limits of the model
   to the message model.
 * The install lasts three cycles and a line has two words. A taken line is written in the cycle
   of the take and one more, where the bank needs three more, so the guarded window after a
-  take is shorter than in the bank.
+  take is shorter than in the bank. The victim words land from the cycle after the first fill
+  write, the last in the cycle after the install ends. In the bank they land from three cycles
+  after the first fill write, the last two cycles after the install ends.
 * With two cores a fill has at most one attached load, so the bank's choice of the next attached
   load a cycle ahead, and the skip of a stale choice, are not modeled. The model may answer an
   attached load a cycle earlier than the bank.

@@ -12,7 +12,9 @@ MODEL_PIPELINE_RUNS := \
   replay:STORES0=1,STORES1=1,LOADS0=2,LOADS1=0,INJECTS=0 \
   refuse:STORES0=3,STORES1=1,LOADS0=0,LOADS1=1,INJECTS=0 \
   progress_stores:PROGRESS=true,STORES0=3,STORES1=1,LOADS0=0,LOADS1=0,INJECTS=0 \
-  progress_loads:PROGRESS=true,LIMIT=11,STORES0=1,STORES1=1,LOADS0=1,LOADS1=1,INJECTS=1
+  progress_loads:PROGRESS=true,LIMIT=11,STORES0=1,STORES1=1,LOADS0=1,LOADS1=1,INJECTS=1 \
+  victim:STORES0=1,STORES1=0,LOADS0=2,LOADS1=1,INJECTS=0 \
+  progress_victim:PROGRESS=true,LIMIT=16,STORES0=1,STORES1=0,LOADS0=2,LOADS1=1,INJECTS=0
 
 # each fix switched off must give its counterexample, and a short bound must fail. these
 # run on one thread, so that the first error found is always the same
@@ -28,7 +30,9 @@ MODEL_PIPELINE_NEGATIVE := \
   fill_taken_guard:FILL_TAKEN_GUARD=false,STORES0=1,STORES1=1,LOADS0=2,LOADS1=0,INJECTS=0:load~used~a~word~read~while~it~was~written \
   fill_write_guard:FILL_WRITE_GUARD=false,STORES0=1,STORES1=1,LOADS0=2,LOADS1=0,INJECTS=0:load~used~a~word~read~while~it~was~written \
   progress_bound:PROGRESS=true,LIMIT=8,STORES0=3,STORES1=1,LOADS0=0,LOADS1=0,INJECTS=0:a~request~waited~the~bound \
-  progress_loads_bound:PROGRESS=true,LIMIT=10,STORES0=1,STORES1=1,LOADS0=1,LOADS1=1,INJECTS=1:a~request~waited~the~bound
+  progress_loads_bound:PROGRESS=true,LIMIT=10,STORES0=1,STORES1=1,LOADS0=1,LOADS1=1,INJECTS=1:a~request~waited~the~bound \
+  victim_guard:VICTIM_GUARD=false,STORES0=1,STORES1=0,LOADS0=2,LOADS1=1,INJECTS=0:load~used~a~word~read~while~it~was~written \
+  evict_landing:EVICT_AFTER_LANDING=false,STORES0=1,STORES1=0,LOADS0=2,LOADS1=1,INJECTS=0:eviction~wrote~a~victim~word~before~it~landed
 
 .PHONY: model-pipeline
 

@@ -33,6 +33,14 @@ const
   REPLAY_FIRST: false;
   ANSWER_STAGE: true;
 
+  -- an install over a dirty victim reads each victim word in the cycle that writes the fill
+  -- word, so the eviction buffer is set before its words land. A load that finds its word
+  -- not landed goes back to stage 1 at once, and the eviction is written only once every
+  -- word has landed.
+  VICTIM_IN_WRITE: true;
+  VICTIM_GUARD: true;
+  EVICT_AFTER_LANDING: true;
+
   -- progress run: after PATIENCE cycles without a completion the environment acts
   -- whenever it can, and a completion must follow within LIMIT cycles
   PROGRESS: false;
@@ -136,6 +144,7 @@ type
     line: line_t;
     data: words_t;
     mask: mask_t;
+    landed: mask_t;
   end;
 
   scrub_t: record
@@ -195,6 +204,7 @@ var
   evict: array [core_t] of evict_t;
   scrub: scrub_t;
   port_b: port_b_t;
+  victim_land: fill_write_t;
   refused: array [core_t] of boolean;
   refused_seq: array [core_t] of seq_t;
   injects_left: 0..INJECTS;
@@ -597,7 +607,7 @@ end;
 -- stage 5, whose table changes reach the lookups in stages 2 to 4
 procedure stage5();
 var s: lookup_t; c: core_t; x: line_t; w: word_t; o, k: entry_opt_t; v: value_t;
-    done, taken, live, held: boolean;
+    done, taken, live, held, stale: boolean;
 begin
   s := pipe[5];
   c := s.port;
@@ -660,6 +670,7 @@ begin
   endfor;
 
   done := true;
+  stale := false;
   if o != NONE & wb[o].mask[w] then
     v := wb[o].data[w];
   elsif k != NONE & wb[k].mask[w] then
@@ -668,7 +679,16 @@ begin
     v := s.data;
   elsif exists j: core_t do s.evicts[j] & evict[j].valid end then
     for j: core_t do
-      if s.evicts[j] & evict[j].valid then v := evict[j].data[w]; endif;
+      if s.evicts[j] & evict[j].valid then
+        if evict[j].landed[w] then
+          v := evict[j].data[w];
+        elsif VICTIM_GUARD then
+          stale := true;
+          done := false;
+        else
+          v := GARBLED;
+        endif;
+      endif;
     endfor;
   elsif taken & s.fill_read then
     v := s.fill_data;
@@ -685,7 +705,9 @@ begin
     scrub.written := pb_write.valid & pb_write.way = s.way & pb_write.word = w;
   endif;
 
-  if done then
+  if stale then
+    port[c].load := LOAD_READY;
+  elsif done then
     check(c, v);
     response.kind := RSP_LOAD;
     response.port := c;
@@ -728,6 +750,7 @@ begin
           evict[c].line := ways[y].line;
           evict[c].data := ways[y].data;
           evict[c].mask := ways[y].dirty;
+          for u: word_t do evict[c].landed[u] := !VICTIM_IN_WRITE; endfor;
           note_evict(2, 5, c, true, ways[y].line);
         endif;
         port_b_invalidate(y);
@@ -784,6 +807,16 @@ begin
       undefine port_b;
       port_b.kind := PB_IDLE;
     else
+      if port_b.step = 1 & VICTIM_IN_WRITE then
+        c := port_b.core;
+        if evict[c].valid then
+          if !evict[c].landed[0] then
+            victim_land.busy := true;
+            victim_land.core := c;
+            victim_land.word := 0;
+          endif;
+        endif;
+      endif;
       port_b.step := port_b.step + 1;
     endif;
   case PB_DRAIN:
@@ -851,12 +884,19 @@ begin
   return !resident(wb[e].line) & !filling(wb[e].line) & !evicting(wb[e].line);
 end;
 
+-- an eviction buffer that the slot side may write
+function evict_ready(c: core_t): boolean;
+begin
+  if !evict[c].valid then return false; endif;
+  return !EVICT_AFTER_LANDING | forall w: word_t do evict[c].landed[w] end;
+end;
+
 -- answers queue behind a fill line at the head
 function slot_work(): boolean;
 begin
   if head.busy then return false; endif;
   return (exists c: core_t do miss[c].state = MISS_BOOKED | miss[c].state = MISS_ANSWERED
-           | evict[c].valid end)
+           | evict_ready(c) end)
     | (exists e: entry_t do sdram_drain_ok(e) end);
 end;
 
@@ -904,6 +944,8 @@ begin
   head.busy := false;
   undefine fill_write;
   fill_write.busy := false;
+  undefine victim_land;
+  victim_land.busy := false;
   undefine pb_write;
   pb_write.valid := false;
   injects_left := INJECTS;
@@ -1083,6 +1125,18 @@ begin
   endif;
   if head.busy then answer_head(writing); endif;
 
+  -- a victim word read by a fill write lands in the eviction buffer at the end of the cycle
+  if victim_land.busy then
+    c := victim_land.core;
+    if evict[c].valid then evict[c].landed[victim_land.word] := true; endif;
+    if victim_land.word = NWORD - 1 then
+      undefine victim_land;
+      victim_land.busy := false;
+    else
+      victim_land.word := victim_land.word + 1;
+    endif;
+  endif;
+
   port_b_finish();
   undefine pb_write;
   pb_write.valid := false;
@@ -1108,6 +1162,7 @@ function busy(): boolean;
 begin
   return outstanding() | pipe[2].valid | pipe[3].valid | pipe[4].valid | pipe[5].valid
     | response.kind != RSP_NONE | port_b.kind != PB_IDLE | head.busy | fill_write.busy
+    | victim_land.busy
     | (exists j: core_t do pending[j].valid end)
     | (exists e: entry_t do closable(e) end) | port_b_work();
 end;
@@ -1197,13 +1252,14 @@ ruleset c: core_t do
   end;
 
   rule "eviction written"
-    evict[c].valid & !head.busy
+    evict_ready(c) & !head.busy
   ==>
   var x: line_t;
   begin
     x := evict[c].line;
     for w: word_t do
       if evict[c].mask[w] then
+        assert evict[c].landed[w] "eviction wrote a victim word before it landed";
         assert evict[c].data[w] <= sdram[x][w] "eviction wrote an older value over a newer one";
         sdram[x][w] := evict[c].data[w];
       endif;
@@ -1246,6 +1302,7 @@ rule "quiescent"
   & port[0].loads_left = 0 & port[1].loads_left = 0
   & !pipe[2].valid & !pipe[3].valid & !pipe[4].valid & !pipe[5].valid
   & response.kind = RSP_NONE & port_b.kind = PB_IDLE & !head.busy & !fill_write.busy
+  & !victim_land.busy
   & !(exists e: entry_t do wb[e].state != FREE end)
   & !(exists k: core_t do miss[k].state != MISS_FREE | evict[k].valid end)
 ==>
