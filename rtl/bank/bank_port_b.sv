@@ -19,10 +19,12 @@ module bank_port_b
   input  logic [7:0]           buffer_mask,
   input  logic                 buffer_used,
   input  logic                 buffer_full,
+  input  logic [3:0]           entry_touched,
   input  logic                 evict_free,
 
   // results
   output logic                 victim_load,
+  output logic [2:0]           victim_index,
   output logic [1:0]           victim_word,
   output logic [63:0]          victim_data,
   output logic                 victim_valid,
@@ -95,6 +97,11 @@ module bank_port_b
   logic [3:0]  victim_pending;
   logic [7:0]  dirty_words;
   logic        allocate;
+
+  // an install over a dirty victim reads each victim dword in the cycle that writes its
+  // fill dword, and those reads land after the install has ended
+  logic        victim_in_write;
+  logic [2:0]  victim_owner;
 
   // dirty words per set, way w in bits [8w+7:8w], and the pseudo-lru bits
   logic [31:0] dirty_set, dirty_write_data;
@@ -225,12 +232,8 @@ module bank_port_b
   end
 
   logic        victim_dirty;
-  logic [3:0]  victim_dwords;
 
   assign victim_dirty = way_valid(read_flat, install_way) && way_byte(dirty_held, install_way) != '0;
-
-  // the whole victim line is read, so loads of any word can be served from the buffer
-  assign victim_dwords = 4'hF;
 
   // A read is used three cycles after it is issued. The array output and the ecc
   // decode each get a cycle of their own, because together they exceed the period.
@@ -238,20 +241,25 @@ module bank_port_b
   logic [1:0]  issue_way, issue_word, write_way;
   logic [9:0]  write_index;
   logic [63:0] issue_wdata;
-  logic [2:0]  read_valid;
+  logic [2:0]  read_valid, capture_valid;
   logic [1:0]  read_word_pipe [3];
   logic [71:0] read_word_q;
   logic [63:0] read_corrected;
   logic        read_uncorrectable;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) read_valid <= '0;
-    else     read_valid <= {read_valid[1:0], read_issue};
+    if (rst) begin
+      read_valid    <= '0;
+      capture_valid <= '0;
+    end else begin
+      read_valid    <= {read_valid[1:0], read_issue};
+      capture_valid <= {capture_valid[1:0], write_pending && victim_in_write};
+    end
   end
 
   // a correctable word is corrected, an uncorrectable one kept as read
   always_ff @(posedge clk) begin
-    read_word_pipe[0]  <= issue_word;
+    read_word_pipe[0]  <= write_pending ? write_index[1:0] : issue_word;
     read_word_pipe[1]  <= read_word_pipe[0];
     read_word_pipe[2]  <= read_word_pipe[1];
     read_word_q        <= data_word;
@@ -334,6 +342,23 @@ module bank_port_b
     for (int k = 3; k >= 0; k--) if (victim_pending[k]) victim_next = 2'(k);
   end
 
+  // a drain steps only over the dwords that its entry wrote
+  logic [1:0] touched_first, touched_after;
+  logic       touched_more;
+
+  always_comb begin
+    touched_first = '0;
+    touched_after = word;
+    touched_more  = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      if (entry_touched[k]) touched_first = 2'(k);
+      if (entry_touched[k] && 2'(k) > word) begin
+        touched_after = 2'(k);
+        touched_more  = 1'b1;
+      end
+    end
+  end
+
   // tag writes, issued here and landing a cycle later
   logic       issue_tag_enable, issue_tag_write, tag_pending;
   logic [7:0] issue_tag_set, tag_pending_set;
@@ -346,11 +371,14 @@ module bank_port_b
   always_comb begin
     source_word_next = word;
     case (state)
-      DECIDE:     source_word_next = (op.kind == PB_SCRUB || op.kind == PB_INJECT) ? op.word : '0;
+      DECIDE:     source_word_next = (op.kind == PB_SCRUB || op.kind == PB_INJECT) ? op.word
+                                   : op.kind == PB_ENTRY ? touched_first : '0;
       INVALIDATE: source_word_next = '0;
-      WRITE:      if (op.kind != PB_SCRUB && !(drain_write && dword_used && !dword_full))
+      WRITE:      if (drain_write && !(dword_used && !dword_full))
+                    source_word_next = touched_after;
+                  else if (op.kind != PB_SCRUB && !drain_write)
                     source_word_next = word + 2'd1;
-      MERGE:      if (op.kind == PB_ENTRY) source_word_next = word + 2'd1;
+      MERGE:      if (op.kind == PB_ENTRY) source_word_next = touched_after;
       default: ;
     endcase
   end
@@ -378,6 +406,8 @@ module bank_port_b
       victim_pending    <= '0;
       dirty_words       <= '0;
       allocate          <= 1'b0;
+      victim_in_write   <= 1'b0;
+      victim_owner      <= '0;
     end else begin
       case (state)
         IDLE: if (start) begin
@@ -407,12 +437,13 @@ module bank_port_b
           state       <= IDLE;
           case (op.kind)
             PB_INSTALL: begin
-              way <= install_way;
+              way          <= install_way;
+              victim_owner <= op.index;
               if (!victim_dirty) begin
                 state <= INVALIDATE;
               end else if (evict_free) begin
-                victim_pending <= victim_dwords;
-                state          <= VICTIM;
+                victim_in_write <= 1'b1;
+                state           <= VICTIM;
               end else begin
                 state <= DECIDE;
               end
@@ -437,7 +468,8 @@ module bank_port_b
             end
             // one dirty line of the set a time, written back through the flush buffer
             PB_FLUSH: begin
-              way <= dirty_way;
+              way          <= dirty_way;
+              victim_owner <= op.index;
               if (any_dirty) begin
                 if (evict_free) begin
                   victim_pending <= 4'hF;
@@ -451,7 +483,8 @@ module bank_port_b
           endcase
         end
 
-        // dirty dwords of the victim, read one a cycle
+        // The dwords of a flush victim are read one a cycle. An install holds its victim key
+        // here for one cycle, because the lookups compare with it a cycle ahead.
         VICTIM: begin
           if (victim_pending != '0) begin
             victim_pending[victim_next] <= 1'b0;
@@ -474,7 +507,7 @@ module bank_port_b
               if (!write_pending) state <= WAIT;
             end else begin
               dirty_words <= with_pair(dirty_words, word, drain_halves);
-              if (word == 2'd3) state <= INSTALL_TAG;
+              if (!touched_more) state <= INSTALL_TAG;
             end
           end else begin
             dirty_words <= with_pair(dirty_words, word,
@@ -491,8 +524,8 @@ module bank_port_b
         MERGE: begin
           if (op.kind == PB_ENTRY) begin
             dirty_words <= with_pair(dirty_words, word, drain_halves);
-            if (word == 2'd3) state <= INSTALL_TAG;
-            else              state <= WRITE;
+            if (!touched_more) state <= INSTALL_TAG;
+            else               state <= WRITE;
           end else begin
             state <= IDLE;
           end
@@ -501,6 +534,11 @@ module bank_port_b
         INSTALL_TAG: begin
           if (drain_write) state <= IDLE;
           else             state <= DONE;
+        end
+
+        DONE: begin
+          victim_in_write <= 1'b0;
+          state           <= IDLE;
         end
 
         CLEAN: state <= IDLE;
@@ -688,7 +726,8 @@ module bank_port_b
   end
 
   // results
-  assign victim_load  = read_valid[2] && state == VICTIM;
+  assign victim_load  = read_valid[2] && state == VICTIM || capture_valid[2];
+  assign victim_index = victim_owner;
   assign victim_word  = read_word_pipe[2];
   assign victim_data  = read_corrected;
   assign victim_cycle = state == INVALIDATE && op.kind == PB_INSTALL

@@ -101,6 +101,10 @@ module cache_bank
   key_t              evict_key [NEVICT];
   logic [7:0]        evict_words_read;
 
+  // dwords of an install's victim that have reached its eviction buffer
+  logic              victim_filling, s5_evict_stale;
+  logic [3:0]        victim_loaded;
+
   // entry rows of byte flags and data and the fill lines in block ram, eviction lines in lut ram
   logic [2:0][71:0] entry_read;
   logic [63:0]      evict_line_read;
@@ -127,6 +131,7 @@ module cache_bank
 
   // port b results
   logic        victim_load, victim_valid, victim_cycle, fill_done, entry_done, entry_absent, set_clean;
+  logic [2:0]  victim_index;
   logic [1:0]  victim_word;
   logic [63:0] victim_data;
   key_t        victim_key;
@@ -553,7 +558,8 @@ module cache_bank
         s5_answer = 1'b1;
         s5_error  = s5_uncorrectable;
       end else if (|(s5_evict & evict_valid)) begin
-        s5_answer = 1'b1;
+        s5_answer = !s5_evict_stale;
+        s5_replay = s5_evict_stale;
       end else if (s5_fill_taken && s5_fill_read) begin
         s5_answer = 1'b1;
       end else if (miss_busy || s5_fill_held) begin
@@ -804,6 +810,7 @@ module cache_bank
   logic [63:0] pb_fill_data, pb_buffer_data;
   logic [7:0]  pb_buffer_mask;
   logic        pb_buffer_used, pb_buffer_full;
+  logic [3:0]  pb_entry_touched;
   logic        pb_evict_free;
   logic        pb_uncorrectable;
   logic        lru_update;
@@ -814,8 +821,9 @@ module cache_bank
     .source_word(pb_source_word), .source_word_next(pb_source_word_next),
     .source_next(pb_source_next), .fill_data(pb_fill_data),
     .buffer_data(pb_buffer_data), .buffer_mask(pb_buffer_mask),
-    .buffer_used(pb_buffer_used), .buffer_full(pb_buffer_full), .evict_free(pb_evict_free),
-    .victim_load, .victim_word, .victim_data, .victim_valid, .victim_cycle, .victim_key,
+    .buffer_used(pb_buffer_used), .buffer_full(pb_buffer_full),
+    .entry_touched(pb_entry_touched), .evict_free(pb_evict_free),
+    .victim_load, .victim_index, .victim_word, .victim_data, .victim_valid, .victim_cycle, .victim_key,
     .victim_mask,
     .fill_done, .entry_done, .set_clean, .entry_absent, .done_index,
     .uncorrectable(pb_uncorrectable),
@@ -833,6 +841,29 @@ module cache_bank
   );
 
   assign lru_update = s5_load && stage5.hit && s5_answer;
+
+  // The eviction buffer of an install is set when the victim is placed, and its dwords land
+  // from the fill writes on, up to two cycles after the install ends. A load in stage 4 that
+  // reads a dword not yet landed, including in the cycle of the placement, goes back to stage
+  // 1 and is issued again at once. Its EVICT waits for the last dword.
+  always_ff @(posedge clk_bank or posedge rst_bank) begin
+    if (rst_bank) begin
+      victim_filling <= 1'b0;
+      victim_loaded  <= '0;
+    end else if (evict_set && pb_op.kind == PB_INSTALL) begin
+      victim_filling <= 1'b1;
+      victim_loaded  <= '0;
+    end else if (victim_load) begin
+      victim_loaded[victim_word] <= 1'b1;
+      if ((victim_loaded | 4'(1 << victim_word)) == 4'hF) victim_filling <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_bank) begin
+    s5_evict_stale <= victim_cycle && pb_op.kind == PB_INSTALL && !(|read_match.evict)
+                   || victim_filling && |read_match.evict && evict_index == victim_index
+                      && !victim_loaded[read_word];
+  end
 
   // sources of the dword that port b writes: the fill line or the scrub word, and the
   // closed entry of an installed line or the drained entry
@@ -863,6 +894,7 @@ module cache_bank
   logic pb_touched;
 
   always_ff @(posedge clk_bank) begin
+    pb_entry_touched <= touched_read[2];
     pb_touched     <= pb_entry_valid_next && touched_read[2][pb_source_word_next];
     pb_buffer_used <= pb_entry_valid_next && touched_read[2][pb_source_word_next]
                    && |dword_read[2:1];
@@ -1101,7 +1133,8 @@ module cache_bank
 
   always_comb begin
     for (int c = 0; c < NEVICT; c++)
-      evict_ready[c] = evict_valid[c] && !evict_issued[c];
+      evict_ready[c] = evict_valid[c] && !evict_issued[c]
+                    && !(victim_filling && victim_index == 3'(c));
     for (int e = 0; e < NENTRY; e++)
       drain_ready[e] = wb_state[e] == CLOSED && wb_absent[e] && !wb_issued[e] && !wb_done[e]
                     && !line_filling[e] && !line_evicting[e]
@@ -1434,16 +1467,18 @@ module cache_bank
       for (int c = 0; c < NCORE; c++)
         if (free_miss_now[c]) miss_state[c] <= MISS_FREE;
 
-      // loads sent back to stage 1 wait for an install
+      // Loads sent back to stage 1 wait for an install, or go again at once when their
+      // eviction buffer dword had not landed. A load issued again in the cycle in which an
+      // install ends is not released a second time.
+      for (int c = 0; c < NCORE; c++)
+        if (replay_valid[c] && |free_miss_now) replay_ready[c] <= 1'b1;
       if (replay_issue) begin
         replay_valid[replay_core] <= 1'b0;
         replay_ready[replay_core] <= 1'b0;
       end
-      for (int c = 0; c < NCORE; c++)
-        if (replay_valid[c] && |free_miss_now) replay_ready[c] <= 1'b1;
       if (s5_replay) begin
         replay_valid[s5_port] <= 1'b1;
-        replay_ready[s5_port] <= |free_miss_now;
+        replay_ready[s5_port] <= |free_miss_now || s5_evict_stale;
       end
 
       // eviction buffer
@@ -1618,7 +1653,7 @@ module cache_bank
 
   bank_line_ram #(.ROW_BITS(5), .READS(1)) evict_ram (
     .clk(clk_bank),
-    .write(victim_load), .write_row({done_index, victim_word}), .write_bytes(8'hFF),
+    .write(victim_load), .write_row({victim_index, victim_word}), .write_bytes(8'hFF),
     .write_data(victim_data),
     .read_row(evict_step ? {out_index, out_word[1:0]} : {evict_index, read_word}),
     .read_data(evict_line_read)
