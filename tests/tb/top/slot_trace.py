@@ -19,6 +19,7 @@ HEAD_LEAD_NS = 20
 #   B bank core               miss booked, R bank core  load returned to stage 1
 #   N bank core               store refused
 #   P bank kind index         port B job started, kind as port_b_kind_t
+#   E bank                    port B idle again
 #   I bank core               install done, V bank core  victim placed
 #   M bank kind core          message to the slot side, A bank kind core  answer taken
 #   L core address            bank load sent, Q core  answer, S core address  store posted
@@ -46,6 +47,32 @@ def phases(events):
             found.append((text, start[0], time))
             start = None
     return found
+
+
+# port B cycles a frame of each bank by job kind, from each job's start to its end
+def port_b_budget(window, frames, out):
+    if len(frames) < 2:
+        return
+    cycle = 1000 / 75
+    span = frames[-1] - frames[0]
+    ordered = sorted(window, key=lambda e: (e[0], e[1] != "E"))
+    busy = collections.defaultdict(collections.Counter)
+    running = {}
+    for t, k, f in ordered:
+        if k == "P":
+            running[f[0]] = (t - cycle, JOBS.get(int(f[1]), f[1]))
+        elif k == "E" and f[0] in running:
+            begin, job = running.pop(f[0])
+            lo, hi = max(begin, frames[0]), min(t - cycle, frames[-1])
+            if hi > lo:
+                busy[f[0]][job] += hi - lo
+    count = len(frames) - 1
+    if running and not busy:
+        print("  FAIL port B: the trace has job starts and no job ends, so no budget is given", file=out)
+    for bank in sorted(busy):
+        shown = ", ".join(f"{job} {used / cycle / count:.1f}" for job, used in sorted(busy[bank].items()))
+        idle = (span - sum(busy[bank].values())) / cycle / count
+        print(f"  port B of bank {bank}, clk_bank cycles a frame: {shown}, idle {idle:.1f}", file=out)
 
 
 def summary(events, name, first, last, out):
@@ -122,6 +149,7 @@ def summary(events, name, first, last, out):
               f"first hit returned to stage 1 in {replayed}, install waits (ns) "
               f"{dict(sorted(waits.items()))}, behind {dict(behind)}, "
               f"placed less than 100 ns before the head deadline {near}", file=out)
+    port_b_budget(window, frames, out)
 
 
 def main():

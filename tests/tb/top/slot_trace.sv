@@ -39,7 +39,9 @@ module slot_trace;
                 top_tb.dut.sdram.slots.write_context.place);
   end
 
-  // bookings, replays, refusals, port B jobs, installs, victims, messages both ways
+  // bookings, replays, refusals, port B jobs and their ends, installs, victims, messages both ways
+  bit busy_before [NBANK];
+
   for (genvar b = 0; b < NBANK; b++) begin : g_bank
     always @(posedge top_tb.dut.clk_bank) if (file != 0) begin
       if (top_tb.dut.g_bank[b].bank.s5_book)
@@ -51,6 +53,9 @@ module slot_trace;
       if (top_tb.dut.g_bank[b].bank.pb_start)
         $fdisplay(file, "%0t P %0d %0d %0d", $time, b, top_tb.dut.g_bank[b].bank.pb_cmd.kind,
                   top_tb.dut.g_bank[b].bank.pb_cmd.index);
+      if (!top_tb.dut.g_bank[b].bank.pb_busy && busy_before[b])
+        $fdisplay(file, "%0t E %0d", $time, b);
+      busy_before[b] = top_tb.dut.g_bank[b].bank.pb_busy;
       if (top_tb.dut.g_bank[b].bank.fill_done)
         $fdisplay(file, "%0t I %0d %0d", $time, b, top_tb.dut.g_bank[b].bank.done_index);
       if (top_tb.dut.g_bank[b].bank.evict_set)
