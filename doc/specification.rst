@@ -621,11 +621,47 @@ With six cores missing in one bank and every fill evicting a dirty line, the vic
 frame then left only in the next frame's write slots, the installs of that frame queued
 behind the first full buffer, and a core lost its read slot every second frame, with loads
 of about 3.6 µs. Now each install waits only for its own buffer, which its write slot frees
-(S2B_EVICT_DONE at most 173 ns after the slot starts). The last install of a frame then ends
-by W5 + 173 + 253 ns, 1,846 ns after the frame starts, and a core's next miss in the bank,
-which returns to stage 1 until that install ends, is at the head of its fill crossing by
-about 2,010 ns, before the deadline of its read slot in the next frame (1,820 + 600 − 20 ns
-for core 5).
+(S2B_EVICT_DONE at most 173 ns after the slot starts).
+
+In that case port B must install six lines and drain six stores in every frame of 1,820 ns
+(136.5 clk_bank cycles), because the loop stores into each line after its install, and the
+line is resident by then, so each store drains on port B with a read of its partial dword.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Port B job per line, clk_bank cycles
+     - Before
+     - Now
+   * - Install over a dirty victim
+     - 19
+     - 12
+   * - Drain of one partial dword of a resident line
+     - 12
+     - 9
+   * - Six lines a frame
+     - 186
+     - 126
+
+Before, an install read the four victim dwords ahead of its fill writes and a drain stepped
+over all four dwords, so port B served 136.5 / 31 = 4.4 lines a frame and every core fell to
+about 13 MB/s, with loads of up to 2.64 µs behind the queued installs. Now port B of the data
+array returns the old word in the cycle in which it writes a fill dword, so the victim dwords
+are read by the fill writes (Miss table and eviction buffer), and a drain steps only over the
+dwords that its entry wrote (Port B sequencer). The six lines take 126 cycles, 92 % of the
+frame.
+
+In this case every eviction buffer still holds the victim of the frame before, so the
+installs of a frame start only from core 0's write slot (W0 + 173 = 893 ns) and then run one
+after another, because each later buffer is freed 140 ns after the one before and an install
+takes 160 ns. Behind at most one drain already on port B (9 cycles, 120 ns) the last install
+ends by 893 + 120 + 6 × 160 = 1,973 ns, 153 ns into the next frame. The six drains of the
+frame's stores (720 ns) then fit in the 740 ns before the next frame's first install can
+start. Core 5's
+next miss in the bank, which returns to stage 1 until its install ends, is at the head of its
+fill crossing by about 2,137 ns, before the deadline of its read slot in the next frame
+(1,820 + 600 − 20 = 2,400 ns).
 
 The pipeline model follows these rules: a returned load takes its port's turn and a fill
 answer is merged in the cycle after its decision (switches REPLAY_FIRST and ANSWER_STAGE).
@@ -633,7 +669,9 @@ With them the seven runs pass, progress_loads still with ``LIMIT`` = 11 because 
 a returned load waits for at most one other turn, and the twelve negative runs still find
 their counterexamples. The retimed cases bank_model_install_open_timed and
 bank_pipe_install_tag_timed make their collisions again with events moved by six and three
-cycles.
+cycles. The victim read by the fill writes is modeled with its words landing after the install
+(switches VICTIM_IN_WRITE, VICTIM_GUARD and EVICT_AFTER_LANDING, Lookup pipeline model), and
+the runs victim and progress_victim pass.
 
 Frame length
 ^^^^^^^^^^^^
@@ -792,9 +830,9 @@ lowest-numbered first, and the message register takes DRAINs in the same rotatio
 entry therefore waits for at most seven other entry jobs and the job in progress, each at most
 25 cycles (a drain of a resident line with four partial dwords, 5 + 4 × 5), 200 cycles in all.
 Installs rank first and no longer wait in their decision, and in one bank they are at most six
-a frame of 19 cycles each, 114 of the frame's 136 clk_bank cycles. In any n frames the other
-jobs get at least 136n − 114(n + 1) cycles, which reaches 200 for n = 15, so the port B
-decision of a closed entry comes within 15 frames (27.3 µs), and within 200 cycles (2.7 µs)
+a frame of 12 cycles each, 72 of the frame's 136 clk_bank cycles. In any n frames the other
+jobs get at least 136n − 72(n + 1) cycles, which reaches 200 for n = 5, so the port B
+decision of a closed entry comes within 5 frames (9.1 µs), and within 200 cycles (2.7 µs)
 when no install runs.
 
 .. list-table::
@@ -804,7 +842,7 @@ when no install runs.
    * - Step of one blocking entry, worst case
      - ns
    * - Port B decision
-     - 27,300
+     - 9,100
    * - Issue deferred while the line has a fill in flight or sits in an eviction buffer
        (1,820 + 140 + 63 + 13 + 93)
      - 2,129
@@ -817,7 +855,7 @@ when no install runs.
    * - Drain slot, S2B_DRAIN_DONE crossing and retirement
      - 243
    * - Blocking entry retired
-     - 119,758
+     - 101,558
 
 A store refused for its reserved entry waits for one blocking entry. A store whose reserved
 entry is open behind a closed entry of its line waits for up to three in turn: the owner's
@@ -834,17 +872,17 @@ closed entry may be the same core or another one that keeps being refused.
      - One urgent place, no install
    * - Blocked by its reserved entry: posting to refusal (201), one blocking entry, resent
        store accepted (253)
-     - 120.2 µs
+     - 102.0 µs
      - 19.1 µs
    * - Blocked by its reserved entry open behind a closed entry of the same line, of any
-       core: three blocking entries and a close (201 + 3 × 119,758 + 13 + 253)
-     - 359.7 µs
+       core: three blocking entries and a close (201 + 3 × 101,558 + 13 + 253)
+     - 305.1 µs
      - 56.5 µs
    * - FENCE, or the newest of SQ_DEPTH = 4 queued stores, each of the four the case above
-     - 1,439.0 µs
+     - 1,220.6 µs
      - 226.1 µs
    * - Store instruction stalled on a full store queue (the oldest store's bound)
-     - 359.7 µs
+     - 305.1 µs
      - 56.5 µs
 
 The last column has one urgent place per owner and no install during the decision (2,667 ns
@@ -920,6 +958,31 @@ and 5.05 ns on grade 7: the tag array into the stage 3 hit, and the stage 5 deci
 syndrome decode and the store choice) into the table updates, the scrub capture and the
 response registers. A block RAM output register would remove the first at the cost of a
 lookup stage, which the miss bound has no margin left to pay.
+
+With the victim read by the fill writes and drains over written dwords only (commit b2b361d)
+the bank alone packs into 9,019 logic cells and 4,316 flip-flops, against 8,915 and 4,299 at
+commit 55120a1 (nextpnr --pack-only). Out of context it reaches the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run, before and after the change
+     - Default seed
+     - Seed 2
+     - Seed 3
+   * - Bank alone, grade 8
+     - 93.30 and 85.87 MHz
+     - 87.49 and 86.90 MHz
+     -
+   * - Bank alone, grade 7
+     - 78.43 and 71.52 MHz
+     - 78.29 and 77.85 MHz
+     - 79.67 and 77.92 MHz
+
+On seeds 2 and 3 the change costs 0.4 to 1.8 MHz. On the default seed the worst path of the
+new placement runs from the stage 5 registers through the booking into the start of port B's
+next job, a path that the change leaves as it was, and grade 7 falls below clk_bank there.
 
 The top-level testbench passes 193 checks. The worst-case run (``make sim-top-worst``, 100
 passes) passes 129 checks, with every monitor at OVER 0 and the largest latency 2,220 ns
@@ -1059,13 +1122,14 @@ B step waits for the lookups.
    * - Install of a fill over a clean or invalid way (decision, invalidate, four dword
        writes, new tag, done)
      - 11
-   * - Install over a dirty victim (four victim reads, three cycles of read latency and one
-       more before the invalidate)
-     - 19
+   * - Install over a dirty victim (one cycle more before the invalidate, the victim dwords
+       read by the four dword writes)
+     - 12
    * - Allocation of a whole entry
      - 11
    * - Drain of a resident line
-     - 5 plus one per dword, three more for a partial dword (four when it follows a write)
+     - 5 plus one per dword that its entry wrote, three more for a partial dword (four when
+       it follows a write)
    * - Injection, scrub
      - 7, 5
    * - Flush job of a set without a dirty way
@@ -1075,6 +1139,14 @@ B step waits for the lookups.
 
 The new tag of an install or allocation lands in its last cycle. In that cycle the miss is
 freed, the loads waiting for the install are released and the entries waiting on it retire.
+
+The data array's port B returns the old word in a write cycle (read before write), so an
+install over a dirty victim reads each victim dword in the cycle in which it writes the fill
+dword of that word. The victim dword is corrected and lands in the eviction buffer three cycles
+after its write, the last two cycles after the install has ended, while the next job makes its
+decision. The next job's first array read comes four cycles after its start, so the victim's
+read pipeline is free by then. The extra cycle before the invalidate holds the victim key,
+which the lookups and the entries compare a cycle ahead.
 
 The EBR gives no defined result for a read of the word that the other port writes in the same
 cycle. Every lookup in stages 2 to 4 therefore compares its way, set and word with the port B
@@ -1153,10 +1225,16 @@ is taken meanwhile, so the next one at the head waits up to three cycles after a
 answers do not wait.
 
 The victim way of an install is read into the core's eviction buffer line, and its dirty words
-are sent with B2S_EVICT. A core's write slot comes six slots after its read slot, so a victim
-has left the eviction buffer before that core's next fill. Miss table entries, eviction buffer
-lines and closed entries carry an issued flag, set when their message is sent to the slot
-side. While the slot side is in reset (rst_slot high) the bank clears every issued flag and
+are sent with B2S_EVICT. The buffer is set, and lookups of the victim line are sent to it, in
+the cycle in which the install invalidates the old tag, but its dwords land only from the fill
+writes on (Port B sequencer). A load that reads in stage 4 a dword of that buffer that has not
+yet landed, including in the cycle in which the buffer is set, returns to stage 1 and is
+issued again at once in its port's turn. The B2S_EVICT copy waits until the last dword has
+landed. A core's write slot comes six slots after its read slot, so a victim has left the
+eviction buffer before that core's next fill, except when the installs run late in the frame,
+as in the one-bank case of Organization for 75 MHz, where the next install waits for it.
+Miss table entries, eviction buffer lines and closed entries carry an issued flag, set when
+their message is sent to the slot side. While the slot side is in reset (rst_slot high) the bank clears every issued flag and
 neither sends nor takes a message, so every fill, eviction and drain is sent again afterwards.
 
 After its reset the bank sweeps its tags for about 255 clk_bank cycles (3.4 µs) and takes no
@@ -1209,6 +1287,8 @@ Ordering rules
      - its serialization point is stage 5
    * - Load misses, line sits in an eviction buffer or the flush buffer
      - served from the buffer, never from SDRAM
+   * - Load of a victim line whose eviction buffer dword has not landed
+     - returns to stage 1 and is issued again at once, the B2S_EVICT waits for the last dword
    * - Fill installs a line that has buffered bytes
      - the install merges them, so the array is right when the entry retires
    * - SDRAM drain of a line with a fill in flight or in an eviction buffer or the flush buffer
@@ -1274,6 +1354,15 @@ and times.
        dropped at once.
      - pipeline
      - none
+   * - An install over a dirty victim reads each victim dword with the write of its fill dword,
+       and the dwords land in the eviction buffer after the buffer is set, the last after the
+       install ends. A load that reads a dword not yet landed returns to stage 1 and is issued
+       again at once, and the eviction is written only once every dword has landed.
+     - pipeline
+     - victim_guard and evict_landing (pipeline). Core 0 stores to a line and installs it,
+       then loads its other word as the install of core 1's fill evicts the line, and stage 5
+       answers from the buffer with a word that has not landed. Without the second rule the
+       slot side writes the eviction before its words have landed.
    * - An S2B_DRAIN_DONE taken while an install of its line is pending retires the entry at the
        end of that install.
      - message
@@ -1282,7 +1371,10 @@ and times.
        S2B_DRAIN_DONE the core that stored the drained word loads it from the fill line and
        gets the value from before its store.
 
-Neither counterexample has a bank case of its own. Planted by hand into a copy of the bank,
+The victim rules are planted faults of the bank testbench (victim_landing_guard and
+evict_after_landing), each caught by tb_bank_eviction_placement, whose victim loads sweep the
+cycles around the placement. Neither counterexample of the other two rules has a bank case of
+its own. Planted by hand into a copy of the bank,
 the first half of the guard removed fails tb_bank_taken_line_load, and an entry retired at
 S2B_DRAIN_DONE during a pending install fails tb_bank_random:2 and tb_bank_random_frame:1. The
 second half of the guard is a planted fault of the bank testbench (taken_line_write_guard).
@@ -1640,7 +1732,9 @@ Each core gets one read and one write per frame, 32 B per 1.82 µs in each direc
 requirements is six cores at 16 MB/s of fills with every fill evicting a dirty line, 96 MB/s of
 reads and 96 MB/s of writes, 192 MB/s in all. The read and write slots carry 6 × 2 × 17.58 =
 211 MB/s, so the worst case fits with 10 % margin, and the drain slot reserves 17.6 MB/s for
-stores on top.
+stores on top. Inside a bank the same worst case, with all six cores missing in one bank and a
+store into every line, takes 126 of the 136.5 clk_bank cycles of port B in a frame
+(Organization for 75 MHz).
 
 The requirements quote 400 MB/s peak and 280 MB/s at 70 % efficiency. The closed-page frame does
 not reach that efficiency, because every 8-beat burst costs a 12 or 14 cycle slot and refresh
@@ -1889,7 +1983,9 @@ Both tables rest on these assumptions, each derived from the RTL and none simula
   record measured for 0 to 4 messages ahead.
 - A replayed load is issued again only after an install of its bank, and an install takes at
   least 11 port B cycles, so each other core replays at most once while the load waits in
-  stage 1.
+  stage 1. A load returned for an eviction buffer dword that has not landed is issued again at
+  once, and returns at most twice, because the dwords of one victim land within nine cycles of
+  its placement and a pass through stages 1 to 5 takes five.
 - No answer of the bank other than those counted is ahead in the answer queue. Write slot
   answers are written at position 11 of write slots, which follow the read slots of the frame.
 - The port's answer path takes one clk_bank and three clk_core cycles, as measured in the
@@ -3262,7 +3358,8 @@ names the test or run that covers it and its status.
    * - sim-bank
      - tb_bank_eviction_placement
      - a load of a dirty victim, one edge later in each round, so that some load is in stages
-       2 to 4 when port B places the victim in the eviction buffer, must be served from it
+       2 to 4 when port B places the victim in the eviction buffer or while its dwords land,
+       must be served from it with the victim's data
    * - sim-bank
      - tb_bank_fill_answer_chain
      - a fill answer let go one edge later in each round meets the first, second or third of
@@ -3558,17 +3655,26 @@ records, each of which names its run. Targets not listed have not been run.
        answer from the fill line, are caught by tb_bank_taken_line_load. The four faults that the bank before missed are caught: port_b_data_bypass
        by tb_bank_r9_forced_collision, merge_byte_mask by tb_bank_resident_drain_merge,
        eviction_buffer_hit by tb_bank_eviction_placement and fill_answer_skid_chain by
-       tb_bank_fill_answer_chain.
+       tb_bank_fill_answer_chain. The two rows added with the victim read by the fill writes,
+       victim_landing_guard and evict_after_landing, were run alone and are caught by
+       tb_bank_eviction_placement. The whole list has not been run since.
    * - long-port
      - 15 passed, 0 failed (core port run record)
    * - release-top-one-bank
-     - fails on the reorganized bank: every core missing in bank 0 and then in bank 3 gives
-       monitor MAX 2,640 ns with OVER 4 to 15 on cores 3 to 5 and 12.79 to 13.15 MB/s on every
-       core (105 passed, 18 failed). The bank before the reorganization gives up to 4,340 ns and
-       7.14 MB/s (110 passed, 13 failed). A bound lowered to 1,000 ns adds six failing checks
-       (runs/top-worst.md)
+     - 123 passed, 0 failed with the victim read by the fill writes and drains over written
+       dwords only: every core missing in bank 0 and then in bank 3 gives monitor MAX 1,800 ns
+       with OVER 0 and 17.05 MB/s on every core, and port B is busy 121.4 of 136.5 clk_bank
+       cycles a frame (69.4 installs, 52.0 drains, traced run). Before that change it failed on
+       the reorganized bank: MAX 2,640 ns with OVER 3 to 15 on cores 3 to 5 and 12.76 to 13.34
+       MB/s on every core (105 passed, 18 failed, and 106 passed, 18 failed in the traced run of
+       commit 55120a1), port B busy 134.5 cycles a frame. The bank
+       before the reorganization gives up to 4,340 ns and 7.14 MB/s (110 passed, 13 failed). A
+       bound lowered to 1,000 ns adds six failing checks (runs/top-worst.md)
    * - sim-top-worst
-     - with the one-bank phases, on the reorganized bank: 182 passed, 19 failed, every failure in
+     - with the one-bank phases and the victim read by the fill writes: 201 passed, 0 failed,
+       every monitor MAX at most 2,220 ns with OVER 0, 17.05 to 17.61 MB/s of words read in
+       every phase, the one-bank phases MAX 1,800 ns and 17.05 MB/s. Before that change, on the
+       reorganized bank: 182 passed, 19 failed, every failure in
        the one-bank phases (MAX 2,640 ns, OVER up to 30, 12.81 to 13.14 MB/s). Its three
        earlier phases on the reorganized bank: 129 passed, MAX at most 2,220 ns with OVER 0,
        17.05 to 17.61 MB/s. Before the reorganization, without the one-bank phases: 129 passed, 0 failed (100 passes per phase): every monitor MAX at most 2,160 ns with
@@ -3804,12 +3910,17 @@ Known issues
      - Out of context the SDRAM side reaches 131.0 MHz on grade 7, 2 MHz short of a third
        above clk_sdram, on a path from the slot side's write take through an intake's
        malformed check into the answer queue.
-   * - One-bank worst case
-     - When every core misses in one bank and every fill evicts a dirty line, installs run one
-       after another on port B and spill into the next frame. The monitors read 2,640 ns with
-       OVER up to 30 and every core 12.8 to 13.2 MB/s (release-top-one-bank, runs/top-worst.md),
-       against the arithmetic of Organization for 75 MHz, which lets an install wait only for its
-       own eviction buffer. A second eviction line per core is not built.
+   * - One-bank worst case margins
+     - With every core missing in one bank and every fill evicting a dirty line, port B is
+       busy 126 of 136.5 cycles a frame by the arithmetic, and the six drains of a frame's
+       stores fit in 740 ns before the first install of the next frame, with 20 ns to spare
+       when the installs chain behind a drain (Organization for 75 MHz). Only the testbench's
+       one-bank loop, with one store a line, has been run. A loop that stores into several
+       dwords of each line adds port B cycles that the arithmetic does not cover.
+   * - Bank timing after the one-bank change
+     - The bank alone reaches 71.52 MHz on grade 7 on the default seed, below clk_bank, and
+       77.85 and 77.92 MHz on seeds 2 and 3, against 78.29 to 79.67 MHz before the change
+       (Figures of the source). The image has not been placed and routed with it.
    * - Ethernet software rate and budget
      - The echo firmware takes 81.5 core cycles per frame, against the stated W = 100. The RGMII
        budget rests on assumed PHY and FPGA figures, with 0.2 ns of transmit margin, and
