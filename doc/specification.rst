@@ -3917,10 +3917,14 @@ Known issues
        when the installs chain behind a drain (Organization for 75 MHz). Only the testbench's
        one-bank loop, with one store a line, has been run. A loop that stores into several
        dwords of each line adds port B cycles that the arithmetic does not cover.
-   * - Bank timing after the one-bank change
+   * - Bank timing and size after the one-bank change
      - The bank alone reaches 71.52 MHz on grade 7 on the default seed, below clk_bank, and
        77.85 and 77.92 MHz on seeds 2 and 3, against 78.29 to 79.67 MHz before the change
-       (Figures of the source). The image has not been placed and routed with it.
+       (Figures of the source). The product packs into 69,213 logic cells (82.7 %), 594 more
+       than at commit 55120a1 (68,619), of which the four banks take 452 LUT4 in synthesis.
+       Copies of the bank without the drain's dword skip or without the load guard of the
+       eviction buffer synthesized to 32 more and 9 fewer LUT4, so no single part of the change
+       holds the growth. The image has not been placed and routed with it.
    * - Ethernet software rate and budget
      - The echo firmware takes 81.5 core cycles per frame, against the stated W = 100. The RGMII
        budget rests on assumed PHY and FPGA figures, with 0.2 ns of transmit margin, and
