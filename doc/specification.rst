@@ -3657,7 +3657,10 @@ records, each of which names its run. Targets not listed have not been run.
        eviction_buffer_hit by tb_bank_eviction_placement and fill_answer_skid_chain by
        tb_bank_fill_answer_chain. The two rows added with the victim read by the fill writes,
        victim_landing_guard and evict_after_landing, were run alone and are caught by
-       tb_bank_eviction_placement. The whole list has not been run since.
+       tb_bank_eviction_placement. Seven rows on port B, the eviction buffer and the scrub
+       (merge_byte_mask, scrub_drop, eviction_buffer_hit, eviction_dirty_mask,
+       flush_write_back, eviction_buffer_compare and install_merges_open) were run again with
+       that bank and are caught, and the other rows have not been run since.
    * - long-port
      - 15 passed, 0 failed (core port run record)
    * - release-top-one-bank
