@@ -548,11 +548,26 @@ planted in the bank.
      - minor
      - The pipeline model has the replay turn and the answer stage and is rerun.
      - make model-pipeline
-     - Fixed. 7 runs pass and 12 planted counterexamples are found. The message model is not
-       rerun for the new urgent rule.
+     - Fixed. 7 runs pass and 12 planted counterexamples are found. The message model has the
+       urgent mark since, with 4 runs passing and 7 counterexamples found.
    * - R47
      - An INVALIDATE holds every install for 3.4 µs, so a load can take about 5.4 µs.
      - minor
      - The bound is stated as suspended while an INVALIDATE runs.
      - none
      - Stated in the specification.
+   * - R48
+     - Every core misses in one bank, every fill evicts a dirty line and one store goes into
+       each line. Port B needs 6 × (19 + 12) = 186 of the frame's 136.5 clk_bank cycles, so
+       installs queue into the next frame, loads take 2,640 ns and every core reads about
+       13 MB/s.
+     - serious
+     - Each victim dword is read in the cycle that writes its fill dword and a drain steps only
+       over the dwords its entry wrote (6 × 21 = 126 cycles). A load of a victim dword not yet
+       written to the eviction buffer is issued again, and the EVICT waits for the last dword.
+     - release-top-one-bank, sim-top-worst, tb_bank_eviction_placement (planted faults
+       victim_landing_guard and evict_after_landing), pipeline model runs victim and
+       progress_victim
+     - Fixed. release-top-one-bank 123 passed, 0 failed (MAX 1,800 ns, 17.05 MB/s on every
+       core), sim-top-worst 201 passed, 0 failed. The bank grew by 104 cells alone and the
+       product by 594.

@@ -1102,7 +1102,8 @@ Port B sequencer
 
 Port B of every array belongs to one sequencer, which is the only writer of tags, data and
 dirty bits. It runs one job at a time, chosen in this order: the tag sweep, installs of fills,
-error injection, closed write-buffer entries (lowest-numbered first), flush jobs and scrubs.
+error injection, closed write-buffer entries (in rotation from the entry after the last one
+served), flush jobs and scrubs.
 An entry job drains an entry whose line is resident (read, merge, encode, write), allocates a
 whole entry of an absent line, or marks the entry absent so that it drains in an SDRAM slot.
 The answer to a missed load goes to the port before the install, so port B traffic never
@@ -1758,6 +1759,11 @@ words with at most that much work per line (the summing loop of the top-level te
 
 Store acceptance and FENCE bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section gives the rules of acceptance. Where its figures differ from those of Organization
+for 75 MHz (a frame of 1.82 µs, urgent places first, port B in rotation), the figures there
+hold: 102.0 µs for a store blocked by its reserved entry, 305.1 µs behind a closed entry of its
+line and 1,220.6 µs for a FENCE.
 
 A store that merges into an open entry, or finds its core's reserved entry or a shared entry
 free, is accepted in one pass of the lookup pipeline. Otherwise it is refused until the entry

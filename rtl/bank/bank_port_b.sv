@@ -366,8 +366,9 @@ module bank_port_b
 
   // The entry memory has a registered read, so the dword merged next is named a cycle
   // ahead. Port B claims the read in every state that can lead to a merge in the next cycle.
-  // An install or flush waiting in DECIDE for its eviction buffer claims nothing, because a
-  // drain copy held by the claim would keep the EVICT that frees the buffer from leaving.
+  // An install or flush claims nothing in DECIDE. It starts only with its eviction buffer
+  // empty, and were it to wait there, a drain copy held by the claim would keep the EVICT
+  // that frees the buffer from leaving.
   always_comb begin
     source_word_next = word;
     case (state)

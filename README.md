@@ -76,14 +76,14 @@ Test results are those of the specification's section Results.
 | Digital I/O | built, `sim-dio` 35 passed, 0 failed (31 planted faults caught), 1,587 cells alone |
 | Interrupts | DIO edges routed to any core, MAC events to cores 4 and 5, host_irq_n low while MAILBOX 7 is not zero |
 | Top level with every unit | `sim-top` 554 passed, 0 failed: every core's program, traps against the ISS, timer and software interrupts, ECC injection, a load wholly from the write buffer, each domain reset in mid-traffic and the reset pin, DIO pins and edge interrupts, both Ethernet ports in both directions with errors, a full ring, RX clock loss, MAC domain resets and MDIO; `release-top-eth` (outside CI) 152 passed, 0 failed (`runs/top-eth.md`); `sim-top-long` (outside CI) 115 passed, 0 failed, monitor MAX at most 2,220 ns, OVER 0 (`runs/top-worst.md`) |
-| 16 MB/s per core | met by the arithmetic for the specification's worst sequential reader (20 ns to spare in the frame of 182 cycles) and in measurement when the cores' misses spread over the banks, 17.05 to 17.61 MB/s (`sim-top-worst`, reorganized bank); NOT MET when every core misses in one bank, 12.8 to 13.2 MB/s (`runs/top-worst.md`) |
-| 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic, which leaves out installs queued behind other cores' installs; largest measured 2,220 ns with the misses spread over the banks; NOT MET when every core misses in one bank, 2,640 ns with OVER up to 30 (`runs/top-worst.md`) |
-| Store and FENCE bounds | every store has a bound, 359.7 µs for a store behind another core's refused closed entry and 1,439 µs for a FENCE; `tb_bank_store_behind_refused_entry` shows 4.25 µs |
+| 16 MB/s per core | met by the arithmetic for the specification's worst sequential reader (20 ns to spare in the frame of 182 cycles) and for six cores missing in one bank (port B 126 of 136.5 cycles a frame), and in measurement: 17.05 to 17.61 MB/s with the misses spread over the banks and 17.05 MB/s on every core with every miss in one bank (`sim-top-worst` 201 passed, 0 failed; `release-top-one-bank` 123 passed, 0 failed; `runs/top-worst.md`) |
+| 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic; in the one-bank case the last install of a frame ends by 1,973 ns and the next miss reaches its fill crossing by about 2,137 ns, before its read slot's deadline (2,400 ns); largest measured 2,220 ns with the misses spread over the banks and 1,800 ns with every miss in one bank, OVER 0 (`runs/top-worst.md`) |
+| Store and FENCE bounds | every store has a bound with every write slot evicting: 102.0 µs for a store blocked by its reserved entry, 305.1 µs for one whose reserved entry is open behind a closed entry of the same line of any core, and 1,220.6 µs for a FENCE; `tb_bank_store_behind_refused_entry` shows 4.25 µs, and `tb_bank_urgent_shared_place` the urgent mark sent again at a DRAIN of the owner's other shared entry |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | the pipeline model has the replay turn and the answer stage, 7 runs pass and 12 planted counterexamples are found; the message model has the urgent mark (named blocking entry, sent again at retirement and at a shared DRAIN, urgent places first), 4 runs pass and 7 counterexamples are found (`runs/model-checking.md`) |
 | Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` 24 of 26 caught on the reorganized bank before two rows were moved after their rewritten lines, both caught afterwards, `refusal_squash` listed equivalent |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures |
-| Fit in the LFE5U-85F | met, 68,619 logic cells of 83,640 (82.0 %), 37,462 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 55120a1, `runs/area-cut.md`) |
+| Fit in the LFE5U-85F | met, 69,213 logic cells of 83,640 (82.7 %), 37,530 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 4ede408, with the one-bank fix); 68,619 cells (82.0 %) at 55120a1, the area cut of `runs/area-cut.md`, which was placed and routed |
 | Timing on grade 8, every clock and hold, four seeds | NOT MET. The whole product did not route: four seeds of commit 88f07b8 (86.5 % of the logic cells) were stopped with 25,195 to 98,981 overused wires after 117 to 174 minutes of routing, and the reorganized bank (8e5bccd) placed at 42.1 and 47.5 MHz for clk_bank; with bank regions its placement did not legalize (`runs/pnr-top-grade8-sixth.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
 | Line coverage of the top-level testbench | met, 98.25 % of 3,729 RTL lines against 90 % (`release-coverage`, commit fe22934, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
 | Four-state run after reset | passes, 257 passed, 0 failed (commit e5c10e5, whose RTL is that of 55120a1) |
@@ -96,10 +96,10 @@ Test results are those of the specification's section Results.
 |---|---|
 | Place and route of the product | The product does not route on grade 8. At 86.5 % of the logic cells (72,383, commit 88f07b8) router1 left 25,195 to 98,981 overused wires on four seeds when they were stopped after 117 to 174 minutes of routing, and the placement estimates were 50.0 to 52.0 MHz for clk_bank. The image routes at about 62,000 to 65,000 cells, so it needs an area cut of about 10,000 cells before any clock can be judged. The requirements' estimate is 48,100 LUTs against 74,153 cells now, of which the four banks take 38,152 and the DIO block 1,922. |
 | clk_bank at 75 MHz | Not met. Before the MACs the image reached 59.3 to 66.4 MHz. The reorganization for 75 MHz (the first of three restructurings) raised the bank alone from 83.9 to 92.5 MHz on grade 8 and 72.9 to 79.8 MHz on grade 7, still below the 100 MHz asked of a unit alone, and its placement estimate in the product (42.1 and 47.5 MHz) is below the earlier bank's (50.0 to 52.0 MHz) because the product is denser. Its worst paths start at block RAM outputs (4.1 ns on grade 8), and a register there would cost a lookup stage that the attached miss cannot pay. The bank regions of `flow/floorplan_banks.tsv` did not legalize at 88.7 % use. |
-| One-bank worst case (release-top-one-bank, sim-top-worst) | When every core misses in one bank with dirty victims, both banks break the bound: the reorganized bank gives 2,640 ns with OVER up to 30 on cores 3 to 5 and 12.8 to 13.2 MB/s on every core, the earlier bank up to 4,340 ns and 7.1 MB/s. Installs run one after another on port B and spill into the next frame, which the specification's arithmetic leaves out. The review's remedy, a second eviction line per core, is not built. `sim-top-worst` and `release-top-one-bank` fail, so `make release` fails. |
+| One-bank case after its fix | The fix of the one-bank case (victim read by the fill writes, drains over written dwords) adds 104 cells to a bank and 594 to the product (69,213 logic cells, 82.7 %), and the bank alone falls to 85.87 MHz on grade 8 and 71.52 MHz on grade 7 on the default seed (77.85 and 77.92 MHz on seeds 2 and 3), on a path the change did not touch. Six drains fit the frame with 20 ns to spare when the installs queue behind a drain, and a loop that stores into several dwords of each line is not covered. The image has not been placed and routed with the fix. |
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2 (argued from the rules, not shown in simulation). |
 | Miss bound margin | The arithmetic gives 2,410 ns direct and 2,480 ns attached, 20 ns inside 2.5 µs, and the sequential reader 1,800 ns in a frame of 1,820 ns. The bounds assume a port's path to a bank within 13.3 ns in the image, which no routed run of the product has checked. An INVALIDATE suspends the bound while it runs (3.4 µs). |
-| Store bound | Every store has a bound, but the figures are loose (359.7 µs for a store and 1,439 µs for a FENCE), and stale urgent flags can leave up to eight places urgent per core. The case of two shared entries of one owner has no directed test. |
+| Store bound | Every store has a bound, but the figures are loose (up to 305.1 µs for a store and 1,220.6 µs for a FENCE), and stale urgent flags can leave up to eight places urgent per core. No test measures the wait of a closed entry behind its owner's other shared entry. |
 | Port B claim in DECIDE | An install or flush starts only while its eviction buffer is empty, so no job waits in DECIDE and the claim of the entry memory read there cannot deadlock the bank. `tb_bank_install_waits_behind_drain` holds an install behind its full buffer while two DRAINs wait, and the planted claim for installs (`port_b_install_claim`) passes it, so it is listed as equivalent. A bank without the start rule and with the claim fails the test (run by hand, not in the fault list). |
 | Load behind a fill line | A load that reaches stage 5 while its line's S2B_FILL_LINE holds the head of the answer queue, or while the fill line memory is written, waits for the whole install instead of being answered from the fill line. It costs rate, not order. |
 | Model cases and models | The models leave out some of the bank's details (stage 4 syndrome with stage 5 correction, the fill answer skid, the fill channel and DRAIN withdrawal, pseudo-LRU, flush and resets), listed in the specification's Bank rules against the models. The message model carries the urgent mark only in a one-way run and a run of two shared entries without loads, with two places per core and no frame, so it does not show the time bound. |

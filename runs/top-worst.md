@@ -304,3 +304,43 @@ fe22934, CONFIG 0006083f, tail only, 8 measured passes): 115 passed, 0 failed in
 monitor check reads MAX 1,160 to 2,220 ns with OVER 0, and every core reads 17.45 to 18.00 MB/s
 of words. The tail spreads its misses over the banks, so it does not reach the one-bank case
 above.
+
+## Port B budget of the one-bank case
+
+The phase of every core in one bank was traced again on commit 55120a1 (`make
+release-top-one-bank TOP_TB_TRACE=...`, with an event at the end of each port B job), 2,212
+frames a bank. Every port B job is one of two kinds:
+
+| Job | clk_bank cycles |
+|---|---|
+| install over a dirty victim: 4 decision, 8 victim reads with their latency, 1 invalidate, 4 writes, 1 tag, 1 done | 19 |
+| drain of the line's store: 4 decision, 4 dword steps, 3 read latency, 1 dirty write | 12 |
+
+Six lines a frame need 6 × 31 = 186 of the frame's 136.5 cycles. Port B was busy 134.5 cycles
+a frame (installs 82.4, drains 52.1) and waited 0.2 cycles on eviction buffers, so it served
+4.34 lines a frame, about 12.7 MB/s a core, as measured. The specification's figure of 114
+cycles counted the installs and left out the drains. A second eviction line per core would
+not help, since the buffers cost nothing measurable.
+
+The fix reads each victim dword in the cycle that writes its fill dword (port B of the data
+array returns the old word in a write cycle), with one hold cycle for the victim key compares
+made a cycle ahead, and a drain steps only over the dwords its entry wrote: 12 + 9 = 21 cycles
+a line, 126 of 136.5. A load of a victim dword that has not yet reached the eviction buffer is
+issued again, and the EVICT waits for the last dword; the pipeline model has both rules (runs
+victim and progress_victim), and each is a planted bank fault caught by
+tb_bank_eviction_placement.
+
+| Run (commit b2b361d RTL) | MAX / OVER, cores 0 to 5 | MB/s, cores 0 to 5 |
+|---|---|---|
+| release-top-one-bank before, bank 0 | 2260/0, 2260/0, 2240/0, 2640/7, 2640/12, 2640/13 | 13.16, 13.13, 12.79, 12.76, 12.99, 12.92 |
+| release-top-one-bank before, bank 3 | 2280/0, 2260/0, 2480/0, 2640/3, 2560/9, 2640/14 | 13.34, 12.78, 13.07, 12.82, 12.88, 13.04 |
+| release-top-one-bank after, banks 0 and 3 | 1800/0 on every core | 17.05 on every core |
+
+After the fix port B is busy 121.4 cycles a frame and waits 10.9 on eviction buffers.
+release-top-one-bank closes with 123 passed, 0 failed, sim-top-worst with 201 passed, 0 failed
+(every MAX at most 2,220 ns, 17.05 to 17.61 MB/s), against 183 passed, 18 failed on 55120a1.
+sim-top-long: 115 passed, 0 failed.
+
+Not checked: a loop that stores into several dwords of each line, whose longer drains neither
+the arithmetic nor a run covers, and place and route with the change. The drains fit with
+20 ns to spare when the installs queue behind a drain.
