@@ -68,7 +68,7 @@ Test results are those of the specification's section Results.
 |---|---|
 | Six RV32IM cores with scratchpads | built, `sim-core` 31 passed, 0 failed, 2,425 cells and 90.19 MHz (grade 8) and 81.09 MHz (grade 7) out of context (`runs/area-cut.md`) |
 | Core ports | built, `sim-port` 54 passed, 0 failed, 577 cells |
-| Cache banks | built and reorganized for 75 MHz (specification, Organization for 75 MHz), `sim-bank` 42 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 8,915 cells and 31 DP16KD, 93.30 MHz (grade 8) and 78.43 MHz (grade 7) out of context against the 100 MHz target (`runs/area-cut.md`); `sim-bank-cases` 0 passed, 7 failed, listed miss |
+| Cache banks | built and reorganized for 75 MHz (specification, Organization for 75 MHz), `sim-bank` 42 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,019 cells and 31 DP16KD with the one-bank fix, 85.87 MHz (grade 8) and 71.52 MHz (grade 7) out of context on the default seed against the 100 MHz target (8,915 cells, 93.30 and 78.43 MHz before the fix, `runs/area-cut.md`); `sim-bank-cases` 0 passed, 7 failed, listed miss |
 | SDRAM side, controller and bank crossings | built, frame of 182 cycles, `sim-sdram` passes (model 16, slot side 26, flush place 15, bank crossing 153 checks in each of four synchronizer skew settings and 78 in Icarus), 3,342 cells and 173.7 MHz (grade 8) and 131.0 MHz (grade 7) out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 340 passed, 0 failed, 4,169 cells |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
@@ -81,7 +81,7 @@ Test results are those of the specification's section Results.
 | Store and FENCE bounds | every store has a bound with every write slot evicting: 102.0 µs for a store blocked by its reserved entry, 305.1 µs for one whose reserved entry is open behind a closed entry of the same line of any core, and 1,220.6 µs for a FENCE; `tb_bank_store_behind_refused_entry` shows 4.25 µs, and `tb_bank_urgent_shared_place` the urgent mark sent again at a DRAIN of the owner's other shared entry |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | the pipeline model has the replay turn and the answer stage, 7 runs pass and 12 planted counterexamples are found; the message model has the urgent mark (named blocking entry, sent again at retirement and at a shared DRAIN, urgent places first), 4 runs pass and 7 counterexamples are found (`runs/model-checking.md`) |
-| Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` 24 of 26 caught on the reorganized bank before two rows were moved after their rewritten lines, both caught afterwards, `refusal_squash` listed equivalent |
+| Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` 24 of 26 caught on the reorganized bank before two rows were moved after their rewritten lines, both caught afterwards, `refusal_squash` listed equivalent; the full list was not rerun after the area cut and the one-bank fix, whose seven rows on touched logic and five new rows were run alone (all caught but `port_b_install_claim`, listed equivalent) |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures |
 | Fit in the LFE5U-85F | met, 69,213 logic cells of 83,640 (82.7 %), 37,530 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 4ede408, with the one-bank fix); 68,619 cells (82.0 %) at 55120a1, the area cut of `runs/area-cut.md`, which was placed and routed |
 | Timing on grade 8, every clock and hold, four seeds | NOT MET. The whole product did not route: four seeds of commit 88f07b8 (86.5 % of the logic cells) were stopped with 25,195 to 98,981 overused wires after 117 to 174 minutes of routing, and the reorganized bank (8e5bccd) placed at 42.1 and 47.5 MHz for clk_bank; with bank regions its placement did not legalize (`runs/pnr-top-grade8-sixth.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
