@@ -3877,12 +3877,12 @@ Known issues
        after the take. This costs rate, not order, and the pipeline model's progress bound
        counts it (Bank rules against the models).
    * - Cache bank area and timing
-     - One bank is 9,538 logic cells, 1,538 above the 8,000 cells of its share, and reaches
-       91.37 to 92.53 MHz (grade 8) and 76.68 to 79.76 MHz (grade 7) routed out of context on
-       three seeds, below the target of 100 MHz on both grades. With its crossing it reaches
-       86.54 and 75.48 MHz. The worst paths start at block RAM outputs (Organization for
-       75 MHz). The image packs to 67,225 logic cells (80 %) and 193 of 208 DP16KD, 205 with
-       the MACs.
+     - One bank is 9,019 logic cells with the one-bank fix (8,915 after the area cut), against
+       the 3,200 LUTs of its estimate, and reaches 85.87 MHz (grade 8) and 71.52 MHz (grade 7)
+       routed out of context on the default seed (86.90 and 77.85 MHz on seed 2), below the
+       target of 100 MHz on both grades. With its crossing it reached 86.54 and 75.48 MHz
+       before the area cut. The worst paths start at block RAM outputs (Organization for
+       75 MHz).
    * - Image timing
      - clk_bank misses 75 MHz on every routed seed: 60.31, 63.69 and 59.33 MHz for the final
        RTL (commit 8439da6, seeds 2 to 4), 66.38 and 60.97 MHz for commit 604b451 with the same
@@ -3896,7 +3896,9 @@ Known issues
        DIO block has not routed (runs/pnr-top-grade8-sixth.md): four seeds of commit 88f07b8
        were stopped with tens of thousands of overused wires, the reorganized bank (commit
        8e5bccd) placed at 42.1 and 47.5 MHz for clk_bank, and with the regions of
-       flow/floorplan_banks.tsv its placement did not legalize.
+       flow/floorplan_banks.tsv its placement did not legalize. After the area cut (commit
+       55120a1) no seed finished routing either, and the placement estimates were 37.2 to
+       49.9 MHz for clk_bank and 44.1 to 47.1 MHz for clk_core (runs/pnr-top-grade8-seventh.md).
    * - Miss after an SDRAM domain reset not timed
      - In the top-level testbench only core 5 loads after the SDRAM domain reset, and all its
        loads hit.
@@ -3963,16 +3965,19 @@ Known issues
        budget rests on assumed PHY and FPGA figures, with 0.2 ns of transmit margin, and
        nextpnr does not time DELAYG. No long run covers frames between 64 and 230 bytes.
    * - Logic use above the routing working figure
-     - With both MACs, the DIO block and the reorganized bank the packed image takes 74,153
-       logic cells (88.7 %), well above the 62,000 (75 %) at which it is taken to route, and
-       it does not route (runs/pnr-top-grade8-sixth.md).
+     - After the area cut (runs/area-cut.md) the packed image takes 68,619 logic cells (82.0 %)
+       at commit 55120a1 and 69,213 (82.7 %) with the one-bank fix, above the 65,066 cells at
+       which it last routed. Four seeds of 55120a1 were stopped after about three hours of
+       routing with 34,031 to 110,971 arcs left, the grade 7 diagnostic with 176,161, and the
+       bank regions of flow/floorplan_banks.tsv now legalize but route worse
+       (runs/pnr-top-grade8-seventh.md). No clock, hold or crossing bound of the product has
+       been measured.
    * - SDRAM slot counters not readable
      - The slot side keeps only a frame counter, which reaches no register. The
        initialization done flag, the protocol error and the contents flag do.
    * - SDRAM interface budget
      - Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns.
    * - CI time
-     - make ci from a clean clone of commit 162010c took 33.0 min (1,975 s) on a quiet
-       machine, over the twenty minutes CI aims at, because synthesis of the product takes
-       1,328 s beside the other steps and the planted faults 615 s. It closed with 36 passed,
-       0 failed and one listed miss, sim-bank-cases.
+     - make ci from a clean clone of commit a529700 took 9.0 min beside five place-and-route
+       jobs, with the repeated units synthesized once and the steps run side by side. The
+       chains of steps that share outputs are a hand-kept list in the Makefile.

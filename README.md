@@ -35,10 +35,10 @@ command. Build outputs go to `build/`, which is never committed.
 |---|---|
 | `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, the SDRAM timing budget, the CI judge, the place-and-route summary, the crossing bound check and the line coverage report (on hand-written coverage data), each with its negative test |
 | `make sim` | every unit testbench (`sim-core`, `sim-port`, `sim-bank`, `sim-bank-negative`, `sim-sdram`, `sim-sdram-model`, `sim-qspi`, `sim-reset`, `sim-eth`, `sim-dio`) and the top-level testbench `sim-top` |
-| `make synth` | `synth_ecp5 -nowidelut` of `ctrl_top` from every RTL file, redone when the content of an input changes |
+| `make synth` | `synth_ecp5 -nowidelut` of `ctrl_top` from every RTL file, with each repeated unit (cache bank, core tile per parameter set, core port, MAC) mapped once as a module of its own and constants carried across its ports, redone when the content of an input changes |
 | `make pack` | nextpnr `--pack-only` with the constraints, a check that every SDRAM pin uses its I/O logic registers and a check that the design fits the device, each with its negative test |
 | `make mutants` | the planted faults of `flow/mutants.tsv`, each of which must be caught by its check, except those shown equivalent in `flow/mutants_equivalent.tsv`, which are planted and not run |
-| `make ci` | lint, sim, synth, pack and mutants, judged against the listed misses |
+| `make ci` | lint, sim, synth, pack and mutants side by side on `CI_JOBS` slots (default 8, the planted faults on `MUTANT_JOBS`, default 4), each step's output shown whole in a fixed order and judged against the listed misses |
 | `make model` | the two Murphi models (outside CI) |
 | `make ooc` | out-of-context timing of each unit at a third above its clock, grades 8 and 7 |
 | `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8) with `PLACER` (default static, `PLACER_OPTIONS` added) and `ROUTER` (default router1), with a summary of every clock, hold from each run's log and the utilization, and a picture of the placement by unit; `FLOORPLAN` names a table of placement regions |
@@ -84,18 +84,18 @@ Test results are those of the specification's section Results.
 | Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` 24 of 26 caught on the reorganized bank before two rows were moved after their rewritten lines, both caught afterwards, `refusal_squash` listed equivalent; the full list was not rerun after the area cut and the one-bank fix, whose seven rows on touched logic and five new rows were run alone (all caught but `port_b_install_claim`, listed equivalent) |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures |
 | Fit in the LFE5U-85F | met, 69,213 logic cells of 83,640 (82.7 %), 37,530 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 4ede408, with the one-bank fix); 68,619 cells (82.0 %) at 55120a1, the area cut of `runs/area-cut.md`, which was placed and routed |
-| Timing on grade 8, every clock and hold, four seeds | NOT MET. The whole product did not route: four seeds of commit 88f07b8 (86.5 % of the logic cells) were stopped with 25,195 to 98,981 overused wires after 117 to 174 minutes of routing, and the reorganized bank (8e5bccd) placed at 42.1 and 47.5 MHz for clk_bank; with bank regions its placement did not legalize (`runs/pnr-top-grade8-sixth.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
+| Timing on grade 8, every clock and hold, four seeds | NOT MET. No run of the product finished routing. After the area cut (commit 55120a1, 68,619 logic cells, 82.0 %) four seeds were stopped after 166 to 179 minutes of routing with 34,031 to 110,971 arcs left; their placement estimates were 44.1 to 47.1 MHz for clk_core, 37.2 to 49.9 MHz for clk_bank and 84.6 to 128.9 MHz for clk_sdram. With the bank regions of `flow/floorplan_banks.tsv` the placement legalized but routed worse (`runs/pnr-top-grade8-seventh.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
 | Line coverage of the top-level testbench | met, 98.25 % of 3,729 RTL lines against 90 % (`release-coverage`, commit fe22934, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
 | Four-state run after reset | passes, 257 passed, 0 failed (commit e5c10e5, whose RTL is that of 55120a1) |
 | Netlist smoke test | passes, 12 passed on the RTL and on the netlist of the hierarchical synthesis (commit e5c10e5) |
-| Release 2.0 (grade 7, way locking) | not started; way locking is planned in the specification (Way locking); one grade 7 place and route of the product was stopped after 134 minutes of routing with 217,493 overused wires (`runs/pnr-top-grade8-sixth.md`) |
+| Release 2.0 (grade 7, way locking) | not started; way locking is planned in the specification (Way locking); one grade 7 diagnostic place and route of 55120a1 was stopped after 178 minutes of routing with 176,161 arcs left (placement estimate 39.8 MHz for clk_bank, `runs/pnr-top-grade8-seventh.md`) |
 
 ## Known issues
 
 | Item | State |
 |---|---|
-| Place and route of the product | The product does not route on grade 8. At 86.5 % of the logic cells (72,383, commit 88f07b8) router1 left 25,195 to 98,981 overused wires on four seeds when they were stopped after 117 to 174 minutes of routing, and the placement estimates were 50.0 to 52.0 MHz for clk_bank. The image routes at about 62,000 to 65,000 cells, so it needs an area cut of about 10,000 cells before any clock can be judged. The requirements' estimate is 48,100 LUTs against 74,153 cells now, of which the four banks take 38,152 and the DIO block 1,922. |
-| clk_bank at 75 MHz | Not met. Before the MACs the image reached 59.3 to 66.4 MHz. The reorganization for 75 MHz (the first of three restructurings) raised the bank alone from 83.9 to 92.5 MHz on grade 8 and 72.9 to 79.8 MHz on grade 7, still below the 100 MHz asked of a unit alone, and its placement estimate in the product (42.1 and 47.5 MHz) is below the earlier bank's (50.0 to 52.0 MHz) because the product is denser. Its worst paths start at block RAM outputs (4.1 ns on grade 8), and a register there would cost a lookup stage that the attached miss cannot pay. The bank regions of `flow/floorplan_banks.tsv` did not legalize at 88.7 % use. |
+| Place and route of the product | The product does not route on grade 8. The area cut of `runs/area-cut.md` brought it from 74,153 to 68,619 logic cells (82.0 %), and four seeds were stopped after about three hours of routing with 34,031 to 110,971 arcs left (`runs/pnr-top-grade8-seventh.md`). The image routed at 65,066 cells and was at the edge of router1 there, so it needs about 4,000 cells more off. A router2 heat map puts a third of the overuse in the central ninth of the die and over half in the banks' own nets; the most congested single nets are the ports' choices between the four banks' answers and the line write bus. The bank is 9,019 cells against the specification's estimate of 3,200; its per-port answer registers and fill answer path take about 1,760 cells of it. clk_core is estimated below 50 MHz on every seed of the denser image. The one-bank fix (594 cells) came after these runs. |
+| clk_bank at 75 MHz | Not met. Before the MACs the image reached 59.3 to 66.4 MHz. The reorganization for 75 MHz (the first of three restructurings) raised the bank alone from 83.9 to 92.5 MHz on grade 8 and 72.9 to 79.8 MHz on grade 7, and the area cut kept it at 93.30 and 78.43 MHz; the one-bank fix brings it to 85.87 and 71.52 MHz on the default seed (86.90 and 77.85 MHz on seed 2), below the 100 MHz asked of a unit alone. Its worst paths start at block RAM outputs (4.1 ns on grade 8), and a register there would cost a lookup stage that the attached miss cannot pay. In the product the placement estimates are 37.2 to 49.9 MHz, and with the bank regions of `flow/floorplan_banks.tsv`, which now legalize, 44.2 and 46.2 MHz. |
 | One-bank case after its fix | The fix of the one-bank case (victim read by the fill writes, drains over written dwords) adds 104 cells to a bank and 594 to the product (69,213 logic cells, 82.7 %), and the bank alone falls to 85.87 MHz on grade 8 and 71.52 MHz on grade 7 on the default seed (77.85 and 77.92 MHz on seeds 2 and 3), on a path the change did not touch. Six drains fit the frame with 20 ns to spare when the installs queue behind a drain, and a loop that stores into several dwords of each line is not covered. The image has not been placed and routed with the fix. |
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2 (argued from the rules, not shown in simulation). |
 | Miss bound margin | The arithmetic gives 2,410 ns direct and 2,480 ns attached, 20 ns inside 2.5 µs, and the sequential reader 1,800 ns in a frame of 1,820 ns. The bounds assume a port's path to a bank within 13.3 ns in the image, which no routed run of the product has checked. An INVALIDATE suspends the bound while it runs (3.4 µs). |
@@ -114,8 +114,8 @@ Test results are those of the specification's section Results.
 | Netlist smoke test without SDRAM | The netlist run makes no SDRAM traffic and no Ethernet frame, so the banks, the slot side, the SDRAM controller and the MAC data paths are not checked on the netlist, and no delay is. |
 | Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and no frame reaches the RGMII pins. The RGMII and MDIO models are Verilator only. Icarus resolves an unknown select optimistically. |
 | SDRAM side on grade 7 | 131.0 MHz out of context on grade 7, 2 MHz short of the third above clk_sdram asked of a unit alone (`runs/ooc-sdram.md`). |
-| CI time | `bash .ci/run` from a clean clone of commit 162010c with an empty HOME took 33.0 min (`make ci` 1,975 s) on a quiet machine, over the twenty minutes CI aims at. Synthesis of the product (1,328 s, beside the other steps) sets it, then `mutants` (615 s, now with MAC and DIO rows), `sim-top` (413 s) and `sim-bank-negative` (364 s). It closed with 36 passed, 0 failed and one listed miss. |
+| CI time | Met: `bash .ci/run` from a clean clone of commit a529700 took 9.0 min on a machine running five place-and-route jobs beside it, with the product synthesized unit by unit (about 2 to 4 min), the steps run side by side on eight job slots and the planted faults on four. It closed with 36 passed, 0 failed and one listed miss. The chains of steps that share outputs are a hand-kept list in the Makefile that no check covers. |
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit 162010c, the source of the last clean-clone CI run (36 passed, 0 failed, one listed miss, 33.0 min), unless a run record names another. Its RTL equals that of 8e5bccd, with which the product was synthesized, packed and placed; the place and route without the reorganized bank used 88f07b8, the four-state run a213ef9 and the netlist smoke test 532d496 (both before the bank's reorganization); the one-bank worst case ran on the reorganized bank of 1841edb with the testbench of 68b59cb; sim-top-long and the line coverage ran on fe22934, whose RTL and testbench equal 162010c's apart from the include files of three unit testbenches. The commits after 162010c change documents only.
+Figures: commit a529700, the source of the last clean-clone CI run (36 passed, 0 failed, one listed miss, 9.0 min), unless a run record names another. The place and route, the four-state run and the netlist smoke test used the RTL of 55120a1 (the area cut, before the one-bank fix), sim-top-long ran on 55120a1, and the one-bank runs and sim-top-worst on the RTL of the one-bank fix (b2b361d), which equals a529700's apart from one comment.
