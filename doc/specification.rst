@@ -3616,14 +3616,15 @@ records, each of which names its run. Targets not listed have not been run.
    * - synth
      - completes (figures under Resources)
    * - pack
-     - 74,153 logic cells against the device's 83,640 (88.7 %) and 205 of 208 DP16KD, commit
-       8e5bccd (65,066 cells before the MACs and the DIO block)
+     - 69,213 logic cells against the device's 83,640 (82.7 %) and 205 of 208 DP16KD, commit
+       a529700 (68,619 after the area cut at 55120a1, 74,153 before it, 65,066 before the
+       MACs and the DIO block)
    * - model-message
-     - 2 runs passed (182 s and 34 s), and the 4 planted rule changes give their
-       counterexamples
+     - 4 runs passed (47 s, 12 s, 197 s and 6 s, the third with the urgent marks), and the 7
+       planted rule changes give their counterexamples
    * - model-pipeline
-     - 7 runs passed (the largest 112 s), and the 12 negative runs (10 fixes switched off, 2
-       shortened bounds) give their counterexamples
+     - 9 runs passed (with victim and progress_victim of the one-bank fix), and the 14
+       negative runs give their counterexamples
    * - ooc-core, ooc-host, ooc-port, ooc-sdram-crossing
      - pass at a third above their clocks on grades 8 and 7, one seed each (figures under
        Resources)

@@ -80,7 +80,7 @@ Test results are those of the specification's section Results.
 | 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic; in the one-bank case the last install of a frame ends by 1,973 ns and the next miss reaches its fill crossing by about 2,137 ns, before its read slot's deadline (2,400 ns); largest measured 2,220 ns with the misses spread over the banks and 1,800 ns with every miss in one bank, OVER 0 (`runs/top-worst.md`) |
 | Store and FENCE bounds | every store has a bound with every write slot evicting: 102.0 µs for a store blocked by its reserved entry, 305.1 µs for one whose reserved entry is open behind a closed entry of the same line of any core, and 1,220.6 µs for a FENCE; `tb_bank_store_behind_refused_entry` shows 4.25 µs, and `tb_bank_urgent_shared_place` the urgent mark sent again at a DRAIN of the owner's other shared entry |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
-| Protocol models | the pipeline model has the replay turn and the answer stage, 7 runs pass and 12 planted counterexamples are found; the message model has the urgent mark (named blocking entry, sent again at retirement and at a shared DRAIN, urgent places first), 4 runs pass and 7 counterexamples are found (`runs/model-checking.md`) |
+| Protocol models | the pipeline model has the replay turn, the answer stage and the victim read by the fill writes, 9 runs pass and 14 planted counterexamples are found; the message model has the urgent mark (named blocking entry, sent again at retirement and at a shared DRAIN, urgent places first), 4 runs pass and 7 counterexamples are found (`runs/model-checking.md`) |
 | Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` 24 of 26 caught on the reorganized bank before two rows were moved after their rewritten lines, both caught afterwards, `refusal_squash` listed equivalent; the full list was not rerun after the area cut and the one-bank fix, whose seven rows on touched logic and five new rows were run alone (all caught but `port_b_install_claim`, listed equivalent) |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures |
 | Fit in the LFE5U-85F | met, 69,213 logic cells of 83,640 (82.7 %), 37,530 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 4ede408, with the one-bank fix); 68,619 cells (82.0 %) at 55120a1, the area cut of `runs/area-cut.md`, which was placed and routed |
