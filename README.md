@@ -81,7 +81,7 @@ Test results are those of the specification's section Results.
 | Store and FENCE bounds | every store has a bound with every write slot evicting: 102.0 µs for a store blocked by its reserved entry, 305.1 µs for one whose reserved entry is open behind a closed entry of the same line of any core, and 1,220.6 µs for a FENCE; `tb_bank_store_behind_refused_entry` shows 4.25 µs, and `tb_bank_urgent_shared_place` the urgent mark sent again at a DRAIN of the owner's other shared entry |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
 | Protocol models | the pipeline model has the replay turn, the answer stage and the victim read by the fill writes, 9 runs pass and 14 planted counterexamples are found; the message model has the urgent mark (named blocking entry, sent again at retirement and at a shared DRAIN, urgent places first), 4 runs pass and 7 counterexamples are found (`runs/model-checking.md`) |
-| Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` 24 of 26 caught on the reorganized bank before two rows were moved after their rewritten lines, both caught afterwards, `refusal_squash` listed equivalent; the full list was not rerun after the area cut and the one-bank fix, whose seven rows on touched logic and five new rows were run alone (all caught but `port_b_install_claim`, listed equivalent) |
+| Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` on the bank with the one-bank fix (commit a529700): 30 of 32 rows caught, `refusal_squash` and `port_b_install_claim` listed equivalent (`port_b_install_claim` shown unreachable because an install starts only with its eviction buffer empty) |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures |
 | Fit in the LFE5U-85F | met, 69,213 logic cells of 83,640 (82.7 %), 37,530 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 4ede408, with the one-bank fix); 68,619 cells (82.0 %) at 55120a1, the area cut of `runs/area-cut.md`, which was placed and routed |
 | Timing on grade 8, every clock and hold, four seeds | NOT MET. No run of the product finished routing. After the area cut (commit 55120a1, 68,619 logic cells, 82.0 %) four seeds were stopped after 166 to 179 minutes of routing with 34,031 to 110,971 arcs left; their placement estimates were 44.1 to 47.1 MHz for clk_core, 37.2 to 49.9 MHz for clk_bank and 84.6 to 128.9 MHz for clk_sdram. With the bank regions of `flow/floorplan_banks.tsv` the placement legalized but routed worse (`runs/pnr-top-grade8-seventh.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
@@ -114,8 +114,8 @@ Test results are those of the specification's section Results.
 | Netlist smoke test without SDRAM | The netlist run makes no SDRAM traffic and no Ethernet frame, so the banks, the slot side, the SDRAM controller and the MAC data paths are not checked on the netlist, and no delay is. |
 | Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and no frame reaches the RGMII pins. The RGMII and MDIO models are Verilator only. Icarus resolves an unknown select optimistically. |
 | SDRAM side on grade 7 | 131.0 MHz out of context on grade 7, 2 MHz short of the third above clk_sdram asked of a unit alone (`runs/ooc-sdram.md`). |
-| CI time | Met: `bash .ci/run` from a clean clone of commit a529700 took 9.0 min on a machine running five place-and-route jobs beside it, with the product synthesized unit by unit (about 2 to 4 min), the steps run side by side on eight job slots and the planted faults on four. It closed with 36 passed, 0 failed and one listed miss. The chains of steps that share outputs are a hand-kept list in the Makefile that no check covers. |
+| CI time | Met: `bash .ci/run` from a clean clone of commit d53012d took 9.8 min beside a bank planted-fault run, with the product synthesized unit by unit, the steps run side by side on eight job slots and the planted faults on four. It closed with 36 passed, 0 failed and one listed miss. The chains of steps that share outputs are a hand-kept list in the Makefile that no check covers. |
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit a529700, the source of the last clean-clone CI run (36 passed, 0 failed, one listed miss, 9.0 min), unless a run record names another. The place and route, the four-state run and the netlist smoke test used the RTL of 55120a1 (the area cut, before the one-bank fix), sim-top-long ran on 55120a1, and the one-bank runs and sim-top-worst on the RTL of the one-bank fix (b2b361d), which equals a529700's apart from one comment.
+Figures: commit d53012d, the source of the last clean-clone CI run (36 passed, 0 failed, one listed miss, 9.8 min), whose RTL equals a529700's, unless a run record names another. The place and route, the four-state run and the netlist smoke test used the RTL of 55120a1 (the area cut, before the one-bank fix), sim-top-long ran on 55120a1, and the one-bank runs and sim-top-worst on the RTL of the one-bank fix (b2b361d), which equals a529700's apart from one comment.
