@@ -150,7 +150,8 @@ System control
      - CORE_HOLD
      - RW
      - 0x0000_003F
-     - [5:0] core c held at its reset address, no fetch
+     - [5:0] core c held, no fetch. Set while the core runs, the bit stops it before its next
+       instruction, and clearing it resumes there. Only a reset moves the core to 0x0000_0000.
    * - 0x0C
      - CORE_RESET
      - RW
@@ -184,8 +185,10 @@ the ports' load flags can read 1 while a load caught by the reset is still being
 
 RESET_STATUS is synchronized from the sequencer on clk_ref. Its reset value reads only in the
 first two cycles after the clk_core domain leaves reset, which no QSPI READ can reach. A domain
-reads as in its reset sequence from a few clk_ref cycles after the request until its reset has
-been released and the release seen back in clk_ref.
+reads as in its reset sequence from at most 200 ns after the access cycle of the write that
+requests it until its reset has been released and the release seen back in clk_ref. The 200 ns
+are two clk_ref synchronizer flops, the edge detect and the sequencer step, then two clk_core
+flops in the sequencer and two in system control (160 ns in simulation).
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +203,15 @@ been released and the release seen back in clk_ref.
        STATUS [18] reads 1 about 200 µs after the SDRAM domain leaves reset.
    * - clk_core domain (DOMAIN_RESET bit 0)
      - The write that requests it is answered. Then QSPI READ status bit 1.
-     - Every clk_core register at its reset value, RESET_STATUS [0] reads 1 for a few clk_ref
-       cycles and then 0.
+     - Every clk_core register at its reset value, RESET_STATUS [0] reads 1 until the release
+       has been seen back in clk_ref and then 0.
    * - clk_bank domain (bit 1)
      - RESET_STATUS [1] reads 1, cache control commands have no effect
      - RESET_STATUS [1] reads 0. The ECC counters and the occupancy restart from 0. The
        banks take requests once their tag sweep has ended, about 3.4 µs after the release.
    * - clk_sdram domain, requested (bit 2)
-     - RESET_STATUS [2] reads 1 through the slot wait, the pulse and the release. [7] reads 1
+     - RESET_STATUS [2] reads 1 from at most 200 ns after the request through the pulse and the
+       release, so a slot wait shorter than that ends before it does. [7] reads 1
        from the moment the sequencer sees the reset taken at a slot end. STATUS [18] reads 0 and
        [19] is cleared.
      - RESET_STATUS [2] reads 0 and [7] reads 1. STATUS [18] reads 1 about 0.3 µs after the
@@ -370,7 +374,8 @@ these registers from cycle d + 4, and by cycle d + 27 at the latest.
      - COUNT
      - R
      - 0
-     - SDRAM loads timed, including those served from the held half, saturating
+     - SDRAM loads timed, including those served from the held half (a load of any size
+       inside the held 32-bit half), saturating
    * - 0x08
      - OVER
      - R
@@ -386,7 +391,7 @@ these registers from cycle d + 4, and by cycle d + 27 at the latest.
      - LOCAL
      - R
      - 0
-     - loads served from the held half (one cycle each), saturating. COUNT minus LOCAL is the
+     - loads of any size served from the held half (one cycle each), saturating. COUNT minus LOCAL is the
        number of loads that went to a bank.
    * - 0x40 + 4k
      - HISTOGRAM k
@@ -776,9 +781,11 @@ derived in "Controller image specification", section QSPI target.
      -
 
 Successive READs pace themselves by their length. WRITE words arrive every 8 clocks (320 ns at
-25 MHz). The bridge queue of four words overflows while clk_core is in reset, and when the other
-masters keep the register bus with scratchpad transfers for longer than the queue covers. A
-dropped word sets STATUS bit 16 and status bit 2 of the next READ.
+25 MHz). The bridge queue of four words overflows when the other masters keep the register bus
+with scratchpad transfers for longer than the queue covers, and a word dropped then sets STATUS
+bit 16 and status bit 2 of the next READ. Words posted while clk_core is in reset are dropped
+without a report, because STATUS is reset with that domain. After a clk_core reset the host
+writes again only once a READ has been answered with status bit 0 set.
 
 Cache bank channels
 -------------------

@@ -89,6 +89,8 @@ uncorrectable error completes as a load access fault (mtval the load address) an
 register.
 
 A core resets to address 0x0000_0000 and stays held (no fetch) while its CORE_HOLD bit is set.
+Set while the core runs, the bit stops it before its next instruction, and clearing it resumes
+there. Only a reset moves the core to 0x0000_0000.
 The register bus reset value of CORE_HOLD holds every core, so the host loads each scratchpad
 before it releases the core.
 
@@ -334,7 +336,7 @@ after a bank reset is scanned again.
 
 The bank returns the whole 64-bit word. The port passes the addressed half to the core and
 the other half stays in the answer register, with the forwarded bytes, as the held half. The
-next load of exactly that half is answered from the held half one cycle after its request,
+next load of that half, of any size, is answered from the held half one cycle after its request,
 without a bank access, and the held half is then discarded. It is also discarded on any other data access of the core
 (scratchpad, register bus, store, FENCE, SDRAM load of another half) and on trap or interrupt
 entry. An uncorrectable error marks both halves.
@@ -2153,9 +2155,10 @@ The QSPI target is an SPI mode 0 device on qspi_sclk (up to 25 MHz) with a singl
 byte, quad address and quad data. WRITE (0x02) posts each completed word to the register bus at
 an address that increments by 4. READ (0x0B) posts one read and returns a status byte and the
 data word after 22 dummy clocks (DUMMY_CYCLES). The formats and timing are in "Controller image
-interface". CS_N high clears only the bit counter and shifter, asynchronously, and the clear is
-released asynchronously when CS_N falls, so the first SCLK edge samples command bit 7. A
-completed word and its toggle sit in registers that CS_N does not clear. The bridge queues up
+interface". CS_N high clears the transaction state (phase, bit counter, shifter, command type,
+reply, output data and output enable) asynchronously, and the clear is released asynchronously
+when CS_N falls, so the first SCLK edge samples command bit 7. The reset pin resets the rest (posted word
+and its toggle, address, read count and tag synchronizers), which CS_N does not clear. The bridge queues up
 to four posted words in clk_core.
 
 The dummy count follows from the worst wait of a read. The read word and its toggle are
@@ -2196,9 +2199,11 @@ transfer holds the bus for nine cycles.
 
 A posted WRITE word arrives every 8 SCLK periods (320 ns). With register targets, one round of
 the bus takes at most seven cycles (140 ns), so the four-word queue does not fill. It can
-overflow while clk_core is in reset, or when the other masters keep the bus with
-scratchpad transfers (a round of up to 700 ns), and then STATUS bit 16 and status bit 2 report
-the dropped word.
+overflow when the other masters keep the bus with scratchpad transfers (a round of up to
+700 ns), and then STATUS bit 16 and status bit 2 report the dropped word. Words posted while
+clk_core is in reset are dropped without a report, because STATUS is reset with that domain, so
+after a clk_core reset the host writes again only once a READ has been answered with status
+bit 0 set.
 
 Timer, semaphores and mailboxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2241,8 +2246,8 @@ Latency monitors
 
 Each core has a latency monitor that times every SDRAM load from its first request cycle to the
 cycle the core takes the answer, in clk_core cycles (20 ns). It keeps the maximum, the count of
-every SDRAM load (COUNT), including those served from the held half, the count of loads served
-from the held half (LOCAL), the count of loads over 125 cycles (2.5 µs) and a 16-bin histogram
+every SDRAM load (COUNT), including those served from the held half, the count of loads of any
+size served from the held half (LOCAL), the count of loads over 125 cycles (2.5 µs) and a 16-bin histogram
 of 8-cycle bins, the last bin also holding every load of 120 cycles or more. A load served from
 the held half takes one cycle and falls into bin 0. COUNT minus LOCAL is the number of bank
 loads. Counters saturate.
@@ -2853,8 +2858,9 @@ QSPI target reports a clk_core reset in its status byte.
      - The partial frame is dropped and counted, and RX restarts once the clock is stable again.
        Frames already in the ring are kept.
    * - QSPI
-     - CS_N high clears only the bit counter and shifter. The target's other state is reset only
-       by the reset pin.
+     - CS_N high clears the transaction state (phase, bit counter, shifter, command type, reply,
+       output data and output enable) asynchronously. The reset pin resets the rest (posted word
+       and its toggle, address, read count and tag synchronizers).
 
 Resources
 ---------

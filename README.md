@@ -76,7 +76,7 @@ Test results are those of the specification's section Results.
 | Digital I/O | built, `sim-dio` 35 passed, 0 failed (31 planted faults caught), 1,587 cells alone |
 | Interrupts | DIO edges routed to any core, MAC events to cores 4 and 5, host_irq_n low while MAILBOX 7 is not zero |
 | Top level with every unit | `sim-top` 554 passed, 0 failed: every core's program, traps against the ISS, timer and software interrupts, ECC injection, a load wholly from the write buffer, each domain reset in mid-traffic and the reset pin, DIO pins and edge interrupts, both Ethernet ports in both directions with errors, a full ring, RX clock loss, MAC domain resets and MDIO; `release-top-eth` (outside CI) 152 passed, 0 failed (`runs/top-eth.md`); `sim-top-long` (outside CI) 115 passed, 0 failed, monitor MAX at most 2,220 ns, OVER 0 (`runs/top-worst.md`) |
-| 16 MB/s per core | met by the arithmetic for the specification's worst sequential reader (20 ns to spare in the frame of 182 cycles) and for six cores missing in one bank (port B 126 of 136.5 cycles a frame), and in measurement: 17.05 to 17.61 MB/s with the misses spread over the banks and 17.05 MB/s on every core with every miss in one bank (`sim-top-worst` 201 passed, 0 failed; `release-top-one-bank` 123 passed, 0 failed; `runs/top-worst.md`) |
+| 16 MB/s per core | met only for a loop with at most 20 ns of work per line (see known issues); met by the arithmetic for the specification's worst sequential reader (20 ns to spare in the frame of 182 cycles) and for six cores missing in one bank (port B 126 of 136.5 cycles a frame), and in measurement: 17.05 to 17.61 MB/s with the misses spread over the banks and 17.05 MB/s on every core with every miss in one bank (`sim-top-worst` 201 passed, 0 failed; `release-top-one-bank` 123 passed, 0 failed; `runs/top-worst.md`) |
 | 2.5 µs worst-case miss | 2,410 ns direct and 2,480 ns attached by the arithmetic; in the one-bank case the last install of a frame ends by 1,973 ns and the next miss reaches its fill crossing by about 2,137 ns, before its read slot's deadline (2,400 ns); largest measured 2,220 ns with the misses spread over the banks and 1,800 ns with every miss in one bank, OVER 0 (`runs/top-worst.md`) |
 | Store and FENCE bounds | every store has a bound with every write slot evicting: 102.0 µs for a store blocked by its reserved entry, 305.1 µs for one whose reserved entry is open behind a closed entry of the same line of any core, and 1,220.6 µs for a FENCE; `tb_bank_store_behind_refused_entry` shows 4.25 µs, and `tb_bank_urgent_shared_place` the urgent mark sent again at a DRAIN of the owner's other shared entry |
 | Flush | writes back every line dirty at its start, `sim-top` compares SDRAM with the reference model after it |
@@ -98,6 +98,7 @@ Test results are those of the specification's section Results.
 | clk_bank at 75 MHz | Not met. Before the MACs the image reached 59.3 to 66.4 MHz. The reorganization for 75 MHz (the first of three restructurings) raised the bank alone from 83.9 to 92.5 MHz on grade 8 and 72.9 to 79.8 MHz on grade 7, and the area cut kept it at 93.30 and 78.43 MHz; the one-bank fix brings it to 85.87 and 71.52 MHz on the default seed (86.90 and 77.85 MHz on seed 2), below the 100 MHz asked of a unit alone. Its worst paths start at block RAM outputs (4.1 ns on grade 8), and a register there would cost a lookup stage that the attached miss cannot pay. In the product the placement estimates are 37.2 to 49.9 MHz, and with the bank regions of `flow/floorplan_banks.tsv`, which now legalize, 44.2 and 46.2 MHz. |
 | One-bank case after its fix | The fix of the one-bank case (victim read by the fill writes, drains over written dwords) adds 104 cells to a bank and 594 to the product (69,213 logic cells, 82.7 %), and the bank alone falls to 85.87 MHz on grade 8 and 71.52 MHz on grade 7 on the default seed (77.85 and 77.92 MHz on seeds 2 and 3), on a path the change did not touch. Six drains fit the frame with 20 ns to spare when the installs queue behind a drain, and a loop that stores into several dwords of each line is not covered. The image has not been placed and routed with the fix. |
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2 (argued from the rules, not shown in simulation). |
+| 16 MB/s for a loop with more work per line | Not met. A core gets a line per frame only when its next miss reaches the head of its fill crossing two cycles before its next read slot, and the specification's worst sequential reader leaves 20 ns of the 1,820 ns frame for the loop's own instructions. A loop that spends more misses that slot and is served every second frame, 32 B per 3.56 µs, 8.99 MB/s of fills (specification, Read rate of a loop with more work per line). Such a loop is ordinary. The summing loop of the top-level testbench, whose misses are spread over the banks, reads 17.58 MB/s of fills (`runs/top-worst.md`); a summing loop with every miss in one bank and every fill evicting a dirty line is not measured. |
 | Miss bound margin | The arithmetic gives 2,410 ns direct and 2,480 ns attached, 20 ns inside 2.5 µs, and the sequential reader 1,800 ns in a frame of 1,820 ns. The bounds assume a port's path to a bank within 13.3 ns in the image, which no routed run of the product has checked. An INVALIDATE suspends the bound while it runs (3.4 µs). |
 | Store bound | Every store has a bound, but the figures are loose (up to 305.1 µs for a store and 1,220.6 µs for a FENCE), and stale urgent flags can leave up to eight places urgent per core. No test measures the wait of a closed entry behind its owner's other shared entry. |
 | Port B claim in DECIDE | An install or flush starts only while its eviction buffer is empty, so no job waits in DECIDE and the claim of the entry memory read there cannot deadlock the bank. `tb_bank_install_waits_behind_drain` holds an install behind its full buffer while two DRAINs wait, and the planted claim for installs (`port_b_install_claim`) passes it, so it is listed as equivalent. A bank without the start rule and with the claim fails the test (run by hand, not in the fault list). |
