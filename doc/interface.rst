@@ -4,8 +4,8 @@ Controller image interface
 
 This document gives what is seen at the pins and registers of the controller image, and the
 outcome wherever two requests meet on one address or resource. The design behind it is in
-"Controller image specification". Sites, banks, I/O standards, clock settings and the SDRAM
-interface budget are in its section "Pins and clocks".
+"Controller image specification". Sites, banks, I/O standards, clock settings and the SDRAM,
+RGMII and QSPI interface budgets are in its section "Pins and clocks".
 
 Top-level ports
 ---------------
@@ -765,7 +765,7 @@ derived in "Controller image specification", section QSPI target.
    * - qspi_sclk high or low time
      - 18 ns
      -
-   * - qspi_cs_n low to the first rising edge (assumed in the QSPI budget)
+   * - qspi_cs_n low to the first rising edge
      - 10 ns
      -
    * - last rising edge to qspi_cs_n high
@@ -774,6 +774,10 @@ derived in "Controller image specification", section QSPI target.
    * - qspi_cs_n high between transactions
      - 40 ns
      -
+
+The QSPI interface timing in "Pins and clocks" of "Controller image specification" derives
+the margins of the image from these minima and from the assumed host figures that it lists.
+The host drives command bit 7 when qspi_cs_n falls and every later bit after a falling edge.
 
 Successive READs pace themselves by their length. WRITE words arrive every 8 clocks (320 ns at
 25 MHz). The bridge queue of four words overflows while clk_core is in reset, and when the other

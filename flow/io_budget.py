@@ -48,8 +48,41 @@ CLOCK_DUTY_ERROR = 0.1
 # assumed board, rgmii traces matched in length
 RGMII_TRACE_SKEW = 0.1
 
-RGMII_RTL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "eth",
-                         "eth_rx.sv")
+FLOW = os.path.dirname(os.path.abspath(__file__))
+RGMII_RTL = os.path.join(FLOW, "..", "rtl", "eth", "eth_rx.sv")
+
+# qspi host port, spi mode 0: the host's own figures come from the host timing
+# table of the interface, the routed pin delays from the crossing table
+QSPI_INTERFACE = os.path.join(FLOW, "..", "doc", "interface.rst")
+QSPI_CROSSINGS = os.path.join(FLOW, "crossings.tsv")
+QSPI_ROW = "qspi_pins"
+
+# assumed host figures: data valid after its sclk falling edge, and after cs_n
+# falls for command bit 7; setup and hold of its own input
+HOST_OUTPUT_VALID = (0.0, 5.0)
+HOST_SETUP_IN = 3.0
+HOST_HOLD_IN = 1.0
+
+# assumed board: one-way trace delay, and skew between sclk and any other qspi trace
+QSPI_TRACE = (0.2, 1.0)
+QSPI_BOARD_SKEW = 0.5
+
+# lvcmos33 pio delays from the project trellis timing database: pad to fabric
+# min and max, fabric to pad for data and for the output enable, max
+QSPI_PIO = {
+    8: {"in": (0.921, 0.970), "out": 2.193, "enable": 2.542, "out_min": 1.819},
+    7: {"in": (0.956, 1.055), "out": 2.433, "enable": 2.783, "out_min": 1.903},
+}
+
+# assumed fpga figures, both grades: qspi_sclk from its pclk pad buffer over the
+# primary network to a slice, min and max; fabric flip-flop setup, hold, and
+# recovery and removal of the asynchronous clear; cs_n from its pad buffer to the
+# farthest of the flip-flops it clears
+SCLK_INSERTION = (1.0, 3.5)
+FABRIC_SETUP = 0.3
+FABRIC_HOLD = 0.3
+FABRIC_RECOVERY = 0.5
+CS_N_ROUTE = 5.0
 
 
 def margins(phase_degrees):
@@ -122,6 +155,86 @@ def check_rgmii(tx_phase, rtl):
     return failed
 
 
+def host_timing(path):
+    text = open(path, encoding="utf-8").read()
+    found = {}
+    for name, key in (("qspi_sclk high or low time", "half"),
+                      ("qspi_cs_n low to the first rising edge", "first"),
+                      ("last rising edge to qspi_cs_n high", "last"),
+                      ("qspi_sclk frequency", "frequency")):
+        match = re.search(r"\* - " + re.escape(name) + r"\s*\n\s*- *([0-9.]*)[^\n]*\n\s*- *([0-9.]*)",
+                          text)
+        if not match:
+            raise ValueError(f"{path}: no host timing row '{name}'")
+        found[key] = float(match.group(2) if key == "frequency" else match.group(1))
+    return found
+
+
+def crossing_bound(path, key):
+    for line in open(path, encoding="utf-8"):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == key and len(fields) == 5:
+            return float(fields[1])
+    raise ValueError(f"{path}: no bounded row {key}")
+
+
+def qspi_margins(host, pin_route, grade):
+    pio = QSPI_PIO[grade]
+    pad_early, pad_late = pio["in"]
+    sclk_early = pad_early + SCLK_INSERTION[0]
+    sclk_late = pad_late + SCLK_INSERTION[1]
+
+    # cs_n release against the first rising edge, and cs_n rise after the last one
+    release = (host["first"] - QSPI_BOARD_SKEW + sclk_early
+               - (pad_late + CS_N_ROUTE + FABRIC_RECOVERY))
+    removal = host["last"] - QSPI_BOARD_SKEW + pad_early - sclk_late - FABRIC_HOLD
+
+    # host data at the target's rising edge; bit 7 of the command has only the
+    # cs_n window, because no falling edge precedes it
+    arrival = HOST_OUTPUT_VALID[1] + QSPI_BOARD_SKEW + pad_late + pin_route + FABRIC_SETUP
+    input_setup = host["half"] + sclk_early - arrival
+    first_setup = host["first"] + sclk_early - arrival
+    input_hold = (host["half"] + HOST_OUTPUT_VALID[0] - QSPI_BOARD_SKEW + pad_early
+                  - sclk_late - FABRIC_HOLD)
+
+    # read data launched on the falling edge, at the host by its next rising edge
+    output_setup = host["half"] - (QSPI_TRACE[1] + sclk_late + pin_route
+                                   + max(pio["out"], pio["enable"]) + QSPI_TRACE[1]
+                                   + HOST_SETUP_IN)
+    output_hold = (host["half"] + QSPI_TRACE[0] + sclk_early + pio["out_min"] + QSPI_TRACE[0]
+                   - HOST_HOLD_IN)
+    return {"cs_n release": release, "cs_n removal": removal, "command bit 7 setup": first_setup,
+            "input setup": input_setup, "input hold": input_hold, "output valid": output_setup, "output hold": output_hold}
+
+
+def check_qspi(interface, crossings, first_edge):
+    try:
+        host = host_timing(interface)
+        pin_route = crossing_bound(crossings, QSPI_ROW)
+    except (OSError, ValueError) as problem:
+        print(f"io_budget: cannot read the qspi figures: {problem}")
+        return 1
+    if first_edge is not None:
+        host["first"] = first_edge
+
+    period = 1000.0 / host["frequency"]
+    if host["half"] > period / 2:
+        print(f"io_budget: qspi_sclk high or low time {host['half']} ns exceeds half of {period} ns")
+        return 1
+
+    failed = 0
+    for grade in sorted(QSPI_PIO, reverse=True):
+        margins = qspi_margins(host, pin_route, grade)
+        text = ", ".join(f"{name} {value:.2f} ns" for name, value in margins.items())
+        print(f"io_budget: qspi grade {grade}, cs_n to first edge {host['first']:.1f} ns, "
+              f"pins routed within {pin_route:.1f} ns: {text}")
+        low = [name for name, value in margins.items() if value < 0]
+        if low:
+            print(f"io_budget: negative qspi margin on grade {grade}: {', '.join(low)}")
+            failed = 1
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
@@ -132,6 +245,12 @@ def main():
                         help="clk_tx90 phase in degrees, instead of the clock table's")
     parser.add_argument("--rgmii-rtl", default=RGMII_RTL,
                         help="rtl file holding the rgmii input delays")
+    parser.add_argument("--qspi-interface", default=QSPI_INTERFACE,
+                        help="interface document holding the qspi host timing")
+    parser.add_argument("--qspi-crossings", default=QSPI_CROSSINGS,
+                        help="crossing rows holding the routed bound of the qspi pins")
+    parser.add_argument("--qspi-first-edge", type=float,
+                        help="cs_n low to the first rising edge in ns, instead of the interface's")
     args = parser.parse_args()
 
     rgmii_phase = args.rgmii_phase
@@ -150,6 +269,7 @@ def main():
     rgmii_failed = 0
     if rgmii_phase is not None:
         rgmii_failed = check_rgmii(rgmii_phase, args.rgmii_rtl)
+    qspi_failed = check_qspi(args.qspi_interface, args.qspi_crossings, args.qspi_first_edge)
 
     if args.table:
         print("phase  write_setup  write_hold  read_setup  read_hold  capture")
@@ -169,7 +289,7 @@ def main():
     if min(ws, wh, rs, rh) < 0:
         print("io_budget: negative margin")
         return 1
-    return rgmii_failed
+    return rgmii_failed or qspi_failed
 
 
 if __name__ == "__main__":

@@ -15,6 +15,7 @@ lint-crossings:
 	$(CHECK_CROSSINGS) tests/cases/crossing_good.json
 	$(CHECK_CROSSINGS) --routed tests/cases/crossing_mixed_routed.json tests/cases/crossing_mixed.json
 	$(call refuse_crossings,tests/cases/crossing_over.json,over 10.0 ns of row fills)
+	$(call refuse_crossings,tests/cases/crossing_qspi_over.json,over 5.0 ns of row qspi_pins)
 	$(call refuse_crossings,tests/cases/crossing_unmapped.json,unmapped: host_side.control.status)
 	$(call refuse_crossings,tests/cases/crossing_no_section.json,section 'detailed_net_timings' is missing)
 	$(call refuse_crossings,tests/cases/crossing_truncated.json,not a readable JSON report)

@@ -70,6 +70,17 @@ check-io-budget-negative:
 	@if python3 flow/io_budget.py --phase 0; then \
 	  echo "io_budget passed a phase of 0 degrees"; exit 1; \
 	else echo "io_budget refused a phase of 0 degrees, as it must"; fi
+	@mkdir -p $(TOP_BUILD)/io_budget
+	@if python3 flow/io_budget.py --pins $(PINS) --qspi-first-edge 0 > $(TOP_BUILD)/io_budget/first_edge.log; then \
+	  echo "io_budget passed qspi_cs_n low 0 ns before the first rising edge"; exit 1; fi
+	grep -q "negative qspi margin on grade 8: cs_n release" $(TOP_BUILD)/io_budget/first_edge.log
+	sed 's/^qspi_pins\t5\t/qspi_pins\t7\t/' flow/crossings.tsv > $(TOP_BUILD)/io_budget/crossings.tsv
+	! cmp -s flow/crossings.tsv $(TOP_BUILD)/io_budget/crossings.tsv
+	@if python3 flow/io_budget.py --pins $(PINS) --qspi-crossings $(TOP_BUILD)/io_budget/crossings.tsv \
+	  > $(TOP_BUILD)/io_budget/pin_route.log; then \
+	  echo "io_budget passed qspi pins routed within 7 ns"; exit 1; fi
+	grep -q "negative qspi margin on grade 8: command bit 7 setup, output valid" $(TOP_BUILD)/io_budget/pin_route.log
+	@echo "io_budget refused a qspi_cs_n lead of 0 ns and qspi pins routed within 7 ns, as it must"
 
 # synthesis of every rtl file, redone when the content of an input changes
 $(TOP_BUILD)/synth.inputs: FORCE
