@@ -543,3 +543,109 @@ The transmit margin is small. If the data sheets give more skew, the
 ``clk_tx90`` phase is moved by this budget in fine phase steps of a quarter
 nanosecond (an eighth of the 2 ns VCO period), as the SDRAM clock phase is. A
 TXC in phase with the data would leave a setup margin of −1.8 ns.
+
+QSPI interface timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The QSPI target works in SPI mode 0. ``qspi_sclk`` enters on PCLKT0_0 and
+reaches the target over the primary clock network. No QSPI pin uses an I/O
+register. The host's bits are sampled by fabric flip-flops on the rising edge,
+and the read data and its drive enable leave fabric flip-flops on the falling
+edge. While ``qspi_cs_n`` is high it holds the transaction state of the target
+in an asynchronous clear: phase, bit counter, shifter, command type, reply,
+output data and drive enable, 82 bits in the RTL. The clear is released when
+``qspi_cs_n`` falls, and the release must reach every one of these flip-flops,
+with recovery time, before the first rising edge reaches it. A flip-flop that
+left the clear an edge late would put the bit counter and the shifter out of
+step, and the command byte would be taken misaligned and the transaction
+ignored.
+
+The host's three minima are those of the host timing table in "Controller
+image interface". The LVCMOS33 pad delays are those of the Project Trellis
+timing database for grades 8 and 7. The other figures are assumed until they
+are replaced by the data sheets of the host and of the FPGA grade, or bounded
+by routed delays. They are kept in ``flow/io_budget.py``, which ``make
+check-io-budget`` runs for both grades. It reads the host minima from the
+interface and the routed pin bound from the crossing table, and fails on a
+negative margin. ``make check-io-budget-negative`` shows that it refuses a
+``qspi_cs_n`` lead of 0 ns and a pin bound of 7 ns.
+
++--------------------------------------------------------+--------------------+------------------+
+| Figure                                                 | Value              | Source           |
++========================================================+====================+==================+
+| qspi_cs_n low to the first rising edge, min            | 10 ns              | interface        |
++--------------------------------------------------------+--------------------+------------------+
+| qspi_sclk high or low time, min                        | 18 ns              | interface        |
++--------------------------------------------------------+--------------------+------------------+
+| Last rising edge to qspi_cs_n high, min                | 10 ns              | interface        |
++--------------------------------------------------------+--------------------+------------------+
+| Host data valid after its falling edge, and after      | 0–5.0 ns           | assumed          |
+| qspi_cs_n falls for command bit 7                      |                    |                  |
++--------------------------------------------------------+--------------------+------------------+
+| Host input setup, hold                                 | 3.0, 1.0 ns        | assumed          |
++--------------------------------------------------------+--------------------+------------------+
+| Board trace, each way                                  | 0.2–1.0 ns         | assumed          |
++--------------------------------------------------------+--------------------+------------------+
+| Board skew between qspi_sclk and any other QSPI trace  | 0.5 ns             | assumed          |
++--------------------------------------------------------+--------------------+------------------+
+| Pad to fabric, grade 8 (grade 7)                       | 0.92–0.97 ns       | Trellis database |
+|                                                        | (0.96–1.06 ns)     |                  |
++--------------------------------------------------------+--------------------+------------------+
+| Fabric to pad, data and drive enable, max,             | 2.19, 2.54 ns      | Trellis database |
+| grade 8 (grade 7)                                      | (2.43, 2.78 ns)    |                  |
++--------------------------------------------------------+--------------------+------------------+
+| Fabric to pad, data, min, grade 8 (grade 7)            | 1.82 ns (1.90 ns)  | Trellis database |
++--------------------------------------------------------+--------------------+------------------+
+| qspi_sclk primary network after its pad buffer         | 1.0–3.5 ns         | assumed          |
++--------------------------------------------------------+--------------------+------------------+
+| Flip-flop setup, hold (hold also as removal)           | 0.3 ns             | assumed          |
++--------------------------------------------------------+--------------------+------------------+
+| Recovery of the asynchronous clear                     | 0.5 ns             | assumed          |
++--------------------------------------------------------+--------------------+------------------+
+| qspi_cs_n pad buffer to the farthest cleared           | 5.0 ns             | assumed          |
+| flip-flop                                              |                    |                  |
++--------------------------------------------------------+--------------------+------------------+
+| Data pin to a target flip-flop, falling-edge           | 5.0 ns             | routed bound     |
+| flip-flop to its pad, arrival                          |                    |                  |
++--------------------------------------------------------+--------------------+------------------+
+
+The SCLK period at 25 MHz is 40 ns, and the 18 ns high or low time allows a
+duty cycle of 45 to 55 %. The release of the clear has the ``qspi_cs_n`` lead
+less the board skew, plus the earliest clock arrival at the flip-flops, less
+the latest release and the recovery time. On grade 8 this is
+10 − 0.5 + (0.92 + 1.0) − (0.97 + 5.0 + 0.5) = 4.95 ns. The clock insertion
+delay works for the clear here, so its minimum is taken. Command bit 7 is
+driven when ``qspi_cs_n`` falls, because no falling edge precedes it, and has
+the same 10 ns window instead of the 18 ns low time:
+10 + 0.92 + 1.0 − (5.0 + 0.5 + 0.97 + 5.0 + 0.3) = 0.15 ns. Read data must
+cross the board twice within the low time, after the latest clock arrival:
+18 − (1.0 + 0.97 + 3.5 + 5.0 + 2.54 + 1.0 + 3.0) = 0.99 ns. The first nibble
+of the status byte leaves with its drive enable, so the slower enable path is
+taken for every nibble.
+
++------------------------------------------------+----------+----------+
+| Margin                                         | Grade 8  | Grade 7  |
++================================================+==========+==========+
+| qspi_cs_n release before the first rising edge | 4.95 ns  | 4.90 ns  |
++------------------------------------------------+----------+----------+
+| qspi_cs_n rise after the last rising edge      | 5.65 ns  | 5.60 ns  |
++------------------------------------------------+----------+----------+
+| Command bit 7 setup                            | 0.15 ns  | 0.10 ns  |
++------------------------------------------------+----------+----------+
+| Later bits, setup                              | 8.15 ns  | 8.10 ns  |
++------------------------------------------------+----------+----------+
+| Input hold                                     | 13.65 ns | 13.60 ns |
++------------------------------------------------+----------+----------+
+| Read data valid at the host                    | 0.99 ns  | 0.66 ns  |
++------------------------------------------------+----------+----------+
+| Read data hold at the host                     | 21.14 ns | 21.26 ns |
++------------------------------------------------+----------+----------+
+
+The routed bound of 5 ns is the row "QSPI data pins" of the crossing table, so
+``make release-crossings`` fails a routed design whose data pin or output
+arrival exceeds it. The ``qspi_cs_n`` route is not bounded there, because the
+check sees only the clock and the clear input of each flip-flop and cannot tell
+the clear of ``qspi_cs_n`` from that of the reset pin. Command bit 7 and the
+read data have little margin. If the data sheets or a routed design give
+less, the host must drive command bit 7 earlier than ``qspi_cs_n`` falls or
+lengthen its ``qspi_cs_n`` lead, and run SCLK below 25 MHz for reads.

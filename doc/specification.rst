@@ -2699,13 +2699,17 @@ design, and ``make release-crossings`` checks this on every routed seed.
      - none
    * - Reset pin, PLL lock and QSPI CS_N
      - pins to every domain
-     - asynchronous assertion, reset synchronizer (CS_N releases the QSPI shifter
-       asynchronously)
-     - none
-   * - SDRAM, RGMII and QSPI interface pins
+     - asynchronous assertion, reset synchronizer. CS_N clears the QSPI transaction state and
+       releases it asynchronously.
+     - none (CS_N in the QSPI budget)
+   * - SDRAM and RGMII interface pins
      - pins and their interface clocks
-     - I/O registers
+     - I/O registers and DDR cells
      - none (interface budgets)
+   * - QSPI data pins
+     - pins to qspi_sclk, qspi_sclk to pins
+     - none, fabric flip-flops on both edges (QSPI budget)
+     - 5 ns
    * - QSPI posted word
      - qspi_sclk to clk_core
      - register and toggle
@@ -2757,7 +2761,7 @@ is assigned to a row by its two clocks, its instance name and the RTL file of th
 (``flow/crossings_map.tsv``, rows and bounds in ``flow/crossings.tsv``). The check fails on a
 delay over the row's bound, an endpoint that matches no row, a bounded endpoint with no delay,
 a built row without endpoints, and a missing or unreadable report, netlist or section. CI runs
-it on small reports, one of which must pass and seven of which must be refused
+it on small reports, one of which must pass and eight of which must be refused
 (``make lint-crossings``).
 
 Data held in LUT RAM crosses inside the RAM (port store queues, fill requests, answer headers
