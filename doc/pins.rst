@@ -568,7 +568,8 @@ by routed delays. They are kept in ``flow/io_budget.py``, which ``make
 check-io-budget`` runs for both grades. It reads the host minima from the
 interface and the routed pin bound from the crossing table, and fails on a
 negative margin. ``make check-io-budget-negative`` shows that it refuses a
-``qspi_cs_n`` lead of 0 ns and a pin bound of 7 ns.
+``qspi_cs_n`` lead of 0 ns, a pin bound of 7 ns and a routed report in which
+``qspi_cs_n`` takes 6.8 ns to a clear input.
 
 +--------------------------------------------------------+--------------------+------------------+
 | Figure                                                 | Value              | Source           |
@@ -602,7 +603,7 @@ negative margin. ``make check-io-budget-negative`` shows that it refuses a
 +--------------------------------------------------------+--------------------+------------------+
 | Recovery of the asynchronous clear                     | 0.5 ns             | assumed          |
 +--------------------------------------------------------+--------------------+------------------+
-| qspi_cs_n pad buffer to the farthest cleared           | 5.0 ns             | assumed          |
+| qspi_cs_n pad buffer to the farthest cleared           | 5.0 ns             | routed bound     |
 | flip-flop                                              |                    |                  |
 +--------------------------------------------------------+--------------------+------------------+
 | Data pin to a target flip-flop, falling-edge           | 5.0 ns             | routed bound     |
@@ -641,11 +642,16 @@ taken for every nibble.
 | Read data hold at the host                     | 21.14 ns | 21.26 ns |
 +------------------------------------------------+----------+----------+
 
-The routed bound of 5 ns is the row "QSPI data pins" of the crossing table, so
-``make release-crossings`` fails a routed design whose data pin or output
-arrival exceeds it. The ``qspi_cs_n`` route is not bounded there, because the
-check sees only the clock and the clear input of each flip-flop and cannot tell
-the clear of ``qspi_cs_n`` from that of the reset pin. Command bit 7 and the
-read data have little margin. If the data sheets or a routed design give
-less, the host must drive command bit 7 earlier than ``qspi_cs_n`` falls or
-lengthen its ``qspi_cs_n`` lead, and run SCLK below 25 MHz for reads.
+The routed bound of the data pins is the row "QSPI data pins" of the crossing
+table, so ``make release-crossings`` fails a routed design whose data pin or
+output arrival exceeds 5 ns. The crossing check cannot tell the clear of
+``qspi_cs_n`` from that of the reset pin, because it sees only the clock and
+the clear input of each flip-flop. ``make release-io-budget`` therefore finds
+the ``qspi_cs_n`` net by name in every routed report of the grade, and fails
+when it reaches a clear input later than 5 ns or when ``qspi_sclk`` is not on
+the primary clock network.
+
+Command bit 7 and the read data have little margin. If the data sheets or a
+routed design give less, the host must drive command bit 7 before
+``qspi_cs_n`` falls or lengthen its ``qspi_cs_n`` lead, and run SCLK below
+25 MHz for reads.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import sys
@@ -207,6 +208,35 @@ def qspi_margins(host, pin_route, grade):
             "input setup": input_setup, "input hold": input_hold, "output valid": output_setup, "output hold": output_hold}
 
 
+# the crossing check cannot tell a clear by cs_n from one by the reset pin, so the
+# cs_n net is found here by name in each routed report
+def check_qspi_routed(path):
+    try:
+        report = json.load(open(path, encoding="utf-8"))
+        nets = report["detailed_net_timings"]
+        clocks = report["fmax"]
+        clears = [float(endpoint["delay"][1]) for net in nets
+                  if net["net"].startswith("qspi_cs_n") and net["event"] == "<async>"
+                  for endpoint in net["endpoints"] if endpoint["port"] == "LSR"]
+    except (OSError, ValueError, KeyError, TypeError, IndexError) as problem:
+        print(f"io_budget: {path}: not a routed report with detailed net timings ({problem})")
+        return 1
+    if not clears:
+        print(f"io_budget: {path}: no clear input reached from qspi_cs_n")
+        return 1
+    failed = 0
+    if not any(name.startswith("$glbnet$qspi_sclk") for name in clocks):
+        print(f"io_budget: {path}: qspi_sclk is not on the primary clock network")
+        failed = 1
+    worst = max(clears)
+    verdict = "within" if worst <= CS_N_ROUTE else "over"
+    print(f"io_budget: {path}: qspi_cs_n reaches its {len(clears)} clear inputs in at most "
+          f"{worst:.2f} ns, {verdict} the budget's {CS_N_ROUTE:.1f} ns")
+    if worst > CS_N_ROUTE:
+        failed = 1
+    return failed
+
+
 def check_qspi(interface, crossings, first_edge):
     try:
         host = host_timing(interface)
@@ -251,6 +281,8 @@ def main():
                         help="crossing rows holding the routed bound of the qspi pins")
     parser.add_argument("--qspi-first-edge", type=float,
                         help="cs_n low to the first rising edge in ns, instead of the interface's")
+    parser.add_argument("--qspi-report", action="append", default=[],
+                        help="routed nextpnr report whose qspi_cs_n route is checked")
     args = parser.parse_args()
 
     rgmii_phase = args.rgmii_phase
@@ -270,6 +302,8 @@ def main():
     if rgmii_phase is not None:
         rgmii_failed = check_rgmii(rgmii_phase, args.rgmii_rtl)
     qspi_failed = check_qspi(args.qspi_interface, args.qspi_crossings, args.qspi_first_edge)
+    for report in args.qspi_report:
+        qspi_failed |= check_qspi_routed(report)
 
     if args.table:
         print("phase  write_setup  write_hold  read_setup  read_hold  capture")

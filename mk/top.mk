@@ -80,7 +80,19 @@ check-io-budget-negative:
 	  > $(TOP_BUILD)/io_budget/pin_route.log; then \
 	  echo "io_budget passed qspi pins routed within 7 ns"; exit 1; fi
 	grep -q "negative qspi margin on grade 8: command bit 7 setup, output valid" $(TOP_BUILD)/io_budget/pin_route.log
-	@echo "io_budget refused a qspi_cs_n lead of 0 ns and qspi pins routed within 7 ns, as it must"
+	python3 flow/io_budget.py --pins $(PINS) --qspi-report tests/cases/crossing_good.json \
+	  > $(TOP_BUILD)/io_budget/routed_good.log
+	@if python3 flow/io_budget.py --pins $(PINS) --qspi-report tests/cases/crossing_qspi_over.json \
+	  > $(TOP_BUILD)/io_budget/routed_over.log; then \
+	  echo "io_budget passed a qspi_cs_n route of 6.8 ns"; exit 1; fi
+	grep -q "6.80 ns, over the budget's 5.0 ns" $(TOP_BUILD)/io_budget/routed_over.log
+	@echo "io_budget refused a qspi_cs_n lead of 0 ns, qspi pins routed within 7 ns and a qspi_cs_n route of 6.8 ns, as it must"
+
+# the qspi_cs_n route of every routed seed of the grade against the qspi budget
+release-io-budget:
+	@reports="$(wildcard $(TOP_BUILD)/pnr/speed$(SPEED)_seed*/report.json)"; \
+	if [ -z "$$reports" ]; then echo "no routed report in $(TOP_BUILD)/pnr for grade $(SPEED)"; exit 1; fi; \
+	python3 flow/io_budget.py --pins $(PINS) $$(printf -- '--qspi-report %s ' $$reports)
 
 # synthesis of every rtl file, redone when the content of an input changes
 $(TOP_BUILD)/synth.inputs: FORCE
