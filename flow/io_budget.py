@@ -76,13 +76,15 @@ QSPI_PIO = {
 }
 
 # assumed fpga figures, both grades: qspi_sclk from its pclk pad buffer over the
-# primary network to a slice, min and max; fabric flip-flop setup, hold, and
-# recovery and removal of the asynchronous clear; cs_n from its pad buffer to the
-# farthest of the flip-flops it clears
+# primary network to a slice, min and max; fabric flip-flop setup, hold (also the
+# removal of the asynchronous clear) and recovery
 SCLK_INSERTION = (1.0, 3.5)
 FABRIC_SETUP = 0.3
 FABRIC_HOLD = 0.3
 FABRIC_RECOVERY = 0.5
+
+# cs_n from its pad buffer to the farthest flip-flop it clears, a bound that
+# --qspi-report checks on routed designs
 CS_N_ROUTE = 5.0
 
 
