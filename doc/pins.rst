@@ -562,9 +562,10 @@ ignored.
 
 The host's three minima are those of the host timing table in "Controller
 image interface". The LVCMOS33 pad delays are those of the Project Trellis
-timing database for grades 8 and 7. The other figures are assumed until they
-are replaced by the data sheets of the host and of the FPGA grade, or bounded
-by routed delays. They are kept in ``flow/io_budget.py``, which ``make
+timing database for grades 8 and 7. The two routing figures are bounds that
+the release checks on every routed design. The other figures are assumed until
+they are replaced by the data sheets of the host and of the FPGA grade. They
+are kept in ``flow/io_budget.py``, which ``make
 check-io-budget`` runs for both grades. It reads the host minima from the
 interface and the routed pin bound from the crossing table, and fails on a
 negative margin. ``make check-io-budget-negative`` shows that it refuses a

@@ -165,8 +165,8 @@ def host_timing(path):
                       ("qspi_cs_n low to the first rising edge", "first"),
                       ("last rising edge to qspi_cs_n high", "last"),
                       ("qspi_sclk frequency", "frequency")):
-        match = re.search(r"\* - " + re.escape(name) + r"\s*\n\s*- *([0-9.]*)[^\n]*\n\s*- *([0-9.]*)",
-                          text)
+        row = r"\* - " + re.escape(name) + r"\s*\n\s*- *([0-9.]*)[^\n]*\n\s*- *([0-9.]*)"
+        match = re.search(row, text)
         if not match:
             raise ValueError(f"{path}: no host timing row '{name}'")
         found[key] = float(match.group(2) if key == "frequency" else match.group(1))
@@ -207,7 +207,8 @@ def qspi_margins(host, pin_route, grade):
     output_hold = (host["half"] + QSPI_TRACE[0] + sclk_early + pio["out_min"] + QSPI_TRACE[0]
                    - HOST_HOLD_IN)
     return {"cs_n release": release, "cs_n removal": removal, "command bit 7 setup": first_setup,
-            "input setup": input_setup, "input hold": input_hold, "output valid": output_setup, "output hold": output_hold}
+            "input setup": input_setup, "input hold": input_hold, "output valid": output_setup,
+            "output hold": output_hold}
 
 
 # the crossing check cannot tell a clear by cs_n from one by the reset pin, so the
@@ -251,7 +252,8 @@ def check_qspi(interface, crossings, first_edge):
 
     period = 1000.0 / host["frequency"]
     if host["half"] > period / 2:
-        print(f"io_budget: qspi_sclk high or low time {host['half']} ns exceeds half of {period} ns")
+        print(f"io_budget: qspi_sclk high or low time {host['half']} ns exceeds half "
+              f"of {period} ns")
         return 1
 
     failed = 0
