@@ -177,7 +177,10 @@ def crossing_bound(path, key):
     for line in open(path, encoding="utf-8"):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == key and len(fields) == 5:
-            return float(fields[1])
+            try:
+                return float(fields[1])
+            except ValueError:
+                raise ValueError(f"{path}: row {key} has no bound in ns") from None
     raise ValueError(f"{path}: no bounded row {key}")
 
 
