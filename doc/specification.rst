@@ -2701,7 +2701,7 @@ design, and ``make release-crossings`` checks this on every routed seed.
      - pins to every domain
      - asynchronous assertion, reset synchronizer. CS_N clears the QSPI transaction state and
        releases it asynchronously.
-     - none (CS_N in the QSPI budget)
+     - none, CS_N 5 ns (QSPI budget)
    * - SDRAM and RGMII interface pins
      - pins and their interface clocks
      - I/O registers and DDR cells
