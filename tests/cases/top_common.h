@@ -9,9 +9,10 @@
 
 #include "test.h"
 
-// scratchpad words below the signature window, written by the host, and the cause of the
-// last DIO interrupt
+// scratchpad words below the signature window, written by the host, the cause of the
+// last DIO interrupt and the semaphores that a sweep took
 #define DIO_CAUSE       0x054
+#define SEMAPHORE_SEEN  0x058
 #define RESET_MODE      0x064
 #define RESET_SEQUENCE  0x068
 #define RESET_ERRORS    0x06c
@@ -21,10 +22,10 @@
 #define TAIL_WORDS      0x07c
 
 // CONFIG: [5:0] cores taking part, [6] trap, interrupt, ECC and write buffer checks,
-// [7] domain resets and DIO after the run, [13:8] measured passes, [14] with [23] the
-// one-bank phases alone, [15] ethernet phase, [22:16] passes under resets, [23] one-bank
-// phases after the others, [24] worst-case traffic only, [31:25] passes of each early
-// worst-case phase; zero runs alone with the default passes
+// [7] domain resets, DIO and late semaphore READs after the run, [13:8] measured passes,
+// [14] with [23] the one-bank phases alone, [15] ethernet phase, [22:16] passes under resets,
+// [23] one-bank phases after the others, [24] worst-case traffic only, [31:25] passes of each
+// early worst-case phase; zero runs alone with the default passes
 #define CONFIG_CHECKS    (1u << 6)
 #define CONFIG_ONE_BANK_ONLY (1u << 14)
 #define CONFIG_ONE_BANK  (1u << 23)
@@ -54,11 +55,17 @@
 #define STATUS_TRAFFIC       0x7d100000u
 #define STATUS_FENCED        0x7d110000u
 #define STATUS_DIO           0x7d120000u
+#define STATUS_LATE_READ     0x7d130000u
+#define STATUS_SWEPT         0x7d140000u
 
-// RESET_MODE after the run: traffic, a fence and then no access, or DIO interrupts
+// RESET_MODE after the run: traffic, a fence and then no access, DIO interrupts, loads
+// from the scratchpad of core 5 held in reset, or one pass over the semaphores
 #define MODE_TRAFFIC    1u
 #define MODE_FENCE      2u
 #define MODE_DIO        3u
+#define MODE_LATE_READ  4u
+#define MODE_SEMAPHORES 5u
+#define SEMAPHORE_COUNT 16u
 
 // DIO line 8 + c interrupts core c
 #define DIO_EDGE        0x40

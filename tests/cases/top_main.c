@@ -396,6 +396,46 @@ static void dio_interrupts(uint32_t hart) {
   }
 }
 
+// Loads from the scratchpad of core 5 while it is held in reset, each a register bus transfer
+// that ends in a bus error. The loop installs a handler that only steps over the load, so that
+// five cores keep the register bus as busy as they can.
+__asm__(".globl late_read_loads\n"
+        "late_read_loads:\n"
+        "  la t0, 2f\n"
+        "  csrw mtvec, t0\n"
+        "  li s0, 0x11050000\n"
+        "1:\n"
+        "  lw t1, 0(s0)\n"
+        "  j 1b\n"
+        "  .balign 4\n"
+        "2:\n"
+        "  csrr s10, mepc\n"
+        "  addi s10, s10, 4\n"
+        "  csrw mepc, s10\n"
+        "  mret\n");
+
+void late_read_loads(void) __attribute__((noreturn));
+
+static void late_reads(uint32_t hart) {
+  MAILBOX(hart) = STATUS_LATE_READ | hart;
+  late_read_loads();
+}
+
+// one read of every semaphore, each one taken released again
+static void semaphore_sweep(uint32_t hart) {
+  uint32_t seen = 0;
+
+  for (uint32_t n = 0; n < SEMAPHORE_COUNT; n++)
+    if (SEMAPHORE(n)) {
+      seen |= 1u << n;
+      unlock(n);
+    }
+  REG32(SEMAPHORE_SEEN) = seen;
+  MAILBOX(hart) = STATUS_SWEPT | hart;
+  for (;;) {
+  }
+}
+
 #include "top_eth.h"
 
 // the tail writes the same signature words on a first run and on a restart
@@ -432,6 +472,8 @@ int main(void) {
   for (uint32_t c = 0; c < 6; c++) cores += (mask >> c) & 1;
 
   if (REG32(RESET_MODE) == MODE_DIO) dio_interrupts(hart);
+  if (REG32(RESET_MODE) == MODE_LATE_READ) late_reads(hart);
+  if (REG32(RESET_MODE) == MODE_SEMAPHORES) semaphore_sweep(hart);
   if (REG32(RESET_MODE) != 0) reset_traffic(hart, REG32(RESET_MODE));
 
   // a restart after a core reset keeps the first run's signature and redoes the tail

@@ -1363,6 +1363,120 @@ module top_tb;
     check(edges === 0, $sformatf("every core cleared the EDGE bit of its line (EDGE low %08h)", edges));
   endtask
 
+  // semaphores read by the host while cores 0 to 4 load from the scratchpad of core 5, held in
+  // reset, each load a transfer that ends in a bus error and keeps the register bus busy
+  localparam logic [31:0] MODE_LATE_READ = 32'h4;
+  localparam logic [31:0] MODE_SEMAPHORES = 32'h5;
+  localparam logic [31:0] STATUS_LATE_READ = 32'h7d13_0000;
+  localparam logic [31:0] STATUS_SWEPT = 32'h7d14_0000;
+  localparam int SEMAPHORE_SEEN = 'h058;
+  localparam int SEMAPHORE_COUNT = 16;
+  localparam int READ_ATTEMPTS = 32;
+
+  // every core reset and then held, so that its scratchpad takes writes and no core fetches
+  task automatic hold_cores_at_reset(input string why);
+    write(CORE_HOLD, 32'h3F);
+    write(CORE_RESET, 32'h3F);
+    poll(STATUS, 32'h3F, 32'h3F, 50000.0, $sformatf("every core in reset %s", why), 500.0);
+    write(CORE_RESET, 32'h0);
+    poll(STATUS, 32'h3F, 32'h0, 50000.0, $sformatf("every core out of reset and held %s", why), 500.0);
+  endtask
+
+  // a READ repeated at once while status bit 0 is 0, as the interface tells the host
+  task automatic read_by_hand(input logic [31:0] address, output logic [31:0] data,
+                              output logic [7:0] first_status, output logic [7:0] status,
+                              output int reads);
+    reads = 0;
+    do begin
+      host.read_word(address, data, status);
+      if (reads == 0) first_status = status;
+      reads++;
+    end while (status[0] !== 1'b1 && reads < READ_ATTEMPTS);
+  endtask
+
+  function automatic bit took_semaphore(logic [7:0] status, logic [31:0] data);
+    return status[0] === 1'b1 && status[3] === 1'b0 && data === 32'h1;
+  endfunction
+
+  task automatic late_semaphore_phase();
+    logic [31:0] data, value;
+    logic [7:0] first, status, write_errors;
+    int late, taken, reads, total, wrong;
+    string missing;
+
+    // cores 0 to 4 load from core 5 in reset
+    hold_cores_at_reset("before the late semaphore READs");
+    for (int c = 0; c < NCORE; c++)
+      write(SCRATCHPAD + 'h1_0000 * c + RESET_MODE, c == 5 ? MODE_FENCE : MODE_LATE_READ);
+    write(STATUS, 32'h3_0000);
+    write(CORE_RESET, 32'h20);
+    poll(STATUS, 32'h3F, 32'h20, 50000.0, "core 5 alone in reset by CORE_RESET 0x20", 500.0);
+    write(CORE_HOLD, 32'h20);
+    #(3000);
+
+    // take and release semaphores 0 to 15
+    late = 0;
+    taken = 0;
+    total = 0;
+    write_errors = '0;
+    missing = "";
+    for (int n = 0; n < SEMAPHORE_COUNT; n++) begin
+      read_by_hand(SEMAPHORES + 4 * n, data, first, status, reads);
+      total += reads;
+      if (first[0] !== 1'b1) late++;
+      if (status[0] === 1'b1) write_errors |= status & 8'h14;
+      if (took_semaphore(status, data)) begin
+        taken++;
+        write(SEMAPHORES + 4 * n, 32'h0);
+      end else begin
+        missing = {missing, $sformatf(" %0d (%0d READs, status %02h, data %08h)", n, reads, status, data)};
+      end
+    end
+    note($sformatf("late semaphore READs: %0d of %0d first READs answered late, %0d READs in all",
+                   late, SEMAPHORE_COUNT, total));
+    check(late > 0,
+          $sformatf("a first READ of a free semaphore came back late (status bit 0 = 0) while cores 0 to 4 loaded from core 5 in reset: %0d of %0d",
+                    late, SEMAPHORE_COUNT));
+    check(taken == SEMAPHORE_COUNT,
+          $sformatf("every READ sequence of a free semaphore ended with data 1, so the host knows it took it: %0d of %0d, not taken:%s",
+                    taken, SEMAPHORE_COUNT, missing.len() == 0 ? " none" : missing));
+    wrong = 0;
+    for (int c = 0; c < 5; c++) begin
+      read(MAILBOX + 4 * c, value);
+      if (value !== (STATUS_LATE_READ | c)) wrong++;
+    end
+    check(wrong == 0, $sformatf("cores 0 to 4 ran their loads from core 5 through the READs (%0d did not)", wrong));
+    read(STATUS, value);
+    check(value[17:16] === 2'b00 && write_errors == 0,
+          $sformatf("no release written by the host was dropped or met a bus error (STATUS %08h, status bits %02h)",
+                    value, write_errors));
+
+    // every semaphore free for a core, then for the host
+    hold_cores_at_reset("after the late semaphore READs");
+    for (int c = 0; c < NCORE; c++)
+      write(SCRATCHPAD + 'h1_0000 * c + RESET_MODE, c == 0 ? MODE_SEMAPHORES : MODE_FENCE);
+    write(CORE_HOLD, 32'h0);
+    poll(MAILBOX, 32'hffff_ffff, STATUS_SWEPT, 50000.0, "core 0 through its sweep of the semaphores", 1000.0);
+    read(SCRATCHPAD + SEMAPHORE_SEEN, value);
+    check(value === 32'h0000_ffff,
+          $sformatf("core 0 takes and releases every semaphore after the host released them (taken %04h, ffff)",
+                    value));
+    taken = 0;
+    missing = "";
+    for (int n = 0; n < SEMAPHORE_COUNT; n++) begin
+      read_by_hand(SEMAPHORES + 4 * n, data, first, status, reads);
+      if (took_semaphore(status, data)) begin
+        taken++;
+        write(SEMAPHORES + 4 * n, 32'h0);
+      end else begin
+        missing = {missing, $sformatf(" %0d", n)};
+      end
+    end
+    check(taken == SEMAPHORE_COUNT,
+          $sformatf("the host takes and releases every semaphore again: %0d of %0d, not taken:%s", taken,
+                    SEMAPHORE_COUNT, missing.len() == 0 ? " none" : missing));
+  endtask
+
 `include "top_eth.svh"
 
   // main sequence
@@ -1402,6 +1516,14 @@ module top_tb;
     read(CORE_HOLD, value);
     check(value === 32'h3F, $sformatf("CORE_HOLD holds every core after reset (%08h)", value));
     poll(RESET_STATUS, 32'h7F, 32'h0, 100000.0, "every domain out of reset");
+
+    // +late_semaphores_only runs that phase alone, for quick iteration
+    if ($test$plusargs("late_semaphores_only")) begin
+      poll(STATUS, 32'h4_0000, 32'h4_0000, 400000.0, "sdram initialized", 5000.0);
+      load_scratchpads();
+      late_semaphore_phase();
+      finish();
+    end
 
     pause = (mode == "ci") ? HOST_PAUSE : 32'h0;
     early = image[CONFIG_ADDR / 4][31:25] != 0;
@@ -1487,7 +1609,10 @@ module top_tb;
     for (int c = 0; c < NCORE; c++) compare_signature(c);
     flush_banks("at the end");
     compare_memory();
-    if (resets) resets_phase();
+    if (resets) begin
+      resets_phase();
+      late_semaphore_phase();
+    end
     note($sformatf("rx clock drift seen: port 0 %0.0f to %0.0f ppm, port 1 %0.0f to %0.0f ppm",
                    phy0.lowest_ppm, phy0.highest_ppm, phy1.lowest_ppm, phy1.highest_ppm));
     note($sformatf("qspi reads repeated %0d times, simulated %0.1f us", retries, $realtime / 1000.0));
