@@ -757,6 +757,61 @@
     eth_forget();
   endtask
 
+  // A receive clock of 2.5 MHz counts as lost. STATUS is read at moments drawn from a fixed
+  // seed, so that a run repeats, and spread over several periods of the slow clock.
+  localparam real SLOW_RXC_NS = 400.0;
+  localparam int SLOW_STATUS_READS = 20;
+
+  task automatic eth_slow_clock();
+    logic [31:0] value, state;
+    int present, running, stored, lossy, lost;
+    string seen;
+    poll(MAC + MAC_STATUS, 32'h3, 32'h1, 60000.0,
+         "port 0 receive clock present at 125 MHz and RX out of reset before the slow clock", 2000.0);
+    eth_window_start();
+    phy0.nominal_ns = SLOW_RXC_NS;
+    #(30000);
+
+    // status at random moments
+    state = 32'h2545_f491;
+    present = 0;
+    running = 0;
+    seen = "";
+    for (int i = 0; i < SLOW_STATUS_READS; i++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      #(real'(state % 400000) / 100.0);
+      mac_read(0, MAC_STATUS, value);
+      if (value[0] !== 1'b0) present++;
+      if (value[1] !== 1'b1) running++;
+      if (i != 0) seen = {seen, " "};
+      seen = {seen, $sformatf("%0d%0d", value[1], value[0])};
+    end
+    check(present == 0,
+          $sformatf("port 0 STATUS [0] reads 0 with a 2.5 MHz receive clock: 1 in %0d of %0d reads ([1:0] read %s)",
+                    present, SLOW_STATUS_READS, seen));
+    check(running == 0,
+          $sformatf("port 0 STATUS [1] reads 1 with a 2.5 MHz receive clock, RX held in reset: 0 in %0d of %0d reads",
+                    running, SLOW_STATUS_READS));
+
+    // 125 MHz again, then frames
+    phy0.nominal_ns = 8.0;
+    poll(MAC + MAC_STATUS, 32'h1, 32'h1, 60000.0, "port 0 STATUS [0] reads 1 again once the 125 MHz clock returns",
+         500.0);
+    poll(MAC + MAC_STATUS, 32'h3, 32'h1, 60000.0, "port 0 RX leaves reset after the 125 MHz clock returns", 2000.0);
+    eth_feed_stop = '{0, 0};
+    eth_feed(0, 20, 3);
+    eth_settle("after the 2.5 MHz receive clock");
+    stored = eth_count[0][STORE] - count_start[0][STORE];
+    lost = eth_undecided(0, lossy);
+    check(stored == 20 && lost == 0 && lossy == 0,
+          $sformatf("port 0 stores frames again after the 2.5 MHz receive clock: %0d of 20 stored, %0d lost",
+                    stored, lost + lossy));
+    eth_window_check("over the 2.5 MHz receive clock", -1, 0);
+    eth_forget();
+  endtask
+
   // DOMAIN_RESET of one MAC RX domain in mid-traffic, a frame on the line as soon as it ends
   task automatic eth_rx_reset(input int p);
     int first, lossy, lost, met, stored;
@@ -966,6 +1021,7 @@
 
       eth_clock_loss();
       eth_set_control(ETH_RELEASE | ETH_ECHO);
+      eth_slow_clock();
       for (int p = 0; p < 2; p++) eth_rx_reset(p);
       eth_set_control(ETH_RELEASE | ETH_ECHO | ETH_PROBE);
       for (int p = 0; p < 2; p++) eth_tx_reset(p);
