@@ -17,12 +17,16 @@ module qspi_tb;
   localparam int STATUS_IN_TIME = 0;
   localparam int STATUS_CORE_RESET = 1;
   localparam int STATUS_OVERFLOW = 2;
+  localparam int STATUS_BUS_ERROR = 3;
 
   logic clk_core = 1'b0;
-  logic rst_core = 1'b1;
-  logic rst_qspi = 1'b1;
+  logic rst_core = 1'b0;
+  logic rst_qspi = 1'b0;
 
-  always #10 clk_core = ~clk_core;
+  // clk_core is slowed below 50 MHz only to make a host read later than one repeat
+  realtime core_half_period = 10.0;
+
+  always #(core_half_period) clk_core = ~clk_core;
 
   logic       qspi_sclk, qspi_cs_n;
   wire  [3:0] qspi_io;
@@ -68,6 +72,14 @@ module qspi_tb;
   logic [NCORE-1:0] mon_load_start = '0, mon_load_done = '0, mon_load_local = '0;
 
   int passed = 0, failed = 0;
+
+  // read transfers of the bridge and words posted by the target
+  int bridge_reads = 0, words_posted = 0;
+
+  always @(posedge clk_core)
+    if (dut.req_valid[NCORE] && dut.req_ready[NCORE] && !dut.req[NCORE].write) bridge_reads++;
+
+  always @(dut.word_toggle) if (!rst_qspi) words_posted++;
 
   task automatic check(bit condition, string what);
     if (condition) passed++;
@@ -221,6 +233,70 @@ module qspi_tb;
     qspi.read_word(addr, data, status);
   endtask
 
+  // READ repeated while status bit 0 is 0, at most 16 times
+  task automatic read_until_answered(logic [31:0] addr, output logic [31:0] data,
+                                     output logic [7:0] status, output int reads);
+    reads = 0;
+    do begin
+      qspi_read(addr, data, status);
+      reads++;
+    end while (!status[STATUS_IN_TIME] && reads < 16);
+  endtask
+
+  // every core reads the stalled scratchpad of core 5 in a loop, so each of its
+  // transfers holds the bus for nine cycles, as when core 5 is in reset
+  bit hog = 1'b0;
+  int hogging = 0;
+
+  task automatic start_hog();
+    scratch_stall[5] = 1'b1;
+    hog = 1'b1;
+    hogging = NCORE;
+    for (int c = 0; c < NCORE; c++) begin
+      fork
+        automatic int core = c;
+        begin
+          while (hog) begin
+            logic [31:0] ignored;
+            logic error;
+            core_access(core, 0, SCRATCHPAD + 32'h5_0000, '0, ignored, error);
+          end
+          hogging--;
+        end
+      join_none
+    end
+    repeat (20) @(negedge clk_core);
+  endtask
+
+  task automatic stop_hog();
+    hog = 1'b0;
+    wait (hogging == 0);
+    scratch_stall[5] = 1'b0;
+    repeat (4) @(negedge clk_core);
+  endtask
+
+  // two host words queued in the bridge ahead of the read, each served only after a
+  // round of the six cores
+  task automatic queue_two_writes(logic [31:0] first);
+    logic [31:0] words [];
+    words = new[2];
+    words[0] = first;
+    words[1] = first + 32'h1;
+    qspi.write_words(MAILBOX, words);
+  endtask
+
+  // semaphore n held by the host: refused to core 0, then released by the host and taken by core 0
+  task automatic host_releases(int n, string what);
+    logic [31:0] value;
+    core_read(0, SEMAPHORE + 32'(4 * n), value);
+    check(value == 0, $sformatf("%s: core 0 is refused semaphore %0d held by the host", what, n));
+    qspi.write_word(SEMAPHORE + 32'(4 * n), 32'h0);
+    repeat (30) @(posedge clk_core);
+    core_read(0, SEMAPHORE + 32'(4 * n), value);
+    check(value == 1, $sformatf("%s: core 0 takes semaphore %0d after the host released it", what, n));
+    core_write(0, SEMAPHORE + 32'(4 * n), 32'h0);
+  endtask
+
   // host reads must be answered in time with the expected word
   task automatic expect_read(logic [31:0] addr, logic [31:0] expected, string what);
     logic [31:0] data;
@@ -236,7 +312,12 @@ module qspi_tb;
     logic [31:0] data, value;
     logic [7:0] status;
     logic [31:0] words [];
+    int reads, posted, attempts;
 
+    // asserted after time 0, so that every flop sees the edge of its reset
+    #1;
+    rst_qspi = 1'b1;
+    rst_core = 1'b1;
     repeat (4) @(posedge clk_core);
     rst_qspi = 1'b0;
     #1 rst_core = 1'b0;
@@ -300,6 +381,12 @@ module qspi_tb;
     check_monitors("after the floods");
     for (int c = 0; c < NCORE; c++) core_write(0, MONITOR + 32'h100 * 32'(c) + 32'h0C, 32'h1);
     repeat (40) @(negedge clk_core);
+
+    // the device reset leaves no answer to repeat, so even a READ of address 0 is performed
+    reads = bridge_reads;
+    qspi_read(32'h0, data, status);
+    check(status[STATUS_IN_TIME] && status[STATUS_BUS_ERROR] && bridge_reads - reads == 1,
+          $sformatf("first READ, of address 0: status %b and %0d bus reads", status, bridge_reads - reads));
 
     // chip id, or a wrong one that must make the run fail
     expect_read(SYSCTL_ID, $test$plusargs("negative") ? 32'h5256_3600 : 32'h5256_3601, "ID");
@@ -395,6 +482,128 @@ module qspi_tb;
     check(status[STATUS_IN_TIME] && data == 1, "host takes semaphore 3 after core 4 released it");
     core_read(5, SEMAPHORE + 16, value);
     check(value == 0, "core 5 is refused semaphore 4 held by the host");
+
+    // late answer: the repeat returns the answer of the one bus read
+    start_hog();
+    reads = bridge_reads;
+    posted = words_posted;
+    queue_two_writes(32'hC0DE_0000);
+    qspi_read(SEMAPHORE + 24, data, status);
+    check(!status[STATUS_IN_TIME] && !status[STATUS_CORE_RESET],
+          $sformatf("late answer: status %b of the first READ of semaphore 6", status));
+    qspi_read(SEMAPHORE + 24, data, status);
+    check(status[STATUS_IN_TIME] && data == 1,
+          $sformatf("late answer: the repeat returns %0d with status %b, the semaphore taken", data, status));
+    check(bridge_reads - reads == 1, $sformatf("late answer: %0d bus reads, expected 1", bridge_reads - reads));
+    check(words_posted - posted == 3, $sformatf("late answer: %0d words posted, expected 3", words_posted - posted));
+    stop_hog();
+    host_releases(6, "late answer");
+
+    // a repeat that is still late, with clk_core at 10 MHz
+    core_half_period = 50.0;
+    start_hog();
+    reads = bridge_reads;
+    posted = words_posted;
+    queue_two_writes(32'hC0DE_0010);
+    read_until_answered(SEMAPHORE + 28, data, status, attempts);
+    check(attempts >= 3, $sformatf("still late: %0d READs, expected two late repeats at least", attempts));
+    check(status[STATUS_IN_TIME] && !status[STATUS_BUS_ERROR] && data == 1,
+          $sformatf("still late: the last repeat returns %0d with status %b", data, status));
+    check(bridge_reads - reads == 1, $sformatf("still late: %0d bus reads, expected 1", bridge_reads - reads));
+    check(words_posted - posted == 3, $sformatf("still late: %0d words posted, expected 3", words_posted - posted));
+    stop_hog();
+    core_half_period = 10.0;
+    repeat (4) @(negedge clk_core);
+    host_releases(7, "still late");
+
+    // READs given up by CS_N before the last data nibble, then repeated
+    reads = bridge_reads;
+    qspi.read_abort(SEMAPHORE + 32, 22 + 2 + 7);
+    qspi_read(SEMAPHORE + 32, data, status);
+    check(status[STATUS_IN_TIME] && data == 1,
+          $sformatf("abort before the last nibble: the repeat returns %0d with status %b", data, status));
+    qspi.read_abort(SEMAPHORE + 36, 7);
+    qspi_read(SEMAPHORE + 36, data, status);
+    check(status[STATUS_IN_TIME] && data == 1,
+          $sformatf("abort in the dummy clocks: the repeat returns %0d with status %b", data, status));
+    check(bridge_reads - reads == 2, $sformatf("aborted reads: %0d bus reads, expected 2", bridge_reads - reads));
+    qspi_read(SEMAPHORE + 32, data, status);
+    check(status[STATUS_IN_TIME] && data == 0,
+          $sformatf("a READ after a delivered one is read again: %0d with status %b", data, status));
+    check(bridge_reads - reads == 3, $sformatf("aborted reads: %0d bus reads, expected 3", bridge_reads - reads));
+    host_releases(8, "abort before the last nibble");
+    host_releases(9, "abort in the dummy clocks");
+
+    // a READ of another address gives up the late answer, whose read stands
+    start_hog();
+    reads = bridge_reads;
+    queue_two_writes(32'hC0DE_0020);
+    qspi_read(SEMAPHORE + 40, data, status);
+    check(!status[STATUS_IN_TIME], $sformatf("another address: status %b of the READ of semaphore 10", status));
+    read_until_answered(SEMAPHORE + 44, data, status, attempts);
+    check(status[STATUS_IN_TIME] && data == 1,
+          $sformatf("another address: semaphore 11 returns %0d with status %b", data, status));
+    check(bridge_reads - reads == 2, $sformatf("another address: %0d bus reads, expected 2", bridge_reads - reads));
+    stop_hog();
+    host_releases(10, "another address");
+    host_releases(11, "another address");
+
+    // clk_core reset in the cycle after a read is posted: it is never performed, and its
+    // repeat after the reset is answered with the error bit
+    reads = bridge_reads;
+    posted = words_posted;
+    fork
+      qspi_read(SEMAPHORE + 48, data, status);
+      begin
+        wait (words_posted != posted);
+        @(negedge clk_core);
+        rst_core = 1'b1;
+      end
+    join
+    check(status[STATUS_CORE_RESET] && !status[STATUS_IN_TIME],
+          $sformatf("reset after the post: status %b of the first READ", status));
+    qspi_read(SEMAPHORE + 48, data, status);
+    check(status[STATUS_CORE_RESET] && !status[STATUS_IN_TIME],
+          $sformatf("reset after the post: status %b of the repeat in the reset", status));
+    @(negedge clk_core);
+    rst_core = 1'b0;
+    repeat (10) @(posedge clk_core);
+    qspi_read(SEMAPHORE + 48, data, status);
+    check(status[STATUS_IN_TIME] && status[STATUS_BUS_ERROR] && !status[STATUS_CORE_RESET],
+          $sformatf("reset after the post: the repeat after the reset has status %b", status));
+    check(bridge_reads == reads && words_posted - posted == 1,
+          $sformatf("reset after the post: %0d bus reads and %0d words posted, expected 0 and 1",
+                    bridge_reads - reads, words_posted - posted));
+    qspi_read(SEMAPHORE + 48, data, status);
+    check(status[STATUS_IN_TIME] && !status[STATUS_BUS_ERROR] && data == 1,
+          $sformatf("reset after the post: the next READ returns %0d with status %b", data, status));
+    host_releases(12, "reset after the post");
+
+    // clk_core reset after the answer crossed: the repeat returns the answer from before it
+    reads = bridge_reads;
+    posted = words_posted;
+    fork
+      qspi_read(SEMAPHORE + 52, data, status);
+      begin
+        wait (words_posted != posted);
+        repeat (20) @(negedge clk_core);
+        rst_core = 1'b1;
+      end
+    join
+    check(status[STATUS_CORE_RESET] && !status[STATUS_IN_TIME],
+          $sformatf("reset after the answer: status %b of the first READ", status));
+    @(negedge clk_core);
+    rst_core = 1'b0;
+    repeat (10) @(posedge clk_core);
+    qspi_read(SEMAPHORE + 52, data, status);
+    check(status[STATUS_IN_TIME] && !status[STATUS_BUS_ERROR] && data == 1,
+          $sformatf("reset after the answer: the repeat returns %0d with status %b", data, status));
+    check(bridge_reads - reads == 1 && words_posted - posted == 1,
+          $sformatf("reset after the answer: %0d bus reads and %0d words posted, expected 1 and 1",
+                    bridge_reads - reads, words_posted - posted));
+    core_read(0, SEMAPHORE + 52, value);
+    check(value == 1, "reset after the answer: the reset released semaphore 13 and core 0 takes it");
+    core_write(0, SEMAPHORE + 52, 0);
 
     // a write to a window with no block behind it sets the write error flag
     core_write(0, SYSCTL_STATUS, 32'h0003_0000);
