@@ -2,10 +2,9 @@ package host_pkg;
 
   import ctrl_pkg::*;
 
-  // dummy cycles of a READ at 25 MHz SCLK and 50 MHz clk_core. the answer
-  // is written at most 19 clk_core cycles (380 ns) after the address edge and
-  // must reach the tag synchronizer two SCLK edges before the status byte,
-  // which twelve cycles meet with 20 ns to spare; one more SCLK is kept.
+  // dummy cycles of a READ at 25 MHz SCLK and 50 MHz clk_core. six masters
+  // ahead of the bridge on five-cycle transfers use the whole window, and a
+  // later answer is returned to a repeat of the READ
   localparam int DUMMY_CYCLES = 22;
 
   // register targets on the register bus, numbered as their blocks in the address map.

@@ -33,15 +33,19 @@ module qspi_target
   logic [27:0] shifter;
   logic        is_read;
   logic [39:0] reply;
+  logic        reply_in_time;
   logic        drive;
 
   logic [7:0]  command_next;
   logic [31:0] nibble_next;
   logic        post_address, post_read, post_write;
+  logic        repeat_read, last_nibble;
 
   logic [31:0] address;
   logic [2:0]  read_count;
   logic [2:0]  read_tag;
+  logic [31:0] read_address;
+  logic        delivered;
 
   logic [2:0]  answer_tag;
   logic        core_in_reset;
@@ -51,9 +55,13 @@ module qspi_target
   assign command_next = {shifter[6:0], io_in[0]};
   assign nibble_next  = {shifter[27:0], io_in};
 
+  // a READ of the address of an undelivered answer posts nothing and returns that
+  // answer, so a read with a side effect is performed once however often it is repeated
+  assign repeat_read  = !delivered && (nibble_next == read_address);
   assign post_address = (phase == ADDRESS) && (count == 5'd7);
-  assign post_read    = post_address && is_read;
+  assign post_read    = post_address && is_read && !repeat_read;
   assign post_write   = (phase == WRITE_DATA) && (count == 5'd7);
+  assign last_nibble  = (phase == RESPOND) && (count == 5'd9);
 
   assign read_tag = to_gray3(read_count);
 
@@ -84,6 +92,7 @@ module qspi_target
       shifter <= '0;
       is_read <= 1'b0;
       reply   <= '0;
+      reply_in_time <= 1'b0;
     end else begin
       count <= count + 5'd1;
       case (phase)
@@ -116,6 +125,7 @@ module qspi_target
             count <= '0;
             phase <= RESPOND;
             reply <= {status, answer.data};
+            reply_in_time <= in_time;
           end
         end
 
@@ -129,23 +139,30 @@ module qspi_target
     end
   end
 
-  // posted words and address, kept across CS_N
+  // posted words, addresses and delivery, kept across CS_N
   always_ff @(posedge qspi_sclk or posedge rst_qspi) begin
     if (rst_qspi) begin
-      word        <= '0;
-      word_toggle <= 1'b0;
-      address     <= '0;
-      read_count  <= '0;
+      word         <= '0;
+      word_toggle  <= 1'b0;
+      address      <= '0;
+      read_count   <= '0;
+      read_address <= '0;
+      delivered    <= 1'b1;
     end else begin
       if (post_address) address <= nibble_next;
 
       // the data field of a read is never used; it takes the same bits as a
       // write's data so that the field needs no multiplexer
       if (post_read) begin
-        word        <= {1'b1, to_gray3(read_count + 3'd1), nibble_next, nibble_next};
-        word_toggle <= ~word_toggle;
-        read_count  <= read_count + 3'd1;
+        word         <= {1'b1, to_gray3(read_count + 3'd1), nibble_next, nibble_next};
+        word_toggle  <= ~word_toggle;
+        read_count   <= read_count + 3'd1;
+        read_address <= nibble_next;
+        delivered    <= 1'b0;
       end
+
+      // delivered once the host has clocked in the last nibble of an answer in time
+      if (last_nibble && reply_in_time) delivered <= 1'b1;
 
       if (post_write) begin
         word        <= {1'b0, read_tag, address, nibble_next};
