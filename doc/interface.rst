@@ -284,7 +284,9 @@ Semaphores and mailboxes
        second clk_core edge after the access cycle of the write.
 
 The masters are numbered 0 to 5 for the cores and 6 for the QSPI bridge. A reset of core c
-releases every semaphore that core c owns.
+releases every semaphore that core c owns. A QSPI READ that the host repeats because status bit 0
+was 0 reads the semaphore only once, and the repeat returns the result of that read (QSPI host
+port).
 
 Cache control
 ~~~~~~~~~~~~~
@@ -732,7 +734,7 @@ The host stops driving qspi_io after the falling edge that follows clock 16 of a
    * - Status bit
      - Meaning
    * - 0
-     - answered in time, the data word is the value read
+     - answered, the data word is the value read
    * - 1
      - clk_core is in reset, bit 0 is 0
    * - 2
@@ -745,12 +747,39 @@ The host stops driving qspi_io after the falling edge that follows clock 16 of a
    * - 7:5
      - 0
 
-Bits 2 to 4 read 0 unless bit 0 is 1. When bit 0 is 0 the host repeats the READ. Each READ
-carries a tag, so an answer that arrives after its status byte was sent is never returned to a
-later READ. A READ posted while clk_core is in reset is not performed. If the reset ends before
-its status byte, the READ is answered with bit 0 and bit 3 set. The dummy count covers six
-masters ahead of the bridge with scratchpad transfers, with no SCLK period to spare, and is
-derived in "Controller image specification", section QSPI target.
+Bits 2 to 4 read 0 unless bit 0 is 1. When bit 0 is 0 the host repeats the READ with the same
+address until bit 0 is 1. A repeat is not posted to the register bus. Its status byte and data
+word come from the answer of the read already posted, so a read is performed once however often
+it is repeated, and the host learns the outcome of a read with a side effect, such as taking a
+semaphore. The dummy count covers six masters ahead of the bridge with scratchpad transfers of
+five cycles, with no SCLK period to spare, and is derived in "Controller image specification",
+section QSPI target. A read that waits longer, for example behind transfers to the scratchpad of
+a core in reset, is answered to a repeat.
+
+An answer is delivered at clock 48 of a READ whose status bit 0 is 1, and a later READ of the
+same address is performed again. The following cases decide what a READ returns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - READ of the same address as the last read, whose answer was not delivered
+     - A repeat. It returns that answer, once the answer has arrived.
+   * - READ cut short by qspi_cs_n before clock 48, then a READ of the same address
+     - The second READ is a repeat, also when the first showed bit 0 = 1.
+   * - READ of another address while an answer is not delivered
+     - A new read is posted and the earlier answer is never returned. The earlier read stands
+       with its side effect, so a semaphore it took stays taken by the host until the host
+       writes it.
+   * - WRITE between a READ and its repeat
+     - No effect on the repeat, which returns the value read before the WRITE.
+   * - clk_core reset
+     - READs during the reset show bit 1, and a read posted during it is not performed. A
+       read with no answer when the reset starts, or posted during it, is answered after the
+       reset with bits 0 and 3 set. A read answered before the reset keeps its answer, and
+       its repeat returns it, although the reset has released every semaphore.
 
 .. list-table::
    :header-rows: 1
@@ -1059,5 +1088,6 @@ No port accepts a transfer while the logic behind it is in reset.
    * - qspi_cs_n high
      - A completed word is posted, a partial word is dropped, a READ whose address was taken
        is still performed on the register bus (taking a semaphore, for example) and its
-       answer is discarded.
-     - The first rising edge samples command bit 7, and the next READ returns its own data.
+       answer is kept for a repeat.
+     - The first rising edge samples command bit 7. A READ of the same address returns the
+       kept answer, and a READ of another address returns its own data.

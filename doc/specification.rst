@@ -2151,19 +2151,21 @@ QSPI target
 
 The QSPI target is an SPI mode 0 device on qspi_sclk (up to 25 MHz) with a single-wire command
 byte, quad address and quad data. WRITE (0x02) posts each completed word to the register bus at
-an address that increments by 4. READ (0x0B) posts one read and returns a status byte and the
-data word after 22 dummy clocks (DUMMY_CYCLES). The formats and timing are in "Controller image
-interface". CS_N high clears only the bit counter and shifter, asynchronously, and the clear is
-released asynchronously when CS_N falls, so the first SCLK edge samples command bit 7. A
-completed word and its toggle sit in registers that CS_N does not clear. The bridge queues up
-to four posted words in clk_core.
+an address that increments by 4. READ (0x0B) posts one read, unless it repeats a read whose
+answer the host has not yet received, and returns a status byte and the data word after 22 dummy
+clocks (DUMMY_CYCLES). The formats and timing are in "Controller image interface". CS_N high
+clears only the bit counter and shifter, asynchronously, and the clear is released
+asynchronously when CS_N falls, so the first SCLK edge samples command bit 7. A completed word
+and its toggle sit in registers that CS_N does not clear. The bridge queues up to four posted
+words in clk_core.
 
-The dummy count follows from the worst wait of a read. The read word and its toggle are
-registered at the 16th rising edge of the transaction, and the status byte and data word are
-loaded at rising edge 16 + 22 = 38. The answer tag must change before edge 36 so that the two
-qspi_sclk flops have taken it, which leaves 20 SCLK periods, 800 ns at 25 MHz. In the worst case
-the bridge finds another master just granted and every core ahead of it, and every transfer is
-a scratchpad transfer that meets its core on port B.
+The dummy count sets which reads are answered to their first READ. It covers the worst wait on a
+bus whose transfers all end in time. The read word and its toggle are registered at the 16th
+rising edge of the transaction, and the status byte and data word are loaded at rising edge
+16 + 22 = 38. The answer tag must change before edge 36 so that the two qspi_sclk flops have
+taken it, which leaves 20 SCLK periods, 800 ns at 25 MHz. In the worst case the bridge finds
+another master just granted and every core ahead of it, and every transfer is a scratchpad
+transfer that meets its core on port B.
 
 .. list-table::
    :header-rows: 1
@@ -2189,10 +2191,29 @@ a scratchpad transfer that meets its core on port B.
      - 800
 
 With the two tag flops (80 ns) the answer needs 880 ns, 22 SCLK periods. The worst case uses
-the whole window, so 22 is the smallest count that covers it and no period is spare. An answer
-that misses the status byte is never returned to another READ. Status bit 0 then reads 0 and the
-host repeats the READ, as it does when a master meets the scratchpad of a core in reset, whose
-transfer holds the bus for nine cycles.
+the whole window, so 22 is the smallest count that covers it and no period is spare. A transfer
+to the scratchpad of a core in reset holds the bus for nine cycles, and with such transfers ahead
+the answer can miss the status byte. Status bit 0 then reads 0, and the answer is returned to a
+repeat of the READ.
+
+The target keeps the address of the last read it posted and a delivered flag, in registers that
+only the device reset clears. Posting a read clears the flag. It is set at the rising edge at
+which the host takes the last data nibble (edge 48) of a READ whose status bit 0 was 1, and the
+device reset sets it. A READ of the kept address while the flag is clear is a repeat. It posts
+nothing and keeps the read tag, so its status byte and data word come from the same answer, with
+bit 0 set once that answer has crossed. A read is therefore performed once on the register bus
+however often the host repeats it, which matters for reads with a side effect such as taking a
+semaphore. A READ of any other address posts a new read, and the earlier answer is never
+returned. WRITE changes neither the flag nor the kept address. The decision is taken at the
+rising edge of the last address nibble (edge 16), so the 32-bit address compare lies on the path
+from the qspi_io pins to the enables of the word register.
+
+A clk_core reset sets status bit 1 and holds bit 0 at 0, so the host repeats its READ until the
+reset ends, and the repeats post nothing. A read that has no answer when the reset starts,
+including one posted during it, is answered by the bridge after the reset with the error bit,
+because the answer tag then catches up with the tag of the last word posted. The first repeat
+after the reset therefore has bits 0 and 3 set, and that answer is delivered with it. A read
+answered before the reset keeps its answer, which the repeat after the reset returns.
 
 A posted WRITE word arrives every 8 SCLK periods (320 ns). With register targets, one round of
 the bus takes at most seven cycles (140 ns), so the four-word queue does not fill. It can
@@ -2208,7 +2229,9 @@ an msip bit. A core's timer interrupt is pending from the cycle after mtime reac
 There are 32 semaphores. A read returns 1 and takes the semaphore for the reading master when it
 is free, and returns 0 otherwise, also to its owner. A write by the owner releases it, and a
 write by another master has no effect. A reset of one core releases every semaphore that core
-holds. Eight mailbox words are plain read/write registers.
+holds. The host takes a semaphore with a single register bus read however often it repeats the
+QSPI READ (section QSPI target), so the repeat that brings the answer reports the take. Eight
+mailbox words are plain read/write registers.
 
 System control
 ~~~~~~~~~~~~~~
