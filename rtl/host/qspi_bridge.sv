@@ -39,6 +39,9 @@ module qspi_bridge
   logic       busy_read;
   logic [2:0] busy_tag;
 
+  logic       lost;
+  logic [2:0] lost_tag;
+
   // word crossing
   sync_bits #(.WIDTH(1)) sync_toggle (
     .clk(clk_core), .rst(rst_core), .d(word_toggle), .q(toggle_sync)
@@ -113,6 +116,20 @@ module qspi_bridge
     end
   end
 
+  // a read dropped on overflow is answered with the error bit once every older word is
+  // done, because the target posts no repeat of it. a newer read means the host gave it up
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      lost     <= 1'b0;
+      lost_tag <= '0;
+    end else if (accept && word.read) begin
+      lost     <= full;
+      lost_tag <= word.tag;
+    end else if (empty && !busy) begin
+      lost     <= 1'b0;
+    end
+  end
+
   // the answer is cleared only by the device reset: a clk_core reset would
   // move several tag bits at once and could fake a match on the qspi side.
   // after a clk_core reset the tag catches up with the last read posted
@@ -125,6 +142,8 @@ module qspi_bridge
       answer <= {word.tag, 1'b1, 1'b0, 1'b0, 32'h0};
     end else if (busy && busy_read && rb_rsp_valid) begin
       answer <= {busy_tag, rb_rsp.error, overflow, write_error, rb_rsp.rdata};
+    end else if (lost && empty && !busy) begin
+      answer <= {lost_tag, 1'b1, overflow, write_error, 32'h0};
     end
   end
 

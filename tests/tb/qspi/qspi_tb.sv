@@ -605,6 +605,25 @@ module qspi_tb;
     check(value == 1, "reset after the answer: the reset released semaphore 13 and core 0 takes it");
     core_write(0, SEMAPHORE + 52, 0);
 
+    // a READ that finds the bridge queue full of posted words is dropped, and its repeat
+    // is answered with the error and overflow bits once the words ahead of it are done.
+    // clk_core at 10 MHz keeps the queue full until the READ arrives
+    core_half_period = 50.0;
+    start_hog();
+    words = new[12];
+    foreach (words[i]) words[i] = 32'h7700_0000 + 32'(i);
+    reads = bridge_reads;
+    qspi.write_words(MAILBOX, words);
+    read_until_answered(SYSCTL_ID, data, status, attempts);
+    check(status[STATUS_IN_TIME] && status[STATUS_BUS_ERROR] && status[STATUS_OVERFLOW] &&
+          bridge_reads == reads,
+          $sformatf("queue full: READ %0d has status %b after %0d bus reads, expected a dropped read answered with the error bit",
+                    attempts, status, bridge_reads - reads));
+    stop_hog();
+    core_half_period = 10.0;
+    repeat (4) @(negedge clk_core);
+    expect_read(SYSCTL_ID, 32'h5256_3601, "queue full: the next READ");
+
     // a write to a window with no block behind it sets the write error flag
     core_write(0, SYSCTL_STATUS, 32'h0003_0000);
     core_read(0, SYSCTL_STATUS, value);
