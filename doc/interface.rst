@@ -738,8 +738,8 @@ The host stops driving qspi_io after the falling edge that follows clock 16 of a
    * - 1
      - clk_core is in reset, bit 0 is 0
    * - 2
-     - a posted WRITE word found the bridge queue full and was dropped since STATUS bit 16 was
-       last cleared
+     - a posted word (WRITE data or a read) found the bridge queue full and was dropped since
+       STATUS bit 16 was last cleared
    * - 3
      - this read got a bus error
    * - 4
@@ -775,6 +775,10 @@ same address is performed again. The following cases decide what a READ returns.
        writes it.
    * - WRITE between a READ and its repeat
      - No effect on the repeat, which returns the value read before the WRITE.
+   * - READ that finds the bridge queue full
+     - Not performed. Once the words ahead of it are done, it is answered with bits 0 and 3
+       set, and bit 2 unless STATUS bit 16 was cleared since the drop. A repeat returns that
+       answer.
    * - clk_core reset
      - READs during the reset show bit 1, and a read posted during it is not performed. A
        read with no answer when the reset starts, or posted during it, is answered after the

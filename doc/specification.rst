@@ -2219,7 +2219,10 @@ A posted WRITE word arrives every 8 SCLK periods (320 ns). With register targets
 the bus takes at most seven cycles (140 ns), so the four-word queue does not fill. It can
 overflow while clk_core is in reset, or when the other masters keep the bus with
 scratchpad transfers (a round of up to 700 ns), and then STATUS bit 16 and status bit 2 report
-the dropped word.
+the dropped word. A dropped read would leave its repeats unanswered, because they post nothing.
+The bridge therefore keeps the tag of a read it drops and, once every older word is done, writes
+the answer with that tag and the error bit. A read accepted later means that the host gave up
+the dropped one, and its answer is then not written.
 
 Timer, semaphores and mailboxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
