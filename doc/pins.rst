@@ -552,8 +552,8 @@ reaches the target over the primary clock network. No QSPI pin uses an I/O
 register. The host's bits are sampled by fabric flip-flops on the rising edge,
 and the read data and its drive enable leave fabric flip-flops on the falling
 edge. While ``qspi_cs_n`` is high it holds the transaction state of the target
-in an asynchronous clear: phase, bit counter, shifter, command type, reply,
-output data and drive enable, 82 bits in the RTL. The clear is released when
+in an asynchronous clear: phase, bit counter, shifter, command type, reply
+with its copy of status bit 0, output data and drive enable, 83 bits in the RTL. The clear is released when
 ``qspi_cs_n`` falls, and the release must reach every one of these flip-flops,
 with recovery time, before the first rising edge reaches it. A flip-flop that
 left the clear an edge late would put the bit counter and the shifter out of
