@@ -15,7 +15,7 @@ ETH_MODEL_FAULTS := fault:tb_eth_model_loopback:checker_crc fault:tb_eth_model_l
 
 ETH_TESTS := registers rx_frames rx_line_rate rx_errors rx_full release_race same_cycle buffer_stream tx_frames \
              tx_line_rate tx_queue line_rate_both irq reset_edges \
-             mdio phy_pins rx_clock_loss rst_rx rst_tx rst_core drift counters
+             mdio phy_pins rx_clock_loss rx_clock_slow rst_rx rst_tx rst_core drift counters
 ETH_TB_TESTS := $(foreach test,$(ETH_TESTS),pass:tb_eth_$(test):1) \
                 $(foreach seed,2 3,$(foreach test,rx_frames rx_errors release_race drift,pass:tb_eth_$(test):$(seed)))
 
@@ -26,7 +26,8 @@ ETH_TB_FAULTS := fault:tb_eth_tx_frames:checker_crc fault:tb_eth_tx_frames:check
                  fault:tb_eth_rx_frames:ref_counter fault:tb_eth_rx_full:ref_full \
                  fault:tb_eth_irq:ref_irq fault:tb_eth_registers:ref_buffer \
                  fault:tb_eth_mdio:mdio_data fault:tb_eth_phy_pins:phy_reset_pin \
-                 fault:tb_eth_rx_clock_loss:status_loss fault:tb_eth_rst_tx:tx_abort_count \
+                 fault:tb_eth_rx_clock_loss:status_loss fault:tb_eth_rx_clock_slow:status_slow \
+                 fault:tb_eth_rst_tx:tx_abort_count \
                  fault:tb_eth_counters:ref_counter_clear fault:tb_eth_drift:ref_ring_byte \
                  fault:tb_eth_release_race:release_cycle fault:tb_eth_buffer_stream:stream_word \
                  fault:tb_eth_reset_edges:first_cycle fault:tb_eth_line_rate_both:gap_min \

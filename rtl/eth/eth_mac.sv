@@ -39,8 +39,10 @@ module eth_mac
 
   localparam int QUEUE = 4;
   localparam int MAX_PAYLOAD = 1518;
-  localparam int STEADY_CYCLES = 1024;
+  localparam int WINDOW_CYCLES = 64;
+  localparam int PRESENT_CHANGES = 32;
   localparam int QUIET_CYCLES = 8;
+  localparam int STEADY_CYCLES = 1024 - WINDOW_CYCLES;
 
   // register offsets, in words
   localparam logic [13:0] CONTROL       = 14'h00;
@@ -102,15 +104,22 @@ module eth_mac
 
   sync_bits sync_presence (.clk(clk_core), .rst(rst_core), .d(presence), .q(presence_at_core));
 
-  // rx clock loss: lost after eight cycles without a change of the toggle,
-  // back after 1,024 cycles with the clock present
-  logic        presence_last, clock_lost, rx_hold;
+  // rx clock presence. A window of 64 cycles needs 32 changes of the toggle, which a
+  // clock below about 100 MHz never gives. Eight cycles without a change mark the clock
+  // lost and hold the window, which then starts at the next change.
+  logic        presence_last, presence_changed, presence_idle, clock_lost, rx_hold;
+  logic [5:0]  window, changes;
   logic [2:0]  quiet;
   logic [10:0] steady;
+
+  assign presence_changed = presence_at_core != presence_last;
+  assign presence_idle    = !presence_changed && quiet == 3'(QUIET_CYCLES - 1);
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       presence_last <= 1'b0;
+      window        <= '0;
+      changes       <= '0;
       quiet         <= '0;
       clock_lost    <= 1'b1;
       steady        <= '0;
@@ -118,14 +127,20 @@ module eth_mac
     end else begin
       presence_last <= presence_at_core;
 
-      if (presence_at_core != presence_last) begin
-        quiet      <= '0;
-        clock_lost <= 1'b0;
-      end else if (quiet == 3'(QUIET_CYCLES - 1)) begin
-        clock_lost <= 1'b1;
+      if (presence_changed)                    quiet <= '0;
+      else if (quiet != 3'(QUIET_CYCLES - 1)) quiet <= quiet + 1'b1;
+
+      if (presence_idle) begin
+        window  <= '0;
+        changes <= '0;
       end else begin
-        quiet <= quiet + 1'b1;
+        window <= window + 1'b1;
+        if (window == 6'(WINDOW_CYCLES - 1))                          changes <= '0;
+        else if (presence_changed && changes != 6'(PRESENT_CHANGES)) changes <= changes + 1'b1;
       end
+
+      if (presence_idle)                         clock_lost <= 1'b1;
+      else if (window == 6'(WINDOW_CYCLES - 1)) clock_lost <= changes != 6'(PRESENT_CHANGES);
 
       if (clock_lost) begin
         steady  <= '0;
@@ -474,7 +489,7 @@ module eth_mac
 
   eth_rx receive (
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
-    .ring_reset, .hold_reset(rst_rx || rx_hold), .enable(control[0]), .head(head_at_rx),
+    .ring_reset, .rst_rx, .clock_hold(rx_hold), .enable(control[0]), .head(head_at_rx),
     .ring_write, .ring_write_address, .ring_write_data,
     .report(rx_report), .presence
   );

@@ -6,7 +6,8 @@ module eth_rx
   input  logic [3:0]                rgmii_rxd,
 
   input  logic                      ring_reset,
-  input  logic                      hold_reset,
+  input  logic                      rst_rx,
+  input  logic                      clock_hold,
   input  logic                      enable,
   input  logic [RING_WORD_BITS-1:0] head,
 
@@ -56,18 +57,28 @@ module eth_rx
 
   // the engine takes its reset and enable through two flops of its own clock,
   // so it never leaves the tail or the counts half updated
-  logic receive_reset, enable_at_rx;
+  logic       receive_reset, enable_at_rx;
+  logic [1:0] reset_at_rx;
 
-  sync_bits #(.RESET_VALUE(1'b1)) sync_reset (
-    .clk(rgmii_rxc), .rst(ring_reset), .d(hold_reset), .q(receive_reset)
+  // rst_rx and the clk_core hold cross apart and are joined here, because an OR of
+  // two clocks' levels can glitch at the first flop
+  sync_bits #(.WIDTH(2), .RESET_VALUE(2'b11)) sync_reset (
+    .clk(rgmii_rxc), .rst(ring_reset), .d({rst_rx, clock_hold}), .q(reset_at_rx)
   );
+
+  assign receive_reset = |reset_at_rx;
 
   sync_bits sync_enable (.clk(rgmii_rxc), .rst(ring_reset), .d(enable), .q(enable_at_rx));
 
+  // presence toggle, the clock divided by eight so that clk_core sees every change
+  logic [2:0] edges;
+
   always_ff @(posedge rgmii_rxc or posedge ring_reset) begin
-    if (ring_reset) presence <= 1'b0;
-    else            presence <= ~presence;
+    if (ring_reset) edges <= '0;
+    else            edges <= edges + 1'b1;
   end
+
+  assign presence = edges[2];
 
   // receive engine
   typedef enum logic [2:0] {

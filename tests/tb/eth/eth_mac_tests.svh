@@ -1377,10 +1377,49 @@
     phy.nominal_ns = 8.0;
     restart = $realtime;
     wait_rx_ready();
-    check($realtime - restart > 20480.0, $sformatf("RX left reset %0.0f ns after the clock came back to 125 MHz",
+    check($realtime - restart > 20300.0, $sformatf("RX left reset %0.0f ns after the clock came back to 125 MHz",
                                                    $realtime - restart));
     repeat (3) rx_send_sized(source.range(MIN_FRAME, MAX_FRAME));
     check_rx("after a 2.5 MHz clock");
+    take_model_failures();
+  endtask
+
+  // STATUS read at random moments while the receive clock runs at one rate
+  task automatic sample_status(int reads, logic [1:0] expected, string rate);
+    logic [31:0] value;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < reads; i++) begin
+      #(real'(source.range(100, 1500)) + 0.1 * real'(source.range(0, 199)));
+      reg_read(STATUS, value);
+      if (fault == "status_slow") value ^= 32'h1;
+      if (value[1:0] != expected) wrong++;
+    end
+    check(wrong == 0, $sformatf("STATUS [1:0] read other than %02b in %0d of %0d reads with a %s receive clock",
+                                expected, wrong, reads, rate));
+  endtask
+
+  // a slow receive clock reads as lost at every read, and a 125 MHz one as present
+  task automatic test_rx_clock_slow();
+    realtime restart;
+    start_up();
+    sample_status(40, 2'b01, "125 MHz");
+    for (int pass = 0; pass < 2; pass++) begin
+      phy.nominal_ns = 40.0;
+      #3000;
+      sample_status(100, 2'b10, "25 MHz");
+      phy.nominal_ns = 400.0;
+      #3000;
+      sample_status(100, 2'b10, "2.5 MHz");
+      phy.nominal_ns = 8.0;
+      restart = $realtime;
+      wait_rx_ready();
+      check($realtime - restart > 20300.0, $sformatf("RX left reset %0.0f ns after the clock came back to 125 MHz",
+                                                     $realtime - restart));
+      sample_status(40, 2'b01, "125 MHz");
+    end
+    repeat (3) rx_send_sized(source.range(MIN_FRAME, MAX_FRAME));
+    check_rx("after slow receive clocks");
     take_model_failures();
   endtask
 
@@ -2028,6 +2067,7 @@
   initial begin wait (tests_go); if (test_name == "tb_eth_mdio")          begin test_mdio();          test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_phy_pins")      begin test_phy_pins();      test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_rx_clock_loss") begin test_rx_clock_loss(); test_done = 1'b1; end end
+  initial begin wait (tests_go); if (test_name == "tb_eth_rx_clock_slow") begin test_rx_clock_slow(); test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_rst_rx")        begin test_rst_rx();        test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_rst_tx")        begin test_rst_tx();        test_done = 1'b1; end end
   initial begin wait (tests_go); if (test_name == "tb_eth_rst_core")      begin test_rst_core();      test_done = 1'b1; end end
@@ -2043,7 +2083,7 @@
     string known [$] = '{"tb_eth_registers", "tb_eth_rx_frames", "tb_eth_rx_line_rate",
                          "tb_eth_rx_errors", "tb_eth_rx_full", "tb_eth_tx_frames",
                          "tb_eth_tx_line_rate", "tb_eth_tx_queue", "tb_eth_irq", "tb_eth_mdio",
-                         "tb_eth_phy_pins", "tb_eth_rx_clock_loss", "tb_eth_rst_rx",
+                         "tb_eth_phy_pins", "tb_eth_rx_clock_loss", "tb_eth_rx_clock_slow", "tb_eth_rst_rx",
                          "tb_eth_rst_tx", "tb_eth_rst_core", "tb_eth_drift", "tb_eth_counters",
                          "tb_eth_release_race", "tb_eth_buffer_stream", "tb_eth_reset_edges",
                          "tb_eth_line_rate_both", "tb_eth_same_cycle"};

@@ -224,12 +224,12 @@ FAULTS = {
         r"^FAIL port [01] counters with RX_ER, FCS, runt and oversize frames over qspi", ETH_PHASE),
     "clock_loss_missed": (
         "rtl/eth/eth_mac.sv",
-        [(r"end else if (quiet == 3'(QUIET_CYCLES - 1)) begin clock_lost <= 1'b1;",
-          "end else if (quiet == 3'(QUIET_CYCLES - 1)) begin\n        clock_lost <= 1'b0;")],
+        [(r"if (presence_idle) clock_lost <= 1'b1;",
+          "if (presence_idle) clock_lost <= 1'b0;")],
         r"^FAIL port 0 STATUS while its clock is stopped", ETH_PHASE),
     "rx_reset_ignored": (
         "rtl/eth/eth_mac.sv",
-        [(r".hold_reset(rst_rx || rx_hold)", ".hold_reset(rx_hold)")],
+        [(r".rst_rx, .clock_hold(rx_hold)", ".rst_rx(1'b0), .clock_hold(rx_hold)")],
         r"^FAIL port [01] frames that met its RX reset were not stored", ETH_PHASE),
     "tx_queue_drop_uncounted": (
         "rtl/eth/eth_tx.sv",
