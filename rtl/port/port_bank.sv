@@ -155,9 +155,13 @@ module port_bank
     .q   (bank_hold)
   );
 
-  // unsynchronized here, so the core side stops taking requests two clk_core edges
-  // after rst_bank rises
-  assign running = started && !bank_in_reset;
+  // registered once in clk_bank, because both terms can change at one edge and the core
+  // side's synchronizer must not see the gate between them. The core side stops taking
+  // requests one clk_bank edge and two clk_core edges after rst_bank rises.
+  always_ff @(posedge clk_bank or posedge rst) begin
+    if (rst) running <= 1'b0;
+    else     running <= started && !bank_in_reset;
+  end
 
   always_ff @(posedge clk_bank or posedge rst) begin
     if (rst) begin

@@ -263,7 +263,7 @@ module clock_reset #(
   } step_t;
 
   step_t [NDOMAIN-1:0] step;
-  logic  [NDOMAIN-1:0] resetting;
+  logic  [NDOMAIN-1:0] resetting, active;
   logic                port_clear, port_free;
   logic                sdram_kept;
 
@@ -281,7 +281,7 @@ module clock_reset #(
     localparam bit GRACEFUL = (d == SDRAM);
 
     step_t              state;
-    logic               holding;
+    logic               holding, in_sequence;
     logic [COUNT_W-1:0] count;
     logic               fifos_free;
 
@@ -293,20 +293,24 @@ module clock_reset #(
 
     assign step[d]      = state;
     assign hold[d]      = holding;
+    assign active[d]    = in_sequence;
     assign resetting[d] = (state == ASSERT) || (state == PULSE);
 
     always_ff @(posedge clk_ref or posedge rst_ref) begin
       if (rst_ref) begin
-        state   <= ASSERT;
-        holding <= 1'b1;
-        count   <= '0;
+        state       <= ASSERT;
+        holding     <= 1'b1;
+        in_sequence <= 1'b1;
+        count       <= '0;
       end else if (hard_at_ref[d]) begin
-        state   <= ASSERT;
-        holding <= 1'b1;
-        count   <= '0;
+        state       <= ASSERT;
+        holding     <= 1'b1;
+        in_sequence <= 1'b1;
+        count       <= '0;
       end else begin
         case (state)
           RUN: begin
+            in_sequence <= request_at_ref[d];
             if (request_at_ref[d] && GRACEFUL) begin
               state <= REQUEST;
               count <= COUNT_W'(SDRAM_WAIT_CYCLES);
@@ -349,16 +353,26 @@ module clock_reset #(
           end
 
           RELEASE: begin
-            if (!domain_rst_at_ref[d]) state <= RUN;
+            if (!domain_rst_at_ref[d]) begin
+              state       <= RUN;
+              in_sequence <= 1'b0;
+            end
           end
 
           default: begin
-            state   <= ASSERT;
-            holding <= 1'b1;
+            state       <= ASSERT;
+            holding     <= 1'b1;
+            in_sequence <= 1'b1;
           end
         endcase
       end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_ref)
+      if (in_sequence != (state != RUN))
+        $error("reset sequencer: the status of domain %0d differs from its step", d);
+`endif
   end
 
   // the graceful sdram request stays up until the pulse has ended; the slot
@@ -376,16 +390,10 @@ module clock_reset #(
     end
   end
 
-  // status, clk_ref to clk_core
-  logic [7:0] status_at_ref;
-
-  for (genvar d = 0; d < NDOMAIN; d++) begin : g_status
-    assign status_at_ref[d] = (step[d] != RUN);
-  end
-  assign status_at_ref[7] = sdram_kept;
-
+  // status, clk_ref to clk_core. Each bit is a register of its own, set and cleared
+  // with the step, because a decode of the three step bits can glitch through RUN.
   sync_bits #(.WIDTH(8), .RESET_VALUE(8'h7F)) sync_status (
-    .clk(clk_core), .rst(rst_core_power), .d(status_at_ref),
+    .clk(clk_core), .rst(rst_core_power), .d({sdram_kept, active}),
     .q({sdram_kept_at_core, domain_reset_active})
   );
 

@@ -177,6 +177,7 @@ module port_tb;
     logic [1:0] state;
     cut_edges++;
     dut.bank_side.started      = 1'(cut_mix(64'(dut.bank_side.started), 64'(twin.bank_side.started)));
+    dut.bank_side.running      = 1'(cut_mix(64'(dut.bank_side.running), 64'(twin.bank_side.running)));
     dut.bank_side.scanning     = 1'(cut_mix(64'(dut.bank_side.scanning), 64'(twin.bank_side.scanning)));
     dut.bank_side.sent         = 3'(cut_mix(64'(dut.bank_side.sent), 64'(twin.bank_side.sent)));
     dut.bank_side.send_seq     = SEQ_W'(cut_mix(64'(dut.bank_side.send_seq), 64'(twin.bank_side.send_seq)));
@@ -211,6 +212,7 @@ module port_tb;
     /* verilator lint_on ENUMVALUE */
 
     twin.bank_side.started      = dut.bank_side.started;
+    twin.bank_side.running      = dut.bank_side.running;
     twin.bank_side.scanning     = dut.bank_side.scanning;
     twin.bank_side.sent         = dut.bank_side.sent;
     twin.bank_side.send_seq     = dut.bank_side.send_seq;
