@@ -557,7 +557,10 @@ the buffer.
      - R
      -
      - [0] RX clock present, [1] RX in reset, [2] TX busy (a frame queued or being sent),
-       [3] PHY interrupt asserted (rgmiiN_int_n low), [4] TX in reset
+       [3] PHY interrupt asserted (rgmiiN_int_n low), [4] TX in reset. [0] reads 1 once a
+       window of 64 clk_core cycles has counted the RX clock at 105 MHz or more, and 0 after a
+       window that counts it below 98 MHz or eight cycles without it, so a 25 MHz or 2.5 MHz
+       clock reads 0 at every read ("Controller image specification", section RX clock loss).
    * - 0x08
      - RX_HEAD
      - R

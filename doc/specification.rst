@@ -2451,18 +2451,57 @@ flops.
 RX clock loss
 ~~~~~~~~~~~~~
 
-A toggle flips on every rgmiiN_rxc edge, reset only with the ring side, and reaches clk_core
-through two flops. The clock counts as lost when that bit has not changed for eight clk_core
-cycles, and RX is then held in reset. RX leaves reset after the clock has toggled for 1,024
-clk_core cycles (20.5 µs). The toggle at 62.5 MHz seen at 50 MHz changes at least every third
-cycle. A receive clock of 2.5 MHz (10 Mb/s) counts as lost. The memory system and the other port
-keep running, and the register bus never waits on the RX clock because RX state is mirrored into
-clk_core.
+A three-bit counter runs on rgmiiN_rxc and is reset only with the ring side. Its top bit, the
+presence toggle, changes every fourth edge, which is every 32 ns at 125 MHz, and reaches
+clk_core through two flops. Each level lasts longer than a clk_core period, so clk_core sees
+every change. clk_core counts the changes in windows of 64 cycles. The count stops at 32 and is
+cleared in the last cycle of the window, so a window counts the changes of 63 cycles (1.26 µs).
+The clock is declared present at the end of a window with 32 changes, and lost at the end of a
+window with fewer. It is also declared lost after eight clk_core cycles without a change, and
+the window then waits for the next change to start. RX is held in reset while the clock is lost
+and leaves reset 1,024 clk_core cycles (20.5 µs) after the start of the first window that
+found the clock present. The memory system and the other port keep running, and the register
+bus never waits on the RX clock because RX state is mirrored into clk_core.
 
-The hold and rst_rx reach the receive engine through two flops on rgmiiN_rxc, so the engine
-enters and leaves its reset on its own clock and never leaves the ring side half updated. When
-a stopped clock returns, the engine runs for two cycles before the reset reaches it. Those
-cycles cannot store a frame unless a random FCS matches.
+A window of 1.26 µs sees 1.26 µs × f / 4 changes of a clock of frequency f, give or take one at
+its ends. A clock above 104.8 MHz therefore always counts as present and a clock below 98.4 MHz
+always as lost, whatever the phase of the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - rgmiiN_rxc
+     - Toggle changes every
+     - Changes per window
+     - Declared
+   * - 125 MHz, ±100 ppm
+     - 32 ns
+     - 38 to 41
+     - present
+   * - 25 MHz (100 Mb/s)
+     - 160 ns
+     - 6 to 9
+     - lost
+   * - 2.5 MHz (10 Mb/s)
+     - 1.6 µs
+     - 0 or 1
+     - lost
+
+A running 125 MHz clock changes the toggle at least every third clk_core cycle, synchronizer
+included, so eight quiet cycles occur only when it stops. A stopped clock is declared lost 11 clk_core cycles (220 ns)
+after its last edge at the latest, two for the synchronizer, one for the comparison and eight
+quiet ones. After a stopped clock returns, the first window starts at its first change, about
+three cycles later, so RX leaves reset 1,024 to 1,030 cycles after the clock returns. After a
+slower clock, a window that began up to 12 cycles before the 125 MHz clock can already reach 32
+changes, because 32 changes take 51.2 cycles, and RX then leaves reset from 1,012 cycles
+(20.24 µs) after the 125 MHz clock starts.
+
+The hold and rst_rx reach the receive engine in separate bits of one synchronizer on
+rgmiiN_rxc and are joined after it, so the engine enters and leaves its reset on its own clock
+and never leaves the ring side half updated. When a stopped clock returns, the engine runs for
+two cycles before the reset reaches it. Those cycles cannot store a frame unless a random FCS
+matches.
 
 MDIO
 ~~~~
@@ -2679,7 +2718,7 @@ design, and ``make release-crossings`` checks this on every routed seed.
      - 20 ns
    * - Domain reset status, SDRAM contents kept
      - clk_ref to clk_core
-     - two flops
+     - a clk_ref register per bit, two flops
      - 20 ns
    * - Domain resets seen back
      - each domain to clk_ref
@@ -2765,7 +2804,22 @@ and the line store). nextpnr has no timing arc from the write clock to the RAM's
 so these bits have no routed crossing delay. The write is timed on the write clock, the read
 on the read clock, and the pointer or toggle that releases the data is bounded in its own row.
 On the global clock network nextpnr adds no insertion delay to the arrival, so the figure
-equals the register-to-register delay. The check does not examine how a synchronizer is built.
+equals the register-to-register delay.
+
+The first flop of every synchronizer must sample a register of the source clock, a constant or a
+pin, with no logic in between, because a LUT whose inputs change together can glitch, and a
+destination edge in the glitch takes a value the source never held. A status decoded from a
+state machine therefore crosses from a register of its own that changes with the state (the
+reset sequencer's status bits), and levels of two clocks cross in separate bits and are joined
+after the synchronizer (rst_rx and the RX clock hold of a MAC). ``make lint-sync-inputs`` checks
+this on the elaborated top. Every flop that drives a net named meta is a first flop, and each bit
+of its input is traced back through wiring to a flop, a constant, a top-level input or an I/O
+buffer. One exception is listed in ``flow/sync_inputs.tsv`` with its reason. The port's
+sync_fifo_clear delays an AND of two clk_bank resets within clk_bank and crosses no clock. The
+check fails on any other input and on a listed exception that matches nothing. It must also
+refuse a copy of the reset sequencer with a state decode ahead of its status synchronizer and a
+small case with a decode of two source flops. The check does not examine reset inputs, which
+assert asynchronously by design.
 Hold is checked by nextpnr within each clock, clock skew included, and reported only in its
 log and only when there are violations, which the summary of ``make pnr`` reads.
 

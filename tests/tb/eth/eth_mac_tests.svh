@@ -1377,7 +1377,7 @@
     phy.nominal_ns = 8.0;
     restart = $realtime;
     wait_rx_ready();
-    check($realtime - restart > 20300.0, $sformatf("RX left reset %0.0f ns after the clock came back to 125 MHz",
+    check($realtime - restart > 20240.0, $sformatf("RX left reset %0.0f ns after the clock came back to 125 MHz",
                                                    $realtime - restart));
     repeat (3) rx_send_sized(source.range(MIN_FRAME, MAX_FRAME));
     check_rx("after a 2.5 MHz clock");
@@ -1414,7 +1414,7 @@
       phy.nominal_ns = 8.0;
       restart = $realtime;
       wait_rx_ready();
-      check($realtime - restart > 20300.0, $sformatf("RX left reset %0.0f ns after the clock came back to 125 MHz",
+      check($realtime - restart > 20240.0, $sformatf("RX left reset %0.0f ns after the clock came back to 125 MHz",
                                                      $realtime - restart));
       sample_status(40, 2'b01, "125 MHz");
     end
