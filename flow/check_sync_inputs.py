@@ -116,7 +116,8 @@ def check(module):
             while isinstance(bit, int) and bit in drivers and drivers[bit][1]["type"] in WIRES:
                 wire = drivers[bit][1]
                 index = wire["connections"]["Y"].index(bit)
-                bit = wire["connections"]["A"][index]
+                source_bits = wire["connections"]["A"]
+                bit = source_bits[index] if index < len(source_bits) else "0"
             if not isinstance(bit, int) or bit in inputs:
                 continue
             if bit not in drivers:
