@@ -1093,8 +1093,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - MAC RX or loss of its RX clock
      - The frame being received is dropped and counted under RX reset once the RX clock runs.
        Frames in the ring, RX_HEAD and RX_TAIL are kept, and releases still work. STATUS [1]
-       reads 1, and STATUS [0] reads 0 while the clock is lost. RX leaves reset only after the
-       clock has run for 1,024 clk_core cycles (20.5 µs). A DOMAIN_RESET of the RX domain is
+       reads 1, and STATUS [0] reads 0 while the clock is lost. RX leaves reset 1,024 clk_core
+       cycles (20.5 µs) after the start of the first 64-cycle window in which the clock counts
+       as present (at least 1,012 cycles after a 125 MHz clock starts). A DOMAIN_RESET of the RX domain is
        released only once the clock runs.
      - The next frame that starts after RX leaves reset is stored.
    * - clk_core domain, for the MACs
@@ -1102,7 +1103,7 @@ No port accepts a transfer while the logic behind it is in reset.
        in reset. The send queue is emptied, the frame being sent is cut without an error
        symbol, a management frame is cut, and the RX ring is emptied (RX_HEAD and RX_TAIL 0).
      - The buffer window takes a request in the first cycle after the reset. RX stays in reset
-       until its clock has run for 1,024 clk_core cycles, as after a clock loss.
+       until its clock has counted as present for 1,024 clk_core cycles, as after a clock loss.
    * - qspi_cs_n high
      - A completed word is posted, a partial word is dropped, a READ whose address was taken
        is still performed on the register bus (taking a semaphore, for example) and its
