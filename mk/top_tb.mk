@@ -74,10 +74,11 @@ $(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_BANK) $(TOP_TB_SOURCES) tests/tb/top/top_e
 # phases in which every core misses in bank 0 alone and then in bank 3 alone, and with [14]
 # they run without the others (fifty passes in the one-bank run). CONFIG [6], set in ci
 # only, adds the phase of traps, interrupts, ECC injection and write buffer loads after them.
-# The model faults every load of the dword in which that phase injects a double-bit error.
+# The model faults the loads of each dword in which that phase injects a double-bit error,
+# from the first load until the core has stored every byte of the dword again.
 # CONFIG [15] adds the ethernet phase, which the model skips because the host never starts it,
 # and the eth run is that phase at line rate followed by the tail alone.
-TOP_TB_UNCORRECTABLE := 0x00522b00
+TOP_TB_UNCORRECTABLE := 0x00522b00 0x00522c20 0x00522c40
 
 # $(1) run name, $(2) CONFIG word
 define top_tb_reference
@@ -88,7 +89,7 @@ $(TOP_TB_BUILD)/$(1)/image.hex: $(TOP_TB_IMAGE) mk/top_tb.mk
 
 $(TOP_TB_BUILD)/$(1)/reference.done: $(TOP_TB_BUILD)/$(1)/image.hex $(TOP_TB_ISS)
 	for hart in 0 1 2 3 4 5; do \
-	  $(TOP_TB_ISS) --hart $$$$hart --harts 6 --max-steps 200000000 --uncorrectable $(TOP_TB_UNCORRECTABLE) \
+	  $(TOP_TB_ISS) --hart $$$$hart --harts 6 --max-steps 200000000 $(addprefix --uncorrectable ,$(TOP_TB_UNCORRECTABLE)) \
 	    --trace $(TOP_TB_BUILD)/$(1)/iss$$$$hart.log --signature $(TOP_TB_BUILD)/$(1)/signature$$$$hart.hex \
 	    $(TOP_TB_BUILD)/$(1)/image.hex > /dev/null || exit 1; \
 	  tail -1 $(TOP_TB_BUILD)/$(1)/iss$$$$hart.log; \

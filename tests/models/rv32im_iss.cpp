@@ -54,11 +54,20 @@ struct Hart {
   bool step(FILE *trace);
 };
 
+// The host injects the error at the install that a load of another dword starts, which the
+// model does not see, so the dword faults from its first load on. Stores after that load
+// replace its bytes, and once all eight are replaced the dword returns them again.
+struct Uncorrectable {
+  uint32_t dword;
+  bool loaded = false;
+  uint8_t replaced = 0;
+};
+
 struct Machine {
   uint64_t mtime = 0;
   std::vector<Hart> harts;
   std::map<uint32_t, uint8_t> sdram;
-  std::vector<uint32_t> uncorrectable;
+  std::vector<Uncorrectable> uncorrectable;
   uint32_t mailbox[8] = {0};
   int semaphore_owner[32];
   Machine() { for (int &o : semaphore_owner) o = -1; }
@@ -171,8 +180,11 @@ static bool load_word(Hart &h, uint32_t addr, uint32_t &data) {
     return true;
   }
   if (a >= SDRAM_BASE && a - SDRAM_BASE < SDRAM_BYTES) {
-    for (uint32_t dword : h.machine->uncorrectable)
-      if ((a - SDRAM_BASE) >> 3 == dword >> 3) return false;
+    for (Uncorrectable &error : h.machine->uncorrectable)
+      if ((a - SDRAM_BASE) >> 3 == error.dword >> 3 && error.replaced != 0xff) {
+        error.loaded = true;
+        return false;
+      }
     data = 0;
     for (int i = 0; i < 4; i++) {
       auto it = h.machine->sdram.find(a - SDRAM_BASE + i);
@@ -194,6 +206,9 @@ static bool store_word(Hart &h, uint32_t addr, uint32_t data, uint32_t be) {
   if (a >= SDRAM_BASE && a - SDRAM_BASE < SDRAM_BYTES) {
     for (int i = 0; i < 4; i++)
       if (be & (1u << i)) h.machine->sdram[a - SDRAM_BASE + i] = (uint8_t)(data >> (8 * i));
+    for (Uncorrectable &error : h.machine->uncorrectable)
+      if ((a - SDRAM_BASE) >> 3 == error.dword >> 3 && error.loaded)
+        error.replaced |= (uint8_t)((be & 0xf) << (a & 4));
     return true;
   }
   if (a >= REGBUS_BASE && a < 0x20000000) return h.machine->regbus_write(h.id, a, data, be);
@@ -521,7 +536,7 @@ int main(int argc, char **argv) {
   int hart_id = 0, nharts = 1;
   uint64_t max_steps = 2000000;
   const char *image = nullptr, *signature = nullptr, *trace_path = nullptr;
-  std::vector<uint32_t> uncorrectable;
+  std::vector<Uncorrectable> uncorrectable;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--hart" && i + 1 < argc) hart_id = atoi(argv[++i]);
@@ -530,7 +545,7 @@ int main(int argc, char **argv) {
     else if (arg == "--trace" && i + 1 < argc) trace_path = argv[++i];
     else if (arg == "--signature" && i + 1 < argc) signature = argv[++i];
     else if (arg == "--uncorrectable" && i + 1 < argc)
-      uncorrectable.push_back((uint32_t)strtoul(argv[++i], nullptr, 0));
+      uncorrectable.push_back({(uint32_t)strtoul(argv[++i], nullptr, 0)});
     else if (arg[0] == '-') usage();
     else image = argv[i];
   }
@@ -538,7 +553,7 @@ int main(int argc, char **argv) {
     usage();
 
   // every hart runs the same image; the first one is the hart under test
-  // an SDRAM dword whose error the host injects: every load of it is a load access fault
+  // SDRAM dwords whose error the host injects, loads of them fault as given at Uncorrectable
   Machine machine;
   machine.uncorrectable = uncorrectable;
   machine.harts.resize(6);
