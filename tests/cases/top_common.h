@@ -86,6 +86,23 @@
 #define RESET_STORES    0x00530000u
 #define RESET_LOADS     0x02000000u
 
+// Rewrite of an uncorrectable dword, run by core 0 after the ECC checks. The host arms a
+// double-bit error in bank 1 for the word line and in bank 2 for the byte line, and the core
+// stores every byte of each damaged dword again. Results from REWRITE_RESULTS: the first trap
+// record of the faulting loads, their count on each line, then one block per later step.
+#define REWRITE_WORD_LINE      0x00522c20u
+#define REWRITE_BYTE_LINE      0x00522c40u
+#define REWRITE_BYTE           0xb0u
+#define REWRITE_RESULTS        0x380
+#define REWRITE_FIRST_TRAP     0
+#define REWRITE_FAULTS         1
+#define REWRITE_AFTER_STORES   3
+#define REWRITE_LATER          14
+#define HOST_REWRITE_ARM       (1u << 20)
+#define HOST_REWRITE_STORE     (1u << 21)
+#define STATUS_REWRITE_FAULTED 0x7c200000u
+#define STATUS_REWRITE_DONE    0x7c210000u
+
 // core addresses that fault: unmapped, the MAC window of cores 0 to 3, no sysctl register
 #define UNMAPPED_ADDR   0x30000000u
 #define MAC_WINDOW      0x20000000u

@@ -320,6 +320,94 @@ static void ecc_checks(signature_t *s) {
   MAILBOX(0) = STATUS_ECC_DOUBLE;
 }
 
+// every word of a line loaded twice, and the loads that trap counted
+static uint32_t faulting_loads(uint32_t line) {
+  uint32_t traps = REG32(SIG_TRAPS);
+  for (uint32_t pass = 0; pass < 2; pass++)
+    for (uint32_t word = 0; word < 8; word++) load_or_marker(SDRAM_BASE + line + 4 * word);
+  return REG32(SIG_TRAPS) - traps;
+}
+
+// One word store in every three instructions, so that the stores reach the bank about as far
+// apart as the four clk_bank cycles after which the entry of a resident line closes.
+__asm__(".globl rewrite_words\n"
+        "rewrite_words:\n"
+        "  lui t1, 0xa0a0a\n  addi t1, t1, 0\n  sw t1, 0(a0)\n"
+        "  lui t1, 0xa0a0a\n  addi t1, t1, 1\n  sw t1, 4(a0)\n"
+        "  lui t1, 0xa0a0a\n  addi t1, t1, 2\n  sw t1, 8(a0)\n"
+        "  lui t1, 0xa0a0a\n  addi t1, t1, 3\n  sw t1, 12(a0)\n"
+        "  lui t1, 0xa0a0a\n  addi t1, t1, 4\n  sw t1, 16(a0)\n"
+        "  lui t1, 0xa0a0a\n  addi t1, t1, 5\n  sw t1, 20(a0)\n"
+        "  lui t1, 0xa0a0a\n  addi t1, t1, 6\n  sw t1, 24(a0)\n"
+        "  lui t1, 0xa0a0a\n  addi t1, t1, 7\n  sw t1, 28(a0)\n"
+        "  ret\n");
+
+void rewrite_words(uint32_t line);
+
+// block of results: traps, the eight words of the word line, the first dword of the byte line
+static void rewrite_word_loads(volatile uint32_t *block) {
+  for (uint32_t word = 0; word < 8; word++)
+    block[1 + word] = load_or_marker(SDRAM_BASE + REWRITE_WORD_LINE + 4 * word);
+}
+
+static void rewrite_byte_loads(volatile uint32_t *block) {
+  for (uint32_t word = 0; word < 2; word++)
+    block[9 + word] = load_or_marker(SDRAM_BASE + REWRITE_BYTE_LINE + 4 * word);
+}
+
+// both lines but their last word, drained to sdram without allocation
+static void rewrite_lines(void) {
+  for (uint32_t word = 0; word < 7; word++) {
+    SD32(REWRITE_WORD_LINE + 4 * word) = pattern(0, 1000 + word);
+    SD32(REWRITE_BYTE_LINE + 4 * word) = pattern(0, 1100 + word);
+  }
+  fence();
+}
+
+// The host arms the errors while the core waits behind the loads of the double-bit error line.
+static void rewrite_checks(void) {
+  volatile uint32_t *results = (volatile uint32_t *)REWRITE_RESULTS;
+  volatile uint32_t *block;
+  uint32_t traps;
+
+  host_hold(HOST_REWRITE_ARM);
+
+  // installs that write the damaged dwords, then every word loaded twice
+  (void)SD32(REWRITE_WORD_LINE + 16);
+  (void)SD32(REWRITE_BYTE_LINE + 16);
+  pause_cycles(400);
+  fence();
+  results[REWRITE_FIRST_TRAP] = REG32(SIG_TRAPS);
+  results[REWRITE_FAULTS] = faulting_loads(REWRITE_WORD_LINE);
+  results[REWRITE_FAULTS + 1] = faulting_loads(REWRITE_BYTE_LINE);
+  MAILBOX(0) = STATUS_REWRITE_FAULTED;
+  host_hold(HOST_REWRITE_STORE);
+
+  // every byte stored again, then loaded. Each byte store is fenced and followed by a pause
+  // far longer than the close of an entry, so every byte drains in an entry of its own.
+  block = results + REWRITE_AFTER_STORES;
+  traps = REG32(SIG_TRAPS);
+  rewrite_words(SDRAM_BASE + REWRITE_WORD_LINE);
+  fence();
+  rewrite_word_loads(block);
+  for (uint32_t byte = 0; byte < 8; byte++) {
+    SD8(REWRITE_BYTE_LINE + byte) = REWRITE_BYTE + byte;
+    fence();
+    pause_cycles(32);
+  }
+  rewrite_byte_loads(block);
+  block[0] = REG32(SIG_TRAPS) - traps;
+
+  // the same loads 20 us later
+  pause_cycles(1000);
+  block = results + REWRITE_LATER;
+  traps = REG32(SIG_TRAPS);
+  rewrite_word_loads(block);
+  rewrite_byte_loads(block);
+  block[0] = REG32(SIG_TRAPS) - traps;
+  MAILBOX(0) = STATUS_REWRITE_DONE;
+}
+
 // words from SIG_CHECKS: counters 0 to 4, interrupts 5 and 6, buffered load 7 and 8, and on
 // core 0 the ECC loads 9 to 13
 static void checks(uint32_t hart, uint32_t mask) {
@@ -333,11 +421,15 @@ static void checks(uint32_t hart, uint32_t mask) {
   timer_wake(s, hart);
   software_wake(s, hart, mask);
   buffered_load(s, hart);
-  if (hart == 0) ecc_lines(hart);
+  if (hart == 0) {
+    ecc_lines(hart);
+    rewrite_lines();
+  }
   MAILBOX(hart) = STATUS_BUFFERED | hart;
   host_hold(HOST_ECC_SINGLE);
   if (hart == 0) {
     ecc_checks(s);
+    rewrite_checks();
   } else {
     fence();
     MAILBOX(hart) = STATUS_CHECKS_DONE | hart;

@@ -964,6 +964,173 @@ module top_tb;
                     reads_of(ECC_SINGLE_LINE), reads_of(ECC_DOUBLE_LINE)));
   endtask
 
+  // Rewrite of an uncorrectable dword by core 0 after the ECC checks: word stores to a line of
+  // bank 1, byte stores to the first dword of a line of bank 2. Each line holds pattern(0, n)
+  // from n = 1000 and 1100 in its first seven words. Shared with tests/cases/top_common.h.
+  localparam int REWRITE_WORD_BANK = 1;
+  localparam int REWRITE_BYTE_BANK = 2;
+  localparam logic [25:0] REWRITE_WORD_LINE = 26'h052_2c20;
+  localparam logic [25:0] REWRITE_BYTE_LINE = 26'h052_2c40;
+  localparam logic [5:0] REWRITE_WORD_BIT = 6'd5;
+  localparam logic [5:0] REWRITE_BYTE_BIT = 6'd50;
+  localparam logic [31:0] REWRITE_VALUE = 32'ha0a0_a000;
+  localparam logic [63:0] REWRITE_BYTES = 64'hb7b6_b5b4_b3b2_b1b0;
+  localparam int REWRITE_RESULTS = 'h380;
+  localparam int REWRITE_FIRST_TRAP = 0;
+  localparam int REWRITE_FAULTS = 1;
+  localparam int REWRITE_AFTER_STORES = 3;
+  localparam int REWRITE_LATER = 14;
+  localparam int REWRITE_WORDS = 25;
+  localparam int REWRITE_FAULTS_PER_LINE = 4;
+  localparam logic [31:0] HOST_REWRITE_ARM = 32'h10_0000;
+  localparam logic [31:0] HOST_REWRITE_STORE = 32'h20_0000;
+  localparam logic [31:0] STATUS_REWRITE_FAULTED = 32'h7c20_0000;
+  localparam logic [31:0] STATUS_REWRITE_DONE = 32'h7c21_0000;
+
+  function automatic logic [31:0] firmware_pattern(int hart, int index);
+    return (32'(hart) << 28) ^ (32'(index) * 32'h9e37_79b1) ^ 32'h5a5a_0000;
+  endfunction
+
+  function automatic string words_text(logic [31:0] words []);
+    string text;
+    text = "";
+    foreach (words[i]) text = {text, i == 0 ? "" : " ", $sformatf("%08h", words[i])};
+    return text;
+  endfunction
+
+  task automatic read_rewrite_results(input int first, input int count, output logic [31:0] words []);
+    words = new[count];
+    for (int i = 0; i < count; i++) read(SCRATCHPAD + REWRITE_RESULTS + 4 * (first + i), words[i]);
+  endtask
+
+  // the loads of one step: no trap, the stored words and the stored bytes (0xdeadbeef for a
+  // load that trapped)
+  task automatic check_rewrite_loads(input int first, input string step);
+    logic [31:0] block [], words [], bytes [];
+    int wrong;
+    read_rewrite_results(first, 11, block);
+    words = new[8];
+    bytes = new[2];
+    wrong = 0;
+    for (int k = 0; k < 8; k++) begin
+      words[k] = block[1 + k];
+      if (words[k] !== REWRITE_VALUE + k) wrong++;
+    end
+    bytes[0] = block[9];
+    bytes[1] = block[10];
+    check(block[0] === 0,
+          $sformatf("rewritten dwords, %s: the loads take no load access fault (%0d taken)", step, block[0]));
+    check(wrong == 0,
+          $sformatf("rewritten dwords, %s: the words of line %07h in bank %0d return a0a0a000 + k (read %s, %0d differ)",
+                    step, REWRITE_WORD_LINE, REWRITE_WORD_BANK, words_text(words), wrong));
+    check({bytes[1], bytes[0]} === REWRITE_BYTES,
+          $sformatf("rewritten dwords, %s: the dword at %07h in bank %0d returns its eight stored bytes %016h (read %08h %08h)",
+                    step, REWRITE_BYTE_LINE, REWRITE_BYTE_BANK, REWRITE_BYTES, bytes[0], bytes[1]));
+  endtask
+
+  // The host arms a double-bit error in banks 1 and 2 while core 0 waits on the register bus
+  // and the other cores hold. The install that a load of word 4 starts writes the first dword
+  // of its line first, so the error lands in that dword.
+  task automatic rewrite_after_error(input logic [31:0] pause);
+    logic [31:0] corrected, word_before, byte_before, word_faulted, byte_faulted, word_loaded, byte_loaded;
+    logic [31:0] word_flushed, byte_flushed, results [], record [3];
+    int bank, wrong;
+
+    for (int i = 0; i < 2; i++) begin
+      bank = i == 0 ? REWRITE_WORD_BANK : REWRITE_BYTE_BANK;
+      poll(CACHE + 'h100 * bank + 'h04, 32'h0F01, 32'h0, 200000.0,
+           $sformatf("bank %0d write buffer empty and no command pending before the rewrite injection", bank), 1000.0);
+    end
+    ecc_counts(REWRITE_WORD_BANK, corrected, word_before);
+    ecc_counts(REWRITE_BYTE_BANK, corrected, byte_before);
+    check(word_before === 0 && byte_before === 0,
+          $sformatf("UNCORRECTABLE of banks %0d and %0d reads 0 before the rewrite injection (%0d and %0d)",
+                    REWRITE_WORD_BANK, REWRITE_BYTE_BANK, word_before, byte_before));
+    write(CACHE + 'h100 * REWRITE_WORD_BANK + 'h10, {24'h0, REWRITE_WORD_BIT, 2'b11});
+    write(CACHE + 'h100 * REWRITE_BYTE_BANK + 'h10, {24'h0, REWRITE_BYTE_BIT, 2'b11});
+    release_cores(HOST_REWRITE_ARM, pause);
+
+    // faults of the damaged dwords
+    poll(MAILBOX, 32'hffff_ffff, STATUS_REWRITE_FAULTED, 300000.0,
+         "core 0 through the loads of the lines with a damaged dword", 2000.0);
+    write(CACHE + 'h100 * REWRITE_WORD_BANK + 'h10, 32'h0);
+    write(CACHE + 'h100 * REWRITE_BYTE_BANK + 'h10, 32'h0);
+    ecc_counts(REWRITE_WORD_BANK, corrected, word_faulted);
+    ecc_counts(REWRITE_BYTE_BANK, corrected, byte_faulted);
+    read_rewrite_results(REWRITE_FIRST_TRAP, 3, results);
+    check(results[REWRITE_FAULTS] === REWRITE_FAULTS_PER_LINE && word_faulted === REWRITE_FAULTS_PER_LINE,
+          $sformatf("double-bit error at data bits %0d and %0d of dword %07h in bank %0d: two passes over the line take %0d load access faults (%0d), UNCORRECTABLE %0d (%0d)",
+                    REWRITE_WORD_BIT, REWRITE_WORD_BIT + 1, REWRITE_WORD_LINE, REWRITE_WORD_BANK,
+                    results[REWRITE_FAULTS], REWRITE_FAULTS_PER_LINE, word_faulted, REWRITE_FAULTS_PER_LINE));
+    check(results[REWRITE_FAULTS + 1] === REWRITE_FAULTS_PER_LINE && byte_faulted === REWRITE_FAULTS_PER_LINE,
+          $sformatf("double-bit error at data bits %0d and %0d of dword %07h in bank %0d: two passes over the line take %0d load access faults (%0d), UNCORRECTABLE %0d (%0d)",
+                    REWRITE_BYTE_BIT, REWRITE_BYTE_BIT + 1, REWRITE_BYTE_LINE, REWRITE_BYTE_BANK,
+                    results[REWRITE_FAULTS + 1], REWRITE_FAULTS_PER_LINE, byte_faulted, REWRITE_FAULTS_PER_LINE));
+    wrong = 0;
+    for (int k = 0; k < 2 * REWRITE_FAULTS_PER_LINE; k++) begin
+      logic [31:0] dword;
+      dword = 32'h4000_0000 + (k < REWRITE_FAULTS_PER_LINE ? REWRITE_WORD_LINE : REWRITE_BYTE_LINE);
+      for (int w = 0; w < 3; w++) read(SCRATCHPAD + SIG_TRAP_LOG + 12 * (results[REWRITE_FIRST_TRAP] + k) + 4 * w, record[w]);
+      if (record[0] !== 5 || record[2][31:3] !== dword[31:3]) begin
+        wrong++;
+        $display("  core 0 trap %0d: mcause %08h mtval %08h, dword %08h", results[REWRITE_FIRST_TRAP] + k,
+                 record[0], record[2], dword);
+      end
+    end
+    check(wrong == 0 && results[REWRITE_FIRST_TRAP] + 2 * REWRITE_FAULTS_PER_LINE <= TRAP_MAX,
+          $sformatf("the %0d faults from trap record %0d have mcause 5 and mtval in the damaged dword (%0d differ)",
+                    2 * REWRITE_FAULTS_PER_LINE, results[REWRITE_FIRST_TRAP], wrong));
+
+    // stores to every byte, loads right after them and 20 us later, then a flush
+    release_cores(HOST_REWRITE_STORE, pause);
+    poll(MAILBOX, 32'hffff_ffff, STATUS_REWRITE_DONE, 300000.0,
+         "core 0 through the stores and loads of the rewritten dwords", 2000.0);
+    ecc_counts(REWRITE_WORD_BANK, corrected, word_loaded);
+    ecc_counts(REWRITE_BYTE_BANK, corrected, byte_loaded);
+    for (int i = 0; i < 2; i++) write(CACHE + 'h100 * (i == 0 ? REWRITE_WORD_BANK : REWRITE_BYTE_BANK), 32'h1);
+    for (int i = 0; i < 2; i++) begin
+      bank = i == 0 ? REWRITE_WORD_BANK : REWRITE_BYTE_BANK;
+      poll(CACHE + 'h100 * bank + 'h04, 32'h1, 32'h0, 2.0e6,
+           $sformatf("bank %0d flush after the rewrite completes", bank), 5000.0);
+    end
+    check_rewrite_loads(REWRITE_AFTER_STORES, "right after the stores and a FENCE");
+    check_rewrite_loads(REWRITE_LATER, "20 us later");
+    ecc_counts(REWRITE_WORD_BANK, corrected, word_flushed);
+    ecc_counts(REWRITE_BYTE_BANK, corrected, byte_flushed);
+    check(word_loaded === word_faulted && word_flushed === word_faulted,
+          $sformatf("UNCORRECTABLE of bank %0d does not rise after the faults: %0d, then %0d after the loads of the rewritten words and %0d after the flush",
+                    REWRITE_WORD_BANK, word_faulted, word_loaded, word_flushed));
+    check(byte_loaded === byte_faulted && byte_flushed === byte_faulted,
+          $sformatf("UNCORRECTABLE of bank %0d does not rise after the faults: %0d, then %0d after the loads of the rewritten bytes and %0d after the flush",
+                    REWRITE_BYTE_BANK, byte_faulted, byte_loaded, byte_flushed));
+
+    // the same words from the reference model, which must expect them too
+    read_rewrite_results(0, REWRITE_WORDS, results);
+    wrong = 0;
+    for (int i = 0; i < REWRITE_WORDS; i++) if (results[i] !== reference(0, REWRITE_RESULTS + 4 * i)) wrong++;
+    check(wrong == 0,
+          $sformatf("the %0d result words of the rewrite equal the reference model (%0d differ)", REWRITE_WORDS, wrong));
+
+    // sdram after the flush
+    wrong = 0;
+    for (int k = 0; k < 8; k++) if (memory.peek(REWRITE_WORD_LINE + 4 * k) !== REWRITE_VALUE + k) wrong++;
+    check(wrong == 0,
+          $sformatf("sdram holds a0a0a000 + k in line %07h after the flush (%0d words differ)", REWRITE_WORD_LINE, wrong));
+    wrong = 0;
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] want;
+      want = k < 2 ? REWRITE_BYTES[32 * k +: 32] : k < 7 ? firmware_pattern(0, 1100 + k) : 32'h0;
+      if (memory.peek(REWRITE_BYTE_LINE + 4 * k) !== want) begin
+        wrong++;
+        $display("  sdram word %07h: model holds %08h, written %08h", REWRITE_BYTE_LINE + 4 * k,
+                 memory.peek(REWRITE_BYTE_LINE + 4 * k), want);
+      end
+    end
+    check(wrong == 0,
+          $sformatf("sdram holds the stored bytes in the first dword of line %07h and the words written before in the rest after the flush (%0d words differ)",
+                    REWRITE_BYTE_LINE, wrong));
+  endtask
+
   task automatic checks_phase(input logic [31:0] pause);
     int reads;
     logic [31:0] value, compare;
@@ -982,6 +1149,7 @@ module top_tb;
     for (int c = 1; c < NCORE; c++)
       poll(MAILBOX + 4 * c, 32'hffff_ffff, STATUS_CHECKS_DONE | c, 300000.0,
            $sformatf("core %0d through the checks phase", c), 10000.0);
+    rewrite_after_error(pause);
     compare_traps();
     compare_check_words();
     compare = '0;
@@ -1408,6 +1576,7 @@ module top_tb;
     checks = (image[CONFIG_ADDR / 4] & CONFIG_CHECKS) != 0;
     resets = (image[CONFIG_ADDR / 4] & CONFIG_RESETS) != 0;
     if (checks) held_checks = HOST_HOLD_CHECKS | HOST_ECC_SINGLE | HOST_ECC_DOUBLE | HOST_HOLD_CHECKS_END;
+    if (checks) held_checks |= HOST_REWRITE_ARM | HOST_REWRITE_STORE;
     if ((image[CONFIG_ADDR / 4] & CONFIG_ETH) != 0) held_checks |= HOST_ETH;
     write(MAILBOX + 4 * 6, (early ? pause | HOST_HOLD_EARLY | HOST_HOLD_AFTER : pause) | held_checks);
     load_scratchpads();
