@@ -289,8 +289,12 @@
 
     needed = 1 + (frame.total + 3) / 4;
     start = phy_frame_end(p, id) - (PREAMBLE_BYTES + 1 + frame.total) * 8.0;
-    free_then = ring_free(p, head_before(p, start - HEAD_SLACK_NS));
     free_now = ring_free(p, head_seen[p]);
+
+    // The room at the start is counted back from the room now by the head's moves since then.
+    // A head older than a release that the previous frame already filled then gives no room,
+    // where the ring arithmetic on that head alone would wrap to an almost empty ring.
+    free_then = free_now - (head_seen[p] - head_before(p, start - HEAD_SLACK_NS) + RX_RING_WORDS) % RX_RING_WORDS;
     if (reason == FULL && needed <= free_then)
       eth_problem(p, 1, $sformatf("frame %0d dropped as ring full, but %0d words were free for its %0d",
                                   frame.number, free_then, needed));
