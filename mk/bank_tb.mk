@@ -6,7 +6,8 @@ BANK_TB_FAULTS ?= tests/tb/bank/bank_faults.tsv
 BANK_TB_RUN := tests/tb/bank/run.sh
 
 BANK_TB_TESTS := tb_bank_r2_back_to_back tb_bank_r3_refusal_order tb_bank_r8_scrub_drop \
-                 tb_bank_r9_port_b_bypass tb_bank_r16_miss_race tb_bank_ecc tb_bank_eviction_buffer \
+                 tb_bank_r9_port_b_bypass tb_bank_r16_miss_race tb_bank_ecc tb_bank_uncorrectable_rewrite \
+                 tb_bank_eviction_buffer \
                  tb_bank_whole_line_allocation tb_bank_partial_drain tb_bank_dirty_eviction_mask \
                  tb_bank_urgent_refused_store tb_bank_core_reset_attached \
                  tb_bank_flush tb_bank_flush_random:1 tb_bank_flush_random:2 tb_bank_close_behind_sibling \

@@ -483,6 +483,91 @@
 
   `include "bank_collision_tests.svh"
 
+  // A dword with a double-bit error is stored again in parts, each part's entry drained on
+  // port B before the next store. Its loads fault until every byte has been stored, and no
+  // drain counts as uncorrectable. A flush then writes back one dword still partly stored.
+  task automatic uncorrectable_rewrite();
+    logic [7:0] parts [$];
+    int first_bit, second_bit, corrected_before;
+    need_hook(0, "dbg_inject");
+    corrected_before = int'(corrected);
+    for (int round = 0; round < 6; round++) begin
+      dword_t d;
+      logic [63:0] data, expected;
+      logic [7:0] stored;
+      int count_before;
+      case (round)
+        0: begin parts = '{8'h0F, 8'hF0}; first_bit = 5; second_bit = 40; end
+        1: begin parts = '{8'hF0, 8'h0F}; first_bit = 12; second_bit = 66; end
+        2: begin parts = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80}; first_bit = 64; second_bit = 70; end
+        3: begin parts = '{8'h80, 8'h08, 8'h01, 8'h20, 8'h08, 8'h02, 8'h40, 8'h10, 8'h04}; first_bit = 33; second_bit = 34; end
+        4: begin parts = '{8'h06, 8'h3C, 8'h01, 8'h80, 8'h40}; first_bit = 2; second_bit = 61; end
+        default: begin parts = '{8'h0F, 8'h30}; first_bit = 17; second_bit = 50; end
+      endcase
+      d = fresh_dword(160 + round, round % 4);
+      make_resident(0, d);
+      inject(d, first_bit);
+      edges(20);
+      inject(d, second_bit);
+      edges(20);
+      stored = '0;
+      expected = '0;
+
+      foreach (parts[k]) begin
+        logic [63:0] value;
+        value = random64();
+        for (int i = 0; i < 8; i++) if (parts[k][i]) expected[8*i +: 8] = value[8*i +: 8];
+        stored |= parts[k];
+        count_before = int'(uncorrectable);
+        post_store(1, d, value, parts[k]);
+        stores_done(1);
+        wait_empty_buffer();
+        edges(20);
+        if (int'(uncorrectable) != count_before)
+          fail($sformatf("drain under %02h into uncorrectable %06h counted %0d", parts[k], d,
+                         int'(uncorrectable) - count_before));
+
+        count_before = int'(uncorrectable);
+        load_error_expected[2] = stored != 8'hFF;
+        load(2, d, data);
+        load_error_expected[2] = 1'b0;
+        edges(8);
+        if (stored != 8'hFF) begin
+          if (!load_result_error[2])
+            fail($sformatf("%06h with bytes %02h stored again after a double error loaded %016h without a fault",
+                           d, stored, data));
+          if (int'(uncorrectable) != count_before + 1)
+            fail($sformatf("faulting load of %06h moved the uncorrectable count by %0d", d,
+                           int'(uncorrectable) - count_before));
+        end else begin
+          if (load_result_error[2])
+            fail($sformatf("%06h still faults after every byte was stored again (last part %02h of %0d)",
+                           d, parts[k], parts.size()));
+          else if (data != expected)
+            fail($sformatf("%06h loaded %016h after every byte was stored again, stores leave %016h", d, data,
+                           expected));
+          if (int'(uncorrectable) != count_before)
+            fail($sformatf("load of restored %06h counted as uncorrectable", d));
+        end
+      end
+    end
+    if (int'(corrected) != corrected_before)
+      fail($sformatf("corrected count moved by %0d on double errors", int'(corrected) - corrected_before));
+
+    // the last dword is still partly stored, and its write-back counts once
+    begin
+      int count_before;
+      count_before = int'(uncorrectable);
+      pulse_flush();
+      wait_flush_done(400 * 134);
+      edges(8);
+      if (int'(uncorrectable) != count_before + 1)
+        fail($sformatf("flush write-back of one partly stored dword moved the uncorrectable count by %0d",
+                       int'(uncorrectable) - count_before));
+      check_sdram_at_done();
+    end
+  endtask
+
   task automatic run_test(string name);
     string file;
     int operations;
@@ -511,6 +596,7 @@
         final_reads();
       end
       "tb_bank_ecc": ecc();
+      "tb_bank_uncorrectable_rewrite": uncorrectable_rewrite();
       "tb_bank_eviction_buffer": begin
         eviction_buffer();
         final_reads();
