@@ -150,4 +150,34 @@ package bank_pkg;
     return syndrome != '0 && !single;
   endfunction
 
+  // A dword with an uncorrectable error that has been stored again in part holds the stored
+  // bytes, the mask of those bytes in every other byte, and check bits offset by the mark of
+  // its lowest byte not yet stored. The marks are the even syndromes that the fewest pairs of
+  // columns reach, leaving out those of the injection register's adjacent bit pairs. A real
+  // double error is then rarely taken for a mark, and a single upset of a marked dword is
+  // rarely miscorrected.
+  localparam logic [63:0] RESTORE_MARKS = 64'hF6F5_EEED_EBFC_FAF9;
+
+  function automatic logic [7:0] restore_mark(input logic [7:0] stored);
+    logic [7:0] mark;
+    mark = '0;
+    for (int k = 7; k >= 0; k--) if (!stored[k]) mark = RESTORE_MARKS[8*k +: 8];
+    return mark;
+  endfunction
+
+  // bytes stored again, as read from a marked dword, else none
+  function automatic logic [7:0] restored_bytes(input logic [63:0] data, input logic [7:0] syndrome);
+    logic [7:0] stored, mask, below;
+    logic       match;
+    stored = '0;
+    for (int k = 0; k < 8; k++) begin
+      mask  = data[8*k +: 8];
+      below = 8'((9'd1 << k) - 9'd1);
+      match = syndrome == RESTORE_MARKS[8*k +: 8] && !mask[k] && (mask & below) == below;
+      for (int i = k + 1; i < 8; i++) match &= mask[i] || data[8*i +: 8] == mask;
+      stored |= match ? mask : 8'h00;
+    end
+    return stored;
+  endfunction
+
 endpackage

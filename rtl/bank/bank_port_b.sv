@@ -246,6 +246,7 @@ module bank_port_b
   logic [71:0] read_word_q;
   logic [63:0] read_corrected;
   logic        read_uncorrectable;
+  logic [7:0]  read_restored;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -257,7 +258,9 @@ module bank_port_b
     end
   end
 
-  // a correctable word is corrected, an uncorrectable one kept as read
+  // A correctable word is corrected, an uncorrectable one kept as read. The bytes that a marked
+  // dword has had stored again are decoded in the same cycle, which keeps the decode off the
+  // merge path.
   always_ff @(posedge clk) begin
     read_word_pipe[0]  <= write_pending ? write_index[1:0] : issue_word;
     read_word_pipe[1]  <= read_word_pipe[0];
@@ -265,23 +268,28 @@ module bank_port_b
     read_word_q        <= data_word;
     read_corrected     <= read_word_q[63:0] ^ ecc_flip(ecc_syndrome(read_word_q));
     read_uncorrectable <= ecc_uncorrectable(ecc_syndrome(read_word_q));
+    read_restored      <= restored_bytes(read_word_q[63:0], ecc_syndrome(read_word_q));
   end
 
   // Merge of the dword written. The merged dword is registered with the write and encoded
   // in the cycle of the write, which keeps the block ram outputs of the fill line and the
   // entry memory off the encoder.
   logic [63:0] base, merged;
-  logic        keep_error;
+  logic [7:0]  restored;
+  logic        restoring;
 
+  // A drain into an uncorrectable dword adds its bytes to those already stored again. Until
+  // every byte is stored the dword stays marked, so its loads still fault.
   always_comb begin
     case (op.kind)
       PB_INSTALL, PB_SCRUB: base = fill_data;
       default:    base = read_corrected;
     endcase
+    restoring = state == MERGE && read_uncorrectable;
+    restored  = read_restored | buffer_mask;
     for (int i = 0; i < 8; i++)
-      merged[8*i +: 8] = buffer_mask[i] ? buffer_data[8*i +: 8] : base[8*i +: 8];
-    // an uncorrectable word stays detectable unless the entry covers all of it
-    keep_error = state == MERGE && read_uncorrectable && buffer_mask != 8'hFF;
+      merged[8*i +: 8] = buffer_mask[i] ? buffer_data[8*i +: 8]
+                       : restoring && !restored[i] ? restored : base[8*i +: 8];
   end
 
   // Injection of one or two inverted bits into the next data write, or of the hook's bit into
@@ -646,7 +654,7 @@ module bank_port_b
 
   // The written word is the merged dword with its check bits, or the hook's word as read,
   // with the injected bits inverted. Its syndrome follows from the registers alone (zero,
-  // the uncorrectable mark, the injected columns, or the read word's own syndrome), so the
+  // a restore mark, the injected columns, or the read word's own syndrome), so the
   // lookup that meets the write in stage 4 does not wait for the encoder.
   logic [63:0] write_bits;
   logic [7:0]  write_mark, write_syndrome;
@@ -661,10 +669,10 @@ module bank_port_b
       write_raw      <= state == MERGE && op.kind == PB_INJECT;
       write_bits     <= issue_wdata;
       write_mark     <= state == MERGE && op.kind == PB_INJECT ? read_word_q[71:64]
-                      : keep_error ? 8'h03 : 8'h00;
+                      : restoring ? restore_mark(restored) : 8'h00;
       write_flip     <= flip_used ? inject_flip : '0;
       write_syndrome <= (state == MERGE && op.kind == PB_INJECT ? ecc_syndrome(read_word_q)
-                         : keep_error ? 8'h03 : 8'h00)
+                         : restoring ? restore_mark(restored) : 8'h00)
                       ^ (flip_used ? flip_syndrome : 8'h00);
     end
   end
@@ -743,7 +751,6 @@ module bank_port_b
   assign entry_absent = state == DECIDE && op.kind == PB_ENTRY && !resident
                      && !(op.allocate && (any_invalid || any_clean));
   assign done_index   = op.index;
-  assign uncorrectable = (victim_load || state == MERGE && op.kind == PB_ENTRY)
-                      && read_uncorrectable;
+  assign uncorrectable = victim_load && read_uncorrectable;
 
 endmodule

@@ -550,6 +550,10 @@
             fail($sformatf("load of restored %06h counted as uncorrectable", d));
         end
       end
+
+      // the bytes never stored again now hold the mask of the stored ones, and the flush
+      // must carry that to sdram
+      if (stored != 8'hFF) mem_model::store(now, d, {8{stored}}, ~stored);
     end
     if (int'(corrected) != corrected_before)
       fail($sformatf("corrected count moved by %0d on double errors", int'(corrected) - corrected_before));
