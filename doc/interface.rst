@@ -320,7 +320,8 @@ One block per bank b at 0x1003_0000 + 0x100 × b.
      - UNCORRECTABLE
      - R
      - 0
-     - [15:0] lookups, drains and evictions that met an uncorrectable word, saturating
+     - [15:0] lookups that met an uncorrectable word, and evictions and flush write-backs
+       that carried one to SDRAM, saturating
    * - 0x10
      - INJECT
      - RW
@@ -893,6 +894,13 @@ SDRAM data
        buffered bytes. A line that is resident drains on port B.
    * - A load of a line waiting in an eviction buffer
      - Served from the eviction buffer.
+   * - A load of a dword with an uncorrectable error and stores of any cores to its bytes
+     - The load is answered with the error flag unless every byte of the dword has been
+       stored since the error and drained into the array, or the write buffer holds all eight
+       bytes of it. The stores may have any size and order and drain in separate entries. A load
+       that meets the dword after its last store was accepted and before that store's entry
+       drained is therefore answered with the error flag, even when the store is the loading
+       core's own.
    * - A scrub and a newer port B write of the word
      - The scrub is dropped and the newer data stays.
    * - A lookup and a port B write of the same word in one cycle

@@ -1168,8 +1168,54 @@ Data words carry a Hsiao (72,64) code, whose check columns all have odd weight. 
 is clean. A syndrome equal to one column is a single-bit error, which stage 5 corrects. Any
 other syndrome is uncorrectable. A load that meets an uncorrectable word is answered with the
 error flag, and the core raises a load access fault. Each corrected and each uncorrectable
-lookup adds one to the bank's counters. A drain or eviction that reads an uncorrectable word
-writes it as read and adds one to the uncorrectable counter.
+lookup adds one to the bank's counters.
+
+Software recovers an uncorrectable dword by storing every byte of it again, in stores of any
+size. An entry that covers the whole dword writes it clean without reading it. A drain that
+covers only part of it reads the dword on port B and adds its bytes to those stored since the
+error, so the parts accumulate across entries however their drains are timed. The dword stays
+uncorrectable until the last byte is stored, and that drain writes it clean. A dword stored
+again in part holds the stored bytes and holds the mask M of those bytes in every other byte.
+Its check bits are those of its data exclusive-ORed with the restore mark of its lowest byte k
+not in M.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10 10
+
+   * - Lowest byte not stored (k)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Restore mark
+     - 0xF9
+     - 0xFA
+     - 0xFC
+     - 0xEB
+     - 0xED
+     - 0xEE
+     - 0xF5
+     - 0xF6
+
+A drain reads a dword as stored in the bytes M when its syndrome is the mark of byte k, byte k
+holds M, bit k of M is clear, every lower bit is set, and every byte that M leaves out holds M.
+Any other uncorrectable dword counts as stored in no byte. The marks have even weight, so a
+lookup treats a marked dword as uncorrectable and needs no decode. They are the even syndromes
+that the fewest pairs of the 72 columns reach (12 or 13 pairs each, 101 of all 2,556), and
+none is the syndrome of two adjacent data bits, which the injection register inverts. A real
+double-bit error whose syndrome is a mark and whose data happen to pass the check is taken
+for stored bytes, and a later drain can then write the dword clean with bytes that were
+never stored again. A drain adds nothing to the uncorrectable counter, because it loses no
+byte that a load could read.
+
+An eviction or flush write-back that reads an uncorrectable dword carries it to SDRAM as it
+stands, a dword stored again in part with M in its other bytes, and adds one to the
+uncorrectable counter, because SDRAM keeps no check bits and the error is lost there.
 
 A load that corrects a word queues a scrub. The scrub is a port B read, correct and write of its
 own, and it is dropped if port B wrote that word after the lookup that found the error, because
