@@ -909,7 +909,8 @@ SDRAM data
    * - Requests
      - Outcome
    * - A load and an older store of the same core to the same bytes
-     - The load returns the store's bytes, whether or not the store has been accepted.
+     - The load returns the store's bytes, whether or not the store has been accepted, unless
+       the dword has an uncorrectable error (below).
    * - A load and a younger store of the same core
      - Cannot meet, because the core waits for every SDRAM load before its next instruction.
    * - A store and a load of another core to the same bytes
