@@ -12,7 +12,8 @@ in the bank as built, R30 and R32 by the top-level testbench, and R33 by reading
 crossing and then in its own testbench. R34 to R36 were found by reading the crossings, the
 port and the monitor engine and then shown in their testbenches. R37 to R47 come from the
 review of the bank's organization for 75 MHz (Controller image specification, Organization for
-75 MHz), which worked cases through the specification alone. Each finding is given in the
+75 MHz), which worked cases through the specification alone. R49 to R53 were found by
+probing the image as built at its ports and by reading its crossings and interface budgets. Each finding is given in the
 terms of "Controller image specification", which carries the fixes. A serious finding breaks a
 requirement or loses data, and each has a test or run of its own. Other gaps of the RTL against
 the specification stand under Known issues of the specification.
@@ -571,3 +572,54 @@ planted in the bank.
      - Fixed. release-top-one-bank 123 passed, 0 failed (MAX 1,800 ns, 17.05 MB/s on every
        core), sim-top-worst 201 passed, 0 failed. The bank grew by 104 cells alone and the
        product by 594.
+   * - R49
+     - Cores 0 to 4 load from the scratchpad of core 5, which is in reset, so each transfer holds
+       the register bus for nine cycles. A host READ of a free semaphore is answered after its
+       status byte (bit 0 = 0), although the read has taken the semaphore, and the repeat reads
+       0. The semaphore is lost for every master.
+     - serious
+     - A READ of the address of a read whose answer the host has not received posts nothing and
+       returns that answer. A read that finds the bridge queue full is answered with the error
+       bit, so its repeats end.
+     - sim-top (late semaphore READs), sim-qspi (late, still late, cut, other-address, reset and
+       queue-full READs)
+     - Fixed. sim-top: 5 of 16 first READs late, 16 of 16 semaphores taken and released.
+   * - R50
+     - A double-bit error in a dword of a resident line, then word stores to every byte of it
+       three core cycles apart. Each drain covers part of the dword and keeps it uncorrectable,
+       so its loads fault for as long as the line stays resident.
+     - serious
+     - A partial drain over an uncorrectable dword records the bytes stored since the error in
+       the dword itself (restore marks), and the drain that completes it writes it clean.
+       Drains no longer count in UNCORRECTABLE.
+     - sim-top (rewritten dwords, word and byte stores), tb_bank_uncorrectable_rewrite
+     - Fixed. Loads return the stored data, UNCORRECTABLE stays at 4 in banks 1 and 2.
+   * - R51
+     - A 2.5 MHz receive clock changes the presence toggle every 20 clk_core cycles, so MAC
+       STATUS [0] reads 1 for eight of them.
+     - minor
+     - Presence needs 32 toggle changes in a window of 64 clk_core cycles, which only a clock
+       above about 100 MHz gives.
+     - sim-top (2.5 MHz receive clock), tb_eth_rx_clock_slow
+     - Fixed. STATUS [0] reads 0 in 20 of 20 reads.
+   * - R52
+     - The domain reset status is synchronized from a decode of the three sequencer state bits,
+       which can dip through RUN while they change together. A clk_core edge in the dip ends
+       the clk_bank reset for one cycle, and a FLUSH written then is dropped although COMMAND
+       [0] reads complete. The MAC's RX hold ORed with rst_rx and the port's running flag had
+       the same pattern.
+     - serious
+     - Each status is registered in its source clock before the synchronizer. lint-sync-inputs
+       fails any synchronizer whose first flop samples logic.
+     - lint-sync-inputs (fails on the earlier RTL, four bad cases refused), sim-reset, sim-port
+     - Fixed. One listed exception, the port's FIFO clear, which stays in clk_bank.
+   * - R53
+     - The QSPI pins were counted as I/O registers bounded by the interface budgets, but they
+       use fabric flops and had no budget, so neither the CS_N release nor the read data valid
+       time was bounded.
+     - minor
+     - A QSPI budget in the I/O budget check, with routed bounds of 5 ns for the pins checked
+       at release.
+     - check-io-budget, check-io-budget-negative, release-io-budget
+     - Budget met on assumed figures (command bit 7 setup 0.15 ns, read data 0.99 ns on grade
+       8). No routed image has been checked.

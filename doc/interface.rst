@@ -909,8 +909,9 @@ SDRAM data
    * - Requests
      - Outcome
    * - A load and an older store of the same core to the same bytes
-     - The load returns the store's bytes, whether or not the store has been accepted, unless
-       the dword has an uncorrectable error (below).
+     - The load returns the store's bytes, whether or not the store has been accepted. A dword
+       with an uncorrectable error answers with the error flag until every byte of it has been
+       stored again (below).
    * - A load and a younger store of the same core
      - Cannot meet, because the core waits for every SDRAM load before its next instruction.
    * - A store and a load of another core to the same bytes
@@ -943,12 +944,10 @@ SDRAM data
    * - A load of a line waiting in an eviction buffer
      - Served from the eviction buffer.
    * - A load of a dword with an uncorrectable error and stores of any cores to its bytes
-     - The load is answered with the error flag unless every byte of the dword has been
-       stored since the error and drained into the array, or the write buffer holds all eight
-       bytes of it. The stores may have any size and order and drain in separate entries. A load
-       that meets the dword after its last store was accepted and before that store's entry
-       drained is therefore answered with the error flag, even when the store is the loading
-       core's own.
+     - The load is answered with the error flag until every byte of the dword has been stored
+       since the error, and then with the stored bytes, whether the last stores have drained
+       into the array or still wait in the write buffer. The stores may have any size and
+       order and drain in separate entries.
    * - A scrub and a newer port B write of the word
      - The scrub is dropped and the newer data stays.
    * - A lookup and a port B write of the same word in one cycle

@@ -596,7 +596,7 @@ kept.
    * - Fill line and entry memory outputs (4.1 ns from the clock on grade 8, 5.05 ns on
        grade 7) through port B's merge and encoder into its write register
      - Port B registers the merged dword when it issues the write and encodes it in the cycle
-       in which the array takes it. The syndrome of the written word (zero, the uncorrectable
+       in which the array takes it. The syndrome of the written word (zero, a restore
        mark or the injected columns) is registered with it, so a lookup that meets the write
        in stage 4 takes that syndrome and the data bits without the encoder.
 
@@ -1176,7 +1176,9 @@ Software recovers an uncorrectable dword by storing every byte of it again, in s
 size. An entry that covers the whole dword writes it clean without reading it. A drain that
 covers only part of it reads the dword on port B and adds its bytes to those stored since the
 error, so the parts accumulate across entries however their drains are timed. The dword stays
-uncorrectable until the last byte is stored, and that drain writes it clean. A dword stored
+uncorrectable until the last byte is stored, and that drain writes it clean. Stage 5 decodes
+the same stored bytes from the dword it reads, so a load whose buffered bytes complete them is
+answered clean before that drain. A dword stored
 again in part holds the stored bytes and holds the mask M of those bytes in every other byte.
 Its check bits are those of its data exclusive-ORed with the restore mark of its lowest byte k
 not in M.
@@ -1207,12 +1209,13 @@ not in M.
 A drain reads a dword as stored in the bytes M when its syndrome is the mark of byte k, byte k
 holds M, bit k of M is clear, every lower bit is set, and every byte that M leaves out holds M.
 Any other uncorrectable dword counts as stored in no byte. The marks have even weight, so a
-lookup treats a marked dword as uncorrectable and needs no decode. They are the even syndromes
+marked dword is uncorrectable to every reader that does not decode the mark. They are the even syndromes
 that the fewest pairs of the 72 columns reach (12 or 13 pairs each, 101 of all 2,556), and
 none is the syndrome of two adjacent data bits, which the injection register inverts. A real
 double-bit error whose syndrome is a mark and whose data happen to pass the check is taken
 for stored bytes, and a later drain can then write the dword clean with bytes that were
-never stored again. A drain adds nothing to the uncorrectable counter, because it loses no
+never stored again. A load of such a dword returns those bytes as well once its buffered bytes
+complete the dword. A drain adds nothing to the uncorrectable counter, because it loses no
 byte that a load could read.
 
 An eviction or flush write-back that reads an uncorrectable dword carries it to SDRAM as it

@@ -448,8 +448,13 @@ module cache_bank
   logic [63:0] s5_row_data;
   logic [7:0]  s5_row_flags;
 
-  assign s5_uncorrectable = ecc_uncorrectable(stage5.syndrome);
-  assign s5_corrected     = stage5.syndrome != '0 && !s5_uncorrectable;
+  // A dword stored again in part since an uncorrectable error is answered clean once the
+  // buffered bytes complete it, before the drain that writes it clean.
+  logic s5_restored;
+
+  assign s5_restored      = (restored_bytes(stage5.array_data, stage5.syndrome) | s5_buffer_mask) == 8'hFF;
+  assign s5_uncorrectable = ecc_uncorrectable(stage5.syndrome) && !s5_restored;
+  assign s5_corrected     = stage5.syndrome != '0 && !ecc_uncorrectable(stage5.syndrome);
   assign s5_array         = stage5.array_data ^ ecc_flip(stage5.syndrome);
 
   always_comb begin

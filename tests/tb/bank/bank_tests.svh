@@ -521,6 +521,15 @@
         count_before = int'(uncorrectable);
         post_store(1, d, value, parts[k]);
         stores_done(1);
+
+        // a load before the drain sees the buffered bytes over the array
+        load_error_expected[2] = stored != 8'hFF;
+        load(2, d, data);
+        load_error_expected[2] = 1'b0;
+        if (load_result_error[2] != (stored != 8'hFF) || (stored == 8'hFF && data != expected))
+          fail($sformatf("%06h with bytes %02h stored again, loaded before the drain: fault %0d, data %016h, stores leave %016h",
+                         d, stored, load_result_error[2], data, expected));
+        count_before = int'(uncorrectable);
         wait_empty_buffer();
         edges(20);
         if (int'(uncorrectable) != count_before)
