@@ -591,7 +591,8 @@ planted in the bank.
      - serious
      - A partial drain over an uncorrectable dword records the bytes stored since the error in
        the dword itself (restore marks), and the drain that completes it writes it clean.
-       Drains no longer count in UNCORRECTABLE.
+       Stage 5 decodes the same marks, so a load whose buffered bytes complete the dword is
+       answered clean before that drain. Drains no longer count in UNCORRECTABLE.
      - sim-top (rewritten dwords, word and byte stores), tb_bank_uncorrectable_rewrite
      - Fixed. Loads return the stored data, UNCORRECTABLE stays at 4 in banks 1 and 2.
    * - R51
