@@ -3317,7 +3317,11 @@ names the test or run that covers it and its status.
    * - sim-qspi
      - qspi_tb (tests/tb/qspi)
      - the host block through the QSPI host model: chip ID, writes with CS_N raised at the
-       earliest legal time, auto-increment into a scratchpad, a read aborted in its dummy cycles
+       earliest legal time, auto-increment into a scratchpad, READs answered late behind six
+       cores on a stalled scratchpad and repeated with one bus read, a repeat still late, READs
+       cut before the last nibble and repeated, a READ of another address after an undelivered
+       one, clk_core resets after a post and after an answer, a READ dropped on a full queue, the
+       first READ after the device reset, a read aborted in its dummy cycles
        then a read of another address, a read and a write during a clk_core reset, semaphores
        taken and released by two masters, the write error and overflow flags with six cores
        keeping the scratchpads busy, the latency monitor registers after timed loads, mtime
@@ -3447,6 +3451,13 @@ names the test or run that covers it and its status.
      - eight word stores to one absent line ending in a fill-free allocation, two cores missing
        on one line in adjacent cycles, a load one cycle behind a store to its word
    * - sim-bank
+     - tb_bank_uncorrectable_rewrite
+     - double-bit errors in dwords of resident lines stored again by words in both orders, by
+       single bytes, by bytes in a shuffled order with one repeat and by mixed sizes, each entry
+       drained alone. Loads before and after each drain fault until every byte is stored and
+       then return the stored bytes, no drain counts in UNCORRECTABLE, and a flush write-back
+       of a dword left partly stored counts once and carries the mask bytes to SDRAM
+   * - sim-bank
      - tb_bank_r3_refusal_order
      - a store sequence to one byte across a refusal, with the blocking entry retiring at each
        offset from the refusal
@@ -3570,7 +3581,14 @@ names the test or run that covers it and its status.
        flight, measured worst-case traffic with the monitors and the words-read rate, loss and
        return of an RX clock, a core reset in mid-traffic with its first load after release, a
        host SDRAM reset in mid-traffic with the contents kept, the signatures of every core,
-       a final flush with SDRAM against the reference, and the SDRAM model's rule counts. The
+       a final flush with SDRAM against the reference, and the SDRAM model's rule counts. In the
+       checks phase core 0 stores again every byte of double-bit error dwords in banks 1 and 2,
+       by word stores three instructions apart and by byte stores in entries of their own, and
+       its loads must return the stored data with UNCORRECTABLE unchanged, and SDRAM must hold
+       the data after a flush. After the domain resets the host READs sixteen free semaphores
+       while cores 0 to 4 load from the scratchpad of core 5, held in reset, and every READ
+       sequence must end with the semaphore taken, at least one first READ late, and every
+       semaphore free again for core 0 and the host after the releases. The
        limits are seen to reject MAX 126 cycles, OVER 1, COUNT 0 and 15.98 MB/s, and a short
        reference signature must fail.
    * - sim-top
@@ -3581,7 +3599,9 @@ names the test or run that covers it and its status.
        again, while cores 0 to 3 stream through their own sets. Back-to-back 64-byte and mixed
        frames, frames with RX_ER, a bad FCS, runts and oversize frames, a ring held until five
        1,522-byte frames fill it, loss of one receive clock in the middle of a frame with every
-       monitor checked and nothing lost on the other port, a DOMAIN_RESET of each MAC RX domain
+       monitor checked and nothing lost on the other port, a 2.5 MHz receive clock on port 0
+       for 30 µs with STATUS [0] reading 0 and [1] reading 1 at 20 random moments and frames
+       received again at 125 MHz, a DOMAIN_RESET of each MAC RX domain
        with a frame starting in the first RX clock cycle after it, and of each TX domain with a
        send in the first cycles after it, then MDIO reads and writes, PHY_RESET and the PHY
        interrupt pin. Every frame must end as its kind says. A drop as ring full is accepted
@@ -3687,15 +3707,18 @@ records, each of which names its run. Targets not listed have not been run.
    * - lint
      - passes: Verilator, read_slang and Icarus of every area and of ctrl_top with their
        negative tests, check-lpf (162 pins, 10 clocks, 0 errors), check-lpf-negative (6 passed,
-       0 failed), check-io-budget and its negative, check-ci-steps, lint-crossings (one small
-       report passes and seven are refused), lint-pnr-summary (a clean run passes, a hold
+       0 failed), check-io-budget with the QSPI budget and its negative (a CS_N lead of 0 ns, a
+       pin bound of 7 ns and a routed CS_N of 6.8 ns refused), check-ci-steps, lint-sync-inputs
+       (564 synchronizer bits, 6 listed, four bad cases refused, 7 failures on the earlier
+       clock_reset), lint-crossings (one small report passes and eight are refused), lint-pnr-summary (a clean run passes, a hold
        violation and a log without the routed analysis fail) and lint-coverage (7 of 8 lines
        pass at 85 % and fail at 90 %, seven bad inputs refused)
    * - sim-core
      - 31 passed, 0 failed (ten cases on two seeds, two irq runs, six runs of tile_timing and
        tile_error, both planted tile faults caught, and the corrupted signature fails)
    * - sim-qspi
-     - 332 passed, 0 failed, including the monitor and mtime checks and 240 checks of the six
+     - 406 passed, 0 failed (388 passed, 15 failed with the READ repeat cases on the target
+       before it), including the monitor and mtime checks and 240 checks of the six
        monitors after the floods, and both negative runs fail. The monitor with a queue of two
        loads per core fired its lost-load assertion 143 times under the same floods and
        counted 156 to 216 of the 264 loads of each core
@@ -3722,8 +3745,8 @@ records, each of which names its run. Targets not listed have not been run.
    * - sim-reset
      - 47 passed, 0 failed, and the four planted faults (toggle, pulse, eager, link) caught
    * - sim-bank
-     - current bank, with the array collision models: 42 passed, 0 failed, that is 30 named
-       runs (24 tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
+     - current bank, with the array collision models: 43 passed, 0 failed, that is 31 named
+       runs (25 tests, tb_bank_flush_random on two seeds, tb_bank_random on three and
        tb_bank_random_frame on one) and 12 case replays whose collision checks all hold. The 13
        malformed cases are refused (13 passed, 0 failed) and the slot model fault is caught
        (1 passed, 0 failed).
@@ -3748,17 +3771,19 @@ records, each of which names its run. Targets not listed have not been run.
      - 12 passed, 0 failed (8 × 6,000 and 4 × 4,000 operations) on the current bank, built
        without the array collision models
    * - sim-top
-     - 554 passed, 0 failed on the product with the MACs, the DIO block and the reorganized
-       bank (221 s). See below.
+     - 600 passed, 0 failed on the product with the MACs, the DIO block and the reorganized
+       bank (269 s), commit 05091f8. The late semaphore READs, the dwords stored again and the
+       2.5 MHz receive clock failed on the RTL before their fixes (575 passed, 4 failed and 564
+       passed, 11 failed). See below.
    * - mutants
      - 11 passed, 0 failed (m01 to m09, m11 and m13 each caught by its check), m12 listed
        equivalent (a 1-bit register written 2'b0), m10 left the table because it does not build
    * - synth
      - completes (figures under Resources)
    * - pack
-     - 69,213 logic cells against the device's 83,640 (82.7 %) and 205 of 208 DP16KD, commit
-       a529700 (68,619 after the area cut at 55120a1, 74,153 before it, 65,066 before the
-       MACs and the DIO block)
+     - 71,439 logic cells against the device's 83,640 (85.4 %) and 205 of 208 DP16KD, commit
+       05091f8 (69,213 at a529700 before the restore marks, 68,619 after the area cut at
+       55120a1, 74,153 before it, 65,066 before the MACs and the DIO block)
    * - model-message
      - 4 runs passed (47 s, 12 s, 197 s and 6 s, the third with the urgent marks), and the 7
        planted rule changes give their counterexamples
