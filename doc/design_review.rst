@@ -86,7 +86,7 @@ planted in the bank.
        leaves the toggles out of phase and the next read returns old data. The target answers
        while clk_core is in reset.
      - serious
-     - CS_N clears only the bit counter and shifter, with asynchronous release. A completed word
+     - CS_N clears the transaction state, with asynchronous release. A completed word
        crosses in registers CS_N does not clear, reads carry a tag, and the status byte reports
        a late answer and a clk_core reset.
      - qspi_tb
@@ -228,7 +228,7 @@ planted in the bank.
        about 2.8 µs per line, and gets about 9 MB/s.
      - serious
      - The bank answers with the whole 64-bit word and the port serves the other half once to
-       the next load of exactly that half. Sequential reading keeps one line per frame.
+       the next load of that half, of any size. Sequential reading keeps one line per frame.
      - tb_port_r20_held_half, top_tb (words-read rate), sim-top-long
      - The port test passed, and its discard fault and held-half mutant are caught. top_tb
        measured 16.92 to 18.91 MB/s of words read in its streaming loops over four passes,

@@ -3404,7 +3404,7 @@ names the test or run that covers it and its status.
        between, squashed and stale copies
    * - sim-port
      - tb_port_r20_held_half
-     - the held half served once to the next load of exactly that half, discarded on every
+     - the held half served once to the next load of that half, of any size, discarded on every
        listed event, an uncorrectable error marking both halves, and mon_load_local
    * - sim-port
      - tb_port_bank_order

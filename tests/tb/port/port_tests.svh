@@ -102,7 +102,7 @@
     settle();
   endtask
 
-  // the held half, served once and only to the next load of exactly that half
+  // the held half, served once and only to the next load of that half
   task automatic test_r20_held_half();
     int expected_local;
     logic [25:0] word, other;
