@@ -14,7 +14,8 @@ BANK_RTL := rtl/pkg/ctrl_pkg.sv \
             rtl/bank/bank_port_b.sv \
             rtl/bank/cache_bank.sv
 
-.PHONY: lint-bank lint-bank-negative ooc-bank ooc-bank-8 ooc-bank-7 ooc-bank-negative
+.PHONY: lint-bank lint-bank-negative lint-ooc-seeds ooc-bank ooc-bank-8 ooc-bank-7 ooc-bank-negative \
+        ooc-bank-seeds
 
 $(BANK_BUILD):
 	mkdir -p $@
@@ -62,6 +63,30 @@ ooc-bank-8 ooc-bank-7: ooc-bank-%: $(BANK_BUILD)/cache_bank.json
 	  --report $(BANK_BUILD)/ooc_grade$*.json -l $(BANK_BUILD)/ooc_grade$*.log
 	grep -E "Max frequency for clock|DP16KD:|TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:" \
 	  $(BANK_BUILD)/ooc_grade$*.log | tail -5
+
+# the default seed and seeds 1 to 5 on both grades side by side, with the mean of each grade
+OOC_SEED_JOBS ?= 12
+
+# the table is made from two logs and refused when one of them has only a placement figure
+lint-ooc-seeds: | $(BANK_BUILD)
+	rm -rf $(BANK_BUILD)/seeds_check && mkdir -p $(BANK_BUILD)/seeds_check
+	printf '%s\n' "Info: Max frequency for clock 'clk_bank': 120.00 MHz (PASS at 100.00 MHz)" \
+	  "Info: Routing complete." "Info: Max frequency for clock 'clk_bank': 90.50 MHz (FAIL at 100.00 MHz)" \
+	  > $(BANK_BUILD)/seeds_check/grade8_seed1.log
+	printf '%s\n' "Info: Routing complete." \
+	  "Info: Max frequency for clock 'clk_bank': 80.25 MHz (FAIL at 100.00 MHz)" \
+	  > $(BANK_BUILD)/seeds_check/grade8_seed2.log
+	python3 flow/ooc_seeds.py --parse-only --json none --out $(BANK_BUILD)/seeds_check \
+	  --grades 8 --seeds 1 2 | grep -q '| 8 | 90.50 | 80.25 | 85.4 |'
+	printf '%s\n' "Info: Max frequency for clock 'clk_bank': 80.25 MHz (FAIL at 100.00 MHz)" \
+	  > $(BANK_BUILD)/seeds_check/grade8_seed2.log
+	! python3 flow/ooc_seeds.py --parse-only --json none --out $(BANK_BUILD)/seeds_check \
+	  --grades 8 --seeds 1 2 > /dev/null 2>&1
+
+ooc-bank-seeds: $(BANK_BUILD)/cache_bank.json
+	mkdir -p $(BANK_BUILD)/seeds
+	set -o pipefail; python3 flow/ooc_seeds.py --json $< --out $(BANK_BUILD)/seeds --jobs $(OOC_SEED_JOBS) \
+	  | tee $(BANK_BUILD)/seeds/table.md
 
 # nextpnr must fail the same netlist when the clock is out of reach
 ooc-bank-negative: $(BANK_BUILD)/cache_bank.json
