@@ -419,11 +419,12 @@ module bank_port_b
       victim_owner      <= '0;
     end else begin
       case (state)
-        IDLE: if (start) begin
-          op    <= cmd;
-          if (cmd.kind == PB_SWEEP) state <= SWEEP;
-          else                      state <= TAGS;
+        // op and sweep_set are loaded in every idle cycle, off the start, and are not read
+        // while idle
+        IDLE: begin
+          op        <= cmd;
           sweep_set <= '0;
+          if (start) state <= cmd.kind == PB_SWEEP ? SWEEP : TAGS;
         end
 
         SWEEP: begin

@@ -1057,7 +1057,9 @@ module cache_bank
     pb_start   = running && !pb_busy && (inject_now || cmd_live);
   end
 
-  always_ff @(posedge clk_bank) if (pb_start) pb_op <= pb_cmd;
+  // Loaded in every idle cycle, not only at the start, which keeps the start off the enables.
+  // Nothing reads it while port B is idle.
+  always_ff @(posedge clk_bank) if (!pb_busy) pb_op <= pb_cmd;
 
   // closed entries take port B in rotation, so that no entry waits for more than the
   // seven others
@@ -1826,8 +1828,10 @@ module cache_bank
     end
   end
 
-  // ecc counters, saturating, and write-buffer occupancy, gray coded for clk_core
-  logic [15:0] corrected_count, uncorrectable_count;
+  // ecc counters, saturating, and write-buffer occupancy, gray coded for clk_core. The counts
+  // of a cycle are added a cycle late, off the stage 5 decode, and the gray copies take the
+  // sum, so they change at the same edge as they would without the delay.
+  logic [15:0] corrected_count, uncorrectable_count, corrected_next, uncorrectable_next;
   logic [3:0]  occupancy;
   logic        count_corrected;
   logic [1:0]  count_uncorrectable;
@@ -1836,28 +1840,32 @@ module cache_bank
     return b ^ (b >> 1);
   endfunction
 
-  assign count_corrected     = s5_load && stage5.hit && s5_corrected;
-  assign count_uncorrectable = 2'(s5_load && stage5.hit && s5_uncorrectable) + 2'(pb_uncorrectable);
-
   always_comb begin
     occupancy = '0;
     for (int e = 0; e < NENTRY; e++) occupancy += 4'(wb_state[e] != FREE);
+    corrected_next     = count_corrected && corrected_count != '1 ? corrected_count + 16'd1
+                       : corrected_count;
+    uncorrectable_next = count_uncorrectable == '0 ? uncorrectable_count
+                       : uncorrectable_count > 16'hFFFD ? 16'hFFFF
+                       : uncorrectable_count + 16'(count_uncorrectable);
   end
 
   always_ff @(posedge clk_bank or posedge rst_bank) begin
     if (rst_bank) begin
+      count_corrected       <= 1'b0;
+      count_uncorrectable   <= '0;
       corrected_count       <= '0;
       uncorrectable_count   <= '0;
       cc_corrected_gray     <= '0;
       cc_uncorrectable_gray <= '0;
       cc_occupancy_gray     <= '0;
     end else begin
-      if (count_corrected && corrected_count != '1) corrected_count <= corrected_count + 16'd1;
-      if (count_uncorrectable != '0)
-        uncorrectable_count <= (uncorrectable_count > 16'hFFFD) ? 16'hFFFF
-                             : uncorrectable_count + 16'(count_uncorrectable);
-      cc_corrected_gray     <= to_gray(corrected_count);
-      cc_uncorrectable_gray <= to_gray(uncorrectable_count);
+      count_corrected       <= s5_load && stage5.hit && s5_corrected;
+      count_uncorrectable   <= 2'(s5_load && stage5.hit && s5_uncorrectable) + 2'(pb_uncorrectable);
+      corrected_count       <= corrected_next;
+      uncorrectable_count   <= uncorrectable_next;
+      cc_corrected_gray     <= to_gray(corrected_next);
+      cc_uncorrectable_gray <= to_gray(uncorrectable_next);
       cc_occupancy_gray     <= 4'(to_gray(16'(occupancy)));
     end
   end
