@@ -14,7 +14,7 @@ BANK_RTL := rtl/pkg/ctrl_pkg.sv \
             rtl/bank/bank_port_b.sv \
             rtl/bank/cache_bank.sv
 
-.PHONY: lint-bank lint-bank-negative lint-ooc-seeds ooc-bank ooc-bank-8 ooc-bank-7 ooc-bank-negative \
+.PHONY: lint-bank lint-bank-negative lint-bank-restore lint-ooc-seeds ooc-bank ooc-bank-8 ooc-bank-7 ooc-bank-negative \
         ooc-bank-seeds
 
 $(BANK_BUILD):
@@ -48,6 +48,22 @@ lint-bank-negative: $(BANK_BUILD)/waivers.vlt
 	! iverilog -g2012 -o $(BANK_BUILD)/negative/cache_bank.vvp -s cache_bank $(BANK_BROKEN) \
 	  > $(BANK_BUILD)/negative/iverilog.log 2>&1
 	grep -q grant_taken $(BANK_BUILD)/negative/iverilog.log
+
+# The restore decode is proved equal to the rule of the restore marks for every word and
+# syndrome, and a copy whose decode skips the upper bits of the unstored bytes must fail.
+RESTORE_PROOF = yosys -q -l $(2) -p 'read_slang rtl/pkg/ctrl_pkg.sv $(1) \
+  tests/formal/restore_decode.sv --top restore_decode_equiv; proc; chformal -lower; flatten; opt; \
+  sat -verify -prove-asserts' > /dev/null 2>&1
+
+lint-bank-restore: | $(BANK_BUILD)
+	$(call RESTORE_PROOF,rtl/bank/bank_pkg.sv,$(BANK_BUILD)/restore_proof.log)
+	grep -q "SAT proof finished - no model found: SUCCESS" $(BANK_BUILD)/restore_proof.log
+	mkdir -p $(BANK_BUILD)/negative
+	sed 's/ || (other & upto) == low && (other & ~upto) == (mask & ~upto);/ || (other \& upto) == low;/' \
+	  rtl/bank/bank_pkg.sv > $(BANK_BUILD)/negative/bank_pkg.sv
+	! cmp -s rtl/bank/bank_pkg.sv $(BANK_BUILD)/negative/bank_pkg.sv
+	! $(call RESTORE_PROOF,$(BANK_BUILD)/negative/bank_pkg.sv,$(BANK_BUILD)/negative/restore_proof.log)
+	grep -q "SAT proof finished - model found: FAIL" $(BANK_BUILD)/negative/restore_proof.log
 
 # out of context at a third above clk_bank (75 -> 100 MHz)
 $(BANK_BUILD)/cache_bank.json: $(BANK_RTL) mk/bank.mk | $(BANK_BUILD)

@@ -165,16 +165,21 @@ package bank_pkg;
     return mark;
   endfunction
 
-  // bytes stored again, as read from a marked dword, else none
+  // bytes stored again, as read from a marked dword, else none. Byte k is compared with the
+  // bytes above it only in the bits above k, the lower bits against their known values.
   function automatic logic [7:0] restored_bytes(input logic [63:0] data, input logic [7:0] syndrome);
-    logic [7:0] stored, mask, below;
+    logic [7:0] stored, mask, low, upto, other;
     logic       match;
     stored = '0;
     for (int k = 0; k < 8; k++) begin
       mask  = data[8*k +: 8];
-      below = 8'((9'd1 << k) - 9'd1);
-      match = syndrome == RESTORE_MARKS[8*k +: 8] && !mask[k] && (mask & below) == below;
-      for (int i = k + 1; i < 8; i++) match &= mask[i] || data[8*i +: 8] == mask;
+      low   = 8'((9'd1 << k) - 9'd1);
+      upto  = 8'((9'd2 << k) - 9'd1);
+      match = syndrome == RESTORE_MARKS[8*k +: 8] && (mask & upto) == low;
+      for (int i = k + 1; i < 8; i++) begin
+        other  = data[8*i +: 8];
+        match &= mask[i] || (other & upto) == low && (other & ~upto) == (mask & ~upto);
+      end
       stored |= match ? mask : 8'h00;
     end
     return stored;
