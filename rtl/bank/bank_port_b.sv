@@ -656,31 +656,34 @@ module bank_port_b
   // The written word is the merged dword with its check bits, or the hook's word as read,
   // with the injected bits inverted. Its syndrome follows from the registers alone (zero,
   // a restore mark, the injected columns, or the read word's own syndrome), so the
-  // lookup that meets the write in stage 4 does not wait for the encoder.
+  // lookup that meets the write in stage 4 does not wait for the encoder. The restore mark
+  // is taken from the registered stored bytes in the cycle of the write, which keeps the
+  // entry memory output off the mark.
   logic [63:0] write_bits;
-  logic [7:0]  write_mark, write_syndrome;
-  logic        write_raw;
+  logic [7:0]  write_mark, write_syndrome, write_stored, write_restore;
+  logic        write_raw, write_restoring;
   logic [71:0] write_flip;
   logic [71:0] write_word;
 
   always_ff @(posedge clk) begin
     if (issue_enable && issue_write) begin
-      write_way      <= issue_way;
-      write_index    <= {op.key[7:0], issue_word};
-      write_raw      <= state == MERGE && op.kind == PB_INJECT;
-      write_bits     <= issue_wdata;
-      write_mark     <= state == MERGE && op.kind == PB_INJECT ? read_word_q[71:64]
-                      : restoring ? restore_mark(restored) : 8'h00;
-      write_flip     <= flip_used ? inject_flip : '0;
-      write_syndrome <= (state == MERGE && op.kind == PB_INJECT ? ecc_syndrome(read_word_q)
-                         : restoring ? restore_mark(restored) : 8'h00)
-                      ^ (flip_used ? flip_syndrome : 8'h00);
+      write_way       <= issue_way;
+      write_index     <= {op.key[7:0], issue_word};
+      write_raw       <= state == MERGE && op.kind == PB_INJECT;
+      write_restoring <= restoring && op.kind != PB_INJECT;
+      write_stored    <= restored;
+      write_bits      <= issue_wdata;
+      write_mark      <= read_word_q[71:64];
+      write_flip      <= flip_used ? inject_flip : '0;
+      write_syndrome  <= (state == MERGE && op.kind == PB_INJECT ? ecc_syndrome(read_word_q) : 8'h00)
+                       ^ (flip_used ? flip_syndrome : 8'h00);
     end
   end
 
   always_comb begin
-    write_word = {write_raw ? write_mark : ecc_check(write_bits) ^ write_mark, write_bits};
-    write_word = write_word ^ write_flip;
+    write_restore = write_restoring ? restore_mark(write_stored) : 8'h00;
+    write_word    = {write_raw ? write_mark : ecc_check(write_bits) ^ write_restore, write_bits};
+    write_word    = write_word ^ write_flip;
   end
 
   assign next_data_write = issue_enable && issue_write;
@@ -695,7 +698,7 @@ module bank_port_b
   assign data_way    = write_pending ? write_way : issue_way;
   assign data_index  = write_pending ? write_index : {op.key[7:0], issue_word};
   assign data_wdata    = write_word;
-  assign data_syndrome = write_syndrome;
+  assign data_syndrome = write_syndrome ^ write_restore;
 
   // dirty and lru state, read with the tags and written with the new tag
   always_comb begin
