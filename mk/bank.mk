@@ -49,8 +49,9 @@ lint-bank-negative: $(BANK_BUILD)/waivers.vlt
 	  > $(BANK_BUILD)/negative/iverilog.log 2>&1
 	grep -q grant_taken $(BANK_BUILD)/negative/iverilog.log
 
-# The restore decode is proved equal to the rule of the restore marks for every word and
-# syndrome, and a copy whose decode skips the upper bits of the unstored bytes must fail.
+# The restore decodes are proved equal to the rule of the restore marks for every word,
+# syndrome and buffered mask, and a copy whose decodes skip the upper bits of the unstored
+# bytes must fail.
 RESTORE_PROOF = yosys -q -l $(2) -p 'read_slang rtl/pkg/ctrl_pkg.sv $(1) \
   tests/formal/restore_decode.sv --top restore_decode_equiv; proc; chformal -lower; flatten; opt; \
   sat -verify -prove-asserts' > /dev/null 2>&1

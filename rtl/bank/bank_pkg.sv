@@ -185,4 +185,25 @@ package bank_pkg;
     return stored;
   endfunction
 
+  // whether a marked dword and the buffered bytes together hold every byte, as
+  // (restored_bytes(data, syndrome) | buffered) == 8'hFF, in fewer levels
+  function automatic logic restored_full(input logic [63:0] data, input logic [7:0] syndrome,
+                                         input logic [7:0] buffered);
+    logic [7:0] mask, low, upto, other;
+    logic       match, full;
+    full = buffered == 8'hFF;
+    for (int k = 0; k < 8; k++) begin
+      mask  = data[8*k +: 8];
+      low   = 8'((9'd1 << k) - 9'd1);
+      upto  = 8'((9'd2 << k) - 9'd1);
+      match = syndrome == RESTORE_MARKS[8*k +: 8] && (mask & upto) == low && (mask | buffered) == 8'hFF;
+      for (int i = k + 1; i < 8; i++) begin
+        other  = data[8*i +: 8];
+        match &= mask[i] || (other & upto) == low && (other & ~upto) == (mask & ~upto);
+      end
+      full |= match;
+    end
+    return full;
+  endfunction
+
 endpackage

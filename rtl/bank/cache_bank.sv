@@ -452,7 +452,7 @@ module cache_bank
   // buffered bytes complete it, before the drain that writes it clean.
   logic s5_restored;
 
-  assign s5_restored      = (restored_bytes(stage5.array_data, stage5.syndrome) | s5_buffer_mask) == 8'hFF;
+  assign s5_restored      = restored_full(stage5.array_data, stage5.syndrome, s5_buffer_mask);
   assign s5_uncorrectable = ecc_uncorrectable(stage5.syndrome) && !s5_restored;
   assign s5_corrected     = stage5.syndrome != '0 && !ecc_uncorrectable(stage5.syndrome);
   assign s5_array         = stage5.array_data ^ ecc_flip(stage5.syndrome);

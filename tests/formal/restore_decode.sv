@@ -1,6 +1,7 @@
 module restore_decode_equiv import bank_pkg::*; (
   input logic [63:0] data,
-  input logic [7:0]  syndrome
+  input logic [7:0]  syndrome,
+  input logic [7:0]  buffered
 );
 
   // A dword is marked for its lowest byte k not yet stored again when its syndrome is the
@@ -20,7 +21,10 @@ module restore_decode_equiv import bank_pkg::*; (
     return stored;
   endfunction
 
-  // the decode agrees with the rule for every word and syndrome
-  always_comb assert (restored_bytes(data, syndrome) == rule(data, syndrome));
+  // both decodes agree with the rule for every word, syndrome and buffered mask
+  always_comb begin
+    assert (restored_bytes(data, syndrome) == rule(data, syndrome));
+    assert (restored_full(data, syndrome, buffered) == ((rule(data, syndrome) | buffered) == 8'hFF));
+  end
 
 endmodule
