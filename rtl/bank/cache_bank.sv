@@ -1668,7 +1668,9 @@ module cache_bank
 
   // A fill line is written into block ram a dword a cycle, the first when it is taken and the
   // others from a shift register, and no other line is taken meanwhile. Port B reads the line
-  // a cycle after it names the dword, and a second copy serves the lookups.
+  // a cycle after it names the dword, and a second copy serves the lookups. The shift register
+  // and the write row and data follow the pending flag, not the take, which keeps the take
+  // decision off their enables and selects: a line is never taken while one is pending.
   logic [2:0]   fill_line_core, early_owner;
   logic [1:0]   fill_line_word;
   logic [191:0] fill_line_rest;
@@ -1685,7 +1687,7 @@ module cache_bank
   assign fill_line_pending = fill_line_word != '0;
 
   always_ff @(posedge clk_bank) begin
-    if (fill_line_write) begin
+    if (!fill_line_pending) begin
       fill_line_rest <= head_line[255:64];
       fill_line_core <= message_core;
     end else begin
@@ -1693,11 +1695,16 @@ module cache_bank
     end
   end
 
+`ifndef SYNTHESIS
+  always @(posedge clk_bank)
+    if (fill_line_write && fill_line_pending) $error("bank: fill line taken while one is pending");
+`endif
+
   bank_row_ram #(.ROW_BITS(5), .WIDTH(64), .READS(2), .BLOCK(1'b1)) fill_ram (
     .clk(clk_bank),
     .write(fill_line_write || fill_line_pending),
-    .write_row(fill_line_write ? {message_core, 2'd0} : {fill_line_core, fill_line_word}),
-    .write_data(fill_line_write ? head_line[63:0] : fill_line_rest[63:0]),
+    .write_row(fill_line_pending ? {fill_line_core, fill_line_word} : {message_core, 2'd0}),
+    .write_data(fill_line_pending ? fill_line_rest[63:0] : head_line[63:0]),
     .read_row({{early_owner, early_word}, {pb_op.index, pb_source_word_next}}),
     .read_data({fill_lookup_read, fill_line_read})
   );
