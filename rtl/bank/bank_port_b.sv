@@ -424,7 +424,10 @@ module bank_port_b
         IDLE: begin
           op        <= cmd;
           sweep_set <= '0;
-          if (start) state <= cmd.kind == PB_SWEEP ? SWEEP : TAGS;
+          if (start) begin
+            if (cmd.kind == PB_SWEEP) state <= SWEEP;
+            else                      state <= TAGS;
+          end
         end
 
         SWEEP: begin
