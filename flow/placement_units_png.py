@@ -22,6 +22,9 @@ UNITS = [
     (re.compile(r"g_mac\[(\d)\]\."), "mac"),
     (re.compile(r"host_side\."), "host"),
     (re.compile(r"digital_io\."), "dio"),
+    # a bank out of context
+    (re.compile(r"^lookup\."), "lookup"),
+    (re.compile(r"^port_b\."), "port_b"),
 ]
 
 COLOURS = {
@@ -33,6 +36,8 @@ COLOURS = {
     "mac": [(150, 0, 170), (210, 90, 230)],
     "host": [(230, 200, 0)],
     "dio": [(140, 80, 30)],
+    "lookup": [(200, 0, 0)],
+    "port_b": [(0, 150, 60)],
     "other": [(130, 130, 130)],
 }
 

@@ -957,7 +957,7 @@ module cache_bank
   logic              sweep_request, inject_request;
   dword_t            inject_dword;
   logic [6:0]        inject_bit;
-  logic [NENTRY-1:0] entry_waiting, entry_ready;
+  logic [NENTRY-1:0] entry_waiting;
   logic [NCORE-1:0]  install_ready;
   logic [2:0]        entry_pick, install_pick;
   logic [NENTRY-1:0] entry_first, entry_after;
@@ -972,9 +972,9 @@ module cache_bank
   assign flush_ready = flush_sweep && !evict_valid[FLUSH_CORE];
 
   // The next job is chosen a cycle ahead from registered state. It starts only if it is
-  // still wanted in the cycle of the start, which also sees a fill booked or a victim
-  // placed in that cycle. The line of an install or entry job is read by its queued index
-  // as it starts.
+  // still wanted in the cycle of the start, which also sees a fill booked in that cycle. A
+  // victim is placed only while port B is busy, so the start does not look for one. The line
+  // of an install or entry job is read by its queued index as it starts.
   always_comb begin
     // An install starts only with its core's eviction buffer empty, so that it never waits
     // in its decision for the slot side and holds back the installs behind it.
@@ -982,7 +982,6 @@ module cache_bank
     for (int e = 0; e < NENTRY; e++) begin
       entry_waiting[e] = wb_state[e] == CLOSED && !wb_issued[e] && !wb_absent[e] && !wb_done[e]
                       && wb_fill[e] == '0 && wb_evict[e] == '0;
-      entry_ready[e]   = entry_waiting[e] && !line_filling[e] && !line_evicting[e];
     end
     install_first = NCORE'(lowest(8'(install_ready)));
     entry_first   = rotation(entry_waiting, entry_after);
@@ -1042,7 +1041,7 @@ module cache_bank
       PB_SWEEP:   cmd_live = sweep_request;
       PB_INSTALL: cmd_live = install_ready[queued_cmd.index];
       PB_INJECT:  cmd_live = inject_request;
-      PB_ENTRY:   cmd_live = entry_ready[queued_cmd.index];
+      PB_ENTRY:   cmd_live = entry_waiting[queued_cmd.index] && !(s5_book && s5_entry[queued_cmd.index]);
       PB_FLUSH:   cmd_live = flush_ready && queued_cmd.key[7:0] == flush_set;
       default:    cmd_live = scrub_valid && !scrub_written;
     endcase
@@ -1056,6 +1055,11 @@ module cache_bank
     if (!inject_now && queued_cmd.kind == PB_ENTRY)   pb_cmd.key = entry_key;
     pb_start   = running && !pb_busy && (inject_now || cmd_live);
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_bank)
+    if (victim_valid && !pb_busy) $error("bank: victim placed while port b is idle");
+`endif
 
   // Loaded in every idle cycle, not only at the start, which keeps the start off the enables.
   // Nothing reads it while port B is idle.
