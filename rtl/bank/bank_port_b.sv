@@ -660,11 +660,11 @@ module bank_port_b
   // with the injected bits inverted. Its syndrome follows from the registers alone (zero,
   // a restore mark, the injected columns, or the read word's own syndrome), so the
   // lookup that meets the write in stage 4 does not wait for the encoder. The restore mark
-  // is taken from the registered stored bytes in the cycle of the write, which keeps the
-  // entry memory output off the mark.
+  // and the choice of the injected bits are applied in the cycle of the write, which keeps
+  // the entry memory output and the write decision off them.
   logic [63:0] write_bits;
-  logic [7:0]  write_mark, write_syndrome, write_stored, write_restore;
-  logic        write_raw, write_restoring;
+  logic [7:0]  write_mark, write_syndrome, write_stored, write_restore, write_flip_syndrome;
+  logic        write_raw, write_restoring, write_flipped;
   logic [71:0] write_flip;
   logic [71:0] write_word;
 
@@ -677,16 +677,17 @@ module bank_port_b
       write_stored    <= restored;
       write_bits      <= issue_wdata;
       write_mark      <= read_word_q[71:64];
-      write_flip      <= flip_used ? inject_flip : '0;
-      write_syndrome  <= (state == MERGE && op.kind == PB_INJECT ? ecc_syndrome(read_word_q) : 8'h00)
-                       ^ (flip_used ? flip_syndrome : 8'h00);
+      write_flipped   <= flip_used;
+      write_flip      <= inject_flip;
+      write_flip_syndrome <= flip_syndrome;
+      write_syndrome  <= state == MERGE && op.kind == PB_INJECT ? ecc_syndrome(read_word_q) : 8'h00;
     end
   end
 
   always_comb begin
     write_restore = write_restoring ? restore_mark(write_stored) : 8'h00;
     write_word    = {write_raw ? write_mark : ecc_check(write_bits) ^ write_restore, write_bits};
-    write_word    = write_word ^ write_flip;
+    write_word    = write_word ^ (write_flipped ? write_flip : '0);
   end
 
   assign next_data_write = issue_enable && issue_write;
@@ -701,7 +702,7 @@ module bank_port_b
   assign data_way    = write_pending ? write_way : issue_way;
   assign data_index  = write_pending ? write_index : {op.key[7:0], issue_word};
   assign data_wdata    = write_word;
-  assign data_syndrome = write_syndrome ^ write_restore;
+  assign data_syndrome = write_syndrome ^ write_restore ^ (write_flipped ? write_flip_syndrome : 8'h00);
 
   // dirty and lru state, read with the tags and written with the new tag
   always_comb begin
