@@ -593,7 +593,8 @@ planted in the bank.
        the dword itself (restore marks), and the drain that completes it writes it clean.
        Stage 5 decodes the same marks, so a load whose buffered bytes complete the dword is
        answered clean before that drain. Drains no longer count in UNCORRECTABLE.
-     - sim-top (rewritten dwords, word and byte stores), tb_bank_uncorrectable_rewrite
+     - sim-top (rewritten dwords, word and byte stores), tb_bank_uncorrectable_rewrite,
+       lint-bank-restore (both decodes proved equal to the rule of the marks)
      - Fixed. Loads return the stored data, UNCORRECTABLE stays at 4 in banks 1 and 2.
    * - R51
      - A 2.5 MHz receive clock changes the presence toggle every 20 clk_core cycles, so MAC

@@ -923,68 +923,46 @@ as during a domain reset, for a host command that discards dirty data.
 Figures of the source
 ^^^^^^^^^^^^^^^^^^^^^
 
-The bank was timed alone with ``make ooc-bank`` (nextpnr --placer static, 100 MHz) on the
-default seed and with ``--seed 2`` and ``--seed 3``, and with its crossing by ``make
-ooc-bank-unit`` (clk_bank 100 MHz, clk_sdram 133 MHz, default seed). Every run misses the
-100 MHz asked of the bank alone.
+The bank is timed alone with ``make ooc-bank-seeds`` (nextpnr --placer static, 100 MHz) on the
+default seed and seeds 1 to 5 on both grades, and with its crossing by ``make ooc-bank-unit``
+(clk_bank 100 MHz, clk_sdram 133 MHz, default seed). Every run misses the 100 MHz asked of the
+bank alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 10 10 10 10 10 10 10
 
-   * - Run (commit 1841edb)
-     - Default seed
+   * - Bank alone (commit 5f7edcf)
+     - Default
+     - Seed 1
      - Seed 2
      - Seed 3
-   * - Bank alone, grade 8
-     - 92.53 MHz
-     - 91.37 MHz
-     - 92.46 MHz
-   * - Bank alone, grade 7
-     - 79.76 MHz
-     - 76.68 MHz
-     - 78.40 MHz
-   * - Bank with crossing, clk_bank, grade 8 and 7
-     - 86.54 and 75.48 MHz
-     -
-     -
-   * - Bank with crossing, clk_sdram, grade 8 and 7
-     - 238.2 and 208.1 MHz
-     -
-     -
+     - Seed 4
+     - Seed 5
+     - Mean
+   * - Grade 8, MHz
+     - 89.93
+     - 89.14
+     - 90.15
+     - 89.73
+     - 90.07
+     - 91.08
+     - 90.0
+   * - Grade 7, MHz
+     - 80.17
+     - 79.25
+     - 79.92
+     - 75.65
+     - 78.40
+     - 79.68
+     - 78.8
 
-Before the reorganization the bank reached 83.86 MHz on grade 8 and 72.89 MHz on grade 7
-(default seed), with 9,063 logic cells. It now takes 9,538 cells, 4,536 flip-flops and 31 DP16KD.
-The worst paths left start at block RAM outputs, whose clock to output is 4.1 ns on grade 8
-and 5.05 ns on grade 7: the tag array into the stage 3 hit, and the stage 5 decision (its
-syndrome decode and the store choice) into the table updates, the scrub capture and the
-response registers. A block RAM output register would remove the first at the cost of a
-lookup stage, which the miss bound has no margin left to pay.
+With its crossing, on the default seed, clk_bank reaches 87.49 MHz on grade 8 and 77.56 MHz on
+grade 7, and clk_sdram 235.18 and 222.27 MHz.
 
-With the victim read by the fill writes and drains over written dwords only (commit b2b361d)
-the bank alone packs into 9,019 logic cells and 4,316 flip-flops, against 8,915 and 4,299 at
-commit 55120a1 (nextpnr --pack-only). Out of context it reaches the figures below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Run, before and after the change
-     - Default seed
-     - Seed 2
-     - Seed 3
-   * - Bank alone, grade 8
-     - 93.30 and 85.87 MHz
-     - 87.49 and 86.90 MHz
-     -
-   * - Bank alone, grade 7
-     - 78.43 and 71.52 MHz
-     - 78.29 and 77.85 MHz
-     - 79.67 and 77.92 MHz
-
-On seeds 2 and 3 the change costs 0.4 to 1.8 MHz. On the default seed the worst path of the
-new placement runs from the stage 5 registers through the booking into the start of port B's
-next job, a path that the change leaves as it was, and grade 7 falls below clk_bank there.
+The bank takes 9,527 logic cells, 4,343 flip-flops and 31 DP16KD. The worst paths left run
+from the stage 5 decision (the booking of a fill) and from port B's victim placement into the
+start of port B's next job and into the message register.
 
 The top-level testbench passes 193 checks. The worst-case run (``make sim-top-worst``, 100
 passes) passes 129 checks, with every monitor at OVER 0 and the largest latency 2,220 ns
@@ -3276,7 +3254,7 @@ Flow targets
      - outside CI
    * - ooc
      - each unit timed alone at a third above its clock (bank 100 MHz, SDRAM 133, core 67,
-       MAC 167) on grades 8 and 7
+       MAC 167) on grades 8 and 7, the bank also on six placements per grade (ooc-bank-seeds)
      - outside CI
    * - pnr
      - full place and route on the committed seed and three others, every clock and hold
@@ -3711,8 +3689,10 @@ records, each of which names its run. Targets not listed have not been run.
        pin bound of 7 ns and a routed CS_N of 6.8 ns refused), check-ci-steps, lint-sync-inputs
        (564 synchronizer bits, 6 listed, four bad cases refused, 7 failures on the earlier
        clock_reset), lint-crossings (one small report passes and eight are refused), lint-pnr-summary (a clean run passes, a hold
-       violation and a log without the routed analysis fail) and lint-coverage (7 of 8 lines
-       pass at 85 % and fail at 90 %, seven bad inputs refused)
+       violation and a log without the routed analysis fail), lint-coverage (7 of 8 lines
+       pass at 85 % and fail at 90 %, seven bad inputs refused), lint-bank-restore (both
+       restore decodes proved equal to the rule of the marks, a decode without the upper-bit
+       compare refused) and lint-ooc-seeds (a log with only a placement figure refused)
    * - sim-core
      - 31 passed, 0 failed (ten cases on two seeds, two irq runs, six runs of tile_timing and
        tile_error, both planted tile faults caught, and the corrupted signature fails)
@@ -3781,9 +3761,8 @@ records, each of which names its run. Targets not listed have not been run.
    * - synth
      - completes (figures under Resources)
    * - pack
-     - 71,439 logic cells against the device's 83,640 (85.4 %) and 205 of 208 DP16KD, commit
-       05091f8 (69,213 at a529700 before the restore marks, 68,619 after the area cut at
-       55120a1, 74,153 before it, 65,066 before the MACs and the DIO block)
+     - 71,117 logic cells against the device's 83,640 (85.0 %) and 205 of 208 DP16KD, commit
+       5f7edcf
    * - model-message
      - 4 runs passed (47 s, 12 s, 197 s and 6 s, the third with the urgent marks), and the 7
        planted rule changes give their counterexamples
@@ -3797,20 +3776,10 @@ records, each of which names its run. Targets not listed have not been run.
      - final RTL: 173.70 MHz on grade 8 and 130.99 MHz on grade 7 against 133 MHz, so it
        fails on grade 7. Its IOLOGIC count check fails on both grades when it expects 56
        instead of 57
-   * - ooc-bank
-     - fails: the reorganized bank (commit 1841edb) reaches 92.53, 91.37 and 92.46 MHz on
-       grade 8 and 79.76, 76.68 and 78.40 MHz on grade 7 (default seed, seeds 2 and 3) against
-       100 MHz, with 9,538 cells and 31 DP16KD, and with its crossing (ooc-bank-unit) 86.54 and
-       75.48 MHz (runs/ooc-bank.md). Before the reorganization: 83.86 MHz (grade 8) and 72.89 MHz (grade 7) routed against 100 MHz, 9,063
-       logic cells and 31 DP16KD, after the third cut (82.03 and 86.27 MHz, 71.14 and
-       68.57 MHz on seeds 2 and 3). Before it: 79.96 MHz and 68.05 MHz, 9,172
-       logic cells, 97 TRELLIS_RAMW and 31 DP16KD, with the stage 5 answer from the fill line.
-       Before that answer the bank had 9,072 cells, 29 DP16KD and 81.16 MHz and 68.06 MHz, and
-       before its entry memory moved into block RAM it reached 74.02 MHz and
-       62.77 MHz with 11,446 cells. The worst path is the same on both grades, from the
-       write-buffer state through the choice of port B's next entry and the key read from its
-       LUT RAM copy into port B's queued command (12.32 ns on grade 8, of which 9.23 ns is
-       routing, and 14.69 ns on grade 7). Only the default seed was placed.
+   * - ooc-bank, ooc-bank-seeds
+     - fail: 89.14 to 91.08 MHz on grade 8 (mean 90.0) and 75.65 to 80.17 MHz on grade 7
+       (mean 78.8) over the default seed and seeds 1 to 5 against 100 MHz, 9,527 cells and 31
+       DP16KD, commit 5f7edcf (Figures of the source, runs/bank-restore-cost.md)
    * - pnr
      - fails on timing. Commit 65b68bb (64,853 logic cells, before the stage 5 answer from the
        fill line) routes on seed 4 in 41 minutes with router1: clk_core 55.79 MHz (met),
@@ -4043,12 +4012,9 @@ Known issues
        after the take. This costs rate, not order, and the pipeline model's progress bound
        counts it (Bank rules against the models).
    * - Cache bank area and timing
-     - One bank is 9,019 logic cells with the one-bank fix (8,915 after the area cut), against
-       the 3,200 LUTs of its estimate, and reaches 85.87 MHz (grade 8) and 71.52 MHz (grade 7)
-       routed out of context on the default seed (86.90 and 77.85 MHz on seed 2), below the
-       target of 100 MHz on both grades. With its crossing it reached 86.54 and 75.48 MHz
-       before the area cut. The worst paths start at block RAM outputs (Organization for
-       75 MHz).
+     - One bank is 9,527 logic cells, against the 3,200 LUTs of its estimate, and reaches 89.14
+       to 91.08 MHz on grade 8 and 75.65 to 80.17 MHz on grade 7 routed out of context over six
+       placements, below the target of 100 MHz on both grades (Figures of the source).
    * - Image timing
      - clk_bank misses 75 MHz on every routed seed: 60.31, 63.69 and 59.33 MHz for the final
        RTL (commit 8439da6, seeds 2 to 4), 66.38 and 60.97 MHz for commit 604b451 with the same
@@ -4118,26 +4084,17 @@ Known issues
        when the installs chain behind a drain (Organization for 75 MHz). Only the testbench's
        one-bank loop, with one store a line, has been run. A loop that stores into several
        dwords of each line adds port B cycles that the arithmetic does not cover.
-   * - Bank timing and size after the one-bank change
-     - The bank alone reaches 71.52 MHz on grade 7 on the default seed, below clk_bank, and
-       77.85 and 77.92 MHz on seeds 2 and 3, against 78.29 to 79.67 MHz before the change
-       (Figures of the source). The product packs into 69,213 logic cells (82.7 %), 594 more
-       than at commit 55120a1 (68,619), of which the four banks take 452 LUT4 in synthesis.
-       Copies of the bank without the drain's dword skip or without the load guard of the
-       eviction buffer synthesized to 32 more and 9 fewer LUT4, so no single part of the change
-       holds the growth. The image has not been placed and routed with it.
    * - Ethernet software rate and budget
      - The echo firmware takes 81.5 core cycles per frame, against the stated W = 100. The RGMII
        budget rests on assumed PHY and FPGA figures, with 0.2 ns of transmit margin, and
        nextpnr does not time DELAYG. No long run covers frames between 64 and 230 bytes.
    * - Logic use above the routing working figure
-     - After the area cut (runs/area-cut.md) the packed image takes 68,619 logic cells (82.0 %)
-       at commit 55120a1 and 69,213 (82.7 %) with the one-bank fix, above the 65,066 cells at
-       which it last routed. Four seeds of 55120a1 were stopped after about three hours of
-       routing with 34,031 to 110,971 arcs left, the grade 7 diagnostic with 176,161, and the
-       bank regions of flow/floorplan_banks.tsv now legalize but route worse
-       (runs/pnr-top-grade8-seventh.md). No clock, hold or crossing bound of the product has
-       been measured.
+     - The packed image takes 71,117 logic cells (85.0 %) at commit 5f7edcf, above the 65,066
+       cells at which it last routed. Four seeds of 55120a1 (68,619 cells) were stopped after
+       about three hours of routing with 34,031 to 110,971 arcs left, the grade 7 diagnostic
+       with 176,161, and the bank regions of flow/floorplan_banks.tsv now legalize but route
+       worse (runs/pnr-top-grade8-seventh.md). No clock, hold or crossing bound of the product
+       has been measured.
    * - SDRAM slot counters not readable
      - The slot side keeps only a frame counter, which reaches no register. The
        initialization done flag, the protocol error and the contents flag do.

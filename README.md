@@ -33,14 +33,14 @@ command. Build outputs go to `build/`, which is never committed.
 
 | Target | Content |
 |---|---|
-| `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, the SDRAM, RGMII and QSPI timing budgets, the check that every synchronizer samples a register, the CI judge, the place-and-route summary, the crossing bound check and the line coverage report (on hand-written coverage data), each with its negative test |
+| `make lint` | Verilator `-Wall`, `read_slang` and Icarus elaboration of `ctrl_top` and of every area's unit, a check that no RTL file defines a device cell, the constraint check against the pin table, the clock table and the device database, the SDRAM, RGMII and QSPI timing budgets, the check that every synchronizer samples a register, the CI judge, the place-and-route summary, the crossing bound check, the line coverage report (on hand-written coverage data), the proof of the bank's restore decodes and the table of out-of-context seeds, each with its negative test |
 | `make sim` | every unit testbench (`sim-core`, `sim-port`, `sim-bank`, `sim-bank-negative`, `sim-sdram`, `sim-sdram-model`, `sim-qspi`, `sim-reset`, `sim-eth`, `sim-dio`) and the top-level testbench `sim-top` |
 | `make synth` | `synth_ecp5 -nowidelut` of `ctrl_top` from every RTL file, with each repeated unit (cache bank, core tile per parameter set, core port, MAC) mapped once as a module of its own and constants carried across its ports, redone when the content of an input changes |
 | `make pack` | nextpnr `--pack-only` with the constraints, a check that every SDRAM pin uses its I/O logic registers and a check that the design fits the device, each with its negative test |
 | `make mutants` | the planted faults of `flow/mutants.tsv`, each of which must be caught by its check, except those shown equivalent in `flow/mutants_equivalent.tsv`, which are planted and not run |
 | `make ci` | lint, sim, synth, pack and mutants side by side on `CI_JOBS` slots (default 8, the planted faults on `MUTANT_JOBS`, default 4), each step's output shown whole in a fixed order and judged against the listed misses |
 | `make model` | the two Murphi models (outside CI) |
-| `make ooc` | out-of-context timing of each unit at a third above its clock, grades 8 and 7 |
+| `make ooc` | out-of-context timing of each unit at a third above its clock, grades 8 and 7, and of the cache bank on the default seed and seeds 1 to 5 of both grades side by side (`ooc-bank-seeds`, `OOC_SEED_JOBS` slots, default 12) |
 | `make pnr` | placement and routing on `SEEDS` (default 1 2 3 4) at grade `SPEED` (default 8) with `PLACER` (default static, `PLACER_OPTIONS` added) and `ROUTER` (default router1), with a summary of every clock, hold from each run's log and the utilization, and a picture of the placement by unit; `FLOORPLAN` names a table of placement regions |
 | `make release` | `pnr`, the crossing bound check on every routed seed, the long top-level and bank runs, the one-bank worst case (`release-top-one-bank`), both Ethernet ports at line rate (`release-top-eth`), every planted bank fault, the four-state run (`release-four-state`), the netlist smoke test (`release-netlist-smoke`) and the line coverage of the top-level testbench (`release-coverage`, at least 90 % of the RTL lines) |
 
@@ -68,7 +68,7 @@ Test results are those of the specification's section Results.
 |---|---|
 | Six RV32IM cores with scratchpads | built, `sim-core` 31 passed, 0 failed, 2,425 cells and 90.19 MHz (grade 8) and 81.09 MHz (grade 7) out of context (`runs/area-cut.md`) |
 | Core ports | built, `sim-port` 54 passed, 0 failed, 577 cells |
-| Cache banks | built and reorganized for 75 MHz (specification, Organization for 75 MHz), `sim-bank` 43 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,563 cells and 31 DP16KD with the restore marks, 81.53 MHz (grade 8) out of context on the default seed against the 100 MHz target (`runs/port-defects.md`); 9,019 cells, 85.87 and 71.52 MHz (grade 7) with the one-bank fix before them, and 8,915 cells, 93.30 and 78.43 MHz after the area cut (`runs/area-cut.md`); `sim-bank-cases` 0 passed, 7 failed, listed miss |
+| Cache banks | built and reorganized for 75 MHz (specification, Organization for 75 MHz), `sim-bank` 43 passed, 0 failed (with 13 malformed cases and 1 slot-model fault caught), 9,527 cells and 31 DP16KD, out of context over six placements (default seed, seeds 1 to 5) 89.14 to 91.08 MHz on grade 8 (mean 90.0) and 75.65 to 80.17 MHz on grade 7 (mean 78.8) against the 100 MHz target (commit 5f7edcf, `runs/bank-restore-cost.md`); `sim-bank-cases` 0 passed, 7 failed, listed miss |
 | SDRAM side, controller and bank crossings | built, frame of 182 cycles, `sim-sdram` passes (model 16, slot side 26, flush place 15, bank crossing 153 checks in each of four synchronizer skew settings and 78 in Icarus), 3,342 cells and 173.7 MHz (grade 8) and 131.0 MHz (grade 7) out of context |
 | QSPI host port, register bus, timer, semaphores, monitors | built, `sim-qspi` 406 passed, 0 failed, 4,169 cells out of context before the READ repeat (5,358 synthesized cells with it, 95 more) |
 | Clocks and reset sequencer | built, `sim-reset` 47 passed, 0 failed |
@@ -83,7 +83,7 @@ Test results are those of the specification's section Results.
 | Protocol models | the pipeline model has the replay turn, the answer stage and the victim read by the fill writes, 9 runs pass and 14 planted counterexamples are found; the message model has the urgent mark (named blocking entry, sent again at retirement and at a shared DRAIN, urgent places first), 4 runs pass and 7 counterexamples are found (`runs/model-checking.md`) |
 | Planted faults | `make mutants` 11 caught and m12 listed equivalent; `release-bank-negative` on the bank with the one-bank fix (commit a529700): 30 of 32 rows caught, `refusal_squash` and `port_b_install_claim` listed equivalent (`port_b_install_claim` shown unreachable because an install starts only with its eviction buffer empty) |
 | Pins and I/O standards | constraint check 162 pins, 10 clocks, 0 errors; RGMII budget 0.58 ns receive and 0.20 ns transmit margin on assumed figures; QSPI budget at least 0.15 ns (grade 8) and 0.10 ns (grade 7) on assumed figures and 5 ns routed pin bounds; `lint-sync-inputs` finds every synchronizer's first flop fed by a register, constant or pin (564 bits, 6 listed) |
-| Fit in the LFE5U-85F | met, 71,439 logic cells of 83,640 (85.4 %), 37,660 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 05091f8, with the restore marks, `runs/port-defects.md`); 69,213 cells (82.7 %) at 4ede408 with the one-bank fix; 68,619 cells (82.0 %) at 55120a1, the area cut of `runs/area-cut.md`, which was placed and routed |
+| Fit in the LFE5U-85F | met, 71,117 logic cells of 83,640 (85.0 %), 37,736 flip-flops, 205 of 208 DP16KD, 24 MULT18X18D (commit 5f7edcf); 68,619 cells (82.0 %) at 55120a1, the area cut of `runs/area-cut.md`, which was placed and routed |
 | Timing on grade 8, every clock and hold, four seeds | NOT MET. No run of the product finished routing. After the area cut (commit 55120a1, 68,619 logic cells, 82.0 %) four seeds were stopped after 166 to 179 minutes of routing with 34,031 to 110,971 arcs left; their placement estimates were 44.1 to 47.1 MHz for clk_core, 37.2 to 49.9 MHz for clk_bank and 84.6 to 128.9 MHz for clk_sdram. With the bank regions of `flow/floorplan_banks.tsv` the placement legalized but routed worse (`runs/pnr-top-grade8-seventh.md`). The last routed image, without the MACs and DIO (8439da6), met clk_core and clk_sdram and missed clk_bank at 59.3 to 63.7 MHz |
 | Line coverage of the top-level testbench | met, 98.25 % of 3,729 RTL lines against 90 % (`release-coverage`, commit fe22934, `runs/top-coverage.md`); continuous assignments and package functions carry no line point and are not measured |
 | Four-state run after reset | passes, 257 passed, 0 failed (commit e5c10e5, whose RTL is that of 55120a1) |
@@ -94,12 +94,12 @@ Test results are those of the specification's section Results.
 
 | Item | State |
 |---|---|
-| Place and route of the product | The product does not route on grade 8. The area cut of `runs/area-cut.md` brought it from 74,153 to 68,619 logic cells (82.0 %), and four seeds were stopped after about three hours of routing with 34,031 to 110,971 arcs left (`runs/pnr-top-grade8-seventh.md`). The image routed at 65,066 cells and was at the edge of router1 there, so it needed about 4,000 cells more off; the one-bank fix and the restore marks have since added 2,820 (71,439 cells at 05091f8), so about 6,400 must now go. A router2 heat map puts a third of the overuse in the central ninth of the die and over half in the banks' own nets; the most congested single nets are the ports' choices between the four banks' answers and the line write bus. The bank is 9,019 cells against the specification's estimate of 3,200; its per-port answer registers and fill answer path take about 1,760 cells of it. clk_core is estimated below 50 MHz on every seed of the denser image. The one-bank fix (594 cells) came after these runs. |
-| clk_bank at 75 MHz | Not met. Before the MACs the image reached 59.3 to 66.4 MHz. The reorganization for 75 MHz (the first of three restructurings) raised the bank alone from 83.9 to 92.5 MHz on grade 8 and 72.9 to 79.8 MHz on grade 7, and the area cut kept it at 93.30 and 78.43 MHz; the one-bank fix brings it to 85.87 and 71.52 MHz on the default seed (86.90 and 77.85 MHz on seed 2), below the 100 MHz asked of a unit alone. Its worst paths start at block RAM outputs (4.1 ns on grade 8), and a register there would cost a lookup stage that the attached miss cannot pay. In the product the placement estimates are 37.2 to 49.9 MHz, and with the bank regions of `flow/floorplan_banks.tsv`, which now legalize, 44.2 and 46.2 MHz. |
-| One-bank case after its fix | The fix of the one-bank case (victim read by the fill writes, drains over written dwords) adds 104 cells to a bank and 594 to the product (69,213 logic cells, 82.7 %), and the bank alone falls to 85.87 MHz on grade 8 and 71.52 MHz on grade 7 on the default seed (77.85 and 77.92 MHz on seeds 2 and 3), on a path the change did not touch. Six drains fit the frame with 20 ns to spare when the installs queue behind a drain, and a loop that stores into several dwords of each line is not covered. The image has not been placed and routed with the fix. |
+| Place and route of the product | The product does not route on grade 8. The area cut of `runs/area-cut.md` brought it from 74,153 to 68,619 logic cells (82.0 %), and four seeds were stopped after about three hours of routing with 34,031 to 110,971 arcs left (`runs/pnr-top-grade8-seventh.md`). The image routed at 65,066 cells and was at the edge of router1 there, so it needed about 4,000 cells more off; the product is now 71,117 cells (5f7edcf), so about 6,100 must go. A router2 heat map puts a third of the overuse in the central ninth of the die and over half in the banks' own nets; the most congested single nets are the ports' choices between the four banks' answers and the line write bus. The bank is 9,527 cells against the specification's estimate of 3,200; at 55120a1 its per-port answer registers and fill answer path took about 1,760 cells of it. clk_core is estimated below 50 MHz on every seed of the denser image. The one-bank fix (594 cells) came after these runs. |
+| clk_bank at 75 MHz | Not met. The bank alone reaches 89.14 to 91.08 MHz on grade 8 and 75.65 to 80.17 MHz on grade 7 over six placements (commit 5f7edcf), below the 100 MHz asked of a unit alone, and its lowest grade 7 placement is 0.65 MHz above clk_bank. Its worst paths run from the stage 5 decision and port B's victim placement into the start of port B's next job and into the message register (`runs/bank-restore-cost.md`). In the product the placement estimates of 55120a1 were 37.2 to 49.9 MHz, and 44.2 and 46.2 MHz with the bank regions of `flow/floorplan_banks.tsv`. The last routed image, without the MACs and DIO (8439da6), reached 59.3 to 63.7 MHz. |
+| One-bank case after its fix | Six drains fit the frame with 20 ns to spare when the installs queue behind a drain, and a loop that stores into several dwords of each line is not covered. The image has not been placed and routed with the fix. |
 | `sim-bank-cases` (listed miss) | Seven of the 14 replayed model cases (bank_model_evict_drain, bank_model_install_open, bank_pipe_close_order, bank_pipe_drain_bypass, bank_pipe_install_tag, bank_pipe_refuse_pass, bank_pipe_scrub_drop) do not make their collision at the bank's timing, which their collision checks show. Retimed copies of six of them do and run in `sim-bank`. The collision of bank_model_evict_drain cannot be made in a bank that follows the message model's rule 2 (argued from the rules, not shown in simulation). |
 | 16 MB/s for a loop with more work per line | Not met. A core gets a line per frame only when its next miss reaches the head of its fill crossing two cycles before its next read slot, and the specification's worst sequential reader leaves 20 ns of the 1,820 ns frame for the loop's own instructions. A loop that spends more misses that slot and is served every second frame, 32 B per 3.56 µs, 8.99 MB/s of fills (specification, Read rate of a loop with more work per line). Such a loop is ordinary. The summing loop of the top-level testbench, whose misses are spread over the banks, reads 17.58 MB/s of fills (`runs/top-worst.md`); a summing loop with every miss in one bank and every fill evicting a dirty line is not measured. |
-| Restore marks of an uncorrectable dword | A dword stored again in part after an uncorrectable error is written with the mask of its stored bytes in its other bytes and a restore mark in its check bits (specification, SECDED and scrub). A real double-bit error whose syndrome is a mark (101 of the 2,556 column pairs) and whose data pass the consistency check (about 0.4 % of random data) is taken for stored bytes, about 1.6 × 10⁻⁴ of double-bit errors, and the dword can then be written clean with bytes never stored again. A single upset of a marked dword is miscorrected in 35 % of cases, against 58 of 72 with the earlier single mark. The decode in port B and stage 5 adds about 540 cells to each bank and 2,226 to the product (71,439, 85.4 %), which the unrouted product can ill afford; a smaller decode proven equal with a SAT run (143 LUT4) timed slower alone and was not taken. An eviction still carries the dword to SDRAM without its mark, counted in UNCORRECTABLE. |
+| Restore marks of an uncorrectable dword | A dword stored again in part after an uncorrectable error is written with the mask of its stored bytes in its other bytes and a restore mark in its check bits (specification, SECDED and scrub). A real double-bit error whose syndrome is a mark (101 of the 2,556 column pairs) and whose data pass the consistency check (about 0.4 % of random data) is taken for stored bytes, about 1.6 × 10⁻⁴ of double-bit errors, and the dword can then be written clean with bytes never stored again. A single upset of a marked dword is miscorrected in 35 % of cases, against 58 of 72 with the earlier single mark. The bank with the marks is 9,527 cells against 9,019 before them, and the product 71,117 (85.0 %), which the unrouted product can ill afford. Both decodes, port B's stored bytes and stage 5's test of whether the buffered bytes complete the dword, are proved equal to the rule of the marks for every input (`lint-bank-restore`). An eviction still carries the dword to SDRAM without its mark, counted in UNCORRECTABLE. |
 | QSPI READ repeat | A READ of the address of a read whose answer was not delivered returns that answer, so a WRITE between a READ and its repeat does not change what the repeat returns, and a read answered before a clk_core reset returns its answer to a repeat after the reset although the reset has released every semaphore (both stated in the interface). The 32-bit address compare lies on the path from the qspi_io pins at the last address nibble, which no routed run has timed. A dropped read that the host gives up moves the answer tag two gray steps at once, argued safe and not proven. |
 | QSPI interface budget | No margin is negative, but command bit 7 setup (0.15 ns on grade 8, 0.10 ns on grade 7) and read data valid at the host (0.99 and 0.66 ns) rest on assumed host, board and flop figures and on 5 ns routed pin bounds that no routed image has checked (`release-io-budget`). A host that drives command bit 7 before qspi_cs_n falls, or reads below 25 MHz, gains margin. |
 | RX clock presence | Presence needs 32 toggle changes in 64 clk_core cycles, so a receive clock between 98.4 and 104.8 MHz can read either way. After a slow rather than a stopped clock, RX can leave reset 1,012 cycles after the 125 MHz clock starts. |
@@ -124,4 +124,4 @@ Test results are those of the specification's section Results.
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: commit 05091f8 for the unit tests, sim-top, synthesis and pack (`make ci` 37 passed, 0 failed, one listed miss, 9.4 min, `runs/port-defects.md`), unless a run record names another. The bank-long runs and release-bank-negative used the RTL of a529700, before the restore marks. The place and route, the four-state run and the netlist smoke test used the RTL of 55120a1 (the area cut, before the one-bank fix), sim-top-long ran on 55120a1, and the one-bank runs and sim-top-worst on the RTL of the one-bank fix (b2b361d), which equals a529700's apart from one comment.
+Figures: the RTL of commit 5f7edcf for the unit tests, sim-top, synthesis, pack, the bank out of context and the bank-long runs (`runs/bank-restore-cost.md`), unless a run record names another. release-bank-negative used the RTL of a529700, before the restore marks. The place and route, the four-state run and the netlist smoke test used the RTL of 55120a1 (the area cut, before the one-bank fix), sim-top-long ran on 55120a1, and the one-bank runs and sim-top-worst on the RTL of the one-bank fix (b2b361d), which equals a529700's apart from one comment.
