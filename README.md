@@ -120,8 +120,8 @@ Test results are those of the specification's section Results.
 | Netlist smoke test without SDRAM | The netlist run makes no SDRAM traffic and no Ethernet frame, so the banks, the slot side, the SDRAM controller and the MAC data paths are not checked on the netlist, and no delay is. |
 | Four-state run without traffic | The cores stay held in the four-state run, so no fill, eviction or drain reaches the SDRAM pins, and no frame reaches the RGMII pins. The RGMII and MDIO models are Verilator only. Icarus resolves an unknown select optimistically. |
 | SDRAM side on grade 7 | 131.0 MHz out of context on grade 7, 2 MHz short of the third above clk_sdram asked of a unit alone (`runs/ooc-sdram.md`). |
-| CI time | Met: `bash .ci/run` from a clean clone of commit 6849820 took 10.0 min with 37 passed, 0 failed and one listed miss (9.8 min for d53012d beside a bank planted-fault run), with the product synthesized unit by unit, the steps run side by side on eight job slots and the planted faults on four. The chains of steps that share outputs are a hand-kept list in the Makefile that no check covers. |
+| CI time | Met: `bash .ci/run` from a clean clone of commit 8e252f5 took 9.6 min with 39 passed, 0 failed and one listed miss, with the product synthesized unit by unit, the steps run side by side on eight job slots and the planted faults on four. The chains of steps that share outputs are a hand-kept list in the Makefile that no check covers. |
 | SDRAM slot counters | The slot side keeps only a frame counter, which reaches no register. |
 | SDRAM interface budget | Based on assumed SDRAM and FPGA figures, with a read window of about ±0.45 ns. |
 
-Figures: the RTL of commit 5f7edcf for the unit tests, sim-top, synthesis, pack, the bank out of context and the bank-long runs (`runs/bank-restore-cost.md`), unless a run record names another. release-bank-negative used the RTL of a529700, before the restore marks. The place and route, the four-state run and the netlist smoke test used the RTL of 55120a1 (the area cut, before the one-bank fix), sim-top-long ran on 55120a1, and the one-bank runs and sim-top-worst on the RTL of the one-bank fix (b2b361d), which equals a529700's apart from one comment.
+Figures: the RTL of commit 5f7edcf for the unit tests, sim-top, synthesis, pack, the bank out of context and the bank-long runs (`runs/bank-restore-cost.md`; `make ci` on a clean clone of 8e252f5, whose RTL is 5f7edcf's: 39 passed, 0 failed, one listed miss), unless a run record names another. release-bank-negative used the RTL of a529700, before the restore marks. The place and route, the four-state run and the netlist smoke test used the RTL of 55120a1 (the area cut, before the one-bank fix), sim-top-long ran on 55120a1, and the one-bank runs and sim-top-worst on the RTL of the one-bank fix (b2b361d), which equals a529700's apart from one comment.
